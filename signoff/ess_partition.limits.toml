@@ -1,0 +1,26 @@
+# ess_partition: the specification's targets for one hardened partition
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the 26,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.5                  # half of the 3% per rail; the top grid takes the other half
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 2.5     # each SRAM at full load
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.111                  # 900 MHz
+uncertainty_ns = [0.008, 0.0333]   # hold 8 ps, setup 3% of the period
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.3]
