@@ -1,0 +1,682 @@
+==========================
+Bugaboo-ESS interface
+==========================
+
+Bugaboo-ESS turns a stream of 48-bit indices into blocks of 32 amplitudes over
+{1, 3, 5, 7}. It takes 96 payload bits (two indices) and gives two blocks in
+every ``clk_core`` cycle. The top, ``ess_top``, holds the payload input, the
+gearbox, the dispatcher, the collector, the FEC output and the AHB-Lite slave.
+Eight copies of ``ess_partition`` do the unranking. This page gives what is seen
+at the pins of both levels and in the registers. How the blocks are computed is
+in the plan (Bugaboo-ESS plan, sections "Count table" and "Partition pipeline").
+
+Every signal is sampled at the rising edge of its clock. A handshake transfer
+happens at an edge where both valid and ready are high. Cycle *t* is the time
+between edge *t* and edge *t* + 1.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - AHB clock (HCLK), 450 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - core reset, active low, asserted asynchronously
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - none
+     - fabric reset (HRESETn), active low, asserted asynchronously
+   * - ``payload_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a payload word is offered
+   * - ``payload_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - the word is taken at this edge if valid is high
+   * - ``payload_data``
+     - in
+     - 128
+     - ``clk_core``
+     - payload word, see `Payload input`_
+   * - ``fec_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - an output beat (two blocks) is offered
+   * - ``fec_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - the FEC encoder takes the beat
+   * - ``fec_data``
+     - out
+     - 128
+     - ``clk_core``
+     - output beat, see `Block format and FEC output`_
+   * - ``hsel``
+     - in
+     - 1
+     - ``clk_fabric``
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - ``clk_fabric``
+     - byte address within the slave
+   * - ``htrans``
+     - in
+     - 2
+     - ``clk_fabric``
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``hwrite``
+     - in
+     - 1
+     - ``clk_fabric``
+     - write when high
+   * - ``hsize``
+     - in
+     - 3
+     - ``clk_fabric``
+     - transfer size, only 2 (word) is accepted
+   * - ``hburst``
+     - in
+     - 3
+     - ``clk_fabric``
+     - ignored
+   * - ``hprot``
+     - in
+     - 4
+     - ``clk_fabric``
+     - ignored
+   * - ``hwdata``
+     - in
+     - 32
+     - ``clk_fabric``
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - ``clk_fabric``
+     - HREADY of the bus (end of the previous data phase)
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``clk_fabric``
+     - low stretches this slave's data phase
+   * - ``hresp``
+     - out
+     - 1
+     - ``clk_fabric``
+     - 0 OKAY, 1 ERROR
+   * - ``hrdata``
+     - out
+     - 32
+     - ``clk_fabric``
+     - read data, defined only in the last cycle of a read that ends OKAY
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clock
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 36
+     - shift clock
+     - chain inputs, see `Scan and test`_
+   * - ``scan_out``
+     - out
+     - 36
+     - shift clock
+     - chain outputs
+
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Payload input
+=============
+
+The framer offers 128-bit words on ``payload_data`` with ``payload_valid``. A
+word is taken at an edge where ``payload_valid`` and ``payload_ready`` are both
+high. ``payload_valid`` may fall without a transfer, and ``payload_data`` is
+only sampled at a transfer.
+
+The words form one bit stream, word 0 first and bit 0 of each word first. Index
+*m* is stream bits 48\ *m* + 47 down to 48\ *m*, with stream bit 48\ *m* as its
+least significant bit. Three words carry exactly eight indices, and two indices
+make a pair. The shaper consumes one pair per cycle, so with ``fec_ready`` high
+it takes three words in every four cycles when the framer offers more.
+
+As an example, take the indices I0 = 0x1234_5678_9ABC, I1 = 0xFEDC_BA98_7654
+and I2 = 0x0F1E_2D3C_4B5A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - word
+     - bits
+     - contents
+   * - word 0
+     - 47:0
+     - I0 = 0x1234_5678_9ABC
+   * - word 0
+     - 95:48
+     - I1 = 0xFEDC_BA98_7654
+   * - word 0
+     - 127:96
+     - I2[31:0] = 0x2D3C_4B5A
+   * - word 1
+     - 15:0
+     - I2[47:32] = 0x0F1E
+   * - word 1
+     - 127:16
+     - indices 3 and 4, and I5[15:0]
+
+So word 0 is 0x2D3C4B5A_FEDCBA987654_123456789ABC. I0 and I1 form pair 0, and
+I2 and index 3 form pair 1.
+
+``payload_ready`` is low while ENABLE, as seen by the core, is 0, and while the
+core is in reset (see `Resets`_). Otherwise it falls only for backpressure.
+
+Block format and FEC output
+===========================
+
+A block is 32 amplitudes *a* in {1, 3, 5, 7}, sent as the 2-bit code
+(*a* − 1)/2. The code of position *n* (*n* = 0 is the first amplitude chosen)
+sits in bits 2\ *n* + 1 and 2\ *n* of a 64-bit block word.
+
+Beat *m* on ``fec_data`` carries pair *m*. Bits 63:0 hold the block of index
+2\ *m* and bits 127:64 the block of index 2\ *m* + 1. Beats leave in payload
+order, with no gap, loss or repeat.
+
+For example, with the count table for the bound E = 280 the index 0xC0FF_EE12_3456
+gives the codes 1, 0, 0, 1, 1, 2, 0, ... from position 0, which is the block word
+0x8511_9144_00A4_0941 (energy 248). Position 0 is code 01 (amplitude 3) in bits
+1:0.
+
+``fec_valid`` rises with a beat and, outside reset, stays high with
+``fec_data`` unchanged until the edge at which ``fec_ready`` is high. A core
+reset is the one exception: ``fec_valid`` then falls without a transfer and the
+beat is lost. ``fec_ready`` may change in any cycle.
+
+With ``fec_ready`` high, the design gives one beat per cycle in steady state.
+A block's result reaches the ``fec_*`` pins at most 5 cycles after the result
+register of its partition is loaded. When ``fec_ready`` is low, the beats wait
+and then the payload input stops. No block is lost.
+
+Registers
+=========
+
+The AHB-Lite slave runs on ``clk_fabric``. All registers are 32-bit words at
+the offsets below within the 4 KB slot of ``hsel``. Reserved bits read 0 and
+writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE, [1] CLEAR_BAD (while 1 the core holds BAD_INDEX clear)
+   * - 0x004
+     - STATUS
+     - RO
+     -
+     - [0] TABLE_READY, [1] CORE_IN_RESET, [2] BAD_INDEX
+   * - 0x008
+     - TOTAL_LO
+     - RW
+     - none
+     - TOTAL[31:0], holding register
+   * - 0x00C
+     - TOTAL_HI
+     - RW
+     - none
+     - [16:0] TOTAL[48:32]. A write commits all 49 bits of TOTAL to the
+       core and is a table access.
+   * - 0x010
+     - TABLE_ADDR
+     - RW
+     - none
+     - [9:0] word address {*n*, *k*}, [18:16] partition read back by
+       TABLE_DATA_LO
+   * - 0x014
+     - TABLE_DATA_LO
+     - RW
+     - none
+     - Write: data[31:0] holding register. Read: a table access that reads
+       word TABLE_ADDR[9:0] from partition TABLE_ADDR[18:16], returns
+       word[31:0] and keeps word[63:32] for TABLE_DATA_HI.
+   * - 0x018
+     - TABLE_DATA_HI
+     - RW
+     - none
+     - Write: data[63:32], commits the 64-bit word to all eight partitions
+       (a table access). Read: word[63:32] of the last table read that ended
+       OKAY.
+
+Registers marked "none" have no reset, so a fabric reset cannot change what a
+core capture sees. They read an undefined value until they are first written.
+Reads of CTRL, TOTAL_LO, TOTAL_HI and TABLE_ADDR return the register. The
+write holding register of TABLE_DATA_LO cannot be read back.
+
+The table word has m1 in bits 15:0, m2 in 31:16, m3 in 47:32 and the exponent
+*x* in 53:48. Bits 63:54 are written as zero. Word address {*n*, *k*} has *n*
+in bits 9:5 and *k* in bits 4:0. TOTAL is N'(0, 0) clipped at 2\ :sup:`48`, so
+for the table of E = 280 it is 2\ :sup:`48` (TOTAL_HI = 0x0001_0000,
+TOTAL_LO = 0).
+
+STATUS fields:
+
+* TABLE_READY is the core's table-ready bit, synchronized into ``clk_fabric``.
+  It reads 0 while CORE_IN_RESET is 1 and during the guard time after a CTRL
+  write or a fabric reset (see `Table access`_). It is exactly the bit that
+  decides whether a table access is accepted.
+* CORE_IN_RESET is ``rst_core_n`` seen through its ``clk_fabric`` reset
+  synchronizer and two more ``clk_fabric`` registers. It rises at the second
+  ``clk_fabric`` edge after the assertion and falls at the fourth or fifth
+  edge after ``rst_core_n`` rises.
+* BAD_INDEX is the core's sticky bad-index bit, synchronized into
+  ``clk_fabric``. It is set when a dispatched index is at or above TOTAL. The
+  block is still shaped and sent. The bit is held clear while CLEAR_BAD, as
+  seen by the core, is 1, which wins over a bad index in the same cycle. A core
+  reset clears it, a fabric reset does not.
+
+To clear BAD_INDEX, software sets CLEAR_BAD, reads STATUS until BAD_INDEX is 0,
+then writes CLEAR_BAD back to 0.
+
+Responses
+---------
+
+A transfer is taken in its address phase when ``hsel``, ``hready`` and
+``htrans`` = NONSEQ or SEQ are high at an edge. ``hburst`` and ``hprot`` are
+ignored. A table access is a TOTAL_HI write, a TABLE_DATA_HI write or a
+TABLE_DATA_LO read. Every other mapped access is a register access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - transfer
+     - response
+   * - IDLE or BUSY, or ``hsel`` low
+     - OKAY, zero wait states, no action
+   * - register access
+     - OKAY, zero wait states
+   * - table access with TABLE_READY = 1
+     - ``hreadyout`` low until the core acknowledges, then OKAY
+   * - table access with TABLE_READY = 0 or CORE_IN_RESET = 1 in the first
+       cycle of its data phase
+     - two-cycle ERROR, no register changes
+   * - table access during whose wait states CORE_IN_RESET rises
+     - two-cycle ERROR from the cycle after it is seen (see `Where requests
+       meet`_)
+   * - write to STATUS
+     - two-cycle ERROR, no action
+   * - offset not in the table above, including one with ``haddr[1:0]`` not 0
+     - two-cycle ERROR, no action
+   * - ``hsize`` other than 2
+     - two-cycle ERROR, no action
+   * - address phase sampled at the first ``clk_fabric`` edge after
+       ``rst_fabric_n`` rises
+     - at most 3 wait states until the slave is out of reset, then as above
+   * - any transfer while ``rst_fabric_n`` is low
+     - ignored, ``hreadyout`` high and ``hresp`` 0 (the master must drive IDLE)
+
+A two-cycle ERROR has ``hreadyout`` 0 and ``hresp`` 1 in its first cycle and
+``hreadyout`` 1 and ``hresp`` 1 in its second. With both clocks at their rated
+frequency, a table access ends within 32 ``clk_fabric`` cycles of the start of
+its data phase.
+
+Table access
+============
+
+The count table lives in each partition and TOTAL lives in the core. Both are
+changed or read only by table accesses, and only while the core is idle. The
+core forms one registered ``table_ready`` bit, which is 1 when all of the
+following hold:
+
+* ENABLE, as seen by the core, is 0, and ``payload_ready`` is low,
+* the payload buffer is empty and the gearbox holds fewer than 96 bits,
+* the dispatcher and the dispatch path are empty and every credit is home,
+* every partition reports ``status_idle``,
+* the spine stations, the collector FIFOs, the output register and the skid
+  buffer are empty, and the hold is low.
+
+The bit crosses into ``clk_fabric`` through a two-register synchronizer. The
+slave treats it as 0 for 8 ``clk_fabric`` cycles after the edge that ends the
+data phase of any CTRL write, and after the slave leaves reset. The 8 cycles
+cover the round trip (ENABLE through two ``clk_core`` registers, the
+``table_ready`` register, two ``clk_fabric`` registers, about 5
+``clk_fabric`` cycles in all) with 3 cycles to spare.
+
+The crossing is a four-phase request and acknowledge. The slave holds the
+operation, address and data in registers without reset, then raises the
+request. The core captures them in the first cycle it sees the request high,
+performs the access and raises the acknowledge. For a write, the acknowledge
+comes only after the word has been written into the SRAMs of all eight
+partitions (or into the TOTAL register), so an OKAY means the write has landed.
+For a read, it comes when the word is back in the core's read register. The
+slave then drops the request and ends the data phase with OKAY, and the core
+drops the acknowledge when it sees the request low. The slave starts no new
+request before it has seen the acknowledge low, and after its own reset the
+core takes a request only once it has seen the request low.
+
+Every partition gets every write, so the eight copies are equal, and the
+partition select of TABLE_ADDR lets the loader read each copy back.
+
+The leftover of the gearbox (0, 32 or 64 bits) is kept while ENABLE is 0. An
+index that straddles a table load is therefore shaped with the new table.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-register synchronizer in their own clock domain. Both clocks must run while
+a reset is asserted, because the other registers are reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_core_n``
+     - blocks in flight, the payload buffer and the gearbox leftover, the
+       collector FIFOs, the output beat, the hold, BAD_INDEX, credits (back to
+       4 per partition)
+     - the count table, TOTAL, every fabric register including ENABLE
+   * - ``rst_fabric_n``
+     - ENABLE and CLEAR_BAD, the slave's state and request, the guard counter
+     - the holding registers (TOTAL_LO, TOTAL_HI, TABLE_ADDR, TABLE_DATA_LO,
+       TABLE_DATA_HI), the core and its state, BAD_INDEX
+
+While the core is in reset, ``payload_ready`` and ``fec_valid`` are 0 and table
+accesses get ERROR. Both pins are gated beside the pins by the asynchronously
+asserted reset, so they fall as soon as ``rst_core_n`` falls (after the
+reset-to-pin delay given in the integration notes). No payload or FEC transfer
+completes at any edge after that. After the release, ``payload_ready`` stays
+low until every partition is out of reset, at least for the first four
+``clk_core`` edges, and with ENABLE at 1 it rises by the sixteenth edge. If
+ENABLE was 1 through a core reset, shaping resumes with the kept table.
+
+A fabric reset alone clears ENABLE. The core then stops taking payload,
+finishes the blocks in flight and sends them. While ``rst_fabric_n`` is low the
+slave drives ``hreadyout`` 1 and ``hresp`` 0 from the first ``clk_fabric`` edge
+after the assertion, and the master must drive IDLE.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 40 ns, and for at least 36
+``clk_core`` and 18 ``clk_fabric`` cycles of running clock where the clocks are
+slower than rated. The resets can be asserted alone or together and released in
+any order.
+
+The core reset must last as long as the longest of these chains:
+
+* core side: synchronizer (2 cycles), spine reset registers to row 3 (at most 6),
+  partition port register (1) and the flush of the table-write path, which has
+  no reset (at most 10), so about 20 ``clk_core`` cycles (22.2 ns),
+* fabric side: the core reset through its ``clk_fabric`` synchronizer and two
+  more registers (4 cycles), then a two-cycle ERROR for a stretched access, so
+  6 ``clk_fabric`` cycles (13.3 ns).
+
+The fabric reset must cover its synchronizer and the slave state (3
+``clk_fabric`` cycles, 6.7 ns) plus the core seeing the request fall and
+ENABLE go low (3 ``clk_core`` cycles each, 3.3 ns), about 10 ns in all. The 40
+ns minimum is 1.8 times the longest chain (22.2 ns), which leaves room for a
+deeper spine.
+
+Where requests meet
+===================
+
+The AHB-Lite bus finishes one data phase before the next begins, so two
+accesses from the bus never overlap. Table accesses never meet the lanes'
+reads, because they need TABLE_READY. The remaining cases and their outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - table write, then a table read of the same word
+     - the read returns the new word (the write's OKAY comes after it landed)
+   * - table write, then a CTRL write setting ENABLE
+     - the table write has landed before CTRL changes, and blocks use the new
+       word
+   * - CTRL write (ENABLE 1 or 0, or CLEAR_BAD), then at once a table access
+     - ERROR for 8 ``clk_fabric`` cycles (guard), then ERROR until the core is
+       drained and idle, then accepted
+   * - ENABLE cleared in the cycle a pair is dispatched
+     - the pair finishes and leaves, TABLE_READY rises only after it has left
+   * - TOTAL_HI commit against a dispatch
+     - cannot meet, the dispatcher is empty while TABLE_READY is 1
+   * - ``rst_core_n`` asserted during a table write
+     - if the core acknowledged first, OKAY and the word landed in all eight
+       partitions. Otherwise ERROR, and the word landed in all eight or in
+       none. Never in some.
+   * - ``rst_core_n`` asserted during a table read
+     - OKAY with the word if the acknowledge came first, else ERROR with
+       ``hrdata`` undefined and TABLE_DATA_HI unchanged
+   * - table access in the first ``clk_fabric`` cycle after ``rst_core_n``
+       falls
+     - ERROR, either at once or after at most 4 wait states if TABLE_READY
+       still read 1. A write may or may not have landed, as above.
+   * - ``rst_fabric_n`` asserted during a table write
+     - the transfer is abandoned. The word lands whole in all eight partitions
+       or not at all, never as a mix of old and new holding values.
+   * - ``rst_fabric_n`` asserted during a register write
+     - the write is dropped if the reset asserts before the edge that ends its
+       data phase
+   * - register access in the first ``clk_fabric`` cycle after ``rst_core_n``
+       rises
+     - OKAY, zero wait states
+   * - table access in the first ``clk_fabric`` cycle after ``rst_core_n``
+       rises
+     - ERROR (CORE_IN_RESET stays 1 for at least 3 more edges)
+   * - any access whose address phase is sampled at the first ``clk_fabric``
+       edge after ``rst_fabric_n`` rises
+     - captured, data phase stretched by at most 3 wait states, then served.
+       A table access then gets ERROR (guard).
+   * - payload word offered in the cycle ``rst_core_n`` falls, or later while
+       in reset
+     - not taken, ``payload_ready`` is already 0
+   * - beat on ``fec_data`` when ``rst_core_n`` falls
+     - ``fec_valid`` falls, the beat is lost and does not return
+   * - payload word offered in the first ``clk_core`` cycle after
+       ``rst_core_n`` rises
+     - not taken, ``payload_ready`` is 0
+   * - ``rst_core_n`` and ``rst_fabric_n`` together, in either order
+     - each has the effect in its own row above, the table and the holding
+       registers are kept
+
+Partition ports
+===============
+
+``ess_partition`` is hardened and placed eight times. All its ports are on its
+west edge, and every port except the scan ports and ``test_mode`` is a register
+at the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, the root of the partition's gated tree
+   * - ``rst_core_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a spine register
+   * - ``dispatch_valid``
+     - in
+     - 1
+     - one index is offered
+   * - ``dispatch_index``
+     - in
+     - 48
+     - the index, bit 0 least significant
+   * - ``credit_return``
+     - out
+     - 1
+     - one pulse per block started
+   * - ``result_valid``
+     - out
+     - 1
+     - one pulse per finished block
+   * - ``result_data``
+     - out
+     - 64
+     - the block word, valid with ``result_valid``
+   * - ``result_hold``
+     - in
+     - 1
+     - stops the partition's clock, see below
+   * - ``table_write``
+     - in
+     - 1
+     - write ``table_write_data`` to ``table_address``
+   * - ``table_read``
+     - in
+     - 1
+     - read ``table_address``
+   * - ``table_address``
+     - in
+     - 10
+     - word address {*n*, *k*}
+   * - ``table_write_data``
+     - in
+     - 64
+     - table word
+   * - ``table_read_valid``
+     - out
+     - 1
+     - read data is valid
+   * - ``table_read_data``
+     - out
+     - 64
+     - table word read
+   * - ``status_idle``
+     - out
+     - 1
+     - no block in flight, dispatch FIFO empty, no result pending, out of
+       reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the partition's four chains
+
+All ports are timed against ``clk_core``. ``scan_out`` is driven 0 in the RTL
+and connected when the chains are stitched.
+
+Dispatch and results
+--------------------
+
+An index presented with ``dispatch_valid`` enters a four-entry dispatch FIFO.
+The partition starts at most one block per four cycles, and pulses
+``credit_return`` once for each block it starts. The top holds four credits
+per partition and never sends an index without one, so the FIFO never
+overflows. A block that started in frame *S* is loaded into the result register
+in slot 3 of frame *S* + 32, and ``result_valid`` is high for that one cycle.
+Blocks therefore leave in the order their indices arrived, at least 128 cycles
+after the start. Frames and slots count from the partition's reset release.
+
+Hold and pulse counting
+-----------------------
+
+``result_hold`` is registered at the port on the ungated clock. When it is
+sampled 1 at edge *t*, the partition's gated clock has no edge at *t* + 1 and
+every register except the reset and hold port registers keeps its value,
+SRAMs included. So:
+
+* an input presented in cycle *t* is taken at edge *t* + 1 only if
+  ``result_hold`` was 0 at edge *t*. The top never presents ``dispatch_valid``,
+  ``table_write`` or ``table_read`` otherwise.
+* an output pulse (``credit_return``, ``result_valid``,
+  ``table_read_valid``) shown in cycle *t* counts once, in the cycle whose
+  starting edge sampled ``result_hold`` as 0. A pulse held across frozen
+  cycles is therefore counted exactly once.
+
+The hold register is cleared by the reset, so the partition is clocked while it
+is in reset.
+
+Table port
+----------
+
+``table_write`` and ``table_read`` are never high together, and the top drives
+them only while ``status_idle`` is 1 and ``result_hold`` is 0. A write in cycle
+*t* is in the SRAM after edge *t* + 2. A read in cycle *t* gives
+``table_read_valid`` and ``table_read_data`` in cycle *t* + 3. A read in any
+cycle after a write of the same word returns the new word. One access can be
+issued in every cycle. The bank is ``table_address[7:5]`` and the bank word is
+{``table_address[9:8]``, ``table_address[4:0]``}. The write path from the port
+registers to the SRAM pins has no reset, so a write that reached the port
+before a reset still lands.
+
+The top sends every table write to all eight partitions in the same cycle, and
+a table read only to the partition selected by TABLE_ADDR[18:16].
+
+Partition reset
+---------------
+
+``rst_core_n`` at the partition is synchronous and must be low for at least 8
+cycles. In reset ``credit_return``, ``result_valid``, ``table_read_valid`` and
+``status_idle`` are 0, and ``result_data`` and ``table_read_data`` are
+undefined. Row *r* (partitions 2\ *r* and 2\ *r* + 1) leaves reset *r* cycles
+after row 0.
+
+Scan and test
+=============
+
+``scan_in`` and ``scan_out`` bits 4\ *p* + 3 to 4\ *p* belong to partition
+*p*. Bits 34 to 32 are the top's three ``clk_core`` chains and bit 35 its
+``clk_fabric`` chain. In the shift mode both clocks run at 10 ns with
+``scan_en`` at 1. Every flip-flop is on a chain except the synchronizers. With
+``test_mode`` at 1 the reset synchronizers pass the reset pins straight
+through.
