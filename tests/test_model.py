@@ -1,9 +1,11 @@
 import math
+import pathlib
 import random
 
 import pytest
 
 import ess_model as model
+import gen_cases
 
 SAMPLES = 3000
 
@@ -153,3 +155,49 @@ def test_check_fails_on_corrupted_word():
     words[0] ^= 1 << 12
     failures = check_indices(words, t, sample_indices(t.total, 5))
     assert failures
+
+
+# generated case files
+CASES = pathlib.Path(__file__).resolve().parent / "cases"
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines()
+            if line and not line.startswith("//")]
+
+
+def test_case_files_up_to_date():
+    for name, text in gen_cases.cases().items():
+        assert (CASES / name).read_text() == text, name
+
+
+def test_stale_case_file_is_found(tmp_path):
+    for name, text in gen_cases.cases().items():
+        (tmp_path / name).write_text(text)
+    lines = (tmp_path / "table_e280.hex").read_text().splitlines(keepends=True)
+    lines[2] = "%016x\n" % (int(lines[2], 16) ^ 1)
+    (tmp_path / "table_e280.hex").write_text("".join(lines))
+    assert gen_cases.main(["--check", "--out", str(tmp_path)]) == 1
+
+
+def test_planned_vectors_rank_back():
+    t = model.table(280)
+    assert read_hex(CASES / "table_e280.hex") == t.words
+    assert read_hex(CASES / "total_e280.hex") == [t.total]
+    vectors = read_hex(CASES / "vectors_e280.hex")
+    assert len(vectors) == 4096
+    indices = [v & model.INDEX_MASK for v in vectors]
+    assert {0, 1, t.total - 1} <= set(indices)
+    for vector, index in zip(vectors, indices):
+        assert index < t.total
+        assert model.rank(t, vector >> 48) == index
+
+
+def test_bad_vectors_e279():
+    t = model.table(279)
+    vectors = read_hex(CASES / "vectors_e279_bad.hex")
+    indices = [v & model.INDEX_MASK for v in vectors]
+    assert indices[6:9] == [t.root, t.root + 1, (1 << 48) - 1]
+    for position, (vector, index) in enumerate(zip(vectors, indices)):
+        assert (index >= t.total) == (6 <= position <= 8)
+        assert vector >> 48 == model.unrank(t.words, index)
