@@ -1,0 +1,194 @@
+=============================
+Bugaboo-ESS integration notes
+=============================
+
+``ess_top`` is a hard block of about 258 x 514 um in ASAP7 with eight hardened
+``ess_partition`` instances inside. Its payload, AHB, clock and reset pins are
+on the north edge, and its FEC and scan pins on the south edge. The supply
+enters on the block's M9 stripes, each a pin along its full length. The pins and
+registers are specified in the Bugaboo-ESS interface specification, and this
+page gives what the chip needs to connect and time the block.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - use
+   * - ``clk_core``
+     - 1.111 ns
+     - payload, FEC, unranking, 900 MHz
+   * - ``clk_fabric``
+     - 2.222 ns
+     - AHB-Lite (HCLK), 450 MHz
+   * - shift
+     - 10 ns
+     - both clocks in the scan shift mode, ``scan_en`` high
+
+``clk_core`` and ``clk_fabric`` are asynchronous. The block needs no phase or
+frequency relation between them, and every crossing inside is synchronized.
+The framer and the FEC encoder must be clocked by the same ``clk_core`` as the
+block, and the AHB master by the same ``clk_fabric``.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_fabric_n`` are active low. They can be asserted and
+released at any time, asynchronously, and are synchronized inside. The rules
+are:
+
+* Each reset must be held low for at least 40 ns, and for at least 36
+  ``clk_core`` and 18 ``clk_fabric`` cycles if the clocks run slower.
+* Both clocks must run while either reset is low.
+* The resets can be used alone or together, in any order.
+* The AHB master must drive ``htrans`` IDLE while ``rst_fabric_n`` is low.
+* A core reset keeps the count table and TOTAL, and a fabric reset keeps the
+  core running until it has drained, so neither needs a table reload.
+
+``payload_ready`` and ``fec_valid`` fall combinationally when ``rst_core_n``
+falls, through the reset synchronizer's asynchronous clear and a gate beside
+each pin. A transfer at an edge within this reset-to-pin delay after the
+assertion (see "Figures to be measured") is dropped like the blocks in flight,
+and no transfer completes at a later edge. A beat offered on ``fec_data`` is
+lost at a core reset. We expect the framer and the FEC encoder to be reset with
+``rst_core_n``, so that they drop their side of such a transfer too.
+
+Port timing
+===========
+
+The block is timed with these delays outside it, against the clock at its pin.
+The inside figures follow from the period and the setup uncertainty of 3% of
+each period. Hold is checked with an uncertainty of 8 ps at the slow and the
+fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``payload_valid``, ``payload_data`` in, ``payload_ready`` out
+     - ``clk_core``
+     - 500 ps
+     - 577.8 ps
+   * - ``fec_valid``, ``fec_data`` out, ``fec_ready`` in
+     - ``clk_core``
+     - 555 ps
+     - 522.8 ps
+   * - AHB inputs and outputs
+     - ``clk_fabric``
+     - 1,100 ps
+     - 1,055.5 ps
+
+The payload and FEC pins are registered beside the pins, apart from the reset
+gates on ``payload_ready`` and ``fec_valid``, so their timing does not depend
+on the rest of the block. The SDC of each mode comes with the views.
+
+Table load
+==========
+
+After power-up the count table and TOTAL are undefined, and they must be loaded
+before ENABLE is first set. The reference model gives the 1,024 table words and
+TOTAL for the bound in use. The procedure:
+
+1. Write CTRL with ENABLE 0.
+2. Read STATUS until TABLE_READY is 1. It stays 0 for at least 8
+   ``clk_fabric`` cycles after the CTRL write and until the blocks in flight
+   have left.
+3. Write TOTAL_LO, then TOTAL_HI, which commits TOTAL.
+4. For each word address from 0 to 1,023, write TABLE_ADDR, TABLE_DATA_LO and
+   TABLE_DATA_HI. The TABLE_DATA_HI write commits the word to all eight
+   partitions. Unreachable words are written as zero.
+5. Read the table back. For each partition to be checked, write TABLE_ADDR with
+   the partition in bits 18:16, read TABLE_DATA_LO (which performs the read),
+   then TABLE_DATA_HI, and compare.
+6. Write CTRL with ENABLE 1.
+
+Each table write ends within 32 ``clk_fabric`` cycles, so step 4 takes at most
+about 37,000 cycles (82 us). If any access ends with ERROR, the core was reset
+or TABLE_READY fell. Check STATUS and restart from step 2. A write that ended
+with ERROR may or may not have landed, but never in only some partitions.
+
+BAD_INDEX is set when an index at or above TOTAL is seen. To clear it, write
+CTRL with CLEAR_BAD 1, read STATUS until BAD_INDEX is 0, and write CLEAR_BAD
+back to 0.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - port
+     - width
+     - use
+   * - ``scan_en``
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - 1 in scan test, bypasses the reset synchronizers, 0 in function
+   * - ``scan_in``, ``scan_out``
+     - 36, 36
+     - bits 4\ *p* + 3 to 4\ *p* for partition *p*, bits 34 to 32 the top's
+       ``clk_core`` chains, bit 35 its ``clk_fabric`` chain
+
+Chains shift at 100 MHz with both clocks at 10 ns, and the longest chain holds
+at most 1,500 flops. The synchronizers are not on the chains. With
+``test_mode`` 1 the reset pins act directly on the registers.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - the routed top with the partitions and SRAMs merged
+   * - LEF
+     - abstract of ``ess_top`` with pins and blockages, M1 to M9
+   * - Liberty
+     - timing model of ``ess_top``, one per corner (slow for setup, slow and
+       fast for hold, typical for power)
+   * - netlist
+     - the routed Verilog netlist of both levels
+   * - SPEF
+     - extracted parasitics of both levels, one per corner
+   * - SDC
+     - constraints of the functional and the shift mode
+
+The Makefile builds every view from a clean checkout. The partition's own LEF,
+Liberty and SPEF are built on the way and are handed over with the top.
+
+Figures to be measured
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - power at the sustained workload, typical corner
+     - not yet measured
+   * - SRAM power, 64 macros at 2.5 mW
+     - 160 mW (estimate, typical-only SRAM model)
+   * - leakage
+     - not yet measured
+   * - static IR drop, partition and top (limit 1.5% each)
+     - not yet measured
+   * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
+       ``fec_valid``, slow corner
+     - not yet measured
+   * - longest scan chain
+     - not yet measured
