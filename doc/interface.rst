@@ -322,8 +322,8 @@ then writes CLEAR_BAD back to 0.
 Responses
 ---------
 
-A transfer is taken in its address phase when ``hsel``, ``hready`` and
-``htrans`` = NONSEQ or SEQ are high at an edge. ``hburst`` and ``hprot`` are
+A transfer is taken in its address phase at an edge where ``hsel`` and
+``hready`` are high and ``htrans`` is NONSEQ or SEQ. ``hburst`` and ``hprot`` are
 ignored. A table access is a TOTAL_HI write, a TABLE_DATA_HI write or a
 TABLE_DATA_LO read. Every other mapped access is a register access.
 
