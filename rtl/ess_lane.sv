@@ -70,8 +70,9 @@ module ess_lane (
   assign free = !stage_a_busy || finishing;
   assign finished_result = stage_a_result;
 
+  // A free context reads word 0 if it starts, so its address does not wait for the start
   assign read_enable = start || (stage_a_busy && !finishing);
-  assign read_address = start ? 7'd0 : {stage_a_position[4:3], stage_a_energy};
+  assign read_address = free ? 7'd0 : {stage_a_position[4:3], stage_a_energy};
 
   // Index update: i' = (i mod 2^x) | (difference << x), which leaves i as it is for x >= 48
   logic [47:0] low_mask;
