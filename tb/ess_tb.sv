@@ -1,0 +1,1097 @@
+// Top-level testbench of ess_top, judged at its pins against the interface specification
+module ess_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] TOTAL_LO = 12'h008;
+  localparam logic [11:0] TOTAL_HI = 12'h00C;
+  localparam logic [11:0] TABLE_ADDR = 12'h010;
+  localparam logic [11:0] TABLE_DATA_LO = 12'h014;
+  localparam logic [11:0] TABLE_DATA_HI = 12'h018;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] CLEAR_BAD = 32'h2;
+  localparam logic [31:0] TABLE_READY = 32'h1;
+  localparam logic [31:0] CORE_IN_RESET = 32'h2;
+  localparam logic [31:0] BAD_INDEX = 32'h4;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  localparam int TABLE_WORDS = 1024;
+  localparam int VECTOR_LIMIT = 4096;
+
+  // Limits from the specification
+  localparam real RESET_NS = 40.0;
+  localparam int RESET_CORE_CYCLES = 36;
+  localparam int RESET_FABRIC_CYCLES = 18;
+  localparam int GUARD_CYCLES = 8;
+  localparam int TABLE_ACCESS_CYCLES = 32;
+  localparam int RELEASE_WAITS = 3;
+  localparam int READY_LOW_EDGES = 4;
+  localparam int READY_RISE_EDGE = 16;
+
+  // The specification gives no delay from ENABLE falling to payload_ready falling, so we allow two
+  // fabric cycles for the register and the synchronizer plus a few core cycles.
+  localparam int ENABLE_STOP_CORE_CYCLES = 12;
+
+  // Run settings
+  string test_name;
+  longint unsigned seed;
+  real core_period;
+  real fabric_period;
+  real core_phase;
+  real fabric_phase;
+  real reset_length;
+  real watchdog_ns;
+  bit settings_ready = 1'b0;
+
+  // Pins
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+  logic payload_valid = 1'b0;
+  logic payload_ready;
+  logic [127:0] payload_data = '0;
+  logic fec_valid;
+  logic fec_ready = 1'b0;
+  logic [127:0] fec_data;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [2:0] hburst = 3'd0;
+  logic [3:0] hprot = 4'b0011;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  ess_top dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .payload_valid(payload_valid),
+    .payload_ready(payload_ready),
+    .payload_data(payload_data),
+    .fec_valid(fec_valid),
+    .fec_ready(fec_ready),
+    .fec_data(fec_data),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Results and errors
+  int error_count = 0;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // Stimulus randomness
+  // A private generator keeps the stimulus the same in every simulator for a given seed.
+  longint unsigned prng_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned random64();
+    prng_state ^= prng_state << 13;
+    prng_state ^= prng_state >> 7;
+    prng_state ^= prng_state << 17;
+    return prng_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  function automatic bit chance(input int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Settings
+  initial begin : settings
+    test_name = "workload";
+    seed = 1;
+    core_period = 1.111;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+
+    // The fabric clock runs 0.3% fast of twice the core period, so the phase between the clocks
+    // sweeps a whole core period every 170 fabric cycles.
+    fabric_period = 1.9943 * core_period;
+    void'($value$plusargs("fabric_ns=%f", fabric_period));
+
+    prng_state = (seed + 1) * 64'h9E37_79B9_7F4A_7C15;
+    void'(random64());
+    core_phase = 0.25;
+    fabric_phase = 0.25 + real'(random_below(1000)) * fabric_period / 1000.0;
+
+    reset_length = RESET_NS;
+    if (RESET_CORE_CYCLES * core_period > reset_length)
+      reset_length = RESET_CORE_CYCLES * core_period;
+    if (RESET_FABRIC_CYCLES * fabric_period > reset_length)
+      reset_length = RESET_FABRIC_CYCLES * fabric_period;
+    reset_length = reset_length + 0.002;
+
+    case (test_name)
+      "workload": watchdog_ns = 60000.0;
+      default: watchdog_ns = 400000.0;
+    endcase
+
+    note($sformatf("test %s seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns, resets %0.3f ns",
+                   test_name, seed, core_period, fabric_period, reset_length));
+    settings_ready = 1'b1;
+  end
+
+  // Clocks
+  // Edges are placed from the start time, so rounding to the time step never accumulates.
+  realtime core_edge_time = 0.0;
+  realtime fabric_edge_time = 0.0;
+
+  initial begin : core_clock
+    longint half;
+    wait (settings_ready);
+    half = 0;
+    forever begin
+      half++;
+      #(core_phase + half * core_period / 2.0 - $realtime);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : fabric_clock
+    longint half;
+    wait (settings_ready);
+    half = 0;
+    forever begin
+      half++;
+      #(fabric_phase + half * fabric_period / 2.0 - $realtime);
+      clk_fabric = ~clk_fabric;
+    end
+  end
+
+  // Watchdog
+  initial begin : watchdog
+    wait (settings_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    $finish;
+  end
+
+  // Reference model
+  // shadow holds the table as the design should hold it, so the model shapes every index itself.
+  // At start-up the model is held to the reference vectors.
+  logic [63:0] shadow [TABLE_WORDS];
+  logic [48:0] total_shadow = '0;
+
+  function automatic logic [63:0] shape_traced(input logic [47:0] index, output logic [9:0] last_address,
+                                               output logic [1:0] last_code);
+    logic [47:0] remaining;
+    logic [4:0] k;
+    logic [63:0] block;
+    logic [63:0] word;
+    logic [16:0] window;
+    logic [16:0] m1;
+    logic [16:0] m2;
+    logic [16:0] m3;
+    logic [16:0] base;
+    logic [16:0] difference;
+    logic [1:0] code;
+    logic [63:0] wide;
+    int x;
+    remaining = index;
+    k = '0;
+    block = '0;
+    last_address = '0;
+    last_code = '0;
+    for (int n = 0; n < 32; n++) begin
+      last_address = {n[4:0], k};
+      word = shadow[last_address];
+      x = int'(word[53:48]);
+      m1 = {1'b0, word[15:0]};
+      m2 = {1'b0, word[31:16]};
+      m3 = {1'b0, word[47:32]};
+      window = (x >= 48) ? 17'd0 : 17'(remaining >> x);
+      if (window < m1)
+        code = 2'd0;
+      else if (window < m2)
+        code = 2'd1;
+      else if (window < m3)
+        code = 2'd2;
+      else
+        code = 2'd3;
+      case (code)
+        2'd0: base = 17'd0;
+        2'd1: base = m1;
+        2'd2: base = m2;
+        default: base = m3;
+      endcase
+      difference = window - base;
+      if (x < 48) begin
+        wide = ({16'd0, remaining} & ((64'd1 << x) - 64'd1)) | ({47'd0, difference} << x);
+        remaining = wide[47:0];
+      end
+      case (code)
+        2'd0: k = k;
+        2'd1: k = k + 5'd1;
+        2'd2: k = k + 5'd3;
+        default: k = k + 5'd6;
+      endcase
+      block[2*n +: 2] = code;
+      last_code = code;
+    end
+    return block;
+  endfunction
+
+  function automatic logic [63:0] shape(input logic [47:0] index);
+    logic [9:0] last_address;
+    logic [1:0] last_code;
+    return shape_traced(index, last_address, last_code);
+  endfunction
+
+  // Reference cases
+  logic [63:0] table_file [TABLE_WORDS];
+  logic [48:0] total_file [1];
+  logic [111:0] vector_file [VECTOR_LIMIT];
+  int vector_count = 0;
+  int case_bound = 0;
+
+  function automatic int count_words(input string path);
+    int handle;
+    int position;
+    int count;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return -1;
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      position = 0;
+      while (position < line.len() && (line[position] == " " || line[position] == "\t"))
+        position++;
+      if (position < line.len() && line[position] != "/" && line[position] != "\n" && line[position] != "\r")
+        count++;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  task automatic read_case(input int bound);
+    string table_path;
+    string total_path;
+    string vector_path;
+    int words;
+    int mismatches;
+    logic [63:0] block;
+    case_bound = bound;
+    table_path = $sformatf("tests/cases/table_e%0d.hex", bound);
+    total_path = $sformatf("tests/cases/total_e%0d.hex", bound);
+    vector_path = (bound == 279) ? "tests/cases/vectors_e279_bad.hex" : $sformatf("tests/cases/vectors_e%0d.hex", bound);
+
+    words = count_words(table_path);
+    if (words != TABLE_WORDS) begin
+      fail($sformatf("%s holds %0d words, not %0d", table_path, words, TABLE_WORDS));
+      $finish;
+    end
+    $readmemh(table_path, table_file);
+    words = count_words(total_path);
+    if (words != 1) begin
+      fail($sformatf("%s holds %0d words, not 1", total_path, words));
+      $finish;
+    end
+    $readmemh(total_path, total_file);
+    vector_count = count_words(vector_path);
+    if (vector_count < 1 || vector_count > VECTOR_LIMIT) begin
+      fail($sformatf("%s holds %0d vectors", vector_path, vector_count));
+      $finish;
+    end
+    $readmemh(vector_path, vector_file);
+
+    foreach (table_file[address])
+      shadow[address] = table_file[address];
+    mismatches = 0;
+    for (int i = 0; i < vector_count; i++) begin
+      block = shape(vector_file[i][47:0]);
+      if (block !== vector_file[i][111:48]) begin
+        mismatches++;
+        if (mismatches <= 3)
+          fail($sformatf("bench model and %s differ at vector %0d: index 0x%012h gives 0x%016h, file 0x%016h",
+                         vector_path, i, vector_file[i][47:0], block, vector_file[i][111:48]));
+      end
+    end
+    if (bound == 280 && shape(48'hC0FF_EE12_3456) !== 64'h8511_9144_00A4_0941)
+      fail("bench model misses the worked example of the specification (index 0xC0FFEE123456)");
+    note($sformatf("case E = %0d: %0d table words, TOTAL 0x%013h, %0d vectors checked against the bench model",
+                   bound, TABLE_WORDS, total_file[0], vector_count));
+  endtask
+
+  // Payload source
+  // Indices are packed into the payload bit stream in order, 48 bits each, bit 0 first.
+  logic [127:0] payload_queue [$];
+  logic [255:0] pack_bits = '0;
+  int pack_count = 0;
+  int payload_percent = 100;
+  bit payload_stop = 1'b0;
+
+  function automatic void send_index(input logic [47:0] index);
+    pack_bits = pack_bits | (256'(index) << pack_count);
+    pack_count += 48;
+    if (pack_count >= 128) begin
+      payload_queue.push_back(pack_bits[127:0]);
+      pack_bits = pack_bits >> 128;
+      pack_count -= 128;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : payload_source
+    bit taken;
+    taken = payload_valid && payload_ready === 1'b1 && rst_core_n && judge_core;
+    #(0.2 * core_period);
+    if (taken)
+      void'(payload_queue.pop_front());
+    if (payload_queue.size() != 0 && !payload_stop && chance(payload_percent)) begin
+      payload_valid = 1'b1;
+      payload_data = payload_queue[0];
+    end else begin
+      payload_valid = 1'b0;
+      payload_data = {random64(), random64()};
+    end
+  end
+
+  // FEC sink
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_PERIODIC, READY_NEVER} ready_mode_t;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 50;
+  int ready_period = 7;
+  int ready_phase = 0;
+
+  always @(posedge clk_core) begin : fec_sink
+    #(0.2 * core_period);
+    case (ready_mode)
+      READY_ALWAYS: fec_ready = 1'b1;
+      READY_RANDOM: fec_ready = chance(ready_percent);
+      READY_PERIODIC: begin
+        ready_phase = (ready_phase + 1) % ready_period;
+        fec_ready = ready_phase == 0;
+      end
+      default: fec_ready = 1'b0;
+    endcase
+  end
+
+  // Scoreboard
+  typedef struct {
+    logic [127:0] beat;
+    logic [47:0] first;
+    logic [47:0] second;
+    longint number;
+    longint complete_cycle;
+    bit bad;
+  } pair_t;
+
+  pair_t expected [$];
+  logic [255:0] stream_bits = '0;
+  int stream_count = 0;
+  longint pairs_taken = 0;
+  longint beats_seen = 0;
+  longint words_taken = 0;
+  longint last_complete_cycle = 0;
+  bit bad_expected = 1'b0;
+
+  // Beat timing, for the steady-state figures
+  bit measuring = 1'b0;
+  longint measured_beats = 0;
+  longint first_beat_cycle = 0;
+  longint last_beat_cycle = 0;
+  realtime first_beat_time = 0.0;
+  realtime last_beat_time = 0.0;
+  longint gaps = 0;
+  longint first_gap_cycle = -1;
+  longint latency_min = 0;
+  longint latency_max = 0;
+
+  function automatic void accept_word(input logic [127:0] word);
+    pair_t pair;
+    words_taken++;
+    stream_bits = stream_bits | (256'(word) << stream_count);
+    stream_count += 128;
+    while (stream_count >= 96) begin
+      pair.first = stream_bits[47:0];
+      pair.second = stream_bits[95:48];
+      pair.beat = {shape(pair.second), shape(pair.first)};
+      pair.bad = ({1'b0, pair.first} >= total_shadow) || ({1'b0, pair.second} >= total_shadow);
+      pair.number = pairs_taken;
+      // The gearbox sends at most one pair per cycle, so a pair counts as complete no earlier than
+      // one cycle after the one before it.
+      pair.complete_cycle = (core_cycle > last_complete_cycle + 1) ? core_cycle : last_complete_cycle + 1;
+      last_complete_cycle = pair.complete_cycle;
+      pairs_taken++;
+      expected.push_back(pair);
+      stream_bits = stream_bits >> 96;
+      stream_count -= 96;
+    end
+  endfunction
+
+  function automatic void check_beat(input logic [127:0] beat);
+    pair_t pair;
+    longint latency;
+    if (expected.size() == 0) begin
+      fail($sformatf("fec beat 0x%032h with no pair outstanding (a repeated or invented block)", beat));
+      return;
+    end
+    pair = expected.pop_front();
+    beats_seen++;
+    if (beat !== pair.beat)
+      fail($sformatf("pair %0d (indices 0x%012h, 0x%012h): fec_data 0x%032h, expected 0x%032h",
+                     pair.number, pair.first, pair.second, beat, pair.beat));
+    if (pair.bad)
+      bad_expected = 1'b1;
+    if (measuring) begin
+      latency = core_cycle - pair.complete_cycle;
+      if (measured_beats == 0) begin
+        first_beat_cycle = core_cycle;
+        first_beat_time = $realtime;
+        latency_min = latency;
+        latency_max = latency;
+      end else begin
+        if (core_cycle != last_beat_cycle + 1) begin
+          gaps++;
+          if (first_gap_cycle < 0)
+            first_gap_cycle = core_cycle;
+        end
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+      last_beat_cycle = core_cycle;
+      last_beat_time = $realtime;
+      measured_beats++;
+    end
+  endfunction
+
+  // Core-side monitor
+  bit judge_core = 1'b0;
+  bit judge_fabric = 1'b0;
+  bit beat_held = 1'b0;
+  logic [127:0] held_beat = '0;
+  int core_release_edges = 0;
+  bit ready_since_release = 1'b0;
+  bit check_ready_rise = 1'b0;
+  longint core_resets = 0;
+
+  // ENABLE as the bench has set it, and the time it was last cleared
+  bit enable_state = 1'b0;
+  realtime enable_cleared_time = 0.0;
+
+  always @(posedge clk_core) begin : core_monitor
+    bit taken;
+    core_cycle++;
+    core_edge_time = $realtime;
+    if (judge_core) begin
+      if (!rst_core_n) begin
+        if (payload_ready !== 1'b0)
+          fail("payload_ready is not 0 at a clk_core edge while rst_core_n is low");
+        if (fec_valid !== 1'b0)
+          fail("fec_valid is not 0 at a clk_core edge while rst_core_n is low");
+        core_release_edges = 0;
+        ready_since_release = 1'b0;
+      end else begin
+        core_release_edges++;
+        if ($isunknown(payload_ready) || $isunknown(fec_valid))
+          fail($sformatf("payload_ready %b or fec_valid %b unknown out of reset", payload_ready, fec_valid));
+        if (core_release_edges <= READY_LOW_EDGES && payload_ready === 1'b1)
+          fail($sformatf("payload_ready is 1 at edge %0d after rst_core_n rose", core_release_edges));
+        if (payload_ready === 1'b1)
+          ready_since_release = 1'b1;
+        if (check_ready_rise && core_release_edges == READY_RISE_EDGE + 1) begin
+          check_ready_rise = 1'b0;
+          if (!ready_since_release && enable_state)
+            fail($sformatf("payload_ready did not rise by edge %0d after rst_core_n rose with ENABLE at 1",
+                           READY_RISE_EDGE));
+        end
+
+        if (beat_held && (fec_valid !== 1'b1 || fec_data !== held_beat))
+          fail($sformatf("fec_valid fell or fec_data changed before the beat was taken (held 0x%032h)", held_beat));
+
+        taken = payload_valid && payload_ready === 1'b1;
+        if (taken && !enable_state && $realtime - enable_cleared_time > ENABLE_STOP_CORE_CYCLES * core_period)
+          fail("payload word taken while ENABLE is 0");
+        if (taken)
+          accept_word(payload_data);
+        if (fec_valid === 1'b1 && fec_ready)
+          check_beat(fec_data);
+        beat_held = fec_valid === 1'b1 && !fec_ready;
+        held_beat = fec_data;
+      end
+    end
+  end
+
+  // Core reset at the pins
+  // Both pins must fall with the reset, before the next edge, and every pair in flight is lost.
+  realtime core_reset_time = 0.0;
+
+  always @(negedge rst_core_n) begin : core_reset_seen
+    core_reset_time = $realtime;
+    if (judge_core) begin
+      core_resets++;
+      expected.delete();
+      stream_bits = '0;
+      stream_count = 0;
+      beat_held = 1'b0;
+      bad_expected = 1'b0;
+      last_complete_cycle = core_cycle;
+      #0.001;
+      if (payload_ready !== 1'b0 || fec_valid !== 1'b0)
+        fail($sformatf("payload_ready %b and fec_valid %b did not fall with rst_core_n", payload_ready, fec_valid));
+    end
+  end
+
+  always @(posedge rst_core_n) begin : core_release_seen
+    check_ready_rise = enable_state;
+  end
+
+  // AHB-Lite master
+  // Transfers are pipelined: the next address phase is on the bus during the current data phase.
+  // A second slave on the bus is emulated so that hready can be low in another slave's data phase.
+  typedef struct {
+    logic [11:0] address;
+    logic write;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic select;
+    logic [31:0] wdata;
+    int other_waits;
+    int id;
+  } ahb_request_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int waits;
+    realtime end_time;
+    longint end_cycle;
+  } ahb_response_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_response_t ahb_done [int];
+  int ahb_ids = 0;
+  bit ahb_release_access = 1'b0;
+  int ahb_wait_limit = TABLE_ACCESS_CYCLES - 1;
+
+  ahb_request_t address_phase;
+  ahb_request_t data_phase;
+  bit address_busy = 1'b0;
+  bit data_busy = 1'b0;
+  int data_waits = 0;
+  bit error_started = 1'b0;
+  bit other_owns = 1'b0;
+  logic other_ready = 1'b1;
+  int other_count = 0;
+  int fabric_reset_edges = 0;
+
+  assign hready = other_owns ? other_ready : hreadyout;
+
+  function automatic void ahb_drive();
+    if (address_busy && rst_fabric_n) begin
+      hsel = address_phase.select;
+      haddr = address_phase.address;
+      htrans = address_phase.trans;
+      hwrite = address_phase.write;
+      hsize = address_phase.size;
+    end else begin
+      hsel = 1'(random_below(2));
+      haddr = 12'(random64());
+      htrans = IDLE;
+      hwrite = 1'(random_below(2));
+      hsize = 3'(random_below(8));
+    end
+    hburst = 3'(random_below(8));
+    hprot = 4'(random_below(16));
+    hwdata = (data_busy && data_phase.write) ? data_phase.wdata : 32'(random64());
+    other_owns = data_busy && !data_phase.select && data_phase.trans[1];
+    other_ready = !other_owns || other_count >= data_phase.other_waits;
+  endfunction
+
+  function automatic void ahb_abort(input ahb_request_t request);
+    ahb_response_t response;
+    response.rdata = 'x;
+    response.error = 1'b1;
+    response.aborted = 1'b1;
+    response.waits = 0;
+    response.end_time = $realtime;
+    response.end_cycle = fabric_cycle;
+    ahb_done[request.id] = response;
+  endfunction
+
+  always @(posedge clk_fabric) begin : ahb_master
+    logic ready_now;
+    logic readyout_now;
+    logic resp_now;
+    logic [31:0] rdata_now;
+    bit ours;
+    ahb_response_t response;
+    ready_now = hready;
+    readyout_now = hreadyout;
+    resp_now = hresp;
+    rdata_now = hrdata;
+    fabric_cycle++;
+    fabric_edge_time = $realtime;
+    if (judge_fabric && !rst_fabric_n) begin
+      fabric_reset_edges++;
+      if (fabric_reset_edges >= 2 && (readyout_now !== 1'b1 || resp_now !== 1'b0))
+        fail($sformatf("hreadyout %b and hresp %b while rst_fabric_n is low, must be 1 and 0", readyout_now, resp_now));
+    end else if (judge_fabric) begin
+      ours = data_busy && data_phase.select && data_phase.trans[1];
+      if ($isunknown(readyout_now) || $isunknown(resp_now))
+        fail($sformatf("hreadyout %b or hresp %b unknown", readyout_now, resp_now));
+      if (error_started) begin
+        if (readyout_now !== 1'b1 || resp_now !== 1'b1)
+          fail("ERROR response without its second cycle (hreadyout 1, hresp 1)");
+      end else if (resp_now === 1'b1 && readyout_now === 1'b1) begin
+        fail("hresp 1 with hreadyout 1 outside the second cycle of an ERROR");
+      end
+      if (!ours && (readyout_now !== 1'b1 || resp_now !== 1'b0))
+        fail($sformatf("hreadyout %b, hresp %b with no data phase of this slave", readyout_now, resp_now));
+      error_started = ours && resp_now === 1'b1 && readyout_now === 1'b0;
+
+      if (ready_now === 1'b1) begin
+        if (data_busy) begin
+          response.rdata = rdata_now;
+          response.error = ours ? resp_now : 1'b0;
+          response.aborted = 1'b0;
+          response.waits = data_waits;
+          response.end_time = $realtime;
+          response.end_cycle = fabric_cycle;
+          ahb_done[data_phase.id] = response;
+        end
+        data_busy = address_busy;
+        data_phase = address_phase;
+        address_busy = 1'b0;
+        data_waits = 0;
+        other_count = 0;
+      end else begin
+        if (data_busy)
+          data_waits++;
+        if (other_owns)
+          other_count++;
+        if (data_waits > 64) begin
+          fail($sformatf("data phase of 0x%03h stretched beyond 64 cycles", data_phase.address));
+          $finish;
+        end
+      end
+    end
+    #(0.2 * fabric_period);
+    if (rst_fabric_n && !address_busy && ahb_queue.size() != 0) begin
+      address_phase = ahb_queue.pop_front();
+      address_busy = 1'b1;
+    end
+    ahb_drive();
+  end
+
+  // The master drives IDLE in reset, so every transfer under way or queued is abandoned.
+  always @(negedge rst_fabric_n) begin : ahb_reset
+    fabric_reset_edges = 0;
+    if (address_busy)
+      ahb_abort(address_phase);
+    if (data_busy)
+      ahb_abort(data_phase);
+    foreach (ahb_queue[i])
+      ahb_abort(ahb_queue[i]);
+    ahb_queue.delete();
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    error_started = 1'b0;
+    data_waits = 0;
+    ahb_drive();
+  end
+
+  // With ahb_release_access set, the first queued transfer goes on the bus as the reset rises, so
+  // its address phase is sampled at the first edge after the release.
+  always @(posedge rst_fabric_n) begin : ahb_release
+    if (ahb_release_access && ahb_queue.size() != 0) begin
+      address_phase = ahb_queue.pop_front();
+      address_busy = 1'b1;
+    end
+    ahb_drive();
+  end
+
+  task automatic ahb_post(input logic [11:0] address, input bit write, input logic [31:0] wdata, output int id,
+                          input logic [2:0] size = 3'd2, input logic [1:0] trans = NONSEQ,
+                          input bit select = 1'b1, input int other_waits = 0);
+    ahb_request_t request;
+    request.address = address;
+    request.write = write;
+    request.size = size;
+    request.trans = trans;
+    request.select = select;
+    request.wdata = wdata;
+    request.other_waits = other_waits;
+    request.id = ahb_ids;
+    id = ahb_ids;
+    ahb_ids++;
+    ahb_queue.push_back(request);
+  endtask
+
+  task automatic ahb_wait(input int id, output ahb_response_t response);
+    int cycles;
+    cycles = 0;
+    while (!ahb_done.exists(id)) begin
+      @(posedge clk_fabric);
+      cycles++;
+      if (cycles > 100000) begin
+        fail("AHB transfer never finished");
+        $finish;
+      end
+    end
+    response = ahb_done[id];
+    ahb_done.delete(id);
+  endtask
+
+  task automatic ahb_access(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                            output ahb_response_t response, input logic [2:0] size = 3'd2);
+    int id;
+    ahb_post(address, write, wdata, id, size);
+    ahb_wait(id, response);
+  endtask
+
+  // Idle bus cycles, as IDLE transfers of the master
+  task automatic ahb_post_idle(input int cycles);
+    int id;
+    for (int i = 0; i < cycles; i++)
+      ahb_post(12'h000, 1'b0, '0, id, 3'd2, IDLE, 1'b0);
+  endtask
+
+  function automatic string describe(input ahb_response_t response);
+    if (response.aborted)
+      return "abandoned by the fabric reset";
+    return $sformatf("%s after %0d wait states", response.error ? "ERROR" : "OKAY", response.waits);
+  endfunction
+
+  // Expected responses
+  function automatic void expect_register(input ahb_response_t response, input string what);
+    if (response.aborted || response.error || response.waits != 0)
+      fail($sformatf("%s: %s, expected OKAY with no wait state", what, describe(response)));
+  endfunction
+
+  function automatic void expect_table_okay(input ahb_response_t response, input string what);
+    if (response.aborted || response.error || response.waits < 1 || response.waits > ahb_wait_limit)
+      fail($sformatf("%s: %s, expected OKAY after 1 to %0d wait states", what, describe(response), ahb_wait_limit));
+  endfunction
+
+  function automatic void expect_error(input ahb_response_t response, input string what);
+    if (response.aborted || !response.error || response.waits != 1)
+      fail($sformatf("%s: %s, expected a two-cycle ERROR", what, describe(response)));
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_response_t response;
+    ahb_access(address, 1'b1, data, response);
+    expect_register(response, $sformatf("write of 0x%08h to 0x%03h", data, address));
+    if (address == CTRL)
+      note_ctrl_write(data, response.end_time);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_response_t response;
+    ahb_access(address, 1'b0, '0, response);
+    expect_register(response, $sformatf("read of 0x%03h", address));
+    data = response.rdata;
+    if ($isunknown(data))
+      fail($sformatf("read of 0x%03h returned 0x%08h", address, data));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  // ENABLE is tracked from every CTRL write that the bench makes
+  realtime guard_end_time = 0.0;
+
+  function automatic void note_ctrl_write(input logic [31:0] data, input realtime end_time);
+    if (enable_state && !data[0])
+      enable_cleared_time = end_time;
+    enable_state = data[0];
+    guard_end_time = end_time + GUARD_CYCLES * fabric_period;
+  endfunction
+
+  task automatic set_ctrl(input logic [31:0] data);
+    reg_write(CTRL, data);
+  endtask
+
+  // Transfers posted ahead and checked once they have finished
+  typedef enum int {EXPECT_REGISTER, EXPECT_TABLE} expect_kind_t;
+
+  typedef struct {
+    int id;
+    expect_kind_t kind;
+    string what;
+  } check_t;
+
+  check_t checks [$];
+
+  function automatic void add_check(input int id, input expect_kind_t kind, input string what);
+    check_t check;
+    check.id = id;
+    check.kind = kind;
+    check.what = what;
+    checks.push_back(check);
+  endfunction
+
+  task automatic post_checked(input logic [11:0] address, input bit write, input logic [31:0] wdata,
+                              input expect_kind_t kind, input string what, output int id);
+    ahb_post(address, write, wdata, id);
+    add_check(id, kind, what);
+  endtask
+
+  task automatic settle_checks();
+    check_t check;
+    ahb_response_t response;
+    while (checks.size() != 0) begin
+      check = checks.pop_front();
+      ahb_wait(check.id, response);
+      if (check.kind == EXPECT_REGISTER)
+        expect_register(response, check.what);
+      else
+        expect_table_okay(response, check.what);
+    end
+  endtask
+
+  // Table accesses
+  // The write holding register of TABLE_DATA_LO keeps its value, so equal low halves are written once.
+  logic [31:0] last_low = 'x;
+
+  task automatic post_table_write(input logic [9:0] address, input logic [63:0] word, output int id);
+    int register_id;
+    post_checked(TABLE_ADDR, 1'b1, {22'd0, address}, EXPECT_REGISTER, "write of TABLE_ADDR", register_id);
+    if (word[31:0] !== last_low)
+      post_checked(TABLE_DATA_LO, 1'b1, word[31:0], EXPECT_REGISTER, "write of TABLE_DATA_LO", register_id);
+    last_low = word[31:0];
+    ahb_post(TABLE_DATA_HI, 1'b1, word[63:32], id);
+  endtask
+
+  task automatic table_write(input logic [9:0] address, input logic [63:0] word, output ahb_response_t response);
+    int id;
+    post_table_write(address, word, id);
+    settle_checks();
+    ahb_wait(id, response);
+    if (!response.error && !response.aborted)
+      shadow[address] = word;
+  endtask
+
+  task automatic table_read(input int partition, input logic [9:0] address, output logic [63:0] word,
+                            output ahb_response_t response);
+    int register_id;
+    int low_id;
+    int high_id;
+    ahb_response_t high_response;
+    post_checked(TABLE_ADDR, 1'b1, {13'd0, 3'(partition), 6'd0, address}, EXPECT_REGISTER,
+                 "write of TABLE_ADDR", register_id);
+    ahb_post(TABLE_DATA_LO, 1'b0, '0, low_id);
+    ahb_post(TABLE_DATA_HI, 1'b0, '0, high_id);
+    settle_checks();
+    ahb_wait(low_id, response);
+    ahb_wait(high_id, high_response);
+    expect_register(high_response, "read of TABLE_DATA_HI");
+    word = {high_response.rdata, response.rdata};
+  endtask
+
+  task automatic check_table_word(input int partition, input logic [9:0] address, input logic [63:0] value,
+                                  input string what);
+    logic [63:0] word;
+    ahb_response_t response;
+    table_read(partition, address, word, response);
+    expect_table_okay(response, $sformatf("%s: table read of 0x%03h from partition %0d", what, address, partition));
+    if (!response.error && word !== value)
+      fail($sformatf("%s: partition %0d word 0x%03h reads 0x%016h, expected 0x%016h", what, partition, address,
+                     word, value));
+  endtask
+
+  // Wait until STATUS shows the table ready and the core out of reset
+  task automatic wait_table_ready(input string what, input int limit = 400);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+      if (polls > limit) begin
+        fail($sformatf("%s: TABLE_READY still 0 (STATUS 0x%08h)", what, status));
+        return;
+      end
+    end while (status[1:0] !== 2'b01);
+    if (expected.size() != 0)
+      fail($sformatf("%s: TABLE_READY read 1 with %0d pairs still to leave", what, expected.size()));
+  endtask
+
+  // Load every table word and TOTAL, as the loader does
+  task automatic load_table();
+    int id;
+    wait_table_ready("table load");
+    post_checked(TOTAL_LO, 1'b1, total_file[0][31:0], EXPECT_REGISTER, "write of TOTAL_LO", id);
+    post_checked(TOTAL_HI, 1'b1, {15'd0, total_file[0][48:32]}, EXPECT_TABLE, "write of TOTAL_HI", id);
+    for (int address = 0; address < TABLE_WORDS; address++) begin
+      post_table_write(10'(address), table_file[address], id);
+      add_check(id, EXPECT_TABLE, $sformatf("table write of word 0x%03h", address));
+    end
+    settle_checks();
+    foreach (table_file[address])
+      shadow[address] = table_file[address];
+    total_shadow = total_file[0];
+    note($sformatf("table E = %0d and TOTAL loaded", case_bound));
+  endtask
+
+  // Traffic
+  task automatic send_random(input int count, input bit from_vectors = 1'b0);
+    for (int i = 0; i < count; i++) begin
+      if (from_vectors)
+        send_index(vector_file[random_below(vector_count)][47:0]);
+      else
+        send_index(48'(random64()));
+    end
+  endtask
+
+  // Wait until every word is taken and every pair has left
+  task automatic drain(input string what, input int limit = 20000);
+    int cycles;
+    int quiet;
+    cycles = 0;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      cycles++;
+      if (payload_queue.size() == 0 && expected.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycles > limit) begin
+        fail($sformatf("%s: %0d words not taken and %0d pairs not out after %0d cycles", what,
+                       payload_queue.size(), expected.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the pairs already complete have left, leaving the payload queue alone
+  task automatic drain_pairs(input string what, input int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (expected.size() != 0) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("%s: %0d pairs not out after %0d cycles", what, expected.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
+  // Resets
+  // Each reset is asserted at its offset from now and held for its length, and the task returns
+  // when both are released.
+  task automatic drive_resets(input real core_at, input real core_hold, input real fabric_at, input real fabric_hold);
+    fork
+      begin
+        if (core_hold > 0.0) begin
+          #(core_at);
+          rst_core_n = 1'b0;
+          #(core_hold);
+          rst_core_n = 1'b1;
+        end
+      end
+      begin
+        if (fabric_hold > 0.0) begin
+          #(fabric_at);
+          rst_fabric_n = 1'b0;
+          #(fabric_hold);
+          rst_fabric_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // Bring the design up from the start with both resets at their minimum length
+  task automatic power_up(input real fabric_lag = 0.0);
+    #0.5;
+    judge_core = 1'b1;
+    judge_fabric = 1'b1;
+    drive_resets(0.0, reset_length, fabric_lag, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("power-up");
+    reg_expect(CTRL, 32'h0, "CTRL after reset");
+  endtask
+
+  // End of the run
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0) begin
+      $display("test %s: %0d pairs checked, %0d core resets", test_name, beats_seen, core_resets);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  // Tests
+
+  initial begin : main
+    wait (settings_ready);
+    case (test_name)
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
