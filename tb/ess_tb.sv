@@ -1084,9 +1084,55 @@ module ess_tb;
 
   // Tests
 
+  // Sustained workload: every reference vector back to back, with no backpressure
+  task automatic run_workload();
+    real amplitudes_per_ns;
+    int partition;
+    int address;
+    read_case(280);
+    power_up();
+    load_table();
+
+    for (int i = 0; i < 16; i++) begin
+      partition = i % 8;
+      address = (i * 389 + 7) % TABLE_WORDS;
+      check_table_word(partition, 10'(address), table_file[address], "read-back after the load");
+    end
+
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    for (int i = 0; i < vector_count; i++)
+      send_index(vector_file[i][47:0]);
+    measuring = 1'b1;
+    set_ctrl(ENABLE);
+    drain("workload");
+    measuring = 1'b0;
+
+    if (measured_beats != vector_count / 2)
+      fail($sformatf("%0d beats measured, expected %0d", measured_beats, vector_count / 2));
+    if (gaps != 0)
+      fail($sformatf("%0d bubbles on fec_valid in steady state, the first at cycle %0d", gaps, first_gap_cycle));
+    set_ctrl(32'h0);
+    wait_table_ready("end of the workload");
+    reg_expect(STATUS, TABLE_READY, "STATUS after the workload");
+
+    amplitudes_per_ns = 64.0 * real'(measured_beats - 1) / (last_beat_time - first_beat_time);
+    note($sformatf("%0d beats in %0d cycles, payload-to-fec latency %0d to %0d cycles",
+                   measured_beats, last_beat_cycle - first_beat_cycle + 1, latency_min, latency_max));
+    $display("FIGURE amplitudes_per_ns %0.3f", amplitudes_per_ns);
+    $display("FIGURE latency_cycles_min %0d", latency_min);
+    $display("FIGURE latency_cycles_max %0d", latency_max);
+    $display("FIGURE workload_start_ns %0.3f", first_beat_time);
+    $display("FIGURE workload_end_ns %0.3f", last_beat_time);
+    if (amplitudes_per_ns < 57.6)
+      fail($sformatf("%0.3f amplitudes per ns in steady state, below 57.6", amplitudes_per_ns));
+  endtask
+
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
+      "workload": run_workload();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
