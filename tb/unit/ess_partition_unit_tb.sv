@@ -263,8 +263,8 @@ module ess_partition_unit_tb;
     if (!next_runs)
       return;
 
-    // Table accesses come alone. Writes are taken in reset too, reads are not.
-    if (table_ops.size() != 0 && (table_ops[0].write || !(mirror_reset || reset_request))) begin
+    // Table accesses come alone, also in reset, where the port still takes writes but drops reads
+    if (table_ops.size() != 0) begin
       table_write = table_ops[0].write;
       table_read = !table_ops[0].write;
       table_address = table_ops[0].address;
@@ -293,6 +293,9 @@ module ess_partition_unit_tb;
     reset_edge = mirror_reset;
     mirror_hold = mirror_reset ? 1'b0 : result_hold;
     mirror_reset = !rst_core_n;
+
+    if (scan_out !== 4'd0)
+      fail("scan_out is not 0");
 
     if (!edge_ran) begin
       check_frozen();
@@ -382,21 +385,26 @@ module ess_partition_unit_tb;
     reset_request = 0;
   endtask
 
-  // Table writes in the cycle the reset asserts and during it must land; read back at once
+  // Table writes during the reset must land. Reads around the assertion and the release
+  // are dropped or served as the port registers allow.
   task automatic reset_with_table_writes();
     logic [9:0] first_address;
     logic [9:0] second_address;
 
     first_address = 10'($urandom_range(WORDS / 2 - 1));
     second_address = 10'(WORDS / 2 + $urandom_range(WORDS / 2 - 1));
-    table_ops.push_back(table_op_t'{write: 1'b1, address: first_address, data: ~table_words[first_address]});
+    table_ops.push_back(table_op_t'{write: 1'b0, address: second_address, data: 64'd0});
+    table_ops.push_back(table_op_t'{write: 1'b0, address: first_address, data: 64'd0});
+    run_cycles(1);
     reset_request = 1;
+    table_ops.push_back(table_op_t'{write: 1'b1, address: first_address, data: ~table_words[first_address]});
     step();
     table_ops.push_back(table_op_t'{write: 1'b1, address: second_address, data: ~table_words[second_address]});
-    run_cycles(RESET_CYCLES - 1);
+    run_cycles(RESET_CYCLES - 4);
+    for (int number = 0; number < 6; number++)
+      table_ops.push_back(table_op_t'{write: 1'b0, address: number[0] ? first_address : second_address, data: 64'd0});
+    run_cycles(3);
     reset_request = 0;
-    table_ops.push_back(table_op_t'{write: 1'b0, address: first_address, data: 64'd0});
-    table_ops.push_back(table_op_t'{write: 1'b0, address: second_address, data: 64'd0});
     wait_for_tables();
     if (memory_model[first_address] !== ~table_words[first_address] || memory_model[second_address] !== ~table_words[second_address])
       fail("a table write around the reset was not driven");
