@@ -1,0 +1,156 @@
+// Dispatcher at the spine centre. Pair m goes to row m mod 4, its first index to the west
+// partition and its second to the east one, in one cycle and only when both hold a credit
+// and the hold is low. Each partition has four credits, and a credit_return pulse gives one
+// back when it is counted, in the cycle whose starting edge the partition sampled the hold
+// low. Every dispatched index is compared with TOTAL over the next two cycles for the
+// sticky bad-index bit.
+module ess_dispatcher (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            pair_valid,
+  input  logic [95:0]     pair_data,
+  output logic            pair_pop,
+  input  logic            hold,
+  input  logic            hold_next,
+  output logic [7:0]      dispatch_valid,
+  output logic [47:0]     dispatch_index_west,
+  output logic [47:0]     dispatch_index_east,
+  input  logic [7:0]      credit_return,
+  input  logic            total_load,
+  input  logic [48:0]     total_value,
+  input  logic            clear_bad,
+  output logic            bad_index,
+  output logic            idle
+);
+
+  logic [1:0]      row_q;
+  logic [7:0][2:0] credit_q;
+  logic            allowed_q;
+  logic [7:0]      returned_q;
+  logic            hold_delayed_q;
+  logic [7:0]      dispatch_valid_q;
+  logic [47:0]     index_west_q;
+  logic [47:0]     index_east_q;
+
+  // Dispatch decision. Whether the next row may take a pair is registered a cycle ahead, so
+  // the pop that steers the gearbox and the payload buffer comes straight from registers.
+  logic [7:0] take;
+
+  assign pair_pop = pair_valid & allowed_q;
+
+  always_comb begin
+    for (int partition = 0; partition < 8; partition++)
+      take[partition] = pair_pop && row_q == 2'(partition / 2);
+  end
+
+  logic [1:0] row_next;
+
+  assign row_next = row_q + 2'(pair_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_q <= 2'd0;
+    else
+      row_q <= row_next;
+  end
+
+  // Credit returns, counted only where the partition's clock ran
+  always_ff @(posedge clk) begin
+    hold_delayed_q <= hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      returned_q <= 8'd0;
+    else
+      returned_q <= credit_return & {8{!hold_delayed_q}};
+  end
+
+  // Credits
+  logic [7:0][2:0] credit_next;
+
+  always_comb begin
+    for (int partition = 0; partition < 8; partition++)
+      credit_next[partition] = credit_q[partition] - 3'(take[partition]) + 3'(returned_q[partition]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      credit_q <= {8{3'd4}};
+    else
+      credit_q <= credit_next;
+  end
+
+  // Next row holds credits on both sides and the hold stays low
+  always_ff @(posedge clk) begin
+    if (reset)
+      allowed_q <= 1'b1;
+    else
+      allowed_q <= !hold_next && credit_next[2 * row_next] != 3'd0 && credit_next[2 * row_next + 1] != 3'd0;
+  end
+
+  // Dispatch registers; the nets to the partitions' port registers are not registered again
+  always_ff @(posedge clk) begin
+    if (reset)
+      dispatch_valid_q <= 8'd0;
+    else
+      dispatch_valid_q <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_pop) begin
+      index_west_q <= pair_data[47:0];
+      index_east_q <= pair_data[95:48];
+    end
+  end
+
+  assign dispatch_valid = dispatch_valid_q;
+  assign dispatch_index_west = index_west_q;
+  assign dispatch_index_east = index_east_q;
+
+  // TOTAL compare and sticky bad-index bit
+  logic [48:0] total_q;
+  logic        dispatched_q;
+  logic        over_west_q;
+  logic        over_east_q;
+  logic        bad_q;
+
+  always_ff @(posedge clk) begin
+    if (total_load)
+      total_q <= total_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      dispatched_q <= 1'b0;
+    else
+      dispatched_q <= |dispatch_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    over_west_q <= {1'b0, index_west_q} >= total_q;
+    over_east_q <= {1'b0, index_east_q} >= total_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_bad)
+      bad_q <= 1'b0;
+    else if (dispatched_q && (over_west_q || over_east_q))
+      bad_q <= 1'b1;
+  end
+
+  assign bad_index = bad_q;
+
+  // Empty with every credit home
+  always_comb begin
+    idle = dispatch_valid_q == 8'd0 && !dispatched_q && returned_q == 8'd0;
+    for (int partition = 0; partition < 8; partition++)
+      idle = idle && credit_q[partition] == 3'd4;
+  end
+
+  for (genvar partition = 0; partition < 8; partition++) begin : g_check
+    credit_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_q[partition] <= 3'd4);
+    dispatch_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take[partition] && credit_q[partition] == 3'd0));
+  end
+
+endmodule
