@@ -1,0 +1,18 @@
+# Tools of the flow. The Makefile uses only the variables and calls defined here, so a
+# change of tools stays in this folder.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 8
+
+# Synthesis of one level: $(call synthesize,TOP,SDC,OUT_DIR) writes OUT_DIR/TOP.v and its reports
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+
+# One layout script in a batch session
+layout_run = $(PNR) -exit
+
+# Steps that this tool takes in its own words
+FLOW_HOOKS := tools/hooks
