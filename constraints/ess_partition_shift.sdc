@@ -1,0 +1,34 @@
+# ess_partition, scan shift mode (ps, fF)
+
+# Shift clock on the core clock port
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 300 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+
+# Shift: every scan flop loads its scan input, and the clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+
+# Boundary: the spine's drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Ports: 3 ns of the 10 ns shift period outside, as for the top's own ports
+set inputs [get_ports {rst_core_n dispatch_valid dispatch_index[*] result_hold table_write table_read table_address[*] table_write_data[*] scan_in[*] test_mode}]
+set outputs [get_ports {credit_return result_valid result_data[*] table_read_valid table_read_data[*] status_idle scan_out[*]}]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
