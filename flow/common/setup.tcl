@@ -1,0 +1,93 @@
+# Libraries, corners and parasitics shared by every layout stage
+
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+set_thread_count $::env(THREADS)
+
+# Threshold flavours: LVT as the base, SLVT where timing needs it
+set vt_list {L SL}
+set vt_names {L LVT SL SLVT R RVT}
+set sram_masters {fakeram7_128x64}
+
+proc library_files {vt corner} {
+  global platform_dir vt_names
+  set flavour [dict get $vt_names $vt]
+  lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]
+}
+
+# Setup at SS with OCV, hold at SS and FF. The SRAM has one typical view, read into both.
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach vt $vt_list {
+    foreach file [library_files $vt $process] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+proc read_physical_libraries {} {
+  global platform_dir vt_list sram_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# Cells kept out of layout, as out of synthesis: narrow cells with poor pin access, the
+# flop without a scan twin, the slow full adder, and latches and falling-edge or
+# asynchronous flops, which the design has none of
+set dont_use_cells {FAx1_* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL*}
+
+# Floorplan figures that several stages use
+set sram_halo 1.08
+
+proc apply_layout_settings {} {
+  global platform_dir dont_use_cells
+  set_dont_use $dont_use_cells
+  source $platform_dir/setRC.tcl
+  # The tree is routed on M5, with under half the resistance of the kit's clock wire figure.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M6 -clock M4-M6
+}
+
+# Stage databases
+proc open_stage {stage} {
+  global results_dir
+  read_db $results_dir/$stage.odb
+  read_constraints
+  apply_layout_settings
+}
+
+# Each stage also leaves a DEF, which the open tools read in place of the database.
+proc save_stage {stage} {
+  global results_dir
+  write_db $results_dir/$stage.odb
+  write_def $results_dir/$stage.def
+}
+
+# Flow constraints: the functional set with scan_en left free, so that repair also sees
+# the shift paths, which sign-off times in the shift mode. scan_en changes only between
+# shift and capture, so here it gets a whole cycle to reach every flop.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk_core [get_ports scan_en]
+}
+
+source $::env(FLOW_DIR)/common/reports.tcl
+
+# Hooks of the tool in use, if it has one for this step; they see the caller's variables
+proc flow_hook {name} {
+  set hook $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    uplevel 1 [list source $hook]
+  }
+}
