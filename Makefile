@@ -11,12 +11,14 @@ include tools/tools.mk
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help sim model top docs signoff partition partition-synth partition-floorplan \
-        partition-place partition-picture partition-congestion partition-early partition-clean
+        partition-place partition-cts partition-global-route partition-picture partition-congestion partition-early partition-clean
 
 help:
 	@echo "partition-synth      synthesis of ess_partition"
 	@echo "partition-floorplan  outline, SRAMs, grid, pins and scan flops"
 	@echo "partition            placement with stitched scan chains (the same as partition-place)"
+	@echo "partition-cts        clock tree and the repair behind it"
+	@echo "partition-global-route global route and the repair on its wires"
 	@echo "partition-picture    picture of the placed partition"
 	@echo "partition-congestion global route and its overflow on the placed partition"
 	@echo "partition-early      sign-off's early check on the placed partition"
@@ -40,6 +42,8 @@ partition: partition-place
 partition-synth: $(PART_NETLIST)
 partition-floorplan: $(PART_DIR)/4_scan.odb
 partition-place: $(PART_DIR)/7_place.odb
+partition-cts: $(PART_DIR)/8_cts.odb
+partition-global-route: $(PART_DIR)/9_global_route.odb
 
 $(PART_NETLIST): $(RTL) $(PART_SDC) tools/synth.tcl
 	@mkdir -p $(@D) $(PART_LOGS)
@@ -74,9 +78,17 @@ $(PART_DIR)/5_global_place.odb: $(PART_DIR)/4_scan.odb flow/partition/global_pla
 $(PART_DIR)/6_stitch.odb: $(PART_DIR)/5_global_place.odb flow/partition/stitch.tcl $(FLOW_COMMON)
 	$(call part_layout,stitch)
 
-$(PART_DIR)/7_place.odb: $(PART_DIR)/6_stitch.odb flow/partition/place.tcl $(FLOW_COMMON)
+$(PART_DIR)/7_place.odb: $(PART_DIR)/6_stitch.odb flow/partition/place.tcl flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
 	$(call part_layout,place)
-	@cat $(PART_DIR)/reports/7_place.summary.txt
+	@cat $(PART_DIR)/reports/7_place.summary.txt $(PART_DIR)/reports/7_place.pipeline.txt
+
+$(PART_DIR)/8_cts.odb: $(PART_DIR)/7_place.odb flow/partition/cts.tcl flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+	$(call part_layout,cts)
+	@cat $(PART_DIR)/reports/8_cts.summary.txt $(PART_DIR)/reports/8_cts.pipeline.txt
+
+$(PART_DIR)/9_global_route.odb: $(PART_DIR)/8_cts.odb flow/partition/global_route.tcl flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+	$(call part_layout,global_route)
+	@cat $(PART_DIR)/reports/9_global_route.summary.txt $(PART_DIR)/reports/9_global_route.pipeline.txt
 
 partition-congestion: $(PART_DIR)/7_place.odb flow/partition/congestion.tcl
 	$(call part_layout,congestion)

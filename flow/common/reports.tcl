@@ -1,4 +1,5 @@
-# Stage reports: timing at both corners, cell mix, design rules and area
+# Stage reports: timing at both corners on the parasitics in force, cell mix, design rules
+# and area
 proc report_stage {stage} {
   global reports_dir
   set report $reports_dir/$stage

@@ -58,12 +58,17 @@ proc apply_layout_settings {} {
   set_routing_layers -signal M2-M6 -clock M4-M6
 }
 
-# Stage databases
+# Stage databases. Once the tree is built (clock_tree_built set by the stage script), the
+# port budgets count from its mean arrival, so the wires are estimated before the
+# constraints are read.
 proc open_stage {stage} {
   global results_dir
   read_db $results_dir/$stage.odb
-  read_constraints
   apply_layout_settings
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints
 }
 
 # Each stage also leaves a DEF, which the open tools read in place of the database.
@@ -75,11 +80,14 @@ proc save_stage {stage} {
 
 # Flow constraints: the functional set with scan_en left free, so that repair also sees
 # the shift paths, which sign-off times in the shift mode. scan_en changes only between
-# shift and capture, so here it gets a whole cycle to reach every flop.
+# shift and capture, so here it gets a whole cycle from the mean arrival at the flops.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk_core [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 source $::env(FLOW_DIR)/common/reports.tcl

@@ -1,5 +1,6 @@
 # Port buffers, electrical and setup repair, and detailed placement
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/partition/pipeline_paths.tcl
 open_stage 6_stitch
 
 estimate_parasitics -placement
@@ -18,3 +19,4 @@ check_placement -verbose
 
 save_stage 7_place
 report_stage 7_place
+report_pipeline 7_place

@@ -1,0 +1,29 @@
+# Clock tree and the timing repair behind it
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/partition/pipeline_paths.tcl
+open_stage 7_place
+
+# LVT buffers, sharp enough edges at the clock pins for the slew limit of 60 ps at the
+# slow corner, on the layers of the wire estimate
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The clock gates stay the LVT cells of the RTL; the tree below each gate takes its load.
+set_dont_touch [get_cells -hierarchical *u_gate]
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_slew 60
+report_clock_skew -digits 1
+
+# The port budgets follow the tree.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+save_stage 8_cts
+report_stage 8_cts
+report_pipeline 8_cts
