@@ -130,7 +130,7 @@ module ess_table_bridge (
 
   assign read_word = read_word_q;
 
-  acknowledge_rises_on_request: assert property (@(posedge clk) disable iff (reset !== 1'b0) $rose(acknowledge_q) |-> request_seen);
+  acknowledge_after_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) $rose(acknowledge_q) |-> $past(busy_q));
   acknowledge_falls_on_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) $fell(acknowledge_q) |-> !$past(request_seen));
   one_read_answer: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_valid));
 
