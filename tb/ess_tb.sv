@@ -856,7 +856,16 @@ module ess_tb;
     guard_end_time = end_time + GUARD_CYCLES * fabric_period;
   endfunction
 
+  // A fabric reset clears ENABLE
+  function automatic void note_fabric_reset();
+    if (enable_state)
+      enable_cleared_time = $realtime;
+    enable_state = 1'b0;
+  endfunction
+
   task automatic set_ctrl(input logic [31:0] data);
+    if (data[0])
+      enable_state = 1'b1;
     reg_write(CTRL, data);
   endtask
 
@@ -1129,10 +1138,75 @@ module ess_tb;
   endtask
 
 
+  // Backpressure: random, sparse and every-other-cycle fec_ready, with gaps in the payload
+  task automatic run_backpressure();
+    longint taken_before;
+    read_case(280);
+    power_up();
+    load_table();
+    set_ctrl(ENABLE);
+
+    note("fec_ready random at one half, payload offered in 80% of cycles");
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    payload_percent = 80;
+    send_random(8 * 32, 1'b1);
+    send_random(8 * 32);
+    drain("random fec_ready");
+
+    note("fec_ready high one cycle in seven, payload always offered");
+    ready_mode = READY_PERIODIC;
+    ready_period = 7;
+    payload_percent = 100;
+    send_random(8 * 24);
+    drain("one-in-seven fec_ready");
+
+    note("fec_ready high every other cycle");
+    ready_period = 2;
+    send_random(8 * 48);
+    drain("every-other-cycle fec_ready");
+
+    note("fec_ready low for 600 cycles, then high");
+    ready_mode = READY_NEVER;
+    send_random(8 * 48);
+    core_cycles(400);
+    taken_before = words_taken;
+    core_cycles(200);
+    if (words_taken != taken_before)
+      fail($sformatf("%0d payload words taken while every beat waited for fec_ready", words_taken - taken_before));
+    ready_mode = READY_ALWAYS;
+    drain("release after a long stall");
+
+    note("fec_ready and payload gaps changing every few dozen cycles");
+    send_random(8 * 64, 1'b1);
+    while (payload_queue.size() != 0) begin
+      case (random_below(4))
+        0: ready_mode = READY_ALWAYS;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 10 + random_below(81);
+        end
+        2: begin
+          ready_mode = READY_PERIODIC;
+          ready_period = 2 + random_below(7);
+        end
+        default: ready_mode = READY_NEVER;
+      endcase
+      payload_percent = 30 + random_below(71);
+      core_cycles(20 + random_below(60));
+    end
+    ready_mode = READY_ALWAYS;
+    drain("changing patterns");
+
+    set_ctrl(32'h0);
+    wait_table_ready("end of the backpressure run");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
       "workload": run_workload();
+      "backpressure": run_backpressure();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
