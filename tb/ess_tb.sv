@@ -1202,11 +1202,356 @@ module ess_tb;
     wait_table_ready("end of the backpressure run");
   endtask
 
+  // Probe word for the table-write races
+  // Every probe index reaches state probe_address at position 31 with a code other than 0, and
+  // probe_word gives code 0 there, so a probe block read with the wrong word differs in its last code.
+  logic [9:0] probe_address;
+  logic [63:0] probe_word;
+  logic [47:0] probe_indices [$];
+
+  function automatic void choose_probe();
+    int counts [TABLE_WORDS];
+    int best;
+    logic [9:0] address;
+    logic [1:0] code;
+    foreach (counts[i])
+      counts[i] = 0;
+    for (int i = 0; i < vector_count; i++) begin
+      void'(shape_traced(vector_file[i][47:0], address, code));
+      if (code != 2'd0)
+        counts[address]++;
+    end
+    best = 0;
+    foreach (counts[i])
+      if (counts[i] > counts[best])
+        best = i;
+    probe_address = 10'(best);
+    probe_word = {10'd0, 6'd0, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+    probe_indices.delete();
+    for (int i = 0; i < vector_count; i++) begin
+      void'(shape_traced(vector_file[i][47:0], address, code));
+      if (address == probe_address && code != 2'd0)
+        probe_indices.push_back(vector_file[i][47:0]);
+    end
+  endfunction
+
+  function automatic void send_probe(input int count);
+    for (int i = 0; i < count; i++)
+      send_index(probe_indices[random_below(probe_indices.size())]);
+  endfunction
+
+  // Put the probe word back after a table write that landed
+  task automatic restore_probe(input string what);
+    ahb_response_t response;
+    table_write(probe_address, table_file[probe_address], response);
+    expect_table_okay(response, $sformatf("%s: restoring word 0x%03h", what, probe_address));
+  endtask
+
+  // Post a CTRL write whose effect the bench takes in at once
+  task automatic post_ctrl(input logic [31:0] data, output int id);
+    if (data[0])
+      enable_state = 1'b1;
+    ahb_post(CTRL, 1'b1, data, id);
+  endtask
+
+  task automatic finish_ctrl(input int id, input logic [31:0] data);
+    ahb_response_t response;
+    ahb_wait(id, response);
+    expect_register(response, $sformatf("write of 0x%08h to CTRL", data));
+    note_ctrl_write(data, response.end_time);
+  endtask
+
+  // Register map and responses, table read-back, and table writes racing ENABLE
+  task automatic run_ahb();
+    ahb_response_t response;
+    ahb_response_t table_response;
+    logic [63:0] word;
+    logic [31:0] data;
+    logic [9:0] address;
+    logic [11:0] offsets [$];
+    logic [31:0] status;
+    int id;
+    int ctrl_id;
+    int table_id;
+    int reads [$];
+    read_case(280);
+    power_up();
+
+    note("register read-back and reserved bits");
+    reg_write(TOTAL_LO, 32'hFFFF_FFFF);
+    reg_expect(TOTAL_LO, 32'hFFFF_FFFF, "TOTAL_LO");
+    reg_write(TOTAL_LO, 32'h1234_5678);
+    reg_expect(TOTAL_LO, 32'h1234_5678, "TOTAL_LO");
+    reg_write(TABLE_ADDR, 32'hFFFF_FFFF);
+    reg_expect(TABLE_ADDR, 32'h0007_03FF, "TABLE_ADDR reserved bits");
+    reg_write(TABLE_ADDR, 32'h0005_0155);
+    reg_expect(TABLE_ADDR, 32'h0005_0155, "TABLE_ADDR");
+    reg_write(CTRL, 32'hFFFF_FFFC);
+    reg_expect(CTRL, 32'h0, "CTRL reserved bits");
+    reg_write(CTRL, CLEAR_BAD);
+    reg_expect(CTRL, CLEAR_BAD, "CTRL.CLEAR_BAD");
+    reg_write(CTRL, 32'h0);
+    fabric_cycles(GUARD_CYCLES + 4);
+    reg_read(STATUS, status);
+    if (status[31:3] !== '0)
+      fail($sformatf("STATUS reserved bits read 0x%08h", status));
+
+    note("unmapped offsets, unaligned offsets, sizes other than a word and STATUS writes");
+    offsets = '{12'h01C, 12'h020, 12'h024, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'hFFC, 12'h001, 12'h002,
+                12'h003, 12'h006, 12'h009, 12'h00D, 12'h012, 12'h015, 12'h01B};
+    foreach (offsets[i]) begin
+      ahb_access(offsets[i], 1'b1, 32'hFFFF_FFFF, response);
+      expect_error(response, $sformatf("write to offset 0x%03h", offsets[i]));
+      ahb_access(offsets[i], 1'b0, '0, response);
+      expect_error(response, $sformatf("read of offset 0x%03h", offsets[i]));
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_access(CTRL, 1'b1, ENABLE, response, 3'(size));
+      expect_error(response, $sformatf("CTRL write with hsize %0d", size));
+      ahb_access(TOTAL_LO, 1'b1, 32'hDEAD_BEEF, response, 3'(size));
+      expect_error(response, $sformatf("TOTAL_LO write with hsize %0d", size));
+      ahb_access(STATUS, 1'b0, '0, response, 3'(size));
+      expect_error(response, $sformatf("STATUS read with hsize %0d", size));
+    end
+    ahb_access(STATUS, 1'b1, 32'hFFFF_FFFF, response);
+    expect_error(response, "write to STATUS");
+    reg_expect(CTRL, 32'h0, "CTRL after the ERROR responses");
+    reg_expect(TOTAL_LO, 32'h1234_5678, "TOTAL_LO after the ERROR responses");
+    reg_expect(TABLE_ADDR, 32'h0005_0155, "TABLE_ADDR after the ERROR responses");
+
+    note("IDLE and BUSY transfers, hsel low, and wait states of another slave");
+    ahb_post(CTRL, 1'b1, ENABLE, id, 3'd2, IDLE, 1'b1);
+    ahb_wait(id, response);
+    expect_register(response, "IDLE transfer");
+    ahb_post(CTRL, 1'b1, ENABLE, id, 3'd2, BUSY, 1'b1);
+    ahb_wait(id, response);
+    expect_register(response, "BUSY transfer");
+    ahb_post(CTRL, 1'b1, ENABLE, id, 3'd2, NONSEQ, 1'b0);
+    ahb_wait(id, response);
+    expect_register(response, "write with hsel low");
+    ahb_post(TOTAL_LO, 1'b1, 32'h0BAD_0BAD, id, 3'd2, SEQ, 1'b0, 3);
+    ahb_post(TOTAL_LO, 1'b1, 32'hA5A5_5A5A, id, 3'd2, NONSEQ, 1'b1);
+    ahb_wait(id - 1, response);
+    ahb_wait(id, response);
+    expect_register(response, "write behind another slave's wait states");
+    ahb_post(TOTAL_LO, 1'b0, '0, id, 3'd2, NONSEQ, 1'b0, 2);
+    ahb_post(TOTAL_LO, 1'b0, '0, id, 3'd2, SEQ, 1'b1);
+    ahb_wait(id - 1, response);
+    ahb_wait(id, response);
+    expect_register(response, "read behind another slave's wait states");
+    if (response.rdata !== 32'hA5A5_5A5A)
+      fail($sformatf("TOTAL_LO reads 0x%08h after the write behind another slave, expected 0xA5A55A5A", response.rdata));
+    reg_expect(CTRL, 32'h0, "CTRL after IDLE, BUSY and unselected writes");
+
+    note("table load and read-back from every partition and bank");
+    load_table();
+    reg_expect(TOTAL_LO, total_shadow[31:0], "TOTAL_LO after the load");
+    reg_expect(TOTAL_HI, {15'd0, total_shadow[48:32]}, "TOTAL_HI after the load");
+    for (int partition = 0; partition < 8; partition++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        address = {2'(random_below(4)), 3'(bank), 5'(random_below(32))};
+        check_table_word(partition, address, shadow[address], "read-back");
+      end
+    end
+
+    note("table write then a read of the same word, back to back");
+    address = 10'h3E7;
+    word = {10'd0, 54'(random64())};
+    post_table_write(address, word, table_id);
+    post_checked(TABLE_ADDR, 1'b1, {13'd0, 3'd5, 6'd0, address}, EXPECT_REGISTER, "write of TABLE_ADDR", id);
+    ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+    ahb_post(TABLE_DATA_HI, 1'b0, '0, id);
+    ahb_wait(table_id, response);
+    expect_table_okay(response, "table write before a read of the same word");
+    settle_checks();
+    ahb_wait(id - 1, table_response);
+    expect_table_okay(table_response, "table read after a write of the same word");
+    ahb_wait(id, response);
+    expect_register(response, "read of TABLE_DATA_HI");
+    if ({response.rdata, table_response.rdata} !== word)
+      fail($sformatf("word 0x%03h reads 0x%08h%08h right after the write of 0x%016h", address, response.rdata,
+                     table_response.rdata, word));
+    shadow[address] = word;
+    for (int partition = 0; partition < 8; partition++)
+      check_table_word(partition, address, word, "broadcast write");
+    table_write(address, table_file[address], response);
+    expect_table_okay(response, "restoring a word");
+
+    note("table accesses with hsize other than a word");
+    reg_write(TABLE_ADDR, {22'd0, address});
+    ahb_access(TABLE_DATA_HI, 1'b1, 32'hFFFF_FFFF, response, 3'd0);
+    expect_error(response, "TABLE_DATA_HI write with hsize 0");
+    ahb_access(TABLE_DATA_LO, 1'b0, '0, response, 3'd1);
+    expect_error(response, "TABLE_DATA_LO read with hsize 1");
+    ahb_access(TOTAL_HI, 1'b1, 32'h0, response, 3'd3);
+    expect_error(response, "TOTAL_HI write with hsize 3");
+    check_table_word(3, address, shadow[address], "word after a byte write to TABLE_DATA_HI");
+    reg_expect(TOTAL_HI, {15'd0, total_shadow[48:32]}, "TOTAL_HI after a wrong-size write");
+
+    note("guard after a CTRL write: table access after 0 to 12 idle cycles");
+    for (int gap = 0; gap <= 12; gap++) begin
+      post_ctrl(32'h0, ctrl_id);
+      ahb_post_idle(gap);
+      ahb_post(TOTAL_HI, 1'b1, {15'd0, total_shadow[48:32]}, table_id);
+      finish_ctrl(ctrl_id, 32'h0);
+      ahb_wait(table_id, response);
+      if (gap < GUARD_CYCLES)
+        expect_error(response, $sformatf("table access %0d cycles after a CTRL write", gap));
+      else
+        expect_table_okay(response, $sformatf("table access %0d cycles after a CTRL write, core idle", gap));
+    end
+    note("guard after a CTRL write: STATUS read in each cycle");
+    post_ctrl(32'h0, ctrl_id);
+    reads.delete();
+    for (int i = 0; i < 12; i++) begin
+      ahb_post(STATUS, 1'b0, '0, id);
+      reads.push_back(id);
+    end
+    finish_ctrl(ctrl_id, 32'h0);
+    foreach (reads[i]) begin
+      ahb_wait(reads[i], response);
+      expect_register(response, "STATUS read after a CTRL write");
+      if (response.rdata[0] !== (i >= GUARD_CYCLES))
+        fail($sformatf("STATUS.TABLE_READY reads %b %0d cycles after a CTRL write with the core idle",
+                       response.rdata[0], i));
+    end
+
+    note("table accesses while ENABLE is 1");
+    set_ctrl(ENABLE);
+    fabric_cycles(GUARD_CYCLES + 8);
+    reg_read(STATUS, status);
+    if (status[0] !== 1'b0)
+      fail("STATUS.TABLE_READY reads 1 with ENABLE set");
+    reg_write(TABLE_ADDR, {22'd0, address});
+    reg_write(TABLE_DATA_LO, 32'h0);
+    ahb_access(TABLE_DATA_HI, 1'b1, 32'h0, response);
+    expect_error(response, "table write with ENABLE set");
+    ahb_access(TOTAL_HI, 1'b1, 32'h1FFFF, response);
+    expect_error(response, "TOTAL_HI write with ENABLE set");
+    reg_expect(TOTAL_HI, {15'd0, total_shadow[48:32]}, "TOTAL_HI after a refused write");
+    reg_read(TABLE_DATA_HI, data);
+    ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+    expect_error(response, "table read with ENABLE set");
+    reg_expect(TABLE_DATA_HI, data, "TABLE_DATA_HI after a refused table read");
+    set_ctrl(32'h0);
+    wait_table_ready("after ENABLE is cleared");
+    check_table_word(6, address, shadow[address], "word after refused writes");
+
+    choose_probe();
+    note($sformatf("probe word 0x%03h, %0d probe indices", probe_address, probe_indices.size()));
+
+    note("pairs held in the gearbox while ENABLE falls: table write refused");
+    ready_mode = READY_NEVER;
+    reg_write(TABLE_ADDR, {22'd0, probe_address});
+    reg_write(TABLE_DATA_LO, probe_word[31:0]);
+    send_probe(8 * 40);
+    set_ctrl(ENABLE);
+    core_cycles(300);
+    set_ctrl(32'h0);
+    fabric_cycles(GUARD_CYCLES + 8);
+    ahb_access(TABLE_DATA_HI, 1'b1, probe_word[63:32], response);
+    expect_error(response, "table write with pairs waiting in the core");
+    reg_read(STATUS, status);
+    if (status[0] !== 1'b0)
+      fail("STATUS.TABLE_READY reads 1 with pairs waiting in the core");
+    ready_mode = READY_ALWAYS;
+    wait_table_ready("pairs waiting in the core");
+    payload_queue.delete();
+    check_table_word(1, probe_address, shadow[probe_address], "probe word after a refused write");
+
+    note("ENABLE cleared while pairs are dispatched, then a table write at once");
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      reg_write(TABLE_ADDR, {22'd0, probe_address});
+      reg_write(TABLE_DATA_LO, probe_word[31:0]);
+      send_probe(8 * 24);
+      set_ctrl(ENABLE);
+      core_cycles(30 + random_below(60));
+      post_ctrl(32'h0, ctrl_id);
+      ahb_post(TABLE_DATA_HI, 1'b1, probe_word[63:32], table_id);
+      finish_ctrl(ctrl_id, 32'h0);
+      ahb_wait(table_id, response);
+      if (!response.error && !response.aborted) begin
+        note("table write right after ENABLE fell was accepted");
+        shadow[probe_address] = probe_word;
+      end else begin
+        expect_error(response, "table write right after ENABLE fell");
+      end
+      wait_table_ready("ENABLE cleared under traffic");
+      payload_queue.delete();
+      if (shadow[probe_address] !== table_file[probe_address])
+        restore_probe("ENABLE cleared under traffic");
+      else
+        check_table_word(attempt, probe_address, shadow[probe_address], "probe word after a refused write");
+    end
+
+    note("ENABLE pulse 0-1-0, then a table write");
+    for (int width = 0; width < 3; width++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        reg_write(TABLE_ADDR, {22'd0, probe_address});
+        reg_write(TABLE_DATA_LO, probe_word[31:0]);
+        send_probe(8 * 8);
+        post_ctrl(ENABLE, ctrl_id);
+        ahb_post_idle(width);
+        ahb_post(CTRL, 1'b1, 32'h0, id);
+        ahb_post_idle(gap);
+        ahb_post(TABLE_DATA_HI, 1'b1, probe_word[63:32], table_id);
+        finish_ctrl(ctrl_id, ENABLE);
+        finish_ctrl(id, 32'h0);
+        ahb_wait(table_id, response);
+        if (!response.error && !response.aborted) begin
+          note($sformatf("table write after an ENABLE pulse of %0d cycles, gap %0d, was accepted", width + 1, gap));
+          shadow[probe_address] = probe_word;
+        end else begin
+          expect_error(response, $sformatf("table write after an ENABLE pulse of %0d cycles, gap %0d", width + 1, gap));
+        end
+        wait_table_ready("ENABLE pulse");
+        payload_queue.delete();
+        if (shadow[probe_address] !== table_file[probe_address])
+          restore_probe("ENABLE pulse");
+      end
+    end
+
+    note("table write, then ENABLE: the blocks use the new word");
+    table_write(probe_address, probe_word, response);
+    expect_table_okay(response, "probe word write");
+    send_probe(8 * 8);
+    set_ctrl(ENABLE);
+    drain("blocks after a table write");
+    set_ctrl(32'h0);
+    wait_table_ready("after the probe blocks");
+    restore_probe("after the probe blocks");
+
+    note("an index split across a table write is shaped with the new word");
+    set_ctrl(ENABLE);
+    send_probe(8 * 4 + 3);
+    drain("before the split index");
+    set_ctrl(32'h0);
+    wait_table_ready("split index");
+    table_write(probe_address, probe_word, response);
+    expect_table_okay(response, "probe word write under a split index");
+    send_probe(8 * 4 + 5);
+    set_ctrl(ENABLE);
+    drain("after the split index");
+    set_ctrl(32'h0);
+    wait_table_ready("after the split index");
+    restore_probe("after the split index");
+
+    note("traffic with the restored table");
+    for (int partition = 0; partition < 8; partition++)
+      check_table_word(partition, probe_address, table_file[probe_address], "restored probe word");
+    set_ctrl(ENABLE);
+    send_random(8 * 32);
+    drain("final traffic");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
+      "ahb": run_ahb();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
