@@ -1546,12 +1546,128 @@ module ess_tb;
     drain("final traffic");
   endtask
 
+  // Bad index: the E = 279 table, indices at and above TOTAL, CLEAR_BAD
+  logic [47:0] good_indices [$];
+
+  function automatic void send_with_bad(input logic [47:0] bad, input int position);
+    for (int i = 0; i < 8; i++)
+      send_index((i == position) ? bad : good_indices[random_below(good_indices.size())]);
+  endfunction
+
+  task automatic expect_bad(input bit value, input string what);
+    logic [31:0] status;
+    fabric_cycles(4);
+    reg_read(STATUS, status);
+    if (status[2] !== value)
+      fail($sformatf("%s: STATUS.BAD_INDEX reads %b, expected %b", what, status[2], value));
+  endtask
+
+  task automatic clear_bad(input string what);
+    logic [31:0] status;
+    int polls;
+    set_ctrl(ENABLE | CLEAR_BAD);
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+    end while (status[2] !== 1'b0 && polls < 20);
+    if (status[2] !== 1'b0)
+      fail($sformatf("%s: BAD_INDEX still 1 with CLEAR_BAD set", what));
+    set_ctrl(ENABLE);
+    expect_bad(1'b0, what);
+  endtask
+
+  task automatic run_bad_index();
+    logic [47:0] bad_values [$];
+    logic [47:0] index;
+    read_case(279);
+    power_up();
+    load_table();
+    reg_expect(TOTAL_LO, total_shadow[31:0], "TOTAL_LO");
+    reg_expect(TOTAL_HI, {15'd0, total_shadow[48:32]}, "TOTAL_HI");
+
+    good_indices.delete();
+    bad_values.delete();
+    for (int i = 0; i < vector_count; i++) begin
+      index = vector_file[i][47:0];
+      if ({1'b0, index} < total_shadow)
+        good_indices.push_back(index);
+      else
+        bad_values.push_back(index);
+    end
+    good_indices.push_back('0);
+    good_indices.push_back(48'(total_shadow - 49'd1));
+    for (int i = 0; i < 16; i++)
+      good_indices.push_back(48'(random64() % 64'(total_shadow)));
+    if (bad_values.size() != 3 || {1'b0, bad_values[0]} != total_shadow || {1'b0, bad_values[1]} != total_shadow + 49'd1
+        || bad_values[2] != '1)
+      fail("vectors_e279_bad.hex does not hold N'(0,0), N'(0,0) + 1 and 2^48 - 1 above TOTAL");
+
+    note("indices below TOTAL, up to TOTAL - 1");
+    expect_bad(1'b0, "after reset");
+    set_ctrl(ENABLE);
+    foreach (good_indices[i])
+      send_index(good_indices[i]);
+    send_random(8 * 8 - good_indices.size() % 8 + 8, 1'b0);
+    payload_queue.delete();
+    pack_bits = '0;
+    pack_count = 0;
+    for (int i = 0; i < 8 * 6; i++)
+      send_index(good_indices[i % good_indices.size()]);
+    drain("indices below TOTAL");
+    expect_bad(1'b0, "indices below TOTAL");
+
+    foreach (bad_values[b]) begin
+      for (int position = 0; position < 2; position++) begin
+        note($sformatf("index 0x%012h as the %s of a pair", bad_values[b], position == 0 ? "first" : "second"));
+        send_with_bad(bad_values[b], 6 + position);
+        drain("bad index");
+        expect_bad(1'b1, $sformatf("index 0x%012h", bad_values[b]));
+        clear_bad($sformatf("clearing after 0x%012h", bad_values[b]));
+      end
+    end
+
+    note("CLEAR_BAD held while bad indices pass");
+    set_ctrl(ENABLE | CLEAR_BAD);
+    foreach (bad_values[b])
+      send_with_bad(bad_values[b], 2 * b + 1);
+    drain("bad indices under CLEAR_BAD");
+    expect_bad(1'b0, "bad indices under CLEAR_BAD");
+    set_ctrl(ENABLE);
+    expect_bad(1'b0, "CLEAR_BAD released");
+
+    note("every vector of the E = 279 file");
+    for (int i = 0; i < vector_count; i++)
+      send_index(vector_file[i][47:0]);
+    drain("E = 279 vectors");
+    expect_bad(1'b1, "E = 279 vectors");
+
+    note("fabric reset keeps BAD_INDEX, core reset clears it and keeps TOTAL");
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    note_fabric_reset();
+    fabric_cycles(2);
+    wait_table_ready("after the fabric reset");
+    expect_bad(1'b1, "after a fabric reset");
+    drive_resets(0.0, reset_length, 0.0, 0.0);
+    fabric_cycles(8);
+    wait_table_ready("after the core reset");
+    expect_bad(1'b0, "after a core reset");
+    set_ctrl(ENABLE);
+    send_with_bad(good_indices[0], 0);
+    drain("after the resets");
+    expect_bad(1'b0, "indices below TOTAL after the resets");
+    send_with_bad(bad_values[0], 3);
+    drain("TOTAL kept through the core reset");
+    expect_bad(1'b1, "index N'(0,0) after the resets");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
       "ahb": run_ahb();
+      "bad_index": run_bad_index();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
