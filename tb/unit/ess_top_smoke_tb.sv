@@ -262,6 +262,20 @@ module ess_top_smoke_tb;
     last_transfer = fec_valid && fec_ready;
   end
 
+  // Deepest collector FIFO and hold share, per stream
+  int occupancy_max;
+  int hold_cycles;
+  int stream_cycles;
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 8; p++) begin
+      if (dut.u_collector.count[p] > occupancy_max)
+        occupancy_max = dut.u_collector.count[p];
+    end
+    hold_cycles += dut.result_hold;
+    stream_cycles++;
+  end
+
   // Payload transfer to dispatch
   int first_dispatch_cycle;
 
@@ -291,6 +305,9 @@ module ess_top_smoke_tb;
     $display("stream of %0d indices from %0d, fec_ready pattern %0d, at %0t", count, first, pattern, $time);
     ready_pattern = pattern;
     valid_percent = percent;
+    occupancy_max = 0;
+    hold_cycles = 0;
+    stream_cycles = 0;
     expect_indices(first, count);
     queue_indices(first, count);
     timeout = 0;
@@ -300,6 +317,7 @@ module ess_top_smoke_tb;
     end
     if (beat_queue.size() > 0)
       fail($sformatf("stream at %0d: %0d beats missing", first, beat_queue.size()));
+    $display("  %0d cycles, hold high in %0d, deepest collector FIFO %0d", stream_cycles, hold_cycles, occupancy_max);
   endtask
 
   // Sequence
