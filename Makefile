@@ -75,14 +75,14 @@ $(PART_DIR)/4_scan.odb: $(PART_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(FL
 $(PART_DIR)/5_global_place.odb: $(PART_DIR)/4_scan.odb flow/partition/global_place.tcl $(FLOW_COMMON)
 	$(call part_layout,global_place)
 
-$(PART_DIR)/6_stitch.odb: $(PART_DIR)/5_global_place.odb flow/partition/stitch.tcl $(FLOW_COMMON)
+$(PART_DIR)/6_stitch.odb: $(PART_DIR)/5_global_place.odb flow/partition/stitch.tcl flow/partition/scan_chains.tcl $(FLOW_COMMON)
 	$(call part_layout,stitch)
 
 $(PART_DIR)/7_place.odb: $(PART_DIR)/6_stitch.odb flow/partition/place.tcl flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
 	$(call part_layout,place)
 	@cat $(PART_DIR)/reports/7_place.summary.txt $(PART_DIR)/reports/7_place.pipeline.txt
 
-$(PART_DIR)/8_cts.odb: $(PART_DIR)/7_place.odb flow/partition/cts.tcl flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+$(PART_DIR)/8_cts.odb: $(PART_DIR)/7_place.odb flow/partition/cts.tcl flow/partition/pipeline_paths.tcl flow/partition/scan_chains.tcl $(FLOW_COMMON)
 	$(call part_layout,cts)
 	@cat $(PART_DIR)/reports/8_cts.summary.txt $(PART_DIR)/reports/8_cts.pipeline.txt
 
