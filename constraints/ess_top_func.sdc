@@ -1,0 +1,74 @@
+# ess_top, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Fabric clock, asynchronous to the core clock (see ess_top_crossings.sdc)
+create_clock -name clk_fabric -period 2222 [get_ports clk_fabric]
+set_clock_uncertainty -setup 66.7 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM inside the partitions has a typical view only, so in a flat run its delays take
+# twice the derate of the cells. With the partitions as macros there is no SRAM to derate.
+if {[llength [get_lib_cells -quiet */fakeram7_128x64]] > 0} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+}
+
+# Test controls held off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Boundary drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# Payload interface (framer), 500 ps outside
+set payload_inputs [get_ports {payload_valid payload_data[*]}]
+set_input_delay {*}$core_outside -max 500 $payload_inputs
+set_input_delay {*}$core_outside -min 0 $payload_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports payload_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports payload_ready]
+
+# FEC interface, 555 ps outside
+set_input_delay {*}$core_outside -max 555 [get_ports fec_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports fec_ready]
+set fec_outputs [get_ports {fec_valid fec_data[*]}]
+set_output_delay {*}$core_outside -max 555 $fec_outputs
+set_output_delay {*}$core_outside -min 0 $fec_outputs
+
+# AHB-Lite slave, 1.1 ns outside
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay {*}$fabric_outside -max 1100 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# Scan chains: bits 31:0 pass through the partitions and 34:32 are the top's own core
+# chains, all on clk_core; bit 35 is the fabric chain
+set core_chains {}
+for {set i 0} {$i < 35} {incr i} { lappend core_chains $i }
+set core_scan_inputs [get_ports [lmap i $core_chains { string cat scan_in\[ $i \] }]]
+set core_scan_outputs [get_ports [lmap i $core_chains { string cat scan_out\[ $i \] }]]
+set_input_delay {*}$core_outside -max 555 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 555 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max 555 [get_ports {scan_in[35]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$fabric_outside -max 555 [get_ports {scan_out[35]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[35]}]
