@@ -124,4 +124,21 @@ foreach inst $srams {
 # Rows stop a halo short of every SRAM.
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Cells at half density in a strip of 2.16 um beside each SRAM's pins, which leaves the
+# router room to reach 137 pins on 21.6 um of M4. The strip starts past the row-end taps.
+set pin_strip [expr {round(2.16 * $dbu)}]
+set strip_offset [expr {round(($sram_halo + 0.216) * $dbu)}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set left [expr {[$box xMax] + $strip_offset}]
+    set right [expr {$left + $pin_strip}]
+  } else {
+    set right [expr {[$box xMin] - $strip_offset}]
+    set left [expr {$right - $pin_strip}]
+  }
+  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $blockage setMaxDensity 50
+}
+
 save_stage 1_floorplan
