@@ -71,11 +71,13 @@ proc open_stage {stage} {
   read_constraints
 }
 
-# Each stage also leaves a DEF, which the open tools read in place of the database.
+# Each stage also leaves a DEF, which the open tools read in place of the database, and
+# its netlist without taps, for simulation and the equivalence check.
 proc save_stage {stage} {
   global results_dir
   write_db $results_dir/$stage.odb
   write_def $results_dir/$stage.def
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results_dir/$stage.v
 }
 
 # Flow constraints: the functional set with scan_en left free, so that repair also sees
