@@ -14,8 +14,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_slew 60
 report_clock_skew -digits 1
 
-# The chains are stitched again with the flops of each leaf of the tree together: 1,052 hold
-# buffers of the first stitching stood on shift paths between leaves, none within a leaf.
+# The chains are stitched again with the flops of each leaf of the tree together, since
+# shift paths between leaves need hold buffers and those within a leaf do not.
 stitch_chains {apply {{flop} {[[$flop findITerm CLK] getNet] getName}}} $results_dir/8_cts.chains.txt
 
 # The port budgets follow the tree.
