@@ -11,18 +11,19 @@ include tools/tools.mk
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help sim model top docs signoff partition partition-synth partition-floorplan \
-        partition-place partition-cts partition-global-route partition-picture partition-congestion partition-early partition-clean
+        partition-place partition-cts partition-global-route partition-picture \
+        partition-congestion partition-early partition-clean
 
 help:
-	@echo "partition-synth      synthesis of ess_partition"
-	@echo "partition-floorplan  outline, SRAMs, grid, pins and scan flops"
-	@echo "partition            placement with stitched scan chains (the same as partition-place)"
-	@echo "partition-cts        clock tree and the repair behind it"
-	@echo "partition-global-route global route and the repair on its wires"
-	@echo "partition-picture    picture of the placed partition"
-	@echo "partition-congestion global route and its overflow on the placed partition"
-	@echo "partition-early      sign-off's early check on the placed partition"
-	@echo "sim model top docs signoff: see mk/"
+	@echo "partition-synth         synthesis of ess_partition"
+	@echo "partition-floorplan     outline, SRAMs, grid, pins and scan flops"
+	@echo "partition               placement with stitched scan chains (partition-place)"
+	@echo "partition-cts           clock tree, chain reorder and the repair behind them"
+	@echo "partition-global-route  global route and the repair on its wires"
+	@echo "partition-picture       picture of the placed partition"
+	@echo "partition-congestion    global route and its overflow on the placed partition"
+	@echo "partition-early         sign-off's early check on the placed partition"
+	@echo "sim model top docs signoff: from mk/"
 
 # ---------------------------------------------------------------------------
 # Partition
@@ -33,7 +34,7 @@ PART_LOGS := $(PART_DIR)/logs
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SDC := constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl
 
 # Set CORE_WIDTH to freeze the outline; left empty, the floorplan sizes it from the netlist.
 CORE_WIDTH ?=
