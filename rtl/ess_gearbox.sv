@@ -14,28 +14,32 @@ module ess_gearbox (
   output logic         idle
 );
 
-  logic [2:0]       fill_q;
+  // Lanes held: bit i set for i + 1 lanes, no bit for none, so the place of a new word is
+  // a plain select
+  logic [6:0]       fill_q;
   logic [6:0][31:0] lane_q;
 
   // Pair out
-  assign pair_valid = fill_q >= 3'd3;
+  assign pair_valid = |fill_q[6:2];
   assign pair_data = {lane_q[2], lane_q[1], lane_q[0]};
   assign idle = !pair_valid;
 
-  // Lanes kept after a pop, and room for a word behind them
-  logic [2:0] kept;
+  // Lanes kept after a pop, room for a word behind them, and the lane where it starts
+  logic [6:0] kept;
+  logic [3:0] start;
 
-  assign kept = pair_pop ? fill_q - 3'd3 : fill_q;
-  assign in_take = in_valid & (kept <= 3'd3);
+  assign kept = pair_pop ? {3'd0, fill_q[6:3]} : fill_q;
+  assign in_take = in_valid & !(|kept[6:3]);
+  assign start = {kept[2:0], !(|kept[2:0])};
 
   always_ff @(posedge clk) begin
     if (reset)
-      fill_q <= 3'd0;
+      fill_q <= 7'd0;
     else
-      fill_q <= kept + (in_take ? 3'd4 : 3'd0);
+      fill_q <= in_take ? {start, 3'd0} : kept;
   end
 
-  // Lane update: shift down by three on a pop, then the new word at lane kept
+  // Lane update: shift down by three on a pop, then the new word from the start lane on
   logic [6:0][31:0] lane_next;
 
   always_comb begin
@@ -43,10 +47,10 @@ module ess_gearbox (
       lane_next[lane] = pair_pop ? lane_q[lane + 3] : lane_q[lane];
     for (int lane = 4; lane < 7; lane++)
       lane_next[lane] = lane_q[lane];
-    for (int lane = 0; lane < 7; lane++) begin
+    for (int first = 0; first < 4; first++) begin
       for (int part = 0; part < 4; part++) begin
-        if (in_take && lane == int'(kept) + part)
-          lane_next[lane] = in_data[32 * part +: 32];
+        if (in_take && start[first])
+          lane_next[first + part] = in_data[32 * part +: 32];
       end
     end
   end
@@ -56,5 +60,6 @@ module ess_gearbox (
   end
 
   pop_only_a_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pair_pop && !pair_valid));
+  fill_one_hot_or_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(fill_q));
 
 endmodule
