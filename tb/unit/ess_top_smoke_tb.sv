@@ -324,7 +324,8 @@ module ess_top_smoke_tb;
   logic [31:0] data;
   logic [31:0] data_hi;
   bit          error;
-  int          table_write_waits;
+  int          table_write_waits_min;
+  int          table_write_waits_max;
   int          table_read_waits;
   int          next_index;
   int          transfers_before;
@@ -396,19 +397,25 @@ module ess_top_smoke_tb;
 
     // Table load over AHB, then TOTAL
     wait_table_ready();
+    table_write_waits_min = 1000;
+    table_write_waits_max = 0;
     for (int address = 0; address < WORDS; address++) begin
       ahb_write(TABLE_ADDR, address, 1'b0);
       ahb_write(TABLE_DATA_LO, table_words[address][31:0], 1'b0);
       ahb_write(TABLE_DATA_HI, table_words[address][63:32], 1'b0);
-      if (address == 0)
-        table_write_waits = last_waits;
+      if (last_waits < table_write_waits_min)
+        table_write_waits_min = last_waits;
+      if (last_waits > table_write_waits_max)
+        table_write_waits_max = last_waits;
     end
+    ahb_write(TABLE_DATA_HI, table_words[WORDS - 1][63:32], 1'b0);
+    $display("table write right after another: %0d wait states", last_waits);
     ahb_write(TOTAL_LO, total_word[0][31:0], 1'b0);
     ahb_write(TOTAL_HI, {15'd0, total_word[0][48:32]}, 1'b0);
     ahb_read(TOTAL_HI, data, 1'b0);
     if (data !== {15'd0, total_word[0][48:32]})
       fail("TOTAL_HI read-back");
-    $display("table write: %0d wait states, %0d clk_core cycles from capture to acknowledge", table_write_waits, write_round_trip);
+    $display("table write: %0d to %0d wait states, %0d clk_core cycles from capture to acknowledge", table_write_waits_min, table_write_waits_max, write_round_trip);
 
     // Read-back from several partitions
     for (int p = 0; p < 8; p++) begin
