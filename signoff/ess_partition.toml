@@ -1,0 +1,45 @@
+include = "signoff/ess_partition.limits.toml"
+design = "designs/ess_partition.json"
+
+[files]
+synth = "build/partition/synth/ess_partition.v"
+def = "build/partition/final.def"
+gds = "build/partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ess_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ess_partition_shift.sdc"]
+
+# First budget set: the spine keeps 65% of the period at every partition port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, so the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
