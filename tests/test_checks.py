@@ -1,0 +1,277 @@
+"""The project's own layout checks fail on bad inputs."""
+
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+CASES = ROOT / "tests" / "cases"
+PARTITION = pathlib.Path(os.environ.get("CHECK_PARTITION_DIR", ROOT / "build" / "partition"))
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+def failed_checks(output):
+    return {line.split()[1] for line in output.splitlines() if line.startswith("FAIL")}
+
+
+# Placed partition, copied so that a running flow cannot change it under the test
+
+@pytest.fixture(scope="module")
+def placed(tmp_path_factory):
+    def_file = PARTITION / "7_place.def"
+    chains = PARTITION / "6_stitch.chains.txt"
+    if not def_file.exists() or not chains.exists():
+        pytest.skip(f"{def_file} not built: run make partition")
+    folder = tmp_path_factory.mktemp("placed")
+    shutil.copy(def_file, folder / "good.def")
+    shutil.copy(chains, folder / "good.chains.txt")
+    return folder
+
+
+def check_partition(def_file, chains):
+    return run("check_floorplan.py", "partition", "--def", def_file, "--chains", chains)
+
+
+def edited(folder, name, source, edit):
+    text = (folder / source).read_text()
+    changed = edit(text)
+    assert changed != text, "the edit changed nothing"
+    (folder / name).write_text(changed)
+    return folder / name
+
+
+def test_partition_passes(placed):
+    code, output = check_partition(placed / "good.def", placed / "good.chains.txt")
+    assert code == 0, output
+
+
+def test_pin_on_east_edge(placed):
+    text = (placed / "good.def").read_text()
+    die_x = int(re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1))
+
+    def move(text):
+        return re.sub(r"(- credit_return .*?\+ PLACED \( )(\d+)( \d+ \))",
+                      lambda m: f"{m.group(1)}{die_x - int(m.group(2))}{m.group(3)}", text, count=1, flags=re.DOTALL)
+
+    code, output = check_partition(edited(placed, "east_pin.def", "good.def", move), placed / "good.chains.txt")
+    assert code != 0
+    assert failed_checks(output) == {"pins"}
+    assert "credit_return on the east edge" in output
+
+
+def test_pin_on_wrong_layer(placed):
+    def relayer(text):
+        return re.sub(r"(- status_idle .*?\+ LAYER )M\d", r"\1M5", text, count=1, flags=re.DOTALL)
+
+    code, output = check_partition(edited(placed, "m5_pin.def", "good.def", relayer), placed / "good.chains.txt")
+    assert code != 0
+    assert {"pins", "routing"} <= failed_checks(output)
+
+
+def test_rotated_sram(placed):
+    def rotate(text):
+        return re.sub(r"(g_bank\\\[0\\\]\.u_bank\.u_memory fakeram7_128x64 \+ FIXED \( \d+ \d+ \) )FN", r"\1FE",
+                      text, count=1)
+
+    code, output = check_partition(edited(placed, "rotated.def", "good.def", rotate), placed / "good.chains.txt")
+    assert code != 0
+    assert "sram" in failed_checks(output)
+    assert "MY90" in output
+
+
+def test_east_sram_mirrored(placed):
+    def mirror(text):
+        return re.sub(r"(g_bank\\\[5\\\]\.u_bank\.u_memory fakeram7_128x64 \+ FIXED \( \d+ \d+ \) )N ", r"\1FN ",
+                      text, count=1)
+
+    code, output = check_partition(edited(placed, "mirrored.def", "good.def", mirror), placed / "good.chains.txt")
+    assert code != 0
+    assert "MY in the east column" in output
+
+
+def test_cell_in_halo(placed):
+    text = (placed / "good.def").read_text()
+    x, y = re.search(r"g_bank\\\[6\\\]\.u_bank\.u_memory fakeram7_128x64 \+ FIXED \( (\d+) (\d+) \)", text).groups()
+
+    def intrude(text):
+        return re.sub(r"(- \S+ INVx1_ASAP7_75t_L \+ PLACED \( )\d+ \d+( \))", rf"\g<1>{int(x) - 500} {y}\2", text,
+                      count=1)
+
+    code, output = check_partition(edited(placed, "halo.def", "good.def", intrude), placed / "good.chains.txt")
+    assert code != 0
+    assert failed_checks(output) == {"sram"}
+    assert "within the halo" in output
+
+
+def test_core_too_large(placed):
+    def widen(text):
+        return text.replace("ROW ROW_1_1 ", "ROW ROW_extra asap7sc7p5t 1080 1350 N DO 3000 BY 1 STEP 54 0 ;\nROW ROW_1_1 ", 1)
+
+    code, output = check_partition(edited(placed, "wide.def", "good.def", widen), placed / "good.chains.txt")
+    assert code != 0
+    assert "utilization" in failed_checks(output)
+
+
+def test_chain_dropped(placed):
+    def drop(text):
+        return "".join(line + "\n" for line in text.splitlines() if not line.startswith("3 "))
+
+    code, output = check_partition(placed / "good.def", edited(placed, "dropped.chains.txt", "good.chains.txt", drop))
+    assert code != 0
+    assert "3 chains" in output
+    assert "in no chain" in output
+
+
+def test_chain_order_differs_from_nets(placed):
+    def swap(text):
+        lines = text.splitlines()
+        lines[10], lines[11] = lines[11], lines[10]
+        return "\n".join(lines) + "\n"
+
+    code, output = check_partition(placed / "good.def", edited(placed, "swapped.chains.txt", "good.chains.txt", swap))
+    assert code != 0
+    assert failed_checks(output) == {"scan"}
+    assert "broken" in output
+
+
+def test_synchronizer_in_chain(placed):
+    def rename(text):
+        first = text.split()[1]
+        return text.replace(first, first.replace("u_", "u_sync_stage1_", 1))
+
+    chains = edited(placed, "sync.chains.txt", "good.chains.txt", rename)
+    first = (placed / "good.chains.txt").read_text().split()[1]
+    renamed = chains.read_text().split()[1]
+    def_file = edited(placed, "sync.def", "good.def", lambda text: text.replace(f"- {first} ", f"- {renamed} ", 1)
+                      .replace(f"( {first} ", f"( {renamed} "))
+    code, output = check_partition(def_file, chains)
+    assert code != 0
+    assert "1 synchronizer stages" in output
+
+
+def test_missing_def(tmp_path):
+    code, output = check_partition(tmp_path / "none.def", tmp_path / "none.chains.txt")
+    assert code != 0
+    assert "not found" in output
+
+
+# Top: until its placed DEF exists the check fails; a small top of eight outlines shows
+# the row, mirror and channel rules.
+
+PARTITION_LEF = """VERSION 5.8 ;
+MACRO ess_partition
+  CLASS BLOCK ;
+  SIZE 112.212 BY 120.42 ;
+END ess_partition
+END LIBRARY
+"""
+
+
+def small_top(channel=2.646, west="FN", east="N", swap=False):
+    width, height, spine, strip = 112212, 120420, 36288, 15000
+    die_x = 2 * width + spine
+    rows = []
+    y = strip
+    for row in (3, 2, 1, 0):
+        rows.append((row, y))
+        y += height + round(channel * 1000)
+    die_y = y - round(channel * 1000) + strip
+    lines = ["VERSION 5.8 ;", "DESIGN ess_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {die_x} {die_y} ) ;",
+             f"ROW ROW_0 asap7sc7p5t 0 540 N DO {die_x // 54} BY 1 STEP 54 0 ;",
+             "COMPONENTS 8 ;"]
+    for row, y in rows:
+        for side in (0, 1):
+            index = 2 * row + (side if not swap else 1 - side)
+            x = 0 if side == 0 else width + spine
+            orient = west if side == 0 else east
+            lines.append(f"    - u_partition_{index} ess_partition + FIXED ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS", "PINS 2 ;",
+              "    - payload_valid + NET payload_valid + DIRECTION INPUT + USE SIGNAL",
+              f"      + PORT + LAYER M7 ( -32 0 ) ( 32 200 ) + PLACED ( 120000 {die_y - 200} ) N ;",
+              "    - fec_valid + NET fec_valid + DIRECTION OUTPUT + USE SIGNAL",
+              "      + PORT + LAYER M5 ( -24 0 ) ( 24 200 ) + PLACED ( 120000 0 ) N ;",
+              "END PINS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def check_top(folder, text):
+    (folder / "partition.lef").write_text(PARTITION_LEF)
+    (folder / "top.def").write_text(text)
+    return run("check_floorplan.py", "top", "--def", folder / "top.def", "--lef", folder / "partition.lef")
+
+
+def test_top_not_built(tmp_path):
+    code, output = run("check_floorplan.py", "top", "--def", tmp_path / "7_place.def")
+    assert code != 0
+    assert "not built" in output
+
+
+def test_small_top_meets_rows_and_channels(tmp_path):
+    code, output = check_top(tmp_path, small_top())
+    failed = failed_checks(output)
+    assert not failed & {"partition", "channels", "aspect", "pins", "routing"}, output
+    assert "2.65, 2.65, 2.65 um" in output
+
+
+def test_top_wide_channel(tmp_path):
+    code, output = check_top(tmp_path, small_top(channel=14.0))
+    assert code != 0
+    assert "channels" in failed_checks(output)
+
+
+def test_top_west_not_mirrored(tmp_path):
+    code, output = check_top(tmp_path, small_top(west="N"))
+    assert code != 0
+    assert "R0 on the west side" in output
+
+
+def test_top_partitions_swapped(tmp_path):
+    code, output = check_top(tmp_path, small_top(swap=True))
+    assert code != 0
+    assert "partition" in failed_checks(output)
+
+
+# SLVT share
+
+def test_vt_passes_on_placed_netlist(placed):
+    netlist = PARTITION / "7_place.v"
+    if not netlist.exists():
+        pytest.skip(f"{netlist} not built")
+    code, output = run("check_vt.py", placed / "good.def", netlist)
+    assert code == 0, output
+
+
+def test_vt_fails_over_limit():
+    code, output = run("check_vt.py", CASES / "vt_slvt_heavy.v")
+    assert code != 0
+    assert "3 of 10 cells (30.0%" in output
+
+
+def test_vt_passes_at_limit(tmp_path):
+    text = (CASES / "vt_slvt_heavy.v").read_text()
+    netlist = tmp_path / "at_limit.v"
+    netlist.write_text(text.replace("NAND2x1_ASAP7_75t_SL", "NAND2x1_ASAP7_75t_L", 1)
+                       .replace("endmodule", "  INVx1_ASAP7_75t_SL u_extra (.A(a), .Y());\n"
+                                             "  TAPCELL_ASAP7_75t_SL u_tap ();\nendmodule"))
+    code, output = run("check_vt.py", netlist)
+    assert code == 0, output
+
+
+def test_vt_fails_on_no_cells(tmp_path):
+    empty = tmp_path / "empty.v"
+    empty.write_text("module empty (input a);\nendmodule\n")
+    code, output = run("check_vt.py", empty)
+    assert code != 0
+    assert "no cells" in output
