@@ -83,6 +83,7 @@ set core_top [expr {$margin + $core_height}]
 set west_x [expr {$core_left + [snap [expr {$strip_width + $sram_halo}] $site_width]}]
 set east_x [expr {$core_left + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
 set sram_pitch [expr {$sram_height + $sram_gap}]
+set m4_pitch 0.048
 
 # The bank number is the index that follows "bank" in the instance name.
 proc bank_of {inst} {
@@ -114,7 +115,17 @@ foreach inst $srams {
     set x $east_x
     set orient R0
   }
+
+  # The SRAM pins sit at whole M4 pitches from the macro's origin, so the macro goes onto
+  # that pitch, or the router finds no way into its pins (DRT-0073). It moves down onto the
+  # grid, or up where that would leave the core.
   set y [expr {$core_top - $sram_height - $slot * $sram_pitch}]
+  if {[snap_down $y $m4_pitch] >= $margin} {
+    set y [snap_down $y $m4_pitch]
+  } else {
+    set y [snap $y $m4_pitch]
+  }
+
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
