@@ -11,18 +11,23 @@ include tools/tools.mk
 -include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help sim model top docs signoff partition partition-synth partition-floorplan \
-        partition-place partition-cts partition-global-route partition-picture \
-        partition-congestion partition-early partition-clean
+        partition-place partition-cts partition-global-route partition-route partition-final \
+        partition-views partition-picture partition-routed-picture partition-congestion \
+        partition-early partition-clean
 
 help:
-	@echo "partition-synth         synthesis of ess_partition"
-	@echo "partition-floorplan     outline, SRAMs, grid, pins and scan flops"
-	@echo "partition               placement with stitched scan chains (partition-place)"
-	@echo "partition-cts           clock tree, chain reorder and the repair behind them"
-	@echo "partition-global-route  global route and the repair on its wires"
-	@echo "partition-picture       picture of the placed partition"
-	@echo "partition-congestion    global route and its overflow on the placed partition"
-	@echo "partition-early         sign-off's early check on the placed partition"
+	@echo "partition-synth           synthesis of ess_partition"
+	@echo "partition-floorplan       outline, SRAMs, grid, pins and scan flops"
+	@echo "partition                 placement with stitched scan chains (partition-place)"
+	@echo "partition-cts             clock tree, chain reorder and the repair behind them"
+	@echo "partition-global-route    global route and the repair on its wires"
+	@echo "partition-route           detailed route and the repair on its extracted wires"
+	@echo "partition-final           fill, final database, DEF, netlist, parasitics and GDS"
+	@echo "partition-views           hand-off: GDS, netlist, SPEF, SDC, abstract and SS, TT, FF models"
+	@echo "partition-picture         picture of the placed partition"
+	@echo "partition-routed-picture  pictures of the routed partition, full size and small"
+	@echo "partition-congestion      global route and its overflow on the placed partition"
+	@echo "partition-early           sign-off's early check on the placed partition"
 	@echo "sim model top docs signoff: from mk/"
 
 # ---------------------------------------------------------------------------
@@ -32,10 +37,12 @@ PART := ess_partition
 PART_DIR := $(BUILD)/partition
 PART_LOGS := $(PART_DIR)/logs
 PART_STAMPS := $(PART_DIR)/stamps
+PART_VIEWS := $(PART_DIR)/views
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SDC := constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+KLAYOUT ?= klayout
 
 # Set CORE_WIDTH to freeze the outline; left empty, the floorplan sizes it from the netlist.
 CORE_WIDTH ?=
@@ -46,6 +53,10 @@ partition-floorplan: $(PART_DIR)/4_scan.odb
 partition-place: $(PART_DIR)/7_place.odb
 partition-cts: $(PART_DIR)/8_cts.odb
 partition-global-route: $(PART_DIR)/9_global_route.odb
+partition-route: $(PART_DIR)/10_route.odb
+partition-final: $(PART_DIR)/final.odb $(PART_DIR)/final.gds
+partition-views: $(PART_DIR)/final.gds $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).sdc \
+                 $(PART_VIEWS)/$(PART)_ss.lib $(PART_VIEWS)/$(PART)_tt.lib $(PART_VIEWS)/$(PART)_ff.lib
 
 # Content stamps. A stage depends on its stamp alone, which holds the checksums of the
 # stage's inputs and the settings it runs with, and is rewritten only when these change.
@@ -67,11 +78,12 @@ $(PART_NETLIST): $(PART_STAMPS)/synth.sha
 
 # Each stage reads the database of the one before and writes its own, so make restarts
 # from the first stage whose inputs changed. A stage that fails leaves no output behind.
+# $(call part_layout,SCRIPT[,SETTINGS[,LOG_SUFFIX]])
 part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC=$(PART_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
-  NETLIST=$(PART_NETLIST) DESIGN=$(PART) CORE_WIDTH=$(CORE_WIDTH) \
-  $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1).log 2>&1 \
-  || (rm -f $@; tail -20 $(PART_LOGS)/$(1).log; exit 1)
+  NETLIST=$(PART_NETLIST) DESIGN=$(PART) CORE_WIDTH=$(CORE_WIDTH) $(2) \
+  $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1)$(3).log 2>&1 \
+  || (rm -f $@; tail -20 $(PART_LOGS)/$(1)$(3).log; exit 1)
 
 $(PART_STAMPS)/floorplan.sha: $(PART_NETLIST) flow/partition/floorplan.tcl $(FLOW_COMMON)
 $(PART_DIR)/1_floorplan.odb: $(PART_STAMPS)/floorplan.sha
@@ -117,13 +129,60 @@ $(PART_DIR)/9_global_route.odb: $(PART_STAMPS)/global_route.sha
 	$(call part_layout,global_route)
 	@cat $(PART_DIR)/reports/9_global_route.summary.txt $(PART_DIR)/reports/9_global_route.pipeline.txt
 
+$(PART_STAMPS)/route.sha: $(PART_DIR)/9_global_route.odb flow/partition/route.tcl \
+                          flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+$(PART_DIR)/10_route.odb: $(PART_STAMPS)/route.sha
+	$(call part_layout,route)
+	@cat $(PART_DIR)/reports/10_route.summary.txt $(PART_DIR)/reports/10_route.pipeline.txt
+
+# Fill, then the final database, DEF, netlist and parasitics
+$(PART_STAMPS)/final.sha: $(PART_DIR)/10_route.odb flow/partition/final.tcl flow/partition/pipeline_paths.tcl \
+                          $(FLOW_COMMON)
+$(PART_DIR)/final.odb: $(PART_STAMPS)/final.sha
+	$(call part_layout,final)
+	@cat $(PART_DIR)/reports/final.summary.txt
+
+# GDS with the cells as instances of the kit's layouts; the SRAM has none and stays empty.
+$(PART_STAMPS)/stream.sha: $(PART_DIR)/final.odb flow/common/stream.py
+$(PART_DIR)/final.gds: $(PART_STAMPS)/stream.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/stream.py \
+	  -rd def_file=$(PART_DIR)/final.def -rd gds_file=$@ > $(PART_LOGS)/stream.log 2>&1 \
+	  || (rm -f $@; tail -20 $(PART_LOGS)/stream.log; exit 1)
+
+# Hand-off views. Each corner's timing model comes from a session with that corner alone,
+# and from the constraints without their driving cells, since the top gives its own.
+$(PART_VIEWS)/$(PART).sdc: $(PART_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART_STAMPS)/abstract.sha: $(PART_DIR)/final.odb flow/partition/abstract.tcl $(FLOW_COMMON)
+$(PART_VIEWS)/$(PART).lef: $(PART_STAMPS)/abstract.sha
+	@mkdir -p $(@D)
+	$(call part_layout,abstract,VIEW=$@)
+
+view_corner_ss := slow
+view_corner_tt := typical
+view_corner_ff := fast
+$(PART_STAMPS)/model_ss.sha $(PART_STAMPS)/model_tt.sha $(PART_STAMPS)/model_ff.sha: \
+  $(PART_DIR)/final.odb $(PART_VIEWS)/$(PART).sdc flow/partition/timing_model.tcl $(FLOW_COMMON)
+$(PART_VIEWS)/$(PART)_%.lib: $(PART_STAMPS)/model_%.sha
+	$(call part_layout,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(PART_VIEWS)/$(PART).sdc VIEW=$@,_$*)
+
 partition-congestion: $(PART_DIR)/7_place.odb flow/partition/congestion.tcl
 	$(call part_layout,congestion)
 
+# Pictures of the placed and of the routed partition, the latter also small for the README
+part_picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl > $(PART_LOGS)/picture.log 2>&1
+
 partition-picture: $(PART_DIR)/7_place.odb flow/common/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PART_DIR)/7_place.def PICTURE=$(PART_DIR)/$(PART)_placed.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl > $(PART_LOGS)/picture.log 2>&1
+	$(call part_picture,$(PART_DIR)/7_place.def,$(PART_DIR)/$(PART)_placed.png)
 	@echo $(PART_DIR)/$(PART)_placed.png
+
+partition-routed-picture: $(PART_DIR)/final.odb flow/common/picture.tcl
+	$(call part_picture,$(PART_DIR)/final.def,$(PART_DIR)/$(PART)_routed.png)
+	$(call part_picture,$(PART_DIR)/final.def,$(PART_DIR)/$(PART)_routed_small.png,600)
+	@echo $(PART_DIR)/$(PART)_routed.png $(PART_DIR)/$(PART)_routed_small.png
 
 partition-early: $(PART_DIR)/7_place.odb
 	signoff run signoff/$(PART).toml --early $(PART_DIR)/7_place.def

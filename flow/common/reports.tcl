@@ -37,3 +37,13 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.txt
   flow_hook report
 }
+
+# The router's own check of the wiring in place; returns the number of violations, which it
+# also lists in the file
+proc router_violations {file} {
+  detailed_route -check_only -output_drc $file
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}

@@ -17,9 +17,16 @@ proc library_files {vt corner} {
   lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]
 }
 
-# Setup at SS with OCV, hold at SS and FF. The SRAM has one typical view, read into both.
-define_corners slow fast
-foreach corner {slow fast} process {SS FF} {
+# Setup at SS with OCV, hold at SS and FF. A session that writes one corner's timing view
+# loads that corner alone (FLOW_CORNERS). The SRAM has one typical view, read into each.
+set corner_processes {slow SS typical TT fast FF}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get $corner_processes $corner]
   foreach vt $vt_list {
     foreach file [library_files $vt $process] {
       read_liberty -corner $corner $file
