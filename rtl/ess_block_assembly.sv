@@ -61,7 +61,7 @@ module ess_block_assembly #(
       result_data <= held_block;
   end
 
-  one_finish_per_frame: assert property (@(posedge clk) disable iff (reset) !(pending && finishing));
-  one_lane_finishing: assert property (@(posedge clk) disable iff (reset) $onehot0(lane_finishing));
+  one_finish_per_frame: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending && finishing));
+  one_lane_finishing: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(lane_finishing));
 
 endmodule

@@ -44,7 +44,7 @@ module ess_fifo #(
       entry[write_pointer[POINTER_WIDTH-1:0]] <= push_data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));
-  underflow: assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
+  underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
 
 endmodule

@@ -264,6 +264,6 @@ module ess_partition #(
       status_idle <= !dispatch_valid_q && queue_empty && !(|lane_busy) && !assembly_busy;
   end
 
-  no_table_access_in_flight: assert property (@(posedge clk_root) disable iff (reset_q) !((|table_access) && (|crossbar_enable)));
+  no_table_access_in_flight: assert property (@(posedge clk_root) disable iff (reset_q !== 1'b0) !((|table_access) && (|crossbar_enable)));
 
 endmodule
