@@ -1,0 +1,19 @@
+name,figure,value
+ess_partition,bench_amplitudes_per_ns,57.606
+ess_partition,bench_cycles,23199
+ess_partition,bench_latency_cycles_max,140
+ess_partition,bench_latency_cycles_min,140
+ess_partition,bench_workload_end_ns,25694.9
+ess_partition,bench_workload_start_ns,23420.7
+ess_partition,cell_area_um2,3591.39
+ess_partition,core_area_um2,12024.9
+ess_partition,die_area_um2,12504.7
+ess_partition,excepted_endpoints,0
+ess_partition,exceptions,2
+ess_partition,hold_slack_ns,0.008025
+ess_partition,period_ns,1.111
+ess_partition,power_mw,43.0881
+ess_partition,setup_slack_ns,0.176459
+ess_partition,synth_cells,19550
+ess_partition,timed_endpoints,24118
+ess_partition,wire_length_um,157730
