@@ -57,10 +57,12 @@ partition-route: $(PART_DIR)/10_route.odb
 partition-final: $(PART_DIR)/final.odb $(PART_DIR)/final.gds
 partition-views: $(PART_DIR)/final.gds $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).sdc \
                  $(PART_VIEWS)/$(PART)_ss.lib $(PART_VIEWS)/$(PART)_tt.lib $(PART_VIEWS)/$(PART)_ff.lib
+	@ls $^ $(PART_DIR)/final.v $(PART_DIR)/final.spef
 
 # Content stamps. A stage depends on its stamp alone, which holds the checksums of the
 # stage's inputs and the settings it runs with, and is rewritten only when these change.
-# So a stage is redone when the content of what it reads changes, never for a date.
+# So a stage is redone when the content of what it reads changes, never for a date. Note
+# that make -n runs no stamp recipe and so lists every stage.
 part_settings := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
 
 .PHONY: FORCE
