@@ -85,5 +85,13 @@ The failing lines and their first diagnosis:
   ``--record`` wrote the row (6.5 minutes). Its figures equal the first run's, and it
   failed on ``gatesim`` and ``structure`` alone.
 
+Restarts by content
+-------------------
+
+Each stage now runs when the checksums of its inputs and settings change, not their
+dates. A touched script and RTL file reran nothing. A later change to the partition's
+assertions reran synthesis alone (2 s), because the netlist came out equal and no layout
+stage saw a change.
+
 Not run: no ECO was needed, since no timing, electrical or routing item failed. Antenna
 rules do not exist in ASAP7, and the DRC deck ran on 36 of the die's 143 windows.
