@@ -40,8 +40,8 @@ final (with fill)     +160.2    0         +26.1/+10.0 0         0         21267 
 sign-off              +176.5    0         +28.3/+8.0  0         0         21267  6481
 ====================  ========  ========  ==========  ========  ========  =====  ==========
 
-Area is cells and SRAMs; sign-off counts cells without taps (3,591 um2) plus the SRAMs
-(2,889 um2), at 54.4% utilization of the 101.682 x 118.26 um core. The global route had
+The flow's area counts cells, taps and SRAMs. Sign-off leaves out the taps, and counts
+3,591 um2 of cells and 2,889 um2 of SRAMs, at 54.4% utilization of the 101.682 x 118.26 um core. The global route had
 17,225 tracks of overflow on its first routes and none at the end; its tightest gcell is
 at 97% of what detailed routing can fill. Detailed route laid 157,730 um of wire and
 220,361 vias, in about 3 s. The router's own check after fill found 0 violations and
@@ -75,12 +75,15 @@ The failing lines and their first diagnosis:
   no reset synchronizer, so ``test_mode`` has no load inside it. The port stays for the
   common interface, and the sign-off configuration needs an ``[[allow]]`` entry for it.
 * ``gatesim``: ``ess_dispatcher.sv:152: Assertion failed in
-  ess_tb.dut.u_dispatcher.g_check[0].credit_in_range`` at 1 ns, from every random start,
-  on both the synthesized and the final netlist. The assertion is in the top's RTL and
-  fires at the first clock edge, before the core reset has reached the dispatcher through
-  the spine reset registers. From the all-ones start the bench also reports ``hreadyout 0``
-  during the fabric reset. Both are in the top's RTL and bench, which are still being
-  finished, and neither touches the partition's netlist.
+  ess_tb.dut.u_dispatcher.g_check[0].credit_in_range`` and ``ess_table_bridge.sv:135:
+  Assertion failed in ess_tb.dut.u_table_bridge.one_read_answer``, both at 1 ns, from each
+  random start on the synthesized and the final netlist. Both assertions are in the top's
+  RTL and fire at the first clock edge, before the core reset has come through the spine
+  reset registers, while those registers still hold their random start value. From the
+  all-ones start the workload runs to its end with every block checked, and fails only
+  on ``hreadyout 0 and hresp 0 while rst_fabric_n is low`` at 3.6 and 5.8 ns, in the
+  top's AHB slave. So none of the misses is in the partition's netlist. The top's RTL and
+  bench are still being finished.
 * ``record``: ``runs/signoff.csv has no row for ess_partition``. A second whole run with
   ``--record`` wrote the row (6.5 minutes). Its figures equal the first run's, and it
   failed on ``gatesim`` and ``structure`` alone.
@@ -89,7 +92,7 @@ Restarts by content
 -------------------
 
 Each stage now runs when the checksums of its inputs and settings change, not their
-dates. A touched script and RTL file reran nothing. A later change to the partition's
+dates. Touching a script and an RTL file reran nothing. A later change to the partition's
 assertions reran synthesis alone (2 s), because the netlist came out equal and no layout
 stage saw a change.
 
