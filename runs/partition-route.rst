@@ -41,12 +41,12 @@ sign-off              +176.5    0         +28.3/+8.0  0         0         21267 
 ====================  ========  ========  ==========  ========  ========  =====  ==========
 
 The flow's area counts cells, taps and SRAMs. Sign-off leaves out the taps, and counts
-3,591 um2 of cells and 2,889 um2 of SRAMs, at 54.4% utilization of the 101.682 x 118.26 um core. The global route had
-17,225 tracks of overflow on its first routes and none at the end; its tightest gcell is
-at 97% of what detailed routing can fill. Detailed route laid 157,730 um of wire and
-220,361 vias, in about 3 s. The router's own check after fill found 0 violations and
-0 wiring faults, and the picture (``runs/ess_partition_routed.png``) shows the channel
-wired through and the port nets crossing the west SRAM column on M6.
+3,591 um2 of cells and 2,889 um2 of SRAMs, at 54.4% utilization of the 101.682 x 118.26 um
+core. The global route had 17,225 tracks of overflow on its first routes and none at the
+end, and its tightest gcell is at 97% of what detailed routing can fill. Detailed route
+laid 157,730 um of wire and 220,361 vias, in about 3 s. The router's own check after fill
+found 0 violations and 0 wiring faults, and the picture (``runs/ess_partition_routed.png``)
+shows the channel wired through and the port nets crossing the west SRAM column on M6.
 
 Sign-off figures of the same database:
 
