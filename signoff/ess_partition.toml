@@ -43,3 +43,8 @@ reason = "scan chains are stitched by location after placement, so the RTL ties 
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset from a spine register and holds no reset synchronizer, so test_mode has nothing to bypass inside; the port stays for a uniform scan interface"

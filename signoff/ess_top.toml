@@ -18,3 +18,8 @@ sdc = ["constraints/ess_top_shift.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave serves single transfers and needs only htrans[1] to tell an active transfer from IDLE or BUSY; burst kind and protection carry nothing for a register block"
