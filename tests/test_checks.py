@@ -275,3 +275,68 @@ def test_vt_fails_on_no_cells(tmp_path):
     code, output = run("check_vt.py", empty)
     assert code != 0
     assert "no cells" in output
+
+
+# Scan shift and four-state simulations of the placed netlist
+
+def instance_edit(netlist, instance, pin, target):
+    """A copy of the netlist with one pin of one instance left open."""
+    text = netlist.read_text()
+    start = text.index(f"\\{instance} ")
+    end = text.index(");", start)
+    cell = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}()", text[start:end])
+    assert cell != text[start:end]
+    target.write_text(text[:start] + cell + text[end:])
+    return target
+
+
+@pytest.fixture(scope="module")
+def netlist(placed):
+    source = PARTITION / "7_place.v"
+    if not source.exists():
+        pytest.skip(f"{source} not built: run make partition")
+    shutil.copy(source, placed / "good.v")
+    return placed / "good.v"
+
+
+def test_scan_shift_passes(placed, netlist, tmp_path):
+    code, output = run("scan_sim.py", "--netlist", netlist, "--chains", placed / "good.chains.txt", "--out", tmp_path)
+    assert code == 0, output
+
+
+def test_scan_shift_fails_on_cut_link(placed, netlist, tmp_path):
+    chain_lines = (placed / "good.chains.txt").read_text().splitlines()
+    middle = [line.split()[1] for line in chain_lines if line.startswith("2 ")][700]
+    cut = instance_edit(netlist, middle.replace("\\", ""), "SI", tmp_path / "cut.v")
+    code, output = run("scan_sim.py", "--netlist", cut, "--chains", placed / "good.chains.txt", "--out", tmp_path)
+    assert code != 0
+    assert re.search(r"chain 2, \d+ flops, \d+ bits compared, [1-9]\d* mismatches", output)
+    assert re.search(r"chain [013], \d+ flops, \d+ bits compared, 0 mismatches", output)
+
+
+def test_scan_shift_fails_on_wrong_length(placed, netlist, tmp_path):
+    lines = (placed / "good.chains.txt").read_text().splitlines()
+    last = max(index for index, line in enumerate(lines) if line.startswith("1 "))
+    short = tmp_path / "short.chains.txt"
+    short.write_text("\n".join(lines[:last] + lines[last + 1:]) + "\n")
+    code, output = run("scan_sim.py", "--netlist", netlist, "--chains", short, "--out", tmp_path)
+    assert code != 0
+    assert re.search(r"chain 1, 1415 flops, \d+ bits compared, [1-9]\d* mismatches", output)
+
+
+def test_xcheck_netlist_passes(netlist, tmp_path):
+    code, output = run("xcheck.py", "partition", "netlist", "--netlist", netlist, "--out", tmp_path)
+    assert code == 0, output
+
+
+def test_xcheck_fails_on_output_without_reset(netlist, tmp_path):
+    broken = instance_edit(netlist, "credit_return$_DFF_P_", "D", tmp_path / "open_d.v")
+    code, output = run("xcheck.py", "partition", "netlist", "--netlist", broken, "--out", tmp_path)
+    assert code != 0
+    assert "credit_return x" in output
+
+
+def test_xcheck_top_netlist_not_built(tmp_path):
+    code, output = run("xcheck.py", "top", "netlist", "--netlist", tmp_path / "ess_top.v", "--out", tmp_path)
+    assert code != 0
+    assert "not built" in output
