@@ -47,4 +47,7 @@ sed -e '/^ *scan_out, *$/d' -e 's/^ *output \[3:0\] scan_out;/ wire [3:0] scan_o
 } > "$work/job.yaml"
 
 cd "$work"
-eqcheck --config job.yaml > run.log 2>&1
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -h "Verdict" run.log || tail -5 run.log
+exit $status
