@@ -340,3 +340,52 @@ def test_xcheck_top_netlist_not_built(tmp_path):
     code, output = run("xcheck.py", "top", "netlist", "--netlist", tmp_path / "ess_top.v", "--out", tmp_path)
     assert code != 0
     assert "not built" in output
+
+
+# Layout logs
+
+GOOD_LOGS = {
+    "grid": "[INFO PSM-0040] All shapes on net VDD are connected.\n[INFO PSM-0040] All shapes on net VSS are connected.\n",
+    "place": "[INFO DPL-0009] Utilization: 53.8%\n",
+}
+
+
+def write_logs(folder, extra=None):
+    for stage in ("floorplan", "grid", "pins", "scan_swap", "global_place", "stitch", "place"):
+        text = GOOD_LOGS.get(stage, "") + (extra or {}).get(stage, "")
+        (folder / f"{stage}.log").write_text(text)
+    return folder
+
+
+def test_flow_logs_pass(tmp_path):
+    code, output = run("check_flow_logs.py", "--logs", write_logs(tmp_path))
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("stage, line, check", [
+    ("pins", "[WARNING STA-0366] port 'no_such_port' not found.", "constraints"),
+    ("place", "[WARNING STA-0471] set_false_path does nothing: one of its lists is empty.", "constraints"),
+    ("place", "[WARNING DPL-0005] Overlap check failed (50).", "placement"),
+    ("grid", "[WARNING PSM-0038] Unconnected node on net VSS.", "supply"),
+    ("place", "Warning: There is 1 unconstrained endpoint.", "unconstrained"),
+])
+def test_flow_logs_fail(tmp_path, stage, line, check):
+    code, output = run("check_flow_logs.py", "--logs", write_logs(tmp_path, {stage: line + "\n"}))
+    assert code != 0
+    assert failed_checks(output) == {check}
+
+
+def test_flow_logs_fail_without_supply_report(tmp_path):
+    write_logs(tmp_path)
+    (tmp_path / "grid.log").write_text("[INFO PSM-0040] All shapes on net VDD are connected.\n")
+    code, output = run("check_flow_logs.py", "--logs", tmp_path)
+    assert code != 0
+    assert "no connectivity report for VSS" in output
+
+
+def test_flow_logs_fail_on_missing_stage(tmp_path):
+    write_logs(tmp_path)
+    (tmp_path / "place.log").unlink()
+    code, output = run("check_flow_logs.py", "--logs", tmp_path)
+    assert code != 0
+    assert "missing place" in output
