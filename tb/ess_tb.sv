@@ -115,8 +115,10 @@ module ess_tb;
 
   function automatic void fail(input string message);
     error_count++;
+    if (error_count > 10)
+      return;
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    if (error_count >= 10) begin
+    if (error_count == 10) begin
       $display("BENCH FAIL: stopped after %0d errors", error_count);
       $finish;
     end
@@ -567,9 +569,13 @@ module ess_tb;
   // Core reset at the pins
   // Both pins must fall with the reset, before the next edge, and every pair in flight is lost.
   realtime core_reset_time = 0.0;
+  longint core_reset_edge = 0;
+  longint core_release_edge = 0;
 
   always @(negedge rst_core_n) begin : core_reset_seen
+    judge_core = 1'b1;
     core_reset_time = $realtime;
+    core_reset_edge = fabric_cycle;
     if (judge_core) begin
       core_resets++;
       expected.delete();
@@ -585,6 +591,7 @@ module ess_tb;
   end
 
   always @(posedge rst_core_n) begin : core_release_seen
+    core_release_edge = fabric_cycle;
     check_ready_rise = enable_state;
   end
 
@@ -729,6 +736,7 @@ module ess_tb;
 
   // The master drives IDLE in reset, so every transfer under way or queued is abandoned.
   always @(negedge rst_fabric_n) begin : ahb_reset
+    judge_fabric = 1'b1;
     fabric_reset_edges = 0;
     if (address_busy)
       ahb_abort(address_phase);
@@ -1071,8 +1079,6 @@ module ess_tb;
   // Bring the design up from the start with both resets at their minimum length
   task automatic power_up(input real fabric_lag = 0.0);
     #0.5;
-    judge_core = 1'b1;
-    judge_fabric = 1'b1;
     drive_resets(0.0, reset_length, fabric_lag, reset_length);
     fabric_cycles(2);
     wait_table_ready("power-up");
@@ -1661,6 +1667,161 @@ module ess_tb;
     expect_bad(1'b1, "index N'(0,0) after the resets");
   endtask
 
+  // Reset helpers
+
+  // Assert rst_core_n at the given offset after the next clk_core edge and hold it for the minimum length
+  task automatic core_reset_at(input real offset, input real length = 0.0);
+    @(posedge clk_core);
+    #(offset);
+    drive_resets(0.0, (length > 0.0) ? length : reset_length, 0.0, 0.0);
+  endtask
+
+  task automatic fabric_reset_at(input real offset, input real length = 0.0);
+    @(posedge clk_fabric);
+    #(offset);
+    drive_resets(0.0, 0.0, 0.0, (length > 0.0) ? length : reset_length);
+  endtask
+
+  always @(negedge rst_fabric_n) begin : fabric_reset_seen
+    if (judge_fabric)
+      note_fabric_reset();
+  end
+
+  // Offer the head of the payload queue from the instant rst_core_n rises
+  bit offer_on_release = 1'b0;
+
+  always @(posedge rst_core_n) begin : payload_on_release
+    if (offer_on_release && payload_queue.size() != 0) begin
+      payload_stop = 1'b0;
+      payload_valid = 1'b1;
+      payload_data = payload_queue[0];
+    end
+  end
+
+  // STATUS polled back to back, with the fabric edge that ended each read
+  typedef struct {
+    longint edge_number;
+    logic [31:0] status;
+  } status_sample_t;
+
+  status_sample_t status_samples [$];
+  bit status_polling = 1'b0;
+  bit status_polled = 1'b0;
+
+  task automatic poll_status();
+    int id;
+    ahb_response_t response;
+    status_sample_t sample;
+    while (status_polling) begin
+      ahb_post(STATUS, 1'b0, '0, id);
+      ahb_wait(id, response);
+      if (response.aborted)
+        continue;
+      expect_register(response, "STATUS read around a core reset");
+      sample.edge_number = response.end_cycle;
+      sample.status = response.rdata;
+      status_samples.push_back(sample);
+    end
+  endtask
+
+  // CORE_IN_RESET rises at the second fabric edge after the assertion and falls at the fourth or fifth
+  // after the release. A read shows the register as it was one or two edges before the read ended.
+  function automatic void check_core_in_reset(input longint assert_edge, input longint release_edge, input string what);
+    foreach (status_samples[i]) begin
+      if (status_samples[i].edge_number <= assert_edge && status_samples[i].status[1] !== 1'b0)
+        fail($sformatf("%s: CORE_IN_RESET read 1 before rst_core_n fell", what));
+      if (status_samples[i].edge_number >= assert_edge + 4 && status_samples[i].edge_number <= release_edge + 4) begin
+        if (status_samples[i].status[1] !== 1'b1)
+          fail($sformatf("%s: CORE_IN_RESET read 0 %0d fabric edges after rst_core_n fell", what,
+                         status_samples[i].edge_number - assert_edge));
+        if (status_samples[i].status[0] !== 1'b0)
+          fail($sformatf("%s: TABLE_READY read 1 while CORE_IN_RESET is 1", what));
+      end
+      if (status_samples[i].edge_number >= release_edge + 7 && status_samples[i].status[1] !== 1'b0)
+        fail($sformatf("%s: CORE_IN_RESET still 1 %0d fabric edges after rst_core_n rose", what,
+                       status_samples[i].edge_number - release_edge));
+    end
+  endfunction
+
+  task automatic check_holding(input logic [31:0] total_low, input logic [31:0] total_high, input logic [31:0] address,
+                               input string what);
+    reg_expect(TOTAL_LO, total_low, $sformatf("%s: TOTAL_LO", what));
+    reg_expect(TOTAL_HI, total_high, $sformatf("%s: TOTAL_HI", what));
+    reg_expect(TABLE_ADDR, address, $sformatf("%s: TABLE_ADDR", what));
+  endtask
+
+  // Core reset in mid-traffic, at several points within a clk_core cycle
+  task automatic run_reset_core();
+    real offsets [$];
+    longint assert_edge;
+    longint release_edge;
+    int id;
+    ahb_response_t response;
+    read_case(280);
+    power_up();
+    load_table();
+    reg_write(TABLE_ADDR, 32'h0003_0123);
+    set_ctrl(ENABLE);
+
+    offsets = '{0.001, 0.27 * core_period, 0.5 * core_period, 0.75 * core_period, core_period - 0.005,
+                0.001 + 0.1 * core_period};
+    foreach (offsets[i]) begin
+      note($sformatf("core reset %0.3f ns after a clk_core edge, in mid-traffic", offsets[i]));
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      payload_percent = 90;
+      send_random(8 * 48, i % 2);
+      core_cycles(150 + random_below(150));
+      offer_on_release = i % 2;
+
+      status_samples.delete();
+      status_polling = 1'b1;
+      status_polled = 1'b0;
+      fork
+        begin
+          poll_status();
+          status_polled = 1'b1;
+        end
+      join_none
+      fabric_cycles(3);
+      @(posedge clk_core);
+      #(offsets[i]);
+      if (offer_on_release)
+        payload_stop = 1'b1;
+      fork
+        drive_resets(0.0, reset_length, 0.0, 0.0);
+        begin
+          fabric_cycles(8);
+          reg_expect(CTRL, ENABLE, "CTRL during the core reset");
+          ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+          expect_error(response, "table read during the core reset");
+        end
+      join
+      #0.001;
+      assert_edge = core_reset_edge;
+      release_edge = core_release_edge;
+      fabric_cycles(12);
+      status_polling = 1'b0;
+      wait (status_polled);
+      check_core_in_reset(assert_edge, release_edge, "core reset in mid-traffic");
+      offer_on_release = 1'b0;
+      payload_stop = 1'b0;
+
+      reg_expect(CTRL, ENABLE, "CTRL after the core reset");
+      check_holding(total_shadow[31:0], {15'd0, total_shadow[48:32]}, 32'h0003_0123, "after a core reset");
+      drain("after a core reset");
+    end
+
+    note("full traffic after the core resets");
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    send_random(8 * 32, 1'b1);
+    drain("after the core resets");
+    set_ctrl(32'h0);
+    wait_table_ready("end of the core reset run");
+    check_table_word(7, 10'h000, table_file[0], "root word after the core resets");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
@@ -1668,6 +1829,7 @@ module ess_tb;
       "backpressure": run_backpressure();
       "ahb": run_ahb();
       "bad_index": run_bad_index();
+      "reset_core": run_reset_core();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
