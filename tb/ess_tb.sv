@@ -1822,6 +1822,102 @@ module ess_tb;
     check_table_word(7, 10'h000, table_file[0], "root word after the core resets");
   endtask
 
+  // Fabric reset in mid-traffic, an access in the first cycle after it, and a register write cut by it
+  task automatic run_reset_fabric();
+    real offsets [$];
+    int id;
+    ahb_response_t response;
+    logic [31:0] status;
+    read_case(280);
+    power_up();
+    load_table();
+    reg_write(TABLE_ADDR, 32'h0002_0055);
+    set_ctrl(ENABLE);
+
+    offsets = '{0.001, 0.3 * fabric_period, 0.6 * fabric_period, fabric_period - 0.005};
+    foreach (offsets[i]) begin
+      note($sformatf("fabric reset %0.3f ns after a clk_fabric edge, in mid-traffic", offsets[i]));
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      payload_percent = 90;
+      send_random(8 * 48, i % 2);
+      core_cycles(100 + random_below(200));
+      fork
+        fabric_reset_at(offsets[i]);
+        begin
+          wait (!rst_fabric_n);
+          #0.01;
+          ahb_release_access = 1'b1;
+          if (i % 2)
+            ahb_post(STATUS, 1'b0, '0, id);
+          else
+            post_ctrl(ENABLE, id);
+        end
+      join
+      ahb_wait(id, response);
+      ahb_release_access = 1'b0;
+      if (response.aborted || response.error || response.waits > RELEASE_WAITS)
+        fail($sformatf("access in the first cycle after rst_fabric_n rose: %s, expected OKAY within %0d wait states",
+                       describe(response), RELEASE_WAITS));
+      if (i % 2) begin
+        if (response.rdata[1] !== 1'b0)
+          fail("STATUS.CORE_IN_RESET read 1 after a fabric reset alone");
+        reg_expect(CTRL, 32'h0, "CTRL after a fabric reset");
+        drain_pairs("blocks in flight at a fabric reset");
+        set_ctrl(ENABLE);
+      end else begin
+        note_ctrl_write(ENABLE, response.end_time);
+        reg_expect(CTRL, ENABLE, "CTRL written in the first cycle after a fabric reset");
+      end
+      check_holding(total_shadow[31:0], {15'd0, total_shadow[48:32]}, 32'h0002_0055, "after a fabric reset");
+      drain("after a fabric reset");
+    end
+
+    note("fabric reset with a table access in the first cycle after it");
+    set_ctrl(32'h0);
+    wait_table_ready("before a fabric reset");
+    fork
+      fabric_reset_at(0.4 * fabric_period);
+      begin
+        wait (!rst_fabric_n);
+        #0.01;
+        ahb_release_access = 1'b1;
+        ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+      end
+    join
+    ahb_wait(id, response);
+    ahb_release_access = 1'b0;
+    if (response.aborted || !response.error || response.waits > RELEASE_WAITS + 1)
+      fail($sformatf("table read in the first cycle after rst_fabric_n rose: %s, expected ERROR within %0d wait states",
+                     describe(response), RELEASE_WAITS + 1));
+    wait_table_ready("after a fabric reset");
+
+    note("fabric reset during the data phase of a register write, then just after it");
+    reg_write(TABLE_ADDR, 32'h0002_0055);
+    ahb_post(TABLE_ADDR, 1'b1, 32'h0001_0111, id);
+    wait (data_busy && data_phase.id == id);
+    #(0.5 * fabric_period);
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    fabric_cycles(2);
+    reg_expect(TABLE_ADDR, 32'h0002_0055, "TABLE_ADDR written with rst_fabric_n falling in the data phase");
+    ahb_post(TABLE_ADDR, 1'b1, 32'h0001_0111, id);
+    ahb_wait(id, response);
+    expect_register(response, "write of TABLE_ADDR");
+    #0.1;
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    fabric_cycles(2);
+    reg_expect(TABLE_ADDR, 32'h0001_0111, "TABLE_ADDR written just before rst_fabric_n fell");
+
+    note("full traffic after the fabric resets");
+    wait_table_ready("after the fabric resets");
+    check_table_word(2, 10'h000, table_file[0], "root word after the fabric resets");
+    set_ctrl(ENABLE);
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    send_random(8 * 32, 1'b1);
+    drain("after the fabric resets");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
@@ -1830,6 +1926,7 @@ module ess_tb;
       "ahb": run_ahb();
       "bad_index": run_bad_index();
       "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
