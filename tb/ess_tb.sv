@@ -1918,6 +1918,199 @@ module ess_tb;
     drain("after the fabric resets");
   endtask
 
+  // Resets in each cycle of a table access
+  logic [63:0] sweep_old;
+  logic [63:0] sweep_new;
+
+  // After a cut write, every partition must hold the old or the new word, the same in all eight
+  task automatic check_cut_write(input logic [9:0] address, input ahb_response_t response, input string what);
+    logic [63:0] word;
+    logic [63:0] first;
+    ahb_response_t read_response;
+    for (int partition = 0; partition < 8; partition++) begin
+      table_read(partition, address, word, read_response);
+      expect_table_okay(read_response, $sformatf("%s: read-back from partition %0d", what, partition));
+      if (partition == 0)
+        first = word;
+      else if (word !== first)
+        fail($sformatf("%s: partition %0d holds 0x%016h, partition 0 holds 0x%016h", what, partition, word, first));
+    end
+    if (first !== sweep_old && first !== sweep_new)
+      fail($sformatf("%s: word 0x%03h holds 0x%016h, neither the old 0x%016h nor the new 0x%016h", what, address,
+                     first, sweep_old, sweep_new));
+    if (!response.error && !response.aborted && first !== sweep_new)
+      fail($sformatf("%s: the write ended OKAY but the word holds the old value", what));
+    if (response.waits > ahb_wait_limit)
+      fail($sformatf("%s: the table write took %0d wait states", what, response.waits));
+    shadow[address] = first;
+    if (first !== table_file[address]) begin
+      table_write(address, table_file[address], read_response);
+      expect_table_okay(read_response, $sformatf("%s: restoring the word", what));
+    end
+  endtask
+
+  // Post a table write whose high half goes out now, and return when its address phase is on the bus
+  task automatic start_table_write(input logic [9:0] address, output int id);
+    reg_write(TABLE_ADDR, {22'd0, address});
+    reg_write(TABLE_DATA_LO, sweep_new[31:0]);
+    last_low = sweep_new[31:0];
+    ahb_post(TABLE_DATA_HI, 1'b1, sweep_new[63:32], id);
+    wait (address_busy && address_phase.id == id);
+  endtask
+
+  task automatic run_reset_table();
+    int id;
+    int steps;
+    int partition;
+    logic [9:0] address;
+    logic [31:0] high_before;
+    logic [63:0] word;
+    ahb_response_t response;
+    read_case(280);
+    power_up();
+    load_table();
+    steps = 2 * 15;
+
+    note("core reset in each cycle of a table write");
+    for (int step = 0; step < steps; step++) begin
+      address = 10'((step * 53 + 17) % TABLE_WORDS);
+      sweep_old = shadow[address];
+      sweep_new = {10'd0, 54'(random64())};
+      start_table_write(address, id);
+      fork
+        begin
+          #(step * core_period + real'(random_below(300)) / 1000.0);
+          drive_resets(0.0, reset_length, 0.0, 0.0);
+        end
+        ahb_wait(id, response);
+      join
+      fabric_cycles(8);
+      wait_table_ready("after a core reset in a table write");
+      check_cut_write(address, response, $sformatf("core reset %0d core cycles into a table write", step));
+    end
+
+    note("core reset in each cycle of a table read");
+    for (int step = 0; step < steps; step++) begin
+      address = 10'((step * 97 + 5) % TABLE_WORDS);
+      partition = step % 8;
+      table_read((partition + 1) % 8, 10'(address + 1), word, response);
+      expect_table_okay(response, "table read before the cut one");
+      high_before = word[63:32];
+      reg_write(TABLE_ADDR, {13'd0, 3'(partition), 6'd0, address});
+      ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+      wait (address_busy && address_phase.id == id);
+      fork
+        begin
+          #(step * core_period + real'(random_below(300)) / 1000.0);
+          drive_resets(0.0, reset_length, 0.0, 0.0);
+        end
+        ahb_wait(id, response);
+      join
+      if (response.waits > ahb_wait_limit)
+        fail($sformatf("table read cut by a core reset took %0d wait states", response.waits));
+      fabric_cycles(8);
+      wait_table_ready("after a core reset in a table read");
+      if (!response.error) begin
+        if (response.rdata !== shadow[address][31:0])
+          fail($sformatf("table read ended OKAY across a core reset with 0x%08h, expected 0x%08h", response.rdata,
+                         shadow[address][31:0]));
+        reg_expect(TABLE_DATA_HI, shadow[address][63:32], "TABLE_DATA_HI after a table read cut by a core reset");
+      end else begin
+        reg_expect(TABLE_DATA_HI, high_before, "TABLE_DATA_HI after a table read that ended with ERROR");
+      end
+      check_table_word(partition, address, shadow[address], "table read after a core reset");
+    end
+
+    note("fabric reset in each cycle of a table write");
+    for (int step = 0; step < steps; step++) begin
+      address = 10'((step * 71 + 300) % TABLE_WORDS);
+      sweep_old = shadow[address];
+      sweep_new = {10'd0, 54'(random64())};
+      start_table_write(address, id);
+      fork
+        begin
+          #(step * core_period + real'(random_below(300)) / 1000.0);
+          drive_resets(0.0, 0.0, 0.0, reset_length);
+        end
+        ahb_wait(id, response);
+      join
+      fabric_cycles(2);
+      wait_table_ready("after a fabric reset in a table write");
+      if (!response.aborted && !response.error && response.end_time < $realtime)
+        ;
+      check_cut_write(address, response, $sformatf("fabric reset %0d core cycles into a table write", step));
+    end
+
+    note("table accesses in the first fabric cycle after rst_core_n falls");
+    for (int kind = 0; kind < 2; kind++) begin
+      address = 10'h155 + 10'(kind);
+      sweep_old = shadow[address];
+      sweep_new = {10'd0, 54'(random64())};
+      reg_write(TABLE_ADDR, {22'd0, address});
+      reg_write(TABLE_DATA_LO, sweep_new[31:0]);
+      last_low = sweep_new[31:0];
+      fabric_cycles(1);
+      #(0.05 * fabric_period);
+      fork
+        drive_resets(0.0, reset_length, 0.0, 0.0);
+        begin
+          if (kind == 0)
+            ahb_post(TABLE_DATA_HI, 1'b1, sweep_new[63:32], id);
+          else
+            ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+          ahb_wait(id, response);
+          if (response.aborted || !response.error || response.waits > 5)
+            fail($sformatf("table %s in the first fabric cycle after rst_core_n fell: %s, expected ERROR within 4 wait states",
+                           kind == 0 ? "write" : "read", describe(response)));
+          ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+          expect_error(response, "table read during the core reset");
+          ahb_access(TOTAL_HI, 1'b1, {15'd0, total_shadow[48:32]}, response);
+          expect_error(response, "TOTAL_HI write during the core reset");
+        end
+      join
+      fabric_cycles(8);
+      wait_table_ready("after a core reset");
+      if (kind == 0)
+        check_cut_write(address, response, "table write in the first fabric cycle of a core reset");
+    end
+
+    note("accesses in the first fabric cycle after rst_core_n rises");
+    for (int kind = 0; kind < 2; kind++) begin
+      fork
+        begin
+          rst_core_n = 1'b0;
+          #(reset_length);
+          @(posedge clk_fabric);
+          #(0.1 * fabric_period);
+          rst_core_n = 1'b1;
+          if (kind == 0)
+            ahb_post(TOTAL_LO, 1'b0, '0, id);
+          else
+            ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+          ahb_wait(id, response);
+          if (kind == 0) begin
+            expect_register(response, "register read in the first fabric cycle after rst_core_n rose");
+            if (response.rdata !== total_shadow[31:0])
+              fail("TOTAL_LO read wrong in the first fabric cycle after rst_core_n rose");
+          end else begin
+            expect_error(response, "table read in the first fabric cycle after rst_core_n rose");
+          end
+        end
+      join
+      fabric_cycles(8);
+      wait_table_ready("after a core reset");
+    end
+
+    note("full traffic after the table sweeps");
+    for (int i = 0; i < 8; i++)
+      check_table_word(i, 10'(i * 131), table_file[i * 131], "read-back after the sweeps");
+    set_ctrl(ENABLE);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    send_random(8 * 32, 1'b1);
+    drain("after the table sweeps");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
@@ -1927,6 +2120,7 @@ module ess_tb;
       "bad_index": run_bad_index();
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
+      "reset_table": run_reset_table();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
