@@ -2111,6 +2111,84 @@ module ess_tb;
     drain("after the table sweeps");
   endtask
 
+  // Start: resets at their minimum length from the start and after, alone and together, each followed by
+  // a full check
+  task automatic traffic_check(input string what);
+    set_ctrl(ENABLE);
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    payload_percent = 90;
+    send_random(8 * 16, 1'b1);
+    drain(what);
+    ready_mode = READY_ALWAYS;
+    set_ctrl(32'h0);
+    wait_table_ready(what);
+    check_table_word(random_below(8), 10'h000, table_file[0], what);
+  endtask
+
+  task automatic run_start();
+    int id;
+    read_case(280);
+
+    // Garbage on the inputs while both resets are low: no transfer, no action
+    payload_percent = 100;
+    for (int i = 0; i < 8; i++)
+      payload_queue.push_back({random64(), random64()});
+    ready_mode = READY_RANDOM;
+    #0.5;
+    drive_resets(0.0, reset_length, 2.3, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("start with the core released first");
+    reg_expect(CTRL, 32'h0, "CTRL after the first reset");
+    if (words_taken != 0)
+      fail("payload taken with ENABLE at 0 after the first reset");
+    payload_queue.delete();
+    load_table();
+    traffic_check("after the first reset");
+
+    note("core reset alone at its minimum length");
+    drive_resets(0.0, reset_length, 0.0, 0.0);
+    fabric_cycles(8);
+    wait_table_ready("after the core reset");
+    traffic_check("after the core reset");
+
+    note("fabric reset alone at its minimum length");
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("after the fabric reset");
+    reg_expect(CTRL, 32'h0, "CTRL after the fabric reset");
+    traffic_check("after the fabric reset");
+
+    note("both resets together at their minimum length");
+    drive_resets(0.0, reset_length, 0.0, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("after both resets");
+    traffic_check("after both resets");
+
+    note("fabric reset first, core reset inside it and released last");
+    drive_resets(4.1, reset_length + 3.0, 0.0, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("after the fabric reset then the core reset");
+    traffic_check("after the fabric reset then the core reset");
+
+    note("core reset first, fabric reset released last");
+    drive_resets(0.0, reset_length, 7.7, reset_length);
+    fabric_cycles(2);
+    wait_table_ready("after the core reset then the fabric reset");
+    traffic_check("after the core reset then the fabric reset");
+
+    note("both resets in mid-traffic");
+    set_ctrl(ENABLE);
+    ready_mode = READY_RANDOM;
+    send_random(8 * 32);
+    core_cycles(200);
+    drive_resets(0.0, reset_length, 1.3, reset_length);
+    fabric_cycles(2);
+    payload_queue.delete();
+    wait_table_ready("after both resets in mid-traffic");
+    traffic_check("after both resets in mid-traffic");
+  endtask
+
   initial begin : main
     wait (settings_ready);
     case (test_name)
@@ -2121,6 +2199,7 @@ module ess_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_table": run_reset_table();
+      "start": run_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
