@@ -342,9 +342,17 @@ module ess_ahb_slave (
   assign request_partition = table_partition_q;
   assign request_data = request_data_q;
 
-  error_takes_two_cycles: assert property (@(posedge clk) disable iff (reset !== 1'b0) hresp && !hreadyout |=> hresp && hreadyout);
-  request_after_acknowledge_low: assert property (@(posedge clk) disable iff (reset !== 1'b0) $rose(request_q) |-> !$past(acknowledge_seen));
-  request_held_until_answer: assert property (@(posedge clk) disable iff (reset !== 1'b0) request_q && !acknowledge_seen && !core_in_reset_q |=> request_q);
-  wait_only_in_table_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) !hreadyout && !hresp |-> serve_held || state_q == STATE_TABLE_START || state_q == STATE_TABLE_WAIT);
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  error_takes_two_cycles: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) hresp && !hreadyout |=> hresp && hreadyout);
+  request_after_acknowledge_low: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $rose(request_q) |-> !$past(acknowledge_seen));
+  request_held_until_answer: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) request_q && !acknowledge_seen && !core_in_reset_q |=> request_q);
+  wait_only_in_table_access: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !hreadyout && !hresp |-> serve_held || state_q == STATE_TABLE_START || state_q == STATE_TABLE_WAIT);
 
 endmodule

@@ -61,7 +61,15 @@ module ess_block_assembly #(
       result_data <= held_block;
   end
 
-  one_finish_per_frame: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending && finishing));
-  one_lane_finishing: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(lane_finishing));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  one_finish_per_frame: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(pending && finishing));
+  one_lane_finishing: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $onehot0(lane_finishing));
 
 endmodule

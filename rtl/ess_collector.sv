@@ -91,14 +91,22 @@ module ess_collector #(
   assign hold = hold_q;
   assign idle = (&empty) && !hold_q;
 
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar partition = 0; partition < 8; partition++) begin : g_check
-    fifo_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0) count[partition] <= (POINTER_WIDTH + 1)'(DEPTH));
-    no_push_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid[partition] && count[partition] == (POINTER_WIDTH + 1)'(DEPTH) && !pop[partition]));
+    fifo_within_depth: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) count[partition] <= (POINTER_WIDTH + 1)'(DEPTH));
+    no_push_when_full: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(in_valid[partition] && count[partition] == (POINTER_WIDTH + 1)'(DEPTH) && !pop[partition]));
   end
 
   // Both partitions of a row get their indices in the same cycle and freeze together
   for (genvar row = 0; row < 4; row++) begin : g_pair_check
-    row_pair_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) count[2 * row] == count[2 * row + 1]);
+    row_pair_in_step: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) count[2 * row] == count[2 * row + 1]);
   end
 
 endmodule

@@ -148,9 +148,17 @@ module ess_dispatcher (
       idle = idle && credit_q[partition] == 3'd4;
   end
 
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar partition = 0; partition < 8; partition++) begin : g_check
-    credit_in_range: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_q[partition] <= 3'd4);
-    dispatch_with_credit: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take[partition] && credit_q[partition] == 3'd0));
+    credit_in_range: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) credit_q[partition] <= 3'd4);
+    dispatch_with_credit: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(take[partition] && credit_q[partition] == 3'd0));
   end
 
 endmodule

@@ -58,7 +58,15 @@ module ess_fec_buffer (
   assign fec_data = out_data_q;
   assign idle = !out_valid_q & !skid_valid_q;
 
-  skid_never_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_valid && skid_valid_q));
-  beat_held_until_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !core_reset_n) fec_valid && !fec_ready |=> fec_valid && $stable(fec_data));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  skid_never_overrun: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(in_valid && skid_valid_q));
+  beat_held_until_taken: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0 || !core_reset_n) fec_valid && !fec_ready |=> fec_valid && $stable(fec_data));
 
 endmodule

@@ -44,7 +44,15 @@ module ess_fifo #(
       entry[write_pointer[POINTER_WIDTH-1:0]] <= push_data;
   end
 
-  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
-  underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(push && full && !pop));
+  underflow: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(pop && empty));
 
 endmodule

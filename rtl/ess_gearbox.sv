@@ -59,7 +59,15 @@ module ess_gearbox (
     lane_q <= lane_next;
   end
 
-  pop_only_a_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pair_pop && !pair_valid));
-  fill_one_hot_or_empty: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(fill_q));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  pop_only_a_pair: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(pair_pop && !pair_valid));
+  fill_one_hot_or_empty: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $onehot0(fill_q));
 
 endmodule

@@ -264,6 +264,14 @@ module ess_partition #(
       status_idle <= !dispatch_valid_q && queue_empty && !(|lane_busy) && !assembly_busy;
   end
 
-  no_table_access_in_flight: assert property (@(posedge clk_root) disable iff (reset_q !== 1'b0) !((|table_access) && (|crossbar_enable)));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk_root) begin
+    if (reset_q)
+      checks_armed <= 1'b1;
+  end
+
+  no_table_access_in_flight: assert property (@(posedge clk_root) disable iff (!checks_armed || reset_q !== 1'b0) !((|table_access) && (|crossbar_enable)));
 
 endmodule

@@ -75,6 +75,14 @@ module ess_payload_buffer (
   assign out_data = main_data_q;
   assign idle = !ready_q & !main_valid_q & !skid_valid_q;
 
-  skid_never_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fire && skid_valid_q));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  skid_never_overrun: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !(fire && skid_valid_q));
 
 endmodule

@@ -130,8 +130,16 @@ module ess_table_bridge (
 
   assign read_word = read_word_q;
 
-  acknowledge_after_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) $rose(acknowledge_q) |-> $past(busy_q));
-  acknowledge_falls_on_release: assert property (@(posedge clk) disable iff (reset !== 1'b0) $fell(acknowledge_q) |-> !$past(request_seen));
-  one_read_answer: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(read_valid));
+  // Checks start once a reset has been seen, since a random start state is not judged
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  acknowledge_after_access: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $rose(acknowledge_q) |-> $past(busy_q));
+  acknowledge_falls_on_release: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $fell(acknowledge_q) |-> !$past(request_seen));
+  one_read_answer: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $onehot0(read_valid));
 
 endmodule
