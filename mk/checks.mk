@@ -17,9 +17,11 @@ TOP_PLACED_NETLIST ?= $(BUILD)/top/results/7_place.v
 TOP_CHAINS ?= $(BUILD)/top/results/6_stitch.chains.txt
 TOP_PARTITION_LEF ?= $(BUILD)/partition/ess_partition.lef
 TOP_NETLIST ?= $(BUILD)/top/synth.v
+# What builds one of those two for the early check
+TOP_EARLY_BUILD ?= top
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim \
-        xcheck xcheck-top-netlist equiv partition-early-check top-early-check checks ci
+        xcheck xcheck-top-netlist equiv top-early-check checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
@@ -52,11 +54,9 @@ xcheck-top-netlist:
 equiv: $(CHECK_PART_DIR)/7_place.odb
 	tools/equiv.sh $(CHECK_PART_NETLIST) $(CHECK_PART_STAGES) $(CHECKS_DIR)/equiv
 
-partition-early-check: $(CHECK_PART_DIR)/7_place.odb
-	signoff run signoff/ess_partition.toml --early $(CHECK_PART_DEF)
-
 # The top's placed DEF where it exists, else its synthesized netlist
 top-early-check:
+	$(MAKE) $(TOP_EARLY_BUILD)
 	@if [ -f $(TOP_PLACED_DEF) ]; then view=$(TOP_PLACED_DEF); elif [ -f $(TOP_NETLIST) ]; then view=$(TOP_NETLIST); \
 	  else echo "top not built: neither $(TOP_PLACED_DEF) nor $(TOP_NETLIST) exists"; exit 1; fi; \
 	  echo "signoff run signoff/ess_top.toml --early $$view"; signoff run signoff/ess_top.toml --early $$view
