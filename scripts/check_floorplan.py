@@ -45,6 +45,8 @@ TOP_SUPPLY_TOP = 9
 TOP_SUPPLY_PIN_LAYERS = {"M9"}
 TOP_CORE_CHAINS = 3
 TOP_CHAIN_COUNT = 4
+# The top's own chains use scan_in[35:32]; the chain list may number them 0 to 3 or by port.
+TOP_CHAIN_PORT = 32
 
 
 class Report:
@@ -216,12 +218,14 @@ def check_sram_orientation(report, design, srams, core):
                  else "; ".join(problems))
 
 
-def read_chains(path):
+def read_chains(path, first_port=0):
+    """Flops of each chain in shift order, by the index of the chain's scan port."""
     chains = {}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split()
         if len(words) == 2:
-            chains.setdefault(int(words[0]), []).append(words[1])
+            chain = int(words[0])
+            chains.setdefault(chain if chain >= first_port else chain + first_port, []).append(words[1])
     return chains
 
 
@@ -249,11 +253,12 @@ def reaches(design, nets, net, source, depth=16):
     return False
 
 
-def check_chains(report, design, chains_path, count, limit, balanced):
-    chains = read_chains(chains_path)
+def check_chains(report, design, chains_path, count, limit, balanced, first_port=0):
+    chains = read_chains(chains_path, first_port)
     lengths = {chain: len(flops) for chain, flops in sorted(chains.items())}
     figures = ", ".join(str(n) for n in lengths.values())
-    report.check(len(chains) == count and sorted(chains) == list(range(count)), "scan chain count",
+    ports = list(range(first_port, first_port + count))
+    report.check(sorted(chains) == ports, "scan chain count",
                  f"{len(chains)} chains in {chains_path} (target {count})")
 
     longest = max(lengths.values(), default=0)
@@ -416,7 +421,8 @@ def check_top(arguments, report):
                  f"{width:.1f} x {height:.1f} um, {aspect:.2f}:1 (about 2:1, {TOP_ASPECT[0]} to {TOP_ASPECT[1]})")
     check_top_pins(report, design)
     if arguments.chains and pathlib.Path(arguments.chains).exists():
-        check_chains(report, design, arguments.chains, TOP_CHAIN_COUNT, CHAIN_LIMIT, list(range(TOP_CORE_CHAINS)))
+        check_chains(report, design, arguments.chains, TOP_CHAIN_COUNT, CHAIN_LIMIT,
+                     list(range(TOP_CHAIN_PORT, TOP_CHAIN_PORT + TOP_CORE_CHAINS)), TOP_CHAIN_PORT)
     else:
         report.check(False, "scan chains", f"no chains file of the top ({arguments.chains})")
     check_layers(report, design, TOP_PIN_LAYERS, TOP_SIGNAL_TOP, TOP_SUPPLY_PIN_LAYERS, TOP_SUPPLY_TOP)

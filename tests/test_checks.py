@@ -178,7 +178,7 @@ END LIBRARY
 """
 
 
-def small_top(channel=2.646, west="FN", east="N", swap=False):
+def small_top(channel=2.646, west="FN", east="N", swap=False, flop="u_spine_flop"):
     width, height, spine, strip = 112212, 120420, 36288, 15000
     die_x = 2 * width + spine
     rows = []
@@ -190,7 +190,9 @@ def small_top(channel=2.646, west="FN", east="N", swap=False):
     lines = ["VERSION 5.8 ;", "DESIGN ess_top ;", "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( 0 0 ) ( {die_x} {die_y} ) ;",
              f"ROW ROW_0 asap7sc7p5t 0 540 N DO {die_x // 54} BY 1 STEP 54 0 ;",
-             "COMPONENTS 8 ;"]
+             "COMPONENTS 12 ;"]
+    for chain in range(4):
+        lines.append(f"    - {flop}_{chain} SDFHx1_ASAP7_75t_L + PLACED ( {width + 1080} {strip + 540 * chain} ) N ;")
     for row, y in rows:
         for side in (0, 1):
             index = 2 * row + (side if not swap else 1 - side)
@@ -202,14 +204,28 @@ def small_top(channel=2.646, west="FN", east="N", swap=False):
               f"      + PORT + LAYER M7 ( -32 0 ) ( 32 200 ) + PLACED ( 120000 {die_y - 200} ) N ;",
               "    - fec_valid + NET fec_valid + DIRECTION OUTPUT + USE SIGNAL",
               "      + PORT + LAYER M5 ( -24 0 ) ( 24 200 ) + PLACED ( 120000 0 ) N ;",
-              "END PINS", "END DESIGN", ""]
+              "END PINS", "NETS 8 ;"]
+    for chain in range(4):
+        lines.append(f"    - scan_in[{32 + chain}] ( PIN scan_in[{32 + chain}] ) ( {flop}_{chain} SI ) + USE SIGNAL ;")
+        lines.append(f"    - scan_out[{32 + chain}] ( PIN scan_out[{32 + chain}] ) ( {flop}_{chain} QN ) + USE SIGNAL ;")
+    lines += ["END NETS", "END DESIGN", ""]
     return "\n".join(lines)
 
 
-def check_top(folder, text):
+def top_chains(folder, flop="u_spine_flop"):
+    (folder / "chains.txt").write_text("".join(f"{chain} {flop}_{chain}\n" for chain in range(4)))
+    return folder / "chains.txt"
+
+
+def check_top(folder, text, chains=None):
     (folder / "partition.lef").write_text(PARTITION_LEF)
     (folder / "top.def").write_text(text)
-    return run("check_floorplan.py", "top", "--def", folder / "top.def", "--lef", folder / "partition.lef")
+    settings = folder / "flow" / "top"
+    settings.mkdir(parents=True, exist_ok=True)
+    (settings / "setup.tcl").write_text("set_routing_layers -signal M2-M7 -clock M4-M7\n")
+    (settings / "floorplan.tcl").write_text("set channel_width 2.6\n")
+    return run("check_floorplan.py", "top", "--def", folder / "top.def", "--lef", folder / "partition.lef",
+               "--chains", chains or folder / "no_chains.txt", "--flow", folder / "flow")
 
 
 def test_top_not_built(tmp_path):
@@ -219,10 +235,22 @@ def test_top_not_built(tmp_path):
 
 
 def test_small_top_meets_rows_and_channels(tmp_path):
-    code, output = check_top(tmp_path, small_top())
-    failed = failed_checks(output)
-    assert not failed & {"partition", "channels", "aspect", "pins", "routing"}, output
+    code, output = check_top(tmp_path, small_top(), top_chains(tmp_path))
+    assert code == 0, output
     assert "2.65, 2.65, 2.65 um" in output
+
+
+def test_top_without_chains(tmp_path):
+    code, output = check_top(tmp_path, small_top())
+    assert code != 0
+    assert failed_checks(output) == {"scan"}
+
+
+def test_top_synchronizer_in_chain(tmp_path):
+    flop = "u_bridge.u_sync.sync_stage1"
+    code, output = check_top(tmp_path, small_top(flop=flop), top_chains(tmp_path, flop))
+    assert code != 0
+    assert "4 synchronizer stages" in output
 
 
 def test_top_wide_channel(tmp_path):
