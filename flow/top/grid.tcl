@@ -1,0 +1,87 @@
+# Top power grid: rails on M1 and M2 along the top's rows, M9 stripes over the whole die, M8
+# stripes over the partitions, and via stacks from M9 through M7 onto the partitions' M6
+# supply pins. Every M9 stripe is a supply pin along its full length.
+source $::env(FLOW_DIR)/top/setup.tcl
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M9. M2, M6 and M8 all run east-west, so the rails reach M9 by stacks at each
+# crossing. Pairs every 10.8 um give the spine three.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M9}
+
+# Partition supply straps from the abstract, in the partition's own coordinates
+set master [[ord::get_db] findMaster $partition_master]
+set straps {}
+foreach net {VDD VSS} {
+  set lows {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend lows [expr {[$box yMin] / double($dbu)}]
+        set strap_width [expr {[$box getDY] / double($dbu)}]
+      }
+    }
+  }
+  dict set straps $net [lsort -real $lows]
+}
+set vdd_straps [dict get $straps VDD]
+set strap_pitch [expr {[lindex $vdd_straps 1] - [lindex $vdd_straps 0]}]
+set pair_top [expr {[lindex [dict get $straps VSS] 0] + $strap_width}]
+set gap [expr {[lindex $vdd_straps 1] - $pair_top}]
+
+# M8 over each partition sits in the gaps between its M6 pairs, so that no M8 stripe hides
+# an M6 strap of the other net from the M9 stacks. One M8 pair in every other gap.
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_offset [expr {$pair_top + ($gap - 2 * $m8_width - $m8_spacing) / 2}]
+puts [format "grid: partition M6 pairs every %.3f um, gap %.3f um; M8 pairs from %.3f um" $strap_pitch $gap $m8_offset]
+if {$gap < 2 * $m8_width + $m8_spacing + 0.4} {
+  error "grid: the partition's M6 pairs leave no room for an M8 pair"
+}
+
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch [expr {2 * $strap_pitch}] -offset $m8_offset
+add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# The supply enters on M9 alone: the rail and M8 ends at the die edge are no pins, so each
+# pin is made again from its M9 shapes.
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set stripes {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M9"} {
+          lappend stripes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      foreach stripe $stripes {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin {*}$stripe
+        $pin setPlacementStatus $status
+      }
+    }
+  }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_grid

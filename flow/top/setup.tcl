@@ -1,0 +1,43 @@
+# Top-level additions to the shared libraries and settings: the partition's views, the top's
+# layers and its constraint files
+source $::env(FLOW_DIR)/common/setup.tcl
+
+set partition_master ess_partition
+set partition_views {slow PARTITION_LIB_SLOW fast PARTITION_LIB_FAST}
+foreach corner $corners {
+  read_liberty -corner $corner $::env([dict get $partition_views $corner])
+}
+
+rename read_physical_libraries read_cell_libraries
+proc read_physical_libraries {} {
+  read_cell_libraries
+  read_lef $::env(PARTITION_LEF)
+}
+
+# Top signals reach M7, which is the only layer free over the partitions.
+rename apply_layout_settings apply_cell_settings
+proc apply_layout_settings {} {
+  apply_cell_settings
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# The functional set and the crossings, with scan_en left free as in the partition flow and
+# timed from the mean arrival of either clock, whose flops it reaches alike
+proc read_constraints {} {
+  foreach file $::env(FLOW_SDC) {
+    read_sdc $file
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Port pins on the vertical layers M5 and M7, by the constraints and groups that the pin
+# stage stores in the database
+proc place_top_pins {} {
+  place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* \
+    -corner_avoidance 2.0 -min_distance 0.2
+}
