@@ -1,0 +1,99 @@
+# Global placement of the spine along the data flow: indices enter at the north end and are
+# dispatched from the centre, results come back through a station beside each row and leave
+# at the south end. Each unit's registers are held in a box on that line, found from the
+# partitions' positions, while the timing-driven placer puts the logic round them.
+source $::env(FLOW_DIR)/top/setup.tcl
+open_stage 4_scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A first placement by wire length places the pins near their cells.
+global_placement -skip_io -density 0.60
+place_top_pins
+
+# Spine and rows by query: the spine lies between the two partition columns, row r between
+# the bottom and top of partitions 2r and 2r+1.
+set spine_left 0
+set spine_right [[$block getDieArea] xMax]
+set row_low {}
+set row_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  set box [$inst getBBox]
+  if {$index % 2 == 0} {
+    set spine_left [expr {max($spine_left, [$box xMax])}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+  dict set row_low [expr {$index / 2}] [$box yMin]
+  dict set row_high [expr {$index / 2}] [$box yMax]
+}
+set die_top [[$block getDieArea] yMax]
+set north_edge [dict get $row_high 0]
+set south_edge [dict get $row_low 3]
+set centre [expr {([dict get $row_low 1] + [dict get $row_high 2]) / 2}]
+set step [expr {($north_edge - $south_edge) / 8}]
+
+# Where the units go, as boxes in database units {x_low y_low x_high y_high}, in steps of an
+# eighth of the partition stack. The core reset synchronizer feeds the pin gates of
+# payload_ready at the north end and of fec_valid at the south end, so it sits midway.
+set units [list \
+  u_payload_buffer  [list $spine_left $north_edge $spine_right $die_top] \
+  u_gearbox         [list $spine_left [expr {$centre + 2 * $step}] $spine_right $north_edge] \
+  u_ahb_slave       [list $spine_left [expr {$centre + 3 * $step}] $spine_right $north_edge] \
+  u_dispatcher      [list $spine_left $centre $spine_right [expr {$centre + $step / 2}]] \
+  u_core_reset_sync [list $spine_left $centre $spine_right [expr {$centre + $step / 4}]] \
+  u_collector       [list $spine_left [expr {$centre - $step}] $spine_right $centre] \
+  u_fec_buffer      [list $spine_left 0 $spine_right $south_edge] \
+]
+foreach row {0 1 2 3} {
+  set middle [expr {([dict get $row_low $row] + [dict get $row_high $row]) / 2}]
+  lappend units "g_station\\\[$row\\\].u_station" \
+    [list $spine_left [expr {$middle - $step / 2}] $spine_right [expr {$middle + $step / 2}]]
+}
+
+# Only registers carry their unit's name, so they are the hints: each unit's registers are
+# spread over its box in name order and held there while everything else is placed, then
+# set free for repair and detailed placement.
+set anchors {}
+proc anchor_unit {prefix box} {
+  global block dbu anchors
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0} {
+      lappend members $inst
+    }
+  }
+  lassign $box x_low y_low x_high y_high
+  set count [llength $members]
+  set columns [expr {max(1, round(sqrt($count * double($x_high - $x_low) / ($y_high - $y_low))))}]
+  set rows [expr {max(1, ($count + $columns - 1) / $columns)}]
+  set i 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members] {
+    set x [expr {$x_low + ($i % $columns + 0.5) * ($x_high - $x_low) / $columns}]
+    set y [expr {$y_low + ($i / $columns + 0.5) * ($y_high - $y_low) / $rows}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus FIRM
+    lappend anchors $inst
+    incr i
+  }
+  puts [format "global_place: %s, %d registers about (%.1f, %.1f) um" [string map {\\ ""} $prefix] $count \
+    [expr {($x_low + $x_high) / 2.0 / $dbu}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
+}
+
+dict for {prefix box} $units {
+  anchor_unit $prefix $box
+}
+
+# Timing-driven, against the latency of the tree still to be built. The spine rows are about
+# a quarter full, and a target density of 0.45 spreads the collector's FIFOs over enough
+# rows for their wiring.
+global_placement -timing_driven -routability_driven -density 0.45
+
+foreach inst $anchors {
+  $inst setPlacementStatus PLACED
+}
+
+save_stage 5_global_place

@@ -1,0 +1,42 @@
+# Port buffers, electrical and setup repair, and detailed placement of the spine
+source $::env(FLOW_DIR)/top/setup.tcl
+open_stage 6_stitch
+
+estimate_parasitics -placement
+
+# A buffer on every port that switches, then slew, capacitance and fan-out, which also
+# builds the scan_en and reset trees
+buffer_ports
+repair_design
+
+# Setup at the slow corner, before the tree, so that the tree starts from met paths
+repair_timing -setup -setup_margin 0
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 7_place
+report_stage 7_place
+
+# Where each unit's registers ended up, north to south, as a check of the data flow
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set units {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(g_station\\\[\d\\\]\.u_station|u_[a-z_]+)\.} [$inst getName] -> unit]} {
+    set box [$inst getBBox]
+    dict lappend units $unit [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set rows {}
+dict for {unit ys} $units {
+  lappend rows [list [string map {\\ ""} $unit] [llength $ys] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+set table [open $reports_dir/7_place.units.txt w]
+puts $table [format "%-24s %9s %8s %8s %8s" unit registers "mean y" "low y" "high y"]
+foreach row [lsort -real -decreasing -index 2 $rows] {
+  puts $table [format "%-24s %9d %8.1f %8.1f %8.1f" {*}$row]
+}
+close $table
