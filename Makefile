@@ -41,7 +41,7 @@ PART_VIEWS := $(PART_DIR)/views
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SDC := constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
 
 # Set CORE_WIDTH to freeze the outline; left empty, the floorplan sizes it from the netlist.

@@ -91,15 +91,18 @@ proc save_stage {stage} {
 # the shift paths, which sign-off times in the shift mode. scan_en changes only between
 # shift and capture, so here it gets a whole cycle from the mean arrival at the flops.
 proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+  without_warnings $::env(FLOW_SDC) {
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
 
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
 
 # Hooks of the tool in use, if it has one for this step; they see the caller's variables
 proc flow_hook {name} {

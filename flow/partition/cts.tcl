@@ -28,6 +28,8 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
+check_constrained
+check_supplies {VDD VSS}
 
 save_stage 8_cts
 report_stage 8_cts

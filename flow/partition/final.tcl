@@ -14,6 +14,9 @@ foreach vt $vt_list {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+check_macros
+check_constrained
+check_supplies {VDD VSS}
 
 set violations [router_violations $reports_dir/final.drc.rpt]
 set faults [check_wiring]

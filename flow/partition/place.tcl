@@ -15,7 +15,12 @@ repair_timing -setup -setup_margin 0
 
 detailed_placement
 optimize_mirroring
+
+# Stop on illegal cells or macros, an untimed endpoint or an open supply pin
 check_placement -verbose
+check_macros
+check_constrained
+check_supplies {VDD VSS}
 
 save_stage 7_place
 report_stage 7_place
