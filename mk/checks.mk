@@ -21,7 +21,7 @@ TOP_NETLIST ?= $(BUILD)/top/synth.v
 TOP_EARLY_BUILD ?= top
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim \
-        xcheck xcheck-top-netlist equiv top-early-check checks ci
+        xcheck xcheck-top-netlist equiv top-early-check flow-fault checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
@@ -60,6 +60,28 @@ top-early-check:
 	@if [ -f $(TOP_PLACED_DEF) ]; then view=$(TOP_PLACED_DEF); elif [ -f $(TOP_NETLIST) ]; then view=$(TOP_NETLIST); \
 	  else echo "top not built: neither $(TOP_PLACED_DEF) nor $(TOP_NETLIST) exists"; exit 1; fi; \
 	  echo "signoff run signoff/ess_top.toml --early $$view"; signoff run signoff/ess_top.toml --early $$view
+
+# The place stage on a deliberately broken copy of its input, which it must refuse:
+# make flow-fault FAULT=NAME writes the copy, the stage's database and its log to
+# build/flowchecks/NAME. FAULT=none runs the stage on an unbroken copy.
+FLOWCHECKS_DIR := $(BUILD)/flowchecks
+FAULT ?= none
+fault_dir = $(FLOWCHECKS_DIR)/$(FAULT)
+# A misspelt port, and a port left out of the output delays
+fault_sdc_unmatched_constraint := s/ status_idle}/ status_idel}/
+fault_sdc_unconstrained_endpoint := s/ status_idle}/}/
+# Faults in the database: the rest
+fault_db = $(if $(fault_sdc_$(FAULT)),none,$(FAULT))
+
+flow-fault: $(CHECK_PART_DIR)/6_stitch.odb
+	rm -rf $(fault_dir) && mkdir -p $(fault_dir)
+	sed -e '$(fault_sdc_$(FAULT))' $(PART_SDC) > $(fault_dir)/func.sdc
+	SOURCE_DB=$< FAULT_DB=$(fault_dir)/6_stitch.odb FAULT=$(fault_db) \
+	  $(layout_run) tests/flow_fault.tcl > $(fault_dir)/fault.log 2>&1 || (tail -5 $(fault_dir)/fault.log; exit 1)
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(fault_dir) REPORTS_DIR=$(fault_dir)/reports THREADS=$(THREADS) \
+	  FLOW_DIR=flow FLOW_SDC=$(fault_dir)/func.sdc FLOW_HOOKS=$(FLOW_HOOKS) DESIGN=$(PART) \
+	  $(layout_run) flow/partition/place.tcl > $(fault_dir)/place.log 2>&1 || (grep -h "^Error" $(fault_dir)/place.log; exit 1)
+	@grep -h "^check:" $(fault_dir)/place.log
 
 checks: check-floorplan check-flow-logs check-vt scan-sim xcheck equiv
 

@@ -372,15 +372,19 @@ def test_xcheck_top_netlist_not_built(tmp_path):
 
 # Layout logs
 
+READ_CLEAN = "check: constraints/ess_partition_func.sdc read with no warning\n"
+PLACE_CHECKS = ("check: 8 macros inside the core, apart, on the grid and with their pins on tracks\n"
+                "check: no unconstrained endpoint\n"
+                "check: 45264 supply pins on VDD and VSS\n")
 GOOD_LOGS = {
     "grid": "[INFO PSM-0040] All shapes on net VDD are connected.\n[INFO PSM-0040] All shapes on net VSS are connected.\n",
-    "place": "[INFO DPL-0009] Utilization: 53.8%\n",
+    "place": "[INFO DPL-0009] Utilization: 53.8%\n" + PLACE_CHECKS,
 }
 
 
 def write_logs(folder, extra=None):
     for stage in ("floorplan", "grid", "pins", "scan_swap", "global_place", "stitch", "place"):
-        text = GOOD_LOGS.get(stage, "") + (extra or {}).get(stage, "")
+        text = READ_CLEAN + GOOD_LOGS.get(stage, "") + (extra or {}).get(stage, "")
         (folder / f"{stage}.log").write_text(text)
     return folder
 
@@ -409,6 +413,21 @@ def test_flow_logs_fail_without_supply_report(tmp_path):
     code, output = run("check_flow_logs.py", "--logs", tmp_path)
     assert code != 0
     assert "no connectivity report for VSS" in output
+
+
+@pytest.mark.parametrize("stage, line, check", [
+    ("pins", READ_CLEAN, "constraints"),
+    ("place", "check: 8 macros inside the core", "placement"),
+    ("place", "check: no unconstrained endpoint", "unconstrained"),
+    ("place", "check: 45264 supply pins on VDD and VSS", "supply"),
+])
+def test_flow_logs_fail_without_check_line(tmp_path, stage, line, check):
+    write_logs(tmp_path)
+    log = tmp_path / f"{stage}.log"
+    log.write_text("".join(kept for kept in log.read_text().splitlines(keepends=True) if not kept.startswith(line.strip())))
+    code, output = run("check_flow_logs.py", "--logs", tmp_path)
+    assert code != 0
+    assert failed_checks(output) == {check}
 
 
 def test_flow_logs_fail_on_missing_stage(tmp_path):
