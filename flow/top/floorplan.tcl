@@ -101,10 +101,12 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, channels %s um, stri
   [expr {$die_height - $north_edge}] $south_edge]
 
 # Rows for the top's cells: the full width in the strips, the spine between the partitions.
-# The channels hold no top logic, so they get no rows.
+# The channels hold no top logic, so they get no rows. The spine rows stop 2 um short of
+# the partitions' port edges, which leaves the pins' own wiring room to turn into the spine.
 set halo 0.54
-set spine_low [expr {round(ceil(($spine_left + $halo) / $site_width - 1e-6))}]
-set spine_high [expr {round(floor(($spine_right - $halo) / $site_width + 1e-6))}]
+set pin_edge_halo 2.0
+set spine_low [expr {round(ceil(($spine_left + $pin_edge_halo) / $site_width - 1e-6))}]
+set spine_high [expr {round(floor(($spine_right - $pin_edge_halo) / $site_width + 1e-6))}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set low [microns [$box yMin]]

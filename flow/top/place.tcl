@@ -2,6 +2,9 @@
 source $::env(FLOW_DIR)/top/setup.tcl
 open_stage 6_stitch
 
+# The top's own scan ports found their chains only in the stitch, so the pins move again.
+place_top_pins
+
 estimate_parasitics -placement
 
 # A buffer on every port that switches, then slew, capacitance and fan-out, which also

@@ -22,7 +22,10 @@ proc apply_layout_settings {} {
 }
 
 # The functional set and the crossings, with scan_en left free as in the partition flow and
-# timed from the mean arrival of either clock, whose flops it reaches alike
+# timed from the mean arrival of either clock, whose flops it reaches alike. scan_en holds
+# for several cycles between shift and capture, and at the top it crosses the whole die
+# into the partitions' own scan enable trees, so here it gets two core cycles and no hold
+# check; both sign-off modes hold it constant.
 proc read_constraints {} {
   foreach file $::env(FLOW_SDC) {
     read_sdc $file
@@ -30,6 +33,8 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
   set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
