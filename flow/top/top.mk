@@ -80,3 +80,7 @@ top-early: $(TOP_DIR)/7_place.odb
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/top/cts.tcl $(TOP_FLOW)
+	$(call top_layout,top/cts,$(TOP_SDC))
+	@cat $(TOP_DIR)/reports/8_cts.summary.txt $(TOP_DIR)/reports/8_cts.clock.txt
