@@ -1,0 +1,38 @@
+# Flat timing of the top with its eight partitions, on the extracted wires of both levels.
+# Each mode and corner is timed in a session of its own, flat and with the partition alone.
+# Until the top is routed, a development run takes a placed top without its wires:
+#   make flat-timing FLAT_TOP_NETLIST=build/top/8_cts.v FLAT_TOP_SPEF=none
+
+FLAT_DIR := $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/top/final.spef
+FLAT_PARTITION_NETLIST ?= $(BUILD)/partition/final.v
+FLAT_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
+
+flat_sessions := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach place,flat alone,$(mode)_$(corner)_$(place))))
+flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
+  $(wildcard constraints/*.sdc) scripts/flat_timing.tcl flow/common/checks.tcl
+
+.PHONY: flat-timing
+
+# Sessions rerun when the content or the choice of their inputs changes, as the layout
+# stages do.
+$(FLAT_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@for file in $(flat_inputs); do [ -f $$file ] || { echo "flat timing: $$file is missing"; exit 1; }; done
+	@{ echo "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)"; \
+	  sha256sum $(flat_inputs); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The session's mode, corner and place are the words of its name.
+$(FLAT_DIR)/%.tsv: $(FLAT_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CONTEXT=$(word 3,$(subst _, ,$*)) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TSV=$@ \
+	  $(layout_run) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || (rm -f $@; tail -5 $(FLAT_DIR)/$*.log; exit 1)
+
+flat-timing: $(flat_sessions:%=$(FLAT_DIR)/%.tsv) scripts/flat_report.py
+	python3 scripts/flat_report.py --out $(FLAT_DIR) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  $(flat_sessions:%=$(FLAT_DIR)/%.tsv)

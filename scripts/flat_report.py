@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Summary of the flat timing sessions: worst slack by port group in each of the eight places, beside the
+partition timed alone, and the revised partition budget by the rule of the budget document."""
+
+import argparse
+import csv
+import math
+import pathlib
+import re
+import sys
+
+PERIOD = {"func": 1111.0, "shift": 10000.0}
+FIRST_BUDGET = {"func": 722.0, "shift": 3000.0}
+# The specification's spine share at the dispatch and credit ports, which no revision lowers
+SPINE_FLOOR = {"dispatch": 722.0, "credit_return": 722.0}
+# Setup slack that each side of a port must keep in the worst place
+MARGIN = 30.0
+PLACES = [f"u_partition_{index}" for index in range(8)]
+
+PARTITION_GROUPS = [
+    ("dispatch", r"dispatch_(valid|index\[\d+\])"),
+    ("credit_return", r"credit_return"),
+    ("result", r"result_(valid|data\[\d+\])"),
+    ("result_hold", r"result_hold"),
+    ("table_in", r"table_(write|read|address\[\d+\]|write_data\[\d+\])"),
+    ("table_out", r"table_read_(valid|data\[\d+\])"),
+    ("status_idle", r"status_idle"),
+    ("rst_core_n", r"rst_core_n"),
+    ("scan_in", r"scan_in\[\d+\]"),
+    ("scan_out", r"scan_out\[\d+\]"),
+]
+TOP_GROUPS = [
+    ("payload", r"payload_\w+(\[\d+\])?"),
+    ("fec", r"fec_\w+(\[\d+\])?"),
+    ("ahb", r"h[a-z]+(\[\d+\])?"),
+]
+
+
+def group_of(port, groups):
+    for name, pattern in groups:
+        if re.fullmatch(pattern, port):
+            return name
+    return None
+
+
+def read_sessions(paths):
+    rows = []
+    for path in paths:
+        with open(path, newline="") as stream:
+            rows.extend(csv.DictReader(stream, delimiter="\t"))
+    return rows
+
+
+def worst(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def number(text):
+    return float(text) if text not in ("", None) else None
+
+
+def cell(value):
+    return "-" if value is None else f"{value:.0f}"
+
+
+def revise(mode, group, flat, alone):
+    """Outside budget of one port group from the worst place's flat setup slack and the partition's own slack
+    there. The split stays while both sides keep the margin, and otherwise moves just far enough for the short
+    side to keep it."""
+    period, budget = PERIOD[mode], FIRST_BUDGET[mode]
+    if flat is None or alone is None:
+        return budget, "untimed, kept"
+    outside, inside = flat - alone, alone
+    used = f"spine keeps {outside:.0f} ps, inside {inside:.0f} ps"
+    if outside >= MARGIN and inside >= MARGIN:
+        return budget, f"{used}: kept"
+    if flat < 2 * MARGIN:
+        side = "spine" if outside < MARGIN else "partition"
+        return budget, f"{used}: no split keeps {MARGIN:.0f} ps on both, the {side} layout must gain"
+    if outside < MARGIN:
+        return math.ceil((budget + MARGIN - outside) / 5) * 5, f"{used}: the spine gets its margin"
+    revised = math.floor((budget - (MARGIN - inside)) / 5) * 5
+    floor = SPINE_FLOOR.get(group, 0.0) if mode == "func" else 0.0
+    if revised < floor:
+        return floor, f"{used}: held at the specification's {floor:.0f} ps, the partition layout must gain"
+    return revised, f"{used}: the partition gets its margin"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sessions", nargs="+", type=pathlib.Path, help="TSV of each mode, corner and place")
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True)
+    arguments = parser.parse_args()
+
+    missing = [str(path) for path in arguments.sessions if not path.exists()]
+    if missing:
+        print(f"flat timing: missing sessions {', '.join(missing)}")
+        return 1
+    rows = read_sessions(arguments.sessions)
+    modes = sorted({row["mode"] for row in rows}, key=list(PERIOD).index)
+
+    with open(arguments.out / "flat_timing.tsv", "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=list(rows[0]), delimiter="\t")
+        writer.writeheader()
+        writer.writerows(rows)
+
+    # Worst setup at the slow corner and worst hold at either corner, by mode, group and place
+    table = {}
+    for row in rows:
+        groups = TOP_GROUPS if row["place"] == "top" else PARTITION_GROUPS
+        group = group_of(row["port"], groups)
+        if group is None:
+            continue
+        key = (row["mode"], group, row["place"])
+        setup, hold = table.get(key, (None, None))
+        if row["corner"] == "slow":
+            setup = worst([setup, number(row["setup_ps"])])
+        hold = worst([hold, number(row["hold_ps"])])
+        table[key] = (setup, hold)
+
+    lines = []
+    development = arguments.top_spef == "none"
+    lines.append("Flat timing of ess_top with eight ess_partition instances (ps)")
+    lines.append(f"top netlist {arguments.top_netlist}, top parasitics "
+                 + ("none: a development run, whose figures are not for the budget record" if development
+                    else arguments.top_spef))
+    lines.append("setup at SS, hold the worst of SS and FF; 'alone' is the partition under its own constraints")
+    misses = []
+    for mode in modes:
+        places = PLACES + ["alone"]
+        for side, index in (("setup", 0), ("hold", 1)):
+            lines.append("")
+            lines.append(f"{mode} {side}")
+            lines.append(f"{'port group':<14}" + "".join(f"{'p' + place[-1] if place != 'alone' else place:>7}"
+                                                     for place in places) + f"{'worst':>7}")
+            for group, _ in PARTITION_GROUPS:
+                values = [table.get((mode, group, place), (None, None))[index] for place in places]
+                if all(value is None for value in values):
+                    continue
+                lines.append(f"{group:<14}" + "".join(f"{cell(value):>7}" for value in values)
+                             + f"{cell(worst(values[:8])):>7}")
+                misses += [(mode, side, group, place, value) for place, value in zip(places, values)
+                           if value is not None and value < 0]
+        lines.append("")
+        lines.append(f"{mode} top ports{'setup':>9}{'hold':>7}")
+        for group, _ in TOP_GROUPS:
+            setup, hold = table.get((mode, group, "top"), (None, None))
+            lines.append(f"{group:<14}{cell(setup):>10}{cell(hold):>7}")
+            misses += [(mode, side, group, "top", value) for side, value in (("setup", setup), ("hold", hold))
+                       if value is not None and value < 0]
+
+    lines.append("")
+    lines.append("revised outside budget, one set for all eight places (setup; hold stays 0 ps outside)")
+    for mode in modes:
+        for group, _ in PARTITION_GROUPS:
+            flat = worst(table.get((mode, group, place), (None, None))[0] for place in PLACES)
+            alone = table.get((mode, group, "alone"), (None, None))[0]
+            budget, reason = revise(mode, group, flat, alone)
+            lines.append(f"{mode:<6}{group:<14}{FIRST_BUDGET[mode]:>6.0f} -> {budget:>5.0f}  {reason}")
+
+    lines.append("")
+    lines.append(f"flat timing: {len(misses)} port groups miss" if misses else "flat timing: every port meets")
+    for mode, side, group, place, value in misses[:20]:
+        lines.append(f"  {mode} {side} {group} {place}: {value:.1f} ps")
+
+    text = "\n".join(lines) + "\n"
+    (arguments.out / "summary.txt").write_text(text)
+    print(text, end="")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

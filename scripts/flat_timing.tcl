@@ -1,0 +1,113 @@
+# Flat timing across both levels, one mode and one corner a session, on extracted wires:
+# the worst setup and hold slack at every partition port in each of the eight places and
+# at the top's payload, FEC and AHB ports. With FLAT_CONTEXT=alone it times the partition
+# by itself under its own constraints, which gives the inside share of each port's slack.
+source flow/common/checks.tcl
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set context $::env(FLAT_CONTEXT)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# Every input must be there. The top's parasitics may be left out by name only (none),
+# for a top that is not routed yet.
+proc input {name} {
+  set file $::env($name)
+  if {$file eq "none"} {
+    return ""
+  }
+  if {$file eq "" || ![file readable $file]} {
+    error "flat timing: $name '$file' is missing"
+  }
+  return $file
+}
+
+# Libraries of the corner: SS for setup and hold, FF for hold. ASAP7 has one set of
+# extraction rules, so both corners read the same wires.
+set process [dict get {slow SS fast FF} $corner]
+foreach flavour {LVT SLVT} {
+  foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+
+# Netlists and parasitics. Each partition instance takes the partition's own SPEF under
+# its path, so all eight carry the same wires inside and the top's own outside.
+read_verilog [input PARTITION_NETLIST]
+if {$context eq "alone"} {
+  link_design ess_partition
+  read_spef [input PARTITION_SPEF]
+  set sdc_files [list constraints/ess_partition_$mode.sdc]
+  set partitions {}
+} else {
+  read_verilog [input TOP_NETLIST]
+  link_design -hier ess_top
+  set partitions [lsort [lmap cell [get_cells u_partition_*] {get_full_name $cell}]]
+  if {[llength $partitions] != 8} {
+    error "flat timing: [llength $partitions] partition instances, expected 8"
+  }
+  set top_spef [input TOP_SPEF]
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+  } else {
+    # The top's nets then have no wires, and the port nets only their partition half,
+    # which the timer reports when it first times them.
+    puts "flat timing: no parasitics for the top's own nets"
+    suppress_message STA 3192
+    suppress_message STA 3366
+  }
+  foreach partition $partitions {
+    read_spef -path $partition [input PARTITION_SPEF]
+  }
+  set sdc_files [list constraints/ess_top_$mode.sdc constraints/ess_top_crossings.sdc]
+}
+report_parasitic_annotation
+
+# Constraints of the mode, with the port budgets from the mean arrival on the built tree
+set ::clock_tree_built 1
+foreach file $sdc_files {
+  without_warnings $file {
+    read_sdc $file
+  }
+}
+set_propagated_clock [all_clocks]
+
+# One row a port bit: mode, corner, place, port, direction, setup and hold slack in ps.
+# An untimed port (scan ports in the functional mode) has empty slack fields.
+proc slack {object side} {
+  set value [get_property $object slack_$side]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  format %.1f $value
+}
+
+set tsv [open $::env(FLAT_TSV) w]
+puts $tsv [join {mode corner place port direction setup_ps hold_ps} \t]
+set partition_ports {dispatch_* credit_return result_* table_* status_idle rst_core_n scan_in* scan_out*}
+if {$context eq "alone"} {
+  foreach port [get_ports $partition_ports] {
+    puts $tsv [join [list $mode $corner alone [get_full_name $port] [get_property $port direction] \
+      [slack $port max] [slack $port min]] \t]
+  }
+} else {
+  foreach partition $partitions {
+    foreach pin [get_pins [lmap pattern $partition_ports {string cat $partition/ $pattern}]] {
+      set port [string range [get_full_name $pin] [string length $partition/] end]
+      puts $tsv [join [list $mode $corner $partition $port [get_property $pin direction] \
+        [slack $pin max] [slack $pin min]] \t]
+    }
+  }
+  set top_ports {payload_* fec_* hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*}
+  foreach port [get_ports $top_ports] {
+    puts $tsv [join [list $mode $corner top [get_full_name $port] [get_property $port direction] \
+      [slack $port max] [slack $port min]] \t]
+  }
+}
+close $tsv
+
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+puts "flat timing: $::env(FLAT_TSV)"
