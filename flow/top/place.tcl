@@ -18,6 +18,9 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+check_constrained
+check_supplies {VDD VSS}
 
 save_stage 7_place
 report_stage 7_place

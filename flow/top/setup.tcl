@@ -27,14 +27,31 @@ proc apply_layout_settings {} {
 # into the partitions' own scan enable trees, so here it gets two core cycles and no hold
 # check; both sign-off modes hold it constant.
 proc read_constraints {} {
-  foreach file $::env(FLOW_SDC) {
-    read_sdc $file
+  utl::teeStringBegin
+  set failed [catch {
+    foreach file $::env(FLOW_SDC) {
+      read_sdc $file
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 {*}[at_mean_arrival clk_core] -add_delay [get_ports scan_en]
+    set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
+    set_multicycle_path 2 -setup -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+  } message options]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    return -options $options $message
   }
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
-  set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
-  set_multicycle_path 2 -setup -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+
+  # Any warning stops the stage, as in the partition flow, but for STA-3793: the functional
+  # mode's case analysis on scan_en reaches the partitions' scan_en pins, as it should.
+  set warnings [regexp -all -inline -line {^.*\m(?:WARNING|Warning)\M.*$} $text]
+  set warnings [lsearch -all -inline -not $warnings {*STA-3793*}]
+  if {[llength $warnings]} {
+    error "check: $::env(FLOW_SDC) gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+  puts "check: $::env(FLOW_SDC) read with no warning"
+
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
