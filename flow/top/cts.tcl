@@ -10,7 +10,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 
 # The partitions' clock pins are sinks with the insertion delay of their timing model, so
 # the tree drives them that much ahead of the spine's registers, and the partitions' port
-# registers are clocked with the spine's.
+# registers are clocked with the spine's. The payload, FEC and AHB port registers stay on
+# the main tree: their budgets count from the mean arrival, which they sit at, and sign-off
+# holds registers on port paths within a few per cent of the period of it, so an early
+# branch for them would gain nothing and risk that check.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -max_slew 60
 report_clock_skew -digits 1
