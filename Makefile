@@ -191,3 +191,8 @@ partition-early: $(PART_DIR)/7_place.odb
 
 partition-clean:
 	rm -rf $(PART_DIR)
+
+# ---------------------------------------------------------------------------
+# Top, after the partition's names that its rules use
+
+include flow/top/top.mk

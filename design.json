@@ -76,7 +76,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ess_top_func.sdc"
+      "constraints/ess_top_func.sdc",
+      "constraints/ess_top_crossings.sdc"
     ]
   },
   "goal": {

@@ -3,17 +3,23 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/top/synth.v"
+synth = "build/top/synth/ess_top.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ess_top_func.sdc"]
+sdc = ["constraints/ess_top_func.sdc", "constraints/ess_top_crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ess_top_shift.sdc"]
+sdc = ["constraints/ess_top_shift.sdc", "constraints/ess_top_crossings.sdc"]
+
+[[macro]]
+name = "ess_partition"
+lef = "build/partition/views/ess_partition.lef"
+gds = "build/partition/final.gds"
+lib = { slow = "build/partition/views/ess_partition_ss.lib", typical = "build/partition/views/ess_partition_tt.lib", fast = "build/partition/views/ess_partition_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
