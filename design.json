@@ -70,6 +70,7 @@
   "spec": "doc/plan.rst",
   "model": "model/ess_model.py",
   "macros": [
+    "ess_partition",
     "fakeram7_128x64"
   ],
   "platform": "asap7",

@@ -111,6 +111,13 @@ module ess_dispatcher (
   // TOTAL compare and sticky bad-index bit
   logic [48:0] total_q;
   logic        dispatched_q;
+  logic        compared_q;
+  logic        west_high_above_q;
+  logic        west_high_equal_q;
+  logic        west_low_at_least_q;
+  logic        east_high_above_q;
+  logic        east_high_equal_q;
+  logic        east_low_at_least_q;
   logic        over_west_q;
   logic        over_east_q;
   logic        bad_q;
@@ -121,21 +128,35 @@ module ess_dispatcher (
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       dispatched_q <= 1'b0;
-    else
+      compared_q <= 1'b0;
+    end else begin
       dispatched_q <= |dispatch_valid_q;
+      compared_q <= dispatched_q;
+    end
+  end
+
+  // The index registers drive the long nets to the partitions, so the 49-bit compare is
+  // split into halves over two cycles; the sticky bit can afford the extra cycle.
+  always_ff @(posedge clk) begin
+    west_high_above_q <= {1'b0, index_west_q[47:24]} > total_q[48:24];
+    west_high_equal_q <= {1'b0, index_west_q[47:24]} == total_q[48:24];
+    west_low_at_least_q <= index_west_q[23:0] >= total_q[23:0];
+    east_high_above_q <= {1'b0, index_east_q[47:24]} > total_q[48:24];
+    east_high_equal_q <= {1'b0, index_east_q[47:24]} == total_q[48:24];
+    east_low_at_least_q <= index_east_q[23:0] >= total_q[23:0];
   end
 
   always_ff @(posedge clk) begin
-    over_west_q <= {1'b0, index_west_q} >= total_q;
-    over_east_q <= {1'b0, index_east_q} >= total_q;
+    over_west_q <= west_high_above_q || (west_high_equal_q && west_low_at_least_q);
+    over_east_q <= east_high_above_q || (east_high_equal_q && east_low_at_least_q);
   end
 
   always_ff @(posedge clk) begin
     if (reset || clear_bad)
       bad_q <= 1'b0;
-    else if (dispatched_q && (over_west_q || over_east_q))
+    else if (compared_q && (over_west_q || over_east_q))
       bad_q <= 1'b1;
   end
 
@@ -143,7 +164,7 @@ module ess_dispatcher (
 
   // Empty with every credit home
   always_comb begin
-    idle = dispatch_valid_q == 8'd0 && !dispatched_q && returned_q == 8'd0;
+    idle = dispatch_valid_q == 8'd0 && !dispatched_q && !compared_q && returned_q == 8'd0;
     for (int partition = 0; partition < 8; partition++)
       idle = idle && credit_q[partition] == 3'd4;
   end
