@@ -10,9 +10,9 @@ proc without_warnings {what body} {
   if {$failed} {
     return -options $options $message
   }
-  set warnings [regexp -all -inline -line {^.*\m(WARNING|Warning)\M.*$} $text]
+  set warnings [regexp -all -inline -line {^.*\m(?:WARNING|Warning)\M.*$} $text]
   if {[llength $warnings]} {
-    error "check: $what gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+    error "check: $what read with warnings, the first of [llength $warnings]: [lindex $warnings 0]"
   }
   puts "check: $what read with no warning"
 }
