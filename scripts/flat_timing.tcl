@@ -65,7 +65,8 @@ if {$context eq "alone"} {
 }
 report_parasitic_annotation
 
-# Constraints of the mode, with the port budgets from the mean arrival on the built tree
+# Constraints of the mode, with the port budgets from the mean arrival on the built tree.
+# The design is first timed here, so a net that lacks parasitics also stops the run.
 set ::clock_tree_built 1
 foreach file $sdc_files {
   without_warnings $file {
