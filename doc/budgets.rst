@@ -83,6 +83,13 @@ hold slack of every port bit in every place and at the top's payload, FEC and
 AHB pins, and a summary by port group. The target fails on any negative slack
 and on any missing input.
 
+On one placed top, OpenSTA's ``sta`` gave the same slack at the partition
+ports within 2 ps (9 ps at one hold path). At the top's own pins it differed
+by up to 43 ps in hold, because the two timers pick a different register as
+the mean-arrival reference, and in the flat run that mean also counts the
+partitions' registers. The top's own sign-off therefore judges the payload,
+FEC and AHB pins, and the flat figures there are a cross-check.
+
 Inside slack under the first budget
 -----------------------------------
 
