@@ -1,8 +1,7 @@
-# Flat timing of the top with its eight partitions, on the extracted wires of both levels.
-# Each mode and corner is timed in a session of its own, flat and with the partition alone.
+# Flat timing of the top with its eight partitions, on the extracted wires of both levels
+
 # Until the top is routed, a development run takes a placed top without its wires:
 #   make flat-timing FLAT_TOP_NETLIST=build/top/8_cts.v FLAT_TOP_SPEF=none
-
 FLAT_DIR := $(BUILD)/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/top/final.spef

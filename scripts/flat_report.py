@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of the flat timing sessions: worst slack by port group in each of the eight places, beside the
-partition timed alone, and the revised partition budget by the rule of the budget document."""
+"""Summary of the flat timing sessions by port group and place, with the revised partition budget."""
 
 import argparse
 import csv

@@ -1,7 +1,4 @@
-# Flat timing across both levels, one mode and one corner a session, on extracted wires:
-# the worst setup and hold slack at every partition port in each of the eight places and
-# at the top's payload, FEC and AHB ports. With FLAT_CONTEXT=alone it times the partition
-# by itself under its own constraints, which gives the inside share of each port's slack.
+# Flat timing of the top and its eight partitions, one mode and corner a session
 source flow/common/checks.tcl
 
 set mode $::env(FLAT_MODE)
@@ -34,7 +31,8 @@ foreach flavour {LVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
 
 # Netlists and parasitics. Each partition instance takes the partition's own SPEF under
-# its path, so all eight carry the same wires inside and the top's own outside.
+# its path, so all eight carry the same wires inside and the top's own outside. The
+# partition alone, under its own constraints, gives the inside share of each port's slack.
 read_verilog [input PARTITION_NETLIST]
 if {$context eq "alone"} {
   link_design ess_partition

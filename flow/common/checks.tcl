@@ -1,5 +1,4 @@
-# Checks that stop a stage. Each prints one line that starts with "check:" when it passes
-# and raises an error, which ends the stage, when it does not.
+# Checks that stop a stage, each printing a "check:" line when it passes
 
 # A constraint whose name matches nothing is dropped with only a warning, so the commands
 # in body run with their messages captured, and any warning among them stops the stage.
