@@ -64,7 +64,11 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=ahb +seed=2",
-      "+test=bad_index +seed=3"
+      "+test=bad_index +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_fabric +seed=5",
+      "+test=reset_table +seed=6",
+      "+test=start +seed=7"
     ]
   },
   "spec": "doc/plan.rst",
