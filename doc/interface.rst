@@ -437,8 +437,11 @@ ENABLE was 1 through a core reset, shaping resumes with the kept table.
 
 A fabric reset alone clears ENABLE. The core then stops taking payload,
 finishes the blocks in flight and sends them. While ``rst_fabric_n`` is low the
-slave drives ``hreadyout`` 1 and ``hresp`` 0 from the first ``clk_fabric`` edge
-after the assertion, and the master must drive IDLE.
+slave drives ``hreadyout`` 1 and ``hresp`` 0 from the third ``clk_fabric`` edge
+after the assertion, and the master must drive IDLE. The three edges flush the
+slave's record of transfers taken in the last reset cycles, whose state is unknown
+at power-up. From a running state with the master idle, ``hreadyout`` is already 1
+after the first edge.
 
 Minimum length
 --------------

@@ -173,9 +173,11 @@ module ess_tb;
       reset_length = RESET_FABRIC_CYCLES * fabric_period;
     reset_length = reset_length + 0.002;
 
+    // About twice the length of each run, so that a hang costs little
     case (test_name)
       "workload": watchdog_ns = 60000.0;
-      default: watchdog_ns = 400000.0;
+      "reset_table": watchdog_ns = 120000.0;
+      default: watchdog_ns = 80000.0;
     endcase
 
     note($sformatf("test %s seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns, resets %0.3f ns",
@@ -618,6 +620,7 @@ module ess_tb;
     longint end_cycle;
   } ahb_response_t;
 
+  bit low_known = 1'b0;
   ahb_request_t ahb_queue [$];
   ahb_response_t ahb_done [int];
   int ahb_ids = 0;
@@ -660,6 +663,8 @@ module ess_tb;
 
   function automatic void ahb_abort(input ahb_request_t request);
     ahb_response_t response;
+    if (request.address == TABLE_DATA_LO && request.write)
+      low_known = 1'b0;
     response.rdata = 'x;
     response.error = 1'b1;
     response.aborted = 1'b1;
@@ -684,7 +689,7 @@ module ess_tb;
     fabric_edge_time = $realtime;
     if (judge_fabric && !rst_fabric_n) begin
       fabric_reset_edges++;
-      if (fabric_reset_edges >= 2 && (readyout_now !== 1'b1 || resp_now !== 1'b0))
+      if (fabric_reset_edges >= 4 && (readyout_now !== 1'b1 || resp_now !== 1'b0))
         fail($sformatf("hreadyout %b and hresp %b while rst_fabric_n is low, must be 1 and 0", readyout_now, resp_now));
     end else if (judge_fabric) begin
       ours = data_busy && data_phase.select && data_phase.trans[1];
@@ -832,6 +837,8 @@ module ess_tb;
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     ahb_response_t response;
+    if (address == TABLE_DATA_LO)
+      low_known = 1'b0;
     ahb_access(address, 1'b1, data, response);
     expect_register(response, $sformatf("write of 0x%08h to 0x%03h", data, address));
     if (address == CTRL)
@@ -917,14 +924,15 @@ module ess_tb;
 
   // Table accesses
   // The write holding register of TABLE_DATA_LO keeps its value, so equal low halves are written once.
-  logic [31:0] last_low = 'x;
+  logic [31:0] last_low = '0;
 
   task automatic post_table_write(input logic [9:0] address, input logic [63:0] word, output int id);
     int register_id;
     post_checked(TABLE_ADDR, 1'b1, {22'd0, address}, EXPECT_REGISTER, "write of TABLE_ADDR", register_id);
-    if (word[31:0] !== last_low)
+    if (!low_known || word[31:0] !== last_low)
       post_checked(TABLE_DATA_LO, 1'b1, word[31:0], EXPECT_REGISTER, "write of TABLE_DATA_LO", register_id);
     last_low = word[31:0];
+    low_known = 1'b1;
     ahb_post(TABLE_DATA_HI, 1'b1, word[63:32], id);
   endtask
 
@@ -1088,6 +1096,7 @@ module ess_tb;
   // End of the run
   task automatic finish_run();
     $display("FIGURE cycles %0d", core_cycle);
+    note($sformatf("run ends after %0d clk_core cycles", core_cycle));
     if (error_count == 0) begin
       $display("test %s: %0d pairs checked, %0d core resets", test_name, beats_seen, core_resets);
       $display("BENCH PASS");
@@ -1954,6 +1963,7 @@ module ess_tb;
     reg_write(TABLE_ADDR, {22'd0, address});
     reg_write(TABLE_DATA_LO, sweep_new[31:0]);
     last_low = sweep_new[31:0];
+    low_known = 1'b1;
     ahb_post(TABLE_DATA_HI, 1'b1, sweep_new[63:32], id);
     wait (address_busy && address_phase.id == id);
   endtask
@@ -2036,9 +2046,8 @@ module ess_tb;
       join
       fabric_cycles(2);
       wait_table_ready("after a fabric reset in a table write");
-      if (!response.aborted && !response.error && response.end_time < $realtime)
-        ;
       check_cut_write(address, response, $sformatf("fabric reset %0d core cycles into a table write", step));
+      check_table_word(step % 8, 10'h000, shadow[0], "root word after a fabric reset in a table write");
     end
 
     note("table accesses in the first fabric cycle after rst_core_n falls");
@@ -2049,6 +2058,7 @@ module ess_tb;
       reg_write(TABLE_ADDR, {22'd0, address});
       reg_write(TABLE_DATA_LO, sweep_new[31:0]);
       last_low = sweep_new[31:0];
+      low_known = 1'b1;
       fabric_cycles(1);
       #(0.05 * fabric_period);
       fork
