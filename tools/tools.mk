@@ -20,3 +20,6 @@ FLOW_HOOKS := tools/hooks
 # Synthesis of the top with the partitions as black boxes:
 # $(call synthesize_top,OUT_DIR,PARTITION_SLOW_LIB,SDC_FILES) writes OUT_DIR/ess_top.v
 synthesize_top = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH) tools/synth_top.tcl $(1) $(2) $(3)
+
+# Synthesis summary from its log (cells, registers, area and the estimated slack)
+synthesis_summary = grep -h "FLOW-040" $(1)

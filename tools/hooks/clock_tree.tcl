@@ -1,0 +1,2 @@
+# laypnr: the tree builder spends skew on timing unless -max_skew bounds it
+lappend clock_tree_options -max_skew $clock_skew_limit
