@@ -67,12 +67,15 @@ proc anchor_unit {prefix box} {
   global block dbu anchors
   set members {}
   foreach inst [$block getInsts] {
-    if {[string first "$prefix." [$inst getName]] == 0} {
+    if {[string first "$prefix." [$inst getName]] == 0 && [$inst getPlacementStatus] ne "FIRM"} {
       lappend members $inst
     }
   }
   lassign $box x_low y_low x_high y_high
   set count [llength $members]
+  if {!$count} {
+    error "global_place: no registers under $prefix"
+  }
   set columns [expr {max(1, round(sqrt($count * double($x_high - $x_low) / ($y_high - $y_low))))}]
   set rows [expr {max(1, ($count + $columns - 1) / $columns)}]
   set i 0
@@ -86,6 +89,25 @@ proc anchor_unit {prefix box} {
   }
   puts [format "global_place: %s, %d registers about (%.1f, %.1f) um" [string map {\\ ""} $prefix] $count \
     [expr {($x_low + $x_high) / 2.0 / $dbu}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
+}
+
+# Each partition's collector FIFO stands at the height of its row, row 0 north, and on the
+# side of its partition, so that results come in from their station's side and cross no
+# other FIFO. In name order from the south, the FIFOs of row 0 had stood at the south end
+# of the collector, and every result crossed it.
+lassign [dict get $units u_collector] x_low y_low x_high y_high
+set x_middle [expr {($x_low + $x_high) / 2}]
+set slot [expr {($y_high - $y_low) / 4.0}]
+for {set partition 0} {$partition < 8} {incr partition} {
+  set row [expr {$partition / 2}]
+  set top [expr {round($y_high - $row * $slot)}]
+  set bottom [expr {round($y_high - ($row + 1) * $slot)}]
+  if {$partition % 2 == 0} {
+    set box [list $x_low $bottom $x_middle $top]
+  } else {
+    set box [list $x_middle $bottom $x_high $top]
+  }
+  anchor_unit "u_collector.g_fifo\\\[$partition\\\].u_fifo" $box
 }
 
 dict for {prefix box} $units {

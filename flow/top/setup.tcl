@@ -14,18 +14,38 @@ proc read_physical_libraries {} {
   read_lef $::env(PARTITION_LEF)
 }
 
-# Top signals reach M7, which is the only layer free over the partitions.
+# Top signals reach M7, which is the only layer free over the partitions. The clock trees
+# take M6 and M7, the layers of least resistance below the grid: on M4 and M5 the trunks
+# down the spine, which pass through the crowded collector, came out of global routing
+# 90 ps later and with twice the slew that the tree was built for.
 rename apply_layout_settings apply_cell_settings
 proc apply_layout_settings {} {
   apply_cell_settings
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  flow_hook top_settings
 }
+
+# Slew limit of sign-off at the clock pins (ASAP7, typical corner), which the trees meet at
+# the slow corner on every pin of the tree, not only at the registers. They are built to
+# four fifths of it, because routed clock nets come out slower than their estimate: a tree
+# built to 48 ps read 58 ps at global route.
+set clock_slew_limit 60
+set clock_build_slew 48
+
+# Hold margin of the repairs, 5 ps as in the partition's flow. It stands in the flow's hold
+# uncertainty, on top of the specification's 8 ps, and the repairs aim just under zero,
+# which keeps them from padding ends beyond it against crosstalk and variation that sign-off
+# does not count (2,715 buffers at global route, 13% of the top's cells).
+set hold_uncertainty 8
+set hold_margin 5
+set hold_repair_margin -0.01
 
 # The functional set and the crossings, with scan_en left free as in the partition flow and
 # timed from the mean arrival of either clock, whose flops it reaches alike. scan_en holds
 # for several cycles between shift and capture, and at the top it crosses the whole die
 # into the partitions' own scan enable trees, so here it gets two core cycles and no hold
-# check; both sign-off modes hold it constant.
+# check; both sign-off modes hold it constant. The flow adds the tree's slew aim and the
+# hold margin.
 proc read_constraints {} {
   utl::teeStringBegin
   set failed [catch {
@@ -37,6 +57,8 @@ proc read_constraints {} {
     set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
     set_multicycle_path 2 -setup -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+    set_max_transition -clock_path $::clock_build_slew [all_clocks]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin}] [all_clocks]
   } message options]
   set text [utl::teeStringEnd]
   if {$failed} {
@@ -57,9 +79,136 @@ proc read_constraints {} {
   }
 }
 
+# Inputs that the design reads nowhere (hburst, hprot, htrans[0]) lose their port buffers
+# in repair and then stand as endpoints of their own, so the check leaves them out.
+rename check_constrained check_all_constrained
+proc check_constrained {} {
+  set unread {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || ![llength [$net getITerms]])} {
+      lappend unread [$bterm getName]
+    }
+  }
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set text [utl::teeStringEnd]
+  set open {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match *unconstrained* $name] && $name ni $unread} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "check: [llength $open] unconstrained endpoints, first: [lindex $open 0]"
+  }
+  puts "check: no unconstrained endpoint but [llength $unread] unread inputs"
+}
+
+# Extracted wires reach the timer through a SPEF, read for each corner, since one reading
+# for all left the fast corner's hold 6 ps off sign-off's.
+proc time_extracted {file} {
+  global corners
+  write_spef $file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
+
 # Port pins on the vertical layers M5 and M7, by the constraints and groups that the pin
 # stage stores in the database
 proc place_top_pins {} {
   place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* \
     -corner_avoidance 2.0 -min_distance 0.2
+}
+
+# Clock report of a stage: mean arrival and spread at each clock's registers, the
+# partitions' clock pins against the clk_core mean, the payload, FEC and AHB port registers
+# against their clock's mean, and the worst slew on each tree against its limit
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc clock_tree_pins {port} {
+  set pins {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName]
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_clocks {stage} {
+  global reports_dir clock_slew_limit
+  set table [open $reports_dir/$stage.clock.txt w]
+  set clock_pins {}
+  foreach clock {clk_core clk_fabric} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [$pin instance] is_macro]} continue
+      set time [clock_arrival $pin]
+      if {$time ne ""} {
+        lappend times $time
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $table [format "%s: %d registers, mean arrival %.1f ps, spread %.1f to %.1f ps" $clock \
+      [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    dict set means $clock $mean
+
+    set worst 0
+    set worst_pin ""
+    set pins [clock_tree_pins $clock]
+    foreach name $pins {
+      set slew [get_property [get_pins $name] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+    puts $table [format "%s: %d tree pins, worst slew %.1f ps at %s (limit %s ps)" $clock [llength $pins] \
+      $worst $worst_pin $clock_slew_limit]
+  }
+  foreach pin [get_pins u_partition_*/clk_core] {
+    puts $table [format "%s: %.1f ps, %.1f ps ahead of the clk_core mean, slew %.1f ps" [get_full_name $pin] \
+      [clock_arrival $pin] [expr {[dict get $means clk_core] - [clock_arrival $pin]}] [get_property $pin slew_max]]
+  }
+  foreach {interface clock ports} {payload clk_core payload_* FEC clk_core fec_* AHB clk_fabric h*} {
+    set registers {}
+    foreach port [get_ports $ports] {
+      if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $ends {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $clock_pins $name]} {
+          dict set registers $name [dict get $clock_pins $name]
+        }
+      }
+    }
+    set offsets [lmap pin [dict values $registers] {expr {[clock_arrival $pin] - [dict get $means $clock]}}]
+    puts $table [format "%s port registers: %d, %.1f to %.1f ps from the %s mean" $interface \
+      [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $clock]
+  }
+  close $table
 }

@@ -1,86 +1,150 @@
-# Top level: synthesis with the partitions as black boxes, and the layout through placement.
-# The main Makefile includes this file after tools/tools.mk.
+# Top level: synthesis with the partitions as black boxes, and the layout from floorplan to
+# the merged GDS. The main Makefile includes this file after tools/tools.mk.
 
 TOP := ess_top
 TOP_DIR := $(BUILD)/top
 TOP_LOGS := $(TOP_DIR)/logs
+TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
-TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl
+TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # The partition's abstract and timing views, as the partition flow hands them over. With
 # PARTITION_VIEWS=$(TOP_DIR)/provisional the top takes a provisional set made from the
-# planned outline and the port list instead, and needs no partition layout.
+# planned outline and the port list instead, and needs no partition layout. A path that no
+# rule makes, such as $(CURDIR)/build/partition/views, takes the partition's views as they
+# stand, without remaking the partition first.
 PARTITION_VIEWS ?= $(PART_VIEWS)
 PARTITION_LEF ?= $(PARTITION_VIEWS)/ess_partition.lef
 PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/ess_partition_ss.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/ess_partition_ff.lib
+PARTITION_GDS ?= $(PART_DIR)/final.gds
 
-.PHONY: top-views top-synth top-floorplan top-place top-congestion top-picture top-early top-clean
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds \
+        top-congestion top-picture top-routed-picture top-early top-clean
 
 top: top-place
 top-views: $(PARTITION_LEF)
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_DIR)/4_scan.odb
 top-place: $(TOP_DIR)/7_place.odb
+top-cts: $(TOP_DIR)/8_cts.odb
+top-global-route: $(TOP_DIR)/9_global_route.odb
+top-route: $(TOP_DIR)/10_route.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/provisional/ess_partition.lef $(TOP_DIR)/provisional/ess_partition_ss.lib $(TOP_DIR)/provisional/ess_partition_ff.lib &: flow/top/provisional_partition.tcl
 	tclsh flow/top/provisional_partition.tcl $(TOP_DIR)/provisional
 
-$(TOP_NETLIST): $(RTL) $(TOP_SDC) tools/synth_top.tcl $(PARTITION_LIB_SLOW)
+# Content stamps, as for the partition: a stage depends on its stamp alone, which holds the
+# checksums of its inputs and the settings it runs with, and changes only when these do.
+# Inputs count by content under their path in the checkout, however they were named.
+top_settings := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+$(TOP_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(top_settings)"; sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_STAMPS)/synth.sha: $(RTL) $(TOP_SDC) tools/synth_top.tcl $(PARTITION_LIB_SLOW)
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(@D) $(TOP_LOGS)
 	$(call synthesize_top,$(@D),$(PARTITION_LIB_SLOW),$(TOP_SDC)) > $(TOP_LOGS)/synth.log 2>&1 \
-	  || (tail -20 $(TOP_LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(TOP_LOGS)/synth.log
+	  || (rm -f $@; tail -20 $(TOP_LOGS)/synth.log; exit 1)
+	@$(call synthesis_summary,$(TOP_LOGS)/synth.log)
 
-# Each stage reads the database of the one before and writes its own. The scan flops are
-# swapped by the partition's own step, which needs only the functional constraints.
+# Each stage reads the database of the one before and writes its own, and a stage that
+# fails leaves no output behind. The scan flops are swapped by the partition's own step,
+# which needs only the functional constraints.
+# $(call top_layout,SCRIPT,SDC[,SETTINGS])
 top_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(2)" FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) \
-  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
+  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) $(3) \
   $(layout_run) flow/$(1).tcl > $(TOP_LOGS)/$(notdir $(1)).log 2>&1 \
-  || (tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
+  || (rm -f $@; tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) flow/top/floorplan.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
+                             $(TOP_SDC) flow/top/floorplan.tcl $(TOP_FLOW)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	@mkdir -p $(TOP_LOGS)
 	$(call top_layout,top/floorplan,$(TOP_SDC))
 	@grep -h "^floorplan: die" $(TOP_LOGS)/floorplan.log
 
-$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/1_floorplan.odb flow/top/grid.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/grid.sha: $(TOP_DIR)/1_floorplan.odb flow/top/grid.tcl $(TOP_FLOW)
+$(TOP_DIR)/2_grid.odb: $(TOP_STAMPS)/grid.sha
 	$(call top_layout,top/grid,$(TOP_SDC))
 
-$(TOP_DIR)/3_pins.odb: $(TOP_DIR)/2_grid.odb flow/top/pins.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/pins.sha: $(TOP_DIR)/2_grid.odb flow/top/pins.tcl $(TOP_FLOW)
+$(TOP_DIR)/3_pins.odb: $(TOP_STAMPS)/pins.sha
 	$(call top_layout,top/pins,$(TOP_SDC))
 
-$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
+$(TOP_DIR)/4_scan.odb: $(TOP_STAMPS)/scan_swap.sha
 	$(call top_layout,partition/scan_swap,constraints/$(TOP)_func.sdc)
 
-$(TOP_DIR)/5_global_place.odb: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
+$(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
 	$(call top_layout,top/global_place,$(TOP_SDC))
 
-$(TOP_DIR)/6_stitch.odb: $(TOP_DIR)/5_global_place.odb flow/top/stitch.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/5_global_place.odb flow/top/stitch.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
+$(TOP_DIR)/6_stitch.odb: $(TOP_STAMPS)/stitch.sha
 	$(call top_layout,top/stitch,$(TOP_SDC))
 
-$(TOP_DIR)/7_place.odb: $(TOP_DIR)/6_stitch.odb flow/top/place.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/place.sha: $(TOP_DIR)/6_stitch.odb flow/top/place.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_place.odb: $(TOP_STAMPS)/place.sha
 	$(call top_layout,top/place,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/7_place.summary.txt $(TOP_DIR)/reports/7_place.units.txt
+
+$(TOP_STAMPS)/cts.sha: $(TOP_DIR)/7_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
+$(TOP_DIR)/8_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(call top_layout,top/cts,$(TOP_SDC))
+	@cat $(TOP_DIR)/reports/8_cts.summary.txt $(TOP_DIR)/reports/8_cts.clock.txt
+
+$(TOP_STAMPS)/global_route.sha: $(TOP_DIR)/8_cts.odb flow/top/global_route.tcl $(TOP_FLOW)
+$(TOP_DIR)/9_global_route.odb: $(TOP_STAMPS)/global_route.sha
+	$(call top_layout,top/global_route,$(TOP_SDC))
+	@cat $(TOP_DIR)/reports/9_global_route.summary.txt
+
+$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb flow/top/route.tcl $(TOP_FLOW)
+$(TOP_DIR)/10_route.odb: $(TOP_STAMPS)/route.sha
+	$(call top_layout,top/route,$(TOP_SDC))
+	@cat $(TOP_DIR)/reports/10_route.summary.txt
+
+# Fill, then the final database, DEF, netlist and parasitics
+$(TOP_STAMPS)/final.sha: $(TOP_DIR)/10_route.odb flow/top/final.tcl $(TOP_FLOW)
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
+	$(call top_layout,top/final,$(TOP_SDC))
+	@cat $(TOP_DIR)/reports/final.summary.txt
+
+# GDS with the kit's cells and the partition's own GDS as instances; the SRAM inside the
+# partition has none and stays an empty cell.
+$(TOP_STAMPS)/stream.sha: $(TOP_DIR)/final.odb $(PARTITION_LEF) $(PARTITION_GDS) flow/top/stream.py
+$(TOP_DIR)/final.gds: $(TOP_STAMPS)/stream.sha
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/top/stream.py -rd def_file=$(TOP_DIR)/final.def \
+	  -rd partition_lef=$(PARTITION_LEF) -rd partition_gds=$(PARTITION_GDS) -rd gds_file=$@ \
+	  > $(TOP_LOGS)/stream.log 2>&1 || (rm -f $@; tail -20 $(TOP_LOGS)/stream.log; exit 1)
+	@tail -1 $(TOP_LOGS)/stream.log
 
 top-congestion: $(TOP_DIR)/7_place.odb flow/top/congestion.tcl
 	$(call top_layout,top/congestion,$(TOP_SDC))
 	@grep -h "GRT-0096\|overflow" $(TOP_LOGS)/congestion.log | tail -12
 
+# Pictures of the placed and of the routed top; the routed one also small for the run record
+top_picture = PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(1) PICTURE=$(2) \
+  PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+
 top-picture: $(TOP_DIR)/7_place.odb flow/top/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) PICTURE_DEF=$(TOP_DIR)/7_place.def \
-	  PICTURE=$(TOP_DIR)/$(TOP)_placed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+	$(call top_picture,$(TOP_DIR)/7_place.def,$(TOP_DIR)/$(TOP)_placed.png)
 	@echo $(TOP_DIR)/$(TOP)_placed.png
+
+top-routed-picture: $(TOP_DIR)/final.odb flow/top/picture.tcl
+	$(call top_picture,$(TOP_DIR)/final.def,$(TOP_DIR)/$(TOP)_routed.png)
+	$(call top_picture,$(TOP_DIR)/final.def,$(TOP_DIR)/$(TOP)_routed_small.png,300)
+	@echo $(TOP_DIR)/$(TOP)_routed.png $(TOP_DIR)/$(TOP)_routed_small.png
 
 top-early: $(TOP_DIR)/7_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/7_place.def
 
 top-clean:
 	rm -rf $(TOP_DIR)
-
-$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/top/cts.tcl $(TOP_FLOW)
-	$(call top_layout,top/cts,$(TOP_SDC))
-	@cat $(TOP_DIR)/reports/8_cts.summary.txt $(TOP_DIR)/reports/8_cts.clock.txt
