@@ -49,3 +49,9 @@ set_input_delay {*}$fabric_outside -max 3000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# payload_ready and fec_valid fall with rst_core_n through the pin gates, which the
+# functional mode bounds to one core period with their output delays inside. Under the
+# 3 ns shift budget that bound cannot hold, and the tester keeps rst_core_n steady through
+# every load and unload, so in shift these two paths are not timed.
+set_false_path -from [get_ports rst_core_n] -to [get_ports {payload_ready fec_valid}]

@@ -11,4 +11,10 @@ set options {}
 if {![info exists ::env(PICTURE_SUPPLY)]} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+# A width in pixels, where given, sets the scale; else 0.25 um to the pixel.
+if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
+  lappend options -width $::env(PICTURE_WIDTH)
+} else {
+  lappend options -resolution 0.25
+}
+save_image {*}$options $::env(PICTURE)

@@ -40,6 +40,10 @@ set hold_uncertainty 8
 set hold_margin 5
 set hold_repair_margin -0.01
 
+# Paths into the partitions get 6 ps more, because flat timing reads their hold up to 6 ps
+# below what the partition's timing model gives (scan_in of partition 0: 1 ps flat).
+set partition_hold_margin 6
+
 # The functional set and the crossings, with scan_en left free as in the partition flow and
 # timed from the mean arrival of either clock, whose flops it reaches alike. scan_en holds
 # for several cycles between shift and capture, and at the top it crosses the whole die
@@ -59,6 +63,8 @@ proc read_constraints {} {
     set_false_path -hold -from [get_ports scan_en]
     set_max_transition -clock_path $::clock_build_slew [all_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin}] [all_clocks]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin + $::partition_hold_margin}] \
+      [get_pins u_partition_*/clk_core]
   } message options]
   set text [utl::teeStringEnd]
   if {$failed} {
