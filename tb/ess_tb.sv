@@ -109,6 +109,9 @@ module ess_tb;
   );
 
   // Results and errors
+  // Each domain's outputs are judged from the first assertion of its reset on.
+  bit judge_core = 1'b0;
+  bit judge_fabric = 1'b0;
   int error_count = 0;
   longint core_cycle = 0;
   longint fabric_cycle = 0;
@@ -512,8 +515,6 @@ module ess_tb;
   endfunction
 
   // Core-side monitor
-  bit judge_core = 1'b0;
-  bit judge_fabric = 1'b0;
   bit beat_held = 1'b0;
   logic [127:0] held_beat = '0;
   int core_release_edges = 0;
@@ -2200,7 +2201,13 @@ module ess_tb;
   endtask
 
   initial begin : main
+    logic [255:0] example;
     wait (settings_ready);
+
+    // Payload bit order of the specification's example
+    example = 256'(48'h1234_5678_9ABC) | (256'(48'hFEDC_BA98_7654) << 48) | (256'(48'h0F1E_2D3C_4B5A) << 96);
+    if (example[127:0] !== 128'h2D3C4B5A_FEDCBA987654_123456789ABC)
+      fail("bench packing misses the payload example of the specification");
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
