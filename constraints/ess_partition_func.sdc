@@ -35,10 +35,14 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 722 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# Test ports, on the same budget as the spine ports
-set scan_inputs [get_ports {scan_in[*] test_mode}]
+# Test ports. The scan ports run straight from the top's scan pins, so the spine's share
+# holds those pins' outside delay and the wire down the spine, which flat timing showed
+# to need 725 ps in and 755 ps out (the revised budget).
+set_input_delay {*}$outside -max 722 [get_ports test_mode]
+set_input_delay {*}$outside -min 0 [get_ports test_mode]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 722 $scan_inputs
+set_input_delay {*}$outside -max 725 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 722 $scan_outputs
+set_output_delay {*}$outside -max 755 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -26,9 +26,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Ports: 3 ns of the 10 ns shift period outside, as for the top's own ports
-set inputs [get_ports {rst_core_n dispatch_valid dispatch_index[*] result_hold table_write table_read table_address[*] table_write_data[*] scan_in[*] test_mode}]
-set outputs [get_ports {credit_return result_valid result_data[*] table_read_valid table_read_data[*] status_idle scan_out[*]}]
+set inputs [get_ports {rst_core_n dispatch_valid dispatch_index[*] result_hold table_write table_read table_address[*] table_write_data[*] test_mode}]
+set outputs [get_ports {credit_return result_valid result_data[*] table_read_valid table_read_data[*] status_idle}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Scan ports, behind the top's scan pins and their 3 ns: the spine's share also holds the
+# wire down the spine (revised budget from flat timing)
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 3170 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 3200 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

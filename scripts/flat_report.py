@@ -9,7 +9,10 @@ import re
 import sys
 
 PERIOD = {"func": 1111.0, "shift": 10000.0}
+# Outside budget in force: the first set, and the scan ports as revised from flat timing
 FIRST_BUDGET = {"func": 722.0, "shift": 3000.0}
+REVISED = {("func", "scan_in"): 725.0, ("func", "scan_out"): 755.0,
+           ("shift", "scan_in"): 3170.0, ("shift", "scan_out"): 3200.0}
 # The specification's spine share at the dispatch and credit ports, which no revision lowers
 SPINE_FLOOR = {"dispatch": 722.0, "credit_return": 722.0}
 # Setup slack that each side of a port must keep in the worst place
@@ -67,7 +70,7 @@ def revise(mode, group, flat, alone):
     """Outside budget of one port group from the worst place's flat setup slack and the partition's own slack
     there. The split stays while both sides keep the margin, and otherwise moves just far enough for the short
     side to keep it."""
-    period, budget = PERIOD[mode], FIRST_BUDGET[mode]
+    period, budget = PERIOD[mode], REVISED.get((mode, group), FIRST_BUDGET[mode])
     if flat is None or alone is None:
         return budget, "untimed, kept"
     outside, inside = flat - alone, alone
@@ -152,13 +155,14 @@ def main():
                        if value is not None and value < 0]
 
     lines.append("")
-    lines.append("revised outside budget, one set for all eight places (setup; hold stays 0 ps outside)")
+    lines.append("outside budget in force and by the rule, one set for all eight places (hold stays 0 ps outside)")
     for mode in modes:
         for group, _ in PARTITION_GROUPS:
             flat = worst(table.get((mode, group, place), (None, None))[0] for place in PLACES)
             alone = table.get((mode, group, "alone"), (None, None))[0]
             budget, reason = revise(mode, group, flat, alone)
-            lines.append(f"{mode:<6}{group:<14}{FIRST_BUDGET[mode]:>6.0f} -> {budget:>5.0f}  {reason}")
+            in_force = REVISED.get((mode, group), FIRST_BUDGET[mode])
+            lines.append(f"{mode:<6}{group:<14}{in_force:>6.0f} -> {budget:>5.0f}  {reason}")
 
     lines.append("")
     lines.append(f"flat timing: {len(misses)} port groups miss" if misses else "flat timing: every port meets")
