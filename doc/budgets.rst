@@ -56,14 +56,15 @@ How the budget is held
 The budget is written once, in the partition's constraints
 (``constraints/ess_partition_func.sdc`` and ``constraints/ess_partition_shift.sdc``),
 as input and output delays of 722 ps (3,000 ps in shift) at most and 0 ps at
-least, from ``at_mean_arrival clk_core``. The partition's timing models are
+least, from ``at_mean_arrival clk_core``, with the revised figures at the scan
+ports (see below). The partition's timing models are
 written from the same constraints without their driving cells, so the top sees
 the inside share through them.
 
 The sign-off configuration ``signoff/ess_partition.toml`` holds the same
 figures in one ``[[timing.port]]`` entry for each mode (``input_ns`` and
 ``output_ns`` of ``[0.0, 0.722]`` in ``func`` and ``[0.0, 3.0]`` in
-``shift``). Sign-off fails if the constraints give any port a smaller outside
+``shift``), and in named entries for the scan ports. Sign-off fails if the constraints give any port a smaller outside
 maximum or a larger outside minimum, so the budget cannot be loosened by an
 edit of the constraints alone.
 
@@ -137,13 +138,10 @@ the worse of SS and FF, in the functional mode (ps):
 Flat slack in each place
 ------------------------
 
-The flat run needs the routed top and its parasitics, and has not been made
-yet. This table is filled from its summary. Each cell gives the worst setup
-slack at SS and the worst hold slack at SS or FF, in ps, of the port group in
-one place (``u_partition_0`` to ``u_partition_7``) in the functional mode.
-Until the top is routed, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF=none`` let
-the target run on a placed top without its wires, and such figures are not
-recorded here.
+The flat run was made on the routed top and the routed partition, with the
+first budget in force. Each cell gives the worst setup slack at SS and the
+worst hold slack at SS or FF, in ps, of the port group in one place
+(``u_partition_0`` to ``u_partition_7``) in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -159,95 +157,124 @@ recorded here.
      - 6
      - 7
    * - ``dispatch_*``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 514 / 98
+     - 483 / 105
+     - 657 / 76
+     - 589 / 71
+     - 470 / 120
+     - 466 / 117
+     - 320 / 162
+     - 319 / 151
    * - ``credit_return``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 739 / 87
+     - 838 / 44
+     - 817 / 51
+     - 813 / 53
+     - 790 / 52
+     - 776 / 61
+     - 712 / 108
+     - 680 / 132
    * - ``result_valid``, ``result_data``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 805 / 46
+     - 802 / 50
+     - 780 / 54
+     - 773 / 55
+     - 763 / 52
+     - 787 / 51
+     - 791 / 52
+     - 792 / 54
    * - ``result_hold``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 421 / 223
+     - 419 / 225
+     - 548 / 171
+     - 546 / 173
+     - 711 / 107
+     - 716 / 103
+     - 493 / 197
+     - 491 / 199
    * - ``table_*`` inputs
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 632 / 73
+     - 633 / 73
+     - 568 / 95
+     - 567 / 96
+     - 658 / 85
+     - 658 / 83
+     - 664 / 71
+     - 664 / 75
    * - ``table_read_*``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 596 / 50
+     - 582 / 51
+     - 544 / 51
+     - 630 / 51
+     - 496 / 64
+     - 571 / 63
+     - 607 / 52
+     - 592 / 52
    * - ``status_idle``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 816 / 61
+     - 801 / 70
+     - 822 / 55
+     - 808 / 62
+     - 777 / 72
+     - 760 / 79
+     - 817 / 58
+     - 804 / 63
    * - ``rst_core_n``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 648 / 134
+     - 649 / 133
+     - 670 / 118
+     - 671 / 117
+     - 676 / 123
+     - 676 / 122
+     - 627 / 164
+     - 627 / 164
    * - ``scan_in``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 284 / 1
+     - 287 / 3
+     - 229 / 41
+     - 212 / 43
+     - 210 / 55
+     - 215 / 52
+     - 220 / 32
+     - 205 / 29
    * - ``scan_out``
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 223 / 58
+     - 234 / 55
+     - 176 / 93
+     - 191 / 89
+     - 180 / 99
+     - 186 / 95
+     - 265 / 75
+     - 252 / 74
+
+The dispatch ports are tightest in the south row (``u_partition_6`` and
+``u_partition_7``, 319 ps), the farther of the two outer rows from the
+dispatcher at the centre of the spine. In the shift mode every partition port
+keeps at least 6,353 ps of setup slack, and hold is the same as in the
+functional mode, since both modes share the clock trees and the hold
+uncertainty. The least hold slack is 0.8 ps, at ``scan_in`` of
+``u_partition_0``, which the top's hold repair must keep positive. Until the
+top is routed, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF=none`` let the target
+run on a placed top without its wires, and such figures are not recorded here.
+
+At the top's own pins the same run gives, in the functional mode (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pins
+     - setup
+     - hold
+   * - ``payload_*``
+     - 181
+     - 9
+   * - ``fec_*``
+     - 151
+     - 7
+   * - AHB
+     - 493
+     - 12
 
 Revision rule
 =============
@@ -286,7 +313,70 @@ applies the rule and prints each group's figures and outcome.
 Revised set
 ===========
 
-Open until the flat run. The revised set will be listed here by port group and
-mode, with the rule step that gave each figure, and then written into the
-partition's constraints and its sign-off entries, where a group above the
-lowest figure gets a named ``[[timing.port]]`` entry of its own.
+Every spine port kept more than 30 ps on both sides in every place, so rule 1
+keeps the first budget there. Only the scan ports moved. They run straight
+from the top's scan pins, whose own outside delay (555 ps in the functional
+mode, 3 ns in shift) already takes most of the spine's share, so the spine
+needs more than the first budget to reach the partition pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 12 12 12 12
+
+   * - mode
+     - ports
+     - s (ps)
+     - s_p (ps)
+     - first
+     - revised
+     - rule
+   * - ``func``
+     - spine ports, ``test_mode``
+     - 319 or more
+     - 176 or more
+     - 722 ps
+     - 722 ps
+     - 1
+   * - ``func``
+     - ``scan_in``
+     - 205
+     - 178
+     - 722 ps
+     - 725 ps
+     - 3
+   * - ``func``
+     - ``scan_out``
+     - 176
+     - 176
+     - 722 ps
+     - 755 ps
+     - 3
+   * - ``shift``
+     - spine ports, ``test_mode``
+     - 8,942 or more
+     - 6,520 or more
+     - 3,000 ps
+     - 3,000 ps
+     - 1
+   * - ``shift``
+     - ``scan_in``
+     - 6,383
+     - 6,522
+     - 3,000 ps
+     - 3,170 ps
+     - 3
+   * - ``shift``
+     - ``scan_out``
+     - 6,353
+     - 6,520
+     - 3,000 ps
+     - 3,200 ps
+     - 3
+
+The outside minimum stays 0 ps at every port, since the flat hold slack is
+positive in every place. The revised set is held in the partition's
+constraints and in named ``[[timing.port]]`` entries for ``scan_in*`` and
+``scan_out*`` in its sign-off configuration, which tighten the ``*`` entry of
+each mode. Under it the partition alone keeps 175 ps at ``scan_in`` and 142 ps
+at ``scan_out`` in the functional mode, and the spine keeps 30 ps and 34 ps, so
+every port group keeps 30 ps on both sides.
