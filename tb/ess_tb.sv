@@ -690,7 +690,7 @@ module ess_tb;
     fabric_edge_time = $realtime;
     if (judge_fabric && !rst_fabric_n) begin
       fabric_reset_edges++;
-      if (fabric_reset_edges >= 4 && (readyout_now !== 1'b1 || resp_now !== 1'b0))
+      if (fabric_reset_edges >= (fabric_reset_from_idle ? 2 : 4) && (readyout_now !== 1'b1 || resp_now !== 1'b0))
         fail($sformatf("hreadyout %b and hresp %b while rst_fabric_n is low, must be 1 and 0", readyout_now, resp_now));
     end else if (judge_fabric) begin
       ours = data_busy && data_phase.select && data_phase.trans[1];
@@ -741,7 +741,11 @@ module ess_tb;
   end
 
   // The master drives IDLE in reset, so every transfer under way or queued is abandoned.
+  // From a running state with the master idle, hreadyout is 1 from the first edge of the reset on.
+  bit fabric_reset_from_idle = 1'b0;
+
   always @(negedge rst_fabric_n) begin : ahb_reset
+    fabric_reset_from_idle = judge_fabric && !address_busy && !data_busy && ahb_queue.size() == 0;
     judge_fabric = 1'b1;
     fabric_reset_edges = 0;
     if (address_busy)
