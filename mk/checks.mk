@@ -11,14 +11,16 @@ CHECK_PART_NETLIST := $(CHECK_PART_DIR)/7_place.v
 CHECK_PART_CHAINS := $(CHECK_PART_DIR)/6_stitch.chains.txt
 CHECK_PART_STAGES := $(CHECK_PART_DIR)/synth/stages
 
-# Top views, as the top flow will leave them
-TOP_PLACED_DEF ?= $(BUILD)/top/results/7_place.def
-TOP_PLACED_NETLIST ?= $(BUILD)/top/results/7_place.v
-TOP_CHAINS ?= $(BUILD)/top/results/6_stitch.chains.txt
-TOP_PARTITION_LEF ?= $(BUILD)/partition/ess_partition.lef
-TOP_NETLIST ?= $(BUILD)/top/synth.v
-# What builds one of those two for the early check
-TOP_EARLY_BUILD ?= top
+# Top views, as the top flow leaves them
+TOP_PLACED_DEF ?= $(BUILD)/top/7_place.def
+TOP_PLACED_NETLIST ?= $(BUILD)/top/7_place.v
+TOP_CHAINS ?= $(BUILD)/top/6_stitch.chains.txt
+TOP_PARTITION_LEF ?= $(PARTITION_LEF)
+
+# The early check takes the placed top. For a quicker check of the constraints alone:
+#   make top-early-check TOP_EARLY_BUILD=top-synth TOP_EARLY_VIEW=build/top/synth/ess_top.v
+TOP_EARLY_BUILD ?= top-place
+TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim \
         xcheck xcheck-top-netlist equiv top-early-check flow-fault checks ci
@@ -54,12 +56,10 @@ xcheck-top-netlist:
 equiv: $(CHECK_PART_DIR)/7_place.odb
 	tools/equiv.sh $(CHECK_PART_NETLIST) $(CHECK_PART_STAGES) $(CHECKS_DIR)/equiv
 
-# The top's placed DEF where it exists, else its synthesized netlist
 top-early-check:
 	$(MAKE) $(TOP_EARLY_BUILD)
-	@if [ -f $(TOP_PLACED_DEF) ]; then view=$(TOP_PLACED_DEF); elif [ -f $(TOP_NETLIST) ]; then view=$(TOP_NETLIST); \
-	  else echo "top not built: neither $(TOP_PLACED_DEF) nor $(TOP_NETLIST) exists"; exit 1; fi; \
-	  echo "signoff run signoff/ess_top.toml --early $$view"; signoff run signoff/ess_top.toml --early $$view
+	@[ -f $(TOP_EARLY_VIEW) ] || { echo "top not built: $(TOP_EARLY_VIEW) is missing"; exit 1; }
+	signoff run signoff/ess_top.toml --early $(TOP_EARLY_VIEW)
 
 # The place stage on a deliberately broken copy of its input, which it must refuse:
 # make flow-fault FAULT=NAME writes the copy, the stage's database and its log to

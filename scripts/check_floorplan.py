@@ -32,6 +32,7 @@ CHAIN_SPREAD = 4
 SYNCHRONIZER = re.compile(r"sync_stage")
 SCAN_MASTER = re.compile(r"^SDF")
 LINK_MASTER = re.compile(r"^(BUF|HB)")
+INVERTER_MASTER = re.compile(r"^INV")
 
 # Top targets
 PARTITION_MASTER = "ess_partition"
@@ -238,18 +239,23 @@ def pin_nets(design):
 
 
 def reaches(design, nets, net, source, depth=16):
-    """Whether the net is driven by the source pin, directly or through buffers."""
+    """Whether the net is driven by the source pin, directly or through buffers and pairs of inverters."""
+    inverted = False
     for _ in range(depth):
         if net is None:
             return False
         connections = design.nets.get(net, [])
         if source in connections:
-            return True
-        buffers = [c for c, pin in connections
-                   if pin == "Y" and c in design.components and LINK_MASTER.match(design.components[c].master)]
-        if len(buffers) != 1:
+            return not inverted
+        drivers = [c for c, pin in connections if pin == "Y" and c in design.components]
+        if len(drivers) != 1:
             return False
-        net = nets.get((buffers[0], "A"))
+        master = design.components[drivers[0]].master
+        if INVERTER_MASTER.match(master):
+            inverted = not inverted
+        elif not LINK_MASTER.match(master):
+            return False
+        net = nets.get((drivers[0], "A"))
     return False
 
 

@@ -265,6 +265,28 @@ def test_top_west_not_mirrored(tmp_path):
     assert "R0 on the west side" in output
 
 
+def through_inverters(text, count, flop="u_spine_flop"):
+    """Chain 32's scan output reached from its flop through a row of inverters."""
+    cells = "".join(f"    - u_link_{n} INVx1_ASAP7_75t_L + PLACED ( 1080 {540 * n} ) N ;\n" for n in range(count))
+    drivers = [f"( {flop}_0 QN )"] + [f"( u_link_{n} Y )" for n in range(count)]
+    loads = [f"( u_link_{n} A )" for n in range(count)] + ["( PIN scan_out[32] )"]
+    links = "".join(f"    - link_{n} {a} {b} + USE SIGNAL ;\n" for n, (a, b) in enumerate(zip(drivers, loads)))
+    direct = f"    - scan_out[32] ( PIN scan_out[32] ) ( {flop}_0 QN ) + USE SIGNAL ;\n"
+    assert direct in text
+    return text.replace("END COMPONENTS", cells + "END COMPONENTS").replace(direct, links)
+
+
+def test_top_link_through_inverter_pair(tmp_path):
+    code, output = check_top(tmp_path, through_inverters(small_top(), 2), top_chains(tmp_path))
+    assert code == 0, output
+
+
+def test_top_link_through_one_inverter(tmp_path):
+    code, output = check_top(tmp_path, through_inverters(small_top(), 1), top_chains(tmp_path))
+    assert code != 0
+    assert "chain 32 at scan_out[32]" in output
+
+
 def test_top_partitions_swapped(tmp_path):
     code, output = check_top(tmp_path, small_top(swap=True))
     assert code != 0
