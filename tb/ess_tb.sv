@@ -190,8 +190,6 @@ module ess_tb;
 
   // Clocks
   // Edges are placed from the start time, so rounding to the time step never accumulates.
-  realtime core_edge_time = 0.0;
-  realtime fabric_edge_time = 0.0;
 
   initial begin : core_clock
     longint half;
@@ -529,7 +527,6 @@ module ess_tb;
   always @(posedge clk_core) begin : core_monitor
     bit taken;
     core_cycle++;
-    core_edge_time = $realtime;
     if (judge_core) begin
       if (!rst_core_n) begin
         if (payload_ready !== 1'b0)
@@ -571,13 +568,11 @@ module ess_tb;
 
   // Core reset at the pins
   // Both pins must fall with the reset, before the next edge, and every pair in flight is lost.
-  realtime core_reset_time = 0.0;
   longint core_reset_edge = 0;
   longint core_release_edge = 0;
 
   always @(negedge rst_core_n) begin : core_reset_seen
     judge_core = 1'b1;
-    core_reset_time = $realtime;
     core_reset_edge = fabric_cycle;
     if (judge_core) begin
       core_resets++;
@@ -687,7 +682,6 @@ module ess_tb;
     resp_now = hresp;
     rdata_now = hrdata;
     fabric_cycle++;
-    fabric_edge_time = $realtime;
     if (judge_fabric && !rst_fabric_n) begin
       fabric_reset_edges++;
       if (fabric_reset_edges >= (fabric_reset_from_idle ? 2 : 4) && (readyout_now !== 1'b1 || resp_now !== 1'b0))
@@ -867,13 +861,10 @@ module ess_tb;
   endtask
 
   // ENABLE is tracked from every CTRL write that the bench makes
-  realtime guard_end_time = 0.0;
-
   function automatic void note_ctrl_write(input logic [31:0] data, input realtime end_time);
     if (enable_state && !data[0])
       enable_cleared_time = end_time;
     enable_state = data[0];
-    guard_end_time = end_time + GUARD_CYCLES * fabric_period;
   endfunction
 
   // A fabric reset clears ENABLE
@@ -990,7 +981,7 @@ module ess_tb;
         fail($sformatf("%s: TABLE_READY still 0 (STATUS 0x%08h)", what, status));
         return;
       end
-    end while (status[1:0] !== 2'b01);
+    end while ((status & (TABLE_READY | CORE_IN_RESET)) !== TABLE_READY);
     if (expected.size() != 0)
       fail($sformatf("%s: TABLE_READY read 1 with %0d pairs still to leave", what, expected.size()));
   endtask
@@ -1186,6 +1177,7 @@ module ess_tb;
     send_random(8 * 48);
     drain("every-other-cycle fec_ready");
 
+    // The output is empty when the stall begins, so the first beat must be offered with fec_ready low.
     note("fec_ready low for 600 cycles, then high");
     ready_mode = READY_NEVER;
     send_random(8 * 48);
@@ -1194,6 +1186,8 @@ module ess_tb;
     core_cycles(200);
     if (words_taken != taken_before)
       fail($sformatf("%0d payload words taken while every beat waited for fec_ready", words_taken - taken_before));
+    if (fec_valid !== 1'b1)
+      fail($sformatf("fec_valid is 0 with fec_ready low and %0d pairs waiting", expected.size()));
     ready_mode = READY_ALWAYS;
     drain("release after a long stall");
 
@@ -1578,7 +1572,7 @@ module ess_tb;
     logic [31:0] status;
     fabric_cycles(4);
     reg_read(STATUS, status);
-    if (status[2] !== value)
+    if (((status & BAD_INDEX) != 0) !== value)
       fail($sformatf("%s: STATUS.BAD_INDEX reads %b, expected %b", what, status[2], value));
   endtask
 
