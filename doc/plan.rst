@@ -329,27 +329,35 @@ integrated clock gate of the library), with their test enable on ``scan_en``.
 A partition's ``clk_core`` enters at its west edge and feeds the hold and
 reset port registers directly and everything else through the root clock gate.
 Each lane has its own gate below the root, enabled while it has a busy context
-or is starting one. The root gate and the partition's tree give an insertion
-delay of about 220 ps at the slow corner.
+or is starting one. We planned an insertion delay of about 220 ps at the slow
+corner for the root gate and the partition's tree. The routed partition's
+timing models give 215 ps at SS, 159 ps at TT and 125 ps at FF (commit 6c7b1bc,
+``make partition-views``).
 
 That delay sits between the top's registers and the partition's port registers.
 If the top tree were balanced only to the partition clock pins, the short
-spine-to-partition paths (about 800 bits) would fail hold by about 160 ps.
-Balancing every top register to the port registers instead would move them
-about 470 ps late, and the FEC output path would then need 540 ps of its
-523 ps. So the top tree is built in two parts:
+spine-to-partition paths (about 800 bits) would fail hold by about 160 ps. So
+the top tree takes each partition's clock pin as a sink with the insertion
+delay of the partition's timing model and drives it that much
+ahead of the spine's registers. The port registers on both sides of every
+partition port are then clocked together. Short paths into the partitions that
+still fail hold get hold buffers, counted in the top's cells.
 
-* the partitions' clock pins are driven early by their insertion delay, taken
-  from the partition's timing model, so that their port registers are clocked
-  with the spine registers,
-* the payload, FEC and AHB port registers sit on an early branch, so that their
-  pin budgets hold.
-
-The skew between the two parts is charged to the internal spine paths from the
-payload buffer to the gearbox and from the collector to the FEC output
-register, which are short. Short paths into the partitions that still fail hold
-get hold buffers, counted in the top's cells. Port budgets are stated from the
-mean arrival at the port registers.
+We planned to put the payload, FEC and AHB port registers on an early branch,
+because balancing every top register to the partitions' port registers moves
+them about 470 ps late, and the FEC output path would then need 540 ps of its
+523 ps. As built, these registers stay on the main tree at the mean arrival
+(commit cc58c36). Their budgets, like every port budget, are stated from the
+mean arrival at the port registers, and the constraints count them so. The
+tree's insertion delay therefore falls outside the block, where the
+integration notes give it, and the port paths keep at least 151 ps of setup
+slack at SS in the flat run (``fec_*`` 151 ps, ``payload_*`` 181 ps and AHB
+493 ps, in the partition port budgets, commit 52c766e). Sign-off also holds the
+registers on port paths within a few per cent of the period of the mean
+arrival, so an early branch would have gained nothing and put that check at
+risk. In the top routed at commit 6c7b1bc these registers sit within 9 ps of
+their clock's mean arrival, and the partitions' clock pins are driven 212 to
+224 ps ahead of the ``clk_core`` mean (the top's final clock report).
 
 Resets
 ======
@@ -372,10 +380,12 @@ in the interface specification (section "Resets").
 Test
 ====
 
-Every flip-flop is a scan flip-flop except the synchronizers. Our storage gives
-about 5,400 flops per partition and about 4,400 at the top, of which the
-collector FIFOs hold 2,048. The chains are balanced and none may exceed 1,500
-flops:
+Every flip-flop is a scan flip-flop except the synchronizers. We planned about
+5,400 flops per partition and about 4,400 at the top, of which the collector
+FIFOs hold 2,048. Synthesis gives 5,665 per partition (the netlist signed off
+at commit 6c7b1bc) and 4,579 at the top (commit 28a3dfc), so four chains per
+partition stay well under the limit. The chains are balanced and none may
+exceed 1,500 flops:
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +397,7 @@ flops:
      - ports
    * - partition
      - 4
-     - about 1,350
+     - 1,416, 1,416, 1,416 and 1,417
      - ``scan_in[4p+3:4p]``
    * - top, ``clk_core``
      - 3
@@ -410,62 +420,117 @@ Floorplan
 Partition
 ---------
 
+The outline comes from the synthesized area, as the requirements ask. We
+planned about 26,000 cells (about 4,000 um\ :sup:`2`), and the first synthesis
+gave 19,550 with ``LANES`` = 8, about 25% fewer. Nothing was padded or cut to
+meet the old figure, and the outline below is derived from the new one. The
+flops are counted at the size of the scan flops that replace them after the
+floorplan.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - area
-   * - about 26,000 cells
-     - about 4,000 um\ :sup:`2`
+   * - 19,550 cells, 5,665 of them flops
+     - 3,404 um\ :sup:`2`
    * - 8 SRAMs of 16.72 x 21.6 um
      - 2,889 um\ :sup:`2`
-   * - taps
-     - under 1%
+   * - taps, about six in each of 438 rows
+     - 77 um\ :sup:`2`
    * - sum
-     - about 6,900 um\ :sup:`2`
+     - 6,370 um\ :sup:`2`
    * - core at 53% utilization
-     - 13,000 um\ :sup:`2`, for example 110 x 118 um (12,980 um\ :sup:`2`)
+     - 12,019 um\ :sup:`2`, built as 101.682 x 118.26 um
+       (12,025 um\ :sup:`2`)
 
-Utilization counts cells, taps and macros over the core area. The ports are on
-the west edge. The eight banks stand in two columns of four, the west column
-mirrored (MY) and the east column unrotated, so all SRAM pins face a central
-north-south channel of about 55 um that holds the lanes, the crossbars and
-block assembly. A strip of about 10 um along the west edge holds the port
-registers and the dispatch FIFO. From west to east: strip 10 um, west column
-16.72 um, channel 55 um, east column 16.72 um, which leaves about 11.5 um for
-halos and the east margin. The four banks of a column (86.4 um) are spread over
-the 118 um height with gaps of about 6 um. The SRAMs are never rotated by 90
+Utilization counts cells, taps and macros over the core area. The height is
+set by the SRAM columns: four banks of 21.6 um and three gaps of 10.62 um give
+118.26 um, which is 438 rows. The width follows from the area at 53%,
+6,370 / 0.53 / 118.26 = 101.63 um, rounded up to the site grid, 101.682 um. A
+margin of 1.08 um (four rows) on every side gives a die of 103.842 x 120.42 um.
+These figures are printed by the floorplan stage (``floorplan: cells 3404.2
+um2, taps 76.6 um2, SRAMs 2889.2 um2; core 101.68 x 118.26 um (53.0%)``). After
+placement, the clock tree and repair the partition holds 21,267 cells at 54.4%
+(runs/partition-route.rst).
+
+The ports are on the west edge. The eight banks stand in two columns of four,
+the west column mirrored (MY) and the east column unrotated, so all SRAM pins
+face a central north-south channel that holds the lanes, the crossbars and
+block assembly. From west to east the core holds a strip of 10 um for the port
+registers and the dispatch FIFO, the SRAM halo of 1.08 um, the west column
+(16.72 um), the channel (57.1 um between the columns, halos included) and the
+east column, flush with the core's east edge. The SRAMs are never rotated by 90
 degrees, which would turn their M4 pins off the preferred direction.
+
+A context reads banks 0 to 7 in turn, so the banks go round the channel in
+that order: bank 0 at the north end of the west column down to bank 3 at its
+south end, then bank 4 at the south end of the east column up to bank 7, which
+stands across from bank 0. The outer banks sit flush with the core's north and
+south edges.
+
+Two details were added while routing. The SRAM pins lie at whole M4 pitches
+(0.048 um) from the macro's origin, and with the banks at multiples of the row
+height six of the eight had every pin between tracks, so the first detailed
+route found no access to 828 SRAM pins. Each bank now moves onto the M4 pitch,
+by at most 47 nm, and detailed route then ended with no violations
+(commit 76dc5d2, runs/partition-route.rst). A strip of 2.16 um beside each
+SRAM's pin edge is also filled to half density only, which took the tightest
+global-route cell at the bank 2 pins from 104% to under 99% of what detailed
+routing can fill (commit 26088ac).
 
 The partition has 270 port nets: dispatch 49, credit 1, result 65, hold 1,
 table in 76, table out 65, status 1, scan and test 10, clock and reset 2. On
-the 118 um west edge that is a pin every 0.44 um, about 9 M4 tracks or 7 M6
-tracks, and the pins alternate between M4 and M6. The port nets must cross the
-west SRAM column, which blocks M1 to M4. M5 runs vertically in ASAP7, so the
-crossings use M6 only: 270 nets against about 1,350 M6 tracks along the
-column's 86.4 um (at a 0.064 um pitch), less the tracks of the M6 grid.
+the 120.42 um west edge, with 2 um kept clear at each corner, that is a pin
+about every 0.43 um, and the pins are on M4 and M6 with the clock on M6 at the
+middle of the edge. The port nets must cross the west SRAM column, which blocks
+M1 to M4 over its four banks (86.4 um). M5 runs vertically in ASAP7, so over
+the banks the crossings use M6 only: 270 nets against about 1,350 M6 tracks
+(at a 0.064 um pitch), less the tracks of the M6 grid. The three 10.62 um gaps
+between the banks also let port nets cross below M6.
 
 Top
 ---
 
-The top is sized from the partition's die outline, margins included. With a
-core margin of 0.54 um (two rows) the partition die is about 111.1 x 119.1 um.
+The top is sized from the partition's die outline, margins included, which is
+103.842 x 120.42 um.
 
-* Width: two partitions and the spine, 2 x 111.1 + 36 = 258 um.
-* Height: four rows, three channels and two pin strips,
-  4 x 119.1 + 3 x 2.6 + 2 x 15 = 514 um.
+* Width: two partitions and the spine, 2 x 103.842 + 36.126 = 243.81 um. The
+  east column starts on the 0.432 um grid that the sites and the M5 tracks
+  share, which takes the planned 36 um spine to 36.126 um.
+* Height: the south strip, four rows, three channels and the north strip,
+  15.168 + 4 x 120.42 + 3 x 2.652 + 15.216 = 520.02 um. Every row starts on the
+  0.192 um grid that the M4 and M6 tracks share, so that the partition pins land
+  on the top's tracks, which takes the 2.6 um channels to 2.652 um. The die
+  height is rounded up to whole rows.
 
-So the top is about 258 x 514 um, twice as tall as wide. The four rows hold two
-partitions each, the west one mirrored (MY) so that both face the spine.
-The channels between rows are plain and about 2.6 um wide, well under the
-12 um limit, because no top logic sits in them. The spine is 36 um wide. At its
-busiest cut it carries about 840 nets against about 2,300 vertical tracks
-(1,000 on M3, 750 on M5 and 560 on M7), which leaves room for the top's cells
-and repeaters. The north strip (about 15 um) carries the ``payload_*``, AHB,
-clock and reset pins (about 230) to the spine, and the south strip carries the
-``fec_*`` and scan pins (about 200). Top pins are on the vertical layers M5 and
-M7.
+So the top is 243.81 x 520.02 um, 2.13 times as tall as wide. We had planned
+about 258 x 514 um around a partition of about 111 x 119 um, before synthesis
+shrank the partition. The floorplan stage prints the outline as built
+(``floorplan: die 243.810 x 520.020 um, spine 36.126 um, channels 2.652 2.652
+2.652 um``, commit d024364). The four rows hold two partitions each, the west
+one mirrored (MY) so that both face the spine. The channels between rows are
+plain, well under the 12 um limit, because no top logic sits in them. The
+top's rows stop 2 um short of the partitions' port edges, which leaves the
+pins' own wiring room to turn into the spine. At its busiest cut the spine
+carries about 840 nets against about 2,300 vertical tracks (1,000 on M3, 750 on
+M5 and 560 on M7), which leaves room for the top's cells and repeaters.
+
+Top pins are on the vertical layers M5 and M7. The north strip carries the
+``payload_*``, AHB, clock and reset pins and the scan bits of the two northern
+rows (263 pins), and the south strip carries the ``fec_*`` pins, ``scan_en``,
+``test_mode`` and the other scan bits (168 pins).
+
+We planned every scan pin on the south strip. As built, ``scan_in`` and
+``scan_out`` bits 15:0 (the partitions of rows 0 and 1), bit 32 (the top's
+northern core chain) and bit 35 (the fabric chain) are on the north edge
+(commit 3f5cb10). In the functional mode the scan pins have the FEC pins'
+budget of 555 ps outside, counted from the mean arrival, and from the south
+edge the paths to and from the northern chains crossed most of the die. After
+the clock tree they missed that budget by up to 91 ps (the top's clock tree
+stage before commit 3f5cb10), so these pins moved to the edge nearer their
+chains.
 
 Layers and power grid
 ---------------------
@@ -535,67 +600,153 @@ delay and the setup uncertainty. The partition split shares the whole period,
 and the partition's paths carry the uncertainty inside their 388.9 ps. The
 partition budget is one set for all eight contexts, with no
 override per instance. Flat timing with extracted parasitics across both
-levels then gives each port's slack in each context, the set is revised once
-from it, and the first set, the flat slacks and the revised set are recorded
-in runs/.
+levels then gives each port's slack in each context, and the set is revised
+once from it. The first set, the flat slacks and the revised set are recorded
+in the partition port budgets (commit 52c766e). Every spine port kept its
+722 ps, and only the scan ports moved, to 725 ps in and 755 ps out.
 
 Area
 ----
 
-A partition has about 26,000 cells and 8 SRAMs (see the floorplan) and the top
-about 14,000 cells in the spine, so the design has about 222,000 cells and 64
-SRAMs as placed. Every cell count here is an estimate until the first
-synthesis. If that synthesis is far from 26,000 cells per partition, the size
-is corrected here, and the lanes are neither cut nor padded. At most 28% of
-the cells may be SLVT, and LVT is the base library. The outline of each level
-is fixed at RTL freeze from the utilization target and the synthesized area.
+We planned a partition at about 26,000 cells and 8 SRAMs and the top at about
+14,000 cells in the spine, about 222,000 cells and 64 SRAMs in all. The first
+synthesis corrected these sizes. A partition synthesizes to 19,550 cells, 5,665
+of them flops, about 25% under the plan, with ``LANES`` = 8 kept and nothing
+padded or cut. The top synthesizes to about 12,150 cells with the partitions
+as black boxes (12,146 before the dispatcher change of commit 28a3dfc and
+11,954 after it, both counting each partition as one cell). So the
+design has about 168,000 cells and 64 SRAMs at synthesis. After placement and
+repair a partition holds 21,267 cells, 170,136 in the eight, and the top's own
+cells as placed are in the figures below. The floorplan is derived from these
+figures, and the outline of each level is fixed at RTL freeze (see below).
+
+At most 28% of the cells may be SLVT, and LVT is the base library. The routed
+partition has 27 SLVT cells of 21,267 (0.1%).
 
 Power
 -----
 
-Each SRAM takes 2.5 mW at full load, so the SRAMs take 20 mW per partition and
-160 mW in all (an estimate on the typical-only model). The logic's power comes
-from the sustained workload's activity and is not yet known.
+We assumed 2.5 mW per SRAM at full load, 20 mW per partition and 160 mW for
+the 64 SRAMs. Sign-off of the routed partition measures 43.1 mW on the
+sustained workload at TT, of which the SRAMs take 40.5 mW, about 5.1 mW each
+and twice the assumption, and the logic about 2.6 mW (commit 6c7b1bc,
+runs/ess_partition-signoff.txt). The SRAM figure comes from its typical-only
+view and is an estimate. The activity is that of ``u_partition_7`` in the
+workload run, without cell delays, so glitch power is left out.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at one commit:
+
+frozen at commit FREEZE_COMMIT
+
+The outline of each level is fixed at the freeze, from the utilization target
+and the synthesized area, as derived in the floorplan above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - level
+     - outline
+     - derived from
+   * - partition
+     - die 103.842 x 120.42 um, core 101.682 x 118.26 um
+     - 19,550 synthesized cells (3,404 um\ :sup:`2` with scan flops), taps
+       and 8 SRAMs at 53%, over a core height set by the two SRAM columns,
+       with a margin of 1.08 um
+   * - top
+     - die 243.81 x 520.02 um
+     - two partition dies and a 36.126 um spine across, four partition dies,
+       three 2.652 um channels and strips of 15.168 um (south) and 15.216 um
+       (north) down
+
+The partition floorplan sizes its core from the netlist unless the Makefile's
+``CORE_WIDTH`` is set, so builds after the freeze set ``CORE_WIDTH`` = 101.682
+to keep this outline whatever the netlist does. The top takes its outline from
+the partition's abstract.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and its commit message must give that reason. A change that
+alters the architecture is reviewed again as in the design review.
 
 Figures from the implementation
 ===============================
 
-These figures are filled in from the runs as they are made.
+Each figure names the run it comes from, by commit and by the run record or
+report. Figures on paths or power that involve the SRAM rest on its
+typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 18 24 30
 
    * - figure
      - plan
      - measured
-   * - cells per partition
+     - source
+   * - cells per partition, synthesis
      - about 26,000
-     - not yet measured
+     - 19,550
+     - the synthesis that sign-off checked at commit 6c7b1bc (runs/signoff.csv, ``synth_cells``)
    * - flops per partition
      - about 5,400
-     - not yet measured
-   * - cells at the top
+     - 5,665
+     - the same synthesis, its register report
+   * - cells per partition, placed and routed
+     - none
+     - 21,267
+     - runs/partition-route.rst, commit b399dc8
+   * - cells at the top, synthesis
      - about 14,000
+     - about 12,150 (11,954 at commit 28a3dfc)
+     - synthesis reports of the top, partitions as black boxes
+   * - cells at the top, placed and routed
+     - none
      - not yet measured
+     - the top's sign-off, not yet recorded
    * - partition utilization
      - 53%
-     - not yet measured
+     - 54.4% (53.0% at the floorplan)
+     - runs/partition-route.rst
    * - partition setup WNS at SS
      - 0 ps or more
-     - not yet measured
+     - +176.5 ps
+     - sign-off at 6c7b1bc, runs/ess_partition-signoff.txt
+   * - partition hold WNS at SS, TT and FF
+     - 0 ps or more
+     - +28.3, +15.7 and +8.0 ps
+     - the same sign-off (runs/partition-route.rst)
    * - top setup WNS at SS, flat
      - 0 ps or more
      - not yet measured
-   * - hold WNS at SS and FF
+     - the top's sign-off, not yet recorded
+   * - top hold WNS at SS and FF
      - 0 ps or more
      - not yet measured
-   * - longest scan chain
+     - the top's sign-off, not yet recorded
+   * - partition scan chains
+     - 1,500 flops at most
+     - 1,416, 1,416, 1,416 and 1,417
+     - the clock tree stage's chain list, scan shift simulation at commit cbc0da5
+   * - top scan chains
      - 1,500 flops at most
      - not yet measured
-   * - power at the sustained workload
+     - the top's sign-off, not yet recorded
+   * - power per partition, sustained workload at TT
+     - 20 mW of SRAM plus logic
+     - 43.1 mW, SRAMs 40.5 mW (estimate)
+     - sign-off at 6c7b1bc
+   * - power of the whole design, sustained workload
      - 160 mW of SRAM plus logic
      - not yet measured
-   * - static IR drop, partition and top
-     - 1.5% each
+     - the top's sign-off, not yet recorded
+   * - static IR drop, partition
+     - 1.5%
+     - 0.60% (4.2 mV, VSS), 0.55% on VDD
+     - sign-off at 6c7b1bc
+   * - static IR drop, top
+     - 1.5%
      - not yet measured
+     - the top's sign-off, not yet recorded
