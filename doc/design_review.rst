@@ -4,8 +4,16 @@ Bugaboo-ESS design review
 
 The plan was reviewed before design work began by working concrete cases
 through it. Every finding below has its fix in the plan and the interface
-specification. R13 to R16 come from a second review of the specification's
-reset and table-access rules. A run marked "planned" does not exist yet.
+specification, and the last column names the run that now covers it. R13 to
+R16 come from a second review of the specification's reset and table-access
+rules. A run marked "planned" does not exist yet, and the entry says what is
+missing.
+
+The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
+reset_fabric, reset_table and start) pass on the RTL, and on the synthesized
+and routed partition netlists from four start states each, in the partition's
+sign-off at commit 6c7b1bc (runs/ess_partition-signoff.txt). The partition unit
+testbench and the top smoke testbench were run at commit c99b02a.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +34,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - The result register is loaded in slot 3 of the frame after the last
        step, and row *r* leaves reset *r* cycles after row 0, so each row
        delivers in its own cycle of the four.
-     - testbench run workload asserts at most 5 cycles for every block and no
-       bubble in steady state (planned)
+     - testbench run workload: 2,048 beats in 2,048 cycles with no bubble
+       and 140 cycles from payload to FEC for every block. The top smoke
+       testbench checks the 5-cycle bound from the result register to the
+       pins directly and measures 3 cycles (commit c99b02a).
    * - R2
      - With a table for E = 279, index N'(0, 0) takes amplitude 7 first, lands
        in the rounding slack of state (1, 6) and ends like a good block. The
@@ -36,9 +46,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - TOTAL register (49 bits) loaded with the table, every index compared,
        sticky BAD_INDEX. All 1,024 words are written, and the window
        truncation and *k* wrap are defined alike in the model and the RTL.
-     - testbench run bad_index with the E = 279 table at N'(0, 0),
-       N'(0, 0) + 1 and 2\ :sup:`48` − 1 (planned), model check of
-       out-of-range indices (tests/test_model.py)
+     - testbench run bad_index: E = 279 table, N'(0, 0), N'(0, 0) + 1 and
+       2\ :sup:`48` − 1 in either half of a pair set BAD_INDEX and give the
+       model's blocks, indices up to TOTAL − 1 leave it clear. Model check
+       of out-of-range indices (tests/test_model.py).
    * - R3
      - ENABLE cleared in the cycle a pair is dispatched: the core looked idle
        and acknowledged for 3 cycles before the partitions became busy, so a
@@ -48,9 +59,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - One registered ``table_ready`` bit formed in the core from every
        stage, crossed as one bit and ignored for 8 fabric cycles after any
        CTRL write.
-     - testbench run ahb, ENABLE cleared at a dispatch then a table write, and
-       an ENABLE pulse then a table write, each ERROR or bit-exact output
-       (planned)
+     - testbench run ahb: ENABLE cleared while pairs are dispatched and then
+       a table write at once, and ENABLE pulses of several widths and gaps
+       then a table write, each ERROR or bit-exact output. The guard after a
+       CTRL write is checked cycle by cycle.
    * - R4
      - A core reset during a table access cleared the core's half of the
        handshake, so ``hreadyout`` stayed low for the whole reset, or a toggle
@@ -60,9 +72,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - Core reset synchronized into ``clk_fabric``, stretched accesses end
        with ERROR when it is seen, four-phase handshake whose core side waits
        for the request low after reset.
-     - testbench run resets, core reset in each cycle of a table write and a
-       table read, and an access in the first fabric cycle after the reset
-       asserts and after it ends (planned)
+     - testbench run reset_table: core reset in each of 30 core cycles of a
+       table write and of a table read, with a bound on wait states, and
+       accesses in the first fabric cycle after ``rst_core_n`` falls and
+       after it rises
    * - R5
      - A fabric reset 1 ns after a table request cleared the address and data
        registers before the core captured them, so word 0 was overwritten with
@@ -70,8 +83,9 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - serious
      - The held operation, address and data registers have no reset, and the
        core captures them in the first cycle it sees the request.
-     - testbench run resets, fabric reset in each cycle of a table write, then
-       read-back gives the old or the new word only (planned)
+     - testbench run reset_table: fabric reset in each of 30 core cycles of a
+       table write, then every partition reads back the old or the new word
+       only, and the root word is unchanged
    * - R6
      - ``rst_core_n`` falling just after an edge left the synchronously reset
        ``payload_ready`` and ``fec_valid`` high until the next edge, so a
@@ -79,8 +93,9 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - serious
      - Both pins gated beside the pins by the asynchronously asserted reset.
        Being in reset starts at the pin.
-     - testbench run resets, reset asserted at several points within a cycle
-       in mid-traffic, no transfer at or after the assertion (planned)
+     - testbench run reset_core: core reset at six points within a
+       ``clk_core`` cycle in mid-traffic. Both pins must fall before the next
+       edge, and no transfer may complete while ``rst_core_n`` is low.
    * - R7
      - A hold raised only while ``fec_ready`` was low released every partition
        on each high cycle, and with ``fec_ready`` high one cycle in seven a
@@ -90,9 +105,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - Hold on FIFO fill with hysteresis (set at 2, cleared at 1, depth 4),
        held low while the head pair is missing. The cycle model bounds the
        occupancy at 3.
-     - cycle model (model/hold_model.py), RTL assertion on the FIFO depth and
-       testbench run backpressure with random, one-in-seven and
-       every-other-cycle ``fec_ready`` (planned)
+     - cycle model (model/hold_model.py), RTL assertion on the FIFO depth in
+       every testbench run, and testbench run backpressure: random,
+       one-in-seven, every-other-cycle and stalled ``fec_ready`` with payload
+       gaps, no block lost or repeated
    * - R8
      - The partition's 220 ps clock insertion was in no budget. Balancing to
        the partition clock pins failed hold by about 160 ps on about 800
@@ -102,8 +118,14 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - The top tree balances partition port registers against the spine
        registers, with the pin port registers on an early branch. The skew is
        charged to internal spine paths and the hold buffers count in the top.
-     - flat timing at both levels with extracted parasitics, per-port slack in
-       all eight contexts, setup and hold (planned)
+       As built, the pin port registers stay on the main tree at the mean
+       arrival, which their budgets count from (plan, "Clocking").
+     - ``make flat-timing`` on the routed top and partition with their
+       extracted wires: setup and hold slack of every partition port in all
+       eight places and at the top's pins, recorded in the partition port
+       budgets (section "Flat timing", commit 52c766e). Under the first
+       budget every port keeps positive slack in every place, at least
+       176 ps of setup and 0.8 ps of hold.
    * - R9
      - Slot 3 addresses its bank in frame *f* and reads in frame *f* + 1, where
        a read select from the frame count picks the next bank. One context in
@@ -111,32 +133,39 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - minor
      - The read crossbar select is the address crossbar select delayed by one
        cycle.
-     - partition unit testbench run stream, all four slots across frame
-       boundaries against the model
+     - partition unit testbench run stream: 600 blocks started in all four
+       slots (152, 152, 151 and 145 starts) across frame boundaries, each
+       checked cycle by cycle against the model vectors (commit c99b02a)
    * - R10
      - Own storage gives about 5,400 flops per partition and 4,400 at the top,
        so the planned chains were longer than assumed (about 1,350 and 1,470).
      - minor
      - Chains balanced, at most 1,500 flops each, counts set from the first
        synthesis.
-     - scan shift simulation through every chain, floorplan and scan check in
-       CI (planned)
+     - ``make scan-sim``: shift simulation through the four chains of the
+       placed partition (1,416, 1,416, 1,416 and 1,417 flops, no mismatch,
+       commit cbc0da5), in CI. The floorplan and scan check in CI holds the
+       chain lengths and links of both levels (commit 66a204f). Planned: a
+       shift simulation through the top's own four chains, which is missing.
    * - R11
      - Four rows of 118 um and two 15 um strips used 502 of 514 um, leaving
        channels of 4 um that a partition core margin used up.
      - minor
      - The top outline is sized from the partition's die outline, margins
        included.
-     - floorplan check in CI, channels at most 12 um and aspect about 2:1
-       (planned)
+     - ``make check-floorplan-top`` on the placed top, in CI from commit
+       66a204f: channels of 2.65 um, 243.8 x 520.0 um, 2.13:1
    * - R12
      - M5 is vertical in ASAP7, so port nets cannot cross the west SRAM
        column on it.
      - minor
      - Port pins on M4 and M6, crossings on M6 only (about 270 nets against
        about 1,350 tracks).
-     - partition global route without overflow, congestion map in the run
-       record (planned)
+     - partition global and detailed route (runs/partition-route.rst): no
+       overflow at the end of global route, tightest cell at 97% of capacity,
+       0 detailed-route violations, and the routed picture shows the port
+       nets over the west column on M6. The record gives the tightest cell
+       but no congestion map.
    * - R13
      - The core reset, asserted asynchronously, entered the AHB slave's state
        machine without a ``clk_fabric`` register in between. It could change in
@@ -146,8 +175,11 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - Two more ``clk_fabric`` registers after the reset synchronizer before
        any slave logic, and their delay is part of the minimum core reset
        length.
-     - testbench run resets, core reset at random points during AHB traffic
-       with a bound on wait states (planned)
+     - Fixed in the design (two registers after the synchronizer in the
+       AHB slave). Testbench run reset_core polls STATUS back to back through
+       core resets at six points of a cycle and checks every response and the
+       CORE_IN_RESET edges. Run reset_table bounds the wait states of table
+       accesses cut by a core reset.
    * - R14
      - A core reset during a broadcast table write reached the rows in
        different cycles, so some partitions took the write and others did
@@ -155,8 +187,10 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - serious
      - No reset on the table-write path from the captured request to the SRAM
        pins, so a captured write lands in all eight partitions.
-     - testbench run resets, core reset in each cycle of a broadcast write,
-       then all eight partitions read back equal (planned)
+     - Fixed in the design (unreset write path in the spine stations and the
+       partition's table port). Testbench run reset_table: core reset in each
+       of 30 core cycles of a broadcast write, then all eight partitions read
+       back equal, with the old or the new word.
    * - R15
      - ``table_ready`` ignored the payload buffer, so a table write could be
        accepted while a pair was still in the gearbox. That pair's block could
@@ -164,13 +198,17 @@ reset and table-access rules. A run marked "planned" does not exist yet.
      - serious
      - ``table_ready`` also needs ``payload_ready`` low, the payload buffer
        empty and fewer than 96 bits in the gearbox.
-     - testbench run ahb, table write with a pair held in the gearbox gets
-       ERROR (planned)
+     - Fixed in the design (the table-ready bit in the core status). Testbench
+       run ahb: pairs held in the gearbox while ENABLE falls, then a table
+       write, which is refused.
    * - R16
      - An AHB access in the first cycle after the fabric reset ends was lost,
        because the slave's address capture was still in reset.
      - serious
      - ``hreadyout`` high in reset, address-phase capture without reset, and
        the data phase stretched until the slave is out of reset.
-     - testbench run resets, an access in the first cycle after each reset
-       ends (planned)
+     - Fixed in the design (AHB slave). Testbench run reset_fabric: a CTRL
+       write or a STATUS read in the first cycle after ``rst_fabric_n`` rises
+       ends OKAY within its wait-state bound and takes effect, and a table
+       read there ends with ERROR (guard). Run reset_table covers the first
+       cycle after ``rst_core_n`` rises.
