@@ -2,12 +2,15 @@
 Bugaboo-ESS integration notes
 =============================
 
-``ess_top`` is a hard block of about 258 x 514 um in ASAP7 with eight hardened
-``ess_partition`` instances inside. Its payload, AHB, clock and reset pins are
-on the north edge, and its FEC and scan pins on the south edge. The supply
-enters on the block's M9 stripes, each a pin along its full length. The pins and
-registers are specified in the Bugaboo-ESS interface specification, and this
-page gives what the chip needs to connect and time the block.
+``ess_top`` is a hard block of 243.81 x 520.02 um in ASAP7 with eight hardened
+``ess_partition`` instances inside, each of 103.842 x 120.42 um. Its payload,
+AHB, clock and reset pins are on the north edge with the scan bits of the
+northern chains (``scan_in`` and ``scan_out`` bits 15:0, 32 and 35), and its
+FEC pins, ``scan_en``, ``test_mode`` and the other scan bits on the south
+edge. Signal pins are on M5 and M7. The supply enters on the block's M9
+stripes, each a pin along its full length. The pins and registers are
+specified in the Bugaboo-ESS interface specification, and this page gives what
+the chip needs to connect and time the block.
 
 Clocks
 ======
@@ -52,7 +55,7 @@ are:
 ``payload_ready`` and ``fec_valid`` fall combinationally when ``rst_core_n``
 falls, through the reset synchronizer's asynchronous clear and a gate beside
 each pin. A transfer at an edge within this reset-to-pin delay after the
-assertion (see "Figures to be measured") is dropped like the blocks in flight,
+assertion (see "Measured figures") is dropped like the blocks in flight,
 and no transfer completes at a later edge. A beat offered on ``fec_data`` is
 lost at a core reset. We expect the framer and the FEC encoder to be reset with
 ``rst_core_n``, so that they drop their side of such a transfer too.
@@ -89,6 +92,45 @@ fast corner.
 The payload and FEC pins are registered beside the pins, apart from the reset
 gates on ``payload_ready`` and ``fec_valid``, so their timing does not depend
 on the rest of the block. The SDC of each mode comes with the views.
+
+Note that the outside delays count from the mean clock arrival at the block's
+own registers, not from the clock pin. The port registers sit on the main
+clock tree at that mean, so the chip's clock must reach the block's clock pins
+earlier than the framer's, the FEC encoder's and the AHB master's registers by
+the block's insertion delay. In the top routed at commit 6c7b1bc that mean
+arrival is 453 ps for ``clk_core`` and 99 ps for ``clk_fabric`` at SS (the
+top's final clock report).
+
+Partition timing
+================
+
+A chip that places ``ess_partition`` itself needs its timing models. The
+figures below come from the partition's timing models (``make
+partition-views``) of the database signed off at commit 6c7b1bc, at a sharp
+clock edge and without load. Every path involving the SRAM rests on its
+typical-only view, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - clock insertion delay, ``clk_core`` pin to the registers
+     - 215 ps
+     - 159 ps
+     - 125 ps
+   * - ``credit_return``, clock to output
+     - 224 ps
+     - 162 ps
+     - 126.5 ps
+
+The partition's port budget (722 ps outside and 389 ps inside, counted from
+the mean arrival at its port registers, with 725 ps in and 755 ps out at the
+scan ports after the revision) and the flat slack in every place are in the
+partition port budgets document.
 
 Table load
 ==========
@@ -147,48 +189,86 @@ at most 1,500 flops. The synchronizers are not on the chains. With
 Views
 =====
 
+The hand-off files are built by the Makefile from a clean checkout. The
+partition's come from ``make partition-views``, which lists them, and the top's
+from ``make top-final``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 50 28
 
    * - view
+     - files
      - contents
    * - GDS
-     - the routed top with the partitions and SRAMs merged
-   * - LEF
-     - abstract of ``ess_top`` with pins and blockages, M1 to M9
-   * - Liberty
-     - timing model of ``ess_top``, one per corner (slow for setup, slow and
-       fast for hold, typical for power)
+     - ``build/top/final.gds``
+     - the routed top, with the partition's GDS
+       (``build/partition/final.gds``) placed as instances. The SRAM has no
+       layout in the kit and stays an empty cell.
+   * - DEF
+     - ``build/top/final.def``, ``build/partition/final.def``
+     - the routed layout of each level
    * - netlist
-     - the routed Verilog netlist of both levels
+     - ``build/top/final.v``, ``build/partition/final.v``
+     - the routed Verilog netlist of each level, partitions and SRAMs as
+       instances
    * - SPEF
-     - extracted parasitics of both levels, one per corner
+     - ``build/top/final.spef``, ``build/partition/final.spef``
+     - extracted parasitics of each level. ASAP7 has one set of extraction
+       rules, so one file serves every corner.
    * - SDC
+     - ``constraints/ess_top_func.sdc`` and ``constraints/ess_top_shift.sdc``,
+       each read with ``constraints/ess_top_crossings.sdc``
      - constraints of the functional and the shift mode
+   * - partition abstract
+     - ``build/partition/views/ess_partition.lef``
+     - pins and blockages of ``ess_partition``, M1 to M6
+   * - partition timing models
+     - ``build/partition/views/ess_partition_ss.lib``, ``_tt.lib`` and
+       ``_ff.lib``
+     - one per corner, each from a session with that corner alone
+   * - partition SDC
+     - ``build/partition/views/ess_partition.sdc``
+     - the partition's functional constraints without their driving cells
+   * - top abstract and timing model
+     - not built yet
+     - no target writes an abstract or timing models of ``ess_top`` yet.
+       Until one does, the block can be timed flat from the netlists and
+       parasitics above.
 
-The Makefile builds every view from a clean checkout. The partition's own LEF,
-Liberty and SPEF are built on the way and are handed over with the top.
+Measured figures
+================
 
-Figures to be measured
-======================
+Each figure names the run it comes from. Power and IR drop involve the SRAM's
+typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 38 30 32
 
    * - figure
      - value
-   * - power at the sustained workload, typical corner
+     - source
+   * - power of one partition, sustained workload, TT
+     - 43.1 mW, of which the SRAMs 40.5 mW and leakage 1.1 mW
+     - partition sign-off at commit 6c7b1bc
+   * - power of the block, sustained workload, TT
      - not yet measured
-   * - SRAM power, 64 macros at 2.5 mW
-     - 160 mW (estimate, typical-only SRAM model)
-   * - leakage
+     - the top's sign-off, not yet recorded
+   * - static IR drop inside a partition (limit 1.5%)
+     - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD
+     - partition sign-off at commit 6c7b1bc
+   * - static IR drop on the top grid (limit 1.5%)
      - not yet measured
-   * - static IR drop, partition and top (limit 1.5% each)
-     - not yet measured
+     - the top's sign-off, not yet recorded
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, slow corner
      - not yet measured
+     - the top's sign-off, not yet recorded
    * - longest scan chain
      - not yet measured
+     - the top's sign-off, not yet recorded
+
+The partition's power was measured with the activity of one partition in the
+sustained workload, without cell delays, so glitch power is left out. The two
+IR limits add up to the 3% per rail that the block may drop.
