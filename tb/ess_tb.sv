@@ -1978,20 +1978,30 @@ module ess_tb;
     read_case(280);
     power_up();
     load_table();
-    steps = 2 * 15;
+    steps = 2 * 17;
 
+    // The sweeps start two fabric cycles before the address phase of the access is sampled, so that
+    // CORE_IN_RESET can also rise in the cycle that accepts it.
     note("core reset in each cycle of a table write");
     for (int step = 0; step < steps; step++) begin
       address = 10'((step * 53 + 17) % TABLE_WORDS);
       sweep_old = shadow[address];
       sweep_new = {10'd0, 54'(random64())};
-      start_table_write(address, id);
+      reg_write(TABLE_ADDR, {22'd0, address});
+      reg_write(TABLE_DATA_LO, sweep_new[31:0]);
+      last_low = sweep_new[31:0];
+      low_known = 1'b1;
+      @(posedge clk_fabric);
       fork
         begin
           #(step * core_period + real'(random_below(300)) / 1000.0);
           drive_resets(0.0, reset_length, 0.0, 0.0);
         end
-        ahb_wait(id, response);
+        begin
+          @(posedge clk_fabric);
+          ahb_post(TABLE_DATA_HI, 1'b1, sweep_new[63:32], id);
+          ahb_wait(id, response);
+        end
       join
       fabric_cycles(8);
       wait_table_ready("after a core reset in a table write");
@@ -2006,14 +2016,17 @@ module ess_tb;
       expect_table_okay(response, "table read before the cut one");
       high_before = word[63:32];
       reg_write(TABLE_ADDR, {13'd0, 3'(partition), 6'd0, address});
-      ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
-      wait (address_busy && address_phase.id == id);
+      @(posedge clk_fabric);
       fork
         begin
           #(step * core_period + real'(random_below(300)) / 1000.0);
           drive_resets(0.0, reset_length, 0.0, 0.0);
         end
-        ahb_wait(id, response);
+        begin
+          @(posedge clk_fabric);
+          ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+          ahb_wait(id, response);
+        end
       join
       if (response.waits > ahb_wait_limit)
         fail($sformatf("table read cut by a core reset took %0d wait states", response.waits));
