@@ -629,8 +629,8 @@ Power
 We assumed 2.5 mW per SRAM at full load, 20 mW per partition and 160 mW for
 the 64 SRAMs. Sign-off of the routed partition measures 43.1 mW on the
 sustained workload at TT, of which the SRAMs take 40.5 mW, about 5.1 mW each
-and twice the assumption, and the logic about 2.6 mW (commit 6c7b1bc,
-runs/ess_partition-signoff.txt). The SRAM figure comes from its typical-only
+and twice the assumption, and the logic about 2.6 mW (sign-off at commit
+6c7b1bc, runs/ess_partition-signoff.txt as of commit 43a10ee). The SRAM figure comes from its typical-only
 view and is an estimate. The activity is that of ``u_partition_7`` in the
 workload run, without cell delays, so glitch power is left out.
 
@@ -676,7 +676,12 @@ Figures from the implementation
 
 Each figure names the run it comes from, by commit and by the run record or
 report. Figures on paths or power that involve the SRAM rest on its
-typical-only view and are estimates.
+typical-only view and are estimates. The partition figures come from its
+sign-off at commit 6c7b1bc under the first budget set, whose record is
+runs/ess_partition-signoff.txt as of commit 43a10ee. After the budget
+revision the partition was built and signed off again at commit 59c6fc5, with
++175.6 ps of setup and +6.6 ps of hold slack and 43.1 mW
+(runs/ess_partition-signoff.txt as of commit e22736e).
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +718,7 @@ typical-only view and are estimates.
    * - partition setup WNS at SS
      - 0 ps or more
      - +176.5 ps
-     - sign-off at 6c7b1bc, runs/ess_partition-signoff.txt
+     - sign-off at 6c7b1bc
    * - partition hold WNS at SS, TT and FF
      - 0 ps or more
      - +28.3, +15.7 and +8.0 ps
