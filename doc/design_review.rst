@@ -12,8 +12,9 @@ missing.
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
 reset_fabric, reset_table and start) pass on the RTL, and on the synthesized
 and routed partition netlists from four start states each, in the partition's
-sign-off at commit 6c7b1bc (runs/ess_partition-signoff.txt). The partition unit
-testbench and the top smoke testbench were run at commit c99b02a.
+sign-offs at commits 6c7b1bc and 59c6fc5 (runs/ess_partition-signoff.txt). The
+partition unit testbench and the top smoke testbench were run at commit
+c99b02a.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +73,8 @@ testbench and the top smoke testbench were run at commit c99b02a.
      - Core reset synchronized into ``clk_fabric``, stretched accesses end
        with ERROR when it is seen, four-phase handshake whose core side waits
        for the request low after reset.
-     - testbench run reset_table: core reset in each of 30 core cycles of a
-       table write and of a table read, with a bound on wait states, and
+     - testbench run reset_table: core reset in each core cycle of a table
+       write and of a table read, with a bound on wait states, and
        accesses in the first fabric cycle after ``rst_core_n`` falls and
        after it rises
    * - R5
@@ -83,8 +84,8 @@ testbench and the top smoke testbench were run at commit c99b02a.
      - serious
      - The held operation, address and data registers have no reset, and the
        core captures them in the first cycle it sees the request.
-     - testbench run reset_table: fabric reset in each of 30 core cycles of a
-       table write, then every partition reads back the old or the new word
+     - testbench run reset_table: fabric reset in each core cycle of a table
+       write, then every partition reads back the old or the new word
        only, and the root word is unchanged
    * - R6
      - ``rst_core_n`` falling just after an edge left the synchronously reset
@@ -189,8 +190,8 @@ testbench and the top smoke testbench were run at commit c99b02a.
        pins, so a captured write lands in all eight partitions.
      - Fixed in the design (unreset write path in the spine stations and the
        partition's table port). Testbench run reset_table: core reset in each
-       of 30 core cycles of a broadcast write, then all eight partitions read
-       back equal, with the old or the new word.
+       core cycle of a broadcast write, then all eight partitions read back
+       equal, with the old or the new word.
    * - R15
      - ``table_ready`` ignored the payload buffer, so a table write could be
        accepted while a pair was still in the gearbox. That pair's block could
