@@ -44,8 +44,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
 
-# Set CORE_WIDTH to freeze the outline; left empty, the floorplan sizes it from the netlist.
-CORE_WIDTH ?=
+# The outline is frozen at RTL freeze: the core width that 53% utilization gave the
+# synthesized netlist. Left empty, the floorplan sizes it from the netlist again.
+CORE_WIDTH ?= 101.682
 
 partition: partition-place
 partition-synth: $(PART_NETLIST)

@@ -36,5 +36,8 @@ empty = [layout.cell(index).name for index in top.called_cells()
 if empty:
     raise RuntimeError(f"stream: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}")
 
-layout.write(gds_file)
+# No time stamps, so the same database always streams the same GDS
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"stream: {gds_file}, top cell {top.name}, {len(top.called_cells())} cells below it")
