@@ -662,10 +662,10 @@ and the synthesized area, as derived in the floorplan above:
        three 2.652 um channels and strips of 15.168 um (south) and 15.216 um
        (north) down
 
-The partition floorplan sizes its core from the netlist unless the Makefile's
-``CORE_WIDTH`` is set, so builds after the freeze set ``CORE_WIDTH`` = 101.682
-to keep this outline whatever the netlist does. The top takes its outline from
-the partition's abstract.
+The partition floorplan sizes its core from the netlist unless ``CORE_WIDTH``
+is set, and the Makefile sets it to 101.682 um (commit f40e2b9), so the
+partition keeps this outline whatever the netlist does. The top takes its
+outline from the partition's abstract.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and its commit message must give that reason. A change that
