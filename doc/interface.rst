@@ -228,7 +228,13 @@ beat is lost. ``fec_ready`` may change in any cycle.
 
 With ``fec_ready`` high, the design gives one beat per cycle in steady state.
 A block's result reaches the ``fec_*`` pins at most 5 cycles after the result
-register of its partition is loaded. When ``fec_ready`` is low, the beats wait
+register of its partition is loaded. Seen from the pins, with ENABLE set,
+``payload_valid`` and ``fec_ready`` held high and the stream under way, the
+beat of every pair is offered exactly 140 ``clk_core`` cycles after the edge at
+which the payload word that completes the pair is taken. The 140 cycles hold
+the path from the pins to the dispatcher, the wait for the start slot, the 128
+cycles of unranking, the fixed load of the result register and the 3 cycles
+from it to the pins. When ``fec_ready`` is low, the beats wait
 and then the payload input stops. No block is lost.
 
 Registers

@@ -28,6 +28,7 @@ module ess_tb;
 
   // Limits from the specification
   localparam real RESET_NS = 40.0;
+  localparam int STREAM_LATENCY = 140;
   localparam int RESET_CORE_CYCLES = 36;
   localparam int RESET_FABRIC_CYCLES = 18;
   localparam int GUARD_CYCLES = 8;
@@ -1146,6 +1147,9 @@ module ess_tb;
     $display("FIGURE workload_end_ns %0.3f", last_beat_time);
     if (amplitudes_per_ns < 57.6)
       fail($sformatf("%0.3f amplitudes per ns in steady state, below 57.6", amplitudes_per_ns));
+    if (latency_min != STREAM_LATENCY || latency_max != STREAM_LATENCY)
+      fail($sformatf("payload-to-fec latency %0d to %0d cycles, the specification gives %0d for every pair",
+                     latency_min, latency_max, STREAM_LATENCY));
   endtask
 
 
