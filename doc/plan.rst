@@ -637,9 +637,8 @@ workload run, without cell delays, so glitch power is left out.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at one commit:
-
-frozen at commit FREEZE_COMMIT
+The RTL of both levels is frozen at commit 28a3dfc, the last commit that
+changed ``rtl/``. Every sign-off run recorded in ``runs/`` is on that RTL.
 
 The outline of each level is fixed at the freeze, from the utilization target
 and the synthesized area, as derived in the floorplan above:
