@@ -35,10 +35,11 @@ c99b02a.
      - The result register is loaded in slot 3 of the frame after the last
        step, and row *r* leaves reset *r* cycles after row 0, so each row
        delivers in its own cycle of the four.
-     - testbench run workload: 2,048 beats in 2,048 cycles with no bubble
-       and 140 cycles from payload to FEC for every block. The top smoke
-       testbench checks the 5-cycle bound from the result register to the
-       pins directly and measures 3 cycles (commit c99b02a).
+     - testbench run workload: 2,048 beats in 2,048 cycles with no bubble,
+       and exactly 140 cycles from payload to FEC asserted for every pair
+       (commit 15c6ce0). The top smoke testbench checks the 5-cycle bound from
+       the result register to the pins directly and measures 3 cycles
+       (commit c99b02a).
    * - R2
      - With a table for E = 279, index N'(0, 0) takes amplitude 7 first, lands
        in the rounding slack of state (1, 6) and ends like a good block. The
