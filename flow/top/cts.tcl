@@ -12,6 +12,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # the main tree: their budgets count from the mean arrival, which they sit at, and sign-off
 # holds registers on port paths within a few per cent of the period of it, so an early
 # branch for them would gain nothing and risk that check.
+#
 # Skew on purpose would move the partitions off the spine's mean, so where the tree builder
 # spends skew on timing its hook bounds that at the limit below.
 set clock_skew_limit 20
