@@ -355,9 +355,9 @@ slack at SS in the flat run (``fec_*`` 151 ps, ``payload_*`` 181 ps and AHB
 493 ps, in the partition port budgets, commit 52c766e). Sign-off also holds the
 registers on port paths within a few per cent of the period of the mean
 arrival, so an early branch would have gained nothing and put that check at
-risk. In the top routed at commit 6c7b1bc these registers sit within 9 ps of
-their clock's mean arrival, and the partitions' clock pins are driven 212 to
-224 ps ahead of the ``clk_core`` mean (the top's final clock report).
+risk. In the routed top these registers sit within 6 ps of their clock's mean
+arrival, and the partitions' clock pins are driven 207 to 213 ps ahead of the
+``clk_core`` mean (runs/top-route.rst, final database).
 
 Resets
 ======
@@ -401,11 +401,11 @@ exceed 1,500 flops:
      - ``scan_in[4p+3:4p]``
    * - top, ``clk_core``
      - 3
-     - about 1,400
+     - 1,437, 1,438 and 1,438
      - ``scan_in[34:32]``
    * - top, ``clk_fabric``
      - 1
-     - about 250
+     - 248
      - ``scan_in[35]``
 
 If the first synthesis puts any chain above 1,500 flops, the chain count is
@@ -616,8 +616,9 @@ padded or cut. The top synthesizes to about 12,150 cells with the partitions
 as black boxes (12,146 before the dispatcher change of commit 28a3dfc and
 11,954 after it, both counting each partition as one cell). So the
 design has about 168,000 cells and 64 SRAMs at synthesis. After placement and
-repair a partition holds 21,267 cells, 170,136 in the eight, and the top's own
-cells as placed are in the figures below. The floorplan is derived from these
+repair a partition holds 21,267 cells, 170,136 in the eight, and the routed
+top 19,730 (runs/top-route.rst), so the design has about 190,000 cells and 64
+SRAMs as placed, against the 222,000 planned. The floorplan is derived from these
 figures, and the outline of each level is fixed at RTL freeze (see below).
 
 At most 28% of the cells may be SLVT, and LVT is the base library. The routed
@@ -708,8 +709,8 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - synthesis reports of the top, partitions as black boxes
    * - cells at the top, placed and routed
      - none
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - 19,730
+     - runs/top-route.rst, final database
    * - partition utilization
      - 53%
      - 54.4% (53.0% at the floorplan)
@@ -722,22 +723,22 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - 0 ps or more
      - +28.3, +15.7 and +8.0 ps
      - the same sign-off (runs/partition-route.rst)
-   * - top setup WNS at SS, flat
+   * - top setup WNS at SS
      - 0 ps or more
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - +125.2 ps by sign-off's extraction (+146.5 ps in the flow). Flat: at least 176 ps at the partition ports and 151 ps at the top's pins
+     - runs/top-route.rst, first whole sign-off. Flat run in the partition port budgets, commit 52c766e
    * - top hold WNS at SS and FF
      - 0 ps or more
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - +6.2 ps. Flat: 0.8 ps at ``scan_in`` of ``u_partition_0``
+     - runs/top-route.rst, first whole sign-off. Flat run as above
    * - partition scan chains
      - 1,500 flops at most
      - 1,416, 1,416, 1,416 and 1,417
      - the clock tree stage's chain list, scan shift simulation at commit cbc0da5
    * - top scan chains
      - 1,500 flops at most
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - 1,437, 1,438 and 1,438 (``clk_core``), 248 (``clk_fabric``)
+     - ``make check-floorplan-top`` on the top placed at commit 6c7b1bc
    * - power per partition, sustained workload at TT
      - 20 mW of SRAM plus logic
      - 43.1 mW, SRAMs 40.5 mW (estimate)
@@ -745,12 +746,12 @@ revision the partition was built and signed off again at commit 59c6fc5, with
    * - power of the whole design, sustained workload
      - 160 mW of SRAM plus logic
      - not yet measured
-     - the top's sign-off, not yet recorded
+     - the top's sign-off passed its power check, and runs/top-route.rst gives no figure
    * - static IR drop, partition
      - 1.5%
      - 0.60% (4.2 mV, VSS), 0.55% on VDD
      - sign-off at 6c7b1bc
    * - static IR drop, top
      - 1.5%
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - 2.38% (VDD) and 2.64% (VSS), over the limit. 0.99% on both after the grid change of commit 49e7122, by OpenROAD's analysis, not yet by sign-off
+     - runs/top-route.rst, first whole sign-off
