@@ -97,9 +97,9 @@ Note that the outside delays count from the mean clock arrival at the block's
 own registers, not from the clock pin. The port registers sit on the main
 clock tree at that mean, so the chip's clock must reach the block's clock pins
 earlier than the framer's, the FEC encoder's and the AHB master's registers by
-the block's insertion delay. In the top routed at commit 6c7b1bc that mean
-arrival is 453 ps for ``clk_core`` and 99 ps for ``clk_fabric`` at SS (the
-top's final clock report).
+the block's insertion delay. In the routed top that mean arrival is 422.5 ps
+for ``clk_core`` and 102.3 ps for ``clk_fabric`` at SS, and the port
+registers sit within 6 ps of it (runs/top-route.rst, final database).
 
 Partition timing
 ================
@@ -254,20 +254,25 @@ typical-only view and are estimates.
      - partition sign-off at commit 6c7b1bc
    * - power of the block, sustained workload, TT
      - not yet measured
-     - the top's sign-off, not yet recorded
+     - the top's sign-off passed its power check, and runs/top-route.rst
+       gives no figure
    * - static IR drop inside a partition (limit 1.5%)
      - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD
      - partition sign-off at commit 6c7b1bc
    * - static IR drop on the top grid (limit 1.5%)
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - 2.38% (VDD) and 2.64% (VSS) in the first sign-off, over the limit.
+       0.99% on both after the grid change of commit 49e7122, by OpenROAD's
+       analysis with each partition at 43.1 mW, not yet by sign-off.
+     - runs/top-route.rst
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, slow corner
      - not yet measured
-     - the top's sign-off, not yet recorded
+     - runs/top-route.rst gives no figure
    * - longest scan chain
-     - not yet measured
-     - the top's sign-off, not yet recorded
+     - 1,438 flops (top ``clk_core`` chains 1,437, 1,438 and 1,438,
+       ``clk_fabric`` chain 248, partition chains 1,416 to 1,417)
+     - ``make check-floorplan-top`` on the top placed at commit 6c7b1bc,
+       ``make scan-sim`` at commit cbc0da5
 
 The partition's power was measured with the activity of one partition in the
 sustained workload, without cell delays, so glitch power is left out. The two
