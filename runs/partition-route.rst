@@ -30,15 +30,15 @@ Figures of the flow come from its own reports (``build/partition/reports``), at 
 OCV for setup and at SS and FF for hold. Sign-off figures come from
 ``signoff run signoff/ess_partition.toml``, which extracts the layout afresh.
 
-====================  ========  ========  ==========  ========  ========  =====  ==========
-Stage                 WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC       cells  area (um2)
-====================  ========  ========  ==========  ========  ========  =====  ==========
-global route (old)    +170.4    0         +26.0/+9.3  0         not run   21147  6531
-global route          +172.0    0         +29.9/+10.0 0         not run   21267  6542
-detailed route        +171.5    0         +27.7/+8.6  0         0         21267  6542
-final (with fill)     +160.2    0         +26.1/+10.0 0         0         21267  6542
-sign-off              +176.5    0         +28.3/+8.0  0         0         21267  6481
-====================  ========  ========  ==========  ========  ========  =====  ==========
+====================  ========  ========  ============  ========  ========  =====  ==========
+Stage                 WNS (ps)  TNS (ps)  hold (ps)     overflow  DRC       cells  area (um2)
+====================  ========  ========  ============  ========  ========  =====  ==========
+global route (old)    +170.4    0         +26.0/+9.3    0         not run   21147  6531
+global route          +172.0    0         +29.9/+10.0   0         not run   21267  6542
+detailed route        +171.5    0         +27.7/+8.6    0         0         21267  6542
+final (with fill)     +160.2    0         +26.1/+10.0   0         0         21267  6542
+sign-off              +176.5    0         +28.3/+8.0    0         0         21267  6481
+====================  ========  ========  ============  ========  ========  =====  ==========
 
 The flow's area counts cells, taps and SRAMs. Sign-off leaves out the taps, and counts
 3,591 um2 of cells and 2,889 um2 of SRAMs, at 54.4% utilization of the 101.682 x 118.26 um
