@@ -1,0 +1,105 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Setup is the worst slack at
+SS with 5% OCV; hold is the worst of SS and FF. Figures from the flow's own reports
+unless the stage says sign-off. Overflow is that of global route, DRC the router's count
+(the deck's count where the stage says so). Area is the design area: cells, taps and
+SRAMs for the partition, the spine's cells and taps for the top. Paths through the SRAMs
+rest on their typical-only view, so those figures are estimates. The records behind the
+rows are the ``.rst`` files beside this one and the commit messages named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 9 7 12 9 10 10
+
+   * - commit
+     - level and stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - eaa2a57
+     - partition, placement
+     - +209.3
+     - 0
+     - -0.4
+     - 0
+     - --
+     - 6,500
+     - commit message
+   * - a38a917
+     - partition, global route
+     - +170.4
+     - 0
+     - +9.3
+     - 0
+     - --
+     - 6,531
+     - partition-route.rst
+   * - 76dc5d2
+     - partition, detailed route stopped (828 SRAM pins off the M4 tracks)
+     - --
+     - --
+     - --
+     - 0
+     - failed
+     - 6,542
+     - partition-route.rst
+   * - 43a10ee
+     - partition, sign-off (FAIL on gatesim and structure)
+     - +176.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,481
+     - partition-route.rst
+   * - 72a0aa3
+     - top, placement
+     - +127.7
+     - 0
+     - -0.1
+     - 2 gcell edges short
+     - --
+     - 2,995
+     - commit message
+   * - d024364
+     - top, final GDS (collector FIFOs by row, trees on M6 and M7)
+     - +146.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,322
+     - top-route.rst
+   * - 6c7b1bc
+     - top, sign-off (FAIL on equiv, rtl, crossings, IR, DRC of the grid)
+     - +125.2
+     - 0
+     - +6.2
+     - 0
+     - 124,214 (deck)
+     - 3,322
+     - top-route.rst
+   * - e22736e
+     - partition, sign-off PASS with the revised budget set
+     - +175.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,473
+     - ess_partition-signoff.txt
+   * - f40e2b9
+     - partition, sign-off PASS on the frozen outline
+     - +175.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,473
+     - ess_partition-signoff.txt
