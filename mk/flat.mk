@@ -10,9 +10,9 @@ FLAT_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
 
 flat_sessions := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach place,flat alone,$(mode)_$(corner)_$(place))))
 flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
-  $(wildcard constraints/*.sdc) scripts/flat_timing.tcl flow/common/checks.tcl
+  $(wildcard constraints/*.sdc) scripts/flat_timing.tcl scripts/port_arrivals.tcl flow/common/checks.tcl
 
-.PHONY: flat-timing
+.PHONY: flat-timing port-skew
 
 # Sessions rerun when the content or the choice of their inputs changes, as the layout
 # stages do.
@@ -23,15 +23,28 @@ $(FLAT_DIR)/inputs.sha: FORCE
 	  sha256sum $(flat_inputs); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The session's mode, corner and place are the words of its name.
+# The session's mode, corner and place are the words of its name. A flat session also
+# writes the clock arrivals at the partition ports beside its slack.
 $(FLAT_DIR)/%.tsv: $(FLAT_DIR)/inputs.sha
 	@mkdir -p $(@D)
+	@rm -f $(FLAT_DIR)/$*.clock.tsv
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CONTEXT=$(word 3,$(subst _, ,$*)) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TSV=$@ \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  FLAT_TSV=$@ FLAT_CLOCK_TSV=$(FLAT_DIR)/$*.clock.tsv \
 	  $(layout_run) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || (rm -f $@; tail -5 $(FLAT_DIR)/$*.log; exit 1)
 
 flat-timing: $(flat_sessions:%=$(FLAT_DIR)/%.tsv) scripts/flat_report.py
 	python3 scripts/flat_report.py --out $(FLAT_DIR) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  $(flat_sessions:%=$(FLAT_DIR)/%.tsv)
+
+# Clock skew between the partition port registers and the spine registers at their ports,
+# in the functional mode at SS and FF. PORT_SKEW_ALLOWANCE (ps) replaces the sign-off's
+# allowance, to see the check fail on a tighter one.
+PORT_SKEW_ALLOWANCE ?=
+port_skew_sessions := $(FLAT_DIR)/func_slow_flat $(FLAT_DIR)/func_fast_flat
+
+port-skew: $(port_skew_sessions:%=%.tsv) scripts/check_port_skew.py
+	python3 scripts/check_port_skew.py --out $(FLAT_DIR)/port_skew.txt \
+	  $(if $(PORT_SKEW_ALLOWANCE),--allowance-ps $(PORT_SKEW_ALLOWANCE)) $(port_skew_sessions:%=%.clock.tsv)

@@ -107,6 +107,11 @@ if {$context eq "alone"} {
 }
 close $tsv
 
+# Clock arrivals on both sides of the partition ports, for the port skew check
+if {$context ne "alone" && [info exists ::env(FLAT_CLOCK_TSV)]} {
+  source scripts/port_arrivals.tcl
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 puts "flat timing: $::env(FLAT_TSV)"
