@@ -23,7 +23,7 @@ TOP_EARLY_BUILD ?= top-place
 TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim \
-        xcheck xcheck-top-netlist equiv top-early-check flow-fault checks ci
+        xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
@@ -60,6 +60,13 @@ top-early-check:
 	$(MAKE) $(TOP_EARLY_BUILD)
 	@[ -f $(TOP_EARLY_VIEW) ] || { echo "top not built: $(TOP_EARLY_VIEW) is missing"; exit 1; }
 	signoff run signoff/ess_top.toml --early $(TOP_EARLY_VIEW)
+
+# Static IR drop of both levels against their shares, from their sign-off reports
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/ess_partition/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/ess_top/report.json
+
+ir-share:
+	python3 scripts/check_ir_share.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT)
 
 # The place stage on a deliberately broken copy of its input, which it must refuse:
 # make flow-fault FAULT=NAME writes the copy, the stage's database and its log to
