@@ -17,12 +17,18 @@ TOP_PLACED_NETLIST ?= $(BUILD)/top/7_place.v
 TOP_CHAINS ?= $(BUILD)/top/6_stitch.chains.txt
 TOP_PARTITION_LEF ?= $(PARTITION_LEF)
 
+# Routed views of both levels, with the chains as the clock tree stages left them
+TOP_ROUTED_NETLIST ?= $(BUILD)/top/final.v
+TOP_ROUTED_CHAINS ?= $(BUILD)/top/8_cts.chains.txt
+PART_ROUTED_NETLIST ?= $(CHECK_PART_DIR)/final.v
+PART_ROUTED_CHAINS ?= $(CHECK_PART_DIR)/8_cts.chains.txt
+
 # The early check takes the placed top. For a quicker check of the constraints alone:
 #   make top-early-check TOP_EARLY_BUILD=top-synth TOP_EARLY_VIEW=build/top/synth/ess_top.v
 TOP_EARLY_BUILD ?= top-place
 TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
-.PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim \
+.PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim scan-sim-top \
         xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
@@ -43,6 +49,11 @@ check-vt-top:
 scan-sim: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/scan_sim.py --netlist $(CHECK_PART_NETLIST) --chains $(CHECK_PART_CHAINS) \
 	  --out $(CHECKS_DIR)/scan_sim
+
+scan-sim-top:
+	python3 scripts/scan_sim.py --level top --netlist $(TOP_ROUTED_NETLIST) --chains $(TOP_ROUTED_CHAINS) \
+	  --partition-netlist $(PART_ROUTED_NETLIST) --partition-chains $(PART_ROUTED_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_sim_top
 
 xcheck: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/xcheck.py partition rtl --out $(CHECKS_DIR)/xcheck
