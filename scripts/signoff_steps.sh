@@ -34,6 +34,7 @@ step checks make --no-print-directory checks
 step top-floorplan make --no-print-directory check-floorplan-top
 step top-vt make --no-print-directory check-vt-top
 step top-xcheck make --no-print-directory xcheck-top-netlist
+step top-scan-shift make --no-print-directory scan-sim-top
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"
