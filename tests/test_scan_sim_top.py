@@ -1,0 +1,95 @@
+"""Scan shift simulation of the routed top fails on a cut link or a wrong chain list."""
+
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build"
+TOP = pathlib.Path(os.environ.get("CHECK_TOP_DIR", BUILD / "top"))
+PARTITION = pathlib.Path(os.environ.get("CHECK_PARTITION_DIR", BUILD / "partition"))
+
+
+# Routed views, copied so that a running flow cannot change them under the test
+
+@pytest.fixture(scope="module")
+def routed(tmp_path_factory):
+    sources = {"top.v": TOP / "final.v", "top.chains.txt": TOP / "8_cts.chains.txt",
+               "partition.v": PARTITION / "final.v", "partition.chains.txt": PARTITION / "8_cts.chains.txt"}
+    missing = [str(path) for path in sources.values() if not path.exists()]
+    if missing:
+        pytest.skip(f"{', '.join(missing)} not built: run the partition and top flows")
+    folder = tmp_path_factory.mktemp("routed")
+    for name, source in sources.items():
+        shutil.copy(source, folder / name)
+    return folder
+
+
+def shift(routed, out, **views):
+    paths = {name: routed / name for name in ("top.v", "top.chains.txt", "partition.v", "partition.chains.txt")}
+    paths.update(views)
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "scan_sim.py"), "--level", "top",
+                             "--netlist", paths["top.v"], "--chains", paths["top.chains.txt"],
+                             "--partition-netlist", paths["partition.v"],
+                             "--partition-chains", paths["partition.chains.txt"], "--out", out],
+                            cwd=ROOT, capture_output=True, text=True, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def mismatched(output):
+    return {int(chain) for chain, count in re.findall(r"chain (\d+), \d+ flops, \d+ bits compared, (\d+) mismatches",
+                                                      output) if int(count) > 0}
+
+
+def cut_scan_input(netlist, chains, chain, target):
+    """A copy of the netlist with the scan input of the chain's 700th flop left open."""
+    flop = [line.split()[1] for line in chains.read_text().splitlines() if line.startswith(f"{chain} ")][700]
+    text = netlist.read_text()
+    start = text.index(f"\\{flop.replace(chr(92), '')} ")
+    end = text.index(");", start)
+    cell = re.sub(r"\.SI\([^)]*\)", ".SI()", text[start:end])
+    assert cell != text[start:end]
+    target.write_text(text[:start] + cell + text[end:])
+    return target
+
+
+def test_top_shift_passes(routed, tmp_path):
+    code, output = shift(routed, tmp_path)
+    assert code == 0, output
+    assert len(re.findall(r"bits compared, 0 mismatches", output)) == 36
+
+
+def test_top_shift_fails_on_cut_top_link(routed, tmp_path):
+    cut = cut_scan_input(routed / "top.v", routed / "top.chains.txt", 33, tmp_path / "cut.v")
+    code, output = shift(routed, tmp_path, **{"top.v": cut})
+    assert code != 0
+    assert mismatched(output) == {33}
+
+
+def test_top_shift_fails_on_cut_partition_link(routed, tmp_path):
+    cut = cut_scan_input(routed / "partition.v", routed / "partition.chains.txt", 2, tmp_path / "cut.v")
+    code, output = shift(routed, tmp_path, **{"partition.v": cut})
+    assert code != 0
+    assert mismatched(output) == {4 * partition + 2 for partition in range(8)}
+
+
+def test_top_shift_fails_on_short_chain_list(routed, tmp_path):
+    lines = (routed / "top.chains.txt").read_text().splitlines()
+    last = max(index for index, line in enumerate(lines) if line.startswith("35 "))
+    short = tmp_path / "short.chains.txt"
+    short.write_text("\n".join(lines[:last] + lines[last + 1:]) + "\n")
+    code, output = shift(routed, tmp_path, **{"top.chains.txt": short})
+    assert code != 0
+    assert mismatched(output) == {35}
+    assert "chain 35, 247 flops" in output
+
+
+def test_top_shift_fails_without_netlist(routed, tmp_path):
+    code, output = shift(routed, tmp_path, **{"top.v": tmp_path / "missing.v"})
+    assert code != 0
+    assert "not found" in output
