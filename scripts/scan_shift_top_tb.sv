@@ -50,9 +50,30 @@ module scan_shift_top_tb;
     .scan_out      (scan_out)
   );
 
+  // Scan pins of the partitions, to tell that bits 4p+3:4p reach partition p
+  logic [3:0] partition_in [8];
+  logic [3:0] partition_out [8];
+  assign partition_in[0] = dut.u_partition_0.scan_in;
+  assign partition_in[1] = dut.u_partition_1.scan_in;
+  assign partition_in[2] = dut.u_partition_2.scan_in;
+  assign partition_in[3] = dut.u_partition_3.scan_in;
+  assign partition_in[4] = dut.u_partition_4.scan_in;
+  assign partition_in[5] = dut.u_partition_5.scan_in;
+  assign partition_in[6] = dut.u_partition_6.scan_in;
+  assign partition_in[7] = dut.u_partition_7.scan_in;
+  assign partition_out[0] = dut.u_partition_0.scan_out;
+  assign partition_out[1] = dut.u_partition_1.scan_out;
+  assign partition_out[2] = dut.u_partition_2.scan_out;
+  assign partition_out[3] = dut.u_partition_3.scan_out;
+  assign partition_out[4] = dut.u_partition_4.scan_out;
+  assign partition_out[5] = dut.u_partition_5.scan_out;
+  assign partition_out[6] = dut.u_partition_6.scan_out;
+  assign partition_out[7] = dut.u_partition_7.scan_out;
+
   int length [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
+  int miswired [CHAINS];
   bit sent [CHAINS][$];
 
   initial begin
@@ -76,6 +97,16 @@ module scan_shift_top_tb;
       @(posedge clk_core);
       @(negedge clk_core);
 
+      for (int chain = 0; chain < 32; chain++) begin
+        if (partition_in[chain / 4][chain % 4] !== scan_in[chain] ||
+            partition_out[chain / 4][chain % 4] !== scan_out[chain]) begin
+          if (miswired[chain] == 0)
+            $display("scan: chain %0d cycle %0d: not on scan bit %0d of u_partition_%0d", chain, cycle, chain % 4,
+                     chain / 4);
+          miswired[chain]++;
+        end
+      end
+
       // Every chain flop is an SDFH with QN only, so a chain of odd length inverts.
       for (int chain = 0; chain < CHAINS; chain++) begin
         int first;
@@ -96,7 +127,8 @@ module scan_shift_top_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       $display("scan: chain %0d, %0d flops, %0d bits compared, %0d mismatches", chain, length[chain],
                compared[chain], mismatches[chain]);
-    if (mismatches.sum() != 0)
+    $display("scan: %0d cycles with a partition pin off its scan bit", miswired.sum());
+    if (mismatches.sum() != 0 || miswired.sum() != 0)
       $error("SCAN FAIL");
     else
       $display("SCAN PASS");
