@@ -62,6 +62,7 @@ def test_top_shift_passes(routed, tmp_path):
     code, output = shift(routed, tmp_path)
     assert code == 0, output
     assert len(re.findall(r"bits compared, 0 mismatches", output)) == 36
+    assert "0 cycles with a partition pin off its scan bit" in output
 
 
 def test_top_shift_fails_on_cut_top_link(routed, tmp_path):
@@ -76,6 +77,17 @@ def test_top_shift_fails_on_cut_partition_link(routed, tmp_path):
     code, output = shift(routed, tmp_path, **{"partition.v": cut})
     assert code != 0
     assert mismatched(output) == {4 * partition + 2 for partition in range(8)}
+
+
+def test_top_shift_fails_on_swapped_partitions(routed, tmp_path):
+    text = (routed / "top.v").read_text()
+    swapped = tmp_path / "swapped.v"
+    swapped.write_text(text.replace(" u_partition_0 (", " u_partition_swap (").replace(" u_partition_1 (", " u_partition_0 (")
+                       .replace(" u_partition_swap (", " u_partition_1 ("))
+    code, output = shift(routed, tmp_path, **{"top.v": swapped})
+    assert code != 0
+    assert mismatched(output) == set()
+    assert set(map(int, re.findall(r"chain (\d+) cycle \d+: not on scan bit", output))) == set(range(8))
 
 
 def test_top_shift_fails_on_short_chain_list(routed, tmp_path):
