@@ -253,17 +253,17 @@ typical-only view and are estimates.
      - 43.1 mW, of which the SRAMs 40.5 mW and leakage 1.1 mW
      - partition sign-off at commit 6c7b1bc
    * - power of the block, sustained workload, TT
-     - not yet measured
-     - the top's sign-off passed its power check, and runs/top-route.rst
-       gives no figure
+     - 353.6 mW, the eight partitions included (estimate: the SRAMs' view
+       is typical only)
+     - the top's third whole sign-off, runs/ess_top-signoff.txt
    * - static IR drop inside a partition (limit 1.5%)
      - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD
      - partition sign-off at commit 6c7b1bc
    * - static IR drop on the top grid (limit 1.5%)
-     - 2.38% (VDD) and 2.64% (VSS) in the first sign-off, over the limit.
-       0.99% on both after the grid change of commit 49e7122, by OpenROAD's
-       analysis with each partition at 43.1 mW, not yet by sign-off.
-     - runs/top-route.rst
+     - 0.99% (6.9 mV) at the partitions' supply entries in the top's third
+       sign-off; 2.38% (VDD) and 2.64% (VSS) in its first, before the grid
+       change of commit 49e7122.
+     - runs/ess_top-signoff.txt, runs/top-route.rst
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, slow corner
      - not yet measured

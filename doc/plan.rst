@@ -725,12 +725,12 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - the same sign-off (runs/partition-route.rst)
    * - top setup WNS at SS
      - 0 ps or more
-     - +125.2 ps by sign-off's extraction (+146.5 ps in the flow). Flat: at least 176 ps at the partition ports and 151 ps at the top's pins
-     - runs/top-route.rst, first whole sign-off. Flat run in the partition port budgets, commit 52c766e
+     - +143.6 ps by sign-off's extraction (+146.5 ps in the flow). Flat: at least 176 ps at the partition ports and 151 ps at the top's pins
+     - runs/ess_top-signoff.txt, third whole sign-off (SIGNOFF PASS), commit 34e9c86. Flat run in the partition port budgets, commit 52c766e
    * - top hold WNS at SS and FF
      - 0 ps or more
-     - +6.2 ps. Flat: 0.8 ps at ``scan_in`` of ``u_partition_0``
-     - runs/top-route.rst, first whole sign-off. Flat run as above
+     - +10.9 ps. Flat: 0.8 ps at ``scan_in`` of ``u_partition_0``
+     - runs/ess_top-signoff.txt, third whole sign-off. Flat run as above
    * - partition scan chains
      - 1,500 flops at most
      - 1,416, 1,416, 1,416 and 1,417
@@ -745,13 +745,13 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - sign-off at 6c7b1bc
    * - power of the whole design, sustained workload
      - 160 mW of SRAM plus logic
-     - not yet measured
-     - the top's sign-off passed its power check, and runs/top-route.rst gives no figure
+     - 353.6 mW, the eight partitions at their own sign-off's power included (estimate, the SRAMs' view is typical only)
+     - runs/ess_top-signoff.txt, third whole sign-off
    * - static IR drop, partition
      - 1.5%
      - 0.60% (4.2 mV, VSS), 0.55% on VDD
      - sign-off at 6c7b1bc
    * - static IR drop, top
      - 1.5%
-     - 2.38% (VDD) and 2.64% (VSS), over the limit. 0.99% on both after the grid change of commit 49e7122, by OpenROAD's analysis, not yet by sign-off
-     - runs/top-route.rst, first whole sign-off
+     - 0.99% (6.9 mV) at the partitions' supply entries, their own straps included; the top's own cells 0.12% (VDD) and 0.15% (VSS). The first run read 2.38% and 2.64% before the grid change of commit 49e7122
+     - runs/ess_top-signoff.txt and runs/top-route.rst, third whole sign-off

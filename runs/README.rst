@@ -103,3 +103,12 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - 0
      - 6,473
      - ess_partition-signoff.txt
+   * - cad0328
+     - top, sign-off PASS (grid astride the partitions, crossings and scan listed)
+     - +143.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 3,171
+     - top-route.rst, ess_top-signoff.txt

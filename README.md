@@ -18,7 +18,7 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Figures from the runs named in the last column; commit `8d505b7` unless a row says
+Figures from the runs named in the last column; commit `34e9c86` unless a row says
 otherwise. Paths through the SRAMs rest on their typical-only timing view (taken with a
 10% derate), so those slacks, the power and the IR drop are estimates.
 
@@ -26,26 +26,40 @@ otherwise. Paths through the SRAMs rest on their typical-only timing view (taken
 |---|---|---|---|
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns, no bubble, 140 cycles payload to FEC | testbench run workload |
 | core clock, partition | 1.111 ns at SS with 5% OCV | setup +175.6 ps, hold +6.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +125.2 ps, hold +6.2 ps (first whole run) | top sign-off, `runs/top-route.rst` |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +143.6 ps, hold +10.9 ps | top sign-off, `runs/ess_top-signoff.txt` |
 | partition ports, flat | 722 ps to the spine in every place | worst dispatch setup slack +319 ps, hold +0.8 ps (scan_in) | `make flat-timing`, `doc/budgets.rst` |
 | partition utilization | 53% | 54.4% (53.6% placed) | partition sign-off |
 | SLVT share | at most 28% of cells | 0.4% partition, 0.3% top | `scripts/check_vt.py` |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 243.81 x 520.02 um | `scripts/check_floorplan.py` |
-| static IR drop | 1.5% per level | partition 0.60%; top 2.38% / 2.64% in its first run, being fixed | both sign-offs |
+| static IR drop | 1.5% per level | partition 0.60%; top 0.99%, sum 1.59% of the 3% per rail | both sign-offs, `make ir-share` |
 | scan chains | at most 1,500 flops | partition 4 x 1,417; top 1,438 x 3 and 248 | chain lists of both flows |
-| cells | about 26,000 per partition, 14,000 at the top | partition 19,550 synthesized, 21,298 routed; top 11,954 synthesized, 19,730 routed | synthesis and layout reports |
-| power | SRAMs 2.5 mW each at full load | partition 43.1 mW at the workload | partition sign-off |
+| cells | about 26,000 per partition, 14,000 at the top | partition 19,550 synthesized, 21,298 routed; top 11,957 synthesized, 19,730 routed; 168,311 over both levels | synthesis and layout reports |
+| power | SRAMs 2.5 mW each at full load | partition 43.1 mW, whole design 353.6 mW at the workload | both sign-offs |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 100% lines, 99.6% branches | CI |
 
 ## What is closed and what is open
 
-* `ess_partition`: **SIGNOFF PASS** (28 checks) with the revised budget set.
-* `ess_top`: routed to a merged GDS with 0 router violations. Its first whole sign-off
-  failed on the scan equivalence entries, the crossing list, IR drop at the partitions'
-  supply entries and two DRC rules of the grid's via stacks (`runs/top-route.rst`); the
-  fixes are in and the second run is open.
-* The RTL is frozen (see the plan's section on RTL freeze).
-* Open items with their figures stand in `signoff/pending`.
+* `ess_partition`: **SIGNOFF PASS**, 28 checks, on the revised budget set and the frozen
+  outline (`runs/ess_partition-signoff.txt`, layout of commit f40e2b9).
+* `ess_top`: **SIGNOFF PASS**, 29 checks, with the levels check on that partition run
+  (`runs/ess_top-signoff.txt`, layout of commit cad0328).
+* The project's own scripts pass on those layouts: flat timing of both levels in all
+  eight places, the port skew across the levels (within 7.4 ps of the 30 ps allowance),
+  the IR shares, the floorplan and scan checks, the SLVT share, the scan shift of all 36
+  chains of the routed top and the four-state reset check.
+* The RTL is frozen at commit 28a3dfc (the plan's section on RTL freeze), and the budget
+  set was revised once from flat timing (`doc/budgets.rst`).
+* Open: `make signoff` from a clean checkout, which rebuilds both levels and runs all of
+  the above in one go, had not been completed when these figures were written; its result
+  is recorded in `runs/README.rst` when it is. Two mutants survive, and the mutant bars are
+  met: the table bridge's read-back enable stuck at 1 (`ess_table_bridge.sv:127`), for
+  which no pin-level effect has been found, and one address-crossbar enable
+  (`ess_addr_crossbar.sv:19`). Both stand as listed survivors awaiting a better test. The SDC sets no
+  slew limit on clock paths, so no own clock-slew script is needed; sign-off holds the
+  tree to the kit's 60 ps. Figures through the SRAMs are estimates on their typical-only
+  view. After the budget revision the flat `scan_out` path keeps 18 ps on the spine side,
+  under the 30 ps that the revision rule aims at, and the set was not revised a second
+  time.
 
 ## Layout of the repository
 
