@@ -112,3 +112,12 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - 0
      - 3,171
      - top-route.rst, ess_top-signoff.txt
+   * - 34e9c86
+     - both levels, ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels and every own script passed
+     - +175.6 / +143.6
+     - 0
+     - +6.6 / +10.9
+     - 0
+     - 0
+     - 6,473 / 3,171
+     - release-signoff.txt

@@ -44,14 +44,15 @@ otherwise. Paths through the SRAMs rest on their typical-only timing view (taken
 * `ess_top`: **SIGNOFF PASS**, 29 checks, with the levels check on that partition run
   (`runs/ess_top-signoff.txt`, layout of commit cad0328).
 * The project's own scripts pass on those layouts: flat timing of both levels in all
-  eight places, the port skew across the levels (within 7.4 ps of the 30 ps allowance),
+  eight places, the port skew across the levels (at most 7.4 ps against the 30 ps allowance),
   the IR shares, the floorplan and scan checks, the SLVT share, the scan shift of all 36
   chains of the routed top and the four-state reset check.
 * The RTL is frozen at commit 28a3dfc (the plan's section on RTL freeze), and the budget
   set was revised once from flat timing (`doc/budgets.rst`).
-* Open: `make signoff` from a clean checkout, which rebuilds both levels and runs all of
-  the above in one go, had not been completed when these figures were written; its result
-  is recorded in `runs/README.rst` when it is. Two mutants survive, and the mutant bars are
+* `make signoff` from a clean checkout of commit 34e9c86 rebuilt both levels to GDS and
+  gave SIGNOFF PASS at both levels, with every own script passing, in 24 minutes
+  (`runs/release-signoff.txt`). The design is signed off.
+* Open and weak points: two mutants survive, though the mutant bars are
   met: the table bridge's read-back enable stuck at 1 (`ess_table_bridge.sv:127`), for
   which no pin-level effect has been found, and one address-crossbar enable
   (`ess_addr_crossbar.sv:19`). Both stand as listed survivors awaiting a better test. The SDC sets no
