@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.3]
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen at RTL freeze: 103.842 x 120.42 um from 53% utilization
+max = 12505

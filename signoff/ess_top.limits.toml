@@ -74,3 +74,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_amplitudes_per_ns"   # FIGURE amplitudes_per_ns from the sustained workload
 min = 57.6
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen at RTL freeze: 243.81 x 520.02 um, four mirrored pairs and the spine
+max = 126787
