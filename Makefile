@@ -88,7 +88,7 @@ part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$
   $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1)$(3).log 2>&1 \
   || (rm -f $@; tail -20 $(PART_LOGS)/$(1)$(3).log; exit 1)
 
-$(PART_STAMPS)/floorplan.sha: $(PART_NETLIST) flow/partition/floorplan.tcl $(FLOW_COMMON)
+$(PART_STAMPS)/floorplan.sha: $(PART_NETLIST) $(PART_SDC) flow/partition/floorplan.tcl $(FLOW_COMMON)
 $(PART_DIR)/1_floorplan.odb: $(PART_STAMPS)/floorplan.sha
 	@mkdir -p $(PART_LOGS)
 	$(call part_layout,floorplan)

@@ -10,6 +10,9 @@ create_clock -name clk_fabric -period 2222 [get_ports clk_fabric]
 set_clock_uncertainty -setup 66.7 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
+# Clock edges at every pin of both trees, at every corner (derived in the plan)
+set_max_transition -clock_path 60 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

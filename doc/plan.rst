@@ -359,6 +359,35 @@ risk. In the routed top these registers sit within 6 ps of their clock's mean
 arrival, and the partitions' clock pins are driven 207 to 213 ps ahead of the
 ``clk_core`` mean (runs/top-route.rst, final database).
 
+Clock slew
+----------
+
+The constraints of both levels limit the slew on clock paths to 60 ps at every
+corner and in both modes (``set_max_transition -clock_path``). The limit holds
+at every pin of the trees, buffers, clock gates and the clock pins of
+registers, SRAMs and partitions alike, so the slow corner binds. We derive it
+as follows.
+
+* The specification holds the clock pins of registers to 60 ps at the typical
+  corner. Taking the same figure at SS, where a tree is about a third slower
+  than at TT, leaves the typical corner with about 15 ps in hand.
+* The scan flops (``SDFHx1`` to ``SDFHx4``), the clock gate (``ICGx1``) and the
+  SRAM are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps.
+  At 60 ps setup, hold and clock-to-output come from inside the 40 to 80 ps
+  interval of the tables at every corner, never from an extrapolation.
+* At 1,111 ps a 60 ps edge takes 5.4% of the period, so the high and low
+  phases stay well above the minimum pulse widths of the flops and the gate.
+* Routed clock nets come out slower than the estimate that the tree builder
+  works from. Built to 48 ps, the top's tree read 58 ps at global route. Both
+  trees are therefore built to 48 ps, four fifths of the limit. The partition
+  tree was first built to 60 ps, and once routed the leaf buffers behind its
+  lane clock gates read up to 74 ps at SS.
+
+``make clock-slew`` reads the slew at every pin of both routed trees, at SS, TT
+and FF in the functional and the shift mode, the partition alone under its own
+constraints and the top with the partitions as their timing models, and fails
+on any pin over the limit. ``make signoff`` runs it.
+
 Resets
 ======
 
