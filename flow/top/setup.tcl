@@ -44,23 +44,15 @@ set hold_repair_margin -0.01
 # below what the partition's timing model gives (scan_in of partition 0: 1 ps flat).
 set partition_hold_margin 6
 
-# The functional set and the crossings, with scan_en left free as in the partition flow and
-# timed from the mean arrival of either clock, whose flops it reaches alike. scan_en holds
-# for several cycles between shift and capture, and at the top it crosses the whole die
-# into the partitions' own scan enable trees, so here it gets two core cycles and no hold
-# check; both sign-off modes hold it constant. The flow adds the tree's slew aim and the
-# hold margin.
+# The functional set and the crossings, then scan_en timed between shift and capture by
+# the scan protocol's own constraints. The flow adds the tree's slew aim and the hold margin.
 proc read_constraints {} {
   utl::teeStringBegin
   set failed [catch {
     foreach file $::env(FLOW_SDC) {
       read_sdc $file
     }
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay 0 {*}[at_mean_arrival clk_core] -add_delay [get_ports scan_en]
-    set_input_delay 0 {*}[at_mean_arrival clk_fabric] -add_delay [get_ports scan_en]
-    set_multicycle_path 2 -setup -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
+    read_sdc $::env(FLOW_SCAN_ENABLE_SDC)
     set_max_transition -clock_path $::clock_build_slew [all_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin}] [all_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin + $::partition_hold_margin}] \

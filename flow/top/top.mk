@@ -7,6 +7,7 @@ TOP_LOGS := $(TOP_DIR)/logs
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
+TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
 TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # The partition's abstract and timing views, as the partition flow hands them over. With
@@ -59,13 +60,14 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 # which needs only the functional constraints.
 # $(call top_layout,SCRIPT,SDC[,SETTINGS])
 top_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
-  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(2)" FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) \
+  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(2)" FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) \
+  FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) $(3) \
   $(layout_run) flow/$(1).tcl > $(TOP_LOGS)/$(notdir $(1)).log 2>&1 \
   || (rm -f $@; tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
-                             $(TOP_SDC) flow/top/floorplan.tcl $(TOP_FLOW)
+                             $(TOP_SDC) $(TOP_SCAN_ENABLE_SDC) flow/top/floorplan.tcl $(TOP_FLOW)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	@mkdir -p $(TOP_LOGS)
 	$(call top_layout,top/floorplan,$(TOP_SDC))
