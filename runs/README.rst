@@ -30,7 +30,7 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - 0
      - --
      - 6,500
-     - commit message
+     - partition-place.rst
    * - a38a917
      - partition, global route
      - +170.4
@@ -66,7 +66,7 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - 2 gcell edges short
      - --
      - 2,995
-     - commit message
+     - top-place.rst
    * - d024364
      - top, final GDS (collector FIFOs by row, trees on M6 and M7)
      - +146.5
