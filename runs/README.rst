@@ -7,7 +7,7 @@ unless the stage says sign-off. Overflow is that of global route, DRC the router
 (the deck's count where the stage says so). Area is the design area: cells, taps and
 SRAMs for the partition, the spine's cells and taps for the top. Paths through the SRAMs
 rest on their typical-only view, so those figures are estimates. The records behind the
-rows are the ``.rst`` files beside this one and the commit messages named.
+rows are the ``.rst`` and ``.txt`` files beside this one.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +60,21 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - partition-route.rst
    * - 72a0aa3
      - top, placement
+     - +45.5
+     - 0
+     - +7.1
+     - 657 gcell edges short
+     - --
+     - 3,026
+     - top-place.rst
+   * - 3f5cb10
+     - top, placement (collector and dispatcher boxes moved, north scan pins)
      - +127.7
      - 0
-     - -0.1
+     - -0.1 (ideal clocks)
      - 2 gcell edges short
      - --
-     - 2,995
+     - 3,021
      - top-place.rst
    * - d024364
      - top, final GDS (collector FIFOs by row, trees on M6 and M7)
@@ -85,6 +94,15 @@ rows are the ``.rst`` files beside this one and the commit messages named.
      - 124,214 (deck)
      - 3,322
      - top-route.rst
+   * - eee4c7c
+     - both levels, flat timing in all eight places and the budget revision (every port meets)
+     - +176.0 (partition ports)
+     - 0
+     - +0.8
+     - --
+     - --
+     - --
+     - flat-timing.rst
    * - e22736e
      - partition, sign-off PASS with the revised budget set
      - +175.6
