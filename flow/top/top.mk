@@ -150,3 +150,86 @@ top-early: $(TOP_DIR)/7_place.odb
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the routed top: abstract, a timing model per corner and the constraints
+# they were written from, with the partitions as their own models
+
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_STAMPS := $(TOP_VIEWS)/stamps
+TOP_VIEW_LOGS := $(TOP_VIEWS)/logs
+
+# The routed top that the views are made from. A path that no rule makes, such as
+# $(CURDIR)/build/top, takes the routed top as it stands, without remaking it first, as
+# PARTITION_VIEWS does for the partition's views.
+TOP_ROUTED_DIR ?= $(TOP_DIR)
+PARTITION_LIB_TYPICAL ?= $(PARTITION_VIEWS)/ess_partition_tt.lib
+
+.PHONY: top-handoff-views top-model-compare
+
+top-handoff-views: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).sdc \
+                   $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
+	@ls $^
+
+$(TOP_VIEW_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(top_settings)"; sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call top_view,SCRIPT,SETTINGS[,LOG_SUFFIX])
+top_view = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_ROUTED_DIR) REPORTS_DIR=$(TOP_VIEWS)/reports \
+  THREADS=$(THREADS) FLOW_DIR=flow FLOW_HOOKS=$(FLOW_HOOKS) $(2) \
+  $(layout_run) flow/top/$(1).tcl > $(TOP_VIEW_LOGS)/$(1)$(3).log 2>&1 \
+  || (rm -f $@; tail -20 $(TOP_VIEW_LOGS)/$(1)$(3).log; exit 1)
+
+# The models are written from the functional constraints without their driving cells, since
+# the chip gives its own.
+$(TOP_VIEW_STAMPS)/sdc.sha: $(TOP_SDC)
+$(TOP_VIEWS)/$(TOP).sdc: $(TOP_VIEW_STAMPS)/sdc.sha
+	grep -hv '^set_driving_cell' $(TOP_SDC) > $@
+
+# The abstract is held to the routed DEF: every pin as placed, the supply stripes and the
+# obstructions.
+$(TOP_VIEW_STAMPS)/abstract.sha: $(TOP_ROUTED_DIR)/final.odb $(TOP_ROUTED_DIR)/final.def flow/top/abstract.tcl \
+                                 scripts/check_abstract.py $(FLOW_COMMON)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEW_STAMPS)/abstract.sha
+	@mkdir -p $(TOP_VIEW_LOGS)
+	$(call top_view,abstract,VIEW=$@)
+	python3 scripts/check_abstract.py --lef $@ --def $(TOP_ROUTED_DIR)/final.def --macro $(TOP) \
+	  --signal-layers M5 M7 --edges north south --supply VDD VSS --supply-layer M9 || (rm -f $@; exit 1)
+
+# One corner a session, each with the partition's model of the same corner
+top_view_partition_ss = $(PARTITION_LIB_SLOW)
+top_view_partition_tt = $(PARTITION_LIB_TYPICAL)
+top_view_partition_ff = $(PARTITION_LIB_FAST)
+$(foreach corner,ss tt ff,$(eval $(TOP_VIEW_STAMPS)/model_$(corner).sha: $(TOP_ROUTED_DIR)/final.odb \
+  $(top_view_partition_$(corner)) $(TOP_VIEWS)/$(TOP).sdc flow/top/timing_model.tcl $(FLOW_COMMON)))
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_STAMPS)/model_%.sha
+	@mkdir -p $(TOP_VIEW_LOGS)
+	$(call top_view,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(TOP_VIEWS)/$(TOP).sdc \
+	  PARTITION_LIB=$(top_view_partition_$*) VIEW=$@,_$*)
+
+# The SS model against the routed top timed flat at SS, at every payload, FEC and AHB pin,
+# with a few of each in the table
+TOP_MODEL_PORTS := payload_valid payload_data[0] payload_data[127] payload_ready fec_ready fec_valid \
+                   fec_data[0] fec_data[127] hsel haddr[2] hwdata[31] hreadyout hrdata[0]
+
+top-model-compare: $(TOP_VIEWS)/model_compare_ss.tsv
+
+$(TOP_VIEW_STAMPS)/port_timing_ss.sha: $(TOP_ROUTED_DIR)/final.odb $(TOP_ROUTED_DIR)/final.v \
+  $(TOP_ROUTED_DIR)/final.spef $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(TOP_VIEWS)/$(TOP).sdc \
+  scripts/top_port_timing.tcl flow/common/checks.tcl
+$(TOP_VIEWS)/port_timing_ss.tsv: $(TOP_VIEW_STAMPS)/port_timing_ss.sha
+	@mkdir -p $(TOP_VIEW_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PORT_CORNER=slow PORT_SDC=$(TOP_VIEWS)/$(TOP).sdc \
+	  TOP_NETLIST=$(TOP_ROUTED_DIR)/final.v TOP_SPEF=$(TOP_ROUTED_DIR)/final.spef \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) PORT_TSV=$@ \
+	  $(layout_run) scripts/top_port_timing.tcl > $(TOP_VIEW_LOGS)/port_timing_ss.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_VIEW_LOGS)/port_timing_ss.log; exit 1)
+
+$(TOP_VIEW_STAMPS)/compare_ss.sha: $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/port_timing_ss.tsv $(TOP_VIEWS)/$(TOP).sdc \
+  scripts/compare_top_model.py
+$(TOP_VIEWS)/model_compare_ss.tsv: $(TOP_VIEW_STAMPS)/compare_ss.sha
+	python3 scripts/compare_top_model.py --lib $(TOP_VIEWS)/$(TOP)_ss.lib --timing $(TOP_VIEWS)/port_timing_ss.tsv \
+	  --sdc $(TOP_VIEWS)/$(TOP).sdc --ports $(foreach port,$(TOP_MODEL_PORTS),'$(port)') --out $@ > $(TOP_VIEWS)/model_compare_ss.txt; \
+	  status=$$?; cat $(TOP_VIEWS)/model_compare_ss.txt; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
