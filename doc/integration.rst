@@ -132,6 +132,144 @@ the mean arrival at its port registers, with 725 ps in and 755 ps out at the
 scan ports after the revision) and the flat slack in every place are in the
 partition port budgets document.
 
+Top timing model
+================
+
+A chip can also time ``ess_top`` as a single cell, from the Liberty models
+``ess_top_ss.lib``, ``ess_top_tt.lib`` and ``ess_top_ff.lib`` that ``make
+top-handoff-views`` writes into ``build/top/views/``. Each is written from the
+routed top in a session with its corner alone, on the top's extracted wires,
+with the eight partitions as their own model of the same corner. The
+constraints are the functional set and the crossings without their driving
+cells (``ess_top.sdc`` beside the models). The model holds setup and hold at
+the payload, FEC and AHB inputs and the clock to output at their outputs, each
+against ``clk_core`` or ``clk_fabric`` at its pin, the insertion delay of both
+clocks, and the ``VDD`` and ``VSS`` pins.
+
+Every figure counts from the clock edge at the block's own clock pin and holds
+no clock uncertainty, which the chip adds for its own clocks. The setup and
+hold figures already carry the block's 5% OCV. The delay arcs (clock to output
+and insertion delay) are written without it, and the chip's cell derate applies
+to them as to any other cell. For example, the SS model gives ``fec_data[0]``
+637.7 ps at 10 fF, which becomes 669.6 ps under the 5% late derate, against
+669.1 ps in the layout.
+
+Model against layout
+--------------------
+
+``make top-model-compare`` times the routed top at SS, flat, with the
+partitions' netlists and the extracted wires of both levels, and reads every
+payload, FEC and AHB pin from a delay of 0 at its clock's edge and without
+uncertainty. It then holds the SS model to that session at every pin, at zero
+input slew and the 10 fF load of the constraints, and fails where a figure
+differs by more than 2 ps or is missing on either side. The table gives a few
+pins of each interface from its run at commit 2253328, on the routed top in
+``build/top`` (``final.odb`` with SHA-256 ``cba90040...``). Figures are in ps,
+setup over hold at the inputs and the late over the early clock to output at
+the outputs, the model's with the 5% derate applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 28
+
+   * - pin
+     - clock
+     - model
+     - layout
+   * - ``payload_valid``
+     - ``clk_core``
+     - -206.2 / 333.4
+     - -206.2 / 333.4
+   * - ``payload_data[0]``
+     - ``clk_core``
+     - -179.1 / 333.9
+     - -179.1 / 333.9
+   * - ``payload_data[127]``
+     - ``clk_core``
+     - -205.2 / 333.6
+     - -205.2 / 333.6
+   * - ``payload_ready``
+     - ``clk_core``
+     - 797.1 / 663.2
+     - 796.4 / 663.6
+   * - ``fec_ready``
+     - ``clk_core``
+     - -149.6 / 366.1
+     - -149.6 / 366.1
+   * - ``fec_valid``
+     - ``clk_core``
+     - 799.8 / 540.4
+     - 799.3 / 540.7
+   * - ``fec_data[0]``
+     - ``clk_core``
+     - 669.6 / 579.1
+     - 669.1 / 579.4
+   * - ``fec_data[127]``
+     - ``clk_core``
+     - 643.0 / 552.0
+     - 642.7 / 552.4
+   * - ``hsel``
+     - ``clk_fabric``
+     - 326.9 / -13.4
+     - 326.9 / -13.4
+   * - ``haddr[2]``
+     - ``clk_fabric``
+     - 360.7 / 26.0
+     - 360.6 / 26.0
+   * - ``hwdata[31]``
+     - ``clk_fabric``
+     - 116.0 / -5.3
+     - 116.0 / -5.3
+   * - ``hreadyout``
+     - ``clk_fabric``
+     - 265.4 / 224.0
+     - 265.7 / 224.4
+   * - ``hrdata[0]``
+     - ``clk_fabric``
+     - 269.2 / 223.8
+     - 269.2 / 224.0
+
+Over all 345 pins of the three interfaces that the block reads or drives, the
+largest difference is 0.96 ps (the early clock to output of ``fec_data[109]``),
+which comes from reading the model's tables between their load points. A
+negative setup or hold means that the data may arrive after, or change
+before, the clock edge at the pin, because the clock reaches the port
+registers well after it (the model's ``clk_core`` insertion delay is 358 to
+452 ps at SS, and that of ``clk_fabric`` 68 to 76 ps). The TT and FF models are written in the same way
+and give their own corner's delays (``fec_data[0]`` 469.8 ps at TT and
+374.3 ps at FF before derating), but no layout session checks them.
+
+What the model leaves out
+-------------------------
+
+* The shift mode. The model is written in the functional mode, with
+  ``scan_en`` and ``test_mode`` held at 0, so these two pins have no arcs. The
+  shift timing (``ess_top_shift.sdc``) and the change of ``scan_en`` between
+  shift and capture (``ess_top_scan_enable.sdc``) are not in it. The
+  ``scan_in`` and ``scan_out`` pins have arcs only at the functional clock
+  and budget, and a chip that shifts through the block times scan from its
+  netlist and parasitics.
+* The asynchronous reset paths. At ``rst_core_n`` and ``rst_fabric_n`` the
+  model holds setup arcs that the model writer forms from the crossing
+  constraints' one-period bound on the reset's assertion. They are not a
+  synchronous requirement, and the bound itself (1.111 ns from the pin without
+  clock latency, and no hold check) is not in the model, so the chip keeps it
+  with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
+  ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
+  the model (324.0 ps and 326.6 ps at SS before derating, same run).
+* Path exceptions with ``-through`` or ``-to``, which the model writer drops
+  with a warning. They are the crossings' bounds into the synchronizers and
+  from the held request and read registers, all inside the block, and the
+  reset-to-pin bound above.
+* The AHB inputs that nothing reads (``hburst``, ``hprot`` and ``htrans[0]``),
+  which have no arcs.
+* Anything inside a partition beyond its own model. The top's model takes the
+  partitions' models as given, so a figure that passes through a partition
+  (the scan pins, the insertion delay and the minimum period of ``clk_core``)
+  is only as good as those models. No path from a payload, FEC or AHB pin
+  passes through an SRAM, but any figure that does rests on the SRAM's
+  typical-only view and is an estimate.
+
 Table load
 ==========
 
@@ -235,6 +373,103 @@ from ``make top-final``.
      - no target writes an abstract or timing models of ``ess_top`` yet.
        Until one does, the block can be timed flat from the netlists and
        parasitics above.
+
+Hand-off folder
+===============
+
+``make handoff`` gathers what the chip needs of both levels into
+``build/handoff/``, with a ``SHA256SUMS`` list of every file. It builds both
+levels to their final layouts first, then the top's views and the flat timing
+run. On a build whose layouts stand already and must not be remade, ``make
+handoff HANDOFF_BUILD= TOP_ROUTED_DIR=$PWD/build/top
+PARTITION_VIEWS=$PWD/build/partition/views`` takes them as they are. The flow
+extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
+that file serves every corner. The constraint files source the sign-off
+command's SDC helper for ``at_mean_arrival``, so the chip's timer must read
+that helper too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - file
+     - use
+     - made by
+   * - ``ess_partition/ess_partition.gds``
+     - layout of the routed partition, the SRAM as an empty cell
+     - ``make partition-final``
+   * - ``ess_partition/ess_partition.lef``
+     - abstract: pins on M4 and M6 at the west edge, M6 supply stripes,
+       M1 to M6 blocked
+     - ``make partition-views``
+   * - ``ess_partition/ess_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner
+     - ``make partition-views``
+   * - ``ess_partition/ess_partition.sdc``
+     - functional constraints without driving cells, from which the models
+       are written
+     - ``make partition-views``
+   * - ``ess_partition/ess_partition.v``
+     - routed netlist
+     - ``make partition-final``
+   * - ``ess_partition/ess_partition.spef``
+     - extracted parasitics, every corner
+     - ``make partition-final``
+   * - ``ess_partition/ess_partition_func.sdc``, ``_shift.sdc``
+     - constraints of the functional and the shift mode
+     - checkout (``constraints/``)
+   * - ``ess_top/ess_top.gds``
+     - layout of the routed top, with the partition's GDS as instances
+     - ``make top-final``
+   * - ``ess_top/ess_top.lef``
+     - abstract: pins on M5 and M7 at the north and south edges, M9 supply
+       stripes, M1 to M9 blocked, checked against the routed DEF
+     - ``make top-handoff-views``
+   * - ``ess_top/ess_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner (see "Top timing model")
+     - ``make top-handoff-views``
+   * - ``ess_top/ess_top.sdc``
+     - functional constraints and crossings without driving cells, from which
+       the models are written
+     - ``make top-handoff-views``
+   * - ``ess_top/ess_top.v``
+     - routed netlist, partitions as instances
+     - ``make top-final``
+   * - ``ess_top/ess_top.spef``
+     - extracted parasitics of the top's own nets, every corner
+     - ``make top-final``
+   * - ``ess_top/ess_top_func.sdc``, ``_shift.sdc``
+     - constraints of the functional and the shift mode
+     - checkout (``constraints/``)
+   * - ``ess_top/ess_top_crossings.sdc``
+     - crossings and asynchronous resets, read after either mode
+     - checkout (``constraints/``)
+   * - ``ess_top/ess_top_scan_enable.sdc``
+     - ``scan_en`` between shift and capture, read after the functional set
+     - checkout (``constraints/``)
+   * - ``budget/ess_partition_func.sdc``, ``_shift.sdc``
+     - the frozen partition budget as the partition's input and output delays
+     - checkout (``constraints/``)
+   * - ``budget/ess_partition_ports.toml``
+     - the same budget as the sign-off's port entries, the first set with the
+       revised scan entries
+     - ``make handoff``, from ``signoff/ess_partition.toml``
+   * - ``flat/func_slow_flat.tsv``, ``func_fast_flat.tsv``,
+       ``shift_slow_flat.tsv``, ``shift_fast_flat.tsv``
+     - worst setup and hold slack of every partition port bit in each of the
+       eight places, and at the top's pins, per mode and corner
+     - ``make flat-timing``
+   * - ``flat/*_flat.clock.tsv``
+     - clock arrivals on both sides of every partition port
+     - ``make flat-timing``
+   * - ``flat/*_alone.tsv``
+     - the partition alone under its own constraints, the inside share of
+       each port's slack
+     - ``make flat-timing``
+   * - ``flat/flat_timing.tsv``, ``flat/summary.txt``
+     - all sessions in one table, and the summary by port group with the
+       revision rule's outcome
+     - ``make flat-timing``
 
 Measured figures
 ================
