@@ -167,7 +167,7 @@ view_corner_ss := slow
 view_corner_tt := typical
 view_corner_ff := fast
 $(PART_STAMPS)/model_ss.sha $(PART_STAMPS)/model_tt.sha $(PART_STAMPS)/model_ff.sha: \
-  $(PART_DIR)/final.odb $(PART_VIEWS)/$(PART).sdc flow/partition/timing_model.tcl $(FLOW_COMMON)
+  $(PART_DIR)/final.odb $(PART_DIR)/final.spef $(PART_VIEWS)/$(PART).sdc flow/partition/timing_model.tcl $(FLOW_COMMON)
 $(PART_VIEWS)/$(PART)_%.lib: $(PART_STAMPS)/model_%.sha
 	$(call part_layout,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(PART_VIEWS)/$(PART).sdc VIEW=$@,_$*)
 

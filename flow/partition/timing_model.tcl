@@ -4,10 +4,10 @@ set ::clock_tree_built 1
 read_db $results_dir/final.odb
 apply_layout_settings
 
-# The wires are extracted before the constraints are read, so that the port budgets count
-# from the clock arrivals on the real wires.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extracted wires of the final stage are read before the constraints, so that the port
+# budgets count from the clock arrivals on the real wires.
+read_spef $results_dir/final.spef
+report_parasitic_annotation
 read_constraints
 
 set corner [lindex $corners 0]
