@@ -36,6 +36,8 @@ step top-floorplan make --no-print-directory check-floorplan-top
 step top-vt make --no-print-directory check-vt-top
 step top-xcheck make --no-print-directory xcheck-top-netlist
 step top-scan-shift make --no-print-directory scan-sim-top
+step top-views make --no-print-directory top-handoff-views
+step top-model make --no-print-directory top-model-compare
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"
