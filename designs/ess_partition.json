@@ -56,7 +56,9 @@
       "+test=reset_core +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=reset_table +seed=6",
-      "+test=start +seed=7"
+      "+test=start +seed=7",
+      "+test=drain +seed=8",
+      "+test=table_words +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

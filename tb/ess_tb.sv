@@ -453,6 +453,9 @@ module ess_tb;
   longint latency_min = 0;
   longint latency_max = 0;
 
+  // Time of the edge at which the last outstanding pair left the pins
+  realtime pairs_out_time = 0.0;
+
   function automatic void accept_word(input logic [127:0] word);
     pair_t pair;
     words_taken++;
@@ -484,6 +487,8 @@ module ess_tb;
     end
     pair = expected.pop_front();
     beats_seen++;
+    if (expected.size() == 0)
+      pairs_out_time = $realtime;
     if (beat !== pair.beat)
       fail($sformatf("pair %0d (indices 0x%012h, 0x%012h): fec_data 0x%032h, expected 0x%032h",
                      pair.number, pair.first, pair.second, beat, pair.beat));
@@ -2215,6 +2220,224 @@ module ess_tb;
     traffic_check("after both resets in mid-traffic");
   endtask
 
+  // STATUS read back to back until TABLE_READY is seen
+  // TABLE_READY is the core's registered bit seen through two fabric registers, so a read can show it no
+  // earlier than one core and two fabric periods after the last pair has left the pins. The 50 ps allow
+  // for edges of the two clocks that fall together.
+  function automatic void check_ready_sample(input ahb_response_t response, input string what);
+    realtime sampled;
+    sampled = response.end_time - real'(response.waits + 1) * fabric_period;
+    if (response.rdata[0] !== 1'b1)
+      return;
+    if (expected.size() != 0)
+      fail($sformatf("%s: TABLE_READY read 1 with %0d pairs still to leave", what, expected.size()));
+    else if (sampled < pairs_out_time + core_period + 2.0 * fabric_period - 0.05)
+      fail($sformatf("%s: TABLE_READY read 1 at %0.3f ns, %0.3f ns after the last pair left the pins", what,
+                     sampled, sampled - pairs_out_time));
+  endfunction
+
+  task automatic poll_until_ready(input string what, input int limit = 1000);
+    int ids [$];
+    int id;
+    int polls;
+    bit ready;
+    ahb_response_t response;
+    polls = 0;
+    ready = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      ahb_post(STATUS, 1'b0, '0, id);
+      ids.push_back(id);
+    end
+    while (ids.size() != 0) begin
+      ahb_wait(ids.pop_front(), response);
+      polls++;
+      expect_register(response, $sformatf("%s: STATUS read", what));
+      check_ready_sample(response, what);
+      if (response.rdata[0] === 1'b1 && response.rdata[1] === 1'b0)
+        ready = 1'b1;
+      if (!ready && polls < limit) begin
+        ahb_post(STATUS, 1'b0, '0, id);
+        ids.push_back(id);
+      end
+    end
+    if (!ready)
+      fail($sformatf("%s: TABLE_READY still 0 after %0d STATUS reads", what, polls));
+  endtask
+
+  // Indices below TOTAL, TOTAL - 1 among them
+  function automatic void send_below_total(input int count);
+    for (int i = 0; i < count; i++) begin
+      if (chance(10))
+        send_index(48'(total_shadow - 49'd1));
+      else
+        send_index(48'(random64() % 64'(total_shadow)));
+    end
+  endfunction
+
+  // TOTAL against indices still in the core, and TABLE_READY at the end of a drain
+  task automatic run_drain();
+    int total_id;
+    logic [31:0] high_before;
+    ahb_response_t response;
+    read_case(279);
+    power_up();
+    load_table();
+    high_before = {15'd0, total_shadow[48:32]};
+
+    // Four indices a round give the gearbox one word and then two, so every other round ends with a
+    // single pair alone in the core. Its blocks start in the slot that the random delay gives, and a block
+    // that starts in slot 0, 1 or 2 waits in assembly for slot 3 before its result register is loaded.
+    note("STATUS read back to back through the end of a drain");
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    for (int round = 0; round < 24; round++) begin
+      set_ctrl(ENABLE);
+      core_cycles(ENABLE_STOP_CORE_CYCLES + random_below(8));
+      send_below_total(4);
+      while (payload_queue.size() != 0)
+        @(posedge clk_core);
+      set_ctrl(32'h0);
+      poll_until_ready($sformatf("drain %0d", round));
+    end
+    expect_bad(1'b0, "indices below TOTAL");
+
+    note("TOTAL_HI write refused while the core holds indices, ENABLE already 0");
+    ready_mode = READY_NEVER;
+    set_ctrl(ENABLE);
+    send_below_total(8 * 24);
+    core_cycles(300);
+    set_ctrl(32'h0);
+    fabric_cycles(GUARD_CYCLES + 8);
+    reg_write(TOTAL_LO, 32'h0);
+    ahb_access(TOTAL_HI, 1'b1, 32'h0, response);
+    if (expected.size() == 0)
+      fail("no pair left in the core for the TOTAL_HI write");
+    expect_error(response, "TOTAL_HI write of 0 with pairs waiting in the core");
+    reg_expect(TOTAL_HI, high_before, "TOTAL_HI after a refused write");
+    reg_expect(TOTAL_LO, 32'h0, "TOTAL_LO holding register after a refused TOTAL_HI write");
+
+    // fec_ready high one cycle in seven keeps the drain going for several hundred cycles
+    note("TOTAL_HI write refused in a drain under way");
+    ready_mode = READY_PERIODIC;
+    ready_period = 7;
+    fabric_cycles(20);
+    ahb_access(TOTAL_HI, 1'b1, 32'h0, response);
+    if (expected.size() == 0)
+      fail("the drain ended before the TOTAL_HI write");
+    expect_error(response, "TOTAL_HI write of 0 in a drain");
+    ready_mode = READY_ALWAYS;
+    poll_until_ready("drain after refused TOTAL_HI writes");
+    expect_bad(1'b0, "indices below TOTAL after refused TOTAL_HI writes");
+
+    // A TOTAL of 0 from the holding registers would flag every index, and one above TOTAL would miss
+    // the index at TOTAL, so both holding values differ from the committed TOTAL here.
+    note("fabric reset in mid-drain, with holding registers that differ from TOTAL");
+    reg_write(TOTAL_LO, 32'hFFFF_FFFF);
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    set_ctrl(ENABLE);
+    send_below_total(8 * 32);
+    core_cycles(150 + random_below(100));
+    set_ctrl(32'h0);
+    fabric_cycles(GUARD_CYCLES + 2);
+    ahb_post(TOTAL_HI, 1'b1, 32'h0, total_id);
+    fabric_cycles(random_below(3));
+    if (expected.size() == 0)
+      fail("the drain ended before the fabric reset");
+    note($sformatf("fabric reset with %0d pairs still to leave", expected.size()));
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    ahb_wait(total_id, response);
+    if (!response.aborted)
+      expect_error(response, "TOTAL_HI write of 0 just before a fabric reset in mid-drain");
+    fabric_cycles(2);
+    ready_mode = READY_ALWAYS;
+    poll_until_ready("drain across a fabric reset");
+    expect_bad(1'b0, "indices below TOTAL drained across a fabric reset");
+    reg_expect(TOTAL_HI, high_before, "TOTAL_HI after the fabric reset");
+    reg_expect(TOTAL_LO, 32'hFFFF_FFFF, "TOTAL_LO holding register after the fabric reset");
+
+    note("TOTAL kept: TOTAL - 1 then TOTAL after the fabric reset");
+    set_ctrl(ENABLE);
+    for (int i = 0; i < 8 * 4; i++)
+      send_index(48'(total_shadow - 49'd1 - 49'(i % 2)));
+    drain("TOTAL - 1 after the fabric reset");
+    expect_bad(1'b0, "TOTAL - 1 after the fabric reset");
+    for (int i = 0; i < 8; i++)
+      send_index(48'(total_shadow - 49'd1 + 49'(i == 5)));
+    drain("TOTAL after the fabric reset");
+    expect_bad(1'b1, "index TOTAL after the fabric reset");
+    clear_bad("after the index TOTAL");
+    set_ctrl(32'h0);
+    wait_table_ready("end of the drain run");
+  endtask
+
+  // Root words outside the model's range: an exponent of 38 or more keeps index bit 37 below it (above 47
+  // the window is 0 and the whole index is kept), and a small exponent with small thresholds gives
+  // differences that need all 17 bits. Each index is chosen so that its block depends on that bit.
+  task automatic corner_traffic(input logic [5:0] exponent, input logic [15:0] first, input logic [15:0] second,
+                                input logic [15:0] third, input int count);
+    logic [63:0] word;
+    logic [47:0] index;
+    logic [16:0] window;
+    ahb_response_t response;
+    int found;
+    int tries;
+    word = {10'd0, exponent, third, second, first};
+    note($sformatf("root word 0x%016h", word));
+    table_write(10'h000, word, response);
+    expect_table_okay(response, "root word write");
+    check_table_word(random_below(8), 10'h000, word, "root word read-back");
+
+    found = 0;
+    tries = 0;
+    while (found < count && tries < 100 * count) begin
+      tries++;
+      index = 48'(random64());
+      if (exponent >= 6'd38) begin
+        index[37] = 1'b0;
+        if (shape(index) === shape(index | 48'h20_0000_0000))
+          continue;
+      end else begin
+        window = 17'(index >> exponent);
+        if ({1'b0, window} < {1'b0, third} + 18'h1_0000)
+          continue;
+        if (shape(index) === shape(index - (48'd1 << (exponent + 6'd16))))
+          continue;
+      end
+      send_index(index);
+      found++;
+    end
+    if (found < count)
+      fail($sformatf("only %0d of %0d indices found for root word 0x%016h", found, count, word));
+
+    set_ctrl(ENABLE);
+    drain($sformatf("root word 0x%016h", word));
+    set_ctrl(32'h0);
+    wait_table_ready("after the root word traffic");
+  endtask
+
+  task automatic run_table_words();
+    ahb_response_t response;
+    read_case(280);
+    power_up();
+    load_table();
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+
+    corner_traffic(6'd40, 16'h0040, 16'h0080, 16'h00C0, 8 * 24);
+    corner_traffic(6'd52, 16'h0001, 16'h0002, 16'h0003, 8 * 24);
+    corner_traffic(6'd24, 16'h1000, 16'h2000, 16'h3000, 8 * 24);
+
+    note("root word restored");
+    table_write(10'h000, table_file[0], response);
+    expect_table_okay(response, "restoring the root word");
+    for (int partition = 0; partition < 8; partition++)
+      check_table_word(partition, 10'h000, table_file[0], "restored root word");
+    set_ctrl(ENABLE);
+    send_random(8 * 8, 1'b1);
+    drain("traffic with the restored root word");
+  endtask
+
   initial begin : main
     logic [255:0] example;
     wait (settings_ready);
@@ -2232,6 +2455,8 @@ module ess_tb;
       "reset_fabric": run_reset_fabric();
       "reset_table": run_reset_table();
       "start": run_start();
+      "drain": run_drain();
+      "table_words": run_table_words();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
