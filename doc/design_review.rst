@@ -6,7 +6,7 @@ The plan was reviewed before design work began by working concrete cases
 through it. Every finding below has its fix in the plan and the interface
 specification, and the last column names the run that now covers it. R13 to
 R16 come from a second review of the specification's reset and table-access
-rules. A run marked "planned" does not exist yet, and the entry says what is
+rules, and R17 from writing the testbench's cases on TOTAL. A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -214,3 +214,23 @@ c99b02a.
        ends OKAY within its wait-state bound and takes effect, and a table
        read there ends with ERROR (guard). Run reset_table covers the first
        cycle after ``rst_core_n`` rises.
+   * - R17
+     - TOTAL changed while indices were still compared. With ENABLE just
+       cleared and pairs still in the gearbox and the dispatcher, a TOTAL_HI
+       write that lowered TOTAL flagged indices that were in range when they
+       were sent, and one that raised it let an index at the old TOTAL pass
+       unflagged. A fabric reset in the drain that cleared or reloaded TOTAL
+       would do the same.
+     - serious
+     - A TOTAL_HI write is a table access, accepted only with TABLE_READY,
+       so it waits until the dispatcher and the rest of the core are empty.
+       TOTAL is held in the core and kept through a fabric reset, and the
+       holding registers reach it only through an accepted TOTAL_HI write.
+     - testbench run drain (commit a57b6f4, on the RTL only so far): a
+       TOTAL_HI write of 0 after ENABLE falls ends with ERROR, both with
+       pairs held in the core by ``fec_ready`` and in a drain under way, and
+       leaves TOTAL_HI and BAD_INDEX as they were. A fabric reset in
+       mid-drain, just after a refused TOTAL_HI write and with TOTAL_LO
+       holding another value, leaves BAD_INDEX clear for every index below
+       the old TOTAL, and afterwards TOTAL − 1 passes and TOTAL sets
+       BAD_INDEX.
