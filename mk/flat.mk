@@ -12,7 +12,7 @@ flat_sessions := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach 
 flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
   $(wildcard constraints/*.sdc) scripts/flat_timing.tcl scripts/port_arrivals.tcl flow/common/checks.tcl
 
-.PHONY: flat-timing port-skew
+.PHONY: flat-timing port-skew scan-enable-timing
 
 # Sessions rerun when the content or the choice of their inputs changes, as the layout
 # stages do.
@@ -48,3 +48,16 @@ port_skew_sessions := $(FLAT_DIR)/func_slow_flat $(FLAT_DIR)/func_fast_flat
 port-skew: $(port_skew_sessions:%=%.tsv) scripts/check_port_skew.py
 	python3 scripts/check_port_skew.py --out $(FLAT_DIR)/port_skew.txt \
 	  $(if $(PORT_SKEW_ALLOWANCE),--allowance-ps $(PORT_SKEW_ALLOWANCE)) $(port_skew_sessions:%=%.clock.tsv)
+
+# scan_en from the top's pin to every scan enable of both levels, flat at SS, under the scan
+# protocol's two cycles, which neither sign-off mode times
+$(FLAT_DIR)/scan_enable_slow.tsv: $(FLAT_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_MODE=func FLAT_CORNER=slow FLAT_CONTEXT=flat \
+	  FLAT_EXTRA_SDC=constraints/ess_top_scan_enable.sdc \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TSV=$@ \
+	  $(layout_run) scripts/flat_timing.tcl > $(FLAT_DIR)/scan_enable_slow.log 2>&1 || (rm -f $@; tail -5 $(FLAT_DIR)/scan_enable_slow.log; exit 1)
+
+scan-enable-timing: $(FLAT_DIR)/scan_enable_slow.tsv scripts/check_scan_enable.py
+	python3 scripts/check_scan_enable.py $<

@@ -60,6 +60,11 @@ if {$context eq "alone"} {
     read_spef -path $partition [input PARTITION_SPEF]
   }
   set sdc_files [list constraints/ess_top_$mode.sdc constraints/ess_top_crossings.sdc]
+
+  # scan_en between shift and capture, which neither mode times, on request
+  if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    lappend sdc_files {*}$::env(FLAT_EXTRA_SDC)
+  }
 }
 report_parasitic_annotation
 
@@ -100,6 +105,9 @@ if {$context eq "alone"} {
     }
   }
   set top_ports {payload_* fec_* hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*}
+  if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+    lappend top_ports scan_en
+  }
   foreach port [get_ports $top_ports] {
     puts $tsv [join [list $mode $corner top [get_full_name $port] [get_property $port direction] \
       [slack $port max] [slack $port min]] \t]
@@ -112,6 +120,9 @@ if {$context ne "alone" && [info exists ::env(FLAT_CLOCK_TSV)]} {
   source scripts/port_arrivals.tcl
 }
 
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  report_checks -from [get_ports scan_en] -path_delay max -digits 1
+}
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 puts "flat timing: $::env(FLAT_TSV)"

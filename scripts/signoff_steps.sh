@@ -30,6 +30,7 @@ step top level ess_top
 step flat-timing make --no-print-directory flat-timing
 step port-skew make --no-print-directory port-skew
 step clock-slew make --no-print-directory clock-slew
+step scan-enable make --no-print-directory scan-enable-timing
 step ir-share make --no-print-directory ir-share
 step checks make --no-print-directory checks
 step top-floorplan make --no-print-directory check-floorplan-top
