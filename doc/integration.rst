@@ -37,6 +37,53 @@ frequency relation between them, and every crossing inside is synchronized.
 The framer and the FEC encoder must be clocked by the same ``clk_core`` as the
 block, and the AHB master by the same ``clk_fabric``.
 
+Both clocks enter on the north edge, and the block builds its own trees. In the
+routed top at SS the mean arrival at the registers is 440.0 ps for
+``clk_core`` (431.6 to 443.8 ps) and 99.2 ps for ``clk_fabric`` (97.1 to
+101.1 ps). The partitions' clock pins are driven 218.6 to 226.0 ps ahead of the
+``clk_core`` mean, which is the partitions' own insertion delay, so that their
+port registers are clocked with the spine's. These figures come from the clock
+report of ``make top-final`` on the layout of commit 0511821.
+
+The constraints of both levels limit the slew on clock paths to 60 ps at every
+corner and in both modes (``set_max_transition -clock_path``), and both trees
+are built to 48 ps. The limit and its derivation are in the plan's section on
+clock slew. ``make clock-slew`` reads the slew at every pin of both trees on
+the final layouts, and ``make signoff`` fails on any pin over the limit. The
+worst pins on the layout of commit 0511821 (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tree
+     - SS
+     - TT
+     - FF
+   * - ``ess_partition``, ``clk_core``, alone under its own constraints
+     - 48.6
+     - 36.3
+     - 34.2
+   * - ``ess_top``, ``clk_core``
+     - 44.9
+     - 41.3
+     - 40.1
+   * - ``ess_top``, ``clk_fabric``
+     - 43.3
+     - 31.8
+     - 26.3
+   * - ``clk_core`` pins of the eight partitions in the top
+     - 17.5
+     - 12.9
+     - 11.1
+
+The partition's timing models hold their clock insertion delay and every arc as
+tables over the input slew at ``clk_core`` from 5 to 320 ps. The top drives
+that pin with 17.5 ps at SS, so the top reads the models near their
+sharp-edge end, where the insertion delays under "Partition timing" apply. The
+chip's own clock drivers are taken as a ``BUFx4`` cell at each clock pin, as in
+the constraints.
+
 Resets
 ======
 
@@ -97,18 +144,19 @@ Note that the outside delays count from the mean clock arrival at the block's
 own registers, not from the clock pin. The port registers sit on the main
 clock tree at that mean, so the chip's clock must reach the block's clock pins
 earlier than the framer's, the FEC encoder's and the AHB master's registers by
-the block's insertion delay. In the routed top that mean arrival is 422.5 ps
-for ``clk_core`` and 102.3 ps for ``clk_fabric`` at SS, and the port
-registers sit within 6 ps of it (runs/top-route.rst, final database).
+the block's insertion delay. In the routed top that mean arrival is 440.0 ps
+for ``clk_core`` and 99.2 ps for ``clk_fabric`` at SS, and the port registers
+sit within 6.5 ps of it (``make top-final``, layout of commit 0511821).
 
 Partition timing
 ================
 
-A chip that places ``ess_partition`` itself needs its timing models. The
-figures below come from the partition's timing models (``make
-partition-views``) of the database signed off at commit 6c7b1bc, at a sharp
-clock edge and without load. Every path involving the SRAM rests on its
-typical-only view, so its figures are estimates.
+A chip that places ``ess_partition`` itself needs its timing models. Each is
+written in a session with its corner alone, on the extracted wires of the
+routed partition, from the functional constraints without their driving cells.
+The figures below come from the models of the layout of commit 0511821 (``make
+partition-views``), at a sharp clock edge (5 ps). Every path involving the SRAM
+rests on its typical-only view, so its figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +166,21 @@ typical-only view, so its figures are estimates.
      - SS
      - TT
      - FF
-   * - clock insertion delay, ``clk_core`` pin to the registers
-     - 215 ps
-     - 159 ps
-     - 125 ps
-   * - ``credit_return``, clock to output
-     - 224 ps
-     - 162 ps
-     - 126.5 ps
+   * - clock insertion delay, latest register
+     - 219.8 ps
+     - 163.4 ps
+     - 132.5 ps
+   * - clock insertion delay, earliest register
+     - 190.0 ps
+     - 139.8 ps
+     - 111.6 ps
+
+Models written before commit 0511821 left the extracted wires out, because the
+extraction never reached the timer. At SS that made ``credit_return``'s clock
+to output 289 ps where its wires give 338 ps, and the hold at
+``dispatch_index`` 85 ps where they give 130 ps. Tops built on those models
+were still met at every port in every place by flat timing, which reads the
+wires of both levels.
 
 The partition's port budget (722 ps outside and 389 ps inside, counted from
 the mean arrival at its port registers, with 725 ps in and 755 ps out at the
@@ -151,8 +206,8 @@ no clock uncertainty, which the chip adds for its own clocks. The setup and
 hold figures already carry the block's 5% OCV. The delay arcs (clock to output
 and insertion delay) are written without it, and the chip's cell derate applies
 to them as to any other cell. For example, the SS model gives ``fec_data[0]``
-637.7 ps at 10 fF, which becomes 669.6 ps under the 5% late derate, against
-669.1 ps in the layout.
+606.3 ps at 10 fF, which becomes 636.6 ps under the 5% late derate, against
+636.1 ps in the layout (layout of commit 0511821).
 
 Model against layout
 --------------------
@@ -163,10 +218,9 @@ payload, FEC and AHB pin from a delay of 0 at its clock's edge and without
 uncertainty. It then holds the SS model to that session at every pin, at zero
 input slew and the 10 fF load of the constraints, and fails where a figure
 differs by more than 2 ps or is missing on either side. The table gives a few
-pins of each interface from its run at commit 2253328, on the routed top in
-``build/top`` (``final.odb`` with SHA-256 ``cba90040...``). Figures are in ps,
-setup over hold at the inputs and the late over the early clock to output at
-the outputs, the model's with the 5% derate applied.
+pins of each interface from its run in ``make signoff`` on the layout of commit
+0511821. Figures are in ps, setup over hold at the inputs and the late over the
+early clock to output at the outputs, the model's with the 5% derate applied.
 
 .. list-table::
    :header-rows: 1
@@ -178,66 +232,66 @@ the outputs, the model's with the 5% derate applied.
      - layout
    * - ``payload_valid``
      - ``clk_core``
-     - -206.2 / 333.4
-     - -206.2 / 333.4
+     - -219.2 / 341.7
+     - -219.2 / 341.7
    * - ``payload_data[0]``
      - ``clk_core``
-     - -179.1 / 333.9
-     - -179.1 / 333.9
+     - -188.4 / 339.8
+     - -188.4 / 339.8
    * - ``payload_data[127]``
      - ``clk_core``
-     - -205.2 / 333.6
-     - -205.2 / 333.6
+     - -224.7 / 344.0
+     - -224.7 / 344.0
    * - ``payload_ready``
      - ``clk_core``
-     - 797.1 / 663.2
-     - 796.4 / 663.6
+     - 792.5 / 650.2
+     - 792.1 / 650.6
    * - ``fec_ready``
      - ``clk_core``
-     - -149.6 / 366.1
-     - -149.6 / 366.1
+     - -155.3 / 334.7
+     - -155.3 / 334.7
    * - ``fec_valid``
      - ``clk_core``
-     - 799.8 / 540.4
-     - 799.3 / 540.7
+     - 759.5 / 558.8
+     - 759.1 / 559.2
    * - ``fec_data[0]``
      - ``clk_core``
-     - 669.6 / 579.1
-     - 669.1 / 579.4
+     - 636.6 / 544.8
+     - 636.1 / 545.1
    * - ``fec_data[127]``
      - ``clk_core``
-     - 643.0 / 552.0
-     - 642.7 / 552.4
+     - 615.3 / 528.6
+     - 614.8 / 528.9
    * - ``hsel``
      - ``clk_fabric``
-     - 326.9 / -13.4
-     - 326.9 / -13.4
+     - 374.0 / 9.9
+     - 374.0 / 9.9
    * - ``haddr[2]``
      - ``clk_fabric``
-     - 360.7 / 26.0
-     - 360.6 / 26.0
+     - 421.5 / 28.7
+     - 421.5 / 28.7
    * - ``hwdata[31]``
      - ``clk_fabric``
-     - 116.0 / -5.3
-     - 116.0 / -5.3
+     - 85.5 / 18.0
+     - 85.5 / 18.0
    * - ``hreadyout``
      - ``clk_fabric``
-     - 265.4 / 224.0
-     - 265.7 / 224.4
+     - 289.6 / 244.9
+     - 289.8 / 245.3
    * - ``hrdata[0]``
      - ``clk_fabric``
-     - 269.2 / 223.8
-     - 269.2 / 224.0
+     - 304.1 / 256.1
+     - 304.0 / 256.3
 
 Over all 345 pins of the three interfaces that the block reads or drives, the
-largest difference is 0.96 ps (the early clock to output of ``fec_data[109]``),
+largest difference is 0.79 ps (the early clock to output of ``fec_data[100]``),
 which comes from reading the model's tables between their load points. A
-negative setup or hold means that the data may arrive after, or change
-before, the clock edge at the pin, because the clock reaches the port
-registers well after it (the model's ``clk_core`` insertion delay is 358 to
-452 ps at SS, and that of ``clk_fabric`` 68 to 76 ps). The TT and FF models are written in the same way
-and give their own corner's delays (``fec_data[0]`` 469.8 ps at TT and
-374.3 ps at FF before derating), but no layout session checks them.
+negative setup or hold means that the data may arrive after, or change before,
+the clock edge at the pin, because the clock reaches the port registers well
+after it (the model's ``clk_core`` insertion delay is 393 to 495 ps at SS, and
+that of ``clk_fabric`` 77 to 90 ps). The TT and FF models are written in the
+same way and give their own corner's delays, but no layout session checks
+them.
 
 What the model leaves out
 -------------------------
@@ -256,7 +310,8 @@ What the model leaves out
   clock latency, and no hold check) is not in the model, so the chip keeps it
   with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
   ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
-  the model (324.0 ps and 326.6 ps at SS before derating, same run).
+  the model (up to 324.4 ps and 293.2 ps at SS before derating, layout of
+  commit 0511821).
 * Path exceptions with ``-through`` or ``-to``, which the model writer drops
   with a warning. They are the crossings' bounds into the synchronizers and
   from the held request and read registers, all inside the block, and the
@@ -322,57 +377,69 @@ Scan
 
 Chains shift at 100 MHz with both clocks at 10 ns, and the longest chain holds
 at most 1,500 flops. The synchronizers are not on the chains. With
-``test_mode`` 1 the reset pins act directly on the registers.
+``test_mode`` 1 the reset pins act directly on the registers. The chains are
+stitched in the layout, by location after placement and again by clock-tree
+leaf after the tree, and their order is in each level's chain list
+(``8_cts.chains.txt`` beside the routed database). The lengths on the layout of
+commit 0511821:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - scan bits
+     - chain
+     - flops
+   * - 4\ *p* to 4\ *p* + 3
+     - the four chains of partition *p*, ``clk_core``
+     - 1,416, 1,416, 1,416 and 1,417
+   * - 32, 33 and 34
+     - the top's ``clk_core`` chains
+     - 1,437, 1,438 and 1,438
+   * - 35
+     - the top's ``clk_fabric`` chain
+     - 248
+
+``make scan-sim-top`` shifts a pattern through all 36 chains of the routed
+netlists of both levels and checks every flop on the way.
+
+Scan enable between shift and capture
+-------------------------------------
+
+Both sign-off modes hold ``scan_en`` constant, at 1 in the shift mode and at 0
+in the functional mode, so neither times its change. The change is timed by
+``ess_top_scan_enable.sdc``, which the top's layout reads after the functional
+set and which comes with the hand-off. ``scan_en`` runs from the south edge
+across the whole die into the partitions' own enable trees, and it takes two
+cycles for that. The tester must keep to this protocol:
+
+* ``scan_en`` changes no sooner than one cycle of each clock after the last
+  active edge of the phase that it ends (the last shift edge, or the capture
+  edge).
+* It then stays stable for at least two cycles of each clock before the first
+  active edge of the next phase, 2,222 ps for ``clk_core`` and 4,444 ps for
+  ``clk_fabric`` at the functional periods.
+
+The constraint file states this as a two-cycle multicycle from an edge at the
+block's registers, with no hold check, since the one-cycle wait after the last
+edge stands for it. Inside a partition the enable tree is built to one
+``clk_core`` cycle from the partition's ``scan_en`` pin. The partitions'
+models hold ``scan_en`` at 0, so the top's layout times the enable only to the
+partitions' pins, and flat timing, which runs the two sign-off modes, does not
+time it across the levels.
 
 Views
 =====
 
-The hand-off files are built by the Makefile from a clean checkout. The
-partition's come from ``make partition-views``, which lists them, and the top's
-from ``make top-final``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 50 28
-
-   * - view
-     - files
-     - contents
-   * - GDS
-     - ``build/top/final.gds``
-     - the routed top, with the partition's GDS
-       (``build/partition/final.gds``) placed as instances. The SRAM has no
-       layout in the kit and stays an empty cell.
-   * - DEF
-     - ``build/top/final.def``, ``build/partition/final.def``
-     - the routed layout of each level
-   * - netlist
-     - ``build/top/final.v``, ``build/partition/final.v``
-     - the routed Verilog netlist of each level, partitions and SRAMs as
-       instances
-   * - SPEF
-     - ``build/top/final.spef``, ``build/partition/final.spef``
-     - extracted parasitics of each level. ASAP7 has one set of extraction
-       rules, so one file serves every corner.
-   * - SDC
-     - ``constraints/ess_top_func.sdc`` and ``constraints/ess_top_shift.sdc``,
-       each read with ``constraints/ess_top_crossings.sdc``
-     - constraints of the functional and the shift mode
-   * - partition abstract
-     - ``build/partition/views/ess_partition.lef``
-     - pins and blockages of ``ess_partition``, M1 to M6
-   * - partition timing models
-     - ``build/partition/views/ess_partition_ss.lib``, ``_tt.lib`` and
-       ``_ff.lib``
-     - one per corner, each from a session with that corner alone
-   * - partition SDC
-     - ``build/partition/views/ess_partition.sdc``
-     - the partition's functional constraints without their driving cells
-   * - top abstract and timing model
-     - not built yet
-     - no target writes an abstract or timing models of ``ess_top`` yet.
-       Until one does, the block can be timed flat from the netlists and
-       parasitics above.
+Every view is built by the Makefile from a clean checkout, and ``make handoff``
+gathers them with the constraints, the budget set and the flat timing tables
+(next section). The partition's views come from ``make partition-views`` and the
+top's from ``make top-final`` and ``make top-handoff-views``. The GDS of the top
+holds the partition's GDS as instances. The SRAM has no layout in the kit and
+stays an empty cell in both. ASAP7 has one set of extraction rules, so each
+level's one SPEF serves every corner. The timing models of both levels are
+written one corner a session, from the functional constraints without their
+driving cells.
 
 Hand-off folder
 ===============
@@ -474,8 +541,9 @@ that helper too.
 Measured figures
 ================
 
-Each figure names the run it comes from. Power and IR drop involve the SRAM's
-typical-only view and are estimates.
+Each figure names the run it comes from. The layout is that of commit 0511821,
+signed off with ``signoff run --record`` (runs/signoff.csv). Power and IR drop
+involve the SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -484,31 +552,72 @@ typical-only view and are estimates.
    * - figure
      - value
      - source
+   * - setup and hold slack of a partition, worst of SS, TT and FF
+     - +180.8 ps and +8.3 ps
+     - partition sign-off
+   * - setup and hold slack of the top with the partitions as models
+     - +176.0 ps and +4.9 ps
+     - top sign-off
+   * - flat slack at the partitions' ports, all eight places
+     - setup at least +202 ps (``scan_in``), hold at least +11 ps (``result``)
+     - ``make flat-timing``
    * - power of one partition, sustained workload, TT
-     - 43.1 mW, of which the SRAMs 40.5 mW and leakage 1.1 mW
-     - partition sign-off at commit 6c7b1bc
+     - 43.2 mW
+     - partition sign-off
    * - power of the block, sustained workload, TT
-     - 353.6 mW, the eight partitions included (estimate: the SRAMs' view
-       is typical only)
-     - the top's third whole sign-off, runs/ess_top-signoff.txt
-   * - static IR drop inside a partition (limit 1.5%)
-     - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD
-     - partition sign-off at commit 6c7b1bc
-   * - static IR drop on the top grid (limit 1.5%)
-     - 0.99% (6.9 mV) at the partitions' supply entries in the top's third
-       sign-off; 2.38% (VDD) and 2.64% (VSS) in its first, before the grid
-       change of commit 49e7122.
-     - runs/ess_top-signoff.txt, runs/top-route.rst
+     - 354.3 mW, the eight partitions included
+     - top sign-off
+   * - static IR drop inside a partition (share 1.5%)
+     - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD, at SRAM bank 0
+     - partition sign-off, ``make ir-share``
+   * - static IR drop on the top grid (share 1.5%)
+     - 0.99% (6.9 mV) on each rail, at the supply entries of partitions 0
+       and 1
+     - top sign-off, ``make ir-share``
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
-       ``fec_valid``, slow corner
-     - not yet measured
-     - runs/top-route.rst gives no figure
+       ``fec_valid``, SS
+     - up to 324.4 ps and 293.2 ps before derating
+     - top SS model (``make top-handoff-views``)
    * - longest scan chain
-     - 1,438 flops (top ``clk_core`` chains 1,437, 1,438 and 1,438,
-       ``clk_fabric`` chain 248, partition chains 1,416 to 1,417)
-     - ``make check-floorplan-top`` on the top placed at commit 6c7b1bc,
-       ``make scan-sim`` at commit cbc0da5
+     - 1,438 flops
+     - chain lists of both flows
+   * - cells
+     - 21,323 in a partition and 17,217 in the top, 187,801 over both
+       levels as routed (168,311 at synthesis)
+     - final reports of ``make partition-final`` and ``make top-final``,
+       sign-off's ``all_levels_cells``
 
-The partition's power was measured with the activity of one partition in the
-sustained workload, without cell delays, so glitch power is left out. The two
-IR limits add up to the 3% per rail that the block may drop.
+The power was measured with the activity of the sustained workload, without
+cell delays, so glitch power is left out. Each partition counts with the power
+of its own run. The two IR shares add up to the 3% per rail that the block may
+drop, and the two levels use 1.59% of it.
+
+Budget set
+==========
+
+The partition's ports are budgeted as one set for all eight places, from the
+mean arrival at the port registers: 722 ps outside and 389 ps inside at the
+functional period, and 3,000 ps outside in the shift mode. Flat timing of the
+first routed levels revised the set once, at the scan ports only (725 ps in and
+755 ps out in the functional mode, 3,170 ps and 3,200 ps in shift), because
+those run straight from the top's scan pins. The partition port budgets
+document gives the rule, the flat slacks and the revision. The set is frozen,
+and ``make handoff`` copies it as the partition's constraints and as the
+sign-off's port entries.
+
+Open and weak points
+====================
+
+* On the layout of commit 0511821 the spine keeps 23 ps of the revised
+  ``scan_in`` budget in the functional mode, under the 30 ps that the revision
+  rule aims at, and 45 ps at ``scan_out``. Every such path still meets with
+  more than 200 ps of setup slack flat, and the set was not revised a second
+  time.
+* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+843.8 ps
+  at SS under the two-cycle protocol), not by the sign-off command, whose two
+  modes hold it constant.
+* The top's timing model leaves out the shift mode and the asynchronous reset
+  bounds (see "What the model leaves out"). Only the SS model is compared with
+  the layout.
+* Figures through the SRAMs, the power and the IR drop rest on the SRAM's
+  typical-only view and are estimates.
