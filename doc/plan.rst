@@ -331,8 +331,9 @@ reset port registers directly and everything else through the root clock gate.
 Each lane has its own gate below the root, enabled while it has a busy context
 or is starting one. We planned an insertion delay of about 220 ps at the slow
 corner for the root gate and the partition's tree. The routed partition's
-timing models give 215 ps at SS, 159 ps at TT and 125 ps at FF (commit 6c7b1bc,
-``make partition-views``).
+timing models give 219.8 ps at SS, 163.4 ps at TT and 132.5 ps at FF to the
+latest register at a sharp edge (layout of commit 0511821, ``make
+partition-views``).
 
 That delay sits between the top's registers and the partition's port registers.
 If the top tree were balanced only to the partition clock pins, the short
@@ -355,9 +356,9 @@ slack at SS in the flat run (``fec_*`` 151 ps, ``payload_*`` 181 ps and AHB
 493 ps, in the partition port budgets, commit 52c766e). Sign-off also holds the
 registers on port paths within a few per cent of the period of the mean
 arrival, so an early branch would have gained nothing and put that check at
-risk. In the routed top these registers sit within 6 ps of their clock's mean
-arrival, and the partitions' clock pins are driven 207 to 213 ps ahead of the
-``clk_core`` mean (runs/top-route.rst, final database).
+risk. In the routed top these registers sit within 6.5 ps of their clock's mean
+arrival, and the partitions' clock pins are driven 218.6 to 226.0 ps ahead of
+the ``clk_core`` mean (``make top-final``, layout of commit 0511821).
 
 Clock slew
 ----------
@@ -644,14 +645,17 @@ of them flops, about 25% under the plan, with ``LANES`` = 8 kept and nothing
 padded or cut. The top synthesizes to about 12,150 cells with the partitions
 as black boxes (12,146 before the dispatcher change of commit 28a3dfc and
 11,954 after it, both counting each partition as one cell). So the
-design has about 168,000 cells and 64 SRAMs at synthesis. After placement and
-repair a partition holds 21,267 cells, 170,136 in the eight, and the routed
-top 19,730 (runs/top-route.rst), so the design has about 190,000 cells and 64
-SRAMs as placed, against the 222,000 planned. The floorplan is derived from these
-figures, and the outline of each level is fixed at RTL freeze (see below).
+design has about 168,000 cells and 64 SRAMs at synthesis. After placement, the
+trees and repair a partition holds 21,323 cells, 170,584 in the eight, and the
+routed top 17,217, so the design has 187,801 cells and 64 SRAMs as placed and
+routed, against the 222,000 planned (layout of commit 0511821). The difference
+is the plan's estimate of the partition, since ``LANES`` already stands at the
+top of its range. The floorplan is derived from these figures, and the outline
+of each level is fixed at RTL freeze (see below).
 
 At most 28% of the cells may be SLVT, and LVT is the base library. The routed
-partition has 27 SLVT cells of 21,267 (0.1%).
+partition has 56 SLVT cells of 21,323 (0.3%) and the routed top 254 of 17,217
+(1.5%), on the layout of commit 0511821.
 
 Power
 -----
@@ -710,7 +714,11 @@ sign-off at commit 6c7b1bc under the first budget set, whose record is
 runs/ess_partition-signoff.txt as of commit 43a10ee. After the budget
 revision the partition was built and signed off again at commit 59c6fc5, with
 +175.6 ps of setup and +6.6 ps of hold slack and 43.1 mW
-(runs/ess_partition-signoff.txt as of commit e22736e).
+(runs/ess_partition-signoff.txt as of commit e22736e). Both levels were built
+again on the layout of commit 0511821, with the partition's clock tree built to
+the clock-path limit and its timing models on extracted wires, and signed off
+with ``--record`` (runs/signoff.csv as of commit 599d698). Rows that name that
+layout give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -730,36 +738,36 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - the same synthesis, its register report
    * - cells per partition, placed and routed
      - none
-     - 21,267
-     - runs/partition-route.rst, commit b399dc8
+     - 21,323
+     - ``make partition-final``, layout of commit 0511821
    * - cells at the top, synthesis
      - about 14,000
      - about 12,150 (11,954 at commit 28a3dfc)
      - synthesis reports of the top, partitions as black boxes
    * - cells at the top, placed and routed
      - none
-     - 19,730
-     - runs/top-route.rst, final database
+     - 17,217
+     - ``make top-final``, layout of commit 0511821
    * - partition utilization
      - 53%
      - 54.4% (53.0% at the floorplan)
      - runs/partition-route.rst
    * - partition setup WNS at SS
      - 0 ps or more
-     - +176.5 ps
-     - sign-off at 6c7b1bc
-   * - partition hold WNS at SS, TT and FF
+     - +180.8 ps
+     - sign-off of the layout of commit 0511821
+   * - partition hold WNS, worst of SS, TT and FF
      - 0 ps or more
-     - +28.3, +15.7 and +8.0 ps
-     - the same sign-off (runs/partition-route.rst)
+     - +8.3 ps
+     - the same sign-off
    * - top setup WNS at SS
      - 0 ps or more
-     - +143.6 ps by sign-off's extraction (+146.5 ps in the flow). Flat: at least 176 ps at the partition ports and 151 ps at the top's pins
-     - runs/ess_top-signoff.txt, third whole sign-off (SIGNOFF PASS), commit 34e9c86. Flat run in the partition port budgets, commit 52c766e
+     - +176.0 ps by sign-off's extraction (+187.8 ps in the flow). Flat: at least 202 ps at the partition ports and 171 ps at the top's pins
+     - sign-off of the layout of commit 0511821 (SIGNOFF PASS), and ``make flat-timing`` on it
    * - top hold WNS at SS and FF
      - 0 ps or more
-     - +10.9 ps. Flat: 0.8 ps at ``scan_in`` of ``u_partition_0``
-     - runs/ess_top-signoff.txt, third whole sign-off. Flat run as above
+     - +4.9 ps. Flat: 11 ps at the partition ports, 4 ps at the payload pins
+     - the same sign-off and flat run
    * - partition scan chains
      - 1,500 flops at most
      - 1,416, 1,416, 1,416 and 1,417
@@ -770,17 +778,17 @@ revision the partition was built and signed off again at commit 59c6fc5, with
      - ``make check-floorplan-top`` on the top placed at commit 6c7b1bc
    * - power per partition, sustained workload at TT
      - 20 mW of SRAM plus logic
-     - 43.1 mW, SRAMs 40.5 mW (estimate)
-     - sign-off at 6c7b1bc
+     - 43.2 mW (estimate, the SRAMs' view is typical only)
+     - sign-off of the layout of commit 0511821
    * - power of the whole design, sustained workload
      - 160 mW of SRAM plus logic
-     - 353.6 mW, the eight partitions at their own sign-off's power included (estimate, the SRAMs' view is typical only)
-     - runs/ess_top-signoff.txt, third whole sign-off
+     - 354.3 mW, the eight partitions at their own sign-off's power included (estimate, the SRAMs' view is typical only)
+     - sign-off of the layout of commit 0511821
    * - static IR drop, partition
      - 1.5%
      - 0.60% (4.2 mV, VSS), 0.55% on VDD
-     - sign-off at 6c7b1bc
+     - sign-off of the layout of commit 0511821
    * - static IR drop, top
      - 1.5%
-     - 0.99% (6.9 mV) at the partitions' supply entries, their own straps included; the top's own cells 0.12% (VDD) and 0.15% (VSS). The first run read 2.38% and 2.64% before the grid change of commit 49e7122
-     - runs/ess_top-signoff.txt and runs/top-route.rst, third whole sign-off
+     - 0.99% (6.9 mV) at the partitions' supply entries, their own straps included. The first run read 2.38% and 2.64% before the grid change of commit 49e7122
+     - sign-off of the layout of commit 0511821, and runs/top-route.rst
