@@ -139,3 +139,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,473 / 3,171
      - release-signoff.txt
+   * - 0511821
+     - both levels rebuilt (partition tree to the 60 ps clock-path limit, partition models on extracted wires), sign-off PASS with ``--record``
+     - +180.8 / +176.0
+     - 0
+     - +8.3 / +4.9
+     - 0
+     - 0
+     - 6,549 / 2,979
+     - closure-signoff.rst, ess_partition-signoff.txt, ess_top-signoff.txt
