@@ -1,4 +1,6 @@
 # Slew at every pin of the clock trees of a routed level, at one corner in one mode
+source flow/common/checks.tcl
+
 set level $::env(SLEW_LEVEL)
 set mode $::env(SLEW_MODE)
 set corner $::env(SLEW_CORNER)
@@ -31,17 +33,10 @@ read_spef [input SLEW_SPEF]
 # Constraints of the mode. Any warning stops the run, but for STA-3793 at the top: case
 # analysis on scan_en reaches the partitions' scan_en pins, as it should.
 set ::clock_tree_built 1
+suppress_message STA 3793
 foreach file $::env(SLEW_SDC) {
-  utl::teeStringBegin
-  set failed [catch {read_sdc $file} message options]
-  set text [utl::teeStringEnd]
-  if {$failed} {
-    return -options $options $message
-  }
-  set warnings [regexp -all -inline -line {^.*\m(?:WARNING|Warning)\M.*$} $text]
-  set warnings [lsearch -all -inline -not $warnings {*STA-3793*}]
-  if {[llength $warnings]} {
-    error "clock slew: $file read with warnings, the first of [llength $warnings]: [lindex $warnings 0]"
+  without_warnings $file {
+    read_sdc $file
   }
 }
 set_propagated_clock [all_clocks]
