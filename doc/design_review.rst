@@ -226,10 +226,12 @@ c99b02a.
        so it waits until the dispatcher and the rest of the core are empty.
        TOTAL is held in the core and kept through a fabric reset, and the
        holding registers reach it only through an accepted TOTAL_HI write.
-     - testbench run drain (commit a57b6f4, on the RTL only so far): a
-       TOTAL_HI write of 0 after ENABLE falls ends with ERROR, both with
-       pairs held in the core by ``fec_ready`` and in a drain under way, and
-       leaves TOTAL_HI and BAD_INDEX as they were. A fabric reset in
+     - testbench run drain (commit a57b6f4), which passes on the RTL and on
+       the synthesized and routed netlists of both levels from four start
+       states each (the sign-off command's gate-level check at commit
+       66255e4): a TOTAL_HI write of 0 after ENABLE falls ends with ERROR,
+       both with pairs held in the core by ``fec_ready`` and in a drain
+       under way, and leaves TOTAL_HI and BAD_INDEX as they were. A fabric reset in
        mid-drain, just after a refused TOTAL_HI write and with TOTAL_LO
        holding another value, leaves BAD_INDEX clear for every index below
        the old TOTAL, and afterwards TOTAL − 1 passes and TOTAL sets
