@@ -304,14 +304,19 @@ The table word has m1 in bits 15:0, m2 in 31:16, m3 in 47:32 and the exponent
 *x* in 53:48. Bits 63:54 are written as zero. Word address {*n*, *k*} has *n*
 in bits 9:5 and *k* in bits 4:0. TOTAL is N'(0, 0) clipped at 2\ :sup:`48`, so
 for the table of E = 280 it is 2\ :sup:`48` (TOTAL_HI = 0x0001_0000,
-TOTAL_LO = 0).
+TOTAL_LO = 0). The exponent may take any value from 0 to 63. The plan's step
+rule defines every one, so a word with an exponent of 48 or more, which no
+table for a bound from 280 to 287 holds, still shapes a block exactly as the
+reference model does.
 
 STATUS fields:
 
 * TABLE_READY is the core's table-ready bit, synchronized into ``clk_fabric``.
   It reads 0 while CORE_IN_RESET is 1 and during the guard time after a CTRL
   write or a fabric reset (see `Table access`_). It is exactly the bit that
-  decides whether a table access is accepted.
+  decides whether a table access is accepted. At the end of a drain it reads 1
+  no sooner than one ``clk_core`` and two ``clk_fabric`` cycles after the last
+  pair has left ``fec_data``.
 * CORE_IN_RESET is ``rst_core_n`` seen through its ``clk_fabric`` reset
   synchronizer and two more ``clk_fabric`` registers. It rises at the second
   ``clk_fabric`` edge after the assertion and falls at the fourth or fifth
@@ -500,7 +505,9 @@ reads, because they need TABLE_READY. The remaining cases and their outcomes:
    * - ``rst_core_n`` asserted during a table write
      - if the core acknowledged first, OKAY and the word landed in all eight
        partitions. Otherwise ERROR, and the word landed in all eight or in
-       none. Never in some.
+       none. Never in some. A TOTAL_HI write cut so reads back the new
+       TOTAL_HI either way, so after such an ERROR software writes TOTAL
+       again.
    * - ``rst_core_n`` asserted during a table read
      - OKAY with the word if the acknowledge came first, else ERROR with
        ``hrdata`` undefined and TABLE_DATA_HI unchanged
