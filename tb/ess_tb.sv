@@ -1684,7 +1684,7 @@ module ess_tb;
     expect_bad(1'b1, "index N'(0,0) after the resets");
   endtask
 
-  // Reset helpers
+  // Reset tasks
 
   // Assert rst_core_n at the given offset after the next clk_core edge and hold it for the minimum length
   task automatic core_reset_at(input real offset, input real length = 0.0);
