@@ -452,8 +452,8 @@ handoff HANDOFF_BUILD= TOP_ROUTED_DIR=$PWD/build/top
 PARTITION_VIEWS=$PWD/build/partition/views`` takes them as they are. The flow
 extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
 that file serves every corner. The constraint files source the sign-off
-command's SDC helper for ``at_mean_arrival``, so the chip's timer must read
-that helper too.
+command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+so the chip's timer must read that file too.
 
 .. list-table::
    :header-rows: 1
