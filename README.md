@@ -16,51 +16,83 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Release 1.0 is the layout of commit `0511821`, which every later commit leaves as it is.
+Both levels passed `signoff run --record` on it (**SIGNOFF PASS**, `runs/closure-signoff.rst`),
+and every own script passed. The release run from a clean checkout, `make signoff` and
+then `signoff run --release` on both levels, is recorded in `runs/` once it has run.
+
+What is signed off:
+
+* `ess_partition`: **SIGNOFF PASS**, with the frozen outline as a die-area goal, the
+  revised budget set and the 60 ps clock-path limit.
+* `ess_top`: **SIGNOFF PASS**, with the levels check on that partition run and its own
+  die-area goal.
+* The project's own checks on the same layouts: flat timing of both levels in all eight
+  places, port skew across the levels, the IR shares, the clock slew at every tree pin of
+  both levels, the scan enable timing under the scan protocol, the floorplan and scan
+  checks, the SLVT share, the scan shift of all 36 chains, the four-state reset check, the
+  top's abstract against its layout and its SS timing model against the routed top.
+
+Hand-off views, built from a clean checkout by `make handoff` into `build/handoff/` (the
+manifest is in the integration notes): for each level the GDS, the abstract LEF, a
+Liberty model at SS, TT and FF, the routed netlist, the SPEF and the SDC of each mode,
+with the scan enable constraints of the top; the frozen partition budget; and the flat
+timing of every partition port in all eight places at SS and FF.
+
+Open and weak points:
+
+* Two mutants survive in the top's control set (18 of 20 caught, bar 14):
+  `ess_table_bridge.sv:127`, the read word's load enable stuck at 1, and
+  `ess_addr_crossbar.sv:19`, one crossbar enable stuck at 0. By our reading of the RTL,
+  not by a proof, neither changes any output: the first adds loads of the held read word
+  that are always overwritten before the fabric samples it, and the second forces a term
+  that is always 0 when its condition holds, since the frame register is one-hot. Applied
+  by hand, both pass every testbench run. The sign-off command neither proves nor sets
+  them aside on the whole top, so both stay listed as survivors. Pin-level tests cannot
+  reach them, and the testbench may not look inside the design.
+* The spine keeps 23 ps of the revised `scan_in` budget in the functional mode, under the
+  30 ps that the revision rule aims at; the path itself has more than 200 ps of setup
+  slack flat. The set was revised once and stays frozen.
+* `scan_en` changes between shift and capture are timed only by the project's
+  `make scan-enable-timing` (+843.8 ps at SS on the layout of commit `0511821`), since
+  both sign-off modes hold it constant.
+* The top's timing model leaves out the shift mode and the asynchronous reset bounds, and
+  only the SS model is compared with the layout.
+* The hand-off constraints source the sign-off command's SDC procedures for the mean
+  clock arrival, so the chip's timer needs that file.
+* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only
+  view and are estimates.
+
 ## Targets and results
 
-Figures from the runs named in the last column; commit `34e9c86` unless a row says
-otherwise. Paths through the SRAMs rest on their typical-only timing view (taken with a
-10% derate), so those slacks, the power and the IR drop are estimates.
+Figures from the layout of commit `0511821`, signed off with `signoff run --record`
+(`runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
+typical-only timing view (taken with a 10% derate), so those slacks, the power and the IR
+drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns, no bubble, 140 cycles payload to FEC | testbench run workload |
-| core clock, partition | 1.111 ns at SS with 5% OCV | setup +175.6 ps, hold +6.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +143.6 ps, hold +10.9 ps | top sign-off, `runs/ess_top-signoff.txt` |
-| partition ports, flat | 722 ps to the spine in every place | worst dispatch setup slack +319 ps, hold +0.8 ps (scan_in) | `make flat-timing`, `doc/budgets.rst` |
-| partition utilization | 53% | 54.4% (53.6% placed) | partition sign-off |
-| SLVT share | at most 28% of cells | 0.4% partition, 0.3% top | `scripts/check_vt.py` |
-| channels, aspect | at most 12 um, about 2:1 | 2.65 um; 243.81 x 520.02 um | `scripts/check_floorplan.py` |
-| static IR drop | 1.5% per level | partition 0.60%; top 0.99%, sum 1.59% of the 3% per rail | both sign-offs, `make ir-share` |
-| scan chains | at most 1,500 flops | partition 4 x 1,417; top 1,438 x 3 and 248 | chain lists of both flows |
-| cells | about 26,000 per partition, 14,000 at the top | partition 19,550 synthesized, 21,298 routed; top 11,957 synthesized, 19,730 routed; 168,311 over both levels | synthesis and layout reports |
-| power | SRAMs 2.5 mW each at full load | partition 43.1 mW, whole design 353.6 mW at the workload | both sign-offs |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 19 of 20; 100% lines, 99.6% branches | CI |
+| core clock, partition | 1.111 ns at SS with 5% OCV | setup +180.8 ps, hold +8.3 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +176.0 ps, hold +4.9 ps | top sign-off, `runs/ess_top-signoff.txt` |
+| partition ports, flat | 722 ps to the spine in every place | setup at least +202 ps, hold at least +11 ps, in all eight places | `make flat-timing` |
+| clock slew | 60 ps on clock paths, every corner and mode | 48.6 ps partition, 44.9 ps top, at SS | `make clock-slew` |
+| outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
+| partition utilization | 53% | 54% routed | partition final report |
+| SLVT share | at most 28% of cells | 0.3% partition, 1.5% top | final reports, `scripts/check_vt.py` |
+| channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
+| static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
+| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 248 | chain lists of both flows |
+| cells | about 222,000 and 64 SRAMs as placed | 187,801 as placed and routed over both levels (21,323 a partition, 17,217 the top); 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
+| power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 354.3 mW at the workload | both sign-offs |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | `signoff run --only bench,mutants,coverage` at commit b7aaf8a |
 
-## What is closed and what is open
-
-* `ess_partition`: **SIGNOFF PASS**, 28 checks, on the revised budget set and the frozen
-  outline (`runs/ess_partition-signoff.txt`, layout of commit f40e2b9).
-* `ess_top`: **SIGNOFF PASS**, 29 checks, with the levels check on that partition run
-  (`runs/ess_top-signoff.txt`, layout of commit cad0328).
-* The project's own scripts pass on those layouts: flat timing of both levels in all
-  eight places, the port skew across the levels (at most 7.4 ps against the 30 ps allowance),
-  the IR shares, the floorplan and scan checks, the SLVT share, the scan shift of all 36
-  chains of the routed top and the four-state reset check.
-* The RTL is frozen at commit 28a3dfc (the plan's section on RTL freeze), and the budget
-  set was revised once from flat timing (`doc/budgets.rst`).
-* `make signoff` from a clean checkout of commit 34e9c86 rebuilt both levels to GDS and
-  gave SIGNOFF PASS at both levels, with every own script passing, in 24 minutes
-  (`runs/release-signoff.txt`). The design is signed off.
-* Open and weak points: two mutants survive, though the mutant bars are
-  met: the table bridge's read-back enable stuck at 1 (`ess_table_bridge.sv:127`), for
-  which no pin-level effect has been found, and one address-crossbar enable
-  (`ess_addr_crossbar.sv:19`). Both stand as listed survivors awaiting a better test. The SDC sets no
-  slew limit on clock paths, so no own clock-slew script is needed; sign-off holds the
-  tree to the kit's 60 ps. Figures through the SRAMs are estimates on their typical-only
-  view. After the budget revision the flat `scan_out` path keeps 18 ps on the spine side,
-  under the 30 ps that the revision rule aims at, and the set was not revised a second
-  time.
+The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
+partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
+the top of its range, and nothing was padded to meet the estimate (the plan's section
+on area).
 
 ## Layout of the repository
 
@@ -73,7 +105,7 @@ otherwise. Paths through the SRAMs rest on their typical-only timing view (taken
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing and stream scripts of both levels |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model |
 | `signoff/` | sign-off configurations of both levels and the locked limits |
 | `runs/` | run records, layout pictures and excerpts of the sign-off reports |
 
@@ -86,8 +118,9 @@ The test command, which CI runs on every landing, is
 It installs what it needs (pytest), runs the model's checks, the testbench with mutants
 and coverage through the sign-off command, the partition's layout through placement with
 the flow's own checks and their fault cases, the equivalence of the placed netlist with
-the RTL, the early sign-off of both levels on their placed layouts and the project's
-floorplan, scan and four-state checks. It ends with a line `N passed, N failed`.
+the RTL, the early sign-off of both levels on their placed layouts, the project's
+floorplan, scan and four-state checks and the own cases of the other checks. It ends
+with a line `N passed, N failed`.
 
 Other targets:
 
@@ -97,7 +130,10 @@ Other targets:
 | `make top-final` | top from RTL to its merged GDS |
 | `make signoff` | both levels to GDS, `signoff run` on each, flat timing and the own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
+| `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
+| `make scan-enable-timing` | `scan_en` timed flat across both levels under the scan protocol |
 
 Stages restart when the content of their inputs changes. `build/` is meant to be a link
 to a scratch folder; nothing in it is committed.
