@@ -121,9 +121,9 @@ $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
 
 # GDS with the kit's cells and the partition's own GDS as instances; the SRAM inside the
 # partition has none and stays an empty cell.
-$(TOP_STAMPS)/stream.sha: $(TOP_DIR)/final.odb $(PARTITION_LEF) $(PARTITION_GDS) flow/top/stream.py
+$(TOP_STAMPS)/stream.sha: $(TOP_DIR)/final.odb $(PARTITION_LEF) $(PARTITION_GDS) flow/common/stream.py
 $(TOP_DIR)/final.gds: $(TOP_STAMPS)/stream.sha
-	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/top/stream.py -rd def_file=$(TOP_DIR)/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(TOP_DIR)/final.def \
 	  -rd partition_lef=$(PARTITION_LEF) -rd partition_gds=$(PARTITION_GDS) -rd gds_file=$@ \
 	  > $(TOP_LOGS)/stream.log 2>&1 || (rm -f $@; tail -20 $(TOP_LOGS)/stream.log; exit 1)
 	@tail -1 $(TOP_LOGS)/stream.log
