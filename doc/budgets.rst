@@ -380,3 +380,12 @@ constraints and in named ``[[timing.port]]`` entries for ``scan_in*`` and
 each mode. Under it the partition alone keeps 175 ps at ``scan_in`` and 142 ps
 at ``scan_out`` in the functional mode, and the spine keeps 30 ps and 34 ps, so
 every port group keeps 30 ps on both sides.
+
+These margins hold for the partition database that the revision was made on.
+The budget is revised once, and the later layouts keep it as it is. On the
+layout of commit 0511821 the partition alone keeps 180 ps at ``scan_in`` and
+196 ps at ``scan_out`` in the functional mode, and the spine keeps 23 ps and
+45 ps of the revised set (``make flat-timing``). So the spine keeps less than
+30 ps at ``scan_in``, which rule 1 aims at, while the flat path itself meets
+with at least 202 ps of setup slack in every place. This stands as an open
+point in the integration notes.
