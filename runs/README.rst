@@ -148,3 +148,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,549 / 2,979
      - closure-signoff.rst, ess_partition-signoff.txt, ess_top-signoff.txt
+   * - fd5db1c
+     - Release 1.0: ``make signoff`` and ``signoff run --release`` at both levels from a clean checkout, SIGNOFF PASS, every own script passed, ``make handoff`` (58 min)
+     - +180.8 / +176.0
+     - 0
+     - +8.3 / +4.9
+     - 0
+     - 0
+     - 6,549 / 2,979
+     - release-1.0.rst

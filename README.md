@@ -18,10 +18,13 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit `0511821`, which every later commit leaves as it is.
-Both levels passed `signoff run --record` on it (**SIGNOFF PASS**, `runs/closure-signoff.rst`),
-and every own script passed. The release run from a clean checkout, `make signoff` and
-then `signoff run --release` on both levels, is recorded in `runs/` once it has run.
+Release 1.0 is commit `fd5db1c` (tag `v1.0`). From a clean checkout of it, `make signoff`
+rebuilt both levels to GDS and passed every step, and `signoff run --release` gave
+**SIGNOFF PASS** at both levels, in 58 minutes with `make handoff` (`runs/release-1.0.rst`).
+Its layout is that of commit `0511821`, which both levels signed off with `--record`
+(`runs/closure-signoff.rst`). The figures below come from that layout, and the release run
+reproduced them, GDS byte for byte. CI passed on the same commit (20 passed, 0 failed).
+No `signoff/pending` list is needed, because nothing fails.
 
 What is signed off:
 
@@ -87,7 +90,7 @@ drop are estimates.
 | scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 248 | chain lists of both flows |
 | cells | about 222,000 and 64 SRAMs as placed | 187,801 as placed and routed over both levels (21,323 a partition, 17,217 the top); 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
 | power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 354.3 mW at the workload | both sign-offs |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | `signoff run --only bench,mutants,coverage` at commit b7aaf8a |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | release run of commit `fd5db1c` |
 
 The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
 partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
