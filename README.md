@@ -22,8 +22,9 @@ Release 1.0 is commit `fd5db1c` (tag `v1.0`). From a clean checkout of it, `make
 rebuilt both levels to GDS and passed every step, and `signoff run --release` gave
 **SIGNOFF PASS** at both levels, in 58 minutes with `make handoff` (`runs/release-1.0.rst`).
 Its layout is that of commit `0511821`, which both levels signed off with `--record`
-(`runs/closure-signoff.rst`). The figures below come from that layout, and the release run
-reproduced them, GDS byte for byte. CI passed on the same commit (20 passed, 0 failed).
+(`runs/closure-signoff.rst`). The figures below come from that layout. The release run
+reproduced them, and its GDS files of both levels equal those of the project's own build
+byte for byte. CI passed on the same commit (20 passed, 0 failed).
 No `signoff/pending` list is needed, because nothing fails.
 
 What is signed off:
