@@ -454,11 +454,10 @@ extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
 that file serves every corner. The constraint files source the sign-off
 command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
 so the chip's timer must read that file too. The procedure picks the register
-whose clock arrival lies nearest the mean of its clock, and that register
-differs between corners (on the routed top in the functional mode, a collector
-register at SS and a station register at FF for ``clk_core``), so no single
-file with the register written out would time every corner as the block was
-signed off.
+whose clock arrival lies nearest the mean of its clock in the corner being
+timed, and that register can differ from corner to corner, so no single file
+with one register written out would time every corner as the block was signed
+off.
 
 .. list-table::
    :header-rows: 1
