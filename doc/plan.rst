@@ -583,6 +583,194 @@ Via stacks through M7 drop the top grid onto the partitions' M6 supply pins.
 The static IR drop limit is 3% per rail, and the drops of the two levels add,
 so each level gets 1.5%, which is 10.5 mV at the 0.7 V typical supply.
 
+Spare cells
+===========
+
+A fix found once the base layers are made must be possible in the metal layers
+alone, so both levels carry islands of unused cells that a later change can
+wire in. The islands are added by a layout stage of their own after global
+placement, from kit cells, so the RTL and the synthesized netlists stay as they
+are. The islands of each level, their cells and their clocks are listed in
+``flow/partition/spares.txt`` and ``flow/top/spares.txt``, which the layout and
+the spare check both read.
+
+Mix
+---
+
+A fix most likely touches control: in the partition the lane's context control
+and the block assembly, at the top the dispatcher's credits, the collector, the
+AHB register decode and the table bridge. These are counters, compares and
+select terms, which synthesis built from AND-OR and OR-AND gates, XOR gates and
+majority cells, with inverters and buffers for fan-out. An island holds one of
+each basic function at single drive, inverters and buffers at the drives the
+design uses most, scan flops and the tie cells for its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - cell (LVT)
+     - partition
+     - top
+   * - ``INVx1``
+     - 2
+     - 1
+   * - ``INVx2``, ``INVx8``
+     - 1 each
+     - none
+   * - ``INVx4``
+     - 1
+     - 1
+   * - ``BUFx2``, ``BUFx8``
+     - 1 each
+     - 1 each
+   * - ``BUFx4``
+     - 1
+     - none
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - 1 each
+     - 1 each
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - none
+   * - ``XOR2x2``
+     - 1
+     - 1
+   * - ``XNOR2x2``
+     - 1
+     - none
+   * - ``MAJx2``
+     - 1
+     - 1
+   * - ``SDFHx1``
+     - 3
+     - 2
+   * - ``TIELOx1``
+     - 2
+     - 1
+   * - cells, width, area
+     - 24, 12.53 um, 3.38 um\ :sup:`2`
+     - 15, 8.05 um, 2.17 um\ :sup:`2`
+
+The partition's island is larger because its lanes hold more control per
+register than the spine. Every cell is LVT, like the design, and no cell of
+the layout's don't-use list is among them.
+
+Spare flops
+-----------
+
+The spare flops are the design's own scan flop, ``SDFHx1``, so a fix that uses
+one keeps the design full-scan. In an unused flop ``D``, ``SE`` and ``SI`` are
+tied low. A fix that takes a spare flop also threads it into a chain, in metal
+alone: the flop is on a leaf of its own domain's tree, so the fix picks the
+chain flop on the same leaf nearest to it (the chain lists of the clock tree
+stages give the order and the leaf), connects the spare's ``SI`` to that flop's
+``QN`` net, moves the next flop's ``SI`` to the spare's ``QN`` and moves the
+spare's ``SE`` from the tie to the nearest net of the ``scan_en`` tree. The
+chain grows by one flop, which the 1,500-flop limit allows (the longest chain
+holds 1,438), and gains one inversion, which the chain list records for the
+tester. Shift hold within a leaf needs no buffer, as for the chains themselves.
+
+The spare flops are clocked, not tied off. Each is placed on a leaf of its own
+domain's tree before the tree is built: in the partition on the root clock
+gate's output (``u_root_gate.u_gate/GCLK``), which clocks the block assembly,
+the table port and the lane gates, and at the top on the ``clk_core`` or
+``clk_fabric`` root. A register whose clock pin is tied has no clock, which
+sign-off's clock and constraint checks and the layout's own check of
+unconstrained endpoints read as a fault, and a fix would then have to add a
+sink to the tree. On the tree, the flops need no entry in sign-off, and a fix
+that uses one changes no tree sink. The cost is the clock pins of 27 flops in a
+partition and 26 at the top, about 0.5% of each level's registers. Spare flops
+are not marked don't-touch, because a don't-touch flop stops the tree builder.
+At the top, the islands beside the AHB slave and the table bridge (``t10`` and
+``t11``) hold ``clk_fabric`` flops and the others ``clk_core`` flops.
+
+Quantity
+--------
+
+The islands hold about 1% of each level's cells, counted as placed and routed
+without taps and fill (layout of commit 0511821):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - partition
+     - top
+   * - islands
+     - 9
+     - 13
+   * - spare cells
+     - 216, 1.01% of 21,323
+     - 195, 1.13% of 17,217
+   * - spare area
+     - 30.4 um\ :sup:`2`, 0.85% of 3,567 um\ :sup:`2`
+     - 28.2 um\ :sup:`2`, 0.97% of 2,903 um\ :sup:`2`
+   * - utilization in the frozen outline
+     - plus 0.25 points of the core
+     - plus 0.02 points of the die
+
+The area share is a little under the cell share because the islands hold
+fewer flops than the design, whose registers are a quarter of its cells. The
+outline does not change.
+
+Spread
+------
+
+A fix routes a wire from the logic to an island and back. The islands are
+spread so that this detour costs no more than the slack a fix can spend. Both
+levels signed off with at least 176.0 ps of setup slack at SS (1.0 layout).
+Of that, a spare gate takes about 35 ps (``NAND2x1`` at SS into a few loads,
+from the kit's Liberty), and 60 ps is kept for OCV on the new cells, crosstalk
+and the detours of the incremental route. That leaves 80 ps for the two legs of
+the detour. Each leg is driven by a single-drive gate, about 5.1 kOhm at SS
+(the slope of ``INVx1``'s delay table), over a wire of about 0.17 fF/um and
+36 Ohm/um (the kit's RC figures for M2 to M4). A leg of length *d* then takes
+0.87 *d* + 0.0031 *d*\ :sup:`2` ps, and two legs of 40 um take 79 ps. So every
+register must lie within 40 um of the centre of an island, measured as
+horizontal plus vertical distance.
+
+* Partition: three islands in the west strip (``w0`` to ``w2``) and two
+  columns of three in the lane channel (``a0`` to ``a2`` at x = 43.7 um and
+  ``b0`` to ``b2`` at x = 71.2 um), all at heights of 20, 60 and 100 um. The
+  registers in the gaps between the SRAM banks are within reach of the west
+  strip or the channel. On the 1.0 layout the farthest register lies 33.2 um
+  from an island.
+* Top: the spine is 36.1 um wide, so an island on its centre line reaches 22 um
+  along it. Thirteen islands at a pitch of 42.1 um cover it, the first
+  (``t00``) in the south strip among the FEC buffer, the last (``t12``) in the
+  north strip among the payload buffer. Every top register sits in the spine
+  or in the strips beside it, and on the 1.0 layout the farthest lies 36.3 um
+  from an island.
+
+At the top a ``clk_core`` register near the AHB slave has its nearest
+``clk_core`` flops in ``t09`` or ``t12``, up to about 65 um away. A fix there
+that needs a flop gives it the slack of the gearbox, which is far from its
+worst path.
+
+An island is four rows tall, 6.48 um wide in the partition and 4.32 um at the
+top. Its cells stand in the order of the table, row by row from the lower
+left, with two empty sites between neighbours and around any tap, so that
+every spare pin keeps its own access on M1 and M2 while design cells may abut
+the island's edge.
+
+Connection and names
+--------------------
+
+Every spare input is tied to a ``TIELOx1`` of its island, taken in turn, and
+every output is open. Spares are placed fixed. The gates and ties are marked
+don't-touch, as are the tie nets, so that no repair uses, sizes or removes
+them. A spare is named ``spare_<island>_<index>``, with a two-digit index in
+the order of the mix table (``spare_a1_19`` is the first flop of island
+``a1``), and a tie net ``spare_<island>_tie<n>``. The stage reports and the
+spare check count spares apart from the design's cells, and the scan stitch,
+its removal of unused tie cells, the scan shift simulation and the floorplan
+check's chain count leave every name under ``spare_`` out.
+
 Budgets
 =======
 
