@@ -18,7 +18,7 @@ chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit `fd5db1c` (tag `v1.0`). From a clean checkout of it, `make signoff`
+Release 1.0 is commit `fd5db1c`. From a clean checkout of it, `make signoff`
 rebuilt both levels to GDS and passed every step, and `signoff run --release` gave
 **SIGNOFF PASS** at both levels, in 58 minutes with `make handoff` (`runs/release-1.0.rst`).
 Its layout is that of commit `0511821`, which both levels signed off with `--record`
