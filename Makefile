@@ -10,6 +10,9 @@ include tools/tools.mk
 # models), top (top-level flow), docs (documents), signoff (every level)
 -include $(sort $(wildcard mk/*.mk))
 
+# make without a target lists the targets, whatever the included files define first
+.DEFAULT_GOAL := help
+
 .PHONY: help sim model top docs signoff partition partition-synth partition-floorplan \
         partition-place partition-cts partition-global-route partition-route partition-final \
         partition-views partition-picture partition-routed-picture partition-congestion \
