@@ -111,6 +111,7 @@ class Pin:
 class Row:
     def __init__(self, name, x, y, count, step, height):
         self.name = name
+        self.step = step
         self.box = (x, y, x + count * step, y + height)
 
 
