@@ -1,0 +1,426 @@
+"""The spare check passes a small generated level laid out as its island list says, and fails
+on each kind of fault."""
+
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_spares.py"
+
+# Library: kit names with made-up sizes in sites of 0.054 um, every cell one row of 0.27 um
+SITE = 54
+ROW = 270
+CELLS = {
+    "INVx1_ASAP7_75t_L": (3, {"A": "INPUT", "Y": "OUTPUT"}),
+    "BUFx2_ASAP7_75t_L": (5, {"A": "INPUT", "Y": "OUTPUT"}),
+    "NAND2x1_ASAP7_75t_L": (4, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+    "NOR2x1_ASAP7_75t_L": (4, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+    "SDFHx1_ASAP7_75t_L": (23, {"CLK": "INPUT", "D": "INPUT", "SE": "INPUT", "SI": "INPUT", "QN": "OUTPUT"}),
+    "TIELOx1_ASAP7_75t_L": (2, {"L": "OUTPUT"}),
+    "ICGx1_ASAP7_75t_L": (16, {"CLK": "INPUT", "ENA": "INPUT", "SE": "INPUT", "GCLK": "OUTPUT"}),
+    "TAPCELL_ASAP7_75t_L": (1, {}),
+    "FILLER_ASAP7_75t_L": (1, {}),
+}
+
+PLAN = """\
+# Islands of the generated level
+distance 10.0
+gap 2
+mix INVx1_ASAP7_75t_L 1
+mix NAND2x1_ASAP7_75t_L 1
+mix SDFHx1_ASAP7_75t_L 1
+mix TIELOx1_ASAP7_75t_L 1
+clock clk_core pin:u_root_gate/GCLK
+island i0 2.160 2.16 4.320 2.70 clk_core
+island i1 20.142 2.16 22.302 2.70 clk_core
+"""
+
+
+def library():
+    lines = ["VERSION 5.8 ;", "SITE core", "  SIZE 0.054 BY 0.27 ;", "END core"]
+    for name, (sites, pins) in CELLS.items():
+        lines += [f"MACRO {name}", "  CLASS CORE ;", f"  SIZE {sites * SITE / 1000:g} BY {ROW / 1000:g} ;"]
+        for pin, direction in list(pins.items()) + [("VDD", "INOUT"), ("VSS", "INOUT")]:
+            lines += [f"  PIN {pin}", f"    DIRECTION {direction} ;", f"  END {pin}"]
+        lines.append(f"END {name}")
+    return "\n".join(lines + ["END LIBRARY", ""])
+
+
+class Case:
+    """A level of eight spares in two islands, a root clock gate with one tree buffer and two flops."""
+
+    def __init__(self):
+        self.ports = {"clk": "input", "din": "input", "scan_in": "input", "scan_en": "input",
+                      "dout": "output", "scan_out": "output"}
+        self.cells = {}
+        self.connections = {}
+        self.assigns = [("dout", "n_inv")]
+        self.add("u_root_gate", "ICGx1_ASAP7_75t_L", 100, 21, CLK="clk", ENA="din", SE="scan_en", GCLK="gclk")
+        self.add("clkbuf_0", "BUFx2_ASAP7_75t_L", 120, 21, A="gclk", Y="clknet_0")
+        self.add("u_core.state_q[0]", "SDFHx1_ASAP7_75t_L", 100, 16, CLK="clknet_0", D="din", SE="scan_en",
+                 SI="scan_in", QN="q_a")
+        self.add("u_core.state_q[1]", "SDFHx1_ASAP7_75t_L", 333, 16, CLK="clknet_0", D="q_a", SE="scan_en",
+                 SI="q_a", QN="scan_out")
+        self.add("u_inv", "INVx1_ASAP7_75t_L", 140, 16, A="q_a", Y="n_inv")
+        self.add("TAP_0", "TAPCELL_ASAP7_75t_L", 0, 0)
+        self.add("FILLER_0", "FILLER_ASAP7_75t_L", 43, 8)
+        for island, x in (("i0", 40), ("i1", 373)):
+            tie = f"spare_{island}_tie0"
+            self.add(f"spare_{island}_00", "INVx1_ASAP7_75t_L", x, 8, status="FIXED", A=tie, Y=None)
+            self.add(f"spare_{island}_01", "NAND2x1_ASAP7_75t_L", x + 5, 8, status="FIXED", A=tie, B=tie, Y=None)
+            self.add(f"spare_{island}_02", "SDFHx1_ASAP7_75t_L", x, 9, status="FIXED", CLK="clknet_0", D=tie,
+                     SE=tie, SI=tie, QN=None)
+            self.add(f"spare_{island}_03", "TIELOx1_ASAP7_75t_L", x + 11, 8, status="FIXED", L=tie)
+        self.chains = ["0 u_core.state_q\\[0\\]", "0 u_core.state_q\\[1\\]"]
+        self.plan = PLAN
+
+    def add(self, name, master, site, row, status="PLACED", **pins):
+        self.cells[name] = [master, site * SITE, row * ROW, status]
+        self.connections[name] = dict(pins)
+
+    def remove(self, name):
+        del self.cells[name]
+        del self.connections[name]
+
+    def nets(self):
+        nets = {}
+        for port in self.ports:
+            nets.setdefault(port, []).append(("PIN", port))
+        aliases = {net: port for port, net in self.assigns}
+        for name, pins in self.connections.items():
+            for pin, net in pins.items():
+                if net is not None and not net.startswith("1'"):
+                    nets.setdefault(aliases.get(net, net), []).append((name, pin))
+        return nets
+
+    def def_text(self):
+        escape = lambda name: name.replace("[", "\\[").replace("]", "\\]")  # noqa: E731
+        lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN block ;",
+                 "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 30024 10260 ) ;"]
+        lines += [f"ROW ROW_{r} core 0 {r * ROW} {'FS' if r % 2 else 'N'} DO 556 BY 1 STEP {SITE} 0 ;" for r in range(38)]
+        lines.append(f"COMPONENTS {len(self.cells)} ;")
+        for name, (master, x, y, status) in self.cells.items():
+            placement = f"+ {status} ( {x} {y} ) N" if status else "+ UNPLACED"
+            lines.append(f"    - {escape(name)} {master} {placement} ;")
+        lines += ["END COMPONENTS", f"PINS {len(self.ports)} ;"]
+        for port, direction in self.ports.items():
+            lines.append(f"    - {port} + NET {port} + DIRECTION {direction.upper()} + USE SIGNAL ;")
+        lines.append("END PINS")
+        nets = self.nets()
+        lines.append(f"NETS {len(nets)} ;")
+        for net, members in nets.items():
+            lines.append(f"    - {escape(net)} " + " ".join(f"( {escape(i)} {p} )" for i, p in members) + " + USE SIGNAL ;")
+        return "\n".join(lines + ["END NETS", "END DESIGN", ""])
+
+    def verilog_text(self):
+        escape = lambda name: f"\\{name} " if "[" in name or "." in name else name  # noqa: E731
+        wires = sorted({net for pins in self.connections.values() for net in pins.values()
+                        if net is not None and not net.startswith("1'")} - set(self.ports))
+        lines = [f"module block ({', '.join(self.ports)});"]
+        lines += [f" {direction} {port};" for port, direction in self.ports.items()]
+        lines += [f" wire {escape(wire)};" for wire in wires]
+        for name, pins in self.connections.items():
+            master = self.cells[name][0]
+            if master.startswith(("TAPCELL", "FILLER")):
+                continue
+            connections = ", ".join(f".{pin}({escape(net) if net else ''})" for pin, net in pins.items())
+            lines.append(f" {master} {escape(name)} ({connections});")
+        lines += [f" assign {left} = {right};" for left, right in self.assigns]
+        return "\n".join(lines + ["endmodule", ""])
+
+
+def write(folder, case):
+    (folder / "cells.lef").write_text(library())
+    (folder / "spares.txt").write_text(case.plan)
+    (folder / "block.def").write_text(case.def_text())
+    (folder / "block.v").write_text(case.verilog_text())
+    (folder / "chains.txt").write_text("\n".join(case.chains) + "\n")
+
+
+def run(folder, *extra):
+    command = [sys.executable, str(CHECK), "partition", "--no-kit", "--lef", str(folder / "cells.lef"),
+               "--plan", str(folder / "spares.txt"), "--def", str(folder / "block.def"),
+               "--netlist", str(folder / "block.v"), "--chains", str(folder / "chains.txt"), *extra]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def failed(output):
+    return {line[6:24].strip() for line in output.splitlines() if line.startswith("FAIL")}
+
+
+def check(tmp_path, edit=None):
+    case = Case()
+    if edit:
+        edit(case)
+    write(tmp_path, case)
+    return run(tmp_path)
+
+
+@pytest.fixture
+def good(tmp_path):
+    write(tmp_path, Case())
+    return tmp_path
+
+
+def test_level_as_planned_passes(good):
+    code, output = run(good)
+    assert code == 0, output
+    assert "8 spares of 8 planned" in output
+    assert "beside 5 design cells" in output
+    assert "farthest u_root_gate 5.97 um from island i0" in output
+    assert "2 flops of" in output
+
+
+# Islands and names
+
+def test_missing_island_fails(tmp_path):
+    code, output = check(tmp_path, lambda case: [case.remove(f"spare_i1_{n:02d}") for n in range(4)])
+    assert code == 1
+    assert failed(output) == {"island mix", "spare names", "spare count"}
+    assert "island i1 is missing" in output
+
+
+def test_island_short_of_its_mix_fails(tmp_path):
+    code, output = check(tmp_path, lambda case: case.remove("spare_i0_01"))
+    assert code == 1
+    assert "island i0 lacks 1 NAND2x1_ASAP7_75t_L" in output
+    assert "spare_i0_01 (NAND2x1_ASAP7_75t_L) is missing" in output
+
+
+def test_wrong_master_fails(tmp_path):
+    def swap(case):
+        case.cells["spare_i0_01"][0] = "NOR2x1_ASAP7_75t_L"
+
+    code, output = check(tmp_path, swap)
+    assert code == 1
+    assert failed(output) == {"island mix", "spare names"}
+    assert "has 1 NOR2x1_ASAP7_75t_L too many" in output
+
+
+def test_extra_spare_fails(tmp_path):
+    def extra(case):
+        case.add("spare_i0_04", "INVx1_ASAP7_75t_L", 56, 8, status="FIXED", A="spare_i0_tie0", Y=None)
+        case.add("spare_i9_00", "INVx1_ASAP7_75t_L", 300, 30, status="FIXED", A="spare_i0_tie0", Y=None)
+
+    code, output = check(tmp_path, extra)
+    assert code == 1
+    assert {"island mix", "spare names", "spare count"} <= failed(output)
+    assert "spare_i0_04 (INVx1_ASAP7_75t_L) is no cell of the plan" in output
+    assert "spare_i9_00 (INVx1_ASAP7_75t_L) is no cell of the plan" in output
+
+
+# Placement
+
+def test_spare_not_fixed_fails(tmp_path):
+    def loosen(case):
+        case.cells["spare_i1_00"][3] = "PLACED"
+
+    code, output = check(tmp_path, loosen)
+    assert code == 1
+    assert failed(output) == {"spare placement"}
+    assert "spare_i1_00 is PLACED, not FIXED" in output
+
+
+def test_spare_out_of_its_island_fails(tmp_path):
+    def move(case):
+        case.cells["spare_i0_02"][1] = 60 * SITE
+
+    code, output = check(tmp_path, move)
+    assert code == 1
+    assert failed(output) == {"spare placement"}
+    assert "spare_i0_02 at (3.240, 2.430) um leaves island i0" in output
+
+
+def test_spares_too_close_fail(tmp_path):
+    def crowd(case):
+        case.cells["spare_i0_01"][1] = 44 * SITE
+
+    code, output = check(tmp_path, crowd)
+    assert code == 1
+    assert failed(output) == {"spare spacing"}
+    assert "spare_i0_00 and spare_i0_01 1 sites apart" in output
+
+
+# Connections
+
+def test_input_on_a_design_net_fails(tmp_path):
+    def reconnect(case):
+        case.connections["spare_i0_01"]["B"] = "q_a"
+
+    code, output = check(tmp_path, reconnect)
+    assert code == 1
+    assert failed(output) == {"spare inputs"}
+    assert "spare_i0_01/B on q_a, not a tie net of i0" in output
+
+
+def test_open_or_constant_input_fails(tmp_path):
+    def loosen(case):
+        case.connections["spare_i0_00"]["A"] = None
+        case.connections["spare_i1_00"]["A"] = "1'b0"
+
+    code, output = check(tmp_path, loosen)
+    assert code == 1
+    assert failed(output) == {"spare inputs"}
+    assert "spare_i0_00/A is open" in output
+    assert "spare_i1_00/A on the constant 1'b0" in output
+
+
+def test_input_on_another_islands_tie_fails(tmp_path):
+    def reconnect(case):
+        case.connections["spare_i0_00"]["A"] = "spare_i1_tie0"
+
+    code, output = check(tmp_path, reconnect)
+    assert code == 1
+    assert failed(output) == {"spare inputs", "tie nets"}
+    assert "spare_i1_tie0 reaches spare_i0_00/A" in output
+
+
+@pytest.mark.parametrize("net, why", [
+    ("spare_i0_tie0", "spare_i0_tie0 comes from spare_i0_03/L (TIELOx1_ASAP7_75t_L)"),
+    ("gclk_lane", "gclk_lane comes from u_lane_gate/GCLK (ICGx1_ASAP7_75t_L)"),
+    ("clk", "comes from the port clk"),
+    ("clknet_inverted", "inverted"),
+])
+def test_clock_off_its_tree_fails(tmp_path, net, why):
+    def reclock(case):
+        case.add("u_lane_gate", "ICGx1_ASAP7_75t_L", 140, 21, CLK="clknet_0", ENA="din", SE="scan_en", GCLK="gclk_lane")
+        case.add("clkinv_0", "INVx1_ASAP7_75t_L", 160, 21, A="clknet_0", Y="clknet_inverted")
+        case.connections["spare_i0_02"]["CLK"] = net
+
+    code, output = check(tmp_path, reclock)
+    assert code == 1
+    assert failed(output) == {"spare clocks"}
+    assert f"spare_i0_02/CLK does not reach the clk_core source: {why}" in output
+
+
+def test_clock_through_two_inverters_passes(tmp_path):
+    def reclock(case):
+        case.add("clkinv_0", "INVx1_ASAP7_75t_L", 160, 21, A="clknet_0", Y="clknet_inverted")
+        case.add("clkinv_1", "INVx1_ASAP7_75t_L", 170, 21, A="clknet_inverted", Y="clknet_1")
+        case.connections["spare_i1_02"]["CLK"] = "clknet_1"
+
+    code, output = check(tmp_path, reclock)
+    assert code == 0, output
+
+
+def test_clock_from_a_port_passes(tmp_path):
+    def port_source(case):
+        case.plan = PLAN.replace("pin:u_root_gate/GCLK", "port:clk")
+        case.add("clkbuf_port", "BUFx2_ASAP7_75t_L", 160, 21, A="clk", Y="clknet_port")
+        case.connections["spare_i0_02"]["CLK"] = "clknet_port"
+        case.connections["spare_i1_02"]["CLK"] = "clk"
+
+    code, output = check(tmp_path, port_source)
+    assert code == 0, output
+
+
+def test_output_in_use_fails(tmp_path):
+    def use(case):
+        case.connections["spare_i1_01"]["Y"] = "n_fix"
+        case.connections["u_core.state_q[1]"]["D"] = "n_fix"
+
+    code, output = check(tmp_path, use)
+    assert code == 1
+    assert failed(output) == {"spare outputs"}
+    assert "spare_i1_01/Y drives u_core.state_q[1]/D" in output
+
+
+def test_tie_net_on_a_design_pin_fails(tmp_path):
+    def tie(case):
+        case.connections["u_core.state_q[1]"]["D"] = "spare_i0_tie0"
+
+    code, output = check(tmp_path, tie)
+    assert code == 1
+    assert failed(output) == {"tie nets"}
+    assert "spare_i0_tie0 reaches u_core.state_q[1]/D" in output
+
+
+def test_spare_in_a_chain_fails(tmp_path):
+    def thread(case):
+        case.connections["spare_i0_02"]["SI"] = "q_a"
+        case.connections["spare_i0_02"]["QN"] = "n_chain"
+        case.connections["u_core.state_q[1]"]["SI"] = "n_chain"
+
+    code, output = check(tmp_path, thread)
+    assert code == 1
+    assert failed(output) == {"spare inputs", "spare outputs", "spare scan"}
+    assert "spare_i0_02/QN meets the chains at u_core.state_q[1]/SI" in output
+    assert "spare_i0_02/SI meets the chains at u_core.state_q[0]/QN" in output
+
+
+def test_spare_in_the_chain_list_fails(tmp_path):
+    def list_it(case):
+        case.chains.insert(1, "0 spare_i0_02")
+
+    code, output = check(tmp_path, list_it)
+    assert code == 1
+    assert failed(output) == {"spare scan"}
+    assert "spare_i0_02 is in the chain list" in output
+
+
+def test_layout_and_netlist_disagree_fails(good):
+    netlist = good / "block.v"
+    text = netlist.read_text()
+    netlist.write_text(text.replace(".B(spare_i1_tie0)", ".B(spare_i1_tie1)"))
+    code, output = run(good)
+    assert code == 1
+    assert failed(output) == {"layout netlist", "tie nets"}
+    assert "spare_i1_01/B on spare_i1_tie0 in the layout, spare_i1_tie1 in the netlist" in output
+
+
+# Reach
+
+def test_register_out_of_reach_fails(tmp_path):
+    def move(case):
+        case.cells["u_core.state_q[1]"][1:3] = [500 * SITE, 30 * ROW]
+
+    code, output = check(tmp_path, move)
+    assert code == 1
+    assert failed(output) == {"register reach"}
+    assert "the farthest u_core.state_q[1] 12.20 um from island i1 (at most 10)" in output
+
+
+def test_clock_gate_counts_as_a_register(tmp_path):
+    def move(case):
+        case.cells["u_root_gate"][1] = 260 * SITE
+
+    code, output = check(tmp_path, move)
+    assert code == 1
+    assert "the farthest u_root_gate" in output
+
+
+# Inputs that cannot be read
+
+def test_missing_netlist_fails(good):
+    (good / "block.v").unlink()
+    code, output = run(good)
+    assert code == 1
+    assert "FAIL  input" in output and "block.v not found" in output
+
+
+def test_unread_netlist_line_fails(good):
+    netlist = good / "block.v"
+    netlist.write_text(netlist.read_text().replace(" assign dout = n_inv;", " assign dout = ~n_inv;"))
+    code, output = run(good)
+    assert code == 1
+    assert "netlist unread" in output
+
+
+def test_unread_plan_line_fails(good):
+    plan = good / "spares.txt"
+    plan.write_text(plan.read_text() + "island i2 1 2 3\n")
+    code, output = run(good)
+    assert code == 1
+    assert "cannot read 'island i2 1 2 3'" in output
+
+
+def test_unread_chain_line_fails(good):
+    (good / "chains.txt").write_text("0 u_core.state_q\\[0\\] 1\n")
+    code, output = run(good)
+    assert code == 1
+    assert "chains.txt:1: cannot read" in output
+
