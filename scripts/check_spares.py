@@ -376,7 +376,8 @@ def check_ties(report, level):
             problems.append(f"{net} reaches {', '.join(strangers[:3])}"
                             + (f" and {len(strangers) - 3} more" if len(strangers) > 3 else ""))
         loads += len(others)
-    text = shown(problems) if problems else f"{len(tie_nets)} tie nets, {loads} spare inputs on them and nothing else"
+    text = shown(problems) if problems else \
+        f"{len(tie_nets)} tie nets, {loads} spare inputs on them and nothing else" if tie_nets else "no tie nets"
     report.check(not problems and bool(tie_nets), "tie nets", text)
 
 
@@ -495,8 +496,9 @@ def check_counts(report, level):
 
 
 def load(report, arguments):
-    for label, path in (("plan", arguments.plan), ("DEF", arguments.def_file), ("netlist", arguments.netlist),
-                        ("chain list", arguments.chains)):
+    inputs = [("plan", arguments.plan), ("DEF", arguments.def_file), ("netlist", arguments.netlist),
+              ("chain list", arguments.chains)] + [("LEF", path) for path in arguments.lef or []]
+    for label, path in inputs:
         if path and not pathlib.Path(path).exists():
             report.check(False, "input", f"{label} {path} not found")
             return None
