@@ -33,6 +33,7 @@ step clock-slew make --no-print-directory clock-slew
 step scan-enable make --no-print-directory scan-enable-timing
 step ir-share make --no-print-directory ir-share
 step checks make --no-print-directory checks
+step spares make --no-print-directory spare-check
 step top-floorplan make --no-print-directory check-floorplan-top
 step top-vt make --no-print-directory check-vt-top
 step top-xcheck make --no-print-directory xcheck-top-netlist

@@ -1,0 +1,28 @@
+# Spare islands of both levels against their island lists
+
+# Read before the Makefile's first target, so the default goal is put back at the end
+spares_default_goal := $(.DEFAULT_GOAL)
+
+# Final layouts of both levels, and the partition after its clock tree, where the stitch has
+# run again and a lost tie would show before routing. Each level takes its chains as the
+# clock tree stage left them.
+SPARE_PART_DIR ?= $(BUILD)/partition
+SPARE_TOP_DIR ?= $(BUILD)/top
+SPARE_PARTITION_LEF ?= $(SPARE_PART_DIR)/views/ess_partition.lef
+
+spare_check = python3 scripts/check_spares.py $(1) --def $(2).def --netlist $(2).v --chains $(3) $(4)
+
+.PHONY: spare-check
+
+spare-check:
+	@status=0; \
+	echo "== partition after the clock tree"; \
+	$(call spare_check,partition,$(SPARE_PART_DIR)/8_cts,$(SPARE_PART_DIR)/8_cts.chains.txt) || status=1; \
+	echo "== partition"; \
+	$(call spare_check,partition,$(SPARE_PART_DIR)/final,$(SPARE_PART_DIR)/8_cts.chains.txt) || status=1; \
+	echo "== top"; \
+	$(call spare_check,top,$(SPARE_TOP_DIR)/final,$(SPARE_TOP_DIR)/8_cts.chains.txt,--lef $(SPARE_PARTITION_LEF)) \
+	  || status=1; \
+	exit $$status
+
+.DEFAULT_GOAL := $(spares_default_goal)
