@@ -1,5 +1,7 @@
 """Holds the top's timing model to the routed top's own timing at the payload, FEC and AHB
-pins: setup and hold at the inputs, clock to output at the outputs."""
+pins: setup and hold at the inputs, clock to output at the outputs. With --figures min only
+the early figures count, and the model's least delays between pins and its clocks' least
+insertion delays are held to those of the layout too."""
 
 import argparse
 import bisect
@@ -105,8 +107,8 @@ class Table:
         return values[index] + share * (values[index + 1] - values[index])
 
 
-def model_figures(path, cell_name, clocks, load_ff, derate_late, derate_early):
-    """Per port: setup and hold against its clock, or the clock to output at the load, derated."""
+def model_pins(path, cell_name):
+    """The cell's pins, bus bits included, and the library's table templates."""
     library = parse_liberty(path).groups[0]
     templates = {}
     for group in library.find("lu_table_template"):
@@ -123,8 +125,18 @@ def model_figures(path, cell_name, clocks, load_ff, derate_late, derate_early):
             pins.append(group)
         elif group.kind == "bus":
             pins.extend(group.find("pin"))
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": load_ff}
+    return pins, templates
+
+
+def table_point(load_ff):
+    """Zero slew at every input and the constraints' load at the outputs."""
+    return {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+            "total_output_net_capacitance": load_ff}
+
+
+def model_figures(pins, templates, clocks, load_ff, derate_late, derate_early):
+    """Per port: setup and hold against its clock, or the clock to output at the load, derated."""
+    point = table_point(load_ff)
     figures = {}
     for pin in pins:
         name = pin.arguments[0]
@@ -145,6 +157,42 @@ def model_figures(path, cell_name, clocks, load_ff, derate_late, derate_early):
                     values["output_max"] = max(delays) * derate_late
         figures[name] = values
     return figures
+
+
+def model_arcs(pins, templates, load_ff, derate_early):
+    """Least delays of the model that no port check or clock to output covers: from pin to pin
+    and from each clock pin to its registers, each derated. The kinds of every other early
+    group are returned apart, by pin."""
+    point = table_point(load_ff)
+    arcs = {}
+    others = {}
+    for pin in pins:
+        name = pin.arguments[0]
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            related = timing.attributes.get("related_pin", "")
+            tables = {group.kind: Table(group, templates).at(point) for group in timing.groups}
+            if kind == "min_clock_tree_path":
+                for edge in ("rise", "fall"):
+                    arcs[(name, "", f"clock_tree_min_{edge}")] = tables[f"cell_{edge}"] * derate_early
+            elif kind in ("combinational", "combinational_rise", "combinational_fall") and "sdf_cond" in timing.attributes:
+                delays = [tables[key] for key in ("cell_rise", "cell_fall") if key in tables]
+                key = (name, related, "delay_min")
+                arcs[key] = min([min(delays) * derate_early] + ([arcs[key]] if key in arcs else []))
+            elif kind.startswith(("hold_", "removal_")) or "sdf_cond" in timing.attributes:
+                others.setdefault(name, set()).add(kind)
+    return arcs, others
+
+
+def layout_arcs(path):
+    """The same least delays from the flat session."""
+    arcs = {}
+    with open(path, newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            arcs[(row["pin"], row["related_pin"], row["figure"])] = float(row["delay_ps"])
+    if not any(figure.startswith("clock_tree_min") for _, _, figure in arcs):
+        raise ValueError(f"{path}: no clock insertion delay")
+    return arcs
 
 
 def layout_figures(path):
@@ -186,26 +234,46 @@ def sdc_settings(path):
 
 FIGURES = (("setup", "setup"), ("hold", "hold"), ("output_max", "clock to output, max"),
            ("output_min", "clock to output, min"))
+EARLY_FIGURES = ("hold", "output_min")
+ARC_LABELS = {"delay_min": "delay, min", "clock_tree_min_rise": "clock tree, min rise",
+              "clock_tree_min_fall": "clock tree, min fall"}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True)
     parser.add_argument("--cell", default="ess_top")
+    parser.add_argument("--corner", default="", help="name of the corner in the summary")
     parser.add_argument("--timing", required=True, help="TSV of the flat session")
+    parser.add_argument("--figures", choices=("all", "min"), default="all",
+                        help="all figures at the ports, or the early ones and the least delays of --arcs")
+    parser.add_argument("--arcs", help="TSV of the flat session's least delays, needed with --figures min")
     parser.add_argument("--sdc", required=True, help="constraints that the model was written from")
     parser.add_argument("--ports", nargs="+", required=True, help="ports that the table shows")
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--out", required=True, help="TSV of every port")
     arguments = parser.parse_args()
+    early_only = arguments.figures == "min"
 
     try:
+        if early_only and not arguments.arcs:
+            raise ValueError("--figures min needs the layout's least delays (--arcs)")
         late, early, load = sdc_settings(arguments.sdc)
         layout, interfaces, clocks = layout_figures(arguments.timing)
-        model = model_figures(arguments.lib, arguments.cell, clocks, load, late, early)
+        pins, templates = model_pins(arguments.lib, arguments.cell)
+        model = model_figures(pins, templates, clocks, load, late, early)
+        if early_only:
+            model_arc, model_other = model_arcs(pins, templates, load, early)
+            layout_arc = layout_arcs(arguments.arcs)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"model check: cannot compare: {error}")
         return 1
+
+    if early_only:
+        model = {port: {key: value for key, value in figures.items() if key in EARLY_FIGURES}
+                 for port, figures in model.items()}
+        layout = {port: {key: value for key, value in figures.items() if key in EARLY_FIGURES}
+                  for port, figures in layout.items()}
 
     faults = []
     rows = []
@@ -225,16 +293,44 @@ def main():
                 if abs(difference) > arguments.tolerance_ps:
                     faults.append(f"{port} {label}: model {model[port][key]:.1f} ps, layout "
                                   f"{layout[port][key]:.1f} ps, {difference:+.1f} ps")
+
+    # Least delays from pin to pin go under the interface of their output, clock insertion
+    # delays under their own
+    unchecked = []
+    if early_only:
+        for key in sorted(set(model_arc) | set(layout_arc)):
+            pin, related, figure = key
+            label = ARC_LABELS.get(figure, figure) + (f" from {related}" if related else "")
+            if key not in layout_arc:
+                faults.append(f"{pin} {label}: the layout has none")
+                continue
+            if key not in model_arc:
+                faults.append(f"{pin} {label}: the model has none")
+                continue
+            difference = model_arc[key] - layout_arc[key]
+            interface = "clock" if figure.startswith("clock_tree") else interfaces.get(pin, "other")
+            rows.append((interface, pin, related or pin, ARC_LABELS.get(figure, figure), model_arc[key],
+                         layout_arc[key], difference))
+            if abs(difference) > arguments.tolerance_ps:
+                faults.append(f"{pin} {label}: model {model_arc[key]:.1f} ps, layout {layout_arc[key]:.1f} ps, "
+                              f"{difference:+.1f} ps")
+        unchecked = sorted(pin for pin in model_other if pin not in layout)
+        for pin in sorted(set(model_other) & set(layout)):
+            for kind in sorted(model_other[pin] - {"hold_rising", "rising_edge"}):
+                faults.append(f"{pin}: the model's early {kind} group has no counterpart here")
     for port in arguments.ports:
         if port not in layout:
             faults.append(f"{port} is not in the layout's table")
+    if not rows:
+        faults.append("no figure was compared")
 
     with open(arguments.out, "w", newline="") as stream:
         writer = csv.writer(stream, delimiter="\t")
         writer.writerow(["interface", "port", "clock", "figure", "model_ps", "layout_ps", "difference_ps"])
         writer.writerows([*row[:4], f"{row[4]:.2f}", f"{row[5]:.2f}", f"{row[6]:.2f}"] for row in rows)
 
-    shown = [row for port in arguments.ports for row in rows if row[1] == port]
+    shown = [row for port in arguments.ports for row in rows if row[1] == port and row[0] != "clock"]
+    shown += [row for row in rows if row[0] == "clock"]
     print(f"{'interface':10s} {'port':18s} {'clock':11s} {'figure':22s} {'model':>8s} {'layout':>8s} {'diff':>6s}")
     for interface, port, clock, label, model_value, layout_value, difference in shown:
         print(f"{interface:10s} {port:18s} {clock:11s} {label:22s} {model_value:8.1f} {layout_value:8.1f} "
@@ -245,7 +341,17 @@ def main():
         worst = max(group, key=lambda row: abs(row[6]))
         print(f"{interface}: {len({row[1] for row in group})} ports, {len(group)} figures, largest difference "
               f"{worst[6]:+.2f} ps ({worst[1]}, {worst[3]})")
-    print(f"clock to output derated by {late} (max) and {early} (min) at {load:g} fF; no clock uncertainty")
+    if rows:
+        worst = max(rows, key=lambda row: abs(row[6]))
+        corner = f" at {arguments.corner}" if arguments.corner else ""
+        print(f"largest difference{corner}: {worst[6]:+.2f} ps ({worst[1]}, {worst[3]})")
+    if early_only:
+        print(f"early figures only, derated by {early} at {load:g} fF; no clock uncertainty")
+        if unchecked:
+            print(f"not compared: the model's early figures at {len(unchecked)} "
+                  f"pin{'s' if len(unchecked) > 1 else ''} outside the table ({summary(unchecked)})")
+    else:
+        print(f"clock to output derated by {late} (max) and {early} (min) at {load:g} fF; no clock uncertainty")
 
     if faults:
         for fault in faults:
@@ -254,6 +360,14 @@ def main():
         return 1
     print(f"model check: every figure within {arguments.tolerance_ps} ps of the layout")
     return 0
+
+
+def summary(pins):
+    """Bus bits as one name with their count, such as scan_in[*] (36)."""
+    buses = {}
+    for pin in pins:
+        buses.setdefault(re.sub(r"\[\d+\]$", "[*]", pin), []).append(pin)
+    return ", ".join(name if len(bits) == 1 else f"{name} ({len(bits)})" for name, bits in buses.items())
 
 
 if __name__ == "__main__":
