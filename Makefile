@@ -33,7 +33,7 @@ help:
 	@echo "partition-early           sign-off's early check on the placed partition"
 	@echo "top-final                 top from RTL to its merged GDS"
 	@echo "top-handoff-views         abstract of the routed top and its SS, TT and FF models"
-	@echo "top-model-compare         the top's SS model against the routed top timed flat"
+	@echo "top-model-compare         the top's SS and FF models against the routed top timed flat"
 	@echo "flat-timing               both levels timed flat, every partition port in all eight places"
 	@echo "clock-slew                slew at every clock-tree pin of both levels against the limit"
 	@echo "signoff                   both levels to GDS, the sign-off command on each, the own checks"

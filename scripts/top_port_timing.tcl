@@ -75,3 +75,49 @@ foreach {interface clock patterns} $interfaces {
 }
 close $tsv
 puts "port timing: $::env(PORT_TSV)"
+
+# Least delays that the model also holds: from input to output pins through the block, and
+# each clock's insertion delay at the registers, both edges. Every pin's delay is set to 0
+# against clk_core here, replacing the one above (STA-9738), and the hold exceptions from
+# the inputs are taken back, so that the reset's way to payload_ready and fec_valid, which
+# has no hold check, is timed too.
+if {[info exists ::env(PORT_ARC_TSV)]} {
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  suppress_message STA 9738
+  set_input_delay 0 -clock clk_core $inputs
+  set_output_delay 0 -clock clk_core $outputs
+  unset_path_exceptions -hold -from $inputs
+
+  set tsv [open $::env(PORT_ARC_TSV) w]
+  puts $tsv [join {pin related_pin figure delay_ps} \t]
+  foreach input $inputs {
+    foreach path [find_timing_paths -from $input -to $outputs -path_delay min \
+                    -group_path_count [llength $outputs] -endpoint_path_count 1] {
+      puts $tsv [join [list [get_full_name [get_property $path endpoint]] [get_full_name $input] delay_min \
+        [format %.2f [get_property $path arrival]]] \t]
+    }
+  }
+
+  with_output_to_variable latencies {report_clock_latency -digits 3}
+  set clock ""
+  set edge ""
+  set found 0
+  foreach line [split $latencies \n] {
+    if {[regexp {^Clock (\S+)$} $line -> clock]} {
+      continue
+    }
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} {
+      continue
+    }
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
+      puts $tsv [join [list $clock "" clock_tree_min_$edge [format %.2f $early]] \t]
+      incr found
+    }
+  }
+  if {$found != 2 * [llength [all_clocks]]} {
+    error "port timing: $found clock latencies read for [llength [all_clocks]] clocks"
+  }
+  close $tsv
+  puts "port timing: $::env(PORT_ARC_TSV)"
+}

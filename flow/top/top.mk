@@ -210,26 +210,38 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_STAMPS)/model_%.sha
 	  PARTITION_LIB=$(top_view_partition_$*) VIEW=$@,_$*)
 
 # The SS model against the routed top timed flat at SS, at every payload, FEC and AHB pin,
-# with a few of each in the table
+# with a few of each in the table. The FF model, which the chip reads hold from, is held to
+# the top timed flat at FF by its early figures alone, and the FF session also gives the
+# least delays from pin to pin and the clocks' least insertion delays, which the model
+# holds as arcs of their own.
 TOP_MODEL_PORTS := payload_valid payload_data[0] payload_data[127] payload_ready fec_ready fec_valid \
                    fec_data[0] fec_data[127] hsel haddr[2] hwdata[31] hreadyout hrdata[0]
+top_port_arcs_ff := PORT_ARC_TSV=$(TOP_VIEWS)/port_arcs_ff.tsv
+top_model_options_ss := --corner SS --figures all
+top_model_options_ff := --corner FF --figures min --arcs $(TOP_VIEWS)/port_arcs_ff.tsv
 
-top-model-compare: $(TOP_VIEWS)/model_compare_ss.tsv
+top-model-compare: $(TOP_VIEWS)/model_compare_ss.tsv $(TOP_VIEWS)/model_compare_ff.tsv
+	@grep -h "^largest difference" $(TOP_VIEWS)/model_compare_ss.txt $(TOP_VIEWS)/model_compare_ff.txt
 
-$(TOP_VIEW_STAMPS)/port_timing_ss.sha: $(TOP_ROUTED_DIR)/final.odb $(TOP_ROUTED_DIR)/final.v \
-  $(TOP_ROUTED_DIR)/final.spef $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) $(TOP_VIEWS)/$(TOP).sdc \
-  scripts/top_port_timing.tcl flow/common/checks.tcl
-$(TOP_VIEWS)/port_timing_ss.tsv: $(TOP_VIEW_STAMPS)/port_timing_ss.sha
+# Each corner alone in its session, on the same netlists and parasitics
+$(foreach corner,ss ff,$(eval $(TOP_VIEW_STAMPS)/port_timing_$(corner).sha: $(TOP_ROUTED_DIR)/final.odb \
+  $(TOP_ROUTED_DIR)/final.v $(TOP_ROUTED_DIR)/final.spef $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
+  $(TOP_VIEWS)/$(TOP).sdc scripts/top_port_timing.tcl flow/common/checks.tcl))
+$(TOP_VIEWS)/port_timing_%.tsv: $(TOP_VIEW_STAMPS)/port_timing_%.sha
 	@mkdir -p $(TOP_VIEW_LOGS)
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PORT_CORNER=slow PORT_SDC=$(TOP_VIEWS)/$(TOP).sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PORT_CORNER=$(view_corner_$*) PORT_SDC=$(TOP_VIEWS)/$(TOP).sdc \
 	  TOP_NETLIST=$(TOP_ROUTED_DIR)/final.v TOP_SPEF=$(TOP_ROUTED_DIR)/final.spef \
-	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) PORT_TSV=$@ \
-	  $(layout_run) scripts/top_port_timing.tcl > $(TOP_VIEW_LOGS)/port_timing_ss.log 2>&1 \
-	  || (rm -f $@; tail -20 $(TOP_VIEW_LOGS)/port_timing_ss.log; exit 1)
+	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) PORT_TSV=$@ $(top_port_arcs_$*) \
+	  $(layout_run) scripts/top_port_timing.tcl > $(TOP_VIEW_LOGS)/port_timing_$*.log 2>&1 \
+	  || (rm -f $@ $(TOP_VIEWS)/port_arcs_$*.tsv; tail -20 $(TOP_VIEW_LOGS)/port_timing_$*.log; exit 1)
+$(TOP_VIEWS)/port_arcs_ff.tsv: $(TOP_VIEWS)/port_timing_ff.tsv ;
 
 $(TOP_VIEW_STAMPS)/compare_ss.sha: $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/port_timing_ss.tsv $(TOP_VIEWS)/$(TOP).sdc \
   scripts/compare_top_model.py
-$(TOP_VIEWS)/model_compare_ss.tsv: $(TOP_VIEW_STAMPS)/compare_ss.sha
-	python3 scripts/compare_top_model.py --lib $(TOP_VIEWS)/$(TOP)_ss.lib --timing $(TOP_VIEWS)/port_timing_ss.tsv \
-	  --sdc $(TOP_VIEWS)/$(TOP).sdc --ports $(foreach port,$(TOP_MODEL_PORTS),'$(port)') --out $@ > $(TOP_VIEWS)/model_compare_ss.txt; \
-	  status=$$?; cat $(TOP_VIEWS)/model_compare_ss.txt; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
+$(TOP_VIEW_STAMPS)/compare_ff.sha: $(TOP_VIEWS)/$(TOP)_ff.lib $(TOP_VIEWS)/port_timing_ff.tsv $(TOP_VIEWS)/port_arcs_ff.tsv \
+  $(TOP_VIEWS)/$(TOP).sdc scripts/compare_top_model.py
+$(TOP_VIEWS)/model_compare_%.tsv: $(TOP_VIEW_STAMPS)/compare_%.sha
+	python3 scripts/compare_top_model.py --lib $(TOP_VIEWS)/$(TOP)_$*.lib --timing $(TOP_VIEWS)/port_timing_$*.tsv \
+	  $(top_model_options_$*) --sdc $(TOP_VIEWS)/$(TOP).sdc --ports $(foreach port,$(TOP_MODEL_PORTS),'$(port)') \
+	  --out $@ > $(TOP_VIEWS)/model_compare_$*.txt; \
+	  status=$$?; cat $(TOP_VIEWS)/model_compare_$*.txt; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
