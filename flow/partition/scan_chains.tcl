@@ -14,10 +14,11 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Spare flops stay out until a fix threads one into its leaf's chain.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -222,9 +223,9 @@ proc stitch_chains {key file} {
   }
   close $channel
 
-  # Tie cells that held the scan outputs low go with their last load.
+  # Tie cells that held the scan outputs low go with their last load; the islands keep theirs.
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[output_pin $inst] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
       if {$net ne "NULL"} {

@@ -14,14 +14,15 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan flops of each clock, as a dictionary from the clock's name
+# Scan flops of each clock, as a dictionary from the clock's name. Spare flops stay out
+# until a fix threads one into its leaf's chain.
 proc scan_flops {} {
   set block [ord::get_db_block]
   set domains {}
   foreach clock {clk_core clk_fabric} {
     foreach cell [all_registers -clock $clock -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict lappend domains $clock $inst
       }
     }
