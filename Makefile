@@ -21,7 +21,7 @@ include tools/tools.mk
 help:
 	@echo "partition-synth           synthesis of ess_partition"
 	@echo "partition-floorplan       outline, SRAMs, grid, pins and scan flops"
-	@echo "partition                 placement with stitched scan chains (partition-place)"
+	@echo "partition                 placement with spare-cell islands and stitched scan chains (partition-place)"
 	@echo "partition-cts             clock tree, chain reorder and the repair behind them"
 	@echo "partition-global-route    global route and the repair on its wires"
 	@echo "partition-route           detailed route and the repair on its extracted wires"
@@ -53,6 +53,9 @@ PART_SDC := constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
+
+# Procedures of the spare-cell islands, read from the spare stage on
+SPARE_FLOW := flow/common/spares.tcl
 
 # The outline is frozen at RTL freeze: the core width that 53% utilization gave the
 # synthesized netlist. Left empty, the floorplan sizes it from the netlist again.
@@ -119,38 +122,43 @@ $(PART_STAMPS)/global_place.sha: $(PART_DIR)/4_scan.odb flow/partition/global_pl
 $(PART_DIR)/5_global_place.odb: $(PART_STAMPS)/global_place.sha
 	$(call part_layout,global_place)
 
-$(PART_STAMPS)/stitch.sha: $(PART_DIR)/5_global_place.odb flow/partition/stitch.tcl \
+$(PART_STAMPS)/spares.sha: $(PART_DIR)/5_global_place.odb flow/partition/spares.tcl flow/partition/spares.txt \
+                           $(SPARE_FLOW) $(FLOW_COMMON)
+$(PART_DIR)/5_spares.odb: $(PART_STAMPS)/spares.sha
+	$(call part_layout,spares)
+
+$(PART_STAMPS)/stitch.sha: $(PART_DIR)/5_spares.odb flow/partition/stitch.tcl \
                            flow/partition/scan_chains.tcl $(FLOW_COMMON)
 $(PART_DIR)/6_stitch.odb: $(PART_STAMPS)/stitch.sha
 	$(call part_layout,stitch)
 
 $(PART_STAMPS)/place.sha: $(PART_DIR)/6_stitch.odb flow/partition/place.tcl flow/partition/pipeline_paths.tcl \
-                          $(FLOW_COMMON)
+                          $(SPARE_FLOW) $(FLOW_COMMON)
 $(PART_DIR)/7_place.odb: $(PART_STAMPS)/place.sha
 	$(call part_layout,place)
 	@cat $(PART_DIR)/reports/7_place.summary.txt $(PART_DIR)/reports/7_place.pipeline.txt
 
 $(PART_STAMPS)/cts.sha: $(PART_DIR)/7_place.odb flow/partition/cts.tcl flow/partition/pipeline_paths.tcl \
-                        flow/partition/scan_chains.tcl $(FLOW_COMMON)
+                        flow/partition/scan_chains.tcl $(SPARE_FLOW) $(FLOW_COMMON)
 $(PART_DIR)/8_cts.odb: $(PART_STAMPS)/cts.sha
 	$(call part_layout,cts)
 	@cat $(PART_DIR)/reports/8_cts.summary.txt $(PART_DIR)/reports/8_cts.pipeline.txt
 
 $(PART_STAMPS)/global_route.sha: $(PART_DIR)/8_cts.odb flow/partition/global_route.tcl \
-                                 flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+                                 flow/partition/pipeline_paths.tcl $(SPARE_FLOW) $(FLOW_COMMON)
 $(PART_DIR)/9_global_route.odb: $(PART_STAMPS)/global_route.sha
 	$(call part_layout,global_route)
 	@cat $(PART_DIR)/reports/9_global_route.summary.txt $(PART_DIR)/reports/9_global_route.pipeline.txt
 
 $(PART_STAMPS)/route.sha: $(PART_DIR)/9_global_route.odb flow/partition/route.tcl \
-                          flow/partition/pipeline_paths.tcl $(FLOW_COMMON)
+                          flow/partition/pipeline_paths.tcl $(SPARE_FLOW) $(FLOW_COMMON)
 $(PART_DIR)/10_route.odb: $(PART_STAMPS)/route.sha
 	$(call part_layout,route)
 	@cat $(PART_DIR)/reports/10_route.summary.txt $(PART_DIR)/reports/10_route.pipeline.txt
 
 # Fill, then the final database, DEF, netlist and parasitics
 $(PART_STAMPS)/final.sha: $(PART_DIR)/10_route.odb flow/partition/final.tcl flow/partition/pipeline_paths.tcl \
-                          $(FLOW_COMMON)
+                          $(SPARE_FLOW) $(FLOW_COMMON)
 $(PART_DIR)/final.odb: $(PART_STAMPS)/final.sha
 	$(call part_layout,final)
 	@cat $(PART_DIR)/reports/final.summary.txt

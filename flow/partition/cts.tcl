@@ -1,5 +1,6 @@
 # Clock tree and the timing repair behind it
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/partition/pipeline_paths.tcl
 source $::env(FLOW_DIR)/partition/scan_chains.tcl
 open_stage 7_place

@@ -1,5 +1,6 @@
 # Port buffers, electrical and setup repair, and detailed placement
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/partition/pipeline_paths.tcl
 open_stage 6_stitch
 

@@ -1,5 +1,6 @@
 # Detailed route, and repair on the extracted wires
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/partition/pipeline_paths.tcl
 set ::clock_tree_built 1
 open_stage 9_global_route

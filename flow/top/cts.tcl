@@ -1,5 +1,6 @@
 # Clock trees of both clocks, the scan chains again by leaf, and the timing repair behind them
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/top/scan_chains.tcl
 open_stage 7_place
 

@@ -1,5 +1,6 @@
 # Fill, checks, and the final database, DEF, netlist and parasitics
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 set ::clock_tree_built 1
 open_stage 10_route
 

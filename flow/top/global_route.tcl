@@ -1,5 +1,6 @@
 # Global route, and repair on its wires
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 set ::clock_tree_built 1
 open_stage 8_cts
 

@@ -1,5 +1,6 @@
 # Port buffers, electrical and setup repair, and detailed placement of the spine
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 open_stage 6_stitch
 
 # The top's own scan ports found their chains only in the stitch, so the pins move again.

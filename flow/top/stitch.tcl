@@ -1,7 +1,7 @@
 # The top's own scan chains, stitched by location after global placement
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/scan_chains.tcl
-open_stage 5_global_place
+open_stage 5_spares
 
 stitch_chains {apply {{flop} {$flop getName}}} $results_dir/6_stitch.chains.txt
 

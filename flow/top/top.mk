@@ -8,7 +8,9 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
-TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+# The spare procedures are read only from the spare stage on, so the stages before it do
+# not depend on them.
+TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 # The partition's abstract and timing views, as the partition flow hands them over. With
 # PARTITION_VIEWS=$(TOP_DIR)/provisional the top takes a provisional set made from the
@@ -89,32 +91,36 @@ $(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl 
 $(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
 	$(call top_layout,top/global_place,$(TOP_SDC))
 
-$(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/5_global_place.odb flow/top/stitch.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/spares.sha: $(TOP_DIR)/5_global_place.odb flow/top/spares.tcl flow/top/spares.txt $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_DIR)/5_spares.odb: $(TOP_STAMPS)/spares.sha
+	$(call top_layout,top/spares,$(TOP_SDC))
+
+$(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/5_spares.odb flow/top/stitch.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
 $(TOP_DIR)/6_stitch.odb: $(TOP_STAMPS)/stitch.sha
 	$(call top_layout,top/stitch,$(TOP_SDC))
 
-$(TOP_STAMPS)/place.sha: $(TOP_DIR)/6_stitch.odb flow/top/place.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/place.sha: $(TOP_DIR)/6_stitch.odb flow/top/place.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/7_place.odb: $(TOP_STAMPS)/place.sha
 	$(call top_layout,top/place,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/7_place.summary.txt $(TOP_DIR)/reports/7_place.units.txt
 
-$(TOP_STAMPS)/cts.sha: $(TOP_DIR)/7_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/cts.sha: $(TOP_DIR)/7_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/8_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call top_layout,top/cts,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/8_cts.summary.txt $(TOP_DIR)/reports/8_cts.clock.txt
 
-$(TOP_STAMPS)/global_route.sha: $(TOP_DIR)/8_cts.odb flow/top/global_route.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/global_route.sha: $(TOP_DIR)/8_cts.odb flow/top/global_route.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/9_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call top_layout,top/global_route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/9_global_route.summary.txt
 
-$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb flow/top/route.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb flow/top/route.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/10_route.odb: $(TOP_STAMPS)/route.sha
 	$(call top_layout,top/route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/10_route.summary.txt
 
 # Fill, then the final database, DEF, netlist and parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_DIR)/10_route.odb flow/top/final.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/final.sha: $(TOP_DIR)/10_route.odb flow/top/final.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
 	$(call top_layout,top/final,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/final.summary.txt

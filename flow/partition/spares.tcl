@@ -1,0 +1,8 @@
+# Spare-cell islands, placed fixed after global placement and before the chains are stitched
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
+open_stage 5_global_place
+
+build_islands $::env(FLOW_DIR)/partition/spares.txt
+
+save_stage 5_spares
