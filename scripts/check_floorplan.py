@@ -31,6 +31,8 @@ CHAIN_LIMIT = 1500
 CHAIN_SPREAD = 4
 SYNCHRONIZER = re.compile(r"sync_stage")
 SCAN_MASTER = re.compile(r"^SDF")
+# Spare flops belong to no chain until a fix threads one in.
+SPARE = re.compile(r"^spare_")
 LINK_MASTER = re.compile(r"^(BUF|HB)")
 INVERTER_MASTER = re.compile(r"^INV")
 
@@ -276,14 +278,16 @@ def check_chains(report, design, chains_path, count, limit, balanced, first_port
                  f"chains {', '.join(map(str, balanced))} differ by {spread} flops (at most {CHAIN_SPREAD})")
 
     listed = [flop for flops in chains.values() for flop in flops]
-    scan_flops = {c.name for c in design.components.values() if SCAN_MASTER.match(c.master)}
+    scan_flops = {c.name for c in design.components.values() if SCAN_MASTER.match(c.master) and not SPARE.match(c.name)}
+    spares = [f for f in listed if SPARE.match(f)]
     unknown = [f for f in listed if f not in scan_flops]
     repeated = len(listed) - len(set(listed))
     unlisted = scan_flops - set(listed)
     synchronizers = [f for f in listed if SYNCHRONIZER.search(f)]
-    report.check(not (unknown or repeated or unlisted or synchronizers), "scan chain flops",
+    report.check(not (unknown or repeated or unlisted or synchronizers or spares), "scan chain flops",
                  f"{len(listed)} listed, {len(scan_flops)} scan flops placed, {len(unknown)} unknown, "
-                 f"{repeated} repeated, {len(unlisted)} in no chain, {len(synchronizers)} synchronizer stages")
+                 f"{repeated} repeated, {len(unlisted)} in no chain, {len(synchronizers)} synchronizer stages, "
+                 f"{len(spares)} spares")
 
     # Links: the scan input reads the flop before, through buffers at most
     nets = pin_nets(design)

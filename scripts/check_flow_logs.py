@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-STAGES = ("floorplan", "grid", "pins", "scan_swap", "global_place", "stitch", "place")
+STAGES = ("floorplan", "grid", "pins", "scan_swap", "global_place", "spares", "stitch", "place")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\] .*(not found|does nothing|matches nothing)")
 PLACEMENT = re.compile(r"\[(WARNING|ERROR) DPL-\d+\] .*(check failed|[Oo]verlap|outside|illegal|not legal)")
 SUPPLY_CONNECTED = re.compile(r"\[INFO PSM-\d+\] All shapes on net (\S+) are connected")

@@ -253,6 +253,13 @@ def test_top_synchronizer_in_chain(tmp_path):
     assert "4 synchronizer stages" in output
 
 
+def test_top_spare_in_chain(tmp_path):
+    flop = "spare_t00_12"
+    code, output = check_top(tmp_path, small_top(flop=flop), top_chains(tmp_path, flop))
+    assert code != 0
+    assert "4 spares" in output
+
+
 def test_top_wide_channel(tmp_path):
     code, output = check_top(tmp_path, small_top(channel=14.0))
     assert code != 0
@@ -405,7 +412,7 @@ GOOD_LOGS = {
 
 
 def write_logs(folder, extra=None):
-    for stage in ("floorplan", "grid", "pins", "scan_swap", "global_place", "stitch", "place"):
+    for stage in ("floorplan", "grid", "pins", "scan_swap", "global_place", "spares", "stitch", "place"):
         text = READ_CLEAN + GOOD_LOGS.get(stage, "") + (extra or {}).get(stage, "")
         (folder / f"{stage}.log").write_text(text)
     return folder
