@@ -23,7 +23,19 @@ PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/ess_partition_ss.lib
 PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/ess_partition_ff.lib
 PARTITION_GDS ?= $(PART_DIR)/final.gds
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds \
+# Planning views: the partition's SS and FF models that the top is synthesized,
+# floorplanned and globally placed against, kept in the repository. The top's pins are
+# placed from that first placement, and a top planned against the models of a rebuilt
+# partition had 397 of its 431 signal pins elsewhere. From the spare stage on, the top is
+# timed against the partition's views as handed over. make top-planning-views renews the
+# copies from PARTITION_VIEWS, and so moves the top's pins; PLAN_LAYOUT names the layout
+# that the views were written from.
+PLANNING_VIEWS := flow/top/planning
+PARTITION_PLAN_LIB_SLOW ?= $(PLANNING_VIEWS)/ess_partition_ss.lib
+PARTITION_PLAN_LIB_FAST ?= $(PLANNING_VIEWS)/ess_partition_ff.lib
+top_planning = PARTITION_LIB_SLOW=$(PARTITION_PLAN_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_PLAN_LIB_FAST)
+
+.PHONY: top-planning-views top-views top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds \
         top-congestion top-picture top-routed-picture top-early top-clean
 
 top: top-place
@@ -50,10 +62,18 @@ $(TOP_STAMPS)/%.sha: FORCE
 	@{ echo "$(top_settings)"; sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_STAMPS)/synth.sha: $(RTL) $(TOP_SDC) tools/synth_top.tcl $(PARTITION_LIB_SLOW)
+top-planning-views:
+	@[ -n "$(PLAN_LAYOUT)" ] || { echo "top-planning-views: name the partition's layout, as PLAN_LAYOUT='commit ...'"; exit 1; }
+	@mkdir -p $(PLANNING_VIEWS)
+	for corner in ss ff; do \
+	  { echo "/* Planning view of ess_partition for the top, written by make partition-views from the routed partition of $(PLAN_LAYOUT) and copied by make top-planning-views without its writer's comments */"; \
+	    grep -v '^ */\*.*\*/ *$$' $(PARTITION_VIEWS)/ess_partition_$$corner.lib; } > $(PLANNING_VIEWS)/ess_partition_$$corner.lib || exit 1; \
+	done
+
+$(TOP_STAMPS)/synth.sha: $(RTL) $(TOP_SDC) tools/synth_top.tcl $(PARTITION_PLAN_LIB_SLOW)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(@D) $(TOP_LOGS)
-	$(call synthesize_top,$(@D),$(PARTITION_LIB_SLOW),$(TOP_SDC)) > $(TOP_LOGS)/synth.log 2>&1 \
+	$(call synthesize_top,$(@D),$(PARTITION_PLAN_LIB_SLOW),$(TOP_SDC)) > $(TOP_LOGS)/synth.log 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_LOGS)/synth.log; exit 1)
 	@$(call synthesis_summary,$(TOP_LOGS)/synth.log)
 
@@ -68,30 +88,32 @@ top_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(T
   $(layout_run) flow/$(1).tcl > $(TOP_LOGS)/$(notdir $(1)).log 2>&1 \
   || (rm -f $@; tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
 
-$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
+$(TOP_STAMPS)/floorplan.sha: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_PLAN_LIB_SLOW) $(PARTITION_PLAN_LIB_FAST) \
                              $(TOP_SDC) $(TOP_SCAN_ENABLE_SDC) flow/top/floorplan.tcl $(TOP_FLOW)
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	@mkdir -p $(TOP_LOGS)
-	$(call top_layout,top/floorplan,$(TOP_SDC))
+	$(call top_layout,top/floorplan,$(TOP_SDC),$(top_planning))
 	@grep -h "^floorplan: die" $(TOP_LOGS)/floorplan.log
 
 $(TOP_STAMPS)/grid.sha: $(TOP_DIR)/1_floorplan.odb flow/top/grid.tcl $(TOP_FLOW)
 $(TOP_DIR)/2_grid.odb: $(TOP_STAMPS)/grid.sha
-	$(call top_layout,top/grid,$(TOP_SDC))
+	$(call top_layout,top/grid,$(TOP_SDC),$(top_planning))
 
 $(TOP_STAMPS)/pins.sha: $(TOP_DIR)/2_grid.odb flow/top/pins.tcl $(TOP_FLOW)
 $(TOP_DIR)/3_pins.odb: $(TOP_STAMPS)/pins.sha
-	$(call top_layout,top/pins,$(TOP_SDC))
+	$(call top_layout,top/pins,$(TOP_SDC),$(top_planning))
 
 $(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
 $(TOP_DIR)/4_scan.odb: $(TOP_STAMPS)/scan_swap.sha
-	$(call top_layout,partition/scan_swap,constraints/$(TOP)_func.sdc)
+	$(call top_layout,partition/scan_swap,constraints/$(TOP)_func.sdc,$(top_planning))
 
 $(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
 $(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
-	$(call top_layout,top/global_place,$(TOP_SDC))
+	$(call top_layout,top/global_place,$(TOP_SDC),$(top_planning))
 
-$(TOP_STAMPS)/spares.sha: $(TOP_DIR)/5_global_place.odb flow/top/spares.tcl flow/top/spares.txt $(SPARE_FLOW) $(TOP_FLOW)
+# The first stage timed against the partition's views as handed over
+$(TOP_STAMPS)/spares.sha: $(TOP_DIR)/5_global_place.odb $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) flow/top/spares.tcl \
+                          flow/top/spares.txt $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/5_spares.odb: $(TOP_STAMPS)/spares.sha
 	$(call top_layout,top/spares,$(TOP_SDC))
 
