@@ -32,6 +32,7 @@ help:
 	@echo "partition-congestion      global route and its overflow on the placed partition"
 	@echo "partition-early           sign-off's early check on the placed partition"
 	@echo "top-final                 top from RTL to its merged GDS"
+	@echo "top-planning-views        the partition models that the top is planned against, renewed (moves the top's pins)"
 	@echo "top-handoff-views         abstract of the routed top and its SS, TT and FF models"
 	@echo "top-model-compare         the top's SS and FF models against the routed top timed flat"
 	@echo "flat-timing               both levels timed flat, every partition port in all eight places"
