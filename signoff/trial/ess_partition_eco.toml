@@ -1,0 +1,76 @@
+# Metal-only trial on the partition: one spare wired in on a scratch copy of the final layout
+include = "signoff/ess_partition.limits.toml"
+design = "designs/ess_partition.json"
+
+[files]
+synth = "build/partition/synth/ess_partition.v"
+def = "build/eco/partition/final.def"
+gds = "build/eco/partition/final.gds"
+
+[frozen]
+start = "build/eco/partition/start.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "a spare change is made in the metal layers alone: every cell, fill and tap keeps its place, and the ports and outline stay those of the abstract that the top is built with"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ess_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ess_partition_shift.sdc"]
+
+# The partition's port budgets as signed off
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.722]
+output_ns = [0.0, 0.722]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.725]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.755]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.17]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, so the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset from a spine register and holds no reset synchronizer, so test_mode has nothing to bypass inside; the port stays for a uniform scan interface"
