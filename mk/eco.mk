@@ -3,8 +3,8 @@
 # beside a copy of the start DEF for the frozen check. The start is each level's final
 # database. A folder that no rule makes, such as a copy of another build, is taken as it
 # stands, and so are views given by such a path:
-#   make eco-trial-top ECO_TOP_START=$(CURDIR)/build/top ECO_PARTITION_VIEWS=$(CURDIR)/build/partition/views \
-#     ECO_PARTITION_GDS=$(CURDIR)/build/partition/final.gds
+#   make eco-trial-top ECO_TOP_START=$PWD/build/top ECO_PARTITION_VIEWS=$PWD/build/partition/views \
+#     ECO_PARTITION_GDS=$PWD/build/partition/final.gds
 
 ECO_DIR := $(BUILD)/eco
 ECO_STAMPS := $(ECO_DIR)/stamps
