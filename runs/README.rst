@@ -157,3 +157,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,549 / 2,979
      - release-1.0.rst
+   * - 579b6c0
+     - both levels, metal-only spare trial on the spare layouts of commit 58bb45e: frozen, routing, lvs, drc and slack pass (SIGNOFF PARTIAL)
+     - +169.3 / +184.4
+     - 0
+     - +7.2 / +2.4
+     - --
+     - 0
+     - --
+     - eco-trial.rst
