@@ -135,6 +135,7 @@ proc build_island {name box mix gap clock_net} {
       set inst [odb::dbInst_create $block $master [format "spare_%s_%02d" $name $index]]
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$row_box yMin]
+      # FIRM is the database's name for the DEF's FIXED
       $inst setPlacementStatus FIRM
       lappend cells $inst
       set cursor [expr {$x + $width + $margin}]
@@ -177,6 +178,34 @@ proc build_island {name box mix gap clock_net} {
       lappend untouched [$inst getName]
     }
   }
+  # The free sites of the box are blocked, so that every spare keeps its gap to its
+  # neighbours through legalization and repair. A blockage over a fixed cell fails the
+  # placement check, so each row is blocked only between its spares and taps. Design cells
+  # may abut the box.
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set taken {}
+    foreach cell_box [concat $fixed [lmap inst $cells {
+        set cell_box [$inst getBBox]
+        list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]}]] {
+      lassign $cell_box cell_x_low cell_y_low cell_x_high cell_y_high
+      if {$cell_y_low < [$row_box yMax] && $cell_y_high > [$row_box yMin]} {
+        lappend taken [list $cell_x_low $cell_x_high]
+      }
+    }
+    set free_x $x_low
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval cell_x_low cell_x_high
+      if {$cell_x_low > $free_x} {
+        odb::dbBlockage_create $block $free_x [$row_box yMin] [expr {min($cell_x_low, $x_high)}] [$row_box yMax]
+      }
+      set free_x [expr {max($free_x, $cell_x_high)}]
+    }
+    if {$free_x < $x_high} {
+      odb::dbBlockage_create $block $free_x [$row_box yMin] $x_high [$row_box yMax]
+    }
+  }
+
   puts [format "spares: island %s, %d cells in %d rows from (%.3f, %.3f) um, %d inputs on %d ties" $name \
     [llength $cells] [expr {$row_index + 1}] [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] \
     $input [llength $ties]]
