@@ -732,7 +732,8 @@ the detour. Each leg is driven by a single-drive gate, about 5.1 kOhm at SS
 36 Ohm/um (the kit's RC figures for M2 to M4). A leg of length *d* then takes
 0.87 *d* + 0.0031 *d*\ :sup:`2` ps, and two legs of 40 um take 79 ps. So every
 register must lie within 40 um of the centre of an island, measured as
-horizontal plus vertical distance.
+horizontal plus vertical distance. Clock gates count as registers here, since
+a gate's enable is captured by its latch and a fix to it pays the same detour.
 
 * Partition: three islands in the west strip (``w0`` to ``w2``) and two
   columns of three in the lane channel (``a0`` to ``a2`` at x = 43.7 um and
@@ -755,8 +756,11 @@ worst path.
 An island is four rows tall, 6.48 um wide in the partition and 4.32 um at the
 top. Its cells stand in the order of the table, row by row from the lower
 left, with two empty sites between neighbours and around any tap, so that
-every spare pin keeps its own access on M1 and M2 while design cells may abut
-the island's edge.
+every spare pin keeps its own access on M1 and M2. The free sites inside the
+box are covered by placement blockages, so that legalization and repair keep
+design cells out of the island, though they may abut its edge. A blockage over
+a fixed cell would fail the placement check, so each row is blocked only
+between its spares and taps.
 
 Connection and names
 --------------------
