@@ -6,7 +6,8 @@ The plan was reviewed before design work began by working concrete cases
 through it. Every finding below has its fix in the plan and the interface
 specification, and the last column names the run that now covers it. R13 to
 R16 come from a second review of the specification's reset and table-access
-rules, and R17 from writing the testbench's cases on TOTAL. A run marked "planned" does not exist yet, and the entry says what is
+rules, R17 from writing the testbench's cases on TOTAL, and R18 to R23 from
+adding the spare cells of release 1.1. A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -236,3 +237,66 @@ c99b02a.
        holding another value, leaves BAD_INDEX clear for every index below
        the old TOTAL, and afterwards TOTAL − 1 passes and TOTAL sets
        BAD_INDEX.
+   * - R18
+     - A spare flop with its clock tied off has no clock. Sign-off's clock
+       and constraint checks and the layout's own check of unconstrained
+       endpoints read it as a fault, and a fix that used it would add a sink
+       to the tree. A spare flop marked don't-touch stops the tree builder.
+     - serious
+     - Spare flops are placed before the tree with their clock on their
+       domain's source (the partition's root clock gate, the top's
+       ``clk_core`` or ``clk_fabric``), so the tree puts them on its leaves,
+       and only the gates and ties are don't-touch.
+     - ``make spare-check`` traces every spare flop's clock to its domain's
+       source, and sign-off of both levels passes with no entry for the
+       spares (release 1.1 run, runs/release-1.1.rst).
+   * - R19
+     - A fix that used a plain spare flop would leave the design short of
+       full scan.
+     - moderate
+     - Spare flops are the design's ``SDFHx1`` with ``SE`` and ``SI`` tied,
+       and the plan and the integration notes give how a fix threads one
+       into the chain of its clock leaf in metal.
+     - ``make spare-check`` holds every spare out of the chains with its scan
+       pins on the island's ties. No run has threaded a spare flop yet.
+   * - R20
+     - Spares that are present but cannot be wired in metal alone, for want
+       of pin access or because the route of a change moves cells, are of
+       no use to a fix.
+     - serious
+     - Islands keep two empty sites between spares and block their free
+       sites, and a scripted metal-only stage connects a spare and reroutes
+       only the changed nets.
+     - runs/eco-trial.rst: one spare buffer wired in at each level, with
+       frozen (base layers, pins, outline), routing, lvs, drc and slack
+       passing.
+   * - R21
+     - The partition's stitch removes every tie cell whose output has no
+       other pin, before and after the tree, and would have taken the
+       islands' ties with the chains' own.
+     - serious
+     - Both flows' stitching and their tie cleanup leave every ``spare_``
+       instance out.
+     - ``make spare-check`` on the partition after the tree and on both
+       final layouts: every spare input on its island's tie.
+   * - R22
+     - The top's pins are placed from its first cell placement, and the top
+       is synthesized against the partition's timing models. Rebuilt with
+       spares, the partition gave new models, the top another netlist, and
+       397 of its 431 signal pins moved.
+     - serious
+     - The top's synthesis, floorplan and global placement read the
+       partition's planning views of release 1.0 (``flow/top/planning``);
+       the later stages read the current views.
+     - ``make pins-compare`` against a build of commit fd5db1c: both
+       abstracts' pins unchanged (runs/release-1.1.rst).
+   * - R23
+     - Only the top's SS model was compared with the layout, though chip
+       hold is read from the FF model and the top holds only a few ps of
+       hold slack. An FF model left from an earlier top database missed the
+       layout by up to 29.7 ps unseen.
+     - serious
+     - ``make top-model-compare`` also times the routed top flat at FF and
+       holds the FF model's early figures to it at every interface pin,
+       within 2 ps, and the FF model is rebuilt whenever it is compared.
+     - ``make top-model-compare`` in the release 1.1 run.

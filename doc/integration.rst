@@ -428,6 +428,58 @@ models hold ``scan_en`` at 0, so the top's layout times the enable only to the
 partitions' pins, and flat timing, which runs the two sign-off modes, does not
 time it across the levels.
 
+Spare cells
+===========
+
+Both levels carry islands of spare cells for fixes in the metal layers alone.
+The plan (section "Spare cells") derives their mix, number and spread, and
+``flow/partition/spares.txt`` and ``flow/top/spares.txt`` list them. Every
+register and clock gate lies within 40 um of an island's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - level
+     - islands, box centres (um)
+     - flops clocked from
+     - tie nets
+   * - partition
+     - ``w0`` to ``w2`` at x = 6.1, ``a0`` to ``a2`` at x = 43.7, ``b0``
+       to ``b2`` at x = 71.2, each at y = 20.0, 59.9 and 99.9
+     - ``u_root_gate.u_gate/GCLK`` (``clk_core``)
+     - ``spare_<island>_tie0`` and ``tie1``
+   * - top
+     - ``t00`` to ``t12`` at x = 121.9, y = 7.6 + 42.1 *k* (``t00`` in the
+       south strip, ``t12`` in the north strip)
+     - ``clk_core``, but ``clk_fabric`` in ``t10`` and ``t11``
+     - ``spare_<island>_tie0``
+
+A partition island holds 24 cells (3 ``SDFHx1``, 2 ``TIELOx1`` and 19 gates),
+a top island 15 (2 ``SDFHx1``, 1 ``TIELOx1`` and 12 gates), in the order of
+the plan's mix table. Spare ``spare_<island>_<nn>`` is the cell of index *nn*
+in that order. In each island every input is on a tie net, every output is
+open, the cells are fixed, and the gates, ties and tie nets are marked
+don't-touch. The spare flops' clock pins sit on leaves of their domain's tree.
+The free sites of an island box are covered by placement blockages.
+
+A metal-only fix takes a spare from the nearest island, moves its inputs from
+the tie net onto the design's nets and its output onto the loads it is to
+drive, then reroutes the changed nets with no cell moved, added or removed.
+A fix that takes a spare flop threads it into the chain of its clock leaf. Its
+``SI`` goes to the ``QN`` net of the chain flop nearest to it on the same
+leaf, the next flop's ``SI`` moves to the spare's ``QN``, and its ``SE`` moves
+from the tie net to the nearest ``scan_en`` net. The chain list then gains the
+spare after that flop, with one more inversion. The longest chain holds 1,438
+flops, so no chain reaches the 1,500-flop limit this way.
+
+``make eco-trial-partition`` and ``make eco-trial-top`` connect one spare
+buffer in this way on a scratch copy of each level and stream its GDS, and
+``signoff/trial/`` holds the configurations that judge such a change against
+the routed level with the frozen base layers, pins and outline
+(runs/eco-trial.rst). The spare check (``make spare-check``) must then be told
+which spares a fix has taken, since it reads a used spare as a fault.
+
 Views
 =====
 

@@ -775,6 +775,19 @@ spare check count spares apart from the design's cells, and the scan stitch,
 its removal of unused tie cells, the scan shift simulation and the floorplan
 check's chain count leave every name under ``spare_`` out.
 
+Pins and netlists
+-----------------
+
+The spares change the partition's layout and so its timing models, and the top
+is synthesized and first placed against those models, with its pins placed
+from that placement. Built on the new models, the top came out of synthesis
+with another netlist and 397 of its 431 signal pins elsewhere. So the top's
+synthesis, floorplan and global placement read the partition's planning views,
+the SS and FF models of release 1.0 (``flow/top/planning``, renewed only by
+``make top-planning-views``), and the stages from the spare islands on read the
+partition's views as handed over. The netlists, the stages through global
+placement and the pins of both levels then equal those of release 1.0.
+
 Budgets
 =======
 
