@@ -272,3 +272,26 @@ proc report_stage {stage} {
   puts -nonewline $channel $text
   close $channel
 }
+
+# The island blockages come off before fill, so that the free sites of an island get
+# fillers and its wells and implants run through to the row's taps.
+proc unblock_islands {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [lmap island [dict get [read_spare_list $file] islands] {
+    lmap value [lindex $island 1] {expr {round($value * $dbu)}}
+  }]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach island $boxes {
+      lassign $island x_low y_low x_high y_high
+      if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+        odb::dbBlockage_destroy $blockage
+        incr removed
+        break
+      }
+    }
+  }
+  puts "spares: $removed island blockages removed before fill"
+}
