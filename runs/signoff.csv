@@ -5,34 +5,34 @@ ess_partition,bench_latency_cycles_max,140
 ess_partition,bench_latency_cycles_min,140
 ess_partition,bench_workload_end_ns,25694.9
 ess_partition,bench_workload_start_ns,23420.7
-ess_partition,cell_area_um2,3598.17
+ess_partition,cell_area_um2,3624.41
 ess_partition,core_area_um2,12024.9
 ess_partition,die_area_um2,12504.7
 ess_partition,excepted_endpoints,0
 ess_partition,exceptions,2
-ess_partition,hold_slack_ns,0.00828
+ess_partition,hold_slack_ns,0.008641
 ess_partition,period_ns,1.111
-ess_partition,power_mw,43.1606
-ess_partition,setup_slack_ns,0.18083
+ess_partition,power_mw,43.24
+ess_partition,setup_slack_ns,0.174643
 ess_partition,synth_cells,19550
 ess_partition,timed_endpoints,24118
-ess_partition,wire_length_um,156864
+ess_partition,wire_length_um,156898
 ess_top,bench_amplitudes_per_ns,57.606
 ess_top,bench_cycles,23199
 ess_top,bench_latency_cycles_max,140
 ess_top,bench_latency_cycles_min,140
 ess_top,bench_workload_end_ns,25694.9
 ess_top,bench_workload_start_ns,23420.7
-ess_top,cell_area_um2,2978.64
+ess_top,cell_area_um2,3024.3
 ess_top,core_area_um2,126523
 ess_top,die_area_um2,126786
 ess_top,excepted_endpoints,1218
 ess_top,exceptions,14
-ess_top,hold_slack_ns,0.004928
+ess_top,hold_slack_ns,0.007679
 ess_top,max_delays_ns,1.111
 ess_top,period_ns,1.111
-ess_top,power_mw,354.253
-ess_top,setup_slack_ns,0.175967
+ess_top,power_mw,355.028
+ess_top,setup_slack_ns,0.178496
 ess_top,synth_cells,11957
 ess_top,timed_endpoints,20785
-ess_top,wire_length_um,456110
+ess_top,wire_length_um,456445
