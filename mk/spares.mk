@@ -25,4 +25,14 @@ spare-check:
 	  || status=1; \
 	exit $$status
 
+
+# Pictures of both final layouts with their islands drawn over the cells, without wiring
+.PHONY: spares-pictures
+spares-pictures:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/spares_picture.py -rd def_file=$(SPARE_PART_DIR)/final.def \
+	  -rd spares=flow/partition/spares.txt -rd picture=$(SPARE_PART_DIR)/ess_partition_spares.png -rd width=700
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/spares_picture.py -rd def_file=$(SPARE_TOP_DIR)/final.def \
+	  -rd spares=flow/top/spares.txt -rd partition_lef=$(SPARE_PARTITION_LEF) \
+	  -rd picture=$(SPARE_TOP_DIR)/ess_top_spares.png -rd width=400
+
 .DEFAULT_GOAL := $(spares_default_goal)
