@@ -157,11 +157,20 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,549 / 2,979
      - release-1.0.rst
-   * - 579b6c0
-     - both levels, metal-only spare trial on the spare layouts of commit 58bb45e: frozen, routing, lvs, drc and slack pass (SIGNOFF PARTIAL)
-     - +169.3 / +184.4
+   * - 5347e03
+     - both levels with spare islands, sign-off PASS with ``--record``
+     - +174.6 / +178.5
      - 0
-     - +7.2 / +2.4
+     - +8.6 / +7.7
+     - 0
+     - 0
+     - 6,575 / 3,024
+     - spares-1.1.rst, ess_partition-signoff.txt, ess_top-signoff.txt
+   * - 5347e03
+     - both levels, metal-only spare trial on the spare layouts: frozen, routing, lvs, drc and slack pass (SIGNOFF PARTIAL)
+     - +174.6 / +178.5
+     - 0
+     - +8.6 / +7.7
      - --
      - 0
      - --

@@ -14,18 +14,18 @@ netlist, parasitics and GDS under ``build/eco``. Each result then went through
 Start
 -----
 
-Both levels started from the spare layouts of commit 58bb45e, whose build stamps match
-that commit's scripts file for file, the top's planning views included. We took copies
-of them into ``build/partition`` and ``build/top``, the partition's views with them, and
-their final DEF, database, netlist, parasitics and GDS equal those of the build by
-checksum. The partition holds 216 spares in 9 islands, the top 195 in 13. The stage ran
-at commit d3c7163 and the configurations are those of commit 579b6c0:
+Both levels started from their final layouts in the project's build at commit 5347e03,
+the layout that both levels then signed off with ``--record`` and that release 1.1
+reproduced. The partition holds 216 spares in 9 islands, the top 195 in 13. The stage,
+its make targets and the configurations are those of that commit:
 
 .. code-block:: sh
 
-   make eco-trial-partition ECO_PARTITION_START=$PWD/build/partition
-   make eco-trial-top ECO_TOP_START=$PWD/build/top ECO_PARTITION_VIEWS=$PWD/build/partition/views \
-     ECO_PARTITION_GDS=$PWD/build/partition/final.gds
+   make eco-trial-partition
+   make eco-trial-top
+
+An earlier round ran on spare layouts built before the island boxes were blocked and
+filled (the same five checks passed there). Its figures are replaced by those below.
 
 What was connected
 ------------------
@@ -44,9 +44,9 @@ and the setup floor leaves room for the buffer and its wire with margin.
 ==============================  ==========================  ==========================
 Island crowding                 ``ess_partition``           ``ess_top``
 ==============================  ==========================  ==========================
-most crowded                    b1: 332.2 of 558.2 um2      t06: 255.8 of 512.7 um2
-next                            a1: 318.6 um2               t05: 247.2 um2
-least crowded                   w2: 38.3 um2                t03: 18.2 um2
+most crowded                    b1: 331.8 of 558.2 um2      t06: 257.7 of 512.7 um2
+next                            a1: 321.2 um2               t05: 247.1 um2
+least crowded                   w2: 38.2 um2                t03: 18.4 um2
 ==============================  ==========================  ==========================
 
 ================================  ================================  ================================
@@ -54,16 +54,12 @@ Connection                        ``ess_partition``                 ``ess_top``
 ================================  ================================  ================================
 spare, former tie net             ``spare_b1_05`` (BUFx2),          ``spare_t06_02`` (BUFx2),
                                   ``spare_b1_tie1``                 ``spare_t06_tie0``
-net, driver to load               ``_07995_``, ``_21867_/Y``        ``_09075_``, ``_16449_/Y``
-                                  (XNOR2x2) to ``_30052_/B``        (OA22x2) to ``_16450_/C``
+net, and its load                 ``_07995_`` to ``_30052_/B``      ``_09075_`` to ``_16450_/C``
                                   (XOR2x2)                          (OA211x2)
-path                              lane 1, ``stage_d_thresholds``    collector ``row_q[0]`` to
-                                  to ``stage_a_difference[15]``     ``u_fec_buffer.out_data_q[36]``
-nets that met both floors         614                               90
-detour of driver and load         2.75 um                           1.30 um
-slack at the net before           setup +845.5 ps, hold +62.3 ps    setup +347.5 ps, hold +135.4 ps
-slack through the spare after     setup +823.2 ps, hold +72.0 ps    setup +326.0 ps, hold +144.9 ps
-spare's delay at SS               24.2 ps                           23.0 ps
+nets that met both floors         625                               100
+detour of driver and load         2.97 um                           1.67 um
+slack at the net before           setup +839.9 ps, hold +63.0 ps    setup +367.9 ps, hold +136.0 ps
+slack through the spare after     setup +817.5 ps, hold +72.8 ps    setup +345.9 ps, hold +145.7 ps
 ================================  ================================  ================================
 
 The slacks in this table are the flow's own, with its hold margin, on the start's and the
@@ -79,9 +75,8 @@ the router stop with DRT-1231, so the stage's second round, which takes out the 
 every net named in that message and routes again, did not run. The router's own check
 then found 0 violations and the trace of the wires 0 faults at both levels. The stage
 compares every instance's master, place, orientation and status before and after the
-route, fill and taps included, and found none changed, added or removed (182,018
-instances in the partition, 668,789 in the top). A second run of the partition trial
-gave the same DEF, database and GDS byte for byte.
+route, fill and taps included, and found none changed, added or removed (181,861
+instances in the partition, 668,024 in the top).
 
 Sign-off
 --------
@@ -94,11 +89,11 @@ machine's lock for heavy runs, each with its own ``--out``::
 
 Each of the five checks passed at both levels, for example at the top::
 
-   PASS  slack        42 of 42 items passed, 95 s
-   PASS  frozen       3 of 3 items passed, 130 s
-   PASS  lvs          7 of 7 items passed, 344 s
-   PASS  routing      6 of 6 items passed, 442 s
-   PASS  drc          3 of 3 items passed, 838 s
+   PASS  slack        42 of 42 items passed, 118 s
+   PASS  frozen       3 of 3 items passed, 152 s
+   PASS  lvs          7 of 7 items passed, 365 s
+   PASS  routing      6 of 6 items passed, 499 s
+   PASS  drc          3 of 3 items passed, 853 s
 
 =============================  ======================  ======================
 Figure                         ``ess_partition``       ``ess_top``
@@ -108,23 +103,20 @@ cells_resized, cells_moved     0, 0                    0, 0
 nets_rerouted                  3                       3
 router violations              0                       0
 drc markers judged             0                       0
-setup slack, start             +169.3 ps               +184.4 ps
-setup slack, trial             +169.3 ps               +184.4 ps
-hold slack, start              +7.2 ps                 +2.4 ps
-hold slack, trial              +7.2 ps                 +2.4 ps
+setup slack, start             +174.6 ps               +178.5 ps
+setup slack, trial             +174.6 ps               +178.5 ps
+hold slack, start              +8.6 ps                 +7.7 ps
+hold slack, trial              +8.6 ps                 +7.7 ps
 =============================  ======================  ======================
 
-Slack is sign-off's, worst over both modes and all corners. The start's figures come
-from ``signoff run signoff/ess_<level>.toml --only slack`` on the copied layouts.
-The spare's paths are far from the worst, so no worst figure moved. Of the twelve mode
-and corner figures of each level only one changed, the top's functional setup at TT,
-from +272.77 to +272.71 ps. The top's hold of +2.4 ps at FF is that of the spare layout
-itself (+4.9 ps in release 1.0).
+Slack is sign-off's, worst over both modes and all corners. The start's figures are those
+of the level's ``--record`` run on the same layout (runs/signoff.csv). The spare's paths
+are far from the worst, so no worst figure moved.
 
-The stage took 4 s at the partition and 7 s at the top, and the GDS stream 25 s and
-47 s. The checks of a run go side by side, and the longest, drc, took 3 min at the
-partition and 14 min at the top. From the partition's first trial run (07:17 on 24
-December) to the top's verdict (07:54) took 37 minutes, including waits for the lock.
+The stage took 4 s at the partition and 10 s at the top. The checks of a run go side by
+side, and the longest, drc, took 172 s at the partition and 853 s at the top. Both trials
+with their sign-off runs took 38 minutes, including the waits for the machine's lock for
+heavy runs, behind the record runs of both levels.
 
 Not checked
 -----------
@@ -135,7 +127,7 @@ Not checked
 * electrical, clocks, power, ir and the other layout and timing checks were not run, so
   the new net's slew and load were judged only by the flow's timing.
 * drc ran on 36 of the partition's 143 windows and on 265 of the top's 1,325, drawn at
-  random, and leaves out 14,763 and 333,948 markers of the rules that stock blocks also
+  random, and leaves out 14,870 and 331,773 markers of the rules that stock blocks also
   break. lvs traces metal and vias to the cells' pins and extracts no device, and at the
   top it traces the partition only to its pins.
 * The stage's second route round after DRT-1231 never ran, so it is untested.
@@ -146,3 +138,4 @@ Not checked
 * Before the spare layouts existed, the stage was developed on throwaway copies of the
   1.0 layouts with scratch spares added for the purpose, where the same five checks
   passed. Those copies are not kept and their figures are not recorded.
+* No spare flop was threaded into a scan chain; the trial used a buffer alone.
