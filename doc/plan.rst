@@ -853,7 +853,10 @@ as black boxes (12,146 before the dispatcher change of commit 28a3dfc and
 design has about 168,000 cells and 64 SRAMs at synthesis. After placement, the
 trees and repair a partition holds 21,323 cells, 170,584 in the eight, and the
 routed top 17,217, so the design has 187,801 cells and 64 SRAMs as placed and
-routed, against the 222,000 planned (layout of commit 0511821). The difference
+routed, against the 222,000 planned (layout of commit 0511821). With the spare
+islands of release 1.1 a partition holds 21,490 cells and the top 17,678, so the
+design has 189,598 cells as placed and routed, 1,923 of them spares (layout of
+commit 5347e03). The difference
 is the plan's estimate of the partition, since ``LANES`` already stands at the
 top of its range. The floorplan is derived from these figures, and the outline
 of each level is fixed at RTL freeze (see below).
@@ -923,7 +926,8 @@ revision the partition was built and signed off again at commit 59c6fc5, with
 again on the layout of commit 0511821, with the partition's clock tree built to
 the clock-path limit and its timing models on extracted wires, and signed off
 with ``--record`` (runs/signoff.csv as of commit 599d698). Rows that name that
-layout give its figures.
+layout give its figures. The spare layout of release 1.1 (commit 5347e03) and its
+figures against these are in runs/spares-1.1.rst.
 
 .. list-table::
    :header-rows: 1
