@@ -38,19 +38,19 @@ The framer and the FEC encoder must be clocked by the same ``clk_core`` as the
 block, and the AHB master by the same ``clk_fabric``.
 
 Both clocks enter on the north edge, and the block builds its own trees. In the
-routed top at SS the mean arrival at the registers is 440.0 ps for
-``clk_core`` (431.6 to 443.8 ps) and 99.2 ps for ``clk_fabric`` (97.1 to
-101.1 ps). The partitions' clock pins are driven 218.6 to 226.0 ps ahead of the
+routed top at SS the mean arrival at the registers is 483.5 ps for
+``clk_core`` (476.1 to 489.8 ps) and 101.7 ps for ``clk_fabric`` (99.3 to
+103.4 ps). The partitions' clock pins are driven 218.2 to 227.6 ps ahead of the
 ``clk_core`` mean, which is the partitions' own insertion delay, so that their
 port registers are clocked with the spine's. These figures come from the clock
-report of ``make top-final`` on the layout of commit 0511821.
+report of ``make top-final`` on the layout of commit 5347e03 (release 1.1).
 
 The constraints of both levels limit the slew on clock paths to 60 ps at every
 corner and in both modes (``set_max_transition -clock_path``), and both trees
 are built to 48 ps. The limit and its derivation are in the plan's section on
 clock slew. ``make clock-slew`` reads the slew at every pin of both trees on
 the final layouts, and ``make signoff`` fails on any pin over the limit. The
-worst pins on the layout of commit 0511821 (ps):
+worst pins on the layout of commit 5347e03 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -61,28 +61,28 @@ worst pins on the layout of commit 0511821 (ps):
      - TT
      - FF
    * - ``ess_partition``, ``clk_core``, alone under its own constraints
-     - 48.6
-     - 36.3
-     - 34.2
-   * - ``ess_top``, ``clk_core``
-     - 44.9
-     - 41.3
+     - 49.8
      - 40.1
+     - 38.2
+   * - ``ess_top``, ``clk_core``
+     - 44.1
+     - 40.0
+     - 38.9
    * - ``ess_top``, ``clk_fabric``
-     - 43.3
-     - 31.8
-     - 26.3
+     - 40.9
+     - 30.8
+     - 26.2
    * - ``clk_core`` pins of the eight partitions in the top
-     - 17.5
-     - 12.9
-     - 11.1
+     - 17.1
+     - 12.6
+     - 10.8
 
 The partition's timing models hold their clock insertion delay and every arc as
-tables over the input slew at ``clk_core`` from 5 to 320 ps. The top drives
-that pin with 17.5 ps at SS, so the top reads the models near their
-sharp-edge end, where the insertion delays under "Partition timing" apply. The
-chip's own clock drivers are taken as a ``BUFx4`` cell at each clock pin, as in
-the constraints.
+tables over the input slew at ``clk_core`` from 0 to about 320 ps. The top
+drives that pin with at most 17.1 ps at SS, so the top reads the models near
+their sharp-edge end, where the insertion delays under "Partition timing"
+apply. The chip's own clock drivers are taken as a ``BUFx4`` cell at each clock
+pin, as in the constraints.
 
 Resets
 ======
@@ -144,9 +144,9 @@ Note that the outside delays count from the mean clock arrival at the block's
 own registers, not from the clock pin. The port registers sit on the main
 clock tree at that mean, so the chip's clock must reach the block's clock pins
 earlier than the framer's, the FEC encoder's and the AHB master's registers by
-the block's insertion delay. In the routed top that mean arrival is 440.0 ps
-for ``clk_core`` and 99.2 ps for ``clk_fabric`` at SS, and the port registers
-sit within 6.5 ps of it (``make top-final``, layout of commit 0511821).
+the block's insertion delay. In the routed top that mean arrival is 483.5 ps
+for ``clk_core`` and 101.7 ps for ``clk_fabric`` at SS, and the port registers
+sit within 6.8 ps of it (``make top-final``, layout of commit 5347e03).
 
 Partition timing
 ================
@@ -154,9 +154,10 @@ Partition timing
 A chip that places ``ess_partition`` itself needs its timing models. Each is
 written in a session with its corner alone, on the extracted wires of the
 routed partition, from the functional constraints without their driving cells.
-The figures below come from the models of the layout of commit 0511821 (``make
-partition-views``), at a sharp clock edge (5 ps). Every path involving the SRAM
-rests on its typical-only view, so its figures are estimates.
+The figures below come from the models of the layout of commit 5347e03 (``make
+partition-views``), at a sharp clock edge (the tables' first point, 0 ps). Every
+path involving the SRAM rests on its typical-only view, so its figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +168,13 @@ rests on its typical-only view, so its figures are estimates.
      - TT
      - FF
    * - clock insertion delay, latest register
-     - 219.8 ps
-     - 163.4 ps
-     - 132.5 ps
+     - 222.0 ps
+     - 164.6 ps
+     - 133.1 ps
    * - clock insertion delay, earliest register
-     - 190.0 ps
-     - 139.8 ps
-     - 111.6 ps
+     - 194.2 ps
+     - 142.2 ps
+     - 112.2 ps
 
 Models written before commit 0511821 left the extracted wires out, because the
 extraction never reached the timer. At SS that made ``credit_return``'s clock
@@ -206,92 +207,155 @@ no clock uncertainty, which the chip adds for its own clocks. The setup and
 hold figures already carry the block's 5% OCV. The delay arcs (clock to output
 and insertion delay) are written without it, and the chip's cell derate applies
 to them as to any other cell. For example, the SS model gives ``fec_data[0]``
-606.3 ps at 10 fF, which becomes 636.6 ps under the 5% late derate, against
-636.1 ps in the layout (layout of commit 0511821).
+648.9 ps at 10 fF, which becomes 681.3 ps under the 5% late derate, against
+680.9 ps in the layout (layout of commit 5347e03).
 
 Model against layout
 --------------------
 
-``make top-model-compare`` times the routed top at SS, flat, with the
-partitions' netlists and the extracted wires of both levels, and reads every
-payload, FEC and AHB pin from a delay of 0 at its clock's edge and without
-uncertainty. It then holds the SS model to that session at every pin, at zero
-input slew and the 10 fF load of the constraints, and fails where a figure
-differs by more than 2 ps or is missing on either side. The table gives a few
-pins of each interface from its run in ``make signoff`` on the layout of commit
-0511821. Figures are in ps, setup over hold at the inputs and the late over the
-early clock to output at the outputs, the model's with the 5% derate applied.
+``make top-model-compare`` times the routed top flat, with the partitions'
+netlists and the extracted wires of both levels, and reads every payload, FEC
+and AHB pin from a delay of 0 at its clock's edge and without uncertainty. It
+runs two sessions on the same netlists and SPEF, one at SS and one at FF, each
+with its corner alone. The SS model is held to the SS session at every figure.
+The FF model is held to the FF session at its early figures, which are the ones
+a chip reads from it for hold:
+
+* the hold at the inputs and the early clock to output at the outputs
+* the least delays from ``rst_core_n`` to ``payload_ready`` and ``fec_valid``
+* the least insertion delays of ``clk_core`` and ``clk_fabric``
+
+Both models are read at zero input slew and the 10 fF load of the constraints,
+and the check fails where a figure differs by more than 2 ps or is missing on
+either side. It covers all 345 payload, FEC and AHB pins at both corners. The
+scan pins are not compared, nor are the FF model's late figures, and no layout
+session checks the TT model, which is written in the same way and gives its own
+corner's delays.
+
+The table gives a few pins of each interface from the run on the layout of
+commit 5347e03. Figures are in ps, the model's with the 5% derate applied. At
+SS they are setup over hold at the inputs and the late over the early clock to
+output at the outputs. At FF they are the hold at the inputs and the early clock
+to output at the outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 28 28
+   :widths: 22 14 18 18 14 14
 
    * - pin
      - clock
-     - model
-     - layout
+     - SS model
+     - SS layout
+     - FF model
+     - FF layout
    * - ``payload_valid``
      - ``clk_core``
-     - -219.2 / 341.7
-     - -219.2 / 341.7
+     - -218.9 / 356.5
+     - -218.9 / 356.5
+     - 247.1
+     - 247.1
    * - ``payload_data[0]``
      - ``clk_core``
-     - -188.4 / 339.8
-     - -188.4 / 339.8
+     - -194.9 / 357.6
+     - -194.9 / 357.6
+     - 248.3
+     - 248.3
    * - ``payload_data[127]``
      - ``clk_core``
-     - -224.7 / 344.0
-     - -224.7 / 344.0
+     - -219.5 / 368.6
+     - -219.5 / 368.6
+     - 253.7
+     - 253.7
    * - ``payload_ready``
      - ``clk_core``
-     - 792.5 / 650.2
-     - 792.1 / 650.6
+     - 833.7 / 674.2
+     - 833.0 / 674.8
+     - 419.4
+     - 419.8
    * - ``fec_ready``
      - ``clk_core``
-     - -155.3 / 334.7
-     - -155.3 / 334.7
+     - -183.2 / 374.1
+     - -183.2 / 374.1
+     - 247.6
+     - 247.6
    * - ``fec_valid``
      - ``clk_core``
-     - 759.5 / 558.8
-     - 759.1 / 559.2
+     - 796.8 / 595.0
+     - 796.2 / 595.2
+     - 363.2
+     - 363.3
    * - ``fec_data[0]``
      - ``clk_core``
-     - 636.6 / 544.8
-     - 636.1 / 545.1
+     - 681.3 / 583.4
+     - 680.9 / 583.8
+     - 354.3
+     - 354.5
    * - ``fec_data[127]``
      - ``clk_core``
-     - 615.3 / 528.6
-     - 614.8 / 528.9
+     - 679.1 / 585.9
+     - 678.8 / 586.4
+     - 354.7
+     - 354.9
    * - ``hsel``
      - ``clk_fabric``
-     - 374.0 / 9.9
-     - 374.0 / 9.9
+     - 375.5 / 12.0
+     - 375.5 / 12.0
+     - 13.2
+     - 13.2
    * - ``haddr[2]``
      - ``clk_fabric``
-     - 421.5 / 28.7
-     - 421.5 / 28.7
+     - 427.4 / 26.0
+     - 427.3 / 26.0
+     - 18.1
+     - 18.1
    * - ``hwdata[31]``
      - ``clk_fabric``
-     - 85.5 / 18.0
-     - 85.5 / 18.0
+     - 94.0 / 15.5
+     - 94.1 / 15.5
+     - 14.7
+     - 14.7
    * - ``hreadyout``
      - ``clk_fabric``
-     - 289.6 / 244.9
-     - 289.8 / 245.3
+     - 290.5 / 245.8
+     - 290.6 / 246.2
+     - 136.0
+     - 136.3
    * - ``hrdata[0]``
      - ``clk_fabric``
-     - 304.1 / 256.1
-     - 304.0 / 256.3
+     - 310.2 / 261.1
+     - 310.2 / 261.3
+     - 144.6
+     - 144.8
 
-Over all 345 pins of the three interfaces that the block reads or drives, the
-largest difference is 0.79 ps (the early clock to output of ``fec_data[100]``),
-which comes from reading the model's tables between their load points. A
-negative setup or hold means that the data may arrive after, or change before,
-the clock edge at the pin, because the clock reaches the port registers well
-after it (the model's ``clk_core`` insertion delay is 393 to 495 ps at SS, and
-that of ``clk_fabric`` 77 to 90 ps). The TT and FF models are written in the
-same way and give their own corner's delays, but no layout session checks
-them.
+The other early figures of the FF model, from the same run (ps, derated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - FF model
+     - FF layout
+   * - least delay, ``rst_core_n`` to ``payload_ready``
+     - 169.1
+     - 169.3
+   * - least delay, ``rst_core_n`` to ``fec_valid``
+     - 154.0
+     - 154.2
+   * - least insertion delay of ``clk_core``, rise / fall
+     - 260.8 / 269.8
+     - 260.8 / 269.8
+   * - least insertion delay of ``clk_fabric``, rise / fall
+     - 44.7 / 45.7
+     - 44.7 / 45.7
+
+Over all 345 pins the largest difference is -0.73 ps at SS and -0.45 ps at
+FF, both at the early clock to output of ``fec_data[95]``, where the model
+lies below the layout. It comes from reading the model's tables between their
+load points. A negative setup or hold means that the data may arrive after, or
+change before, the clock edge at the pin, because the clock reaches the port
+registers well after it (the SS model's ``clk_core`` insertion delay is 441 to
+547 ps, and that of ``clk_fabric`` 78 to 91 ps).
 
 What the model leaves out
 -------------------------
@@ -310,8 +374,8 @@ What the model leaves out
   clock latency, and no hold check) is not in the model, so the chip keeps it
   with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
   ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
-  the model (up to 324.4 ps and 293.2 ps at SS before derating, layout of
-  commit 0511821).
+  the model (325.2 ps and 290.2 ps at SS before derating, at zero input slew
+  and the tables' least load, layout of commit 5347e03).
 * Path exceptions with ``-through`` or ``-to``, which the model writer drops
   with a warning. They are the crossings' bounds into the synchronizers and
   from the held request and read registers, all inside the block, and the
@@ -380,8 +444,8 @@ at most 1,500 flops. The synchronizers are not on the chains. With
 ``test_mode`` 1 the reset pins act directly on the registers. The chains are
 stitched in the layout, by location after placement and again by clock-tree
 leaf after the tree, and their order is in each level's chain list
-(``8_cts.chains.txt`` beside the routed database). The lengths on the layout of
-commit 0511821:
+(``8_cts.chains.txt`` beside the routed database). Spare flops are on no
+chain. The lengths on the layout of commit 5347e03, the same as in release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +498,9 @@ Spare cells
 Both levels carry islands of spare cells for fixes in the metal layers alone.
 The plan (section "Spare cells") derives their mix, number and spread, and
 ``flow/partition/spares.txt`` and ``flow/top/spares.txt`` list them. Every
-register and clock gate lies within 40 um of an island's centre.
+register and clock gate lies within 40 um of an island's centre. On the layout
+of commit 5347e03 the farthest lies 33.3 um away in the partition and 36.2 um
+in the top.
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +514,10 @@ register and clock gate lies within 40 um of an island's centre.
      - ``w0`` to ``w2`` at x = 6.1, ``a0`` to ``a2`` at x = 43.7, ``b0``
        to ``b2`` at x = 71.2, each at y = 20.0, 59.9 and 99.9
      - ``u_root_gate.u_gate/GCLK`` (``clk_core``)
-     - ``spare_<island>_tie0`` and ``tie1``
+     - ``spare_<island>_tie0`` and ``tie1``, both low
    * - top
-     - ``t00`` to ``t12`` at x = 121.9, y = 7.6 + 42.1 *k* (``t00`` in the
-       south strip, ``t12`` in the north strip)
+     - ``t00`` to ``t12`` at x = 121.9, y = 7.6 to 512.5, about 42.1 apart
+       (``t00`` in the south strip, ``t12`` in the north strip)
      - ``clk_core``, but ``clk_fabric`` in ``t10`` and ``t11``
      - ``spare_<island>_tie0``
 
@@ -461,7 +527,14 @@ the plan's mix table. Spare ``spare_<island>_<nn>`` is the cell of index *nn*
 in that order. In each island every input is on a tie net, every output is
 open, the cells are fixed, and the gates, ties and tie nets are marked
 don't-touch. The spare flops' clock pins sit on leaves of their domain's tree.
-The free sites of an island box are covered by placement blockages.
+A partition thus holds 216 spares (27 flops) on 18 tie nets, and the top 195
+(22 flops on ``clk_core`` and 4 on ``clk_fabric``) on 13 tie nets, about 1% of
+each level's cells.
+
+From the spare stage on, placement blockages cover the free sites of each
+island box, so that legalization and repair keep design cells out of it. The
+final stage of each level removes them before fill, so the free sites get
+fillers and the wells of the island rows reach their taps.
 
 A metal-only fix takes a spare from the nearest island, moves its inputs from
 the tie net onto the design's nets and its output onto the loads it is to
@@ -594,12 +667,32 @@ off.
        revision rule's outcome
      - ``make flat-timing``
 
+Changes since release 1.0
+-------------------------
+
+The hand-off holds the same files as in release 1.0. Against the layout of
+commit 0511821, the layout of commit 5347e03 changes them as follows:
+
+* The GDS, netlists and SPEF of both levels contain the spare islands, and so
+  do the timing models written from them.
+* The abstracts keep every pin where release 1.0 put it, as ``make
+  pins-compare`` against a build of commit fd5db1c shows for both levels.
+* The top's ``clk_core`` insertion delay grew by 43.5 ps at SS (mean arrival
+  483.5 ps against 440.0 ps). Its tree has three more buffer levels, 15 from
+  the pin to every register against 12, because the spare flops add 22
+  ``clk_core`` sinks along the spine. The partitions' clock pins are still
+  driven 218.2 to 227.6 ps ahead of the mean, so the port budgets, which count
+  from the mean, stay as they were. The top's models carry the new insertion
+  delay.
+* The top's FF model is now compared with the layout, as the SS model was (see
+  "Model against layout").
+
 Measured figures
 ================
 
-Each figure names the run it comes from. The layout is that of commit 0511821,
-signed off with ``signoff run --record`` (runs/signoff.csv). Power and IR drop
-involve the SRAM's typical-only view and are estimates.
+Each figure names the run it comes from. The layout is that of commit 5347e03
+(release 1.1), signed off with ``signoff run --record`` (runs/signoff.csv).
+Power and IR drop involve the SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -609,37 +702,39 @@ involve the SRAM's typical-only view and are estimates.
      - value
      - source
    * - setup and hold slack of a partition, worst of SS, TT and FF
-     - +180.8 ps and +8.3 ps
+     - +174.6 ps and +8.6 ps
      - partition sign-off
    * - setup and hold slack of the top with the partitions as models
-     - +176.0 ps and +4.9 ps
+     - +178.5 ps and +7.7 ps
      - top sign-off
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +202 ps (``scan_in``), hold at least +11 ps (``result``)
+     - setup at least +200 ps (``scan_out``), hold at least +12 ps
+       (``result``)
      - ``make flat-timing``
    * - power of one partition, sustained workload, TT
      - 43.2 mW
      - partition sign-off
    * - power of the block, sustained workload, TT
-     - 354.3 mW, the eight partitions included
+     - 355.0 mW, the eight partitions included
      - top sign-off
    * - static IR drop inside a partition (share 1.5%)
      - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD, at SRAM bank 0
      - partition sign-off, ``make ir-share``
    * - static IR drop on the top grid (share 1.5%)
-     - 0.99% (6.9 mV) on each rail, at the supply entries of partitions 0
+     - 0.99% (7.0 mV) on each rail, at the supply entries of partitions 0
        and 1
      - top sign-off, ``make ir-share``
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, SS
-     - up to 324.4 ps and 293.2 ps before derating
+     - 325.2 ps and 290.2 ps before derating, at zero input slew and the
+       least load
      - top SS model (``make top-handoff-views``)
    * - longest scan chain
      - 1,438 flops
      - chain lists of both flows
    * - cells
-     - 21,323 in a partition and 17,217 in the top, 187,801 over both
-       levels as routed (168,311 at synthesis)
+     - 21,490 in a partition and 17,678 in the top, spares included (216
+       and 195), 189,598 over both levels as routed (168,311 at synthesis)
      - final reports of ``make partition-final`` and ``make top-final``,
        sign-off's ``all_levels_cells``
 
@@ -664,16 +759,16 @@ sign-off's port entries.
 Open and weak points
 ====================
 
-* On the layout of commit 0511821 the spine keeps 23 ps of the revised
+* On the layout of commit 5347e03 the spine keeps 23 ps of the revised
   ``scan_in`` budget in the functional mode, under the 30 ps that the revision
-  rule aims at, and 45 ps at ``scan_out``. Every such path still meets with
-  more than 200 ps of setup slack flat, and the set was not revised a second
-  time.
-* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+843.8 ps
-  at SS under the two-cycle protocol), not by the sign-off command, whose two
-  modes hold it constant.
+  rule aims at, and 32 ps at ``scan_out``. Every such path still meets with at
+  least 200 ps of setup slack flat, and the set was not revised a second time.
+* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+824.0 ps
+  at SS under the two-cycle protocol, layout of commit 5347e03), not by the
+  sign-off command, whose two modes hold it constant.
 * The top's timing model leaves out the shift mode and the asynchronous reset
-  bounds (see "What the model leaves out"). Only the SS model is compared with
-  the layout.
+  bounds (see "What the model leaves out"). The SS model and the FF model's
+  early figures are compared with the layout, but not the TT model, the FF
+  model's late figures or the scan pins.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's
   typical-only view and are estimates.
