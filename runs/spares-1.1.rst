@@ -85,8 +85,8 @@ Why figures moved
   registers sit in another placement, and the top's hold repair makes up the
   difference. Top hold rose from +4.9 to +7.7 ps at FF.
 * The top's ``clk_core`` tree is deeper. With 22 more ``clk_core`` sinks from the
-  spare flops along the spine, the tree builder built the trunk with buffer levels up to
-  12 instead of 9, and every arrival moved about 40 ps later: the mean from 468.5 to
+  spare flops along the spine, the tree builder put 15 buffer levels between the pin and
+  every register instead of 12, and every arrival moved about 40 ps later: the mean from 468.5 to
   509.0 ps in sign-off (440.0 to 483.5 ps in the flow's SS report), the partitions' clock
   pins from 218.6 to 226.7 ps to 255.7 to 266.5 ps. The pins stay 217.5 to 228.3 ps
   ahead of the mean, so the balance with the partitions is as before, and port budgets,
