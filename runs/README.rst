@@ -175,3 +175,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - --
      - eco-trial.rst
+   * - 6470778
+     - Release 1.1: ``make signoff``, ``signoff run --release`` at both levels, ``make handoff`` and ``make pins-compare`` from a clean checkout, SIGNOFF PASS, every own script passed (53 min)
+     - +174.6 / +178.5
+     - 0
+     - +8.6 / +7.7
+     - 0
+     - 0
+     - 6,575 / 3,024
+     - release-1.1.rst

@@ -16,16 +16,46 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `fd5db1c`. From a clean checkout of it, `make signoff`
-rebuilt both levels to GDS and passed every step, and `signoff run --release` gave
-**SIGNOFF PASS** at both levels, in 58 minutes with `make handoff` (`runs/release-1.0.rst`).
-Its layout is that of commit `0511821`, which both levels signed off with `--record`
-(`runs/closure-signoff.rst`). The figures below come from that layout. The release run
-reproduced them, and its GDS files of both levels equal those of the project's own build
-byte for byte. CI passed on the same commit (20 passed, 0 failed).
+Release 1.1 is commit `6470778`. It adds islands of spare cells to both levels, so that a
+fix found after the base layers are made can be wired in the metal layers alone. From a
+clean checkout of it, with `build/` empty, `make signoff` rebuilt both levels to GDS and
+passed every step, `signoff run --release` gave **SIGNOFF PASS** at both levels, and
+`make handoff` followed, in 53 minutes (`runs/release-1.1.rst`). Its layout is that of
+commit `5347e03`, which both levels signed off with `--record` (`runs/spares-1.1.rst`),
+and the figures below come from that layout. The release run reproduced them, and its
+GDS files of both levels equal those of the project's own build byte for byte. CI passed
+on a clone of the same commit (20 passed, 0 failed). Later commits change only documents
+and add the script of the island pictures.
 No `signoff/pending` list is needed, because nothing fails.
+
+<img src="runs/ess_top_spares.png" width="120" alt="Top with its 13 spare islands along the spine"> <img src="runs/ess_partition_spares.png" width="220" alt="Partition with its 9 spare islands">
+
+What changed since release 1.0 (commit `fd5db1c`):
+
+* Spare islands: 9 in a partition (24 cells each, 216 in all, 1.0% of its cells) and 13
+  at the top (15 each, 195, 1.1%), with gates, inverters and buffers, scan flops on
+  their domain's clock tree and tie cells, every register within 40 um of an island (the
+  plan's section "Spare cells"). A layout stage of their own builds them after global
+  placement. The RTL, the synthesized netlists, the outline, the pins, the scan chains
+  and the budget set are those of release 1.0, and `make pins-compare` shows the
+  abstracts' pins unchanged against a build of commit `fd5db1c`.
+* A new own check, `make spare-check`, holds both levels' islands to the plan, on the
+  partition after its clock tree too. `make signoff` runs it.
+* A metal-only trial (`make eco-trial-partition`, `make eco-trial-top`) wires one
+  spare buffer into each level and passes sign-off's frozen, routing, lvs, drc and slack
+  checks with the base layers, pins and outline frozen (`runs/eco-trial.rst`). It is not
+  part of the release.
+* `make top-model-compare` also holds the top's FF timing model to the routed top timed
+  flat at FF, within 2 ps at every interface pin (largest difference 0.45 ps).
+* Figures that moved: partition setup +180.8 to +174.6 ps, top hold +4.9 to +7.7 ps
+  (175 more hold buffers at the top), top cells 17,217 to 17,678 with the spares, the
+  top's `clk_core` insertion delay about 40 ps longer with a deeper trunk. The causes are
+  in `runs/spares-1.1.rst`.
+
+Release 1.0 is commit `fd5db1c`, built and signed off from a clean checkout of its own
+(`runs/release-1.0.rst`). Nothing in release 1.1 changes what that commit builds.
 
 What is signed off:
 
@@ -37,7 +67,8 @@ What is signed off:
   places, port skew across the levels, the IR shares, the clock slew at every tree pin of
   both levels, the scan enable timing under the scan protocol, the floorplan and scan
   checks, the SLVT share, the scan shift of all 36 chains, the four-state reset check, the
-  top's abstract against its layout and its SS timing model against the routed top.
+  spare islands, the top's abstract against its layout and its SS and FF timing models
+  against the routed top.
 
 Hand-off views, built from a clean checkout by `make handoff` into `build/handoff/` (the
 manifest is in the integration notes): for each level the GDS, the abstract LEF, a
@@ -57,13 +88,19 @@ Open and weak points:
   them aside on the whole top, so both stay listed as survivors. Pin-level tests cannot
   reach them, and the testbench may not look inside the design.
 * The spine keeps 23 ps of the revised `scan_in` budget in the functional mode, under the
-  30 ps that the revision rule aims at; the path itself has more than 200 ps of setup
+  30 ps that the revision rule aims at; the path itself has at least 204 ps of setup
   slack flat. The set was revised once and stays frozen.
 * `scan_en` changes between shift and capture are timed only by the project's
-  `make scan-enable-timing` (+843.8 ps at SS on the layout of commit `0511821`), since
+  `make scan-enable-timing` (+824.0 ps at SS on the layout of commit `5347e03`), since
   both sign-off modes hold it constant.
-* The top's timing model leaves out the shift mode and the asynchronous reset bounds, and
-  only the SS model is compared with the layout.
+* The top's timing model leaves out the shift mode and the asynchronous reset bounds.
+  Its SS and FF models are compared with the layout, its TT model is not.
+* No spare flop has been threaded into a scan chain by a run; the threading is
+  described in the integration notes. The spare check finds spares by name, so a fix
+  must tell it which spares it has taken.
+* The top's synthesis and first placement read the partition's timing models of release
+  1.0 (`flow/top/planning`), which keeps the top's netlist and pins; they must be renewed
+  if the partition's ports change.
 * The hand-off constraints source the sign-off command's SDC procedures for the mean
   clock arrival, so the chip's timer needs that file.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only
@@ -71,7 +108,7 @@ Open and weak points:
 
 ## Targets and results
 
-Figures from the layout of commit `0511821`, signed off with `signoff run --record`
+Figures from the layout of commit `5347e03`, signed off with `signoff run --record`
 (`runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
 typical-only timing view (taken with a 10% derate), so those slacks, the power and the IR
 drop are estimates.
@@ -79,19 +116,20 @@ drop are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns, no bubble, 140 cycles payload to FEC | testbench run workload |
-| core clock, partition | 1.111 ns at SS with 5% OCV | setup +180.8 ps, hold +8.3 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +176.0 ps, hold +4.9 ps | top sign-off, `runs/ess_top-signoff.txt` |
-| partition ports, flat | 722 ps to the spine in every place | setup at least +202 ps, hold at least +11 ps, in all eight places | `make flat-timing` |
-| clock slew | 60 ps on clock paths, every corner and mode | 48.6 ps partition, 44.9 ps top, at SS | `make clock-slew` |
+| core clock, partition | 1.111 ns at SS with 5% OCV | setup +174.6 ps, hold +8.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +178.5 ps, hold +7.7 ps | top sign-off, `runs/ess_top-signoff.txt` |
+| partition ports, flat | 722 ps to the spine in every place | setup at least +200 ps, hold at least +12 ps, in all eight places | `make flat-timing` |
+| clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.1 ps top, at SS | `make clock-slew` |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
-| partition utilization | 53% | 54% routed | partition final report |
-| SLVT share | at most 28% of cells | 0.3% partition, 1.5% top | final reports, `scripts/check_vt.py` |
+| partition utilization | 53% | 54.7% routed, spares included | partition final report |
+| SLVT share | at most 28% of cells | 0.7% partition, 1.3% top | final reports, `scripts/check_vt.py` |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
 | static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
 | scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 248 | chain lists of both flows |
-| cells | about 222,000 and 64 SRAMs as placed | 187,801 as placed and routed over both levels (21,323 a partition, 17,217 the top); 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
-| power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 354.3 mW at the workload | both sign-offs |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | release run of commit `fd5db1c` |
+| cells | about 222,000 and 64 SRAMs as placed | 189,598 as placed and routed over both levels (21,490 a partition, 17,678 the top), of them 1,923 spares; 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
+| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.12%), 36.2 um | `make spare-check` |
+| power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 355.0 mW at the workload | both sign-offs |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | release run of commit `6470778` |
 
 The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
 partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
@@ -107,10 +145,10 @@ on area).
 | `model/` | reference model, the generator of the test inputs, the cycle model of the collector hold |
 | `tests/` | test inputs written by the project (`tests/cases/`, generated where they say so) and pytest checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing and stream scripts of both levels |
+| `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model |
-| `signoff/` | sign-off configurations of both levels and the locked limits |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison |
+| `signoff/` | sign-off configurations of both levels and the locked limits; `signoff/trial/` those of the metal-only trial |
 | `runs/` | run records, layout pictures and excerpts of the sign-off reports |
 
 ## Building and testing
@@ -138,6 +176,10 @@ Other targets:
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
 | `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
 | `make scan-enable-timing` | `scan_en` timed flat across both levels under the scan protocol |
+| `make spare-check` | the spare islands of both levels against their island lists |
+| `make pins-compare PINS_REFERENCE_DIR=DIR` | both abstracts' pins against those of another build |
+| `make eco-trial-partition`, `make eco-trial-top` | one spare wired in on a copy of each final layout, in metal alone |
+| `make spares-pictures` | both final layouts with their islands drawn |
 
 Stages restart when the content of their inputs changes. `build/` is meant to be a link
 to a scratch folder; nothing in it is committed.
