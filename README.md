@@ -27,7 +27,7 @@ commit `5347e03`, which both levels signed off with `--record` (`runs/spares-1.1
 and the figures below come from that layout. The release run reproduced them, and its
 GDS files of both levels equal those of the project's own build byte for byte. CI passed
 on a clone of the same commit (20 passed, 0 failed). Later commits change only documents
-and add the script of the island pictures.
+and add the script and make target of the island pictures.
 No `signoff/pending` list is needed, because nothing fails.
 
 <img src="runs/ess_top_spares.png" width="120" alt="Top with its 13 spare islands along the spine"> <img src="runs/ess_partition_spares.png" width="220" alt="Partition with its 9 spare islands">
