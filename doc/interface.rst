@@ -257,12 +257,15 @@ writes to them are ignored.
      - CTRL
      - RW
      - 0
-     - [0] ENABLE, [1] CLEAR_BAD (while 1 the core holds BAD_INDEX clear)
+     - [0] ENABLE, [1] CLEAR_BAD (while 1 the core holds BAD_INDEX clear),
+       [2] CLEAR_ERROR (from release 1.2: a write of 1 clears ACCESS_ERROR,
+       reads 0)
    * - 0x004
      - STATUS
      - RO
      -
-     - [0] TABLE_READY, [1] CORE_IN_RESET, [2] BAD_INDEX
+     - [0] TABLE_READY, [1] CORE_IN_RESET, [2] BAD_INDEX, [3] ACCESS_ERROR
+       (from release 1.2)
    * - 0x008
      - TOTAL_LO
      - RW
@@ -327,8 +330,87 @@ STATUS fields:
   seen by the core, is 1, which wins over a bad index in the same cycle. A core
   reset clears it, a fabric reset does not.
 
+* ACCESS_ERROR (from release 1.2) is a sticky record of rejected transfers. The
+  slave sets it for every transfer that it answers with a two-cycle ERROR,
+  whatever the cause in the table of responses below. It stays set until
+  software writes CTRL with CLEAR_ERROR at 1. Reads never clear it, because
+  loaders and the BAD_INDEX procedure poll STATUS for its other bits. The edges
+  are given in `Access error`_.
+
 To clear BAD_INDEX, software sets CLEAR_BAD, reads STATUS until BAD_INDEX is 0,
 then writes CLEAR_BAD back to 0.
+
+A loader that needs to know that every table write landed clears ACCESS_ERROR
+with its first CTRL write (ENABLE 0 and CLEAR_ERROR 1), performs the load and
+reads STATUS at the end. ACCESS_ERROR 1 then means that at least one access of
+the load was refused, since the bridge in front of the slave posts writes and
+their ERROR never reaches software.
+
+Access error
+------------
+
+This behaviour is from release 1.2. In release 1.1, STATUS bit 3 and CTRL bit 2
+are reserved (see the release notes).
+
+Take cycle *e* as the first cycle of a two-cycle ERROR (``hreadyout`` 0,
+``hresp`` 1). ACCESS_ERROR is set at edge *e* + 1, the edge that ends that
+cycle and starts the second ERROR cycle. Take cycle *c* as the data phase of a
+CTRL write with ``hwdata[2]`` at 1. ACCESS_ERROR is cleared at edge *c* + 1,
+the edge that ends the data phase, at which ENABLE and CLEAR_BAD change too. A
+CTRL write with ``hwdata[2]`` at 0 leaves the bit alone, and every CTRL write
+starts the guard time as before. CLEAR_ERROR is not stored and reads 0.
+
+As with every register, a STATUS read returns the value that ACCESS_ERROR holds
+in the read's data phase, which is its value after the edge that samples the
+address phase. Set and clear never fall on one edge, because a set edge ends a
+cycle with ``hreadyout`` 0, in which no CTRL write can end. The cases next to
+each other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - STATUS read whose address phase lies in the second ERROR cycle
+       (sampled at edge *e* + 2)
+     - reads ACCESS_ERROR 1
+   * - ERROR, then at once a CTRL write with CLEAR_ERROR 1 (address sampled at
+       edge *e* + 2)
+     - 1 from edge *e* + 1, 0 from edge *e* + 3. A STATUS read right after the
+       write reads 0.
+   * - CTRL write with CLEAR_ERROR 1, then at once a transfer answered with
+       ERROR (address sampled at edge *c* + 1)
+     - 0 from edge *c* + 1, 1 again from edge *c* + 2
+   * - CTRL write with CLEAR_ERROR 1, then at once a STATUS read
+     - the read returns 0
+   * - any number of STATUS or other reads
+     - the bit is unchanged
+   * - table access refused after wait states (CORE_IN_RESET rises while it
+       waits)
+     - set at the edge that ends its first ERROR cycle, as above
+
+Resets and ACCESS_ERROR:
+
+* A fabric reset clears the bit. The slave is in reset from the first
+  ``clk_fabric`` edge after ``rst_fabric_n`` falls, and the bit reads 0 from
+  that edge until a later ERROR. At power-up the bit is undefined until that
+  edge.
+* A core reset leaves the bit alone. The ERRORs that a core reset causes for
+  table accesses set it, as every ERROR does.
+* A transfer ignored during a fabric reset does not set it, since the slave
+  drives ``hresp`` 0 while in reset.
+* Take edge *L* as the last ``clk_fabric`` edge at which ``rst_fabric_n`` is
+  low, so that the pin rises in cycle *L*. The slave is still in reset at
+  edges *L* + 1 and *L* + 2, while the synchronizer takes the release, and is
+  out of reset from edge *L* + 3. A transfer whose address phase is sampled at
+  edge *L*, *L* + 1 or *L* + 2 is held. Its data phase is stretched by 3, 2 or
+  1 wait states, and at edge *L* + 3 it is decided as any transfer outside
+  reset, so one that gets ERROR sets ACCESS_ERROR at edge *L* + 4. A transfer
+  sampled at edge *L* − 1 or earlier while the pin is low is ignored. Its data
+  phase ends with OKAY after at most 3 wait states, nothing changes and
+  ACCESS_ERROR stays 0. The master must still drive IDLE while the pin is low,
+  so such a transfer is a fault of the master.
 
 Responses
 ---------
@@ -352,24 +434,27 @@ TABLE_DATA_LO read. Every other mapped access is a register access.
      - ``hreadyout`` low until the core acknowledges, then OKAY
    * - table access with TABLE_READY = 0 or CORE_IN_RESET = 1 in the first
        cycle of its data phase
-     - two-cycle ERROR, no register changes
+     - two-cycle ERROR, no other register changes
    * - table access during whose wait states CORE_IN_RESET rises
      - two-cycle ERROR from the cycle after it is seen (see `Where requests
        meet`_)
    * - write to STATUS
-     - two-cycle ERROR, no action
+     - two-cycle ERROR, no other action
    * - offset not in the table above, including one with ``haddr[1:0]`` not 0
-     - two-cycle ERROR, no action
+     - two-cycle ERROR, no other action
    * - ``hsize`` other than 2
-     - two-cycle ERROR, no action
+     - two-cycle ERROR, no other action
    * - address phase sampled at the first ``clk_fabric`` edge after
        ``rst_fabric_n`` rises
      - at most 3 wait states until the slave is out of reset, then as above
    * - any transfer while ``rst_fabric_n`` is low
-     - ignored, ``hreadyout`` high and ``hresp`` 0 (the master must drive IDLE)
+     - ignored (the master must drive IDLE). Its data phase ends with OKAY
+       after at most 3 wait states, and nothing changes. Near the release,
+       see `Access error`_.
 
 A two-cycle ERROR has ``hreadyout`` 0 and ``hresp`` 1 in its first cycle and
-``hreadyout`` 1 and ``hresp`` 1 in its second. With both clocks at their rated
+``hreadyout`` 1 and ``hresp`` 1 in its second. From release 1.2, every
+two-cycle ERROR sets ACCESS_ERROR in STATUS. With both clocks at their rated
 frequency, a table access ends within 32 ``clk_fabric`` cycles of the start of
 its data phase.
 
@@ -431,9 +516,11 @@ a reset is asserted, because the other registers are reset synchronously.
      - blocks in flight, the payload buffer and the gearbox leftover, the
        collector FIFOs, the output beat, the hold, BAD_INDEX, credits (back to
        4 per partition)
-     - the count table, TOTAL, every fabric register including ENABLE
+     - the count table, TOTAL, every fabric register including ENABLE and
+       ACCESS_ERROR (from release 1.2)
    * - ``rst_fabric_n``
-     - ENABLE and CLEAR_BAD, the slave's state and request, the guard counter
+     - ENABLE and CLEAR_BAD, the slave's state and request, the guard
+       counter, ACCESS_ERROR (from release 1.2)
      - the holding registers (TOTAL_LO, TOTAL_HI, TABLE_ADDR, TABLE_DATA_LO,
        TABLE_DATA_HI), the core and its state, BAD_INDEX
 
@@ -530,7 +617,12 @@ reads, because they need TABLE_READY. The remaining cases and their outcomes:
    * - any access whose address phase is sampled at the first ``clk_fabric``
        edge after ``rst_fabric_n`` rises
      - captured, data phase stretched by at most 3 wait states, then served.
-       A table access then gets ERROR (guard).
+       A table access then gets ERROR (guard), which from release 1.2 sets
+       ACCESS_ERROR. The edges that hold a transfer are given in `Access
+       error`_.
+   * - table access refused while a loader polls STATUS (from release 1.2)
+     - ACCESS_ERROR is set and stays set through the polling reads, until a
+       CTRL write with CLEAR_ERROR 1
    * - payload word offered in the cycle ``rst_core_n`` falls, or later while
        in reset
      - not taken, ``payload_ready`` is already 0
