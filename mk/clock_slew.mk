@@ -1,11 +1,11 @@
 # Clock-tree slew of both routed levels against the clock-path limit of their constraints,
 # at every corner and in every mode
 
-SLEW_DIR := $(BUILD)/clock_slew
+SLEW_DIR ?= $(BUILD)/clock_slew
 SLEW_PART_ODB ?= $(BUILD)/partition/final.odb
 SLEW_PART_SPEF ?= $(BUILD)/partition/final.spef
-SLEW_TOP_ODB ?= $(BUILD)/top/final.odb
-SLEW_TOP_SPEF ?= $(BUILD)/top/final.spef
+SLEW_TOP_ODB ?= $(TOP_ROUTED_DIR)/final.odb
+SLEW_TOP_SPEF ?= $(TOP_ROUTED_DIR)/final.spef
 SLEW_PARTITION_VIEWS ?= $(PART_VIEWS)
 # CLOCK_SLEW_LIMIT (ps) replaces the constraints' limit, to see the check fail on a tighter one.
 CLOCK_SLEW_LIMIT ?=
@@ -18,10 +18,11 @@ slew_inputs = $(SLEW_PART_ODB) $(SLEW_PART_SPEF) $(SLEW_TOP_ODB) $(SLEW_TOP_SPEF
 
 .PHONY: clock-slew
 
+# Inputs count under their path in the checkout, however they were named
 $(SLEW_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for file in $(slew_inputs); do [ -f $$file ] || { echo "clock slew: $$file is missing"; exit 1; }; done
-	@sha256sum $(slew_inputs) > $@.new
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(slew_inputs)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The session's level, mode and corner are the words of its name

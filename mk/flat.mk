@@ -1,10 +1,11 @@
 # Flat timing of the top with its eight partitions, on the extracted wires of both levels
 
-# Until the top is routed, a development run takes a placed top without its wires:
+# The top is the routed top in TOP_ROUTED_DIR. Until the top is routed, a development run
+# takes a placed top without its wires:
 #   make flat-timing FLAT_TOP_NETLIST=build/top/8_cts.v FLAT_TOP_SPEF=none
-FLAT_DIR := $(BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/top/final.spef
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP_NETLIST ?= $(TOP_ROUTED_DIR)/final.v
+FLAT_TOP_SPEF ?= $(TOP_ROUTED_DIR)/final.spef
 FLAT_PARTITION_NETLIST ?= $(BUILD)/partition/final.v
 FLAT_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
 
@@ -15,12 +16,13 @@ flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PAR
 .PHONY: flat-timing port-skew scan-enable-timing
 
 # Sessions rerun when the content or the choice of their inputs changes, as the layout
-# stages do.
+# stages do. Inputs count under their path in the checkout, however they were named.
+flat_choice = $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF))
+
 $(FLAT_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for file in $(flat_inputs); do [ -f $$file ] || { echo "flat timing: $$file is missing"; exit 1; }; done
-	@{ echo "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)"; \
-	  sha256sum $(flat_inputs); } > $@.new
+	@{ echo "$(flat_choice)"; sha256sum $(patsubst $(CURDIR)/%,%,$(flat_inputs)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The session's mode, corner and place are the words of its name. A flat session also
@@ -36,7 +38,8 @@ $(FLAT_DIR)/%.tsv: $(FLAT_DIR)/inputs.sha
 	  $(layout_run) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || (rm -f $@; tail -5 $(FLAT_DIR)/$*.log; exit 1)
 
 flat-timing: $(flat_sessions:%=$(FLAT_DIR)/%.tsv) scripts/flat_report.py
-	python3 scripts/flat_report.py --out $(FLAT_DIR) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	python3 scripts/flat_report.py --out $(FLAT_DIR) --top-netlist $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_NETLIST)) \
+	  --top-spef $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_SPEF)) \
 	  $(flat_sessions:%=$(FLAT_DIR)/%.tsv)
 
 # Clock skew between the partition port registers and the spine registers at their ports,

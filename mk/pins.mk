@@ -6,6 +6,10 @@ pins_default_goal := $(.DEFAULT_GOAL)
 # The reference is a build folder (partition/views, top/views) or a hand-off folder of the
 # release, for example:
 #   make pins-compare PINS_REFERENCE_DIR=/path/to/release/build
+# The top of release 1.2 is held to the release 1.1 top that it was fixed from, whose abstract
+# this build makes in build/top/views (make top-abstract), so make signoff gives
+# PINS_REFERENCE_DIR=build with the fixed top. A level whose abstract is then the reference
+# itself, as the partition's is, is not compared.
 PINS_REFERENCE_DIR ?=
 PINS_PARTITION_LEF ?= $(PART_VIEWS)/ess_partition.lef
 PINS_TOP_LEF ?= $(TOP_VIEWS)/ess_top.lef
@@ -14,15 +18,20 @@ PINS_TOP_LEF ?= $(TOP_VIEWS)/ess_top.lef
 pins_reference = $(or $(firstword $(wildcard $(PINS_REFERENCE_DIR)/$(2)/views/$(1).lef \
   $(PINS_REFERENCE_DIR)/$(1)/$(1).lef $(PINS_REFERENCE_DIR)/$(1).lef)),$(PINS_REFERENCE_DIR)/$(2)/views/$(1).lef)
 
+# $(call pins_compare,MACRO,LEVEL,LEF)
+pins_compare = if [ "$(abspath $(call pins_reference,$(1),$(2)))" != "$(abspath $(3))" ]; then \
+    python3 scripts/compare_pins.py --macro $(1) $(call pins_reference,$(1),$(2)) $(3); \
+  elif [ -f $(3) ]; then echo "$(1): $(3) is the reference itself, not compared"; \
+  else echo "$(1): $(3) is missing"; false; fi
+
 .PHONY: pins-compare
 
 pins-compare:
 	@[ -n "$(PINS_REFERENCE_DIR)" ] || { echo "pins-compare: no reference, give PINS_REFERENCE_DIR"; exit 1; }
 	@[ -d "$(PINS_REFERENCE_DIR)" ] || { echo "pins-compare: $(PINS_REFERENCE_DIR) is missing"; exit 1; }
 	@status=0; \
-	python3 scripts/compare_pins.py --macro ess_partition $(call pins_reference,ess_partition,partition) \
-	  $(PINS_PARTITION_LEF) || status=1; \
-	python3 scripts/compare_pins.py --macro ess_top $(call pins_reference,ess_top,top) $(PINS_TOP_LEF) || status=1; \
+	$(call pins_compare,ess_partition,partition,$(PINS_PARTITION_LEF)) || status=1; \
+	$(call pins_compare,ess_top,top,$(PINS_TOP_LEF)) || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(pins_default_goal)

@@ -1,7 +1,14 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's own scripts, each step run whatever the last gave
+# Sign-off of release 1.2 and the project's own scripts, each step run whatever the last gave
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# Make settings that point the top's own scripts at the fixed top, given by make signoff
+if [ $# -eq 0 ]; then
+  echo "signoff_steps.sh: no settings of the fixed top; run make signoff"
+  exit 2
+fi
+top=("$@")
 
 failed=()
 
@@ -22,24 +29,25 @@ level() {
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-# Levels, the partition first: the top's levels check reads its run
+# Levels of release 1.2, the partition first: the top's levels check reads its run
 step partition level ess_partition
-step top level ess_top
+step top level ess_top_fix
 
 # Own scripts
-step flat-timing make --no-print-directory flat-timing
-step port-skew make --no-print-directory port-skew
-step clock-slew make --no-print-directory clock-slew
-step scan-enable make --no-print-directory scan-enable-timing
-step ir-share make --no-print-directory ir-share
+step flat-timing make --no-print-directory flat-timing "${top[@]}"
+step port-skew make --no-print-directory port-skew "${top[@]}"
+step clock-slew make --no-print-directory clock-slew "${top[@]}"
+step scan-enable make --no-print-directory scan-enable-timing "${top[@]}"
+step ir-share make --no-print-directory ir-share "${top[@]}"
 step checks make --no-print-directory checks
-step spares make --no-print-directory spare-check
-step top-floorplan make --no-print-directory check-floorplan-top
-step top-vt make --no-print-directory check-vt-top
-step top-xcheck make --no-print-directory xcheck-top-netlist
-step top-scan-shift make --no-print-directory scan-sim-top
-step top-views make --no-print-directory top-handoff-views
-step top-model make --no-print-directory top-model-compare
+step spares make --no-print-directory spare-check "${top[@]}"
+step top-floorplan make --no-print-directory check-floorplan-top "${top[@]}"
+step top-vt make --no-print-directory check-vt-top "${top[@]}"
+step top-xcheck make --no-print-directory xcheck-top-netlist "${top[@]}"
+step top-scan-shift make --no-print-directory scan-sim-top "${top[@]}"
+step top-views make --no-print-directory top-handoff-views "${top[@]}"
+step top-model make --no-print-directory top-model-compare "${top[@]}"
+step top-pins make --no-print-directory pins-compare "${top[@]}"
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"

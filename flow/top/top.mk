@@ -183,21 +183,24 @@ top-clean:
 # Hand-off views of the routed top: abstract, a timing model per corner and the constraints
 # they were written from, with the partitions as their own models
 
-TOP_VIEWS := $(TOP_DIR)/views
+# The routed top that the views are made from, and their folder beside it. The top's own
+# scripts read its layout from TOP_ROUTED_DIR as well. Release 1.2 sets it to the top fixed in
+# metal (build/fix/top), so its views do not overwrite those of build/top. A path that no rule
+# makes, such as $(CURDIR)/build/top, takes the routed top as it stands, without remaking it
+# first, as PARTITION_VIEWS does for the partition's views.
+TOP_ROUTED_DIR ?= $(TOP_DIR)
+TOP_VIEWS ?= $(TOP_ROUTED_DIR)/views
 TOP_VIEW_STAMPS := $(TOP_VIEWS)/stamps
 TOP_VIEW_LOGS := $(TOP_VIEWS)/logs
-
-# The routed top that the views are made from. A path that no rule makes, such as
-# $(CURDIR)/build/top, takes the routed top as it stands, without remaking it first, as
-# PARTITION_VIEWS does for the partition's views.
-TOP_ROUTED_DIR ?= $(TOP_DIR)
 PARTITION_LIB_TYPICAL ?= $(PARTITION_VIEWS)/ess_partition_tt.lib
 
-.PHONY: top-handoff-views top-model-compare
+.PHONY: top-handoff-views top-abstract top-model-compare
 
 top-handoff-views: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).sdc \
                    $(TOP_VIEWS)/$(TOP)_ss.lib $(TOP_VIEWS)/$(TOP)_tt.lib $(TOP_VIEWS)/$(TOP)_ff.lib
 	@ls $^
+
+top-abstract: $(TOP_VIEWS)/$(TOP).lef
 
 $(TOP_VIEW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -238,12 +241,12 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_STAMPS)/model_%.sha
 	  PARTITION_LIB=$(top_view_partition_$*) VIEW=$@,_$*)
 
 # The SS model against the routed top timed flat at SS, at every payload, FEC and AHB pin,
-# with a few of each in the table. The FF model, which the chip reads hold from, is held to
-# the top timed flat at FF by its early figures alone, and the FF session also gives the
-# least delays from pin to pin and the clocks' least insertion delays, which the model
-# holds as arcs of their own.
+# with a few of each in the table (hwdata[2] for the CLEAR_ERROR path of release 1.2). The FF
+# model, which the chip reads hold from, is held to the top timed flat at FF by its early
+# figures alone, and the FF session also gives the least delays from pin to pin and the
+# clocks' least insertion delays, which the model holds as arcs of their own.
 TOP_MODEL_PORTS := payload_valid payload_data[0] payload_data[127] payload_ready fec_ready fec_valid \
-                   fec_data[0] fec_data[127] hsel haddr[2] hwdata[31] hreadyout hrdata[0]
+                   fec_data[0] fec_data[127] hsel haddr[2] hwdata[2] hwdata[31] hreadyout hrdata[0]
 top_port_arcs_ff := PORT_ARC_TSV=$(TOP_VIEWS)/port_arcs_ff.tsv
 top_model_options_ss := --corner SS --figures all
 top_model_options_ff := --corner FF --figures min --arcs $(TOP_VIEWS)/port_arcs_ff.tsv
