@@ -14,14 +14,29 @@ CHECK_PART_STAGES := $(CHECK_PART_DIR)/synth/stages
 # Top views, as the top flow leaves them
 TOP_PLACED_DEF ?= $(BUILD)/top/7_place.def
 TOP_PLACED_NETLIST ?= $(BUILD)/top/7_place.v
-TOP_CHAINS ?= $(BUILD)/top/6_stitch.chains.txt
+TOP_PLACED_CHAINS ?= $(BUILD)/top/6_stitch.chains.txt
 TOP_PARTITION_LEF ?= $(PARTITION_LEF)
 
-# Routed views of both levels, with the chains as the clock tree stages left them
-TOP_ROUTED_NETLIST ?= $(BUILD)/top/final.v
-TOP_ROUTED_CHAINS ?= $(BUILD)/top/8_cts.chains.txt
+# Routed views of both levels, with the chains as the clock tree stages left them. The top's
+# come from TOP_ROUTED_DIR, which the top flow sets to its own folder.
+TOP_ROUTED_NETLIST ?= $(TOP_ROUTED_DIR)/final.v
+TOP_ROUTED_CHAINS ?= $(TOP_ROUTED_DIR)/8_cts.chains.txt
 PART_ROUTED_NETLIST ?= $(CHECK_PART_DIR)/final.v
 PART_ROUTED_CHAINS ?= $(CHECK_PART_DIR)/8_cts.chains.txt
+
+# A metal fix of the top, checked as
+#   make TOP_ROUTED_DIR=build/fix/top TOP_CHAINS=build/fix/top/final.chains.txt \
+#     TOP_USED_SPARES=build/fix/top/used_spares.txt spare-check check-floorplan-top scan-sim-top
+# TOP_CHAINS then replaces the chain list of every top check, and TOP_USED_SPARES names the
+# spares that the fix wired in (none if empty). A fix has no placed stage, so the floorplan
+# and scan check reads the final DEF of any routed folder but the flow's own.
+TOP_CHAINS ?=
+TOP_USED_SPARES ?=
+top_own_layout = $(filter $(abspath $(TOP_DIR)),$(abspath $(TOP_ROUTED_DIR)))
+top_floorplan_def = $(if $(top_own_layout),$(TOP_PLACED_DEF),$(TOP_ROUTED_DIR)/final.def)
+top_floorplan_chains = $(or $(TOP_CHAINS),$(if $(top_own_layout),$(TOP_PLACED_CHAINS),$(TOP_ROUTED_CHAINS)))
+top_used_spares = $(if $(TOP_USED_SPARES),--used-spares $(TOP_USED_SPARES))
+top_check_netlist = $(if $(top_own_layout),$(TOP_PLACED_NETLIST),$(TOP_ROUTED_NETLIST))
 
 # The early check takes the placed top. For a quicker check of the constraints alone:
 #   make top-early-check TOP_EARLY_BUILD=top-synth TOP_EARLY_VIEW=build/top/synth/ess_top.v
@@ -35,7 +50,8 @@ check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
 
 check-floorplan-top:
-	python3 scripts/check_floorplan.py top --def $(TOP_PLACED_DEF) --chains $(TOP_CHAINS) --lef $(TOP_PARTITION_LEF)
+	python3 scripts/check_floorplan.py top --def $(top_floorplan_def) --chains $(top_floorplan_chains) \
+	  --lef $(TOP_PARTITION_LEF) $(top_used_spares)
 
 check-flow-logs: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_flow_logs.py --logs $(CHECK_PART_DIR)/logs
@@ -44,14 +60,15 @@ check-vt: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_vt.py $(CHECK_PART_NETLIST)
 
 check-vt-top:
-	python3 scripts/check_vt.py $(TOP_PLACED_NETLIST)
+	python3 scripts/check_vt.py $(top_check_netlist)
 
 scan-sim: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/scan_sim.py --netlist $(CHECK_PART_NETLIST) --chains $(CHECK_PART_CHAINS) \
 	  --out $(CHECKS_DIR)/scan_sim
 
 scan-sim-top:
-	python3 scripts/scan_sim.py --level top --netlist $(TOP_ROUTED_NETLIST) --chains $(TOP_ROUTED_CHAINS) \
+	python3 scripts/scan_sim.py --level top --netlist $(TOP_ROUTED_NETLIST) \
+	  --chains $(or $(TOP_CHAINS),$(TOP_ROUTED_CHAINS)) $(top_used_spares) \
 	  --partition-netlist $(PART_ROUTED_NETLIST) --partition-chains $(PART_ROUTED_CHAINS) \
 	  --out $(CHECKS_DIR)/scan_sim_top
 
@@ -61,7 +78,7 @@ xcheck: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/xcheck.py partition netlist --netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
 
 xcheck-top-netlist:
-	python3 scripts/xcheck.py top netlist --netlist $(TOP_PLACED_NETLIST) \
+	python3 scripts/xcheck.py top netlist --netlist $(top_check_netlist) \
 	  --partition-netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
 
 equiv: $(CHECK_PART_DIR)/7_place.odb

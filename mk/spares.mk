@@ -5,9 +5,10 @@ spares_default_goal := $(.DEFAULT_GOAL)
 
 # Final layouts of both levels, and the partition after its clock tree, where the stitch has
 # run again and a lost tie would show before routing. Each level takes its chains as the
-# clock tree stage left them.
+# clock tree stage left them. The top follows TOP_ROUTED_DIR, TOP_CHAINS and TOP_USED_SPARES
+# as the top's other checks do (mk/checks.mk).
 SPARE_PART_DIR ?= $(BUILD)/partition
-SPARE_TOP_DIR ?= $(BUILD)/top
+SPARE_TOP_DIR ?= $(TOP_ROUTED_DIR)
 SPARE_PARTITION_LEF ?= $(SPARE_PART_DIR)/views/ess_partition.lef
 
 spare_check = python3 scripts/check_spares.py $(1) --def $(2).def --netlist $(2).v --chains $(3) $(4)
@@ -21,8 +22,8 @@ spare-check:
 	echo "== partition"; \
 	$(call spare_check,partition,$(SPARE_PART_DIR)/final,$(SPARE_PART_DIR)/8_cts.chains.txt) || status=1; \
 	echo "== top"; \
-	$(call spare_check,top,$(SPARE_TOP_DIR)/final,$(SPARE_TOP_DIR)/8_cts.chains.txt,--lef $(SPARE_PARTITION_LEF)) \
-	  || status=1; \
+	$(call spare_check,top,$(SPARE_TOP_DIR)/final,$(or $(TOP_CHAINS),$(SPARE_TOP_DIR)/8_cts.chains.txt),\
+	  --lef $(SPARE_PARTITION_LEF) $(top_used_spares)) || status=1; \
 	exit $$status
 
 

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from def_reader import ORIENT_NAMES, ROTATED, read_def, read_lef, place_boxes  # noqa: E402
+from netlist_reader import plain_name  # noqa: E402
 
 # Partition targets
 UTILIZATION = 0.53
@@ -31,7 +32,8 @@ CHAIN_LIMIT = 1500
 CHAIN_SPREAD = 4
 SYNCHRONIZER = re.compile(r"sync_stage")
 SCAN_MASTER = re.compile(r"^SDF")
-# Spare flops belong to no chain until a fix threads one in.
+# Spare flops belong to no chain until a fix threads one in and names it in its list of
+# used spares.
 SPARE = re.compile(r"^spare_")
 LINK_MASTER = re.compile(r"^(BUF|HB)")
 INVERTER_MASTER = re.compile(r"^INV")
@@ -221,14 +223,37 @@ def check_sram_orientation(report, design, srams, core):
                  else "; ".join(problems))
 
 
+class ListError(Exception):
+    pass
+
+
+def read_used_spares(path):
+    """Master of each spare that a fix wired in, by name. A line holds the instance, its master and a note."""
+    used = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 2:
+            raise ListError(f"{path}:{number}: cannot read '{line.strip()}'")
+        name = plain_name(words[0])
+        if name in used:
+            raise ListError(f"{path}:{number}: names {name} twice")
+        used[name] = words[1]
+    return used
+
+
 def read_chains(path, first_port=0):
     """Flops of each chain in shift order, by the index of the chain's scan port."""
     chains = {}
-    for line in pathlib.Path(path).read_text().splitlines():
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split()
-        if len(words) == 2:
-            chain = int(words[0])
-            chains.setdefault(chain if chain >= first_port else chain + first_port, []).append(words[1])
+        if not words:
+            continue
+        if len(words) != 2 or not words[0].isdigit():
+            raise ListError(f"{path}:{number}: cannot read '{line.strip()}'")
+        chain = int(words[0])
+        chains.setdefault(chain if chain >= first_port else chain + first_port, []).append(words[1])
     return chains
 
 
@@ -261,8 +286,26 @@ def reaches(design, nets, net, source, depth=16):
     return False
 
 
-def check_chains(report, design, chains_path, count, limit, balanced, first_port=0):
-    chains = read_chains(chains_path, first_port)
+def check_used_spares(report, design, used, used_path):
+    """Every used spare placed and named as a spare; returns the used spares that are scan flops."""
+    components = {plain_name(name): component for name, component in design.components.items()}
+    problems = [f"{name} is not a spare" for name in used if not SPARE.match(name)]
+    problems += [f"{name} is not in the layout" for name in used if name not in components]
+    problems += [f"{name} is {components[name].master}, listed as {master}" for name, master in used.items()
+                 if name in components and components[name].master != master]
+    flops = {name for name in used if name in components and SCAN_MASTER.match(components[name].master)}
+    report.check(not problems, "used spares",
+                 f"{len(used)} in {used_path}, {len(flops)} of them scan flops ({', '.join(sorted(flops)) or 'none'})"
+                 if not problems else f"{len(problems)}: " + "; ".join(problems[:4]))
+    return flops
+
+
+def check_chains(report, design, chains_path, count, limit, balanced, first_port=0, used_flops=None):
+    try:
+        chains = read_chains(chains_path, first_port)
+    except ListError as error:
+        report.check(False, "scan chain count", str(error))
+        return
     lengths = {chain: len(flops) for chain, flops in sorted(chains.items())}
     figures = ", ".join(str(n) for n in lengths.values())
     ports = list(range(first_port, first_port + count))
@@ -277,9 +320,12 @@ def check_chains(report, design, chains_path, count, limit, balanced, first_port
     report.check(len(spread_lengths) == len(balanced) and spread <= CHAIN_SPREAD, "scan chain balance",
                  f"chains {', '.join(map(str, balanced))} differ by {spread} flops (at most {CHAIN_SPREAD})")
 
+    # A spare flop that a fix took is a scan flop of its chain; every other spare stays out.
     listed = [flop for flops in chains.values() for flop in flops]
-    scan_flops = {c.name for c in design.components.values() if SCAN_MASTER.match(c.master) and not SPARE.match(c.name)}
-    spares = [f for f in listed if SPARE.match(f)]
+    used_flops = used_flops or set()
+    scan_flops = {c.name for c in design.components.values() if SCAN_MASTER.match(c.master)
+                  and (not SPARE.match(c.name) or plain_name(c.name) in used_flops)}
+    spares = [f for f in listed if SPARE.match(f) and plain_name(f) not in used_flops]
     unknown = [f for f in listed if f not in scan_flops]
     repeated = len(listed) - len(set(listed))
     unlisted = scan_flops - set(listed)
@@ -287,7 +333,7 @@ def check_chains(report, design, chains_path, count, limit, balanced, first_port
     report.check(not (unknown or repeated or unlisted or synchronizers or spares), "scan chain flops",
                  f"{len(listed)} listed, {len(scan_flops)} scan flops placed, {len(unknown)} unknown, "
                  f"{repeated} repeated, {len(unlisted)} in no chain, {len(synchronizers)} synchronizer stages, "
-                 f"{len(spares)} spares")
+                 f"{len(spares)} spares" + (f" outside the {len(used_flops)} used" if used_flops else ""))
 
     # Links: the scan input reads the flop before, through buffers at most
     nets = pin_nets(design)
@@ -430,9 +476,20 @@ def check_top(arguments, report):
     report.check(TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1], "aspect",
                  f"{width:.1f} x {height:.1f} um, {aspect:.2f}:1 (about 2:1, {TOP_ASPECT[0]} to {TOP_ASPECT[1]})")
     check_top_pins(report, design)
+    used_flops = set()
+    if arguments.used_spares:
+        if not pathlib.Path(arguments.used_spares).exists():
+            report.check(False, "used spares", f"list {arguments.used_spares} not found")
+            return
+        try:
+            used = read_used_spares(arguments.used_spares)
+        except ListError as error:
+            report.check(False, "used spares", str(error))
+            return
+        used_flops = check_used_spares(report, design, used, arguments.used_spares)
     if arguments.chains and pathlib.Path(arguments.chains).exists():
         check_chains(report, design, arguments.chains, TOP_CHAIN_COUNT, CHAIN_LIMIT,
-                     list(range(TOP_CHAIN_PORT, TOP_CHAIN_PORT + TOP_CORE_CHAINS)), TOP_CHAIN_PORT)
+                     list(range(TOP_CHAIN_PORT, TOP_CHAIN_PORT + TOP_CORE_CHAINS)), TOP_CHAIN_PORT, used_flops)
     else:
         report.check(False, "scan chains", f"no chains file of the top ({arguments.chains})")
     check_layers(report, design, TOP_PIN_LAYERS, TOP_SIGNAL_TOP, TOP_SUPPLY_PIN_LAYERS, TOP_SUPPLY_TOP)
@@ -445,7 +502,12 @@ def main():
     parser.add_argument("--chains", help="scan chain list of the flow (chain and flop on each line)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cells and SRAM)")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--used-spares", help="spares that a metal fix wired in, one instance and master a line "
+                        "(top only; default: none)")
     arguments = parser.parse_args()
+
+    if arguments.used_spares and arguments.level != "top":
+        parser.error("--used-spares applies to the top alone")
 
     report = Report()
     if arguments.level == "partition":

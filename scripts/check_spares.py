@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_floorplan import Report, default_lefs, overlap  # noqa: E402
+from check_floorplan import ListError, Report, default_lefs, overlap, read_used_spares  # noqa: E402
 from def_reader import place_boxes, read_def, read_lef  # noqa: E402
 from netlist_reader import NetlistError, plain_name, read_netlist  # noqa: E402
 
@@ -119,11 +119,12 @@ def shown(problems):
 class Level:
     """The layout and the netlist of one level, with the spares sorted out of the design."""
 
-    def __init__(self, design, netlist, macros, plan):
+    def __init__(self, design, netlist, macros, plan, used=None):
         self.design = design
         self.netlist = netlist
         self.macros = macros
         self.plan = plan
+        self.used = used or {}
         self.components = {plain_name(name): component for name, component in design.components.items()}
         self.islands = {island.name: island for island in plan.islands}
         self.spares = {name: c for name, c in self.components.items() if name.startswith("spare_")}
@@ -154,6 +155,9 @@ class Level:
 
     def drivers(self, net):
         return [member for member in self.netlist.members(net) if self.drives(*member)]
+
+    def unused(self):
+        return sorted(name for name in self.spares if name not in self.used)
 
 
 # Islands and names
@@ -270,10 +274,14 @@ def check_inputs(report, level):
                 problems.append(f"{name}/{pin} on the constant {instance.constants[pin]}")
             elif net is None:
                 problems.append(f"{name}/{pin} is open")
-            elif not match or match.group(1) != island.name:
+            elif match and match.group(1) != island.name:
                 problems.append(f"{name}/{pin} on {net}, not a tie net of {island.name}")
-    report.check(not problems, "spare inputs",
-                 "every input on a tie net of its own island" if not problems else shown(problems))
+            elif not match and name not in level.used:
+                problems.append(f"{name}/{pin} on {net}, not a tie net of {island.name}")
+    text = "every input on a tie net of its own island"
+    if level.used:
+        text = "every input of an unused spare on a tie net of its own island, of a used one on a net"
+    report.check(not problems, "spare inputs", text if not problems else shown(problems))
 
 
 def trace_clock(level, net, source):
@@ -326,7 +334,7 @@ def check_clocks(report, level):
 
 def check_outputs(report, level):
     problems = []
-    for name in sorted(level.spares):
+    for name in level.unused():
         instance = level.netlist.instances.get(name)
         if level.island_of(name) is None or instance is None or TIE_MASTER.match(instance.master):
             continue
@@ -337,13 +345,14 @@ def check_outputs(report, level):
             others = [pin_name(i, p) for i, p in level.netlist.members(net) if (i, p) != (name, pin)]
             if others:
                 problems.append(f"{name}/{pin} drives {', '.join(others[:2])}")
-    report.check(not problems, "spare outputs", "every output open" if not problems else shown(problems))
+    text = f"every output of the {len(level.unused())} unused spares open" if level.used else "every output open"
+    report.check(not problems, "spare outputs", text if not problems else shown(problems))
 
 
 def check_ties(report, level):
     problems = []
     tie_nets = {}
-    for name in sorted(level.spares):
+    for name in level.unused():
         island = level.island_of(name)
         instance = level.netlist.instances.get(name)
         if island is None or instance is None or not TIE_MASTER.match(instance.master):
@@ -375,6 +384,10 @@ def check_ties(report, level):
         if strangers:
             problems.append(f"{net} reaches {', '.join(strangers[:3])}"
                             + (f" and {len(strangers) - 3} more" if len(strangers) > 3 else ""))
+        # A used spare may keep inputs on its island's tie, never drive it
+        fighting = [pin_name(i, p) for i, p in others if i in level.used and level.drives(i, p)]
+        if fighting:
+            problems.append(f"{net} is also driven by {', '.join(fighting[:3])}")
         loads += len(others)
     text = shown(problems) if problems else \
         f"{len(tie_nets)} tie nets, {loads} spare inputs on them and nothing else" if tie_nets else "no tie nets"
@@ -412,11 +425,13 @@ def chain_contacts(level, net, depth=8):
 def check_scan(report, level, chains_path):
     problems = []
     listed = set()
+    unused = set(level.unused())
     if chains_path:
         listed = read_chain_names(chains_path)
-        problems += [f"{name} is in the chain list" for name in sorted(listed & set(level.spares))]
+        problems += [f"{name} is in the chain list" + (", but not in the used list" if level.used else "")
+                     for name in sorted(listed & unused)]
     flops = 0
-    for name in sorted(level.spares):
+    for name in sorted(unused):
         instance = level.netlist.instances.get(name)
         if instance is None or not REGISTER_MASTER.match(instance.master):
             continue
@@ -425,9 +440,58 @@ def check_scan(report, level, chains_path):
             contacts = chain_contacts(level, instance.pins.get(pin))
             if contacts:
                 problems.append(f"{name}/{pin} meets the chains at {', '.join(contacts[:2])}")
+
+    # A used flop must join a chain, or the design loses full scan with it.
+    threaded = []
+    for name in sorted(level.used):
+        instance = level.netlist.instances.get(name)
+        if name not in level.spares or instance is None or not REGISTER_MASTER.match(instance.master):
+            continue
+        if chains_path and name not in listed:
+            problems.append(f"{name} is used but in no chain of {chains_path}")
+        elif not chains_path and not chain_contacts(level, instance.pins.get("SI")):
+            problems.append(f"{name} is used but its SI meets no chain")
+        else:
+            threaded.append(name)
     source = f"{len(listed)} flops of {chains_path}" if chains_path else "no chain list given, so by nets alone"
-    report.check(not problems, "spare scan",
-                 f"none of {flops} spare flops in a chain ({source})" if not problems else shown(problems))
+    text = f"none of {flops} spare flops in a chain ({source})"
+    if level.used:
+        text = f"none of {flops} unused spare flops in a chain, used ones in theirs: {', '.join(threaded) or 'none'} " \
+               f"({source})"
+    report.check(not problems, "spare scan", text if not problems else shown(problems))
+
+
+def check_used(report, level, used_path):
+    problems = []
+    for name, master in sorted(level.used.items()):
+        entry = level.expected.get(name)
+        if entry is None:
+            problems.append(f"{name} is no spare of the plan")
+            continue
+        if master != entry[1]:
+            problems.append(f"{name} is listed as {master}, planned {entry[1]}")
+        if name not in level.spares:
+            problems.append(f"{name} is not in the layout")
+            continue
+        instance = level.netlist.instances.get(name)
+        if instance is None:
+            continue
+        pins = level.signal_pins(name)
+        connected = False
+        for pin, direction in pins.items():
+            net = instance.pins.get(pin)
+            if net is None or (pin == CLOCK_PIN and REGISTER_MASTER.match(instance.master)):
+                continue
+            if direction == "OUTPUT":
+                connected |= len(level.netlist.members(net)) > 1 and not TIE_NET.match(net)
+            else:
+                connected |= not TIE_NET.match(net)
+        if not connected:
+            problems.append(f"{name} is listed as used, but is still tied off and open")
+    names = ", ".join(sorted(level.used)) or "none"
+    report.check(not problems, "used spares",
+                 f"{len(level.used)} of {len(level.spares)} spares used by {used_path}: {names}" if not problems
+                 else shown(problems))
 
 
 def check_agreement(report, level, def_nets):
@@ -497,7 +561,8 @@ def check_counts(report, level):
 
 def load(report, arguments):
     inputs = [("plan", arguments.plan), ("DEF", arguments.def_file), ("netlist", arguments.netlist),
-              ("chain list", arguments.chains)] + [("LEF", path) for path in arguments.lef or []]
+              ("chain list", arguments.chains), ("used spares list", arguments.used_spares)] + \
+             [("LEF", path) for path in arguments.lef or []]
     for label, path in inputs:
         if path and not pathlib.Path(path).exists():
             report.check(False, "input", f"{label} {path} not found")
@@ -506,7 +571,8 @@ def load(report, arguments):
         plan = read_plan(arguments.plan)
         if arguments.chains:
             read_chain_names(arguments.chains)
-    except PlanError as error:
+        used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
+    except (PlanError, ListError) as error:
         report.check(False, "input", str(error))
         return None
 
@@ -525,7 +591,7 @@ def load(report, arguments):
     if unknown:
         report.check(False, "input", f"no LEF for {', '.join(unknown[:5])} of the netlist")
         return None
-    return Level(design, netlist, macros, plan)
+    return Level(design, netlist, macros, plan, used)
 
 
 def main():
@@ -537,6 +603,8 @@ def main():
     parser.add_argument("--plan", help="island list (default: flow/LEVEL/spares.txt)")
     parser.add_argument("--lef", action="append", help="LEF files beside the kit's cells and SRAM")
     parser.add_argument("--no-kit", action="store_true", help="read the --lef files alone")
+    parser.add_argument("--used-spares", help="spares that a metal fix wired in, one instance and master a line "
+                        "(default: none)")
     arguments = parser.parse_args()
     arguments.plan = arguments.plan or f"flow/{arguments.level}/spares.txt"
 
@@ -546,6 +614,8 @@ def main():
         def_nets = {(plain_name(instance), pin): plain_name(net)
                     for net, connections in level.design.nets.items() for instance, pin in connections
                     if plain_name(instance).startswith("spare_")}
+        if arguments.used_spares:
+            check_used(report, level, arguments.used_spares)
         check_mix(report, level)
         check_placement(report, level)
         check_spacing(report, level)

@@ -17,6 +17,7 @@ CELLS = {
     "INVx1_ASAP7_75t_L": (3, {"A": "INPUT", "Y": "OUTPUT"}),
     "BUFx2_ASAP7_75t_L": (5, {"A": "INPUT", "Y": "OUTPUT"}),
     "NAND2x1_ASAP7_75t_L": (4, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
+    "NAND2x2_ASAP7_75t_L": (5, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
     "NOR2x1_ASAP7_75t_L": (4, {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}),
     "SDFHx1_ASAP7_75t_L": (23, {"CLK": "INPUT", "D": "INPUT", "SE": "INPUT", "SI": "INPUT", "QN": "OUTPUT"}),
     "TIELOx1_ASAP7_75t_L": (2, {"L": "OUTPUT"}),
@@ -76,6 +77,7 @@ class Case:
             self.add(f"spare_{island}_03", "TIELOx1_ASAP7_75t_L", x + 11, 8, status="FIXED", L=tie)
         self.chains = ["0 u_core.state_q\\[0\\]", "0 u_core.state_q\\[1\\]"]
         self.plan = PLAN
+        self.used = None
 
     def add(self, name, master, site, row, status="PLACED", **pins):
         self.cells[name] = [master, site * SITE, row * ROW, status]
@@ -138,6 +140,8 @@ def write(folder, case):
     (folder / "block.def").write_text(case.def_text())
     (folder / "block.v").write_text(case.verilog_text())
     (folder / "chains.txt").write_text("\n".join(case.chains) + "\n")
+    if case.used is not None:
+        (folder / "used_spares.txt").write_text("\n".join(case.used) + "\n")
 
 
 def run(folder, *extra):
@@ -157,6 +161,8 @@ def check(tmp_path, edit=None):
     if edit:
         edit(case)
     write(tmp_path, case)
+    if case.used is not None:
+        return run(tmp_path, "--used-spares", str(tmp_path / "used_spares.txt"))
     return run(tmp_path)
 
 
@@ -424,3 +430,194 @@ def test_unread_chain_line_fails(good):
     assert code == 1
     assert "chains.txt:1: cannot read" in output
 
+
+
+# A metal fix: spares named in the list of used spares are wired into the design, the
+# rest stay as planned
+
+USED = ["# spares of the fix",
+        "spare_i0_01 NAND2x1_ASAP7_75t_L next state of the spare flop",
+        "spare_i0_02 SDFHx1_ASAP7_75t_L new register, chain 0 after u_core.state_q\\[0\\]"]
+
+
+def fix(case):
+    """The NAND into the spare flop's D, the flop threaded between the two chain flops."""
+    case.connections["spare_i0_01"].update(A="din", B="q_a", Y="n_fix")
+    case.connections["spare_i0_02"].update(D="n_fix", SE="scan_en", SI="q_a", QN="n_chain")
+    case.connections["u_core.state_q[1]"]["SI"] = "n_chain"
+    case.chains.insert(1, "0 spare_i0_02")
+    case.used = list(USED)
+
+
+def fixed(*edits):
+    def edit(case):
+        fix(case)
+        for extra in edits:
+            extra(case)
+    return edit
+
+
+def test_fix_with_its_used_list_passes(tmp_path):
+    code, output = check(tmp_path, fix)
+    assert code == 0, output
+    assert "2 of 8 spares used by" in output and ": spare_i0_01, spare_i0_02" in output
+    assert "used ones in theirs: spare_i0_02" in output
+    assert "8 spares of 8 planned" in output
+
+
+def test_fix_without_its_used_list_fails(tmp_path):
+    def unlisted(case):
+        case.used = None
+
+    code, output = check(tmp_path, fixed(unlisted))
+    assert code == 1
+    assert failed(output) == {"spare inputs", "spare outputs", "spare scan"}
+    assert "spare_i0_02 is in the chain list" in output
+
+
+def test_used_list_naming_a_design_cell_fails(tmp_path):
+    def name_design_cell(case):
+        case.used.append("u_core.state_q[0] SDFHx1_ASAP7_75t_L not a spare")
+
+    code, output = check(tmp_path, fixed(name_design_cell))
+    assert code == 1
+    assert failed(output) == {"used spares"}
+    assert "u_core.state_q[0] is no spare of the plan" in output
+
+
+def test_used_list_naming_a_missing_spare_fails(tmp_path):
+    def remove(case):
+        case.remove("spare_i1_00")
+        case.used.append("spare_i1_00 INVx1_ASAP7_75t_L gone from the layout")
+
+    code, output = check(tmp_path, fixed(remove))
+    assert code == 1
+    assert {"used spares", "island mix", "spare names"} <= failed(output)
+    assert "spare_i1_00 is not in the layout" in output
+
+
+def test_used_list_with_the_wrong_master_fails(tmp_path):
+    def relabel(case):
+        case.used[1] = "spare_i0_01 NOR2x1_ASAP7_75t_L next state of the spare flop"
+
+    code, output = check(tmp_path, fixed(relabel))
+    assert code == 1
+    assert failed(output) == {"used spares"}
+    assert "spare_i0_01 is listed as NOR2x1_ASAP7_75t_L, planned NAND2x1_ASAP7_75t_L" in output
+
+
+def test_used_spare_moved_out_of_its_island_fails(tmp_path):
+    def move(case):
+        case.cells["spare_i0_01"][1] = 90 * SITE
+
+    code, output = check(tmp_path, fixed(move))
+    assert code == 1
+    assert failed(output) == {"spare placement"}
+    assert "spare_i0_01 at (4.860, 2.160) um leaves island i0" in output
+
+
+def test_used_spare_no_longer_fixed_fails(tmp_path):
+    def loosen(case):
+        case.cells["spare_i0_02"][3] = "PLACED"
+
+    code, output = check(tmp_path, fixed(loosen))
+    assert code == 1
+    assert failed(output) == {"spare placement"}
+    assert "spare_i0_02 is PLACED, not FIXED" in output
+
+
+def test_used_spare_resized_fails(tmp_path):
+    def resize(case):
+        case.cells["spare_i0_01"][0] = "NAND2x2_ASAP7_75t_L"
+
+    code, output = check(tmp_path, fixed(resize))
+    assert code == 1
+    assert {"island mix", "spare names"} <= failed(output)
+    assert "spare_i0_01 is NAND2x2_ASAP7_75t_L, planned NAND2x1_ASAP7_75t_L" in output
+
+
+def test_unlisted_spare_connected_fails(tmp_path):
+    def use_another(case):
+        case.connections["spare_i1_00"].update(A="q_a", Y="n_other")
+        case.connections["u_inv"]["A"] = "n_other"
+
+    code, output = check(tmp_path, fixed(use_another))
+    assert code == 1
+    assert failed(output) == {"spare inputs", "spare outputs"}
+    assert "spare_i1_00/A on q_a, not a tie net of i1" in output
+    assert "spare_i1_00/Y drives u_inv/A" in output
+
+
+def test_spare_in_chain_list_but_not_used_list_fails(tmp_path):
+    def drop_flop(case):
+        case.used.pop()
+
+    code, output = check(tmp_path, fixed(drop_flop))
+    assert code == 1
+    assert "spare scan" in failed(output)
+    assert "spare_i0_02 is in the chain list, but not in the used list" in output
+
+
+def test_used_flop_in_no_chain_fails(tmp_path):
+    def unthread(case):
+        case.chains.remove("0 spare_i0_02")
+
+    code, output = check(tmp_path, fixed(unthread))
+    assert code == 1
+    assert failed(output) == {"spare scan"}
+    assert "spare_i0_02 is used but in no chain of" in output
+
+
+def test_used_spare_still_tied_off_fails(tmp_path):
+    def list_idle(case):
+        case.used.append("spare_i1_01 NAND2x1_ASAP7_75t_L listed, never wired")
+
+    code, output = check(tmp_path, fixed(list_idle))
+    assert code == 1
+    assert failed(output) == {"used spares"}
+    assert "spare_i1_01 is listed as used, but is still tied off and open" in output
+
+
+def test_used_spare_with_an_open_input_fails(tmp_path):
+    def open_input(case):
+        case.connections["spare_i0_01"]["B"] = None
+
+    code, output = check(tmp_path, fixed(open_input))
+    assert code == 1
+    assert failed(output) == {"spare inputs"}
+    assert "spare_i0_01/B is open" in output
+
+
+def test_used_spare_driving_its_tie_fails(tmp_path):
+    def short(case):
+        case.connections["spare_i0_01"]["Y"] = "spare_i0_tie0"
+        case.connections["spare_i0_02"]["D"] = "spare_i0_tie0"
+
+    code, output = check(tmp_path, fixed(short))
+    assert code == 1
+    assert failed(output) == {"tie nets"}
+    assert "spare_i0_tie0 is also driven by spare_i0_01/Y" in output
+
+
+def test_unread_used_list_line_fails(tmp_path):
+    def garble(case):
+        case.used.append("spare_i1_01")
+
+    code, output = check(tmp_path, fixed(garble))
+    assert code == 1
+    assert "used_spares.txt:4: cannot read 'spare_i1_01'" in output
+
+
+def test_used_list_naming_a_spare_twice_fails(tmp_path):
+    def repeat(case):
+        case.used.append(USED[1])
+
+    code, output = check(tmp_path, fixed(repeat))
+    assert code == 1
+    assert "names spare_i0_01 twice" in output
+
+
+def test_missing_used_list_fails(good):
+    code, output = run(good, "--used-spares", str(good / "used_spares.txt"))
+    assert code == 1
+    assert "FAIL  input" in output and "used spares list" in output and "not found" in output

@@ -217,7 +217,7 @@ def top_chains(folder, flop="u_spine_flop"):
     return folder / "chains.txt"
 
 
-def check_top(folder, text, chains=None):
+def check_top(folder, text, chains=None, used=None):
     (folder / "partition.lef").write_text(PARTITION_LEF)
     (folder / "top.def").write_text(text)
     settings = folder / "flow" / "top"
@@ -225,7 +225,8 @@ def check_top(folder, text, chains=None):
     (settings / "setup.tcl").write_text("set_routing_layers -signal M2-M7 -clock M4-M7\n")
     (settings / "floorplan.tcl").write_text("set channel_width 2.6\n")
     return run("check_floorplan.py", "top", "--def", folder / "top.def", "--lef", folder / "partition.lef",
-               "--chains", chains or folder / "no_chains.txt", "--flow", folder / "flow")
+               "--chains", chains or folder / "no_chains.txt", "--flow", folder / "flow",
+               *(["--used-spares", used] if used else []))
 
 
 def test_top_not_built(tmp_path):
@@ -292,6 +293,115 @@ def test_top_link_through_one_inverter(tmp_path):
     code, output = check_top(tmp_path, through_inverters(small_top(), 1), top_chains(tmp_path))
     assert code != 0
     assert "chain 32 at scan_out[32]" in output
+
+
+# A spare flop threaded into chain 35 after its one flop, as a metal fix does it
+
+SPARE_FLOP = "spare_t11_12"
+
+
+def threaded_top(spare=SPARE_FLOP, idle=None):
+    text = small_top()
+    cells = f"    - {spare} SDFHx1_ASAP7_75t_L + FIXED ( 122094 470070 ) FS ;\n"
+    if idle:
+        cells += f"    - {idle} SDFHx1_ASAP7_75t_L + FIXED ( 122094 470340 ) N ;\n"
+    direct = "    - scan_out[35] ( PIN scan_out[35] ) ( u_spine_flop_3 QN ) + USE SIGNAL ;\n"
+    link = ("    - scan_link ( u_spine_flop_3 QN ) ( " + spare + " SI ) + USE SIGNAL ;\n"
+            "    - scan_out[35] ( PIN scan_out[35] ) ( " + spare + " QN ) + USE SIGNAL ;\n")
+    assert direct in text
+    return text.replace("END COMPONENTS", cells + "END COMPONENTS").replace(direct, link)
+
+
+def threaded_chains(folder, order=("u_spine_flop_3", SPARE_FLOP)):
+    lines = [f"{chain} u_spine_flop_{chain}\n" for chain in range(3)] + [f"3 {flop}\n" for flop in order]
+    (folder / "chains.txt").write_text("".join(lines))
+    return folder / "chains.txt"
+
+
+def used_list(folder, *lines):
+    (folder / "used_spares.txt").write_text("# spares of the fix\n" + "".join(f"{line}\n" for line in lines))
+    return folder / "used_spares.txt"
+
+
+USED_FLOP = f"{SPARE_FLOP} SDFHx1_ASAP7_75t_L flop of the fix, chain 35 after u_spine_flop_3"
+
+
+def test_top_threaded_spare_with_used_list_passes(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path), used_list(tmp_path, USED_FLOP))
+    assert code == 0, output
+    assert f"1 of them scan flops ({SPARE_FLOP})" in output
+    assert "5 listed, 5 scan flops placed" in output and "0 spares outside the 1 used" in output
+
+
+def test_top_threaded_spare_without_used_list_fails(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path))
+    assert code != 0
+    assert failed_checks(output) == {"scan"}
+    assert "1 unknown" in output and "1 spares" in output
+
+
+def test_top_threaded_spare_left_out_of_chain_list_fails(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path, ("u_spine_flop_3",)),
+                             used_list(tmp_path, USED_FLOP))
+    assert code != 0
+    assert failed_checks(output) == {"scan"}
+    assert "1 in no chain" in output
+    assert "chain 35 at scan_out[35]" in output
+
+
+def test_top_spare_listed_out_of_order_fails(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path, (SPARE_FLOP, "u_spine_flop_3")),
+                             used_list(tmp_path, USED_FLOP))
+    assert code != 0
+    assert failed_checks(output) == {"scan"}
+    assert f"chain 35 at {SPARE_FLOP}" in output
+
+
+def test_top_unused_spare_stays_out_of_the_chains(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(idle="spare_t11_13"), threaded_chains(tmp_path),
+                             used_list(tmp_path, USED_FLOP))
+    assert code == 0, output
+    assert "5 listed, 5 scan flops placed" in output
+
+
+def test_top_unused_spare_in_chain_list_fails(tmp_path):
+    chains = threaded_chains(tmp_path, ("u_spine_flop_3", SPARE_FLOP, "spare_t11_13"))
+    code, output = check_top(tmp_path, threaded_top(idle="spare_t11_13"), chains, used_list(tmp_path, USED_FLOP))
+    assert code != 0
+    assert "1 spares outside the 1 used" in output
+
+
+@pytest.mark.parametrize("line, why", [
+    ("spare_t11_13 SDFHx1_ASAP7_75t_L never placed", "spare_t11_13 is not in the layout"),
+    ("u_spine_flop_0 SDFHx1_ASAP7_75t_L a design flop", "u_spine_flop_0 is not a spare"),
+    (f"{SPARE_FLOP} SDFLx1_ASAP7_75t_L", f"{SPARE_FLOP} is SDFHx1_ASAP7_75t_L, listed as SDFLx1_ASAP7_75t_L"),
+])
+def test_top_used_list_against_the_layout_fails(tmp_path, line, why):
+    lines = [USED_FLOP, line] if not line.startswith(SPARE_FLOP) else [line]
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path), used_list(tmp_path, *lines))
+    assert code != 0
+    assert "used" in failed_checks(output)
+    assert why in output
+
+
+def test_top_unread_used_list_fails(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path), used_list(tmp_path, SPARE_FLOP))
+    assert code != 0
+    assert f"used_spares.txt:2: cannot read '{SPARE_FLOP}'" in output
+
+
+def test_top_missing_used_list_fails(tmp_path):
+    code, output = check_top(tmp_path, threaded_top(), threaded_chains(tmp_path), tmp_path / "none.txt")
+    assert code != 0
+    assert "none.txt not found" in output
+
+
+def test_top_unread_chain_line_fails(tmp_path):
+    chains = tmp_path / "chains.txt"
+    chains.write_text("32 u_spine_flop_0 extra\n")
+    code, output = check_top(tmp_path, small_top(), chains)
+    assert code != 0
+    assert "chains.txt:1: cannot read" in output
 
 
 def test_top_partitions_swapped(tmp_path):
@@ -379,6 +489,27 @@ def test_scan_shift_fails_on_wrong_length(placed, netlist, tmp_path):
     code, output = run("scan_sim.py", "--netlist", netlist, "--chains", short, "--out", tmp_path)
     assert code != 0
     assert re.search(r"chain 1, 1415 flops, \d+ bits compared, [1-9]\d* mismatches", output)
+
+
+def test_scan_shift_fails_on_chain_order(placed, netlist, tmp_path):
+    lines = (placed / "good.chains.txt").read_text().splitlines()
+    first = [index for index, line in enumerate(lines) if line.startswith("2 ")][700]
+    lines[first], lines[first + 1] = lines[first + 1], lines[first]
+    swapped = tmp_path / "swapped.chains.txt"
+    swapped.write_text("\n".join(lines) + "\n")
+    code, output = run("scan_sim.py", "--netlist", netlist, "--chains", swapped, "--out", tmp_path)
+    assert code != 0
+    assert re.search(r"FAIL  scan links +3: chain 2 at ", output)
+    assert "PASS  scan shift" in output
+
+
+def test_scan_shift_fails_on_unused_spare_in_chain_list(placed, netlist, tmp_path):
+    lines = (placed / "good.chains.txt").read_text().splitlines()
+    spare = tmp_path / "spare.chains.txt"
+    spare.write_text("\n".join(lines + ["3 spare_a1_19"]) + "\n")
+    code, output = run("scan_sim.py", "--netlist", netlist, "--chains", spare, "--out", tmp_path)
+    assert code != 0
+    assert "spare_a1_19 is in a chain but not in a used list (none given)" in output
 
 
 def test_xcheck_netlist_passes(netlist, tmp_path):

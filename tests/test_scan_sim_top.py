@@ -1,4 +1,5 @@
-"""Scan shift simulation of the routed top fails on a cut link or a wrong chain list."""
+"""Scan shift simulation of the routed top fails on a cut link or a wrong chain list, and passes a
+spare flop threaded into a chain only with the list of used spares."""
 
 import os
 import pathlib
@@ -30,13 +31,14 @@ def routed(tmp_path_factory):
     return folder
 
 
-def shift(routed, out, **views):
+def shift(routed, out, used=None, **views):
     paths = {name: routed / name for name in ("top.v", "top.chains.txt", "partition.v", "partition.chains.txt")}
     paths.update(views)
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "scan_sim.py"), "--level", "top",
                              "--netlist", paths["top.v"], "--chains", paths["top.chains.txt"],
                              "--partition-netlist", paths["partition.v"],
-                             "--partition-chains", paths["partition.chains.txt"], "--out", out],
+                             "--partition-chains", paths["partition.chains.txt"], "--out", out,
+                             *(["--used-spares", used] if used else [])],
                             cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.returncode, result.stdout + result.stderr
 
@@ -105,3 +107,98 @@ def test_top_shift_fails_without_netlist(routed, tmp_path):
     code, output = shift(routed, tmp_path, **{"top.v": tmp_path / "missing.v"})
     assert code != 0
     assert "not found" in output
+
+
+# The metal fix of release 1.2 threads spare_t11_12 into chain 35 after read_hi_q[8]:
+# the spare's SI on that flop's QN, its SE on the flop's enable, and the next flop's SI on
+# the spare's QN. The chain grows by one flop and one inversion.
+
+SPARE = "spare_t11_12"
+BEFORE = "u_ahb_slave.read_hi_q[8]$_DFFE_PP_"
+AFTER = "u_ahb_slave.read_hi_q[7]$_DFFE_PP_"
+
+
+def cell_span(text, name):
+    start = text.index(f" {name} (" if name.startswith("spare_") else f"\\{name} ")
+    return start, text.index(");", start) + 2
+
+
+def pin_net(text, name, pin):
+    start, end = cell_span(text, name)
+    return re.search(rf"\.{pin}\(([^)]*)\)", text[start:end]).group(1)
+
+
+def set_pin(text, name, pin, net):
+    start, end = cell_span(text, name)
+    cell = text[start:end]
+    changed = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}({net})", cell)
+    if changed == cell:
+        changed = cell[:-2] + f",\n    .{pin}({net}));"
+    return text[:start] + changed + text[end:]
+
+
+@pytest.fixture(scope="module")
+def threaded(routed):
+    text = (routed / "top.v").read_text()
+    link = pin_net(text, BEFORE, "QN")
+    assert pin_net(text, AFTER, "SI") == link and pin_net(text, SPARE, "SI") == "spare_t11_tie0"
+    text = set_pin(text, SPARE, "SI", link)
+    text = set_pin(text, SPARE, "SE", pin_net(text, BEFORE, "SE"))
+    text = set_pin(text, SPARE, "QN", "spare_scan_link")
+    text = set_pin(text, AFTER, "SI", "spare_scan_link")
+    text = text.replace(" wire ", " wire spare_scan_link;\n wire ", 1)
+    (routed / "threaded.v").write_text(text)
+
+    lines = (routed / "top.chains.txt").read_text().splitlines()
+    position = next(index for index, line in enumerate(lines) if line.replace("\\", "") == f"35 {BEFORE}")
+    (routed / "threaded.chains.txt").write_text("\n".join(lines[:position + 1] + [f"35 {SPARE}"]
+                                                          + lines[position + 1:]) + "\n")
+    (routed / "late.chains.txt").write_text("\n".join(lines[:position + 2] + [f"35 {SPARE}"]
+                                                      + lines[position + 2:]) + "\n")
+    (routed / "used_spares.txt").write_text(f"# spares of the fix\n{SPARE} SDFHx1_ASAP7_75t_L chain 35 after "
+                                            f"{BEFORE}\n")
+    return routed
+
+
+def test_threaded_spare_with_its_lists_passes(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path, threaded / "used_spares.txt",
+                         **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "threaded.chains.txt"})
+    assert code == 0, output
+    assert "chain 35, 249 flops" in output
+    assert len(re.findall(r"bits compared, 0 mismatches", output)) == 36
+    assert f"flops on their chains: {SPARE}" in output
+
+
+def test_threaded_spare_with_the_old_chain_list_fails(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path, **{"top.v": threaded / "threaded.v"})
+    assert code != 0
+    assert mismatched(output) == {35}
+    assert f"chain 35 at {AFTER}" in output
+
+
+def test_threaded_spare_without_used_list_fails(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path,
+                         **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "threaded.chains.txt"})
+    assert code != 0
+    assert mismatched(output) == set()
+    assert f"{SPARE} is in a chain but not in a used list" in output
+
+
+def test_threaded_spare_listed_one_flop_late_fails(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path, threaded / "used_spares.txt",
+                         **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "late.chains.txt"})
+    assert code != 0
+    assert mismatched(output) == set()
+    assert f"FAIL  scan links  3: chain 35 at {AFTER}" in output
+
+
+def test_used_flop_in_no_chain_fails(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path, threaded / "used_spares.txt")
+    assert code != 0
+    assert f"{SPARE} is a used flop in no chain" in output
+
+
+def test_missing_used_list_fails(threaded, tmp_path):
+    code, output = shift(threaded, tmp_path, tmp_path / "none.txt")
+    assert code != 0
+    assert "none.txt not found" in output
