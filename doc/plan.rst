@@ -788,6 +788,160 @@ the SS and FF models of release 1.0 (``flow/top/planning``, renewed only by
 partition's views as handed over. The netlists, the stages through global
 placement and the pins of both levels then equal those of release 1.0.
 
+Metal fix of release 1.2
+========================
+
+Release 1.2 adds ACCESS_ERROR to the AHB-Lite slave (see the interface
+specification, section "Access error") as a change of the top's metal layers
+alone. The base layers of release 1.1 are taken as made and ``ess_partition``
+is unchanged. The RTL change (``eco/access_error_rtl.patch``) is written as the
+gates will build it: a register with a synchronous reset from the slave's
+synchronized fabric reset and no enable, whose ``D`` takes the next value, so
+that equivalence pairs it with the spare flop in the RTL's polarity.
+
+Logic
+-----
+
+With ``set`` = ``hresp_q`` and not ``hreadyout_q`` (the first ERROR cycle, on
+the registered response), ``clear`` = the CTRL commit and ``hwdata[2]``, and
+``q`` the bit, the register takes
+
+    next = not reset and (set or (q and not clear))
+
+and a STATUS read loads ``next`` into ``hrdata_q[3]``. In release 1.1 that bit
+of the STATUS read value is 0, so the new ``D`` of ``hrdata_q[3]`` is its old
+``D`` or (STATUS load and ``next``). The release 1.1 netlist has no single net
+for the STATUS load, so it is taken as the AND of four nets of the read mux. The
+taps were found by simulating the release 1.1 netlist with random values and
+comparing each net with the function it must have, and sign-off's ``equiv``
+check proves the result against the patched RTL. The top's islands hold only
+tie-low cells, so a three-input gate used for two inputs has its third input
+left on the tie, which suits NOR3 and MAJ but not NAND3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 15 34 34
+
+   * - spare
+     - cell
+     - function
+     - inputs
+   * - ``spare_t11_11``
+     - MAJx2
+     - ``set`` (MAJ with one input low is AND)
+     - ``hresp`` (``_13013_/Y``), ``hreadyout_q/QN``, tie
+   * - ``spare_t11_08``
+     - AOI21x1
+     - ``q`` and not ``clear``
+     - commit (``_13462_/Y``), ``hwdata[2]`` (``input5463/Y``), ``QN`` of the bit
+   * - ``spare_t11_06``
+     - NOR2x1
+     - not (``set`` or the above)
+     - the two above
+   * - ``spare_t11_07``
+     - NOR3x1
+     - ``next``
+     - the slave's reset (``_13565_/Y``), the above, tie
+   * - ``spare_t11_12``
+     - SDFHx1
+     - the bit, ``D`` = ``next``
+     - clocked on ``clknet_leaf_4_clk_fabric`` as placed
+   * - ``spare_t11_05``
+     - NAND3x1
+     - not (three terms of the STATUS load)
+     - ``rebuffer3219/Y``, ``_13536_/Y``, ``_13540_/Y``
+   * - ``spare_t11_04``
+     - NAND2x1
+     - not (fourth term and ``next``)
+     - ``_13543_/Y``, ``next``
+   * - ``spare_t11_00``
+     - INVx1
+     - not (old ``D`` of ``hrdata_q[3]``)
+     - ``_13606_/Y``
+   * - ``spare_t11_09``
+     - OAI21x1
+     - new ``D`` of ``hrdata_q[3]``
+     - the three above
+
+The reset tap is the slave's reset after the test-mode bypass of the reset
+synchronizer, not the synchronizer's own output, so that the fix and the RTL
+also agree with ``test_mode`` at 1.
+
+Island and spares
+-----------------
+
+Every tap lies within 21 um of island ``t11`` (Manhattan, cell origin to the
+spare), most within 16 um, while ``t10`` lies 31 to 44 um from them, at the
+edge of the plan's 40 um reach. ``hwdata[2]`` is the exception at 52 um from
+its input buffer, but its net already runs past the island to the slave's
+registers. So the whole fix takes ``t11``: eight of its twelve gates and one of
+its two flops, leaving ``t10`` whole and ``t11``'s buffers, XOR, INVx4, NOR
+and second flop for a later fix. The tightest path that the fix lengthens is
+the D input of ``hrdata_q[3]``, with +509.7 ps of setup slack at SS in release
+1.1 (flow timing). The fix puts an inverter and an OAI21 and about 40 um of
+wire into it, some 60 ps at SS by the kit's tables, so wire length matters
+little here and the island's distance is taken for the reach alone. The new
+paths from ``hwdata[2]`` (+796.7 ps at its buffer) and from the registered
+response (+840 ps) have more.
+
+Of ``t11``'s two flops, ``spare_t11_12`` lies between ``read_hi_q[8]`` (1.9 um
+away) and ``read_hi_q[7]`` (2.5 um), which follow each other in the
+``clk_fabric`` chain and sit on its leaf.
+
+Scan threading
+--------------
+
+The flop joins chain 35, the top's ``clk_fabric`` chain, right after
+``u_ahb_slave.read_hi_q[8]``, its 77th flop: ``SI`` takes that flop's ``QN``
+net, ``read_hi_q[7]``'s ``SI`` moves to the spare's ``QN``, and ``SE`` leaves
+the tie for ``net5331``, the scan-enable net of ``read_hi_q[8]``. The chain
+grows from 248 to 249 flops and gains one inversion, as every ``SDFHx1`` of it
+adds one. The stage writes the fixed top's chain list with the spare in place,
+and the list of used spares that the spare check and the floorplan and scan
+check read.
+
+Nets and the bound on rerouted nets
+-----------------------------------
+
+The fix touches 22 nets: the 9 new nets of the gates' outputs (``set``,
+``keep``, ``next_n``, ``next``, the bit's ``QN``, the two NAND outputs, the
+inverted old ``D`` and the new ``D``), the 10 tapped nets (``hresp``,
+``hreadyout_q/QN``, the commit, ``hwdata[2]``, the reset, the four STATUS load
+terms and the old ``D``), the scan-enable net, the ``QN`` net of
+``read_hi_q[8]`` and the tie net ``spare_t11_tie0``. Each loses its wires and
+is routed again.
+
+The router may move other nets to make way for them, and it may stop with
+DRT-1231 on a pin that has no access point, after which the stage takes out the
+wires of the nets that the message names and routes again, at most twice. The
+allowance is 18 nets: 6 for two such stops at up to three nets each, and 12 for
+nets moved by the router. To keep the moved nets few, the stage holds every net
+with wire within 15 um of a cell of the touched nets, as special wires of
+exactly its shapes, which the router does not move. A net outside that window
+is only moved if the router's repair reaches further than 15 um from the fix,
+and the 12 cover that. The bound is 22 + 18 = 40 nets, the ``nets_rerouted``
+goal of the fixed top's sign-off configuration. It was set before the first run
+of the stage. That first run held no net, and the router moved 525 nets beside
+the 22 touched, which the bound would have failed, so the stage holds them
+since.
+
+Hold of the new paths
+---------------------
+
+The ``clk_fabric`` leaves of the slave arrive within 1.4 ps of one another at
+FF in release 1.1 (early arrivals 53.8 to 54.8 ps), and the worst pair, an
+early launch against a late capture, differs by 9.3 ps. With the 8 ps hold
+uncertainty of the specification, a path into the spare flop needs about
+20 ps, the flop's own hold time at FF included. The shortest new path, from the
+registered response, has the flop's clock-to-output (about 34 ps at FF), an
+inverter, the MAJ, the NOR2 and the NOR3, about 80 ps, and the path from the
+flop back to itself has the same gates with no skew. ``hwdata[2]`` arrives at
+the tree's mean arrival at the earliest, by the port budget, and passes its
+input buffer, the AOI21 and two NOR gates, over 60 ps. The ``SI`` link from
+``read_hi_q[8]`` is a flop-to-flop path on one leaf, and ``SDFHx1`` needs -3 to
+-6 ps of hold on ``SI`` at FF. Into ``hrdata_q[3]`` the fix only adds delay to
+the old path. No new path needs a hold buffer, which the fix could not add.
+
 Budgets
 =======
 
