@@ -2,7 +2,6 @@
 # its vias, layer by layer, and the cells placed in it, so that a metal fix names its masks
 # klayout -zz -r gds_layers.py -rd start=A.gds -rd final=B.gds -rd lyt=TECH.lyt -rd out=layers.txt
 import re
-import sys
 
 import klayout.db as db
 
@@ -31,8 +30,9 @@ def wiring(layout, index):
 
 start = load(start)
 final = load(final)
+# The viewer's batch mode exits 0 on sys.exit with a message, so faults are raised.
 if start.top_cell().name != final.top_cell().name:
-    sys.exit(f"layers: top cells differ, {start.top_cell().name} and {final.top_cell().name}")
+    raise RuntimeError(f"layers: top cells differ, {start.top_cell().name} and {final.top_cell().name}")
 
 names = {}
 with open(lyt) as channel:
@@ -65,4 +65,4 @@ lines.append(f"layers changed {len(changed)}: {' '.join(changed) if changed else
 with open(out, "w") as channel:
     channel.write("\n".join(lines) + "\n")
 if not same_instances:
-    sys.exit("layers: the cells placed in the top cell differ")
+    raise RuntimeError("layers: the cells placed in the top cell differ")
