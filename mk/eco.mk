@@ -141,3 +141,13 @@ $(FIX_TOP)/layers.txt: $(FIX_TOP_STAMPS)/layers.sha
 	$(KLAYOUT) -zz -r flow/common/gds_layers.py -rd start=$(FIX_START)/final.gds -rd final=$(FIX_TOP)/final.gds -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd out=$@ > $(FIX_TOP)/logs/layers.log 2>&1 || (rm -f $@; tail -20 $(FIX_TOP)/logs/layers.log; exit 1)
 	@cat $@
+
+# Picture of the AHB corner of the fixed top: used spares in red, islands framed, the
+# touched nets' wires in black
+.PHONY: fix-picture
+fix-picture: $(FIX_TOP)/final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/eco/fix_picture.py -rd def_file=$(FIX_TOP)/final.def \
+	  -rd used=$(FIX_TOP)/used_spares.txt -rd touched=$(FIX_TOP)/touched_nets.txt -rd spares=flow/top/spares.txt \
+	  -rd partition_lef=$(eco_partition_lef) -rd picture=$(FIX_TOP)/ess_top_fix_ahb.png -rd width=600 \
+	  > $(FIX_TOP)/logs/picture.log 2>&1 || (tail -20 $(FIX_TOP)/logs/picture.log; exit 1)
+	@tail -1 $(FIX_TOP)/logs/picture.log
