@@ -193,10 +193,12 @@ def test_layers_name_a_moved_wire_and_its_via(tmp_path):
     code, output, report = compare_layers(tmp_path, "wire")
     assert code == 0, output
     assert "layers changed 2: M2 V2" in report
-    assert "M1 (19/0): 0 and 0 shapes, same" in report
+    assert "M2 (20/0): changed, 2 wire shapes and 0 vias differ" in report
+    assert "V2 (25/0): changed, 0 wire shapes and 2 vias differ" in report
+    assert "M1 (19/0): same" in report
 
 
 def test_layers_fail_on_a_moved_cell(tmp_path):
     code, output, report = compare_layers(tmp_path, "cell")
     assert code != 0
-    assert "the cells placed in the top cell differ" in output
+    assert "placed cells differ" in output

@@ -1,6 +1,6 @@
-# Layers whose shapes differ between two GDS files of one top: the top cell's own shapes and
-# its vias, layer by layer, and the cells placed in it, so that a metal fix names its masks
-# klayout -zz -r gds_layers.py -rd start=A.gds -rd final=B.gds -rd lyt=TECH.lyt -rd out=layers.txt
+# Layers whose shapes differ between two GDS files of one top: the top cell's wires and its
+# via instances, layer by layer, and the cells placed in it, so that a metal fix names its
+# masks. klayout -zz -r gds_layers.py -rd start=A.gds -rd final=B.gds -rd lyt=TECH.lyt -rd out=layers.txt
 import re
 
 import klayout.db as db
@@ -10,22 +10,6 @@ def load(path):
     layout = db.Layout()
     layout.read(path)
     return layout
-
-
-def instances(layout):
-    top = layout.top_cell()
-    return sorted((layout.cell(inst.cell_index).name, str(inst.trans)) for inst in top.each_inst()
-                  if not layout.cell(inst.cell_index).name.startswith("VIA_"))
-
-
-# Wires and vias: the top cell's shapes and those of its via cells, which the DEF reader
-# makes, but none of the standard cells or the partition
-def wiring(layout, index):
-    iterator = layout.top_cell().begin_shapes_rec(index)
-    iterator.unselect_all_cells()
-    iterator.select_cells(layout.top_cell().name)
-    iterator.select_cells("VIA_*")
-    return db.Region(iterator)
 
 
 start = load(start)
@@ -39,30 +23,74 @@ with open(lyt) as channel:
     for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", channel.read()):
         names[(int(layer), int(datatype))] = name
 
-lines = [f"# Shapes of the top cell compared layer by layer: {start.top_cell().name}"]
-keys = sorted({(info.layer, info.datatype) for layout in (start, final) for info in layout.layer_infos()})
-changed = []
-for layer, datatype in keys:
-    regions = []
-    for layout in (start, final):
-        index = layout.find_layer(layer, datatype)
-        region = db.Region()
-        if index is not None:
-            region = wiring(layout, index)
-        regions.append(region)
-    difference = regions[0] ^ regions[1]
-    area = difference.area() * start.dbu * start.dbu
-    label = names.get((layer, datatype), f"{layer}/{datatype}")
-    lines.append(f"{label} ({layer}/{datatype}): {regions[0].count()} and {regions[1].count()} shapes, "
-                 f"{'changed' if not difference.is_empty() else 'same'}"
-                 f"{f', {area:.4f} um2 differ' if not difference.is_empty() else ''}")
-    if not difference.is_empty():
-        changed.append(label)
+# Differences of the top cell, shape by shape and instance by instance
+shapes = {}
+instances = {"gone": [], "new": []}
+current = {"layer": None, "cell": None}
 
-same_instances = instances(start) == instances(final)
-lines.append(f"cells placed in the top cell: {'same' if same_instances else 'different'}")
+
+def begin_layer(layer, index_a, index_b):
+    current["layer"] = (layer.layer, layer.datatype)
+
+
+def begin_cell(cell_a, cell_b):
+    current["cell"] = (cell_a or cell_b).name
+
+
+def shape_differs(*arguments):
+    shapes.setdefault(current["layer"], [0, 0])
+    shapes[current["layer"]][0] += 1
+
+
+def instance(kind, layout):
+    def record(array, property_id):
+        instances[kind].append((current["cell"], layout.cell(array.cell_index).name))
+    return record
+
+
+diff = db.LayoutDiff()
+diff.on_begin_layer(begin_layer)
+diff.on_begin_cell(begin_cell)
+for event in ("on_polygon_in_a_only", "on_polygon_in_b_only", "on_box_in_a_only", "on_box_in_b_only",
+              "on_path_in_a_only", "on_path_in_b_only", "on_edge_in_a_only", "on_edge_in_b_only"):
+    getattr(diff, event)(shape_differs)
+diff.on_instance_in_a_only(instance("gone", start))
+diff.on_instance_in_b_only(instance("new", final))
+diff.compare(start.top_cell(), final.top_cell(), db.LayoutDiff.Verbose)
+
+# A via placed or taken away changes every layer of the via cell
+def layers_of(layout, cell_name):
+    cell = layout.cell(cell_name)
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype) for index in layout.layer_indexes()
+            if not cell.shapes(index).is_empty()}
+
+
+vias = {"gone": 0, "new": 0}
+cells = []
+for kind, layout in (("gone", start), ("new", final)):
+    for parent, child in instances[kind]:
+        if parent == start.top_cell().name and child.startswith("VIA_"):
+            vias[kind] += 1
+            for key in layers_of(layout, child):
+                shapes.setdefault(key, [0, 0])
+                shapes[key][1] += 1
+        else:
+            cells.append(f"{kind} {child} in {parent}")
+
+lines = [f"# Wires and vias of the top cell compared shape by shape: {start.top_cell().name}"]
+changed = []
+for key in sorted(set(shapes) | {(info.layer, info.datatype) for info in start.layer_infos()}):
+    label = names.get(key, f"{key[0]}/{key[1]}")
+    wires, via_count = shapes.get(key, (0, 0))
+    if wires or via_count:
+        changed.append(label)
+        lines.append(f"{label} ({key[0]}/{key[1]}): changed, {wires} wire shapes and {via_count} vias differ")
+    else:
+        lines.append(f"{label} ({key[0]}/{key[1]}): same")
+lines.append(f"vias: {vias['gone']} gone, {vias['new']} new")
+lines.append(f"cells placed: {'same' if not cells else f'{len(cells)} differ, first {cells[0]}'}")
 lines.append(f"layers changed {len(changed)}: {' '.join(changed) if changed else 'none'}")
 with open(out, "w") as channel:
     channel.write("\n".join(lines) + "\n")
-if not same_instances:
-    raise RuntimeError("layers: the cells placed in the top cell differ")
+if cells:
+    raise RuntimeError(f"layers: {len(cells)} placed cells differ, first {cells[0]}")
