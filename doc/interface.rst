@@ -323,7 +323,10 @@ STATUS fields:
 * CORE_IN_RESET is ``rst_core_n`` seen through its ``clk_fabric`` reset
   synchronizer and two more ``clk_fabric`` registers. It rises at the second
   ``clk_fabric`` edge after the assertion and falls at the fourth or fifth
-  edge after ``rst_core_n`` rises.
+  edge after ``rst_core_n`` rises. Unlike TABLE_READY and ACCESS_ERROR, a
+  STATUS read returns CORE_IN_RESET and BAD_INDEX as they were before the edge
+  that samples its address phase, so the first read to show CORE_IN_RESET 1
+  is sampled at the third edge after the assertion.
 * BAD_INDEX is the core's sticky bad-index bit, synchronized into
   ``clk_fabric``. It is set when a dispatched index is at or above TOTAL. The
   block is still shaped and sent. The bit is held clear while CLEAR_BAD, as
@@ -358,7 +361,10 @@ cycle and starts the second ERROR cycle. Take cycle *c* as the data phase of a
 CTRL write with ``hwdata[2]`` at 1. ACCESS_ERROR is cleared at edge *c* + 1,
 the edge that ends the data phase, at which ENABLE and CLEAR_BAD change too. A
 CTRL write with ``hwdata[2]`` at 0 leaves the bit alone, and every CTRL write
-starts the guard time as before. CLEAR_ERROR is not stored and reads 0.
+starts the guard time as before. CLEAR_ERROR is not stored and reads 0. A
+CTRL write that is itself answered with ERROR (``hsize`` not 2, or an offset
+of 0x001 to 0x003) changes no register, so it sets the bit and never clears
+it.
 
 As with every register, a STATUS read returns the value that ACCESS_ERROR holds
 in the read's data phase, which is its value after the edge that samples the
@@ -406,7 +412,8 @@ Resets and ACCESS_ERROR:
   out of reset from edge *L* + 3. A transfer whose address phase is sampled at
   edge *L*, *L* + 1 or *L* + 2 is held. Its data phase is stretched by 3, 2 or
   1 wait states, and at edge *L* + 3 it is decided as any transfer outside
-  reset, so one that gets ERROR sets ACCESS_ERROR at edge *L* + 4. A transfer
+  reset, so one that gets ERROR sets ACCESS_ERROR at edge *L* + 4, and a held
+  read returns the register values after edge *L* + 3. A transfer
   sampled at edge *L* − 1 or earlier while the pin is low is ignored. Its data
   phase ends with OKAY after at most 3 wait states, nothing changes and
   ACCESS_ERROR stays 0. The master must still drive IDLE while the pin is low,
@@ -536,7 +543,7 @@ ENABLE was 1 through a core reset, shaping resumes with the kept table.
 A fabric reset alone clears ENABLE. The core then stops taking payload,
 finishes the blocks in flight and sends them. While ``rst_fabric_n`` is low the
 slave drives ``hreadyout`` 1 and ``hresp`` 0 from the third ``clk_fabric`` edge
-after the assertion, and the master must drive IDLE. The three edges flush the
+after the assertion, as long as the master drives IDLE, which it must. The three edges flush the
 slave's record of transfers taken in the last reset cycles, whose state is unknown
 at power-up. From a running state with the master idle, ``hreadyout`` is already 1
 after the first edge.
