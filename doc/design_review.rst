@@ -6,8 +6,10 @@ The plan was reviewed before design work began by working concrete cases
 through it. Every finding below has its fix in the plan and the interface
 specification, and the last column names the run that now covers it. R13 to
 R16 come from a second review of the specification's reset and table-access
-rules, R17 from writing the testbench's cases on TOTAL, and R18 to R23 from
-adding the spare cells of release 1.1. A run marked "planned" does not exist yet, and the entry says what is
+rules, R17 from writing the testbench's cases on TOTAL, R18 to R23 from
+adding the spare cells of release 1.1, and R24 to R35 from the metal fix of
+release 1.2, R24 to R29 from a review of its work order and the rest from
+building it. A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -300,3 +302,123 @@ c99b02a.
        holds the FF model's early figures to it at every interface pin,
        within 2 ps, and the FF model is rebuilt whenever it is compared.
      - ``make top-model-compare`` in the release 1.1 run.
+   * - R24
+     - A read-to-clear error bit is lost to polling: a table write refused in
+       the guard sets it, the loader polls STATUS for TABLE_READY, and its
+       final STATUS check reads 0 while the old table stays in use.
+     - serious
+     - Reads never clear ACCESS_ERROR. A CTRL write with CLEAR_ERROR at 1
+       clears it, and the table-load procedure clears it first and reads it
+       last.
+     - Testbench run ``access_error``: runs of reads of every register with
+       the bit at 1 and at 0, a loader refused in the guard that polls until
+       TABLE_READY and still reads 1, CTRL writes with and without
+       CLEAR_ERROR, the neighbouring-cycle cases.
+   * - R25
+     - A bound on rerouted nets fixed at the touched nets alone fails when the
+       router moves an untouched net or reroutes one after a DRT-1231 stop.
+     - moderate
+     - The bound is the 22 touched nets plus 18 for the router, derived in the
+       plan before the stage ran, and the stage holds the nets near the fix.
+       The run record lists every rerouted net as touched or moved.
+     - ``nets_rerouted`` goal of ``signoff/ess_top_fix.toml`` (40); 22
+       rerouted, none moved (runs/fix-1.2.rst).
+   * - R26
+     - The chain list of the tree stage no longer matches the fixed top: the
+       scan shift simulation would expect every later flop of the
+       ``clk_fabric`` chain one shift early and without the spare's
+       inversion.
+     - moderate
+     - The fix stage writes the fixed top's chain list with
+       ``spare_t11_12`` after ``read_hi_q[8]``, and the scan simulation also
+       traces every chain link in the netlist.
+     - ``make scan-sim-top`` on the fixed top: 36 chains, chain 35 of 249
+       flops, every link found.
+   * - R27
+     - A transfer sampled in the last edges of a fabric reset is held and
+       served, and a STATUS write there sets the bit, while the register
+       table said transfers in reset are ignored.
+     - moderate
+     - The specification gives edge *L* and says that transfers sampled at
+       *L* to *L* + 2 are held and decided at *L* + 3, and that earlier ones
+       are ignored.
+     - Run ``access_error``: a STATUS write sampled at each of *L* − 3 to
+       *L* + 2 in separate resets, with the wait states, the response and
+       the bit checked.
+   * - R28
+     - The floorplan and scan check leaves ``spare_*`` flops out of the scan
+       flops, so it fails on the fixed top's chain list, and renaming the
+       spare would count a cell removed and one added.
+     - moderate
+     - The fix stage writes one list of used spares, which the spare check
+       and the floorplan and scan check both read. A used flop counts as a
+       scan flop of its chain, and every unused spare is held to the plan.
+     - ``make spare-check`` and ``make check-floorplan-top`` on the fixed
+       top: 13 of 13 each, 9 of 195 spares used.
+   * - R29
+     - ``runs/signoff.csv`` held rows for ``ess_partition`` and ``ess_top``
+       alone, so a configuration of a new name fails ``record`` and no clean
+       run can give SIGNOFF PASS.
+     - moderate
+     - The fixed top was run once with ``--record`` and its rows committed
+       before the release commit.
+     - ``signoff run signoff/ess_top_fix.toml --record``, then the release
+       run of 1.2 (runs/release-1.2.rst).
+   * - R30
+     - Held to the bound, the first run of the fix stage failed it: with only
+       the touched nets' wires taken out, the router moved 525 other nets to
+       make way.
+     - serious
+     - Every net with wire within 15 um of a cell of the touched nets is held
+       as special wires of exactly its shapes while the changed nets are
+       routed, and only the routed nets are spliced into the edit's DEF. A
+       net that moves outside the window is still caught and counted.
+     - runs/fix-1.2.rst: 5,162 nets held, 22 rerouted, 0 moved, 0 router
+       violations; ``frozen`` passes.
+   * - R31
+     - The spare flop has no reset pin and drives ``QN`` alone, so a bit that
+       the RTL resets asynchronously, or holds inverted, could not be the
+       same design as the layout.
+     - serious
+     - The RTL change resets the register synchronously from the slave's
+       reset and feeds ``D`` the next value. Until the first ``clk_fabric``
+       edge of a fabric reset the bit is undefined, as the specification
+       says.
+     - Sign-off's ``equiv`` and ``rtl`` against the patched RTL, ``make
+       xcheck-top-netlist`` on the fixed netlist (no unknown after reset),
+       run ``access_error``'s first reads after each reset.
+   * - R32
+     - The spare flop's reset tap taken at the reset synchronizer's output
+       ignores the synchronizer's test-mode bypass, so the layout and the RTL
+       would differ with ``test_mode`` at 1.
+     - moderate
+     - The tap is the slave's reset after the bypass (``_13565_/Y``).
+     - Sign-off's ``equiv`` and ``rtl`` on the fixed top, with ``test_mode``
+       free.
+   * - R33
+     - A metal fix must leave the base layers, the pins, the outline and the
+       clock tree as made.
+     - serious
+     - The fix stage changes connections of spares and two design inputs
+       only, and the stage fails on any changed cell. The sign-off
+       configuration keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree`` frozen against the
+       release 1.1 top, with goals of 0 cells added, removed, resized and
+       moved.
+     - ``frozen`` (6 of 6) and the goals in the fixed top's sign-off;
+       ``make pins-compare`` against the release 1.1 abstract.
+   * - R34
+     - The layer comparison of a fix printed a moved cell but exited 0,
+       since the layout viewer's batch mode ignores ``sys.exit`` with a
+       message.
+     - moderate
+     - The script raises on a fault, which the viewer turns into exit 1.
+     - ``tests/test_metal_fix.py``: a moved cell fails.
+   * - R35
+     - The top's islands hold tie-low cells alone, so a NAND3 cannot serve
+       as a NAND2 on its tie.
+     - minor
+     - The fix uses its NAND3 with three design inputs and its NOR3 and MAJ
+       with the third input on the tie.
+     - Sign-off's ``equiv`` on the fixed top.
+
