@@ -37,8 +37,14 @@ help:
 	@echo "top-model-compare         the top's SS and FF models against the routed top timed flat"
 	@echo "flat-timing               both levels timed flat, every partition port in all eight places"
 	@echo "clock-slew                slew at every clock-tree pin of both levels against the limit"
-	@echo "signoff                   both levels to GDS, the sign-off command on each, the own checks"
-	@echo "handoff                   the hand-off folder of both levels in build/handoff"
+	@echo "top-abstract              abstract of the routed top alone"
+	@echo "fix-sources               release 1.2: the patches of eco/ applied to a copy of the sources"
+	@echo "fix-synth                 release 1.2: the patched RTL synthesized as the top is"
+	@echo "fix-top                   release 1.2: the metal fix wired into the routed top of release 1.1"
+	@echo "fix-picture               release 1.2: the fixed top's AHB corner with the used spares"
+	@echo "signoff                   release 1.2: both levels to GDS, the fix, the sign-off command on the"
+	@echo "                          partition and the fixed top, the own checks"
+	@echo "handoff                   the hand-off folder of release 1.2 in build/handoff"
 	@echo "sim model top docs: from mk/"
 
 # ---------------------------------------------------------------------------

@@ -157,8 +157,9 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs what it needs (pytest), runs the model's checks, the testbench with mutants
-and coverage through the sign-off command, the partition's layout through placement with
+It installs what it needs (pytest, patch), runs the model's checks, the testbench with
+mutants and coverage through the sign-off command, the patched testbench of release 1.2
+on the patched RTL with coverage, the partition's layout through placement with
 the flow's own checks and their fault cases, the equivalence of the placed netlist with
 the RTL, the early sign-off of both levels on their placed layouts, the project's
 floorplan, scan and four-state checks and the own cases of the other checks. It ends
@@ -170,8 +171,11 @@ Other targets:
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
 | `make top-final` | top from RTL to its merged GDS |
-| `make signoff` | both levels to GDS, `signoff run` on each, flat timing and the own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make signoff` | release 1.2: both levels to GDS, the metal fix of the top, `signoff run` on the partition and the fixed top, flat timing and the own checks |
+| `make handoff` | the hand-off views of release 1.2 in `build/handoff/`, with a manifest |
+| `make fix-sources`, `make fix-synth` | the patches of `eco/` on a copy of the sources, and the patched RTL synthesized as the reference for equivalence |
+| `make fix-top` | the metal fix of release 1.2 on the routed top of release 1.1, with its chain list, used spares, rerouted nets and changed masks |
+| `make fix-picture` | the fixed top's AHB corner with the used spares and the touched nets |
 | `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
 | `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
