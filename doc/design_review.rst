@@ -9,7 +9,7 @@ R16 come from a second review of the specification's reset and table-access
 rules, R17 from writing the testbench's cases on TOTAL, R18 to R23 from
 adding the spare cells of release 1.1, and R24 to R35 from the metal fix of
 release 1.2, R24 to R29 from a review of its work order and the rest from
-building it. A run marked "planned" does not exist yet, and the entry says what is
+building it and writing its testbench. A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -422,3 +422,18 @@ c99b02a.
        with the third input on the tie.
      - Sign-off's ``equiv`` on the fixed top.
 
+   * - R36
+     - Writing the patched testbench from the specification found three
+       statements that the design of release 1.1 does not follow exactly: a
+       STATUS read sampled at the second edge after the core reset's
+       assertion still shows CORE_IN_RESET 0, a transfer sampled while
+       ``rst_fabric_n`` is low gets up to 3 wait states although the slave
+       was said to hold ``hreadyout`` 1, and a refused CTRL write with
+       ``hwdata[2]`` at 1 had no stated effect on ACCESS_ERROR.
+     - minor
+     - The specification now says that CORE_IN_RESET and BAD_INDEX read as
+       they were before the sampling edge, that ``hreadyout`` stays 1 in
+       reset while the master drives IDLE, and that a refused CTRL write
+       sets ACCESS_ERROR and never clears it. The design is unchanged.
+     - Runs ``access_error`` and ``reset_core``, which pass with the stated
+       behaviour.

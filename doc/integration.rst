@@ -396,7 +396,8 @@ After power-up the count table and TOTAL are undefined, and they must be loaded
 before ENABLE is first set. The reference model gives the 1,024 table words and
 TOTAL for the bound in use. The procedure:
 
-1. Write CTRL with ENABLE 0.
+1. Write CTRL with ENABLE 0 and CLEAR_ERROR 1 (0x4), which also clears
+   ACCESS_ERROR.
 2. Read STATUS until TABLE_READY is 1. It stays 0 for at least 8
    ``clk_fabric`` cycles after the CTRL write and until the blocks in flight
    have left.
@@ -407,11 +408,16 @@ TOTAL for the bound in use. The procedure:
 5. Read the table back. For each partition to be checked, write TABLE_ADDR with
    the partition in bits 18:16, read TABLE_DATA_LO (which performs the read),
    then TABLE_DATA_HI, and compare.
-6. Write CTRL with ENABLE 1.
+6. Read STATUS. ACCESS_ERROR 1 means that some access since step 1 was
+   answered with ERROR. With a bridge that posts writes, that ERROR never
+   reached the loader, so the load must be repeated from step 1.
+7. Write CTRL with ENABLE 1.
 
 Each table write ends within 32 ``clk_fabric`` cycles, so step 4 takes at most
 about 37,000 cycles (82 us). If any access ends with ERROR, the core was reset
-or TABLE_READY fell. Check STATUS and restart from step 2. A write that ended
+or TABLE_READY fell. Check STATUS and restart from step 2. ACCESS_ERROR
+(release 1.2) records such an ERROR until the next CTRL write with CLEAR_ERROR,
+and polling STATUS leaves it alone. A write that ended
 with ERROR may or may not have landed, but never in only some partitions.
 
 BAD_INDEX is set when an index at or above TOTAL is seen. To clear it, write
@@ -444,8 +450,13 @@ at most 1,500 flops. The synchronizers are not on the chains. With
 ``test_mode`` 1 the reset pins act directly on the registers. The chains are
 stitched in the layout, by location after placement and again by clock-tree
 leaf after the tree, and their order is in each level's chain list
-(``8_cts.chains.txt`` beside the routed database). Spare flops are on no
-chain. The lengths on the layout of commit 5347e03, the same as in release 1.0:
+(``8_cts.chains.txt`` beside the routed database). In release 1.2 the metal fix
+threads one spare flop, ``spare_t11_12``, into the top's ``clk_fabric`` chain
+right after ``u_ahb_slave.read_hi_q[8]``, and the fixed top's chain list is
+``final.chains.txt`` beside its layout in ``build/fix/top``. Every other spare
+flop is on no chain. Like every flop of the chains, the spare adds one
+inversion. The lengths in release 1.2, the same as in release 1.0 but for
+bit 35:
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +473,7 @@ chain. The lengths on the layout of commit 5347e03, the same as in release 1.0:
      - 1,437, 1,438 and 1,438
    * - 35
      - the top's ``clk_fabric`` chain
-     - 248
+     - 249 (248 in releases 1.0 and 1.1)
 
 ``make scan-sim-top`` shifts a pattern through all 36 chains of the routed
 netlists of both levels and checks every flop on the way.
@@ -550,8 +561,17 @@ flops, so no chain reaches the 1,500-flop limit this way.
 buffer in this way on a scratch copy of each level and stream its GDS, and
 ``signoff/trial/`` holds the configurations that judge such a change against
 the routed level with the frozen base layers, pins and outline
-(runs/eco-trial.rst). The spare check (``make spare-check``) must then be told
-which spares a fix has taken, since it reads a used spare as a fault.
+(runs/eco-trial.rst). A real fix writes the list of the spares it takes, which
+the spare check and the floorplan and scan check read, so that they hold every
+other spare to the plan and count a used flop as a scan flop.
+
+The metal fix of release 1.2 takes nine spares of island ``t11`` beside the
+AHB slave: ``spare_t11_00`` (INVx1), ``_04`` (NAND2x1), ``_05`` (NAND3x1),
+``_06`` (NOR2x1), ``_07`` (NOR3x1), ``_08`` (AOI21x1), ``_09`` (OAI21x1),
+``_11`` (MAJx2) and the flop ``_12`` (SDFHx1), which holds ACCESS_ERROR. The
+plan's section "Metal fix of release 1.2" gives the function of each. Island
+``t10`` and the rest of ``t11`` (two buffers, INVx4, XOR2, the second flop and
+the tie) remain for a later fix, 186 spares of the top in all.
 
 Views
 =====
@@ -570,11 +590,13 @@ Hand-off folder
 ===============
 
 ``make handoff`` gathers what the chip needs of both levels into
-``build/handoff/``, with a ``SHA256SUMS`` list of every file. It builds both
-levels to their final layouts first, then the top's views and the flat timing
-run. On a build whose layouts stand already and must not be remade, ``make
-handoff HANDOFF_BUILD= TOP_ROUTED_DIR=$PWD/build/top
-PARTITION_VIEWS=$PWD/build/partition/views`` takes them as they are. The flow
+``build/handoff/``, with a ``SHA256SUMS`` list of every file and a
+``MANIFEST.txt`` that says what changed since the last release. It builds both
+levels to their final layouts first, the top with its metal fix, then the
+fixed top's views and the flat timing run. On a build whose layouts stand
+already and must not be remade, ``make handoff HANDOFF_BUILD=
+SIGNOFF_TOP_DIR=$PWD/build/fix/top PARTITION_VIEWS=$PWD/build/partition/views``
+takes them as they are. The flow
 extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
 that file serves every corner. The constraint files source the sign-off
 command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
@@ -667,6 +689,24 @@ off.
        revision rule's outcome
      - ``make flat-timing``
 
+Changes since release 1.1
+-------------------------
+
+The hand-off holds the same files as in release 1.1, with ``MANIFEST.txt``
+added. ``ess_partition``'s files, the budget set and the constraint files are
+those of release 1.1. The files of ``ess_top`` come from the fixed top:
+
+* ``ess_top.gds`` differs in the metal layers M1 to M7 and the via layers V1
+  to V6, the masks to remake (``build/fix/top/layers.txt``). Every placed cell,
+  M8, M9 and V7 and V8 are unchanged.
+* ``ess_top.v`` has nine spares of island ``t11`` connected, ``spare_t11_12``
+  as the ACCESS_ERROR register, and the moved inputs of ``hrdata_q[3]`` and
+  ``read_hi_q[7]``. ``ess_top.spef`` and the three models come from the fixed
+  layout.
+* ``ess_top.lef`` keeps every pin where release 1.1 put it (``make
+  pins-compare``).
+* The top's ``clk_fabric`` scan chain holds 249 flops.
+
 Changes since release 1.0
 -------------------------
 
@@ -690,8 +730,10 @@ commit 0511821, the layout of commit 5347e03 changes them as follows:
 Measured figures
 ================
 
-Each figure names the run it comes from. The layout is that of commit 5347e03
-(release 1.1), signed off with ``signoff run --record`` (runs/signoff.csv).
+Each figure names the run it comes from. The partition's layout is that of
+commit 5347e03 (release 1.1). The top's is the release 1.1 top of that commit
+with the metal fix of release 1.2 (runs/fix-1.2.rst). Both were signed off with
+``signoff run --record`` (runs/signoff.csv), the fixed top as ``ess_top_fix``.
 Power and IR drop involve the SRAM's typical-only view and are estimates.
 
 .. list-table::
@@ -705,8 +747,8 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - +174.6 ps and +8.6 ps
      - partition sign-off
    * - setup and hold slack of the top with the partitions as models
-     - +178.5 ps and +7.7 ps
-     - top sign-off
+     - +178.1 ps and +7.6 ps (+178.5 ps and +7.7 ps before the fix)
+     - sign-off of the fixed top
    * - flat slack at the partitions' ports, all eight places
      - setup at least +200 ps (``scan_out``), hold at least +12 ps
        (``result``)
@@ -716,7 +758,7 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - partition sign-off
    * - power of the block, sustained workload, TT
      - 355.0 mW, the eight partitions included
-     - top sign-off
+     - sign-off of the fixed top
    * - static IR drop inside a partition (share 1.5%)
      - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD, at SRAM bank 0
      - partition sign-off, ``make ir-share``
@@ -730,8 +772,8 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
        least load
      - top SS model (``make top-handoff-views``)
    * - longest scan chain
-     - 1,438 flops
-     - chain lists of both flows
+     - 1,438 flops; the top's ``clk_fabric`` chain 249
+     - chain lists of both flows and of the fix
    * - cells
      - 21,490 in a partition and 17,678 in the top, spares included (216
        and 195), 189,598 over both levels as routed (168,311 at synthesis)

@@ -184,3 +184,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,024
      - release-1.1.rst
+   * - a39f1fd
+     - top, metal fix of release 1.2 on the release 1.1 top (``make fix-top``): 9 spares of t11 wired, 22 nets rerouted, none moved; the fixed top ``ess_top_fix`` signed off, SIGNOFF PASS with ``--record``
+     - +174.6 / +178.1
+     - 0
+     - +8.6 / +7.6
+     - --
+     - 0
+     - 6,575 / 3,024
+     - fix-1.2.rst, ess_top_fix-signoff.txt

@@ -36,3 +36,22 @@ ess_top,setup_slack_ns,0.178496
 ess_top,synth_cells,11957
 ess_top,timed_endpoints,20785
 ess_top,wire_length_um,456445
+ess_top_fix,bench_amplitudes_per_ns,57.606
+ess_top_fix,bench_cycles,23199
+ess_top_fix,bench_latency_cycles_max,140
+ess_top_fix,bench_latency_cycles_min,140
+ess_top_fix,bench_workload_end_ns,25694.9
+ess_top_fix,bench_workload_start_ns,23420.7
+ess_top_fix,cell_area_um2,3024.3
+ess_top_fix,core_area_um2,126523
+ess_top_fix,die_area_um2,126786
+ess_top_fix,excepted_endpoints,1220
+ess_top_fix,exceptions,14
+ess_top_fix,hold_slack_ns,0.007618
+ess_top_fix,max_delays_ns,1.111
+ess_top_fix,period_ns,1.111
+ess_top_fix,power_mw,355.03
+ess_top_fix,setup_slack_ns,0.178123
+ess_top_fix,synth_cells,11962
+ess_top_fix,timed_endpoints,20789
+ess_top_fix,wire_length_um,456658

@@ -16,59 +16,69 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `6470778`. It adds islands of spare cells to both levels, so that a
-fix found after the base layers are made can be wired in the metal layers alone. From a
-clean checkout of it, with `build/` empty, `make signoff` rebuilt both levels to GDS and
-passed every step, `signoff run --release` gave **SIGNOFF PASS** at both levels, and
-`make handoff` followed, in 53 minutes (`runs/release-1.1.rst`). Its layout is that of
-commit `5347e03`, which both levels signed off with `--record` (`runs/spares-1.1.rst`),
-and the figures below come from that layout. The release run reproduced them, and its
-GDS files of both levels equal those of the project's own build byte for byte. CI passed
-on a clone of the same commit (20 passed, 0 failed). Later commits change only documents
-and add the script and make target of the island pictures.
+Release 1.2 adds ACCESS_ERROR, a sticky bit in STATUS (bit 3) that every transfer answered
+with a two-cycle ERROR sets and that a CTRL write with CLEAR_ERROR (bit 2) clears. Reads
+leave it alone, so a loader behind a posting bridge learns at the end of a load whether any
+table write was refused. The change is made in the metal layers of `ess_top` alone, from
+nine spare cells of island `t11`, on the layout of release 1.1; `ess_partition` is that
+of release 1.1. The specification is in the interface specification's section "Access
+error", the gates and their derivation in the plan's section "Metal fix of release 1.2",
+and the release notes in [doc/releases.rst](doc/releases.rst).
+
+The figures below come from the fixed top built by the metal-fix stage of commit
+`a39f1fd` and signed off with `signoff run signoff/ess_top_fix.toml --record`
+(`runs/ess_top_fix-signoff.txt`, `runs/fix-1.2.rst`), and from the partition of release
+1.1. The release run from a clean checkout is recorded in `runs/release-1.2.rst`.
+
+<img src="runs/ess_top_fix_ahb.png" width="160" alt="AHB corner of the fixed top: the used spares of island t11 in red and the touched nets">
+
+What changed since release 1.1 (commit `6470778`):
+
+* RTL and testbench change as patches in `eco/`, which `make fix-sources` applies to a
+  copy in `build/fix/src`; `rtl/`, `tb/` and `design.json` stay as in release 1.1, and
+  `make` still rebuilds its databases. The patched testbench adds the run
+  `access_error` (every ERROR cause, the clear, reads never clearing, the
+  neighbouring-cycle cases, the resets and the edges around the release of
+  `rst_fabric_n`), and two checks of run `ahb` follow the new bits (`eco/README.rst`).
+* `make fix-top`: a scripted stage on the top's final database wires the fix list
+  (`eco/access_error_fix.txt`), threads `spare_t11_12` into the `clk_fabric` scan chain
+  (now 249 flops), routes the 22 changed nets with the 5,162 nets near them held, and
+  writes database, DEF, netlist, SPEF, GDS, chain list and the list of used spares.
+  Cells added, removed, resized or moved: 0. Nets rerouted: 22, none moved by the router
+  (bound 40). Masks changed: M1 to M7 and V1 to V6.
+* The fixed top is signed off as `ess_top_fix` with a `[frozen]` table against the
+  release 1.1 top (base layers, ports, pins, pin order, outline, clock tree) and goals on
+  the frozen figures. Equivalence is proved against the patched RTL synthesized as the
+  top is.
+* The spare check, the floorplan and scan check and the scan shift simulation take the
+  fix's used-spares list and chain list; every own script runs on the fixed top.
+* Figures that moved: top setup +178.5 to +178.1 ps, hold +7.7 to +7.6 ps; `hrdata_q[3]`'s
+  input path lost 97 ps of its 510 ps of flow slack; the top's `clk_fabric` chain 248 to
+  249 flops. Power (355.0 mW), IR drop (0.99%), clock slew and the partition are
+  unchanged.
+
+Release 1.1 is commit `6470778` (`runs/release-1.1.rst`) and release 1.0 commit
+`fd5db1c` (`runs/release-1.0.rst`); each builds from its own commit.
 No `signoff/pending` list is needed, because nothing fails.
-
-<img src="runs/ess_top_spares.png" width="120" alt="Top with its 13 spare islands along the spine"> <img src="runs/ess_partition_spares.png" width="220" alt="Partition with its 9 spare islands">
-
-What changed since release 1.0 (commit `fd5db1c`):
-
-* Spare islands: 9 in a partition (24 cells each, 216 in all, 1.0% of its cells) and 13
-  at the top (15 each, 195, 1.1%), with gates, inverters and buffers, scan flops on
-  their domain's clock tree and tie cells, every register within 40 um of an island (the
-  plan's section "Spare cells"). A layout stage of their own builds them after global
-  placement. The RTL, the synthesized netlists, the outline, the pins, the scan chains
-  and the budget set are those of release 1.0, and `make pins-compare` shows the
-  abstracts' pins unchanged against a build of commit `fd5db1c`.
-* A new own check, `make spare-check`, holds both levels' islands to the plan, on the
-  partition after its clock tree too. `make signoff` runs it.
-* A metal-only trial (`make eco-trial-partition`, `make eco-trial-top`) wires one
-  spare buffer into each level and passes sign-off's frozen, routing, lvs, drc and slack
-  checks with the base layers, pins and outline frozen (`runs/eco-trial.rst`). It is not
-  part of the release.
-* `make top-model-compare` also holds the top's FF timing model to the routed top timed
-  flat at FF, within 2 ps at every interface pin (largest difference 0.45 ps).
-* Figures that moved: partition setup +180.8 to +174.6 ps, top hold +4.9 to +7.7 ps
-  (175 more hold buffers at the top), top cells 17,217 to 17,678 with the spares, the
-  top's `clk_core` insertion delay about 40 ps longer with a deeper trunk. The causes are
-  in `runs/spares-1.1.rst`.
-
-Release 1.0 is commit `fd5db1c`, built and signed off from a clean checkout of its own
-(`runs/release-1.0.rst`). Nothing in release 1.1 changes what that commit builds.
 
 What is signed off:
 
 * `ess_partition`: **SIGNOFF PASS**, with the frozen outline as a die-area goal, the
   revised budget set and the 60 ps clock-path limit.
-* `ess_top`: **SIGNOFF PASS**, with the levels check on that partition run and its own
-  die-area goal.
-* The project's own checks on the same layouts: flat timing of both levels in all eight
+* `ess_top_fix`, the top of release 1.2: **SIGNOFF PASS** (30 checks), with the levels
+  check on that partition run, its own die-area goal, `frozen` against the release 1.1
+  top and the goals of 0 cells added, removed, resized and moved and at most 40 nets
+  rerouted. Its equivalence reference is the patched RTL's synthesis, and its bench,
+  mutants and coverage run on the patched sources.
+* The project's own checks on the partition and the fixed top: flat timing of both levels in all eight
   places, port skew across the levels, the IR shares, the clock slew at every tree pin of
   both levels, the scan enable timing under the scan protocol, the floorplan and scan
   checks, the SLVT share, the scan shift of all 36 chains, the four-state reset check, the
-  spare islands, the top's abstract against its layout and its SS and FF timing models
-  against the routed top.
+  spare islands with the fix's used spares, the top's abstract against its layout and
+  its pins against the release 1.1 top's, and its SS and FF timing models, written from
+  the fixed top, against the routed top.
 
 Hand-off views, built from a clean checkout by `make handoff` into `build/handoff/` (the
 manifest is in the integration notes): for each level the GDS, the abstract LEF, a
@@ -87,17 +97,27 @@ Open and weak points:
   by hand, both pass every testbench run. The sign-off command neither proves nor sets
   them aside on the whole top, so both stay listed as survivors. Pin-level tests cannot
   reach them, and the testbench may not look inside the design.
-* The spine keeps 23 ps of the revised `scan_in` budget in the functional mode, under the
-  30 ps that the revision rule aims at; the path itself has at least 204 ps of setup
-  slack flat. The set was revised once and stays frozen.
+* The spine keeps 22 ps of the revised `scan_in` budget in the functional mode on the
+  fixed top (23 ps in release 1.1), under the 30 ps that the revision rule aims at; the
+  path itself has at least 200 ps of setup slack flat. The set was revised once and stays
+  frozen.
 * `scan_en` changes between shift and capture are timed only by the project's
-  `make scan-enable-timing` (+824.0 ps at SS on the layout of commit `5347e03`), since
-  both sign-off modes hold it constant.
+  `make scan-enable-timing` (+823.7 ps at SS on the fixed top), since both sign-off modes
+  hold it constant.
 * The top's timing model leaves out the shift mode and the asynchronous reset bounds.
   Its SS and FF models are compared with the layout, its TT model is not.
-* No spare flop has been threaded into a scan chain by a run; the threading is
-  described in the integration notes. The spare check finds spares by name, so a fix
-  must tell it which spares it has taken.
+* The spare check finds spares by name, and a fix must tell it, by its list of used
+  spares, which ones it has taken.
+* The fixed top's database is read back from its spliced DEF, which keeps no don't-touch
+  marks, so the spares and tie nets of release 1.2's database are not don't-touch. A
+  later fix that starts from it must mark them again before any repair.
+* The taps of the fix (the STATUS load as the AND of four nets of the read mux, among
+  others) were found by random simulation of the release 1.1 netlist; sign-off's `equiv`
+  and `rtl` prove the result, not the search.
+* A mutant draw of our own with another seed left one survivor in
+  `ess_ahb_slave.sv` (a constant in the `write_pending_q` branch of a table access),
+  which survives the release 1.1 bench on the release 1.1 RTL too. No pin-level test for
+  it was written; the release draw does not pick it.
 * The top's synthesis and first placement read the partition's timing models of release
   1.0 (`flow/top/planning`), which keeps the top's netlist and pins; they must be renewed
   if the partition's ports change.
@@ -108,7 +128,8 @@ Open and weak points:
 
 ## Targets and results
 
-Figures from the layout of commit `5347e03`, signed off with `signoff run --record`
+Figures from the partition of commit `5347e03` and the fixed top of the metal-fix stage
+of commit `a39f1fd` on it, both signed off with `signoff run --record`
 (`runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
 typical-only timing view (taken with a 10% derate), so those slacks, the power and the IR
 drop are estimates.
@@ -117,7 +138,7 @@ drop are estimates.
 |---|---|---|---|
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns, no bubble, 140 cycles payload to FEC | testbench run workload |
 | core clock, partition | 1.111 ns at SS with 5% OCV | setup +174.6 ps, hold +8.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +178.5 ps, hold +7.7 ps | top sign-off, `runs/ess_top-signoff.txt` |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +178.1 ps, hold +7.6 ps | sign-off of the fixed top, `runs/ess_top_fix-signoff.txt` |
 | partition ports, flat | 722 ps to the spine in every place | setup at least +200 ps, hold at least +12 ps, in all eight places | `make flat-timing` |
 | clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.1 ps top, at SS | `make clock-slew` |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
@@ -125,11 +146,12 @@ drop are estimates.
 | SLVT share | at most 28% of cells | 0.7% partition, 1.3% top | final reports, `scripts/check_vt.py` |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
 | static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
-| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 248 | chain lists of both flows |
+| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 249 | chain lists of both flows and of the fix |
+| metal fix | no cell added, removed, resized or moved; rerouted nets within the plan's bound of 40 | 0 cells; 22 nets, none moved by the router; masks M1 to M7, V1 to V6 | sign-off's `frozen`, `runs/fix-1.2.rst` |
 | cells | about 222,000 and 64 SRAMs as placed | 189,598 as placed and routed over both levels (21,490 a partition, 17,678 the top), of them 1,923 spares; 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
-| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.12%), 36.2 um | `make spare-check` |
+| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.12%), 36.2 um, of them 9 used by the fix | `make spare-check` |
 | power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 355.0 mW at the workload | both sign-offs |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | release run of commit `6470778` |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches, on the patched sources for the top | partition: release run of commit `6470778`; top: sign-off of the fixed top |
 
 The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
 partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
@@ -142,13 +164,14 @@ on area).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level testbench (`ess_tb.sv`), the partition's unit bench, simulation models of the SRAM and clock-gate cells |
+| `eco/` | the patches of release 1.2 on `rtl/`, `tb/` and `design.json`, and the fix list of its metal fix |
 | `model/` | reference model, the generator of the test inputs, the cycle model of the collector hold |
 | `tests/` | test inputs written by the project (`tests/cases/`, generated where they say so) and pytest checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
+| `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels, the metal-fix stage of release 1.2; the top's planning views of the partition |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison |
-| `signoff/` | sign-off configurations of both levels and the locked limits; `signoff/trial/` those of the metal-only trial |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison, the metal fix's splice and its rerouted nets |
+| `signoff/` | sign-off configurations of both levels and of the fixed top of release 1.2 (`ess_top_fix.toml`), and the locked limits; `signoff/trial/` those of the metal-only trial |
 | `runs/` | run records, layout pictures and excerpts of the sign-off reports |
 
 ## Building and testing
