@@ -692,8 +692,11 @@ off.
 Changes since release 1.1
 -------------------------
 
-The hand-off holds the same files as in release 1.1, with ``MANIFEST.txt``
-added. ``ess_partition``'s files, the budget set and the constraint files are
+Release 1.2 changes one register of the AHB-Lite slave: STATUS bit 3 is
+ACCESS_ERROR and CTRL bit 2 is CLEAR_ERROR, both reserved in release 1.1 (the
+interface specification, section "Access error"). The table-load procedure
+above uses them. Nothing else at the pins changes. The hand-off holds the same
+files as in release 1.1, with ``MANIFEST.txt`` added. ``ess_partition``'s files, the budget set and the constraint files are
 those of release 1.1. The files of ``ess_top`` come from the fixed top:
 
 * ``ess_top.gds`` differs in the metal layers M1 to M7 and the via layers V1

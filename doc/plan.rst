@@ -435,7 +435,7 @@ exceed 1,500 flops:
      - ``scan_in[34:32]``
    * - top, ``clk_fabric``
      - 1
-     - 248
+     - 248 (249 from release 1.2, with the metal fix's spare flop)
      - ``scan_in[35]``
 
 If the first synthesis puts any chain above 1,500 flops, the chain count is
@@ -1081,7 +1081,8 @@ again on the layout of commit 0511821, with the partition's clock tree built to
 the clock-path limit and its timing models on extracted wires, and signed off
 with ``--record`` (runs/signoff.csv as of commit 599d698). Rows that name that
 layout give its figures. The spare layout of release 1.1 (commit 5347e03) and its
-figures against these are in runs/spares-1.1.rst.
+figures against these are in runs/spares-1.1.rst, and the metal fix of release 1.2
+and its figures in runs/fix-1.2.rst.
 
 .. list-table::
    :header-rows: 1
