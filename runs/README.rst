@@ -193,3 +193,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,024
      - fix-1.2.rst, ess_top_fix-signoff.txt
+   * - 81c8423
+     - Release 1.2: ``make signoff`` (partition, release 1.1 top, patches, metal fix, sign-off of ``ess_partition`` and ``ess_top_fix``, own scripts), ``signoff run --release`` on both, ``make handoff`` from a clean checkout, SIGNOFF PASS, every own script passed (57 min)
+     - +174.6 / +178.1
+     - 0
+     - +8.6 / +7.6
+     - 0
+     - 0
+     - 6,575 / 3,024
+     - release-1.2.rst

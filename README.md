@@ -27,10 +27,18 @@ of release 1.1. The specification is in the interface specification's section "A
 error", the gates and their derivation in the plan's section "Metal fix of release 1.2",
 and the release notes in [doc/releases.rst](doc/releases.rst).
 
-The figures below come from the fixed top built by the metal-fix stage of commit
-`a39f1fd` and signed off with `signoff run signoff/ess_top_fix.toml --record`
+Release 1.2 is commit `81c8423`. From a clean checkout of it, with `build/` empty, `make
+signoff` rebuilt the partition and the release 1.1 top, applied the patches, made the
+metal fix and passed every step, `signoff run --release` gave **SIGNOFF PASS** on
+`ess_partition` and on the fixed top `ess_top_fix`, with `frozen` passing for the base
+layers, ports, pins, pin order, outline and clock tree, and `make handoff` followed, in
+57 minutes (`runs/release-1.2.rst`). The figures below come from the fixed top built by
+the metal-fix stage of commit `a39f1fd` and signed off with `--record`
 (`runs/ess_top_fix-signoff.txt`, `runs/fix-1.2.rst`), and from the partition of release
-1.1. The release run from a clean checkout is recorded in `runs/release-1.2.rst`.
+1.1. The release run reproduced them, with the fixed top's DEF and GDS equal byte for
+byte to the recorded build's and the partition's and the 1.1 top's to release 1.1's.
+CI passed on a clone of the same commit (21 passed, 0 failed). Later commits change only
+documents.
 
 <img src="runs/ess_top_fix_ahb.png" width="160" alt="AHB corner of the fixed top: the used spares of island t11 in red and the touched nets">
 
