@@ -70,7 +70,8 @@
       "+test=reset_table +seed=6",
       "+test=start +seed=7",
       "+test=drain +seed=8",
-      "+test=table_words +seed=9"
+      "+test=table_words +seed=9",
+      "+test=access_error +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
