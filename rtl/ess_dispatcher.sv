@@ -1,9 +1,20 @@
 // Dispatcher at the spine centre. Pair m goes to row m mod 4, its first index to the west
-// partition and its second to the east one, in one cycle and only when both hold a credit
-// and the hold is low. Each partition has four credits, and a credit_return pulse gives one
-// back when it is counted, in the cycle whose starting edge the partition sampled the hold
-// low. Every dispatched index is compared with TOTAL over the next two cycles for the
-// sticky bad-index bit.
+// partition and its second to the east one, in one cycle and only when both hold a credit,
+// the hold is low and the row's frame is in the dispatch slot. Each partition has four
+// credits, and a credit_return pulse gives one back when it is counted, in the cycle whose
+// starting edge the partition sampled the hold low. Every dispatched index is compared with
+// TOTAL over the next two cycles for the sticky bad-index bit.
+//
+// Frame slot: every partition counts a frame of four cycles on its gated clock from its
+// reset release, and row r is released r cycles after row 0, so row r's slot is row 0's
+// minus r. frame_slot_q follows row 0's slot one cycle ahead: it is reset with the unit to
+// the value that the spine reset's release order gives, and it stops in every cycle whose
+// starting edge the partitions sample with the hold high, as their clocks do. A pair
+// dispatched to row r in a cycle where frame_slot_q - r = 2 reaches the partition's port
+// register in slot 3 and its FIFO head in slot 0 of the next frame, so the block starts in
+// that frame whichever context is free, and its result leaves at a fixed cycle.
+// slot_lead, the frame slot less the next row, tells the payload buffer when payload_ready may
+// first rise, so that the first new pair of a stream is dispatched without waiting.
 module ess_dispatcher (
   input  logic            clk,
   input  logic            reset,
@@ -20,10 +31,13 @@ module ess_dispatcher (
   input  logic [48:0]     total_value,
   input  logic            clear_bad,
   output logic            bad_index,
+  output logic [1:0]      slot_lead,
   output logic            idle
 );
 
   logic [1:0]      row_q;
+  logic [1:0]      frame_slot_q;
+  logic [1:0]      slot_lead_q;
   logic [7:0][2:0] credit_q;
   logic            allowed_q;
   logic [7:0]      returned_q;
@@ -54,6 +68,31 @@ module ess_dispatcher (
       row_q <= row_next;
   end
 
+  // Frame slot of row 0 in the next cycle. The partitions' clocks run at an edge whose previous
+  // edge sampled the hold low, so the slot moves on at the next edge with the hold low now.
+  // Row 0 leaves reset 4 cycles before this unit, which leaves reset in row 0's slot 3.
+  logic [1:0] frame_slot_next;
+
+  assign frame_slot_next = frame_slot_q + 2'(!hold);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      frame_slot_q <= 2'd0;
+    else
+      frame_slot_q <= frame_slot_next;
+  end
+
+  // Frame slot less the next row: the next row's pair is dispatched in a cycle where this
+  // reads 2, and it stays as it is while pairs are dispatched back to back
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_lead_q <= 2'd0;
+    else
+      slot_lead_q <= frame_slot_next - row_next;
+  end
+
+  assign slot_lead = slot_lead_q;
+
   // Credit returns, counted only where the partition's clock ran
   always_ff @(posedge clk) begin
     hold_delayed_q <= hold;
@@ -81,12 +120,13 @@ module ess_dispatcher (
       credit_q <= credit_next;
   end
 
-  // Next row holds credits on both sides and the hold stays low
+  // Next row holds credits on both sides, the hold stays low and the row is in its dispatch slot
   always_ff @(posedge clk) begin
     if (reset)
-      allowed_q <= 1'b1;
+      allowed_q <= 1'b0;
     else
-      allowed_q <= !hold_next && credit_next[2 * row_next] != 3'd0 && credit_next[2 * row_next + 1] != 3'd0;
+      allowed_q <= !hold_next && credit_next[2 * row_next] != 3'd0 && credit_next[2 * row_next + 1] != 3'd0 &&
+                   frame_slot_next - row_next == 2'd2;
   end
 
   // Dispatch registers; the nets to the partitions' port registers are not registered again

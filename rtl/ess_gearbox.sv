@@ -11,6 +11,7 @@ module ess_gearbox (
   output logic         pair_valid,
   output logic [95:0]  pair_data,
   input  logic         pair_pop,
+  output logic [2:0]   lanes_held,
   output logic         idle
 );
 
@@ -22,6 +23,15 @@ module ess_gearbox (
   // Pair out
   assign pair_valid = |fill_q[6:2];
   assign pair_data = {lane_q[2], lane_q[1], lane_q[0]};
+
+  // Lanes held, for the payload buffer's start rule
+  always_comb begin
+    lanes_held = 3'd0;
+    for (int lane = 0; lane < 7; lane++)
+      if (fill_q[lane])
+        lanes_held = 3'(lane + 1);
+  end
+
   assign idle = !pair_valid;
 
   // Lanes kept after a pop, room for a word behind them, and the lane where it starts

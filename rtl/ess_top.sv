@@ -179,12 +179,17 @@ module ess_top (
   logic         pair_valid;
   logic [95:0]  pair_data;
   logic         pair_pop;
+  logic [1:0]   slot_lead;
+  logic [2:0]   lanes_held;
 
   ess_payload_buffer u_payload_buffer (
     .clk           (clk_core),
     .reset         (unit_reset[UNIT_PAYLOAD]),
     .core_reset_n  (core_reset_n),
     .enable        (enable_core),
+    .slot_lead     (slot_lead),
+    .lanes_held    (lanes_held),
+    .hold          (result_hold),
     .payload_valid (payload_valid),
     .payload_ready (payload_ready),
     .payload_data  (payload_data),
@@ -203,6 +208,7 @@ module ess_top (
     .pair_valid (pair_valid),
     .pair_data  (pair_data),
     .pair_pop   (pair_pop),
+    .lanes_held (lanes_held),
     .idle       (gearbox_idle)
   );
 
@@ -231,6 +237,7 @@ module ess_top (
     .total_value         (total_value),
     .clear_bad           (clear_bad_core),
     .bad_index           (bad_index),
+    .slot_lead           (slot_lead),
     .idle                (dispatcher_idle)
   );
 
