@@ -1,14 +1,14 @@
 // Collector at the spine centre. Each partition's results enter a FIFO of its own, and pairs
 // leave in the dispatch rotation: row m mod 4 for pair m, once both FIFOs of that row hold a
 // block, with the west block in bits 63:0. The hold register stops all partitions and the
-// dispatcher when any FIFO reaches HOLD_SET blocks and releases them when every FIFO is down
-// to HOLD_CLEAR, but it is never set while the head pair is missing, because that row would
-// then freeze with the block the collector waits for. The cycle model of this loop bounds
-// the occupancy at 3 for set 2, clear 1.
+// dispatcher in every cycle after one in which the head pair is present and the FEC output
+// cannot take it, so the partitions stop for as many cycles as the output does and the blocks
+// behind a stall keep their distance to the pins. It is never set while the head pair is
+// missing, because that row would then freeze with the block the collector waits for. The
+// blocks already on their way when the hold reaches the partitions wait in the FIFOs; the
+// rows' results come one cycle apart, so that is at most one more block in each.
 module ess_collector #(
-  parameter int POINTER_WIDTH = 2,
-  parameter int HOLD_SET = 2,
-  parameter int HOLD_CLEAR = 1
+  parameter int POINTER_WIDTH = 2
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -69,20 +69,8 @@ module ess_collector #(
       row_q <= row_q + 2'd1;
   end
 
-  // Hold with hysteresis, from the occupancy at the start of the cycle
-  logic reach_set;
-  logic above_clear;
-
-  always_comb begin
-    reach_set = 1'b0;
-    above_clear = 1'b0;
-    for (int partition = 0; partition < 8; partition++) begin
-      reach_set = reach_set || count[partition] >= (POINTER_WIDTH + 1)'(HOLD_SET);
-      above_clear = above_clear || count[partition] > (POINTER_WIDTH + 1)'(HOLD_CLEAR);
-    end
-  end
-
-  assign hold_next = !reset && head_present && (hold_q ? above_clear : reach_set);
+  // Hold while the head pair waits for the FEC output
+  assign hold_next = !reset && head_present && !out_ready;
 
   always_ff @(posedge clk) begin
     hold_q <= hold_next;
