@@ -38,13 +38,10 @@ help:
 	@echo "flat-timing               both levels timed flat, every partition port in all eight places"
 	@echo "clock-slew                slew at every clock-tree pin of both levels against the limit"
 	@echo "top-abstract              abstract of the routed top alone"
-	@echo "fix-sources               release 1.2: the patches of eco/ applied to a copy of the sources"
-	@echo "fix-synth                 release 1.2: the patched RTL synthesized as the top is"
-	@echo "fix-top                   release 1.2: the metal fix wired into the routed top of release 1.1"
-	@echo "fix-picture               release 1.2: the fixed top's AHB corner with the used spares"
-	@echo "signoff                   release 1.2: both levels to GDS, the fix, the sign-off command on the"
-	@echo "                          partition and the fixed top, the own checks"
-	@echo "handoff                   the hand-off folder of release 1.2 in build/handoff"
+	@echo "pins-compare              both levels' abstracts against those of release 1.2 (reference/release-1.2)"
+	@echo "frame-check               every testbench run in a wrapper that follows the frame slot inside the top"
+	@echo "signoff                   release 1.3: both levels to GDS, the sign-off command on both, the own checks"
+	@echo "handoff                   the hand-off folder of release 1.3 in build/handoff"
 	@echo "sim model top docs: from mk/"
 
 # ---------------------------------------------------------------------------

@@ -24,9 +24,9 @@ TOP_ROUTED_CHAINS ?= $(TOP_ROUTED_DIR)/8_cts.chains.txt
 PART_ROUTED_NETLIST ?= $(CHECK_PART_DIR)/final.v
 PART_ROUTED_CHAINS ?= $(CHECK_PART_DIR)/8_cts.chains.txt
 
-# A metal fix of the top, checked as
-#   make TOP_ROUTED_DIR=build/fix/top TOP_CHAINS=build/fix/top/final.chains.txt \
-#     TOP_USED_SPARES=build/fix/top/used_spares.txt spare-check check-floorplan-top scan-sim-top
+# A metal fix of the top in a folder of its own (release 1.2 made one), checked as
+#   make TOP_ROUTED_DIR=DIR TOP_CHAINS=DIR/final.chains.txt TOP_USED_SPARES=DIR/used_spares.txt \
+#     spare-check check-floorplan-top scan-sim-top
 # TOP_CHAINS then replaces the chain list of every top check, and TOP_USED_SPARES names the
 # spares that the fix wired in (none if empty). A fix has no placed stage, so the floorplan
 # and scan check reads the final DEF of any routed folder but the flow's own.
@@ -44,7 +44,7 @@ TOP_EARLY_BUILD ?= top-place
 TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim scan-sim-top \
-        xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share checks ci
+        xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share frame-check checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
@@ -117,6 +117,12 @@ flow-fault: $(CHECK_PART_DIR)/6_stitch.odb
 	  FLOW_DIR=flow FLOW_SDC=$(fault_dir)/func.sdc FLOW_HOOKS=$(FLOW_HOOKS) DESIGN=$(PART) \
 	  $(layout_run) flow/partition/place.tcl > $(fault_dir)/place.log 2>&1 || (grep -h "^Error" $(fault_dir)/place.log; exit 1)
 	@grep -h "^check:" $(fault_dir)/place.log
+
+# The top's RTL inside the frame-check wrapper: every testbench run at its own seed and three
+# more (FRAME_SEEDS), the dispatcher's frame slot against all eight partitions' frames
+FRAME_SEEDS ?= 21,22,23
+frame-check:
+	SIM_THREADS=1 python3 scripts/frame_check.py --seeds $(FRAME_SEEDS) --out $(CHECKS_DIR)/frame_check --jobs $(THREADS)
 
 checks: check-floorplan check-flow-logs check-vt scan-sim xcheck equiv
 

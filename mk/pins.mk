@@ -3,14 +3,12 @@
 # Read before the Makefile's first target, so the default goal is put back at the end
 pins_default_goal := $(.DEFAULT_GOAL)
 
-# The reference is a build folder (partition/views, top/views) or a hand-off folder of the
-# release, for example:
+# The reference is a build folder (partition/views, top/views), a hand-off folder of the
+# release or a folder of abstracts, for example:
 #   make pins-compare PINS_REFERENCE_DIR=/path/to/release/build
-# The top of release 1.2 is held to the release 1.1 top that it was fixed from, whose abstract
-# this build makes in build/top/views (make top-abstract), so make signoff gives
-# PINS_REFERENCE_DIR=build with the fixed top. A level whose abstract is then the reference
-# itself, as the partition's is, is not compared.
-PINS_REFERENCE_DIR ?=
+# The default is the abstracts of release 1.2 in reference/release-1.2, around which the chip
+# is built. A level whose abstract is the reference itself is not compared.
+PINS_REFERENCE_DIR ?= reference/release-1.2
 PINS_PARTITION_LEF ?= $(PART_VIEWS)/ess_partition.lef
 PINS_TOP_LEF ?= $(TOP_VIEWS)/ess_top.lef
 

@@ -1,56 +1,45 @@
-# Whole sign-off of release 1.2: both levels rebuilt to GDS, the top fixed in metal, the
-# sign-off command on the partition and on the fixed top, then the project's own scripts.
-# Every step runs even after a failure; the target fails at the end if any step failed.
-# Hand-off views are gathered under build/handoff.
+# Whole sign-off of release 1.3: both levels rebuilt to GDS, the sign-off command on the
+# partition and on the top, then the project's own scripts. Every step runs even after a
+# failure; the target fails at the end if any step failed. Hand-off views are gathered under
+# build/handoff.
 
 .PHONY: signoff handoff handoff-folder
 
-# The top of release 1.2 is the release 1.1 top with the metal fix of the ECO stage. These
-# settings point the top's own scripts at it and put their results under build/fix, so that
-# those of release 1.1 stay as they are.
-SIGNOFF_TOP_DIR ?= $(BUILD)/fix/top
-SIGNOFF_OWN_DIR ?= $(BUILD)/fix
-signoff_top = TOP_ROUTED_DIR=$(SIGNOFF_TOP_DIR) TOP_CHAINS=$(SIGNOFF_TOP_DIR)/final.chains.txt \
-  TOP_USED_SPARES=$(SIGNOFF_TOP_DIR)/used_spares.txt IR_TOP_REPORT=$(BUILD)/signoff/ess_top_fix/report.json \
-  FLAT_DIR=$(SIGNOFF_OWN_DIR)/flat SLEW_DIR=$(SIGNOFF_OWN_DIR)/clock_slew CHECKS_DIR=$(SIGNOFF_OWN_DIR)/checks \
-  PINS_REFERENCE_DIR=$(BUILD)
-
-# The release 1.1 top is built for the fix to start from, and its abstract is the reference
-# for the fixed top's pins. The fixed top's sign-off reads the patched sources and their
-# synthesis.
-signoff: partition-views top-final top-abstract fix-sources fix-synth fix-top
-	@bash scripts/signoff_steps.sh $(signoff_top)
+signoff: partition-views top-final top-abstract
+	@bash scripts/signoff_steps.sh
 
 HANDOFF := $(BUILD)/handoff
 
-# Both levels are built to their final layouts first, the top with its fix. Where they stand
-# already and must not be remade, HANDOFF_BUILD= with SIGNOFF_TOP_DIR and PARTITION_VIEWS at
-# paths that no rule makes takes them as they are:
-#   make handoff HANDOFF_BUILD= SIGNOFF_TOP_DIR=$(CURDIR)/build/fix/top PARTITION_VIEWS=$(CURDIR)/build/partition/views
-HANDOFF_BUILD ?= partition-views top-final fix-top
+# Both levels are built to their final layouts first. Where they stand already and must not
+# be remade, HANDOFF_BUILD= with PARTITION_VIEWS at a path that no rule makes takes them as
+# they are:
+#   make handoff HANDOFF_BUILD= PARTITION_VIEWS=$(CURDIR)/build/partition/views
+HANDOFF_BUILD ?= partition-views top-final
 
 handoff: $(HANDOFF_BUILD)
-	@$(MAKE) --no-print-directory handoff-folder $(signoff_top)
+	@$(MAKE) --no-print-directory handoff-folder
 
-# What changed since release 1.1, written into the folder
+# What changed since release 1.2, written into the folder
 define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.2
+Hand-off of Bugaboo-ESS, release 1.3
 
-Release 1.2 is release 1.1 with one functional fix of ess_top, made in the metal layers alone
-from the top's spare cells. The AHB-Lite slave gains ACCESS_ERROR (STATUS bit 3), a sticky
-bit that every transfer answered with a two-cycle ERROR sets. A CTRL write with CLEAR_ERROR
-(bit 2) at 1 clears it, and reads leave it alone.
+Release 1.3 fixes the stream start of releases 1.0 to 1.2 in the RTL of ess_top and builds
+a new top layout from it. The dispatcher follows the partitions' frame and dispatches each
+row only in its slot, payload_ready first rises in the cycle that lets the first pair of a
+stream leave at once, and the collector's hold follows every stall of the FEC output. Every
+pair leaves 140 clk_core cycles after it is complete at every start phase, after a restart,
+after a hold and after each reset. ACCESS_ERROR (STATUS bit 3) and CLEAR_ERROR (CTRL bit 2)
+of release 1.2 are now part of the RTL.
 
-ess_partition is unchanged. Its files and the budget files are those of release 1.1.
+ess_partition is unchanged. Its files and the budget files are those of releases 1.1 and
+1.2, byte for byte.
 
-ess_top keeps the base layers of release 1.1, every cell in its place, the ports, pins and
-outline. Changed are the metal layers of ess_top.gds, the netlist ess_top.v, in which spare
-cells now carry the fix, the parasitics ess_top.spef and the SS, TT and FF models written
-from them. The spare flop that holds ACCESS_ERROR is threaded into the top's clk_fabric scan
-chain, which is one flop longer. The abstract ess_top.lef has every pin where release 1.1
-put it, and the constraint files are those of release 1.1.
+ess_top is a new layout: new base and metal layers in ess_top.gds, a new netlist, parasitics
+and SS, TT and FF models. Its outline and the pins of ess_top.lef are those of release 1.2,
+and so are the constraint files. The scan chains are stitched again by the flow, so their
+order and lengths differ from release 1.2's; the chain ports are the same.
 
-The flat timing in flat/ was run again with the fixed top.
+The flat timing in flat/ was run again with the new top.
 endef
 
 # The folder, from the routed top that TOP_ROUTED_DIR names
@@ -87,8 +76,6 @@ handoff-folder: top-handoff-views flat-timing
 
 # Manifest and checksums
 	{ printf '%s\n' "$$manifest"; echo; \
-	  [ ! -f $(TOP_ROUTED_DIR)/layers.txt ] || \
-	    echo "GDS layers of ess_top with changed shapes: $$(sed -n 's/^layers changed [0-9]*: //p' $(TOP_ROUTED_DIR)/layers.txt)"; \
 	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; } > $(HANDOFF)/MANIFEST.txt
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS

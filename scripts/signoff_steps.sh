@@ -1,13 +1,9 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.2 and the project's own scripts, each step run whatever the last gave
+# Sign-off of release 1.3 and the project's own scripts, each step run whatever the last gave.
+# Settings given on the command line reach every make step, for example another PINS_REFERENCE_DIR.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Make settings that point the top's own scripts at the fixed top, given by make signoff
-if [ $# -eq 0 ]; then
-  echo "signoff_steps.sh: no settings of the fixed top; run make signoff"
-  exit 2
-fi
 top=("$@")
 
 failed=()
@@ -29,9 +25,9 @@ level() {
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-# Levels of release 1.2, the partition first: the top's levels check reads its run
+# Levels of release 1.3, the partition first: the top's levels check reads its run
 step partition level ess_partition
-step top level ess_top_fix
+step top level ess_top
 
 # Own scripts
 step flat-timing make --no-print-directory flat-timing "${top[@]}"
@@ -39,7 +35,8 @@ step port-skew make --no-print-directory port-skew "${top[@]}"
 step clock-slew make --no-print-directory clock-slew "${top[@]}"
 step scan-enable make --no-print-directory scan-enable-timing "${top[@]}"
 step ir-share make --no-print-directory ir-share "${top[@]}"
-step checks make --no-print-directory checks
+step checks make --no-print-directory checks "${top[@]}"
+step frame-check make --no-print-directory frame-check "${top[@]}"
 step spares make --no-print-directory spare-check "${top[@]}"
 step top-floorplan make --no-print-directory check-floorplan-top "${top[@]}"
 step top-vt make --no-print-directory check-vt-top "${top[@]}"
