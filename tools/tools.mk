@@ -21,12 +21,5 @@ FLOW_HOOKS := tools/hooks
 # $(call synthesize_top,OUT_DIR,PARTITION_SLOW_LIB,SDC_FILES) writes OUT_DIR/ess_top.v
 synthesize_top = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH) tools/synth_top.tcl $(1) $(2) $(3)
 
-# The same synthesis of another copy of the sources, which reads SOURCE_DIR/rtl:
-# $(call synthesize_top_from,SOURCE_DIR,OUT_DIR,PARTITION_SLOW_LIB,SDC_FILES). The script
-# reads rtl/ from the folder it runs in, so it runs in SOURCE_DIR with every other path made
-# absolute.
-synthesize_top_from = env -C $(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) THREADS=$(THREADS) \
-  $(SYNTH) $(CURDIR)/tools/synth_top.tcl $(abspath $(2)) $(abspath $(3)) $(abspath $(4))
-
 # Synthesis summary from its log (cells, registers, area and the estimated slack)
 synthesis_summary = grep -h "FLOW-040" $(1)
