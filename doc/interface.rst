@@ -203,7 +203,72 @@ So word 0 is 0x2D3C4B5A_FEDCBA987654_123456789ABC. I0 and I1 form pair 0, and
 I2 and index 3 form pair 1.
 
 ``payload_ready`` is low while ENABLE, as seen by the core, is 0, and while the
-core is in reset (see `Resets`_). Otherwise it falls only for backpressure.
+core is in reset (see `Resets`_). Otherwise it falls only for backpressure and
+at the start of a stream, as given below (from release 1.3; releases 1.0 to 1.2
+differ, see the release notes).
+
+Stream start
+------------
+
+This behaviour is from release 1.3.
+
+The partitions work in frames of four ``clk_core`` cycles, counted from the core
+reset's release, and every frame stops while the hold is high. The hold is the
+core's stop of the partitions while the FEC encoder stalls: it is high in every
+cycle after one in which the next pair was ready at the collector but the FEC
+output could not take it, so the partitions stop for as many cycles as the
+output does (plan, section "Hold"). From release 1.3 a stall of any length
+raises it; releases 1.0 to 1.2 raised it only once a collector FIFO held two
+blocks. A row of partitions can take a pair in only one cycle
+of the four, its dispatch cycle, and the rows' dispatch cycles follow each
+other in the order of the rotation, so pairs that are ready go out one per
+cycle. A pair that is not ready in its row's dispatch cycle waits four cycles
+for the next one. So that no pair of a stream waits, the core takes the first
+word of a stream only in the cycle that lets the pair it completes leave at
+once:
+
+* A stream starts when ENABLE, as seen by the core, is 1, the hold is low, and
+  at most three pairs are still to come from the bits left in the gearbox and
+  the payload buffer. In one cycle of every four, the start cycle, a word taken
+  at the end of the next cycle completes a pair that is dispatched in the
+  cycle after it enters the gearbox, right behind those pairs.
+  ``payload_ready`` rises at the edge that ends the start cycle.
+* If a word is taken at the next edge, the stream is under way and
+  ``payload_ready`` then falls only for backpressure. If not, it falls at that
+  edge and rises again four cycles later, so while the framer offers nothing
+  it is high in one cycle of every four.
+* The stream ends when ENABLE, as seen by the core, is 0, and when the hold
+  rises. After a hold the core starts the stream again by the same rule, so
+  that words taken after the hold do not wait behind the words that waited
+  through it. The bits left in the gearbox are kept, and the pair they start
+  is completed by the first word of the next stream.
+
+How long ``payload_ready`` stays low:
+
+* After a CTRL write that sets ENABLE, ENABLE reaches the core through two
+  ``clk_core`` registers. Take edge *W* as the ``clk_fabric`` edge that ends the
+  write's data phase, and count the ``clk_core`` edges after it from 1. The
+  core sees ENABLE from edge 2, and ``payload_ready`` rises at edge 3, 4, 5 or
+  6, depending on where the start cycle falls. Where edge 1 falls too close to
+  *W* for the synchronizer, everything comes one edge later. Release 1.2 raised
+  it at edge 3 in every case.
+* When the core still holds more than three pairs of an earlier stream
+  (ENABLE set again soon after it was cleared, or a hold), the start waits
+  until at most three are left, then for the start cycle.
+* After a core reset, see `Resets`_.
+
+The wait for the start cycle costs at most three cycles per start, and nothing
+while the stream runs.
+
+The phase of a start. Number the ``clk_core`` edges from the core reset's
+release, edge 1 being the first at which ``rst_core_n`` is sampled high. While
+the hold has not risen since that release and nothing is left of an earlier
+stream but a leftover of less than 96 bits, the start cycles are the cycles
+11 + 4\ *j*, so ``payload_ready`` rises only at edges 12 + 4\ *j*. If the core
+sees ENABLE from edge *N*, the phase of the start is *k* = (*N* − 11) mod 4, and
+``payload_ready`` rises at edge *N* + 1 + (4 − *k*) mod 4. A stream of phase 0
+starts without waiting, and one of phase 1, 2 or 3 waits 3, 2 or 1 cycles.
+Release 1.2 raised ``payload_ready`` at edge *N* + 1 at every phase.
 
 Block format and FEC output
 ===========================
@@ -228,14 +293,51 @@ beat is lost. ``fec_ready`` may change in any cycle.
 
 With ``fec_ready`` high, the design gives one beat per cycle in steady state.
 A block's result reaches the ``fec_*`` pins at most 5 cycles after the result
-register of its partition is loaded. Seen from the pins, with ENABLE set,
-``payload_valid`` and ``fec_ready`` held high and the stream under way, the
-beat of every pair is offered exactly 140 ``clk_core`` cycles after the edge at
-which the payload word that completes the pair is taken. The 140 cycles hold
-the path from the pins to the dispatcher, the wait for the start slot, the 128
-cycles of unranking, the fixed load of the result register and the 3 cycles
-from it to the pins. When ``fec_ready`` is low, the beats wait
-and then the payload input stops. No block is lost.
+register of its partition is loaded.
+
+Latency. A pair is complete at the edge at which the payload word that
+completes it is taken, but no earlier than one edge after the pair before it
+is complete, since the gearbox hands over one pair per cycle. So the second of
+two pairs that one word completes is complete one edge after the word is
+taken, and so is any pair whose word comes while the pair before it is still
+counted as coming. The count runs over the pairs of the stream in payload
+order.
+
+Seen from the pins, with ENABLE set, ``payload_valid`` held high from the first
+word of a stream and ``fec_ready`` held high, the beat of every pair is offered
+exactly 140 ``clk_core`` cycles after the edge at which the pair is complete,
+one beat per cycle with no gap. From release 1.3 this holds for every stream
+(see `Stream start`_):
+
+* whatever the cycle of the frame in which ENABLE arrives,
+* after ENABLE is cleared and set again, with the rotation part-way and the
+  gearbox holding a leftover of 32 or 64 bits (the pair that the leftover
+  starts is complete when the first word of the new stream is taken),
+* after a hold, for the pairs completed by words taken once the stream has
+  started again,
+* after CLEAR_BAD, which does not touch the stream, and
+* after a core reset, a fabric reset or both.
+
+The 140 cycles hold the path from the pins to the dispatcher, the 128 cycles of
+unranking, the fixed load of the result register and the 3 cycles from it to
+the pins. The start rule leaves no wait for the start slot in them.
+
+Where the conditions do not hold, this is what holds instead:
+
+* If ``payload_valid`` falls while a stream is under way, a pair that is not
+  ready in its row's dispatch cycle waits for the next one. Every pair is then
+  offered 140 to 143 cycles after it is complete (``fec_ready`` high), in
+  order, with no loss, until the stream starts again (ENABLE cleared and set, or
+  a hold). The framer's gaps show at the output. Releases 1.0 to 1.2 gave 137
+  to 160 cycles in the same case.
+* When ``fec_ready`` is low, the beats wait and the hold stops the partitions
+  and the payload input. No block is lost. The pairs in flight are offered
+  later by the time they waited. Once ``fec_ready`` is high again, the pairs
+  completed by words taken after the stream has started again are offered
+  exactly 140 cycles after they are complete, however short the stall was. With ``fec_ready`` high at random in
+  a share of the cycles, the beats leave at the rate at which the FEC encoder
+  takes them, within 2% over 2,000 beats for shares from 50% to 98%; the
+  restart after each hold costs no beat.
 
 Registers
 =========
@@ -537,8 +639,13 @@ asserted reset, so they fall as soon as ``rst_core_n`` falls (after the
 reset-to-pin delay given in the integration notes). No payload or FEC transfer
 completes at any edge after that. After the release, ``payload_ready`` stays
 low until every partition is out of reset, at least for the first four
-``clk_core`` edges, and with ENABLE at 1 it rises by the sixteenth edge. If
-ENABLE was 1 through a core reset, shaping resumes with the kept table.
+``clk_core`` edges, and with ENABLE at 1 it rises by the sixteenth edge.
+Counting as edge 1 the first ``clk_core`` edge at which ``rst_core_n`` is
+sampled high, release 1.3 raises it at edge 12 in every case, since the
+partitions' frames count from the same release (the start cycle of `Stream
+start`_). If no word is taken at edge 13, it falls and rises again every four
+cycles. If ENABLE was 1 through a core reset, shaping resumes with the kept
+table.
 
 A fabric reset alone clears ENABLE. The core then stops taking payload,
 finishes the blocks in flight and sends them. While ``rst_fabric_n`` is low the
