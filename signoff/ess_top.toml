@@ -68,6 +68,6 @@ reason = "the held read word stands still from before the acknowledge rises unti
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["u_spine_reset.head_n_q", "u_spine_reset.row_n_q", "u_spine_reset.unit_q", "u_payload_buffer.ready_q", "u_payload_buffer.started_q", "u_payload_buffer.first_q", "u_payload_buffer.main_valid_q", "u_payload_buffer.skid_valid_q", "u_ahb_slave.core_reset_delayed_q"]
+to = ["u_spine_reset.head_n_q", "u_spine_reset.row_n_q", "u_spine_reset.unit_q", "u_payload_buffer.ready_q", "u_payload_buffer.started_q", "u_payload_buffer.main_valid_q", "u_payload_buffer.skid_valid_q", "u_ahb_slave.core_reset_delayed_q"]
 modes = ["func"]
 reason = "the assertion of the core reset reaches these registers through the clear of its synchronizers, as the reset scheme intends: they take the reset at the following edges and hold it for the 36-cycle minimum reset, and the release comes only through the synchronizers"

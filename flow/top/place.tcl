@@ -9,8 +9,12 @@ place_top_pins
 estimate_parasitics -placement
 
 # A buffer on every port that switches, then slew, capacitance and fan-out, which also
-# builds the scan_en and reset trees
+# builds the scan_en and reset trees. The placer's timing repair may have put a buffer on an
+# input port already, which buffer_ports then keeps as the port's buffer; the later repairs
+# would remove it again and leave logic on the port (payload_valid in the first build of
+# release 1.3), so every buffer that an input port drives alone is kept from here on.
 buffer_ports
+keep_port_buffers
 repair_design
 
 # Setup at the slow corner, before the tree, so that the tree starts from met paths

@@ -116,6 +116,41 @@ proc time_extracted {file} {
 
 # Port pins on the vertical layers M5 and M7, by the constraints and groups that the pin
 # stage stores in the database
+# Buffers that an input port drives alone are kept through every later repair, so that no
+# repair leaves logic on a port. Clock ports are the trees' business.
+proc keep_port_buffers {} {
+  set block [ord::get_db_block]
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      foreach name $buffers {
+        set_dont_touch [get_cells $name]
+        incr kept
+      }
+    } else {
+      puts "keep_port_buffers: [$bterm getName] drives $others cells other than buffers"
+    }
+  }
+  puts "keep_port_buffers: $kept port buffers kept"
+}
+
 proc place_top_pins {} {
   place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* \
     -corner_avoidance 2.0 -min_distance 0.2
