@@ -8,9 +8,15 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
+# The abstract whose pins the top keeps: release 1.2's, around which the chip is built.
+# Left empty, the pin placer places them afresh.
+TOP_PIN_REFERENCE ?= reference/release-1.2/ess_top.lef
+
 # The spare procedures are read only from the spare stage on, so the stages before it do
 # not depend on them.
-TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+  $(TOP_PIN_REFERENCE)
+
 
 # The partition's abstract and timing views, as the partition flow hands them over. With
 # PARTITION_VIEWS=$(TOP_DIR)/provisional the top takes a provisional set made from the
@@ -83,7 +89,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 # $(call top_layout,SCRIPT,SDC[,SETTINGS])
 top_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(2)" FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) \
-  FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) \
+  FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE) \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) $(3) \
   $(layout_run) flow/$(1).tcl > $(TOP_LOGS)/$(notdir $(1)).log 2>&1 \
   || (rm -f $@; tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
