@@ -592,11 +592,10 @@ Hand-off folder
 ``make handoff`` gathers what the chip needs of both levels into
 ``build/handoff/``, with a ``SHA256SUMS`` list of every file and a
 ``MANIFEST.txt`` that says what changed since the last release. It builds both
-levels to their final layouts first, the top with its metal fix, then the
-fixed top's views and the flat timing run. On a build whose layouts stand
-already and must not be remade, ``make handoff HANDOFF_BUILD=
-SIGNOFF_TOP_DIR=$PWD/build/fix/top PARTITION_VIEWS=$PWD/build/partition/views``
-takes them as they are. The flow
+levels to their final layouts first, then the top's views and the flat timing
+run. On a build whose layouts stand already and must not be remade, ``make
+handoff HANDOFF_BUILD= PARTITION_VIEWS=$PWD/build/partition/views`` takes them
+as they are. The flow
 extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
 that file serves every corner. The constraint files source the sign-off
 command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
@@ -688,6 +687,53 @@ off.
      - all sessions in one table, and the summary by port group with the
        revision rule's outcome
      - ``make flat-timing``
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 changes the stream start and the hold of ``ess_top`` in its RTL
+(interface specification, sections "Stream start" and "Block format and FEC
+output"; release notes). The hand-off holds the same files as in release 1.2.
+
+* ``ess_partition``'s files, the budget set and the constraint files are those
+  of releases 1.1 and 1.2, byte for byte.
+* ``ess_top.gds``, ``ess_top.v``, ``ess_top.spef`` and the three models come
+  from a new layout of the top, built by the flow from the RTL as in release
+  1.1: every layer of the GDS changes. The outline and every pin of
+  ``ess_top.lef`` are those of release 1.2 (``make pins-compare`` against
+  ``reference/release-1.2``), so the chip's floorplan and routing to the block
+  stand.
+* The register map is that of release 1.2: ACCESS_ERROR and CLEAR_ERROR are now
+  in the RTL.
+* The scan chains of the top are stitched again by the flow, so their order
+  and lengths differ from release 1.2's, on the same ports (see "Scan").
+* ``payload_ready`` behaves as "Payload after ENABLE" below describes.
+
+Payload after ENABLE
+--------------------
+
+What the chip's framer sees, from release 1.3 (interface specification,
+section "Stream start"):
+
+* After the CTRL write that sets ENABLE, ``payload_ready`` rises at the third
+  to sixth ``clk_core`` edge after the ``clk_fabric`` edge that ends the
+  write's data phase (one edge more where the two edges fall within the
+  synchronizer's window). Release 1.2 raised it at the third edge every time.
+  The wait of up to three cycles puts the first pair of the stream into its
+  row's dispatch slot.
+* After a core reset with ENABLE at 1, ``payload_ready`` rises at the twelfth
+  ``clk_core`` edge after ``rst_core_n`` is first sampled high (ninth in
+  release 1.2).
+* If the framer has no word when ``payload_ready`` rises, ``payload_ready`` is
+  high for that one cycle and then again every fourth cycle until a word is
+  taken. A framer that offers its first word whenever it has one needs no
+  change: ``payload_valid`` may rise at any time and stay high.
+* From the first word taken, ``payload_ready`` falls only for backpressure.
+  Every stall of the FEC encoder ends the stream and starts it again in the
+  same way once the encoder takes beats again, which costs no beat.
+* With ``payload_valid`` and ``fec_ready`` held high, every pair leaves 140
+  ``clk_core`` cycles after it is complete, one beat per cycle, at every start.
+  With gaps in ``payload_valid`` a pair may leave up to 3 cycles later.
 
 Changes since release 1.1
 -------------------------

@@ -306,7 +306,9 @@ order.
 Seen from the pins, with ENABLE set, ``payload_valid`` held high from the first
 word of a stream and ``fec_ready`` held high, the beat of every pair is offered
 exactly 140 ``clk_core`` cycles after the edge at which the pair is complete,
-one beat per cycle with no gap. From release 1.3 this holds for every stream
+one beat per cycle with no gap. Offered at edge *c* + 140 means that the beat
+is on ``fec_data`` with ``fec_valid`` high when that edge samples it, the
+first edge to do so; it appears on the pins just after edge *c* + 139. From release 1.3 this holds for every stream
 (see `Stream start`_):
 
 * whatever the cycle of the frame in which ENABLE arrives,

@@ -217,8 +217,8 @@ Top
      - a 4-deep FIFO per partition, pops pairs in the dispatch rotation
    * - FEC output buffer
      - south end of the spine
-     - output register and skid buffer, ``fec_ready`` registered beside the
-       pins
+     - output register and skid buffer beside the pins, ``fec_ready`` reaching
+       only their load enables
    * - AHB-Lite slave
      - north end of the spine
      - registers, table load and read-back, crossings to ``clk_core``
@@ -227,7 +227,8 @@ The gearbox takes a payload word whenever it has room and emits a pair
 whenever it holds 96 bits, so between words it keeps a leftover of 0, 32 or 64
 bits. Pair *m* goes to row *m* mod 4, the first index to the west partition 2\ *r*
 and the second to the east partition 2\ *r* + 1, in the same cycle and only
-when both have a credit and the hold is low. Each partition has four credits,
+when both have a credit, the hold is low and, from release 1.3, the row is in
+its dispatch slot (section "Stream start and frame slot"). Each partition has four credits,
 and ``credit_return`` gives one back. ``dispatch_valid``, ``dispatch_index``
 and ``credit_return`` run unregistered between the dispatcher's registers and
 each partition's port registers, over up to about 200 um of spine, which the
@@ -245,29 +246,99 @@ cycle of the four. The collector then finds the next pair in the cycle it needs
 it. A result reaches the ``fec_*`` pins at most 5 cycles after its partition's
 result register is loaded, through the same number of registers for every row.
 The cycle model (model/hold_model.py) shows 3 cycles with ``fec_ready`` always
-high, and the sustained workload measures it for every block.
+high, 138 cycles from dispatch to the transfer at the pins and, in release
+1.3, 140 from a pair's completion to its offer at every start phase; the
+sustained workload measures them for every block.
 
 Hold
 ----
 
-When the FEC encoder stalls, the blocks in flight must stop where they are. A
-hold register in the collector is set when any collector FIFO holds 2 or more
-blocks and cleared when all hold 1 or fewer, whatever ``fec_ready`` does. It is
-also held low while the pair at the head of the rotation is missing, since a
-hold then would freeze the row that the collector waits for. The hold goes to
-all eight partitions as ``result_hold`` and stops the dispatcher.
+When the FEC encoder stalls, the blocks in flight must stop where they are.
+From release 1.3 the collector's hold register is set for every cycle after one
+in which the pair at the head of the rotation is present but the FEC output
+cannot take it (its skid register is full). It is held low while the head pair
+is missing, since a hold then would freeze the row that the collector waits
+for. The hold goes to all eight partitions as ``result_hold`` and stops the
+dispatcher. Because it follows the output's stall cycle for cycle, the
+partitions stop exactly as long as the output does, and the blocks behind a
+stall of any length keep their distance to the pins. Releases 1.0 to 1.2 set
+the hold when a collector FIFO held 2 blocks and cleared it at 1, so a stall of
+1 to 3 cycles raised no hold and stayed in the latency of every later pair of
+the stream.
 
 Each partition registers ``result_hold`` on the ungated clock and uses it as
 the enable of its root clock gate, so all its other registers and its SRAMs
 freeze and the partitions stay in step. A pulse output of a frozen partition
 keeps its value, so the top counts it only in cycles in which that partition's
-clock ran, from its own delayed copy of the hold. Between the hold register and
-the last result that can still arrive are two cycles of freeze and two spine
-stations. The cycle model of this loop, with FIFO depth 4, set at 2 and cleared
-at 1, never holds more than 3 blocks in a FIFO and never deadlocks under
-random, one-in-seven and every-other-cycle ``fec_ready``. The RTL asserts the
-depth bound, and the testbench checks that no block is lost or repeated under
-the same patterns.
+clock ran, from its own delayed copy of the hold. Between the stall and the
+last result that can still arrive are the hold register, the partition's hold port
+register and the row's spine station register, and the rows' results come one cycle
+apart, so each collector FIFO gets at most one more block. The cycle model
+(model/hold_model.py) follows both rules register by register: with release
+1.3's, one block per FIFO at most under every pattern and stall, and the
+latency after a stall of 1 to 20 cycles as before it; with release 1.2's, two
+blocks, and stalls of 1 to 3 cycles left in the latency. The RTL asserts the FIFO
+depth, the frame check (``make frame-check``) follows the FIFOs' peak in every
+testbench run (one block in the release 1.3 record), and the testbench checks
+that no block is lost or repeated under random, one-in-seven and
+every-other-cycle ``fec_ready``.
+
+Stream start and frame slot
+---------------------------
+
+This section is from release 1.3. Releases 1.0 to 1.2 dispatched a pair as soon
+as it was ready, whatever the frame. A partition starts a block only in the
+frame in which the lane that owns bank 0 has a free context (section "Start
+rule and result timing"). With the pair at the FIFO head from slot 0, one of
+the lane's four contexts is always free in that frame. With the pair there only
+from slot *k* = 1, 2 or 3, the contexts used move on one slot every eight
+frames, and after 4 − *k* rotations the free context's slot has passed: the
+block starts one frame later, and so does every block behind it. The first
+rotation of a stream splits over two frames, the collector waits for the late
+rows, and ``fec_valid`` shows one 4-cycle gap with latency 140 − *k* before it
+and 144 − *k* after it. Which *k* a stream got depended on the cycle in which
+ENABLE crossed into ``clk_core``, so three start phases of four missed the
+interface specification (release notes, erratum of releases 1.0 to 1.2).
+
+Release 1.3 removes the cause in the top, where it arises, and leaves the
+partition as it is:
+
+* The dispatcher keeps ``frame_slot_q``, the slot that row 0's partitions will
+  be in after the next edge. The partitions' frames count from their reset
+  release, row *r* is released *r* cycles after row 0 by the spine reset, and
+  the dispatcher leaves reset 4 cycles after row 0, in row 0's slot 3, so the
+  register resets to 0. It moves on at every edge at which the hold is low, as
+  the partitions' gated clocks do one edge later, so it stays in step through
+  holds, core resets and the release order. Row *r*'s slot is row 0's less *r*.
+* A pair goes to row *r* only in a cycle where ``frame_slot_q`` − *r* = 2 (mod
+  4). It reaches the partition's port register in slot 3 and the FIFO head in
+  slot 0, so the block starts in that frame and its result is loaded at a fixed
+  cycle. The rows' dispatch slots follow each other, so ready pairs still go one
+  per cycle.
+* Dispatching only in the slot moves the wait from the partition to the
+  dispatcher, and a pair that waited there would hold up the words behind it.
+  The payload buffer therefore starts a stream only in the cycle that lets the
+  first new pair leave at once. The dispatcher gives it ``slot_lead``, the
+  frame slot less the next row, which stays constant while pairs leave back to
+  back. The gearbox gives the lanes it holds, and the buffer adds four lanes for
+  each word it holds. With *P* the pairs that these lanes make, at most 3, the
+  start cycle is the one where ``slot_lead`` − *P* = 3 (mod 4): ``payload_ready``
+  rises for one cycle, a word taken at its end enters the gearbox one cycle
+  later, and its pair leaves in the cycle after, right behind the *P* pairs. If
+  no word is taken, the stream has not started, ``payload_ready`` falls, and the
+  next start cycle is four cycles on.
+* The stream ends when ENABLE, as the core sees it, is 0 or when the hold
+  rises, and starts again by the same rule. After a hold the buffer and the
+  gearbox are full, and without the restart a word taken just after the hold
+  would wait one cycle more than its pair needs, which the completion rule of
+  the interface specification counts as 141 cycles. The restart costs no beat:
+  the *P* pairs that are left cover the wait for the start cycle.
+
+What does not hold: a pair that misses its row's slot because the framer
+dropped ``payload_valid`` waits four cycles, so after framer gaps the latency is
+140 to 143 cycles until the stream starts again. A restart on such a miss would
+keep 140 but lower the rate with a framer that drops ``payload_valid`` often, so
+the design does not make one.
 
 Control and crossings
 =====================
@@ -790,6 +861,17 @@ placement and the pins of both levels then equal those of release 1.0.
 
 Metal fix of release 1.2
 ========================
+
+This section records the fix of release 1.2. Its patches, fix list and stage
+(``eco/``, ``make fix-top``) are at that release's commit ``81c8423`` and left
+the head in release 1.3, whose RTL holds ACCESS_ERROR as the fix built it and
+whose top is laid out from that RTL.
+
+A later metal fix states, before its first run, the layers its route may use
+and the masks it may change, beside its bound on rerouted nets, and its record
+compares the result with both. Release 1.2 set the bound on nets before its run
+but not the layers: routing its 22 nets over M1 to M7 changed the masks M1 to
+M7 and V1 to V6, which its record gives but no limit had set.
 
 Release 1.2 adds ACCESS_ERROR to the AHB-Lite slave (see the interface
 specification, section "Access error") as a change of the top's metal layers

@@ -5,6 +5,65 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.3
+===========
+
+Release 1.3 fixes the stream start of releases 1.0 to 1.2 (erratum below) in
+the RTL of ``ess_top`` and builds a new top layout from it. The ``ess_partition``
+RTL and layout are those of releases 1.1 and 1.2. ACCESS_ERROR and CLEAR_ERROR
+of release 1.2 are now in the RTL, as release 1.2 specified them, so the next
+release starts from one source.
+
+* Every pair's beat leaves exactly 140 ``clk_core`` cycles after the pair is
+  complete, with no gap, whatever the cycle in which ENABLE reaches the core,
+  after ENABLE is cleared and set again, after a stall of the FEC encoder of any
+  length, after CLEAR_BAD and after each reset, with ``payload_valid`` and
+  ``fec_ready`` held high. The interface specification states when a pair is
+  complete (section "Block format and FEC output") and the start rule (section
+  "Stream start").
+* ``payload_ready`` may rise up to three cycles later than in release 1.2 after
+  ENABLE, at edge 12 instead of edge 9 after a core reset, and while the framer
+  offers nothing it is high in one cycle of every four until a word is taken.
+* With gaps in ``payload_valid`` a pair may wait for its row's slot: 140 to 143
+  cycles, where releases 1.0 to 1.2 gave 137 to 160.
+* The collector's hold now rises on every stall of the FEC output, not only once
+  a FIFO holds two blocks.
+* The outline and the pins of both abstracts are those of release 1.2. The top's
+  cells, wires and scan chain order are new.
+
+Erratum of releases 1.0, 1.1 and 1.2
+------------------------------------
+
+The interface specification of these releases promises that, with ENABLE set,
+``payload_valid`` and ``fec_ready`` held high and the stream under way, every
+pair is offered exactly 140 cycles after the payload word that completes it.
+That holds for one start phase in four. The phase *k* of a start is defined in
+the interface specification (section "Stream start", "The phase of a start"):
+it is the cycle of the partitions' four-cycle frame in which ENABLE reaches the
+core.
+
+* Symptom: one 4-cycle gap on ``fec_valid`` per stream, about 24 frames after
+  the start, and a latency of 140 − *k* cycles for the pairs before the gap and
+  144 − *k* after it. Phase 0 shows neither.
+* Phases that show it: 1, 2 and 3. The phase follows the clocks' relation when
+  ENABLE crosses into ``clk_core``, so in practice it is random from one start
+  to the next. After a core reset with ENABLE held at 1 the core sees ENABLE
+  from edge 8 after the release, so that start always has phase 1.
+* Effect: one lost beat slot of four per stream start, and a latency that
+  depends on the start. Order, bit-exactness and the sustained rate after the
+  gap hold, and no block is lost.
+* Cause: the partition starts a block in the first slot of the frame whose
+  context is free, and the dispatcher sent the first pair in whatever slot it
+  was ready; a pair that reached the partition after slot 0 eventually missed
+  its frame (plan, section "Stream start and frame slot").
+* Also: a stall of ``fec_ready`` of 1 to 3 cycles raised no hold and added its
+  length to the latency of every later pair of the stream.
+
+The release records of 1.0 to 1.2 measured the latency with the default run of
+the testbench, which starts at phase 0, so their "140 cycles, no gap" held for
+that phase alone. Release 1.3 fixes the erratum; its testbench drives all four
+phases on purpose and shows phases 1 to 3 failing on the release 1.2 RTL.
+
 Release 1.2
 ===========
 
