@@ -261,12 +261,14 @@ The wait for the start cycle costs at most three cycles per start, and nothing
 while the stream runs.
 
 The phase of a start. Number the ``clk_core`` edges from the core reset's
-release, edge 1 being the first at which ``rst_core_n`` is sampled high. While
-the hold has not risen since that release and nothing is left of an earlier
-stream but a leftover of less than 96 bits, the start cycles are the cycles
-11 + 4\ *j*, so ``payload_ready`` rises only at edges 12 + 4\ *j*. If the core
-sees ENABLE from edge *N*, the phase of the start is *k* = (*N* − 11) mod 4, and
-``payload_ready`` rises at edge *N* + 1 + (4 − *k*) mod 4. A stream of phase 0
+release, edge 1 being the first at which ``rst_core_n`` is sampled high, and let
+*m* be the number of pairs that have left for the partitions since that release,
+mod 4 (so the next pair goes to row *m*). While the hold has not risen since the
+release and nothing is left of an earlier stream but a leftover of less than 96
+bits, the start cycles are the cycles 11 + *m* + 4\ *j*, so ``payload_ready``
+rises only at edges 12 + *m* + 4\ *j*. If the core sees ENABLE from edge *N*,
+the phase of the start is *k* = (*N* − 11 − *m*) mod 4, and ``payload_ready``
+rises at edge *N* + 1 + (4 − *k*) mod 4. A stream of phase 0
 starts without waiting, and one of phase 1, 2 or 3 waits 3, 2 or 1 cycles.
 Release 1.2 raised ``payload_ready`` at edge *N* + 1 at every phase.
 
