@@ -62,6 +62,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=restart +phase=all",
       "+test=backpressure +seed=1",
       "+test=ahb +seed=2",
       "+test=bad_index +seed=3",

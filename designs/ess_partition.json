@@ -50,6 +50,7 @@
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
+      "+test=restart +phase=all",
       "+test=backpressure +seed=1",
       "+test=ahb +seed=2",
       "+test=bad_index +seed=3",

@@ -43,6 +43,24 @@ module ess_tb;
   // fabric cycles for the register and the synchronizer plus a few core cycles.
   localparam int ENABLE_STOP_CORE_CYCLES = 12;
 
+  // Stream start and latency
+  localparam int FIRST_START_EDGE = 12;
+  localparam int START_OFFSET = 11;
+  localparam int GAP_LATENCY_MAX = 143;
+
+  // A start is timed exactly only when no word was taken and fec_ready never stopped the output in the
+  // last 24 edges, by which time the gearbox has handed over every whole pair.
+  localparam int QUIET_EDGES = 24;
+
+  // After a stall the bench counts the stream as started again only from a payload_ready low seen at
+  // least this many edges after the last stalled edge, so that words taken before the hold reaches the
+  // payload input are not counted as the new stream's. The specification gives no delay for this, and
+  // one edge is the least with which the hold run passes.
+  localparam int HOLD_SETTLE_EDGES = 2;
+
+  // A clk_core edge this close after W may miss the new CTRL value
+  localparam real CLOSE_NS = 0.1;
+
   // Run settings
   string test_name;
   longint unsigned seed;
@@ -52,6 +70,9 @@ module ess_tb;
   real fabric_phase;
   real reset_length;
   real watchdog_ns;
+  string phase_setting;
+  int phase_list [$];
+  bit clocks_locked = 1'b0;
   bit settings_ready = 1'b0;
 
   // Pins
@@ -172,6 +193,25 @@ module ess_tb;
     core_phase = 0.25;
     fabric_phase = 0.25 + real'(random_below(1000)) * fabric_period / 1000.0;
 
+    // A start phase is driven with clk_fabric at exactly twice the core period and its rising edges
+    // midway between core edges, unless +fabric_ns asks for another period.
+    phase_setting = "";
+    void'($value$plusargs("phase=%s", phase_setting));
+    if (phase_setting == "all") begin
+      phase_list = '{0, 1, 2, 3};
+    end else if (phase_setting != "") begin
+      if (phase_setting.len() != 1 || phase_setting[0] < "0" || phase_setting[0] > "3") begin
+        $display("BENCH FAIL: +phase=%s, expected 0 to 3 or all", phase_setting);
+        $finish;
+      end
+      phase_list = '{phase_setting.atoi()};
+    end
+    if (phase_list.size() != 0 && !$test$plusargs("fabric_ns=")) begin
+      fabric_period = 2.0 * core_period;
+      fabric_phase = core_phase + core_period - fabric_period / 2.0;
+      clocks_locked = 1'b1;
+    end
+
     reset_length = RESET_NS;
     if (RESET_CORE_CYCLES * core_period > reset_length)
       reset_length = RESET_CORE_CYCLES * core_period;
@@ -186,8 +226,9 @@ module ess_tb;
       default: watchdog_ns = 80000.0;
     endcase
 
-    note($sformatf("test %s seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns, resets %0.3f ns",
-                   test_name, seed, core_period, fabric_period, reset_length));
+    note($sformatf("test %s seed %0d, clk_core %0.4f ns, clk_fabric %0.4f ns, resets %0.3f ns%s",
+                   test_name, seed, core_period, fabric_period, reset_length,
+                   (phase_setting == "") ? "" : $sformatf(", phase %s", phase_setting)));
     settings_ready = 1'b1;
   end
 
@@ -379,6 +420,10 @@ module ess_tb;
   int payload_percent = 100;
   bit payload_stop = 1'b0;
 
+  // With stop_leftover set, the framer stops offering after the word that leaves that many bits in the
+  // gearbox
+  int stop_leftover = -1;
+
   function automatic void send_index(input logic [47:0] index);
     pack_bits = pack_bits | (256'(index) << pack_count);
     pack_count += 48;
@@ -395,6 +440,10 @@ module ess_tb;
     #(0.2 * core_period);
     if (taken)
       void'(payload_queue.pop_front());
+    if (taken && stop_leftover >= 0 && stream_count == stop_leftover) begin
+      payload_stop = 1'b1;
+      stop_leftover = -1;
+    end
     if (payload_queue.size() != 0 && !payload_stop && chance(payload_percent)) begin
       payload_valid = 1'b1;
       payload_data = payload_queue[0];
@@ -432,6 +481,9 @@ module ess_tb;
     longint number;
     longint complete_cycle;
     bit bad;
+    int epoch;
+    bit counted;
+    bit steady;
   } pair_t;
 
   pair_t expected [$];
@@ -458,6 +510,73 @@ module ess_tb;
   // Time of the edge at which the last outstanding pair left the pins
   realtime pairs_out_time = 0.0;
 
+  // Streams as seen from the pins
+  // A stream waits for its start after ENABLE or a core reset, runs from its first word, and after a
+  // stall of the output restarts by the same rule. The epoch changes whenever a pair in flight may be
+  // delayed for another reason than the framer's gaps, and a pair is held to the latency rules only if
+  // it is offered in the epoch in which it was complete. Steady pairs come from a stream whose payload
+  // was offered in every cycle from its first word, and leave exactly 140 cycles after they are complete.
+  typedef enum int {STREAM_IDLE, STREAM_WAITING, STREAM_RUNNING, STREAM_RESTARTING, STREAM_DISTURBED} stream_state_t;
+  stream_state_t stream_state = STREAM_IDLE;
+  int stream_epoch = 0;
+  bit stream_steady = 1'b0;
+  bit disturbed_since_release = 1'b0;
+  longint last_take_edge = -1000;
+  longint last_disturb_edge = -1000;
+  bit restart_low_seen = 1'b0;
+  longint pairs_since_reset = 0;
+  longint restarts_seen = 0;
+
+  // Start timing of a waiting stream, as edges at which payload_ready is sampled
+  bit start_timed = 1'b0;
+  bit start_window = 1'b0;
+  bit rise_seen = 1'b0;
+  longint rise_first = 0;
+  longint rise_second = 0;
+  longint next_high_edge = 0;
+  int start_serial = 0;
+  longint starts_timed = 0;
+  longint starts_exact = 0;
+
+  // Latency and gap checks
+  longint exact_checked = 0;
+  longint range_checked = 0;
+  longint exact_misses = 0;
+  longint range_misses = 0;
+  longint gap_misses = 0;
+  longint exact_low = 1000000;
+  longint exact_high = 0;
+  longint last_steady_number = -10;
+  longint last_steady_cycle = 0;
+  int last_steady_epoch = -1;
+  longint watched_pair = -1;
+  longint watched_latency = -1;
+  bit watched_steady = 1'b0;
+
+  // Phases reached
+  int phase_starts [4] = '{0, 0, 0, 0};
+  int phase_kept [4] = '{0, 0, 0, 0};
+  int phase_stops [4] = '{0, 0, 0, 0};
+  int phase_core_resets [4] = '{0, 0, 0, 0};
+  int phase_fabric_resets [4] = '{0, 0, 0, 0};
+  int last_start_phase = -1;
+  longint last_start_edge = 0;
+  int starts_resolved = 0;
+
+  // The phase of an edge from the core reset's release, with the rotation at pairs since the release.
+  // Pairs taken equal pairs dispatched wherever the start is timed, since the gearbox has then handed
+  // over every whole pair.
+  function automatic int phase_of(input longint edge_number, input longint pairs);
+    return int'(((edge_number - START_OFFSET - pairs % 4) % 4 + 4) % 4);
+  endfunction
+
+  // The edge that ends the start cycle for a core that sees ENABLE from edge seen_edge
+  function automatic longint start_edge(input longint seen_edge, input longint pairs);
+    longint edge_number;
+    edge_number = seen_edge + 1 + (4 - phase_of(seen_edge, pairs)) % 4;
+    return (edge_number < FIRST_START_EDGE) ? FIRST_START_EDGE : edge_number;
+  endfunction
+
   function automatic void accept_word(input logic [127:0] word);
     pair_t pair;
     words_taken++;
@@ -473,7 +592,11 @@ module ess_tb;
       // one cycle after the one before it.
       pair.complete_cycle = (core_cycle > last_complete_cycle + 1) ? core_cycle : last_complete_cycle + 1;
       last_complete_cycle = pair.complete_cycle;
+      pair.epoch = stream_epoch;
+      pair.counted = stream_state == STREAM_RUNNING;
+      pair.steady = stream_state == STREAM_RUNNING && stream_steady;
       pairs_taken++;
+      pairs_since_reset++;
       expected.push_back(pair);
       stream_bits = stream_bits >> 96;
       stream_count -= 96;
@@ -496,8 +619,44 @@ module ess_tb;
                      pair.number, pair.first, pair.second, beat, pair.beat));
     if (pair.bad)
       bad_expected = 1'b1;
+    latency = core_cycle - pair.complete_cycle;
+    if (pair.number == watched_pair) begin
+      watched_latency = latency;
+      watched_steady = pair.counted && pair.steady && pair.epoch == stream_epoch;
+    end
+    if (pair.counted && pair.epoch == stream_epoch) begin
+      range_checked++;
+      if (latency < STREAM_LATENCY || latency > GAP_LATENCY_MAX) begin
+        if (range_misses == 0)
+          fail($sformatf("pair %0d offered %0d cycles after it was complete, with fec_ready high: outside %0d to %0d",
+                         pair.number, latency, STREAM_LATENCY, GAP_LATENCY_MAX));
+        range_misses++;
+      end
+      if (pair.steady) begin
+        exact_checked++;
+        if (latency != STREAM_LATENCY) begin
+          if (exact_misses == 0)
+            fail($sformatf("pair %0d of a steady stream offered %0d cycles after it was complete, not %0d",
+                           pair.number, latency, STREAM_LATENCY));
+          exact_misses++;
+          if (latency < exact_low)
+            exact_low = latency;
+          if (latency > exact_high)
+            exact_high = latency;
+        end
+        if (last_steady_epoch == pair.epoch && last_steady_number == pair.number - 1
+            && core_cycle != last_steady_cycle + 1) begin
+          if (gap_misses == 0)
+            fail($sformatf("gap of %0d cycles on fec_valid before pair %0d of a steady stream",
+                           core_cycle - last_steady_cycle - 1, pair.number));
+          gap_misses++;
+        end
+        last_steady_number = pair.number;
+        last_steady_cycle = core_cycle;
+        last_steady_epoch = pair.epoch;
+      end
+    end
     if (measuring) begin
-      latency = core_cycle - pair.complete_cycle;
       if (measured_beats == 0) begin
         first_beat_cycle = core_cycle;
         first_beat_time = $realtime;
@@ -520,6 +679,17 @@ module ess_tb;
     end
   endfunction
 
+  // Trace of payload_ready
+  bit tracing = 1'b0;
+  bit ready_trace [$];
+
+  // Beats against cycles with fec_ready high
+  localparam int RATE_BEATS = 2000;
+  bit rate_armed = 1'b0;
+  bit rate_counting = 1'b0;
+  longint rate_ready_edges = 0;
+  longint rate_beats = 0;
+
   // Core-side monitor
   bit beat_held = 1'b0;
   logic [127:0] held_beat = '0;
@@ -531,6 +701,217 @@ module ess_tb;
   // ENABLE as the bench has set it, and the time it was last cleared
   bit enable_state = 1'b0;
   realtime enable_cleared_time = 0.0;
+
+  // Changes of ENABLE as the slave holds it, each at the clk_fabric edge that made it (W), and the core
+  // edge from which the core sees it: the second clk_core edge after W.
+  typedef struct {
+    realtime edge_time;
+    bit fabric_reset;
+    bit enable_before;
+    bit enable_after;
+    bit traffic;
+    int serial;
+    int edges;
+    bit close;
+    longint first_edge;
+  } control_event_t;
+
+  control_event_t control_events [$];
+  bit enable_design = 1'b0;
+  longint last_stop_edge = -1000;
+  realtime last_core_edge_time = 0.0;
+  longint last_core_edge_index = 0;
+
+  function automatic void control_event(input bit fabric_reset, input bit enable_after);
+    control_event_t event_record;
+    event_record.edge_time = $realtime;
+    event_record.fabric_reset = fabric_reset;
+    event_record.enable_before = enable_design;
+    event_record.enable_after = enable_after;
+    event_record.traffic = expected.size() != 0 || payload_queue.size() != 0;
+    event_record.edges = 0;
+    event_record.close = 1'b0;
+    event_record.first_edge = 0;
+    if (enable_after && !enable_design) begin
+      start_serial++;
+      stream_epoch++;
+      stream_state = STREAM_WAITING;
+      start_timed = 1'b0;
+      rise_seen = 1'b0;
+    end else if (!enable_after && enable_design) begin
+      if (stream_state == STREAM_WAITING)
+        stream_state = STREAM_IDLE;
+      else if (stream_state == STREAM_RESTARTING)
+        stream_state = STREAM_DISTURBED;
+    end
+    event_record.serial = start_serial;
+    enable_design = enable_after;
+    control_events.push_back(event_record);
+  endfunction
+
+  // Start timing and phase counts
+  function automatic void resolve_event(input control_event_t event_record);
+    longint seen_edge;
+    int phase;
+    bit quiet;
+    seen_edge = event_record.first_edge + 1;
+    phase = phase_of(seen_edge, pairs_since_reset);
+    if (event_record.enable_after && !event_record.enable_before) begin
+      phase_starts[phase]++;
+      last_start_phase = phase;
+      last_start_edge = seen_edge;
+      starts_resolved++;
+      note($sformatf("ENABLE set: the core sees it from edge %0d%s from the core reset's release, phase %0d", seen_edge,
+                     event_record.close ? " or the next" : "", phase));
+      if (stream_state == STREAM_WAITING && event_record.serial == start_serial) begin
+        quiet = seen_edge - last_take_edge > QUIET_EDGES && seen_edge - last_disturb_edge > QUIET_EDGES
+                && seen_edge - last_stop_edge > READY_LOW_EDGES + 4;
+        if (quiet && !disturbed_since_release) begin
+          rise_first = start_edge(seen_edge, pairs_since_reset) + 1;
+          rise_second = event_record.close ? start_edge(seen_edge + 1, pairs_since_reset) + 1 : rise_first;
+          start_window = 1'b0;
+          start_timed = 1'b1;
+          starts_exact++;
+        end else if (quiet) begin
+          rise_first = ((seen_edge + 1 < FIRST_START_EDGE) ? FIRST_START_EDGE : seen_edge + 1) + 1;
+          rise_second = rise_first + 3 + (event_record.close ? 1 : 0);
+          start_window = 1'b1;
+          start_timed = 1'b1;
+        end
+        if (start_timed)
+          starts_timed++;
+      end
+    end else if (event_record.enable_before && event_record.enable_after) begin
+      phase_kept[phase]++;
+    end else if (event_record.enable_before) begin
+      last_stop_edge = seen_edge;
+      if (event_record.traffic) begin
+        if (event_record.fabric_reset)
+          phase_fabric_resets[phase]++;
+        else
+          phase_stops[phase]++;
+      end
+    end
+  endfunction
+
+  // A start whose payload_ready rose elsewhere than the specification gives. The first is shown in full
+  // and the rest are counted by the rotation's position (pairs since the core reset, mod 4).
+  longint rise_misses = 0;
+  int rise_miss_rotation [4] = '{0, 0, 0, 0};
+
+  function automatic void rise_miss(input longint rise_edge);
+    string expected_text;
+    expected_text = start_window ? $sformatf("edges %0d to %0d", rise_first - 1, rise_second - 1)
+                                 : (rise_second == rise_first) ? $sformatf("edge %0d", rise_first - 1)
+                                                               : $sformatf("edge %0d or %0d", rise_first - 1, rise_second - 1);
+    if (rise_misses == 0)
+      fail($sformatf("payload_ready %s from the core reset's release, expected at %s (%0d pairs since the core reset, %0d bits left)",
+                     (rise_edge < 0) ? $sformatf("did not rise by edge %0d", rise_second + 3)
+                                     : $sformatf("rose at edge %0d", rise_edge),
+                     expected_text, pairs_since_reset, stream_count));
+    rise_misses++;
+    rise_miss_rotation[pairs_since_reset % 4]++;
+    start_timed = 1'b0;
+  endfunction
+
+  // Stream state at each clk_core edge out of reset
+  function automatic void stream_edge(input bit taken);
+    longint edge_number;
+    bit disturbed;
+    edge_number = core_release_edges;
+
+    // Start after the core reset's release
+    if (edge_number == 1) begin
+      stream_state = enable_design ? STREAM_WAITING : STREAM_IDLE;
+      rise_seen = 1'b0;
+      start_timed = enable_design && control_events.size() == 0;
+      start_window = 1'b0;
+      rise_first = FIRST_START_EDGE + 1;
+      rise_second = rise_first;
+      if (start_timed) begin
+        starts_timed++;
+        starts_exact++;
+      end
+    end
+
+    // Changes of ENABLE reach the core
+    foreach (control_events[i]) begin
+      if ($realtime > control_events[i].edge_time) begin
+        control_events[i].edges++;
+        if (control_events[i].edges == 1) begin
+          control_events[i].first_edge = edge_number;
+          control_events[i].close = $realtime - control_events[i].edge_time < CLOSE_NS;
+        end
+      end
+    end
+    while (control_events.size() != 0 && control_events[0].edges >= 2)
+      resolve_event(control_events.pop_front());
+
+    // Output stopped with pairs in flight
+    disturbed = fec_ready !== 1'b1 && (fec_valid === 1'b1 || expected.size() != 0);
+    if (disturbed) begin
+      disturbed_since_release = 1'b1;
+      last_disturb_edge = edge_number;
+      stream_epoch++;
+      restart_low_seen = 1'b0;
+      case (stream_state)
+        STREAM_RUNNING: stream_state = stream_steady ? STREAM_RESTARTING : STREAM_DISTURBED;
+        STREAM_WAITING: stream_state = STREAM_RESTARTING;
+        default: ;
+      endcase
+      start_timed = 1'b0;
+    end
+
+    // Rise, then one edge in four
+    if (stream_state == STREAM_WAITING && start_timed) begin
+      if (!rise_seen) begin
+        if (payload_ready === 1'b1) begin
+          rise_seen = 1'b1;
+          next_high_edge = edge_number + 4;
+          if (start_window ? (edge_number < rise_first || edge_number > rise_second)
+                           : (edge_number != rise_first && edge_number != rise_second))
+            rise_miss(edge_number - 1);
+        end else if (edge_number >= rise_second + 4) begin
+          rise_miss(-1);
+        end
+      end else if (!taken) begin
+        if (edge_number < next_high_edge && payload_ready === 1'b1) begin
+          fail($sformatf("payload_ready high again at edge %0d, %0d edges after it was high with nothing offered",
+                         edge_number, edge_number - next_high_edge + 4));
+          start_timed = 1'b0;
+        end else if (edge_number == next_high_edge) begin
+          if (payload_ready !== 1'b1) begin
+            fail($sformatf("payload_ready not high at edge %0d, four edges after it was high with nothing offered",
+                           edge_number));
+            start_timed = 1'b0;
+          end
+          next_high_edge += 4;
+        end
+      end
+    end
+
+    // Restart after a stall
+    if (stream_state == STREAM_RESTARTING) begin
+      if (payload_valid !== 1'b1)
+        stream_state = STREAM_DISTURBED;
+      else if (payload_ready === 1'b0 && edge_number >= last_disturb_edge + HOLD_SETTLE_EDGES)
+        restart_low_seen = 1'b1;
+    end
+
+    if (taken) begin
+      last_take_edge = edge_number;
+      if (stream_state == STREAM_WAITING || (stream_state == STREAM_RESTARTING && restart_low_seen)) begin
+        if (stream_state == STREAM_RESTARTING)
+          restarts_seen++;
+        stream_state = STREAM_RUNNING;
+        stream_epoch++;
+        stream_steady = 1'b1;
+        start_timed = 1'b0;
+      end
+    end
+    if (stream_state == STREAM_RUNNING && payload_valid !== 1'b1)
+      stream_steady = 1'b0;
+  endfunction
 
   always @(posedge clk_core) begin : core_monitor
     bit taken;
@@ -562,10 +943,26 @@ module ess_tb;
           fail($sformatf("fec_valid fell or fec_data changed before the beat was taken (held 0x%032h)", held_beat));
 
         taken = payload_valid && payload_ready === 1'b1;
+        last_core_edge_time = $realtime;
+        last_core_edge_index = core_release_edges;
+        stream_edge(taken);
         if (taken && !enable_state && $realtime - enable_cleared_time > ENABLE_STOP_CORE_CYCLES * core_period)
           fail("payload word taken while ENABLE is 0");
         if (taken)
           accept_word(payload_data);
+        if (tracing)
+          ready_trace.push_back(payload_ready === 1'b1);
+        if (rate_counting) begin
+          rate_ready_edges += (fec_ready === 1'b1);
+          rate_beats += (fec_valid === 1'b1 && fec_ready === 1'b1);
+          if (rate_beats == RATE_BEATS)
+            rate_counting = 1'b0;
+        end else if (rate_armed && fec_valid === 1'b1 && fec_ready === 1'b1) begin
+          rate_armed = 1'b0;
+          rate_counting = 1'b1;
+          rate_ready_edges = 0;
+          rate_beats = 0;
+        end
         if (fec_valid === 1'b1 && fec_ready)
           check_beat(fec_data);
         beat_held = fec_valid === 1'b1 && !fec_ready;
@@ -584,6 +981,17 @@ module ess_tb;
     core_reset_edge = fabric_cycle;
     if (judge_core) begin
       core_resets++;
+      if (core_release_edges != 0 && (expected.size() != 0 || payload_queue.size() != 0))
+        phase_core_resets[phase_of(core_release_edges + 1, pairs_since_reset)]++;
+      stream_state = STREAM_IDLE;
+      stream_epoch++;
+      start_timed = 1'b0;
+      control_events.delete();
+      disturbed_since_release = 1'b0;
+      last_take_edge = -1000;
+      last_disturb_edge = -1000;
+      last_stop_edge = -1000;
+      pairs_since_reset = 0;
       expected.delete();
       stream_bits = '0;
       stream_count = 0;
@@ -726,6 +1134,8 @@ module ess_tb;
           response.end_time = $realtime;
           response.end_cycle = fabric_cycle;
           ahb_done[data_phase.id] = response;
+          if (ours && resp_now === 1'b0 && data_phase.write && data_phase.address == CTRL && data_phase.size == 3'd2)
+            control_event(1'b0, data_phase.wdata[0]);
         end
         data_busy = address_busy;
         data_phase = address_phase;
@@ -1107,7 +1517,28 @@ module ess_tb;
   endtask
 
   // End of the run
+  function automatic string phase_counts(input int counts [4]);
+    return $sformatf("%0d/%0d/%0d/%0d", counts[0], counts[1], counts[2], counts[3]);
+  endfunction
+
   task automatic finish_run();
+    note($sformatf("phases 0/1/2/3 reached: ENABLE set %s, CTRL writes keeping ENABLE %s, ENABLE cleared in traffic %s, fabric resets in traffic %s, core resets in traffic %s",
+                   phase_counts(phase_starts), phase_counts(phase_kept), phase_counts(phase_stops),
+                   phase_counts(phase_fabric_resets), phase_counts(phase_core_resets)));
+    note($sformatf("starts timed %0d (exactly %0d), restarts after a stall %0d, pairs checked at exactly %0d cycles %0d and within %0d to %0d cycles %0d",
+                   starts_timed, starts_exact, restarts_seen, STREAM_LATENCY, exact_checked, STREAM_LATENCY,
+                   GAP_LATENCY_MAX, range_checked));
+    if (exact_misses != 0)
+      fail($sformatf("%0d pairs of steady streams offered %0d to %0d cycles after they were complete, not %0d",
+                     exact_misses, exact_low, exact_high, STREAM_LATENCY));
+    if (range_misses != 0)
+      fail($sformatf("%0d pairs offered outside %0d to %0d cycles after they were complete, with fec_ready high",
+                     range_misses, STREAM_LATENCY, GAP_LATENCY_MAX));
+    if (gap_misses != 0)
+      fail($sformatf("%0d gaps on fec_valid within steady streams", gap_misses));
+    if (rise_misses != 0)
+      fail($sformatf("%0d of %0d timed starts rose off the edge given, with 0/1/2/3 pairs in the rotation: %s",
+                     rise_misses, starts_timed, phase_counts(rise_miss_rotation)));
     $display("FIGURE cycles %0d", core_cycle);
     note($sformatf("run ends after %0d clk_core cycles", core_cycle));
     if (error_count == 0) begin
@@ -1121,7 +1552,117 @@ module ess_tb;
 
   // Tests
 
-  // Sustained workload: every reference vector back to back, with no backpressure
+  // Phase steering
+  // A CTRL write posted at a clk_fabric edge with the bus idle ends its data phase two edges later. This
+  // gives the phase at which the core would see it, or -1 where a clk_core edge falls too close to W.
+  function automatic int predicted_phase();
+    realtime ending;
+    realtime first_edge_time;
+    longint steps;
+    ending = $realtime + 2.0 * fabric_period;
+    steps = longint'($floor((ending - last_core_edge_time) / core_period)) + 1;
+    first_edge_time = last_core_edge_time + real'(steps) * core_period;
+    if (first_edge_time - ending < CLOSE_NS || ending - (first_edge_time - core_period) < CLOSE_NS)
+      return -1;
+    return phase_of(last_core_edge_index + steps + 1, pairs_since_reset);
+  endfunction
+
+  // With clk_fabric locked to twice the core period, one core reset fixes which two phases a CTRL write
+  // can reach with a given rotation: released just after a clk_fabric edge it gives phases 1 and 3 with
+  // the rotation at row 0 or 2, one core period later 0 and 2.
+  task automatic core_reset_for_phase(input int target, input int rotation = 0);
+    @(posedge clk_fabric);
+    rst_core_n = 1'b0;
+    #(reset_length);
+    @(posedge clk_fabric);
+    #(0.1 + (((target + rotation) % 2 == 0) ? core_period : 0.0));
+    rst_core_n = 1'b1;
+    core_cycles(16);
+  endtask
+
+  // CTRL write at a phase
+  task automatic steer_ctrl(input logic [31:0] data, input int target);
+    int id;
+    int tries;
+    wait (ahb_queue.size() == 0 && !address_busy && !data_busy);
+    tries = 0;
+    forever begin
+      @(posedge clk_fabric);
+      if (predicted_phase() == target && ahb_queue.size() == 0 && !address_busy && !data_busy)
+        break;
+      tries++;
+      if (tries > (clocks_locked ? 4 : 1000)) begin
+        fail($sformatf("no clk_fabric edge gives a CTRL write at phase %0d", target));
+        return;
+      end
+    end
+    post_ctrl(data, id);
+    finish_ctrl(id, data);
+  endtask
+
+  // Phase of the last start
+  task automatic check_start_phase(input int target, input int resolved, input string what);
+    int cycles;
+    cycles = 0;
+    while (starts_resolved == resolved && cycles < 100) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (starts_resolved == resolved) begin
+      fail($sformatf("%s: the core never saw ENABLE set", what));
+      return;
+    end
+    if (target < 0) begin
+      note($sformatf("%s started at phase %0d (ENABLE seen from edge %0d)", what, last_start_phase, last_start_edge));
+    end else begin
+      note($sformatf("%s driven to phase %0d, started at phase %0d (ENABLE seen from edge %0d)", what, target,
+                     last_start_phase, last_start_edge));
+      if (last_start_phase != target)
+        fail($sformatf("%s started at phase %0d, not the driven phase %0d", what, last_start_phase, target));
+    end
+  endtask
+
+  // Every reference vector back to back, with no backpressure, in a stream that starts at the given phase
+  // (any phase for -1)
+  task automatic workload_stream(input int target, output real amplitudes_per_ns);
+    int resolved;
+    string what;
+    what = (target < 0) ? "workload" : $sformatf("workload at phase %0d", target);
+    measured_beats = 0;
+    gaps = 0;
+    first_gap_cycle = -1;
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    if (target >= 0 && clocks_locked)
+      core_reset_for_phase(target);
+    for (int i = 0; i < vector_count; i++)
+      send_index(vector_file[i][47:0]);
+    resolved = starts_resolved;
+    measuring = 1'b1;
+    if (target < 0)
+      set_ctrl(ENABLE);
+    else
+      steer_ctrl(ENABLE, target);
+    drain(what);
+    measuring = 1'b0;
+    check_start_phase(target, resolved, what);
+
+    if (measured_beats != vector_count / 2)
+      fail($sformatf("%s: %0d beats measured, expected %0d", what, measured_beats, vector_count / 2));
+    if (gaps != 0)
+      fail($sformatf("%s: %0d bubbles on fec_valid in steady state, the first at cycle %0d", what, gaps,
+                     first_gap_cycle));
+    amplitudes_per_ns = 64.0 * real'(measured_beats - 1) / (last_beat_time - first_beat_time);
+    note($sformatf("%s: %0d beats in %0d cycles, payload-to-fec latency %0d to %0d cycles", what,
+                   measured_beats, last_beat_cycle - first_beat_cycle + 1, latency_min, latency_max));
+    if (amplitudes_per_ns < 57.6)
+      fail($sformatf("%s: %0.3f amplitudes per ns in steady state, below 57.6", what, amplitudes_per_ns));
+    if (latency_min != STREAM_LATENCY || latency_max != STREAM_LATENCY)
+      fail($sformatf("%s: payload-to-fec latency %0d to %0d cycles, the specification gives %0d for every pair",
+                     what, latency_min, latency_max, STREAM_LATENCY));
+  endtask
+
+  // Sustained workload, at the phase the seed gives or at each driven phase
   task automatic run_workload();
     real amplitudes_per_ns;
     int partition;
@@ -1136,38 +1677,270 @@ module ess_tb;
       check_table_word(partition, 10'(address), table_file[address], "read-back after the load");
     end
 
-    ready_mode = READY_ALWAYS;
-    payload_percent = 100;
-    for (int i = 0; i < vector_count; i++)
-      send_index(vector_file[i][47:0]);
-    measuring = 1'b1;
-    set_ctrl(ENABLE);
-    drain("workload");
-    measuring = 1'b0;
+    if (phase_list.size() != 0) begin
+      foreach (phase_list[i]) begin
+        workload_stream(phase_list[i], amplitudes_per_ns);
+        set_ctrl(32'h0);
+        wait_table_ready("end of the workload");
+        reg_expect(STATUS, TABLE_READY, "STATUS after the workload");
+      end
+      return;
+    end
 
-    if (measured_beats != vector_count / 2)
-      fail($sformatf("%0d beats measured, expected %0d", measured_beats, vector_count / 2));
-    if (gaps != 0)
-      fail($sformatf("%0d bubbles on fec_valid in steady state, the first at cycle %0d", gaps, first_gap_cycle));
+    workload_stream(-1, amplitudes_per_ns);
     set_ctrl(32'h0);
     wait_table_ready("end of the workload");
     reg_expect(STATUS, TABLE_READY, "STATUS after the workload");
-
-    amplitudes_per_ns = 64.0 * real'(measured_beats - 1) / (last_beat_time - first_beat_time);
-    note($sformatf("%0d beats in %0d cycles, payload-to-fec latency %0d to %0d cycles",
-                   measured_beats, last_beat_cycle - first_beat_cycle + 1, latency_min, latency_max));
     $display("FIGURE amplitudes_per_ns %0.3f", amplitudes_per_ns);
     $display("FIGURE latency_cycles_min %0d", latency_min);
     $display("FIGURE latency_cycles_max %0d", latency_max);
     $display("FIGURE workload_start_ns %0.3f", first_beat_time);
     $display("FIGURE workload_end_ns %0.3f", last_beat_time);
-    if (amplitudes_per_ns < 57.6)
-      fail($sformatf("%0.3f amplitudes per ns in steady state, below 57.6", amplitudes_per_ns));
-    if (latency_min != STREAM_LATENCY || latency_max != STREAM_LATENCY)
-      fail($sformatf("payload-to-fec latency %0d to %0d cycles, the specification gives %0d for every pair",
-                     latency_min, latency_max, STREAM_LATENCY));
   endtask
 
+  // Restart: ENABLE cleared mid-stream, with the rotation part-way and a leftover in the gearbox, and set
+  // again at a driven phase
+
+  // Framer offering without a gap
+  task automatic run_stream(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      if (payload_queue.size() < 48)
+        send_random(8 * 12, 1'b1);
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Payload input stopped
+  task automatic wait_quiet(input string what);
+    int cycles;
+    cycles = 0;
+    while (core_release_edges - last_take_edge <= QUIET_EDGES) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("%s: payload still taken 200 cycles after ENABLE was cleared", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic restart_stream(input int target, input int leftover);
+    int resolved;
+    string what;
+    what = $sformatf("restart at phase %0d with %0d bits left", target, leftover);
+
+    // A leftover of 32 bits leaves one pair in the rotation and 64 bits two
+    if (clocks_locked) begin
+      if (enable_state) begin
+        drain(what);
+        set_ctrl(32'h0);
+      end
+      core_reset_for_phase(target, leftover / 32);
+    end
+
+    // The framer stops after the word that leaves the leftover, and ENABLE is cleared a few cycles later
+    // with the stream's pairs in flight. With a locked clk_fabric the edge at which ENABLE stops the
+    // payload input would otherwise reach only two of the three leftovers.
+    if (!enable_state)
+      set_ctrl(ENABLE);
+    run_stream(120 + random_below(120));
+    stop_leftover = leftover;
+    while (!payload_stop)
+      run_stream(1);
+    core_cycles(random_below(4));
+    set_ctrl(32'h0);
+    wait_quiet(what);
+    payload_stop = 1'b0;
+    if (stream_count != leftover) begin
+      fail($sformatf("%s: the gearbox kept %0d bits", what, stream_count));
+      set_ctrl(ENABLE);
+      return;
+    end
+    note($sformatf("%s: ENABLE cleared after %0d pairs since the core reset (%0d in the rotation)", what,
+                   pairs_since_reset, pairs_since_reset % 4));
+    if (pairs_since_reset % 4 == 0)
+      fail($sformatf("%s: the rotation is not part-way", what));
+
+    // The first word of the new stream completes the pair that the leftover starts
+    watched_pair = pairs_taken;
+    watched_latency = -1;
+    watched_steady = 1'b0;
+    resolved = starts_resolved;
+    steer_ctrl(ENABLE, target);
+    run_stream(2 * STREAM_LATENCY);
+    check_start_phase(target, resolved, what);
+    if (watched_latency < 0)
+      fail($sformatf("%s: the pair that the leftover starts has not left", what));
+    else if (!watched_steady)
+      fail($sformatf("%s: the pair that the leftover starts left after %0d cycles, outside a steady stream", what,
+                     watched_latency));
+    else
+      note($sformatf("%s: the pair that the leftover starts left %0d cycles after the first new word", what,
+                     watched_latency));
+    watched_pair = -1;
+  endtask
+
+  task automatic run_restart();
+    real amplitudes_per_ns;
+    int targets [$];
+    read_case(280);
+    power_up();
+    load_table();
+    targets = phase_list;
+    if (targets.size() == 0)
+      targets = '{0, 1, 2, 3};
+    foreach (targets[i]) begin
+      workload_stream(targets[i], amplitudes_per_ns);
+      set_ctrl(32'h0);
+      wait_table_ready("after the workload");
+      restart_stream(targets[i], (targets[i] % 2 == 0) ? 32 : 64);
+      restart_stream(targets[i], (targets[i] % 2 == 0) ? 64 : 32);
+      drain("after the restarts");
+      set_ctrl(32'h0);
+      wait_table_ready("after the restarts");
+    end
+  endtask
+
+  // Clear ENABLE and set it again at another phase than the last start, for tests that would otherwise
+  // start their streams at one phase only
+  task automatic restart_elsewhere(input string what);
+    int target;
+    int resolved;
+    drain(what);
+    target = (last_start_phase < 0) ? 0 : (last_start_phase + 2) % 4;
+    set_ctrl(32'h0);
+    resolved = starts_resolved;
+    steer_ctrl(ENABLE, target);
+    check_start_phase(target, resolved, what);
+  endtask
+
+  // Hold: fec_ready low for 1 to 20 cycles at several points of a stream
+  task automatic stall(input int length);
+    @(posedge clk_core);
+    ready_mode = READY_NEVER;
+    repeat (length) @(posedge clk_core);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Trace over some edges
+  task automatic trace_ready(input int edges);
+    ready_trace.delete();
+    @(posedge clk_core);
+    tracing = 1'b1;
+    repeat (edges) @(posedge clk_core);
+    tracing = 1'b0;
+  endtask
+
+  function automatic string trace_text();
+    string text;
+    text = "";
+    foreach (ready_trace[i])
+      text = {text, ready_trace[i] ? "1" : "0"};
+    return text;
+  endfunction
+
+  task automatic hold_segments();
+    int lengths [$];
+    int highs;
+    int last_high;
+    bit regular;
+    longint restarts_before;
+    longint exact_before;
+    ready_mode = READY_ALWAYS;
+    payload_percent = 100;
+    lengths = '{1, 2, 3, 4, 5, 6, 8, 10, 13, 16, 20};
+    for (int i = 0; i < 3; i++)
+      lengths.push_back(1 + random_below(20));
+    send_random(8 * 48, 1'b1);
+    set_ctrl(ENABLE);
+
+    // The first stall falls on the stream's first beat, the others at random points of a running stream.
+    // Each is followed by enough cycles for the pairs taken after the restart to leave.
+    while (fec_valid !== 1'b1)
+      run_stream(1);
+    foreach (lengths[i]) begin
+      if (i != 0)
+        run_stream(30 + random_below(60));
+      restarts_before = restarts_seen;
+      exact_before = exact_checked;
+      stall(lengths[i]);
+      run_stream(STREAM_LATENCY + 60);
+      note($sformatf("stall of %0d cycles: stream started again %0d times, %0d pairs after it checked at exactly %0d cycles",
+                     lengths[i], restarts_seen - restarts_before, exact_checked - exact_before, STREAM_LATENCY));
+      if (restarts_seen == restarts_before)
+        fail($sformatf("no start of the stream seen after a stall of %0d cycles", lengths[i]));
+      else if (exact_checked - exact_before < STREAM_LATENCY / 4)
+        fail($sformatf("only %0d pairs checked after a stall of %0d cycles", exact_checked - exact_before, lengths[i]));
+    end
+
+    // The framer stops. Under way, the stream keeps payload_ready high through the gap.
+    note("framer gap in a running stream, then a stall while its last pairs are in flight");
+    while (payload_queue.size() != 0)
+      @(posedge clk_core);
+    core_cycles(8);
+    trace_ready(32);
+    if (trace_text() != {32{"1"}})
+      fail($sformatf("payload_ready in a framer gap of a running stream, from its 9th cycle: %s, expected high", trace_text()));
+
+    // After the hold the stream starts again and waits with payload_ready high in one cycle of four
+    core_cycles(24);
+    if (fec_valid !== 1'b1 || expected.size() < 8)
+      fail($sformatf("the stall meant to hit pairs in flight finds fec_valid %b and %0d pairs", fec_valid, expected.size()));
+    stall(6);
+    core_cycles(16);
+    trace_ready(40);
+    highs = 0;
+    last_high = -1;
+    regular = 1'b1;
+    foreach (ready_trace[i]) begin
+      if (ready_trace[i]) begin
+        if (last_high >= 0 && i - last_high != 4)
+          regular = 1'b0;
+        last_high = i;
+        highs++;
+      end
+    end
+    note($sformatf("payload_ready with nothing offered after a hold: %s", trace_text()));
+    if (!regular || highs != 10)
+      fail($sformatf("payload_ready with nothing offered after a hold: %s, expected high in one cycle of every four",
+                     trace_text()));
+    drain("hold");
+  endtask
+
+  // Beats against fec_ready high at random in a share of the cycles, over 2,000 beats
+  task automatic rate_segments();
+    int shares [$];
+    real ratio;
+    shares = '{50, 70, 85, 98};
+    payload_percent = 100;
+    foreach (shares[i]) begin
+      send_random(8 * 12, 1'b1);
+      ready_mode = READY_RANDOM;
+      ready_percent = shares[i];
+      run_stream(STREAM_LATENCY + 100);
+      rate_armed = 1'b1;
+      while (rate_armed || rate_counting)
+        run_stream(1);
+      ratio = real'(rate_beats) / real'(rate_ready_edges);
+      note($sformatf("fec_ready high in %0d%% of cycles: %0d beats in %0d cycles with fec_ready high (%0.4f)", shares[i],
+                     rate_beats, rate_ready_edges, ratio));
+      if (ratio < 0.98)
+        fail($sformatf("fec_ready high in %0d%% of cycles: %0d beats for %0d cycles with fec_ready high, below 98%%",
+                       shares[i], rate_beats, rate_ready_edges));
+      ready_mode = READY_ALWAYS;
+      drain($sformatf("rate at %0d%%", shares[i]));
+    end
+  endtask
+
+  task automatic run_hold();
+    read_case(280);
+    power_up();
+    load_table();
+    hold_segments();
+    rate_segments();
+    set_ctrl(32'h0);
+    wait_table_ready("end of the hold run");
+  endtask
 
   // Backpressure: random, sparse and every-other-cycle fec_ready, with gaps in the payload
   task automatic run_backpressure();
@@ -1175,6 +1948,8 @@ module ess_tb;
     read_case(280);
     power_up();
     load_table();
+    hold_segments();
+    rate_segments();
     set_ctrl(ENABLE);
 
     note("fec_ready random at one half, payload offered in 80% of cycles");
@@ -1210,6 +1985,7 @@ module ess_tb;
       fail($sformatf("fec_valid is 0 with fec_ready low and %0d pairs waiting", expected.size()));
     ready_mode = READY_ALWAYS;
     drain("release after a long stall");
+    restart_elsewhere("backpressure stream at another phase");
 
     note("fec_ready and payload gaps changing every few dozen cycles");
     send_random(8 * 64, 1'b1);
@@ -1433,6 +2209,24 @@ module ess_tb;
     expect_error(response, "TOTAL_HI write with hsize 3");
     check_table_word(3, address, shadow[address], "word after a byte write to TABLE_DATA_HI");
     reg_expect(TOTAL_HI, {15'd0, total_shadow[48:32]}, "TOTAL_HI after a wrong-size write");
+
+    // The data phase of a read carries no write data, so the holding register must keep its value
+    // whatever hwdata holds then.
+    note("a TABLE_DATA_LO read between the two halves of a table write leaves the low half alone");
+    word = {10'd0, 22'(random64()), 32'h5A5A_0F0F};
+    reg_write(TABLE_ADDR, {22'd0, address});
+    reg_write(TABLE_DATA_LO, word[31:0]);
+    low_known = 1'b0;
+    read_data_ones = 1'b1;
+    ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+    read_data_ones = 1'b0;
+    expect_table_okay(response, "TABLE_DATA_LO read with ones on hwdata");
+    ahb_access(TABLE_DATA_HI, 1'b1, word[63:32], response);
+    expect_table_okay(response, "TABLE_DATA_HI write after a TABLE_DATA_LO read");
+    shadow[address] = word;
+    check_table_word(4, address, word, "word written around a TABLE_DATA_LO read");
+    table_write(address, table_file[address], response);
+    expect_table_okay(response, "restoring a word");
 
     note("guard after a CTRL write: table access after 0 to 12 idle cycles");
     for (int gap = 0; gap <= 12; gap++) begin
@@ -1725,6 +2519,18 @@ module ess_tb;
       note_fabric_reset();
   end
 
+  // The slave clears ENABLE at the first clk_fabric edge of its reset
+  bit fabric_reset_noted = 1'b0;
+
+  always @(posedge clk_fabric) begin : fabric_reset_edge
+    if (rst_fabric_n)
+      fabric_reset_noted = 1'b0;
+    else if (judge_fabric && !fabric_reset_noted) begin
+      fabric_reset_noted = 1'b1;
+      control_event(1'b1, 1'b0);
+    end
+  end
+
   // Offer the head of the payload queue from the instant rst_core_n rises
   bit offer_on_release = 1'b0;
 
@@ -1855,6 +2661,9 @@ module ess_tb;
     payload_percent = 100;
     send_random(8 * 32, 1'b1);
     drain("after the core resets");
+    restart_elsewhere("traffic after the core resets at another phase");
+    send_random(8 * 16, 1'b1);
+    drain("after the core resets at another phase");
     set_ctrl(32'h0);
     wait_table_ready("end of the core reset run");
     check_table_word(7, 10'h000, table_file[0], "root word after the core resets");
@@ -2161,6 +2970,10 @@ module ess_tb;
     ready_percent = 80;
     send_random(8 * 32, 1'b1);
     drain("after the table sweeps");
+    ready_mode = READY_ALWAYS;
+    restart_elsewhere("traffic after the table sweeps at another phase");
+    send_random(8 * 16, 1'b1);
+    drain("after the table sweeps at another phase");
   endtask
 
   // Start: resets at their minimum length from the start and after, alone and together, each followed by
@@ -2180,6 +2993,7 @@ module ess_tb;
 
   task automatic run_start();
     int id;
+    int first_phase;
     read_case(280);
 
     // Garbage on the inputs while both resets are low: no transfer, no action
@@ -2229,16 +3043,23 @@ module ess_tb;
     wait_table_ready("after the core reset then the fabric reset");
     traffic_check("after the core reset then the fabric reset");
 
-    note("both resets in mid-traffic");
-    set_ctrl(ENABLE);
-    ready_mode = READY_RANDOM;
-    send_random(8 * 32);
-    core_cycles(200);
-    drive_resets(0.0, reset_length, 1.3, reset_length);
-    fabric_cycles(2);
-    payload_queue.delete();
-    wait_table_ready("after both resets in mid-traffic");
-    traffic_check("after both resets in mid-traffic");
+    // The second round asserts the resets in another cycle of the partitions' frame
+    for (int round = 0; round < 2; round++) begin
+      note("both resets in mid-traffic");
+      set_ctrl(ENABLE);
+      ready_mode = READY_RANDOM;
+      send_random(8 * 32);
+      core_cycles(200);
+      if (round == 1)
+        while (phase_of(core_release_edges + 1, pairs_since_reset) == first_phase)
+          @(posedge clk_core);
+      first_phase = phase_of(core_release_edges + 1, pairs_since_reset);
+      drive_resets(0.0, reset_length, 1.3, reset_length);
+      fabric_cycles(2);
+      payload_queue.delete();
+      wait_table_ready("after both resets in mid-traffic");
+      traffic_check("after both resets in mid-traffic");
+    end
   endtask
 
   // STATUS read back to back until TABLE_READY is seen
@@ -3215,6 +4036,8 @@ module ess_tb;
       fail("bench packing misses the payload example of the specification");
     case (test_name)
       "workload": run_workload();
+      "restart": run_restart();
+      "hold": run_hold();
       "backpressure": run_backpressure();
       "ahb": run_ahb();
       "bad_index": run_bad_index();
