@@ -242,6 +242,14 @@ once:
   that words taken after the hold do not wait behind the words that waited
   through it. The bits left in the gearbox are kept, and the pair they start
   is completed by the first word of the next stream.
+* Seen at the pins, take edge *s* as the first edge at which a beat waits
+  (``fec_valid`` high, ``fec_ready`` low) while the pairs behind it keep
+  coming, as in a running stream. The hold rises after edge *s* + 1, and
+  ``payload_ready`` falls at edge *s* + 3 at the latest, so the last word of
+  the stopped stream is taken at edge *s* + 3 or earlier. The stream has
+  started again at the next rise of ``payload_ready``. A low ``fec_ready``
+  while no beat is offered, or while fewer than two pairs follow the waiting
+  beat, raises no hold and does not stop the stream.
 
 How long ``payload_ready`` stays low:
 
@@ -268,7 +276,7 @@ release and nothing is left of an earlier stream but a leftover of less than 96
 bits, the start cycles are the cycles 11 + *m* + 4\ *j*, so ``payload_ready``
 rises only at edges 12 + *m* + 4\ *j*. If the core sees ENABLE from edge *N*,
 the phase of the start is *k* = (*N* − 11 − *m*) mod 4, and ``payload_ready``
-rises at edge *N* + 1 + (4 − *k*) mod 4. A stream of phase 0
+rises at edge *N* + 1 + (4 − *k*) mod 4, and never before edge 12. A stream of phase 0
 starts without waiting, and one of phase 1, 2 or 3 waits 3, 2 or 1 cycles.
 Release 1.2 raised ``payload_ready`` at edge *N* + 1 at every phase.
 

@@ -42,9 +42,11 @@ the interface specification (section "Stream start", "The phase of a start"):
 it is the cycle of the partitions' four-cycle frame in which ENABLE reaches the
 core.
 
-* Symptom: one 4-cycle gap on ``fec_valid`` per stream, about 24 frames after
-  the start, and a latency of 140 − *k* cycles for the pairs before the gap and
-  144 − *k* after it. Phase 0 shows neither.
+* Symptom: one 4-cycle gap on ``fec_valid`` per stream, before pair
+  32 × (4 − *k*) of the stream, and a latency of 140 − *k* cycles for the pairs
+  before the gap and 144 − *k* after it: 139 and 143, 138 and 142, 137 and 141
+  for phases 1, 2 and 3 in the release 1.3 testbench's run on the release 1.2
+  RTL (runs/bench-phases.rst). Phase 0 shows neither.
 * Phases that show it: 1, 2 and 3. The phase follows the clocks' relation when
   ENABLE crosses into ``clk_core``, so in practice it is random from one start
   to the next. After a core reset with ENABLE held at 1 the core sees ENABLE
