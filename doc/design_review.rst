@@ -9,7 +9,9 @@ R16 come from a second review of the specification's reset and table-access
 rules, R17 from writing the testbench's cases on TOTAL, R18 to R23 from
 adding the spare cells of release 1.1, and R24 to R35 from the metal fix of
 release 1.2, R24 to R29 from a review of its work order and the rest from
-building it and writing its testbench. A run marked "planned" does not exist yet, and the entry says what is
+building it and writing its testbench. R37 to R42 come from a review of
+release 1.2 and its stream start (findings P1 to P6 of that review), R43 to
+R46 from building release 1.3 and writing its testbench. A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -108,8 +110,10 @@ c99b02a.
        the collector waited for.
      - serious
      - Hold on FIFO fill with hysteresis (set at 2, cleared at 1, depth 4),
-       held low while the head pair is missing. The cycle model bounds the
-       occupancy at 3.
+       held low while the head pair is missing. The first cycle model bounded
+       the occupancy at 3; the register-exact model of release 1.3 gives 2 for
+       this rule. Release 1.3 replaces the rule by a hold on every output
+       stall (R40), with one block per FIFO at most.
      - cycle model (model/hold_model.py), RTL assertion on the FIFO depth in
        every testbench run, and testbench run backpressure: random,
        one-in-seven, every-other-cycle and stalled ``fec_ready`` with payload
@@ -413,7 +417,8 @@ c99b02a.
        message.
      - moderate
      - The script raises on a fault, which the viewer turns into exit 1.
-     - ``tests/test_metal_fix.py``: a moved cell fails.
+     - ``tests/test_metal_fix.py`` of release 1.2: a moved cell fails. The
+       test left the head with the metal-fix targets in release 1.3.
    * - R35
      - The top's islands hold tie-low cells alone, so a NAND3 cannot serve
        as a NAND2 on its tie.
@@ -437,3 +442,108 @@ c99b02a.
        sets ACCESS_ERROR and never clears it. The design is unchanged.
      - Runs ``access_error`` and ``reset_core``, which pass with the stated
        behaviour.
+
+   * - R37
+     - (P1) The stream's latency and gaps depend on the cycle in which it
+       starts. A pair that reaches its partition after slot 0 of a frame
+       starts a block in the first slot whose context is free, which moves on
+       every eight frames, so the first rotation splits over two frames: one
+       4-cycle gap, latency 140 − *k* before it and 144 − *k* after it, at
+       three start phases of four. After a core reset with ENABLE at 1 the
+       start always had phase 1.
+     - serious
+     - The dispatcher follows row 0's frame slot through holds and resets and
+       dispatches each row only in its slot; the payload buffer starts a
+       stream only in the cycle that lets its first pair leave at once (plan,
+       section "Stream start and frame slot"; interface specification,
+       section "Stream start"). The partition is unchanged.
+     - Run ``restart +phase=all``: the workload at each of the four phases,
+       driven on purpose, with phases 1 to 3 shown failing on the release 1.2
+       RTL (runs/bench-phases.rst); ``make frame-check``: the frame slot
+       against all eight partitions in every run; the cycle model at every
+       phase (runs/hold-model-1.3.txt).
+   * - R38
+     - (P2) The release records claimed "140 cycles, no gap" from runs that
+       all started at phase 0.
+     - moderate
+     - Erratum of releases 1.0 to 1.2 in the release notes; the README's
+       throughput row gives the worst of the four phases.
+     - Release run of 1.3 (runs/release-1.3.rst).
+   * - R39
+     - (P3) The specification lacked the rule for when a pair is complete,
+       which the testbench used (no earlier than one edge after the pair
+       before it), and did not say at which edge a beat counts as offered.
+     - moderate
+     - The interface specification states both (section "Block format and
+       FEC output").
+     - Every testbench run checks the latency by the stated rule.
+   * - R40
+     - (P4) A restart or a hold could shift the start phase again: ENABLE
+       cleared and set mid-stream leaves the rotation part-way and the gearbox
+       holding bits, and a hold froze the partitions but not the top. Found
+       while fixing it: a stall of 1 to 3 cycles raised no hold and stayed in
+       the latency of every later pair, and after a longer hold the words
+       taken next waited one cycle more than their pairs needed.
+     - moderate
+     - The frame slot stops with the partitions' clocks; the start rule counts
+       the pairs still held and the row of the next pair; the hold rises on
+       every stall of the output and ends the stream, which starts again by
+       the same rule at no cost in beats.
+     - Run ``restart +phase=all`` (two restarts with 32 and 64 leftover bits
+       at each phase); run ``backpressure`` (14 stalls of 1 to 20 cycles, the
+       latency after each, the beat rate at 50 to 98% ``fec_ready``); every
+       run times ENABLE, CLEAR_BAD and reset events at two phases or more and
+       prints the phases reached; the cycle model's stalls.
+   * - R41
+     - (P5) The metal fix of release 1.2 changed 13 masks for nine gates, and
+       no bound on layers or masks was set before its run.
+     - minor
+     - A later metal fix states the layers its route may use and the masks it
+       may change before its first run (plan, section "Metal fix of release
+       1.2").
+     - Planned: the record of the next metal fix. Release 1.3 makes none.
+   * - R42
+     - (P6) A mutant of the project's own draw survived on releases 1.1 and
+       1.2: ``write_pending_q`` forced to 1 in the table-access branch of the
+       AHB slave. A TABLE_DATA_LO read then writes ``hwdata`` of its data
+       phase into the TABLE_DATA_LO holding register.
+     - minor
+     - A test at the pins: write the low half, read TABLE_DATA_LO with ones on
+       ``hwdata``, write the high half and read the word back. Applied by
+       hand, the mutant reads back the low half as all ones.
+     - Run ``ahb``; sign-off's mutant draw with seed 2 picks it and the run
+       kills it.
+   * - R43
+     - The first top of release 1.3 placed its pins afresh, and 330 of 433
+       moved by up to 3.4 um, though the chip is built around the abstract of
+       release 1.2.
+     - serious
+     - The top flow places every signal pin exactly as in the reference
+       abstract (``reference/release-1.2``) and stops on a port the reference
+       lacks.
+     - ``make pins-compare``: 433 pins and 611 shapes as in release 1.2.
+   * - R44
+     - The placer's timing repair put a buffer on ``payload_valid``, which
+       the port buffering then took as the port's buffer, and a later repair
+       removed it, leaving logic on the port (sign-off's ``electrical``
+       failed).
+     - moderate
+     - The top flow keeps every buffer that an input port drives alone through
+       the later repairs.
+     - Sign-off's ``electrical`` (port buffers) on the top.
+   * - R45
+     - The start rule first given in the specification left out the row of
+       the next pair, so a restart with the rotation part-way rose up to two
+       edges later than the text said.
+     - minor
+     - The specification's start cycles are 11 + *m* + 4\ *j*, *m* the pairs
+       dispatched since the core reset, mod 4.
+     - Every run's timed starts, with 1 or 2 pairs of the rotation left.
+   * - R46
+     - Separate workload and restart runs for each of the four phases do not
+       fit the sign-off's limit of 12 bench runs, and a restart never finds 3
+       pairs of the rotation left, since whole words leave 0, 1 or 2.
+     - minor
+     - One run drives all four phases in turn; the restarts cover 1 and 2
+       pairs left.
+     - Run ``restart +phase=all``; ``+phase=K`` runs each phase alone by hand.
