@@ -389,3 +389,11 @@ layout of commit 0511821 the partition alone keeps 180 ps at ``scan_in`` and
 30 ps at ``scan_in``, which rule 1 aims at, while the flat path itself meets
 with at least 202 ps of setup slack in every place. This stands as an open
 point in the integration notes.
+
+The top of release 1.3 is a new layout on the same partition. Its flow repairs
+setup into the partitions to 30 ps beyond the budget, since without it the
+repair stopped at the budget and the first layout kept 0 ps at ``scan_in``. On
+the layout of commit 837279b the spine keeps 17 ps at ``scan_in`` and 37 ps at
+``scan_out`` in the functional mode, and the flat paths meet with at least 198
+ps of setup slack and 7 ps of hold slack in every place (``make flat-timing``).
+The set stays as revised.

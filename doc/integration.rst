@@ -233,7 +233,10 @@ session checks the TT model, which is written in the same way and gives its own
 corner's delays.
 
 The table gives a few pins of each interface from the run on the layout of
-commit 5347e03. Figures are in ps, the model's with the 5% derate applied. At
+commit 5347e03 (release 1.1). The run on the top of release 1.3 (commit 837279b)
+is recorded whole in runs/top-model-1.3.txt: every figure within 2 ps, the
+largest difference -1.23 ps at SS and -0.64 ps at FF, both at the early clock to
+output of ``fec_data[26]``. Figures are in ps, the model's with the 5% derate applied. At
 SS they are setup over hold at the inputs and the late over the early clock to
 output at the outputs. At FF they are the hold at the inputs and the early clock
 to output at the outputs.
@@ -374,8 +377,9 @@ What the model leaves out
   clock latency, and no hold check) is not in the model, so the chip keeps it
   with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
   ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
-  the model (325.2 ps and 290.2 ps at SS before derating, at zero input slew
-  and the tables' least load, layout of commit 5347e03).
+  the model (298.9 ps and 269.6 ps at SS before derating, at zero input slew
+  and the tables' least load, layout of commit 837279b; 325.2 ps and 290.2 ps
+  on that of commit 5347e03).
 * Path exceptions with ``-through`` or ``-to``, which the model writer drops
   with a warning. They are the crossings' bounds into the synchronizers and
   from the held request and read registers, all inside the block, and the
@@ -450,13 +454,10 @@ at most 1,500 flops. The synchronizers are not on the chains. With
 ``test_mode`` 1 the reset pins act directly on the registers. The chains are
 stitched in the layout, by location after placement and again by clock-tree
 leaf after the tree, and their order is in each level's chain list
-(``8_cts.chains.txt`` beside the routed database). In release 1.2 the metal fix
-threads one spare flop, ``spare_t11_12``, into the top's ``clk_fabric`` chain
-right after ``u_ahb_slave.read_hi_q[8]``, and the fixed top's chain list is
-``final.chains.txt`` beside its layout in ``build/fix/top``. Every other spare
-flop is on no chain. Like every flop of the chains, the spare adds one
-inversion. The lengths in release 1.2, the same as in release 1.0 but for
-bit 35:
+(``8_cts.chains.txt`` beside the routed database). Every spare flop is on no
+chain. The chains of the top were stitched again for the new layout of
+release 1.3, on the same ports; ACCESS_ERROR is now an ordinary register of the
+AHB slave on the ``clk_fabric`` chain. The lengths in release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -470,10 +471,10 @@ bit 35:
      - 1,416, 1,416, 1,416 and 1,417
    * - 32, 33 and 34
      - the top's ``clk_core`` chains
-     - 1,437, 1,438 and 1,438
+     - 1,440 each (1,437 to 1,438 in release 1.2)
    * - 35
      - the top's ``clk_fabric`` chain
-     - 249 (248 in releases 1.0 and 1.1)
+     - 249 (248 in releases 1.0 and 1.1, 249 with the fix of release 1.2)
 
 ``make scan-sim-top`` shifts a pattern through all 36 chains of the routed
 netlists of both levels and checks every flop on the way.
@@ -565,13 +566,10 @@ the routed level with the frozen base layers, pins and outline
 the spare check and the floorplan and scan check read, so that they hold every
 other spare to the plan and count a used flop as a scan flop.
 
-The metal fix of release 1.2 takes nine spares of island ``t11`` beside the
-AHB slave: ``spare_t11_00`` (INVx1), ``_04`` (NAND2x1), ``_05`` (NAND3x1),
-``_06`` (NOR2x1), ``_07`` (NOR3x1), ``_08`` (AOI21x1), ``_09`` (OAI21x1),
-``_11`` (MAJx2) and the flop ``_12`` (SDFHx1), which holds ACCESS_ERROR. The
-plan's section "Metal fix of release 1.2" gives the function of each. Island
-``t10`` and the rest of ``t11`` (two buffers, INVx4, XOR2, the second flop and
-the tie) remain for a later fix, 186 spares of the top in all.
+The metal fix of release 1.2 took nine spares of island ``t11`` beside the AHB
+slave (plan, section "Metal fix of release 1.2"). The top of release 1.3 is laid
+out afresh from the RTL, which holds that logic, so all 195 of its spares are
+free again.
 
 Views
 =====
@@ -746,7 +744,8 @@ files as in release 1.1, with ``MANIFEST.txt`` added. ``ess_partition``'s files,
 those of release 1.1. The files of ``ess_top`` come from the fixed top:
 
 * ``ess_top.gds`` differs in the metal layers M1 to M7 and the via layers V1
-  to V6, the masks to remake (``build/fix/top/layers.txt``). Every placed cell,
+  to V6, the masks to remake (``build/fix/top/layers.txt`` in a build of
+  commit 81c8423). Every placed cell,
   M8, M9 and V7 and V8 are unchanged.
 * ``ess_top.v`` has nine spares of island ``t11`` connected, ``spare_t11_12``
   as the ACCESS_ERROR register, and the moved inputs of ``hrdata_q[3]`` and
@@ -780,10 +779,10 @@ Measured figures
 ================
 
 Each figure names the run it comes from. The partition's layout is that of
-commit 5347e03 (release 1.1). The top's is the release 1.1 top of that commit
-with the metal fix of release 1.2 (runs/fix-1.2.rst). Both were signed off with
-``signoff run --record`` (runs/signoff.csv), the fixed top as ``ess_top_fix``.
-Power and IR drop involve the SRAM's typical-only view and are estimates.
+commit 5347e03 (releases 1.1 to 1.3), signed off again with the RTL and
+testbench of release 1.3. The top's is the layout of commit 837279b, signed off
+with ``signoff run --record`` (runs/signoff.csv). Power and IR drop involve the
+SRAM's typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -796,18 +795,17 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - +174.6 ps and +8.6 ps
      - partition sign-off
    * - setup and hold slack of the top with the partitions as models
-     - +178.1 ps and +7.6 ps (+178.5 ps and +7.7 ps before the fix)
-     - sign-off of the fixed top
+     - +148.2 ps and +3.3 ps (+178.1 ps and +7.6 ps in release 1.2)
+     - top sign-off
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +200 ps (``scan_out``), hold at least +12 ps
-       (``result``)
+     - setup at least +198 ps and hold at least +7 ps, both at ``scan_in``
      - ``make flat-timing``
    * - power of one partition, sustained workload, TT
      - 43.2 mW
      - partition sign-off
    * - power of the block, sustained workload, TT
-     - 355.0 mW, the eight partitions included
-     - sign-off of the fixed top
+     - 355.1 mW, the eight partitions included
+     - top sign-off
    * - static IR drop inside a partition (share 1.5%)
      - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD, at SRAM bank 0
      - partition sign-off, ``make ir-share``
@@ -817,15 +815,15 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - top sign-off, ``make ir-share``
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, SS
-     - 325.2 ps and 290.2 ps before derating, at zero input slew and the
+     - 298.9 ps and 269.6 ps before derating, at zero input slew and the
        least load
      - top SS model (``make top-handoff-views``)
    * - longest scan chain
-     - 1,438 flops; the top's ``clk_fabric`` chain 249
-     - chain lists of both flows and of the fix
+     - 1,440 flops; the top's ``clk_fabric`` chain 249
+     - chain lists of both flows
    * - cells
-     - 21,490 in a partition and 17,678 in the top, spares included (216
-       and 195), 189,598 over both levels as routed (168,311 at synthesis)
+     - 21,490 in a partition and 17,250 in the top, spares included (216
+       and 195), 189,170 over both levels as routed (168,354 at synthesis)
      - final reports of ``make partition-final`` and ``make top-final``,
        sign-off's ``all_levels_cells``
 
@@ -850,12 +848,19 @@ sign-off's port entries.
 Open and weak points
 ====================
 
-* On the layout of commit 5347e03 the spine keeps 23 ps of the revised
+* On the layout of commit 837279b the spine keeps 17 ps of the revised
   ``scan_in`` budget in the functional mode, under the 30 ps that the revision
-  rule aims at, and 32 ps at ``scan_out``. Every such path still meets with at
-  least 200 ps of setup slack flat, and the set was not revised a second time.
-* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+824.0 ps
-  at SS under the two-cycle protocol, layout of commit 5347e03), not by the
+  rule aims at (23 ps on the top of release 1.1 and 22 ps on that of 1.2), and
+  37 ps at ``scan_out``. Every such path still meets with at least 198 ps of
+  setup slack flat, and the set was not revised a second time.
+* With gaps in ``payload_valid`` a pair may wait up to 3 cycles for its row's
+  dispatch slot, until the stream starts again; see "Payload after ENABLE".
+* The top's hold slack at sign-off is +3.3 ps (FF), on a path into the
+  partitions, and +7 ps flat at ``scan_in``; both meet, with less room than in
+  release 1.2 (+7.6 ps), since the flow now repairs setup into the partitions
+  with a margin.
+* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+704.1 ps
+  at SS under the two-cycle protocol, layout of commit 837279b), not by the
   sign-off command, whose two modes hold it constant.
 * The top's timing model leaves out the shift mode and the asynchronous reset
   bounds (see "What the model leaves out"). The SS model and the FF model's

@@ -202,3 +202,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,024
      - release-1.2.rst
+   * - 837279b
+     - top of release 1.3, new layout from the RTL of 1.3 (``make top-final``): pins placed from the release 1.2 abstract, input-port buffers kept, setup into the partitions repaired 30 ps past the budget; ``ess_top`` SIGNOFF PASS with ``--record`` (29 checks), ``ess_partition`` SIGNOFF PASS again with the RTL and testbench of 1.3, every own script passed
+     - +174.6 / +148.2
+     - 0
+     - +8.6 / +3.3
+     - 2 tracks on 2 edges (router 0 DRC)
+     - 0
+     - 6,575 / 3,006
+     - ess_top-signoff.txt, ess_partition-signoff.txt, bench-phases.rst, frame-check.txt, hold-model-1.3.txt, top-model-1.3.txt

@@ -23,19 +23,19 @@ ess_top,bench_latency_cycles_max,140
 ess_top,bench_latency_cycles_min,140
 ess_top,bench_workload_end_ns,25694.9
 ess_top,bench_workload_start_ns,23420.7
-ess_top,cell_area_um2,3024.3
+ess_top,cell_area_um2,3006.26
 ess_top,core_area_um2,126523
 ess_top,die_area_um2,126786
-ess_top,excepted_endpoints,1218
+ess_top,excepted_endpoints,1224
 ess_top,exceptions,14
-ess_top,hold_slack_ns,0.007679
+ess_top,hold_slack_ns,0.003318
 ess_top,max_delays_ns,1.111
 ess_top,period_ns,1.111
-ess_top,power_mw,355.028
-ess_top,setup_slack_ns,0.178496
-ess_top,synth_cells,11957
-ess_top,timed_endpoints,20785
-ess_top,wire_length_um,456445
+ess_top,power_mw,355.145
+ess_top,setup_slack_ns,0.148169
+ess_top,synth_cells,12000
+ess_top,timed_endpoints,20817
+ess_top,wire_length_um,461204
 ess_top_fix,bench_amplitudes_per_ns,57.606
 ess_top_fix,bench_cycles,23199
 ess_top_fix,bench_latency_cycles_max,140

@@ -16,77 +16,80 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds ACCESS_ERROR, a sticky bit in STATUS (bit 3) that every transfer answered
-with a two-cycle ERROR sets and that a CTRL write with CLEAR_ERROR (bit 2) clears. Reads
-leave it alone, so a loader behind a posting bridge learns at the end of a load whether any
-table write was refused. The change is made in the metal layers of `ess_top` alone, from
-nine spare cells of island `t11`, on the layout of release 1.1; `ess_partition` is that
-of release 1.1. The specification is in the interface specification's section "Access
-error", the gates and their derivation in the plan's section "Metal fix of release 1.2",
-and the release notes in [doc/releases.rst](doc/releases.rst).
+Release 1.3 fixes the stream start of releases 1.0 to 1.2 in the RTL of `ess_top` and
+builds a new top layout from it. In those releases the latency and gaps of the stream
+depended on the cycle in which ENABLE reached the core: at three start phases of four a
+stream showed one 4-cycle gap on `fec_valid` and a latency of 140 − k cycles before it and
+144 − k after it, where the interface specification promised 140 and no gap. Every
+earlier release record measured phase 0 only, so its "140 cycles, no gap" held for a
+quarter of starts (erratum in [doc/releases.rst](doc/releases.rst)). Release 1.3 gives
+every pair exactly 140 cycles at all four start phases, after ENABLE is cleared and set
+again, after a stall of the FEC encoder of any length, after CLEAR_BAD and after each
+reset, with the same throughput.
 
-Release 1.2 is commit `81c8423`. From a clean checkout of it, with `build/` empty, `make
-signoff` rebuilt the partition and the release 1.1 top, applied the patches, made the
-metal fix and passed every step, `signoff run --release` gave **SIGNOFF PASS** on
-`ess_partition` and on the fixed top `ess_top_fix`, with `frozen` passing for the base
-layers, ports, pins, pin order, outline and clock tree, and `make handoff` followed, in
-57 minutes (`runs/release-1.2.rst`). The figures below come from the fixed top built by
-the metal-fix stage of commit `a39f1fd` and signed off with `--record`
-(`runs/ess_top_fix-signoff.txt`, `runs/fix-1.2.rst`), and from the partition of release
-1.1. The release run reproduced them, with the fixed top's DEF and GDS equal byte for
-byte to the recorded build's and the partition's and the 1.1 top's to release 1.1's.
-CI passed on a clone of the same commit (21 passed, 0 failed). Later commits change only
-documents.
+The release candidate is the commit that first holds this section; its release run from
+a clean checkout is recorded in `runs/release-1.3.rst` once it has run.
 
-<img src="runs/ess_top_fix_ahb.png" width="160" alt="AHB corner of the fixed top: the used spares of island t11 in red and the touched nets">
+What changed since release 1.2 (commit `81c8423`):
 
-What changed since release 1.1 (commit `6470778`):
+* Specification (interface specification, sections "Stream start" and "Block format and
+  FEC output"): the start rule, how long `payload_ready` stays low after ENABLE (up to
+  three cycles more than in 1.2; edge 12 instead of 9 after a core reset), the rule for
+  when a pair is complete and at which edge a beat counts as offered, 140 cycles in every
+  case above, 140 to 143 cycles after gaps in `payload_valid`, and the hold on every stall
+  of the FEC output.
+* RTL of the top (plan, section "Stream start and frame slot"): the dispatcher follows the
+  partitions' frame slot and dispatches each row only in its slot; the payload buffer
+  starts a stream only in the cycle that lets its first pair leave at once, and again after
+  ENABLE and after every hold; the collector's hold follows each stall of the output. The
+  partition's RTL and layout are those of releases 1.1 and 1.2. The patches of release 1.2
+  are folded in: ACCESS_ERROR and CLEAR_ERROR are part of the RTL.
+* Testbench, written from the specification by an engineer who did not write the RTL:
+  run `restart +phase=all` drives the workload and two restarts at each of the four start
+  phases on purpose, and phases 1 to 3 fail on the release 1.2 RTL with 139/143, 138/142
+  and 137/141 cycles while phase 0 passes (`runs/bench-phases.rst`); every run times each
+  start to its edge, checks every steady pair at exactly 140 cycles and prints the phases
+  its events reached; `backpressure` adds 14 stalls of 1 to 20 cycles and the beat rate at
+  50 to 98% `fec_ready`; `ahb` kills the mutant of the AHB slave that survived releases
+  1.1 and 1.2.
+* `make frame-check` follows the dispatcher's frame slot against all eight partitions in
+  every testbench run (`runs/frame-check.txt`), and the cycle model covers both releases'
+  rules (`runs/hold-model-1.3.txt`).
+* A new top layout by the flow of release 1.1 (spare islands, scan, clock tree, routing,
+  fill), with every pin of the abstract of release 1.2 kept exactly (the flow places them
+  from `reference/release-1.2`), the buffers on input ports kept through the repairs, and
+  setup into the partitions repaired to 30 ps beyond the budget.
+* The metal-fix targets of release 1.2 (`make fix-*`, `signoff/ess_top_fix.toml`, the
+  patched CI step) left the head. Release 1.2 is rebuilt from its own commit:
+  `git checkout 81c8423`, then `make signoff` and `make handoff` as its README says. Its
+  records stay in `runs/`.
 
-* RTL and testbench change as patches in `eco/`, which `make fix-sources` applies to a
-  copy in `build/fix/src`; `rtl/`, `tb/` and `design.json` stay as in release 1.1, and
-  `make` still rebuilds its databases. The patched testbench adds the run
-  `access_error` (every ERROR cause, the clear, reads never clearing, the
-  neighbouring-cycle cases, the resets and the edges around the release of
-  `rst_fabric_n`), and two checks of run `ahb` follow the new bits (`eco/README.rst`).
-* `make fix-top`: a scripted stage on the top's final database wires the fix list
-  (`eco/access_error_fix.txt`), threads `spare_t11_12` into the `clk_fabric` scan chain
-  (now 249 flops), routes the 22 changed nets with the 5,162 nets near them held, and
-  writes database, DEF, netlist, SPEF, GDS, chain list and the list of used spares.
-  Cells added, removed, resized or moved: 0. Nets rerouted: 22, none moved by the router
-  (bound 40). Masks changed: M1 to M7 and V1 to V6.
-* The fixed top is signed off as `ess_top_fix` with a `[frozen]` table against the
-  release 1.1 top (base layers, ports, pins, pin order, outline, clock tree) and goals on
-  the frozen figures. Equivalence is proved against the patched RTL synthesized as the
-  top is.
-* The spare check, the floorplan and scan check and the scan shift simulation take the
-  fix's used-spares list and chain list; every own script runs on the fixed top.
-* Figures that moved: top setup +178.5 to +178.1 ps, hold +7.7 to +7.6 ps; `hrdata_q[3]`'s
-  input path lost 97 ps of its 510 ps of flow slack; the top's `clk_fabric` chain 248 to
-  249 flops. Power (355.0 mW), IR drop (0.99%), clock slew and the partition are
-  unchanged.
+Figures that moved, top against the fixed top of release 1.2: setup +178.1 to +148.2 ps
+and hold +7.6 to +3.3 ps at sign-off (the hold at FF, on a path into the partitions, after
+the flow's new setup margin into them), 17,678 to 17,250 cells, the top's `clk_core`
+chains from 1,437 to 1,438 flops to 1,440 each, the spine's keep of the `scan_in` budget
+from 22 to 17 ps, and `payload_ready`'s rise after a core reset from edge 9 to edge 12.
+Power (355.1 mW), IR drop (0.99%) and the partition are as in release 1.2.
 
-Release 1.1 is commit `6470778` (`runs/release-1.1.rst`) and release 1.0 commit
-`fd5db1c` (`runs/release-1.0.rst`); each builds from its own commit.
-No `signoff/pending` list is needed, because nothing fails.
+Release 1.2 is commit `81c8423` (`runs/release-1.2.rst`), release 1.1 commit `6470778`
+and release 1.0 commit `fd5db1c`; each builds from its own commit. No `signoff/pending`
+list is needed, because nothing fails.
 
 What is signed off:
 
 * `ess_partition`: **SIGNOFF PASS**, with the frozen outline as a die-area goal, the
-  revised budget set and the 60 ps clock-path limit.
-* `ess_top_fix`, the top of release 1.2: **SIGNOFF PASS** (30 checks), with the levels
-  check on that partition run, its own die-area goal, `frozen` against the release 1.1
-  top and the goals of 0 cells added, removed, resized and moved and at most 40 nets
-  rerouted. Its equivalence reference is the patched RTL's synthesis, and its bench,
-  mutants and coverage run on the patched sources.
-* The project's own checks on the partition and the fixed top: flat timing of both levels in all eight
+  revised budget set and the 60 ps clock-path limit, and its bench on the top's RTL of
+  release 1.3.
+* `ess_top`: **SIGNOFF PASS** (29 checks), with the levels check on that partition run.
+* The project's own checks on both levels: flat timing of both levels in all eight
   places, port skew across the levels, the IR shares, the clock slew at every tree pin of
   both levels, the scan enable timing under the scan protocol, the floorplan and scan
   checks, the SLVT share, the scan shift of all 36 chains, the four-state reset check, the
-  spare islands with the fix's used spares, the top's abstract against its layout and
-  its pins against the release 1.1 top's, and its SS and FF timing models, written from
-  the fixed top, against the routed top.
+  spare islands, the frame check, the top's abstract against its layout and its pins and
+  the partition's against release 1.2's, and the top's SS and FF timing models against
+  the routed top.
 
 Hand-off views, built from a clean checkout by `make handoff` into `build/handoff/` (the
 manifest is in the integration notes): for each level the GDS, the abstract LEF, a
@@ -96,39 +99,34 @@ timing of every partition port in all eight places at SS and FF.
 
 Open and weak points:
 
-* Two mutants survive in the top's control set (18 of 20 caught, bar 14):
-  `ess_table_bridge.sv:127`, the read word's load enable stuck at 1, and
+* With gaps in `payload_valid`, a pair that misses its row's dispatch slot waits for the
+  next one: every pair is then offered 140 to 143 cycles after it is complete until the
+  stream starts again (ENABLE or a stall of the output). A restart on such a miss would
+  keep 140 but lower the rate with a framer that drops `payload_valid` often, so the
+  design makes none. Releases 1.0 to 1.2 gave 137 to 160 cycles in the same case.
+* `payload_ready` rises up to three cycles later after ENABLE than in release 1.2, and while
+  the framer offers nothing it is high one cycle in four; a framer that only raises
+  `payload_valid` when it sees `payload_ready` high would wait for it (integration notes,
+  "Payload after ENABLE").
+* Two mutants survive in the top's control set of the release draw (18 of 20 caught, bar
+  14): `ess_table_bridge.sv:127`, the read word's load enable stuck at 1, and
   `ess_addr_crossbar.sv:19`, one crossbar enable stuck at 0. By our reading of the RTL,
-  not by a proof, neither changes any output: the first adds loads of the held read word
-  that are always overwritten before the fabric samples it, and the second forces a term
-  that is always 0 when its condition holds, since the frame register is one-hot. Applied
-  by hand, both pass every testbench run. The sign-off command neither proves nor sets
-  them aside on the whole top, so both stay listed as survivors. Pin-level tests cannot
-  reach them, and the testbench may not look inside the design.
-* The spine keeps 22 ps of the revised `scan_in` budget in the functional mode on the
-  fixed top (23 ps in release 1.1), under the 30 ps that the revision rule aims at; the
-  path itself has at least 200 ps of setup slack flat. The set was revised once and stays
-  frozen.
+  not by a proof, neither changes any output. Pin-level tests cannot reach them, and the
+  testbench may not look inside the design.
+* The spine keeps 17 ps of the revised `scan_in` budget in the functional mode,
+  under the 30 ps that the revision rule aims at (22 ps in release 1.2, 0 ps in the first
+  layout of 1.3 before the flow's setup margin into the partitions); the flat path itself
+  meets with at least 198 ps of setup slack. The set was revised once and
+  stays frozen.
+* The testbench's restarts cover 1 and 2 pairs of the rotation left, since whole words
+  never leave 3; the separate per-phase runs are folded into one run because the
+  sign-off allows 12 bench runs.
 * `scan_en` changes between shift and capture are timed only by the project's
-  `make scan-enable-timing` (+823.7 ps at SS on the fixed top), since both sign-off modes
-  hold it constant.
-* The top's timing model leaves out the shift mode and the asynchronous reset bounds.
-  Its SS and FF models are compared with the layout, its TT model is not.
-* The spare check finds spares by name, and a fix must tell it, by its list of used
-  spares, which ones it has taken.
-* The fixed top's database is read back from its spliced DEF, which keeps no don't-touch
-  marks, so the spares and tie nets of release 1.2's database are not don't-touch. A
-  later fix that starts from it must mark them again before any repair.
-* The taps of the fix (the STATUS load as the AND of four nets of the read mux, among
-  others) were found by random simulation of the release 1.1 netlist; sign-off's `equiv`
-  and `rtl` prove the result, not the search.
-* A mutant draw of our own with another seed left one survivor in
-  `ess_ahb_slave.sv` (a constant in the `write_pending_q` branch of a table access),
-  which survives the release 1.1 bench on the release 1.1 RTL too. No pin-level test for
-  it was written; the release draw does not pick it.
+  `make scan-enable-timing`, since both sign-off modes hold it constant.
+* The top's timing model leaves out the shift mode and the asynchronous reset bounds; its
+  SS and FF models are compared with the layout, its TT model is not.
 * The top's synthesis and first placement read the partition's timing models of release
-  1.0 (`flow/top/planning`), which keeps the top's netlist and pins; they must be renewed
-  if the partition's ports change.
+  1.0 (`flow/top/planning`); they must be renewed if the partition's ports change.
 * The hand-off constraints source the sign-off command's SDC procedures for the mean
   clock arrival, so the chip's timer needs that file.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only
@@ -136,30 +134,30 @@ Open and weak points:
 
 ## Targets and results
 
-Figures from the partition of commit `5347e03` and the fixed top of the metal-fix stage
-of commit `a39f1fd` on it, both signed off with `signoff run --record`
-(`runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
+Figures from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
+with the RTL and testbench of release 1.3, `runs/ess_partition-signoff.txt`) and the top
+of commit `837279b`, signed off with `signoff run --record` (`runs/ess_top-signoff.txt`,
+`runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
 typical-only timing view (taken with a 10% derate), so those slacks, the power and the IR
 drop are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns, no bubble, 140 cycles payload to FEC | testbench run workload |
+| throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns; the worst of the four start phases the same (2,048 beats in 2,048 cycles at each), no gap, 140 cycles from completion to FEC for every pair | testbench runs `workload` and `restart +phase=all` |
 | core clock, partition | 1.111 ns at SS with 5% OCV | setup +174.6 ps, hold +8.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +178.1 ps, hold +7.6 ps | sign-off of the fixed top, `runs/ess_top_fix-signoff.txt` |
-| partition ports, flat | 722 ps to the spine in every place | setup at least +200 ps, hold at least +12 ps, in all eight places | `make flat-timing` |
-| clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.1 ps top, at SS | `make clock-slew` |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +148.2 ps, hold +3.3 ps (worst of SS, TT, FF) | top sign-off, `runs/ess_top-signoff.txt` |
+| partition ports, flat | 722 ps to the spine in every place | setup at least +198 ps (`scan_in`), hold at least +7 ps (`scan_in`), in all eight places | `make flat-timing` |
+| clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.9 ps top, at SS | `make clock-slew` |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
-| partition utilization | 53% | 54.7% routed, spares included | partition final report |
-| SLVT share | at most 28% of cells | 0.7% partition, 1.3% top | final reports, `scripts/check_vt.py` |
+| pins | the abstracts of release 1.2 | 272 pins of the partition, 433 pins and 611 shapes of the top, as in release 1.2 | `make pins-compare` |
+| SLVT share | at most 28% of cells | 0.7% partition, 2.3% top | final reports, `scripts/check_vt.py` |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
 | static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
-| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 1,437 to 1,438 x 3 and 249 | chain lists of both flows and of the fix |
-| metal fix | no cell added, removed, resized or moved; rerouted nets within the plan's bound of 40 | 0 cells; 22 nets, none moved by the router; masks M1 to M7, V1 to V6 | sign-off's `frozen`, `runs/fix-1.2.rst` |
-| cells | about 222,000 and 64 SRAMs as placed | 189,598 as placed and routed over both levels (21,490 a partition, 17,678 the top), of them 1,923 spares; 168,311 at synthesis | final reports, sign-off's `all_levels_cells` |
-| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.12%), 36.2 um, of them 9 used by the fix | `make spare-check` |
-| power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 355.0 mW at the workload | both sign-offs |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches, on the patched sources for the top | partition: release run of commit `6470778`; top: sign-off of the fixed top |
+| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 3 x 1,440 and 249 | chain lists of both flows |
+| cells | about 222,000 and 64 SRAMs as placed | 189,170 as placed and routed over both levels (21,490 a partition, 17,250 the top), of them 1,923 spares; 168,354 at synthesis | final reports, sign-off's `all_levels_cells` |
+| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.13%), 36.2 um, none used | `make spare-check` |
+| power | SRAMs 2.5 mW each at full load | partition 43.2 mW, whole design 355.1 mW at the workload | both sign-offs |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | both sign-offs |
 
 The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
 partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
@@ -171,15 +169,15 @@ on area).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench (`ess_tb.sv`), the partition's unit bench, simulation models of the SRAM and clock-gate cells |
-| `eco/` | the patches of release 1.2 on `rtl/`, `tb/` and `design.json`, and the fix list of its metal fix |
-| `model/` | reference model, the generator of the test inputs, the cycle model of the collector hold |
+| `tb/` | top-level testbench (`ess_tb.sv`), the partition's unit bench, the frame-check wrapper, simulation models of the SRAM and clock-gate cells |
+| `model/` | reference model, the generator of the test inputs, the cycle model of the dispatch slot and the hold |
 | `tests/` | test inputs written by the project (`tests/cases/`, generated where they say so) and pytest checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels, the metal-fix stage of release 1.2; the top's planning views of the partition |
+| `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
+| `reference/` | the abstracts of release 1.2, whose pins both levels keep |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison, the metal fix's splice and its rerouted nets |
-| `signoff/` | sign-off configurations of both levels and of the fixed top of release 1.2 (`ess_top_fix.toml`), and the locked limits; `signoff/trial/` those of the metal-only trial |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, frame check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison |
+| `signoff/` | sign-off configurations of both levels and the locked limits; `signoff/trial/` those of the metal-only trial |
 | `runs/` | run records, layout pictures and excerpts of the sign-off reports |
 
 ## Building and testing
@@ -188,31 +186,28 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It installs what it needs (pytest, patch), runs the model's checks, the testbench with
-mutants and coverage through the sign-off command, the patched testbench of release 1.2
-on the patched RTL with coverage, the partition's layout through placement with
-the flow's own checks and their fault cases, the equivalence of the placed netlist with
-the RTL, the early sign-off of both levels on their placed layouts, the project's
-floorplan, scan and four-state checks and the own cases of the other checks. It ends
-with a line `N passed, N failed`.
+It installs what it needs (pytest), runs the model's checks and the cycle model, the
+testbench with mutants and coverage through the sign-off command, the frame check, the
+partition's layout through placement with the flow's own checks and their fault cases,
+the equivalence of the placed netlist with the RTL, the early sign-off of both levels on
+their placed layouts, the project's floorplan, scan and four-state checks and the own
+cases of the other checks. It ends with a line `N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
-| `make top-final` | top from RTL to its merged GDS |
-| `make signoff` | release 1.2: both levels to GDS, the metal fix of the top, `signoff run` on the partition and the fixed top, flat timing and the own checks |
-| `make handoff` | the hand-off views of release 1.2 in `build/handoff/`, with a manifest |
-| `make fix-sources`, `make fix-synth` | the patches of `eco/` on a copy of the sources, and the patched RTL synthesized as the reference for equivalence |
-| `make fix-top` | the metal fix of release 1.2 on the routed top of release 1.1, with its chain list, used spares, rerouted nets and changed masks |
-| `make fix-picture` | the fixed top's AHB corner with the used spares and the touched nets |
+| `make top-final` | top from RTL to its merged GDS, its pins as in release 1.2 |
+| `make signoff` | release 1.3: both levels to GDS, `signoff run` on the partition and the top, flat timing and the own checks |
+| `make handoff` | the hand-off views of release 1.3 in `build/handoff/`, with a manifest |
+| `make frame-check` | every testbench run in a wrapper that follows the frame slot inside the top |
 | `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
 | `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
 | `make scan-enable-timing` | `scan_en` timed flat across both levels under the scan protocol |
 | `make spare-check` | the spare islands of both levels against their island lists |
-| `make pins-compare PINS_REFERENCE_DIR=DIR` | both abstracts' pins against those of another build |
+| `make pins-compare` | both abstracts' pins against those of release 1.2 (`PINS_REFERENCE_DIR=DIR` for another build) |
 | `make eco-trial-partition`, `make eco-trial-top` | one spare wired in on a copy of each final layout, in metal alone |
 | `make spares-pictures` | both final layouts with their islands drawn |
 
