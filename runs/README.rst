@@ -211,3 +211,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,006
      - ess_top-signoff.txt, ess_partition-signoff.txt, bench-phases.rst, frame-check.txt, hold-model-1.3.txt, top-model-1.3.txt
+   * - 44b1332
+     - Release 1.3: ``make signoff`` (both levels from RTL, sign-off of ``ess_partition`` and ``ess_top``, own scripts), ``signoff run --release`` on both, ``make handoff`` from a clean checkout, SIGNOFF PASS, every own script passed (53 min)
+     - +174.6 / +148.2
+     - 0
+     - +8.6 / +3.3
+     - 2 tracks on 2 edges (router 0 DRC)
+     - 0
+     - 6,575 / 3,006
+     - release-1.3.rst

@@ -29,8 +29,13 @@ every pair exactly 140 cycles at all four start phases, after ENABLE is cleared 
 again, after a stall of the FEC encoder of any length, after CLEAR_BAD and after each
 reset, with the same throughput.
 
-The release candidate is the commit that first holds this section; its release run from
-a clean checkout is recorded in `runs/release-1.3.rst` once it has run.
+Release 1.3 is commit `44b1332`. From a clean checkout of it, with `build/` empty, `make
+signoff` rebuilt both levels from the RTL and passed every step, `signoff run --release`
+gave **SIGNOFF PASS** on `ess_partition` and on `ess_top`, and `make handoff` followed, in
+53 minutes (`runs/release-1.3.rst`). The partition's layout equals that of releases 1.1
+and 1.2 byte for byte, and the top's equals the build of commit `837279b` signed off
+with `--record`, from which the figures below come. CI passed on a clone of the same
+commit (21 passed, 0 failed, 11.5 min). Later commits change only documents.
 
 What changed since release 1.2 (commit `81c8423`):
 
