@@ -1,6 +1,8 @@
 # gatesyn: one level of the design at the ASAP7 slow corner
-# Words: top module, constraints, output folder
-lassign $argv top sdc out
+# Words: top module, constraint files in order, output folder
+set top [lindex $argv 0]
+set sdc_files [lrange $argv 1 end-1]
+set out [lindex $argv end]
 set platform_dir $::env(PLATFORM_DIR)
 file mkdir $out
 set_thread_count $::env(THREADS)
@@ -31,7 +33,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top -ignore_assertions [lsort [glob rtl/*.sv]]
-read_sdc -read_dir /opt/signoff $sdc
+# One file in reading order, since each read_sdc starts with no variables and the speed
+# grade's settings come in a file of their own
+set constraints [open $out/constraints.sdc w]
+foreach sdc $sdc_files {
+  set file [open $sdc]
+  puts $constraints [read $file]
+  close $file
+}
+close $constraints
+read_sdc -read_dir /opt/signoff $out/constraints.sdc
 
 # Logic is built 5% slower than layout times it, which leaves room for the wires and
 # placement that the estimate does not foresee.

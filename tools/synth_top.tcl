@@ -27,9 +27,16 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top ess_top -blackbox ess_partition -ignore_assertions [lsort [glob rtl/*.sv]]
+# One file in reading order, since each read_sdc starts with no variables and the speed
+# grade's settings come in a file of their own
+set constraints [open $out/constraints.sdc w]
 foreach sdc $sdc_files {
-  read_sdc -read_dir /opt/signoff $sdc
+  set file [open $sdc]
+  puts $constraints [read $file]
+  close $file
 }
+close $constraints
+read_sdc -read_dir /opt/signoff $out/constraints.sdc
 
 # Logic is built 5% slower than layout times it, as for the partition.
 set_timing_derate -late 1.10 -cell_delay
