@@ -1,7 +1,15 @@
 # Bugaboo-ESS build: synthesis and layout of the partition, and the hooks for the other levels
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD := build
+
+# Speed grade: 900 (clk_core at 900 MHz) or 1200 (1.2 GHz). Its settings file comes first in
+# every set of constraints, and each grade builds in a folder of its own.
+GRADE ?= 900
+GRADE_SDC := constraints/grade_$(GRADE).sdc
+ifeq ($(wildcard $(GRADE_SDC)),)
+$(error GRADE=$(GRADE) has no settings file $(GRADE_SDC))
+endif
+BUILD := build$(if $(filter-out 900,$(GRADE)),/$(GRADE))
 OPENROAD ?= openroad
 
 include tools/tools.mk
@@ -53,7 +61,7 @@ PART_LOGS := $(PART_DIR)/logs
 PART_STAMPS := $(PART_DIR)/stamps
 PART_VIEWS := $(PART_DIR)/views
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
-PART_SDC := constraints/$(PART)_func.sdc
+PART_SDC := $(GRADE_SDC) constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
@@ -94,13 +102,13 @@ $(PART_NETLIST): $(PART_STAMPS)/synth.sha
 	@mkdir -p $(@D) $(PART_LOGS)
 	$(call synthesize,$(PART),$(PART_SDC),$(@D)) > $(PART_LOGS)/synth.log 2>&1 \
 	  || (rm -f $@; tail -20 $(PART_LOGS)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(PART_LOGS)/synth.log
+	@$(call synthesis_summary,$(PART_LOGS)/synth.log) || (rm -f $@; exit 1)
 
 # Each stage reads the database of the one before and writes its own, so make restarts
 # from the first stage whose inputs changed. A stage that fails leaves no output behind.
 # $(call part_layout,SCRIPT[,SETTINGS[,LOG_SUFFIX]])
 part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports \
-  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC=$(PART_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
+  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(PART_SDC)" FLOW_HOOKS=$(FLOW_HOOKS) \
   NETLIST=$(PART_NETLIST) DESIGN=$(PART) CORE_WIDTH=$(CORE_WIDTH) $(2) \
   $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1)$(3).log 2>&1 \
   || (rm -f $@; tail -20 $(PART_LOGS)/$(1)$(3).log; exit 1)
@@ -178,7 +186,7 @@ $(PART_DIR)/final.gds: $(PART_STAMPS)/stream.sha
 # and from the constraints without their driving cells, since the top gives its own.
 $(PART_VIEWS)/$(PART).sdc: $(PART_SDC)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -hv '^set_driving_cell' $^ > $@
 
 $(PART_STAMPS)/abstract.sha: $(PART_DIR)/final.odb flow/partition/abstract.tcl $(FLOW_COMMON)
 $(PART_VIEWS)/$(PART).lef: $(PART_STAMPS)/abstract.sha

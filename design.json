@@ -85,6 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_900.sdc",
       "constraints/ess_top_func.sdc",
       "constraints/ess_top_crossings.sdc"
     ]

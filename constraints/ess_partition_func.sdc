@@ -1,8 +1,8 @@
-# ess_partition, functional mode (ps, fF)
+# ess_partition, functional mode (ps, fF), read after the speed grade's settings
 
 # Core clock
-create_clock -name clk_core -period 1111 [get_ports clk_core]
-set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Clock edges at every pin of the tree, at every corner (derived in the plan)
@@ -29,23 +29,26 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Spine interface: the spine keeps 65% of the period (722 ps) in every placement of the
-# partition, which leaves 389 ps inside to the port registers.
-set spine_inputs [get_ports {rst_core_n dispatch_valid dispatch_index[*] result_hold table_write table_read table_address[*] table_write_data[*]}]
-set spine_outputs [get_ports {credit_return result_valid result_data[*] table_read_valid table_read_data[*] status_idle}]
-set_input_delay {*}$outside -max 722 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 722 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
-
-# Test ports. The scan ports run straight from the top's scan pins, so the spine's share
-# holds those pins' outside delay and the wire down the spine, which flat timing showed
-# to need 725 ps in and 755 ps out (the revised budget).
-set_input_delay {*}$outside -max 722 [get_ports test_mode]
-set_input_delay {*}$outside -min 0 [get_ports test_mode]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 725 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 755 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+# Spine interface: the spine keeps the grade's share of the period at each port class, the
+# same in every placement of the partition. At 900 MHz that is 65% (722 ps) but at the scan
+# ports, which run straight from the top's scan pins, so the spine's share there also holds
+# those pins' outside delay and the wire down the spine.
+foreach {ports budget} [list \
+    {rst_core_n} $budget_reset \
+    {dispatch_valid dispatch_index[*]} $budget_dispatch \
+    {result_hold} $budget_result_hold \
+    {table_write table_read table_address[*] table_write_data[*]} $budget_table_in \
+    {test_mode} $budget_test_mode \
+    {scan_in[*]} $budget_scan_in] {
+  set_input_delay {*}$outside -max $budget [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
+foreach {ports budget} [list \
+    {credit_return} $budget_credit_return \
+    {result_valid result_data[*]} $budget_result \
+    {table_read_valid table_read_data[*]} $budget_table_out \
+    {status_idle} $budget_status_idle \
+    {scan_out[*]} $budget_scan_out] {
+  set_output_delay {*}$outside -max $budget [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}

@@ -1,8 +1,8 @@
-# ess_top, functional mode (ps, fF)
+# ess_top, functional mode (ps, fF), read after the speed grade's settings
 
 # Core clock
-create_clock -name clk_core -period 1111 [get_ports clk_core]
-set_clock_uncertainty -setup 33.3 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Fabric clock, asynchronous to the core clock (see ess_top_crossings.sdc)
@@ -39,18 +39,18 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fabric]
 
-# Payload interface (framer), 500 ps outside
+# Payload interface (framer)
 set payload_inputs [get_ports {payload_valid payload_data[*]}]
-set_input_delay {*}$core_outside -max 500 $payload_inputs
+set_input_delay {*}$core_outside -max $payload_outside $payload_inputs
 set_input_delay {*}$core_outside -min 0 $payload_inputs
-set_output_delay {*}$core_outside -max 500 [get_ports payload_ready]
+set_output_delay {*}$core_outside -max $payload_outside [get_ports payload_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports payload_ready]
 
-# FEC interface, 555 ps outside
-set_input_delay {*}$core_outside -max 555 [get_ports fec_ready]
+# FEC interface
+set_input_delay {*}$core_outside -max $fec_outside [get_ports fec_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports fec_ready]
 set fec_outputs [get_ports {fec_valid fec_data[*]}]
-set_output_delay {*}$core_outside -max 555 $fec_outputs
+set_output_delay {*}$core_outside -max $fec_outside $fec_outputs
 set_output_delay {*}$core_outside -min 0 $fec_outputs
 
 # AHB-Lite slave, 1.1 ns outside
@@ -62,14 +62,14 @@ set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan chains: bits 31:0 pass through the partitions and 34:32 are the top's own core
-# chains, all on clk_core; bit 35 is the fabric chain
+# chains, all on clk_core; bit 35 is the fabric chain, whose 555 ps stay at either grade
 set core_chains {}
 for {set i 0} {$i < 35} {incr i} { lappend core_chains $i }
 set core_scan_inputs [get_ports [lmap i $core_chains { string cat scan_in\[ $i \] }]]
 set core_scan_outputs [get_ports [lmap i $core_chains { string cat scan_out\[ $i \] }]]
-set_input_delay {*}$core_outside -max 555 $core_scan_inputs
+set_input_delay {*}$core_outside -max $core_scan_outside $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 555 $core_scan_outputs
+set_output_delay {*}$core_outside -max $core_scan_outside $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$fabric_outside -max 555 [get_ports {scan_in[35]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[35]}]

@@ -72,6 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_900.sdc",
       "constraints/ess_partition_func.sdc"
     ]
   },

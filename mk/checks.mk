@@ -102,9 +102,10 @@ ir-share:
 FLOWCHECKS_DIR := $(BUILD)/flowchecks
 FAULT ?= none
 fault_dir = $(FLOWCHECKS_DIR)/$(FAULT)
-# A misspelt port, and a port left out of the output delays
-fault_sdc_unmatched_constraint := s/ status_idle}/ status_idel}/
-fault_sdc_unconstrained_endpoint := s/ status_idle}/}/
+# A misspelt port, and a port left out of the output delays. The copy holds the grade's
+# settings and the functional constraints in one file.
+fault_sdc_unmatched_constraint := s/{status_idle}/{status_idel}/
+fault_sdc_unconstrained_endpoint := /{status_idle} /d
 # Faults in the database: the rest
 fault_db = $(if $(fault_sdc_$(FAULT)),none,$(FAULT))
 

@@ -8,11 +8,11 @@ gds = "build/partition/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ess_partition_func.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/ess_partition_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ess_partition_shift.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/ess_partition_shift.sdc"]
 
 # First budget set: the spine keeps 65% of the period at every partition port
 [[timing.port]]

@@ -9,11 +9,11 @@ gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ess_top_func.sdc", "constraints/ess_top_crossings.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/ess_top_func.sdc", "constraints/ess_top_crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ess_top_shift.sdc", "constraints/ess_top_crossings.sdc"]
+sdc = ["constraints/grade_900.sdc", "constraints/ess_top_shift.sdc", "constraints/ess_top_crossings.sdc"]
 
 [[macro]]
 name = "ess_partition"

@@ -92,7 +92,9 @@ proc save_stage {stage} {
 # shift and capture, so here it gets a whole cycle from the mean arrival at the flops.
 proc read_constraints {} {
   without_warnings $::env(FLOW_SDC) {
-    read_sdc $::env(FLOW_SDC)
+    foreach file $::env(FLOW_SDC) {
+      read_sdc $file
+    }
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
   }

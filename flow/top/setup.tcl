@@ -47,9 +47,8 @@ set partition_hold_margin 6
 # Setup into the partitions is repaired to 30 ps beyond the budget, the margin that the budget
 # rule leaves the spine at every partition port (partition port budgets, section "Revision
 # rule"). Without it the repair stops at the budget itself, and the first top of release
-# 1.3 kept 0 ps of the scan_in budget in partition 4. The clock's own setup uncertainty of
-# the functional constraints comes first.
-set setup_uncertainty 33.3
+# 1.3 kept 0 ps of the scan_in budget in partition 4. The clock's own setup uncertainty,
+# from the speed grade's settings, comes first.
 set partition_setup_margin 30
 
 # The functional set and the crossings, then scan_en timed between shift and capture by
@@ -65,7 +64,7 @@ proc read_constraints {} {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin}] [all_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin + $::partition_hold_margin}] \
       [get_pins u_partition_*/clk_core]
-    set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::partition_setup_margin}] \
+    set_clock_uncertainty -setup [expr {$::core_setup_uncertainty + $::partition_setup_margin}] \
       [get_pins u_partition_*/clk_core]
   } message options]
   set text [utl::teeStringEnd]

@@ -6,7 +6,7 @@ TOP_DIR := $(BUILD)/top
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
-TOP_SDC := constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
+TOP_SDC := $(GRADE_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
 # The abstract whose pins the top keeps: release 1.2's, around which the chip is built.
 # Left empty, the pin placer places them afresh.
@@ -81,7 +81,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(@D) $(TOP_LOGS)
 	$(call synthesize_top,$(@D),$(PARTITION_PLAN_LIB_SLOW),$(TOP_SDC)) > $(TOP_LOGS)/synth.log 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_LOGS)/synth.log; exit 1)
-	@$(call synthesis_summary,$(TOP_LOGS)/synth.log)
+	@$(call synthesis_summary,$(TOP_LOGS)/synth.log) || (rm -f $@; exit 1)
 
 # Each stage reads the database of the one before and writes its own, and a stage that
 # fails leaves no output behind. The scan flops are swapped by the partition's own step,
@@ -111,7 +111,7 @@ $(TOP_DIR)/3_pins.odb: $(TOP_STAMPS)/pins.sha
 
 $(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
 $(TOP_DIR)/4_scan.odb: $(TOP_STAMPS)/scan_swap.sha
-	$(call top_layout,partition/scan_swap,constraints/$(TOP)_func.sdc,$(top_planning))
+	$(call top_layout,partition/scan_swap,$(GRADE_SDC) constraints/$(TOP)_func.sdc,$(top_planning))
 
 $(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
 $(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
