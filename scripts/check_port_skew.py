@@ -7,15 +7,19 @@ import pathlib
 import statistics
 import sys
 
-PERIOD = {"func": 1111.0, "shift": 10000.0}
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from grade_settings import GradeError, read_settings, setting  # noqa: E402
+
+# Shift runs at 100 MHz in every grade; the functional period is the grade's
+SHIFT_PERIOD = 10000.0
 PLACES = [f"u_partition_{index}" for index in range(8)]
 PROCESS = {"slow": "SS", "fast": "FF"}
 SIDES = ("partition", "spine", "clock_pin")
 
 
-def allowance(mode):
+def allowance(period):
     # The sign-off's port-register skew for ASAP7: 5% of the period or 30 ps, whichever is less
-    return min(0.05 * PERIOD[mode], 30.0)
+    return min(0.05 * period, 30.0)
 
 
 def read_arrivals(paths):
@@ -41,7 +45,16 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--allowance-ps", type=float, help="in place of the sign-off's allowance")
+    parser.add_argument("--grade", type=pathlib.Path, required=True,
+                        help="settings of the speed grade (constraints/grade_*.sdc)")
     arguments = parser.parse_args()
+
+    try:
+        periods = {"func": setting(read_settings(arguments.grade), "core_period", arguments.grade),
+                   "shift": SHIFT_PERIOD}
+    except GradeError as error:
+        print(f"port skew: {error}")
+        return 1
 
     missing = [str(path) for path in arguments.arrivals if not path.exists()]
     if missing:
@@ -59,7 +72,13 @@ def main():
              "inside: from the partition clock pin to the mean of its port registers"]
     faults = []
     for mode in modes:
-        limit = arguments.allowance_ps if arguments.allowance_ps is not None else allowance(mode)
+        if arguments.allowance_ps is not None:
+            limit = arguments.allowance_ps
+        elif mode in periods:
+            limit = allowance(periods[mode])
+        else:
+            faults.append(f"{mode}: no period for this mode")
+            continue
         lines.append("")
         lines.append(f"{mode}, allowance {limit:.0f} ps")
         lines.append(f"{'place':<15}{'corner':<8}{'partition':>10}{'spine':>8}{'difference':>12}"

@@ -8,13 +8,22 @@ import pathlib
 import re
 import sys
 
-PERIOD = {"func": 1111.0, "shift": 10000.0}
-# Outside budget in force: the first set, and the scan ports as revised from flat timing
-FIRST_BUDGET = {"func": 722.0, "shift": 3000.0}
-REVISED = {("func", "scan_in"): 725.0, ("func", "scan_out"): 755.0,
-           ("shift", "scan_in"): 3170.0, ("shift", "scan_out"): 3200.0}
-# The specification's spine share at the dispatch and credit ports, which no revision lowers
-SPINE_FLOOR = {"dispatch": 722.0, "credit_return": 722.0}
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from grade_settings import GradeError, read_settings, setting  # noqa: E402
+
+MODES = ("func", "shift")
+# Functional outside budget in force at each port group: the grade's setting of that name
+GRADE_BUDGETS = {"dispatch": "budget_dispatch", "credit_return": "budget_credit_return", "result": "budget_result",
+                 "result_hold": "budget_result_hold", "table_in": "budget_table_in", "table_out": "budget_table_out",
+                 "status_idle": "budget_status_idle", "rst_core_n": "budget_reset", "scan_in": "budget_scan_in",
+                 "scan_out": "budget_scan_out"}
+# Shift runs at 100 MHz in every grade, with the budgets of ess_partition_shift.sdc: the
+# first set, and the scan ports as revised from flat timing
+SHIFT_BUDGET = 3000.0
+SHIFT_REVISED = {"scan_in": 3170.0, "scan_out": 3200.0}
+# The spine's share at the dispatch and credit ports, which no revision lowers: the grade's
+# budget there (65% of the period, 722 ps, at 900 MHz)
+FLOOR_GROUPS = ("dispatch", "credit_return")
 # Setup slack that each side of a port must keep in the worst place
 MARGIN = 30.0
 PLACES = [f"u_partition_{index}" for index in range(8)]
@@ -66,11 +75,21 @@ def cell(value):
     return "-" if value is None else f"{value:.0f}"
 
 
-def revise(mode, group, flat, alone):
+def budget_plan(grade):
+    """Outside budget in force of every mode and port group, and the floors, from the grade's settings."""
+    settings = read_settings(grade)
+    in_force = {("func", group): setting(settings, name, grade) for group, name in GRADE_BUDGETS.items()}
+    in_force.update({("shift", group): SHIFT_REVISED.get(group, SHIFT_BUDGET) for group in GRADE_BUDGETS})
+    floors = {("func", group): in_force[("func", group)] for group in FLOOR_GROUPS}
+    return in_force, floors
+
+
+def revise(plan, mode, group, flat, alone):
     """Outside budget of one port group from the worst place's flat setup slack and the partition's own slack
     there. The split stays while both sides keep the margin, and otherwise moves just far enough for the short
     side to keep it."""
-    period, budget = PERIOD[mode], REVISED.get((mode, group), FIRST_BUDGET[mode])
+    in_force, floors = plan
+    budget = in_force[(mode, group)]
     if flat is None or alone is None:
         return budget, "untimed, kept"
     outside, inside = flat - alone, alone
@@ -83,7 +102,7 @@ def revise(mode, group, flat, alone):
     if outside < MARGIN:
         return math.ceil((budget + MARGIN - outside) / 5) * 5, f"{used}: the spine gets its margin"
     revised = math.floor((budget - (MARGIN - inside)) / 5) * 5
-    floor = SPINE_FLOOR.get(group, 0.0) if mode == "func" else 0.0
+    floor = floors.get((mode, group), 0.0)
     if revised < floor:
         return floor, f"{used}: held at the specification's {floor:.0f} ps, the partition layout must gain"
     return revised, f"{used}: the partition gets its margin"
@@ -95,14 +114,22 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--grade", type=pathlib.Path, required=True,
+                        help="settings of the speed grade (constraints/grade_*.sdc)")
     arguments = parser.parse_args()
+
+    try:
+        plan = budget_plan(arguments.grade)
+    except GradeError as error:
+        print(f"flat timing: {error}")
+        return 1
 
     missing = [str(path) for path in arguments.sessions if not path.exists()]
     if missing:
         print(f"flat timing: missing sessions {', '.join(missing)}")
         return 1
     rows = read_sessions(arguments.sessions)
-    modes = sorted({row["mode"] for row in rows}, key=list(PERIOD).index)
+    modes = sorted({row["mode"] for row in rows}, key=MODES.index)
 
     with open(arguments.out / "flat_timing.tsv", "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=list(rows[0]), delimiter="\t")
@@ -160,8 +187,8 @@ def main():
         for group, _ in PARTITION_GROUPS:
             flat = worst(table.get((mode, group, place), (None, None))[0] for place in PLACES)
             alone = table.get((mode, group, "alone"), (None, None))[0]
-            budget, reason = revise(mode, group, flat, alone)
-            in_force = REVISED.get((mode, group), FIRST_BUDGET[mode])
+            budget, reason = revise(plan, mode, group, flat, alone)
+            in_force = plan[0][(mode, group)]
             lines.append(f"{mode:<6}{group:<14}{in_force:>6.0f} -> {budget:>5.0f}  {reason}")
 
     lines.append("")

@@ -11,6 +11,9 @@ spec = importlib.util.spec_from_file_location("flat_report", REPORT)
 flat_report = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(flat_report)
 
+GRADE_900 = ROOT / "constraints" / "grade_900.sdc"
+GRADE_1200 = ROOT / "constraints" / "grade_1200.sdc"
+PLAN = flat_report.budget_plan(GRADE_900)
 HEADER = "mode\tcorner\tplace\tport\tdirection\tsetup_ps\thold_ps\n"
 
 
@@ -30,9 +33,10 @@ def sessions(folder, setup=300.0, hold=20.0):
     return paths
 
 
-def report(folder, paths):
+def report(folder, paths, grade=GRADE_900):
     result = subprocess.run([sys.executable, str(REPORT), "--out", str(folder), "--top-netlist", "top.v",
-                             "--top-spef", "top.spef", *map(str, paths)], capture_output=True, text=True)
+                             "--top-spef", "top.spef", "--grade", str(grade), *map(str, paths)],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -58,25 +62,73 @@ def test_missing_session_fails(tmp_path):
 
 
 def test_split_kept_with_both_margins():
-    assert flat_report.revise("func", "result", 300.0, 150.0)[0] == 722.0
+    assert flat_report.revise(PLAN, "func", "result", 300.0, 150.0)[0] == 722.0
 
 
 def test_spine_short_gets_its_margin():
     # The spine keeps 10 ps and the partition 200: the outside grows by 20 ps, to the next 5 ps.
-    assert flat_report.revise("func", "result", 210.0, 200.0)[0] == 745
+    assert flat_report.revise(PLAN, "func", "result", 210.0, 200.0)[0] == 745
 
 
 def test_partition_short_gets_its_margin():
-    assert flat_report.revise("func", "result", 210.0, 10.0)[0] == 700
+    assert flat_report.revise(PLAN, "func", "result", 210.0, 10.0)[0] == 700
 
 
 def test_dispatch_never_below_the_specification():
-    budget, reason = flat_report.revise("func", "dispatch", 210.0, 10.0)
+    budget, reason = flat_report.revise(PLAN, "func", "dispatch", 210.0, 10.0)
     assert budget == 722.0
     assert "partition layout must gain" in reason
 
 
 def test_no_split_when_the_slack_is_short():
-    budget, reason = flat_report.revise("func", "result", 40.0, 20.0)
+    budget, reason = flat_report.revise(PLAN, "func", "result", 40.0, 20.0)
     assert budget == 722.0
     assert "no split" in reason
+
+
+def test_budgets_of_the_900_grade():
+    in_force, floors = PLAN
+    assert in_force[("func", "dispatch")] == 722.0
+    assert in_force[("func", "scan_in")] == 725.0 and in_force[("func", "scan_out")] == 755.0
+    assert in_force[("shift", "scan_in")] == 3170.0 and in_force[("shift", "result")] == 3000.0
+    assert floors == {("func", "dispatch"): 722.0, ("func", "credit_return"): 722.0}
+
+
+def test_budgets_and_floors_follow_the_1200_grade(tmp_path):
+    plan = flat_report.budget_plan(GRADE_1200)
+    in_force, floors = plan
+    assert in_force[("func", "dispatch")] == 575.0 and in_force[("func", "result")] == 541.0
+    assert in_force[("func", "scan_in")] == 600.0 and in_force[("func", "scan_out")] == 610.0
+    assert in_force[("shift", "scan_out")] == 3200.0
+    assert floors == {("func", "dispatch"): 575.0, ("func", "credit_return"): 541.0}
+    # The spine keeps 10 ps of 541: 20 ps more, to 565 after rounding
+    assert flat_report.revise(plan, "func", "result", 210.0, 200.0)[0] == 565
+    # The partition keeps 10 ps: dispatch would drop to 555 but stays at the grade's 575
+    budget, reason = flat_report.revise(plan, "func", "dispatch", 210.0, 10.0)
+    assert budget == 575.0 and "held at the specification's 575 ps" in reason
+
+    code, output = report(tmp_path, sessions(tmp_path), GRADE_1200)
+    assert code == 0, output
+    assert "func  dispatch         575 ->   575  spine keeps 150 ps, inside 150 ps: kept" in output
+
+
+def test_unreadable_grade_fails(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text().replace("set budget_result 722", "set budget_result [expr 722]"))
+    code, output = report(tmp_path, sessions(tmp_path), grade)
+    assert code != 0
+    assert "cannot read 'set budget_result [expr 722]'" in output
+
+
+def test_grade_without_a_budget_fails(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text().replace("set budget_table_out 722\n", ""))
+    code, output = report(tmp_path, sessions(tmp_path), grade)
+    assert code != 0
+    assert "does not set budget_table_out" in output
+
+
+def test_missing_grade_fails(tmp_path):
+    code, output = report(tmp_path, sessions(tmp_path), tmp_path / "grade_999.sdc")
+    assert code != 0
+    assert "cannot read the grade's settings" in output

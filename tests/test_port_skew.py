@@ -11,6 +11,8 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_port_skew.py"
 FLAT = pathlib.Path(os.environ.get("FLAT_DIR", ROOT / "build" / "flat"))
+GRADE_900 = ROOT / "constraints" / "grade_900.sdc"
+GRADE_1200 = ROOT / "constraints" / "grade_1200.sdc"
 HEADER = "mode\tcorner\tplace\tside\tport\tregister\tarrival_max_ps\tarrival_min_ps\n"
 
 
@@ -34,9 +36,9 @@ def arrivals(folder, shift=None):
     return paths
 
 
-def check(folder, paths, *options):
-    result = subprocess.run([sys.executable, str(CHECK), "--out", str(folder / "port_skew.txt"), *options,
-                             *map(str, paths)], capture_output=True, text=True)
+def check(folder, paths, *options, grade=GRADE_900):
+    result = subprocess.run([sys.executable, str(CHECK), "--out", str(folder / "port_skew.txt"), "--grade", str(grade),
+                             *options, *map(str, paths)], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -87,6 +89,33 @@ def test_empty_table_fails(tmp_path):
     path.write_text(HEADER)
     code, output = check(tmp_path, [path])
     assert code != 0
+
+
+def test_1200_grade_keeps_30_ps(tmp_path):
+    # 5% of 833 ps is 41.7 ps, so the 30 ps bound still holds
+    code, output = check(tmp_path, arrivals(tmp_path, shift=(("u_partition_0", "slow"), 32.0)), grade=GRADE_1200)
+    assert code == 0, output
+    assert "func, allowance 30 ps" in output
+    code, output = check(tmp_path, arrivals(tmp_path, shift=(("u_partition_2", "fast"), 33.0)), grade=GRADE_1200)
+    assert code != 0
+    assert "func u_partition_2 FF: -31.0 ps, beyond 30 ps" in output
+
+
+def test_allowance_follows_the_grade_period(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text().replace("set core_period 1111", "set core_period 500"))
+    code, output = check(tmp_path, arrivals(tmp_path, shift=(("u_partition_4", "slow"), 28.0)), grade=grade)
+    assert code != 0
+    assert "func, allowance 25 ps" in output
+    assert "func u_partition_4 SS: -26.0 ps, beyond 25 ps" in output
+
+
+def test_grade_without_a_period_fails(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text().replace("set core_period 1111\n", ""))
+    code, output = check(tmp_path, arrivals(tmp_path), grade=grade)
+    assert code != 0
+    assert "does not set core_period" in output
 
 
 def test_edited_flat_arrivals_fail(tmp_path):
