@@ -73,7 +73,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement, so the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833,fabric_ns=2.222"
 
 [[allow]]
 what = "unread_input"
