@@ -6,17 +6,21 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from grade_settings import GradeError, read_settings  # noqa: E402
+
 COLUMNS = ["level", "mode", "corner", "clock", "pin", "cell", "kind", "slew_ps"]
 CLOCKS = {"ess_partition": {"clk_core"}, "ess_top": {"clk_core", "clk_fabric"}}
-LIMIT_LINE = re.compile(r"^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[all_clocks\]\s*$")
+LIMIT_LINE = re.compile(r"^\s*set_max_transition\s+-clock_path\s+([0-9.]+|\$\w+)\s+\[all_clocks\]\s*$")
 
 
 class CheckError(Exception):
     pass
 
 
-def sdc_limit(files):
-    """The clock-path slew limit that the mode's constraint files set, in ps."""
+def sdc_limit(files, settings):
+    """The clock-path slew limit that the mode's constraint files set, in ps, given as a number
+    or as a setting of the speed grade."""
     limits = []
     for name in files:
         path = Path(name)
@@ -27,7 +31,13 @@ def sdc_limit(files):
                 match = LIMIT_LINE.match(line)
                 if not match:
                     raise CheckError(f"{name}: cannot read '{line.strip()}'")
-                limits.append(float(match.group(1)))
+                value = match.group(1)
+                if value.startswith("$"):
+                    if value[1:] not in settings:
+                        raise CheckError(f"{name}: the grade does not set {value[1:]}")
+                    limits.append(settings[value[1:]])
+                else:
+                    limits.append(float(value))
     if not limits:
         raise CheckError(f"no set_max_transition -clock_path in {' '.join(files)}")
     return min(limits)
@@ -58,7 +68,7 @@ def read_session(path):
     return rows
 
 
-def check(sessions, sdc_dir, limit_override):
+def check(sessions, sdc_dir, settings, limit_override):
     report = []
     faults = []
     for path in sessions:
@@ -67,7 +77,7 @@ def check(sessions, sdc_dir, limit_override):
             raise CheckError(f"{path}: the name gives no level, mode and corner")
         level, mode, corner = match.groups()
         files = [f"{sdc_dir}/{level}_{mode}.sdc"]
-        limit = limit_override if limit_override is not None else sdc_limit(files)
+        limit = limit_override if limit_override is not None else sdc_limit(files, settings)
         rows = read_session(path)
         for row in rows:
             if (row["level"], row["mode"], row["corner"]) != (level, mode, corner):
@@ -99,6 +109,7 @@ def main():
     parser.add_argument("sessions", nargs="+", type=Path, help="LEVEL_MODE_CORNER.tsv tables")
     parser.add_argument("--expect", type=int, required=True, help="number of sessions that must be given")
     parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--grade", type=Path, required=True, help="settings of the speed grade (constraints/grade_*.sdc)")
     parser.add_argument("--limit-ps", type=float, help="replaces the constraints' limit, to see the check fail")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -106,8 +117,8 @@ def main():
     try:
         if len(args.sessions) != args.expect:
             raise CheckError(f"{len(args.sessions)} sessions, expected {args.expect}")
-        report, faults = check(args.sessions, args.sdc_dir, args.limit_ps)
-    except CheckError as error:
+        report, faults = check(args.sessions, args.sdc_dir, read_settings(args.grade), args.limit_ps)
+    except (CheckError, GradeError) as error:
         print(f"clock slew: FAIL: {error}")
         return 1
 

@@ -6,13 +6,15 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_clock_slew.py"
+GRADE_900 = ROOT / "constraints" / "grade_900.sdc"
 HEADER = "level\tmode\tcorner\tclock\tpin\tcell\tkind\tslew_ps\n"
 SESSIONS = [(level, mode, corner) for level in ("ess_partition", "ess_top") for mode in ("func", "shift")
             for corner in ("slow", "typical", "fast")]
 
 
 def constraints(folder, limit="60"):
-    """Mode files of both levels, each with its clock-path limit unless limit is None."""
+    """Mode files of both levels, each with its clock-path limit unless limit is None. The limit
+    may name a setting of the grade ($NAME)."""
     sdc = folder / "sdc"
     sdc.mkdir(exist_ok=True)
     for level, mode, _ in SESSIONS:
@@ -41,9 +43,10 @@ def tables(folder, late=None, cut=None):
     return paths
 
 
-def check(folder, paths, sdc, *options):
+def check(folder, paths, sdc, *options, grade=GRADE_900):
     result = subprocess.run([sys.executable, str(CHECK), "--expect", str(len(SESSIONS)), "--sdc-dir", str(sdc),
-                             "--out", str(folder / "clock_slew.txt"), *options, *map(str, paths)],
+                             "--grade", str(grade), "--out", str(folder / "clock_slew.txt"), *options,
+                             *map(str, paths)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -83,3 +86,25 @@ def test_constraints_without_limit_fail(tmp_path):
     code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit=None))
     assert code == 1
     assert "no set_max_transition -clock_path" in output
+
+
+def test_limit_from_the_grade(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text() + "set clock_slew 55\n")
+    code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit="$clock_slew"), grade=grade)
+    assert code == 1
+    assert "18 pins over the limit" in output and "limit 55 ps" in output
+
+
+def test_limit_the_grade_does_not_set_fails(tmp_path):
+    code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit="$clock_slew"))
+    assert code == 1
+    assert "the grade does not set clock_slew" in output
+
+
+def test_unreadable_grade_fails(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text() + "set_max_transition -clock_path 60 [all_clocks]\n")
+    code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path), grade=grade)
+    assert code == 1
+    assert "cannot read 'set_max_transition" in output
