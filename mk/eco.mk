@@ -14,8 +14,8 @@ ECO_PARTITION_VIEWS ?= $(BUILD)/partition/views
 ECO_PARTITION_GDS ?= $(BUILD)/partition/final.gds
 
 eco_flow := flow/eco/metal_trial.tcl $(wildcard flow/common/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl)
-eco_partition_sdc := constraints/ess_partition_func.sdc
-eco_top_sdc := constraints/ess_top_func.sdc constraints/ess_top_crossings.sdc
+eco_partition_sdc := $(GRADE_SDC) constraints/ess_partition_func.sdc
+eco_top_sdc := $(GRADE_SDC) constraints/ess_top_func.sdc constraints/ess_top_crossings.sdc
 eco_top_scan_enable_sdc := constraints/ess_top_scan_enable.sdc
 eco_partition_lef = $(ECO_PARTITION_VIEWS)/ess_partition.lef
 eco_partition_libs = $(ECO_PARTITION_VIEWS)/ess_partition_ss.lib $(ECO_PARTITION_VIEWS)/ess_partition_ff.lib
