@@ -4,6 +4,13 @@
 # its end.
 checks_default_goal := $(.DEFAULT_GOAL)
 
+# Sign-off configurations and design file of the speed grade: those of the 900 MHz grade, with
+# _GRADE added for any other. This file is read first of mk/, so the others use them too.
+grade_suffix := $(if $(filter-out 900,$(GRADE)),_$(GRADE))
+PART_SIGNOFF := ess_partition$(grade_suffix)
+TOP_SIGNOFF := ess_top$(grade_suffix)
+GRADE_DESIGN := design$(grade_suffix).json
+
 CHECKS_DIR := $(BUILD)/checks
 CHECK_PART_DIR := $(BUILD)/partition
 CHECK_PART_DEF := $(CHECK_PART_DIR)/7_place.def
@@ -73,12 +80,12 @@ scan-sim-top:
 	  --out $(CHECKS_DIR)/scan_sim_top
 
 xcheck: $(CHECK_PART_DIR)/7_place.odb
-	python3 scripts/xcheck.py partition rtl --out $(CHECKS_DIR)/xcheck
-	python3 scripts/xcheck.py top rtl --out $(CHECKS_DIR)/xcheck
-	python3 scripts/xcheck.py partition netlist --netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py partition rtl --grade $(GRADE_SDC) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py top rtl --grade $(GRADE_SDC) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py partition netlist --grade $(GRADE_SDC) --netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
 
 xcheck-top-netlist:
-	python3 scripts/xcheck.py top netlist --netlist $(top_check_netlist) \
+	python3 scripts/xcheck.py top netlist --grade $(GRADE_SDC) --netlist $(top_check_netlist) \
 	  --partition-netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
 
 equiv: $(CHECK_PART_DIR)/7_place.odb
@@ -87,11 +94,12 @@ equiv: $(CHECK_PART_DIR)/7_place.odb
 top-early-check:
 	$(MAKE) $(TOP_EARLY_BUILD)
 	@[ -f $(TOP_EARLY_VIEW) ] || { echo "top not built: $(TOP_EARLY_VIEW) is missing"; exit 1; }
-	signoff run signoff/ess_top.toml --early $(TOP_EARLY_VIEW)
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_EARLY_VIEW)
 
-# Static IR drop of both levels against their shares, from their sign-off reports
-IR_PARTITION_REPORT ?= $(BUILD)/signoff/ess_partition/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/ess_top/report.json
+# Static IR drop of both levels against their shares, from the grade's sign-off reports, which
+# the sign-off command keeps in build/signoff under the configuration's name
+IR_PARTITION_REPORT ?= build/signoff/$(PART_SIGNOFF)/report.json
+IR_TOP_REPORT ?= build/signoff/$(TOP_SIGNOFF)/report.json
 
 ir-share:
 	python3 scripts/check_ir_share.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT)
@@ -119,11 +127,13 @@ flow-fault: $(CHECK_PART_DIR)/6_stitch.odb
 	  $(layout_run) flow/partition/place.tcl > $(fault_dir)/place.log 2>&1 || (grep -h "^Error" $(fault_dir)/place.log; exit 1)
 	@grep -h "^check:" $(fault_dir)/place.log
 
-# The top's RTL inside the frame-check wrapper: every testbench run at its own seed and three
-# more (FRAME_SEEDS), the dispatcher's frame slot against all eight partitions' frames
+# The top's RTL inside the frame-check wrapper: every testbench run of the grade's design file
+# at its own seed and three more (FRAME_SEEDS), the dispatcher's frame slot against all eight
+# partitions' frames
 FRAME_SEEDS ?= 21,22,23
 frame-check:
-	SIM_THREADS=1 python3 scripts/frame_check.py --seeds $(FRAME_SEEDS) --out $(CHECKS_DIR)/frame_check --jobs $(THREADS)
+	SIM_THREADS=1 python3 scripts/frame_check.py --design $(GRADE_DESIGN) --seeds $(FRAME_SEEDS) \
+	  --out $(CHECKS_DIR)/frame_check --jobs $(THREADS)
 
 checks: check-floorplan check-flow-logs check-vt scan-sim xcheck equiv
 

@@ -6,6 +6,7 @@ import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from grade_settings import GradeError, read_settings, setting  # noqa: E402
 from simulation import ROOT, SRAM_MODEL, cell_models, simulate  # noqa: E402
 
 
@@ -18,9 +19,16 @@ def main():
                         help="partition netlist that fills the top's boxes")
     parser.add_argument("--out", default="build/checks/xcheck")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--grade", type=pathlib.Path, required=True,
+                        help="settings of the speed grade (constraints/grade_*.sdc), for the core period")
     arguments = parser.parse_args()
 
     name = f"{arguments.level} {arguments.view}"
+    try:
+        period_ns = setting(read_settings(arguments.grade), "core_period", arguments.grade) / 1000
+    except GradeError as error:
+        print(f"FAIL  xcheck {name:<18} {error}")
+        return 1
     design = sorted((ROOT / "rtl").glob("*.sv"))
     if arguments.view == "netlist":
         design = [pathlib.Path(arguments.netlist or "")]
@@ -35,14 +43,15 @@ def main():
     bench = ROOT / "scripts" / f"xcheck_{arguments.level}_tb.sv"
     files = cell_models(out / "cells") + [SRAM_MODEL, *design, bench]
     log = out / f"{arguments.level}_{arguments.view}.log"
-    code, text = simulate(f"xcheck_{arguments.level}_tb", files, log, seed=arguments.seed)
+    code, text = simulate(f"xcheck_{arguments.level}_tb", files, log, [f"+period_ns={period_ns:g}"],
+                          seed=arguments.seed)
 
     for line in text.splitlines():
         if line.startswith("xcheck:"):
             print(f"      {line}")
     passed = code == 0 and "XCHECK PASS" in text and "XCHECK FAIL" not in text
     source = "RTL" if arguments.view == "rtl" else ", ".join(str(path) for path in design)
-    print(f"{'PASS' if passed else 'FAIL'}  xcheck {name:<18} {source}; log {log}")
+    print(f"{'PASS' if passed else 'FAIL'}  xcheck {name:<18} {source} at {period_ns:g} ns; log {log}")
     return 0 if passed else 1
 
 

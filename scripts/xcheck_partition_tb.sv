@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module xcheck_partition_tb;
 
-  localparam realtime PERIOD = 1.111ns;
   localparam int RESET_CYCLES = 36;
 
   logic        clk_core = 1'b0;
@@ -22,7 +21,16 @@ module xcheck_partition_tb;
   logic        status_idle;
   logic [3:0]  scan_out;
 
-  always #(PERIOD / 2) clk_core = !clk_core;
+  // The speed grade's core period (+period_ns), which every run must give
+  realtime core_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $error("XCHECK FAIL: no core period, give +period_ns");
+      $finish;
+    end
+    forever #(core_period / 2.0) clk_core = !clk_core;
+  end
 
   ess_partition dut (
     .clk_core         (clk_core),

@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module xcheck_top_tb;
 
-  localparam realtime CORE_PERIOD = 1.111ns;
   localparam realtime FABRIC_PERIOD = 2.222ns;
   localparam int RESET_CYCLES = 36;
   localparam int WAIT_LIMIT = 2000;
@@ -36,8 +35,19 @@ module xcheck_top_tb;
   logic [31:0]  hrdata;
   logic [35:0]  scan_out;
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
   always #(FABRIC_PERIOD / 2) clk_fabric = !clk_fabric;
+
+  // The speed grade's core period (+period_ns), which every run must give; the fabric keeps
+  // 450 MHz in every grade
+  realtime core_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $error("XCHECK FAIL: no core period, give +period_ns");
+      $finish;
+    end
+    forever #(core_period / 2.0) clk_core = !clk_core;
+  end
 
   // One slave on the bus, so HREADY is its own HREADYOUT
   ess_top dut (
