@@ -16,7 +16,7 @@ UNCONSTRAINED = re.compile(r"There (is|are) (\d+) unconstrained endpoints?")
 SUPPLIES = ("VDD", "VSS")
 
 # Lines that the stages print when their checks pass (flow/common/checks.tcl)
-READ_CLEAN = re.compile(r"^check: \S+ read with no warning")
+READ_CLEAN = re.compile(r"^check: \S+( \S+)* read with no warning")
 MACROS_CLEAN = re.compile(r"^check: \d+ macros inside the core")
 CONSTRAINED = re.compile(r"^check: no unconstrained endpoint")
 SUPPLY_PINS = re.compile(r"^check: \d+ supply pins on VDD and VSS")

@@ -13,6 +13,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
 CASES = ROOT / "tests" / "cases"
 PARTITION = pathlib.Path(os.environ.get("CHECK_PARTITION_DIR", ROOT / "build" / "partition"))
+GRADE_900 = ROOT / "constraints" / "grade_900.sdc"
+GRADE_1200 = ROOT / "constraints" / "grade_1200.sdc"
 
 
 def run(script, *arguments):
@@ -513,26 +515,43 @@ def test_scan_shift_fails_on_unused_spare_in_chain_list(placed, netlist, tmp_pat
 
 
 def test_xcheck_netlist_passes(netlist, tmp_path):
-    code, output = run("xcheck.py", "partition", "netlist", "--netlist", netlist, "--out", tmp_path)
+    code, output = run("xcheck.py", "partition", "netlist", "--grade", GRADE_900, "--netlist", netlist, "--out", tmp_path)
     assert code == 0, output
+    assert "at 1.111 ns" in output
+
+
+def test_xcheck_netlist_passes_at_the_1200_grade(netlist, tmp_path):
+    code, output = run("xcheck.py", "partition", "netlist", "--grade", GRADE_1200, "--netlist", netlist, "--out", tmp_path)
+    assert code == 0, output
+    assert "at 0.833 ns" in output
+
+
+def test_xcheck_without_a_grade_period_fails(netlist, tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_1200.read_text().replace("set core_period 833\n", ""))
+    code, output = run("xcheck.py", "partition", "netlist", "--grade", grade, "--netlist", netlist, "--out", tmp_path)
+    assert code != 0
+    assert "does not set core_period" in output
 
 
 def test_xcheck_fails_on_output_without_reset(netlist, tmp_path):
     broken = instance_edit(netlist, "credit_return$_DFF_P_", "D", tmp_path / "open_d.v")
-    code, output = run("xcheck.py", "partition", "netlist", "--netlist", broken, "--out", tmp_path)
+    code, output = run("xcheck.py", "partition", "netlist", "--grade", GRADE_900, "--netlist", broken, "--out", tmp_path)
     assert code != 0
     assert "credit_return x" in output
 
 
 def test_xcheck_top_netlist_not_built(tmp_path):
-    code, output = run("xcheck.py", "top", "netlist", "--netlist", tmp_path / "ess_top.v", "--out", tmp_path)
+    code, output = run("xcheck.py", "top", "netlist", "--grade", GRADE_900, "--netlist", tmp_path / "ess_top.v",
+                       "--out", tmp_path)
     assert code != 0
     assert "not built" in output
 
 
 # Layout logs
 
-READ_CLEAN = "check: constraints/ess_partition_func.sdc read with no warning\n"
+# The grade's settings and the functional constraints, as the stages read them
+READ_CLEAN = "check: constraints/grade_900.sdc constraints/ess_partition_func.sdc read with no warning\n"
 PLACE_CHECKS = ("check: 8 macros inside the core, apart, on the grid and with their pins on tracks\n"
                 "check: no unconstrained endpoint\n"
                 "check: 45264 supply pins on VDD and VSS\n")
