@@ -13,12 +13,12 @@ PORTS = (CASES / "top_model_ports.tsv").read_text()
 ARCS = (CASES / "top_model_arcs.tsv").read_text()
 
 
-def check(tmp_path, ports=PORTS, arcs=ARCS, figures="min", lib=LIB):
+def check(tmp_path, ports=PORTS, arcs=ARCS, figures="min", lib=LIB, sdc=CASES / "top_model.sdc"):
     (tmp_path / "ports.tsv").write_text(ports)
     (tmp_path / "block.lib").write_text(lib)
     command = [sys.executable, str(CHECK), "--lib", str(tmp_path / "block.lib"), "--cell", "block",
                "--corner", "FF", "--timing", str(tmp_path / "ports.tsv"), "--figures", figures,
-               "--sdc", str(CASES / "top_model.sdc"), "--ports", "din[0]", "dout", "--out", str(tmp_path / "out.tsv")]
+               "--sdc", str(sdc), "--ports", "din[0]", "dout", "--out", str(tmp_path / "out.tsv")]
     if arcs is not None:
         (tmp_path / "arcs.tsv").write_text(arcs)
         command += ["--arcs", str(tmp_path / "arcs.tsv")]
@@ -101,3 +101,22 @@ def test_least_delays_without_clocks_fail(tmp_path):
     code, output = check(tmp_path, arcs="".join(line for line in ARCS.splitlines(True) if not line.startswith("clk")))
     assert code == 1
     assert "no clock insertion delay" in output
+
+
+def test_view_constraints_with_the_grade_settings(tmp_path):
+    # A view's constraints are the grade's settings followed by the level's own files, which
+    # use them as variables
+    grade = (ROOT / "constraints" / "grade_1200.sdc").read_text()
+    block = (CASES / "top_model.sdc").read_text().replace("-period 1000", "-period $core_period")
+    (tmp_path / "view.sdc").write_text(grade + block)
+    code, output = check(tmp_path, sdc=tmp_path / "view.sdc")
+    assert code == 0, output
+    assert "largest difference at FF: +0.45 ps (dout, clock to output, min)" in output
+
+
+def test_derate_through_a_variable_fails(tmp_path):
+    block = (CASES / "top_model.sdc").read_text().replace("-early 0.95 -cell_delay", "-early $early -cell_delay")
+    (tmp_path / "view.sdc").write_text("set early 0.95\n" + block)
+    code, output = check(tmp_path, sdc=tmp_path / "view.sdc")
+    assert code == 1
+    assert "no cell derate or output load" in output
