@@ -1,4 +1,4 @@
-# ess_partition, scan shift mode (ps, fF)
+# ess_partition, scan shift mode (ps, fF), read after the speed grade's settings
 
 # Shift clock on the core clock port
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -37,10 +37,10 @@ set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Scan ports, behind the top's scan pins and their 3 ns: the spine's share also holds the
-# wire down the spine (revised budget from flat timing)
+# wire down the spine (the grade's revised budget from flat timing)
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 3170 $scan_inputs
+set_input_delay {*}$outside -max $budget_shift_scan_in $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 3200 $scan_outputs
+set_output_delay {*}$outside -max $budget_shift_scan_out $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -9,9 +9,9 @@ set payload_outside 375
 set fec_outside 417
 set core_scan_outside 417
 
-# Partition ports, first set: 65% of the period (541 ps) where the spine of release 1.3 used
-# less, and its measured share plus 30 ps where it used more (partition port budgets,
-# section "Speed grade 1200")
+# Partition ports: 65% of the period (541 ps) where the spine of release 1.3 used less, and
+# its measured share plus 30 ps where it used more (the first set), then the scan ports
+# revised once from flat timing at the grade (partition port budgets, "Speed grade 1200")
 set budget_dispatch 575
 set budget_credit_return 541
 set budget_result 541
@@ -21,5 +21,9 @@ set budget_table_out 541
 set budget_status_idle 541
 set budget_reset 541
 set budget_test_mode 541
-set budget_scan_in 600
-set budget_scan_out 610
+set budget_scan_in 605
+set budget_scan_out 625
+
+# Scan ports in the shift mode, out of its 10 ns (revised from flat timing at the grade)
+set budget_shift_scan_in 3190
+set budget_shift_scan_out 3205

@@ -22,3 +22,7 @@ set budget_reset 722
 set budget_test_mode 722
 set budget_scan_in 725
 set budget_scan_out 755
+
+# Scan ports in the shift mode, out of its 10 ns (revised from flat timing)
+set budget_shift_scan_in 3170
+set budget_shift_scan_out 3200

@@ -42,25 +42,26 @@ name = "result_hold"
 modes = ["func"]
 input_ns = [0.0, 0.575]
 
+# Revised once from flat timing at the grade: the scan ports, whose spine kept less than 30 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.605]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 3.17]
+input_ns = [0.0, 3.19]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 3.2]
+output_ns = [0.0, 3.205]
 
 [[macro]]
 name = "fakeram7_128x64"
