@@ -16,7 +16,7 @@ path-classes: scripts/worst_paths.tcl scripts/path_classes.py
 	  WORST_COUNT=$(PATH_COUNT) WORST_TSV=$(PATHS_DIR)/partition.tsv \
 	  $(layout_run) scripts/worst_paths.tcl > $(PATHS_DIR)/partition.log 2>&1 || (tail -5 $(PATHS_DIR)/partition.log; exit 1)
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(PATHS_DIR) THREADS=$(THREADS) FLOW_DIR=flow \
-	  FLOW_SDC="$(TOP_SDC)" FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
+	  FLOW_GRADE=$(GRADE) FLOW_SDC="$(TOP_SDC)" FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
 	  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
 	  WORST_LEVEL=top WORST_STAGE=$(PATH_STAGE) WORST_COUNT=$(PATH_COUNT) WORST_TSV=$(PATHS_DIR)/top.tsv \
 	  $(layout_run) scripts/worst_paths.tcl > $(PATHS_DIR)/top.log 2>&1 || (tail -5 $(PATHS_DIR)/top.log; exit 1)

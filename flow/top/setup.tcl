@@ -44,6 +44,25 @@ set hold_repair_margin -0.01
 # below what the partition's timing model gives (scan_in of partition 0: 1 ps flat).
 set partition_hold_margin 6
 
+# Paths out of the partitions read hold about 6 ps worse in sign-off than in the flow at
+# 1.2 GHz (result_data[2] of partition 4 into g_station[2]: +0.5 ps in sign-off, +6.8 ps in
+# the flow with sign-off's uncertainty), so at that grade the spine registers that capture
+# them get the same 6 ps. The 900 MHz grade keeps the flow of release 1.3.
+set partition_output_hold_margin [dict get {900 0 1200 6} $::env(FLOW_GRADE)]
+
+# Clock pins of the registers that a partition output reaches
+proc partition_output_captures {} {
+  set outputs [get_pins -of_objects [get_cells u_partition_*] -filter "direction == output"]
+  set clock_pins {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[regexp {^(.*)/(D|SI)$} $name -> register] && ![string match u_partition_* $register]} {
+      dict set clock_pins $register/CLK 1
+    }
+  }
+  get_pins [dict keys $clock_pins]
+}
+
 # Setup into the partitions is repaired to 30 ps beyond the budget, the margin that the budget
 # rule leaves the spine at every partition port (partition port budgets, section "Revision
 # rule"). Without it the repair stops at the budget itself, and the first top of release
@@ -66,6 +85,10 @@ proc read_constraints {} {
       [get_pins u_partition_*/clk_core]
     set_clock_uncertainty -setup [expr {$::core_setup_uncertainty + $::partition_setup_margin}] \
       [get_pins u_partition_*/clk_core]
+    if {$::partition_output_hold_margin > 0} {
+      set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin + $::partition_output_hold_margin}] \
+        [partition_output_captures]
+    }
   } message options]
   set text [utl::teeStringEnd]
   if {$failed} {
