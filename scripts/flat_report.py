@@ -17,10 +17,10 @@ GRADE_BUDGETS = {"dispatch": "budget_dispatch", "credit_return": "budget_credit_
                  "result_hold": "budget_result_hold", "table_in": "budget_table_in", "table_out": "budget_table_out",
                  "status_idle": "budget_status_idle", "rst_core_n": "budget_reset", "scan_in": "budget_scan_in",
                  "scan_out": "budget_scan_out"}
-# Shift runs at 100 MHz in every grade, with the budgets of ess_partition_shift.sdc: the
-# first set, and the scan ports as revised from flat timing
+# Shift runs at 100 MHz in every grade: 3 ns outside at the spine ports, as
+# ess_partition_shift.sdc sets them, and the grade's revised budgets at the scan ports
 SHIFT_BUDGET = 3000.0
-SHIFT_REVISED = {"scan_in": 3170.0, "scan_out": 3200.0}
+GRADE_SHIFT_BUDGETS = {"scan_in": "budget_shift_scan_in", "scan_out": "budget_shift_scan_out"}
 # The spine's share at the dispatch and credit ports, which no revision lowers: the grade's
 # budget there (65% of the period, 722 ps, at 900 MHz)
 FLOOR_GROUPS = ("dispatch", "credit_return")
@@ -79,7 +79,8 @@ def budget_plan(grade):
     """Outside budget in force of every mode and port group, and the floors, from the grade's settings."""
     settings = read_settings(grade)
     in_force = {("func", group): setting(settings, name, grade) for group, name in GRADE_BUDGETS.items()}
-    in_force.update({("shift", group): SHIFT_REVISED.get(group, SHIFT_BUDGET) for group in GRADE_BUDGETS})
+    in_force.update({("shift", group): setting(settings, GRADE_SHIFT_BUDGETS[group], grade)
+                     if group in GRADE_SHIFT_BUDGETS else SHIFT_BUDGET for group in GRADE_BUDGETS})
     floors = {("func", group): in_force[("func", group)] for group in FLOOR_GROUPS}
     return in_force, floors
 

@@ -90,7 +90,8 @@ def test_budgets_of_the_900_grade():
     in_force, floors = PLAN
     assert in_force[("func", "dispatch")] == 722.0
     assert in_force[("func", "scan_in")] == 725.0 and in_force[("func", "scan_out")] == 755.0
-    assert in_force[("shift", "scan_in")] == 3170.0 and in_force[("shift", "result")] == 3000.0
+    assert in_force[("shift", "scan_in")] == 3170.0 and in_force[("shift", "scan_out")] == 3200.0
+    assert in_force[("shift", "result")] == 3000.0
     assert floors == {("func", "dispatch"): 722.0, ("func", "credit_return"): 722.0}
 
 
@@ -98,8 +99,9 @@ def test_budgets_and_floors_follow_the_1200_grade(tmp_path):
     plan = flat_report.budget_plan(GRADE_1200)
     in_force, floors = plan
     assert in_force[("func", "dispatch")] == 575.0 and in_force[("func", "result")] == 541.0
-    assert in_force[("func", "scan_in")] == 600.0 and in_force[("func", "scan_out")] == 610.0
-    assert in_force[("shift", "scan_out")] == 3200.0
+    assert in_force[("func", "scan_in")] == 605.0 and in_force[("func", "scan_out")] == 625.0
+    assert in_force[("shift", "scan_in")] == 3190.0 and in_force[("shift", "scan_out")] == 3205.0
+    assert in_force[("shift", "dispatch")] == 3000.0
     assert floors == {("func", "dispatch"): 575.0, ("func", "credit_return"): 541.0}
     # The spine keeps 10 ps of 541: 20 ps more, to 565 after rounding
     assert flat_report.revise(plan, "func", "result", 210.0, 200.0)[0] == 565
@@ -126,6 +128,14 @@ def test_grade_without_a_budget_fails(tmp_path):
     code, output = report(tmp_path, sessions(tmp_path), grade)
     assert code != 0
     assert "does not set budget_table_out" in output
+
+
+def test_grade_without_a_shift_budget_fails(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text().replace("set budget_shift_scan_out 3200\n", ""))
+    code, output = report(tmp_path, sessions(tmp_path), grade)
+    assert code != 0
+    assert "does not set budget_shift_scan_out" in output
 
 
 def test_missing_grade_fails(tmp_path):
