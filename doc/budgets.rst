@@ -57,7 +57,10 @@ The budget is written once, in the partition's constraints
 (``constraints/ess_partition_func.sdc`` and ``constraints/ess_partition_shift.sdc``),
 as input and output delays of 722 ps (3,000 ps in shift) at most and 0 ps at
 least, from ``at_mean_arrival clk_core``, with the revised figures at the scan
-ports (see below). The partition's timing models are
+ports (see below). From release 1.4 these figures are variables of the speed
+grade's settings file (``constraints/grade_900.sdc``), which is read before the
+partition's constraints and gives the budget of each port class, so that the
+1200 grade can set its own (section "Speed grade 1200"). The partition's timing models are
 written from the same constraints without their driving cells, so the top sees
 the inside share through them.
 
@@ -397,3 +400,336 @@ the layout of commit 837279b the spine keeps 17 ps at ``scan_in`` and 37 ps at
 ``scan_out`` in the functional mode, and the flat paths meet with at least 198
 ps of setup slack and 7 ps of hold slack in every place (``make flat-timing``).
 The set stays as revised.
+
+Speed grade 1200
+================
+
+At 0.833 ns, 65% of the period is 541 ps, and the spine cannot take that on
+every port. The spine's wire from the dispatcher to the far rows does not
+shorten with the clock, and the scan ports in the functional mode run straight
+from the top's scan pins. The grade's first set is therefore derived per port
+class from the flat timing of release 1.3, and revised once from flat timing at
+the grade by the rule above. The 900 MHz set stays frozen as revised (722 ps,
+725 and 755 ps at the scan ports, 3,000 ps in shift with 3,170 and 3,200 ps at
+the scan ports).
+
+First set
+---------
+
+For each class we take the spine's measured share at 900 MHz from release
+1.3's flat run (``make flat-timing`` on the top of commit 837279b and the
+partition of commit 5347e03). The share is the outside time that the spine
+used in the worst place, that is the partition alone (s_p) plus the budget in
+force less the flat slack (s). For the dispatch ports it is 183 + 722 - 361 =
+544 ps. Where the share is below 65% of 833 ps the class gets 541 ps. Where it
+is above, the class gets the share plus the revision rule's 30 ps, rounded up
+to 5 ps.
+
+The scan ports' flat paths begin or end at the top's scan pins, so their share
+holds the pin's own outside delay of 555 ps. At ``scan_in`` the spine used
+181 + 725 - 198 = 708 ps, of which 153 ps are its own. With the grade's 417 ps
+at the pin that is 570 ps, and 600 ps with the margin. At ``scan_out``,
+168 + 755 - 206 = 717 ps is 579 ps at the grade and 610 ps with the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 10 14 24
+
+   * - port class
+     - s_p (ps)
+     - budget (ps)
+     - s (ps)
+     - spine's share (ps)
+     - first set at 1200 (ps)
+   * - ``dispatch_*``
+     - 183
+     - 722
+     - 361
+     - 544
+     - 575
+   * - ``credit_return``
+     - 202
+     - 722
+     - 702
+     - 222
+     - 541
+   * - ``result_valid``, ``result_data``
+     - 195
+     - 722
+     - 806
+     - 111
+     - 541
+   * - ``result_hold``
+     - 194
+     - 722
+     - 373
+     - 543
+     - 575
+   * - ``table_*`` inputs
+     - 174
+     - 722
+     - 595
+     - 301
+     - 541
+   * - ``table_read_*``
+     - 192
+     - 722
+     - 589
+     - 325
+     - 541
+   * - ``status_idle``
+     - 208
+     - 722
+     - 831
+     - 99
+     - 541
+   * - ``rst_core_n``
+     - 203
+     - 722
+     - 605
+     - 320
+     - 541
+   * - ``test_mode``
+     - none
+     - 722
+     - none
+     - none
+     - 541
+   * - ``scan_in``
+     - 181
+     - 725
+     - 198
+     - 708, 570 at 417 ps on the pin
+     - 600
+   * - ``scan_out``
+     - 168
+     - 755
+     - 206
+     - 717, 579 at 417 ps on the pin
+     - 610
+
+In the shift mode the first set is 3,000 ps with 3,170 and 3,200 ps at the scan
+ports, as at 900 MHz, since the shift period does not change. The inside share
+at the grade is the rest of 833 ps: 292 ps at 541 ps outside, 258 ps at 575 ps.
+
+Dispatch and credit to the far rows
+-----------------------------------
+
+``dispatch_valid``, ``dispatch_index`` and ``credit_return`` run unregistered
+between the dispatcher at the centre of the spine and the port registers of all
+eight partitions, up to about 200 um away. A register on the way would change
+the credit round trip and the 140-cycle latency, so the spine must gain on the
+wire itself. We planned that gain before fixing the first set, as the top
+flow's own setup repair with repeaters and stronger drivers. The flow repairs
+setup into the partitions to 30 ps beyond the budget (section "Revision rule"),
+so it works on these nets until the spine keeps its margin. Copies of the
+dispatcher's output registers for each row were kept in reserve and were not
+needed. In the first build's flat run the spine keeps 114 ps at the dispatch
+ports of row 3 (``u_partition_7``).
+
+The revision rule's rule 4 is restated for the grade: the outside budget of the
+dispatch ports never drops below 575 ps and that of ``credit_return`` never
+below 541 ps.
+
+Flat timing at the grade, first set
+-----------------------------------
+
+``make flat-timing GRADE=1200`` on the first build, under the first set,
+found every port met in all eight places. Worst setup slack at SS in the
+functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - port class
+     - flat, s
+     - worst place
+     - partition alone, s_p
+     - spine keeps
+   * - ``dispatch_*``
+     - 152
+     - ``u_partition_7``
+     - 39
+     - 114
+   * - ``credit_return``
+     - 459
+     -
+     - 120
+     - 339
+   * - ``result_valid``, ``result_data``
+     - 512
+     -
+     - 108
+     - 404
+   * - ``result_hold``
+     - 187
+     -
+     - 54
+     - 133
+   * - ``table_*`` inputs
+     - 335
+     -
+     - 52
+     - 283
+   * - ``table_read_*``
+     - 295
+     -
+     - 100
+     - 195
+   * - ``status_idle``
+     - 557
+     -
+     - 123
+     - 434
+   * - ``rst_core_n``
+     - 306
+     -
+     - 85
+     - 221
+   * - ``scan_in``
+     - 67
+     - ``u_partition_4``
+     - 42
+     - 25
+   * - ``scan_out``
+     - 90
+     - ``u_partition_2``
+     - 72
+     - 18
+
+The dispatch ports by place (``u_partition_0`` to ``u_partition_7``) read 283,
+186, 423, 379, 242, 267, 161 and 152 ps, so row 3 is the tightest, as at
+900 MHz. In the shift mode the spine keeps 12 ps at ``scan_in`` and 25 ps at
+``scan_out``. The least hold slack, the worse of SS and FF, is 7 ps at
+``result_data`` (``u_partition_4``), 8 ps at ``scan_in`` (``u_partition_0``),
+16 ps at ``table_read_*``, 20 ps at ``status_idle`` and 25 ps at
+``credit_return``. At the top's pins the same run gives 53 ps of setup and
+6 ps of hold at ``payload_*``, 32 and 4 ps at ``fec_*`` and 601 and 12 ps at
+the AHB pins.
+
+Revision at the grade
+---------------------
+
+Every class but the scan ports keeps at least 30 ps on both sides, so rule 1
+keeps its budget. At the scan ports the spine keeps less than 30 ps, and rule 3
+moves the split just far enough to give it 30 ps, rounded to 5 ps in its
+favour. The partition then keeps 37 ps at ``scan_in`` and 57 ps at
+``scan_out`` in the functional mode, by the first build's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 16 14 14 14
+
+   * - mode
+     - ports
+     - spine keeps (ps)
+     - first
+     - revised
+     - rule
+   * - ``func``
+     - spine ports, ``test_mode``
+     - 114 or more
+     - 541 or 575 ps
+     - the same
+     - 1
+   * - ``func``
+     - ``scan_in``
+     - 25
+     - 600 ps
+     - 605 ps
+     - 3
+   * - ``func``
+     - ``scan_out``
+     - 18
+     - 610 ps
+     - 625 ps
+     - 3
+   * - ``shift``
+     - ``scan_in``
+     - 12
+     - 3,170 ps
+     - 3,190 ps
+     - 3
+   * - ``shift``
+     - ``scan_out``
+     - 25
+     - 3,200 ps
+     - 3,205 ps
+     - 3
+
+The revised set is held in ``constraints/grade_1200.sdc`` and in the
+``[[timing.port]]`` entries of ``signoff/ess_partition_1200.toml``.
+
+Both grades' sets
+-----------------
+
+Outside budget of each port class, from the mean arrival at the port registers
+(ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - port class
+     - 900 MHz, first
+     - 900 MHz, revised
+     - 1200, first
+     - 1200, revised
+   * - ``dispatch_*``
+     - 722
+     - 722
+     - 575
+     - 575
+   * - ``credit_return``
+     - 722
+     - 722
+     - 541
+     - 541
+   * - ``result_valid``, ``result_data``
+     - 722
+     - 722
+     - 541
+     - 541
+   * - ``result_hold``
+     - 722
+     - 722
+     - 575
+     - 575
+   * - ``table_*`` inputs, ``table_read_*``
+     - 722
+     - 722
+     - 541
+     - 541
+   * - ``status_idle``, ``rst_core_n``, ``test_mode``
+     - 722
+     - 722
+     - 541
+     - 541
+   * - ``scan_in``
+     - 722
+     - 725
+     - 600
+     - 605
+   * - ``scan_out``
+     - 722
+     - 755
+     - 610
+     - 625
+   * - every port but the scan ports, shift
+     - 3,000
+     - 3,000
+     - 3,000
+     - 3,000
+   * - ``scan_in``, shift
+     - 3,000
+     - 3,170
+     - 3,170
+     - 3,190
+   * - ``scan_out``, shift
+     - 3,000
+     - 3,200
+     - 3,200
+     - 3,205
+
+The outside minimum stays 0 ps at every port in both grades.

@@ -11,7 +11,9 @@ adding the spare cells of release 1.1, and R24 to R35 from the metal fix of
 release 1.2, R24 to R29 from a review of its work order and the rest from
 building it and writing its testbench. R37 to R42 come from a review of
 release 1.2 and its stream start (findings P1 to P6 of that review), R43 to
-R46 from building release 1.3 and writing its testbench. A run marked "planned" does not exist yet, and the entry says what is
+R46 from building release 1.3 and writing its testbench, and R47 to R51 from a
+review of the plan of the 1200 speed grade (findings G1 to G5 of that review).
+A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
@@ -547,3 +549,67 @@ c99b02a.
      - One run drives all four phases in turn; the restarts cover 1 and 2
        pairs left.
      - Run ``restart +phase=all``; ``+phase=K`` runs each phase alone by hand.
+   * - R47
+     - (G1) No bench run of the 1200 grade would use the 450 MHz fabric clock.
+       The testbench sets the fabric to 1.9943 core periods, and its phase runs
+       lock it to two, unless ``+fabric_ns`` is given. With
+       ``+period_ns=0.833`` alone the runs apply 1.661 and 1.666 ns, sign-off's
+       bench check fails on ``clk_fabric``'s 2.222 ns, and the chip's ratio of
+       2.667, the guard after a CTRL write and the table access around a core
+       reset are never simulated.
+     - serious
+     - Every one of the 12 bench runs of the grade's design files gives
+       ``+period_ns=0.833 +fabric_ns=2.222``, and the testbench then steers the
+       CTRL write to each start phase. The testbench is unchanged. The runs
+       with the fabric locked at twice the core period stay with the 900 MHz
+       grade, on the same RTL (plan, section "Speed grade 1200").
+     - The grade's bench runs in its sign-off: ``signoff run
+       signoff/ess_top_1200.toml --only bench`` passed 16 of 16 items, at
+       76.831 amplitudes per ns and 140 cycles minimum and maximum. Planned
+       for CI, whose bench step runs the 900 MHz configuration only.
+   * - R48
+     - (G2) The spine cannot hold a 65% share of 0.833 ns on ``dispatch_*``
+       to row 3. At 900 MHz it used about 579 ps of its 722 ps there, on a wire
+       that does not shorten with the clock, so with 541 ps outside it would
+       keep about -38 ps while the flat path still meets. A register on the way
+       would change the credit round trip and the 140-cycle latency.
+     - serious
+     - The grade's first set is derived per port class from release 1.3's flat
+       timing: 541 ps where the spine used less, its share plus 30 ps where it
+       used more (575 ps at ``dispatch_*`` and ``result_hold``). The far-row
+       dispatch and credit nets are a class of their own, whose gain was
+       planned as the top flow's setup repair with repeaters and stronger
+       drivers to 30 ps beyond the budget. The floors are 575 ps at dispatch
+       and 541 ps at ``credit_return`` (partition port budgets, section "Speed
+       grade 1200").
+     - Flat timing at the grade in all eight places (``make flat-timing
+       GRADE=1200``), the spine keeping 114 ps at dispatch to row 3 in the
+       first build; the first and revised sets recorded in the partition port
+       budgets.
+   * - R49
+     - (G3) The scan ports in the functional mode are short under a 65% share.
+       At 0.833 ns the spine would keep about -16 ps at ``scan_in`` and -43 ps
+       at ``scan_out`` while the flat paths meet.
+     - moderate
+     - The same per-class derivation, with the top pin's outside delay taken
+       out of the spine's share at 900 MHz and the grade's 417 ps put in: 600
+       and 610 ps in the first set. Flat timing at the grade revised them once,
+       to 605 and 625 ps (3,190 and 3,205 ps in shift).
+     - Flat timing at the grade, first and revised sets recorded.
+   * - R50
+     - (G4) The limits' functional entry for every other port binds the
+       ``clk_fabric`` scan ports ``scan_in[35]`` and ``scan_out[35]`` at
+       417 ps, though the fabric clock keeps its 2.222 ns period.
+     - minor
+     - The grade's constraints keep 555 ps on the fabric scan ports, which the
+       limit allows, and set 417 ps only on the ``clk_core`` scan ports.
+     - Sign-off's ``sdc`` and ``constrained`` checks on ``ess_top_1200``, both
+       passed in the first build's sign-off.
+   * - R51
+     - (G5) "Either grade fits the same chip" holds for the abstract only. The
+       chip's own shares fall from 500 and 555 ps to 375 and 417 ps, and the
+       timing models change.
+     - minor
+     - The integration notes give both grades' budgets, constraints and views
+       side by side, and the hand-off has a folder per grade.
+     - The integration notes; the hand-off manifest of the grade.

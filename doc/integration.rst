@@ -12,23 +12,34 @@ stripes, each a pin along its full length. The pins and registers are
 specified in the Bugaboo-ESS interface specification, and this page gives what
 the chip needs to connect and time the block.
 
+From release 1.4 the block comes in two speed grades, with ``clk_core`` at
+900 MHz or at 1.2 GHz (the 1200 grade). Both have the same outline, pins and
+abstracts, and a chip built around the abstracts of release 1.2 takes either.
+Their outside budgets, timing models and parasitics differ, so each grade has
+its own hand-off folder, and the chip times the block with the budgets of the
+grade it takes (see "Port timing" and "Speed grade 1200").
+
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 20 20 42
 
    * - clock
-     - period
+     - 900 MHz grade
+     - 1200 grade
      - use
    * - ``clk_core``
      - 1.111 ns
-     - payload, FEC, unranking, 900 MHz
+     - 0.833 ns
+     - payload, FEC, unranking
    * - ``clk_fabric``
+     - 2.222 ns
      - 2.222 ns
      - AHB-Lite (HCLK), 450 MHz
    * - shift
+     - 10 ns
      - 10 ns
      - both clocks in the scan shift mode, ``scan_en`` high
 
@@ -112,29 +123,55 @@ Port timing
 
 The block is timed with these delays outside it, against the clock at its pin.
 The inside figures follow from the period and the setup uncertainty of 3% of
-each period. Hold is checked with an uncertainty of 8 ps at the slow and the
-fast corner.
+each period (33.3 ps for ``clk_core`` at 900 MHz, 25 ps at 1.2 GHz, 66.7 ps for
+``clk_fabric``). Hold is checked with an uncertainty of 8 ps at the slow and the
+fast corner in both grades. The chip's own shares are the outside figures, so
+they shrink with the 1200 grade while the AHB pins and the fabric chain's scan
+pins keep theirs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 12 14 14 14 14
 
    * - ports
      - clock
-     - outside
-     - inside
+     - outside, 900 MHz
+     - inside, 900 MHz
+     - outside, 1200
+     - inside, 1200
    * - ``payload_valid``, ``payload_data`` in, ``payload_ready`` out
      - ``clk_core``
      - 500 ps
      - 577.8 ps
+     - 375 ps
+     - 433 ps
    * - ``fec_valid``, ``fec_data`` out, ``fec_ready`` in
      - ``clk_core``
      - 555 ps
      - 522.8 ps
+     - 417 ps
+     - 391 ps
+   * - ``scan_in[34:0]``, ``scan_out[34:0]``, functional mode
+     - ``clk_core``
+     - 555 ps
+     - 522.8 ps
+     - 417 ps
+     - 391 ps
+   * - ``scan_in[35]``, ``scan_out[35]``, functional mode
+     - ``clk_fabric``
+     - 555 ps
+     - 1,600.5 ps
+     - 555 ps
+     - 1,600.5 ps
    * - AHB inputs and outputs
      - ``clk_fabric``
      - 1,100 ps
      - 1,055.5 ps
+     - 1,100 ps
+     - 1,055.5 ps
+
+In the shift mode every scan pin has 3 ns outside of the 10 ns period in both
+grades.
 
 The payload and FEC pins are registered beside the pins, apart from the reset
 gates on ``payload_ready`` and ``fec_valid``, so their timing does not depend
@@ -374,7 +411,8 @@ What the model leaves out
   model holds setup arcs that the model writer forms from the crossing
   constraints' one-period bound on the reset's assertion. They are not a
   synchronous requirement, and the bound itself (1.111 ns from the pin without
-  clock latency, and no hold check) is not in the model, so the chip keeps it
+  clock latency, 0.833 ns in the 1200 grade, and no hold check) is not in the
+  model, so the chip keeps it
   with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
   ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
   the model (298.9 ps and 269.6 ps at SS before derating, at zero input slew
@@ -493,8 +531,8 @@ cycles for that. The tester must keep to this protocol:
   active edge of the phase that it ends (the last shift edge, or the capture
   edge).
 * It then stays stable for at least two cycles of each clock before the first
-  active edge of the next phase, 2,222 ps for ``clk_core`` and 4,444 ps for
-  ``clk_fabric`` at the functional periods.
+  active edge of the next phase, 2,222 ps for ``clk_core`` (1,666 ps in the
+  1200 grade) and 4,444 ps for ``clk_fabric`` at the functional periods.
 
 The constraint file states this as a two-cycle multicycle from an edge at the
 block's registers, with no hold check, since the one-cycle wait after the last
@@ -589,11 +627,14 @@ Hand-off folder
 
 ``make handoff`` gathers what the chip needs of both levels into
 ``build/handoff/``, with a ``SHA256SUMS`` list of every file and a
-``MANIFEST.txt`` that says what changed since the last release. It builds both
+``MANIFEST.txt`` that says what changed since the last release. From release
+1.4 it holds one folder per speed grade, ``grade-900`` and ``grade-1200``, each
+with the folders ``ess_partition``, ``ess_top``, ``budget`` and ``flat`` listed
+below. Each grade has its own GDS, netlists, parasitics, timing models, budget
+set and flat timing, and the same LEF pins. For each grade it builds both
 levels to their final layouts first, then the top's views and the flat timing
 run. On a build whose layouts stand already and must not be remade, ``make
-handoff HANDOFF_BUILD= PARTITION_VIEWS=$PWD/build/partition/views`` takes them
-as they are. The flow
+handoff HANDOFF_AS_BUILT=1`` takes every grade's layouts as they are. The flow
 extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
 that file serves every corner. The constraint files source the sign-off
 command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
@@ -602,6 +643,14 @@ whose clock arrival lies nearest the mean of its clock in the corner being
 timed, and that register can differ from corner to corner, so no single file
 with one register written out would time every corner as the block was signed
 off.
+
+The constraints of a grade are its settings file (``grade_900.sdc`` or
+``grade_1200.sdc``, in each of the grade's ``ess_partition``, ``ess_top`` and
+``budget`` folders) followed by the level's constraint files. The settings file
+sets the core period, its uncertainty, the outside budgets and the partition's
+port budget as Tcl variables, and the other files read them, so a chip's timer
+must read the settings file first. The level's constraint files are the same in
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +679,9 @@ off.
    * - ``ess_partition/ess_partition.spef``
      - extracted parasitics, every corner
      - ``make partition-final``
+   * - ``ess_partition/grade_900.sdc`` or ``grade_1200.sdc``
+     - the grade's settings, read before the constraint files
+     - checkout (``constraints/``)
    * - ``ess_partition/ess_partition_func.sdc``, ``_shift.sdc``
      - constraints of the functional and the shift mode
      - checkout (``constraints/``)
@@ -653,6 +705,9 @@ off.
    * - ``ess_top/ess_top.spef``
      - extracted parasitics of the top's own nets, every corner
      - ``make top-final``
+   * - ``ess_top/grade_900.sdc`` or ``grade_1200.sdc``
+     - the grade's settings, read before the constraint files
+     - checkout (``constraints/``)
    * - ``ess_top/ess_top_func.sdc``, ``_shift.sdc``
      - constraints of the functional and the shift mode
      - checkout (``constraints/``)
@@ -662,13 +717,16 @@ off.
    * - ``ess_top/ess_top_scan_enable.sdc``
      - ``scan_en`` between shift and capture, read after the functional set
      - checkout (``constraints/``)
-   * - ``budget/ess_partition_func.sdc``, ``_shift.sdc``
-     - the frozen partition budget as the partition's input and output delays
+   * - ``budget/grade_900.sdc`` or ``grade_1200.sdc``, with
+       ``ess_partition_func.sdc`` and ``_shift.sdc``
+     - the grade's frozen partition budget as the partition's input and output
+       delays, the settings file giving the figure of each port class
      - checkout (``constraints/``)
    * - ``budget/ess_partition_ports.toml``
      - the same budget as the sign-off's port entries, the first set with the
        revised scan entries
-     - ``make handoff``, from ``signoff/ess_partition.toml``
+     - ``make handoff``, from ``signoff/ess_partition.toml`` or
+       ``signoff/ess_partition_1200.toml``
    * - ``flat/func_slow_flat.tsv``, ``func_fast_flat.tsv``,
        ``shift_slow_flat.tsv``, ``shift_fast_flat.tsv``
      - worst setup and hold slack of every partition port bit in each of the
@@ -685,6 +743,30 @@ off.
      - all sessions in one table, and the summary by port group with the
        revision rule's outcome
      - ``make flat-timing``
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds the 1200 grade beside the 900 MHz grade of release 1.3. The
+RTL, the register map, the outlines and every pin of both abstracts are those
+of release 1.3, so the chip's floorplan and routing to the block stand for
+either grade.
+
+* The hand-off holds one folder per grade, ``grade-900`` and ``grade-1200``,
+  each laid out as the folder of release 1.3 was. A chip's scripts that named
+  ``build/handoff/ess_top`` now name the grade's folder.
+* ``grade-900`` holds the 900 MHz grade. Its layouts are those of release 1.3,
+  and with ``grade_900.sdc`` read first its constraints time the block as
+  those of release 1.3 did.
+* ``grade-1200`` is new: both levels' GDS, netlists, parasitics and SS, TT and
+  FF models at 1.2 GHz, the grade's partition budget and its flat timing in all
+  eight places.
+* The constraint files of both grades now begin with the grade's settings file
+  and read its variables, so they can no longer be read alone (see above).
+* At the 1200 grade the chip keeps 375 ps outside at the payload pins and
+  417 ps at the FEC pins and the ``clk_core`` scan pins, where the 900 MHz grade
+  gives it 500 and 555 ps. The AHB pins, ``scan_in[35]`` and ``scan_out[35]``
+  and the shift mode keep their budgets.
 
 Changes since release 1.2
 -------------------------
@@ -836,14 +918,24 @@ Budget set
 ==========
 
 The partition's ports are budgeted as one set for all eight places, from the
-mean arrival at the port registers: 722 ps outside and 389 ps inside at the
-functional period, and 3,000 ps outside in the shift mode. Flat timing of the
+mean arrival at the port registers: in the 900 MHz grade 722 ps outside and
+389 ps inside at the functional period, and 3,000 ps outside in the shift
+mode. Flat timing of the
 first routed levels revised the set once, at the scan ports only (725 ps in and
 755 ps out in the functional mode, 3,170 ps and 3,200 ps in shift), because
 those run straight from the top's scan pins. The partition port budgets
 document gives the rule, the flat slacks and the revision. The set is frozen,
 and ``make handoff`` copies it as the partition's constraints and as the
 sign-off's port entries.
+
+The 1200 grade has its own set, derived per port class from the flat timing of
+release 1.3 and revised once from flat timing at the grade, at the scan ports
+only. In the functional mode it gives 575 ps outside at ``dispatch_*`` and
+``result_hold``, 605 ps at ``scan_in``, 625 ps at ``scan_out`` and 541 ps at
+every other port, out of 833 ps. In the shift mode it gives 3,000 ps, with
+3,190 ps at ``scan_in`` and 3,205 ps at ``scan_out``. The partition port
+budgets document (section "Speed grade 1200") gives the derivation, the flat
+slacks and both sets beside those of the 900 MHz grade.
 
 Open and weak points
 ====================

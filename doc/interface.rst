@@ -30,7 +30,8 @@ Top ports
      - in
      - 1
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz (1.2 GHz in the 1200 grade, see `Speed grade
+       1200`_)
    * - ``clk_fabric``
      - in
      - 1
@@ -914,3 +915,50 @@ Scan and test
 ``scan_en`` at 1. Every flip-flop is on a chain except the synchronizers. With
 ``test_mode`` at 1 the reset synchronizers pass the reset pins straight
 through.
+
+Speed grade 1200
+================
+
+From release 1.4 the block also comes as a 1200 grade, with ``clk_core`` at
+1.2 GHz (0.833 ns). Everything on this page holds for both grades as written,
+since it is counted in ``clk_core`` and ``clk_fabric`` cycles: the function and
+the block format, the registers, at least 128 cycles from a block's start to
+its result register, at most 5 cycles from there to the ``fec_*`` pins,
+140 cycles from a completed pair to its beat, the start edges of `Stream
+start`_ and the resets' minimum length of 40 ns. The pins are the same, and
+so are ``clk_fabric`` at 450 MHz, the AHB-Lite timing and the scan shift at
+10 ns. What changes is the time per ``clk_core`` cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 900 MHz grade
+     - 1200 grade
+   * - ``clk_core``
+     - 1.111 ns
+     - 0.833 ns
+   * - payload taken, 96 bits per cycle
+     - 86.4 Gb/s
+     - 115.2 Gb/s
+   * - amplitudes given, 64 per cycle
+     - 57.6 G amplitudes/s
+     - 76.8 G amplitudes/s
+   * - latency, 140 cycles
+     - 155.6 ns
+     - about 116.7 ns
+   * - payload in and ``payload_ready`` out, outside the block
+     - 500 ps
+     - 375 ps
+   * - ``fec_*`` and the ``clk_core`` scan pins in the functional mode,
+       outside the block
+     - 555 ps
+     - 417 ps
+
+The fabric chain's pins ``scan_in[35]`` and ``scan_out[35]`` keep 555 ps
+outside in the functional mode, against ``clk_fabric``. At 1.2 GHz the fabric
+clock runs at 2.667 core periods, and the wait after a CTRL write and the table
+handshake count in each clock's own edges as above. The partition's ports keep
+their meaning, and their timing split at the grade is given in the partition
+port budgets.

@@ -10,7 +10,10 @@ eight shapers to feed one 115-GBd dual-polarization carrier. We build it in
 ASAP7 at 900 MHz as eight copies of one hardened partition (``ess_partition``,
 instances ``u_partition_0`` to ``u_partition_7``) around a spine
 (``ess_top``). Each cycle it takes 96 payload bits (86.4 Gb/s) and gives two
-blocks, 64 amplitudes (57.6 G amplitudes/s).
+blocks, 64 amplitudes (57.6 G amplitudes/s). From release 1.4 the same design
+also comes as a 1200 grade with ``clk_core`` at 1.2 GHz (section "Speed grade
+1200"). Figures in ns, ps and mW elsewhere in this plan are those of the
+900 MHz grade.
 
 What is seen at the pins and registers is fixed in the Bugaboo-ESS interface
 specification. This plan says how the design gets there, and why it is sized as
@@ -387,13 +390,14 @@ ENABLE is low and the whole core is empty and idle.
      - reset synchronizer in their own domain
 
 Every crossing path is constrained with a maximum delay of one core period
-(1.111 ns) and no hold check.
+(1.111 ns, and 0.833 ns in the 1200 grade) and no hold check.
 
 Clocking
 ========
 
-``clk_core`` runs at 900 MHz (1.111 ns) and ``clk_fabric`` at 450 MHz
-(2.222 ns), asynchronous to each other. In the shift mode both run at 10 ns with
+``clk_core`` runs at 900 MHz (1.111 ns), or 1.2 GHz (0.833 ns) in the 1200
+grade, and ``clk_fabric`` at 450 MHz (2.222 ns) in both, asynchronous to each
+other. In the shift mode both run at 10 ns with
 ``scan_en`` high. Clock gates sit behind the ``ess_clock_gate`` wrapper (an
 integrated clock gate of the library), with their test enable on ``scan_en``.
 
@@ -447,8 +451,9 @@ as follows.
   SRAM are characterized at input slews of 5, 10, 20, 40, 80, 160 and 320 ps.
   At 60 ps setup, hold and clock-to-output come from inside the 40 to 80 ps
   interval of the tables at every corner, never from an extrapolation.
-* At 1,111 ps a 60 ps edge takes 5.4% of the period, so the high and low
-  phases stay well above the minimum pulse widths of the flops and the gate.
+* At 1,111 ps a 60 ps edge takes 5.4% of the period, and 7.2% at the 1200
+  grade's 833 ps, so the high and low phases stay well above the minimum pulse
+  widths of the flops and the gate.
 * Routed clock nets come out slower than the estimate that the tree builder
   works from. Built to 48 ps, the top's tree read 58 ps at global route. Both
   trees are therefore built to 48 ps, four fifths of the limit. The partition
@@ -1074,7 +1079,9 @@ override per instance. Flat timing with extracted parasitics across both
 levels then gives each port's slack in each context, and the set is revised
 once from it. The first set, the flat slacks and the revised set are recorded
 in the partition port budgets (commit 52c766e). Every spine port kept its
-722 ps, and only the scan ports moved, to 725 ps in and 755 ps out.
+722 ps, and only the scan ports moved, to 725 ps in and 755 ps out. The
+1200 grade's figures are in section "Speed grade 1200", and its port budget in
+the partition port budgets (section "Speed grade 1200").
 
 Area
 ----
@@ -1110,7 +1117,8 @@ sustained workload at TT, of which the SRAMs take 40.5 mW, about 5.1 mW each
 and twice the assumption, and the logic about 2.6 mW (sign-off at commit
 6c7b1bc, runs/ess_partition-signoff.txt as of commit 43a10ee). The SRAM figure comes from its typical-only
 view and is an estimate. The activity is that of ``u_partition_7`` in the
-workload run, without cell delays, so glitch power is left out.
+workload run, without cell delays, so glitch power is left out. The 1200
+grade assumes 3.33 mW per SRAM (section "Speed grade 1200").
 
 RTL freeze
 ==========
@@ -1164,7 +1172,8 @@ the clock-path limit and its timing models on extracted wires, and signed off
 with ``--record`` (runs/signoff.csv as of commit 599d698). Rows that name that
 layout give its figures. The spare layout of release 1.1 (commit 5347e03) and its
 figures against these are in runs/spares-1.1.rst, and the metal fix of release 1.2
-and its figures in runs/fix-1.2.rst.
+and its figures in runs/fix-1.2.rst. The figures of the 1200 grade are in
+section "Speed grade 1200".
 
 .. list-table::
    :header-rows: 1
@@ -1238,3 +1247,253 @@ and its figures in runs/fix-1.2.rst.
      - 1.5%
      - 0.99% (6.9 mV) at the partitions' supply entries, their own straps included. The first run read 2.38% and 2.64% before the grid change of commit 49e7122
      - sign-off of the layout of commit 0511821, and runs/top-route.rst
+
+Speed grade 1200
+================
+
+Release 1.4 adds a grade of the same block with ``clk_core`` at 1.2 GHz
+(0.833 ns), for a faster carrier or for fewer shapers per carrier. It is the
+design of release 1.3 at a shorter period. The RTL, the function and every cycle
+count are unchanged, and so are the outlines (``ess_partition`` 103.842 x
+120.42 um, ``ess_top`` 243.81 x 520.02 um) and the pins of the release 1.2
+abstracts, so a chip built around those abstracts takes either grade. The RTL
+of release 1.3 meets the grade as it is, and the 900 MHz layouts stay those of
+release 1.3.
+
+Both grades come from one RTL and one set of scripts. The grade is a make
+variable, ``GRADE=900`` (the default) or ``GRADE=1200``. Its settings file
+(``constraints/grade_900.sdc`` or ``constraints/grade_1200.sdc``) is read before
+the constraints of both levels and sets the core period, its setup
+uncertainty, the outside budgets of the top's pins and the partition port
+budget of each port class. The 1200 grade builds in ``build/1200``. Its sign-off
+configurations are ``signoff/ess_partition_1200.toml`` and
+``signoff/ess_top_1200.toml``, with the design files
+``designs/ess_partition_1200.json`` and ``design_1200.json``. An RTL change made
+for one grade is taken by both, and both are then built and signed off again.
+
+Figures of the two grades
+-------------------------
+
+The figures are the specification's. Every other figure of this plan is that
+of the 900 MHz grade unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - item
+     - 900 MHz grade
+     - 1200 grade
+   * - ``clk_core``
+     - 1.111 ns, setup uncertainty 33.3 ps
+     - 0.833 ns, setup uncertainty 25 ps (3%)
+   * - hold uncertainty
+     - 8 ps at SS and FF
+     - 8 ps at SS and FF
+   * - ``clk_fabric`` and the AHB pins
+     - 2.222 ns, 1,100 ps outside
+     - the same
+   * - payload in and ``payload_ready`` out
+     - 500 ps outside
+     - 375 ps outside (45%)
+   * - FEC pins and the ``clk_core`` scan pins (``scan_in[34:0]``,
+       ``scan_out[34:0]``), functional mode
+     - 555 ps outside
+     - 417 ps outside (50%)
+   * - ``scan_in[35]`` and ``scan_out[35]`` on ``clk_fabric``, functional mode
+     - 555 ps outside
+     - 555 ps outside
+   * - shift mode
+     - 10 ns, 3 ns outside at the top's pins
+     - the same
+   * - partition ports, functional mode
+     - 722 ps outside, 725 and 755 ps at the scan ports
+     - 541 to 625 ps outside by port class (partition port budgets, section
+       "Speed grade 1200")
+   * - crossings and asynchronous resets
+     - maximum delay 1.111 ns
+     - maximum delay 0.833 ns
+   * - SRAM power at full load
+     - 2.5 mW each
+     - 3.33 mW each
+   * - static IR drop
+     - 1.5% per level, 3% per rail
+     - the same
+   * - cells
+     - at most 52,000 a partition and 28,000 the top
+     - the same
+   * - SLVT
+     - at most 28% of cells
+     - the same
+   * - payload taken, 96 bits per cycle
+     - 86.4 Gb/s
+     - 115.2 Gb/s
+   * - amplitudes given, 64 per cycle
+     - 57.6 per ns
+     - 76.8 per ns at least
+   * - latency, 140 cycles
+     - 155.6 ns
+     - 116.7 ns
+
+What stays, counted in ``clk_core`` cycles:
+
+* the 4-cycle recursion and 128 cycles per block,
+* the result register loaded in slot 3 of frame *S* + 32, and at most 5 cycles
+  from it to the ``fec_*`` pins,
+* 140 cycles from a completed pair to its beat, at every start phase, after a
+  restart, a hold and each reset,
+* the start edges of the interface specification (section "Stream start"),
+  the credit round trip and the collector's hold.
+
+The testbench of release 1.3 is used unchanged. Each of the 12 bench runs of
+the grade's design files gives ``+period_ns=0.833 +fabric_ns=2.222``, so that
+the fabric clock runs at 450 MHz, 2.667 core periods, as in the chip. Sign-off's
+bench check holds every run to the configured clock periods, and without
+``+fabric_ns`` the testbench would set the fabric clock to about twice the core
+period. With ``+fabric_ns`` given, the testbench reaches each start phase by
+steering the CTRL write. Its runs with the fabric locked at twice the core
+period stay with the 900 MHz grade, on the same RTL (design review, R47).
+
+Timing at placement
+-------------------
+
+We judged the grade at placement first. The baseline is the release 1.3 RTL and
+flow at 0.833 ns through placement, with scan flops, clock gates, OCV and
+uncertainty, under the grade's constraints with the first budget set. ``make
+path-classes GRADE=1200 PATH_STAGE=7_place`` groups the 50 worst setup
+endpoints of each level at SS by path class (``scripts/path_classes.py``).
+From release 1.3's sign-off slack at 1.111 ns, less the shorter period and
+uncertainty, we had expected about -95 ps in the partition and -120 ps in the
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - ``ess_partition`` class
+     - paths
+     - worst (ps)
+     - worst path
+   * - recursion stage D (compare, subtract, select)
+     - 44
+     - +90.7
+     - ``g_lane[2]``, ``stage_d_thresholds[32]`` to
+       ``stage_a_difference[15]``
+   * - scan ports
+     - 5
+     - +93.7
+     - ``u_block_assembly.result_data[36]`` to ``scan_out[0]``
+   * - block assembly
+     - 1
+     - +117.0
+     - ``u_block_assembly.result_data[0]`` to ``result_data[0]``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - ``ess_top`` class
+     - paths
+     - worst (ps)
+     - worst path
+   * - scan enable into the partitions
+     - 8
+     - -106.7
+     - ``scan_en`` to ``u_partition_1/scan_en``
+   * - core reset to the pin gates
+     - 2
+     - -24.4
+     - ``rst_core_n`` to ``payload_ready``
+   * - scan ports
+     - 8
+     - +4.9
+     - ``scan_in[20]`` to ``u_partition_5/scan_in[0]``
+   * - dispatcher
+     - 2
+     - +11.7
+     - ``index_east_q`` to ``east_low_at_least_q``
+   * - resets
+     - 2
+     - +21.1
+     - core reset synchronizer to ``payload_ready``
+   * - FEC buffer to the collector's hold
+     - 1
+     - +57.4
+     - ``u_fec_buffer.skid_valid_q`` to ``u_collector.hold_q``
+   * - collector to the FEC buffer
+     - 26
+     - +63.2
+     - ``u_collector.row_q[0]`` to ``u_fec_buffer.out_data_q[119]``
+   * - other
+     - 1
+     - +69.1
+     - ``u_fec_buffer.skid_valid_q`` to ``u_dispatcher.allowed_q``
+
+At 900 MHz the same stage gives +153.2 ps in the partition and +157.0 ps in
+the top. So the partition came out 186 ps better than expected and the top
+close to the estimate.
+
+Causes and fixes by path class
+------------------------------
+
+Recursion stage D. At 1,111 ps synthesis met the clock by 1 ps by its own
+estimate, and it built each of stage D's three 17-bit compare-subtracts as a
+ripple chain of 16 majority cells, about 590 ps of the 900 ps path. At 833 ps it
+builds them as fast adders, for 1% more cells (19,928 against 19,558 in the
+synthesis reports) and 0.5% more area. Release 1.3's slack in stage D was what
+synthesis left after trading speed for area, not a property of the logic, so no
+logic moves between stage C and stage D. In the grade's layout stages the
+other recursion classes keep at least +150 ps (stage C +165 to +220 ps, the
+index update +150 to +196 ps) and the SRAM enables +81 to +126 ps.
+
+Scan ports. The partition's scan ports meet with the partition alone, and at
+the top the paths from the scan pins into the partitions start at +4.9 ps. Both
+sides follow from the grade's port budget, which is derived per port class
+from release 1.3's flat timing and revised once at the grade (partition port
+budgets, section "Speed grade 1200"). The scan ports are the only class that
+the revision moved.
+
+Scan enable into the partitions. ``scan_en`` is timed from the south edge to
+every partition pin as two core cycles from an edge at the registers, 1,666 ps
+at the grade against 2,222 ps at 900 MHz (integration notes, section "Scan
+enable between shift and capture"). At placement this long net is not yet
+buffered for that, and the top flow's repair after the clock tree takes these
+paths positive.
+
+Core reset to the pin gates. The crossing bound from ``rst_core_n`` to
+``payload_ready`` and ``fec_valid`` is one core period, 833 ps, and holds the
+output delays of 375 and 417 ps inside it, so the gates beside the pins and the
+reset net have 458 and 416 ps where they had 611 and 556 ps at 900 MHz. The
+repair sizes the reset net and the gates to fit.
+
+Dispatcher, resets and the FEC buffer. The dispatcher's compare of the index
+with TOTAL, the core reset synchronizer to the pin gates, the collector's row
+select into the 128-bit output register and the FEC buffer's stall into the
+hold all keep +11.7 ps or more at placement, and only the flow's own repair
+works on them.
+
+The top flow's repair after the clock tree and at global route takes every
+class positive. The first build reads -16.6 ps after the clock tree, +25.5 ps
+at global route and +32.0 ps routed. So the first attempt, the release 1.3
+flow unchanged under the grade's constraints, met at both levels. No logic was
+moved between stages, no spine or gearbox logic was split across registers and
+the SRAM read path was not changed.
+
+Vt plan
+-------
+
+LVT is the base library at the grade as at 900 MHz, and SLVT goes only where
+the flow's repair picks it, within the cap of 28%. No cell is forced to SLVT by
+hand. In the first build SLVT is 1.0% of the partition's cells and 7.5% of the
+top's.
+
+Hold at the top
+---------------
+
+Paths out of the partitions read hold about 6 ps worse in sign-off than in the
+top flow at the grade: ``result_data[2]`` of partition 4 into ``g_station[2]``
+reads +0.5 ps in sign-off and +6.8 ps in the flow with sign-off's uncertainty.
+At the 1200 grade the spine registers that capture partition outputs therefore
+get the same 6 ps hold margin that paths into the partitions already have
+(``partition_output_hold_margin`` in ``flow/top/setup.tcl``). The 900 MHz grade
+keeps the flow of release 1.3.
