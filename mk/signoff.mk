@@ -1,49 +1,84 @@
-# Whole sign-off of release 1.3: both levels rebuilt to GDS, the sign-off command on the
-# partition and on the top, then the project's own scripts. Every step runs even after a
-# failure; the target fails at the end if any step failed. Hand-off views are gathered under
-# build/handoff.
+# Whole sign-off of release 1.4: each speed grade in GRADES rebuilt to GDS in its own build
+# folder, the sign-off command on its partition and top, then the project's own scripts at that
+# grade. Every step runs even after a failure; the target fails at the end if any step failed.
+# Hand-off views of every grade are gathered under build/handoff.
 
-.PHONY: signoff handoff handoff-folder
+.PHONY: signoff handoff handoff-folder handoff-grade
 
-signoff: partition-views top-final top-abstract
-	@bash scripts/signoff_steps.sh
+GRADES ?= 900 1200
+
+# Both targets start from the 900 MHz grade and set GRADE for each grade themselves.
+grades_from_900 = [ "$(GRADE)" = 900 ] || { echo "make $@ covers the grades in GRADES ($(GRADES)); run it without GRADE"; exit 1; }
+
+# The sign-off configurations name build/ and build/GRADE, so BUILD stays as the grade sets it.
+signoff:
+	@$(grades_from_900)
+	@[ "$(origin BUILD)" != "command line" ] || { echo "make signoff builds where the sign-off configurations read, so it takes no BUILD"; exit 1; }
+	@bash scripts/signoff_steps.sh $(GRADES)
 
 HANDOFF := $(BUILD)/handoff
 
-# Both levels are built to their final layouts first. Where they stand already and must not
-# be remade, HANDOFF_BUILD= with PARTITION_VIEWS at a path that no rule makes takes them as
-# they are:
-#   make handoff HANDOFF_BUILD= PARTITION_VIEWS=$(CURDIR)/build/partition/views
-HANDOFF_BUILD ?= partition-views top-final
+# Build folder of a grade, by the Makefile's rule, under the 900 MHz grade's BUILD
+grade_build = $(BUILD)$(if $(filter-out 900,$(1)),/$(1))
 
-handoff: $(HANDOFF_BUILD)
-	@$(MAKE) --no-print-directory handoff-folder
+# Each grade is built to its final layouts first. Where they stand already and must not be
+# remade, HANDOFF_AS_BUILT=1 takes every grade's partition views and routed top as they are,
+# by paths that no rule makes. That holds for a relative BUILD, as the grades set it; an
+# absolute one names the rules' own targets, which are then remade where out of date.
+#   make handoff HANDOFF_AS_BUILT=1
+HANDOFF_AS_BUILT ?=
+handoff_build = $(if $(HANDOFF_AS_BUILT),,partition-views top-final)
+handoff_as_built = $(if $(HANDOFF_AS_BUILT),PARTITION_VIEWS=$(abspath $(call grade_build,$(1)))/partition/views \
+  TOP_ROUTED_DIR=$(abspath $(call grade_build,$(1)))/top)
 
-# What changed since release 1.2, written into the folder
-define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.3
+# $(call handoff_one,GRADE): one grade's layouts and its folder, in a make of that grade
+define handoff_one
+	$(MAKE) --no-print-directory GRADE=$(1) BUILD=$(call grade_build,$(1)) HANDOFF=$(HANDOFF)/grade-$(1) \
+	  $(call handoff_as_built,$(1)) handoff-grade
 
-Release 1.3 fixes the stream start of releases 1.0 to 1.2 in the RTL of ess_top and builds
-a new top layout from it. The dispatcher follows the partitions' frame and dispatches each
-row only in its slot, payload_ready first rises in the cycle that lets the first pair of a
-stream leave at once, and the collector's hold follows every stall of the FEC output. Every
-pair leaves 140 clk_core cycles after it is complete at every start phase, after a restart,
-after a hold and after each reset. ACCESS_ERROR (STATUS bit 3) and CLEAR_ERROR (CTRL bit 2)
-of release 1.2 are now part of the RTL.
-
-ess_partition is unchanged. Its files and the budget files are those of releases 1.1 and
-1.2, byte for byte.
-
-ess_top is a new layout: new base and metal layers in ess_top.gds, a new netlist, parasitics
-and SS, TT and FF models. Its outline and the pins of ess_top.lef are those of release 1.2,
-and so are the constraint files. The scan chains are stitched again by the flow, so their
-order and lengths differ from release 1.2's; the chain ports are the same.
-
-The flat timing in flat/ was run again with the new top.
 endef
 
-# The folder, from the routed top that TOP_ROUTED_DIR names
-handoff-folder: export manifest = $(handoff_manifest)
+handoff: export manifest = $(handoff_manifest)
+handoff:
+	@$(grades_from_900)
+	rm -rf $(HANDOFF)
+	$(foreach grade,$(GRADES),$(call handoff_one,$(grade)))
+
+# Manifest and checksums of the whole folder
+	{ printf '%s\n' "$$manifest"; echo; \
+	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; } > $(HANDOFF)/MANIFEST.txt
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
+
+# One grade: its layouts, then its folder
+handoff-grade: $(handoff_build)
+	@$(MAKE) --no-print-directory handoff-folder
+
+# What changed since release 1.3, written into the folder
+define handoff_manifest
+Hand-off of Bugaboo-ESS, release 1.4
+
+Release 1.4 adds the speed grade 1200, with clk_core at 1.2 GHz, beside the 900 MHz grade of
+release 1.3. Both grades are built from the same RTL and scripts, in the same outlines and
+with the same pins, so a chip built around the abstracts of release 1.2 takes either. Each
+grade has its own folder, grade-900 and grade-1200, and each holds ess_partition, ess_top,
+budget and flat as the hand-off of release 1.3 did.
+
+The constraint files of both grades now begin with the grade's settings file (grade_900.sdc
+or grade_1200.sdc), which sets the core period, its uncertainty and the outside and port
+budgets as Tcl variables. The other constraint files read these variables and must be read
+after it. Every folder holds its grade's settings file. With grade_900.sdc the constraints of
+the 900 MHz grade are those of release 1.3.
+
+grade-900 holds the 900 MHz grade as built by this release.
+
+grade-1200 is new: both levels' layouts, netlists, parasitics and SS, TT and FF models at
+1.2 GHz, the grade's partition budget and its flat timing in all eight places. Its outside
+budgets at the payload and FEC pins are smaller than those of the 900 MHz grade, and its
+timing models differ, so the chip's own shares follow the grade it takes.
+endef
+
+# The folder of the grade that GRADE names, from the routed top that TOP_ROUTED_DIR names
 handoff-folder: top-handoff-views flat-timing
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/ess_partition $(HANDOFF)/ess_top $(HANDOFF)/budget $(HANDOFF)/flat
@@ -53,7 +88,7 @@ handoff-folder: top-handoff-views flat-timing
 	cp $(PART_DIR)/final.v $(HANDOFF)/ess_partition/ess_partition.v
 	cp $(PART_DIR)/final.spef $(HANDOFF)/ess_partition/ess_partition.spef
 	cp $(PART_VIEWS)/ess_partition.lef $(PART_VIEWS)/ess_partition.sdc $(PART_VIEWS)/ess_partition_ss.lib \
-	  $(PART_VIEWS)/ess_partition_tt.lib $(PART_VIEWS)/ess_partition_ff.lib constraints/ess_partition_func.sdc \
+	  $(PART_VIEWS)/ess_partition_tt.lib $(PART_VIEWS)/ess_partition_ff.lib $(GRADE_SDC) constraints/ess_partition_func.sdc \
 	  constraints/ess_partition_shift.sdc $(HANDOFF)/ess_partition/
 
 # Top
@@ -61,21 +96,16 @@ handoff-folder: top-handoff-views flat-timing
 	cp $(TOP_ROUTED_DIR)/final.v $(HANDOFF)/ess_top/ess_top.v
 	cp $(TOP_ROUTED_DIR)/final.spef $(HANDOFF)/ess_top/ess_top.spef
 	cp $(TOP_VIEWS)/ess_top.lef $(TOP_VIEWS)/ess_top.sdc $(TOP_VIEWS)/ess_top_ss.lib $(TOP_VIEWS)/ess_top_tt.lib \
-	  $(TOP_VIEWS)/ess_top_ff.lib constraints/ess_top_func.sdc constraints/ess_top_shift.sdc \
+	  $(TOP_VIEWS)/ess_top_ff.lib $(GRADE_SDC) constraints/ess_top_func.sdc constraints/ess_top_shift.sdc \
 	  constraints/ess_top_crossings.sdc constraints/ess_top_scan_enable.sdc $(HANDOFF)/ess_top/
 
-# Frozen partition budget: its constraints and the sign-off's port entries
-	cp constraints/ess_partition_func.sdc constraints/ess_partition_shift.sdc $(HANDOFF)/budget/
-	{ echo "# Port budget of ess_partition: the [[timing.port]] entries of signoff/ess_partition.toml, copied by make handoff"; \
+# Frozen partition budget of the grade: its constraints and the sign-off's port entries
+	cp $(GRADE_SDC) constraints/ess_partition_func.sdc constraints/ess_partition_shift.sdc $(HANDOFF)/budget/
+	{ echo "# Port budget of ess_partition: the [[timing.port]] entries of signoff/$(PART_SIGNOFF).toml, copied by make handoff"; \
 	  awk '/^\[\[timing\.port\]\]/ { keep = 1 } /^\[/ && !/^\[\[timing\.port\]\]/ { keep = 0 } keep' \
-	  signoff/ess_partition.toml; } > $(HANDOFF)/budget/ess_partition_ports.toml
+	  signoff/$(PART_SIGNOFF).toml; } > $(HANDOFF)/budget/ess_partition_ports.toml
 
 # Flat timing of every port in every place, as the flat run wrote it
 	cp $(flat_sessions:%=$(FLAT_DIR)/%.tsv) $(patsubst %,$(FLAT_DIR)/%.clock.tsv,$(filter %_flat,$(flat_sessions))) \
 	  $(FLAT_DIR)/flat_timing.tsv $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
 
-# Manifest and checksums
-	{ printf '%s\n' "$$manifest"; echo; \
-	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; } > $(HANDOFF)/MANIFEST.txt
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS

@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.3 and the project's own scripts, each step run whatever the last gave.
-# Settings given on the command line reach every make step, for example another PINS_REFERENCE_DIR.
+# Sign-off of release 1.4: signoff_steps.sh GRADE... builds each speed grade, runs the sign-off
+# command on both of its levels and the project's own scripts, each step whatever the last gave.
+# Settings given on make's command line reach every make step, for example another PINS_REFERENCE_DIR.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top=("$@")
+if [ $# -eq 0 ]; then
+  echo "signoff steps: name the speed grades, for example 900 1200"
+  exit 1
+fi
 
 failed=()
 
@@ -17,7 +21,8 @@ step() {
   fi
 }
 
-# A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off
+# A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off. The report stays
+# in build/signoff/CONFIGURATION and the log beside it, one of each per configuration.
 level() {
   local log=build/signoff/$1.log
   mkdir -p build/signoff
@@ -25,29 +30,46 @@ level() {
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-# Levels of release 1.3, the partition first: the top's levels check reads its run
-step partition level ess_partition
-step top level ess_top
+for grade in "$@"; do
+  # Configurations of the 900 MHz grade, and NAME_GRADE for the others
+  suffix=""
+  if [ "$grade" != 900 ]; then
+    suffix="_$grade"
+  fi
+  run=(make --no-print-directory "GRADE=$grade")
 
-# Own scripts
-step flat-timing make --no-print-directory flat-timing "${top[@]}"
-step port-skew make --no-print-directory port-skew "${top[@]}"
-step clock-slew make --no-print-directory clock-slew "${top[@]}"
-step scan-enable make --no-print-directory scan-enable-timing "${top[@]}"
-step ir-share make --no-print-directory ir-share "${top[@]}"
-step checks make --no-print-directory checks "${top[@]}"
-step frame-check make --no-print-directory frame-check "${top[@]}"
-step spares make --no-print-directory spare-check "${top[@]}"
-step top-floorplan make --no-print-directory check-floorplan-top "${top[@]}"
-step top-vt make --no-print-directory check-vt-top "${top[@]}"
-step top-xcheck make --no-print-directory xcheck-top-netlist "${top[@]}"
-step top-scan-shift make --no-print-directory scan-sim-top "${top[@]}"
-step top-views make --no-print-directory top-handoff-views "${top[@]}"
-step top-model make --no-print-directory top-model-compare "${top[@]}"
-step top-pins make --no-print-directory pins-compare "${top[@]}"
+  # Both levels to GDS in the grade's own build folder. Without them nothing below can pass,
+  # so a failed build ends the grade here and counts as its one failure.
+  echo "== $grade build"
+  if ! "${run[@]}" partition-views top-final top-abstract; then
+    failed+=("$grade build (its sign-off not run)")
+    continue
+  fi
+
+  # Levels, the partition first: the top's levels check reads its run
+  step "$grade partition" level "ess_partition$suffix"
+  step "$grade top" level "ess_top$suffix"
+
+  # Own scripts
+  step "$grade flat-timing" "${run[@]}" flat-timing
+  step "$grade port-skew" "${run[@]}" port-skew
+  step "$grade clock-slew" "${run[@]}" clock-slew
+  step "$grade scan-enable" "${run[@]}" scan-enable-timing
+  step "$grade ir-share" "${run[@]}" ir-share
+  step "$grade checks" "${run[@]}" checks
+  step "$grade frame-check" "${run[@]}" frame-check
+  step "$grade spares" "${run[@]}" spare-check
+  step "$grade top-floorplan" "${run[@]}" check-floorplan-top
+  step "$grade top-vt" "${run[@]}" check-vt-top
+  step "$grade top-xcheck" "${run[@]}" xcheck-top-netlist
+  step "$grade top-scan-shift" "${run[@]}" scan-sim-top
+  step "$grade top-views" "${run[@]}" top-handoff-views
+  step "$grade top-model" "${run[@]}" top-model-compare
+  step "$grade top-pins" "${run[@]}" pins-compare
+done
 
 if [ ${#failed[@]} -gt 0 ]; then
-  echo "failed: ${failed[*]}"
+  echo "failed: $(printf '%s, ' "${failed[@]}" | sed 's/, $//')"
   exit 1
 fi
-echo "every step passed"
+echo "every step passed at grades $*"
