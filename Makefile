@@ -48,8 +48,10 @@ help:
 	@echo "top-abstract              abstract of the routed top alone"
 	@echo "pins-compare              both levels' abstracts against those of release 1.2 (reference/release-1.2)"
 	@echo "frame-check               every testbench run in a wrapper that follows the frame slot inside the top"
-	@echo "signoff                   release 1.3: both levels to GDS, the sign-off command on both, the own checks"
-	@echo "handoff                   the hand-off folder of release 1.3 in build/handoff"
+	@echo "signoff                   release 1.4: each speed grade (900, 1200) built to GDS in its own folder, the sign-off command on both levels, the own checks"
+	@echo "handoff                   the hand-off of release 1.4 in build/handoff: grade-900 and grade-1200, with a manifest and SHA256SUMS"
+	@echo "path-classes              the worst setup paths of a stage of both levels by path class (PATH_STAGE)"
+	@echo "GRADE=900|1200            speed grade of every other target (build folder build or build/1200)"
 	@echo "sim model top docs: from mk/"
 
 # ---------------------------------------------------------------------------
@@ -122,9 +124,14 @@ $(PART_STAMPS)/grid.sha: $(PART_DIR)/1_floorplan.odb flow/partition/grid.tcl $(F
 $(PART_DIR)/2_grid.odb: $(PART_STAMPS)/grid.sha
 	$(call part_layout,grid)
 
-$(PART_STAMPS)/pins.sha: $(PART_DIR)/2_grid.odb flow/partition/pins.tcl $(FLOW_COMMON)
+# The partition's pins. Its layout at 900 MHz is that of releases 1.1 to 1.3, whose pins the
+# pin placer put where the release 1.2 abstract has them; a layout of another grade, from
+# another netlist, takes them from that abstract (reference/release-1.2).
+PARTITION_PIN_REFERENCE ?= $(if $(filter-out 900,$(GRADE)),reference/release-1.2/ess_partition.lef)
+
+$(PART_STAMPS)/pins.sha: $(PART_DIR)/2_grid.odb flow/partition/pins.tcl $(PARTITION_PIN_REFERENCE) $(FLOW_COMMON)
 $(PART_DIR)/3_pins.odb: $(PART_STAMPS)/pins.sha
-	$(call part_layout,pins)
+	$(call part_layout,pins,PARTITION_PIN_REFERENCE=$(PARTITION_PIN_REFERENCE))
 
 $(PART_STAMPS)/scan_swap.sha: $(PART_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(FLOW_COMMON)
 $(PART_DIR)/4_scan.odb: $(PART_STAMPS)/scan_swap.sha
@@ -218,7 +225,7 @@ partition-routed-picture: $(PART_DIR)/final.odb flow/common/picture.tcl
 	@echo $(PART_DIR)/$(PART)_routed.png $(PART_DIR)/$(PART)_routed_small.png
 
 partition-early: $(PART_DIR)/7_place.odb
-	signoff run signoff/$(PART).toml --early $(PART_DIR)/7_place.def
+	signoff run signoff/$(PART_SIGNOFF).toml --early $(PART_DIR)/7_place.def
 
 partition-clean:
 	rm -rf $(PART_DIR)

@@ -2,8 +2,7 @@
 
 # Both sign-off modes hold scan_en constant, so its changes are timed only here. The tester
 # changes scan_en no sooner than one cycle after the last active edge of the phase that it
-# ends, and holds it for two cycles of each clock before the first edge of the next phase
-# (2222 ps for clk_core, 4444 ps for clk_fabric). The enable crosses the whole die into the
+# ends, and holds it for two cycles of each clock before the first edge of the next phase. The enable crosses the whole die into the
 # partitions' own enable trees, so it gets those two cycles as a multicycle from an edge at
 # the registers, and no hold check, since the one-cycle wait after the last edge stands for it.
 unset_case_analysis [get_ports scan_en]

@@ -103,6 +103,57 @@ proc read_constraints {} {
   }
 }
 
+# Signal pins from an abstract: every pin goes exactly where the abstract has it, on its
+# layer and with its size, and the stage fails on a port that the abstract lacks
+proc reference_pins {path} {
+  set lef [open $path]
+  set text [read $lef]
+  close $lef
+  set pins {}
+  foreach {all name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
+    if {![regexp {USE SIGNAL} $body]} {
+      continue
+    }
+    set shapes [regexp -all -inline {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body]
+    if {[llength $shapes] != 6} {
+      error "reference_pins: $name has [expr {[llength $shapes] / 6}] shapes in $path, one expected"
+    }
+    lassign $shapes - layer x1 y1 x2 y2
+    dict set pins $name [list $layer $x1 $y1 $x2 $y2]
+  }
+  return $pins
+}
+
+proc place_reference_pins {path} {
+  set pins [reference_pins $path]
+  set block [ord::get_db_block]
+  set tech [[$block getDataBase] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pins $name]} {
+      error "place_reference_pins: port $name has no pin in $path"
+    }
+    # The shape goes in as the reference gives it, corner by corner, since a centre and a
+    # size would round an odd height up past the die's edge
+    lassign [dict get $pins $name] layer x1 y1 x2 y2
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  puts "place_reference_pins: $placed pins placed as in $path"
+}
+
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 

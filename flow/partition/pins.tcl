@@ -2,6 +2,14 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 open_stage 2_grid
 
+# A chip built around an earlier abstract keeps its pins: with PARTITION_PIN_REFERENCE every
+# pin goes where that abstract has it
+if {[info exists ::env(PARTITION_PIN_REFERENCE)] && $::env(PARTITION_PIN_REFERENCE) ne ""} {
+  place_reference_pins $::env(PARTITION_PIN_REFERENCE)
+  save_stage 3_pins
+  exit
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -183,62 +183,15 @@ proc keep_port_buffers {} {
   puts "keep_port_buffers: $kept port buffers kept"
 }
 
-# The top's signal pins. The chip is built around the abstract of release 1.2, so where
-# TOP_PIN_REFERENCE names an abstract every signal pin goes exactly where that abstract has
-# it, on its layer and with its size, and the stage fails on a port that it lacks. Without
-# one, the pin placer puts them near their cells.
-proc reference_pins {path} {
-  set lef [open $path]
-  set text [read $lef]
-  close $lef
-  set pins {}
-  foreach {all name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
-    if {![regexp {USE SIGNAL} $body]} {
-      continue
-    }
-    set shapes [regexp -all -inline {LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body]
-    if {[llength $shapes] != 6} {
-      error "reference_pins: $name has [expr {[llength $shapes] / 6}] shapes in $path, one expected"
-    }
-    lassign $shapes - layer x1 y1 x2 y2
-    dict set pins $name [list $layer $x1 $y1 $x2 $y2]
-  }
-  return $pins
-}
-
+# The top's signal pins: as in the abstract that TOP_PIN_REFERENCE names (release 1.2's, around
+# which the chip is built), or, without one, near their cells by the pin placer
 proc place_top_pins {} {
   if {![info exists ::env(TOP_PIN_REFERENCE)] || $::env(TOP_PIN_REFERENCE) eq ""} {
     place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* \
       -corner_avoidance 2.0 -min_distance 0.2
     return
   }
-  set pins [reference_pins $::env(TOP_PIN_REFERENCE)]
-  set block [ord::get_db_block]
-  set tech [[$block getDataBase] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set placed 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {![dict exists $pins $name]} {
-      error "place_top_pins: port $name has no pin in $::env(TOP_PIN_REFERENCE)"
-    }
-    # The shape goes in as the reference gives it, corner by corner, since a centre and a
-    # size would round an odd height up past the die's edge
-    lassign [dict get $pins $name] layer x1 y1 x2 y2
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {
-      expr {round($value * $dbu)}
-    }]
-    $bpin setPlacementStatus FIRM
-    incr placed
-  }
-  puts "place_top_pins: $placed pins placed as in $::env(TOP_PIN_REFERENCE)"
+  place_reference_pins $::env(TOP_PIN_REFERENCE)
 }
 
 # Clock report of a stage: mean arrival and spread at each clock's registers, the

@@ -180,7 +180,7 @@ top-routed-picture: $(TOP_DIR)/final.odb flow/top/picture.tcl
 	@echo $(TOP_DIR)/$(TOP)_routed.png $(TOP_DIR)/$(TOP)_routed_small.png
 
 top-early: $(TOP_DIR)/7_place.odb
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/7_place.def
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_DIR)/7_place.def
 
 top-clean:
 	rm -rf $(TOP_DIR)
