@@ -220,3 +220,21 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,006
      - release-1.3.rst
+   * - 50d3ecf
+     - speed grade 1200, baseline: both levels from the RTL of release 1.3 at 0.833 ns through placement, first budget set (``make path-classes``)
+     - +90.7 / -106.7
+     - 0 / -231.5
+     - +11.0 / -2.4
+     - --
+     - --
+     - 6,524 / --
+     - grade-1200-baseline.txt, grade-1200.rst
+   * - 9635885
+     - speed grade 1200, build 4: scan budgets revised once from flat timing, hold margin on partition outputs, partition pins from the release 1.2 abstract, one clock-tree pin buffered at global route; ``ess_partition_1200`` and ``ess_top_1200`` SIGNOFF PASS with ``--record``, every own script passed at the grade; the 900 MHz layouts rebuilt equal release 1.3's
+     - +31.5 / +15.6
+     - 0
+     - +8.7 / +6.1
+     - 0 (router 0 DRC)
+     - 0
+     - 6,628 / 3,019
+     - grade-1200.rst, ess_partition_1200-signoff.txt, ess_top_1200-signoff.txt

@@ -17,6 +17,24 @@ ess_partition,setup_slack_ns,0.174643
 ess_partition,synth_cells,19550
 ess_partition,timed_endpoints,24118
 ess_partition,wire_length_um,156898
+ess_partition_1200,bench_amplitudes_per_ns,76.831
+ess_partition_1200,bench_cycles,27452
+ess_partition_1200,bench_latency_cycles_max,140
+ess_partition_1200,bench_latency_cycles_min,140
+ess_partition_1200,bench_workload_end_ns,22800.7
+ess_partition_1200,bench_workload_start_ns,21095.6
+ess_partition_1200,cell_area_um2,3677.44
+ess_partition_1200,core_area_um2,12024.9
+ess_partition_1200,die_area_um2,12504.7
+ess_partition_1200,excepted_endpoints,0
+ess_partition_1200,exceptions,2
+ess_partition_1200,hold_slack_ns,0.008686
+ess_partition_1200,period_ns,0.833
+ess_partition_1200,power_mw,56.9721
+ess_partition_1200,setup_slack_ns,0.031544
+ess_partition_1200,synth_cells,19920
+ess_partition_1200,timed_endpoints,24118
+ess_partition_1200,wire_length_um,158355
 ess_top,bench_amplitudes_per_ns,57.606
 ess_top,bench_cycles,23199
 ess_top,bench_latency_cycles_max,140
@@ -36,6 +54,25 @@ ess_top,setup_slack_ns,0.148169
 ess_top,synth_cells,12000
 ess_top,timed_endpoints,20817
 ess_top,wire_length_um,461204
+ess_top_1200,bench_amplitudes_per_ns,76.831
+ess_top_1200,bench_cycles,27452
+ess_top_1200,bench_latency_cycles_max,140
+ess_top_1200,bench_latency_cycles_min,140
+ess_top_1200,bench_workload_end_ns,22800.7
+ess_top_1200,bench_workload_start_ns,21095.6
+ess_top_1200,cell_area_um2,3019.3
+ess_top_1200,core_area_um2,126523
+ess_top_1200,die_area_um2,126786
+ess_top_1200,excepted_endpoints,1224
+ess_top_1200,exceptions,14
+ess_top_1200,hold_slack_ns,0.006137
+ess_top_1200,max_delays_ns,0.833
+ess_top_1200,period_ns,0.833
+ess_top_1200,power_mw,467.89
+ess_top_1200,setup_slack_ns,0.01559
+ess_top_1200,synth_cells,12078
+ess_top_1200,timed_endpoints,20817
+ess_top_1200,wire_length_um,464361
 ess_top_fix,bench_amplitudes_per_ns,57.606
 ess_top_fix,bench_cycles,23199
 ess_top_fix,bench_latency_cycles_max,140
