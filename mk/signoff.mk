@@ -70,10 +70,12 @@ budgets as Tcl variables. The other constraint files read these variables and mu
 after it. Every folder holds its grade's settings file. With grade_900.sdc the constraints of
 the 900 MHz grade are those of release 1.3.
 
-grade-900 holds the 900 MHz grade as built by this release.
+grade-900 holds the 900 MHz grade. Its layouts, netlists, parasitics and models are those of
+release 1.3 byte for byte; only its constraint files changed, to read the grade's settings.
 
 grade-1200 is new: both levels' layouts, netlists, parasitics and SS, TT and FF models at
-1.2 GHz, the grade's partition budget and its flat timing in all eight places. Its outside
+1.2 GHz, the grade's partition budget and its flat timing in all eight places. The pins of
+both abstracts are those of release 1.2. Its outside
 budgets at the payload and FEC pins are smaller than those of the 900 MHz grade, and its
 timing models differ, so the chip's own shares follow the grade it takes.
 endef
