@@ -525,7 +525,7 @@ setup into the partitions to 30 ps beyond the budget (section "Revision rule"),
 so it works on these nets until the spine keeps its margin. Copies of the
 dispatcher's output registers for each row were kept in reserve and were not
 needed. In the first build's flat run the spine keeps 114 ps at the dispatch
-ports of row 3 (``u_partition_7``).
+ports of row 3 (``u_partition_7``), and 130 ps in the signed-off build (below).
 
 The revision rule's rule 4 is restated for the grade: the outside budget of the
 dispatch ports never drops below 575 ps and that of ``credit_return`` never
@@ -535,7 +535,7 @@ Flat timing at the grade, first set
 -----------------------------------
 
 ``make flat-timing GRADE=1200`` on the first build, under the first set,
-found every port met in all eight places. Worst setup slack at SS in the
+found every port met in all eight places (run record "Speed grade 1200"). Worst setup slack at SS in the
 functional mode, in ps:
 
 .. list-table::
@@ -733,3 +733,50 @@ Outside budget of each port class, from the mean arrival at the port registers
      - 3,205
 
 The outside minimum stays 0 ps at every port in both grades.
+
+Flat timing on the revised set
+------------------------------
+
+The signed-off build of the grade (build 4 of the run record "Speed grade
+1200", with the partition's pins placed from the release 1.2 abstract) was
+timed flat again under the revised set. Every port meets. The least setup slack
+is +76 ps, at ``scan_in`` of ``u_partition_5``, the dispatch ports keep +159 ps
+in the south row, and the least hold slack is 16 ps, at ``result_data``. By the
+rule (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - port class
+     - budget
+     - spine keeps
+     - partition keeps
+     - outcome
+   * - ``dispatch_*``
+     - 575
+     - 130
+     - 29
+     - held at the floor
+   * - ``result_hold``
+     - 575
+     - 110
+     - 66
+     - kept
+   * - ``scan_in``
+     - 605
+     - 43
+     - 32
+     - kept
+   * - ``scan_out``
+     - 625
+     - 71
+     - 32
+     - kept
+
+With its pins where the release 1.2 abstract has them, the partition keeps
+29 ps of its dispatch share, 1 ps under the rule's 30 ps, while the spine keeps
+130 ps. Rule 3 would move the split toward the partition, which the floor of
+575 ps forbids, so by rule 4 the partition's layout must gain there. The set is
+revised once and is not revised again, and the flat path meets by 159 ps. This
+stands as an open point in the integration notes.

@@ -563,10 +563,10 @@ c99b02a.
        CTRL write to each start phase. The testbench is unchanged. The runs
        with the fabric locked at twice the core period stay with the 900 MHz
        grade, on the same RTL (plan, section "Speed grade 1200").
-     - The grade's bench runs in its sign-off: ``signoff run
-       signoff/ess_top_1200.toml --only bench`` passed 16 of 16 items, at
-       76.831 amplitudes per ns and 140 cycles minimum and maximum. Planned
-       for CI, whose bench step runs the 900 MHz configuration only.
+     - The grade's bench runs in sign-off and in CI (steps ``bench-1200`` and
+       ``partition-bench-1200``): ``signoff run signoff/ess_top_1200.toml
+       --only bench`` passed 16 of 16 items, at 76.831 amplitudes per ns and
+       140 cycles minimum and maximum.
    * - R48
      - (G2) The spine cannot hold a 65% share of 0.833 ns on ``dispatch_*``
        to row 3. At 900 MHz it used about 579 ps of its 722 ps there, on a wire
@@ -584,8 +584,9 @@ c99b02a.
        grade 1200").
      - Flat timing at the grade in all eight places (``make flat-timing
        GRADE=1200``), the spine keeping 114 ps at dispatch to row 3 in the
-       first build; the first and revised sets recorded in the partition port
-       budgets.
+       first build and 130 ps in the signed-off build, where the flat path
+       meets by 159 ps; the first and revised sets recorded in the partition
+       port budgets.
    * - R49
      - (G3) The scan ports in the functional mode are short under a 65% share.
        At 0.833 ns the spine would keep about -16 ps at ``scan_in`` and -43 ps
@@ -603,8 +604,9 @@ c99b02a.
      - minor
      - The grade's constraints keep 555 ps on the fabric scan ports, which the
        limit allows, and set 417 ps only on the ``clk_core`` scan ports.
-     - Sign-off's ``sdc`` and ``constrained`` checks on ``ess_top_1200``, both
-       passed in the first build's sign-off.
+     - Sign-off's ``sdc`` and ``constrained`` checks on ``ess_top_1200``,
+       passed in the first build's sign-off and in the signed-off build
+       (SIGNOFF PASS, run record "Speed grade 1200").
    * - R51
      - (G5) "Either grade fits the same chip" holds for the abstract only. The
        chip's own shares fall from 500 and 555 ps to 375 and 417 ps, and the
@@ -612,4 +614,5 @@ c99b02a.
      - minor
      - The integration notes give both grades' budgets, constraints and views
        side by side, and the hand-off has a folder per grade.
-     - The integration notes; the hand-off manifest of the grade.
+     - The integration notes (both grades' budgets and measured figures); the
+       hand-off manifest of release 1.4 and its ``grade-1200`` folder.

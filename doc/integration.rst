@@ -860,6 +860,9 @@ commit 0511821, the layout of commit 5347e03 changes them as follows:
 Measured figures
 ================
 
+These are the figures of the 900 MHz grade, whose layouts are those of release
+1.3. The 1200 grade's follow in "Speed grade 1200" below.
+
 Each figure names the run it comes from. The partition's layout is that of
 commit 5347e03 (releases 1.1 to 1.3), signed off again with the RTL and
 testbench of release 1.3. The top's is the layout of commit 837279b, signed off
@@ -914,6 +917,56 @@ cell delays, so glitch power is left out. Each partition counts with the power
 of its own run. The two IR shares add up to the 3% per rail that the block may
 drop, and the two levels use 1.59% of it.
 
+Speed grade 1200
+----------------
+
+The 1200 grade's figures come from its fourth build, at commit 9635885, signed
+off with ``signoff run --record`` at both levels, and from ``make flat-timing
+GRADE=1200`` on it (run record "Speed grade 1200"). Power and IR drop involve
+the SRAM's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - figure
+     - 900 MHz grade
+     - 1200 grade
+   * - setup and hold slack of a partition, worst of SS, TT and FF
+     - +174.6 ps and +8.6 ps
+     - +31.5 ps and +8.7 ps
+   * - setup and hold slack of the top with the partitions as models
+     - +148.2 ps and +3.3 ps
+     - +15.6 ps (``rst_core_n`` to ``payload_ready``) and +6.1 ps
+   * - flat slack at the partitions' ports, all eight places
+     - setup at least +198 ps and hold at least +7 ps
+     - setup at least +76 ps (``scan_in``) and hold at least +16 ps
+       (``result_data``)
+   * - power of one partition, sustained workload, TT
+     - 43.2 mW
+     - 57.0 mW
+   * - power of the block, sustained workload, TT
+     - 355.1 mW
+     - 467.9 mW
+   * - static IR drop inside a partition (share 1.5%)
+     - 0.60%
+     - 0.79%
+   * - static IR drop on the top grid (share 1.5%)
+     - 0.99%
+     - 1.31%, 2.10% with the partition's against 3% per rail
+   * - throughput and latency, sustained workload
+     - 57.6 amplitudes per ns, 140 cycles
+     - 76.831 amplitudes per ns, 140 cycles
+   * - ``scan_en`` between shift and capture, SS
+     - +704.1 ps
+     - +213.9 ps
+   * - top models against the layout, largest difference
+     - -1.23 ps (SS) and -0.64 ps (FF)
+     - -1.10 ps (SS) and -0.57 ps (FF)
+   * - cells in a partition and in the top, flow's count
+     - 21,490 and 17,250
+     - 22,024 (222 SLVT, 1.0%) and 17,661 (1,147 SLVT, 6.5%)
+
 Budget set
 ==========
 
@@ -958,5 +1011,20 @@ Open and weak points
   bounds (see "What the model leaves out"). The SS model and the FF model's
   early figures are compared with the layout, but not the TT model, the FF
   model's late figures or the scan pins.
+* At the 1200 grade, with the partition's pins where the release 1.2 abstract
+  has them, the partition keeps 29 ps of its ``dispatch_*`` share, 1 ps under
+  the 30 ps that the revision rule aims at, while the spine keeps 130 ps and the
+  flat path meets by 159 ps. The floor of 575 ps forbids moving the split, so
+  the partition's layout must gain there, and the set was not revised a second
+  time.
+* The testbench's runs with the fabric clock locked at twice the core period
+  run at the 900 MHz grade only. The 1200 grade's runs use the chip's 450 MHz
+  fabric clock and reach each start phase by steering the CTRL write.
+* The 1200 grade's hold margin on paths out of the partitions (6 ps) was found
+  on one path and is applied to every spine register that a partition output
+  reaches. The flow and sign-off were not compared path by path.
+* The 1200 grade's top keeps +15.6 ps of setup from ``rst_core_n`` to
+  ``payload_ready``, under the one-period bound of 0.833 ns that holds the pin's
+  375 ps output delay. It meets, with far less room than the 900 MHz grade.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's
   typical-only view and are estimates.

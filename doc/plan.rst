@@ -1464,7 +1464,9 @@ Core reset to the pin gates. The crossing bound from ``rst_core_n`` to
 ``payload_ready`` and ``fec_valid`` is one core period, 833 ps, and holds the
 output delays of 375 and 417 ps inside it, so the gates beside the pins and the
 reset net have 458 and 416 ps where they had 611 and 556 ps at 900 MHz. The
-repair sizes the reset net and the gates to fit.
+repair sizes the reset net and the gates to fit. This class stays the top's
+tightest, and the signed-off top keeps +15.6 ps from ``rst_core_n`` to
+``payload_ready``.
 
 Dispatcher, resets and the FEC buffer. The dispatcher's compare of the index
 with TOTAL, the core reset synchronizer to the pin gates, the collector's row
@@ -1474,8 +1476,9 @@ works on them.
 
 The top flow's repair after the clock tree and at global route takes every
 class positive. The first build reads -16.6 ps after the clock tree, +25.5 ps
-at global route and +32.0 ps routed. So the first attempt, the release 1.3
-flow unchanged under the grade's constraints, met at both levels. No logic was
+at global route and +32.0 ps routed in the flow, and +46.8 ps in sign-off
+(run record "Speed grade 1200"). So the first attempt, the release 1.3 flow
+unchanged under the grade's constraints, met at both levels. No logic was
 moved between stages, no spine or gearbox logic was split across registers and
 the SRAM read path was not changed.
 
@@ -1485,15 +1488,110 @@ Vt plan
 LVT is the base library at the grade as at 900 MHz, and SLVT goes only where
 the flow's repair picks it, within the cap of 28%. No cell is forced to SLVT by
 hand. In the first build SLVT is 1.0% of the partition's cells and 7.5% of the
-top's.
+top's. The signed-off partition holds 222 SLVT cells of 22,024 (1.0%) and the
+top 1,147 of 17,661 (6.5%), in the flow's count.
 
 Hold at the top
 ---------------
 
 Paths out of the partitions read hold about 6 ps worse in sign-off than in the
-top flow at the grade: ``result_data[2]`` of partition 4 into ``g_station[2]``
-reads +0.5 ps in sign-off and +6.8 ps in the flow with sign-off's uncertainty.
-At the 1200 grade the spine registers that capture partition outputs therefore
-get the same 6 ps hold margin that paths into the partitions already have
-(``partition_output_hold_margin`` in ``flow/top/setup.tcl``). The 900 MHz grade
-keeps the flow of release 1.3.
+top flow at the grade. In the first build ``result_data[2]`` of partition 4
+into ``g_station[2]`` read +0.5 ps in sign-off and +6.8 ps in the flow with
+sign-off's uncertainty. At the 1200 grade the spine registers that capture
+partition outputs therefore get the same 6 ps hold margin that paths into the
+partitions already have (``partition_output_hold_margin`` in
+``flow/top/setup.tcl``), which took the top's hold in sign-off to +7.6 ps in the
+second build and +6.1 ps in the signed-off one. The 900 MHz grade keeps the
+flow of release 1.3. The margin was found on one path and the flow and sign-off
+were not compared path by path.
+
+Builds and sign-off
+-------------------
+
+The grade took four builds, all from the RTL of release 1.3 (run record "Speed
+grade 1200"). Setup is sign-off's at SS and hold the worst of the three
+corners, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - build
+     - change
+     - partition setup / hold
+     - top setup / hold
+   * - 1
+     - release 1.3 flow, first budget set
+     - +40.5 / +9.6
+     - +46.8 / +0.5
+   * - 2
+     - scan port budgets revised, hold margin on partition outputs
+     - +43.9 / +8.6
+     - +64.9 / +7.6
+   * - 3
+     - partition pins placed from the release 1.2 abstract
+     - +31.5 / +8.7
+     - not signed off
+   * - 4
+     - clock-tree pin over the slew limit buffered at global route
+     - +31.5 / +8.7, as build 3
+     - +15.6 / +6.1
+
+Two changes came after the first build besides the budget revision and the hold
+margin. ``make pins-compare`` found 261 of the partition's 270 pins away from
+the release 1.2 abstract, because the pin placer follows the netlist and the
+grade's netlist differs. The grade's partition pins are therefore placed from
+that abstract, as the top's have been since release 1.3, and both abstracts of
+the grade now equal release 1.2's. In build 3 one clock net of the top came out
+of global routing with 145 um of wire for 106 um of distance, and
+``clkbuf_4_0__f_clk_core/A`` read 62.6 ps after routing, over the 60 ps
+limit. The top's global route stage now buffers any tree pin over the limit
+halfway along its routed wire, and in build 4 that pin was the only one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 900 MHz grade (release 1.3)
+     - 1200 grade (build 4)
+   * - partition setup / hold
+     - +174.6 / +8.6 ps
+     - +31.5 / +8.7 ps
+   * - partition power at the workload, TT
+     - 43.2 mW
+     - 57.0 mW
+   * - partition static IR drop (share 1.5%)
+     - 0.60%
+     - 0.79%
+   * - partition cells as placed and routed
+     - 21,490, spares included
+     - 22,024 in the flow's count, 222 SLVT (1.0%)
+   * - top setup / hold
+     - +148.2 / +3.3 ps (FF)
+     - +15.6 / +6.1 ps
+   * - top power at the workload, TT
+     - 355.1 mW
+     - 467.9 mW, the eight partitions included
+   * - top static IR drop (share 1.5%)
+     - 0.99%
+     - 1.31%, 2.10% with the partition's (3% per rail)
+   * - top cells as placed and routed
+     - 17,250, spares included
+     - 17,661 in the flow's count, 1,147 SLVT (6.5%)
+   * - throughput, workload
+     - 57.6 amplitudes per ns
+     - 76.831 amplitudes per ns
+   * - latency
+     - 140 cycles, 155.6 ns
+     - 140 cycles, 116.7 ns
+   * - least flat setup / hold at the partition ports
+     - +198 / +7 ps
+     - +76 / +16 ps
+
+The 900 MHz figures are release 1.3's sign-off (run record "Release 1.3") and
+flat run. The 1200 figures are the sign-off of build 4 with ``--record`` and
+``make flat-timing GRADE=1200`` on it. Power and IR drop rest on the SRAM's
+typical-only view and are estimates. Both levels of the 900 MHz grade, rebuilt
+with the scripts of build 4, equal release 1.3's layouts byte for byte, so
+release 1.3's sign-off stands for them.
