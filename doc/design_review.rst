@@ -11,8 +11,9 @@ adding the spare cells of release 1.1, and R24 to R35 from the metal fix of
 release 1.2, R24 to R29 from a review of its work order and the rest from
 building it and writing its testbench. R37 to R42 come from a review of
 release 1.2 and its stream start (findings P1 to P6 of that review), R43 to
-R46 from building release 1.3 and writing its testbench, and R47 to R51 from a
-review of the plan of the 1200 speed grade (findings G1 to G5 of that review).
+R46 from building release 1.3 and writing its testbench, R47 to R51 from a
+review of the plan of the 1200 speed grade (findings G1 to G5 of that review),
+and R52 to R54 from building that grade.
 A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
@@ -616,3 +617,30 @@ c99b02a.
        side by side, and the hand-off has a folder per grade.
      - The integration notes (both grades' budgets and measured figures); the
        hand-off manifest of release 1.4 and its ``grade-1200`` folder.
+   * - R52
+     - The partition's pins move at the 1200 grade. The 900 MHz partition has its
+       pins where the release 1.2 abstract has them only because the pin placer put
+       them there for that netlist; the grade's netlist moved 261 of 270.
+     - serious
+     - The grade's partition takes every pin from the release 1.2 abstract
+       (``PARTITION_PIN_REFERENCE``), as the top has since release 1.3.
+     - ``make pins-compare GRADE=1200``: both abstracts equal release 1.2's
+       (run record "Speed grade 1200", build 4).
+   * - R53
+     - Sign-off reads hold on paths out of the partitions about 6 ps worse than the
+       flow at the grade (``result_data[2]`` of ``u_partition_4``: +0.5 ps against
+       +6.8 ps).
+     - moderate
+     - At the 1200 grade the spine registers that capture partition outputs get the
+       partitions' 6 ps hold margin in the top flow; the 900 MHz grade keeps
+       release 1.3's flow.
+     - Top sign-off at the grade, hold +7.6 ps in build 2 and +6.1 ps in build 4.
+   * - R54
+     - A clock-tree branch can come out of global routing slower than the tree
+       builder's straight-wire estimate: 145 um of wire for 106 um of distance put
+       ``clkbuf_4_0__f_clk_core/A`` of the 1200 top at 70.4 ps, and 62.6 ps after
+       routing, over the 60 ps limit.
+     - moderate
+     - The top's global route buffers halfway along its wire any tree pin over the
+       limit; at 900 MHz no pin is, and that layout is unchanged.
+     - ``make clock-slew GRADE=1200`` (0 pins over 60 ps in 12 sessions) on build 4.
