@@ -5,6 +5,29 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.4
+===========
+
+Release 1.4 adds the speed grade 1200, with ``clk_core`` at 1.2 GHz, beside the
+900 MHz grade. Both grades are built from the RTL of release 1.3 and one set of
+scripts, in the same outlines and with the pins of the release 1.2 abstracts, so a
+chip built around those abstracts takes either grade.
+
+* At 1.2 GHz the block takes 115.2 Gb/s of payload and gives 76.8 G amplitudes/s.
+  Every cycle count stays, so the 140 cycles from a completed pair to its beat are
+  about 116.7 ns.
+* The outside budgets at the chip's pins fall to 375 ps (``payload_*``) and 417 ps
+  (``fec_*`` and the core scan pins). AHB, the fabric clock at 450 MHz, its scan
+  pins, the shift mode and the resets are as in the 900 MHz grade.
+* The constraint files of both grades begin with the grade's settings file
+  (``grade_900.sdc`` or ``grade_1200.sdc``), which a chip's timer must read first.
+  With ``grade_900.sdc`` the constraints of the 900 MHz grade are those of
+  release 1.3.
+* The 900 MHz layouts, netlists, parasitics and models are those of release 1.3
+  byte for byte.
+* The 1200 grade has its own partition port budget, its own timing models and a
+  hand-off folder of its own.
+
 Release 1.3
 ===========
 

@@ -238,3 +238,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,628 / 3,019
      - grade-1200.rst, ess_partition_1200-signoff.txt, ess_top_1200-signoff.txt
+   * - f0991bb
+     - Release 1.4: ``make signoff`` (both grades from RTL, sign-off of both levels at each, own scripts at each), ``signoff run --release`` on ``ess_partition``, ``ess_top``, ``ess_partition_1200`` and ``ess_top_1200``, ``make handoff`` from a clean checkout, SIGNOFF PASS on all four, every own script passed (109 min)
+     - +174.6 / +148.2; 1200: +31.5 / +15.6
+     - 0
+     - +8.6 / +3.3; 1200: +8.7 / +6.1
+     - 2 tracks on 2 edges; 1200: 0 (router 0 DRC)
+     - 0
+     - 6,575 / 3,006; 1200: 6,628 / 3,019
+     - release-1.4.rst

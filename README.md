@@ -3,107 +3,104 @@
 Bugaboo-ESS is the transmit enumerative sphere shaper of a coherent transponder DSP. It
 takes 48-bit indices from the framer and turns each one into a block of 32 amplitudes
 over {1, 3, 5, 7} whose energy stays within a programmed bound, bit-exact to the
-reference model so that the receive deshaper can invert it. It is built in ASAP7 at
-900 MHz as eight mirrored copies of one hardened partition (`ess_partition`, 8 unranking
+reference model so that the receive deshaper can invert it. It is built in ASAP7, in two
+speed grades of one RTL (900 MHz and 1.2 GHz), as eight mirrored copies of one hardened partition (`ess_partition`, 8 unranking
 lanes and 8 table SRAMs each) around a spine (`ess_top`) that holds the payload input,
 the gearbox, the dispatcher, the collector, the FEC output and the AHB-Lite slave. It
 takes 96 payload bits and gives 64 amplitudes in every core cycle.
 
-<img src="runs/ess_top_routed.png" width="150" alt="Routed top: eight partitions around the spine"> <img src="runs/ess_partition_routed.png" width="260" alt="Routed partition: two SRAM columns around the lane channel">
+<img src="runs/ess_top_routed.png" width="150" alt="Routed top at 900 MHz: eight partitions around the spine"> <img src="runs/ess_partition_routed.png" width="260" alt="Routed partition at 900 MHz: two SRAM columns around the lane channel"> <img src="runs/ess_top_1200_routed.png" width="150" alt="Routed top of the 1200 grade"> <img src="runs/ess_partition_1200_routed.png" width="260" alt="Routed partition of the 1200 grade">
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the budgets in [doc/budgets.rst](doc/budgets.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 fixes the stream start of releases 1.0 to 1.2 in the RTL of `ess_top` and
-builds a new top layout from it. In those releases the latency and gaps of the stream
-depended on the cycle in which ENABLE reached the core: at three start phases of four a
-stream showed one 4-cycle gap on `fec_valid` and a latency of 140 − k cycles before it and
-144 − k after it, where the interface specification promised 140 and no gap. Every
-earlier release record measured phase 0 only, so its "140 cycles, no gap" held for a
-quarter of starts (erratum in [doc/releases.rst](doc/releases.rst)). Release 1.3 gives
-every pair exactly 140 cycles at all four start phases, after ENABLE is cleared and set
-again, after a stall of the FEC encoder of any length, after CLEAR_BAD and after each
-reset, with the same throughput.
+Release 1.4 adds the speed grade 1200: the design of release 1.3 with `clk_core` at
+0.833 ns, in the same outlines and with the pins of the release 1.2 abstracts, so that a
+chip built around those abstracts takes either grade. Function and every cycle count are
+unchanged, and so is the testbench. The grade is a make variable (`GRADE=900`, the
+default, or `GRADE=1200`); its settings file (`constraints/grade_1200.sdc`) comes first in
+every set of constraints, and it builds in `build/1200`. The RTL of release 1.3 met the
+grade, so both grades come from that RTL and the 900 MHz layouts are those of release 1.3
+byte for byte. The grade's run record is `runs/grade-1200.rst`, its plan the plan's
+section "Speed grade 1200".
 
-Release 1.3 is commit `44b1332`. From a clean checkout of it, with `build/` empty, `make
-signoff` rebuilt both levels from the RTL and passed every step, `signoff run --release`
-gave **SIGNOFF PASS** on `ess_partition` and on `ess_top`, and `make handoff` followed, in
-53 minutes (`runs/release-1.3.rst`). The partition's layout equals that of releases 1.1
-and 1.2 byte for byte, and the top's equals the build of commit `837279b` signed off
-with `--record`, from which the figures below come. CI passed on a clone of the same
-commit (21 passed, 0 failed, 11.5 min). Later commits change only documents.
+Release 1.4 is commit `f0991bb`. From a clean checkout of it, with `build/` empty, `make
+signoff` built both grades from the RTL and passed every step at both, `signoff run
+--release` gave **SIGNOFF PASS** on `ess_partition`, `ess_top`, `ess_partition_1200` and
+`ess_top_1200`, and `make handoff` followed, in 109 minutes (`runs/release-1.4.rst`). The
+900 MHz layouts equal release 1.3's byte for byte and the 1200 layouts equal the build of
+commit `9635885` signed off with `--record`. CI passed on a clone of the same commit
+(25 passed, 0 failed, 16 min). Later commits change only documents and records.
 
-What changed since release 1.2 (commit `81c8423`):
+| figure | 900 MHz grade | 1200 grade |
+|---|---|---|
+| `clk_core` period, setup uncertainty | 1.111 ns, 33.3 ps | 0.833 ns, 25 ps |
+| setup / hold at sign-off, partition | +174.6 / +8.6 ps | +31.5 / +8.7 ps |
+| setup / hold at sign-off, top | +148.2 / +3.3 ps | +15.6 / +6.1 ps |
+| power, partition / whole design | 43.2 / 355.1 mW | 57.0 / 467.9 mW |
+| static IR drop, partition / top / sum | 0.60 / 0.99 / 1.59% | 0.79 / 1.31 / 2.10% |
+| cells, partition / top (flow's count) | 21,490 / 17,250 | 22,024 / 17,661 |
+| SLVT share, partition / top (placed netlists) | 1.0 / 2.3% | 1.8 / 5.3% |
+| throughput | 57.606 amplitudes/ns | 76.831 amplitudes/ns |
+| latency, completed pair to beat | 140 cycles, 155.6 ns | 140 cycles, 116.7 ns |
+| outside budgets, payload / FEC pins | 500 / 555 ps | 375 / 417 ps |
+| flat timing at the partition ports | setup at least +198 ps, hold +7 ps | setup at least +76 ps, hold +16 ps |
+| clock slew at SS, partition / top | 49.8 / 44.9 ps | 49.3 / 45.0 ps |
+| top models against the layout, SS / FF | -1.23 / -0.64 ps | -1.10 / -0.57 ps |
 
-* Specification (interface specification, sections "Stream start" and "Block format and
-  FEC output"): the start rule, how long `payload_ready` stays low after ENABLE (up to
-  three cycles more than in 1.2; edge 12 instead of 9 after a core reset), the rule for
-  when a pair is complete and at which edge a beat counts as offered, 140 cycles in every
-  case above, 140 to 143 cycles after gaps in `payload_valid`, and the hold on every stall
-  of the FEC output.
-* RTL of the top (plan, section "Stream start and frame slot"): the dispatcher follows the
-  partitions' frame slot and dispatches each row only in its slot; the payload buffer
-  starts a stream only in the cycle that lets its first pair leave at once, and again after
-  ENABLE and after every hold; the collector's hold follows each stall of the output. The
-  partition's RTL and layout are those of releases 1.1 and 1.2. The patches of release 1.2
-  are folded in: ACCESS_ERROR and CLEAR_ERROR are part of the RTL.
-* Testbench, written from the specification by an engineer who did not write the RTL:
-  run `restart +phase=all` drives the workload and two restarts at each of the four start
-  phases on purpose, and phases 1 to 3 fail on the release 1.2 RTL with 139/143, 138/142
-  and 137/141 cycles while phase 0 passes (`runs/bench-phases.rst`); every run times each
-  start to its edge, checks every steady pair at exactly 140 cycles and prints the phases
-  its events reached; `backpressure` adds 14 stalls of 1 to 20 cycles and the beat rate at
-  50 to 98% `fec_ready`; `ahb` kills the mutant of the AHB slave that survived releases
-  1.1 and 1.2.
-* `make frame-check` follows the dispatcher's frame slot against all eight partitions in
-  every testbench run (`runs/frame-check.txt`), and the cycle model covers both releases'
-  rules (`runs/hold-model-1.3.txt`).
-* A new top layout by the flow of release 1.1 (spare islands, scan, clock tree, routing,
-  fill), with every pin of the abstract of release 1.2 kept exactly (the flow places them
-  from `reference/release-1.2`), the buffers on input ports kept through the repairs, and
-  setup into the partitions repaired to 30 ps beyond the budget.
-* The metal-fix targets of release 1.2 (`make fix-*`, `signoff/ess_top_fix.toml`, the
-  patched CI step) left the head. Release 1.2 is rebuilt from its own commit:
-  `git checkout 81c8423`, then `make signoff` and `make handoff` as its README says. Its
-  records stay in `runs/`.
+The 900 MHz figures are release 1.3's; the grade's are from its sign-off with `--record`
+on the layouts of commit `9635885` (`runs/ess_partition_1200-signoff.txt`,
+`runs/ess_top_1200-signoff.txt`, `runs/signoff.csv`) and the own scripts on the same
+layouts. Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
-Figures that moved, top against the fixed top of release 1.2: setup +178.1 to +148.2 ps
-and hold +7.6 to +3.3 ps at sign-off (the hold at FF, on a path into the partitions, after
-the flow's new setup margin into them), 17,678 to 17,250 cells, the top's `clk_core`
-chains from 1,437 to 1,438 flops to 1,440 each, the spine's keep of the `scan_in` budget
-from 22 to 17 ps, and `payload_ready`'s rise after a core reset from edge 9 to edge 12.
-Power (355.1 mW), IR drop (0.99%) and the partition are as in release 1.2.
+What changed since release 1.3 (commit `44b1332`):
 
-Release 1.2 is commit `81c8423` (`runs/release-1.2.rst`), release 1.1 commit `6470778`
-and release 1.0 commit `fd5db1c`; each builds from its own commit. No `signoff/pending`
-list is needed, because nothing fails.
+* Constraints: each level's constraints read the grade's settings (core period, its
+  uncertainty, the top's outside budgets, the partition port budget per class), which
+  come in a file of their own read first. At 900 MHz the constraints are those of 1.3.
+* The grade's partition port budget (partition port budgets, section "Speed grade
+  1200"): 65% of the period where the spine of release 1.3 used less, its measured share
+  plus 30 ps at the dispatch ports (575 ps), `result_hold` (575 ps) and the scan ports,
+  whose budgets flat timing at the grade revised once (605 and 625 ps, 3,190 and
+  3,205 ps in shift).
+* Flow, at the grade only (the 900 MHz layouts are unchanged): the partition's pins are
+  placed from the release 1.2 abstract, the top's spine registers that capture partition
+  outputs get a 6 ps hold margin, and a clock-tree pin over the 60 ps limit after global
+  route gets a buffer halfway along its wire.
+* Sign-off configurations and design files of the grade (`signoff/*_1200.toml`,
+  `design_1200.json`, `designs/ess_partition_1200.json`); the grade's bench runs give
+  `+period_ns=0.833 +fabric_ns=2.222`, so the fabric stays at 450 MHz.
+* `make signoff` and `make handoff` cover both grades; every own script reads the grade;
+  CI runs the grade's benches and its partition through placement; `make path-classes`
+  groups the worst paths of a stage by class.
 
-What is signed off:
+What is signed off, at each grade: `ess_partition` and `ess_top` with **SIGNOFF PASS**
+under `--release` (the 1200 grade as `ess_partition_1200` and `ess_top_1200`), and every
+own script: flat timing of both levels in all eight places, port skew, clock slew at every
+tree pin, scan enable timing, the IR shares, floorplan and scan, spares, scan shift of all
+36 chains, SLVT, the four-state reset check, the frame check, the top's SS and FF models
+against the routed top, and both abstracts' pins against release 1.2's. No
+`signoff/pending` or `tb/pending` list is needed, because nothing fails.
 
-* `ess_partition`: **SIGNOFF PASS**, with the frozen outline as a die-area goal, the
-  revised budget set and the 60 ps clock-path limit, and its bench on the top's RTL of
-  release 1.3.
-* `ess_top`: **SIGNOFF PASS** (29 checks), with the levels check on that partition run.
-* The project's own checks on both levels: flat timing of both levels in all eight
-  places, port skew across the levels, the IR shares, the clock slew at every tree pin of
-  both levels, the scan enable timing under the scan protocol, the floorplan and scan
-  checks, the SLVT share, the scan shift of all 36 chains, the four-state reset check, the
-  spare islands, the frame check, the top's abstract against its layout and its pins and
-  the partition's against release 1.2's, and the top's SS and FF timing models against
-  the routed top.
-
-Hand-off views, built from a clean checkout by `make handoff` into `build/handoff/` (the
-manifest is in the integration notes): for each level the GDS, the abstract LEF, a
-Liberty model at SS, TT and FF, the routed netlist, the SPEF and the SDC of each mode,
-with the scan enable constraints of the top; the frozen partition budget; and the flat
-timing of every partition port in all eight places at SS and FF.
+Hand-off: `make handoff` writes `build/handoff/grade-900` and `build/handoff/grade-1200`,
+each with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and
+constraints of both levels, the grade's partition budget and its flat timing, under one
+manifest of the changes since release 1.3 and one list of checksums.
 
 Open and weak points:
 
+* The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
+  reset's one-period bound into `payload_ready`, and the partition +31.5 ps, on stage D.
+* With its pins held where the release 1.2 abstract has them, the 1200 partition keeps
+  29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while the spine keeps
+  130 ps and the flat path meets by 159 ps. The budget is revised once and stays.
+* At the 1200 grade the 2:1 clock ratio of the testbench's phase runs is not simulated;
+  its runs use the chip's 2.667 ratio and steer the start phase, and the 2:1 runs stay
+  with the 900 MHz grade on the same RTL.
 * With gaps in `payload_valid`, a pair that misses its row's dispatch slot waits for the
   next one: every pair is then offered 140 to 143 cycles after it is complete until the
   stream starts again (ENABLE or a stall of the output). A restart on such a miss would
@@ -118,7 +115,7 @@ Open and weak points:
   `ess_addr_crossbar.sv:19`, one crossbar enable stuck at 0. By our reading of the RTL,
   not by a proof, neither changes any output. Pin-level tests cannot reach them, and the
   testbench may not look inside the design.
-* The spine keeps 17 ps of the revised `scan_in` budget in the functional mode,
+* In the 900 MHz grade the spine keeps 17 ps of the revised `scan_in` budget in the functional mode,
   under the 30 ps that the revision rule aims at (22 ps in release 1.2, 0 ps in the first
   layout of 1.3 before the flow's setup margin into the partitions); the flat path itself
   meets with at least 198 ps of setup slack. The set was revised once and
@@ -130,16 +127,31 @@ Open and weak points:
   `make scan-enable-timing`, since both sign-off modes hold it constant.
 * The top's timing model leaves out the shift mode and the asynchronous reset bounds; its
   SS and FF models are compared with the layout, its TT model is not.
-* The top's synthesis and first placement read the partition's timing models of release
-  1.0 (`flow/top/planning`); they must be renewed if the partition's ports change.
+* The top's synthesis and first placement read the partition's 900 MHz timing models
+  (`flow/top/planning`) at both grades; the top is timed against the grade's own
+  partition models from its spare stage on.
+* Sign-off reads hold on paths out of the partitions about 6 ps below the flow; the
+  1200 grade's flow gives those paths a margin of their own, the 900 MHz grade's flow is
+  release 1.3's (its top keeps +3.3 ps).
 * The hand-off constraints source the sign-off command's SDC procedures for the mean
   clock arrival, so the chip's timer needs that file.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only
   view and are estimates.
 
+## Release 1.3
+
+Release 1.3 (commit `44b1332`, `runs/release-1.3.rst`) fixed the stream start of releases
+1.0 to 1.2 in the RTL of `ess_top`: every pair leaves exactly 140 cycles after it is
+complete at all four start phases, after restarts, holds and resets, where earlier
+releases gave 137 to 160 cycles and a gap at three phases of four (erratum and details in
+[doc/releases.rst](doc/releases.rst)). Release 1.2 is commit `81c8423`
+(`runs/release-1.2.rst`), release 1.1 commit `6470778` and release 1.0 commit `fd5db1c`;
+each builds from its own commit.
+
 ## Targets and results
 
-Figures from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
+This table holds the 900 MHz grade; the 1200 grade's figures stand beside them in the
+table of release 1.4 above and in `runs/grade-1200.rst`. Figures from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
 with the RTL and testbench of release 1.3, `runs/ess_partition-signoff.txt`) and the top
 of commit `837279b`, signed off with `signoff run --record` (`runs/ess_top-signoff.txt`,
 `runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
@@ -155,7 +167,7 @@ drop are estimates.
 | clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.9 ps top, at SS | `make clock-slew` |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
 | pins | the abstracts of release 1.2 | 272 pins of the partition, 433 pins and 611 shapes of the top, as in release 1.2 | `make pins-compare` |
-| SLVT share | at most 28% of cells | 0.7% partition, 2.3% top | final reports, `scripts/check_vt.py` |
+| SLVT share | at most 28% of cells | 1.0% partition, 2.3% top (placed netlists) | `scripts/check_vt.py` in the release run of 1.4 |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
 | static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
 | scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 3 x 1,440 and 249 | chain lists of both flows |
@@ -192,7 +204,8 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It installs what it needs (pytest), runs the model's checks and the cycle model, the
-testbench with mutants and coverage through the sign-off command, the frame check, the
+testbench with mutants and coverage through the sign-off command, the testbench of the
+1200 grade at both levels and that grade's partition through placement, the frame check, the
 partition's layout through placement with the flow's own checks and their fault cases,
 the equivalence of the placed netlist with the RTL, the early sign-off of both levels on
 their placed layouts, the project's floorplan, scan and four-state checks and the own
@@ -204,8 +217,9 @@ Other targets:
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
 | `make top-final` | top from RTL to its merged GDS, its pins as in release 1.2 |
-| `make signoff` | release 1.3: both levels to GDS, `signoff run` on the partition and the top, flat timing and the own checks |
-| `make handoff` | the hand-off views of release 1.3 in `build/handoff/`, with a manifest |
+| `make signoff` | release 1.4: both grades, each with both levels to GDS in its own folder, `signoff run` on the partition and the top, flat timing and the own checks |
+| `make handoff` | the hand-off views of release 1.4 in `build/handoff/grade-900` and `grade-1200`, with a manifest |
+| `make path-classes` | the 50 worst setup endpoints of a stage of both levels by path class (`PATH_STAGE=7_place`) |
 | `make frame-check` | every testbench run in a wrapper that follows the frame slot inside the top |
 | `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
@@ -216,7 +230,10 @@ Other targets:
 | `make eco-trial-partition`, `make eco-trial-top` | one spare wired in on a copy of each final layout, in metal alone |
 | `make spares-pictures` | both final layouts with their islands drawn |
 
-Stages restart when the content of their inputs changes. `build/` is meant to be a link
+Every target but `signoff` and `handoff` takes `GRADE=900` (the default, in `build/`) or
+`GRADE=1200` (in `build/1200`). Stages restart when the content of their inputs changes,
+and the thread count is one of their settings, so a build repeats exactly only at the
+same `THREADS`. `build/` is meant to be a link
 to a scratch folder; nothing in it is committed.
 
 ## Tools
