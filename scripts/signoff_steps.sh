@@ -1,14 +1,44 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.4: signoff_steps.sh GRADE... builds each speed grade, runs the sign-off
-# command on both of its levels and the project's own scripts, each step whatever the last gave.
+# Sign-off of release 1.5: signoff_steps.sh [--list] BUILD..., one build after another.
 # Settings given on make's command line reach every make step, for example another PINS_REFERENCE_DIR.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# --list prints each step and its command, and runs nothing
+list=0
+if [ "${1:-}" = --list ]; then
+  list=1
+  shift
+fi
+
 if [ $# -eq 0 ]; then
-  echo "signoff steps: name the speed grades, for example 900 1200"
+  echo "signoff steps: name the builds, a speed grade for the tall outline or OUTLINE-GRADE for another, for example 900 1200 square-900"
   exit 1
 fi
+
+# Builds: GRADE in the tall outline, OUTLINE-GRADE in another
+outlines=()
+grades=()
+for build in "$@"; do
+  if [[ $build =~ ^[0-9]+$ ]]; then
+    outline=tall
+    grade=$build
+  elif [[ $build =~ ^([a-z]+)-([0-9]+)$ ]]; then
+    outline=${BASH_REMATCH[1]}
+    grade=${BASH_REMATCH[2]}
+  else
+    echo "signoff steps: $build is neither GRADE nor OUTLINE-GRADE"
+    exit 1
+  fi
+  for settings in "constraints/grade_$grade.sdc" "constraints/outline_$outline.sdc"; do
+    if [ ! -f "$settings" ]; then
+      echo "signoff steps: $build has no settings file $settings"
+      exit 1
+    fi
+  done
+  outlines+=("$outline")
+  grades+=("$grade")
+done
 
 failed=()
 
@@ -16,60 +46,101 @@ step() {
   local name=$1
   shift
   echo "== $name"
+  if [ "$list" = 1 ]; then
+    echo "   $*"
+    return 0
+  fi
   if ! "$@"; then
     failed+=("$name")
+    return 1
   fi
 }
 
 # A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off. The report stays
 # in build/signoff/CONFIGURATION and the log beside it, one of each per configuration.
-level() {
+sign_off() {
   local log=build/signoff/$1.log
   mkdir -p build/signoff
   signoff run "signoff/$1.toml" 2>&1 | tee "$log"
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-for grade in "$@"; do
-  # Configurations of the 900 MHz grade, and NAME_GRADE for the others
+# Grades that a tall build covers
+tall_grades=" "
+for index in "${!outlines[@]}"; do
+  if [ "${outlines[$index]}" = tall ]; then
+    tall_grades+="${grades[$index]} "
+  fi
+done
+
+for index in "${!outlines[@]}"; do
+  outline=${outlines[$index]}
+  grade=${grades[$index]}
+  label=$grade
   suffix=""
   if [ "$grade" != 900 ]; then
     suffix="_$grade"
   fi
-  run=(make --no-print-directory "GRADE=$grade")
+  if [ "$outline" != tall ]; then
+    label=$outline-$grade
+    suffix="${suffix}_$outline"
+  fi
+  run=(make --no-print-directory "GRADE=$grade" "OUTLINE=$outline")
 
-  # Both levels to GDS in the grade's own build folder. Without them nothing below can pass,
-  # so a failed build ends the grade here and counts as its one failure.
-  echo "== $grade build"
-  if ! "${run[@]}" partition-views top-final top-abstract; then
-    failed+=("$grade build (its sign-off not run)")
+  # Both levels to GDS in the build's own folder. Without them nothing below can pass, so a
+  # failed build ends this build here and counts as its one failure.
+  if ! step "$label build" "${run[@]}" partition-views top-final top-abstract; then
+    echo "== $label: sign-off and own scripts not run"
     continue
   fi
 
   # Levels, the partition first: the top's levels check reads its run
-  step "$grade partition" level "ess_partition$suffix"
-  step "$grade top" level "ess_top$suffix"
+  step "$label partition" sign_off "ess_partition$suffix"
+  step "$label top" sign_off "ess_top$suffix"
 
   # Own scripts
-  step "$grade flat-timing" "${run[@]}" flat-timing
-  step "$grade port-skew" "${run[@]}" port-skew
-  step "$grade clock-slew" "${run[@]}" clock-slew
-  step "$grade scan-enable" "${run[@]}" scan-enable-timing
-  step "$grade ir-share" "${run[@]}" ir-share
-  step "$grade checks" "${run[@]}" checks
-  step "$grade frame-check" "${run[@]}" frame-check
-  step "$grade spares" "${run[@]}" spare-check
-  step "$grade top-floorplan" "${run[@]}" check-floorplan-top
-  step "$grade top-vt" "${run[@]}" check-vt-top
-  step "$grade top-xcheck" "${run[@]}" xcheck-top-netlist
-  step "$grade top-scan-shift" "${run[@]}" scan-sim-top
-  step "$grade top-views" "${run[@]}" top-handoff-views
-  step "$grade top-model" "${run[@]}" top-model-compare
-  step "$grade top-pins" "${run[@]}" pins-compare
+  step "$label flat-timing" "${run[@]}" flat-timing
+  step "$label port-skew" "${run[@]}" port-skew
+  step "$label clock-slew" "${run[@]}" clock-slew
+  step "$label scan-enable" "${run[@]}" scan-enable-timing
+  step "$label ir-share" "${run[@]}" ir-share
+  step "$label checks" "${run[@]}" checks
+
+  # The frame check simulates the RTL with the grade's bench runs, which every outline shares,
+  # so the simulation runs once, with the tall build of the grade. Another outline's own step
+  # only holds its design file to those runs.
+  if [ "$outline" != tall ] && [[ $tall_grades != *" $grade "* ]]; then
+    step "$label frame-check (RTL, tall $grade)" make --no-print-directory "GRADE=$grade" OUTLINE=tall frame-check
+  fi
+  if [ "$outline" = tall ]; then
+    step "$label frame-check" "${run[@]}" frame-check
+  else
+    step "$label frame-check (design file only)" "${run[@]}" frame-check
+  fi
+
+  step "$label spares" "${run[@]}" spare-check
+  step "$label top-floorplan" "${run[@]}" check-floorplan-top
+  step "$label top-vt" "${run[@]}" check-vt-top
+  step "$label signoff-vt" "${run[@]}" check-vt-signoff
+  step "$label top-xcheck" "${run[@]}" xcheck-top-netlist
+  step "$label top-scan-shift" "${run[@]}" scan-sim-top
+  step "$label top-views" "${run[@]}" top-handoff-views
+  step "$label top-model" "${run[@]}" top-model-compare
+
+  # Only the tall outline has earlier abstracts (release 1.2) whose pins it keeps. Another
+  # outline's pins are new in release 1.5, so there is nothing to compare them with.
+  if [ "$outline" = tall ]; then
+    step "$label top-pins" "${run[@]}" pins-compare
+  else
+    echo "== $label top-pins: not run, the $outline outline's pins are new in release 1.5 and have no earlier abstract"
+  fi
 done
 
+if [ "$list" = 1 ]; then
+  exit 0
+fi
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: $(printf '%s, ' "${failed[@]}" | sed 's/, $//')"
   exit 1
 fi
-echo "every step passed at grades $*"
+echo "every step passed for $*"
