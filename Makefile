@@ -9,7 +9,26 @@ GRADE_SDC := constraints/grade_$(GRADE).sdc
 ifeq ($(wildcard $(GRADE_SDC)),)
 $(error GRADE=$(GRADE) has no settings file $(GRADE_SDC))
 endif
-BUILD := build$(if $(filter-out 900,$(GRADE)),/$(GRADE))
+
+# Outline: tall (the product's, by default) or square (a derivative at 900 MHz). Its
+# settings file gives the floorplan figures of both levels, which every layout stage reads.
+# The square's settings also hold its own partition budget set, so they join its
+# constraints after the grade's. Each outline builds in a folder of its own.
+OUTLINE ?= tall
+OUTLINE_SETTINGS := constraints/outline_$(OUTLINE).sdc
+ifeq ($(wildcard $(OUTLINE_SETTINGS)),)
+$(error OUTLINE=$(OUTLINE) has no settings file $(OUTLINE_SETTINGS))
+endif
+ifneq ($(OUTLINE)$(GRADE),square900)
+ifneq ($(OUTLINE),tall)
+$(error OUTLINE=$(OUTLINE) is built at GRADE=900 only, not at GRADE=$(GRADE))
+endif
+endif
+export OUTLINE_SETTINGS
+OUTLINE_SDC := $(if $(filter-out tall,$(OUTLINE)),$(OUTLINE_SETTINGS))
+SETTINGS_SDC := $(GRADE_SDC) $(OUTLINE_SDC)
+
+BUILD := build$(if $(filter-out 900,$(GRADE)),/$(GRADE))$(if $(filter-out tall,$(OUTLINE)),/$(OUTLINE))
 OPENROAD ?= openroad
 
 include tools/tools.mk
@@ -23,7 +42,7 @@ include tools/tools.mk
 
 .PHONY: help sim model top docs signoff partition partition-synth partition-floorplan \
         partition-place partition-cts partition-global-route partition-route partition-final \
-        partition-views partition-picture partition-routed-picture partition-congestion \
+        partition-views partition-picture partition-routed-picture partition-congestion partition-read-wires \
         partition-early partition-clean
 
 help:
@@ -38,6 +57,7 @@ help:
 	@echo "partition-picture         picture of the placed partition"
 	@echo "partition-routed-picture  pictures of the routed partition, full size and small"
 	@echo "partition-congestion      global route and its overflow on the placed partition"
+	@echo "partition-read-wires      SRAM read wires of a stage (READ_WIRE_STAGE, 7_place by default)"
 	@echo "partition-early           sign-off's early check on the placed partition"
 	@echo "top-final                 top from RTL to its merged GDS"
 	@echo "top-planning-views        the partition models that the top is planned against, renewed (moves the top's pins)"
@@ -48,10 +68,11 @@ help:
 	@echo "top-abstract              abstract of the routed top alone"
 	@echo "pins-compare              both levels' abstracts against those of release 1.2 (reference/release-1.2)"
 	@echo "frame-check               every testbench run in a wrapper that follows the frame slot inside the top"
-	@echo "signoff                   release 1.4: each speed grade (900, 1200) built to GDS in its own folder, the sign-off command on both levels, the own checks"
-	@echo "handoff                   the hand-off of release 1.4 in build/handoff: grade-900 and grade-1200, with a manifest and SHA256SUMS"
+	@echo "signoff                   release 1.5: the tall outline at 900 and 1200 and the square at 900, each built to GDS in its own folder, the sign-off command on both levels, the own checks"
+	@echo "handoff                   the hand-off of release 1.5 in build/handoff: grade-900, grade-1200 and square-900, with a manifest and SHA256SUMS"
 	@echo "path-classes              the worst setup paths of a stage of both levels by path class (PATH_STAGE)"
 	@echo "GRADE=900|1200            speed grade of every other target (build folder build or build/1200)"
+	@echo "OUTLINE=tall|square       outline of every other target; square at GRADE=900 only (build/square)"
 	@echo "sim model top docs: from mk/"
 
 # ---------------------------------------------------------------------------
@@ -63,17 +84,14 @@ PART_LOGS := $(PART_DIR)/logs
 PART_STAMPS := $(PART_DIR)/stamps
 PART_VIEWS := $(PART_DIR)/views
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
-PART_SDC := $(GRADE_SDC) constraints/$(PART)_func.sdc
+PART_SDC := $(SETTINGS_SDC) constraints/$(PART)_func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(OUTLINE_SETTINGS) \
+  $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
 
 # Procedures of the spare-cell islands, read from the spare stage on
 SPARE_FLOW := flow/common/spares.tcl
-
-# The outline is frozen at RTL freeze: the core width that 53% utilization gave the
-# synthesized netlist. Left empty, the floorplan sizes it from the netlist again.
-CORE_WIDTH ?= 101.682
 
 partition: partition-place
 partition-synth: $(PART_NETLIST)
@@ -91,7 +109,7 @@ partition-views: $(PART_DIR)/final.gds $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$
 # stage's inputs and the settings it runs with, and is rewritten only when these change.
 # So a stage is redone when the content of what it reads changes, never for a date. Note
 # that make -n runs no stamp recipe and so lists every stage.
-part_settings := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CORE_WIDTH=$(CORE_WIDTH)
+part_settings := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: FORCE
 $(PART_STAMPS)/%.sha: FORCE
@@ -111,7 +129,7 @@ $(PART_NETLIST): $(PART_STAMPS)/synth.sha
 # $(call part_layout,SCRIPT[,SETTINGS[,LOG_SUFFIX]])
 part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(PART_SDC)" FLOW_HOOKS=$(FLOW_HOOKS) \
-  NETLIST=$(PART_NETLIST) DESIGN=$(PART) CORE_WIDTH=$(CORE_WIDTH) $(2) \
+  NETLIST=$(PART_NETLIST) DESIGN=$(PART) $(2) \
   $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1)$(3).log 2>&1 \
   || (rm -f $@; tail -20 $(PART_LOGS)/$(1)$(3).log; exit 1)
 
@@ -210,6 +228,12 @@ $(PART_VIEWS)/$(PART)_%.lib: $(PART_STAMPS)/model_%.sha
 
 partition-congestion: $(PART_DIR)/7_place.odb flow/partition/congestion.tcl
 	$(call part_layout,congestion)
+
+# Read wires of a stage (READ_WIRE_STAGE, the placement by default): SRAM read pins to their
+# loads and to the lane word registers
+READ_WIRE_STAGE ?= 7_place
+partition-read-wires: $(PART_DIR)/$(READ_WIRE_STAGE).odb flow/partition/read_wires.tcl
+	$(call part_layout,read_wires,READ_WIRE_STAGE=$(READ_WIRE_STAGE),_$(READ_WIRE_STAGE))
 
 # Pictures of the placed and of the routed partition, the latter also small for the README
 part_picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_WIDTH=$(3) \

@@ -6,6 +6,9 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 set_thread_count $::env(THREADS)
 
+# Floorplan figures of the outline (OUTLINE_SETTINGS, from make)
+source $::env(OUTLINE_SETTINGS)
+
 # Threshold flavours: LVT as the base, SLVT where timing needs it
 set vt_list {L SL}
 set vt_names {L LVT SL SLVT R RVT}

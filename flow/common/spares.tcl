@@ -5,8 +5,9 @@ proc is_spare {inst} {
 }
 
 # The island list as a dictionary: gap (sites), mix (master and count in index order),
-# clocks (domain to source) and islands (name, box in um and domain of each)
-proc read_spare_list {file} {
+# clocks (domain to source) and islands (name, box in um and domain of each). The islands
+# come from the outline's settings, as a flat list of name, box and domain.
+proc read_spare_list {file islands} {
   set list [dict create gap 0 mix {} clocks {} islands {}]
   set channel [open $file]
   foreach line [split [read $channel] \n] {
@@ -22,9 +23,6 @@ proc read_spare_list {file} {
       clock {
         dict set list clocks [lindex $words 1] [lindex $words 2]
       }
-      island {
-        dict lappend list islands [list [lindex $words 1] [lrange $words 2 5] [lindex $words 6]]
-      }
       default {
         close $channel
         error "spares: $file: cannot read '$line'"
@@ -32,6 +30,12 @@ proc read_spare_list {file} {
     }
   }
   close $channel
+  if {[llength $islands] % 6} {
+    error "spares: the outline's island list has [llength $islands] words, not six to an island"
+  }
+  foreach {name x_low y_low x_high y_high domain} $islands {
+    dict lappend list islands [list $name [list $x_low $y_low $x_high $y_high] $domain]
+  }
   if {![llength [dict get $list mix]] || ![llength [dict get $list islands]]} {
     error "spares: $file lists no mix or no island"
   }
@@ -215,8 +219,8 @@ proc build_island {name box mix gap clock_net} {
 # Every island of the list. Gates, ties and tie nets are left untouched by repair, so that
 # none is used, sized or removed; the flops are not, because the tree builder stops at an
 # untouchable clock sink.
-proc build_islands {file} {
-  set list [read_spare_list $file]
+proc build_islands {file islands} {
+  set list [read_spare_list $file $islands]
   set untouched {}
   foreach island [dict get $list islands] {
     lassign $island name box domain
@@ -275,10 +279,10 @@ proc report_stage {stage} {
 
 # The island blockages come off before fill, so that the free sites of an island get
 # fillers and its wells and implants run through to the row's taps.
-proc unblock_islands {file} {
+proc unblock_islands {file islands} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set boxes [lmap island [dict get [read_spare_list $file] islands] {
+  set boxes [lmap island [dict get [read_spare_list $file $islands] islands] {
     lmap value [lindex $island 1] {expr {round($value * $dbu)}}
   }]
   set removed 0

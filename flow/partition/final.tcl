@@ -12,7 +12,7 @@ set fillers {}
 foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-unblock_islands $::env(FLOW_DIR)/partition/spares.txt
+unblock_islands $::env(FLOW_DIR)/partition/spares.txt $partition_islands
 filler_placement $fillers
 global_connect
 check_placement -verbose

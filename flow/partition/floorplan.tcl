@@ -40,20 +40,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Outline. The height holds the two SRAM columns: four banks of 21.6 um with three gaps of
-# 10.6 um, which carry the port nets across the west column below M6. The width follows
-# from 53% utilization, unless CORE_WIDTH freezes it.
+# Outline. The height holds the banks: in the tall outline two columns of four banks of
+# 21.6 um with three gaps between them, which carry the port nets across the west column
+# below M6; in the square one a row of four banks along the north and one along the south
+# edge with the band between them. The width follows from 53% utilization, unless the
+# outline's settings freeze it.
 set utilization 0.53
 set sram_master [[ord::get_db] findMaster fakeram7_128x64]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set sram_gap 10.62
-set core_height [snap [expr {4 * $sram_height + 3 * $sram_gap}] $row_height]
+if {$partition_arrangement eq "columns"} {
+  set core_height [snap [expr {4 * $sram_height + 3 * $partition_bank_gap}] $row_height]
+} else {
+  set core_height [snap $partition_core_height $row_height]
+}
 set rows [expr {round($core_height / $row_height)}]
-set tap_area [expr {$rows * 6 * 0.108 * $row_height}]
+set tap_area [expr {$rows * $partition_taps_per_row * 0.108 * $row_height}]
 set placed_area [expr {$cell_area + $tap_area + $macro_area}]
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-  set core_width [snap $::env(CORE_WIDTH) $site_width]
+if {$partition_core_width ne ""} {
+  set core_width [snap $partition_core_width $site_width]
 } else {
   set core_width [snap [expr {$placed_area / $utilization / $core_height}] $site_width]
 }
@@ -69,21 +74,6 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 apply_layout_settings
-
-# SRAM columns. A context reads banks 0 to 7 in turn, so the banks stand in that order round
-# the channel: down the west column and up the east one, with bank 7 across from bank 0.
-# The west column is mirrored so that the pins of both columns (left edge, M4) face the
-# channel. The west strip of 10 um holds the port registers and the dispatch FIFO. The
-# outer banks sit flush with the core's top and bottom, and the east column with its east
-# edge, which leaves no short rows there.
-set strip_width 10.0
-set core_left $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
-set west_x [expr {$core_left + [snap [expr {$strip_width + $sram_halo}] $site_width]}]
-set east_x [expr {$core_left + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
-set sram_pitch [expr {$sram_height + $sram_gap}]
-set m4_pitch 0.048
 
 # The bank number is the index that follows "bank" in the instance name.
 proc bank_of {inst} {
@@ -104,32 +94,81 @@ if {$banks ne {0 1 2 3 4 5 6 7}} {
   error "floorplan: expected banks 0 to 7, found $banks"
 }
 
-foreach inst $srams {
-  set bank [bank_of $inst]
-  if {$bank < 4} {
-    set slot $bank
-    set x $west_x
-    set orient MY
-  } else {
-    set slot [expr {7 - $bank}]
-    set x $east_x
-    set orient R0
+# The SRAM pins sit at whole M4 pitches from the macro's origin, so the macro goes onto
+# that pitch, or the router finds no way into its pins (DRT-0073). A macro flipped upside
+# down has its pins half a pitch off, so its origin goes half a pitch off the grid. It moves
+# down onto the grid, or up where that would leave the core.
+set m4_pitch 0.048
+proc bank_y {y orient} {
+  global m4_pitch margin
+  set offset [expr {$orient in {MX R180} ? $m4_pitch / 2 : 0.0}]
+  set low [expr {[snap_down [expr {$y - $offset}] $m4_pitch] + $offset}]
+  if {$low >= $margin - 1e-6} {
+    return $low
   }
+  expr {[snap [expr {$y - $offset}] $m4_pitch] + $offset}
+}
 
-  # The SRAM pins sit at whole M4 pitches from the macro's origin, so the macro goes onto
-  # that pitch, or the router finds no way into its pins (DRT-0073). It moves down onto the
-  # grid, or up where that would leave the core.
-  set y [expr {$core_top - $sram_height - $slot * $sram_pitch}]
-  if {[snap_down $y $m4_pitch] >= $margin} {
-    set y [snap_down $y $m4_pitch]
-  } else {
-    set y [snap $y $m4_pitch]
+set core_left $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set placements {}
+if {$partition_arrangement eq "columns"} {
+  # SRAM columns. A context reads banks 0 to 7 in turn, so the banks stand in that order
+  # round the channel: down the west column and up the east one, with bank 7 across from
+  # bank 0. The west column is mirrored so that the pins of both columns (left edge, M4)
+  # face the channel. The west strip holds the port registers and the dispatch FIFO. The
+  # outer banks sit flush with the core's top and bottom, and the east column with its
+  # east edge, which leaves no short rows there.
+  set west_x [expr {$core_left + [snap [expr {$partition_port_strip + $sram_halo}] $site_width]}]
+  set east_x [expr {$core_left + [snap_down [expr {$core_width - $sram_width}] $site_width]}]
+  set sram_pitch [expr {$sram_height + $partition_bank_gap}]
+  foreach inst $srams {
+    set bank [bank_of $inst]
+    if {$bank < 4} {
+      set slot $bank
+      set x $west_x
+      set orient MY
+    } else {
+      set slot [expr {7 - $bank}]
+      set x $east_x
+      set orient R0
+    }
+    set y [bank_y [expr {$core_top - $sram_height - $slot * $sram_pitch}] $orient]
+    lappend placements $inst $x $y $orient
   }
+} else {
+  # SRAM rows. Banks 0 to 3 stand west to east along the north edge and banks 7 to 4 along
+  # the south edge, so that a context's reads go round the band and bank 7 is below bank 0.
+  # The banks of a row face each other in pairs across a pin gap (pins on the left edge,
+  # M4, turned east by mirroring) and stand back to back between the pairs. The read data
+  # pins are the lowest 9 um of the edge, so the south row is flipped upside down to bring
+  # them, like the north row's, to the band. West of the rows the strip holds the port
+  # registers and the dispatch FIFO.
+  set slot_x [list [expr {$core_left + [snap [expr {$partition_port_strip + $sram_halo}] $site_width]}]]
+  lappend slot_x [snap [expr {[lindex $slot_x 0] + $sram_width + $partition_pin_gap}] $site_width]
+  lappend slot_x [snap_down [expr {[lindex $slot_x 1] + $sram_width + 2 * $sram_halo}] $site_width]
+  lappend slot_x [snap [expr {[lindex $slot_x 2] + $sram_width + $partition_pin_gap}] $site_width]
+  foreach inst $srams {
+    set bank [bank_of $inst]
+    if {$bank < 4} {
+      set slot $bank
+      set orient [lindex {MY R0} [expr {$slot % 2}]]
+      set y [bank_y [expr {$core_top - $sram_height}] $orient]
+    } else {
+      set slot [expr {7 - $bank}]
+      set orient [lindex {R180 MX} [expr {$slot % 2}]]
+      set y [bank_y $margin $orient]
+    }
+    lappend placements $inst [lindex $slot_x $slot] $y $orient
+  }
+}
 
+foreach {inst x y orient} $placements {
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x $y $orient]
+  puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" [bank_of $inst] [$inst getName] $x $y $orient]
 }
 
 # Rows stop a halo short of every SRAM.
@@ -141,7 +180,7 @@ set pin_strip [expr {round(2.16 * $dbu)}]
 set strip_offset [expr {round(($sram_halo + 0.216) * $dbu)}]
 foreach inst $srams {
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set left [expr {[$box xMax] + $strip_offset}]
     set right [expr {$left + $pin_strip}]
   } else {

@@ -3,6 +3,6 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 open_stage 5_global_place
 
-build_islands $::env(FLOW_DIR)/partition/spares.txt
+build_islands $::env(FLOW_DIR)/partition/spares.txt $partition_islands
 
 save_stage 5_spares

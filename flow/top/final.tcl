@@ -11,7 +11,7 @@ set fillers {}
 foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-unblock_islands $::env(FLOW_DIR)/top/spares.txt
+unblock_islands $::env(FLOW_DIR)/top/spares.txt $top_islands
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -43,9 +43,9 @@ set partition_height [microns [$master getHeight]]
 # Rows stack from the south strip up with plain channels between them; y positions are on
 # the common grid of M4 and M6 tracks (0.192 um), so that the partition pins, which sit
 # on the partition's own tracks, land on the top's.
-set spine_width 36.0
-set channel_width 2.6
-set strip_height 15.0
+set spine_width $top_spine_width
+set channel_width $top_channel_width
+set strip_height $top_strip_height
 set macro_x_grid 0.432
 set macro_y_grid 0.192
 

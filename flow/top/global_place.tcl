@@ -37,9 +37,11 @@ set centre [expr {([dict get $row_low 1] + [dict get $row_high 2]) / 2}]
 set step [expr {($north_edge - $south_edge) / 8}]
 
 # Where the units go, as boxes in database units {x_low y_low x_high y_high}, in steps of an
-# eighth of the partition stack. The collector's FIFOs take about 80 um of spine at the
-# centre, so the dispatcher sits just north of them and the stations of the two middle rows
-# keep to their rows' outer halves. The core reset synchronizer feeds the pin gates of
+# eighth of the partition stack. The collector's FIFOs take about 75 um of spine south of
+# the centre, so the dispatcher sits just north of them and the stations of the two middle
+# rows keep to their rows' outer halves. The collector's depth and the stations' boxes, in
+# steps from their row's middle, come from the outline's settings, since the FIFOs take the
+# same length of a shorter stack. The core reset synchronizer feeds the pin gates of
 # payload_ready at the north end and of fec_valid at the south end, so it sits midway.
 set units [list \
   u_payload_buffer  [list $spine_left $north_edge $spine_right $die_top] \
@@ -47,14 +49,14 @@ set units [list \
   u_ahb_slave       [list $spine_left [expr {$centre + 3 * $step}] $spine_right $north_edge] \
   u_dispatcher      [list $spine_left [expr {$centre + $step / 4}] $spine_right [expr {$centre + $step}]] \
   u_core_reset_sync [list $spine_left $centre $spine_right [expr {$centre + $step / 4}]] \
-  u_collector       [list $spine_left [expr {$centre - $step}] $spine_right [expr {$centre + $step / 4}]] \
+  u_collector       [list $spine_left [expr {$centre - $top_collector_steps * $step}] $spine_right [expr {$centre + $step / 4}]] \
   u_fec_buffer      [list $spine_left 0 $spine_right $south_edge] \
 ]
 foreach row {0 1 2 3} {
   set low [dict get $row_low $row]
   set high [dict get $row_high $row]
   set middle [expr {($low + $high) / 2}]
-  set box [dict get {0 {-0.5 0.5} 1 {0 1} 2 {-1 0} 3 {-0.5 0.5}} $row]
+  set box [dict get $top_station_boxes $row]
   lappend units "g_station\\\[$row\\\].u_station" [list $spine_left \
     [expr {$middle + [lindex $box 0] * $step}] $spine_right [expr {$middle + [lindex $box 1] * $step}]]
 }

@@ -47,8 +47,13 @@ set partition_hold_margin 6
 # Paths out of the partitions read hold about 6 ps worse in sign-off than in the flow at
 # 1.2 GHz (result_data[2] of partition 4 into g_station[2]: +0.5 ps in sign-off, +6.8 ps in
 # the flow with sign-off's uncertainty), so at that grade the spine registers that capture
-# them get the same 6 ps. The 900 MHz grade keeps the flow of release 1.3.
-set partition_output_hold_margin [dict get {900 0 1200 6} $::env(FLOW_GRADE)]
+# them get the same 6 ps. The tall outline at 900 MHz keeps the flow of release 1.3, and the
+# square outline's settings give the margin from its first build.
+if {[info exists top_output_hold_margin]} {
+  set partition_output_hold_margin $top_output_hold_margin
+} else {
+  set partition_output_hold_margin [dict get {900 0 1200 6} $::env(FLOW_GRADE)]
+}
 
 # Clock pins of the registers that a partition output reaches
 proc partition_output_captures {} {

@@ -4,6 +4,6 @@ source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
 open_stage 5_global_place
 
-build_islands $::env(FLOW_DIR)/top/spares.txt
+build_islands $::env(FLOW_DIR)/top/spares.txt $top_islands
 
 save_stage 5_spares

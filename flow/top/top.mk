@@ -6,15 +6,16 @@ TOP_DIR := $(BUILD)/top
 TOP_LOGS := $(TOP_DIR)/logs
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
-TOP_SDC := $(GRADE_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
+TOP_SDC := $(SETTINGS_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_crossings.sdc
 TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
-# The abstract whose pins the top keeps: release 1.2's, around which the chip is built.
-# Left empty, the pin placer places them afresh.
-TOP_PIN_REFERENCE ?= reference/release-1.2/ess_top.lef
+# The abstract whose pins the tall top keeps: release 1.2's, around which the chip is built.
+# Left empty, as for the square outline, the pin placer places them afresh.
+TOP_PIN_REFERENCE ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2/ess_top.lef)
 
 # The spare procedures are read only from the spare stage on, so the stages before it do
 # not depend on them.
-TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) \
+TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(OUTLINE_SETTINGS) \
+  $(wildcard $(FLOW_HOOKS)/*.tcl) \
   $(TOP_PIN_REFERENCE)
 
 
@@ -37,8 +38,9 @@ PARTITION_GDS ?= $(PART_DIR)/final.gds
 # copies from PARTITION_VIEWS, and so moves the top's pins; PLAN_LAYOUT names the layout
 # that the views were written from.
 PLANNING_VIEWS := flow/top/planning
-PARTITION_PLAN_LIB_SLOW ?= $(PLANNING_VIEWS)/ess_partition_ss.lib
-PARTITION_PLAN_LIB_FAST ?= $(PLANNING_VIEWS)/ess_partition_ff.lib
+# The square top has no earlier pins to keep and is planned against its own partition's views.
+PARTITION_PLAN_LIB_SLOW ?= $(if $(filter tall,$(OUTLINE)),$(PLANNING_VIEWS)/ess_partition_ss.lib,$(PARTITION_LIB_SLOW))
+PARTITION_PLAN_LIB_FAST ?= $(if $(filter tall,$(OUTLINE)),$(PLANNING_VIEWS)/ess_partition_ff.lib,$(PARTITION_LIB_FAST))
 top_planning = PARTITION_LIB_SLOW=$(PARTITION_PLAN_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_PLAN_LIB_FAST)
 
 .PHONY: top-planning-views top-views top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds \
@@ -111,7 +113,7 @@ $(TOP_DIR)/3_pins.odb: $(TOP_STAMPS)/pins.sha
 
 $(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
 $(TOP_DIR)/4_scan.odb: $(TOP_STAMPS)/scan_swap.sha
-	$(call top_layout,partition/scan_swap,$(GRADE_SDC) constraints/$(TOP)_func.sdc,$(top_planning))
+	$(call top_layout,partition/scan_swap,$(SETTINGS_SDC) constraints/$(TOP)_func.sdc,$(top_planning))
 
 $(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
 $(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
