@@ -4,12 +4,13 @@
 # its end.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-# Sign-off configurations and design file of the speed grade: those of the 900 MHz grade, with
-# _GRADE added for any other. This file is read first of mk/, so the others use them too.
-grade_suffix := $(if $(filter-out 900,$(GRADE)),_$(GRADE))
-PART_SIGNOFF := ess_partition$(grade_suffix)
-TOP_SIGNOFF := ess_top$(grade_suffix)
-GRADE_DESIGN := design$(grade_suffix).json
+# Sign-off configurations and design file of the grade and outline: those of the tall outline
+# at 900 MHz, with _GRADE added for another grade and _OUTLINE for another outline (which is
+# built at 900 MHz alone). This file is read first of mk/, so the others use them too.
+signoff_suffix := $(if $(filter-out tall,$(OUTLINE)),_$(OUTLINE),$(if $(filter-out 900,$(GRADE)),_$(GRADE)))
+PART_SIGNOFF := ess_partition$(signoff_suffix)
+TOP_SIGNOFF := ess_top$(signoff_suffix)
+DESIGN_FILE := design$(signoff_suffix).json
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_PART_DIR := $(BUILD)/partition
@@ -50,15 +51,16 @@ top_check_netlist = $(if $(top_own_layout),$(TOP_PLACED_NETLIST),$(TOP_ROUTED_NE
 TOP_EARLY_BUILD ?= top-place
 TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
-.PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top scan-sim scan-sim-top \
+.PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top check-vt-signoff scan-sim scan-sim-top \
         xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share frame-check checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
-	python3 scripts/check_floorplan.py partition --def $(CHECK_PART_DEF) --chains $(CHECK_PART_CHAINS)
+	python3 scripts/check_floorplan.py partition --outline $(OUTLINE_SETTINGS) --def $(CHECK_PART_DEF) \
+	  --chains $(CHECK_PART_CHAINS)
 
 check-floorplan-top:
-	python3 scripts/check_floorplan.py top --def $(top_floorplan_def) --chains $(top_floorplan_chains) \
-	  --lef $(TOP_PARTITION_LEF) $(top_used_spares)
+	python3 scripts/check_floorplan.py top --outline $(OUTLINE_SETTINGS) --def $(top_floorplan_def) \
+	  --chains $(top_floorplan_chains) --lef $(TOP_PARTITION_LEF) $(top_used_spares)
 
 check-flow-logs: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_flow_logs.py --logs $(CHECK_PART_DIR)/logs
@@ -68,6 +70,11 @@ check-vt: $(CHECK_PART_DIR)/7_place.odb
 
 check-vt-top:
 	python3 scripts/check_vt.py $(top_check_netlist)
+
+# The SLVT share of both levels as signed off: the routed layouts that the sign-off
+# configurations of the grade and outline read
+check-vt-signoff:
+	python3 scripts/check_vt.py --signoff signoff/$(PART_SIGNOFF).toml --signoff signoff/$(TOP_SIGNOFF).toml
 
 scan-sim: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/scan_sim.py --netlist $(CHECK_PART_NETLIST) --chains $(CHECK_PART_CHAINS) \
@@ -79,13 +86,17 @@ scan-sim-top:
 	  --partition-netlist $(PART_ROUTED_NETLIST) --partition-chains $(PART_ROUTED_CHAINS) \
 	  --out $(CHECKS_DIR)/scan_sim_top
 
+# The grade's settings, then the outline's where the constraints read them
+settings_options = --grade $(GRADE_SDC) $(if $(OUTLINE_SDC),--outline $(OUTLINE_SDC))
+
 xcheck: $(CHECK_PART_DIR)/7_place.odb
-	python3 scripts/xcheck.py partition rtl --grade $(GRADE_SDC) --out $(CHECKS_DIR)/xcheck
-	python3 scripts/xcheck.py top rtl --grade $(GRADE_SDC) --out $(CHECKS_DIR)/xcheck
-	python3 scripts/xcheck.py partition netlist --grade $(GRADE_SDC) --netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py partition rtl $(settings_options) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py top rtl $(settings_options) --out $(CHECKS_DIR)/xcheck
+	python3 scripts/xcheck.py partition netlist $(settings_options) --netlist $(CHECK_PART_NETLIST) \
+	  --out $(CHECKS_DIR)/xcheck
 
 xcheck-top-netlist:
-	python3 scripts/xcheck.py top netlist --grade $(GRADE_SDC) --netlist $(top_check_netlist) \
+	python3 scripts/xcheck.py top netlist $(settings_options) --netlist $(top_check_netlist) \
 	  --partition-netlist $(CHECK_PART_NETLIST) --out $(CHECKS_DIR)/xcheck
 
 equiv: $(CHECK_PART_DIR)/7_place.odb
@@ -96,8 +107,8 @@ top-early-check:
 	@[ -f $(TOP_EARLY_VIEW) ] || { echo "top not built: $(TOP_EARLY_VIEW) is missing"; exit 1; }
 	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_EARLY_VIEW)
 
-# Static IR drop of both levels against their shares, from the grade's sign-off reports, which
-# the sign-off command keeps in build/signoff under the configuration's name
+# Static IR drop of both levels against their shares, from the sign-off reports of the grade and
+# outline, which the sign-off command keeps in build/signoff under the configuration's name
 IR_PARTITION_REPORT ?= build/signoff/$(PART_SIGNOFF)/report.json
 IR_TOP_REPORT ?= build/signoff/$(TOP_SIGNOFF)/report.json
 
@@ -110,8 +121,8 @@ ir-share:
 FLOWCHECKS_DIR := $(BUILD)/flowchecks
 FAULT ?= none
 fault_dir = $(FLOWCHECKS_DIR)/$(FAULT)
-# A misspelt port, and a port left out of the output delays. The copy holds the grade's
-# settings and the functional constraints in one file.
+# A misspelt port, and a port left out of the output delays. The copy holds the settings of
+# the grade and outline as the constraints read them, and the functional constraints, in one file.
 fault_sdc_unmatched_constraint := s/{status_idle}/{status_idel}/
 fault_sdc_unconstrained_endpoint := /{status_idle} /d
 # Faults in the database: the rest
@@ -129,11 +140,13 @@ flow-fault: $(CHECK_PART_DIR)/6_stitch.odb
 
 # The top's RTL inside the frame-check wrapper: every testbench run of the grade's design file
 # at its own seed and three more (FRAME_SEEDS), the dispatcher's frame slot against all eight
-# partitions' frames
+# partitions' frames. The check is one of the RTL and testbench, which the outlines share, so
+# for the square outline it only shows that its design file has the RTL, testbench and runs of
+# design.json, whose run covers it, and simulates nothing.
 FRAME_SEEDS ?= 21,22,23
 frame-check:
-	SIM_THREADS=1 python3 scripts/frame_check.py --design $(GRADE_DESIGN) --seeds $(FRAME_SEEDS) \
-	  --out $(CHECKS_DIR)/frame_check --jobs $(THREADS)
+	SIM_THREADS=1 python3 scripts/frame_check.py --design $(DESIGN_FILE) --seeds $(FRAME_SEEDS) \
+	  --out $(CHECKS_DIR)/frame_check --jobs $(THREADS) $(if $(filter-out tall,$(OUTLINE)),--covered-by design.json)
 
 checks: check-floorplan check-flow-logs check-vt scan-sim xcheck equiv
 

@@ -14,7 +14,7 @@ slew_levels := ess_partition ess_top
 slew_sessions := $(foreach level,$(slew_levels),$(foreach mode,func shift,$(foreach corner,slow typical fast,$(level)_$(mode)_$(corner))))
 slew_inputs = $(SLEW_PART_ODB) $(SLEW_PART_SPEF) $(SLEW_TOP_ODB) $(SLEW_TOP_SPEF) \
   $(foreach corner,ss tt ff,$(SLEW_PARTITION_VIEWS)/ess_partition_$(corner).lib) \
-  $(GRADE_SDC) $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc)) scripts/clock_slew.tcl
+  $(SETTINGS_SDC) $(filter-out constraints/grade_% constraints/outline_%,$(wildcard constraints/*.sdc)) scripts/clock_slew.tcl
 
 .PHONY: clock-slew
 
@@ -33,10 +33,10 @@ slew_view_slow := ss
 slew_view_typical := tt
 slew_view_fast := ff
 slew_top = SLEW_ODB=$(SLEW_TOP_ODB) SLEW_SPEF=$(SLEW_TOP_SPEF) \
-  SLEW_SDC="$(GRADE_SDC) constraints/ess_top_$(call slew_mode,$(1)).sdc constraints/ess_top_crossings.sdc" \
+  SLEW_SDC="$(SETTINGS_SDC) constraints/ess_top_$(call slew_mode,$(1)).sdc constraints/ess_top_crossings.sdc" \
   SLEW_PARTITION_LIB=$(SLEW_PARTITION_VIEWS)/ess_partition_$(slew_view_$(call slew_corner,$(1))).lib
 slew_partition = SLEW_ODB=$(SLEW_PART_ODB) SLEW_SPEF=$(SLEW_PART_SPEF) \
-  SLEW_SDC="$(GRADE_SDC) constraints/ess_partition_$(call slew_mode,$(1)).sdc"
+  SLEW_SDC="$(SETTINGS_SDC) constraints/ess_partition_$(call slew_mode,$(1)).sdc"
 
 $(SLEW_DIR)/%.tsv: $(SLEW_DIR)/inputs.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SLEW_LEVEL=$(call slew_level,$*) SLEW_MODE=$(call slew_mode,$*) \
@@ -45,5 +45,5 @@ $(SLEW_DIR)/%.tsv: $(SLEW_DIR)/inputs.sha
 	  $(layout_run) scripts/clock_slew.tcl > $(SLEW_DIR)/$*.log 2>&1 || (rm -f $@; tail -5 $(SLEW_DIR)/$*.log; exit 1)
 
 clock-slew: $(slew_sessions:%=$(SLEW_DIR)/%.tsv) scripts/check_clock_slew.py scripts/grade_settings.py
-	python3 scripts/check_clock_slew.py --expect $(words $(slew_sessions)) --out $(SLEW_DIR)/clock_slew.txt --grade $(GRADE_SDC) \
+	python3 scripts/check_clock_slew.py --expect $(words $(slew_sessions)) --out $(SLEW_DIR)/clock_slew.txt $(settings_options) \
 	  $(if $(CLOCK_SLEW_LIMIT),--limit-ps $(CLOCK_SLEW_LIMIT)) $(slew_sessions:%=$(SLEW_DIR)/%.tsv)

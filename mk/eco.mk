@@ -14,8 +14,8 @@ ECO_PARTITION_VIEWS ?= $(BUILD)/partition/views
 ECO_PARTITION_GDS ?= $(BUILD)/partition/final.gds
 
 eco_flow := flow/eco/metal_trial.tcl $(wildcard flow/common/*.tcl) $(wildcard $(FLOW_HOOKS)/*.tcl)
-eco_partition_sdc := $(GRADE_SDC) constraints/ess_partition_func.sdc
-eco_top_sdc := $(GRADE_SDC) constraints/ess_top_func.sdc constraints/ess_top_crossings.sdc
+eco_partition_sdc := $(SETTINGS_SDC) constraints/ess_partition_func.sdc
+eco_top_sdc := $(SETTINGS_SDC) constraints/ess_top_func.sdc constraints/ess_top_crossings.sdc
 eco_top_scan_enable_sdc := constraints/ess_top_scan_enable.sdc
 eco_partition_lef = $(ECO_PARTITION_VIEWS)/ess_partition.lef
 eco_partition_libs = $(ECO_PARTITION_VIEWS)/ess_partition_ss.lib $(ECO_PARTITION_VIEWS)/ess_partition_ff.lib
@@ -32,17 +32,25 @@ $(ECO_STAMPS)/%.sha: FORCE
 	  sha256sum $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The trial reads its islands as island lines of the spare list (name, box and domain), while the
+# islands themselves stand in the outline's settings, so its list is the level's spare list with
+# those lines added.
+$(ECO_DIR)/%/spares.txt: flow/%/spares.txt $(OUTLINE_SETTINGS) scripts/grade_settings.py
+	@mkdir -p $(@D)
+	{ cat $<; python3 scripts/grade_settings.py $(OUTLINE_SETTINGS) --list $*_islands --group 6 --prefix island; } \
+	  > $@ || (rm -f $@; exit 1)
+
 # $(call eco_trial,LEVEL,START,SETUP,SDC[,SETTINGS])
 eco_trial = mkdir -p $(ECO_DIR)/$(1)/reports && cp $(2)/final.def $(ECO_DIR)/$(1)/start.def && \
   PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_DIR)/$(1) REPORTS_DIR=$(ECO_DIR)/$(1)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_HOOKS=$(FLOW_HOOKS) FLOW_SDC="$(4)" ECO_START=$(2) ECO_SETUP=$(3) \
-  ECO_SPARES=flow/$(1)/spares.txt $(5) \
+  ECO_SPARES=$(ECO_DIR)/$(1)/spares.txt $(5) \
   $(layout_run) flow/eco/metal_trial.tcl > $(ECO_DIR)/$(1)/trial.log 2>&1 \
   || (rm -f $@; tail -20 $(ECO_DIR)/$(1)/trial.log; exit 1)
 
 # Partition
 $(ECO_STAMPS)/partition.sha: $(addprefix $(ECO_PARTITION_START)/,final.odb final.def final.spef) \
-                             flow/partition/spares.txt $(eco_partition_sdc) $(eco_flow)
+                             $(ECO_DIR)/partition/spares.txt $(eco_partition_sdc) $(eco_flow)
 $(ECO_DIR)/partition/final.odb: $(ECO_STAMPS)/partition.sha
 	$(call eco_trial,partition,$(ECO_PARTITION_START),flow/common/setup.tcl,$(eco_partition_sdc))
 	@cat $(ECO_DIR)/partition/reports/trial.summary.txt
@@ -56,7 +64,7 @@ $(ECO_DIR)/partition/final.gds: $(ECO_STAMPS)/partition_stream.sha
 
 # Top, with the partition's abstract, timing models and GDS
 $(ECO_STAMPS)/top.sha: $(addprefix $(ECO_TOP_START)/,final.odb final.def final.spef) $(eco_partition_lef) \
-                       $(eco_partition_libs) flow/top/spares.txt flow/top/setup.tcl $(eco_top_sdc) \
+                       $(eco_partition_libs) $(ECO_DIR)/top/spares.txt flow/top/setup.tcl $(eco_top_sdc) \
                        $(eco_top_scan_enable_sdc) $(eco_flow)
 $(ECO_DIR)/top/final.odb: $(ECO_STAMPS)/top.sha
 	$(call eco_trial,top,$(ECO_TOP_START),flow/top/setup.tcl,$(eco_top_sdc),FLOW_SCAN_ENABLE_SDC=$(eco_top_scan_enable_sdc) \

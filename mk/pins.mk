@@ -7,8 +7,10 @@ pins_default_goal := $(.DEFAULT_GOAL)
 # release or a folder of abstracts, for example:
 #   make pins-compare PINS_REFERENCE_DIR=/path/to/release/build
 # The default is the abstracts of release 1.2 in reference/release-1.2, around which the chip
-# is built. A level whose abstract is the reference itself is not compared.
-PINS_REFERENCE_DIR ?= reference/release-1.2
+# is built. A level whose abstract is the reference itself is not compared. The square outline
+# has new pins at both levels and no earlier abstract, so it has no default and compares only
+# against a folder given on the command line.
+PINS_REFERENCE_DIR ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2)
 PINS_PARTITION_LEF ?= $(PART_VIEWS)/ess_partition.lef
 PINS_TOP_LEF ?= $(TOP_VIEWS)/ess_top.lef
 
@@ -25,7 +27,8 @@ pins_compare = if [ "$(abspath $(call pins_reference,$(1),$(2)))" != "$(abspath 
 .PHONY: pins-compare
 
 pins-compare:
-	@[ -n "$(PINS_REFERENCE_DIR)" ] || { echo "pins-compare: no reference, give PINS_REFERENCE_DIR"; exit 1; }
+	@[ -n "$(PINS_REFERENCE_DIR)" ] || { echo "pins-compare: the $(OUTLINE) outline has no earlier abstract to keep," \
+	  "so nothing is compared; give a reference folder as PINS_REFERENCE_DIR"; exit 1; }
 	@[ -d "$(PINS_REFERENCE_DIR)" ] || { echo "pins-compare: $(PINS_REFERENCE_DIR) is missing"; exit 1; }
 	@status=0; \
 	$(call pins_compare,ess_partition,partition,$(PINS_PARTITION_LEF)) || status=1; \

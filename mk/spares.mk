@@ -1,4 +1,4 @@
-# Spare islands of both levels against their island lists
+# Spare islands of both levels against their spare lists and the islands of the outline's settings
 
 # Read before the Makefile's first target, so the default goal is put back at the end
 spares_default_goal := $(.DEFAULT_GOAL)
@@ -11,7 +11,8 @@ SPARE_PART_DIR ?= $(BUILD)/partition
 SPARE_TOP_DIR ?= $(TOP_ROUTED_DIR)
 SPARE_PARTITION_LEF ?= $(SPARE_PART_DIR)/views/ess_partition.lef
 
-spare_check = python3 scripts/check_spares.py $(1) --def $(2).def --netlist $(2).v --chains $(3) $(4)
+spare_check = python3 scripts/check_spares.py $(1) --outline $(OUTLINE_SETTINGS) --def $(2).def --netlist $(2).v \
+  --chains $(3) $(4)
 
 .PHONY: spare-check
 
@@ -31,9 +32,10 @@ spare-check:
 .PHONY: spares-pictures
 spares-pictures:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/spares_picture.py -rd def_file=$(SPARE_PART_DIR)/final.def \
-	  -rd spares=flow/partition/spares.txt -rd picture=$(SPARE_PART_DIR)/ess_partition_spares.png -rd width=700
+	  -rd outline=$(OUTLINE_SETTINGS) -rd level=partition -rd picture=$(SPARE_PART_DIR)/ess_partition_spares.png \
+	  -rd width=700
 	PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT) -zz -r flow/common/spares_picture.py -rd def_file=$(SPARE_TOP_DIR)/final.def \
-	  -rd spares=flow/top/spares.txt -rd partition_lef=$(SPARE_PARTITION_LEF) \
+	  -rd outline=$(OUTLINE_SETTINGS) -rd level=top -rd partition_lef=$(SPARE_PARTITION_LEF) \
 	  -rd picture=$(SPARE_TOP_DIR)/ess_top_spares.png -rd width=400
 
 .DEFAULT_GOAL := $(spares_default_goal)

@@ -20,7 +20,7 @@ class CheckError(Exception):
 
 def sdc_limit(files, settings):
     """The clock-path slew limit that the mode's constraint files set, in ps, given as a number
-    or as a setting of the speed grade."""
+    or as a setting of the speed grade or the outline."""
     limits = []
     for name in files:
         path = Path(name)
@@ -33,8 +33,8 @@ def sdc_limit(files, settings):
                     raise CheckError(f"{name}: cannot read '{line.strip()}'")
                 value = match.group(1)
                 if value.startswith("$"):
-                    if value[1:] not in settings:
-                        raise CheckError(f"{name}: the grade does not set {value[1:]}")
+                    if not isinstance(settings.get(value[1:]), float):
+                        raise CheckError(f"{name}: the grade and outline settings give no number {value[1:]}")
                     limits.append(settings[value[1:]])
                 else:
                     limits.append(float(value))
@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--expect", type=int, required=True, help="number of sessions that must be given")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--grade", type=Path, required=True, help="settings of the speed grade (constraints/grade_*.sdc)")
+    parser.add_argument("--outline", type=Path, help="settings of the outline, read after the grade's where the "
+                        "constraints read them (constraints/outline_square.sdc)")
     parser.add_argument("--limit-ps", type=float, help="replaces the constraints' limit, to see the check fail")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -117,7 +119,7 @@ def main():
     try:
         if len(args.sessions) != args.expect:
             raise CheckError(f"{len(args.sessions)} sessions, expected {args.expect}")
-        report, faults = check(args.sessions, args.sdc_dir, read_settings(args.grade), args.limit_ps)
+        report, faults = check(args.sessions, args.sdc_dir, read_settings(args.grade, args.outline), args.limit_ps)
     except (CheckError, GradeError) as error:
         print(f"clock slew: FAIL: {error}")
         return 1

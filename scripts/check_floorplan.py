@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the layout flow's settings to the plan's floorplan and scan targets."""
+"""Holds a placed DEF, the layout flow's settings and the outline's settings to the plan's
+floorplan and scan targets."""
 
 import argparse
 import glob
@@ -10,6 +11,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from def_reader import ORIENT_NAMES, ROTATED, read_def, read_lef, place_boxes  # noqa: E402
+from grade_settings import GradeError, read_settings, setting, word  # noqa: E402
 from netlist_reader import plain_name  # noqa: E402
 
 # Partition targets
@@ -25,6 +27,16 @@ PARTITION_SIGNAL_TOP = 6
 PARTITION_SUPPLY_PIN_LAYERS = {"M6"}
 SRAM_MASTER = "fakeram7_128x64"
 SRAMS_PER_COLUMN = 4
+# Banks of each row, west to east, with their orientation (DEF names: FN is MY, FS is MX,
+# S is R180). The north row faces its pins in pairs across two pin gaps, and the south row
+# is the north row flipped upside down.
+ROW_BANKS = {"north": [(0, "FN"), (1, "N"), (2, "FN"), (3, "N")],
+             "south": [(7, "S"), (6, "FS"), (5, "S"), (4, "FS")]}
+BANK_INDEX = re.compile(r"bank\D*?(\d+)")
+# The SRAM pins sit on M4 tracks, 0.048 um apart, when the macro's origin is on that grid. A
+# macro flipped upside down has them half a pitch off, so its origin goes half a pitch off.
+M4_PITCH_UM = 0.048
+FLIPPED = {"S", "FS"}
 CHAIN_COUNT = 4
 CHAIN_LIMIT = 1500
 # Chains are cut from one ordered list into equal counts, so they differ by one flop at
@@ -42,8 +54,6 @@ INVERTER_MASTER = re.compile(r"^INV")
 PARTITION_MASTER = "ess_partition"
 TOP_ROWS = 4
 TOP_CHANNEL_MAX_UM = 12.0
-# The plan's outline is 258 x 514 um, so "about 2:1" is taken as 1.8 to 2.2.
-TOP_ASPECT = (1.8, 2.2)
 TOP_PIN_LAYERS = {"M5", "M7"}
 TOP_SIGNAL_TOP = 7
 TOP_SUPPLY_TOP = 9
@@ -128,18 +138,35 @@ def check_partition_settings(report, flow):
     return float(halo) if halo else 0.0
 
 
-def check_top_settings(report, flow):
+def check_top_settings(report, flow, outline):
     setup = flow / "top" / "setup.tcl"
-    floorplan = flow / "top" / "floorplan.tcl"
 
     layers = read_setting(setup, r"set_routing_layers\s+-signal\s+(M\d+-M\d+)")
     top = layer_number(layers.split("-")[1]) if layers else 99
     report.check(top <= TOP_SIGNAL_TOP, "setting layers",
                  f"{setup}: signals on {layers} (M1 to M{TOP_SIGNAL_TOP} allowed)")
 
-    channel = read_setting(floorplan, r"^\s*set channel_width\s+([0-9.]+)")
-    report.check(channel is not None and float(channel) <= TOP_CHANNEL_MAX_UM, "setting channels",
-                 f"{floorplan}: channel {channel} um (at most {TOP_CHANNEL_MAX_UM:g})")
+    settings, path = outline
+    try:
+        channel = setting(settings, "top_channel_width", path)
+    except GradeError as error:
+        report.check(False, "setting channels", str(error))
+        return
+    report.check(channel <= TOP_CHANNEL_MAX_UM, "setting channels",
+                 f"{path}: channel {channel:g} um (at most {TOP_CHANNEL_MAX_UM:g})")
+
+
+def read_outline(report, path):
+    """The outline's settings and their file, or None after a failed check."""
+    if not path:
+        report.check(False, "outline", "no outline settings: give --outline, or run from make, which sets "
+                     "OUTLINE_SETTINGS")
+        return None
+    try:
+        return read_settings(path), path
+    except GradeError as error:
+        report.check(False, "outline", str(error))
+        return None
 
 
 # Layout
@@ -221,6 +248,57 @@ def check_sram_orientation(report, design, srams, core):
     report.check(not problems, "sram orientation",
                  f"{len(west)} MY in the west column, {len(east)} R0 in the east, none rotated" if not problems
                  else "; ".join(problems))
+
+
+def bank_of(sram):
+    match = BANK_INDEX.search(sram.name)
+    return int(match.group(1)) if match else None
+
+
+def orient_names(orients):
+    return ", ".join(ORIENT_NAMES.get(orient, orient) for orient in orients)
+
+
+def check_sram_rows(report, srams, core):
+    middle = (core[1] + core[3]) / 2
+    rows = {side: sorted((s for s in srams if ((s.box[1] + s.box[3]) / 2 >= middle) == (side == "north")),
+                         key=lambda s: (s.box[0], s.box[1])) for side in ROW_BANKS}
+    problems = [f"{s.name} {ORIENT_NAMES.get(s.orient, s.orient)}" for s in srams if s.orient in ROTATED]
+    for side, planned in ROW_BANKS.items():
+        placed = [(bank_of(s), s.orient) for s in rows[side]]
+        if placed != planned:
+            problems.append(f"{side} row west to east "
+                            + (", ".join(f"bank {bank} {ORIENT_NAMES.get(orient, orient)}" for bank, orient in placed)
+                               or "empty")
+                            + f", planned banks {' '.join(str(bank) for bank, _ in planned)} as "
+                            + orient_names(orient for _, orient in planned))
+    text = "; ".join(f"{side} row west to east banks {' '.join(str(bank) for bank, _ in planned)} as "
+                     f"{orient_names(orient for _, orient in planned)}" for side, planned in ROW_BANKS.items())
+    report.check(not problems, "sram rows", f"{text}; none rotated" if not problems else "; ".join(problems))
+
+
+def check_bank_pitch(report, design, srams):
+    """Every bank on the M4 pitch, so that its pins land on the tracks."""
+    pitch = round(M4_PITCH_UM * design.dbu)
+    problems = []
+    flipped = 0
+    for sram in srams:
+        orient = ORIENT_NAMES.get(sram.orient, sram.orient)
+        if sram.orient in ROTATED:
+            problems.append(f"{sram.name} {orient} has its pins across the M4 tracks")
+            continue
+        offset = pitch // 2 if sram.orient in FLIPPED else 0
+        flipped += sram.orient in FLIPPED
+        error = (sram.y - offset) % pitch
+        if error:
+            problems.append(f"{sram.name} {orient} at y = {design.um(sram.y):.3f} um, "
+                            f"{design.um(min(error, pitch - error)):.3f} um off "
+                            + ("the half-pitch offset" if offset else "the grid"))
+    text = f"{len(srams)} banks with their pins on M4 tracks: {len(srams) - flipped} on the {M4_PITCH_UM:g} um grid"
+    if flipped:
+        text += f", {flipped} flipped upside down {M4_PITCH_UM / 2:g} um off it"
+    report.check(bool(srams) and not problems, "sram pitch",
+                 text if srams and not problems else "; ".join(problems) or "no banks")
 
 
 class ListError(Exception):
@@ -391,6 +469,14 @@ def load(report, def_path, lef_paths):
 def check_partition(arguments, report):
     flow = pathlib.Path(arguments.flow)
     halo = check_partition_settings(report, flow)
+    outline = read_outline(report, arguments.outline)
+    arrangement = None
+    if outline:
+        try:
+            arrangement = word(outline[0], "partition_arrangement", outline[1], ("columns", "rows"))
+            report.check(True, "setting banks", f"{outline[1]}: SRAMs in {arrangement}")
+        except GradeError as error:
+            report.check(False, "setting banks", str(error))
     for path in (arguments.def_file, arguments.chains):
         if not path or not pathlib.Path(path).exists():
             report.check(False, "input", f"{path or 'chains file'} not found: run the partition flow first")
@@ -403,7 +489,11 @@ def check_partition(arguments, report):
     check_utilization(report, design, macros, core)
     check_halos(report, design, srams, halo)
     check_partition_pins(report, design)
-    check_sram_orientation(report, design, srams, core)
+    if arrangement == "rows":
+        check_sram_rows(report, srams, core)
+    elif arrangement == "columns":
+        check_sram_orientation(report, design, srams, core)
+    check_bank_pitch(report, design, srams)
     check_chains(report, design, arguments.chains, CHAIN_COUNT, CHAIN_LIMIT, list(range(CHAIN_COUNT)))
     check_layers(report, design, PARTITION_PIN_LAYERS, PARTITION_SIGNAL_TOP,
                  PARTITION_SUPPLY_PIN_LAYERS, PARTITION_SIGNAL_TOP)
@@ -460,7 +550,14 @@ def check_top_pins(report, design):
 
 
 def check_top(arguments, report):
-    check_top_settings(report, pathlib.Path(arguments.flow))
+    outline = read_outline(report, arguments.outline)
+    aspect_range = None
+    if outline:
+        check_top_settings(report, pathlib.Path(arguments.flow), outline)
+        try:
+            aspect_range = tuple(setting(outline[0], name, outline[1]) for name in ("top_aspect_min", "top_aspect_max"))
+        except GradeError as error:
+            report.check(False, "aspect", str(error))
     if not arguments.def_file or not pathlib.Path(arguments.def_file).exists():
         report.check(False, "top", f"not built: no placed DEF of the top at {arguments.def_file}")
         return
@@ -473,8 +570,10 @@ def check_top(arguments, report):
     width = design.um(design.die[2] - design.die[0])
     height = design.um(design.die[3] - design.die[1])
     aspect = height / width
-    report.check(TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1], "aspect",
-                 f"{width:.1f} x {height:.1f} um, {aspect:.2f}:1 (about 2:1, {TOP_ASPECT[0]} to {TOP_ASPECT[1]})")
+    if aspect_range:
+        low, high = aspect_range
+        report.check(low <= aspect <= high, "aspect",
+                     f"{width:.1f} x {height:.1f} um, height over width {aspect:.2f} ({low:g} to {high:g})")
     check_top_pins(report, design)
     used_flops = set()
     if arguments.used_spares:
@@ -502,6 +601,8 @@ def main():
     parser.add_argument("--chains", help="scan chain list of the flow (chain and flop on each line)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cells and SRAM)")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE_SETTINGS"),
+                        help="settings of the outline (constraints/outline_*.sdc; default: OUTLINE_SETTINGS of make)")
     parser.add_argument("--used-spares", help="spares that a metal fix wired in, one instance and master a line "
                         "(top only; default: none)")
     arguments = parser.parse_args()

@@ -47,10 +47,14 @@ def main():
     parser.add_argument("--allowance-ps", type=float, help="in place of the sign-off's allowance")
     parser.add_argument("--grade", type=pathlib.Path, required=True,
                         help="settings of the speed grade (constraints/grade_*.sdc)")
+    parser.add_argument("--outline", type=pathlib.Path,
+                        help="settings of the outline, read after the grade's where the constraints read them "
+                        "(constraints/outline_square.sdc)")
     arguments = parser.parse_args()
 
+    settings_files = [arguments.grade, arguments.outline]
     try:
-        periods = {"func": setting(read_settings(arguments.grade), "core_period", arguments.grade),
+        periods = {"func": setting(read_settings(*settings_files), "core_period", settings_files),
                    "shift": SHIFT_PERIOD}
     except GradeError as error:
         print(f"port skew: {error}")

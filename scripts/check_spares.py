@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Holds the spare islands of a level's layout and netlist to the level's island list."""
+"""Holds the spare islands of a level's layout and netlist to the level's spare list and the
+islands of the outline's settings."""
 
 import argparse
 import collections
+import os
 import pathlib
 import re
 import sys
@@ -10,6 +12,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from check_floorplan import ListError, Report, default_lefs, overlap, read_used_spares  # noqa: E402
 from def_reader import place_boxes, read_def, read_lef  # noqa: E402
+from grade_settings import GradeError, listing, read_settings  # noqa: E402
 from netlist_reader import NetlistError, plain_name, read_netlist  # noqa: E402
 
 SPARE_NAME = re.compile(r"^spare_(\w+)_(\d\d)$")
@@ -58,8 +61,34 @@ class Plan:
         return list(enumerate(masters))
 
 
-def read_plan(path):
+def read_islands(outline, level):
+    """The level's islands from the outline's settings: a flat list of name, box in um (lower left,
+    upper right) and clock domain of each island."""
+    name = f"{level}_islands"
+    try:
+        words = listing(read_settings(outline), name, outline)
+    except GradeError as error:
+        raise PlanError(str(error)) from None
+    if not words or len(words) % 6:
+        raise PlanError(f"{outline}: {name} has {len(words)} words, not six to an island")
+    islands = []
+    for start in range(0, len(words), 6):
+        island, *box, domain = words[start:start + 6]
+        try:
+            box = tuple(float(word) for word in box) if isinstance(island, str) and isinstance(domain, str) else ()
+        except (TypeError, ValueError):
+            box = ()
+        if len(box) != 4 or box[0] >= box[2] or box[1] >= box[3]:
+            raise PlanError(f"{outline}: {name} cannot read island {start // 6} ({words[start:start + 6]})")
+        if any(other.name == island for other in islands):
+            raise PlanError(f"{outline}: {name} names island {island} twice")
+        islands.append(Island(island, box, domain))
+    return islands
+
+
+def read_plan(path, islands):
     plan = Plan()
+    plan.islands = islands
     for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -75,20 +104,12 @@ def read_plan(path):
             elif key == "clock" and len(words) == 3 and re.match(r"^(pin:[^/]+/\S+|port:\S+)$", words[2]):
                 kind, source = words[2].split(":", 1)
                 plan.clocks[words[1]] = ("PIN", source) if kind == "port" else tuple(source.rsplit("/", 1))
-            elif key == "island" and len(words) == 7:
-                box = tuple(float(word) for word in words[2:6])
-                if box[0] >= box[2] or box[1] >= box[3]:
-                    raise ValueError("empty box")
-                plan.islands.append(Island(words[1], box, words[6]))
             else:
                 raise ValueError("unknown line")
         except ValueError:
             raise PlanError(f"{path}:{number}: cannot read '{line.strip()}'") from None
-    if plan.distance is None or plan.gap is None or not plan.mix or not plan.islands:
-        raise PlanError(f"{path}: lacks its distance, gap, mix or islands")
-    names = [island.name for island in plan.islands]
-    if len(set(names)) != len(names):
-        raise PlanError(f"{path}: names an island twice")
+    if plan.distance is None or plan.gap is None or not plan.mix:
+        raise PlanError(f"{path}: lacks its distance, gap or mix")
     for island in plan.islands:
         if island.domain not in plan.clocks:
             raise PlanError(f"{path}: island {island.name} is in {island.domain}, which has no clock line")
@@ -560,7 +581,12 @@ def check_counts(report, level):
 
 
 def load(report, arguments):
-    inputs = [("plan", arguments.plan), ("DEF", arguments.def_file), ("netlist", arguments.netlist),
+    if not arguments.outline:
+        report.check(False, "input", "no outline settings: give --outline, or run from make, which sets "
+                     "OUTLINE_SETTINGS")
+        return None
+    inputs = [("plan", arguments.plan), ("outline settings", arguments.outline), ("DEF", arguments.def_file),
+              ("netlist", arguments.netlist),
               ("chain list", arguments.chains), ("used spares list", arguments.used_spares)] + \
              [("LEF", path) for path in arguments.lef or []]
     for label, path in inputs:
@@ -568,7 +594,7 @@ def load(report, arguments):
             report.check(False, "input", f"{label} {path} not found")
             return None
     try:
-        plan = read_plan(arguments.plan)
+        plan = read_plan(arguments.plan, read_islands(arguments.outline, arguments.level))
         if arguments.chains:
             read_chain_names(arguments.chains)
         used = read_used_spares(arguments.used_spares) if arguments.used_spares else {}
@@ -600,7 +626,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="netlist written with the DEF")
     parser.add_argument("--chains", help="scan chain list of the flow (chain and flop on each line)")
-    parser.add_argument("--plan", help="island list (default: flow/LEVEL/spares.txt)")
+    parser.add_argument("--plan", help="spare list: reach, gap, mix and clocks (default: flow/LEVEL/spares.txt)")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE_SETTINGS"),
+                        help="settings of the outline, whose LEVEL_islands list the islands "
+                        "(constraints/outline_*.sdc; default: OUTLINE_SETTINGS of make)")
     parser.add_argument("--lef", action="append", help="LEF files beside the kit's cells and SRAM")
     parser.add_argument("--no-kit", action="store_true", help="read the --lef files alone")
     parser.add_argument("--used-spares", help="spares that a metal fix wired in, one instance and master a line "

@@ -61,14 +61,34 @@ def judge(words, code, text):
     return problems
 
 
+def covered(design, base):
+    """The keys in which a design file differs from the one whose frame check would cover it. Only
+    the flow's constraints may differ, as they do between the outlines of one RTL."""
+    derived = json.loads((ROOT / design).read_text())
+    known = json.loads((ROOT / base).read_text())
+    return sorted(key for key in set(derived) | set(known) if key != "flow" and derived.get(key) != known.get(key))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--covered-by", help="a design file whose frame check covers this one: the check then "
+                        "only shows that both have the same RTL, testbench, clocks and runs, and simulates nothing")
     parser.add_argument("--rtl", default=None, help="folder of RTL to use in place of the design file's")
     parser.add_argument("--seeds", default="21,22,23", help="extra seeds for every run")
     parser.add_argument("--out", default="build/checks/frame_check")
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
+
+    if args.covered_by:
+        differences = covered(args.design, args.covered_by)
+        if differences:
+            print(f"frame check: {args.design} differs from {args.covered_by} in {', '.join(differences)}, so the "
+                  f"frame check of {args.covered_by} does not cover it")
+            return 1
+        print(f"frame check: {args.design} has the RTL, testbench, clocks and runs of {args.covered_by} and differs "
+              f"only in the flow's constraints, so the frame check of {args.covered_by} covers it; nothing simulated")
+        return 0
 
     design = json.loads((ROOT / args.design).read_text())
     files = [ROOT / name for name in design["files"]]

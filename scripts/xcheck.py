@@ -21,11 +21,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--grade", type=pathlib.Path, required=True,
                         help="settings of the speed grade (constraints/grade_*.sdc), for the core period")
+    parser.add_argument("--outline", type=pathlib.Path,
+                        help="settings of the outline, read after the grade's where the constraints read them "
+                        "(constraints/outline_square.sdc)")
     arguments = parser.parse_args()
 
     name = f"{arguments.level} {arguments.view}"
+    settings_files = [arguments.grade, arguments.outline]
     try:
-        period_ns = setting(read_settings(arguments.grade), "core_period", arguments.grade) / 1000
+        period_ns = setting(read_settings(*settings_files), "core_period", settings_files) / 1000
     except GradeError as error:
         print(f"FAIL  xcheck {name:<18} {error}")
         return 1

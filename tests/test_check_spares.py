@@ -1,6 +1,8 @@
-"""The spare check passes a small generated level laid out as its island list says, and fails
-on each kind of fault."""
+"""The spare check passes a small generated level laid out as its spare list and islands say,
+and fails on each kind of fault."""
 
+import importlib.util
+import os
 import pathlib
 import subprocess
 import sys
@@ -9,6 +11,10 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_spares.py"
+sys.path.insert(0, str(ROOT / "scripts"))
+spec = importlib.util.spec_from_file_location("check_spares", CHECK)
+check_spares = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(check_spares)
 
 # Library: kit names with made-up sizes in sites of 0.054 um, every cell one row of 0.27 um
 SITE = 54
@@ -35,8 +41,15 @@ mix NAND2x1_ASAP7_75t_L 1
 mix SDFHx1_ASAP7_75t_L 1
 mix TIELOx1_ASAP7_75t_L 1
 clock clk_core pin:u_root_gate/GCLK
-island i0 2.160 2.16 4.320 2.70 clk_core
-island i1 20.142 2.16 22.302 2.70 clk_core
+"""
+
+# The islands, as an outline's settings give them
+ISLANDS = """\
+set partition_core_width 30.0
+set partition_islands {
+  i0 2.160 2.16 4.320 2.70 clk_core
+  i1 20.142 2.16 22.302 2.70 clk_core
+}
 """
 
 
@@ -77,6 +90,7 @@ class Case:
             self.add(f"spare_{island}_03", "TIELOx1_ASAP7_75t_L", x + 11, 8, status="FIXED", L=tie)
         self.chains = ["0 u_core.state_q\\[0\\]", "0 u_core.state_q\\[1\\]"]
         self.plan = PLAN
+        self.islands = ISLANDS
         self.used = None
 
     def add(self, name, master, site, row, status="PLACED", **pins):
@@ -137,6 +151,7 @@ class Case:
 def write(folder, case):
     (folder / "cells.lef").write_text(library())
     (folder / "spares.txt").write_text(case.plan)
+    (folder / "outline.sdc").write_text(case.islands)
     (folder / "block.def").write_text(case.def_text())
     (folder / "block.v").write_text(case.verilog_text())
     (folder / "chains.txt").write_text("\n".join(case.chains) + "\n")
@@ -146,8 +161,9 @@ def write(folder, case):
 
 def run(folder, *extra):
     command = [sys.executable, str(CHECK), "partition", "--no-kit", "--lef", str(folder / "cells.lef"),
-               "--plan", str(folder / "spares.txt"), "--def", str(folder / "block.def"),
-               "--netlist", str(folder / "block.v"), "--chains", str(folder / "chains.txt"), *extra]
+               "--plan", str(folder / "spares.txt"), "--outline", str(folder / "outline.sdc"),
+               "--def", str(folder / "block.def"), "--netlist", str(folder / "block.v"),
+               "--chains", str(folder / "chains.txt"), *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -424,6 +440,15 @@ def test_unread_plan_line_fails(good):
     assert "cannot read 'island i2 1 2 3'" in output
 
 
+def test_island_line_in_the_spare_list_fails(good):
+    # The islands stand in the outline's settings alone, as the layout's spare stage reads them
+    plan = good / "spares.txt"
+    plan.write_text(plan.read_text() + "island i2 12.0 2.16 14.16 2.70 clk_core\n")
+    code, output = run(good)
+    assert code == 1
+    assert "spares.txt:9: cannot read 'island i2 12.0 2.16 14.16 2.70 clk_core'" in output
+
+
 def test_unread_chain_line_fails(good):
     (good / "chains.txt").write_text("0 u_core.state_q\\[0\\] 1\n")
     code, output = run(good)
@@ -621,3 +646,71 @@ def test_missing_used_list_fails(good):
     code, output = run(good, "--used-spares", str(good / "used_spares.txt"))
     assert code == 1
     assert "FAIL  input" in output and "used spares list" in output and "not found" in output
+
+
+# Islands from the outline's settings
+
+def islands_of(outline, level):
+    return [(island.name, island.box, island.domain) for island in check_spares.read_islands(outline, level)]
+
+
+@pytest.mark.parametrize("outline, level, count, first, fabric", [
+    ("tall", "partition", 9, ("w0", (2.862, 19.44, 9.342, 20.52), "clk_core"), []),
+    ("tall", "top", 13, ("t00", (119.718, 7.02, 124.038, 8.10), "clk_core"), ["t10", "t11"]),
+    ("square", "partition", 10, ("w0", (2.862, 19.44, 9.342, 20.52), "clk_core"), []),
+    ("square", "top", 9, ("t00", (174.528, 7.02, 178.848, 8.10), "clk_core"), ["t06", "t07"]),
+])
+def test_islands_of_each_outline(outline, level, count, first, fabric):
+    settings = ROOT / "constraints" / f"outline_{outline}.sdc"
+    islands = islands_of(settings, level)
+    assert len(islands) == count
+    assert islands[0] == first
+    assert [name for name, _, domain in islands if domain == "clk_fabric"] == fabric
+    # Every domain has its clock in the level's spare list
+    plan = check_spares.read_plan(ROOT / "flow" / level / "spares.txt", check_spares.read_islands(settings, level))
+    assert len(plan.islands) == count
+
+
+def test_islands_move_with_the_settings(tmp_path):
+    def move(case):
+        case.islands = ISLANDS.replace("i1 20.142 2.16 22.302", "i1 24.142 2.16 26.302")
+
+    code, output = check(tmp_path, move)
+    assert code == 1
+    assert failed(output) == {"spare placement"}
+    assert "leaves island i1" in output
+
+
+@pytest.mark.parametrize("islands, why", [
+    (ISLANDS.replace(" clk_core\n}", "\n}"), "partition_islands has 11 words, not six to an island"),
+    (ISLANDS.replace("i1 20.142 2.16", "i1 20.142 x2.16"), "outline.sdc:4: cannot read 'i1 20.142 x2.16"),
+    (ISLANDS.replace("i1 20.142 2.16", "i1 20.142 y_low"),
+     "partition_islands cannot read island 1 (['i1', '20.142', 'y_low'"),
+    (ISLANDS.replace("i1 20.142 2.16", "i1 20.142 {2.16}"),
+     "partition_islands cannot read island 1 (['i1', '20.142', ['2.16']"),
+    (ISLANDS.replace("i1 20.142 2.16 22.302", "i1 22.302 2.16 20.142"), "partition_islands cannot read island 1"),
+    (ISLANDS.replace("i1 20.142", "i0 20.142"), "partition_islands names island i0 twice"),
+    (ISLANDS.replace("partition_islands", "top_islands"), "outline.sdc does not set partition_islands"),
+    (ISLANDS.replace("set partition_core_width 30.0", "set partition_core_width 30.0 um"),
+     "outline.sdc:1: cannot read"),
+    (ISLANDS.replace("}\n", ""), "the list partition_islands is never closed"),
+    (ISLANDS.replace("i1 20.142 2.16 22.302 2.70 clk_core", "i1 20.142 2.16 22.302 2.70 clk_fabric"),
+     "island i1 is in clk_fabric, which has no clock line"),
+])
+def test_unread_islands_fail(tmp_path, islands, why):
+    def edit(case):
+        case.islands = islands
+
+    code, output = check(tmp_path, edit)
+    assert code == 1
+    assert "FAIL  input" in output and why in output
+
+
+def test_missing_outline_fails(good):
+    environment = {name: value for name, value in os.environ.items() if name != "OUTLINE_SETTINGS"}
+    command = [sys.executable, str(CHECK), "partition", "--no-kit", "--lef", str(good / "cells.lef"),
+               "--plan", str(good / "spares.txt"), "--def", str(good / "block.def"),
+               "--netlist", str(good / "block.v")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120, env=environment)
+    assert result.returncode == 1
+    assert "no outline settings" in result.stdout

@@ -13,8 +13,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
 CASES = ROOT / "tests" / "cases"
 PARTITION = pathlib.Path(os.environ.get("CHECK_PARTITION_DIR", ROOT / "build" / "partition"))
+SQUARE_PARTITION = pathlib.Path(os.environ.get("CHECK_SQUARE_PARTITION_DIR", ROOT / "build" / "square" / "partition"))
 GRADE_900 = ROOT / "constraints" / "grade_900.sdc"
 GRADE_1200 = ROOT / "constraints" / "grade_1200.sdc"
+TALL = ROOT / "constraints" / "outline_tall.sdc"
+SQUARE = ROOT / "constraints" / "outline_square.sdc"
 
 
 def run(script, *arguments):
@@ -41,8 +44,8 @@ def placed(tmp_path_factory):
     return folder
 
 
-def check_partition(def_file, chains):
-    return run("check_floorplan.py", "partition", "--def", def_file, "--chains", chains)
+def check_partition(def_file, chains, outline=TALL):
+    return run("check_floorplan.py", "partition", "--def", def_file, "--chains", chains, "--outline", outline)
 
 
 def edited(folder, name, source, edit):
@@ -168,20 +171,110 @@ def test_missing_def(tmp_path):
     assert "not found" in output
 
 
+def test_partition_without_outline_settings_fails(placed):
+    code, output = run("check_floorplan.py", "partition", "--def", placed / "good.def", "--chains",
+                       placed / "good.chains.txt")
+    assert code != 0
+    assert failed_checks(output) == {"outline"}
+
+
+def test_bank_arrangement_of_another_outline_fails(placed):
+    code, output = check_partition(placed / "good.def", placed / "good.chains.txt", SQUARE)
+    assert code != 0
+    assert failed_checks(output) == {"sram"}
+    assert "north row west to east bank" in output and "planned banks 0 1 2 3 as MY, R0, MY, R0" in output
+
+
+# The square outline's placed partition: two rows of four banks, the south row flipped
+# upside down and half an M4 pitch off the grid
+
+@pytest.fixture(scope="module")
+def square(tmp_path_factory):
+    def_file = SQUARE_PARTITION / "7_place.def"
+    chains = SQUARE_PARTITION / "6_stitch.chains.txt"
+    if not def_file.exists() or not chains.exists():
+        pytest.skip(f"{def_file} not built: run make partition OUTLINE=square")
+    folder = tmp_path_factory.mktemp("square")
+    shutil.copy(def_file, folder / "good.def")
+    shutil.copy(chains, folder / "good.chains.txt")
+    return folder
+
+
+def square_bank(bank, edit):
+    """An edit of one bank's placement line: edit(x, y, orient) gives the new x, y and orient."""
+    pattern = rf"(g_bank\\\[{bank}\\\]\.u_bank\.u_memory fakeram7_128x64 \+ FIXED \( )(\d+) (\d+)( \) )(\w+)"
+
+    def change(text):
+        def place(match):
+            x, y, orient = edit(int(match.group(2)), int(match.group(3)), match.group(5))
+            return f"{match.group(1)}{x} {y}{match.group(4)}{orient}"
+        return re.sub(pattern, place, text, count=1)
+    return change
+
+
+def test_square_partition_passes(square):
+    code, output = check_partition(square / "good.def", square / "good.chains.txt", SQUARE)
+    assert code == 0, output
+    assert "north row west to east banks 0 1 2 3 as MY, R0, MY, R0" in output
+    assert "4 on the 0.048 um grid, 4 flipped upside down 0.024 um off it" in output
+
+
+def test_square_bank_off_the_pitch(square):
+    moved = edited(square, "off_pitch.def", "good.def", square_bank(1, lambda x, y, orient: (x, y + 12, orient)))
+    code, output = check_partition(moved, square / "good.chains.txt", SQUARE)
+    assert code != 0
+    assert failed_checks(output) == {"sram"}
+    assert re.search(r"FAIL  sram pitch .*g_bank\\\[1\\\]\.u_bank\.u_memory R0 at y = 56\.412 um, "
+                     r"0\.012 um off the grid", output)
+
+
+def test_square_flipped_bank_on_the_grid(square):
+    moved = edited(square, "flipped_on_grid.def", "good.def", square_bank(6, lambda x, y, orient: (x, y - 24, orient)))
+    code, output = check_partition(moved, square / "good.chains.txt", SQUARE)
+    assert code != 0
+    assert "MX at y = 1.056 um, 0.024 um off the half-pitch offset" in output
+
+
+def test_square_rotated_bank(square):
+    rotated = edited(square, "rotated.def", "good.def", square_bank(1, lambda x, y, orient: (x, y, "E")))
+    code, output = check_partition(rotated, square / "good.chains.txt", SQUARE)
+    assert code != 0
+    assert {"sram"} <= failed_checks(output)
+    assert re.search(r"FAIL  sram rows .*u_memory R270", output)
+    assert "R270 has its pins across the M4 tracks" in output
+
+
+def test_square_banks_out_of_order(square):
+    text = (square / "good.def").read_text()
+    places = {bank: re.search(rf"g_bank\\\[{bank}\\\]\.u_bank\.u_memory fakeram7_128x64 \+ FIXED \( (\d+) (\d+) \)",
+                              text).groups() for bank in (1, 3)}
+
+    def swap(text):
+        for bank, other in ((1, 3), (3, 1)):
+            text = square_bank(bank, lambda x, y, orient: (*places[other], orient))(text)
+        return text
+
+    code, output = check_partition(edited(square, "swapped.def", "good.def", swap), square / "good.chains.txt", SQUARE)
+    assert code != 0
+    assert "north row west to east bank 0 MY, bank 3 R0, bank 2 MY, bank 1 R0" in output
+
+
 # Top: until its placed DEF exists the check fails; a small top of eight outlines shows
 # the row, mirror and channel rules.
 
-PARTITION_LEF = """VERSION 5.8 ;
-MACRO ess_partition
-  CLASS BLOCK ;
-  SIZE 112.212 BY 120.42 ;
-END ess_partition
-END LIBRARY
-"""
+TALL_PARTITION = (112212, 120420)
+SQUARE_PARTITION_SIZE = (158544, 79110)
 
 
-def small_top(channel=2.646, west="FN", east="N", swap=False, flop="u_spine_flop"):
-    width, height, spine, strip = 112212, 120420, 36288, 15000
+def partition_lef(size):
+    return (f"VERSION 5.8 ;\nMACRO ess_partition\n  CLASS BLOCK ;\n  SIZE {size[0] / 1000:g} BY {size[1] / 1000:g} ;\n"
+            "END ess_partition\nEND LIBRARY\n")
+
+
+def small_top(channel=2.646, west="FN", east="N", swap=False, flop="u_spine_flop", partition=TALL_PARTITION,
+              strip=15000):
+    width, height = partition
+    spine = 36288
     die_x = 2 * width + spine
     rows = []
     y = strip
@@ -219,22 +312,62 @@ def top_chains(folder, flop="u_spine_flop"):
     return folder / "chains.txt"
 
 
-def check_top(folder, text, chains=None, used=None):
-    (folder / "partition.lef").write_text(PARTITION_LEF)
+def check_top(folder, text, chains=None, used=None, outline=TALL, partition=TALL_PARTITION):
+    (folder / "partition.lef").write_text(partition_lef(partition))
     (folder / "top.def").write_text(text)
     settings = folder / "flow" / "top"
     settings.mkdir(parents=True, exist_ok=True)
     (settings / "setup.tcl").write_text("set_routing_layers -signal M2-M7 -clock M4-M7\n")
-    (settings / "floorplan.tcl").write_text("set channel_width 2.6\n")
     return run("check_floorplan.py", "top", "--def", folder / "top.def", "--lef", folder / "partition.lef",
-               "--chains", chains or folder / "no_chains.txt", "--flow", folder / "flow",
+               "--chains", chains or folder / "no_chains.txt", "--flow", folder / "flow", "--outline", outline,
                *(["--used-spares", used] if used else []))
 
 
 def test_top_not_built(tmp_path):
-    code, output = run("check_floorplan.py", "top", "--def", tmp_path / "7_place.def")
+    code, output = run("check_floorplan.py", "top", "--def", tmp_path / "7_place.def", "--outline", TALL)
     assert code != 0
     assert "not built" in output
+
+
+def test_small_square_top_passes(tmp_path):
+    top = small_top(partition=SQUARE_PARTITION_SIZE)
+    code, output = check_top(tmp_path, top, top_chains(tmp_path), outline=SQUARE, partition=SQUARE_PARTITION_SIZE)
+    assert code == 0, output
+    assert "353.4 x 354.4 um, height over width 1.00 (0.9 to 1.1)" in output
+
+
+def test_square_top_too_tall(tmp_path):
+    # Strips of 50 um make the square top 1.2 times as tall as wide
+    top = small_top(partition=SQUARE_PARTITION_SIZE, strip=50000)
+    code, output = check_top(tmp_path, top, top_chains(tmp_path), outline=SQUARE, partition=SQUARE_PARTITION_SIZE)
+    assert code != 0
+    assert failed_checks(output) == {"aspect"}
+    assert "height over width 1.20 (0.9 to 1.1)" in output
+
+
+def test_square_top_against_tall_aspect_fails(tmp_path):
+    top = small_top(partition=SQUARE_PARTITION_SIZE)
+    code, output = check_top(tmp_path, top, top_chains(tmp_path), outline=TALL, partition=SQUARE_PARTITION_SIZE)
+    assert code != 0
+    assert "height over width 1.00 (1.8 to 2.2)" in output
+
+
+def test_top_outline_without_aspect_fails(tmp_path):
+    outline = tmp_path / "outline.sdc"
+    outline.write_text(SQUARE.read_text().replace("set top_aspect_max 1.1\n", ""))
+    code, output = check_top(tmp_path, small_top(partition=SQUARE_PARTITION_SIZE), top_chains(tmp_path),
+                             outline=outline, partition=SQUARE_PARTITION_SIZE)
+    assert code != 0
+    assert "outline.sdc does not set top_aspect_max" in output
+
+
+def test_top_wide_channel_setting_fails(tmp_path):
+    outline = tmp_path / "outline.sdc"
+    outline.write_text(TALL.read_text().replace("set top_channel_width 2.6", "set top_channel_width 12.5"))
+    code, output = check_top(tmp_path, small_top(), top_chains(tmp_path), outline=outline)
+    assert code != 0
+    assert failed_checks(output) == {"setting"}
+    assert "channel 12.5 um (at most 12)" in output
 
 
 def test_small_top_meets_rows_and_channels(tmp_path):
@@ -438,6 +571,36 @@ def test_vt_passes_at_limit(tmp_path):
     assert code == 0, output
 
 
+def test_vt_of_the_layout_that_signoff_reads(tmp_path):
+    routed = tmp_path / "final.v"
+    routed.write_text((CASES / "vt_slvt_heavy.v").read_text())
+    configuration = tmp_path / "level.toml"
+    configuration.write_text(f'design = "design.json"\n\n[files]\ndef = "{routed}"\n')
+    code, output = run("check_vt.py", "--signoff", configuration)
+    assert code != 0
+    assert f"FAIL  slvt  scripts/check_vt.py on {routed}, stage final, routed, which {configuration} reads: " \
+           "3 of 10 cells (30.0%" in output
+
+
+def test_vt_signoff_without_a_layout_fails(tmp_path):
+    configuration = tmp_path / "level.toml"
+    configuration.write_text('design = "design.json"\n\n[files]\nsynth = "synth.v"\n')
+    code, output = run("check_vt.py", "--signoff", configuration)
+    assert code != 0
+    assert "names no routed DEF in [files]" in output
+    code, output = run("check_vt.py", "--signoff", tmp_path / "none.toml")
+    assert code != 0
+    assert "none.toml unread" in output
+
+
+def test_vt_names_the_stage(tmp_path):
+    placed = tmp_path / "7_place.v"
+    placed.write_text((CASES / "vt_slvt_heavy.v").read_text())
+    code, output = run("check_vt.py", placed)
+    assert code != 0
+    assert f"scripts/check_vt.py on {placed}, stage 7_place: 3 of 10 cells" in output
+
+
 def test_vt_fails_on_no_cells(tmp_path):
     empty = tmp_path / "empty.v"
     empty.write_text("module empty (input a);\nendmodule\n")
@@ -539,6 +702,14 @@ def test_xcheck_fails_on_output_without_reset(netlist, tmp_path):
     code, output = run("xcheck.py", "partition", "netlist", "--grade", GRADE_900, "--netlist", broken, "--out", tmp_path)
     assert code != 0
     assert "credit_return x" in output
+
+
+def test_xcheck_with_an_unread_outline_fails(tmp_path):
+    outline = tmp_path / "outline.sdc"
+    outline.write_text(SQUARE.read_text().replace("set partition_pin_gap 8.64", "set partition_pin_gap 8.64um"))
+    code, output = run("xcheck.py", "partition", "rtl", "--grade", GRADE_900, "--outline", outline, "--out", tmp_path)
+    assert code != 0
+    assert re.search(r"outline\.sdc:\d+: cannot read 'set partition_pin_gap 8\.64um'", output)
 
 
 def test_xcheck_top_netlist_not_built(tmp_path):

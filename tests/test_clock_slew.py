@@ -99,7 +99,20 @@ def test_limit_from_the_grade(tmp_path):
 def test_limit_the_grade_does_not_set_fails(tmp_path):
     code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit="$clock_slew"))
     assert code == 1
-    assert "the grade does not set clock_slew" in output
+    assert "the grade and outline settings give no number clock_slew" in output
+
+
+def test_limit_of_the_outline_over_the_grade(tmp_path):
+    grade = tmp_path / "grade.sdc"
+    grade.write_text(GRADE_900.read_text() + "set clock_slew 62\n")
+    outline = tmp_path / "outline.sdc"
+    outline.write_text((ROOT / "constraints" / "outline_square.sdc").read_text() + "set clock_slew 55\n")
+    code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit="$clock_slew"), "--outline",
+                         str(outline), grade=grade)
+    assert code == 1
+    assert "18 pins over the limit" in output and "limit 55 ps" in output
+    code, output = check(tmp_path, tables(tmp_path), constraints(tmp_path, limit="$clock_slew"), grade=grade)
+    assert code == 0, output
 
 
 def test_unreadable_grade_fails(tmp_path):

@@ -137,3 +137,17 @@ def test_edited_flat_arrivals_fail(tmp_path):
     code, output = check(tmp_path, paths)
     assert code != 0
     assert "func u_partition_6 SS:" in output and output.count("beyond 30 ps") == 1
+
+
+def test_square_outline_keeps_the_grade_period(tmp_path):
+    code, output = check(tmp_path, arrivals(tmp_path), "--outline", str(ROOT / "constraints" / "outline_square.sdc"))
+    assert code == 0, output
+    assert "func, allowance 30 ps" in output
+
+
+def test_unreadable_outline_fails(tmp_path):
+    outline = tmp_path / "outline.sdc"
+    outline.write_text("set top_islands {\n  t00 1 2 3 4 clk_core\n")
+    code, output = check(tmp_path, arrivals(tmp_path), "--outline", str(outline))
+    assert code != 0
+    assert "outline.sdc:1: the list top_islands is never closed" in output

@@ -1,9 +1,13 @@
 # Picture of a placed or routed DEF with its spare islands drawn over the cell outlines,
-# without wiring: klayout -zz -r spares_picture.py -rd def_file=... -rd spares=... -rd picture=...
-# (-rd partition_lef=... at the top, -rd width=PIXELS)
+# without wiring: klayout -zz -r spares_picture.py -rd def_file=... -rd outline=... -rd level=...
+# -rd picture=... (-rd partition_lef=... at the top, -rd width=PIXELS)
 import os
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from grade_settings import listing, read_settings  # noqa: E402
 
 platform = os.environ["PLATFORM_DIR"]
 partition_lef = globals().get("partition_lef")
@@ -28,16 +32,16 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Island boxes from the island list, in um
+# Island boxes from the outline's settings (name, box in um and domain of each)
 islands = layout.layer(2000, 0)
+words = listing(read_settings(outline), f"{level}_islands", outline)
+if not words or len(words) % 6:
+    raise ValueError(f"{outline}: {level}_islands has {len(words)} words, not six to an island")
 count = 0
-with open(spares) as island_list:
-    for line in island_list:
-        words = line.split("#", 1)[0].split()
-        if words and words[0] == "island":
-            x_low, y_low, x_high, y_high = (float(word) for word in words[2:6])
-            top.shapes(islands).insert(pya.DBox(x_low, y_low, x_high, y_high))
-            count += 1
+for start in range(0, len(words), 6):
+    x_low, y_low, x_high, y_high = (float(word) for word in words[start + 1:start + 5])
+    top.shapes(islands).insert(pya.DBox(x_low, y_low, x_high, y_high))
+    count += 1
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
