@@ -3,15 +3,20 @@
 # The top is the routed top in TOP_ROUTED_DIR. Until the top is routed, a development run
 # takes a placed top without its wires:
 #   make flat-timing FLAT_TOP_NETLIST=build/top/8_cts.v FLAT_TOP_SPEF=none
-FLAT_DIR ?= $(BUILD)/flat
+# Each run named by FLAT_RUN keeps its own folder, so that the runs of the first and the revised
+# budget set both stand (make flat-timing OUTLINE=square FLAT_RUN=first gives build/square/flat/first).
+# Without FLAT_RUN the run writes $(BUILD)/flat.
+FLAT_RUN ?=
+FLAT_DIR ?= $(BUILD)/flat$(if $(FLAT_RUN),/$(FLAT_RUN))
 FLAT_TOP_NETLIST ?= $(TOP_ROUTED_DIR)/final.v
 FLAT_TOP_SPEF ?= $(TOP_ROUTED_DIR)/final.spef
 FLAT_PARTITION_NETLIST ?= $(BUILD)/partition/final.v
 FLAT_PARTITION_SPEF ?= $(BUILD)/partition/final.spef
 
 flat_sessions := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach place,flat alone,$(mode)_$(corner)_$(place))))
-# The grade's own settings, and the constraints of every grade
-flat_constraints = $(GRADE_SDC) $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc))
+# The settings of the grade and outline as the constraints read them, and the constraints of
+# every grade and outline
+flat_constraints = $(SETTINGS_SDC) $(filter-out constraints/grade_% constraints/outline_%,$(wildcard constraints/*.sdc))
 flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
   $(flat_constraints) scripts/flat_timing.tcl scripts/port_arrivals.tcl flow/common/checks.tcl
 
@@ -32,7 +37,7 @@ $(FLAT_DIR)/inputs.sha: FORCE
 $(FLAT_DIR)/%.tsv: $(FLAT_DIR)/inputs.sha
 	@mkdir -p $(@D)
 	@rm -f $(FLAT_DIR)/$*.clock.tsv
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_GRADE_SDC=$(GRADE_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_SETTINGS_SDC="$(SETTINGS_SDC)" \
 	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CONTEXT=$(word 3,$(subst _, ,$*)) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
@@ -40,7 +45,8 @@ $(FLAT_DIR)/%.tsv: $(FLAT_DIR)/inputs.sha
 	  $(layout_run) scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || (rm -f $@; tail -5 $(FLAT_DIR)/$*.log; exit 1)
 
 flat-timing: $(flat_sessions:%=$(FLAT_DIR)/%.tsv) scripts/flat_report.py scripts/grade_settings.py
-	python3 scripts/flat_report.py --out $(FLAT_DIR) --grade $(GRADE_SDC) --top-netlist $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_NETLIST)) \
+	python3 scripts/flat_report.py --out $(FLAT_DIR) $(settings_options) \
+	  --top-netlist $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_NETLIST)) \
 	  --top-spef $(patsubst $(CURDIR)/%,%,$(FLAT_TOP_SPEF)) \
 	  $(flat_sessions:%=$(FLAT_DIR)/%.tsv)
 
@@ -51,14 +57,15 @@ PORT_SKEW_ALLOWANCE ?=
 port_skew_sessions := $(FLAT_DIR)/func_slow_flat $(FLAT_DIR)/func_fast_flat
 
 port-skew: $(port_skew_sessions:%=%.tsv) scripts/check_port_skew.py scripts/grade_settings.py
-	python3 scripts/check_port_skew.py --out $(FLAT_DIR)/port_skew.txt --grade $(GRADE_SDC) \
+	python3 scripts/check_port_skew.py --out $(FLAT_DIR)/port_skew.txt $(settings_options) \
 	  $(if $(PORT_SKEW_ALLOWANCE),--allowance-ps $(PORT_SKEW_ALLOWANCE)) $(port_skew_sessions:%=%.clock.tsv)
 
 # scan_en from the top's pin to every scan enable of both levels, flat at SS, under the scan
 # protocol's two cycles, which neither sign-off mode times
 $(FLAT_DIR)/scan_enable_slow.tsv: $(FLAT_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_GRADE_SDC=$(GRADE_SDC) FLAT_MODE=func FLAT_CORNER=slow FLAT_CONTEXT=flat \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLAT_SETTINGS_SDC="$(SETTINGS_SDC)" \
+	  FLAT_MODE=func FLAT_CORNER=slow FLAT_CONTEXT=flat \
 	  FLAT_EXTRA_SDC=constraints/ess_top_scan_enable.sdc \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TSV=$@ \

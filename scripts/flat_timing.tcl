@@ -30,10 +30,16 @@ foreach flavour {LVT SLVT} {
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
 
-# The speed grade's settings open every set of constraints, which read them as variables
-set grade_sdc $::env(FLAT_GRADE_SDC)
-if {$grade_sdc eq "" || ![file readable $grade_sdc]} {
-  error "flat timing: FLAT_GRADE_SDC '$grade_sdc' is missing"
+# The settings of the speed grade, and of the outline where it has its own budget set, open
+# every set of constraints, which read them as variables
+set settings_sdc $::env(FLAT_SETTINGS_SDC)
+if {![llength $settings_sdc]} {
+  error "flat timing: FLAT_SETTINGS_SDC names no settings file"
+}
+foreach file $settings_sdc {
+  if {![file readable $file]} {
+    error "flat timing: settings file '$file' is missing"
+  }
 }
 
 # Netlists and parasitics. Each partition instance takes the partition's own SPEF under
@@ -43,7 +49,7 @@ read_verilog [input PARTITION_NETLIST]
 if {$context eq "alone"} {
   link_design ess_partition
   read_spef [input PARTITION_SPEF]
-  set sdc_files [list $grade_sdc constraints/ess_partition_$mode.sdc]
+  set sdc_files [list {*}$settings_sdc constraints/ess_partition_$mode.sdc]
   set partitions {}
 } else {
   read_verilog [input TOP_NETLIST]
@@ -65,7 +71,7 @@ if {$context eq "alone"} {
   foreach partition $partitions {
     read_spef -path $partition [input PARTITION_SPEF]
   }
-  set sdc_files [list $grade_sdc constraints/ess_top_$mode.sdc constraints/ess_top_crossings.sdc]
+  set sdc_files [list {*}$settings_sdc constraints/ess_top_$mode.sdc constraints/ess_top_crossings.sdc]
 
   # scan_en between shift and capture, which neither mode times, on request
   if {[info exists ::env(FLAT_EXTRA_SDC)]} {
