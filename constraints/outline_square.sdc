@@ -10,6 +10,7 @@ set partition_core_height 76.95
 set partition_port_strip 10.0
 set partition_pin_gap 8.64
 set partition_taps_per_row 10
+set partition_fill_pin_strips 1
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0

@@ -8,6 +8,7 @@ set partition_core_width 101.682
 set partition_port_strip 10.0
 set partition_bank_gap 10.62
 set partition_taps_per_row 6
+set partition_fill_pin_strips 0
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0

@@ -13,6 +13,22 @@ foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 unblock_islands $::env(FLOW_DIR)/partition/spares.txt $partition_islands
+
+# The half-density strips beside the SRAM pins come off too where the outline's settings
+# say so. In the square outline both strips of a pin gap cut its short rows into pieces,
+# and the piece between them, with no tap of its own, was left unfilled (70 n-wells that
+# reached no tap in sign-off's lvs). The tall outline's strips lie in rows that run on to
+# the channel's taps, and stay as released.
+if {$partition_fill_pin_strips} {
+  set removed 0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] == 50} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "final: $removed pin-strip blockages removed before fill"
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
