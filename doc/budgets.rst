@@ -780,3 +780,201 @@ With its pins where the release 1.2 abstract has them, the partition keeps
 575 ps forbids, so by rule 4 the partition's layout must gain there. The set is
 revised once and is not revised again, and the flat path meets by 159 ps. This
 stands as an open point in the integration notes.
+
+Square outline
+==============
+
+In the square outline the partition has the same ports as in the tall one, on
+a 79 um edge, and is placed eight times round a spine about a third shorter
+(plan, section "Square outline"). Its first budget set is the frozen set of
+the 900 MHz grade, and flat timing in all eight places of the square top
+revises it once by the rule above, with the floor of 722 ps at the dispatch
+and credit ports.
+
+How the set is held
+-------------------
+
+The square's set stands as Tcl variables in the outline's settings file
+(``constraints/outline_square.sdc``), under the same names as in the grade's
+file (``budget_dispatch`` to ``budget_shift_scan_out``). A build of the square
+outline reads ``constraints/grade_900.sdc``, then the outline's file, then the
+level's constraint files, so the square's figures take over from the grade's.
+The tall outline's constraints never read the outline's file, so a revision of
+the square's set cannot reach the tall layouts, and the tall 900 MHz
+constraints stay those of release 1.4. The sign-off configuration
+``signoff/ess_partition_square.toml`` holds the same figures in its
+``[[timing.port]]`` entries, and a revision changes both files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - ports
+     - ``func``, outside max
+     - ``shift``, outside max
+   * - ``dispatch_*``, ``credit_return``, ``result_*``, ``table_*``,
+       ``status_idle``, ``rst_core_n``, ``test_mode``
+     - 722 ps
+     - 3,000 ps
+   * - ``scan_in``
+     - 725 ps
+     - 3,170 ps
+   * - ``scan_out``
+     - 755 ps
+     - 3,200 ps
+
+The outside minimum is 0 ps at every port, and the inside share is the rest of
+1,111 ps, 389 ps at 722 ps outside.
+
+Flat timing runs
+----------------
+
+``make flat-timing OUTLINE=square FLAT_RUN=first`` times the square top flat
+under the first set and writes ``build/square/flat/first``, and the run on the
+revised set gets a folder of its own, so both runs stand side by side. Beside
+the summary by port group, ``scripts/flat_report.py`` writes ``ports.txt``, the
+setup and hold of every partition port in each of the eight places and alone,
+whose first line names its generator. The per-port, per-place table of each
+run is kept as a committed excerpt in the outline's run record (design review,
+R60).
+
+Two things differ from the tall top and show in these runs. The spine is a
+third shorter, so the dispatch and credit wires to the outer rows are shorter.
+The dispatch FIFO and the ``dispatch_index`` registers of the square
+partition stand east of the south bank row, about 100 um from their pins (plan,
+section "Square outline"),
+so the partition's own share at those ports carries a longer wire than in the
+tall partition.
+
+Flat slack under the first set
+------------------------------
+
+Worst setup slack at SS in the functional mode, in ps, by the rule's terms.
+The flat slack in each of the eight places is in the run's ``ports.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - port class
+     - flat, s
+     - worst place
+     - partition alone, s_p
+     - spine keeps
+   * - ``dispatch_*``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``credit_return``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``result_valid``, ``result_data``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``result_hold``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``table_*`` inputs
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``table_read_*``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``status_idle``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``rst_core_n``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``scan_in``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+   * - ``scan_out``
+     - PENDING
+     - PENDING
+     - PENDING
+     - PENDING
+
+Least hold slack, the worse of SS and FF, and the slack at the top's
+``payload_*``, ``fec_*`` and AHB pins: PENDING.
+
+Revision and both outlines' sets
+--------------------------------
+
+Outside budget of each port class, from the mean arrival at the port registers
+(ps). The tall columns are those of the 900 MHz grade above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - port class
+     - tall, first
+     - tall, revised
+     - square, first
+     - square, revised
+   * - ``dispatch_*``, ``credit_return``
+     - 722
+     - 722
+     - 722
+     - PENDING
+   * - ``result_*``, ``result_hold``
+     - 722
+     - 722
+     - 722
+     - PENDING
+   * - ``table_*`` inputs, ``table_read_*``
+     - 722
+     - 722
+     - 722
+     - PENDING
+   * - ``status_idle``, ``rst_core_n``, ``test_mode``
+     - 722
+     - 722
+     - 722
+     - PENDING
+   * - ``scan_in``
+     - 722
+     - 725
+     - 725
+     - PENDING
+   * - ``scan_out``
+     - 722
+     - 755
+     - 755
+     - PENDING
+   * - every port but the scan ports, shift
+     - 3,000
+     - 3,000
+     - 3,000
+     - PENDING
+   * - ``scan_in``, shift
+     - 3,000
+     - 3,170
+     - 3,170
+     - PENDING
+   * - ``scan_out``, shift
+     - 3,000
+     - 3,200
+     - 3,200
+     - PENDING
+
+The revised set, the rule applied to each class and the flat run on it:
+PENDING.

@@ -13,9 +13,12 @@ building it and writing its testbench. R37 to R42 come from a review of
 release 1.2 and its stream start (findings P1 to P6 of that review), R43 to
 R46 from building release 1.3 and writing its testbench, R47 to R51 from a
 review of the plan of the 1200 speed grade (findings G1 to G5 of that review),
-and R52 to R54 from building that grade.
+R52 to R54 from building that grade, R55 to R58 from a review of the plan of
+the square outline (findings Q1 to Q4 of that review), and R59 to R62 from a
+review of release 1.4 as landed (findings H1 to H4).
 A run marked "planned" does not exist yet, and the entry says what is
-missing.
+missing. A run marked PENDING belongs to release 1.5 and its result is still
+to come.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
 reset_fabric, reset_table and start) pass on the RTL, and on the synthesized
@@ -644,3 +647,114 @@ c99b02a.
      - The top's global route buffers halfway along its wire any tree pin over the
        limit; at 900 MHz no pin is, and that layout is unchanged.
      - ``make clock-slew GRADE=1200`` (0 pins over 60 ps in 12 sessions) on build 4.
+   * - R55
+     - (Q1) Four columns of two banks in two facing pairs lengthen the read
+       path. Every lane reads all eight banks in turn, so a lane in the west
+       channel reads the east pair at least 73.5 um across before any vertical
+       run, 95 to 131 um in all, against about 88 um from the middle of the
+       tall channel, and about 512 read nets cross the middle columns, where
+       only M5 and M6 are free.
+     - serious
+     - Two rows of four banks along the north and south core edges, the
+       lanes, crossbars and block assembly in the band between them and east
+       of them. The pairs of a row face each other across a pin gap, and the
+       south row is flipped (R180, MX) rather than the north row mirrored
+       (MX), so that the read data pins of both rows are at the band. The read
+       path must not become the worst path class at placement at SS (plan,
+       section "Square outline").
+     - ``make path-classes`` at placement on both outlines: the worst class
+       stays recursion stage D (+215.1 ps square, +153.2 ps tall), and the
+       read class keeps +654.7 ps (+646.3 ps tall). ``make
+       partition-read-wires`` on both placed partitions: longest read net
+       94.0 um (112.9 um tall), longest read path wire from a bank pin to a
+       lane word register 127.1 um (127.5 um tall). The read nets counted
+       against the tracks of the pin gaps and over the banks
+       (``scripts/cut_nets.py``, plan, section "Square outline").
+   * - R56
+     - (Q2) The spare islands are boxes in the tall outline's die
+       coordinates. In the square partition they would stand 20 um above the
+       die and on banks, leaving a lane register about 49 um from an island,
+       and every top island would sit on the tall spine's centre line, over
+       the west partitions or above the square top's die.
+     - serious
+     - The island boxes move into each outline's settings file and are placed
+       again for the square's core and spine at the same 40 um reach: ten in
+       the partition (``w0``, ``w1``, ``a0``, ``a1``, ``b0``, ``b1``, ``c0``,
+       ``c1``, ``d0``, ``d1``) and nine at the top (``t00`` to ``t08``, with
+       ``clk_fabric`` flops in ``t06`` and ``t07``).
+     - ``make spare-check OUTLINE=square`` on the layouts of commit e8630ff:
+       12 of 12 checks on the partition after the tree, on the final
+       partition and on the final top; the farthest register 33.37 um from an
+       island in the partition and 36.23 um in the top. The tall outline's
+       result is unchanged line for line.
+   * - R57
+     - (Q3) The square's revised budget set has no file of its own. The
+       900 MHz budgets live in the grade's settings, which the tall 900 MHz
+       layouts read, so writing the square's revision there would change the
+       tall constraints and layouts, and leaving it out would never apply it.
+     - serious
+     - The square's set stands in the outline's settings file
+       (``constraints/outline_square.sdc``), read after the grade's and only
+       by builds of the square outline, starting from the frozen 900 MHz set
+       (partition port budgets, section "Square outline").
+     - Both tall grades rebuilt with the scripts of commit e8630ff equal
+       release 1.4's layouts byte for byte at both levels. Flat timing of the
+       square in all eight places, with the first and revised sets recorded:
+       PENDING.
+   * - R58
+     - (Q4) The square top departs from the requirement of a top about twice
+       as tall as wide (0.99:1 in the plan, 1.004:1 as built).
+     - minor
+     - The square outline is a derivative with its own targets in its own
+       limits files (``ess_partition_square``, ``ess_top_square``): the
+       900 MHz limits with the outline's area goals, and a top aspect of 0.9
+       to 1.1 in the floorplan check. The tall outline keeps the requirement
+       and its sign-off.
+     - Sign-off of all six configurations in the release run: PENDING. ``make
+       check-floorplan OUTLINE=square`` passes 17 of 17 on the square
+       partition, and its tests see a square top 1.2 times as tall as wide
+       fail.
+   * - R59
+     - (H1) The SLVT share of the 1200 grade was given two ways, 1.8% and
+       5.3% of the placed netlists in the README and 1.0% and 6.5% of the
+       routed netlists in the run record, so a reader could not tell which
+       netlist was signed off.
+     - minor
+     - One figure a level, counted on the routed netlist that sign-off reads,
+       naming its script and stage (``make check-vt-signoff``, a step of
+       every build's sign-off).
+     - ``make check-vt-signoff`` on every build in the release run: PENDING.
+   * - R60
+     - (H2) The first flat run of the 1200 grade was not kept. Its folder was
+       overwritten by later runs, so the per-port flat slack in each place
+       under the first set survives only as a worst-place table by group.
+     - minor
+     - Each flat run named by ``FLAT_RUN`` writes a folder of its own
+       (``build/square/flat/first`` for ``FLAT_RUN=first``), and
+       ``scripts/flat_report.py`` writes ``ports.txt``, every port in each
+       of the eight places and alone, whose first line names its generator.
+       Each revision's record keeps that table as a committed excerpt.
+     - The square outline's first and revised flat runs and their excerpts:
+       PENDING.
+   * - R61
+     - (H3) The two mutant survivors of the top (``ess_table_bridge.sv``
+       line 127 and ``ess_addr_crossbar.sv`` line 19) have stood since
+       release 1.0 as equivalent by our reading of the RTL, not by a proof.
+     - minor
+     - A sequential equivalence run of each mutant against the RTL from
+       reset. A proof that closes is recorded, and a counterexample gives the
+       case that tells them apart, which stays listed as a weakness of the
+       testbench.
+     - The sequential equivalence runs of both mutants and their run record:
+       PENDING.
+   * - R62
+     - (H4) The 900 MHz flow reads hold on partition outputs about 6 ps above
+       sign-off. The 1200 grade's flow gives the spine registers that capture
+       partition outputs a 6 ps margin and the 900 MHz flow does not, so its
+       top keeps +3.3 ps, and a new 900 MHz top without the margin would
+       repeat that.
+     - minor
+     - The square top's flow takes the same 6 ps margin from its first build
+       (``top_output_hold_margin`` in the outline's settings). The tall flow
+       at 900 MHz stays as released.
+     - Sign-off hold of ``ess_top_square``: PENDING.

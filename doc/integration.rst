@@ -19,6 +19,14 @@ Their outside budgets, timing models and parasitics differ, so each grade has
 its own hand-off folder, and the chip times the block with the budgets of the
 grade it takes (see "Port timing" and "Speed grade 1200").
 
+From release 1.5 the 900 MHz block also comes in a square outline, a top of
+353.376 x 354.78 um around eight partitions of 158.544 x 79.11 um, for a chip
+whose shaper slot is about as wide as tall. Its ports, pin names and outside
+budgets are those of the 900 MHz grade, but its abstracts, pin places and
+timing models are its own, so a chip built around the tall abstracts cannot take it (see
+"Square outline"). Everything else on this page describes the tall outline
+unless it says otherwise.
+
 Clocks
 ======
 
@@ -546,8 +554,10 @@ Spare cells
 ===========
 
 Both levels carry islands of spare cells for fixes in the metal layers alone.
-The plan (section "Spare cells") derives their mix, number and spread, and
-``flow/partition/spares.txt`` and ``flow/top/spares.txt`` list them. Every
+The plan (section "Spare cells") derives their mix, number and spread.
+``flow/partition/spares.txt`` and ``flow/top/spares.txt`` list their cells and
+clocks, and the outline's settings file (``constraints/outline_tall.sdc``) their
+boxes. The square outline's islands are given under "Square outline". Every
 register and clock gate lies within 40 um of an island's centre. On the layout
 of commit 5347e03 the farthest lies 33.3 um away in the partition and 36.2 um
 in the top.
@@ -630,19 +640,21 @@ Hand-off folder
 ``MANIFEST.txt`` that says what changed since the last release. From release
 1.4 it holds one folder per speed grade, ``grade-900`` and ``grade-1200``, each
 with the folders ``ess_partition``, ``ess_top``, ``budget`` and ``flat`` listed
-below. Each grade has its own GDS, netlists, parasitics, timing models, budget
-set and flat timing, and the same LEF pins. For each grade it builds both
-levels to their final layouts first, then the top's views and the flat timing
-run. On a build whose layouts stand already and must not be remade, ``make
-handoff HANDOFF_AS_BUILT=1`` takes every grade's layouts as they are. The flow
-extracts one SPEF a level, since ASAP7 has one set of extraction rules, and
-that file serves every corner. The constraint files source the sign-off
-command's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
-so the chip's timer must read that file too. The procedure picks the register
-whose clock arrival lies nearest the mean of its clock in the corner being
-timed, and that register can differ from corner to corner, so no single file
-with one register written out would time every corner as the block was signed
-off.
+below, and from release 1.5 a third, ``square-900``, laid out in the same way
+for the square outline. Each folder has its own GDS, netlists, parasitics,
+timing models, budget set and flat timing. The two grades' folders have the
+same LEF pins, and the square's folder has pins of its own. For each build it
+makes both levels to their final layouts first, then the top's views and the
+flat timing run. On a build whose layouts stand already and must not be remade,
+``make handoff HANDOFF_AS_BUILT=1`` takes every grade's layouts as they are.
+The flow extracts one SPEF a level, since ASAP7 has one set of extraction
+rules, and that file serves every corner. The constraint files source the
+sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, so the chip's timer must read that file too. The procedure
+picks the register whose clock arrival lies nearest the mean of its clock in
+the corner being timed, and that register can differ from corner to corner, so
+no single file with one register written out would time every corner as the
+block was signed off.
 
 The constraints of a grade are its settings file (``grade_900.sdc`` or
 ``grade_1200.sdc``, in each of the grade's ``ess_partition``, ``ess_top`` and
@@ -650,7 +662,10 @@ The constraints of a grade are its settings file (``grade_900.sdc`` or
 sets the core period, its uncertainty, the outside budgets and the partition's
 port budget as Tcl variables, and the other files read them, so a chip's timer
 must read the settings file first. The level's constraint files are the same in
-both grades.
+both grades. In ``square-900`` the grade's settings file is followed by the
+outline's (``outline_square.sdc``), which sets the square's own partition port
+budget under the same names, so a chip's timer reads ``grade_900.sdc``, then
+``outline_square.sdc``, then the level's constraint files.
 
 .. list-table::
    :header-rows: 1
@@ -679,8 +694,10 @@ both grades.
    * - ``ess_partition/ess_partition.spef``
      - extracted parasitics, every corner
      - ``make partition-final``
-   * - ``ess_partition/grade_900.sdc`` or ``grade_1200.sdc``
-     - the grade's settings, read before the constraint files
+   * - ``ess_partition/grade_900.sdc`` or ``grade_1200.sdc``, and
+       ``outline_square.sdc`` in ``square-900``
+     - the grade's settings and the square outline's, read in that order
+       before the constraint files
      - checkout (``constraints/``)
    * - ``ess_partition/ess_partition_func.sdc``, ``_shift.sdc``
      - constraints of the functional and the shift mode
@@ -705,8 +722,10 @@ both grades.
    * - ``ess_top/ess_top.spef``
      - extracted parasitics of the top's own nets, every corner
      - ``make top-final``
-   * - ``ess_top/grade_900.sdc`` or ``grade_1200.sdc``
-     - the grade's settings, read before the constraint files
+   * - ``ess_top/grade_900.sdc`` or ``grade_1200.sdc``, and
+       ``outline_square.sdc`` in ``square-900``
+     - the grade's settings and the square outline's, read in that order
+       before the constraint files
      - checkout (``constraints/``)
    * - ``ess_top/ess_top_func.sdc``, ``_shift.sdc``
      - constraints of the functional and the shift mode
@@ -717,16 +736,18 @@ both grades.
    * - ``ess_top/ess_top_scan_enable.sdc``
      - ``scan_en`` between shift and capture, read after the functional set
      - checkout (``constraints/``)
-   * - ``budget/grade_900.sdc`` or ``grade_1200.sdc``, with
+   * - ``budget/grade_900.sdc`` or ``grade_1200.sdc`` (and
+       ``outline_square.sdc`` in ``square-900``), with
        ``ess_partition_func.sdc`` and ``_shift.sdc``
-     - the grade's frozen partition budget as the partition's input and output
-       delays, the settings file giving the figure of each port class
+     - the frozen partition budget as the partition's input and output
+       delays, the settings files giving the figure of each port class
      - checkout (``constraints/``)
    * - ``budget/ess_partition_ports.toml``
      - the same budget as the sign-off's port entries, the first set with the
        revised scan entries
-     - ``make handoff``, from ``signoff/ess_partition.toml`` or
-       ``signoff/ess_partition_1200.toml``
+     - ``make handoff``, from ``signoff/ess_partition.toml``,
+       ``signoff/ess_partition_1200.toml`` or
+       ``signoff/ess_partition_square.toml``
    * - ``flat/func_slow_flat.tsv``, ``func_fast_flat.tsv``,
        ``shift_slow_flat.tsv``, ``shift_fast_flat.tsv``
      - worst setup and hold slack of every partition port bit in each of the
@@ -743,6 +764,22 @@ both grades.
      - all sessions in one table, and the summary by port group with the
        revision rule's outcome
      - ``make flat-timing``
+
+Changes since release 1.4
+-------------------------
+
+Release 1.5 adds the square outline beside the tall one. The tall outline's
+folders and every file in them are those of release 1.4.
+
+* ``square-900`` is new: both levels' GDS, netlists, parasitics, abstracts and
+  SS, TT and FF models in the square outline at 900 MHz, its partition budget
+  and its flat timing in all eight places.
+* Its abstracts are new (``ess_top`` 353.376 x 354.78 um, ``ess_partition``
+  158.544 x 79.11 um), with every pin on the same edge and layers as in the
+  tall abstracts but in a new place, so a chip's floorplan and routing to the
+  block are its own for this outline.
+* Its constraint files read ``grade_900.sdc`` and then ``outline_square.sdc``.
+  The outside budgets at the top's pins are those of the 900 MHz grade.
 
 Changes since release 1.3
 -------------------------
@@ -990,6 +1027,149 @@ every other port, out of 833 ps. In the shift mode it gives 3,000 ps, with
 budgets document (section "Speed grade 1200") gives the derivation, the flat
 slacks and both sets beside those of the 900 MHz grade.
 
+The square outline's set starts from the frozen set of the 900 MHz grade and
+is revised once from flat timing in all eight places of the square top. It
+stands in ``outline_square.sdc``, so it cannot change the tall outline's. The
+partition port budgets document (section "Square outline") gives the first set,
+the flat slacks and the revision (PENDING).
+
+Square outline
+==============
+
+The square outline is the 900 MHz block floorplanned again for a slot about as
+wide as tall (plan, section "Square outline"). The chip connects and times it
+as the tall block, with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - tall outline, ``grade-900``
+     - square outline, ``square-900``
+   * - ``ess_top`` abstract
+     - 243.81 x 520.02 um
+     - 353.376 x 354.78 um
+   * - ``ess_top`` pins
+     - 263 on the north edge and 168 on the south edge, on M5 and M7, where
+       the release 1.2 abstract has them
+     - the same pins on the same edges and layers, placed by the pin placer
+       within the spine's width (x = 158 to 196 um), but the unread
+       ``hburst`` and ``hprot`` at the north-east corner
+   * - ``ess_top`` supply
+     - M9 stripes in pairs every 2.70 um, each a pin along its full length
+     - the same
+   * - ``ess_partition`` abstract
+     - 103.842 x 120.42 um, ports on the 120.42 um west edge
+     - 158.544 x 79.11 um, ports on the 79.11 um west edge
+   * - ``ess_partition`` pins
+     - 270 on M4 and M6, a pin about every 0.43 um, ``clk_core`` at
+       y = 60.24 um
+     - 270 on M4 and M6 from y = 2.0 to 74.6 um, a pin about every 0.27 um,
+       ``clk_core`` on M6 at y = 39.57 um
+   * - ``ess_partition`` supply
+     - M6 stripes, 22 pairs every 5.4 um
+     - M6 stripes, 15 pairs every 5.4 um
+   * - partition timing models, clock insertion delay at SS, TT and FF,
+       latest register at a sharp edge
+     - 222.0, 164.6 and 133.1 ps
+     - 239.5, 180.3 and 147.9 ps on the layout of commit e8630ff; the
+       hand-off's models PENDING
+   * - top timing models
+     - ``ess_top_ss.lib``, ``_tt.lib``, ``_ff.lib`` of the tall top
+     - their own, PENDING, with the model-against-layout comparison
+   * - ``clk_core`` at the top's registers, SS
+     - mean arrival 483.5 ps (release 1.1 layout), partition clock pins
+       218.2 to 227.6 ps ahead of it
+     - mean arrival about 440 ps, partition clock pins about 242 to 244 ps
+       ahead of it, on the layout of commit e8630ff; the hand-off's figures
+       PENDING
+   * - outside budgets at the top's pins
+     - ``payload_*`` 500 ps, ``fec_*`` and the scan pins 555 ps, AHB
+       1,100 ps, shift 3 ns
+     - the same
+   * - partition port budget
+     - 722 ps, 725 and 755 ps at the scan ports (revised set)
+     - first set the same, revised set PENDING
+   * - constraint files
+     - ``grade_900.sdc``, then the level's files
+     - ``grade_900.sdc``, ``outline_square.sdc``, then the level's files
+   * - sign-off configurations
+     - ``ess_partition``, ``ess_top``
+     - ``ess_partition_square``, ``ess_top_square``, with the 900 MHz limits
+       and the outline's own area goals
+
+The clocks, resets, register map, table load, scan chains and their ports and
+the ``scan_en`` protocol are as described above.
+
+Spare islands of the square outline, as box centres in um (plan, section
+"Square outline"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - level
+     - islands
+     - flops clocked from
+   * - partition
+     - ``w0`` and ``w1`` at x = 6.1; ``a0`` and ``a1`` at x = 33.3 and ``b0``
+       and ``b1`` at x = 77.5, each at y = 31.3 and 47.8; ``c0`` and ``c1`` at
+       x = 115.0 and ``d0`` and ``d1`` at x = 145.0; ``w``, ``c`` and ``d`` at
+       y = 20.0 and 59.9
+     - ``u_root_gate.u_gate/GCLK`` (``clk_core``)
+   * - top
+     - ``t00`` to ``t08`` at x = 176.7, y = 7.6 to 344.5, 42.12 um apart
+     - ``clk_core``, but ``clk_fabric`` in ``t06`` and ``t07``
+
+A partition holds 240 spares (30 flops) and the top 135 (18 flops). Every
+register and clock gate lies within 40 um of an island's centre, the farthest
+33.37 um away in the partition and 36.23 um in the top (``make spare-check
+OUTLINE=square`` on the layouts of commit e8630ff).
+
+Measured figures of the square outline, beside the tall outline's at 900 MHz.
+Power and IR drop involve the SRAM's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - figure
+     - tall outline
+     - square outline
+   * - setup and hold slack of a partition, worst of SS, TT and FF
+     - +174.6 ps and +8.6 ps
+     - PENDING
+   * - setup and hold slack of the top with the partitions as models
+     - +148.2 ps and +3.3 ps
+     - PENDING
+   * - flat slack at the partitions' ports, all eight places
+     - setup at least +198 ps and hold at least +7 ps
+     - PENDING
+   * - power of one partition and of the block, sustained workload, TT
+     - 43.2 mW and 355.1 mW
+     - PENDING
+   * - static IR drop inside a partition and on the top grid (shares 1.5%)
+     - 0.60% and 0.99%
+     - PENDING
+   * - throughput and latency, sustained workload
+     - 57.6 amplitudes per ns, 140 cycles
+     - the same RTL; the runs on the square's netlists PENDING
+   * - ``scan_en`` between shift and capture, SS
+     - +704.1 ps
+     - PENDING
+   * - top models against the layout, largest difference
+     - -1.23 ps (SS) and -0.64 ps (FF)
+     - PENDING
+   * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
+       ``fec_valid``, SS
+     - 298.9 ps and 269.6 ps
+     - PENDING
+   * - cells in a partition and in the top, flow's count
+     - 21,490 and 17,250
+     - 21,504 and 16,271 beside 240 and 135 spares, layouts of commit
+       e8630ff; the signed-off figures PENDING
+
 Open and weak points
 ====================
 
@@ -1026,5 +1206,16 @@ Open and weak points
 * The 1200 grade's top keeps +15.6 ps of setup from ``rst_core_n`` to
   ``payload_ready``, under the one-period bound of 0.833 ns that holds the pin's
   375 ps output delay. It meets, with far less room than the 900 MHz grade.
+* The square outline's sign-off, flat timing, budget revision and hand-off
+  models are still to come, and every figure marked PENDING waits on them.
+* In the square partition the dispatch FIFO and its 48 ``dispatch_index``
+  port registers are placed beside the lanes east of the south bank row, about
+  100 um from their pins, where the tall partition keeps them in the port
+  strip. Their paths meet at placement (+232.7 ps), but they take more of the
+  partition's inside share than in the tall partition, which the flat run must
+  show.
+* The square top's spine is 14% busier at its busiest cut than the tall
+  top's, in the collector's box, on the same tracks. It routes with no router
+  violation with the deeper collector box.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's
   typical-only view and are estimates.

@@ -962,3 +962,16 @@ clock runs at 2.667 core periods, and the wait after a CTRL write and the table
 handshake count in each clock's own edges as above. The partition's ports keep
 their meaning, and their timing split at the grade is given in the partition
 port budgets.
+
+Square outline
+==============
+
+From release 1.5 the 900 MHz block also comes in a square outline, for a chip
+whose shaper slot is about as wide as tall. Everything on this page holds for
+it as written: the function and the block format, the registers, every cycle
+count and every port name of both levels. The partition's ports are all on its
+west edge, as above. What differs is physical. Both levels have new abstracts
+(a top of 353.376 x 354.78 um and a partition of 158.544 x 79.11 um, with the
+pins in new places on the same edges) and their own timing models. Their timing
+at the pins is given in the integration notes and the partition's budget split
+in the partition port budgets.

@@ -12,8 +12,10 @@ instances ``u_partition_0`` to ``u_partition_7``) around a spine
 (``ess_top``). Each cycle it takes 96 payload bits (86.4 Gb/s) and gives two
 blocks, 64 amplitudes (57.6 G amplitudes/s). From release 1.4 the same design
 also comes as a 1200 grade with ``clk_core`` at 1.2 GHz (section "Speed grade
-1200"). Figures in ns, ps and mW elsewhere in this plan are those of the
-900 MHz grade.
+1200"), and from release 1.5 the 900 MHz design also comes in a square
+outline (section "Square outline"). Figures in ns, ps and mW elsewhere in this
+plan are those of the 900 MHz grade, and outlines, positions and lengths those
+of the tall outline.
 
 What is seen at the pins and registers is fixed in the Bugaboo-ESS interface
 specification. This plan says how the design gets there, and why it is sized as
@@ -666,9 +668,10 @@ A fix found once the base layers are made must be possible in the metal layers
 alone, so both levels carry islands of unused cells that a later change can
 wire in. The islands are added by a layout stage of their own after global
 placement, from kit cells, so the RTL and the synthesized netlists stay as they
-are. The islands of each level, their cells and their clocks are listed in
-``flow/partition/spares.txt`` and ``flow/top/spares.txt``, which the layout and
-the spare check both read.
+are. The cells and clocks of each level's islands are listed in
+``flow/partition/spares.txt`` and ``flow/top/spares.txt``, and the island boxes
+in the outline's settings file (``constraints/outline_tall.sdc``). The layout
+and the spare check both read them.
 
 Mix
 ---
@@ -1595,3 +1598,574 @@ flat run. The 1200 figures are the sign-off of build 4 with ``--record`` and
 typical-only view and are estimates. Both levels of the 900 MHz grade, rebuilt
 with the scripts of build 4, equal release 1.3's layouts byte for byte, so
 release 1.3's sign-off stands for them.
+
+Square outline
+==============
+
+Release 1.5 adds the 900 MHz design in an outline that is about as wide as
+tall, for a chip whose shaper slot is square. The RTL, the testbench, the
+clocks and modes, the port names, every cycle count and every limit of the
+900 MHz grade stay as they are, except the area targets of the outlines, which
+are the derivative's own (``signoff/ess_partition_square.limits.toml`` and
+``signoff/ess_top_square.limits.toml``). The tall outline stays the product's
+first, and the requirement of a top about twice as tall as wide holds for it
+alone. Both levels are floorplanned again, so both have new abstracts with new
+pins. The tall layouts at both grades are those of release 1.4.
+
+The outline is a make variable, ``OUTLINE=tall`` (the default) or
+``OUTLINE=square``. The square outline builds at ``GRADE=900`` only, in
+``build/square``, and make stops with a message when it is asked for at the
+1200 grade. One settings file per outline (``constraints/outline_tall.sdc`` and
+``constraints/outline_square.sdc``) gives both levels' floorplan figures, spare
+islands and spine unit boxes. The floorplan, spare and check scripts derive
+every position from it and find the banks, pins and partitions by query, so
+no flow or constraint file is copied for the outline. The square's file also
+holds the outline's own partition budget set and the top's hold margin on
+partition outputs. Its sign-off configurations are ``ess_partition_square`` and
+``ess_top_square``.
+
+Outlines
+--------
+
+The partition holds the same cells and SRAMs as in the tall outline, at the
+same 53% utilization. Cells with their scan twins (3,404.2 um\ :sup:`2`), taps
+(83.1 um\ :sup:`2`, ten to a row in 285 rows) and SRAMs (2,889.2
+um\ :sup:`2`) come to 6,376.5 um\ :sup:`2`, so the core needs 12,031
+um\ :sup:`2`. The taps grow a little because the longer rows need more of them.
+
+The core's height comes from the top. The top is two partition dies and the
+spine across, and four partition dies, three channels and the two strips
+down. With a core of height *h* and the rim of 1.08 um, and the spine, channels
+and strips as built (36.288, 2.682, 15.126 and 15.168 um), the top is
+2 × 12,031 / *h* + 40.6 um wide and 4\ *h* + 47.0 um tall. The two are equal at
+*h* = 76.8 um, which we round up to 285 rows (76.95 um). The width follows from
+the area, 12,031 / 76.95 = 156.35 um, rounded up to the site grid, 156.384 um.
+The settings file freezes both figures, so the outline no longer follows the
+netlist. The floorplan stage prints them (``floorplan: cells 3404.2 um2, taps
+83.1 um2, SRAMs 2889.2 um2; core 156.38 x 76.95 um (53.0%)``).
+
+The top is built from the partition's die as the tall top is. The east column
+starts on the 0.432 um grid, which takes the 36 um spine to 36.288 um, every row
+starts on the 0.192 um grid, which takes the 2.6 um channels to 2.682 um, and
+the die height is rounded up to whole rows. The floorplan stage prints
+``floorplan: die 353.376 x 354.780 um, spine 36.288 um, channels 2.682 2.682
+2.682 um, strips 15.126 (north) and 15.168 (south) um``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - tall outline
+     - square outline
+     - square limit
+   * - partition core
+     - 101.682 x 118.26 um, 12,025 um\ :sup:`2`
+     - 156.384 x 76.95 um, 12,034 um\ :sup:`2`
+     - 12,150 um\ :sup:`2`
+   * - partition die, ports on
+     - 103.842 x 120.42 um, 12,505 um\ :sup:`2`, the 120 um edge
+     - 158.544 x 79.11 um, 12,542 um\ :sup:`2`, the 79 um edge
+     - 12,600 um\ :sup:`2`
+   * - rows, taps to a row
+     - 438, 6
+     - 285, 10
+     -
+   * - utilization at the floorplan
+     - 53.0%
+     - 53.0%
+     -
+   * - top die
+     - 243.81 x 520.02 um, 126,786 um\ :sup:`2`
+     - 353.376 x 354.78 um, 125,371 um\ :sup:`2`
+     - 126,787 um\ :sup:`2`
+   * - height over width
+     - 2.13
+     - 1.004
+     - 0.9 to 1.1
+   * - spine, width and length of the partition stack
+     - 36.126 um, 489.6 um
+     - 36.288 um, 324.5 um
+     -
+   * - channels
+     - 2.652 um
+     - 2.682 um
+     - 12 um
+   * - strips, north and south
+     - 15.216 and 15.168 um
+     - 15.126 and 15.168 um
+     -
+
+Bank rows
+---------
+
+A core 77 um tall holds at most three banks of 21.6 um one above the other,
+so the two columns of four cannot stay. Every lane reads all eight banks in
+turn, so the lanes and the crossbar must sit where every bank's pins are near.
+Four columns of two banks, facing in pairs across two channels, would give
+each channel half the lanes, and a lane in the west channel would reach the
+east pair's pins only across 95 to 131 um, against about 88 um from the middle
+of the tall channel (design review, R55). The banks therefore stand in two rows
+of four along the north and south core edges, and the lanes, the crossbars and
+block assembly take the band between the rows and the core east of them.
+
+The north row holds banks 0 to 3 from west to east and the south row banks 7
+to 4, so a context's reads go round the band and bank 7 stands below bank 0.
+In each row the banks face each other in pairs across a pin gap of 8.64 um and
+stand back to back between the pairs. The SRAM's pins are on its left edge, on
+M4, so the west bank of a pair is mirrored (MY) to turn them east. The read data
+pins (``rd_out``) are the lowest 9 um of the 21.6 um pin edge. The first plan
+mirrored the north row about the x axis (MX), which would have put its read
+pins at the core's north edge, away from the lanes. We flip the south row upside
+down instead, so that the read pins of both rows are at the band: the north row
+is MY, R0, MY, R0 and the south row R180, MX, R180, MX. A flipped bank has its
+pins half an M4 pitch off its origin's grid, so its origin stands 0.024 um off
+the 0.048 um pitch, which puts the pins on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - bank
+     - x (um)
+     - y (um)
+     - orientation
+   * - 0 and 7
+     - 12.204
+     - 56.400 and 1.080
+     - MY and R180
+   * - 1 and 6
+     - 37.584
+     - 56.400 and 1.080
+     - R0 and MX
+   * - 2 and 5
+     - 56.430
+     - 56.400 and 1.080
+     - MY and R180
+   * - 3 and 4
+     - 81.810
+     - 56.400 and 1.080
+     - R0 and MX
+
+West of the rows lie the port strip (10 um) and the SRAM halo. The pin gaps are
+8.66 um between the macros once the banks are on the site grid, banks 1 and 2
+(and 6 and 5) stand back to back 2.126 um apart with no rows between their
+halos, and the band is 33.72 um tall. East of the rows, from x = 98.53 um, the
+core is free for 58.9 um at its full height.
+
+The strips of 2.16 um beside each pin edge are kept at half density through
+placement and routing, as in the tall partition. In the square partition the
+final stage removes them before fill. The two strips of a pin gap cut its short
+rows into pieces, and the piece between them, which has no tap of its own, was
+left unfilled, so that sign-off's LVS check found 70 n-wells with no tap. The
+tall partition's strips lie in rows that run on to the channel's taps, and they
+stay as released.
+
+We judged the rows at placement at SS, with ``make path-classes`` and ``make
+partition-read-wires`` on both placed partitions. The read path stays far from
+the worst class, and its wires are no longer than in the tall partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - at placement, SS
+     - tall outline
+     - square outline
+   * - worst setup slack and its class
+     - +153.2 ps, recursion stage D
+     - +215.1 ps, recursion stage D
+   * - read path class (stage B, SRAM to lane word register)
+     - +646.3 ps
+     - +654.7 ps
+   * - longest read net, bank pin to its farthest load
+     - 112.9 um
+     - 94.0 um
+   * - farthest load of a read pin, mean of 512
+     - 60.9 um
+     - 47.0 um
+   * - longest read path wire, bank pin to lane word register
+     - 127.5 um (bank 7)
+     - 127.1 um (bank 7)
+
+In the square partition the west banks (0, 1, 6 and 7) reach 109 to 127 um to
+their farthest lane word register and the east banks 65 to 83 um, because the
+placer centres each lane's registers near the east end of the rows (median x =
+81 to 109 um). Global routing of the placed partition ends with no overflow, at
+20.96% of M4 and 20.87% of M6.
+
+Pins
+----
+
+The partition's 270 signal pins are on its 79.11 um west edge, 137 on M4 and 133
+on M6, placed by the pin placer by wire length with each bus in one piece and
+2 um kept clear at the corners. They spread from 2.0 to 74.6 um, a pin about
+every 0.27 um, where the tall edge has one every 0.43 um. ``clk_core`` is on M6
+at the middle of the edge (39.57 um). No chip is built around an earlier square
+abstract, so these pins are the placer's and ``make pins-compare`` has no
+reference for them.
+
+The result, table and scan port registers stand in the port strip, as in the
+tall partition. The dispatch FIFO and its 48 ``dispatch_index`` port registers
+do not. Their pins land at the south end of the edge, and the placer puts the
+FIFO and the registers beside the lanes east of bank 4 (x = 100 to 122 um),
+where the tall partition keeps them in the strip. The index nets then run about
+100 um from the buffers beside the pins over the south row on M6. At placement
+these paths keep +232.7 ps (``dispatch_index[15]``), and flat timing shows
+what they take of the partition's share at the dispatch ports (partition port
+budgets, section "Square outline"). No placement rule holds the FIFO in the
+strip, and we leave it where the placer puts it while the paths meet.
+
+The top's pins are placed by the pin placer near their cells, since no earlier
+abstract exists for this outline (the tall top takes release 1.2's). As in the
+tall top, the north edge carries the ``payload_*``, AHB, clock and reset pins
+and scan bits 15:0, 32 and 35 (263 pins), and the south edge the ``fec_*``
+pins, ``scan_en``, ``test_mode`` and the other scan bits (168 pins), on M5 and
+M7. ``clk_core`` and ``clk_fabric`` enter on the spine's centre line. All pins
+lie within the spine's width (x = 158 to 196 um) but ``hburst`` and ``hprot``,
+which the design never reads and which the placer puts at the north-east
+corner. The outputs of the top's own chains (``scan_out[35:32]``) are tied low
+in the RTL until the chains are stitched after placement, so the placer has no
+cell to place them by. In the first square top it put them in the die's
+corners, about 175 um from their chains, so the pin stage now keeps them to
+the spine's span of their edge.
+
+Grid, channels and spine
+------------------------
+
+Both grids are those of the tall outline. In the partition the M6 pairs, which
+are its supply pins, run every 5.4 um along the rows, 15 pairs over the 79 um
+height. Over a bank they leave 290 of its 338 M6 tracks. The top's M9 pairs run
+every 2.70 um and its M8 pairs between the partitions' M6 pairs, with the via
+stacks through M7 onto the partitions' supply pins as before. The channels are
+plain, since no top logic sits in them, and 2.682 um wide. The spine keeps the
+tall outline's width of about 36 um. Its busiest cut has the same tracks as the
+tall spine's and carries 14% more nets, and the top routes (see "Nets against
+tracks" below).
+
+Clock trees
+-----------
+
+The partition's ``clk_core`` enters at the middle of the short west edge, and
+the tree reaches registers up to about 155 um east of it. At the clock tree
+stage the tree builder gives 254.8 to 263.2 ps at SS (230.0 to 237.6 ps in the
+tall partition) over 8,327 um of tree wire (7,636 um). The timing models of the
+routed partitions (square of commit e8630ff, tall of release 1.1 and later)
+give these insertion delays at a sharp edge (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - latest and earliest register
+     - SS
+     - TT
+     - FF
+   * - square partition
+     - 239.5 and 212.9
+     - 180.3 and 159.3
+     - 147.9 and 127.7
+   * - tall partition
+     - 222.0 and 194.2
+     - 164.6 and 142.2
+     - 133.1 and 112.2
+
+So the wider partition adds about 17 ps at SS, which the top's tree takes from
+the model, as it takes the tall partition's. The top's ``clk_core`` enters at
+the north edge on the spine's centre line. At the clock tree stage its mean
+arrival at the top's registers is about 440 ps at SS (463.2 ps in the tall
+top), and the partitions' clock pins are driven about 242 to 244 ps ahead of
+that mean (220.3 to 225.7 ps in the tall top), which is the partitions'
+insertion delay at the 24 to 27 ps slew that the top gives their clock pins.
+The payload and FEC port registers sit within 3 ps of the mean. The farthest
+partition clock pin is about 300 um below the clock pin instead of 445 um, and
+the tree has about 8,000 um of wire against 10,117 um. The routed top keeps the
+partitions' clock pins as far ahead, and the worst slew on its tree is 46.5 ps,
+under the 60 ps limit.
+
+Spare islands
+-------------
+
+The islands keep the tall outline's mix and the 40 um reach of section
+"Spread": two legs of 40 um from single-drive gates take 79 ps at SS, the
+budget a fix has for its detour. The boxes are placed again for the new core
+and spine and stand in the outline's settings file (design review, R56).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - level
+     - islands, box centres (um)
+     - flops clocked from
+   * - partition
+     - ``w0`` and ``w1`` in the port strip at x = 6.1, y = 20.0 and 59.9;
+       ``a0`` and ``a1`` in the band at the mouths of the west pin gaps,
+       x = 33.3, y = 31.3 and 47.8; ``b0`` and ``b1`` at the east pin gaps,
+       x = 77.5, y = 31.3 and 47.8; ``c0`` and ``c1`` at x = 115.0 and
+       ``d0`` and ``d1`` at x = 145.0 east of the rows, y = 20.0 and 59.9
+     - ``u_root_gate.u_gate/GCLK``
+   * - top
+     - ``t00`` to ``t08`` on the spine's centre line (x = 176.7), 42.12 um
+       apart from y = 7.6 (``t00``, south strip) to 344.5 (``t08``, north
+       strip)
+     - ``clk_core``, but ``clk_fabric`` in ``t06`` and ``t07`` beside the
+       table bridge and the AHB slave
+
+A partition then holds 240 spares in ten islands (30 flops) and the top 135 in
+nine (18 flops, 4 of them on ``clk_fabric``), 1.12% and 0.83% of the cells. On
+the layouts of commit e8630ff ``make spare-check OUTLINE=square`` passes 12 of
+12 checks on the partition after the tree, on the final partition and on the
+final top, and finds the farthest register 33.37 um from an island in the
+partition (``dispatch_index_q[14]``, from ``c0``) and 36.23 um in the top (a
+register of station 0, from ``t06``). As in the tall top, a fix that needs a
+``clk_core`` flop near station 0, the gearbox or the table bridge takes it from
+``t05`` or ``t08``, up to about 80 um away, and a ``clk_fabric`` flop for the
+north end of the AHB slave comes from ``t07``, about 50 um away. None of these
+units has a register among the top's 50 worst endpoints at placement, so such a
+fix has slack to spend on the detour.
+
+Budget set
+----------
+
+The partition's first budget set in the square outline is the frozen set of the
+900 MHz grade: 722 ps outside at every port in the functional mode, 725 ps at
+``scan_in`` and 755 ps at ``scan_out``, and 3,000 ps in shift with 3,170 and
+3,200 ps at the scan ports. It stands as its own variables in the outline's
+settings file, which is read after the grade's settings and before the level's
+constraint files, so the square's values take over from the grade's. The tall
+outline's constraints never read that file, so the revision of the square's set
+cannot reach the tall layouts (design review, R57). Flat timing in all eight
+places of the square top revises the set once by the rule of the partition port
+budgets, and the first set, the flat slacks and the revised set are recorded
+there beside the tall outline's (section "Square outline").
+
+The spine is a third shorter than in the tall top, so the dispatch and credit
+wires to the outer rows are shorter too. The revision rule's floor of 722 ps
+at the dispatch and credit ports stays.
+
+The top's flow gives the spine registers that capture partition outputs a hold
+margin of 6 ps from the first build (``top_output_hold_margin`` in the
+outline's settings), as the 1200 grade's top does, because sign-off reads those
+paths about 6 ps worse than the flow (design review, R62). The tall outline at
+900 MHz keeps the flow of release 1.3.
+
+Spine unit boxes
+----------------
+
+The top's global placement holds each spine unit's registers in a box on the
+line of the data flow while the timing-driven placer puts the logic round
+them. The boxes are given in steps of an eighth of the partition stack, which
+is 61.2 um in the tall top and 40.56 um in the square one, about the middle of
+the stack (the centre) or of a row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - unit
+     - tall outline
+     - square outline
+   * - collector, each partition's FIFO at its row's height and on its side
+     - centre − 1 to + 0.25 steps (76.5 um)
+     - centre − 1.5 to + 0.25 steps (71.0 um)
+   * - station of row 2
+     - row middle − 1 to 0 steps
+     - row middle − 1.5 to − 0.5 steps
+   * - stations of rows 0, 1 and 3
+     - − 0.5 to + 0.5, 0 to + 1, − 0.5 to + 0.5 steps
+     - the same
+   * - dispatcher, core reset synchronizer
+     - centre + 0.25 to + 1, centre to + 0.25 steps
+     - the same
+   * - gearbox, AHB slave
+     - centre + 2 and + 3 steps to the north row's top
+     - the same
+   * - payload buffer, FEC buffer
+     - north strip, south strip
+     - the same
+
+The collector's 2,099 registers need about the same length of spine in both
+tops, since the spine has the same width. In the first build of the square top
+the collector kept the tall outline's depth of one step, and its FIFOs were
+squeezed into 50 um of spine. The vertical routing there reached twice the tall
+top's peak (913 against 452 guide segments on M7 per 5.7 um band, 1,525 against
+770 on M5). A clock branch (``clknet_9_1_0``, 34 fF) was detoured 200 um over
+the partitions and gave 156 ps of slew at ``clkbuf_10_2_0/A``, and the
+reference register from which the port budgets count moved 80 ps late. Hold
+repair put in 2,500 buffers, and detailed routing failed with 1,301 faults. The
+collector's box now reaches 1.5 steps (about 61 um) south of the centre, and
+row 2's station box moves half a step south so that it stays clear of it. With
+these boxes the top's registers are placed as planned (collector from y = 117
+to 188 um, station 2 from 77 to 115 um) and the top routes with no router
+violation.
+
+Nets against tracks
+-------------------
+
+We counted the nets at the busiest cuts of both placed levels with
+``scripts/cut_nets.py`` on the DEF of the placement stage (``7_place.def``),
+built with the scripts of commit e8630ff, and on the tall layouts of release
+1.4. A net crosses a cut line when its pins lie on both sides of it, a cell's
+pins being taken at the cell's centre and a block's (SRAM or partition) at
+their own shapes. Along the line, a net may cross anywhere within its box, so
+it is bound to a piece of the line (a bank, the band, the spine) when its box
+lies within that piece, and it can use every piece that its box overlaps. A
+track of the layer that crosses the line counts as free when no supply stripe,
+via or block obstruction comes nearer to it than the layer's spacing, within 1
+um of the line on either side, or across the whole bank for the lines through
+the banks. M1 and M2 are left to the cells.
+
+Across the west banks. The line x = 20.6 um runs through the middle of banks
+0 and 7. Over a bank only M6 crosses it, since the SRAM blocks M1 to M4 and M5
+runs north and south. In the tall partition the same line runs through the
+west column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - piece of the line x = 20.6 um
+     - nets bound to it
+     - nets that reach it
+     - free tracks
+   * - bank 7 (south row)
+     - 27
+     - 81
+     - M6 290 of 338
+   * - band
+     - 297
+     - 388
+     - M4 474 of 702, M6 443 of 527
+   * - bank 0 (north row)
+     - 3
+     - 62
+     - M6 290 of 338
+   * - all, square partition
+     - 418 nets
+     -
+     - 1,497 free
+   * - all, tall partition (four banks and three gaps)
+     - 440 nets, 58 bound to the banks
+     -
+     - 2,066 free, 1,160 of them M6 over the banks
+
+Of the square's 418 nets, 74 carry port signals on from the buffers beside the
+pins. 45 of them lead to the ``dispatch_index`` registers east of the rows, and
+26 of those are bound to bank 7's height, so they cross the whole south row on
+M6. The 30 nets bound to the banks' heights take about a tenth of the M6 tracks
+over them.
+
+Out of the pin gaps. Each pin gap holds the pins of two banks, and their nets
+leave it into the band on the vertical layers (M3 and M5) across the gap's
+mouth, or over the banks on M5 and M6. The lines run along the band's edges
+(y = 56.4 um for the north row and 22.68 um for the south row). The write data
+(``wd_in``) goes to all eight banks on the same 64 nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - pin gap
+     - nets into the band (read, write data, address, control and clock)
+     - free tracks across the gap
+     - free M5 over each bank beside it
+   * - banks 0 and 1
+     - 210 (128, 64, 18)
+     - M3 233, M5 172
+     - 318 and 327
+   * - banks 2 and 3
+     - 193 (112, 64, 17)
+     - M3 234, M5 173
+     - 327 and 326
+   * - banks 7 and 6
+     - 202 (119, 64, 19)
+     - M3 233, M5 172
+     - 318 and 327
+   * - banks 5 and 4
+     - 193 (110, 64, 19)
+     - M3 234, M5 173
+     - 327 and 326
+
+The read nets then run east over the band or over the banks. At the line
+through banks 1 and 6 (x = 45.9 um) 226 read nets cross, 9 of them bound to
+bank 6's height, against 290 free M6 tracks over each bank and 474 M4 and 443
+M6 tracks in the band. At the line through banks 3 and 4 (x = 90.2 um) 76 read
+nets cross. The tightest global-route cell of the placed partition lies over
+the west end of bank 5, at 106% of its capacity for detailed routing, with
+0.2% of the die over capacity.
+
+The spine. The busiest horizontal line of the square top's spine is
+y = 125.2 um, in the collector's box, about 52 um south of the centre. The tall
+top's busiest line also lies in its collector (y = 211.7 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - busiest line of the spine
+     - nets that cross
+     - of them within the spine
+     - free tracks in the spine
+   * - square top, y = 125.2 um
+     - 1,546
+     - 1,268
+     - M3 792, M5 533, M7 408 (1,733 of 2,332)
+   * - tall top, y = 211.7 um
+     - 1,356
+     - 1,176
+     - M3 787, M5 530, M7 405 (1,722 of 2,319)
+
+The nets that are not bound to the spine end at partition pins on its edges and
+may also cross on M7 over the partitions, where 1,711 tracks are free on each
+side. Only 278 of the square's crossing nets connect to a partition, and the
+rest are the collector's own wiring, so the plan's estimate of about 840 nets
+at the busiest cut, which counted the spine's buses alone, was low for both
+tops. The square's spine is the busier by 14% on the same tracks. At the global
+route stage, after the clock tree, the tightest cell of the square top lies at
+the spine's west edge on that line, at 118% of its capacity for detailed
+routing, with 0.2% of the die over capacity (107% and none in the tall top, in
+its collector too). The top still routes with no router violation.
+
+Builds and sign-off
+-------------------
+
+The square outline is signed off as ``ess_partition_square`` and
+``ess_top_square``, and its figures stand beside the tall outline's at 900 MHz
+in the README and the integration notes. Figures marked PENDING come from the
+sign-off runs and the flat timing of the square outline, which are still to
+come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - tall outline (release 1.3 layouts)
+     - square outline
+   * - partition setup / hold, sign-off
+     - +174.6 / +8.6 ps
+     - PENDING
+   * - top setup / hold, sign-off
+     - +148.2 / +3.3 ps
+     - PENDING
+   * - least flat setup / hold at the partition ports
+     - +198 / +7 ps
+     - PENDING
+   * - partition power at the workload, TT
+     - 43.2 mW
+     - PENDING
+   * - top power at the workload, TT
+     - 355.1 mW
+     - PENDING
+   * - static IR drop, partition and top (shares 1.5%)
+     - 0.60% and 0.99%
+     - PENDING
+   * - SLVT share of the routed netlists that sign-off reads
+     - PENDING (``make check-vt-signoff``)
+     - PENDING (``make check-vt-signoff``)
+   * - throughput and latency, workload
+     - 57.6 amplitudes per ns, 140 cycles
+     - the same RTL and testbench, the runs on the square's netlists PENDING
+
+Power and IR drop rest on the SRAM's typical-only view and are estimates.
