@@ -9,11 +9,14 @@ set partition_port_strip 10.0
 set partition_bank_gap 10.62
 set partition_taps_per_row 6
 set partition_fill_pin_strips 0
+set partition_m6_pitch 5.4
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0
 set top_channel_width 2.6
 set top_strip_height 15.0
+set top_m8_width 1.6
+set top_m8_spacing 1.0
 
 # Spine units at global placement, in eighths of the partition stack: the collector's depth
 # south of the centre, and each row's station box about its row's middle

@@ -16,14 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on M1 and M2 along the rows, M5 straps across them and M6 straps
 # along them. The M6 straps are the partition's supply pins, where the top's via stacks
-# land. M5 pairs every 5.4 um keep any point of a rail within 2.7 um of a via stack,
-# and M6 pairs at the same pitch leave about seven in eight M6 tracks to the port nets
-# that cross the west SRAM column.
+# land. M5 pairs every 5.4 um keep any point of a rail within 2.7 um of a via stack.
+# In the tall outline M6 pairs at the same pitch leave about seven in eight M6 tracks to
+# the port nets that cross the west SRAM column. The square outline's straps are half as
+# many and half again as long, and the top's drop at their middles, where sign-off draws
+# the partition's current, read 1.56% against 1.5%, so its settings halve their pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $partition_m6_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

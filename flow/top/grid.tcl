@@ -69,13 +69,19 @@ set pair_top [expr {[lindex [dict get $straps VSS] 0] + $strap_width}]
 set gap [expr {[lindex $vdd_straps 1] - $pair_top}]
 
 # M8 over each partition sits in the gaps between its M6 pairs, so that no M8 stripe hides
-# an M6 strap of the other net from the M9 stacks. One M8 pair in every other gap.
-set m8_width 1.6
-set m8_spacing 1.0
+# an M6 strap of the other net from the M9 stacks. One M8 pair in every other gap, as wide
+# as the outline's gaps allow.
+set m8_width $top_m8_width
+set m8_spacing $top_m8_spacing
 set m8_offset [expr {$pair_top + ($gap - 2 * $m8_width - $m8_spacing) / 2}]
 puts [format "grid: partition M6 pairs every %.3f um, gap %.3f um; M8 pairs from %.3f um" $strap_pitch $gap $m8_offset]
-if {$gap < 2 * $m8_width + $m8_spacing + 0.4} {
-  error "grid: the partition's M6 pairs leave no room for an M8 pair"
+set lows [lsort -real [concat {*}[dict values $straps]]]
+set free 0
+foreach low [lrange $lows 0 end-1] high [lrange $lows 1 end] {
+  set free [expr {max($free, $high - $low - $strap_width)}]
+}
+if {$free < 2 * $m8_width + $m8_spacing + 0.4} {
+  error "grid: the partition's M6 pairs leave [format %.3f $free] um, no room for an M8 pair"
 }
 
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
