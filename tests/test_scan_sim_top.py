@@ -100,7 +100,7 @@ def test_top_shift_fails_on_short_chain_list(routed, tmp_path):
     code, output = shift(routed, tmp_path, **{"top.chains.txt": short})
     assert code != 0
     assert mismatched(output) == {35}
-    assert "chain 35, 247 flops" in output
+    assert f"chain 35, {sum(line.startswith('35 ') for line in lines) - 1} flops" in output
 
 
 def test_top_shift_fails_without_netlist(routed, tmp_path):
@@ -109,13 +109,11 @@ def test_top_shift_fails_without_netlist(routed, tmp_path):
     assert "not found" in output
 
 
-# The metal fix of release 1.2 threads spare_t11_12 into chain 35 after read_hi_q[8]:
-# the spare's SI on that flop's QN, its SE on the flop's enable, and the next flop's SI on
-# the spare's QN. The chain grows by one flop and one inversion.
-
-SPARE = "spare_t11_12"
-BEFORE = "u_ahb_slave.read_hi_q[8]$_DFFE_PP_"
-AFTER = "u_ahb_slave.read_hi_q[7]$_DFFE_PP_"
+# A fix threads a spare flop into chain 35 as the metal fix of release 1.2 did (spare_t11_12
+# after read_hi_q[8] in the top of release 1.1): the spare's SI on a chain flop's QN, its SE
+# on that flop's enable, and the next flop's SI on the spare's QN. The chain grows by one
+# flop and one inversion. The flops are taken from the routed top's own chain: the first
+# pair joined by a plain wire whose first flop shares its clock net with a spare flop.
 
 
 def cell_span(text, name):
@@ -137,65 +135,92 @@ def set_pin(text, name, pin, net):
     return text[:start] + changed + text[end:]
 
 
+def spare_flops(text):
+    return re.findall(r"\bSDFHx\d+_ASAP7_75t_\w+ (spare_\w+) \(", text)
+
+
+def thread_site(text, lines):
+    chain = [line.split()[1].replace("\\", "") for line in lines if line.startswith("35 ")]
+    spares = {}
+    for spare in spare_flops(text):
+        spares.setdefault(pin_net(text, spare, "CLK"), spare)
+    for before, after in zip(chain, chain[1:]):
+        if pin_net(text, after, "SI") == pin_net(text, before, "QN") and pin_net(text, before, "CLK") in spares:
+            return spares[pin_net(text, before, "CLK")], before, after
+    pytest.fail("no pair of chain 35 joined by a plain wire shares its clock net with a spare flop")
+
+
 @pytest.fixture(scope="module")
-def threaded(routed):
+def site(routed):
+    return thread_site((routed / "top.v").read_text(), (routed / "top.chains.txt").read_text().splitlines())
+
+
+@pytest.fixture(scope="module")
+def threaded(routed, site):
+    spare, before, after = site
     text = (routed / "top.v").read_text()
-    link = pin_net(text, BEFORE, "QN")
-    assert pin_net(text, AFTER, "SI") == link and pin_net(text, SPARE, "SI") == "spare_t11_tie0"
-    text = set_pin(text, SPARE, "SI", link)
-    text = set_pin(text, SPARE, "SE", pin_net(text, BEFORE, "SE"))
-    text = set_pin(text, SPARE, "QN", "spare_scan_link")
-    text = set_pin(text, AFTER, "SI", "spare_scan_link")
+    link = pin_net(text, before, "QN")
+    assert pin_net(text, after, "SI") == link and re.fullmatch(r"spare_\w+_tie0", pin_net(text, spare, "SI"))
+    text = set_pin(text, spare, "SI", link)
+    text = set_pin(text, spare, "SE", pin_net(text, before, "SE"))
+    text = set_pin(text, spare, "QN", "spare_scan_link")
+    text = set_pin(text, after, "SI", "spare_scan_link")
     text = text.replace(" wire ", " wire spare_scan_link;\n wire ", 1)
     (routed / "threaded.v").write_text(text)
 
     lines = (routed / "top.chains.txt").read_text().splitlines()
-    position = next(index for index, line in enumerate(lines) if line.replace("\\", "") == f"35 {BEFORE}")
-    (routed / "threaded.chains.txt").write_text("\n".join(lines[:position + 1] + [f"35 {SPARE}"]
+    position = next(index for index, line in enumerate(lines) if line.replace("\\", "") == f"35 {before}")
+    (routed / "threaded.chains.txt").write_text("\n".join(lines[:position + 1] + [f"35 {spare}"]
                                                           + lines[position + 1:]) + "\n")
-    (routed / "late.chains.txt").write_text("\n".join(lines[:position + 2] + [f"35 {SPARE}"]
+    (routed / "late.chains.txt").write_text("\n".join(lines[:position + 2] + [f"35 {spare}"]
                                                       + lines[position + 2:]) + "\n")
-    (routed / "used_spares.txt").write_text(f"# spares of the fix\n{SPARE} SDFHx1_ASAP7_75t_L chain 35 after "
-                                            f"{BEFORE}\n")
+    (routed / "used_spares.txt").write_text(f"# spares of the fix\n{spare} SDFHx1_ASAP7_75t_L chain 35 after "
+                                            f"{before}\n")
     return routed
 
 
-def test_threaded_spare_with_its_lists_passes(threaded, tmp_path):
+def test_threaded_spare_with_its_lists_passes(threaded, site, tmp_path):
+    spare = site[0]
+    lines = (threaded / "threaded.chains.txt").read_text().splitlines()
     code, output = shift(threaded, tmp_path, threaded / "used_spares.txt",
                          **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "threaded.chains.txt"})
     assert code == 0, output
-    assert "chain 35, 249 flops" in output
+    assert f"chain 35, {sum(line.startswith('35 ') for line in lines)} flops" in output
     assert len(re.findall(r"bits compared, 0 mismatches", output)) == 36
-    assert f"flops on their chains: {SPARE}" in output
+    assert f"flops on their chains: {spare}" in output
 
 
-def test_threaded_spare_with_the_old_chain_list_fails(threaded, tmp_path):
+def test_threaded_spare_with_the_old_chain_list_fails(threaded, site, tmp_path):
+    spare, before, after = site
     code, output = shift(threaded, tmp_path, **{"top.v": threaded / "threaded.v"})
     assert code != 0
     assert mismatched(output) == {35}
-    assert f"chain 35 at {AFTER}" in output
+    assert f"chain 35 at {after}" in output
 
 
-def test_threaded_spare_without_used_list_fails(threaded, tmp_path):
+def test_threaded_spare_without_used_list_fails(threaded, site, tmp_path):
+    spare, before, after = site
     code, output = shift(threaded, tmp_path,
                          **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "threaded.chains.txt"})
     assert code != 0
     assert mismatched(output) == set()
-    assert f"{SPARE} is in a chain but not in a used list" in output
+    assert f"{spare} is in a chain but not in a used list" in output
 
 
-def test_threaded_spare_listed_one_flop_late_fails(threaded, tmp_path):
+def test_threaded_spare_listed_one_flop_late_fails(threaded, site, tmp_path):
+    spare, before, after = site
     code, output = shift(threaded, tmp_path, threaded / "used_spares.txt",
                          **{"top.v": threaded / "threaded.v", "top.chains.txt": threaded / "late.chains.txt"})
     assert code != 0
     assert mismatched(output) == set()
-    assert f"FAIL  scan links  3: chain 35 at {AFTER}" in output
+    assert f"FAIL  scan links  3: chain 35 at {after}" in output
 
 
-def test_used_flop_in_no_chain_fails(threaded, tmp_path):
+def test_used_flop_in_no_chain_fails(threaded, site, tmp_path):
+    spare, before, after = site
     code, output = shift(threaded, tmp_path, threaded / "used_spares.txt")
     assert code != 0
-    assert f"{SPARE} is a used flop in no chain" in output
+    assert f"{spare} is a used flop in no chain" in output
 
 
 def test_missing_used_list_fails(threaded, tmp_path):
