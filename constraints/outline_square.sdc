@@ -12,6 +12,7 @@ set partition_pin_gap 8.64
 set partition_taps_per_row 10
 set partition_fill_pin_strips 1
 set partition_m6_pitch 2.7
+set partition_strip_units {dispatch_index_q u_dispatch_fifo.}
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0
@@ -50,7 +51,8 @@ set budget_shift_scan_out 3200
 # Spare islands: name, box (lower left, upper right) and clock domain of each. Partition
 # islands w stand in the port strip, a and b in the band below the two pin gaps, c and d in
 # the east part of the core. Top island t00 lies in the south strip, t08 in the north strip,
-# the others along the spine, t06 and t07 beside the AHB slave.
+# the others along the spine, t06 and t07 beside the AHB slave; t09 and t10 stand between
+# the collector's islands, which brings the top's spares to about 1% of its cells.
 set partition_islands {
   w0 2.862 19.44 9.342 20.52 clk_core
   w1 2.862 59.40 9.342 60.48 clk_core
@@ -73,4 +75,6 @@ set top_islands {
   t06 174.528 259.74 178.848 260.82 clk_fabric
   t07 174.528 301.86 178.848 302.94 clk_fabric
   t08 174.528 343.98 178.848 345.06 clk_core
+  t09 174.528 112.32 178.848 113.40 clk_core
+  t10 174.528 154.44 178.848 155.52 clk_core
 }

@@ -10,6 +10,7 @@ set partition_bank_gap 10.62
 set partition_taps_per_row 6
 set partition_fill_pin_strips 0
 set partition_m6_pitch 5.4
+set partition_strip_units {}
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0
