@@ -12,7 +12,7 @@ set partition_pin_gap 8.64
 set partition_taps_per_row 10
 set partition_fill_pin_strips 1
 set partition_m6_pitch 2.7
-set partition_strip_units {dispatch_index_q u_dispatch_fifo.}
+set partition_strip_units {dispatch_index_q u_dispatch_fifo}
 
 # Top: four rows of partition pairs about the spine, pin strips north and south
 set top_spine_width 36.0

@@ -658,7 +658,7 @@ def islands_of(outline, level):
     ("tall", "partition", 9, ("w0", (2.862, 19.44, 9.342, 20.52), "clk_core"), []),
     ("tall", "top", 13, ("t00", (119.718, 7.02, 124.038, 8.10), "clk_core"), ["t10", "t11"]),
     ("square", "partition", 10, ("w0", (2.862, 19.44, 9.342, 20.52), "clk_core"), []),
-    ("square", "top", 9, ("t00", (174.528, 7.02, 178.848, 8.10), "clk_core"), ["t06", "t07"]),
+    ("square", "top", 11, ("t00", (174.528, 7.02, 178.848, 8.10), "clk_core"), ["t06", "t07"]),
 ])
 def test_islands_of_each_outline(outline, level, count, first, fabric):
     settings = ROOT / "constraints" / f"outline_{outline}.sdc"

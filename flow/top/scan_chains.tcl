@@ -150,21 +150,41 @@ proc chain_head {bit} {
   return $net
 }
 
+# Pins on a net other than scan inputs, which stitching takes off
+proc functional_pins {net} {
+  set pins [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      incr pins
+    }
+  }
+  return $pins
+}
+
 # The pin that reads the chain's last flop: the scan output's port buffers followed back to
-# the first of them. Synthesis leaves one there, tied low.
+# the first of them. Synthesis leaves one there, tied low. Repair may have put a buffer on
+# the last flop's output that also feeds logic, so the pin in front of the first such buffer
+# is kept as well: the chain may move to another last flop only there.
 proc chain_tail {bit} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$bit\]"] getNet]
   set pin {}
+  set kept {}
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    if {$kept eq "" && $pin ne "" && [functional_pins $net] != 2} {
+      set kept $pin
+    }
     set pin [buffer_pin [$driver getInst] INPUT]
     set net [$pin getNet]
   }
   if {$pin eq ""} {
     error "scan: scan_out\[$bit\] has no port buffer"
   }
-  return $pin
+  if {$kept eq ""} {
+    set kept $pin
+  }
+  return [list $pin $kept]
 }
 
 # Stitches the top's chains anew, grouped by the command prefix key, and writes them to the
@@ -176,7 +196,7 @@ proc stitch_chains {key file} {
   # Ends first, while the old chains still lead to them
   set ends {}
   foreach bit [concat $scan_core_bits $scan_fabric_bit] {
-    dict set ends $bit [list [chain_head $bit] [chain_tail $bit]]
+    dict set ends $bit [list [chain_head $bit] {*}[chain_tail $bit]]
   }
   dict for {clock flops} $domains {
     foreach flop $flops {
@@ -212,11 +232,17 @@ proc stitch_chains {key file} {
   set channel [open $file w]
   foreach {bit band} $bands {
     set order [walk [serpentine [flop_groups $band $key]]]
-    lassign [dict get $ends $bit] previous tail
+    lassign [dict get $ends $bit] previous tail kept
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set previous [output_net $flop]
       puts $channel "$bit [$flop getName]"
+    }
+    # Where the chain ends on another flop, the port's path leaves a buffer that also feeds
+    # logic at its input: moving that input had changed the logic (the first square top lost
+    # equivalence at its tree stage).
+    if {[$tail getNet] ne $previous} {
+      set tail $kept
     }
     set tie_net [$tail getNet]
     $tail connect $previous
