@@ -35,6 +35,24 @@ ess_partition_1200,setup_slack_ns,0.031544
 ess_partition_1200,synth_cells,19920
 ess_partition_1200,timed_endpoints,24118
 ess_partition_1200,wire_length_um,158355
+ess_partition_square,bench_amplitudes_per_ns,57.606
+ess_partition_square,bench_cycles,23199
+ess_partition_square,bench_latency_cycles_max,140
+ess_partition_square,bench_latency_cycles_min,140
+ess_partition_square,bench_workload_end_ns,25694.9
+ess_partition_square,bench_workload_start_ns,23420.7
+ess_partition_square,cell_area_um2,3657.82
+ess_partition_square,core_area_um2,12033.7
+ess_partition_square,die_area_um2,12542.4
+ess_partition_square,excepted_endpoints,0
+ess_partition_square,exceptions,2
+ess_partition_square,hold_slack_ns,0.006831
+ess_partition_square,period_ns,1.111
+ess_partition_square,power_mw,43.2707
+ess_partition_square,setup_slack_ns,0.168407
+ess_partition_square,synth_cells,19550
+ess_partition_square,timed_endpoints,24118
+ess_partition_square,wire_length_um,163908
 ess_top,bench_amplitudes_per_ns,57.606
 ess_top,bench_cycles,23199
 ess_top,bench_latency_cycles_max,140
@@ -92,3 +110,22 @@ ess_top_fix,setup_slack_ns,0.178123
 ess_top_fix,synth_cells,11962
 ess_top_fix,timed_endpoints,20789
 ess_top_fix,wire_length_um,456658
+ess_top_square,bench_amplitudes_per_ns,57.606
+ess_top_square,bench_cycles,23199
+ess_top_square,bench_latency_cycles_max,140
+ess_top_square,bench_latency_cycles_min,140
+ess_top_square,bench_workload_end_ns,25694.9
+ess_top_square,bench_workload_start_ns,23420.7
+ess_top_square,cell_area_um2,3042.6
+ess_top_square,core_area_um2,124989
+ess_top_square,die_area_um2,125371
+ess_top_square,excepted_endpoints,1224
+ess_top_square,exceptions,14
+ess_top_square,hold_slack_ns,0.010499
+ess_top_square,max_delays_ns,1.111
+ess_top_square,period_ns,1.111
+ess_top_square,power_mw,355.01
+ess_top_square,setup_slack_ns,0.158785
+ess_top_square,synth_cells,11987
+ess_top_square,timed_endpoints,20817
+ess_top_square,wire_length_um,353544
