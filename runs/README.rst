@@ -247,3 +247,21 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 6,575 / 3,006; 1200: 6,628 / 3,019
      - release-1.4.rst
+   * - fa89206
+     - square outline, baseline: both levels at placement in the square outline, first budget set (``make path-classes``, ``make partition-read-wires``)
+     - +215.5 / +213.2
+     - 0
+     - +12.9 / --
+     - 0
+     - --
+     - 6,507 / --
+     - square-baseline.txt, square-outline.rst
+   * - d94f0a4
+     - square outline, build 8: banks in two rows, deeper collector box, pin strips off before fill, M6 straps at 2.7 um, port strip held, scan stitching keeps repair buffers' inputs; ``ess_partition_square`` and ``ess_top_square`` SIGNOFF PASS with ``--record``, every own script passed; first budget set kept by flat timing; tall layouts at both grades equal release 1.4's
+     - +168.4 / +158.8
+     - 0
+     - +6.8 / +10.5
+     - 0 (router 0 DRC)
+     - 0
+     - 12,542 / 125,370 (dies)
+     - square-outline.rst, square-flat-ports.txt, ess_partition_square-signoff.txt, ess_top_square-signoff.txt
