@@ -830,27 +830,27 @@ Flat timing runs
 ----------------
 
 ``make flat-timing OUTLINE=square FLAT_RUN=first`` times the square top flat
-under the first set and writes ``build/square/flat/first``, and the run on the
-revised set gets a folder of its own, so both runs stand side by side. Beside
+under the first set and writes ``build/square/flat/first``. A run on a revised
+set would get a folder of its own, so that both runs stand side by side. Beside
 the summary by port group, ``scripts/flat_report.py`` writes ``ports.txt``, the
 setup and hold of every partition port in each of the eight places and alone,
-whose first line names its generator. The per-port, per-place table of each
-run is kept as a committed excerpt in the outline's run record (design review,
-R60).
+whose first line names its generator. The first run's table is committed as
+``runs/square-flat-ports.txt``, unchanged, for the run record "Square outline"
+(design review, R60). It was made on the recorded layouts of commit d94f0a4,
+the routed top and the routed partition with their extracted wires.
 
-Two things differ from the tall top and show in these runs. The spine is a
-third shorter, so the dispatch and credit wires to the outer rows are shorter.
-The dispatch FIFO and the ``dispatch_index`` registers of the square
-partition stand east of the south bank row, about 100 um from their pins (plan,
-section "Square outline"),
-so the partition's own share at those ports carries a longer wire than in the
-tall partition.
+The spine is a third shorter than in the tall top, so the dispatch and credit
+wires to the outer rows are shorter. The dispatch FIFO and the
+``dispatch_index`` registers stand in the partition's port strip, as in the
+tall partition, since the square's global placement holds them there (plan,
+section "Square outline").
 
 Flat slack under the first set
 ------------------------------
 
-Worst setup slack at SS in the functional mode, in ps, by the rule's terms.
-The flat slack in each of the eight places is in the run's ``ports.txt``.
+Every port met in all eight places. Worst setup slack at SS in the functional
+mode, in ps, by the rule's terms. The flat slack in each of the eight places is
+in the run's ``ports.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -862,58 +862,66 @@ The flat slack in each of the eight places is in the run's ``ports.txt``.
      - partition alone, s_p
      - spine keeps
    * - ``dispatch_*``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 465.8
+     - ``u_partition_7``
+     - 170.1
+     - 295.7
    * - ``credit_return``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 759.9
+     - ``u_partition_7``
+     - 206.7
+     - 553.2
    * - ``result_valid``, ``result_data``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 793.5
+     - ``u_partition_1``
+     - 182.2
+     - 611.3
    * - ``result_hold``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 500.1
+     - ``u_partition_1``
+     - 197.3
+     - 302.8
    * - ``table_*`` inputs
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 621.7
+     - ``u_partition_5``
+     - 168.1
+     - 453.6
    * - ``table_read_*``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 509.0
+     - ``u_partition_0``
+     - 200.1
+     - 308.9
    * - ``status_idle``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 773.1
+     - ``u_partition_1``
+     - 212.4
+     - 560.7
    * - ``rst_core_n``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 595.5
+     - ``u_partition_1``
+     - 207.2
+     - 388.3
    * - ``scan_in``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 216.0
+     - ``u_partition_5``
+     - 172.5
+     - 43.5
    * - ``scan_out``
-     - PENDING
-     - PENDING
-     - PENDING
-     - PENDING
+     - 255.5
+     - ``u_partition_3``
+     - 187.7
+     - 67.8
 
-Least hold slack, the worse of SS and FF, and the slack at the top's
-``payload_*``, ``fec_*`` and AHB pins: PENDING.
+The dispatch ports are tightest in the southern rows, 466 ps at
+``u_partition_7`` and 476 ps at ``u_partition_5``, as in the tall top, whose
+worst place kept 361 ps in release 1.3's flat run. In the shift mode every
+partition port keeps at least 6,393 ps of setup slack. The least hold slack,
+the worse of SS and FF, is 19.7 ps at ``scan_in`` (``u_partition_1``), then
+28.8 ps at ``result_data`` (``u_partition_7``) and 30.1 ps at
+``table_read_data``, all at FF. At the top's own pins the same run gives 160 ps
+of setup and 5 ps of hold at ``payload_*``, 163 and 16 ps at ``fec_*`` and 420
+and 13 ps at the AHB pins, which the top's sign-off judges (section "Flat
+timing").
 
 Revision and both outlines' sets
 --------------------------------
@@ -934,47 +942,53 @@ Outside budget of each port class, from the mean arrival at the port registers
      - 722
      - 722
      - 722
-     - PENDING
+     - 722
    * - ``result_*``, ``result_hold``
      - 722
      - 722
      - 722
-     - PENDING
+     - 722
    * - ``table_*`` inputs, ``table_read_*``
      - 722
      - 722
      - 722
-     - PENDING
+     - 722
    * - ``status_idle``, ``rst_core_n``, ``test_mode``
      - 722
      - 722
      - 722
-     - PENDING
+     - 722
    * - ``scan_in``
      - 722
      - 725
      - 725
-     - PENDING
+     - 725
    * - ``scan_out``
      - 722
      - 755
      - 755
-     - PENDING
+     - 755
    * - every port but the scan ports, shift
      - 3,000
      - 3,000
      - 3,000
-     - PENDING
+     - 3,000
    * - ``scan_in``, shift
      - 3,000
      - 3,170
      - 3,170
-     - PENDING
+     - 3,170
    * - ``scan_out``, shift
      - 3,000
      - 3,200
      - 3,200
-     - PENDING
+     - 3,200
 
-The revised set, the rule applied to each class and the flat run on it:
-PENDING.
+Every class keeps at least 30 ps on both sides, so rule 1 keeps its budget
+and the revised set equals the first. The spine keeps least at the scan ports,
+44 ps at ``scan_in`` and 68 ps at ``scan_out`` in the functional mode and the
+same in shift, where the tall top of release 1.3 kept 17 and 37 ps. The
+partition keeps at least 168 ps, at the ``table_*`` inputs. As the set did not
+change, no second flat run was made, and ``constraints/outline_square.sdc`` and
+``signoff/ess_partition_square.toml`` hold the first set as the frozen set of
+the square outline.

@@ -14,11 +14,11 @@ release 1.2 and its stream start (findings P1 to P6 of that review), R43 to
 R46 from building release 1.3 and writing its testbench, R47 to R51 from a
 review of the plan of the 1200 speed grade (findings G1 to G5 of that review),
 R52 to R54 from building that grade, R55 to R58 from a review of the plan of
-the square outline (findings Q1 to Q4 of that review), and R59 to R62 from a
-review of release 1.4 as landed (findings H1 to H4).
+the square outline (findings Q1 to Q4 of that review), R59 to R62 from a
+review of release 1.4 as landed (findings H1 to H4), and R63 to R69 from
+building the square outline.
 A run marked "planned" does not exist yet, and the entry says what is
-missing. A run marked PENDING belongs to release 1.5 and its result is still
-to come.
+missing.
 
 The eight testbench runs (workload, backpressure, ahb, bad_index, reset_core,
 reset_fabric, reset_table and start) pass on the RTL, and on the synthesized
@@ -662,14 +662,16 @@ c99b02a.
        (MX), so that the read data pins of both rows are at the band. The read
        path must not become the worst path class at placement at SS (plan,
        section "Square outline").
-     - ``make path-classes`` at placement on both outlines: the worst class
-       stays recursion stage D (+215.1 ps square, +153.2 ps tall), and the
-       read class keeps +654.7 ps (+646.3 ps tall). ``make
-       partition-read-wires`` on both placed partitions: longest read net
-       94.0 um (112.9 um tall), longest read path wire from a bank pin to a
-       lane word register 127.1 um (127.5 um tall). The read nets counted
-       against the tracks of the pin gaps and over the banks
-       (``scripts/cut_nets.py``, plan, section "Square outline").
+     - ``make path-classes`` at placement on the recorded square layouts
+       (commit d94f0a4) and on release 1.4's: the worst class stays
+       recursion stage D (+215.5 ps square, +153.2 ps tall), and the read
+       class keeps +650.1 ps (+646.3 ps tall), +640.9 ps in the routed square
+       partition. ``make partition-read-wires`` on both placed partitions:
+       longest read net 84.5 um (112.9 um tall), longest read path wire from
+       a bank pin to a lane word register 111.9 um (127.5 um tall)
+       (``runs/square-baseline.txt``). The read nets counted against the
+       tracks of the pin gaps and over the banks (``scripts/cut_nets.py``,
+       plan, section "Square outline").
    * - R56
      - (Q2) The spare islands are boxes in the tall outline's die
        coordinates. In the square partition they would stand 20 um above the
@@ -680,13 +682,15 @@ c99b02a.
      - The island boxes move into each outline's settings file and are placed
        again for the square's core and spine at the same 40 um reach: ten in
        the partition (``w0``, ``w1``, ``a0``, ``a1``, ``b0``, ``b1``, ``c0``,
-       ``c1``, ``d0``, ``d1``) and nine at the top (``t00`` to ``t08``, with
-       ``clk_fabric`` flops in ``t06`` and ``t07``).
-     - ``make spare-check OUTLINE=square`` on the layouts of commit e8630ff:
-       12 of 12 checks on the partition after the tree, on the final
-       partition and on the final top; the farthest register 33.37 um from an
-       island in the partition and 36.23 um in the top. The tall outline's
-       result is unchanged line for line.
+       ``c1``, ``d0``, ``d1``) and eleven at the top (``t00`` to ``t10``,
+       with ``clk_fabric`` flops in ``t06`` and ``t07``; ``t09`` and ``t10``
+       were added to bring the top's spares to about 1% of its cells).
+     - ``make spare-check OUTLINE=square`` on the recorded layouts (commit
+       d94f0a4): 12 of 12 checks on the partition after the tree, on the
+       final partition and on the final top; 240 spares (1.11%) and 165
+       (0.93%); the farthest register 34.5 um from an island in the partition
+       and 36.2 um in the top. The tall outline's result is unchanged line
+       for line.
    * - R57
      - (Q3) The square's revised budget set has no file of its own. The
        900 MHz budgets live in the grade's settings, which the tall 900 MHz
@@ -697,10 +701,14 @@ c99b02a.
        (``constraints/outline_square.sdc``), read after the grade's and only
        by builds of the square outline, starting from the frozen 900 MHz set
        (partition port budgets, section "Square outline").
-     - Both tall grades rebuilt with the scripts of commit e8630ff equal
-       release 1.4's layouts byte for byte at both levels. Flat timing of the
-       square in all eight places, with the first and revised sets recorded:
-       PENDING.
+     - Both tall grades rebuilt with the scripts of commits e8630ff, 6d12723
+       and fa89206 equal release 1.4's layouts byte for byte at both levels,
+       and the stitching fix of 2b9ddc2 leaves both tall tops as they were.
+       ``make flat-timing OUTLINE=square FLAT_RUN=first`` on the recorded
+       layouts: every port met in all eight places, the spine keeps at least
+       44 ps and the partition at least 168 ps, so the rule kept every budget
+       and the revised set equals the first (partition port budgets, section
+       "Square outline").
    * - R58
      - (Q4) The square top departs from the requirement of a top about twice
        as tall as wide (0.99:1 in the plan, 1.004:1 as built).
@@ -710,10 +718,13 @@ c99b02a.
        900 MHz limits with the outline's area goals, and a top aspect of 0.9
        to 1.1 in the floorplan check. The tall outline keeps the requirement
        and its sign-off.
-     - Sign-off of all six configurations in the release run: PENDING. ``make
-       check-floorplan OUTLINE=square`` passes 17 of 17 on the square
-       partition, and its tests see a square top 1.2 times as tall as wide
-       fail.
+     - ``ess_partition_square`` and ``ess_top_square`` SIGNOFF PASS with
+       ``--record`` on the layouts of commit d94f0a4 (run record "Square
+       outline"). ``make check-floorplan OUTLINE=square`` passes 17 of 17 on
+       the square partition and 12 of 12 on the square top (height over width
+       1.00), and its tests see a square top 1.2 times as tall as wide fail.
+       Sign-off of all six configurations in the release run of 1.5:
+       planned.
    * - R59
      - (H1) The SLVT share of the 1200 grade was given two ways, 1.8% and
        5.3% of the placed netlists in the README and 1.0% and 6.5% of the
@@ -723,7 +734,13 @@ c99b02a.
      - One figure a level, counted on the routed netlist that sign-off reads,
        naming its script and stage (``make check-vt-signoff``, a step of
        every build's sign-off).
-     - ``make check-vt-signoff`` on every build in the release run: PENDING.
+     - ``make check-vt-signoff`` on the routed layouts of every build: 139 of
+       21,490 cells (0.6%) and 438 of 17,445 (2.5%) at 900 MHz, 222 of 22,240
+       (1.0%) and 1,147 of 17,856 (6.4%) at 1.2 GHz, 74 of 21,878 (0.3%) and
+       787 of 17,873 (4.4%) in the square outline, each partition and top. The
+       count includes the spare cells, which the flow's stage report leaves
+       out (22,024 and 17,661 at 1.2 GHz, hence its 6.5%). The same step in
+       the release run of 1.5: planned.
    * - R60
      - (H2) The first flat run of the 1200 grade was not kept. Its folder was
        overwritten by later runs, so the per-port flat slack in each place
@@ -734,8 +751,10 @@ c99b02a.
        ``scripts/flat_report.py`` writes ``ports.txt``, every port in each
        of the eight places and alone, whose first line names its generator.
        Each revision's record keeps that table as a committed excerpt.
-     - The square outline's first and revised flat runs and their excerpts:
-       PENDING.
+     - The square outline's first flat run in ``build/square/flat/first``,
+       its whole per-port table committed as ``runs/square-flat-ports.txt``
+       with its generator named. The rule kept every budget, so no run on a
+       revised set was needed.
    * - R61
      - (H3) The two mutant survivors of the top (``ess_table_bridge.sv``
        line 127 and ``ess_addr_crossbar.sv`` line 19) have stood since
@@ -745,8 +764,9 @@ c99b02a.
        reset. A proof that closes is recorded, and a counterexample gives the
        case that tells them apart, which stays listed as a weakness of the
        testbench.
-     - The sequential equivalence runs of both mutants and their run record:
-       PENDING.
+     - The sequential equivalence runs of both mutants: see
+       ``runs/mutants-h3.rst``. Both survivors still stand in the square
+       outline's top sign-off (survivors 94 and 98).
    * - R62
      - (H4) The 900 MHz flow reads hold on partition outputs about 6 ps above
        sign-off. The 1200 grade's flow gives the spine registers that capture
@@ -757,4 +777,110 @@ c99b02a.
      - The square top's flow takes the same 6 ps margin from its first build
        (``top_output_hold_margin`` in the outline's settings). The tall flow
        at 900 MHz stays as released.
-     - Sign-off hold of ``ess_top_square``: PENDING.
+     - Sign-off hold of ``ess_top_square``: +10.5 ps, on a scan path of the
+       FEC buffer at FF, against +3.3 ps on the tall 900 MHz top. Flat timing
+       of the square gives at least +29 ps of hold at the partitions'
+       outputs.
+   * - R63
+     - With the tall outline's spine unit boxes the collector of the first
+       square top kept one step of depth, an eighth of a stack that is a
+       third shorter, so its 2,099 registers were squeezed into 50 um of
+       spine. Vertical routing there reached twice the tall top's peak (913
+       against 452 M7 guide segments in a 5.7 um band), a clock branch was
+       detoured 200 um over partitions 2 and 4 and reached 156 ps of slew,
+       the register that the port budgets count from moved 80 ps late, hold
+       repair put in 2,500 buffers, and detailed routing ended with 1,301
+       faults.
+     - serious
+     - The collector's box reaches 1.5 steps (about 61 um) south of the
+       centre and row 2's station box moves half a step south
+       (``top_collector_steps`` and ``top_station_boxes`` in the outline's
+       settings, commit e8630ff), which gives the collector about 71 um of
+       spine. The tall boxes stay as released.
+     - Build 2 of the run record "Square outline": the top routed with no
+       router violation. In the recorded top the collector's registers stand
+       at y = 117 to 187 um, global routing peaks at 117% of one cell's
+       capacity, and ``ess_top_square`` gave SIGNOFF PASS.
+   * - R64
+     - The two half-density strips of a pin gap cut the gap's short rows of
+       the square partition into pieces, and the piece between them, which
+       has no tap of its own, was left unfilled. Sign-off's ``lvs`` found 70
+       n-wells with no tap.
+     - serious
+     - The square partition's pin strips are removed before fill
+       (``partition_fill_pin_strips``, commit e8630ff), so fill runs through
+       each row of the gap. The tall partition's strips lie in rows that run
+       on to the channel's taps and stay as released.
+     - Build 3 of the run record "Square outline": the partition's ``lvs``
+       passed; 7 of 7 in the recorded sign-off of ``ess_partition_square``.
+   * - R65
+     - The top's own chain outputs (``scan_out[35:32]``) are tied low in the
+       RTL until the chains are stitched after placement, so the pin placer
+       had no cell to place them by and put scan bits 32 to 35 of the first
+       square top in the die's corners, about 175 um from their chains.
+     - moderate
+     - The pin stage keeps the top's own scan pins to the spine's span of
+       their edge (commit e8630ff).
+     - Build 4 and the recorded top: the pins at x = 159.5 to 191.5 um.
+       ``make check-floorplan OUTLINE=square`` on the top (12 of 12) and the
+       scan shift simulation of all 36 chains (``make scan-sim-top``).
+   * - R66
+     - Sign-off's static IR check draws each partition's current from the
+       middle of every M6 strap. At the tall pitch of 5.4 um the square
+       partition had 15 strap pairs of 156 um, against 22 pairs of 102 um in
+       the tall one, and the first square top that routed read 1.56%
+       against its 1.5% share, at the middles of partitions 0 and 1.
+     - serious
+     - The square partition's M6 straps at 2.7 um (``partition_m6_pitch``)
+       and the top's M8 pairs over the partitions 0.48 um wide and 0.24 um
+       apart, to fit the narrower gaps between the straps (``top_m8_width``
+       and ``top_m8_spacing``, commit 6d12723). Pairs of 0.6 um at 0.4 um
+       broke the 0.5 um spacing beside wide metal (120 router violations), and
+       0.55 um at 0.5 um left the partitions' VSS straps without a via stack.
+       The grid stage checks the free run between two straps before it builds
+       an M8 pair. The tall grids stay as released.
+     - Sign-off's ``ir`` on the recorded layouts: 0.38% on the top grid and
+       0.43% in the partition, 0.81% of the 3% per rail (``make ir-share``).
+       Both levels route with no router violation.
+   * - R67
+     - The placer put the square partition's dispatch FIFO and its 48
+       ``dispatch_index`` port registers beside the lanes east of bank 4,
+       about 100 um from their pins, where the plan has them in the port
+       strip. The input path into ``dispatch_index_q`` was then the
+       partition's worst path at sign-off (+157.5 ps), and 26 of the index
+       nets crossed the whole south bank row on M6.
+     - moderate
+     - Global placement holds both units in the port strip
+       (``partition_strip_units`` in the outline's settings, commit fa89206).
+     - Build 7 and the recorded layout: their flops at x = 1.9 to 10.3 um,
+       no port net over the south row (``scripts/cut_nets.py``), the
+       partition's sign-off setup +168.4 ps at a ``table_write_data`` input,
+       and 170 ps kept by the partition at the dispatch ports in the flat run.
+   * - R68
+     - When the top's chains are stitched again by clock leaf after the tree,
+       the walk back from a scan output went through every buffer and moved
+       the first one's input to the chain's new last flop. In the square top
+       such a buffer (``_20275_`` on ``data_lo_q[19]``, and two more) also
+       drove logic, and the layout lost equivalence from its tree stage:
+       sign-off found 140 registers unlike the synthesized netlist and 264
+       unlike the RTL.
+     - serious
+     - The walk keeps the pin in front of the first buffer that also feeds
+       logic, and the chain moves there whenever it ends on another flop
+       (commit 2b9ddc2). Both tall tops are unchanged. The partition's
+       stitching has the same walk and no partition build has met the case,
+       which stays an open point in the integration notes.
+     - Sign-off's ``equiv`` and ``rtl`` of ``ess_top_square``, 6 of 6 each,
+       in the recorded run; the scan shift simulation of all 36 chains on
+       the recorded top.
+   * - R69
+     - The scan shift test of the routed top (``tests/test_scan_sim_top.py``)
+       pinned release 1.1's chain 35 (248 flops, ``spare_t11_12`` after
+       ``read_hi_q[8]``). From the release 1.3 top on it failed 1 test and
+       errored 6, unseen, because CI builds no routed top.
+     - moderate
+     - The test takes the expected length of chain 35 and the place where a
+       spare flop is threaded from the netlist and chain list of the top
+       under test (commit c8023f3).
+     - ``tests/test_scan_sim_top.py`` passes 12 of 12 on the tall and on the
+       square top (commit c8023f3).

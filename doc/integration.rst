@@ -944,8 +944,8 @@ SRAM's typical-only view and are estimates.
      - 1,440 flops; the top's ``clk_fabric`` chain 249
      - chain lists of both flows
    * - cells
-     - 21,490 in a partition and 17,250 in the top, spares included (216
-       and 195), 189,170 over both levels as routed (168,354 at synthesis)
+     - 21,490 in a partition and 17,445 in the top, spares included (216
+       and 195), 189,365 over both levels as routed (168,354 at synthesis)
      - final reports of ``make partition-final`` and ``make top-final``,
        sign-off's ``all_levels_cells``
 
@@ -1000,9 +1000,10 @@ the SRAM's typical-only view and are estimates.
    * - top models against the layout, largest difference
      - -1.23 ps (SS) and -0.64 ps (FF)
      - -1.10 ps (SS) and -0.57 ps (FF)
-   * - cells in a partition and in the top, flow's count
-     - 21,490 and 17,250
-     - 22,024 (222 SLVT, 1.0%) and 17,661 (1,147 SLVT, 6.5%)
+   * - cells in a partition and in the top as routed, spares included
+     - 21,490 and 17,445
+     - 22,240 (222 SLVT, 1.0%) and 17,856 (1,147 SLVT, 6.4%), SLVT by
+       ``make check-vt-signoff``
 
 Budget set
 ==========
@@ -1031,7 +1032,9 @@ The square outline's set starts from the frozen set of the 900 MHz grade and
 is revised once from flat timing in all eight places of the square top. It
 stands in ``outline_square.sdc``, so it cannot change the tall outline's. The
 partition port budgets document (section "Square outline") gives the first set,
-the flat slacks and the revision (PENDING).
+the flat slacks and the revision. Flat timing of the recorded square layouts
+met at every port in all eight places and the rule kept every budget, so the
+revised set equals the first.
 
 Square outline
 ==============
@@ -1054,8 +1057,8 @@ as the tall block, with these differences:
      - 263 on the north edge and 168 on the south edge, on M5 and M7, where
        the release 1.2 abstract has them
      - the same pins on the same edges and layers, placed by the pin placer
-       within the spine's width (x = 158 to 196 um), but the unread
-       ``hburst`` and ``hprot`` at the north-east corner
+       over the spine (x = 157.3 to 195.9 um), but the unread ``hburst`` and
+       ``hprot`` at the north-east corner
    * - ``ess_top`` supply
      - M9 stripes in pairs every 2.70 um, each a pin along its full length
      - the same
@@ -1069,28 +1072,27 @@ as the tall block, with these differences:
        ``clk_core`` on M6 at y = 39.57 um
    * - ``ess_partition`` supply
      - M6 stripes, 22 pairs every 5.4 um
-     - M6 stripes, 15 pairs every 5.4 um
+     - M6 stripes, 29 pairs every 2.7 um
    * - partition timing models, clock insertion delay at SS, TT and FF,
        latest register at a sharp edge
      - 222.0, 164.6 and 133.1 ps
-     - 239.5, 180.3 and 147.9 ps on the layout of commit e8630ff; the
-       hand-off's models PENDING
+     - 252.9, 189.6 and 154.4 ps
    * - top timing models
      - ``ess_top_ss.lib``, ``_tt.lib``, ``_ff.lib`` of the tall top
-     - their own, PENDING, with the model-against-layout comparison
-   * - ``clk_core`` at the top's registers, SS
-     - mean arrival 483.5 ps (release 1.1 layout), partition clock pins
-       218.2 to 227.6 ps ahead of it
-     - mean arrival about 440 ps, partition clock pins about 242 to 244 ps
-       ahead of it, on the layout of commit e8630ff; the hand-off's figures
-       PENDING
+     - their own, within 0.85 ps of the routed top at SS and 0.43 ps at FF
+       (``make top-model-compare``)
+   * - ``clk_core`` at the top's registers, SS, routed top
+     - mean arrival 458.6 ps (release 1.3 layout), partition clock pins
+       218.6 to 224.4 ps ahead of it
+     - mean arrival 417.6 ps, partition clock pins 249.8 to 256.0 ps ahead
+       of it
    * - outside budgets at the top's pins
      - ``payload_*`` 500 ps, ``fec_*`` and the scan pins 555 ps, AHB
        1,100 ps, shift 3 ns
      - the same
    * - partition port budget
      - 722 ps, 725 and 755 ps at the scan ports (revised set)
-     - first set the same, revised set PENDING
+     - the same, as first and as revised set
    * - constraint files
      - ``grade_900.sdc``, then the level's files
      - ``grade_900.sdc``, ``outline_square.sdc``, then the level's files
@@ -1100,7 +1102,10 @@ as the tall block, with these differences:
        and the outline's own area goals
 
 The clocks, resets, register map, table load, scan chains and their ports and
-the ``scan_en`` protocol are as described above.
+the ``scan_en`` protocol are as described above. The square's figures in this
+section come from the layouts of commit d94f0a4 in ``build/square``, signed off
+with ``signoff run --record`` at both levels (run record "Square outline"),
+and from the views that ``make top-handoff-views`` wrote of them.
 
 Spare islands of the square outline, as box centres in um (plan, section
 "Square outline"):
@@ -1119,13 +1124,14 @@ Spare islands of the square outline, as box centres in um (plan, section
        y = 20.0 and 59.9
      - ``u_root_gate.u_gate/GCLK`` (``clk_core``)
    * - top
-     - ``t00`` to ``t08`` at x = 176.7, y = 7.6 to 344.5, 42.12 um apart
+     - ``t00`` to ``t08`` at x = 176.7, y = 7.6 to 344.5, 42.12 um apart;
+       ``t09`` and ``t10`` at x = 176.7, y = 112.9 and 155.0
      - ``clk_core``, but ``clk_fabric`` in ``t06`` and ``t07``
 
-A partition holds 240 spares (30 flops) and the top 135 (18 flops). Every
-register and clock gate lies within 40 um of an island's centre, the farthest
-33.37 um away in the partition and 36.23 um in the top (``make spare-check
-OUTLINE=square`` on the layouts of commit e8630ff).
+A partition holds 240 spares (30 flops) and the top 165 (22 flops), 1.11% and
+0.93% of their cells. Every register and clock gate lies within 40 um of an
+island's centre, the farthest 34.5 um away in the partition and 36.2 um in the
+top (``make spare-check OUTLINE=square``).
 
 Measured figures of the square outline, beside the tall outline's at 900 MHz.
 Power and IR drop involve the SRAM's typical-only view and are estimates.
@@ -1139,36 +1145,41 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - square outline
    * - setup and hold slack of a partition, worst of SS, TT and FF
      - +174.6 ps and +8.6 ps
-     - PENDING
+     - +168.4 ps and +6.8 ps
    * - setup and hold slack of the top with the partitions as models
      - +148.2 ps and +3.3 ps
-     - PENDING
+     - +158.8 ps and +10.5 ps
    * - flat slack at the partitions' ports, all eight places
      - setup at least +198 ps and hold at least +7 ps
-     - PENDING
+     - setup at least +216 ps and hold at least +20 ps, both at ``scan_in``
    * - power of one partition and of the block, sustained workload, TT
      - 43.2 mW and 355.1 mW
-     - PENDING
+     - 43.3 mW and 355.0 mW
    * - static IR drop inside a partition and on the top grid (shares 1.5%)
      - 0.60% and 0.99%
-     - PENDING
+     - 0.43% (3.0 mV, on VSS at bank 0) and 0.38% (2.6 mV, at partitions 0
+       and 1)
    * - throughput and latency, sustained workload
      - 57.6 amplitudes per ns, 140 cycles
-     - the same RTL; the runs on the square's netlists PENDING
+     - 57.606 amplitudes per ns, 140 cycles; the twelve bench runs also pass
+       on the square's synthesized and routed netlists
    * - ``scan_en`` between shift and capture, SS
      - +704.1 ps
-     - PENDING
+     - +829.5 ps
    * - top models against the layout, largest difference
      - -1.23 ps (SS) and -0.64 ps (FF)
-     - PENDING
+     - -0.85 ps (SS) and -0.43 ps (FF), both at ``fec_data[58]``
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, SS
      - 298.9 ps and 269.6 ps
-     - PENDING
+     - 304.3 ps and 248.0 ps
+   * - SLVT share of the routed layouts, partition and top
+       (``make check-vt-signoff``)
+     - 0.6% and 2.5%
+     - 0.3% and 4.4%
    * - cells in a partition and in the top, flow's count
-     - 21,490 and 17,250
-     - 21,504 and 16,271 beside 240 and 135 spares, layouts of commit
-       e8630ff; the signed-off figures PENDING
+     - 21,274 and 17,250 beside 216 and 195 spares
+     - 21,638 and 17,708 beside 240 and 165 spares
 
 Open and weak points
 ====================
@@ -1206,16 +1217,16 @@ Open and weak points
 * The 1200 grade's top keeps +15.6 ps of setup from ``rst_core_n`` to
   ``payload_ready``, under the one-period bound of 0.833 ns that holds the pin's
   375 ps output delay. It meets, with far less room than the 900 MHz grade.
-* The square outline's sign-off, flat timing, budget revision and hand-off
-  models are still to come, and every figure marked PENDING waits on them.
-* In the square partition the dispatch FIFO and its 48 ``dispatch_index``
-  port registers are placed beside the lanes east of the south bank row, about
-  100 um from their pins, where the tall partition keeps them in the port
-  strip. Their paths meet at placement (+232.7 ps), but they take more of the
-  partition's inside share than in the tall partition, which the flat run must
-  show.
-* The square top's spine is 14% busier at its busiest cut than the tall
+* The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the
+  tall partition.
+* The square top's spine is 13% busier at its busiest cut than the tall
   top's, in the collector's box, on the same tracks. It routes with no router
   violation with the deeper collector box.
+* The partition's scan stitching walks back from the scan outputs through
+  buffers as the top's did before its fix (design review, R68). No partition
+  build has met the case so far, and sign-off's equivalence check would show
+  it.
+* The square outline's pins are new, so no earlier abstract holds them and
+  ``make pins-compare`` does not run for it.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's
   typical-only view and are estimates.

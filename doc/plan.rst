@@ -1491,8 +1491,10 @@ Vt plan
 LVT is the base library at the grade as at 900 MHz, and SLVT goes only where
 the flow's repair picks it, within the cap of 28%. No cell is forced to SLVT by
 hand. In the first build SLVT is 1.0% of the partition's cells and 7.5% of the
-top's. The signed-off partition holds 222 SLVT cells of 22,024 (1.0%) and the
-top 1,147 of 17,661 (6.5%), in the flow's count.
+top's. The signed-off partition holds 222 SLVT cells of 22,240 (1.0%) and the
+top 1,147 of 17,856 (6.4%), counted with the spares on the routed DEF that
+sign-off reads (``make check-vt-signoff``). The flow's stage report counts the
+cells without the spares (22,024 and 17,661).
 
 Hold at the top
 ---------------
@@ -1569,7 +1571,7 @@ halfway along its routed wire, and in build 4 that pin was the only one.
      - 0.79%
    * - partition cells as placed and routed
      - 21,490, spares included
-     - 22,024 in the flow's count, 222 SLVT (1.0%)
+     - 22,240, spares included, 222 SLVT (1.0%)
    * - top setup / hold
      - +148.2 / +3.3 ps (FF)
      - +15.6 / +6.1 ps
@@ -1580,8 +1582,8 @@ halfway along its routed wire, and in build 4 that pin was the only one.
      - 0.99%
      - 1.31%, 2.10% with the partition's (3% per rail)
    * - top cells as placed and routed
-     - 17,250, spares included
-     - 17,661 in the flow's count, 1,147 SLVT (6.5%)
+     - 17,445, spares included
+     - 17,856, spares included, 1,147 SLVT (6.4%)
    * - throughput, workload
      - 57.6 amplitudes per ns
      - 76.831 amplitudes per ns
@@ -1755,15 +1757,18 @@ core is free for 58.9 um at its full height.
 
 The strips of 2.16 um beside each pin edge are kept at half density through
 placement and routing, as in the tall partition. In the square partition the
-final stage removes them before fill. The two strips of a pin gap cut its short
-rows into pieces, and the piece between them, which has no tap of its own, was
-left unfilled, so that sign-off's LVS check found 70 n-wells with no tap. The
-tall partition's strips lie in rows that run on to the channel's taps, and they
-stay as released.
+final stage removes them before fill (``partition_fill_pin_strips`` in the
+outline's settings). The two strips of a pin gap cut its short rows into
+pieces, and the piece between them, which has no tap of its own, was left
+unfilled, so that sign-off's LVS check found 70 n-wells with no tap. The tall
+partition's strips lie in rows that run on to the channel's taps, and they stay
+as released.
 
 We judged the rows at placement at SS, with ``make path-classes`` and ``make
-partition-read-wires`` on both placed partitions. The read path stays far from
-the worst class, and its wires are no longer than in the tall partition:
+partition-read-wires`` on the placed partitions of the recorded square layouts
+(commit d94f0a4) and of release 1.4 (``runs/square-baseline.txt``). The read
+path stays far from the worst class, and its wires are shorter than in the tall
+partition:
 
 .. list-table::
    :header-rows: 1
@@ -1774,25 +1779,27 @@ the worst class, and its wires are no longer than in the tall partition:
      - square outline
    * - worst setup slack and its class
      - +153.2 ps, recursion stage D
-     - +215.1 ps, recursion stage D
+     - +215.5 ps, recursion stage D
    * - read path class (stage B, SRAM to lane word register)
      - +646.3 ps
-     - +654.7 ps
+     - +650.1 ps
    * - longest read net, bank pin to its farthest load
      - 112.9 um
-     - 94.0 um
+     - 84.5 um
    * - farthest load of a read pin, mean of 512
      - 60.9 um
-     - 47.0 um
+     - 43.5 um
    * - longest read path wire, bank pin to lane word register
      - 127.5 um (bank 7)
-     - 127.1 um (bank 7)
+     - 111.9 um (bank 0)
 
-In the square partition the west banks (0, 1, 6 and 7) reach 109 to 127 um to
-their farthest lane word register and the east banks 65 to 83 um, because the
-placer centres each lane's registers near the east end of the rows (median x =
-81 to 109 um). Global routing of the placed partition ends with no overflow, at
-20.96% of M4 and 20.87% of M6.
+In the square partition the west banks (0, 1, 6 and 7) reach 94 to 112 um to
+their farthest lane word register and the east banks 66 to 85 um, because the
+placer puts most of each lane's registers east of the middle of the rows
+(median x = 73 to 117 um). In the routed partition the read class still keeps
++640.9 ps. Global routing of the placed partition
+(``flow/partition/congestion.tcl`` on the recorded placement) ends with no
+overflow, at 22.2% of M4 and 21.1% of M6.
 
 Pins
 ----
@@ -1806,15 +1813,16 @@ abstract, so these pins are the placer's and ``make pins-compare`` has no
 reference for them.
 
 The result, table and scan port registers stand in the port strip, as in the
-tall partition. The dispatch FIFO and its 48 ``dispatch_index`` port registers
-do not. Their pins land at the south end of the edge, and the placer puts the
-FIFO and the registers beside the lanes east of bank 4 (x = 100 to 122 um),
-where the tall partition keeps them in the strip. The index nets then run about
-100 um from the buffers beside the pins over the south row on M6. At placement
-these paths keep +232.7 ps (``dispatch_index[15]``), and flat timing shows
-what they take of the partition's share at the dispatch ports (partition port
-budgets, section "Square outline"). No placement rule holds the FIFO in the
-strip, and we leave it where the placer puts it while the paths meet.
+tall partition, and so do the dispatch FIFO and its 48 ``dispatch_index`` port
+registers. Left to itself, the placer put the FIFO and the registers beside the
+lanes east of bank 4 (x = 100 to 122 um), about 100 um from their pins at the
+south end of the edge, and the input path into ``dispatch_index_q`` became the
+partition's worst path at sign-off (+157.5 ps). Global placement therefore
+holds both units in the strip (``partition_strip_units`` in the outline's
+settings). On the recorded layout their flops stand at x = 1.9 to 10.3 um, the
+partition alone keeps 170 ps at the dispatch ports under the first budget, and
+sign-off's worst setup path is the input into ``table_write_data_q[40]``
+(+168.4 ps).
 
 The top's pins are placed by the pin placer near their cells, since no earlier
 abstract exists for this outline (the tall top takes release 1.2's). As in the
@@ -1822,35 +1830,53 @@ tall top, the north edge carries the ``payload_*``, AHB, clock and reset pins
 and scan bits 15:0, 32 and 35 (263 pins), and the south edge the ``fec_*``
 pins, ``scan_en``, ``test_mode`` and the other scan bits (168 pins), on M5 and
 M7. ``clk_core`` and ``clk_fabric`` enter on the spine's centre line. All pins
-lie within the spine's width (x = 158 to 196 um) but ``hburst`` and ``hprot``,
+lie over the spine, from x = 157.3 to 195.9 um, but ``hburst`` and ``hprot``,
 which the design never reads and which the placer puts at the north-east
 corner. The outputs of the top's own chains (``scan_out[35:32]``) are tied low
 in the RTL until the chains are stitched after placement, so the placer has no
 cell to place them by. In the first square top it put them in the die's
 corners, about 175 um from their chains, so the pin stage now keeps them to
-the spine's span of their edge.
+the spine's span of their edge. On the recorded top they stand at x = 159.5 to
+191.5 um.
 
 Grid, channels and spine
 ------------------------
 
-Both grids are those of the tall outline. In the partition the M6 pairs, which
-are its supply pins, run every 5.4 um along the rows, 15 pairs over the 79 um
-height. Over a bank they leave 290 of its 338 M6 tracks. The top's M9 pairs run
-every 2.70 um and its M8 pairs between the partitions' M6 pairs, with the via
-stacks through M7 onto the partitions' supply pins as before. The channels are
-plain, since no top logic sits in them, and 2.682 um wide. The spine keeps the
-tall outline's width of about 36 um. Its busiest cut has the same tracks as the
-tall spine's and carries 14% more nets, and the top routes (see "Nets against
-tracks" below).
+Both grids are built as in the tall outline, but the partition's straps are
+twice as dense. In the partition the M6 pairs, which are its supply pins, run
+along the rows every 2.7 um (``partition_m6_pitch``), 29 pairs over the 79 um
+height, where the tall partition has 22 pairs every 5.4 um. Over a bank they
+leave 242 of its 338 M6 tracks. At the tall pitch the square partition had 15
+pairs, each 156 um long against 102 um in the tall partition. Sign-off's static
+IR check draws each partition's current from the middle of every M6 strap, and
+on the first square top that routed it read 1.56% against the top's share of
+1.5%, at the middles of partitions 0 and 1. At half the pitch the recorded
+sign-off reads 0.38% on the top grid and 0.43% inside the partition.
+
+The top's M9 pairs run every 2.70 um. Its M8 pairs over the partitions sit in
+every other gap between the partitions' M6 pairs, so that no M8 stripe hides an
+M6 strap of the other net from the M9 stacks. At the square's pitch that gap is
+2.80 um (5.50 um in the tall outline), so the pairs are 0.48 um wide and 0.24 um
+apart (``top_m8_width`` and ``top_m8_spacing``, 1.6 and 1.0 um in the tall
+top). Pairs of 0.6 um at 0.4 um broke the 0.5 um spacing that the kit asks
+beside wide metal (120 router violations), and 0.55 um at 0.5 um left the
+partitions' VSS straps without a via stack. The grid stage now checks that the
+free run between two straps holds an M8 pair before it builds one. The via
+stacks through M7 reach the partitions' supply pins as before.
+
+The channels are plain, since no top logic sits in them, and 2.682 um wide. The
+spine keeps the tall outline's width of about 36 um. Its busiest cut has the
+same tracks as the tall spine's and carries 13% more nets, and the top routes
+(see "Nets against tracks" below).
 
 Clock trees
 -----------
 
 The partition's ``clk_core`` enters at the middle of the short west edge, and
 the tree reaches registers up to about 155 um east of it. At the clock tree
-stage the tree builder gives 254.8 to 263.2 ps at SS (230.0 to 237.6 ps in the
-tall partition) over 8,327 um of tree wire (7,636 um). The timing models of the
-routed partitions (square of commit e8630ff, tall of release 1.1 and later)
+stage the tree builder gives 263.3 to 275.6 ps at SS (230.0 to 237.6 ps in the
+tall partition) over 8,581 um of tree wire (7,636 um). The timing models of the
+routed partitions (square of commit d94f0a4, tall of release 1.1 and later)
 give these insertion delays at a sharp edge (ps):
 
 .. list-table::
@@ -1862,26 +1888,28 @@ give these insertion delays at a sharp edge (ps):
      - TT
      - FF
    * - square partition
-     - 239.5 and 212.9
-     - 180.3 and 159.3
-     - 147.9 and 127.7
+     - 252.9 and 217.8
+     - 189.6 and 161.7
+     - 154.4 and 129.6
    * - tall partition
      - 222.0 and 194.2
      - 164.6 and 142.2
      - 133.1 and 112.2
 
-So the wider partition adds about 17 ps at SS, which the top's tree takes from
-the model, as it takes the tall partition's. The top's ``clk_core`` enters at
-the north edge on the spine's centre line. At the clock tree stage its mean
-arrival at the top's registers is about 440 ps at SS (463.2 ps in the tall
-top), and the partitions' clock pins are driven about 242 to 244 ps ahead of
-that mean (220.3 to 225.7 ps in the tall top), which is the partitions'
-insertion delay at the 24 to 27 ps slew that the top gives their clock pins.
-The payload and FEC port registers sit within 3 ps of the mean. The farthest
-partition clock pin is about 300 um below the clock pin instead of 445 um, and
-the tree has about 8,000 um of wire against 10,117 um. The routed top keeps the
-partitions' clock pins as far ahead, and the worst slew on its tree is 46.5 ps,
-under the 60 ps limit.
+So the wider partition adds about 31 ps at SS, which the top's tree takes from
+the model, as it takes the tall partition's. The routed partition's worst tree
+slew at SS is 49.6 ps. The top's ``clk_core`` enters at the north edge on the
+spine's centre line. At the clock tree stage its mean arrival at the top's
+registers is 420.0 ps at SS (463.2 ps in the tall top), and the partitions'
+clock pins are driven 249.0 to 254.5 ps ahead of that mean (220.3 to 225.7 ps
+in the tall top), which is the partitions' insertion delay at the 27 to 28 ps
+slew that the top gives their clock pins. The payload and FEC port registers
+sit within 3 ps of the mean. The farthest partition clock pin is about 300 um
+below the clock pin instead of 445 um, and the tree has 8,153 um of wire
+against 10,117 um. In the routed top the mean is 417.6 ps and the partitions'
+clock pins stand 249.8 to 256.0 ps ahead of it (218.6 to 224.4 ps in the tall
+top). The worst slew on its tree at SS is 44.4 ps, under the 60 ps limit
+(``make clock-slew``, 0 pins over the limit in 12 sessions).
 
 Spare islands
 -------------
@@ -1908,17 +1936,22 @@ and spine and stand in the outline's settings file (design review, R56).
    * - top
      - ``t00`` to ``t08`` on the spine's centre line (x = 176.7), 42.12 um
        apart from y = 7.6 (``t00``, south strip) to 344.5 (``t08``, north
-       strip)
+       strip), and ``t09`` and ``t10`` at y = 112.9 and 155.0, at the south
+       end and the middle of the collector's box
      - ``clk_core``, but ``clk_fabric`` in ``t06`` and ``t07`` beside the
        table bridge and the AHB slave
 
-A partition then holds 240 spares in ten islands (30 flops) and the top 135 in
-nine (18 flops, 4 of them on ``clk_fabric``), 1.12% and 0.83% of the cells. On
-the layouts of commit e8630ff ``make spare-check OUTLINE=square`` passes 12 of
-12 checks on the partition after the tree, on the final partition and on the
-final top, and finds the farthest register 33.37 um from an island in the
-partition (``dispatch_index_q[14]``, from ``c0``) and 36.23 um in the top (a
-register of station 0, from ``t06``). As in the tall top, a fix that needs a
+Nine islands at the tall top's pitch cover the shorter spine, but in the first
+square top they held 135 spares, 0.83% of its cells, short of the 1% of section
+"Quantity". The square top has about as many cells as the tall top on a third
+less spine, so two more islands stand between the collector's. A partition then
+holds 240 spares in ten islands (30 flops) and the top 165 in eleven (22 flops,
+4 of them on ``clk_fabric``), 1.11% and 0.93% of the cells as routed. On the
+recorded layouts ``make spare-check OUTLINE=square`` passes 12 of 12 checks on
+the partition after the tree, on the final partition and on the final top, and
+finds the farthest register 34.5 um from an island in the partition
+(``g_lane[2].u_lane.stage_b_result[52]``, from ``c1``) and 36.2 um in the top
+(a register of station 0, from ``t06``). As in the tall top, a fix that needs a
 ``clk_core`` flop near station 0, the gearbox or the table bridge takes it from
 ``t05`` or ``t08``, up to about 80 um away, and a ``clk_fabric`` flop for the
 north end of the AHB slave comes from ``t07``, about 50 um away. None of these
@@ -1942,13 +1975,19 @@ there beside the tall outline's (section "Square outline").
 
 The spine is a third shorter than in the tall top, so the dispatch and credit
 wires to the outer rows are shorter too. The revision rule's floor of 722 ps
-at the dispatch and credit ports stays.
+at the dispatch and credit ports stays. Flat timing of the recorded layouts
+under the first set meets at every port in all eight places, with +466 ps at
+the dispatch ports in the worst place (+361 ps in the tall top of release 1.3).
+The spine keeps at least 44 ps (at ``scan_in``) and the partition at least
+168 ps, so the rule keeps every budget and the revised set equals the first.
 
 The top's flow gives the spine registers that capture partition outputs a hold
 margin of 6 ps from the first build (``top_output_hold_margin`` in the
 outline's settings), as the 1200 grade's top does, because sign-off reads those
 paths about 6 ps worse than the flow (design review, R62). The tall outline at
-900 MHz keeps the flow of release 1.3.
+900 MHz keeps the flow of release 1.3. The recorded square top keeps +10.5 ps of
+hold at sign-off, on a scan path of the FEC buffer, and the flat run gives at
+least +29 ps at the partitions' outputs.
 
 Spine unit boxes
 ----------------
@@ -2004,8 +2043,8 @@ Nets against tracks
 -------------------
 
 We counted the nets at the busiest cuts of both placed levels with
-``scripts/cut_nets.py`` on the DEF of the placement stage (``7_place.def``),
-built with the scripts of commit e8630ff, and on the tall layouts of release
+``scripts/cut_nets.py`` on the DEF of the placement stage (``7_place.def``) of
+the recorded square layouts (commit d94f0a4) and of the tall layouts of release
 1.4. A net crosses a cut line when its pins lie on both sides of it, a cell's
 pins being taken at the cell's centre and a block's (SRAM or partition) at
 their own shapes. Along the line, a net may cross anywhere within its box, so
@@ -2016,7 +2055,7 @@ via or block obstruction comes nearer to it than the layer's spacing, within 1
 um of the line on either side, or across the whole bank for the lines through
 the banks. M1 and M2 are left to the cells.
 
-Across the west banks. The line x = 20.6 um runs through the middle of banks
+Across the west banks. The line x = 20.56 um runs through the middle of banks
 0 and 7. Over a bank only M6 crosses it, since the SRAM blocks M1 to M4 and M5
 runs north and south. In the tall partition the same line runs through the
 west column.
@@ -2025,36 +2064,37 @@ west column.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - piece of the line x = 20.6 um
+   * - piece of the line x = 20.56 um
      - nets bound to it
      - nets that reach it
      - free tracks
    * - bank 7 (south row)
-     - 27
-     - 81
-     - M6 290 of 338
+     - 0
+     - 28
+     - M6 242 of 338
    * - band
-     - 297
-     - 388
-     - M4 474 of 702, M6 443 of 527
+     - 396
+     - 462
+     - M4 474 of 702, M6 371 of 527
    * - bank 0 (north row)
-     - 3
-     - 62
-     - M6 290 of 338
+     - 21
+     - 75
+     - M6 242 of 338
    * - all, square partition
-     - 418 nets
+     - 483 nets
      -
-     - 1,497 free
+     - 1,329 free
    * - all, tall partition (four banks and three gaps)
      - 440 nets, 58 bound to the banks
      -
      - 2,066 free, 1,160 of them M6 over the banks
 
-Of the square's 418 nets, 74 carry port signals on from the buffers beside the
-pins. 45 of them lead to the ``dispatch_index`` registers east of the rows, and
-26 of those are bound to bank 7's height, so they cross the whole south row on
-M6. The 30 nets bound to the banks' heights take about a tenth of the M6 tracks
-over them.
+Of the square's 483 nets, 11 carry port signals on from the buffers beside the
+pins, and none of them reaches bank 7's height. In the first square layouts 74
+did, 45 of them to the ``dispatch_index`` registers east of the rows, and 26 of
+those crossed the whole south row on M6. With the dispatch FIFO and its
+registers in the port strip, the 21 nets bound to the banks' heights all lie at
+bank 0 and take under a tenth of the 242 free M6 tracks over it.
 
 Out of the pin gaps. Each pin gap holds the pins of two banks, and their nets
 leave it into the band on the vertical layers (M3 and M5) across the gap's
@@ -2071,33 +2111,33 @@ mouth, or over the banks on M5 and M6. The lines run along the band's edges
      - free tracks across the gap
      - free M5 over each bank beside it
    * - banks 0 and 1
-     - 210 (128, 64, 18)
+     - 199 (128, 64, 7)
      - M3 233, M5 172
      - 318 and 327
    * - banks 2 and 3
-     - 193 (112, 64, 17)
+     - 185 (112, 64, 9)
      - M3 234, M5 173
      - 327 and 326
    * - banks 7 and 6
-     - 202 (119, 64, 19)
+     - 203 (120, 64, 19)
      - M3 233, M5 172
      - 318 and 327
    * - banks 5 and 4
-     - 193 (110, 64, 19)
+     - 195 (112, 64, 19)
      - M3 234, M5 173
      - 327 and 326
 
 The read nets then run east over the band or over the banks. At the line
-through banks 1 and 6 (x = 45.9 um) 226 read nets cross, 9 of them bound to
-bank 6's height, against 290 free M6 tracks over each bank and 474 M4 and 443
-M6 tracks in the band. At the line through banks 3 and 4 (x = 90.2 um) 76 read
-nets cross. The tightest global-route cell of the placed partition lies over
-the west end of bank 5, at 106% of its capacity for detailed routing, with
-0.2% of the die over capacity.
+through banks 1 and 6 (x = 45.9 um) 226 read nets cross, 8 of them bound to
+bank 6's height, against 242 free M6 tracks over each bank and 474 M4 and 371
+M6 tracks in the band. Every read net ends west of x = 88 um, so none crosses
+the line through banks 3 and 4 (x = 90.2 um). The tightest global-route cell
+of the placed partition lies over the west end of bank 6, at 106% of its
+capacity for detailed routing, with 0.2% of the die over capacity.
 
 The spine. The busiest horizontal line of the square top's spine is
 y = 125.2 um, in the collector's box, about 52 um south of the centre. The tall
-top's busiest line also lies in its collector (y = 211.7 um).
+top's busiest line also lies in its collector (y = 211.6 um).
 
 .. list-table::
    :header-rows: 1
@@ -2108,33 +2148,34 @@ top's busiest line also lies in its collector (y = 211.7 um).
      - of them within the spine
      - free tracks in the spine
    * - square top, y = 125.2 um
-     - 1,546
-     - 1,268
+     - 1,532
+     - 1,276
      - M3 792, M5 533, M7 408 (1,733 of 2,332)
-   * - tall top, y = 211.7 um
+   * - tall top, y = 211.6 um
      - 1,356
      - 1,176
      - M3 787, M5 530, M7 405 (1,722 of 2,319)
 
 The nets that are not bound to the spine end at partition pins on its edges and
 may also cross on M7 over the partitions, where 1,711 tracks are free on each
-side. Only 278 of the square's crossing nets connect to a partition, and the
+side. Only 256 of the square's crossing nets connect to a partition, and the
 rest are the collector's own wiring, so the plan's estimate of about 840 nets
 at the busiest cut, which counted the spine's buses alone, was low for both
-tops. The square's spine is the busier by 14% on the same tracks. At the global
+tops. The square's spine is the busier by 13% on the same tracks. At the global
 route stage, after the clock tree, the tightest cell of the square top lies at
-the spine's west edge on that line, at 118% of its capacity for detailed
-routing, with 0.2% of the die over capacity (107% and none in the tall top, in
+the spine's east edge on that line, at 117% of its capacity for detailed
+routing, with 0.1% of the die over capacity (107% and none in the tall top, in
 its collector too). The top still routes with no router violation.
 
 Builds and sign-off
 -------------------
 
 The square outline is signed off as ``ess_partition_square`` and
-``ess_top_square``, and its figures stand beside the tall outline's at 900 MHz
-in the README and the integration notes. Figures marked PENDING come from the
-sign-off runs and the flat timing of the square outline, which are still to
-come.
+``ess_top_square``. Both gave SIGNOFF PASS with ``--record`` on the layouts of
+commit d94f0a4, the eighth build of the outline, and the run record "Square
+outline" gives each build with its cause and fix (design review, R63 to R69).
+The figures stand beside the tall outline's at 900 MHz in the README and the
+integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -2145,27 +2186,29 @@ come.
      - square outline
    * - partition setup / hold, sign-off
      - +174.6 / +8.6 ps
-     - PENDING
+     - +168.4 / +6.8 ps
    * - top setup / hold, sign-off
      - +148.2 / +3.3 ps
-     - PENDING
+     - +158.8 / +10.5 ps
    * - least flat setup / hold at the partition ports
      - +198 / +7 ps
-     - PENDING
+     - +216 / +20 ps, both at ``scan_in``
    * - partition power at the workload, TT
      - 43.2 mW
-     - PENDING
+     - 43.3 mW
    * - top power at the workload, TT
      - 355.1 mW
-     - PENDING
+     - 355.0 mW
    * - static IR drop, partition and top (shares 1.5%)
      - 0.60% and 0.99%
-     - PENDING
-   * - SLVT share of the routed netlists that sign-off reads
-     - PENDING (``make check-vt-signoff``)
-     - PENDING (``make check-vt-signoff``)
+     - 0.43% and 0.38%
+   * - SLVT share of the routed layouts that sign-off reads, partition and top
+       (``make check-vt-signoff`` on ``final.def``)
+     - 139 of 21,490 (0.6%) and 438 of 17,445 (2.5%)
+     - 74 of 21,878 (0.3%) and 787 of 17,873 (4.4%)
    * - throughput and latency, workload
      - 57.6 amplitudes per ns, 140 cycles
-     - the same RTL and testbench, the runs on the square's netlists PENDING
+     - 57.606 amplitudes per ns, 140 cycles; the twelve bench runs also pass
+       on the square's synthesized and routed netlists
 
 Power and IR drop rest on the SRAM's typical-only view and are estimates.

@@ -5,6 +5,33 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.5
+===========
+
+Release 1.5 adds a square outline of the 900 MHz design, for a chip whose
+shaper slot is about as wide as tall: a top of 353.376 x 354.78 um around eight
+partitions of 158.544 x 79.11 um, built with ``OUTLINE=square``. The release
+commit is d94f0a4. The RTL, the testbench, the clocks, every cycle count and
+the port names are those of release 1.4, and the tall outline's layouts at both
+grades are release 1.4's byte for byte.
+
+* The square outline's abstracts are new. Every pin is on the same edge and
+  layer as in the tall abstracts but in a new place, so a chip's floorplan and
+  its routing to the block are its own for this outline.
+* The square outline has its own timing models of both levels and is signed
+  off as ``ess_partition_square`` and ``ess_top_square``, with the 900 MHz
+  limits and the outline's own area goals.
+* Its partition port budget is the frozen set of the 900 MHz grade. Flat timing
+  in all eight places of the square top kept every budget. Its constraint files
+  read ``grade_900.sdc`` and then ``outline_square.sdc``.
+* The hand-off holds a third folder, ``square-900``, beside ``grade-900`` and
+  ``grade-1200``, whose files are those of release 1.4.
+* In the flow that both outlines share, each flat timing run can keep a folder
+  of its own, the SLVT share is counted on the routed layout that sign-off
+  reads, the top's scan stitching keeps a repair buffer's input where the
+  buffer also feeds logic, and the scan shift test of the routed top takes its
+  figures from the top under test. None of these changes a tall layout.
+
 Release 1.4
 ===========
 
