@@ -86,7 +86,7 @@ twice the tall's peak (913 against 452 M7 guide segments in a 5.7 um band), a cl
 (``clknet_9_1_0``) was detoured 200 um over partitions 2 and 4, its load pin came out at
 156 ps of slew, the port budgets' reference register moved 80 ps late, hold repair put in
 2,500 buffers, and detailed routing ended with 1,301 faults. The deeper box gives the
-collector about 71 um of spine, against 74 um in the tall top.
+collector about 71 um of spine, against 76.5 um in the tall top.
 
 Build 4's static IR read 1.56% at the middles of partitions 0 and 1, where sign-off draws
 each partition's current from the middle of every M6 strap. The square's straps are half as
@@ -112,16 +112,16 @@ generator). Worst of the eight places, ps:
 ==============  =======  ======  ==================  =========
 port group      setup    hold    spine keeps, func   by rule
 ==============  =======  ======  ==================  =========
-dispatch        +391     +72     231                 kept
-credit_return   +741     +25     541                 kept
-result          +797     +20     606                 kept
-result_hold     +335     +118    162                 kept
-table_in        +609     +70     449                 kept
-table_out       +532     +23     340                 kept
-status_idle     +801     +32     603                 kept
-rst_core_n      +412     +108    242                 kept
-scan_in         +205     +22     40                  kept
-scan_out        +252     +30     45                  kept
+dispatch        +466     +95     296                 kept
+credit_return   +760     +36     553                 kept
+result          +794     +29     611                 kept
+result_hold     +500     +119    303                 kept
+table_in        +622     +76     454                 kept
+table_out       +509     +30     309                 kept
+status_idle     +773     +35     561                 kept
+rst_core_n      +596     +99     388                 kept
+scan_in         +216     +20     44                  kept
+scan_out        +256     +36     68                  kept
 ==============  =======  ======  ==================  =========
 
 The rule keeps every budget whose spine keeps 30 ps or more, so the revised set equals the
