@@ -26,7 +26,7 @@ endif
 endif
 export OUTLINE_SETTINGS
 OUTLINE_SDC := $(if $(filter-out tall,$(OUTLINE)),$(OUTLINE_SETTINGS))
-SETTINGS_SDC := $(GRADE_SDC) $(OUTLINE_SDC)
+SETTINGS_SDC := $(strip $(GRADE_SDC) $(OUTLINE_SDC))
 
 BUILD := build$(if $(filter-out 900,$(GRADE)),/$(GRADE))$(if $(filter-out tall,$(OUTLINE)),/$(OUTLINE))
 OPENROAD ?= openroad
