@@ -11,7 +11,7 @@ Release 1.5
 Release 1.5 adds a square outline of the 900 MHz design, for a chip whose
 shaper slot is about as wide as tall: a top of 353.376 x 354.78 um around eight
 partitions of 158.544 x 79.11 um, built with ``OUTLINE=square``. The release
-commit is d94f0a4. The RTL, the testbench, the clocks, every cycle count and
+commit is 8989659, whose layouts are those of d94f0a4. The RTL, the testbench, the clocks, every cycle count and
 the port names are those of release 1.4, and the tall outline's layouts at both
 grades are release 1.4's byte for byte.
 

@@ -1,0 +1,40 @@
+Release 1.5
+===========
+
+Release 1.5 adds the square outline beside the tall outline at both grades, from the RTL
+of release 1.4 and one set of scripts. Its release run is made from a clean clone of the
+release commit with ``build/`` linked to an empty scratch folder, with 8 threads, by a
+``/var/cache`` script: ``make signoff`` for each of the three builds (``OUTLINES=square``,
+``GRADES=900 OUTLINES=tall``, ``GRADES=1200 OUTLINES=tall``), side by side and started six
+minutes apart, each followed by ``signoff run --release`` on its two configurations, and
+then ``make handoff``. One ``make signoff`` runs the same steps one build after the other.
+
+First run, commit d94f0a4
+-------------------------
+
+The run started at 08:45 UTC on 25 December and was stopped at 10:03, after one own
+script had failed.
+
+======================================  ==========  ===========================================
+Step                                    time        result
+======================================  ==========  ===========================================
+square outline, ``make signoff``        55 min 20   every step passed; both levels SIGNOFF PASS
+``ess_partition_square``, ``--release`` 20 min 20   SIGNOFF PASS
+tall 900 MHz, ``make signoff``          66 min 54   both levels SIGNOFF PASS; every own script
+                                                    passed but ``make checks``
+tall 1200, ``make signoff``             stopped     partition SIGNOFF PASS, top in its run
+======================================  ==========  ===========================================
+
+``make checks`` failed in its flow-log check: ``FAIL  constraints    no strict reading in
+floorplan, grid, pins, scan_swap, global_place, spares, stitch, place``. The tall outline
+has no settings file in its constraints, and the list of settings files kept the empty
+place, so every tall stage logged its constraint list with two spaces, which the check's
+pattern does not read. The layouts were not affected. Commit 8989659 strips the list; a
+tall 900 MHz partition rebuilt to placement with it passes the check and equals the
+recorded placement. The three builds ran side by side on 15 cores with a load of about 40,
+so their times are longer than alone.
+
+Second run, commit 8989659
+--------------------------
+
+The run of the fixed commit started at 10:03 UTC. Its result is recorded here when it ends.

@@ -3,18 +3,151 @@
 Bugaboo-ESS is the transmit enumerative sphere shaper of a coherent transponder DSP. It
 takes 48-bit indices from the framer and turns each one into a block of 32 amplitudes
 over {1, 3, 5, 7} whose energy stays within a programmed bound, bit-exact to the
-reference model so that the receive deshaper can invert it. It is built in ASAP7, in two
-speed grades of one RTL (900 MHz and 1.2 GHz), as eight mirrored copies of one hardened partition (`ess_partition`, 8 unranking
-lanes and 8 table SRAMs each) around a spine (`ess_top`) that holds the payload input,
+reference model so that the receive deshaper can invert it. It is built in ASAP7 from one
+RTL, in two speed grades (900 MHz and 1.2 GHz) of a tall outline and, at 900 MHz, in a
+square outline, as eight mirrored copies of one hardened partition (`ess_partition`, 8
+unranking lanes and 8 table SRAMs each) around a spine (`ess_top`) that holds the payload input,
 the gearbox, the dispatcher, the collector, the FEC output and the AHB-Lite slave. It
 takes 96 payload bits and gives 64 amplitudes in every core cycle.
 
-<img src="runs/ess_top_routed.png" width="150" alt="Routed top at 900 MHz: eight partitions around the spine"> <img src="runs/ess_partition_routed.png" width="260" alt="Routed partition at 900 MHz: two SRAM columns around the lane channel"> <img src="runs/ess_top_1200_routed.png" width="150" alt="Routed top of the 1200 grade"> <img src="runs/ess_partition_1200_routed.png" width="260" alt="Routed partition of the 1200 grade">
+<img src="runs/ess_top_routed.png" width="150" alt="Routed top at 900 MHz: eight partitions around the spine"> <img src="runs/ess_partition_routed.png" width="260" alt="Routed partition at 900 MHz: two SRAM columns around the lane channel"> <img src="runs/ess_top_1200_routed.png" width="150" alt="Routed top of the 1200 grade"> <img src="runs/ess_partition_1200_routed.png" width="260" alt="Routed partition of the 1200 grade"> <img src="runs/ess_top_square_routed.png" width="300" alt="Routed top in the square outline"> <img src="runs/ess_partition_square_routed.png" width="300" alt="Routed partition in the square outline: two rows of four SRAMs about the band">
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the budgets in [doc/budgets.rst](doc/budgets.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.5
+
+Release 1.5 adds the square outline: the 900 MHz design of release 1.4, with the same RTL,
+testbench, clocks, modes, port names and cycle counts, in an outline about as wide as tall
+for a chip whose shaper slot is square. Both levels are floorplanned again and have new
+abstracts and pins; the partition's banks stand in two rows of four along its north and
+south edges, with the lanes, the crossbar and block assembly in the band between them and
+east of them. The outline is a make variable (`OUTLINE=tall`, the default, or
+`OUTLINE=square`, at `GRADE=900` only), built in `build/square`, with its own sign-off
+configurations (`ess_partition_square`, `ess_top_square`). One settings file per outline
+(`constraints/outline_*.sdc`) gives the floorplan figures, the spare islands and the
+square's budget set. The tall outline's layouts at both grades equal release 1.4's byte for
+byte. The outline's run record is `runs/square-outline.rst`, its plan the plan's section
+"Square outline".
+
+Release 1.5 is commit `8989659`; its layouts are those of commit `d94f0a4`, signed off
+with `--record`. The release run from a clean clone of `8989659` (`make signoff` for the
+three builds, `signoff run --release` on all six configurations, `make handoff`) started
+at 10:03 UTC on 25 December and had not ended when this README was written, so release
+1.5 is not yet signed off as a release; `runs/release-1.5.rst` records it. A first run on
+`d94f0a4` passed every step of the square outline, both levels of the tall outline at
+900 MHz and the 1200 partition, and `ess_partition_square` under `--release`, but failed
+the flow-log check of the tall builds, whose constraint lists were logged with a doubled
+space; `8989659` fixes that and changes no layout.
+
+| figure | tall outline, 900 MHz | square outline |
+|---|---|---|
+| top die, aspect | 243.81 x 520.02 um, 2.13:1 | 353.376 x 354.78 um, 1.00:1 |
+| partition die, core | 103.842 x 120.42 um, 12,025 um2 | 158.544 x 79.11 um, 12,034 um2 |
+| setup / hold at sign-off, partition | +174.6 / +8.6 ps | +168.4 / +6.8 ps |
+| setup / hold at sign-off, top | +148.2 / +3.3 ps | +158.8 / +10.5 ps |
+| power, partition / whole design | 43.2 / 355.1 mW | 43.3 / 355.0 mW |
+| static IR drop, partition / top / sum | 0.60 / 0.99 / 1.59% | 0.43 / 0.38 / 0.81% |
+| cells, partition / top (flow's count, spares aside) | 21,274 / 17,250 | 21,638 / 17,708 |
+| SLVT share, partition / top (routed, as signed off) | 0.6 / 2.5% | 0.3 / 4.4% |
+| flat timing at the partition ports | setup at least +198 ps, hold +7 ps | setup at least +216 ps, hold +20 ps |
+| clock slew at SS, partition / top | 49.8 / 44.9 ps | 49.6 / 44.4 ps |
+| partition clock insertion delay at SS | 222.0 ps | 252.9 ps |
+| longest read wire, bank pin to lane register | 127.5 um | 111.9 um |
+| top models against the layout, SS / FF | -1.23 / -0.64 ps | -0.85 / -0.43 ps |
+
+The square outline's figures are from its sign-off with `--record` on the layouts of
+commit `d94f0a4` (which `8989659` builds unchanged) (`runs/ess_partition_square-signoff.txt`,
+`runs/ess_top_square-signoff.txt`, `runs/signoff.csv`) and the own scripts on the same
+layouts; the tall outline's are release 1.3's, whose layouts release 1.4 and 1.5 keep. The
+SLVT shares are `make check-vt-signoff` (`scripts/check_vt.py`) on each level's routed
+`final.def`, the netlist that sign-off reads; the insertion delay is the partition's SS
+model at its sharpest clock edge, and the read wire the straight distance on the placed
+partition (`make partition-read-wires`). Power and IR drop rest on the SRAM's typical-only
+view and are estimates.
+
+What changed since release 1.4 (commit `f0991bb`):
+
+* The outline is a make variable with a settings file per outline, read by every layout
+  stage and by the floorplan and spare checks; the square's also holds its partition
+  budget set, read after the grade's settings, and the 6 ps hold margin on the spine
+  registers that capture partition outputs. The square's first budget set is the frozen
+  900 MHz set; flat timing in all eight places kept every budget
+  (`runs/square-flat-ports.txt`).
+* Flow, square outline only: bank rows about the band, the dispatch FIFO and its port
+  registers held in the port strip, the pin strips taken off before fill, M6 supply straps
+  at 2.7 um, narrower M8 over the partitions, a deeper collector box, the top's own scan
+  pins at the spine, eleven top spare islands.
+* Flow, both outlines: scan stitching after the tree keeps the input of a repair buffer
+  that also feeds logic (the square top had lost equivalence there; the tall layouts are
+  unchanged).
+* Own scripts read the outline's settings; the floorplan check holds the banks to the M4
+  pitch and each outline to its aspect; `make check-vt-signoff` gives the SLVT share of the
+  netlists sign-off reads; each flat run can keep a folder of its own (`FLAT_RUN`) and writes
+  the whole per-port table; `make partition-read-wires` measures the read wires.
+* `make signoff` and `make handoff` cover the square outline (`build/handoff/square-900`);
+  CI checks the square configurations' lock and design and builds the square partition
+  through placement with its flow-log check and early sign-off.
+* The scan shift test of the routed top takes its figures from the layout under test; it
+  had pinned the release 1.1 top and failed, unseen, since release 1.3.
+
+What is signed off: `ess_partition_square` and `ess_top_square` with **SIGNOFF PASS** in
+their runs with `--record` on the layouts of `d94f0a4`, and every own script in the square
+outline on the same layouts: flat timing of both levels in all eight places, port skew,
+clock slew at every tree pin, scan enable timing, the IR shares, floorplan and scan,
+spares, scan shift of all 36 chains, SLVT, the four-state reset check and the top's SS and
+FF models against the routed top. The tall outline's four configurations passed under
+`--release` in release 1.4, and its layouts are unchanged byte for byte; in the first
+release run of 1.5 `ess_partition`, `ess_top` and `ess_partition_1200` passed again. The
+frame check is an RTL check and runs once, for the one RTL. Signed off as a release
+requires the run of `8989659` to end with SIGNOFF PASS on all six configurations and every
+step of `make signoff`. No `signoff/pending` or `tb/pending` list is needed: nothing is
+known to fail.
+
+Hand-off: `make handoff` writes `build/handoff/grade-900`, `grade-1200` and `square-900`,
+each with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and constraints
+of both levels, the partition budget and its flat timing, under one manifest of the
+changes since release 1.4 and one list of checksums.
+
+Open and weak points:
+
+* The square outline's pins are new in this release and have no earlier abstract; a chip
+  built around the square abstract of release 1.5 keeps them from here on.
+* The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the tall one.
+* The square spine's busiest cut, in the collector, carries about 1,550 nets against the
+  plan's 840, 14% more than the tall spine on the same tracks; it routed clean.
+* The partition's scan stitching walks back from the scan outputs as the top's did before
+  its fix; no partition build has met the case, and sign-off's equivalence would show it.
+* The two top mutant survivors of every release since 1.0, `ess_table_bridge.sv:127` (the
+  read word's load enable stuck at 1) and `ess_addr_crossbar.sv:19` (one crossbar enable
+  stuck at 0): a sequential equivalence run of each against the RTL from reset is being
+  made; until its record lands they stand by our reading of the RTL, not by a proof.
+* The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
+  reset's one-period bound into `payload_ready`, and the partition +31.5 ps, on stage D; its
+  partition keeps 29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while
+  the flat path meets by 159 ps.
+* At the 1200 grade the 2:1 clock ratio of the testbench's phase runs is not simulated; the
+  2:1 runs stay with the 900 MHz builds of the same RTL.
+* With gaps in `payload_valid`, a pair that misses its row's dispatch slot waits for the
+  next one: pairs are then offered 140 to 143 cycles after they are complete until the
+  stream starts again. `payload_ready` rises up to three cycles later after ENABLE than in
+  release 1.2 and is high one cycle in four while the framer offers nothing.
+* In the tall outline at 900 MHz the spine keeps 17 ps of the revised `scan_in` budget,
+  under the rule's 30 ps; the flat path meets with at least 198 ps.
+* The testbench's restarts cover 1 and 2 pairs of the rotation left; the per-phase runs are
+  one run because sign-off allows 12 bench runs.
+* `scan_en` changes between shift and capture are timed only by the project's
+  `make scan-enable-timing`, since both sign-off modes hold it constant.
+* The top's timing model leaves out the shift mode and the asynchronous reset bounds; its
+  SS and FF models are compared with the layout, its TT model is not.
+* The tall top at 900 MHz keeps the flow of release 1.3, without the 6 ps hold margin on
+  partition outputs (+3.3 ps at sign-off).
+* The hand-off constraints source the sign-off command's SDC procedures for the mean clock
+  arrival, so the chip's timer needs that file.
+* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
+  and are estimates.
 
 ## Release 1.4
 
@@ -44,7 +177,7 @@ commit `9635885` signed off with `--record`. CI passed on a clone of the same co
 | power, partition / whole design | 43.2 / 355.1 mW | 57.0 / 467.9 mW |
 | static IR drop, partition / top / sum | 0.60 / 0.99 / 1.59% | 0.79 / 1.31 / 2.10% |
 | cells, partition / top (flow's count) | 21,490 / 17,250 | 22,024 / 17,661 |
-| SLVT share, partition / top (placed netlists) | 1.0 / 2.3% | 1.8 / 5.3% |
+| SLVT share, partition / top (routed, as signed off) | 0.6 / 2.5% | 1.0 / 6.4% |
 | throughput | 57.606 amplitudes/ns | 76.831 amplitudes/ns |
 | latency, completed pair to beat | 140 cycles, 155.6 ns | 140 cycles, 116.7 ns |
 | outside budgets, payload / FEC pins | 500 / 555 ps | 375 / 417 ps |
@@ -78,65 +211,8 @@ What changed since release 1.3 (commit `44b1332`):
   CI runs the grade's benches and its partition through placement; `make path-classes`
   groups the worst paths of a stage by class.
 
-What is signed off, at each grade: `ess_partition` and `ess_top` with **SIGNOFF PASS**
-under `--release` (the 1200 grade as `ess_partition_1200` and `ess_top_1200`), and every
-own script: flat timing of both levels in all eight places, port skew, clock slew at every
-tree pin, scan enable timing, the IR shares, floorplan and scan, spares, scan shift of all
-36 chains, SLVT, the four-state reset check, the frame check, the top's SS and FF models
-against the routed top, and both abstracts' pins against release 1.2's. No
-`signoff/pending` or `tb/pending` list is needed, because nothing fails.
-
-Hand-off: `make handoff` writes `build/handoff/grade-900` and `build/handoff/grade-1200`,
-each with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and
-constraints of both levels, the grade's partition budget and its flat timing, under one
-manifest of the changes since release 1.3 and one list of checksums.
-
-Open and weak points:
-
-* The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
-  reset's one-period bound into `payload_ready`, and the partition +31.5 ps, on stage D.
-* With its pins held where the release 1.2 abstract has them, the 1200 partition keeps
-  29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while the spine keeps
-  130 ps and the flat path meets by 159 ps. The budget is revised once and stays.
-* At the 1200 grade the 2:1 clock ratio of the testbench's phase runs is not simulated;
-  its runs use the chip's 2.667 ratio and steer the start phase, and the 2:1 runs stay
-  with the 900 MHz grade on the same RTL.
-* With gaps in `payload_valid`, a pair that misses its row's dispatch slot waits for the
-  next one: every pair is then offered 140 to 143 cycles after it is complete until the
-  stream starts again (ENABLE or a stall of the output). A restart on such a miss would
-  keep 140 but lower the rate with a framer that drops `payload_valid` often, so the
-  design makes none. Releases 1.0 to 1.2 gave 137 to 160 cycles in the same case.
-* `payload_ready` rises up to three cycles later after ENABLE than in release 1.2, and while
-  the framer offers nothing it is high one cycle in four; a framer that only raises
-  `payload_valid` when it sees `payload_ready` high would wait for it (integration notes,
-  "Payload after ENABLE").
-* Two mutants survive in the top's control set of the release draw (18 of 20 caught, bar
-  14): `ess_table_bridge.sv:127`, the read word's load enable stuck at 1, and
-  `ess_addr_crossbar.sv:19`, one crossbar enable stuck at 0. By our reading of the RTL,
-  not by a proof, neither changes any output. Pin-level tests cannot reach them, and the
-  testbench may not look inside the design.
-* In the 900 MHz grade the spine keeps 17 ps of the revised `scan_in` budget in the functional mode,
-  under the 30 ps that the revision rule aims at (22 ps in release 1.2, 0 ps in the first
-  layout of 1.3 before the flow's setup margin into the partitions); the flat path itself
-  meets with at least 198 ps of setup slack. The set was revised once and
-  stays frozen.
-* The testbench's restarts cover 1 and 2 pairs of the rotation left, since whole words
-  never leave 3; the separate per-phase runs are folded into one run because the
-  sign-off allows 12 bench runs.
-* `scan_en` changes between shift and capture are timed only by the project's
-  `make scan-enable-timing`, since both sign-off modes hold it constant.
-* The top's timing model leaves out the shift mode and the asynchronous reset bounds; its
-  SS and FF models are compared with the layout, its TT model is not.
-* The top's synthesis and first placement read the partition's 900 MHz timing models
-  (`flow/top/planning`) at both grades; the top is timed against the grade's own
-  partition models from its spare stage on.
-* Sign-off reads hold on paths out of the partitions about 6 ps below the flow; the
-  1200 grade's flow gives those paths a margin of their own, the 900 MHz grade's flow is
-  release 1.3's (its top keeps +3.3 ps).
-* The hand-off constraints source the sign-off command's SDC procedures for the mean
-  clock arrival, so the chip's timer needs that file.
-* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only
-  view and are estimates.
+What was signed off at each grade, the hand-off and the open points of release 1.4 are those
+listed under release 1.5 above for the tall outline; `runs/release-1.4.rst` holds its run.
 
 ## Release 1.3
 
@@ -150,8 +226,9 @@ each builds from its own commit.
 
 ## Targets and results
 
-This table holds the 900 MHz grade; the 1200 grade's figures stand beside them in the
-table of release 1.4 above and in `runs/grade-1200.rst`. Figures from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
+This table holds the tall outline at 900 MHz; the 1200 grade's figures stand beside them in
+the table of release 1.4 above and in `runs/grade-1200.rst`, the square outline's in the
+table of release 1.5 and in `runs/square-outline.rst`. Figures from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
 with the RTL and testbench of release 1.3, `runs/ess_partition-signoff.txt`) and the top
 of commit `837279b`, signed off with `signoff run --record` (`runs/ess_top-signoff.txt`,
 `runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
@@ -167,7 +244,7 @@ drop are estimates.
 | clock slew | 60 ps on clock paths, every corner and mode | 49.8 ps partition, 44.9 ps top, at SS | `make clock-slew` |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
 | pins | the abstracts of release 1.2 | 272 pins of the partition, 433 pins and 611 shapes of the top, as in release 1.2 | `make pins-compare` |
-| SLVT share | at most 28% of cells | 1.0% partition, 2.3% top (placed netlists) | `scripts/check_vt.py` in the release run of 1.4 |
+| SLVT share | at most 28% of cells | 0.6% partition (139 of 21,490), 2.5% top (438 of 17,445), routed netlists as signed off | `make check-vt-signoff` on the release 1.4 layouts |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
 | static IR drop | 1.5% per level, 3% per rail | partition 0.60%, top 0.99%, sum 1.59% | both sign-offs, `make ir-share` |
 | scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 3 x 1,440 and 249 | chain lists of both flows |
@@ -189,7 +266,7 @@ on area).
 | `tb/` | top-level testbench (`ess_tb.sv`), the partition's unit bench, the frame-check wrapper, simulation models of the SRAM and clock-gate cells |
 | `model/` | reference model, the generator of the test inputs, the cycle model of the dispatch slot and the hold |
 | `tests/` | test inputs written by the project (`tests/cases/`, generated where they say so) and pytest checks |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, the settings of each speed grade and each outline |
 | `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
 | `reference/` | the abstracts of release 1.2, whose pins both levels keep |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
@@ -205,7 +282,9 @@ The test command, which CI runs on every landing, is
 
 It installs what it needs (pytest), runs the model's checks and the cycle model, the
 testbench with mutants and coverage through the sign-off command, the testbench of the
-1200 grade at both levels and that grade's partition through placement, the frame check, the
+1200 grade at both levels and that grade's partition through placement, the square
+outline's lock and design checks and its partition through placement with the flow-log
+check and the early sign-off, the frame check, the
 partition's layout through placement with the flow's own checks and their fault cases,
 the equivalence of the placed netlist with the RTL, the early sign-off of both levels on
 their placed layouts, the project's floorplan, scan and four-state checks and the own
@@ -216,13 +295,15 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
-| `make top-final` | top from RTL to its merged GDS, its pins as in release 1.2 |
-| `make signoff` | release 1.4: both grades, each with both levels to GDS in its own folder, `signoff run` on the partition and the top, flat timing and the own checks |
-| `make handoff` | the hand-off views of release 1.4 in `build/handoff/grade-900` and `grade-1200`, with a manifest |
+| `make top-final` | top from RTL to its merged GDS, in the tall outline with its pins as in release 1.2 |
+| `make signoff` | release 1.5: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top, flat timing and the own checks |
+| `make handoff` | the hand-off views of release 1.5 in `build/handoff/grade-900`, `grade-1200` and `square-900`, with a manifest |
+| `make partition-read-wires` | SRAM read wires of a stage to their loads and the lane word registers |
+| `make check-vt-signoff` | the SLVT share of the routed netlists that sign-off reads |
 | `make path-classes` | the 50 worst setup endpoints of a stage of both levels by path class (`PATH_STAGE=7_place`) |
 | `make frame-check` | every testbench run in a wrapper that follows the frame slot inside the top |
 | `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
-| `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places |
+| `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places (`FLAT_RUN=NAME` keeps the run in a folder of its own) |
 | `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
 | `make scan-enable-timing` | `scan_en` timed flat across both levels under the scan protocol |
 | `make spare-check` | the spare islands of both levels against their island lists |
@@ -231,7 +312,8 @@ Other targets:
 | `make spares-pictures` | both final layouts with their islands drawn |
 
 Every target but `signoff` and `handoff` takes `GRADE=900` (the default, in `build/`) or
-`GRADE=1200` (in `build/1200`). Stages restart when the content of their inputs changes,
+`GRADE=1200` (in `build/1200`), and `OUTLINE=tall` (the default) or `OUTLINE=square` (at
+900 MHz only, in `build/square`). Stages restart when the content of their inputs changes,
 and the thread count is one of their settings, so a build repeats exactly only at the
 same `THREADS`. `build/` is meant to be a link
 to a scratch folder; nothing in it is committed.
