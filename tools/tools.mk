@@ -25,3 +25,6 @@ synthesize_top = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) $(SYNTH) tools/
 # constraint that synthesis could not apply is only a warning there (SDC-002), so it fails
 # the step here.
 synthesis_summary = grep -h "FLOW-040" $(1) && ! grep -h "SDC-002" $(1)
+
+# Equivalence checker's run of a mutant against the RTL from reset, given a job file
+mutant_equiv_first = python3 tools/mutant_eqcheck.py
