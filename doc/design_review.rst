@@ -764,9 +764,13 @@ c99b02a.
        reset. A proof that closes is recorded, and a counterexample gives the
        case that tells them apart, which stays listed as a weakness of the
        testbench.
-     - The sequential equivalence runs of both mutants: see
-       ``runs/mutants-h3.rst``. Both survivors still stand in the square
-       outline's top sign-off (survivors 94 and 98).
+     - ``make mutant-equiv`` (``runs/mutants-h3.rst``, 13 min 29 s): the
+       crossbar's mutant is proved equivalent at every port and SRAM pin of
+       the partition with free inputs; the bridge's mutant differs at the
+       bridge's own ports (a testbench weakness that stays listed) and is
+       proved equivalent at the table path's pins under three rules of the
+       environment, one argued from the RTL and not proved. Both survivors
+       still stand in sign-off's report (survivors 94 and 98).
    * - R62
      - (H4) The 900 MHz flow reads hold on partition outputs about 6 ps above
        sign-off. The 1200 grade's flow gives the spine registers that capture

@@ -120,10 +120,14 @@ Open and weak points:
   plan's 840, 14% more than the tall spine on the same tracks; it routed clean.
 * The partition's scan stitching walks back from the scan outputs as the top's did before
   its fix; no partition build has met the case, and sign-off's equivalence would show it.
-* The two top mutant survivors of every release since 1.0, `ess_table_bridge.sv:127` (the
-  read word's load enable stuck at 1) and `ess_addr_crossbar.sv:19` (one crossbar enable
-  stuck at 0): a sequential equivalence run of each against the RTL from reset is being
-  made; until its record lands they stand by our reading of the RTL, not by a proof.
+* The two top mutant survivors of every release since 1.0 stay in sign-off's report
+  (`runs/mutants-h3.rst`, `make mutant-equiv`). `ess_addr_crossbar.sv:19` (one crossbar
+  enable stuck at 0) is proved equivalent at every port and SRAM pin of the partition, with
+  free inputs. `ess_table_bridge.sv:127` (the read word's load enable stuck at 1) differs at
+  the bridge's own ports, which stays a weakness of the testbench, and is proved equivalent
+  at the AHB pins and spine ports only under three rules of the environment, one of which
+  (a station answers a read within 8 cycles) rests on our reading of the RTL. The reset
+  cycles themselves are not compared.
 * The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
   reset's one-period bound into `payload_ready`, and the partition +31.5 ps, on stage D; its
   partition keeps 29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while
