@@ -37,4 +37,18 @@ so their times are longer than alone.
 Second run, commit 8989659
 --------------------------
 
-The run of the fixed commit started at 10:03 UTC. Its result is recorded here when it ends.
+The run of the fixed commit started at 10:03 UTC. At 11:17 UTC, when this record was
+written, it stood as follows; the rest is recorded here when it ends.
+
+======================================  ==========  ===========================================
+Step                                    time        result
+======================================  ==========  ===========================================
+square outline, ``make signoff``        53 min 40   every step passed; both levels SIGNOFF PASS
+``ess_partition_square``, ``--release`` 18 min 03   SIGNOFF PASS
+tall 900 MHz, ``make signoff``          64 min 59   every step passed, the flow-log check too;
+                                                    both levels SIGNOFF PASS
+tall 1200, ``make signoff``             running     partition SIGNOFF PASS, top in its run
+``ess_top_square``, ``ess_partition``,  running or
+``ess_top``, 1200 ``--release``, hand-  to come
+off
+======================================  ==========  ===========================================
