@@ -37,18 +37,41 @@ so their times are longer than alone.
 Second run, commit 8989659
 --------------------------
 
-The run of the fixed commit started at 10:03 UTC. At 11:17 UTC, when this record was
-written, it stood as follows; the rest is recorded here when it ends.
+The run of the fixed commit started at 10:03 UTC and ended at 12:19, after 135 minutes.
+Every step passed.
 
 ======================================  ==========  ===========================================
 Step                                    time        result
 ======================================  ==========  ===========================================
-square outline, ``make signoff``        53 min 40   every step passed; both levels SIGNOFF PASS
+square outline, ``make signoff``        53 min 40   every step passed
+tall 900 MHz, ``make signoff``          64 min 59   every step passed
+tall 1200, ``make signoff``             75 min 09   every step passed
 ``ess_partition_square``, ``--release`` 18 min 03   SIGNOFF PASS
-tall 900 MHz, ``make signoff``          64 min 59   every step passed, the flow-log check too;
-                                                    both levels SIGNOFF PASS
-tall 1200, ``make signoff``             running     partition SIGNOFF PASS, top in its run
-``ess_top_square``, ``ess_partition``,  running or
-``ess_top``, 1200 ``--release``, hand-  to come
-off
+``ess_top_square``, ``--release``       40 min 42   SIGNOFF PASS
+``ess_partition``, ``--release``        19 min 10   SIGNOFF PASS
+``ess_top``, ``--release``              38 min 14   SIGNOFF PASS
+``ess_partition_1200``, ``--release``   21 min 43   SIGNOFF PASS
+``ess_top_1200``, ``--release``         26 min 24   SIGNOFF PASS
+``make handoff``                        15 s        131 files: grade-900, grade-1200, square-900,
+                                                    the manifest and SHA256SUMS
 ======================================  ==========  ===========================================
+
+The six ``--release`` runs::
+
+   SIGNOFF PASS ess_partition_square: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ess_top_square: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ess_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ess_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ess_partition_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ess_top_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The runs inside ``make signoff`` gave the same verdicts. ``lock`` has nothing to compare in
+a clone outside the project's own folder, where the same command passes. ``record`` passed
+in every run, so every main figure lies within 2% of runs/signoff.csv. The frame check ran
+in the tall 900 MHz build; the square build's step held its design file to the same runs.
+The square outline has no pins to compare, since its pins are new.
+
+The layouts equal those signed off before the release, byte for byte: the DEF and GDS of
+both tall levels at both grades equal release 1.4's, and the square outline's equal the
+build of commit d94f0a4 recorded in runs/ess_partition_square-signoff.txt and
+runs/ess_top_square-signoff.txt.

@@ -32,15 +32,16 @@ square's budget set. The tall outline's layouts at both grades equal release 1.4
 byte. The outline's run record is `runs/square-outline.rst`, its plan the plan's section
 "Square outline".
 
-Release 1.5 is commit `8989659`; its layouts are those of commit `d94f0a4`, signed off
-with `--record`. The release run from a clean clone of `8989659` (`make signoff` for the
-three builds, `signoff run --release` on all six configurations, `make handoff`) started
-at 10:03 UTC on 25 December and had not ended when this README was written, so release
-1.5 is not yet signed off as a release; `runs/release-1.5.rst` records it. A first run on
-`d94f0a4` passed every step of the square outline, both levels of the tall outline at
-900 MHz and the 1200 partition, and `ess_partition_square` under `--release`, but failed
-the flow-log check of the tall builds, whose constraint lists were logged with a doubled
-space; `8989659` fixes that and changes no layout.
+Release 1.5 is commit `8989659`. From a clean checkout of it, with `build/` empty, `make
+signoff` built the three builds from the RTL (the square outline and the tall outline at
+both grades, side by side) and passed every step of each, `signoff run --release` gave
+**SIGNOFF PASS** on all six configurations (`ess_partition`, `ess_top`,
+`ess_partition_1200`, `ess_top_1200`, `ess_partition_square`, `ess_top_square`), and `make
+handoff` followed, in 135 minutes (`runs/release-1.5.rst`). The tall layouts equal release
+1.4's byte for byte and the square layouts equal those of commit `d94f0a4` signed off with
+`--record`. A first run on `d94f0a4` had failed the flow-log check of the tall builds,
+whose constraint lists were logged with a doubled space; `8989659` fixes that and changes
+no layout. Later commits change only documents and records.
 
 | figure | tall outline, 900 MHz | square outline |
 |---|---|---|
@@ -93,18 +94,14 @@ What changed since release 1.4 (commit `f0991bb`):
 * The scan shift test of the routed top takes its figures from the layout under test; it
   had pinned the release 1.1 top and failed, unseen, since release 1.3.
 
-What is signed off: `ess_partition_square` and `ess_top_square` with **SIGNOFF PASS** in
-their runs with `--record` on the layouts of `d94f0a4`, and every own script in the square
-outline on the same layouts: flat timing of both levels in all eight places, port skew,
-clock slew at every tree pin, scan enable timing, the IR shares, floorplan and scan,
-spares, scan shift of all 36 chains, SLVT, the four-state reset check and the top's SS and
-FF models against the routed top. The tall outline's four configurations passed under
-`--release` in release 1.4, and its layouts are unchanged byte for byte; in the first
-release run of 1.5 `ess_partition`, `ess_top` and `ess_partition_1200` passed again. The
-frame check is an RTL check and runs once, for the one RTL. Signed off as a release
-requires the run of `8989659` to end with SIGNOFF PASS on all six configurations and every
-step of `make signoff`. No `signoff/pending` or `tb/pending` list is needed: nothing is
-known to fail.
+What is signed off: in the tall outline at each grade and in the square outline,
+`ess_partition` and `ess_top` with **SIGNOFF PASS** under `--release` (as the `_1200` and
+`_square` configurations), and every own script: flat timing of both levels in all eight
+places, port skew, clock slew at every tree pin, scan enable timing, the IR shares,
+floorplan and scan, spares, scan shift of all 36 chains, SLVT, the four-state reset check,
+the top's SS and FF models against the routed top, and, in the tall outline, both
+abstracts' pins against release 1.2's. The frame check is an RTL check and runs once, for
+the one RTL. No `signoff/pending` or `tb/pending` list is needed, because nothing fails.
 
 Hand-off: `make handoff` writes `build/handoff/grade-900`, `grade-1200` and `square-900`,
 each with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and constraints
@@ -115,6 +112,7 @@ Open and weak points:
 
 * The square outline's pins are new in this release and have no earlier abstract; a chip
   built around the square abstract of release 1.5 keeps them from here on.
+* CI has not yet been run on the release commit by the project itself.
 * The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the tall one.
 * The square spine's busiest cut, in the collector, carries about 1,550 nets against the
   plan's 840, 14% more than the tall spine on the same tracks; it routed clean.
