@@ -85,8 +85,9 @@ PART_STAMPS := $(PART_DIR)/stamps
 PART_VIEWS := $(PART_DIR)/views
 PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SDC := $(SETTINGS_SDC) constraints/$(PART)_func.sdc
+PART_SCAN_ENABLE_SDC := constraints/$(PART)_scan_enable.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(OUTLINE_SETTINGS) \
+FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(OUTLINE_SETTINGS) $(PART_SCAN_ENABLE_SDC) \
   $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
 
@@ -128,8 +129,8 @@ $(PART_NETLIST): $(PART_STAMPS)/synth.sha
 # from the first stage whose inputs changed. A stage that fails leaves no output behind.
 # $(call part_layout,SCRIPT[,SETTINGS[,LOG_SUFFIX]])
 part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports \
-  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(PART_SDC)" FLOW_HOOKS=$(FLOW_HOOKS) \
-  NETLIST=$(PART_NETLIST) DESIGN=$(PART) $(2) \
+  THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(PART_SDC)" FLOW_SCAN_ENABLE_SDC=$(PART_SCAN_ENABLE_SDC) \
+  FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(PART_NETLIST) DESIGN=$(PART) $(2) \
   $(layout_run) flow/partition/$(1).tcl > $(PART_LOGS)/$(1)$(3).log 2>&1 \
   || (rm -f $@; tail -20 $(PART_LOGS)/$(1)$(3).log; exit 1)
 
@@ -226,6 +227,21 @@ $(PART_STAMPS)/model_ss.sha $(PART_STAMPS)/model_tt.sha $(PART_STAMPS)/model_ff.
 $(PART_VIEWS)/$(PART)_%.lib: $(PART_STAMPS)/model_%.sha
 	$(call part_layout,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(PART_VIEWS)/$(PART).sdc VIEW=$@,_$*)
 
+# Shift models, from the shift mode alone, which holds scan_en at 1; the top's shift
+# sessions link them
+$(PART_VIEWS)/$(PART)_shift.sdc: $(SETTINGS_SDC) constraints/$(PART)_shift.sdc
+	@mkdir -p $(@D)
+	grep -hv '^set_driving_cell' $^ > $@
+
+$(foreach corner,ss tt ff,$(eval $(PART_STAMPS)/model_shift_$(corner).sha: $(PART_DIR)/final.odb \
+  $(PART_DIR)/final.spef $(PART_VIEWS)/$(PART)_shift.sdc flow/partition/timing_model.tcl $(FLOW_COMMON)))
+$(PART_VIEWS)/$(PART)_shift_%.lib: $(PART_STAMPS)/model_shift_%.sha
+	$(call part_layout,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(PART_VIEWS)/$(PART)_shift.sdc \
+	  FLOW_SCAN_ENABLE_SDC=none VIEW=$@,_shift_$*)
+
+partition-shift-models: $(PART_VIEWS)/$(PART)_shift_ss.lib $(PART_VIEWS)/$(PART)_shift_tt.lib $(PART_VIEWS)/$(PART)_shift_ff.lib
+	@ls $^
+
 partition-congestion: $(PART_DIR)/7_place.odb flow/partition/congestion.tcl
 	$(call part_layout,congestion)
 
@@ -258,3 +274,17 @@ partition-clean:
 # Top, after the partition's names that its rules use
 
 include flow/top/top.mk
+
+# ---------------------------------------------------------------------------
+# Views of the stand-alone hand-off, after the top's names. Each part (mk/handoff/*.mk)
+# writes its files under HANDOFF_VIEWS/PART, in the folder layout of the hand-off
+# (ess_partition/, ess_top/) and its comparison reports in HANDOFF_VIEWS/PART/reports. The
+# routed layouts they read come from the build by default; any other path names layouts as
+# they stand, which no rule remakes.
+HANDOFF_PARTITION_DIR ?= $(PART_DIR)
+HANDOFF_PARTITION_VIEWS ?= $(PART_VIEWS)
+HANDOFF_TOP_DIR ?= $(TOP_ROUTED_DIR)
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_VIEWS ?= $(BUILD)/handoff_views
+
+include $(sort $(wildcard mk/handoff/*.mk))

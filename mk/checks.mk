@@ -134,7 +134,7 @@ flow-fault: $(CHECK_PART_DIR)/6_stitch.odb
 	SOURCE_DB=$< FAULT_DB=$(fault_dir)/6_stitch.odb FAULT=$(fault_db) \
 	  $(layout_run) tests/flow_fault.tcl > $(fault_dir)/fault.log 2>&1 || (tail -5 $(fault_dir)/fault.log; exit 1)
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(fault_dir) REPORTS_DIR=$(fault_dir)/reports THREADS=$(THREADS) \
-	  FLOW_DIR=flow FLOW_SDC=$(fault_dir)/func.sdc FLOW_HOOKS=$(FLOW_HOOKS) DESIGN=$(PART) \
+	  FLOW_DIR=flow FLOW_SDC=$(fault_dir)/func.sdc FLOW_SCAN_ENABLE_SDC=$(PART_SCAN_ENABLE_SDC) FLOW_HOOKS=$(FLOW_HOOKS) DESIGN=$(PART) \
 	  $(layout_run) flow/partition/place.tcl > $(fault_dir)/place.log 2>&1 || (grep -h "^Error" $(fault_dir)/place.log; exit 1)
 	@grep -h "^check:" $(fault_dir)/place.log
 

@@ -52,7 +52,7 @@ eco_trial = mkdir -p $(ECO_DIR)/$(1)/reports && cp $(2)/final.def $(ECO_DIR)/$(1
 $(ECO_STAMPS)/partition.sha: $(addprefix $(ECO_PARTITION_START)/,final.odb final.def final.spef) \
                              $(ECO_DIR)/partition/spares.txt $(eco_partition_sdc) $(eco_flow)
 $(ECO_DIR)/partition/final.odb: $(ECO_STAMPS)/partition.sha
-	$(call eco_trial,partition,$(ECO_PARTITION_START),flow/common/setup.tcl,$(eco_partition_sdc))
+	$(call eco_trial,partition,$(ECO_PARTITION_START),flow/common/setup.tcl,$(eco_partition_sdc),FLOW_SCAN_ENABLE_SDC=$(PART_SCAN_ENABLE_SDC))
 	@cat $(ECO_DIR)/partition/reports/trial.summary.txt
 
 $(ECO_STAMPS)/partition_stream.sha: $(ECO_DIR)/partition/final.odb flow/common/stream.py

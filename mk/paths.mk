@@ -25,7 +25,7 @@ path-classes: scripts/worst_paths.tcl scripts/path_classes.py
 
 define paths_partition
 PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PATHS_DIR) THREADS=$(THREADS) FLOW_DIR=flow \
-	  FLOW_SDC="$(PART_SDC)" FLOW_HOOKS=$(FLOW_HOOKS) WORST_LEVEL=common WORST_STAGE=$(PATH_STAGE) \
+	  FLOW_SDC="$(PART_SDC)" FLOW_SCAN_ENABLE_SDC=$(PART_SCAN_ENABLE_SDC) FLOW_HOOKS=$(FLOW_HOOKS) WORST_LEVEL=common WORST_STAGE=$(PATH_STAGE) \
 	  WORST_COUNT=$(PATH_COUNT) WORST_TSV=$(PATHS_DIR)/partition.tsv \
 	  $(layout_run) scripts/worst_paths.tcl > $(PATHS_DIR)/partition.log 2>&1 || (tail -5 $(PATHS_DIR)/partition.log; exit 1)
 	python3 scripts/path_classes.py $(PATHS_DIR)/partition.tsv --title "ess_partition, $(paths_title)" \

@@ -90,16 +90,18 @@ proc save_stage {stage} {
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results_dir/$stage.v
 }
 
-# Flow constraints: the functional set with scan_en left free, so that repair also sees
-# the shift paths, which sign-off times in the shift mode. scan_en changes only between
-# shift and capture, so here it gets a whole cycle from the mean arrival at the flops.
+# Flow constraints: the functional set, then the change of scan_en between shift and
+# capture, so that repair also sees the paths of the enable tree. Sign-off times the
+# shift paths in the shift mode. A session of the shift mode alone, which holds scan_en at
+# 1, names none.
 proc read_constraints {} {
   without_warnings $::env(FLOW_SDC) {
     foreach file $::env(FLOW_SDC) {
       read_sdc $file
     }
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay 0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+    if {$::env(FLOW_SCAN_ENABLE_SDC) ne "none"} {
+      read_sdc $::env(FLOW_SCAN_ENABLE_SDC)
+    }
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
