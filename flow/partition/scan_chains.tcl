@@ -115,15 +115,32 @@ proc chain_head {chain} {
   }
 }
 
+# Pins on a net other than scan inputs, which stitching takes off
+proc functional_pins {net} {
+  set pins [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      incr pins
+    }
+  }
+  return $pins
+}
+
 # The input pin that is to read the last flop of chain c: the scan output's port buffers
-# are followed back to the first of them
+# are followed back to the first of them. Repair may have put a buffer on the last flop's
+# output that also feeds logic, so the pin in front of the first such buffer is kept as
+# well: the chain may move to another last flop only there.
 proc chain_tail {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
   set pin {}
+  set kept {}
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
+    }
+    if {$kept eq "" && $pin ne "" && [functional_pins $net] != 2} {
+      set kept $pin
     }
     set pin [input_pin [$driver getInst]]
     set net [$pin getNet]
@@ -131,7 +148,10 @@ proc chain_tail {chain} {
   if {$pin eq ""} {
     error "scan: scan_out\[$chain\] has no port buffer"
   }
-  return $pin
+  if {$kept eq ""} {
+    set kept $pin
+  }
+  return [list $pin $kept]
 }
 
 proc input_pin {cell} {
@@ -218,7 +238,14 @@ proc stitch_chains {key file} {
       set previous [output_net $flop]
       puts $channel "$chain [$flop getName]"
     }
-    [lindex $tails $chain] connect $previous
+    # Where the chain ends on another flop, the port's path leaves a buffer that also feeds
+    # logic at its input: moving that input had changed the logic (the first square top lost
+    # equivalence at its tree stage).
+    lassign [lindex $tails $chain] tail kept
+    if {[$tail getNet] ne $previous} {
+      set tail $kept
+    }
+    $tail connect $previous
     puts "scan: chain $chain has [llength $order] flops"
   }
   close $channel
