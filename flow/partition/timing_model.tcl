@@ -11,6 +11,5 @@ report_parasitic_annotation
 read_constraints
 
 set corner [lindex $corners 0]
-set process [dict get $corner_processes $corner]
-write_timing_model -corner $corner -library_name $::env(DESIGN)_[string tolower $process] \
+write_timing_model -corner $corner -library_name [file rootname [file tail $::env(VIEW)]] \
   -cell_name $::env(DESIGN) $::env(VIEW)

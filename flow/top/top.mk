@@ -242,7 +242,8 @@ top_view_partition_ss = $(PARTITION_LIB_SLOW)
 top_view_partition_tt = $(PARTITION_LIB_TYPICAL)
 top_view_partition_ff = $(PARTITION_LIB_FAST)
 $(foreach corner,ss tt ff,$(eval $(TOP_VIEW_STAMPS)/model_$(corner).sha: $(TOP_ROUTED_DIR)/final.odb \
-  $(top_view_partition_$(corner)) $(TOP_VIEWS)/$(TOP).sdc flow/top/timing_model.tcl $(FLOW_COMMON)))
+  $(TOP_ROUTED_DIR)/final.spef $(top_view_partition_$(corner)) $(TOP_VIEWS)/$(TOP).sdc flow/top/timing_model.tcl \
+  $(FLOW_COMMON)))
 $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEW_STAMPS)/model_%.sha
 	@mkdir -p $(TOP_VIEW_LOGS)
 	$(call top_view,timing_model,FLOW_CORNERS=$(view_corner_$*) FLOW_SDC=$(TOP_VIEWS)/$(TOP).sdc \

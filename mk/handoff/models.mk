@@ -1,0 +1,120 @@
+# Timing models of the hand-off, functional and shift at SS, TT and FF, each held to the
+# routed level timed on its shipped parasitics in its own case and corner
+
+MODELS_DIR := $(HANDOFF_VIEWS)/models
+MODELS_WORK := $(MODELS_DIR)/work
+MODELS_REPORTS := $(MODELS_DIR)/reports
+MODELS_CORNERS := ss tt ff
+MODELS_CASES := func scan_enable shift
+
+.PHONY: handoff-models handoff-models-all
+
+# At most four single-thread sessions side by side, whatever -j the caller gives
+handoff-models:
+	$(MAKE) --no-print-directory -j 4 handoff-models-all
+
+# Constraints of each case, after the build's settings, without the driving cells, since the
+# models leave the input slew to the chip
+models_sdc_ess_partition_func := $(SETTINGS_SDC) constraints/ess_partition_func.sdc
+models_sdc_ess_partition_scan_enable := $(models_sdc_ess_partition_func) $(PART_SCAN_ENABLE_SDC)
+models_sdc_ess_partition_shift := $(SETTINGS_SDC) constraints/ess_partition_shift.sdc
+models_sdc_ess_top_func := $(SETTINGS_SDC) constraints/ess_top_func.sdc constraints/ess_top_crossings.sdc
+models_sdc_ess_top_scan_enable := $(models_sdc_ess_top_func) $(TOP_SCAN_ENABLE_SDC)
+models_sdc_ess_top_shift := $(SETTINGS_SDC) constraints/ess_top_shift.sdc constraints/ess_top_crossings.sdc
+
+define models_sdc_rule
+$(MODELS_WORK)/$(1).sdc: $(models_sdc_$(1))
+	@mkdir -p $$(@D)
+	{ echo "# mk/handoff/models.mk: $$^ without set_driving_cell"; grep -hv '^set_driving_cell' $$^; } > $$@
+endef
+$(foreach level,ess_partition ess_top,$(foreach case,$(MODELS_CASES),$(eval $(call models_sdc_rule,$(level)_$(case)))))
+
+# The partition's models as the partition flow wrote them; the top's sign-off binds the
+# functional ones, so they are copied byte for byte.
+$(MODELS_DIR)/ess_partition/%.lib: $(HANDOFF_PARTITION_VIEWS)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Model of each kind and corner: the functional one from the scan-enable case, so that
+# scan_en has its arcs, and the shift one from the shift case, each with the partition's
+# model of the same kind linked
+models_kind_func := scan_enable
+models_kind_shift := shift
+models_lib_func = $(1)_$(2).lib
+models_lib_shift = $(1)_shift_$(2).lib
+
+define models_top_rule
+$(MODELS_DIR)/ess_top/$(call models_lib_$(1),ess_top,$(2)): $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.spef \
+  $(MODELS_DIR)/ess_partition/$(call models_lib_$(1),ess_partition,$(2)) $(MODELS_WORK)/ess_top_$(models_kind_$(1)).sdc \
+  flow/top/timing_model.tcl flow/common/setup.tcl
+	@mkdir -p $$(@D) $(MODELS_WORK)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(HANDOFF_TOP_DIR) REPORTS_DIR=$(MODELS_WORK)/reports THREADS=1 \
+	  FLOW_DIR=flow FLOW_HOOKS=$(FLOW_HOOKS) FLOW_CORNERS=$(view_corner_$(2)) \
+	  FLOW_SDC=$(MODELS_WORK)/ess_top_$(models_kind_$(1)).sdc \
+	  PARTITION_LIB=$(MODELS_DIR)/ess_partition/$(call models_lib_$(1),ess_partition,$(2)) VIEW=$$@ \
+	  $(layout_run) flow/top/timing_model.tcl > $(MODELS_WORK)/logs/ess_top_$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(MODELS_WORK)/logs/ess_top_$(1)_$(2).log; exit 1)
+endef
+$(foreach kind,func shift,$(foreach corner,$(MODELS_CORNERS),$(eval $(call models_top_rule,$(kind),$(corner)))))
+
+# Comparison of one level, case and corner. The layout session times the routed netlist on
+# its SPEF (the top with the partition's model) and writes the wrapper and its port
+# constraints, under which the model session times the model alone.
+models_kind_of_func := func
+models_kind_of_scan_enable := func
+models_kind_of_shift := shift
+models_netlist_ess_partition := $(HANDOFF_PARTITION_DIR)
+models_netlist_ess_top := $(HANDOFF_TOP_DIR)
+models_corner_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*)) \
+  $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+models_session = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 MODEL_LEVEL=$(1) MODEL_OUT_DIR=$(MODELS_WORK)/$(1)_$(2)_$(3) $(4) \
+  $(layout_run) scripts/model_timing.tcl > $(MODELS_WORK)/$(1)_$(2)_$(3)/$(5).log 2>&1 \
+  || (rm -f $(MODELS_WORK)/$(1)_$(2)_$(3)/$(5).tsv; tail -20 $(MODELS_WORK)/$(1)_$(2)_$(3)/$(5).log; exit 1)
+
+models_upper_ss := SS
+models_upper_tt := TT
+models_upper_ff := FF
+models_run = $(MODELS_WORK)/$(1)_$(2)_$(3)
+models_partition_lib = $(if $(filter ess_top,$(1)),$(MODELS_DIR)/ess_partition/$(call models_lib_$(models_kind_of_$(2)),ess_partition,$(3)))
+models_lib = $(MODELS_DIR)/$(1)/$(call models_lib_$(models_kind_of_$(2)),$(1),$(3))
+
+define models_compare_rule
+$(call models_run,$(1),$(2),$(3))/layout.tsv: $(models_netlist_$(1))/final.v $(models_netlist_$(1))/final.spef \
+  $(MODELS_WORK)/$(1)_$(2).sdc $(call models_partition_lib,$(1),$(2),$(3)) scripts/model_timing.tcl flow/common/checks.tcl
+	@mkdir -p $$(@D)
+	$(call models_session,$(1),$(2),$(3),MODEL_SIDE=layout MODEL_TSV=$$@ \
+	  MODEL_LIBS="$(call models_corner_libs,$(models_upper_$(3))) $(call models_partition_lib,$(1),$(2),$(3))" \
+	  MODEL_NETLIST=$(models_netlist_$(1))/final.v MODEL_SPEF=$(models_netlist_$(1))/final.spef \
+	  MODEL_SDC=$(MODELS_WORK)/$(1)_$(2).sdc,layout)
+
+$(call models_run,$(1),$(2),$(3))/model.tsv: $(call models_run,$(1),$(2),$(3))/layout.tsv $(call models_lib,$(1),$(2),$(3))
+	$(call models_session,$(1),$(2),$(3),MODEL_SIDE=model MODEL_TSV=$$@ MODEL_LIBS=$(call models_lib,$(1),$(2),$(3)),model)
+
+$(MODELS_REPORTS)/compare_$(1)_$(2)_$(3).tsv: $(call models_run,$(1),$(2),$(3))/layout.tsv \
+  $(call models_run,$(1),$(2),$(3))/model.tsv scripts/compare_models.py
+	@mkdir -p $$(@D)
+	python3 scripts/compare_models.py compare --layout $$(word 1,$$^) --model $$(word 2,$$^) --out $$@ \
+	  --title "$(1), $(2) case, $(models_upper_$(3)): $(notdir $(call models_lib,$(1),$(2),$(3))) in a wrapper against the routed netlist on its SPEF$(if $(call models_partition_lib,$(1),$(2),$(3)), with $(notdir $(call models_partition_lib,$(1),$(2),$(3))))" \
+	  > $(call models_run,$(1),$(2),$(3))/compare.txt; \
+	  status=$$$$?; cat $(call models_run,$(1),$(2),$(3))/compare.txt; [ $$$$status -eq 0 ] || { rm -f $$@; exit 1; }
+endef
+$(foreach level,ess_partition ess_top,$(foreach case,$(MODELS_CASES),$(foreach corner,$(MODELS_CORNERS),\
+  $(eval $(call models_compare_rule,$(level),$(case),$(corner))))))
+
+MODELS_LIBS := $(foreach corner,$(MODELS_CORNERS),$(foreach level,ess_partition ess_top,\
+  $(MODELS_DIR)/$(level)/$(level)_$(corner).lib $(MODELS_DIR)/$(level)/$(level)_shift_$(corner).lib))
+MODELS_COMPARISONS := $(foreach level,ess_partition ess_top,$(foreach case,$(MODELS_CASES),\
+  $(foreach corner,$(MODELS_CORNERS),$(MODELS_REPORTS)/compare_$(level)_$(case)_$(corner).tsv)))
+models_build := GRADE=$(GRADE) OUTLINE=$(OUTLINE)
+
+$(MODELS_REPORTS)/models_summary.txt: $(MODELS_COMPARISONS) scripts/compare_models.py
+	python3 scripts/compare_models.py summary --title "timing models of the build $(models_build)" --out $@ \
+	  $(MODELS_COMPARISONS) || { rm -f $@; exit 1; }
+
+$(MODELS_REPORTS)/model_notes.txt: $(MODELS_COMPARISONS) scripts/compare_models.py
+	python3 scripts/compare_models.py notes --title "timing models of the build $(models_build)" \
+	  --work $(MODELS_WORK) --reports $(MODELS_REPORTS) --out $@ || { rm -f $@; exit 1; }
+
+handoff-models-all: $(MODELS_LIBS) $(MODELS_REPORTS)/models_summary.txt $(MODELS_REPORTS)/model_notes.txt
+	@echo "handoff-models: $(words $(MODELS_LIBS)) models and $(words $(MODELS_COMPARISONS)) comparisons in $(MODELS_DIR)"

@@ -1,0 +1,233 @@
+"""Holds a timing model, timed as one cell in a wrapper, to the routed netlist timed on its
+own parasitics under the same port constraints, figure by figure at every port."""
+
+import argparse
+import csv
+import pathlib
+import re
+import sys
+
+# Figures of a port, as scripts/model_timing.tcl names them: slack of each check at an input,
+# arrival at an output from its clock or through the block from an input, and each clock's
+# insertion delay. Path delays (set_max_delay, set_min_delay) bound paths that a Liberty cell
+# cannot state; they are listed, and a model must hold no clocked check at such a pin.
+CHECKS = {"setup", "hold", "recovery", "removal"}
+ARRIVALS = {"output_max", "output_min", "delay_max", "delay_min"}
+INSERTIONS = {f"insertion_{side}_{edge}" for side in ("min", "max") for edge in ("rise", "fall")}
+BOUNDS = {"max_delay", "min_delay"}
+LABELS = {"setup": "setup slack", "hold": "hold slack", "recovery": "recovery slack", "removal": "removal slack",
+          "output_max": "clock to output, max", "output_min": "clock to output, min",
+          "delay_max": "delay, max", "delay_min": "delay, min", "max_delay": "bound by set_max_delay",
+          "min_delay": "bound by set_min_delay"}
+HEADER = ["figure", "port", "related", "layout_ps", "model_ps", "difference_ps", "result"]
+
+
+def read_figures(path):
+    rows = {}
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        if next(reader, None) != ["figure", "port", "related", "value_ps"]:
+            raise ValueError(f"{path}: not a table of port figures")
+        for number, row in enumerate(reader, 2):
+            if len(row) != 4 or row[0] not in CHECKS | ARRIVALS | INSERTIONS | BOUNDS:
+                raise ValueError(f"{path}:{number}: unread line {row}")
+            key = tuple(row[:3])
+            if key in rows:
+                raise ValueError(f"{path}:{number}: {key} given twice")
+            rows[key] = float(row[3])
+    if not rows:
+        raise ValueError(f"{path}: no figures")
+    return rows
+
+
+def compare(layout, model, tolerance):
+    """Rows of the report and the faults among them."""
+    rows = []
+    faults = []
+    for key in sorted(set(layout) | set(model), key=lambda key: (key[1], key[0], key[2])):
+        figure, port, related = key
+        label = f"{port} {LABELS.get(figure, figure)}" + (f" against {related}" if related else "")
+        if figure in BOUNDS:
+            if key in model and related:
+                faults.append(f"{label}: the model holds a check that the constraints bound by a path delay")
+                rows.append([*key, fmt(layout.get(key)), fmt(model[key]), "", "miss"])
+            elif key in layout:
+                rows.append([*key, fmt(layout[key]), "", "", "bound"])
+            continue
+        if key not in model or key not in layout:
+            side = "model" if key not in model else "layout"
+            faults.append(f"{label}: the {side} has none")
+            rows.append([*key, fmt(layout.get(key)), fmt(model.get(key)), "", "miss"])
+            continue
+        difference = model[key] - layout[key]
+        result = "ok" if abs(difference) <= tolerance else "miss"
+        if result == "miss":
+            faults.append(f"{label}: model {model[key]:.2f} ps, layout {layout[key]:.2f} ps, {difference:+.2f} ps")
+        rows.append([*key, fmt(layout[key]), fmt(model[key]), f"{difference:+.3f}", result])
+    if not any(row[6] == "ok" for row in rows):
+        faults.append("no figure was compared")
+    return rows, faults
+
+
+def fmt(value):
+    return "" if value is None else f"{value:.3f}"
+
+
+def read_report(path):
+    """Header line and rows of a comparison report."""
+    with open(path, newline="") as stream:
+        first = stream.readline()
+        if not first.startswith("# scripts/compare_models.py"):
+            raise ValueError(f"{path}: not a comparison report")
+        reader = csv.reader(stream, delimiter="\t")
+        if next(reader, None) != HEADER:
+            raise ValueError(f"{path}: no column line")
+        rows = list(reader)
+    for row in rows:
+        if len(row) != len(HEADER) or row[6] not in ("ok", "miss", "bound"):
+            raise ValueError(f"{path}: unread line {row}")
+    return first, rows
+
+
+def report_name(path):
+    match = re.fullmatch(r"compare_(ess_partition|ess_top)_(func|scan_enable|shift)_(ss|tt|ff)\.tsv", path.name)
+    if not match:
+        raise ValueError(f"{path}: not named compare_LEVEL_CASE_CORNER.tsv")
+    return match.groups()
+
+
+def command_compare(arguments):
+    try:
+        layout = read_figures(arguments.layout)
+        model = read_figures(arguments.model)
+    except (OSError, ValueError) as error:
+        print(f"model comparison: cannot compare: {error}")
+        return 1
+    rows, faults = compare(layout, model, arguments.tolerance_ps)
+
+    with open(arguments.out, "w", newline="") as stream:
+        stream.write(f"# scripts/compare_models.py: {arguments.title}\n")
+        writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
+        writer.writerow(HEADER)
+        writer.writerows(rows)
+
+    compared = [row for row in rows if row[6] == "ok"]
+    if compared:
+        worst = max(compared, key=lambda row: abs(float(row[5])))
+        print(f"model comparison: {arguments.title}: {len(compared)} figures, largest difference {worst[5]} ps "
+              f"({worst[1]}, {LABELS.get(worst[0], worst[0])})")
+    for fault in faults:
+        print(f"model comparison: {fault}")
+    if faults:
+        print(f"model comparison: {len(faults)} figures beyond {arguments.tolerance_ps} ps or missing")
+        return 1
+    return 0
+
+
+def command_summary(arguments):
+    lines = [f"# scripts/compare_models.py summary: {arguments.title}", "",
+             f"{'level':14s} {'case':12s} {'corner':6s} {'ports':>5s} {'figures':>7s} {'largest':>8s}  where"]
+    failed = False
+    try:
+        for path in map(pathlib.Path, arguments.reports):
+            level, case, corner = report_name(path)
+            _, rows = read_report(path)
+            compared = [row for row in rows if row[6] == "ok"]
+            misses = [row for row in rows if row[6] == "miss"]
+            if misses or not compared:
+                failed = True
+                lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(misses)} figures missed")
+                continue
+            ports = {row[1] for row in compared if not row[0].startswith("insertion")}
+            ports |= {row[2] for row in compared if row[0].startswith("delay")}
+            worst = max(compared, key=lambda row: abs(float(row[5])))
+            lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(ports):5d} {len(compared):7d} "
+                         f"{float(worst[5]):+8.2f}  {worst[1]}, {LABELS.get(worst[0], worst[0])}")
+    except (OSError, ValueError) as error:
+        print(f"model summary: {error}")
+        return 1
+    lines += ["", "Differences are model minus layout, in ps, at zero input slew and the constraints' output load.",
+              "Every figure is held to 2 ps."]
+    pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
+def port_exceptions(path):
+    """Exceptions and case settings at the ports, as the wrapper's constraints hold them."""
+    kept = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith(("set_multicycle_path", "set_false_path", "set_max_delay", "set_min_delay",
+                            "set_case_analysis")):
+            kept.append(re.sub(r"\s+", " ", line))
+    return kept
+
+
+def command_notes(arguments):
+    """What the chip applies with the models, by level and case, from the comparison runs."""
+    lines = [f"# scripts/compare_models.py notes: {arguments.title}", "",
+             "The models hold setup and hold at the inputs, clock to output at the outputs, the delay arcs",
+             "through the block and each clock's insertion delay. A Liberty cell cannot hold the",
+             "exceptions below, so the chip applies them itself, in the same case, with the model.",
+             "The functional model serves the func and scan_enable cases, the shift model the shift case.",
+             "ess_top links the partition model of the same corner and kind.", ""]
+    try:
+        for level in ("ess_partition", "ess_top"):
+            lines.append(f"{level}")
+            for case in ("func", "scan_enable", "shift"):
+                runs = [pathlib.Path(arguments.work) / f"{level}_{case}_{corner}" for corner in arguments.corners]
+                exceptions = port_exceptions(runs[0] / "wrapper.sdc")
+                lines.append(f"  {case}:")
+                lines += [f"    {line}" for line in exceptions] or ["    no exception or case setting at the ports"]
+                for corner, run in zip(arguments.corners, runs):
+                    if port_exceptions(run / "wrapper.sdc") != exceptions:
+                        raise ValueError(f"{run}: port exceptions differ between corners")
+                    report = pathlib.Path(arguments.reports) / f"compare_{level}_{case}_{corner}.tsv"
+                    _, rows = read_report(report)
+                    for row in rows:
+                        if row[6] == "bound":
+                            against = f"against {row[2]}" if row[2] else "to unclocked pins"
+                            lines.append(f"    {corner.upper()}: {row[1]} {against}, {LABELS[row[0]]}, "
+                                         f"worst slack {float(row[3]):.1f} ps in the layout, no check in the model")
+            lines.append("")
+    except (OSError, ValueError) as error:
+        print(f"model notes: {error}")
+        return 1
+    lines += ["The reset pins of ess_top assert asynchronously into the reset synchronizers. Their model",
+              "holds no setup, hold, recovery or removal check; the bound of one core period on the",
+              "assertion (set_max_delay above) and the reset length are for the chip to apply. The",
+              "delay arcs from rst_core_n through the pin gates to payload_ready and fec_valid stay.",
+              "The two-cycle change of scan_en (set_multicycle_path 2 above, no hold check) applies",
+              "at ess_top; the partition's scan_en keeps one clk_core cycle from the spine.",
+              "The model writer keeps exceptions given with -from alone, so one with -to or -through",
+              "(the crossings of ess_top) is left out of the model, which can only make it tighter;",
+              "the comparison finds every port within 2 ps all the same."]
+    pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    one = commands.add_parser("compare", help="one model against its layout session")
+    one.add_argument("--layout", required=True, help="figures of the routed netlist")
+    one.add_argument("--model", required=True, help="figures of the model in its wrapper")
+    one.add_argument("--title", required=True, help="level, case, corner and files, for the report's first line")
+    one.add_argument("--tolerance-ps", type=float, default=2.0)
+    one.add_argument("--out", required=True)
+    summary = commands.add_parser("summary", help="largest difference of every comparison")
+    summary.add_argument("--title", required=True)
+    summary.add_argument("--out", required=True)
+    summary.add_argument("reports", nargs="+")
+    notes = commands.add_parser("notes", help="what the chip applies with the models")
+    notes.add_argument("--title", required=True)
+    notes.add_argument("--work", required=True, help="folder of the comparison sessions")
+    notes.add_argument("--reports", required=True, help="folder of the comparison reports")
+    notes.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    notes.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    return {"compare": command_compare, "summary": command_summary, "notes": command_notes}[arguments.command](arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
