@@ -665,7 +665,7 @@ def test_scan_shift_fails_on_chain_order(placed, netlist, tmp_path):
     code, output = run("scan_sim.py", "--netlist", netlist, "--chains", swapped, "--out", tmp_path)
     assert code != 0
     assert re.search(r"FAIL  scan links +3: chain 2 at ", output)
-    assert "PASS  scan shift" in output
+    assert "FAIL  scan shift" in output
 
 
 def test_scan_shift_fails_on_unused_spare_in_chain_list(placed, netlist, tmp_path):
