@@ -7,12 +7,15 @@ that powers up their registers alike, holds every reset for at least its minimum
 compares every output from the end of the first reset on. SBY proves it with ABC's PDR or
 gives the trace that tells the designs apart. The equivalence checker (--first) runs before
 all this where given, and an equivalence found there closes the check. A check passes when
-its result is the one listed; a time-out, an unknown or an error never does.
+its result is the one listed; a time-out, an unknown or an error never does. A context whose
+environment rests on a rule of the design (rests_on) runs only while the record of that
+rule's proof passed on the files as they stand.
 """
 
 import argparse
 import concurrent.futures
 import fnmatch
+import hashlib
 import json
 import os
 import pathlib
@@ -445,7 +448,30 @@ def checker_job(context, golden_files, mutant_files, work, wall):
             "reset_cycles": cycles, "work": str(work), "wall_s": wall, "threads": 1}
 
 
-def run_check(check, cases, out, first, timeout):
+def unproved_rule(context, proofs):
+    """Why the rule that the context's environment rests on is not proved, or None."""
+    rule = context.get("rests_on")
+    if not rule:
+        return None
+    record_path = proofs / rule["proof"] / "record.json"
+    if not record_path.exists():
+        return f"no record of the {rule['proof']} proof in {record_path.parent}"
+    record = json.loads(record_path.read_text())
+    if not record.get("proved"):
+        missed = [task for task, item in record.get("tasks", {}).items() if not item.get("as_expected")]
+        return f"the {rule['proof']} proof did not pass ({', '.join(missed) or 'tasks missing'})"
+    if record.get("bound") != rule["bound"]:
+        return f"the {rule['proof']} proof has bound {record.get('bound')}, the environment assumes {rule['bound']}"
+    if rule["assumed"] not in context.get("environment", ""):
+        return f"the environment no longer reads {rule['assumed']!r}"
+    for path, digest in record.get("inputs", {}).items():
+        source = ROOT / path
+        if not source.exists() or hashlib.sha256(source.read_bytes()).hexdigest() != digest:
+            return f"{path} changed after the {rule['proof']} proof"
+    return None
+
+
+def run_check(check, cases, out, first, timeout, proofs):
     mutant = next(m for m in cases["mutant"] if m["name"] == check["mutant"])
     context = cases["context"][check["context"]]
     name = f"{check['mutant']}.{check['context']}"
@@ -453,6 +479,9 @@ def run_check(check, cases, out, first, timeout):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     started = time.time()
+    reason = unproved_rule(context, proofs)
+    if reason:
+        return name, check, "unproved", time.time() - started, f"rests on an unproved rule: {reason}"
     try:
         if mutant["file"] not in context["files"]:
             raise RuntimeError(f"{mutant['file']} is not a file of context {check['context']}")
@@ -487,6 +516,8 @@ def main():
     parser.add_argument("--first", default="", help="command of the equivalence checker's job, run first")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("THREADS", 4)))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each proof")
+    parser.add_argument("--proofs", default=ROOT / "build" / "formal", type=pathlib.Path,
+                        help="folder of the records of the rules' proofs")
     arguments = parser.parse_args()
 
     cases = tomllib.loads(arguments.cases.read_text())
@@ -505,7 +536,8 @@ def main():
     first = arguments.first.split()
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        results = list(pool.map(lambda check: run_check(check, cases, out, first, arguments.timeout), checks))
+        results = list(pool.map(lambda check: run_check(check, cases, out, first, arguments.timeout,
+                                                        arguments.proofs.resolve()), checks))
 
     failed = 0
     lines = [f"{'check':44} {'expected':11} {'result':11} {'seconds':>8}  detail"]
