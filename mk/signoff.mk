@@ -1,4 +1,4 @@
-# Whole sign-off and hand-off of release 1.5, every build in its own folder
+# Whole sign-off and hand-off of release 1.6, every build in its own folder
 
 .PHONY: signoff handoff handoff-folder handoff-grade
 
@@ -41,7 +41,9 @@ handoff_name = $(if $(filter tall,$(1)),grade-$(2),$(1)-$(2))
 HANDOFF_AS_BUILT ?=
 handoff_build = $(if $(HANDOFF_AS_BUILT),,partition-views top-final)
 handoff_as_built = $(if $(HANDOFF_AS_BUILT),PARTITION_VIEWS=$(abspath $(call build_folder,$(1),$(2)))/partition/views \
-  TOP_ROUTED_DIR=$(abspath $(call build_folder,$(1),$(2)))/top)
+  TOP_ROUTED_DIR=$(abspath $(call build_folder,$(1),$(2)))/top \
+  HANDOFF_PARTITION_DIR=$(abspath $(call build_folder,$(1),$(2)))/partition \
+  HANDOFF_PARTITION_VIEWS=$(abspath $(call build_folder,$(1),$(2)))/partition/views)
 
 # $(call handoff_one,OUTLINE,GRADE): one build's layouts and its folder, in a make of that build
 define handoff_one
@@ -69,52 +71,69 @@ handoff:
 handoff-grade: $(handoff_build)
 	@$(MAKE) --no-print-directory handoff-folder
 
-# What changed since release 1.4, written into the folder
+# What changed since release 1.5, written into the folder
 define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.5
+Hand-off of Bugaboo-ESS, release 1.6
 
-Release 1.5 adds the square outline, a derivative of the 900 MHz design for a chip whose
-shaper slot is about as wide as tall. It keeps the RTL, the cells, the port names, the
-clocks, every cycle count and every limit of the 900 MHz grade but the outline's own area
-targets. Both levels are floorplanned again, so both have new abstracts with new pins, and a
-chip built around the tall abstracts cannot take them. The square outline is built at
-900 MHz only, and its folder is square-900.
+Release 1.6 makes each folder stand alone: a chip team times, integrates, tests and repairs
+the block with its own tools, the ASAP7 kit's Liberty and the SRAM's, and nothing from this
+project's checkout. Every layout, netlist, parasitic file and abstract is that of release
+1.5, byte for byte, in all three folders (grade-900, grade-1200 and square-900).
 
-The tall outline stays the product's first. Its folders, grade-900 and grade-1200, hold the
-layouts, netlists, parasitics, models and constraint files of release 1.4.
+New in every folder, for each level (ess_partition and ess_top):
+  constraints/LEVEL_CASE_CORNER.sdc   stand-alone constraints of the func, shift and
+                                      scan_enable cases at SS, TT and FF, every procedure
+                                      and variable resolved, each clock propagated and each
+                                      port delay counted from its corner's reference register
+  LEVEL_shift_CORNER.lib              shift models beside the functional ones, whose
+                                      scan_en arcs now come from the scan_enable case
+  LEVEL_scan.txt                      scan chains, their flops in order and the test settings
+  LEVEL_spares.tsv, LEVEL.def         spare cells and the routed layout, for a metal-only fix
+  LEVEL_power.txt                     power, static IR drop and the abstract's supply pins
+  checks/                             every comparison and check that the views were held to
+  GUIDE.rst                           what each file is and the order in which a timer reads it
 
-square-900 holds ess_partition, ess_top, budget and flat as the grade folders do. Its
-constraint files begin with the grade's settings file (grade_900.sdc) and then the
-outline's (outline_square.sdc), which holds the outline's own partition port budget set as
-Tcl variables. The other constraint files read both and must be read after them. The
-square's timing models differ from the tall outline's, so the chip's own budgets follow the
-outline it takes. The partition is signed off as ess_partition_square, whose port entries
-budget/ess_partition_ports.toml holds, and the top as ess_top_square.
+Gone: the checkout's constraint files (the grade and outline settings, the mode files, the
+crossings and scan-enable files and the model-writing constraints), which sourced the
+sign-off command's procedures and so could not be read by another timer; budget/ keeps the
+settings and the sign-off's port entries. The top's functional models now hold scan_en arcs
+and no clocked check at rst_core_n and rst_fabric_n, whose bound the chip applies (see
+GUIDE.rst). The partition's functional models are those of release 1.5.
 endef
 
-# The folder of the build that GRADE and OUTLINE name, from the routed top that TOP_ROUTED_DIR names
-handoff-folder: top-handoff-views flat-timing
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/ess_partition $(HANDOFF)/ess_top $(HANDOFF)/budget $(HANDOFF)/flat
+# Parts of the stand-alone views (mk/handoff/), each of which writes its files in the
+# folder's layout and the reports that it held them to
+handoff_parts := constraints models scan spares
 
-# Partition
+# The folder of the build that GRADE and OUTLINE name, from the routed top that TOP_ROUTED_DIR
+# names. The checkout's own constraint files stay out of it, since they source the sign-off
+# command's procedures; the folder's constraint files are the stand-alone ones.
+handoff-folder: top-handoff-views flat-timing
+	$(MAKE) --no-print-directory handoff-constraints-files $(filter-out handoff-constraints,$(handoff_parts:%=handoff-%))
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/ess_partition $(HANDOFF)/ess_top $(HANDOFF)/budget $(HANDOFF)/flat $(HANDOFF)/checks
+
+# Layouts, netlists, parasitics and abstracts
 	cp $(PART_DIR)/final.gds $(HANDOFF)/ess_partition/ess_partition.gds
 	cp $(PART_DIR)/final.v $(HANDOFF)/ess_partition/ess_partition.v
 	cp $(PART_DIR)/final.spef $(HANDOFF)/ess_partition/ess_partition.spef
-	cp $(PART_VIEWS)/ess_partition.lef $(PART_VIEWS)/ess_partition.sdc $(PART_VIEWS)/ess_partition_ss.lib \
-	  $(PART_VIEWS)/ess_partition_tt.lib $(PART_VIEWS)/ess_partition_ff.lib $(SETTINGS_SDC) constraints/ess_partition_func.sdc \
-	  constraints/ess_partition_shift.sdc $(HANDOFF)/ess_partition/
-
-# Top
+	cp $(PART_VIEWS)/ess_partition.lef $(HANDOFF)/ess_partition/
 	cp $(TOP_ROUTED_DIR)/final.gds $(HANDOFF)/ess_top/ess_top.gds
 	cp $(TOP_ROUTED_DIR)/final.v $(HANDOFF)/ess_top/ess_top.v
 	cp $(TOP_ROUTED_DIR)/final.spef $(HANDOFF)/ess_top/ess_top.spef
-	cp $(TOP_VIEWS)/ess_top.lef $(TOP_VIEWS)/ess_top.sdc $(TOP_VIEWS)/ess_top_ss.lib $(TOP_VIEWS)/ess_top_tt.lib \
-	  $(TOP_VIEWS)/ess_top_ff.lib $(SETTINGS_SDC) constraints/ess_top_func.sdc constraints/ess_top_shift.sdc \
-	  constraints/ess_top_crossings.sdc constraints/ess_top_scan_enable.sdc $(HANDOFF)/ess_top/
+	cp $(TOP_VIEWS)/ess_top.lef $(HANDOFF)/ess_top/
 
-# Frozen partition budget of the build: its constraints and the sign-off's port entries
-	cp $(SETTINGS_SDC) constraints/ess_partition_func.sdc constraints/ess_partition_shift.sdc $(HANDOFF)/budget/
+# Views of each part, and its reports under checks/PART
+	for part in $(handoff_parts); do \
+	  for level in ess_partition ess_top; do cp -r $(HANDOFF_VIEWS)/$$part/$$level/. $(HANDOFF)/$$level/ || exit 1; done; \
+	  mkdir -p $(HANDOFF)/checks/$$part; \
+	done
+	for part in $(filter-out constraints,$(handoff_parts)); do \
+	  cp $(HANDOFF_VIEWS)/$$part/reports/* $(HANDOFF)/checks/$$part/ || exit 1; \
+	done
+
+# Frozen partition budget of the build: its settings and the sign-off's port entries
+	cp $(SETTINGS_SDC) $(HANDOFF)/budget/
 	{ echo "# Port budget of ess_partition: the [[timing.port]] entries of signoff/$(PART_SIGNOFF).toml, copied by make handoff"; \
 	  awk '/^\[\[timing\.port\]\]/ { keep = 1 } /^\[/ && !/^\[\[timing\.port\]\]/ { keep = 0 } keep' \
 	  signoff/$(PART_SIGNOFF).toml; } > $(HANDOFF)/budget/ess_partition_ports.toml
@@ -123,3 +142,11 @@ handoff-folder: top-handoff-views flat-timing
 	cp $(flat_sessions:%=$(FLAT_DIR)/%.tsv) $(patsubst %,$(FLAT_DIR)/%.clock.tsv,$(filter %_flat,$(flat_sessions))) \
 	  $(FLAT_DIR)/flat_timing.tsv $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
 
+# The stand-alone sessions on the folder itself, which fail the folder on any miss, and the
+# guide from its reports
+	rm -rf $(HANDOFF_VIEWS)/constraints/reports $(HANDOFF_VIEWS)/constraints/sessions
+	$(MAKE) --no-print-directory handoff-constraints HANDOFF_FOLDER=$(abspath $(HANDOFF))
+	cp $(HANDOFF_VIEWS)/constraints/reports/* $(HANDOFF)/checks/constraints/
+	python3 scripts/handoff_guide.py --folder $(HANDOFF) --name $(notdir $(HANDOFF)) --grade $(GRADE) \
+	  --outline $(OUTLINE) --platform $(PLATFORM_DIR) --commit $$(git describe --always --dirty 2>/dev/null || echo unknown) \
+	  --out $(HANDOFF)/GUIDE.rst

@@ -221,11 +221,11 @@ top_view = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_ROUTED_DIR) REPORTS_DI
   $(layout_run) flow/top/$(1).tcl > $(TOP_VIEW_LOGS)/$(1)$(3).log 2>&1 \
   || (rm -f $@; tail -20 $(TOP_VIEW_LOGS)/$(1)$(3).log; exit 1)
 
-# The models are written from the functional constraints without their driving cells, since
-# the chip gives its own.
-$(TOP_VIEW_STAMPS)/sdc.sha: $(TOP_SDC)
+# The models are written from the functional constraints and the scan-enable file, so that
+# scan_en has its arcs, without their driving cells, since the chip gives its own.
+$(TOP_VIEW_STAMPS)/sdc.sha: $(TOP_SDC) $(TOP_SCAN_ENABLE_SDC)
 $(TOP_VIEWS)/$(TOP).sdc: $(TOP_VIEW_STAMPS)/sdc.sha
-	grep -hv '^set_driving_cell' $(TOP_SDC) > $@
+	grep -hv '^set_driving_cell' $(TOP_SDC) $(TOP_SCAN_ENABLE_SDC) > $@
 
 # The abstract is held to the routed DEF: every pin as placed, the supply stripes and the
 # obstructions.

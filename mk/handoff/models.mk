@@ -35,9 +35,7 @@ $(MODELS_DIR)/ess_partition/%.lib: $(HANDOFF_PARTITION_VIEWS)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Model of each kind and corner: the functional one from the scan-enable case, so that
-# scan_en has its arcs, and the shift one from the shift case, each with the partition's
-# model of the same kind linked
+# Shift model of each corner, from the shift case with the partition's shift model linked
 models_kind_func := scan_enable
 models_kind_shift := shift
 models_lib_func = $(1)_$(2).lib
@@ -55,7 +53,13 @@ $(MODELS_DIR)/ess_top/$(call models_lib_$(1),ess_top,$(2)): $(HANDOFF_TOP_DIR)/f
 	  $(layout_run) flow/top/timing_model.tcl > $(MODELS_WORK)/logs/ess_top_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(MODELS_WORK)/logs/ess_top_$(1)_$(2).log; exit 1)
 endef
-$(foreach kind,func shift,$(foreach corner,$(MODELS_CORNERS),$(eval $(call models_top_rule,$(kind),$(corner)))))
+$(foreach corner,$(MODELS_CORNERS),$(eval $(call models_top_rule,shift,$(corner))))
+
+# The functional ones are those of the top's views, which make top-model-compare also holds
+# to flat timing; they are written from the same constraints in the same way.
+$(MODELS_DIR)/ess_top/ess_top_%.lib: $(HANDOFF_TOP_VIEWS)/ess_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Comparison of one level, case and corner. The layout session times the routed netlist on
 # its SPEF (the top with the partition's model) and writes the wrapper and its port

@@ -1,0 +1,3 @@
+MACRO ess_top
+  SIZE 243.81 BY 520.02 ;
+END ess_top
