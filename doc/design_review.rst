@@ -15,8 +15,10 @@ R46 from building release 1.3 and writing its testbench, R47 to R51 from a
 review of the plan of the 1200 speed grade (findings G1 to G5 of that review),
 R52 to R54 from building that grade, R55 to R58 from a review of the plan of
 the square outline (findings Q1 to Q4 of that review), R59 to R62 from a
-review of release 1.4 as landed (findings H1 to H4), and R63 to R69 from
-building the square outline.
+review of release 1.4 as landed (findings H1 to H4), R63 to R69 from
+building the square outline, R70 to R75 from a review of release 1.5 as landed
+(findings K1 to K6) and R76 to R80 from a review of the plan of the
+stand-alone hand-off (findings V1 to V5).
 A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
@@ -888,3 +890,124 @@ c99b02a.
        under test (commit c8023f3).
      - ``tests/test_scan_sim_top.py`` passes 12 of 12 on the tall and on the
        square top (commit c8023f3).
+   * - R70
+     - (K1) Every constraint file in the hand-off folders sourced the sign-off
+       command's SDC procedures by an absolute path of the building machine
+       for ``at_mean_arrival``, so a chip's timer stopped at that line.
+     - serious
+     - Stand-alone constraints of each level per timing case and corner,
+       written by the timer from the checkout's files on the routed layout
+       with every procedure and variable resolved
+       (``scripts/handoff_constraints.tcl``); the checkout's files leave the
+       folders.
+     - ``make handoff-constraints``: 54 files a release, each held to the
+       checkout per port within 1 ps by a session that reads only the folder
+       and the kit. Every figure equal in all 54 on the layouts of release 1.5.
+       The generator fails on a port delay without its reference pin, an ideal
+       clock, a command that the checkout never ran and an unresolved object
+       (``tests/test_handoff_constraints.py``).
+   * - R71
+     - (K2) The timing models covered the functional mode alone, so
+       ``scan_en`` and ``test_mode`` had no arcs, and the TT models shipped
+       unchecked.
+     - serious
+     - Functional and shift models of both levels at SS, TT and FF, the top's
+       functional models from the scan_enable case, each held per port to the
+       routed level in its own case and corner (``make handoff-models``).
+     - 18 comparisons a build, each port within 2 ps. On the layouts of
+       release 1.5 the largest difference was 1.07 ps (``haddr[2]`` setup, top
+       at 1.2 GHz, SS); a model arc moved by 3 ps fails
+       (``tests/test_handoff_models.py``).
+   * - R72
+     - (K3) The hand-off held no scan description, so the chip's test team had
+       to find the 36 chains, their order and inversion in the routed netlist.
+     - moderate
+     - A description per level traced from the routed netlist and held to the
+       chain list (``scripts/scan_description.py``).
+     - The scan shift test of both routed netlists, driven from the
+       descriptions, checks every flop's state: 4 chains and 5,665 flops in the
+       partition, 36 chains and 49,889 flops in the top, in all three builds.
+       A swapped pair, a wrong parity, a wrong length and a wrong setting each
+       fail (``tests/test_handoff_scan.py``).
+   * - R73
+     - (K4) The hand-off held no spare list or routed DEF, from which a
+       metal-only fix by the chip team would start.
+     - moderate
+     - A spare list per level from the routed DEF and the DEF itself
+       (``scripts/spare_list.py``).
+     - The spare check on the folder's own DEF, 12 of 12 at both levels of
+       all three builds, and the list equal to the spares that it counts
+       (``tests/test_handoff_spares.py``).
+   * - R74
+     - (K5) The partition's scan stitching kept the walk back from the scan
+       outputs that broke the square top (R68).
+     - moderate
+     - The top's fix in ``flow/partition/scan_chains.tcl``: the chain may move
+       to another last flop only in front of the first port buffer that also
+       feeds logic.
+     - A constructed DEF (``tests/test_scan_stitch.py``) on which release
+       1.5's walk moves a gate's driver to another flop and the fixed walk
+       keeps it. The partitions of all three builds rebuilt with the fix equal
+       release 1.5 byte for byte, since no scan-out buffer of theirs feeds
+       logic.
+   * - R75
+     - (K6) The plan carried 840 nets at the square spine's busiest cut, where
+       the placed square top carries about 1,530 against 1,733 free tracks.
+     - minor
+     - The integration notes give the measured counts and their headroom
+       beside the tall spine's ("Open and weak points").
+     - ``scripts/cut_nets.py`` on the placed tops of release 1.5
+       (``runs/spine-cut.txt``): 1,532 nets at y = 125.2 um in the square top,
+       1,356 at y = 211.6 um in the tall one.
+   * - R76
+     - (V1) The plan promised reset recovery and removal checks that neither
+       level has: the partition's ``rst_core_n`` is registered at its port,
+       and the top's resets clear the synchronizers asynchronously under a
+       one-period bound with no hold check.
+     - serious
+     - The resets are handed off as the constraints hold them. The model
+       writer had formed setup checks at the top's reset pins from the bound,
+       so its script takes every clocked check at those pins out and keeps
+       the delay arcs to ``payload_ready`` and ``fec_valid``.
+     - The model comparison at ``rst_core_n`` of both levels, which also fails
+       on a clocked check at a pin that the constraints bound by a path delay;
+       the bound's slack in the layout goes to ``model_notes.txt``.
+   * - R77
+     - (V2) Resolved files would have timed ideal clocks, since no checkout
+       file sets propagated clocks and ``at_mean_arrival`` gives no reference
+       pin before the tree is marked built.
+     - serious
+     - Each file sets every clock propagated, and the generator runs on the
+       routed layout with the tree marked built and fails where no reference
+       pin comes back.
+     - ``tests/test_handoff_constraints.py`` (tree not marked built, clock not
+       propagated); the per-port comparison.
+   * - R78
+     - (V3) Comparing only a level's worst slack could not see the ports,
+       since both levels' worst paths are internal.
+     - serious
+     - The comparison is per port bit, with the port delays and reference
+       pins as the timer reports them and the internal worst beside them.
+     - The stand-alone comparison in every case and corner. Read at SS once by hand,
+       the top's FF file gave 1,180 misses (2.89 ps, other reference pins).
+   * - R79
+     - (V4) The top's views did not say which partition view they link.
+     - serious
+     - Every session of the top that makes or checks a view links the
+       sibling folder's partition model of the same corner, the shift model in
+       the shift case; the top's sign-off keeps binding the functional one.
+       The guide names the model behind each view.
+     - The top's comparisons of constraints and models in each build.
+   * - R80
+     - (V5) The change of ``scan_en`` between shift and capture would be timed
+       nowhere in the hand-off, since both modes tie it and its timing came
+       from an untie in the partition flow's setup script.
+     - serious
+     - The change is the scan_enable case of both levels, in a constraint
+       file of the checkout (``ess_partition_scan_enable.sdc`` is new and the
+       flow reads it in place of the untie); its stand-alone files and model
+       arcs are generated from it, and the guide gives the two-cycle
+       multicycle that the chip applies.
+     - The partitions and tops of all three builds rebuilt with the new file
+       equal release 1.5 byte for byte; the scan_enable case in the
+       stand-alone and model comparisons.

@@ -236,16 +236,19 @@ partition port budgets document.
 Top timing model
 ================
 
-A chip can also time ``ess_top`` as a single cell, from the Liberty models
-``ess_top_ss.lib``, ``ess_top_tt.lib`` and ``ess_top_ff.lib`` that ``make
-top-handoff-views`` writes into ``build/top/views/``. Each is written from the
-routed top in a session with its corner alone, on the top's extracted wires,
-with the eight partitions as their own model of the same corner. The
-constraints are the functional set and the crossings without their driving
-cells (``ess_top.sdc`` beside the models). The model holds setup and hold at
-the payload, FEC and AHB inputs and the clock to output at their outputs, each
-against ``clk_core`` or ``clk_fabric`` at its pin, the insertion delay of both
-clocks, and the ``VDD`` and ``VSS`` pins.
+A chip can also time ``ess_top`` as a single cell, from its Liberty models:
+``ess_top_ss.lib``, ``ess_top_tt.lib`` and ``ess_top_ff.lib`` for the
+functional and scan-enable cases, and ``ess_top_shift_ss.lib`` and the like for
+scan shift (see "Timing models" under "Hand-off folder"). Each is written from
+the routed top in a session with its corner alone, on the top's shipped SPEF,
+with the eight partitions as their own model of the same corner and case. The
+functional models are written from the functional set, the crossings and the
+scan-enable file without their driving cells, so ``scan_en`` has single-cycle
+arcs to which the chip adds the two-cycle multicycle of the scan protocol. The
+model holds setup and hold at every input and the clock to output at every
+output, each against ``clk_core`` or ``clk_fabric`` at its pin, the delay arcs
+from ``rst_core_n`` to ``payload_ready`` and ``fec_valid``, the insertion delay
+of both clocks, and the ``VDD`` and ``VSS`` pins.
 
 Every figure counts from the clock edge at the block's own clock pin and holds
 no clock uncertainty, which the chip adds for its own clocks. The setup and
@@ -272,10 +275,10 @@ a chip reads from it for hold:
 
 Both models are read at zero input slew and the 10 fF load of the constraints,
 and the check fails where a figure differs by more than 2 ps or is missing on
-either side. It covers all 345 payload, FEC and AHB pins at both corners. The
-scan pins are not compared, nor are the FF model's late figures, and no layout
-session checks the TT model, which is written in the same way and gives its own
-corner's delays.
+either side. It covers all 345 payload, FEC and AHB pins at both corners. From
+release 1.6 the hand-off also holds every model of both levels, the TT and shift
+models included, at every pin and figure to the routed level timed with the
+partitions as their models (see "Timing models" under "Hand-off folder").
 
 The table gives a few pins of each interface from the run on the layout of
 commit 5347e03 (release 1.1). The run on the top of release 1.3 (commit 837279b)
@@ -408,24 +411,21 @@ registers well after it (the SS model's ``clk_core`` insertion delay is 441 to
 What the model leaves out
 -------------------------
 
-* The shift mode. The model is written in the functional mode, with
-  ``scan_en`` and ``test_mode`` held at 0, so these two pins have no arcs. The
-  shift timing (``ess_top_shift.sdc``) and the change of ``scan_en`` between
-  shift and capture (``ess_top_scan_enable.sdc``) are not in it. The
-  ``scan_in`` and ``scan_out`` pins have arcs only at the functional clock
-  and budget, and a chip that shifts through the block times scan from its
-  netlist and parasitics.
-* The asynchronous reset paths. At ``rst_core_n`` and ``rst_fabric_n`` the
-  model holds setup arcs that the model writer forms from the crossing
-  constraints' one-period bound on the reset's assertion. They are not a
-  synchronous requirement, and the bound itself (1.111 ns from the pin without
-  clock latency, 0.833 ns in the 1200 grade, and no hold check) is not in the
-  model, so the chip keeps it
-  with ``ess_top_crossings.sdc``. The arcs from ``rst_core_n`` to
-  ``payload_ready`` and ``fec_valid`` through the gates beside the pins are in
-  the model (298.9 ps and 269.6 ps at SS before derating, at zero input slew
-  and the tables' least load, layout of commit 837279b; 325.2 ps and 290.2 ps
-  on that of commit 5347e03).
+* The asynchronous reset bounds. The model writer forms setup checks at
+  ``rst_core_n`` and ``rst_fabric_n`` against both clocks from the crossing
+  constraints' one-period bound on the reset's assertion. They are no
+  synchronous requirement, so from release 1.6 the script that writes the
+  model (``flow/top/timing_model.tcl``) takes every setup, hold, recovery and
+  removal check at these two pins out of it. The bound itself (1.111 ns from
+  the pin without clock latency, 0.833 ns in the 1200 grade, and no hold check)
+  is for the chip to apply, as the top's stand-alone constraint files do. The
+  arcs from ``rst_core_n`` to ``payload_ready`` and ``fec_valid`` through the
+  gates beside the pins stay in the model (298.9 ps and 269.6 ps at SS before
+  derating, at zero input slew and the tables' least load, layout of commit
+  837279b).
+* The two-cycle multicycle of ``scan_en`` and its cut hold check, which a
+  Liberty arc cannot carry. The functional model's ``scan_en`` arcs are
+  single-cycle.
 * Path exceptions with ``-through`` or ``-to``, which the model writer drops
   with a warning. They are the crossings' bounds into the synchronizers and
   from the held request and read registers, all inside the block, and the
@@ -525,6 +525,15 @@ AHB slave on the ``clk_fabric`` chain. The lengths in release 1.3:
 ``make scan-sim-top`` shifts a pattern through all 36 chains of the routed
 netlists of both levels and checks every flop on the way.
 
+Each level's hand-off folder holds a scan description (``ess_partition_scan.txt``,
+``ess_top_scan.txt``) traced from the routed netlist, with every chain's ports,
+clock, edge, length, inversion parity and flops in shift order. The top lists
+bits 4\ *p* to 4\ *p* + 3 as the chains of ``u_partition_``\ *p*. ``make
+handoff-scan`` writes both descriptions and runs the shift test of the routed
+netlists from them, which checks the state of every flop. Chains 3 of each
+partition (1,417 flops) and 35 invert from scan-in to scan-out, the others do
+not.
+
 Scan enable between shift and capture
 -------------------------------------
 
@@ -545,10 +554,13 @@ cycles for that. The tester must keep to this protocol:
 The constraint file states this as a two-cycle multicycle from an edge at the
 block's registers, with no hold check, since the one-cycle wait after the last
 edge stands for it. Inside a partition the enable tree is built to one
-``clk_core`` cycle from the partition's ``scan_en`` pin. The partitions'
-models hold ``scan_en`` at 0, so the top's layout times the enable only to the
-partitions' pins, and flat timing, which runs the two sign-off modes, does not
-time it across the levels.
+``clk_core`` cycle from the partition's ``scan_en`` pin, with a hold check from
+the same edge, as ``ess_partition_scan_enable.sdc`` states. The partition's
+functional models carry these single-cycle arcs, so the top's layout times the
+enable into the partitions through them. Flat timing runs the two sign-off
+modes and does not time the enable across the levels; ``make
+scan-enable-timing`` does, under the top's file. In the hand-off the change is
+the scan_enable case of both levels' constraint files and models.
 
 Spare cells
 ===========
@@ -623,147 +635,266 @@ Views
 =====
 
 Every view is built by the Makefile from a clean checkout, and ``make handoff``
-gathers them with the constraints, the budget set and the flat timing tables
-(next section). The partition's views come from ``make partition-views`` and the
-top's from ``make top-final`` and ``make top-handoff-views``. The GDS of the top
-holds the partition's GDS as instances. The SRAM has no layout in the kit and
-stays an empty cell in both. ASAP7 has one set of extraction rules, so each
-level's one SPEF serves every corner. The timing models of both levels are
-written one corner a session, from the functional constraints without their
-driving cells.
+gathers them with the budget set and the flat timing tables (next section). The
+partition's layout and functional models come from ``make partition-views``, the
+top's layout and abstract from ``make top-final`` and ``make top-handoff-views``,
+and the views of the stand-alone hand-off from four parts in ``mk/handoff/``:
+``make handoff-constraints``, ``handoff-models``, ``handoff-scan`` and
+``handoff-spares``, each for the build that ``GRADE`` and ``OUTLINE`` select.
+The GDS of the top holds the partition's GDS as instances. The SRAM has no
+layout in the kit and stays an empty cell in both. ASAP7 has one set of
+extraction rules, so each level's one SPEF serves every corner. Every timing
+view is written in a session of one corner, since with several corners loaded
+the fast view picks up slow figures.
 
 Hand-off folder
 ===============
 
 ``make handoff`` gathers what the chip needs of both levels into
 ``build/handoff/``, with a ``SHA256SUMS`` list of every file and a
-``MANIFEST.txt`` that says what changed since the last release. From release
-1.4 it holds one folder per speed grade, ``grade-900`` and ``grade-1200``, each
-with the folders ``ess_partition``, ``ess_top``, ``budget`` and ``flat`` listed
-below, and from release 1.5 a third, ``square-900``, laid out in the same way
-for the square outline. Each folder has its own GDS, netlists, parasitics,
-timing models, budget set and flat timing. The two grades' folders have the
-same LEF pins, and the square's folder has pins of its own. For each build it
-makes both levels to their final layouts first, then the top's views and the
-flat timing run. On a build whose layouts stand already and must not be remade,
-``make handoff HANDOFF_AS_BUILT=1`` takes every grade's layouts as they are.
-The flow extracts one SPEF a level, since ASAP7 has one set of extraction
-rules, and that file serves every corner. The constraint files source the
-sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
-``at_mean_arrival``, so the chip's timer must read that file too. The procedure
-picks the register whose clock arrival lies nearest the mean of its clock in
-the corner being timed, and that register can differ from corner to corner, so
-no single file with one register written out would time every corner as the
-block was signed off.
+``MANIFEST.txt`` that says what changed since the last release. It holds one
+folder per build, ``grade-900``, ``grade-1200`` and ``square-900``, each with the
+folders ``ess_partition``, ``ess_top``, ``checks``, ``budget`` and ``flat`` and a
+guide, ``GUIDE.rst``. For each build it makes both levels to their final layouts
+first, then the views, then the folder, and last it runs the stand-alone timing
+sessions on the folder itself, which fail the target on any miss. On a build
+whose layouts stand already and must not be remade, ``make handoff
+HANDOFF_AS_BUILT=1`` takes every build's layouts as they are.
 
-The constraints of a grade are its settings file (``grade_900.sdc`` or
-``grade_1200.sdc``, in each of the grade's ``ess_partition``, ``ess_top`` and
-``budget`` folders) followed by the level's constraint files. The settings file
-sets the core period, its uncertainty, the outside budgets and the partition's
-port budget as Tcl variables, and the other files read them, so a chip's timer
-must read the settings file first. The level's constraint files are the same in
-both grades. In ``square-900`` the grade's settings file is followed by the
-outline's (``outline_square.sdc``), which sets the square's own partition port
-budget under the same names, so a chip's timer reads ``grade_900.sdc``, then
-``outline_square.sdc``, then the level's constraint files.
+From release 1.6 a folder stands alone. A chip team times, integrates, tests and
+repairs the block with its own tools, the kit's Liberty and the SRAM's, and no
+file of this checkout. The checkout's constraint files stay out of the folder,
+because they source the sign-off command's SDC procedures for
+``at_mean_arrival``, which no other timer has. In their place each level has one
+constraint file per timing case and corner, written by the timer itself from
+the checkout's files on the routed layout.
+
+Timing cases
+------------
+
+Each level is timed in three cases. Both sign-off modes hold ``scan_en``
+constant, so the third case, its change between shift and capture, has a
+constraint file of its own at each level (``ess_partition_scan_enable.sdc`` and
+``ess_top_scan_enable.sdc``), read after the functional set. The partition's
+file is what the flow read as an untie in its setup script up to release 1.5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 42 24
+   :widths: 16 12 12 60
 
-   * - file
-     - use
+   * - case
+     - ``scan_en``
+     - ``test_mode``
+     - constraint files of the checkout, after the settings
+   * - func
+     - 0
+     - 0
+     - ``ess_partition_func.sdc``; ``ess_top_func.sdc``,
+       ``ess_top_crossings.sdc``
+   * - shift
+     - 1
+     - 1
+     - ``ess_partition_shift.sdc``; ``ess_top_shift.sdc``,
+       ``ess_top_crossings.sdc``
+   * - scan_enable
+     - changes
+     - 0
+     - the func lists, then ``ess_partition_scan_enable.sdc`` or
+       ``ess_top_scan_enable.sdc``
+
+The partition keeps one ``clk_core`` cycle from the mean arrival at its port
+registers for its own enable tree, with a hold check from the same edge. The
+top's file gives ``scan_en`` the two cycles of the scan protocol from its pin
+(see "Scan enable between shift and capture"), as a multicycle of 2 with no hold
+check.
+
+The resets are handed off as the constraints hold them. The partition's
+``rst_core_n`` is registered at its port, so it is a synchronous input timed at
+its port budget like any other. The top's ``rst_core_n`` and ``rst_fabric_n``
+clear the reset synchronizers asynchronously; the top's constraints bound their
+assertion to one core period and cut their hold, so they carry no clocked
+check, and the chip applies the bound and the reset length of the interface
+specification (section "Resets"): at least 40 ns, 36 ``clk_core`` and 18
+``clk_fabric`` cycles. The arcs from ``rst_core_n`` through the gates beside the
+pins to ``payload_ready`` and ``fec_valid`` stay in the top's models as delay
+arcs.
+
+Files of a folder
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - file (each level, ``LEVEL`` = ``ess_partition`` or ``ess_top``)
+     - holds
      - made by
-   * - ``ess_partition/ess_partition.gds``
-     - layout of the routed partition, the SRAM as an empty cell
-     - ``make partition-final``
-   * - ``ess_partition/ess_partition.lef``
-     - abstract: pins on M4 and M6 at the west edge, M6 supply stripes,
-       M1 to M6 blocked
-     - ``make partition-views``
-   * - ``ess_partition/ess_partition_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of each corner
-     - ``make partition-views``
-   * - ``ess_partition/ess_partition.sdc``
-     - functional constraints without driving cells, from which the models
-       are written
-     - ``make partition-views``
-   * - ``ess_partition/ess_partition.v``
-     - routed netlist
-     - ``make partition-final``
-   * - ``ess_partition/ess_partition.spef``
-     - extracted parasitics, every corner
-     - ``make partition-final``
-   * - ``ess_partition/grade_900.sdc`` or ``grade_1200.sdc``, and
-       ``outline_square.sdc`` in ``square-900``
-     - the grade's settings and the square outline's, read in that order
-       before the constraint files
-     - checkout (``constraints/``)
-   * - ``ess_partition/ess_partition_func.sdc``, ``_shift.sdc``
-     - constraints of the functional and the shift mode
-     - checkout (``constraints/``)
-   * - ``ess_top/ess_top.gds``
-     - layout of the routed top, with the partition's GDS as instances
-     - ``make top-final``
-   * - ``ess_top/ess_top.lef``
-     - abstract: pins on M5 and M7 at the north and south edges, M9 supply
-       stripes, M1 to M9 blocked, checked against the routed DEF
-     - ``make top-handoff-views``
-   * - ``ess_top/ess_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of each corner (see "Top timing model")
-     - ``make top-handoff-views``
-   * - ``ess_top/ess_top.sdc``
-     - functional constraints and crossings without driving cells, from which
-       the models are written
-     - ``make top-handoff-views``
-   * - ``ess_top/ess_top.v``
-     - routed netlist, partitions as instances
-     - ``make top-final``
-   * - ``ess_top/ess_top.spef``
-     - extracted parasitics of the top's own nets, every corner
-     - ``make top-final``
-   * - ``ess_top/grade_900.sdc`` or ``grade_1200.sdc``, and
-       ``outline_square.sdc`` in ``square-900``
-     - the grade's settings and the square outline's, read in that order
-       before the constraint files
-     - checkout (``constraints/``)
-   * - ``ess_top/ess_top_func.sdc``, ``_shift.sdc``
-     - constraints of the functional and the shift mode
-     - checkout (``constraints/``)
-   * - ``ess_top/ess_top_crossings.sdc``
-     - crossings and asynchronous resets, read after either mode
-     - checkout (``constraints/``)
-   * - ``ess_top/ess_top_scan_enable.sdc``
-     - ``scan_en`` between shift and capture, read after the functional set
-     - checkout (``constraints/``)
-   * - ``budget/grade_900.sdc`` or ``grade_1200.sdc`` (and
-       ``outline_square.sdc`` in ``square-900``), with
-       ``ess_partition_func.sdc`` and ``_shift.sdc``
-     - the frozen partition budget as the partition's input and output
-       delays, the settings files giving the figure of each port class
-     - checkout (``constraints/``)
-   * - ``budget/ess_partition_ports.toml``
-     - the same budget as the sign-off's port entries, the first set with the
-       revised scan entries
-     - ``make handoff``, from ``signoff/ess_partition.toml``,
-       ``signoff/ess_partition_1200.toml`` or
-       ``signoff/ess_partition_square.toml``
-   * - ``flat/func_slow_flat.tsv``, ``func_fast_flat.tsv``,
-       ``shift_slow_flat.tsv``, ``shift_fast_flat.tsv``
-     - worst setup and hold slack of every partition port bit in each of the
-       eight places, and at the top's pins, per mode and corner
+   * - ``LEVEL/LEVEL.gds``
+     - layout, the SRAM as an empty cell, the top with the partition's GDS
+       as instances
+     - ``make partition-final``, ``make top-final``
+   * - ``LEVEL/LEVEL.lef``
+     - abstract: the partition's pins on M4 and M6 at the west edge and M6
+       supply stripes, the top's pins on M5 and M7 at the north and south
+       edges and M9 supply stripes
+     - ``make partition-views``, ``make top-handoff-views``
+   * - ``LEVEL/LEVEL.v``, ``LEVEL.spef``, ``LEVEL.def``
+     - routed netlist, extracted parasitics for every corner, routed layout
+     - ``make partition-final``, ``make top-final``
+   * - ``LEVEL/constraints/LEVEL_CASE_CORNER.sdc``
+     - stand-alone constraints of one case (func, shift, scan_enable) and
+       corner (ss, tt, ff)
+     - ``make handoff-constraints``
+   * - ``LEVEL/LEVEL_CORNER.lib``
+     - functional model, with the scan-enable case's arcs
+     - ``make partition-views``, ``make handoff-models``
+   * - ``LEVEL/LEVEL_shift_CORNER.lib``
+     - shift model
+     - ``make partition-shift-models``, ``make handoff-models``
+   * - ``LEVEL/LEVEL_scan.txt``
+     - scan chains: ports, clock, edge, length, inversion parity and flops in
+       shift order, the shift and capture settings
+     - ``make handoff-scan``
+   * - ``LEVEL/LEVEL_spares.tsv``
+     - every spare cell with its type, place, island, clock and tie nets
+     - ``make handoff-spares``
+   * - ``LEVEL/LEVEL_power.txt``
+     - power at the full workload and static IR drop, with the sign-off run
+       that gave them, and the abstract's supply pins
+     - ``make handoff-spares``
+   * - ``checks/constraints``, ``models``, ``scan``, ``spares``
+     - every comparison and check that the views were held to, per port
+     - ``make handoff``
+   * - ``budget/``
+     - the settings files of the build and the sign-off's port entries of
+       the partition (``ess_partition_ports.toml``)
+     - ``make handoff``
+   * - ``flat/``
+     - flat timing of every partition port bit in all eight places (see
+       "Budget set")
      - ``make flat-timing``
-   * - ``flat/*_flat.clock.tsv``
-     - clock arrivals on both sides of every partition port
-     - ``make flat-timing``
-   * - ``flat/*_alone.tsv``
-     - the partition alone under its own constraints, the inside share of
-       each port's slack
-     - ``make flat-timing``
-   * - ``flat/flat_timing.tsv``, ``flat/summary.txt``
-     - all sessions in one table, and the summary by port group with the
-       revision rule's outcome
-     - ``make flat-timing``
+   * - ``GUIDE.rst``
+     - what each file is, the order in which a timer reads them, the kit's
+       Liberty by name, what the chip applies and the figures each view was
+       held to
+     - ``make handoff`` (``scripts/handoff_guide.py``)
+
+Reading the constraints
+-----------------------
+
+A timer session reads one corner alone: the kit's LVT and SLVT Liberty of the
+corner and ``fakeram7_128x64.lib`` (typical view only, which the constraint
+files derate by 10%), for the top also the partition's model of the same corner
+from the sibling ``ess_partition`` folder (the functional model in the func and
+scan_enable cases, the shift model in the shift case), then the netlist, the
+SPEF and one constraint file. Each constraint file sets every clock propagated
+and gives the period and uncertainties as numbers. Every port delay counts from
+the register that ``at_mean_arrival`` picked in that corner's session of the
+checkout, written out as its ``-reference_pin``, and every object is named as
+the routed netlist writes it. That register can differ from corner to corner,
+which is why there is one file per corner. ``square-900``'s files hold the
+square outline's budgets. The generator (``scripts/handoff_constraints.tcl``)
+fails where a port delay comes back without its reference pin, where a clock is
+not propagated, on any command that the checkout's files never ran, and where a
+fresh read of its own output in an empty folder warns.
+
+Each file is held to the checkout by two sessions of the same level, case and
+corner: one of the checkout (routed netlist, the shipped SPEF, the checkout's
+constraints) and one that runs in an otherwise empty folder and reads only the
+hand-off folder and the kit's Liberty. Worst setup and hold at every input and
+output port bit, every port delay with its reference pin as the timer reports
+it, and the worst internal setup and hold must agree within 1 ps.
+
+Timing models
+-------------
+
+The models are written one corner a session from the routed layout on its
+shipped SPEF, without the constraints' driving cells, since the chip gives its
+own. The partition's functional models are the ones that the top's layout and
+sign-off read. They are written from the functional set and the partition's
+scan-enable file. The top's functional models are written from the scan_enable
+case (the functional set, the crossings and ``ess_top_scan_enable.sdc``) with
+every partition as its functional model, so that ``scan_en`` has arcs. The shift
+models are written from each level's shift case, the top's with every partition
+as its shift model. The writer turns the top's reset bound into setup checks
+against both clocks, so the model writer's script takes every clocked check at
+``rst_core_n`` and ``rst_fabric_n`` out of the top's models and keeps the delay
+arcs to ``payload_ready`` and ``fec_valid``. A Liberty cell cannot hold the
+two-cycle multicycle of ``scan_en``, the reset bounds or the crossings'
+exceptions either. ``checks/models/model_notes.txt`` lists them per level and
+case, and the chip applies them beside the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - model
+     - written from
+     - links
+   * - ``ess_partition_CORNER.lib``
+     - func and the partition's scan-enable file
+     - the SRAM's Liberty
+   * - ``ess_partition_shift_CORNER.lib``
+     - shift
+     - the SRAM's Liberty
+   * - ``ess_top_CORNER.lib``
+     - scan_enable (func, crossings, scan-enable file)
+     - ``ess_partition_CORNER.lib``
+   * - ``ess_top_shift_CORNER.lib``
+     - shift and crossings
+     - ``ess_partition_shift_CORNER.lib``
+
+Each model is held to the routed level timed in its own case and corner on the
+shipped SPEF, the top with the partition's model of the same case and corner:
+setup and hold at every input against each of its clocks, clock to output
+(maximum and minimum) at every output, the delay arcs and each clock's
+insertion delay, within 2 ps. The functional model is compared in the func and
+the scan_enable case. TT is no sign-off corner, so the TT models are held to
+sessions at TT of the same kind. The comparison times the model as one cell in
+a wrapper netlist under the routed level's own port constraints with every port
+delay at 0 from its clock and no uncertainty, so each port's slack is the
+figure that the model states (``scripts/model_timing.tcl``,
+``scripts/compare_models.py``). ``make top-model-compare`` still holds the top's
+SS and FF functional models against flat timing at the payload, FEC and AHB
+pins.
+
+Scan description, spares and power
+----------------------------------
+
+Each level's scan description is traced from its routed netlist and held to
+the stitching stage's chain list. It gives every chain's scan-in and scan-out
+port, clock, edge, length, inversion parity and flops in shift order, and the
+levels of ``scan_en`` and ``test_mode`` in shift and capture. The top lists its
+bits 4\ *p* to 4\ *p* + 3 as chains 0 to 3 of ``u_partition_``\ *p*. The scan
+shift test of both routed netlists is driven from the descriptions and checks
+every flop's state.
+
+The spare list is read from the routed DEF, and the spare check runs on the
+folder's own copy of that DEF; the list must hold exactly the spares that the
+check counts, each at the place, island, clock and nets that the DEF gives.
+The power note takes power at the full workload and static IR drop from the
+sign-off report of the build's configuration, which must have read the shipped
+DEF, and the supply pins from the folder's abstract. Power and IR drop rest on
+the SRAM's typical-only view and are estimates.
+
+Changes since release 1.5
+-------------------------
+
+Release 1.6 keeps every layout, netlist, parasitic file and abstract of
+release 1.5, byte for byte, and the partition's functional models. What a
+chip reads changes:
+
+* Each level has stand-alone constraint files per case and corner in
+  ``constraints/``, and the checkout's constraint files leave the folders. A
+  chip's scripts that read the grade's settings file and the mode files now
+  read one file a session.
+* Each level has shift models beside the functional ones. The top's
+  functional models hold ``scan_en`` arcs and no clocked check at the reset
+  pins.
+* Each level has its scan description, spare list, routed DEF and power note,
+  and each folder its guide and ``checks/``.
+* ``budget/`` keeps the settings files and the sign-off's port entries, and no
+  longer the mode files.
 
 Changes since release 1.4
 -------------------------
@@ -1195,13 +1326,18 @@ Open and weak points
   partitions, and +7 ps flat at ``scan_in``; both meet, with less room than in
   release 1.2 (+7.6 ps), since the flow now repairs setup into the partitions
   with a margin.
-* ``scan_en`` changes are timed only by ``make scan-enable-timing`` (+704.1 ps
-  at SS under the two-cycle protocol, layout of commit 837279b), not by the
-  sign-off command, whose two modes hold it constant.
-* The top's timing model leaves out the shift mode and the asynchronous reset
-  bounds (see "What the model leaves out"). The SS model and the FF model's
-  early figures are compared with the layout, but not the TT model, the FF
-  model's late figures or the scan pins.
+* ``scan_en`` changes are timed by ``make scan-enable-timing`` (+704.1 ps
+  at SS under the two-cycle protocol, layout of commit 837279b) and by the
+  hand-off's scan_enable case, not by the sign-off command, whose two modes
+  hold it constant.
+* The hand-off's models are compared with the layout at zero input slew and
+  the constraints' 10 fF load, as they are written; the operating point of a
+  chip's own drivers is not compared. The top's models leave out what a
+  Liberty cell cannot hold (the reset bounds, the ``scan_en`` multicycle and
+  the crossings' exceptions), which the chip applies from ``model_notes.txt``.
+* The stand-alone constraint files were read back only by OpenSTA (``sta``),
+  the timer that wrote them. They keep to plain SDC, but no other timer has
+  read them here.
 * At the 1200 grade, with the partition's pins where the release 1.2 abstract
   has them, the partition keeps 29 ps of its ``dispatch_*`` share, 1 ps under
   the 30 ps that the revision rule aims at, while the spine keeps 130 ps and the
@@ -1219,13 +1355,33 @@ Open and weak points
   375 ps output delay. It meets, with far less room than the 900 MHz grade.
 * The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the
   tall partition.
-* The square top's spine is 13% busier at its busiest cut than the tall
-  top's, in the collector's box, on the same tracks. It routes with no router
-  violation with the deeper collector box.
-* The partition's scan stitching walks back from the scan outputs through
-  buffers as the top's did before its fix (design review, R68). No partition
-  build has met the case so far, and sign-off's equivalence check would show
-  it.
+* The spines are full at their busiest cuts, both in the collector's box
+  (``scripts/cut_nets.py`` on the placed tops of release 1.5,
+  ``runs/spine-cut.txt``). A derivative that adds spine ports has about 200
+  tracks left in the square top and about 370 in the tall one.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - top, busiest line
+       - nets that cross
+       - of them within the spine
+       - free tracks in the spine (M3, M5, M7)
+       - tracks left
+     * - square, y = 125.2 um
+       - 1,532
+       - 1,276
+       - 1,733 (792, 533, 408)
+       - 201 (88% used)
+     * - tall, y = 211.6 um
+       - 1,356
+       - 1,176
+       - 1,722 (787, 530, 405)
+       - 366 (79% used)
+
+  The plan had expected 840 nets in the square spine. Both route with no
+  router violation.
 * The square outline's pins are new, so no earlier abstract holds them and
   ``make pins-compare`` does not run for it.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's

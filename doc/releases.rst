@@ -5,6 +5,32 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.6
+===========
+
+Release 1.6 makes each hand-off folder stand alone, so that a chip team times,
+integrates, tests and repairs the block with its own tools, the ASAP7 kit's
+Liberty and the SRAM's, and nothing from this checkout. Every layout, netlist,
+parasitic file and abstract of the three builds is release 1.5's byte for
+byte, and so are the partition's functional models.
+
+* Each level of each folder has stand-alone constraints per timing case (func,
+  shift, scan_enable) and corner (SS, TT, FF), with every procedure and
+  variable resolved, every clock propagated and each port delay counted from
+  its corner's reference register. The checkout's constraint files leave the
+  folders.
+* Beside the functional models, each level has shift models; the top's
+  functional models now hold ``scan_en`` arcs and no clocked check at
+  ``rst_core_n`` and ``rst_fabric_n``, whose bound the chip applies.
+* Each level has a scan description, a spare list, its routed DEF and a power
+  note, and each folder a guide (``GUIDE.rst``) and the reports that every view
+  was held to (``checks/``).
+* The change of ``scan_en`` between shift and capture is a constraint file of
+  the partition too (``ess_partition_scan_enable.sdc``), which the flow reads
+  in place of the untie in its setup script.
+* The partition's scan stitching keeps a repair buffer's input where the
+  buffer also feeds logic, as the top's has since release 1.5.
+
 Release 1.5
 ===========
 
