@@ -771,8 +771,12 @@ c99b02a.
        the partition with free inputs; the bridge's mutant differs at the
        bridge's own ports (a testbench weakness that stays listed) and is
        proved equivalent at the table path's pins under three rules of the
-       environment, one argued from the RTL and not proved. Both survivors
-       still stand in sign-off's report (survivors 94 and 98).
+       environment. The read-latency rule among them is proved since by
+       ``make table-latency-proof`` (``runs/table-latency-proof.rst``) under
+       four assumptions on the logic that its design leaves out, and ``make
+       mutant-equiv`` runs the table path only on a passing record of that
+       proof. Both survivors still stand in sign-off's report (survivors 94
+       and 98).
    * - R62
      - (H4) The 900 MHz flow reads hold on partition outputs about 6 ps above
        sign-off. The 1200 grade's flow gives the spine registers that capture

@@ -90,11 +90,17 @@ Since the bridge's read word is read only by the slave, the table path is the sm
 design that shows the bridge mutation to the top's pins. Its environment keeps three rules:
 HREADY equals the slave's own HREADYOUT while its transfer is in the data phase, the
 master drives IDLE while ``rst_fabric_n`` is low, and a station answers a read no later
-than 8 ``clk_core`` cycles after the bridge sends it. The last is our reading of the RTL
-and not proved: the answer takes 5 cycles (station, the partition's table port register,
-its read and valid registers, station), and no hold can stretch it, because a table access
-is taken only while the core is idle and the collector raises its hold only with a block at
-a FIFO head.
+than 8 ``clk_core`` cycles after the bridge sends it. The answer takes 5 cycles (station,
+the partition's table port register, its read and valid registers, station), and no hold
+can stretch it, because a table access is taken only while the core is idle and the
+collector raises its hold only with a block at a FIFO head. That rule was first our reading
+of the RTL. It is now proved by ``make table-latency-proof`` on the bridge, the stations,
+the eight partitions and the collector, across a core reset in the middle of a read, under
+four assumptions on the logic left out of that design (``runs/table-latency-proof.rst``).
+``make mutant-equiv`` runs the table path only on a passing record of that proof with the
+same bound, made from the files as they stand; on the files of commit e00ceee the bridge
+mutant was again equivalent at the table path's pins (771 s) and its control mutant
+differed (28 s).
 
 Results
 -------
@@ -162,8 +168,8 @@ read. The bridge has captured that read meanwhile, so the mutant's read word alr
 the stations' data and the slave returns it on ``hrdata``. In the top the answer comes 5
 cycles after the bridge sends the read, long before the fabric reset's minimum of 18
 ``clk_fabric`` cycles ends, so we do not count
-this as reachable, but it is not shown to be unreachable either, since the rule that
-excludes it is not proved.
+this as reachable. The rule that excludes it is proved under the assumptions of
+``runs/table-latency-proof.rst``.
 
 The equivalence checker
 -----------------------
@@ -190,8 +196,10 @@ What was not checked
 --------------------
 
 * The whole top. The partition proof has free inputs and stands for all eight places; the
-  table path proof stands for the top only under its three rules, and the read-latency
-  rule is argued from the RTL, not proved.
+  table path proof stands for the top only under its three rules. The read-latency rule
+  is proved, but under four assumptions on the dispatcher, the gearbox, the payload and
+  FEC buffers and the AHB slave, which its design leaves out and which are argued from
+  the RTL and the specification.
 * The reset cycles themselves. A read of bank 3 during the first reset cycle can differ, as
   the equivalence checker shows; its word would wait in the macro's output register. The
   runs give both designs one free read word at every cycle, so a word left over from such a
