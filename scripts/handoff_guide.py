@@ -117,6 +117,19 @@ def guide(folder, name, grade, outline, platform, commit):
     ]))
     text += [
         "",
+        "Every view of ``ess_top`` that times through a partition was made and checked with the",
+        "partition's model of the same corner from ``ess_partition/``:",
+        "",
+    ]
+    text.append(table(["view of ess_top", "partition model"], [
+        ["constraints/ess_top_func_CORNER.sdc, ess_top_scan_enable_CORNER.sdc", "ess_partition_CORNER.lib"],
+        ["constraints/ess_top_shift_CORNER.sdc", "ess_partition_shift_CORNER.lib"],
+        ["ess_top_CORNER.lib", "ess_partition_CORNER.lib"],
+        ["ess_top_shift_CORNER.lib", "ess_partition_shift_CORNER.lib"],
+        ["the top's sign-off, in both of its modes", "ess_partition_CORNER.lib"],
+    ]))
+    text += [
+        "",
         "Timing a level",
         "--------------",
         "",

@@ -2,6 +2,7 @@
 
 import os
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -32,6 +33,7 @@ def test_guide_gives_every_figure(tmp_path):
     assert "``ess_top`` PASS with 36 chains and 49,889 flops" in text
     assert "ess_top        ess_top        355.14      0.993            0.993" in text
     assert "1,111 ps" in text and "2,222 ps" in text
+    assert re.search(r"^constraints/ess_top_shift_CORNER.sdc +ess_partition_shift_CORNER.lib$", text, re.M)
 
 
 def test_guide_fails_without_a_report(tmp_path):
