@@ -906,7 +906,9 @@ c99b02a.
        folders.
      - ``make handoff-constraints``: 54 files a release, each held to the
        checkout per port within 1 ps by a session that reads only the folder
-       and the kit. Every figure equal in all 54 on the layouts of release 1.5.
+       and the kit. Every figure equal in all 54 on the layouts of release 1.5,
+       in ``make handoff`` of the release run of 1.6 as before it
+       (``runs/release-1.6.rst``).
        The generator fails on a port delay without its reference pin, an ideal
        clock, a command that the checkout never ran and an unresolved object
        (``tests/test_handoff_constraints.py``).
@@ -920,7 +922,8 @@ c99b02a.
        routed level in its own case and corner (``make handoff-models``).
      - 18 comparisons a build, each port within 2 ps. On the layouts of
        release 1.5 the largest difference was 1.07 ps (``haddr[2]`` setup, top
-       at 1.2 GHz, SS); a model arc moved by 3 ps fails
+       at 1.2 GHz, SS), the same in the release run of 1.6; a model arc moved
+       by 3 ps fails
        (``tests/test_handoff_models.py``).
    * - R72
      - (K3) The hand-off held no scan description, so the chip's test team had

@@ -877,6 +877,49 @@ sign-off report of the build's configuration, which must have read the shipped
 DEF, and the supply pins from the folder's abstract. Power and IR drop rest on
 the SRAM's typical-only view and are estimates.
 
+Figures of the hand-off
+-----------------------
+
+The figures below come from ``make handoff`` in the release run of 1.6 (commit
+ab9d531, ``runs/release-1.6.rst``) and stand in each folder's ``checks/`` and
+guide. Every stand-alone file agreed with the checkout at every port bit, port
+delay, reference pin and internal worst, with no difference at all (54
+comparisons of 270 partition and 431 top port bits). The models' largest
+differences, model minus layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - model, SS / TT / FF
+     - ``grade-900``
+     - ``grade-1200``
+     - ``square-900``
+   * - ``ess_partition``, functional and shift
+     - +0.62 / +0.36 / +0.23
+     - +0.47 / +0.29 / +0.23
+     - +0.64 / +0.39 / +0.29
+   * - ``ess_top``, functional
+     - +0.83 / +0.41 / +0.54
+     - -1.07 / -0.62 / -0.60
+     - +0.79 / +0.37 / +0.46
+   * - ``ess_top``, shift
+     - +0.82 / +0.41 / +0.53
+     - -1.07 / -0.62 / -0.61
+     - +0.91 / +0.37 / +0.46
+
+The scan descriptions held the shift test of both routed netlists (4 chains
+and 5,665 flops in the partition, 36 chains and 49,889 flops in the top) in
+every folder, and the spare check passed 12 of 12 on each shipped DEF with the
+lists equal to what it counts.
+
+In ``grade-1200`` a timer warns that ``clk_core`` and ``clk_fabric`` have no
+common period (Warning 1010) in the top's scan_enable case, because ``scan_en``
+has a delay against both clocks and 833 and 2,222 ps have no common period that
+it finds. It leaves the pairs launched by one clock and captured by the other
+untimed, while every register is timed against the delay of its own clock. The
+checkout's sessions and the 1.2 GHz flow give the same warning.
+
 Changes since release 1.5
 -------------------------
 
@@ -1338,6 +1381,13 @@ Open and weak points
 * The stand-alone constraint files were read back only by OpenSTA (``sta``),
   the timer that wrote them. They keep to plain SDC, but no other timer has
   read them here.
+* The hand-off's own timing sessions and sign-off's report differ by up to
+  6.4 ps in worst hold (the tall top at 900 MHz: +9.7 ps in the folder's FF
+  session, +3.3 ps at sign-off). Sign-off sets up its own sessions, and the
+  two were not compared path by path.
+* The read-latency proof of the table path rests on four assumptions about
+  the dispatcher, the gearbox, the payload and FEC buffers and the AHB slave,
+  which its design leaves out (``runs/table-latency-proof.rst``).
 * At the 1200 grade, with the partition's pins where the release 1.2 abstract
   has them, the partition keeps 29 ps of its ``dispatch_*`` share, 1 ps under
   the 30 ps that the revision rule aims at, while the spine keeps 130 ps and the

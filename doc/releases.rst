@@ -12,7 +12,8 @@ Release 1.6 makes each hand-off folder stand alone, so that a chip team times,
 integrates, tests and repairs the block with its own tools, the ASAP7 kit's
 Liberty and the SRAM's, and nothing from this checkout. Every layout, netlist,
 parasitic file and abstract of the three builds is release 1.5's byte for
-byte, and so are the partition's functional models.
+byte, and so are the partition's functional models. The release commit is
+ab9d531.
 
 * Each level of each folder has stand-alone constraints per timing case (func,
   shift, scan_enable) and corner (SS, TT, FF), with every procedure and

@@ -265,3 +265,30 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - 12,542 / 125,370 (dies)
      - square-outline.rst, square-flat-ports.txt, ess_partition_square-signoff.txt, ess_top_square-signoff.txt
+   * - 8989659
+     - Release 1.5: ``make signoff`` of the square outline and the tall outline at both grades from a clean checkout, ``signoff run --release`` SIGNOFF PASS on all six configurations, ``make handoff`` (135 min); layouts equal release 1.4's and the recorded square build
+     - +174.6 / +148.2; 1200: +31.5 / +15.6; square: +168.4 / +158.8
+     - 0
+     - +8.6 / +3.3; 1200: +8.7 / +6.1; square: +6.8 / +10.5
+     - --
+     - 0
+     - --
+     - release-1.5.rst
+   * - e00ceee
+     - table read-latency rule proved on the bridge, stations, partitions and collector (``make table-latency-proof``, 3.5 min); ``make mutant-equiv`` rests on it
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - table-latency-proof.rst, mutants-h3.rst
+   * - ab9d531
+     - Release 1.6: the stand-alone hand-off; ``make signoff`` of all three builds from a clean checkout, ``signoff run --release`` SIGNOFF PASS on all six configurations, ``make handoff`` with every stand-alone and model comparison held (138 min); every layout equal to release 1.5's
+     - as release 1.5
+     - 0
+     - as release 1.5
+     - --
+     - 0
+     - --
+     - release-1.6.rst, spine-cut.txt

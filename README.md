@@ -17,6 +17,127 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.6
+
+Release 1.6 makes the hand-off stand alone. A chip team times, integrates, tests and
+repairs the block with its own tools, the ASAP7 kit's Liberty and the SRAM's views, and
+nothing from this checkout or the sign-off command. Every layout, netlist, parasitic file
+and abstract of the three builds (the tall outline at 900 MHz and 1.2 GHz, the square
+outline at 900 MHz) is release 1.5's byte for byte, and so are the partition's functional
+models that the top's sign-off binds. The plan of the views is the integration notes'
+section "Hand-off folder"; each folder's `GUIDE.rst` says what each file is and the order
+in which a timer reads it.
+
+Release 1.6 is commit `ab9d531`. From a clean checkout of it, with `build/` empty, `make signoff`
+built the three builds from the RTL side by side and passed every step of each, `signoff run
+--release` gave **SIGNOFF PASS** on all six configurations (`ess_partition`, `ess_top`,
+`ess_partition_1200`, `ess_top_1200`, `ess_partition_square`, `ess_top_square`), and `make
+handoff` wrote the three folders with every comparison held, in 138 minutes
+(`runs/release-1.6.rst`). Every layout equals release 1.5's byte for byte (39 files). CI
+passed on a clone of the same commit with an empty HOME (32 passed, 0 failed). Later
+commits change only documents and records.
+
+What changed since release 1.5 (commit `8989659`):
+
+* Stand-alone constraints: one file per level, timing case (func, shift, scan_enable) and
+  corner (SS, TT, FF) in each folder, 54 in a release, written by the timer from the
+  checkout's constraints on the routed layout, with every clock propagated, every
+  procedure and variable resolved and each port delay counted from its corner's reference
+  register (`make handoff-constraints`). The checkout's constraint files, which sourced the
+  sign-off command's SDC procedures, leave the folders.
+* Timing models: shift models of both levels beside the functional ones; the top's
+  functional models are written with the scan-enable case, so `scan_en` has arcs, and hold
+  no clocked check at `rst_core_n` and `rst_fabric_n`, whose one-period bound the chip
+  applies; the top's models read the shipped SPEF (`make handoff-models`).
+* Each level's scan description, spare list, routed DEF and power note, and each folder's
+  guide and `checks/` (`make handoff-scan`, `make handoff-spares`).
+* The change of `scan_en` between shift and capture is a constraint file of the partition
+  too (`constraints/ess_partition_scan_enable.sdc`), which the flow reads in place of the
+  untie in its setup script; every layout rebuilt with it equals release 1.5.
+* The partition's scan stitching gets the top's fix: a chain may move to another last flop
+  only in front of a port buffer that also feeds logic (review K5). A constructed DEF shows
+  release 1.5's walk moving a gate's driver and the fixed walk keeping it; the partitions of
+  all three builds rebuild byte-equal.
+* The table read-latency rule on which `make mutant-equiv` rests is proved
+  (`make table-latency-proof`, `runs/table-latency-proof.rst`).
+
+How each view was held (in `make handoff` of the release run, every port):
+
+| view, level | comparison | grade-900 | grade-1200 | square-900 |
+|---|---|---|---|---|
+| constraints, both levels, all 9 cases and corners | checkout session against a session reading only the folder, within 1 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| models, `ess_partition`, SS / TT / FF | model against the routed partition in its case and corner, within 2 ps | +0.62 / +0.36 / +0.23 ps | +0.47 / +0.29 / +0.23 ps | +0.64 / +0.39 / +0.29 ps |
+| models, `ess_top` func and scan_enable, SS / TT / FF | the same, partitions as their models | +0.83 / +0.41 / +0.54 ps | -1.07 / -0.62 / -0.60 ps | +0.79 / +0.37 / +0.46 ps |
+| models, `ess_top` shift, SS / TT / FF | the same, partitions as their shift models | +0.82 / +0.41 / +0.53 ps | -1.07 / -0.62 / -0.61 ps | +0.91 / +0.37 / +0.46 ps |
+| scan descriptions | shift test of the routed netlists driven from them, every flop | 4 + 36 chains, 5,665 + 49,889 flops | the same | the same |
+| spare lists and DEF | spare check on the shipped DEF, list equal to what it counts | 216 + 195 spares, 12/12 | 216 + 195, 12/12 | 240 + 165, 12/12 |
+
+The constraint figures are the largest difference over 270 partition and 431 top port bits
+(1,078 to 1,716 figures a comparison); the model figures are model minus layout, the
+largest over 267 to 419 ports, and the partition's shift and scan_enable comparisons give
+the same largest figures as its func one.
+
+Each folder was then copied alone into an empty folder and timed by OpenSTA as its guide
+says, with only the kit's Liberty beside it: all 54 sessions a folder read every file without
+a warning about a file, line or object, and met (for example the tall top at 900 MHz +151.1 ps
+setup at SS and +9.7 ps hold at FF; `runs/release-1.6.rst`).
+
+What is signed off: in the tall outline at each grade and in the square outline,
+`ess_partition` and `ess_top` with **SIGNOFF PASS** under `--release` (as the `_1200` and
+`_square` configurations), and every own script of `make signoff`: flat timing of both
+levels in all eight places, port skew, clock slew at every tree pin, scan enable timing,
+the IR shares, floorplan and scan, spares, scan shift of all 36 chains, SLVT, the
+four-state reset check, the top's SS and FF models against the routed top timed flat, and,
+in the tall outline, both abstracts' pins against release 1.2's. No `signoff/pending` or
+`tb/pending` list is needed, because nothing fails. The sign-off figures (slack, power, IR
+drop, cells) are release 1.5's, since every layout is.
+
+Open and weak points:
+
+* The stand-alone constraint files were read back only by OpenSTA, the timer that wrote
+  them; no other timer has read them here.
+* In grade-1200 a timer warns that `clk_core` and `clk_fabric` have no common period
+  (Warning 1010) in the top's scan_enable case, where `scan_en` has a delay against both
+  clocks; the pairs launched by one and captured by the other stay untimed, while every
+  register is timed against its own clock. The checkout and the flow see the same; cutting
+  those pairs changes a constraint of the flow and is left for a later release.
+* The folder's own timing sessions and sign-off's report differ by up to 6.4 ps in worst hold
+  (tall top at 900 MHz: +9.7 ps against +3.3 ps at sign-off); sign-off's own session is not
+  audited, and the two were not compared path by path.
+* The models are compared at zero input slew and the constraints' 10 fF load, as they are
+  written; a chip's own drivers are not compared. The top's models leave out what a Liberty
+  cell cannot hold (the reset bounds, the two-cycle `scan_en` multicycle, the crossings'
+  exceptions), which the chip applies from `checks/models/model_notes.txt`.
+* The scan description's capture settings are not simulated, and both clocks shift
+  together in the shift test, so each chain's clock and edge come from the netlist trace.
+* The read-latency proof rests on four assumptions about the dispatcher, gearbox, payload
+  and FEC buffers and AHB slave, which its design leaves out and which are argued from the
+  RTL and the specification; resets under 36 cycles, the fabric reset and read after write
+  are not covered. The bridge mutant still differs at the bridge's own ports (a testbench
+  weakness), and the reset cycles are not compared.
+* Both spines are nearly full at their busiest cuts: 1,532 nets against 1,733 free tracks in
+  the square top (201 left), 1,356 against 1,722 in the tall one (366 left)
+  (`runs/spine-cut.txt`). A derivative that adds spine ports must count them.
+* The square outline's pins are new since release 1.5 and have no earlier abstract.
+* The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the tall one.
+* The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
+  reset's one-period bound into `payload_ready`, and the partition +31.5 ps; its partition
+  keeps 29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while the flat path
+  meets by 159 ps. The 2:1 clock ratio of the testbench's phase runs is simulated only at
+  900 MHz.
+* With gaps in `payload_valid`, pairs are offered 140 to 143 cycles after they are complete
+  until the stream starts again; `payload_ready` rises up to three cycles later after
+  ENABLE than in release 1.2.
+* In the tall outline at 900 MHz the spine keeps 17 ps of the revised `scan_in` budget,
+  under the rule's 30 ps, and the top runs without the 6 ps hold margin on partition
+  outputs (+3.3 ps at sign-off).
+* `scan_en` changes are timed by `make scan-enable-timing` and the hand-off's scan_enable
+  case, not by the sign-off command, whose modes hold it constant.
+* The top's synthesis at 1.2 GHz still reads the partition's 900 MHz planning views;
+  changing that would change the 1.2 GHz top.
+* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
+  and are estimates.
+
 ## Release 1.5
 
 Release 1.5 adds the square outline: the 900 MHz design of release 1.4, with the same RTL,
@@ -104,52 +225,14 @@ the top's SS and FF models against the routed top, and, in the tall outline, bot
 abstracts' pins against release 1.2's. The frame check is an RTL check and runs once, for
 the one RTL. No `signoff/pending` or `tb/pending` list is needed, because nothing fails.
 
-Hand-off: `make handoff` writes `build/handoff/grade-900`, `grade-1200` and `square-900`,
-each with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and constraints
-of both levels, the partition budget and its flat timing, under one manifest of the
-changes since release 1.4 and one list of checksums.
+Hand-off of release 1.5: `build/handoff/grade-900`, `grade-1200` and `square-900`, each
+with the GDS, abstract LEF, SS, TT and FF models, routed netlist, SPEF and constraints of
+both levels, the partition budget and its flat timing, under one manifest of the changes
+since release 1.4 and one list of checksums.
 
-Open and weak points:
-
-* The square outline's pins are new in this release and have no earlier abstract; a chip
-  built around the square abstract of release 1.5 keeps them from here on.
-* The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the tall one.
-* The square spine's busiest cut, in the collector, carries about 1,550 nets against the
-  plan's 840, 14% more than the tall spine on the same tracks; it routed clean.
-* The partition's scan stitching walks back from the scan outputs as the top's did before
-  its fix; no partition build has met the case, and sign-off's equivalence would show it.
-* The two top mutant survivors of every release since 1.0 stay in sign-off's report
-  (`runs/mutants-h3.rst`, `make mutant-equiv`). `ess_addr_crossbar.sv:19` (one crossbar
-  enable stuck at 0) is proved equivalent at every port and SRAM pin of the partition, with
-  free inputs. `ess_table_bridge.sv:127` (the read word's load enable stuck at 1) differs at
-  the bridge's own ports, which stays a weakness of the testbench, and is proved equivalent
-  at the AHB pins and spine ports only under three rules of the environment, one of which
-  (a station answers a read within 8 cycles) rests on our reading of the RTL. The reset
-  cycles themselves are not compared.
-* The 1200 grade's margins are thinner: the top keeps +15.6 ps of setup, on the core
-  reset's one-period bound into `payload_ready`, and the partition +31.5 ps, on stage D; its
-  partition keeps 29 ps of its dispatch share, 1 ps under the budget rule's 30 ps, while
-  the flat path meets by 159 ps.
-* At the 1200 grade the 2:1 clock ratio of the testbench's phase runs is not simulated; the
-  2:1 runs stay with the 900 MHz builds of the same RTL.
-* With gaps in `payload_valid`, a pair that misses its row's dispatch slot waits for the
-  next one: pairs are then offered 140 to 143 cycles after they are complete until the
-  stream starts again. `payload_ready` rises up to three cycles later after ENABLE than in
-  release 1.2 and is high one cycle in four while the framer offers nothing.
-* In the tall outline at 900 MHz the spine keeps 17 ps of the revised `scan_in` budget,
-  under the rule's 30 ps; the flat path meets with at least 198 ps.
-* The testbench's restarts cover 1 and 2 pairs of the rotation left; the per-phase runs are
-  one run because sign-off allows 12 bench runs.
-* `scan_en` changes between shift and capture are timed only by the project's
-  `make scan-enable-timing`, since both sign-off modes hold it constant.
-* The top's timing model leaves out the shift mode and the asynchronous reset bounds; its
-  SS and FF models are compared with the layout, its TT model is not.
-* The tall top at 900 MHz keeps the flow of release 1.3, without the 6 ps hold margin on
-  partition outputs (+3.3 ps at sign-off).
-* The hand-off constraints source the sign-off command's SDC procedures for the mean clock
-  arrival, so the chip's timer needs that file.
-* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
-  and are estimates.
+Its open and weak points stand in the list of release 1.6 above, but for the partition's
+scan stitching (fixed in 1.6), the read-latency rule (proved in 1.6) and the hand-off's
+constraints and models (made stand-alone in 1.6).
 
 ## Release 1.4
 
@@ -272,7 +355,9 @@ on area).
 | `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
 | `reference/` | the abstracts of release 1.2, whose pins both levels keep |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, frame check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, frame check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison; the hand-off's views, their comparisons and the guide |
+| `formal/` | the property design and jobs of the table read-latency proof |
+| `mk/` | make includes by task; `mk/handoff/` the four parts of the hand-off's views |
 | `signoff/` | sign-off configurations of both levels and the locked limits; `signoff/trial/` those of the metal-only trial |
 | `runs/` | run records, layout pictures and excerpts of the sign-off reports |
 
@@ -289,8 +374,9 @@ outline's lock and design checks and its partition through placement with the fl
 check and the early sign-off, the frame check, the
 partition's layout through placement with the flow's own checks and their fault cases,
 the equivalence of the placed netlist with the RTL, the early sign-off of both levels on
-their placed layouts, the project's floorplan, scan and four-state checks and the own
-cases of the other checks. It ends with a line `N passed, N failed`.
+their placed layouts, the project's floorplan, scan and four-state checks, the own
+cases of the other checks, those of the hand-off's views and the stitching, and the
+read-latency proof's own cases. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -298,8 +384,11 @@ Other targets:
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
 | `make top-final` | top from RTL to its merged GDS, in the tall outline with its pins as in release 1.2 |
-| `make signoff` | release 1.5: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top, flat timing and the own checks |
-| `make handoff` | the hand-off views of release 1.5 in `build/handoff/grade-900`, `grade-1200` and `square-900`, with a manifest |
+| `make signoff` | release 1.6: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top, flat timing and the own checks |
+| `make handoff` | the stand-alone hand-off of release 1.6 in `build/handoff/grade-900`, `grade-1200` and `square-900`, each with its views, the reports they were held to and a guide, under a manifest |
+| `make handoff-constraints`, `handoff-models`, `handoff-scan`, `handoff-spares` | one part of the hand-off's views for the build that `GRADE` and `OUTLINE` select, with its comparison or check |
+| `make partition-shift-models` | the partition's shift models at SS, TT and FF |
+| `make table-latency-proof` | the table read-latency rule proved on the spine and the partitions (SymbiYosys); `make mutant-equiv` rests on it |
 | `make partition-read-wires` | SRAM read wires of a stage to their loads and the lane word registers |
 | `make check-vt-signoff` | the SLVT share of the routed netlists that sign-off reads |
 | `make path-classes` | the 50 worst setup endpoints of a stage of both levels by path class (`PATH_STAGE=7_place`) |
@@ -324,5 +413,6 @@ to a scratch folder; nothing in it is committed.
 
 The project needs the `signoff` command (the sign-off of both levels; only SIGNOFF PASS
 counts as signed off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, KLayout, Verilator and Python 3 with pytest, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+`tools/README.rst`, OpenROAD with OpenSTA (`sta`), KLayout, Verilator, SymbiYosys with
+its solvers and Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`.
