@@ -136,7 +136,11 @@ Open and weak points:
 * The top's synthesis at 1.2 GHz still reads the partition's 900 MHz planning views;
   changing that would change the 1.2 GHz top.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
-  and are estimates.
+  and are estimates. In the partition's sign-off report the group `macros` holds 40.5 mW,
+  while the report's own instance table gives the eight SRAMs 20.5 mW together (about 2.56
+  mW each). The 20 mW between them equals eight times the 2.5 mW per SRAM of the
+  requirements; the power notes give the report's figures as they stand, and the accounting
+  was not looked into further.
 
 ## Release 1.5
 
