@@ -10,8 +10,9 @@ ir_drop_pct = 1.5                  # half of the 3% per rail; the top grid takes
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeram7_128x64 = 2.5     # each SRAM at full load
+# The SRAM's power is its Liberty's own at the workload, 2.56 mW per bank at 900 MHz (its clock
+# pin alone takes 2 x 1.345 pJ a cycle): the specification's 2.5 mW per SRAM at full load.
+# Nothing is added per instance, so the bank is counted once.
 
 [[timing.clock]]
 name = "clk_core"

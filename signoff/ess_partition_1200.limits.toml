@@ -11,8 +11,9 @@ ir_drop_pct = 1.5                  # half of the 3% per rail; the top grid takes
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeram7_128x64 = 3.33    # each SRAM at full load: 2.5 mW at 900 MHz, scaled to 1.2 GHz
+# The SRAM's power is its Liberty's own at the workload, about 3.4 mW per bank at 1.2 GHz (its
+# clock pin alone takes 2 x 1.345 pJ a cycle): the specification's 2.5 mW per SRAM at 900 MHz,
+# scaled to 3.33 mW. Nothing is added per instance, so the bank is counted once.
 
 [[timing.clock]]
 name = "clk_core"
