@@ -21,6 +21,10 @@ RAIL_LOG = {
 POWER_GROUPS = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
                 ("combinational", "combinational_power_mw"), ("macros", "macro_power_mw"), ("pads", "pad_power_mw")]
 MACROS = {"ess_partition": "the eight SRAM banks", "ess_top": "the eight partitions, each at its own sign-off figure"}
+SRAM_MASTERS = {"fakeram7_128x64"}
+PARTITION_MASTER = "ess_partition"
+# The macro group must equal what its instances sum to in the same report
+MACRO_TOLERANCE = 0.01
 # The rail logs print three significant figures
 LOG_TOLERANCE = 0.006
 
@@ -118,6 +122,52 @@ def read_supply_pins(path, level):
     return pins
 
 
+def read_instances(folder):
+    """Rows of the power check's instance table (power/instances.tsv): instance, cell and total in W."""
+    path = folder / "power" / "instances.tsv"
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise NoteError(f"power/instances.tsv: {error.strerror}") from None
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        raise NoteError("power/instances.tsv does not open with its header")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split("\t")
+        try:
+            if len(words) != 6:
+                raise ValueError
+            rows.append((words[0], words[1], float(words[5])))
+        except ValueError:
+            raise NoteError(f"power/instances.tsv line {number}: cannot read '{line}'") from None
+    return rows
+
+
+def macro_sum(arguments, folder, group_mw):
+    """The macro group against its instances: the SRAM banks' own rows in a partition's report, and in a
+    top's report each partition at the power of the partition's own sign-off report."""
+    rows = read_instances(folder)
+    if arguments.level == "ess_partition":
+        members = [(name, total * 1000) for name, cell, total in rows if cell in SRAM_MASTERS]
+        source = "the SRAM instances of the same report's instance table"
+    else:
+        if not arguments.partition_report:
+            raise NoteError("the top's macro group needs the partition's sign-off report (--partition-report)")
+        partition = json.loads((pathlib.Path(arguments.partition_report) / "report.json").read_text())
+        if partition.get("top") != PARTITION_MASTER:
+            raise NoteError(f"--partition-report is of {partition.get('top')}, not of {PARTITION_MASTER}")
+        each = figure(partition, "power_mw")
+        members = [(name, each) for name, cell, total in rows if cell == PARTITION_MASTER]
+        source = f"the partition instances of the instance table, each at {each:.3f} mW ({partition.get('name')}/report.json)"
+    if not members:
+        raise NoteError("the instance table holds no macro instance")
+    summed = sum(value for _, value in members)
+    if abs(group_mw - summed) > MACRO_TOLERANCE * summed:
+        raise NoteError(f"the macro group holds {group_mw:.3f} mW, its {len(members)} instances sum to {summed:.3f} mW "
+                        f"({source}); they differ by more than {MACRO_TOLERANCE:.0%}")
+    return {"count": len(members), "summed": summed, "source": source}
+
+
 def gather(arguments):
     folder = pathlib.Path(arguments.report)
     path = folder / "report.json"
@@ -199,8 +249,10 @@ def gather(arguments):
             raise NoteError(f"{rail['net']} was fed over {fed[0]} shapes on {fed[1]}, the abstract has "
                             f"{pin['shapes']} on {','.join(sorted(pin['layers']))}")
 
+    macros = macro_sum(arguments, folder, dict(groups)["macros"])
+
     return {
-        "report": report, "report_sha": sha256(path), "layout": layout, "layout_sha": layout_sha, "total": total,
+        "macros": macros, "report": report, "report_sha": sha256(path), "layout": layout, "layout_sha": layout_sha, "total": total,
         "run": run, "groups": groups, "workload_ns": figure(report, "workload_ns"),
         "rails": rails, "worst": worst, "worst_mv": worst_mv, "pins": pins,
     }
@@ -240,7 +292,9 @@ def write_note(arguments, facts):
     lines += [f"  {label:<16}{value:>10.3f}" for label, value in facts["groups"]]
     lines += [
         "",
-        f"The macros are {MACROS.get(level, 'the hard macros')}.",
+        f"The macros are {MACROS.get(level, 'the hard macros')}. Their {facts['macros']['count']} instances sum to "
+        f"{facts['macros']['summed']:.3f} mW,",
+        f"{facts['macros']['source']}; the macro group equals that within {MACRO_TOLERANCE:.0%}.",
         "",
         "Static IR drop",
         "",
@@ -277,12 +331,13 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off report folder of the configuration")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF shipped with the note")
     parser.add_argument("--lef", required=True, help="abstract shipped with the note")
+    parser.add_argument("--partition-report", help="sign-off report folder of the build's partition (top only)")
     parser.add_argument("--out", required=True, help="note to write")
     arguments = parser.parse_args()
 
     try:
         facts = gather(arguments)
-    except (NoteError, OSError) as error:
+    except (NoteError, OSError, json.JSONDecodeError) as error:
         print(f"power note of {arguments.level} ({arguments.configuration}): FAIL, {error}")
         return 1
     write_note(arguments, facts)

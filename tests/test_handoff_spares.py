@@ -173,3 +173,29 @@ def test_report_of_another_layout_fails(tmp_path):
     code, output, _ = power_note(tmp_path, edited_report(tmp_path, other))
     assert code == 1
     assert "which is not the shipped DEF" in output
+
+
+def test_power_note_states_the_macro_instances(tmp_path):
+    code, output, out = power_note(tmp_path, CASE / "signoff" / "ess_partition")
+    assert code == 0, output
+    assert "Their 8 instances sum to 10.000 mW," in out.read_text()
+
+
+def test_sram_counted_twice_fails(tmp_path):
+    # As release 1.6's limits did: 2.5 mW more per bank in the macro group than the banks' own rows
+    def twice(content):
+        content["figures"]["macro_power_mw"] += 8 * 1.25
+
+    report = edited_report(tmp_path, twice)
+    code, output, out = power_note(tmp_path, report)
+    assert code == 1
+    assert "the macro group holds 20.000 mW, its 8 instances sum to 10.000 mW" in output
+    assert not out.exists()
+
+
+def test_missing_instance_table_fails(tmp_path):
+    report = edited_report(tmp_path, lambda content: None)
+    (report / "power" / "instances.tsv").unlink()
+    code, output, _ = power_note(tmp_path, report)
+    assert code == 1
+    assert "power/instances.tsv" in output

@@ -49,7 +49,7 @@ handoff-spares:
 	  --report $(POWER_PARTITION_REPORT) --def $(spares_partition)/ess_partition.def \
 	  --lef $(HANDOFF_PARTITION_VIEWS)/ess_partition.lef --out $(spares_partition)/ess_partition_power.txt || status=1; \
 	python3 scripts/power_note.py --level ess_top --configuration $(TOP_SIGNOFF) \
-	  --report $(POWER_TOP_REPORT) --def $(spares_top)/ess_top.def \
+	  --report $(POWER_TOP_REPORT) --partition-report $(POWER_PARTITION_REPORT) --def $(spares_top)/ess_top.def \
 	  --lef $(HANDOFF_TOP_VIEWS)/ess_top.lef --out $(spares_top)/ess_top_power.txt || status=1; \
 	\
 	[ $$status = 0 ] || echo "handoff-spares: a step failed, see above"; \
