@@ -134,6 +134,11 @@ $(PART_NETLIST): $(PART_STAMPS)/synth.sha
 # Each stage reads the database of the one before and writes its own, so make restarts
 # from the first stage whose inputs changed. A stage that fails leaves no output behind.
 # $(call part_layout,SCRIPT[,SETTINGS[,LOG_SUFFIX]])
+# $(call extract_spef,DESIGN,DIR,LEFS,LOGS)
+extract_spef = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) EXTRACT_DEF=$(2)/final.def EXTRACT_LEFS="$(3)" \
+  EXTRACT_SPEF=$@.new $(OPENROAD) -no_splash -threads 1 -exit flow/extraction/extract.tcl > $(4)/extract.log 2>&1 \
+  && mv $@.new $@ || (rm -f $@.new $@; tail -20 $(4)/extract.log; exit 1)
+
 part_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(PART_DIR) REPORTS_DIR=$(PART_DIR)/reports \
   THREADS=$(THREADS) FLOW_DIR=flow FLOW_SDC="$(PART_SDC)" FLOW_SCAN_ENABLE_SDC=$(PART_SCAN_ENABLE_SDC) \
   FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(PART_NETLIST) DESIGN=$(PART) $(2) \
@@ -206,6 +211,12 @@ $(PART_STAMPS)/final.sha: $(PART_DIR)/10_route.odb flow/partition/final.tcl flow
 $(PART_DIR)/final.odb: $(PART_STAMPS)/final.sha
 	$(call part_layout,final)
 	@cat $(PART_DIR)/reports/final.summary.txt
+
+# Parasitics of the final DEF, with the kit's via resistances (flow/extraction/extract.tcl)
+$(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb ;
+$(PART_STAMPS)/extract.sha: $(PART_DIR)/final.def flow/extraction/extract.tcl
+$(PART_DIR)/final.spef: $(PART_STAMPS)/extract.sha
+	$(call extract_spef,$(PART),$(PART_DIR),,$(PART_LOGS))
 
 # GDS with the cells as instances of the kit's layouts; the SRAM has none and stays empty.
 $(PART_STAMPS)/stream.sha: $(PART_DIR)/final.odb flow/common/stream.py

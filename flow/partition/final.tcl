@@ -47,9 +47,9 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $results_dir/f
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
+write_spef $results_dir/final_flow.spef
 foreach corner $corners {
-  read_spef -corner $corner $results_dir/final.spef
+  read_spef -corner $corner $results_dir/final_flow.spef
 }
 
 report_stage final

@@ -29,7 +29,7 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $results_dir/f
 
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-time_extracted $results_dir/final.spef
+time_extracted $results_dir/final_flow.spef
 
 report_stage final
 report_clocks final

@@ -42,6 +42,10 @@ PLANNING_VIEWS := flow/top/planning
 PARTITION_PLAN_LIB_SLOW ?= $(if $(filter tall,$(OUTLINE)),$(PLANNING_VIEWS)/ess_partition_ss.lib,$(PARTITION_LIB_SLOW))
 PARTITION_PLAN_LIB_FAST ?= $(if $(filter tall,$(OUTLINE)),$(PLANNING_VIEWS)/ess_partition_ff.lib,$(PARTITION_LIB_FAST))
 top_planning = PARTITION_LIB_SLOW=$(PARTITION_PLAN_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_PLAN_LIB_FAST)
+# The partition views that a stage times against, among the inputs of its stamp: the planning
+# views up to global placement, the partition's own from the spare stage on
+top_planning_views = $(PARTITION_PLAN_LIB_SLOW) $(PARTITION_PLAN_LIB_FAST)
+top_stage_views = $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
 
 .PHONY: top-planning-views top-views top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds \
         top-congestion top-picture top-routed-picture top-early top-clean
@@ -103,19 +107,19 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(call top_layout,top/floorplan,$(TOP_SDC),$(top_planning))
 	@grep -h "^floorplan: die" $(TOP_LOGS)/floorplan.log
 
-$(TOP_STAMPS)/grid.sha: $(TOP_DIR)/1_floorplan.odb flow/top/grid.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/grid.sha: $(TOP_DIR)/1_floorplan.odb flow/top/grid.tcl $(top_planning_views) $(TOP_FLOW)
 $(TOP_DIR)/2_grid.odb: $(TOP_STAMPS)/grid.sha
 	$(call top_layout,top/grid,$(TOP_SDC),$(top_planning))
 
-$(TOP_STAMPS)/pins.sha: $(TOP_DIR)/2_grid.odb flow/top/pins.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/pins.sha: $(TOP_DIR)/2_grid.odb flow/top/pins.tcl $(top_planning_views) $(TOP_FLOW)
 $(TOP_DIR)/3_pins.odb: $(TOP_STAMPS)/pins.sha
 	$(call top_layout,top/pins,$(TOP_SDC),$(top_planning))
 
-$(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/scan_swap.sha: $(TOP_DIR)/3_pins.odb flow/partition/scan_swap.tcl $(top_planning_views) $(TOP_FLOW)
 $(TOP_DIR)/4_scan.odb: $(TOP_STAMPS)/scan_swap.sha
 	$(call top_layout,partition/scan_swap,$(SETTINGS_SDC) constraints/$(TOP)_func.sdc,$(top_planning))
 
-$(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/global_place.sha: $(TOP_DIR)/4_scan.odb flow/top/global_place.tcl $(top_planning_views) $(TOP_FLOW)
 $(TOP_DIR)/5_global_place.odb: $(TOP_STAMPS)/global_place.sha
 	$(call top_layout,top/global_place,$(TOP_SDC),$(top_planning))
 
@@ -125,35 +129,41 @@ $(TOP_STAMPS)/spares.sha: $(TOP_DIR)/5_global_place.odb $(PARTITION_LIB_SLOW) $(
 $(TOP_DIR)/5_spares.odb: $(TOP_STAMPS)/spares.sha
 	$(call top_layout,top/spares,$(TOP_SDC))
 
-$(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/5_spares.odb flow/top/stitch.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
+$(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/5_spares.odb $(top_stage_views) flow/top/stitch.tcl flow/top/scan_chains.tcl $(TOP_FLOW)
 $(TOP_DIR)/6_stitch.odb: $(TOP_STAMPS)/stitch.sha
 	$(call top_layout,top/stitch,$(TOP_SDC))
 
-$(TOP_STAMPS)/place.sha: $(TOP_DIR)/6_stitch.odb flow/top/place.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/place.sha: $(TOP_DIR)/6_stitch.odb $(top_stage_views) flow/top/place.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/7_place.odb: $(TOP_STAMPS)/place.sha
 	$(call top_layout,top/place,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/7_place.summary.txt $(TOP_DIR)/reports/7_place.units.txt
 
-$(TOP_STAMPS)/cts.sha: $(TOP_DIR)/7_place.odb flow/top/cts.tcl flow/top/scan_chains.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/cts.sha: $(TOP_DIR)/7_place.odb $(top_stage_views) flow/top/cts.tcl flow/top/scan_chains.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/8_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call top_layout,top/cts,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/8_cts.summary.txt $(TOP_DIR)/reports/8_cts.clock.txt
 
-$(TOP_STAMPS)/global_route.sha: $(TOP_DIR)/8_cts.odb flow/top/global_route.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/global_route.sha: $(TOP_DIR)/8_cts.odb $(top_stage_views) flow/top/global_route.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/9_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call top_layout,top/global_route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/9_global_route.summary.txt
 
-$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb flow/top/route.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb $(top_stage_views) flow/top/route.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/10_route.odb: $(TOP_STAMPS)/route.sha
 	$(call top_layout,top/route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/10_route.summary.txt
 
 # Fill, then the final database, DEF, netlist and parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_DIR)/10_route.odb flow/top/final.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/final.sha: $(TOP_DIR)/10_route.odb $(top_stage_views) flow/top/final.tcl $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
 	$(call top_layout,top/final,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/final.summary.txt
+
+# Parasitics of the final DEF, with the kit's via resistances (flow/extraction/extract.tcl)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+$(TOP_STAMPS)/extract.sha: $(TOP_DIR)/final.def $(PARTITION_LEF) flow/extraction/extract.tcl
+$(TOP_DIR)/final.spef: $(TOP_STAMPS)/extract.sha
+	$(call extract_spef,$(TOP),$(TOP_DIR),$(PARTITION_LEF),$(TOP_LOGS))
 
 # GDS with the kit's cells and the partition's own GDS as instances; the SRAM inside the
 # partition has none and stays an empty cell.
