@@ -1,6 +1,10 @@
 # ess_top, clock-domain crossings and asynchronous resets, read after either mode and the
 # speed grade's settings (ps)
 
+# Read once: the functional set reads it ahead of its budgets, and every list of files
+# names it after either mode.
+if {![info exists ess_top_crossings_read]} {
+set ess_top_crossings_read 1
 # Resets: the pins assert asynchronously into the reset synchronizers and through them
 # into every register of their domain; release is retimed by the synchronizers. Bound
 # the assertion to one core period and drop its hold check, since it has no clock.
@@ -30,3 +34,4 @@ set_false_path -hold -from $held_request -to [get_clocks clk_core]
 set held_read [get_cells u_table_bridge.read_word_q*]
 set_max_delay $core_period -ignore_clock_latency -from $held_read -to [get_clocks clk_fabric]
 set_false_path -hold -from $held_read -to [get_clocks clk_fabric]
+}

@@ -34,6 +34,15 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The crossings' exceptions come before the budgets' searches. A search that meets the paths
+# between the two clocks without them finds no common period at 1.2 GHz (833 and 2,222 ps),
+# and the timer then repeats Warning 1010 at every path report of the session. (Synthesis
+# reads the files joined into one, the crossings after this; they are read there.)
+set crossings_sdc [file join [file dirname [info script]] ess_top_crossings.sdc]
+if {[file exists $crossings_sdc]} {
+  source $crossings_sdc
+}
+
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
