@@ -14,14 +14,43 @@ proc input {name} {
   return $files
 }
 
-# Design
-set level $::env(HANDOFF_LEVEL)
-foreach file [input HANDOFF_LIBERTY] {
-  read_liberty $file
+# Every message from the Liberty on is captured, and a warning stops the generator, since a
+# constraint that names a missing object is dropped with only a warning. Warnings that match
+# allowed pass, and their number is kept in passed.
+set passed 0
+proc checked {label allowed body} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $body} result options]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    return -options $options "handoff constraints: $label: $result"
+  }
+  set warnings [regexp -all -inline -line {^.*\m(?:Warning|WARNING)\M.*$} $text]
+  foreach warning $warnings {
+    if {$allowed eq "" || ![regexp $allowed $warning]} {
+      error "handoff constraints: $label printed [llength $warnings] warnings, the first not allowed: $warning"
+    }
+  }
+  set ::passed [llength $warnings]
+  return $result
 }
-read_verilog [input HANDOFF_NETLIST]
-link_design $level
-read_spef [input HANDOFF_SPEF]
+
+# Design. The kit's SIMPLE libraries warn about timing groups on output pins (Warning 1212),
+# and only those pass, counted by library.
+set level $::env(HANDOFF_LEVEL)
+set kit_warning {^Warning 1212: \S*/asap7sc7p5t_SIMPLE_[^/\s]+ line \d+, timing group from output port\.$}
+foreach file [input HANDOFF_LIBERTY] {
+  checked $file $kit_warning {read_liberty $file}
+  if {$passed} {
+    puts "handoff constraints: $passed kit warnings 1212 (timing group from output port) in [file tail $file]"
+  }
+}
+checked "netlist and parasitics" "" {
+  read_verilog [input HANDOFF_NETLIST]
+  link_design $level
+  read_spef [input HANDOFF_SPEF]
+}
 
 # Every constraint command that the checkout runs is counted by kind, and the ports that
 # keep a case value are tracked, so that the written file can be held to them.
@@ -53,32 +82,22 @@ foreach kind $kinds {
   }
 }
 
-# The checkout's constraints on the built tree, each read with its messages captured
+# The checkout's constraints on the built tree
 set ::clock_tree_built 1
 foreach file [input HANDOFF_SDC] {
-  sta::redirect_string_begin
-  set failed [catch {read_sdc $file} message options]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    puts -nonewline $text
-    return -options $options "handoff constraints: $file: $message"
-  }
-  set warnings [regexp -all -inline -line {^.*\m(?:Warning|WARNING)\M.*$} $text]
-  if {[llength $warnings]} {
-    error "handoff constraints: $file read with [llength $warnings] warnings, the first: [lindex $warnings 0]"
-  }
+  checked $file "" {read_sdc $file}
 }
 foreach kind $kinds {
   if {[info commands ::$kind] ne ""} {
     trace remove execution ::$kind enter [list count $kind]
   }
 }
-set_propagated_clock [all_clocks]
+checked "propagated clocks" "" {set_propagated_clock [all_clocks]}
 
 # The timer's own view of the constraints, without its dated banner
 set scratch [file tempfile written]
 close $scratch
-write_sdc -digits 4 $written
+checked "write_sdc" "" {write_sdc -digits 4 $written}
 set channel [open $written]
 set lines [lmap line [split [string trimright [read $channel]] \n] {
   if {[string match #* $line]} continue

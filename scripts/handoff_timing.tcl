@@ -14,20 +14,27 @@ proc input {name} {
   return $files
 }
 
-# A constraint that names a missing object is dropped with only a warning, so every
-# message of the read is captured and any warning stops the session.
-proc read_without_warnings {file} {
+# Every message from the Liberty on is captured, and a warning stops the session. A constraint
+# that names a missing object is dropped with only a warning, and a pair of clocks without a
+# common period shows only as a warning at the path queries. Warnings that match allowed pass,
+# and their number is kept in passed.
+set passed 0
+proc checked {label allowed body} {
   sta::redirect_string_begin
-  set failed [catch {read_sdc $file} message options]
+  set failed [catch {uplevel 1 $body} result options]
   set text [sta::redirect_string_end]
+  puts -nonewline $text
   if {$failed} {
-    puts -nonewline $text
-    return -options $options "handoff timing: $file: $message"
+    return -options $options "handoff timing: $label: $result"
   }
   set warnings [regexp -all -inline -line {^.*\m(?:Warning|WARNING)\M.*$} $text]
-  if {[llength $warnings]} {
-    error "handoff timing: $file read with [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  foreach warning $warnings {
+    if {$allowed eq "" || ![regexp $allowed $warning]} {
+      error "handoff timing: $label printed [llength $warnings] warnings, the first not allowed: $warning"
+    }
   }
+  set ::passed [llength $warnings]
+  return $result
 }
 
 # Design
@@ -36,12 +43,21 @@ set source $::env(HANDOFF_SOURCE)
 if {$source ni {checkout folder}} {
   error "handoff timing: HANDOFF_SOURCE is '$source', not checkout or folder"
 }
+
+# The kit's SIMPLE libraries warn about timing groups on output pins (Warning 1212), and those
+# are counted. Any other warning from a Liberty file fails, the SRAM's and the partition's too.
+set kit_warning {^Warning 1212: \S*/asap7sc7p5t_SIMPLE_[^/\s]+ line \d+, timing group from output port\.$}
 foreach file [input HANDOFF_LIBERTY] {
-  read_liberty $file
+  checked $file $kit_warning {read_liberty $file}
+  if {$passed} {
+    puts "handoff timing: $passed kit warnings 1212 (timing group from output port) in [file tail $file]"
+  }
 }
-read_verilog [input HANDOFF_NETLIST]
-link_design $level
-read_spef [input HANDOFF_SPEF]
+checked "netlist and parasitics" "" {
+  read_verilog [input HANDOFF_NETLIST]
+  link_design $level
+  read_spef [input HANDOFF_SPEF]
+}
 
 # The checkout's constraints measure the mean clock arrival on the built tree and leave the
 # clocks ideal. A stand-alone file must do all of that itself, so it gets no help here.
@@ -49,10 +65,10 @@ if {$source eq "checkout"} {
   set ::clock_tree_built 1
 }
 foreach file [input HANDOFF_SDC] {
-  read_without_warnings $file
+  checked $file "" {read_sdc $file}
 }
 if {$source eq "checkout"} {
-  set_propagated_clock [all_clocks]
+  checked "propagated clocks" "" {set_propagated_clock [all_clocks]}
 }
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
@@ -64,7 +80,7 @@ foreach clock [all_clocks] {
 set rows {}
 set scratch [file tempfile written]
 close $scratch
-write_sdc -digits 4 $written
+checked "write_sdc" "" {write_sdc -digits 4 $written}
 set channel [open $written]
 set text [read $channel]
 close $channel
@@ -93,7 +109,10 @@ if {![llength $rows]} {
 # drives nothing (test_mode of the partition, hburst of the top) until a search has passed it.
 proc worst {side args} {
   set worst ""
-  foreach end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  set ends [checked "timing query" "" {
+    find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1
+  }]
+  foreach end $ends {
     set value [get_property $end slack]
     if {$worst eq "" || $value < $worst} {
       set worst $value
