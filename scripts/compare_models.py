@@ -1,5 +1,6 @@
 """Holds a timing model, timed as one cell in a wrapper, to the routed netlist timed on its
-own parasitics under the same port constraints, figure by figure at every port."""
+own parasitics under the same port constraints, figure by figure at every port, in each
+condition of drivers and loads at the ports."""
 
 import argparse
 import csv
@@ -19,16 +20,21 @@ LABELS = {"setup": "setup slack", "hold": "hold slack", "recovery": "recovery sl
           "output_max": "clock to output, max", "output_min": "clock to output, min",
           "delay_max": "delay, max", "delay_min": "delay, min", "max_delay": "bound by set_max_delay",
           "min_delay": "bound by set_min_delay"}
-HEADER = ["figure", "port", "related", "layout_ps", "model_ps", "difference_ps", "result"]
+HEADER = ["condition", "figure", "port", "related", "layout_ps", "model_ps", "difference_ps", "result"]
+CONDITIONS = ["zero_slew", "driven", "driven_30fF"]
 
 
 def read_figures(path):
+    """Condition, its drivers and loads as the session held them, and the figures."""
     rows = {}
     with open(path, newline="") as stream:
+        match = re.fullmatch(r"# condition ([A-Za-z][A-Za-z0-9_]*): (.+)\n", stream.readline())
+        if not match:
+            raise ValueError(f"{path}: no condition line")
         reader = csv.reader(stream, delimiter="\t")
         if next(reader, None) != ["figure", "port", "related", "value_ps"]:
             raise ValueError(f"{path}: not a table of port figures")
-        for number, row in enumerate(reader, 2):
+        for number, row in enumerate(reader, 3):
             if len(row) != 4 or row[0] not in CHECKS | ARRIVALS | INSERTIONS | BOUNDS:
                 raise ValueError(f"{path}:{number}: unread line {row}")
             key = tuple(row[:3])
@@ -37,35 +43,35 @@ def read_figures(path):
             rows[key] = float(row[3])
     if not rows:
         raise ValueError(f"{path}: no figures")
-    return rows
+    return match.group(1), match.group(2), rows
 
 
-def compare(layout, model, tolerance):
-    """Rows of the report and the faults among them."""
+def compare(layout, model, tolerance, condition=CONDITIONS[0]):
+    """Rows of the report and the faults among them, for one condition."""
     rows = []
     faults = []
     for key in sorted(set(layout) | set(model), key=lambda key: (key[1], key[0], key[2])):
         figure, port, related = key
-        label = f"{port} {LABELS.get(figure, figure)}" + (f" against {related}" if related else "")
+        label = f"{condition}: {port} {LABELS.get(figure, figure)}" + (f" against {related}" if related else "")
         if figure in BOUNDS:
             if key in model and related:
                 faults.append(f"{label}: the model holds a check that the constraints bound by a path delay")
-                rows.append([*key, fmt(layout.get(key)), fmt(model[key]), "", "miss"])
+                rows.append([condition, *key, fmt(layout.get(key)), fmt(model[key]), "", "miss"])
             elif key in layout:
-                rows.append([*key, fmt(layout[key]), "", "", "bound"])
+                rows.append([condition, *key, fmt(layout[key]), "", "", "bound"])
             continue
         if key not in model or key not in layout:
             side = "model" if key not in model else "layout"
             faults.append(f"{label}: the {side} has none")
-            rows.append([*key, fmt(layout.get(key)), fmt(model.get(key)), "", "miss"])
+            rows.append([condition, *key, fmt(layout.get(key)), fmt(model.get(key)), "", "miss"])
             continue
         difference = model[key] - layout[key]
         result = "ok" if abs(difference) <= tolerance else "miss"
         if result == "miss":
             faults.append(f"{label}: model {model[key]:.2f} ps, layout {layout[key]:.2f} ps, {difference:+.2f} ps")
-        rows.append([*key, fmt(layout[key]), fmt(model[key]), f"{difference:+.3f}", result])
-    if not any(row[6] == "ok" for row in rows):
-        faults.append("no figure was compared")
+        rows.append([condition, *key, fmt(layout[key]), fmt(model[key]), f"{difference:+.3f}", result])
+    if not any(row[7] == "ok" for row in rows):
+        faults.append(f"{condition}: no figure was compared")
     return rows, faults
 
 
@@ -74,19 +80,25 @@ def fmt(value):
 
 
 def read_report(path):
-    """Header line and rows of a comparison report."""
+    """Header line, each condition with its drivers and loads, in order, and the rows of a report."""
     with open(path, newline="") as stream:
         first = stream.readline()
         if not first.startswith("# scripts/compare_models.py"):
             raise ValueError(f"{path}: not a comparison report")
-        reader = csv.reader(stream, delimiter="\t")
-        if next(reader, None) != HEADER:
+        conditions = {}
+        line = stream.readline()
+        while match := re.fullmatch(r"# condition ([A-Za-z][A-Za-z0-9_]*): (.+)\n", line):
+            conditions[match.group(1)] = match.group(2)
+            line = stream.readline()
+        if line.rstrip("\n").split("\t") != HEADER:
             raise ValueError(f"{path}: no column line")
-        rows = list(reader)
+        rows = list(csv.reader(stream, delimiter="\t"))
     for row in rows:
-        if len(row) != len(HEADER) or row[6] not in ("ok", "miss", "bound"):
+        if len(row) != len(HEADER) or row[0] not in conditions or row[7] not in ("ok", "miss", "bound"):
             raise ValueError(f"{path}: unread line {row}")
-    return first, rows
+    if not conditions:
+        raise ValueError(f"{path}: no condition")
+    return first, conditions, rows
 
 
 def report_name(path):
@@ -97,25 +109,59 @@ def report_name(path):
 
 
 def command_compare(arguments):
-    try:
-        layout = read_figures(arguments.layout)
-        model = read_figures(arguments.model)
-    except (OSError, ValueError) as error:
-        print(f"model comparison: cannot compare: {error}")
+    names = [name for name, _, _ in arguments.condition]
+    if len(set(names)) != len(names):
+        print(f"model comparison: cannot compare: a condition given twice in {' '.join(names)}")
         return 1
-    rows, faults = compare(layout, model, arguments.tolerance_ps)
+    descriptions = {}
+    rows = []
+    faults = []
+    first_keys = None
+    for name, layout_path, model_path in arguments.condition:
+        try:
+            layout_name, layout_description, layout = read_figures(layout_path)
+            model_name, model_description, model = read_figures(model_path)
+        except (OSError, ValueError) as error:
+            print(f"model comparison: cannot compare: {error}")
+            return 1
+        if layout_name != name or model_name != name:
+            print(f"model comparison: cannot compare: condition {name} was timed as {layout_name} in the layout "
+                  f"and as {model_name} in the model")
+            return 1
+        if layout_description != model_description:
+            print(f"model comparison: cannot compare: condition {name} differs between the sessions: "
+                  f"layout {layout_description}; model {model_description}")
+            return 1
+        descriptions[name] = layout_description
+        condition_rows, condition_faults = compare(layout, model, arguments.tolerance_ps, name)
+        rows += condition_rows
+        faults += condition_faults
+
+        # Every condition times the same checks and arcs
+        keys = {key for key in layout if key[0] not in BOUNDS}
+        if first_keys is None:
+            first_keys = keys
+        for figure, port, related in sorted(first_keys - keys):
+            faults.append(f"{name}: {port} {LABELS.get(figure, figure)}" + (f" against {related}" if related else "")
+                          + f": the layout has none, though it has in {names[0]}")
+        for figure, port, related in sorted(keys - first_keys):
+            faults.append(f"{name}: {port} {LABELS.get(figure, figure)}" + (f" against {related}" if related else "")
+                          + f": the layout has none in {names[0]}")
 
     with open(arguments.out, "w", newline="") as stream:
         stream.write(f"# scripts/compare_models.py: {arguments.title}\n")
+        for name, description in descriptions.items():
+            stream.write(f"# condition {name}: {description}\n")
         writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
         writer.writerow(HEADER)
         writer.writerows(rows)
 
-    compared = [row for row in rows if row[6] == "ok"]
-    if compared:
-        worst = max(compared, key=lambda row: abs(float(row[5])))
-        print(f"model comparison: {arguments.title}: {len(compared)} figures, largest difference {worst[5]} ps "
-              f"({worst[1]}, {LABELS.get(worst[0], worst[0])})")
+    for name in names:
+        compared = [row for row in rows if row[0] == name and row[6]]
+        if compared:
+            worst = max(compared, key=lambda row: abs(float(row[6])))
+            print(f"model comparison: {arguments.title}, {name}: {len(compared)} figures, largest difference "
+                  f"{worst[6]} ps ({worst[2]}, {LABELS.get(worst[1], worst[1])})")
     for fault in faults:
         print(f"model comparison: {fault}")
     if faults:
@@ -125,29 +171,44 @@ def command_compare(arguments):
 
 
 def command_summary(arguments):
+    conditions = arguments.conditions
     lines = [f"# scripts/compare_models.py summary: {arguments.title}", "",
-             f"{'level':14s} {'case':12s} {'corner':6s} {'ports':>5s} {'figures':>7s} {'largest':>8s}  where"]
+             f"{'level':14s} {'case':12s} {'corner':6s} {'ports':>5s} {'figures':>7s} {'largest':>8s} "
+             + " ".join(f"{name:>11s}" for name in conditions) + "  where"]
     failed = False
+    descriptions = {}
     try:
         for path in map(pathlib.Path, arguments.reports):
             level, case, corner = report_name(path)
-            _, rows = read_report(path)
-            compared = [row for row in rows if row[6] == "ok"]
-            misses = [row for row in rows if row[6] == "miss"]
-            if misses or not compared:
+            _, found, rows = read_report(path)
+            if list(found) != conditions:
+                raise ValueError(f"{path}: conditions {' '.join(found)}, not {' '.join(conditions)}")
+            for name, description in found.items():
+                descriptions.setdefault((level, name), set()).add(description)
+            compared = [row for row in rows if row[7] == "ok"]
+            misses = [row for row in rows if row[7] == "miss"]
+            if misses or {row[0] for row in compared} != set(conditions):
                 failed = True
-                lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(misses)} figures missed")
+                by_condition = ", ".join(f"{name} {sum(row[0] == name for row in misses)}" for name in conditions)
+                lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(misses)} figures missed ({by_condition})")
                 continue
-            ports = {row[1] for row in compared if not row[0].startswith("insertion")}
-            ports |= {row[2] for row in compared if row[0].startswith("delay")}
-            worst = max(compared, key=lambda row: abs(float(row[5])))
+            ports = {row[2] for row in compared if not row[1].startswith("insertion")}
+            ports |= {row[3] for row in compared if row[1].startswith("delay")}
+            worst = max(compared, key=lambda row: abs(float(row[6])))
+            largest = [max(abs(float(row[6])) for row in compared if row[0] == name) for name in conditions]
+            signed = [next(float(row[6]) for row in compared if row[0] == name and abs(float(row[6])) == value)
+                      for name, value in zip(conditions, largest)]
             lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(ports):5d} {len(compared):7d} "
-                         f"{float(worst[5]):+8.2f}  {worst[1]}, {LABELS.get(worst[0], worst[0])}")
+                         f"{float(worst[6]):+8.2f} " + " ".join(f"{value:+11.2f}" for value in signed)
+                         + f"  {worst[0]}: {worst[2]}, {LABELS.get(worst[1], worst[1])}")
     except (OSError, ValueError) as error:
         print(f"model summary: {error}")
         return 1
-    lines += ["", "Differences are model minus layout, in ps, at zero input slew and the constraints' output load.",
-              "Every figure is held to 2 ps."]
+    lines += ["", "Differences are model minus layout, in ps: the largest over all conditions, then the largest in each.",
+              "Every figure is held to 2 ps in every condition. The conditions, as the sessions held them:"]
+    for (level, name), texts in sorted(descriptions.items(), key=lambda item: (item[0][0], conditions.index(item[0][1]))):
+        for description in sorted(texts):
+            lines.append(f"  {level} {name}: {description}")
     pathlib.Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failed else 0
@@ -176,19 +237,20 @@ def command_notes(arguments):
             lines.append(f"{level}")
             for case in ("func", "scan_enable", "shift"):
                 runs = [pathlib.Path(arguments.work) / f"{level}_{case}_{corner}" for corner in arguments.corners]
-                exceptions = port_exceptions(runs[0] / "wrapper.sdc")
+                exceptions = port_exceptions(runs[0] / arguments.conditions[0] / "wrapper.sdc")
                 lines.append(f"  {case}:")
                 lines += [f"    {line}" for line in exceptions] or ["    no exception or case setting at the ports"]
                 for corner, run in zip(arguments.corners, runs):
-                    if port_exceptions(run / "wrapper.sdc") != exceptions:
-                        raise ValueError(f"{run}: port exceptions differ between corners")
+                    for condition in arguments.conditions:
+                        if port_exceptions(run / condition / "wrapper.sdc") != exceptions:
+                            raise ValueError(f"{run / condition}: port exceptions differ between corners or conditions")
                     report = pathlib.Path(arguments.reports) / f"compare_{level}_{case}_{corner}.tsv"
-                    _, rows = read_report(report)
+                    _, conditions, rows = read_report(report)
                     for row in rows:
-                        if row[6] == "bound":
-                            against = f"against {row[2]}" if row[2] else "to unclocked pins"
-                            lines.append(f"    {corner.upper()}: {row[1]} {against}, {LABELS[row[0]]}, "
-                                         f"worst slack {float(row[3]):.1f} ps in the layout, no check in the model")
+                        if row[0] == next(iter(conditions)) and row[7] == "bound":
+                            against = f"against {row[3]}" if row[3] else "to unclocked pins"
+                            lines.append(f"    {corner.upper()}: {row[2]} {against}, {LABELS[row[1]]}, "
+                                         f"worst slack {float(row[4]):.1f} ps in the layout, no check in the model")
             lines.append("")
     except (OSError, ValueError) as error:
         print(f"model notes: {error}")
@@ -210,20 +272,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("compare", help="one model against its layout session")
-    one.add_argument("--layout", required=True, help="figures of the routed netlist")
-    one.add_argument("--model", required=True, help="figures of the model in its wrapper")
+    one.add_argument("--condition", nargs=3, action="append", required=True, metavar=("NAME", "LAYOUT", "MODEL"),
+                     help="a condition and its figures of the routed netlist and of the model in its wrapper")
     one.add_argument("--title", required=True, help="level, case, corner and files, for the report's first line")
     one.add_argument("--tolerance-ps", type=float, default=2.0)
     one.add_argument("--out", required=True)
     summary = commands.add_parser("summary", help="largest difference of every comparison")
     summary.add_argument("--title", required=True)
     summary.add_argument("--out", required=True)
+    summary.add_argument("--conditions", type=str.split, default=CONDITIONS, help="names in order, in one word list")
     summary.add_argument("reports", nargs="+")
     notes = commands.add_parser("notes", help="what the chip applies with the models")
     notes.add_argument("--title", required=True)
     notes.add_argument("--work", required=True, help="folder of the comparison sessions")
     notes.add_argument("--reports", required=True, help="folder of the comparison reports")
     notes.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    notes.add_argument("--conditions", type=str.split, default=CONDITIONS, help="names in order, in one word list")
     notes.add_argument("--out", required=True)
     arguments = parser.parse_args()
     return {"compare": command_compare, "summary": command_summary, "notes": command_notes}[arguments.command](arguments)

@@ -1,17 +1,22 @@
-# Port timing of a level at one corner, either of the routed netlist on its parasitics or of
-# its timing model alone in a wrapper, for the model comparison
+# Port timing of a level at one corner and one condition of drivers and loads, either of the
+# routed netlist on its parasitics or of its timing model alone in a wrapper, for the model
+# comparison
 source flow/common/checks.tcl
 set_thread_count $::env(THREADS)
 set level $::env(MODEL_LEVEL)
 set side $::env(MODEL_SIDE)
 set out_dir $::env(MODEL_OUT_DIR)
+set condition $::env(MODEL_CONDITION)
 
-foreach name [concat MODEL_LIBS [dict get {layout {MODEL_NETLIST MODEL_SPEF MODEL_SDC} model {}} $side]] {
+foreach name [concat MODEL_LIBS MODEL_DRIVER_SDC [dict get {layout {MODEL_NETLIST MODEL_SPEF MODEL_SDC} model {}} $side]] {
   foreach file $::env($name) {
     if {![file readable $file]} {
       error "model timing: $name '$file' is missing"
     }
   }
+}
+if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $condition] || ![regexp {^([0-9.]+)?$} $::env(MODEL_LOAD_FF)]} {
+  error "model timing: unread condition '$condition' or load '$::env(MODEL_LOAD_FF)'"
 }
 
 # Ports and their delays as the constraints set them, from the timer's own copy. A command
@@ -73,6 +78,77 @@ proc zero_port_delays {delays} {
   }
 }
 
+# Drivers and loads of the condition, the same in both sessions. The constraints' driving
+# cell goes on every input as they write it, clock pins included, so the model is also read
+# at the clock edge of a real driver, and both sessions see its delay and slew at the same pins.
+proc apply_condition {} {
+  foreach file $::env(MODEL_DRIVER_SDC) {
+    set stream [open $file]
+    set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*(#.*)?$}]
+    close $stream
+    if {![llength $lines]} {
+      error "model timing: no driving cell in $file"
+    }
+    foreach line $lines {
+      if {![string match "set_driving_cell *" $line]} {
+        error "model timing: unread line in $file: $line"
+      }
+    }
+    without_warnings $file {
+      foreach line $lines {
+        eval $line
+      }
+    }
+  }
+  if {$::env(MODEL_LOAD_FF) ne ""} {
+    set_load -pin_load $::env(MODEL_LOAD_FF) [all_outputs]
+  }
+}
+
+# The condition as the timer holds it, every port's driver, slew and load from its own copy
+# of the constraints, so that the comparison can hold both sessions to the same one
+proc port_condition {path} {
+  write_sdc -digits 4 $path
+  set stream [open $path]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+
+  set settings {}
+  foreach line [split $text \n] {
+    set line [regsub -all {\s+} [string trim $line] " "]
+    set command [lindex [split $line] 0]
+    if {$command ni {set_driving_cell set_input_transition set_drive set_load set_fanout_load}} {
+      continue
+    }
+    if {![regexp {^(.*) \[get_ports \{([^\}]+)\}\]$} $line -> setting port]} {
+      error "model timing: unread port setting: $line"
+    }
+    dict lappend settings $port $setting
+  }
+
+  set data [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  set clocks [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $data} continue
+    set name
+  }]
+  set groups {}
+  foreach {kind ports} [list inputs [all_inputs] outputs [all_outputs]] {
+    set counts {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      set setting "no driving cell or transition"
+      if {[dict exists $settings $name]} {
+        set setting [join [lsort [dict get $settings $name]] " and "]
+      }
+      dict incr counts $setting
+    }
+    set among [expr {$kind eq "inputs" && [llength $clocks] ? " ([join $clocks {, }] among them)" : ""}]
+    lappend groups "$kind [llength $ports]$among: [join [lmap {setting count} $counts {string cat $count " " $setting}] {, }]"
+  }
+  join $groups "; "
+}
+
 proc is_port {pin} {
   expr {[llength [get_ports -quiet [get_full_name $pin]]] == 1 &&
         [get_full_name [get_ports [get_full_name $pin]]] eq [get_full_name $pin]}
@@ -88,7 +164,7 @@ proc clock_name {path} {
 
 # Rows: figure, port, related pin or clock, value in ps. Checks at an input give the
 # worst slack for each clock and kind of check, arcs the arrival at the far port.
-proc measure {delays tsv_path} {
+proc measure {delays tsv_path condition description} {
   set input_clocks {}
   set output_clocks {}
   foreach delay $delays {
@@ -186,6 +262,7 @@ proc measure {delays tsv_path} {
   }
 
   set tsv [open $tsv_path w]
+  puts $tsv "# condition $condition: $description"
   puts $tsv [join {figure port related value_ps} \t]
   dict for {key value} $rows {
     puts $tsv [join [concat $key [format %.3f $value]] \t]
@@ -251,6 +328,15 @@ if {$side eq "layout"} {
   }
   close $sdc
   zero_port_delays $delays
+
+  # The constraints have run the timer for their reference pins already, and a driver or
+  # load set after that is timed wrongly until the SPEF is read again.
+  apply_condition
+  set description [port_condition $out_dir/layout_condition.sdc]
+  foreach file $::env(MODEL_SPEF) {
+    read_spef $file
+  }
+  report_parasitic_annotation
 } else {
   read_verilog $out_dir/wrapper.v
   link_design ${level}_wrapper
@@ -263,6 +349,9 @@ if {$side eq "layout"} {
     read_sdc $out_dir/wrapper.sdc
   }
   set delays [lindex [written_constraints $out_dir/model_written.sdc] 0]
+  apply_condition
+  set description [port_condition $out_dir/model_condition.sdc]
 }
 
-measure $delays $::env(MODEL_TSV)
+puts "model timing: condition $condition, $description"
+measure $delays $::env(MODEL_TSV) $condition $description
