@@ -147,6 +147,17 @@ handoff-folder: top-handoff-views flat-timing
 	rm -rf $(HANDOFF_VIEWS)/constraints/reports $(HANDOFF_VIEWS)/constraints/sessions
 	$(MAKE) --no-print-directory handoff-constraints HANDOFF_FOLDER=$(abspath $(HANDOFF))
 	cp $(HANDOFF_VIEWS)/constraints/reports/* $(HANDOFF)/checks/constraints/
+
+# Sign-off's worst paths timed on the folder, and its parasitics against the folder's SPEF
+	rm -rf $(HANDOFF_VIEWS)/signoff_compare
+	$(MAKE) --no-print-directory handoff-signoff-compare HANDOFF_FOLDER=$(abspath $(HANDOFF))
+	mkdir -p $(HANDOFF)/checks/signoff
+	cp $(HANDOFF_VIEWS)/signoff_compare/reports/* $(HANDOFF)/checks/signoff/
 	python3 scripts/handoff_guide.py --folder $(HANDOFF) --name $(notdir $(HANDOFF)) --grade $(GRADE) \
 	  --outline $(OUTLINE) --platform $(PLATFORM_DIR) --commit $$(git describe --always --dirty 2>/dev/null || echo unknown) \
 	  --out $(HANDOFF)/GUIDE.rst
+
+# A new user's sessions on a copy of the finished folder, as its guide says; any warning fails
+	JOBS=$(HANDOFF_JOBS) scripts/handoff_new_user.sh $(HANDOFF) $(PLATFORM_DIR)/lib/NLDM > $(HANDOFF_VIEWS)/new_user.txt 2>&1 \
+	  || { cat $(HANDOFF_VIEWS)/new_user.txt; exit 1; }
+	cp $(HANDOFF_VIEWS)/new_user.txt $(HANDOFF)/checks/new_user.txt

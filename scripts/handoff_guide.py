@@ -66,6 +66,25 @@ def table(header, rows):
     return "\n".join(lines + [rule])
 
 
+SIGNOFF_ROW = re.compile(r"^(ess_partition|ess_top)\s+(func|shift)\s+(SS|FF)\s+(setup|hold)\s+(\S+)\s+(\S+)\s+(\S+)\s+"
+                         r"\S+\s+\S+\s+\S+\s+\d+\s+(.+)$")
+
+
+def signoff_rows(text):
+    """The folder against sign-off's own report: (level, mode, corner) -> side -> figures and status."""
+    rows = {}
+    for line in text.splitlines():
+        match = SIGNOFF_ROW.match(line)
+        if match:
+            level, mode, corner, side, theirs, ours, difference, status = match.groups()
+            rows.setdefault((level, mode, corner), {})[side] = (theirs, ours, difference, status.strip())
+    listed = re.findall(r"^listed miss, (\S+) (\S+): (.+)$", text, re.M)
+    verdict = re.search(r"^\S+: (every figure matches|\d+ figures miss)$", text, re.M)
+    if len(rows) != len(LEVELS) * 2 * 2 or any(len(sides) != 2 for sides in rows.values()) or not verdict:
+        raise GuideError("signoff_summary.txt does not give both sides of every level, mode and corner")
+    return {"rows": rows, "listed": listed, "verdict": verdict.group(1)}
+
+
 def guide(folder, name, grade, outline, platform, commit):
     checks = folder / "checks"
     constraints = summary_rows(read(checks / "constraints" / "constraints_summary.txt"), "constraints_summary.txt", 7)
@@ -73,6 +92,7 @@ def guide(folder, name, grade, outline, platform, commit):
     scan = read(checks / "scan" / "scan_summary.txt")
     spares = read(checks / "spares" / "spares_summary.txt")
     notes = read(checks / "models" / "model_notes.txt")
+    signoff = signoff_rows(read(checks / "signoff" / "signoff_summary.txt"))
     power = {level: power_figures(read(folder / level / f"{level}_power.txt"), f"{level}_power.txt")
              for level in LEVELS}
     sizes = {level: die(read(folder / level / f"{level}.lef"), level) for level in LEVELS}
@@ -102,7 +122,7 @@ def guide(folder, name, grade, outline, platform, commit):
     ]
     text.append(table(["file", "holds"], [
         ["LEVEL.v", "routed netlist (the top's holds the partitions as instances)"],
-        ["LEVEL.spef", "extracted parasitics, one file for every corner"],
+        ["LEVEL.spef", "extracted parasitics with the kit's via resistances, the file that sign-off timed; one for every corner"],
         ["LEVEL.def", "routed layout, from which a metal-only fix starts"],
         ["LEVEL.gds", "layout (the SRAM as an empty cell, the top with the partition's GDS as instances)"],
         ["LEVEL.lef", "abstract"],
@@ -212,11 +232,29 @@ def guide(folder, name, grade, outline, platform, commit):
     text.append(table(["level", "case", "SS", "TT", "FF", "ports"], rows))
     text += [
         "",
+        "Against sign-off. Sign-off's own worst setup and hold slack of each level, mode and corner",
+        "against this folder's session of the same case and corner, and sign-off's worst path timed",
+        "stage by stage on the folder, each held to 1 ps; the SPEF here is byte for byte the one that",
+        "sign-off extracted, apart from its date. In ps (sign-off / folder):",
+        "",
+    ]
+    rows = []
+    for (level, mode, corner), sides in sorted(signoff["rows"].items()):
+        rows.append([level, mode, corner] + [f"{sides[side][0]} / {sides[side][1]}" for side in ("setup", "hold")]
+                    + [sides["setup"][3] if sides["setup"][3] == sides["hold"][3]
+                       else f"{sides['setup'][3]}, {sides['hold'][3]}"])
+    text.append(table(["level", "mode", "corner", "setup", "hold", "status"], rows))
+    for level, mode, reason in signoff["listed"]:
+        text += ["", f"Listed miss, ``{level}`` in {mode} mode: {reason}."]
+    text += [
+        "",
         "Timing models. Each model against the routed level timed in its own case and corner on",
         "this SPEF (the top with the partition's model of the same case and corner): setup and hold",
-        "at every input, clock to output, delay arcs and insertion delays, each held to 2 ps. TT is",
-        "no sign-off corner, so TT is held to a TT session of the same kind. Largest difference in ps",
-        "(model minus layout):",
+        "at every input, clock to output, delay arcs and insertion delays, each held to 2 ps, in",
+        "three conditions: no input slew and 10 fF, the constraints' driver (``BUFx4_ASAP7_75t_L``)",
+        "on every input with 10 fF, and that driver with 30 fF on every output. TT is no sign-off",
+        "corner, so TT is held to a TT session of the same kind. Largest difference over the three",
+        "conditions, in ps (model minus layout):",
         "",
     ]
     rows = []

@@ -34,6 +34,21 @@ def test_guide_gives_every_figure(tmp_path):
     assert "ess_top        ess_top        355.14      0.993            0.993" in text
     assert "1,111 ps" in text and "2,222 ps" in text
     assert re.search(r"^constraints/ess_top_shift_CORNER.sdc +ess_partition_shift_CORNER.lib$", text, re.M)
+    assert re.search(r"^ess_top +func +FF +298.48 / 298.74 +3.32 / 3.32 +match$", text, re.M)
+    assert re.search(r"^ess_partition +shift +SS +6357.76 / 6391.40 +26.94 / 49.34 +listed miss$", text, re.M)
+    assert "Listed miss, ``ess_partition`` in shift mode: the folder's session passes no clock edge" in text
+    assert "the constraints' driver (``BUFx4_ASAP7_75t_L``)" in text
+
+
+def test_guide_fails_without_the_signoff_comparison(tmp_path):
+    folder = tmp_path / "grade-900"
+    shutil.copytree(CASE, folder)
+    summary = folder / "checks" / "signoff" / "signoff_summary.txt"
+    summary.write_text("".join(line for line in summary.read_text().splitlines(keepends=True)
+                               if not line.startswith("ess_top        shift  FF     hold")))
+    result, out = write_guide(folder)
+    assert result.returncode != 0
+    assert "signoff_summary.txt does not give both sides" in result.stderr
 
 
 def test_guide_fails_without_a_report(tmp_path):

@@ -1,0 +1,97 @@
+# The hand-off folder's timing held to sign-off's own reports, level by level, mode and corner
+
+.PHONY: handoff-signoff-compare handoff-signoff-compare-reports
+
+# Sign-off keeps every configuration's reports under build/signoff, whatever the build folder.
+SIGNOFF_REPORTS_DIR ?= build/signoff
+SIGNOFF_PARTITION_CONFIG ?= $(PART_SIGNOFF)
+SIGNOFF_TOP_CONFIG ?= $(TOP_SIGNOFF)
+SIGNOFF_COMPARE := $(HANDOFF_VIEWS)/signoff_compare
+SIGNOFF_COMPARE_JOBS ?= $(HANDOFF_JOBS)
+
+signoff_compare_config_ess_partition = $(SIGNOFF_PARTITION_CONFIG)
+signoff_compare_config_ess_top = $(SIGNOFF_TOP_CONFIG)
+signoff_compare_modes := func shift
+signoff_compare_corners := SS FF
+signoff_compare_folder_SS := ss
+signoff_compare_folder_FF := ff
+signoff_compare_sessions := $(SIGNOFF_COMPARE)/sessions
+signoff_compare_logs := $(SIGNOFF_COMPARE)/logs
+signoff_compare_reports_dir := $(SIGNOFF_COMPARE)/reports
+signoff_compare_summary := $(signoff_compare_reports_dir)/signoff_summary.txt
+
+# $(call signoff_compare_timing,LEVEL,MODE,CORNER): sign-off's timing folder
+signoff_compare_timing = $(SIGNOFF_REPORTS_DIR)/$(signoff_compare_config_$(1))/timing/$(2)/$(3)
+
+# The compare step exits 1 on a miss after writing its report, and 2 when it cannot read its
+# inputs. A miss keeps its report, so that the summary lists every miss and then fails.
+# $(call signoff_compare_keep,COMMAND)
+signoff_compare_keep = $(1) --out $@.new; status=$$?; \
+  if [ $$status -le 1 ]; then mv $@.new $@; else rm -f $@.new; exit 1; fi
+
+# $(call signoff_compare_rules,LEVEL,MODE,CORNER)
+define signoff_compare_rules
+signoff_compare_reports += $(signoff_compare_reports_dir)/signoff_$(1)_$(2)_$(3).tsv
+
+# Sign-off's two paths on the folder, in an empty folder as the stand-alone sessions run
+$(signoff_compare_sessions)/$(1)_$(2)_$(3)_setup.tsv $(signoff_compare_sessions)/$(1)_$(2)_$(3)_hold.tsv &: \
+  $(call handoff_inputs,$(1),$(2),$(signoff_compare_folder_$(3)),folder) \
+  $(HANDOFF_FOLDER)/$(1)/constraints/$(1)_$(2)_$(signoff_compare_folder_$(3)).sdc \
+  $(call signoff_compare_timing,$(1),$(2),$(3))/setup.rpt $(call signoff_compare_timing,$(1),$(2),$(3))/hold.rpt \
+  scripts/signoff_paths.tcl
+	@mkdir -p $(signoff_compare_sessions) $(signoff_compare_logs)
+	@echo "sign-off paths on the folder: $(1) $(2) $(3)"
+	@rm -rf $(SIGNOFF_COMPARE)/empty/$(1)_$(2)_$(3) && mkdir -p $(SIGNOFF_COMPARE)/empty/$(1)_$(2)_$(3) \
+	  && cd $(SIGNOFF_COMPARE)/empty/$(1)_$(2)_$(3) \
+	  && $(call handoff_session,$(1),$(2),$(signoff_compare_folder_$(3)),folder,\
+	  $(abspath $(HANDOFF_FOLDER)/$(1)/constraints/$(1)_$(2)_$(signoff_compare_folder_$(3)).sdc),\
+	  $(CURDIR)/scripts/signoff_paths.tcl,SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) \
+	  SIGNOFF_TIMING=$(abspath $(call signoff_compare_timing,$(1),$(2),$(3))) \
+	  SIGNOFF_PATHS_PREFIX=$(abspath $(signoff_compare_sessions)/$(1)_$(2)_$(3))) \
+	  > $(abspath $(signoff_compare_logs)/$(1)_$(2)_$(3).log) 2>&1 \
+	  || (rm -f $(signoff_compare_sessions)/$(1)_$(2)_$(3)_*.tsv; \
+	      tail -5 $(signoff_compare_logs)/$(1)_$(2)_$(3).log; exit 1)
+
+$(signoff_compare_reports_dir)/signoff_$(1)_$(2)_$(3).tsv: $(signoff_compare_sessions)/$(1)_$(2)_$(3)_setup.tsv \
+  $(signoff_compare_sessions)/$(1)_$(2)_$(3)_hold.tsv $(call signoff_compare_timing,$(1),$(2),$(3))/sta.tsv \
+  scripts/compare_signoff_timing.py
+	@mkdir -p $$(@D)
+	@$$(call signoff_compare_keep,python3 scripts/compare_signoff_timing.py compare --level $(1) --mode $(2) \
+	  --corner $(3) --signoff $(call signoff_compare_timing,$(1),$(2),$(3)) --setup $$(word 1,$$^) --hold $$(word 2,$$^))
+endef
+
+$(foreach level,ess_partition ess_top,$(foreach mode,$(signoff_compare_modes),$(foreach corner,$(signoff_compare_corners),\
+  $(eval $(call signoff_compare_rules,$(level),$(mode),$(corner))))))
+
+# The folder ships one SPEF a level, so sign-off's must be one for every corner, and the same.
+# $(call signoff_compare_spef,LEVEL)
+define signoff_compare_spef
+signoff_compare_spef_reports += $(signoff_compare_reports_dir)/spef_$(1).txt
+
+$(signoff_compare_reports_dir)/spef_$(1).txt: $(HANDOFF_FOLDER)/$(1)/$(1).spef \
+  $(foreach corner,SS TT FF,$(SIGNOFF_REPORTS_DIR)/$(signoff_compare_config_$(1))/parasitics/$(corner).spef) \
+  scripts/compare_signoff_timing.py
+	@mkdir -p $$(@D)
+	@$$(call signoff_compare_keep,python3 scripts/compare_signoff_timing.py spef --level $(1) \
+	  --configuration $(signoff_compare_config_$(1)) --folder-spef $$< \
+	  --parasitics $(SIGNOFF_REPORTS_DIR)/$(signoff_compare_config_$(1))/parasitics)
+endef
+
+$(foreach level,ess_partition ess_top,$(eval $(call signoff_compare_spef,$(level))))
+
+# Listed misses, each with its cause. The partition's shift mode: its constraints hold scan_en
+# at 1 at the port, which reaches the test enable of the nine clock gates, and with the kit's
+# Liberty OpenSTA then passes no rising edge through a gate, so the folder's session leaves
+# the registers behind them untimed; sign-off times them on its own copies of that Liberty.
+SIGNOFF_COMPARE_KNOWN ?= "ess_partition:shift:the folder's session passes no clock edge through the clock gates (scan_en held at 1 reaches their test enable), so the registers behind them are untimed; sign-off times them on its own copies of the kit's Liberty"
+
+# The summary is written on every run and fails on any miss that a kept report holds and
+# that is not listed, and on a listed miss that matches.
+handoff-signoff-compare-reports: $(signoff_compare_reports) $(signoff_compare_spef_reports)
+	python3 scripts/compare_signoff_timing.py summary --build $(handoff_build) --out $(signoff_compare_summary) \
+	  --spef $(signoff_compare_spef_reports) $(if $(SIGNOFF_COMPARE_KNOWN),--known $(SIGNOFF_COMPARE_KNOWN)) \
+	  -- $(signoff_compare_reports)
+
+# At most SIGNOFF_COMPARE_JOBS sessions side by side (HANDOFF_JOBS by default), each on one thread
+handoff-signoff-compare:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_COMPARE_JOBS) handoff-signoff-compare-reports
