@@ -93,7 +93,7 @@ PART_NETLIST := $(PART_DIR)/synth/$(PART).v
 PART_SDC := $(SETTINGS_SDC) constraints/$(PART)_func.sdc
 PART_SCAN_ENABLE_SDC := constraints/$(PART)_scan_enable.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(OUTLINE_SETTINGS) $(PART_SCAN_ENABLE_SDC) \
+FLOW_COMMON := flow/common/setup.tcl flow/common/reports.tcl flow/common/checks.tcl $(OUTLINE_SETTINGS) $(PART_SDC) $(PART_SCAN_ENABLE_SDC) \
   $(wildcard $(FLOW_HOOKS)/*.tcl)
 KLAYOUT ?= klayout
 

@@ -16,7 +16,7 @@ TOP_PIN_REFERENCE ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2/ess_to
 # not depend on them.
 TOP_FLOW := $(filter-out $(SPARE_FLOW),$(wildcard flow/common/*.tcl)) flow/top/setup.tcl $(OUTLINE_SETTINGS) \
   $(wildcard $(FLOW_HOOKS)/*.tcl) \
-  $(TOP_PIN_REFERENCE)
+  $(TOP_PIN_REFERENCE) $(TOP_SDC) $(TOP_SCAN_ENABLE_SDC)
 
 
 # The partition's abstract and timing views, as the partition flow hands them over. With
