@@ -1,4 +1,4 @@
-# Whole sign-off and hand-off of release 1.6, every build in its own folder
+# Whole sign-off and hand-off of release 1.7, every build in its own folder
 
 .PHONY: signoff handoff handoff-folder handoff-grade
 
@@ -71,34 +71,32 @@ handoff:
 handoff-grade: $(handoff_build)
 	@$(MAKE) --no-print-directory handoff-folder
 
-# What changed since release 1.5, written into the folder
+# What changed since release 1.6, written into the folder
 define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.6
+Hand-off of Bugaboo-ESS, release 1.7
 
-Release 1.6 makes each folder stand alone: a chip team times, integrates, tests and repairs
-the block with its own tools, the ASAP7 kit's Liberty and the SRAM's, and nothing from this
-project's checkout. Every layout, netlist, parasitic file and abstract is that of release
-1.5, byte for byte, in all three folders (grade-900, grade-1200 and square-900).
+Release 1.7 makes each folder's power and timing those of sign-off. Each SRAM's power is
+counted once (its Liberty's own), so every power note and power figure is lower than in
+release 1.6, which counted each bank twice. The parasitics are extracted with the kit's via
+resistances, as sign-off extracts them: each level's SPEF equals sign-off's byte for byte
+apart from its date, and the folder's worst setup and hold per level, mode and corner are
+held to sign-off's own reports within 1 ps (checks/signoff/). The top's input buffers sit
+at their pins, and the top's scan-enable case cuts the pairs between its two clocks, so
+the top's layouts of all three builds are new and signed off again; the partitions'
+layouts are those of release 1.6, byte for byte.
 
-New in every folder, for each level (ess_partition and ess_top):
-  constraints/LEVEL_CASE_CORNER.sdc   stand-alone constraints of the func, shift and
-                                      scan_enable cases at SS, TT and FF, every procedure
-                                      and variable resolved, each clock propagated and each
-                                      port delay counted from its corner's reference register
-  LEVEL_shift_CORNER.lib              shift models beside the functional ones, whose
-                                      scan_en arcs now come from the scan_enable case
-  LEVEL_scan.txt                      scan chains, their flops in order and the test settings
-  LEVEL_spares.tsv, LEVEL.def         spare cells and the routed layout, for a metal-only fix
-  LEVEL_power.txt                     power, static IR drop and the abstract's supply pins
-  checks/                             every comparison and check that the views were held to
-  GUIDE.rst                           what each file is and the order in which a timer reads it
-
-Gone: the checkout's constraint files (the grade and outline settings, the mode files, the
-crossings and scan-enable files and the model-writing constraints), which sourced the
-sign-off command's procedures and so could not be read by another timer; budget/ keeps the
-settings and the sign-off's port entries. The top's functional models now hold scan_en arcs
-and no clocked check at rst_core_n and rst_fabric_n, whose bound the chip applies (see
-GUIDE.rst). The partition's functional models are those of release 1.5.
+Changed in every folder:
+  LEVEL.spef                          extracted with the kit's via resistances (sign-off's)
+  constraints/LEVEL_CASE_CORNER.sdc   written again on the new parasitics; the top's
+                                      scan_enable files time scan_en against each clock
+                                      only at that clock's registers
+  LEVEL_*.lib                         written again on the new parasitics; compared with
+                                      the constraints' driver and at 30 fF as well
+  LEVEL_power.txt                     each SRAM counted once; the macro group held to its
+                                      instances
+  checks/signoff/                     the folder against sign-off's own reports
+  checks/new_user.txt                 a new user's sessions on a copy of the folder
+  ess_top.*                           the new top layout of the build
 endef
 
 # Parts of the stand-alone views (mk/handoff/), each of which writes its files in the
