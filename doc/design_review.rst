@@ -17,8 +17,9 @@ R52 to R54 from building that grade, R55 to R58 from a review of the plan of
 the square outline (findings Q1 to Q4 of that review), R59 to R62 from a
 review of release 1.4 as landed (findings H1 to H4), R63 to R69 from
 building the square outline, R70 to R75 from a review of release 1.5 as landed
-(findings K1 to K6) and R76 to R80 from a review of the plan of the
-stand-alone hand-off (findings V1 to V5).
+(findings K1 to K6), R76 to R80 from a review of the plan of the
+stand-alone hand-off (findings V1 to V5), R81 to R84 from a review of release
+1.6 as landed (findings W1 to W4) and R85 to R87 from building release 1.7.
 A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
@@ -1018,3 +1019,88 @@ c99b02a.
      - The partitions and tops of all three builds rebuilt with the new file
        equal release 1.5 byte for byte; the scan_enable case in the
        stand-alone and model comparisons.
+   * - R81
+     - (W1) The partition's power counted each SRAM twice: its limits added
+       2.5 mW per SRAM instance (3.33 mW at 1.2 GHz) on top of the bank's own
+       Liberty power, so the sign-off report's macro group held 40.47 mW
+       against its instance table's 20.47 mW, and every power figure and note
+       stood about 80% high.
+     - serious
+     - The limits add nothing per instance; the bank's power is its Liberty's
+       own at the workload (2.56 mW, the specification's 2.5 mW). Sign-off of
+       all six configurations is run again and every power and IR figure is
+       restated from it. Each power note holds the macro group to its
+       instances in the same report within 1%.
+     - Sign-off of the six configurations (runs/signoff.csv); the power note
+       fails on release 1.6's partition report and on a constructed double
+       count (tests/test_handoff_spares.py).
+   * - R82
+     - (W2) The folder's timing did not reproduce sign-off's: +9.7 ps of hold
+       at FF on the tall top where sign-off reports +3.3 ps, +5.5 against
+       +6.8 ps on the square partition.
+     - serious
+     - Cause, from sign-off's worst paths timed stage by stage on the folder:
+       the flow's extractor counted every via as a short, while sign-off
+       extracts with the kit's via resistances; then the port delays'
+       reference registers, chosen on the old parasitics. The final SPEF is
+       now extracted from the routed DEF with the kit's via resistances and
+       equals sign-off's apart from its date; views, constraints, models and
+       flat timing are made on it.
+     - make handoff-signoff-compare in make handoff: every level, mode and
+       corner within 1 ps, the partition's shift mode a listed miss (R85);
+       runs/handoff-signoff-timing.rst.
+   * - R83
+     - (W3) The top's scan-enable case left its cross-clock pairs to the timer:
+       Warning 1010 at 1.2 GHz, and at 900 MHz a relation the hardware never
+       has. At 1.2 GHz the pair was in fact timed, on a common period of
+       829 ns (+214.04 ps at SS).
+     - minor
+     - scan_en's delay against each clock reaches only that clock's registers
+       and the other pairs are cut with their reason; both reference
+       registers are found before scan_en has a delay, and the functional
+       set reads the crossings ahead of its budgets' searches, whose earlier
+       search had left the warning for the rest of the session.
+     - Every stand-alone, checkout, sign-off comparison and new user's session
+       fails on any timer warning; release 1.6's grade-1200 fails the new
+       user's sessions on Warning 1010.
+   * - R84
+     - (W4) The models were compared at their tables' first index only (no
+       input slew, 10 fF).
+     - minor
+     - Every comparison also runs with the constraints' driver on every input
+       and with 30 fF on the outputs. The top's scan_in pins then missed by up
+       to 7.2 ps: up to 107 um of wire before the first cell, which a Liberty
+       pin's one capacitance cannot hold. The top's input buffers now sit at
+       their pins.
+     - make handoff-models in three conditions; tests with a table wrong beyond
+       its first slew and one clipped above 23 fF.
+   * - R85
+     - The partition's shift case times almost nothing in an OpenSTA session
+       with the kit's Liberty: scan_en held at 1 reaches the test enable of the
+       nine clock gates, through which OpenSTA then passes no rising edge, so
+       5,690 of 5,692 register data inputs are untimed. The stand-alone
+       comparison of release 1.6 (0.00 ps) compared two such sessions.
+     - serious
+     - Not fixed in release 1.7. Sign-off times shift on its own copies of the
+       kit's Liberty. The comparison with sign-off lists the mode as a miss
+       with this cause and fails once it matches; the guide and the README
+       state it. Holding the scan flops' own SE pins at 1 instead of the port
+       times every register; that would change sign-off's shift mode too.
+     - make handoff-signoff-compare (listed miss); runs/handoff-signoff-timing.rst.
+   * - R86
+     - The top's stages after the spare stage did not hold the partition views
+       or the constraint files in their stamps, and the partition's stages
+       after the floorplan not their constraint files, so a new view or a
+       change of constraints left them as they were.
+     - serious
+     - Every stage's stamp holds the views it times against and its level's
+       constraint files.
+     - Both levels of all three builds rebuilt through every stage came out
+       equal to the builds before; the release run builds from an empty folder.
+   * - R87
+     - Three top sign-offs side by side ran out of memory (the first killed
+       after 9 minutes).
+     - minor
+     - The top sign-offs run apart; the release run keeps its tracks apart
+       by their build times.
+     - The sign-off runs of release 1.7 (runs/release-1.7.rst).

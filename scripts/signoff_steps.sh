@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.6: signoff_steps.sh [--list] BUILD..., one build after another.
+# Sign-off of release 1.7: signoff_steps.sh [--list] BUILD..., one build after another.
 # Settings given on make's command line reach every make step, for example another PINS_REFERENCE_DIR.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -58,10 +58,32 @@ step() {
 
 # A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off. The report stays
 # in build/signoff/CONFIGURATION and the log beside it, one of each per configuration.
+# SIGNOFF_ARGS reaches every run (the release run gives --release). A top's sign-off takes
+# about 12 GB, and three side by side ran out of memory: with SIGNOFF_TOP_SLOTS naming lock
+# files, a top's run waits until it holds one of them, so no more tops run at once than
+# there are files, whichever builds run side by side.
 sign_off() {
   local log=build/signoff/$1.log
   mkdir -p build/signoff
-  signoff run "signoff/$1.toml" 2>&1 | tee "$log"
+  if [[ $1 == ess_top* && -n ${SIGNOFF_TOP_SLOTS:-} ]]; then
+    local slot fd
+    while :; do
+      for slot in $SIGNOFF_TOP_SLOTS; do
+        exec {fd}>"$slot"
+        if flock -n "$fd"; then
+          echo "sign-off of $1 holds $slot"
+          signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
+          flock -u "$fd"
+          exec {fd}>&-
+          tail -1 "$log" | grep -q "^SIGNOFF PASS"
+          return
+        fi
+        exec {fd}>&-
+      done
+      sleep 20
+    done
+  fi
+  signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
