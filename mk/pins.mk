@@ -7,10 +7,9 @@ pins_default_goal := $(.DEFAULT_GOAL)
 # release or a folder of abstracts, for example:
 #   make pins-compare PINS_REFERENCE_DIR=/path/to/release/build
 # The default is the abstracts of release 1.2 in reference/release-1.2, around which the chip
-# is built. A level whose abstract is the reference itself is not compared. The square outline
-# has new pins at both levels and no earlier abstract, so it has no default and compares only
-# against a folder given on the command line.
-PINS_REFERENCE_DIR ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2)
+# is built, and for the square outline its abstracts of release 1.6, whose pins it keeps from
+# release 1.7 on. A level whose abstract is the reference itself is not compared.
+PINS_REFERENCE_DIR ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2,reference/release-1.6-$(OUTLINE))
 PINS_PARTITION_LEF ?= $(PART_VIEWS)/ess_partition.lef
 PINS_TOP_LEF ?= $(TOP_VIEWS)/ess_top.lef
 

@@ -149,13 +149,9 @@ for index in "${!outlines[@]}"; do
   step "$label top-views" "${run[@]}" top-handoff-views
   step "$label top-model" "${run[@]}" top-model-compare
 
-  # Only the tall outline has earlier abstracts (release 1.2) whose pins it keeps. Another
-  # outline's pins are new in release 1.5, so there is nothing to compare them with.
-  if [ "$outline" = tall ]; then
-    step "$label top-pins" "${run[@]}" pins-compare
-  else
-    echo "== $label top-pins: not run, the $outline outline's pins are new in release 1.5 and have no earlier abstract"
-  fi
+  # Both levels' pins against the abstracts that the chip is built around: release 1.2's in
+  # the tall outline, release 1.6's in the square one
+  step "$label top-pins" "${run[@]}" pins-compare
 done
 
 if [ "$list" = 1 ]; then

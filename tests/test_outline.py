@@ -99,8 +99,8 @@ def test_square_constraints(square):
     assert square["TOP_SDC"] == settings + ["constraints/ess_top_func.sdc", "constraints/ess_top_crossings.sdc"]
 
 
-def test_square_places_its_own_pins(square):
-    assert square["TOP_PIN_REFERENCE"] == ""
+def test_square_keeps_the_pins_of_its_release_1_6_abstract(square):
+    assert square["TOP_PIN_REFERENCE"] == "reference/release-1.6-square/ess_top.lef"
     assert square["PARTITION_PIN_REFERENCE"] == ""
 
 
@@ -221,8 +221,8 @@ def test_square_signoff_steps():
     steps = square_steps(output)
     assert "== square-900 frame-check (design file only)" in steps
     assert not any("frame-check (RTL" in line for line in steps)
-    assert any(line.startswith("== square-900 top-pins: not run") for line in steps)
-    assert not any("pins-compare" in line for line in commands)
+    assert "== square-900 top-pins" in steps
+    assert any(line.endswith("pins-compare") for line in commands)
 
 
 def test_square_alone_runs_the_frame_check_of_the_tall_outline():

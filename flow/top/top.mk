@@ -10,7 +10,7 @@ TOP_SDC := $(SETTINGS_SDC) constraints/$(TOP)_func.sdc constraints/$(TOP)_crossi
 TOP_SCAN_ENABLE_SDC := constraints/$(TOP)_scan_enable.sdc
 # The abstract whose pins the tall top keeps: release 1.2's, around which the chip is built.
 # Left empty, as for the square outline, the pin placer places them afresh.
-TOP_PIN_REFERENCE ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2/ess_top.lef)
+TOP_PIN_REFERENCE ?= $(if $(filter tall,$(OUTLINE)),reference/release-1.2/ess_top.lef,reference/release-1.6-$(OUTLINE)/ess_top.lef)
 
 # The spare procedures are read only from the spare stage on, so the stages before it do
 # not depend on them.
