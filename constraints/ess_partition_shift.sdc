@@ -18,8 +18,21 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
-# Shift: every scan flop loads its scan input, and the clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop loads its scan input, and the clock gates are open. The scan flops'
+# own enables hold 1 and the clock gates' test enables stay free: with the kit's Liberty,
+# OpenSTA passes no rising edge through ICGx1 once its SE is a constant 1, and an open gate
+# passes the clock either way. The spare flops' enables are tied low.
+set scan_enables {}
+foreach flop [get_cells -filter "ref_name =~ SDFH*"] {
+  if {![string match spare_* [get_full_name $flop]]} {
+    foreach pin [get_pins -of_objects $flop] {
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        lappend scan_enables $pin
+      }
+    }
+  }
+}
+set_case_analysis 1 $scan_enables
 
 # Boundary: the spine's drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -35,6 +48,10 @@ set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# scan_en reaches only the clock gates' test enables here, and holds still through shift
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Scan ports, behind the top's scan pins and their 3 ns: the spine's share also holds the
 # wire down the spine (the grade's revised budget from flat timing)

@@ -1047,7 +1047,7 @@ c99b02a.
        equals sign-off's apart from its date; views, constraints, models and
        flat timing are made on it.
      - make handoff-signoff-compare in make handoff: every level, mode and
-       corner within 1 ps, the partition's shift mode a listed miss (R85);
+       corner within 1 ps (the partition's shift mode after R85);
        runs/handoff-signoff-timing.rst.
    * - R83
      - (W3) The top's scan-enable case left its cross-clock pairs to the timer:
@@ -1081,12 +1081,17 @@ c99b02a.
        5,690 of 5,692 register data inputs are untimed. The stand-alone
        comparison of release 1.6 (0.00 ps) compared two such sessions.
      - serious
-     - Not fixed in release 1.7. Sign-off times shift on its own copies of the
-       kit's Liberty. The comparison with sign-off lists the mode as a miss
-       with this cause and fails once it matches; the guide and the README
-       state it. Holding the scan flops' own SE pins at 1 instead of the port
-       times every register; that would change sign-off's shift mode too.
-     - make handoff-signoff-compare (listed miss); runs/handoff-signoff-timing.rst.
+     - The partition's shift constraints hold the scan flops' own SE pins at 1
+       (spares left out, whose enables are tied low) and leave the gates' test
+       enables free, which an open gate does not need; ``scan_en`` then reaches
+       only those test enables and gets the ports' 3 ns. Every register is
+       timed in OpenSTA with the kit's Liberty, the reference registers are
+       the ones sign-off takes, and sign-off's shift mode gains the nine
+       gates' test-enable checks (worst shift setup +5,973 ps at SS, hold
+       unchanged).
+     - Sign-off of the three partitions; make handoff-signoff-compare, which
+       can list a miss with its cause and fails once a listed miss matches;
+       runs/handoff-signoff-timing.rst.
    * - R86
      - The top's stages after the spare stage did not hold the partition views
        or the constraint files in their stamps, and the partition's stages

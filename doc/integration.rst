@@ -706,7 +706,26 @@ The partition keeps one ``clk_core`` cycle from the mean arrival at its port
 registers for its own enable tree, with a hold check from the same edge. The
 top's file gives ``scan_en`` the two cycles of the scan protocol from its pin
 (see "Scan enable between shift and capture"), as a multicycle of 2 with no hold
-check.
+check. Its delay against ``clk_core`` reaches only the core's registers and the
+partitions' enable pins, and its delay against ``clk_fabric`` only the fabric
+chain's registers in the AHB slave: the two clocks have no phase relation, so
+the pairs launched by one and captured by the other are cut (up to release 1.6
+they were timed, at 1.2 GHz on a common period of 829 ns). Both reference
+registers are found before ``scan_en`` gets a delay, and the functional set
+reads the crossings before its budgets' searches, so that no session meets a
+pair of clocks without a common period and none prints a warning.
+
+In the shift case the partition's files hold the scan flops' own enables (their
+SE pins) at 1, and leave the test enables of its nine clock gates
+(``ICGx1_ASAP7_75t_L``) free; ``scan_en`` reaches only those and is timed from
+the ports' 3 ns. Up to release 1.6 they held ``scan_en`` at 1 at the port, which
+reached the gates' test enables, and with the kit's Liberty OpenSTA passes no
+rising edge through a gate whose test enable is a constant 1: an OpenSTA session
+of the partition's shift case left 5,690 of 5,692 register data inputs untimed,
+and took an ungated register as every port's reference. Sign-off times shift on
+its own copies of the kit's Liberty, which did not show it. An open gate passes
+the clock whatever its enables do, so the new form times the same paths, and
+the gates' test-enable checks beside them.
 
 The resets are handed off as the constraints hold them. The partition's
 ``rst_core_n`` is registered at its port, so it is a synchronous input timed at
@@ -739,7 +758,9 @@ Files of a folder
        edges and M9 supply stripes
      - ``make partition-views``, ``make top-handoff-views``
    * - ``LEVEL/LEVEL.v``, ``LEVEL.spef``, ``LEVEL.def``
-     - routed netlist, extracted parasitics for every corner, routed layout
+     - routed netlist, extracted parasitics for every corner (with the kit's
+       via resistances, byte for byte sign-off's apart from the date), routed
+       layout
      - ``make partition-final``, ``make top-final``
    * - ``LEVEL/constraints/LEVEL_CASE_CORNER.sdc``
      - stand-alone constraints of one case (func, shift, scan_enable) and
@@ -762,9 +783,14 @@ Files of a folder
      - power at the full workload and static IR drop, with the sign-off run
        that gave them, and the abstract's supply pins
      - ``make handoff-spares``
-   * - ``checks/constraints``, ``models``, ``scan``, ``spares``
-     - every comparison and check that the views were held to, per port
+   * - ``checks/constraints``, ``models``, ``scan``, ``spares``, ``signoff``
+     - every comparison and check that the views were held to, per port, and
+       the folder against sign-off's own reports
      - ``make handoff``
+   * - ``checks/new_user.txt``
+     - a new user's OpenSTA sessions on a copy of the finished folder, as the
+       guide says, each worst setup and hold
+     - ``make handoff`` (``scripts/handoff_new_user.sh``)
    * - ``budget/``
      - the settings files of the build and the sign-off's port entries of
        the partition (``ess_partition_ports.toml``)
@@ -804,6 +830,43 @@ constraints) and one that runs in an otherwise empty folder and reads only the
 hand-off folder and the kit's Liberty. Worst setup and hold at every input and
 output port bit, every port delay with its reference pin as the timer reports
 it, and the worst internal setup and hold must agree within 1 ps.
+
+Against sign-off
+----------------
+
+Each folder is held to sign-off's own reports of its build
+(``make handoff-signoff-compare``, ``scripts/signoff_paths.tcl``,
+``scripts/compare_signoff_timing.py``). For each level, mode (func, shift) and
+corner (SS, FF), sign-off's worst setup and worst hold path are timed on the
+folder, in a session that reads only the folder and the kit as the guide says,
+stage by stage: each cell and net delay, the launch and capture clock
+latencies, reconvergence pessimism, uncertainty and the required time. The
+folder's worst setup and hold slack of the mode and corner must equal
+sign-off's within 1 ps, and so must the slack of sign-off's path; a stage that
+moves by more than 0.1 ps is named. The folder's SPEF of each level must equal
+sign-off's extraction apart from its date, and sign-off's SS, TT and FF
+extractions must be one file. The TT corner and the scan_enable case are not
+compared, since sign-off times neither.
+
+Up to release 1.6 the folder's SPEF was the flow's own extraction, which counts
+every via as a short, since the kit's tech LEF and extraction rules give no via
+resistance; sign-off extracts with the kit's RC file's via resistances. Timed on
+its folder, the tall top at 900 MHz had +9.7 ps of hold at FF where sign-off
+reports +3.3 ps: every clock buffer ran faster, and the capture branch, 14
+buffers deep against the launch branch's 7, gained 9.4 ps more
+(``runs/handoff-signoff-timing.rst``). From release 1.7 the flow extracts the
+final SPEF from the routed DEF with the kit's via resistances
+(``flow/extraction/extract.tcl``), and the views, stand-alone files, models and
+flat timing are all made on it. The order in which a session reads the SPEF and
+a stand-alone file does not matter: those files ask for no arrival while they
+are read, so a load that they set is timed as read (the same session gave the
+same slack in either order).
+
+A miss can be listed with its cause (``SIGNOFF_COMPARE_KNOWN``), and the
+comparison then fails once the listed miss matches, so that a list cannot
+outlive its cause; release 1.7 lists none. Before the partition's shift
+constraints changed (see "Timing cases"), its shift mode missed in every
+folder.
 
 Timing models
 -------------
@@ -848,7 +911,12 @@ Each model is held to the routed level timed in its own case and corner on the
 shipped SPEF, the top with the partition's model of the same case and corner:
 setup and hold at every input against each of its clocks, clock to output
 (maximum and minimum) at every output, the delay arcs and each clock's
-insertion delay, within 2 ps. The functional model is compared in the func and
+insertion delay, within 2 ps. Each comparison runs in three conditions: no input slew and
+10 fF on the outputs, where a table is read at its first index; the
+constraints' port driver (``BUFx4_ASAP7_75t_L``) on every input, the clock pins
+included, with 10 fF; and that driver with 30 fF on every output. Both sessions
+of a condition hold the same driver, slew and load at every port, and the
+comparison fails where they differ. The functional model is compared in the func and
 the scan_enable case. TT is no sign-off corner, so the TT models are held to
 sessions at TT of the same kind. The comparison times the model as one cell in
 a wrapper netlist under the routed level's own port constraints with every port
@@ -874,7 +942,12 @@ folder's own copy of that DEF; the list must hold exactly the spares that the
 check counts, each at the place, island, clock and nets that the DEF gives.
 The power note takes power at the full workload and static IR drop from the
 sign-off report of the build's configuration, which must have read the shipped
-DEF, and the supply pins from the folder's abstract. Power and IR drop rest on
+DEF, and the supply pins from the folder's abstract. It holds the report's macro
+group to the macros' instances in the same report within 1%: the partition's
+eight SRAM rows of its instance table, and the top's eight partitions at the
+power of the partition's own sign-off run. Up to release 1.6 the partition's
+limits added 2.5 mW per SRAM on top of the bank's own Liberty power, so the
+macro group held twice the banks' power; a note now fails on such a report. Power and IR drop rest on
 the SRAM's typical-only view and are estimates.
 
 Figures of the hand-off
@@ -913,12 +986,22 @@ and 5,665 flops in the partition, 36 chains and 49,889 flops in the top) in
 every folder, and the spare check passed 12 of 12 on each shipped DEF with the
 lists equal to what it counts.
 
-In ``grade-1200`` a timer warns that ``clk_core`` and ``clk_fabric`` have no
-common period (Warning 1010) in the top's scan_enable case, because ``scan_en``
-has a delay against both clocks and 833 and 2,222 ps have no common period that
-it finds. It leaves the pairs launched by one clock and captured by the other
-untimed, while every register is timed against the delay of its own clock. The
-checkout's sessions and the 1.2 GHz flow give the same warning.
+Changes since release 1.6
+-------------------------
+
+* Each SRAM's power is counted once, from its Liberty. Every power and IR
+  figure of the sign-off runs, the power notes and these notes is lower than
+  in release 1.6, whose figures counted each bank twice.
+* ``LEVEL.spef`` is extracted with the kit's via resistances and equals
+  sign-off's; every stand-alone file and model is written again on it, and the
+  folder is held to sign-off's own reports (``checks/signoff/``).
+* The top's input buffers sit at their pins, and the top's scan-enable case
+  cuts the pairs between its two clocks. The top's layout of every build is
+  new and signed off again; its abstract's pins stand where they stood. The
+  partitions' layouts are release 1.6's byte for byte.
+* The models are also held with the constraints' driver and at 30 fF.
+* A new user's sessions on each finished folder are part of ``make handoff``
+  and fail on any warning.
 
 Changes since release 1.5
 -------------------------

@@ -5,6 +5,42 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.7
+===========
+
+Release 1.7 makes the hand-off's power and timing those of sign-off. The
+release commit and its run are in the README (``runs/release-1.7.rst``).
+
+* Each SRAM's power is counted once, from its Liberty (2.56 mW a bank at the
+  900 MHz workload). Release 1.6 and every release before it counted each bank
+  twice: the partition limits added 2.5 mW per SRAM instance (3.33 mW at
+  1.2 GHz) on top of the bank's own Liberty power, so their power and IR
+  figures stand about 80% (power) high in their records, which are kept as
+  they were. Every power note now holds the report's macro group to its
+  instances.
+* The final parasitics are extracted from the routed DEF with the kit's via
+  resistances, as sign-off extracts them (the flow's own extractor counted
+  every via as a short), and each level's SPEF equals sign-off's apart from its
+  date. The partition's timing views, the stand-alone constraints, the models
+  and flat timing are made on it; ``make handoff`` holds each folder to
+  sign-off's own worst paths within 1 ps per level, mode and corner.
+* The partition's shift constraints hold the scan flops' own enables at 1 and
+  leave its clock gates' test enables free. Holding ``scan_en`` at the port, as
+  up to release 1.6, stopped every clock edge at the gates in an OpenSTA
+  session with the kit's Liberty, so the folder's shift case of the partition
+  timed almost nothing; sign-off, on its own copies of that Liberty, did.
+* The top's scan-enable case times ``scan_en`` against each clock only at that
+  clock's registers and cuts the pairs between the clocks; no timer warning is
+  left in the checkout, the flow or the folders.
+* The top's input buffers sit at their pins, so that a model's pin
+  capacitance holds what the chip's driver sees; the models are compared with
+  the constraints' driver and at 30 fF too.
+* The top's layouts of all three builds are new, from the new partition views,
+  the port buffers and the scan-enable file, and are signed off again; their
+  abstracts' pins are release 1.6's (the square top now places its pins from
+  its release 1.6 abstract). The partitions' layouts are release 1.6's byte for
+  byte.
+
 Release 1.6
 ===========
 

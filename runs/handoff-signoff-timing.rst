@@ -93,13 +93,16 @@ copies of the SEQ Liberty without that condition. The stand-alone shift check of
 untimed, and the generator took ``hold_q``, on the ungated branch, as the reference of
 every port. With sign-off's Liberty
 copies (run diag-icg) every stage matches within 0.1 ps and only the reference register
-still differs (-5.5 ps of setup at SS). This is not fixed in release 1.7: the comparison lists the
-partition's shift mode as a miss with this cause (``SIGNOFF_COMPARE_KNOWN`` in
-``mk/handoff/signoff.mk``), fails if it ever matches, and the guide and the README state it.
-A session that holds the scan flops' own SE pins at 1 in place of the port, which leaves the
-gates' test enables free, times every register (5,665 of the 5,692 scan inputs, the rest
-spares) with +28.15 ps of worst hold at SS on release 1.6's file; that form is not in the
-constraints, since sign-off's shift mode would then change too.
+still differs (-5.5 ps of setup at SS). The fix is in the partition's shift constraints: they hold the scan
+flops' own SE pins at 1 (the spares, whose enables are tied low, left out) in place of the
+port, so the gates' test enables stay free and an open gate passes the clock; ``scan_en``
+then reaches only the gates' test enables and gets the ports' 3 ns. In a checkout session on
+the new parasitics every register is timed (5,665 scan inputs, the other 27 are spares'),
+worst hold +27.65 ps at SS and +8.64 ps at FF. Sign-off's timing checks on the new file
+(``--only sdc,constrained,exceptions,slack,clocks,electrical,crossings``) all passed, with
+shift setup +5,973.33 ps at SS (the gates' test enables, now timed), shift hold +26.94 ps at
+SS and +8.64 ps at FF, and 24,127 timed endpoints against 24,118. The session and sign-off
+agree within 0.71 ps at SS.
 
 Before and after
 ----------------

@@ -79,11 +79,11 @@ endef
 
 $(foreach level,ess_partition ess_top,$(eval $(call signoff_compare_spef,$(level))))
 
-# Listed misses, each with its cause. The partition's shift mode: its constraints hold scan_en
-# at 1 at the port, which reaches the test enable of the nine clock gates, and with the kit's
-# Liberty OpenSTA then passes no rising edge through a gate, so the folder's session leaves
-# the registers behind them untimed; sign-off times them on its own copies of that Liberty.
-SIGNOFF_COMPARE_KNOWN ?= "ess_partition:shift:the folder's session passes no clock edge through the clock gates (scan_en held at 1 reaches their test enable), so the registers behind them are untimed; sign-off times them on its own copies of the kit's Liberty"
+# Listed misses, each with its cause, as LEVEL:MODE:REASON in quotes; none at present. (Up to
+# release 1.6 the partition's shift mode would have been one: its constraints held scan_en at
+# the port, which reached the clock gates' test enables, and OpenSTA passes no clock edge
+# through the kit's gate with its test enable held at 1.)
+SIGNOFF_COMPARE_KNOWN ?=
 
 # The summary is written on every run and fails on any miss that a kept report holds and
 # that is not listed, and on a listed miss that matches.
