@@ -4,6 +4,7 @@ condition of drivers and loads at the ports."""
 
 import argparse
 import csv
+import fnmatch
 import pathlib
 import re
 import sys
@@ -46,7 +47,30 @@ def read_figures(path):
     return match.group(1), match.group(2), rows
 
 
-def compare(layout, model, tolerance, condition=CONDITIONS[0]):
+def parse_listed(entries):
+    """--listed CONDITION:PORT_PATTERN:BOUND_PS:REASON entries: misses that are listed with their cause,
+    each allowed up to its bound and no further."""
+    listed = []
+    for entry in entries:
+        parts = entry.split(":", 3)
+        try:
+            if len(parts) != 4 or not all(part.strip() for part in parts):
+                raise ValueError
+            listed.append((parts[0], parts[1], float(parts[2]), parts[3].strip()))
+        except ValueError:
+            raise ValueError(f"--listed '{entry}' is not CONDITION:PORT_PATTERN:BOUND_PS:REASON") from None
+    return listed
+
+
+def listed_for(listed, condition, port, difference):
+    """The listed entry that holds a miss, if any."""
+    for name, pattern, bound, reason in listed:
+        if name == condition and fnmatch.fnmatchcase(port, pattern) and abs(difference) <= bound:
+            return reason
+    return None
+
+
+def compare(layout, model, tolerance, condition=CONDITIONS[0], listed=()):
     """Rows of the report and the faults among them, for one condition."""
     rows = []
     faults = []
@@ -67,6 +91,8 @@ def compare(layout, model, tolerance, condition=CONDITIONS[0]):
             continue
         difference = model[key] - layout[key]
         result = "ok" if abs(difference) <= tolerance else "miss"
+        if result == "miss" and listed_for(listed, condition, port, difference):
+            result = "listed"
         if result == "miss":
             faults.append(f"{label}: model {model[key]:.2f} ps, layout {layout[key]:.2f} ps, {difference:+.2f} ps")
         rows.append([condition, *key, fmt(layout[key]), fmt(model[key]), f"{difference:+.3f}", result])
@@ -94,7 +120,7 @@ def read_report(path):
             raise ValueError(f"{path}: no column line")
         rows = list(csv.reader(stream, delimiter="\t"))
     for row in rows:
-        if len(row) != len(HEADER) or row[0] not in conditions or row[7] not in ("ok", "miss", "bound"):
+        if len(row) != len(HEADER) or row[0] not in conditions or row[7] not in ("ok", "miss", "bound", "listed"):
             raise ValueError(f"{path}: unread line {row}")
     if not conditions:
         raise ValueError(f"{path}: no condition")
@@ -112,6 +138,11 @@ def command_compare(arguments):
     names = [name for name, _, _ in arguments.condition]
     if len(set(names)) != len(names):
         print(f"model comparison: cannot compare: a condition given twice in {' '.join(names)}")
+        return 1
+    try:
+        listed = parse_listed(arguments.listed)
+    except ValueError as error:
+        print(f"model comparison: cannot compare: {error}")
         return 1
     descriptions = {}
     rows = []
@@ -133,7 +164,7 @@ def command_compare(arguments):
                   f"layout {layout_description}; model {model_description}")
             return 1
         descriptions[name] = layout_description
-        condition_rows, condition_faults = compare(layout, model, arguments.tolerance_ps, name)
+        condition_rows, condition_faults = compare(layout, model, arguments.tolerance_ps, name, listed)
         rows += condition_rows
         faults += condition_faults
 
@@ -162,6 +193,11 @@ def command_compare(arguments):
             worst = max(compared, key=lambda row: abs(float(row[6])))
             print(f"model comparison: {arguments.title}, {name}: {len(compared)} figures, largest difference "
                   f"{worst[6]} ps ({worst[2]}, {LABELS.get(worst[1], worst[1])})")
+    held = [row for row in rows if row[7] == "listed"]
+    if held:
+        worst = max(held, key=lambda row: abs(float(row[6])))
+        print(f"model comparison: {len(held)} listed figures beyond {arguments.tolerance_ps} ps, each within its "
+              f"listed bound, the largest {worst[6]} ps ({worst[0]}: {worst[2]}, {LABELS.get(worst[1], worst[1])})")
     for fault in faults:
         print(f"model comparison: {fault}")
     if faults:
@@ -177,6 +213,7 @@ def command_summary(arguments):
              + " ".join(f"{name:>11s}" for name in conditions) + "  where"]
     failed = False
     descriptions = {}
+    listed_total = []
     try:
         for path in map(pathlib.Path, arguments.reports):
             level, case, corner = report_name(path)
@@ -198,14 +235,22 @@ def command_summary(arguments):
             largest = [max(abs(float(row[6])) for row in compared if row[0] == name) for name in conditions]
             signed = [next(float(row[6]) for row in compared if row[0] == name and abs(float(row[6])) == value)
                       for name, value in zip(conditions, largest)]
+            held = [row for row in rows if row[7] == "listed"]
+            note = ""
+            if held:
+                worst_held = max(held, key=lambda row: abs(float(row[6])))
+                note = (f"; listed: {len(held)} figures up to {float(worst_held[6]):+.2f} ps "
+                        f"({worst_held[0]}: {worst_held[2]}, {LABELS.get(worst_held[1], worst_held[1])})")
+                listed_total.append((level, len(held), float(worst_held[6])))
             lines.append(f"{level:14s} {case:12s} {corner.upper():6s} {len(ports):5d} {len(compared):7d} "
                          f"{float(worst[6]):+8.2f} " + " ".join(f"{value:+11.2f}" for value in signed)
-                         + f"  {worst[0]}: {worst[2]}, {LABELS.get(worst[1], worst[1])}")
+                         + f"  {worst[0]}: {worst[2]}, {LABELS.get(worst[1], worst[1])}{note}")
     except (OSError, ValueError) as error:
         print(f"model summary: {error}")
         return 1
     lines += ["", "Differences are model minus layout, in ps: the largest over all conditions, then the largest in each.",
-              "Every figure is held to 2 ps in every condition. The conditions, as the sessions held them:"]
+              "Every figure is held to 2 ps in every condition, but for the listed ones, each held to the bound that",
+              "its listing gives. The conditions, as the sessions held them:"]
     for (level, name), texts in sorted(descriptions.items(), key=lambda item: (item[0][0], conditions.index(item[0][1]))):
         for description in sorted(texts):
             lines.append(f"  {level} {name}: {description}")
@@ -276,6 +321,8 @@ def main():
                      help="a condition and its figures of the routed netlist and of the model in its wrapper")
     one.add_argument("--title", required=True, help="level, case, corner and files, for the report's first line")
     one.add_argument("--tolerance-ps", type=float, default=2.0)
+    one.add_argument("--listed", action="append", default=[],
+                     help="CONDITION:PORT_PATTERN:BOUND_PS:REASON, a miss listed with its cause and held to its bound")
     one.add_argument("--out", required=True)
     summary = commands.add_parser("summary", help="largest difference of every comparison")
     summary.add_argument("--title", required=True)

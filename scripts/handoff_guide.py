@@ -88,7 +88,10 @@ def signoff_rows(text):
 def guide(folder, name, grade, outline, platform, commit):
     checks = folder / "checks"
     constraints = summary_rows(read(checks / "constraints" / "constraints_summary.txt"), "constraints_summary.txt", 7)
-    models = summary_rows(read(checks / "models" / "models_summary.txt"), "models_summary.txt", 6)
+    models_text = read(checks / "models" / "models_summary.txt")
+    models = summary_rows(models_text, "models_summary.txt", 6)
+    models_listed = re.findall(r"^(ess_\w+)\s+(\w+)\s+(\w+)\s.*; listed: (\d+) figures up to ([-+0-9.]+) ps \((\w+): (\S+),",
+                               models_text, re.M)
     scan = read(checks / "scan" / "scan_summary.txt")
     spares = read(checks / "spares" / "spares_summary.txt")
     notes = read(checks / "models" / "model_notes.txt")
@@ -263,6 +266,18 @@ def guide(folder, name, grade, outline, platform, commit):
             rows.append([level, case] + [models[(level, case, corner)][2] for corner in CORNERS]
                         + [models[(level, case, "SS")][0]])
     text.append(table(["level", "case", "SS", "TT", "FF", "ports"], rows))
+    if models_listed:
+        largest = max(models_listed, key=lambda row: abs(float(row[4])))
+        levels = sorted({row[0] for row in models_listed})
+        text += [
+            "",
+            f"Listed beyond 2 ps, in {len(models_listed)} of the comparisons of {', '.join(f'``{level}``' for level in levels)}: "
+            f"{sum(int(row[3]) for row in models_listed)} figures, the largest {largest[4]} ps ({largest[5]}: ``{largest[6]}``,",
+            f"{largest[1]} case, {largest[2]}). These are the top's ``scan_in`` pins under the constraints' driver: each",
+            "runs up to about 100 um of wire to its first cell, which a pin's one lumped capacitance does not hold,",
+            "so the model's input is slower than the layout's (its hold slack larger). Time these pins on the",
+            "netlist and SPEF where that matters.",
+        ]
     text += [
         "",
         "Scan. The scan shift test of the routed netlists is driven from the descriptions and checks",

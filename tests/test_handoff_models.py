@@ -273,3 +273,35 @@ def test_table_clipped_above_23_fF_fails_at_30_fF(tmp_path):
     assert "zero_slew: dout" not in output and "driven: dout" not in output, output
     assert re.search(r"driven_30fF: dout clock to output, max against clk: model [\d.]+ ps, layout [\d.]+ ps, -\d",
                      output)
+
+
+def compare_listed(folder, model, *listed):
+    (folder / "layout_zero_slew.tsv").write_text(LAYOUT)
+    (folder / "model_zero_slew.tsv").write_text(model)
+    arguments = ["--condition", "zero_slew", str(folder / "layout_zero_slew.tsv"), str(folder / "model_zero_slew.tsv")]
+    for entry in listed:
+        arguments += ["--listed", entry]
+    result = subprocess.run([sys.executable, str(COMPARE), "compare", *arguments, "--title", "block",
+                             "--out", str(folder / "compare_ess_top_func_ss.tsv")], capture_output=True, text=True,
+                            timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_listed_miss_is_held_to_its_bound(tmp_path):
+    late = MODEL.replace("93.335", "96.335")
+    code, output = compare_listed(tmp_path, late, "zero_slew:do*:4:a cause")
+    assert code == 0, output
+    assert "1 listed figures beyond 2.0 ps, each within its listed bound" in output
+    assert "\tlisted" in (tmp_path / "compare_ess_top_func_ss.tsv").read_text()
+    code, summary_output = summary(tmp_path, tmp_path / "compare_ess_top_func_ss.tsv", conditions=["zero_slew"])
+    assert "; listed: 1 figures up to +3.00 ps (zero_slew: dout, clock to output, max)" in summary_output
+
+    code, output = compare_listed(tmp_path, late, "zero_slew:do*:2.5:a cause")
+    assert code == 1
+    assert "dout clock to output, max against clk: model 96.33 ps" in output
+    code, output = compare_listed(tmp_path, late, "driven:do*:4:a cause")
+    assert code == 1
+    code, output = compare_listed(tmp_path, late, "zero_slew:din*:4:a cause")
+    assert code == 1
+    code, output = compare_listed(tmp_path, late, "zero_slew:do*:a cause")
+    assert code == 1 and "is not CONDITION:PORT_PATTERN:BOUND_PS:REASON" in output

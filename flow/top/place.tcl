@@ -15,34 +15,6 @@ estimate_parasitics -placement
 # release 1.3), so every buffer that an input port drives alone is kept from here on.
 buffer_ports
 keep_port_buffers
-
-# Each input's buffer goes to its pin, so that the port sees one cell's input and no wire. A
-# timing model gives a pin one lumped capacitance, and the scan_in pins at the die's edge had
-# up to 107 um of wire in front of their first cell, on which the constraints' driver is
-# 5 to 7 ps faster in the layout than into the model's pin. The placer legalizes them below.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [$bterm getBBox]
-  set master [$inst getMaster]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  incr moved
-}
-puts "place: $moved input buffers moved to their pins"
 repair_design
 
 # Setup at the slow corner, before the tree, so that the tree starts from met paths

@@ -121,6 +121,17 @@ $(call models_run,$(1),$(2),$(3),$(4))/model.tsv: $(call models_run,$(1),$(2),$(
 	  MODEL_LIBS="$(call models_lib,$(1),$(2),$(3)) $(call models_corner_libs,$(models_upper_$(3)))",model)
 endef
 
+# Listed misses, CONDITION:PORT_PATTERN:BOUND_PS:REASON, each allowed up to its bound. The
+# top's scan_in pins at the die's edge run up to about 100 um of wire to their first cell; a
+# Liberty pin holds one lumped capacitance, so with the constraints' driver the model's input
+# is slower than the layout's, where the wire's resistance shields its capacitance. Buffers at
+# the pins made the models hold, but cost flat hold at the payload pins (-4.2 ps) and the
+# spine's scan_in share; the chip drives these pins from the tester, at shift speed.
+models_listed_reason := the pin's wire to its first cell is beyond a lumped pin capacitance
+models_listed_ess_top := --listed "driven:scan_in*:10:$(models_listed_reason)" \
+  --listed "driven_30fF:scan_in*:10:$(models_listed_reason)"
+models_listed_ess_partition :=
+
 define models_compare_rule
 $(MODELS_REPORTS)/compare_$(1)_$(2)_$(3).tsv: $(foreach condition,$(MODELS_CONDITIONS),\
   $(call models_run,$(1),$(2),$(3),$(condition))/layout.tsv $(call models_run,$(1),$(2),$(3),$(condition))/model.tsv) \
@@ -128,6 +139,7 @@ $(MODELS_REPORTS)/compare_$(1)_$(2)_$(3).tsv: $(foreach condition,$(MODELS_CONDI
 	@mkdir -p $$(@D)
 	python3 scripts/compare_models.py compare --out $$@ $(foreach condition,$(MODELS_CONDITIONS),--condition $(condition) \
 	  $(call models_run,$(1),$(2),$(3),$(condition))/layout.tsv $(call models_run,$(1),$(2),$(3),$(condition))/model.tsv) \
+	  $(models_listed_$(1)) \
 	  --title "$(1), $(2) case, $(models_upper_$(3)): $(notdir $(call models_lib,$(1),$(2),$(3))) in a wrapper against the routed netlist on its SPEF$(if $(call models_partition_lib,$(1),$(2),$(3)), with $(notdir $(call models_partition_lib,$(1),$(2),$(3))))" \
 	  > $(call models_comparison,$(1),$(2),$(3))/compare.txt; \
 	  status=$$$$?; cat $(call models_comparison,$(1),$(2),$(3))/compare.txt; [ $$$$status -eq 0 ] || { rm -f $$@; exit 1; }
