@@ -1070,8 +1070,10 @@ c99b02a.
      - Every comparison also runs with the constraints' driver on every input
        and with 30 fF on the outputs. The top's scan_in pins then missed by up
        to 7.2 ps: up to 107 um of wire before the first cell, which a Liberty
-       pin's one capacitance cannot hold. The top's input buffers now sit at
-       their pins.
+       pin's one capacitance cannot hold. Buffers at the pins made the models
+       hold but cost flat hold at the payload pins (-4.2 ps) and the spine's
+       scan_in share (-28 ps), so they were taken out again; those pins are
+       listed misses in the driven conditions, each held to 10 ps.
      - make handoff-models in three conditions; tests with a table wrong beyond
        its first slew and one clipped above 23 fF.
    * - R85

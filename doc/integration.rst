@@ -916,8 +916,14 @@ insertion delay, within 2 ps. Each comparison runs in three conditions: no input
 constraints' port driver (``BUFx4_ASAP7_75t_L``) on every input, the clock pins
 included, with 10 fF; and that driver with 30 fF on every output. Both sessions
 of a condition hold the same driver, slew and load at every port, and the
-comparison fails where they differ. The functional model is compared in the func and
-the scan_enable case. TT is no sign-off corner, so the TT models are held to
+comparison fails where they differ. The top's ``scan_in`` pins run up to about
+100 um of wire to their first cell, at the die's edge; a Liberty pin holds one
+lumped capacitance, so under the driver the model's input is slower than the
+layout's, where the wire's resistance shields its capacitance. Those figures are
+listed misses in the two driven conditions, each held to 10 ps, and the guide
+states them. Buffers at the pins made the models hold, but cost flat hold at the
+payload pins and the spine's share of ``scan_in``. The functional model is
+compared in the func and the scan_enable case. TT is no sign-off corner, so the TT models are held to
 sessions at TT of the same kind. The comparison times the model as one cell in
 a wrapper netlist under the routed level's own port constraints with every port
 delay at 0 from its clock and no uncertainty, so each port's slack is the
@@ -995,10 +1001,11 @@ Changes since release 1.6
 * ``LEVEL.spef`` is extracted with the kit's via resistances and equals
   sign-off's; every stand-alone file and model is written again on it, and the
   folder is held to sign-off's own reports (``checks/signoff/``).
-* The top's input buffers sit at their pins, and the top's scan-enable case
-  cuts the pairs between its two clocks. The top's layout of every build is
-  new and signed off again; its abstract's pins stand where they stood. The
-  partitions' layouts are release 1.6's byte for byte.
+* The top's layout of every build is new and signed off again: its stages now
+  time against the partition views made on the new parasitics, and its
+  scan-enable case cuts the pairs between its two clocks. Its abstract's pins
+  stand where they stood (the square top now places them from its release 1.6
+  abstract). The partitions' layouts are release 1.6's byte for byte.
 * The models are also held with the constraints' driver and at 30 fF.
 * A new user's sessions on each finished folder are part of ``make handoff``
   and fail on any warning.

@@ -32,11 +32,11 @@ release commit and its run are in the README (``runs/release-1.7.rst``).
 * The top's scan-enable case times ``scan_en`` against each clock only at that
   clock's registers and cuts the pairs between the clocks; no timer warning is
   left in the checkout, the flow or the folders.
-* The top's input buffers sit at their pins, so that a model's pin
-  capacitance holds what the chip's driver sees; the models are compared with
-  the constraints' driver and at 30 fF too.
-* The top's layouts of all three builds are new, from the new partition views,
-  the port buffers and the scan-enable file, and are signed off again; their
+* The models are compared with the constraints' driver and at 30 fF too; the
+  top's ``scan_in`` pins, whose long wire to the first cell a Liberty pin
+  cannot hold, are listed there with a bound of 10 ps.
+* The top's layouts of all three builds are new, from the new partition views
+  and the scan-enable file, and are signed off again; their
   abstracts' pins are release 1.6's (the square top now places its pins from
   its release 1.6 abstract). The partitions' layouts are release 1.6's byte for
   byte.

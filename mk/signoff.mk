@@ -80,10 +80,12 @@ counted once (its Liberty's own), so every power note and power figure is lower 
 release 1.6, which counted each bank twice. The parasitics are extracted with the kit's via
 resistances, as sign-off extracts them: each level's SPEF equals sign-off's byte for byte
 apart from its date, and the folder's worst setup and hold per level, mode and corner are
-held to sign-off's own reports within 1 ps (checks/signoff/). The top's input buffers sit
-at their pins, and the top's scan-enable case cuts the pairs between its two clocks, so
-the top's layouts of all three builds are new and signed off again; the partitions'
-layouts are those of release 1.6, byte for byte.
+held to sign-off's own reports within 1 ps (checks/signoff/). The top's stages time
+against the new partition views, and the top's scan-enable case cuts the pairs between its
+two clocks, so the top's layouts of all three builds are new and signed off again, with
+their pins where they were; the partitions' layouts are those of release 1.6, byte for
+byte. The partition's shift constraints hold the scan flops' enables, not the port, so
+that a timer with the kit's Liberty passes the clock through the open clock gates.
 
 Changed in every folder:
   LEVEL.spef                          extracted with the kit's via resistances (sign-off's)
