@@ -12,10 +12,10 @@ ess_partition,excepted_endpoints,0
 ess_partition,exceptions,2
 ess_partition,hold_slack_ns,0.008641
 ess_partition,period_ns,1.111
-ess_partition,power_mw,43.24
+ess_partition,power_mw,23.24
 ess_partition,setup_slack_ns,0.174643
 ess_partition,synth_cells,19550
-ess_partition,timed_endpoints,24118
+ess_partition,timed_endpoints,24127
 ess_partition,wire_length_um,156898
 ess_partition_1200,bench_amplitudes_per_ns,76.831
 ess_partition_1200,bench_cycles,27452
@@ -30,10 +30,10 @@ ess_partition_1200,excepted_endpoints,0
 ess_partition_1200,exceptions,2
 ess_partition_1200,hold_slack_ns,0.008686
 ess_partition_1200,period_ns,0.833
-ess_partition_1200,power_mw,56.9721
+ess_partition_1200,power_mw,30.3321
 ess_partition_1200,setup_slack_ns,0.031544
 ess_partition_1200,synth_cells,19920
-ess_partition_1200,timed_endpoints,24118
+ess_partition_1200,timed_endpoints,24127
 ess_partition_1200,wire_length_um,158355
 ess_partition_square,bench_amplitudes_per_ns,57.606
 ess_partition_square,bench_cycles,23199
@@ -48,10 +48,10 @@ ess_partition_square,excepted_endpoints,0
 ess_partition_square,exceptions,2
 ess_partition_square,hold_slack_ns,0.006831
 ess_partition_square,period_ns,1.111
-ess_partition_square,power_mw,43.2707
+ess_partition_square,power_mw,23.2707
 ess_partition_square,setup_slack_ns,0.168407
 ess_partition_square,synth_cells,19550
-ess_partition_square,timed_endpoints,24118
+ess_partition_square,timed_endpoints,24127
 ess_partition_square,wire_length_um,163908
 ess_top,bench_amplitudes_per_ns,57.606
 ess_top,bench_cycles,23199

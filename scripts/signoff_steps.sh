@@ -58,7 +58,8 @@ step() {
 
 # A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off. The report stays
 # in build/signoff/CONFIGURATION and the log beside it, one of each per configuration.
-# SIGNOFF_ARGS reaches every run (the release run gives --release). A top's sign-off takes
+# SIGNOFF_ARGS reaches every run (the release run gives --release), and SIGNOFF_TOP_ARGS the
+# tops' runs besides (--record, where the tops' layouts are new to the record). A top's sign-off takes
 # about 12 GB, and three side by side ran out of memory: with SIGNOFF_TOP_SLOTS naming lock
 # files, a top's run waits until it holds one of them, so no more tops run at once than
 # there are files, whichever builds run side by side.
@@ -72,7 +73,7 @@ sign_off() {
         exec {fd}>"$slot"
         if flock -n "$fd"; then
           echo "sign-off of $1 holds $slot"
-          signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
+          signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} ${SIGNOFF_TOP_ARGS:-} 2>&1 | tee "$log"
           flock -u "$fd"
           exec {fd}>&-
           tail -1 "$log" | grep -q "^SIGNOFF PASS"
@@ -83,7 +84,11 @@ sign_off() {
       sleep 20
     done
   fi
-  signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} 2>&1 | tee "$log"
+  local extra=""
+  if [[ $1 == ess_top* ]]; then
+    extra=${SIGNOFF_TOP_ARGS:-}
+  fi
+  signoff run "signoff/$1.toml" ${SIGNOFF_ARGS:-} $extra 2>&1 | tee "$log"
   tail -1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
