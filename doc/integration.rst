@@ -1463,18 +1463,24 @@ Open and weak points
   at SS under the two-cycle protocol, layout of commit 837279b) and by the
   hand-off's scan_enable case, not by the sign-off command, whose two modes
   hold it constant.
-* The hand-off's models are compared with the layout at zero input slew and
-  the constraints' 10 fF load, as they are written; the operating point of a
-  chip's own drivers is not compared. The top's models leave out what a
-  Liberty cell cannot hold (the reset bounds, the ``scan_en`` multicycle and
-  the crossings' exceptions), which the chip applies from ``model_notes.txt``.
+* The hand-off's models are compared with the layout in three conditions at
+  the ports (no input slew, the constraints' driver, 30 fF), but a chip's own
+  drivers and loads are not compared. Under the driver the top's ``scan_in``
+  pins are listed misses (see "Timing models"): the model's input is slower
+  than the layout's, so it shows more hold slack there than the layout has.
+  The top's models leave out what a Liberty cell cannot hold (the reset
+  bounds, the ``scan_en`` multicycle and the crossings' exceptions), which the
+  chip applies from ``model_notes.txt``.
 * The stand-alone constraint files were read back only by OpenSTA (``sta``),
   the timer that wrote them. They keep to plain SDC, but no other timer has
   read them here.
-* The hand-off's own timing sessions and sign-off's report differ by up to
-  6.4 ps in worst hold (the tall top at 900 MHz: +9.7 ps in the folder's FF
-  session, +3.3 ps at sign-off). Sign-off sets up its own sessions, and the
-  two were not compared path by path.
+* The folder is held to sign-off's report at SS and FF in the func and shift
+  modes only; TT and the scan_enable case are not compared, since sign-off
+  times neither. The flow's own repair stages still time the routed wires on
+  the layout tool's extraction, which counts every via as a short, so the
+  flow's last slack differs from sign-off's by a few ps; the final SPEF, the
+  views and everything handed off rest on the extraction with via
+  resistances.
 * The read-latency proof of the table path rests on four assumptions about
   the dispatcher, the gearbox, the payload and FEC buffers and the AHB slave,
   which its design leaves out (``runs/table-latency-proof.rst``).

@@ -1115,11 +1115,14 @@ Power
 -----
 
 We assumed 2.5 mW per SRAM at full load, 20 mW per partition and 160 mW for
-the 64 SRAMs. Sign-off of the routed partition measures 43.1 mW on the
-sustained workload at TT, of which the SRAMs take 40.5 mW, about 5.1 mW each
-and twice the assumption, and the logic about 2.6 mW (sign-off at commit
-6c7b1bc, runs/ess_partition-signoff.txt as of commit 43a10ee). The SRAM figure comes from its typical-only
-view and is an estimate. The activity is that of ``u_partition_7`` in the
+the 64 SRAMs. Sign-off of the routed partition measures 23.2 mW on the
+sustained workload at TT, of which the SRAMs take 20.5 mW, 2.56 mW each and
+the assumption, and the logic about 2.8 mW (sign-off of the partition of
+release 1.7, ``runs/signoff.csv``). Up to release 1.6 the partition's limits
+added 2.5 mW per SRAM on top of the bank's own Liberty power, so its sign-off
+gave 43.1 mW, of which 40.5 mW for the SRAMs, each bank counted twice; the
+records of those releases keep their figures. The SRAM figure comes from its
+typical-only view and is an estimate. The activity is that of ``u_partition_7`` in the
 workload run, without cell delays, so glitch power is left out. The 1200
 grade assumes 3.33 mW per SRAM (section "Speed grade 1200").
 
