@@ -107,7 +107,7 @@ partition-place: $(PART_DIR)/7_place.odb
 partition-cts: $(PART_DIR)/8_cts.odb
 partition-global-route: $(PART_DIR)/9_global_route.odb
 partition-route: $(PART_DIR)/10_route.odb
-partition-final: $(PART_DIR)/final.odb $(PART_DIR)/final.gds
+partition-final: $(PART_DIR)/final.odb $(PART_DIR)/final.gds $(PART_DIR)/final.spef
 partition-views: $(PART_DIR)/final.gds $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART).sdc \
                  $(PART_VIEWS)/$(PART)_ss.lib $(PART_VIEWS)/$(PART)_tt.lib $(PART_VIEWS)/$(PART)_ff.lib
 	@ls $^ $(PART_DIR)/final.v $(PART_DIR)/final.spef

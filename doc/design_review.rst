@@ -1106,8 +1106,14 @@ c99b02a.
        equal to the builds before; the release run builds from an empty folder.
    * - R87
      - Three top sign-offs side by side ran out of memory (the first killed
-       after 9 minutes).
+       after 9 minutes). The first release run then stopped at every top:
+       the sign-off command will not write its record in a release run, and
+       the tops' layouts were new to the record. It also found that the
+       flat, clock-slew and scan-enable checks had no rule that made the
+       top's final SPEF, since the extraction is a stage of its own.
      - minor
-     - The top sign-offs run apart; the release run keeps its tracks apart
-       by their build times.
-     - The sign-off runs of release 1.7 (runs/release-1.7.rst).
+     - At most two top sign-offs run at once (``SIGNOFF_TOP_SLOTS``). The
+       tops' figures are recorded in a run of their own on the release
+       layouts before the release commit. ``make partition-final`` and
+       ``make top-final`` now make the final SPEF.
+     - The release run of 1.7 (runs/release-1.7.rst).

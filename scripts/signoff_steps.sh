@@ -59,7 +59,8 @@ step() {
 # A level counts only with SIGNOFF PASS; OPEN exits 0 but is not signed off. The report stays
 # in build/signoff/CONFIGURATION and the log beside it, one of each per configuration.
 # SIGNOFF_ARGS reaches every run (the release run gives --release), and SIGNOFF_TOP_ARGS the
-# tops' runs besides (--record, where the tops' layouts are new to the record). A top's sign-off takes
+# tops' runs besides. (A release run compares with the record and will not write it: a layout
+# new to the record is recorded in a run of its own first.) A top's sign-off takes
 # about 12 GB, and three side by side ran out of memory: with SIGNOFF_TOP_SLOTS naming lock
 # files, a top's run waits until it holds one of them, so no more tops run at once than
 # there are files, whichever builds run side by side.

@@ -58,7 +58,7 @@ top-place: $(TOP_DIR)/7_place.odb
 top-cts: $(TOP_DIR)/8_cts.odb
 top-global-route: $(TOP_DIR)/9_global_route.odb
 top-route: $(TOP_DIR)/10_route.odb
-top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef
 top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/provisional/ess_partition.lef $(TOP_DIR)/provisional/ess_partition_ss.lib $(TOP_DIR)/provisional/ess_partition_ff.lib &: flow/top/provisional_partition.tcl
