@@ -59,38 +59,38 @@ ess_top,bench_latency_cycles_max,140
 ess_top,bench_latency_cycles_min,140
 ess_top,bench_workload_end_ns,25694.9
 ess_top,bench_workload_start_ns,23420.7
-ess_top,cell_area_um2,3006.26
+ess_top,cell_area_um2,3033.24
 ess_top,core_area_um2,126523
 ess_top,die_area_um2,126786
 ess_top,excepted_endpoints,1224
 ess_top,exceptions,14
-ess_top,hold_slack_ns,0.003318
+ess_top,hold_slack_ns,0.005958
 ess_top,max_delays_ns,1.111
 ess_top,period_ns,1.111
-ess_top,power_mw,355.145
-ess_top,setup_slack_ns,0.148169
+ess_top,power_mw,195.193
+ess_top,setup_slack_ns,0.1728
 ess_top,synth_cells,12000
 ess_top,timed_endpoints,20817
-ess_top,wire_length_um,461204
+ess_top,wire_length_um,461786
 ess_top_1200,bench_amplitudes_per_ns,76.831
 ess_top_1200,bench_cycles,27452
 ess_top_1200,bench_latency_cycles_max,140
 ess_top_1200,bench_latency_cycles_min,140
 ess_top_1200,bench_workload_end_ns,22800.7
 ess_top_1200,bench_workload_start_ns,21095.6
-ess_top_1200,cell_area_um2,3019.3
+ess_top_1200,cell_area_um2,3024.97
 ess_top_1200,core_area_um2,126523
 ess_top_1200,die_area_um2,126786
 ess_top_1200,excepted_endpoints,1224
 ess_top_1200,exceptions,14
-ess_top_1200,hold_slack_ns,0.006137
+ess_top_1200,hold_slack_ns,0.008295
 ess_top_1200,max_delays_ns,0.833
 ess_top_1200,period_ns,0.833
-ess_top_1200,power_mw,467.89
-ess_top_1200,setup_slack_ns,0.01559
+ess_top_1200,power_mw,254.729
+ess_top_1200,setup_slack_ns,0.0426
 ess_top_1200,synth_cells,12078
 ess_top_1200,timed_endpoints,20817
-ess_top_1200,wire_length_um,464361
+ess_top_1200,wire_length_um,461009
 ess_top_fix,bench_amplitudes_per_ns,57.606
 ess_top_fix,bench_cycles,23199
 ess_top_fix,bench_latency_cycles_max,140
@@ -116,16 +116,16 @@ ess_top_square,bench_latency_cycles_max,140
 ess_top_square,bench_latency_cycles_min,140
 ess_top_square,bench_workload_end_ns,25694.9
 ess_top_square,bench_workload_start_ns,23420.7
-ess_top_square,cell_area_um2,3042.6
+ess_top_square,cell_area_um2,2915.9
 ess_top_square,core_area_um2,124989
 ess_top_square,die_area_um2,125371
 ess_top_square,excepted_endpoints,1224
 ess_top_square,exceptions,14
-ess_top_square,hold_slack_ns,0.010499
+ess_top_square,hold_slack_ns,0.002629
 ess_top_square,max_delays_ns,1.111
 ess_top_square,period_ns,1.111
-ess_top_square,power_mw,355.01
-ess_top_square,setup_slack_ns,0.158785
+ess_top_square,power_mw,194.999
+ess_top_square,setup_slack_ns,0.156013
 ess_top_square,synth_cells,11987
 ess_top_square,timed_endpoints,20817
-ess_top_square,wire_length_um,353544
+ess_top_square,wire_length_um,352919
