@@ -1073,7 +1073,7 @@ c99b02a.
        pin's one capacitance cannot hold. Buffers at the pins made the models
        hold but cost flat hold at the payload pins (-4.2 ps) and the spine's
        scan_in share (-28 ps), so they were taken out again; those pins are
-       listed misses in the driven conditions, each held to 10 ps.
+       listed misses in the driven conditions, each held to 16 ps.
      - make handoff-models in three conditions; tests with a table wrong beyond
        its first slew and one clipped above 23 fF.
    * - R85

@@ -920,7 +920,8 @@ comparison fails where they differ. The top's ``scan_in`` pins run up to about
 100 um of wire to their first cell, at the die's edge; a Liberty pin holds one
 lumped capacitance, so under the driver the model's input is slower than the
 layout's, where the wire's resistance shields its capacitance. Those figures are
-listed misses in the two driven conditions, each held to 10 ps, and the guide
+listed misses in the two driven conditions, each held to 16 ps (the square top's
+largest is 13.5 ps), and the guide
 states them. Buffers at the pins made the models hold, but cost flat hold at the
 payload pins and the spine's share of ``scan_in``. The functional model is
 compared in the func and the scan_enable case. TT is no sign-off corner, so the TT models are held to

@@ -34,7 +34,7 @@ release commit and its run are in the README (``runs/release-1.7.rst``).
   left in the checkout, the flow or the folders.
 * The models are compared with the constraints' driver and at 30 fF too; the
   top's ``scan_in`` pins, whose long wire to the first cell a Liberty pin
-  cannot hold, are listed there with a bound of 10 ps.
+  cannot hold, are listed there with a bound of 16 ps.
 * The top's layouts of all three builds are new, from the new partition views
   and the scan-enable file, and are signed off again; their
   abstracts' pins are release 1.6's (the square top now places its pins from

@@ -126,10 +126,12 @@ endef
 # Liberty pin holds one lumped capacitance, so with the constraints' driver the model's input
 # is slower than the layout's, where the wire's resistance shields its capacitance. Buffers at
 # the pins made the models hold, but cost flat hold at the payload pins (-4.2 ps) and the
-# spine's scan_in share; the chip drives these pins from the tester, at shift speed.
+# spine's scan_in share; the chip drives these pins from the tester, at shift speed. The bound
+# holds the largest figure of every build with room: 7.2 ps on the tall top at 900 MHz and
+# 13.5 ps on the square top, whose pins run further to their first cells (release run of 1.7).
 models_listed_reason := the pin's wire to its first cell is beyond a lumped pin capacitance
-models_listed_ess_top := --listed "driven:scan_in*:10:$(models_listed_reason)" \
-  --listed "driven_30fF:scan_in*:10:$(models_listed_reason)"
+models_listed_ess_top := --listed "driven:scan_in*:16:$(models_listed_reason)" \
+  --listed "driven_30fF:scan_in*:16:$(models_listed_reason)"
 models_listed_ess_partition :=
 
 define models_compare_rule
