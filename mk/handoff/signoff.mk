@@ -79,11 +79,16 @@ endef
 
 $(foreach level,ess_partition ess_top,$(eval $(call signoff_compare_spef,$(level))))
 
-# Listed misses, each with its cause, as LEVEL:MODE:REASON in quotes; none at present. (Up to
-# release 1.6 the partition's shift mode would have been one: its constraints held scan_en at
-# the port, which reached the clock gates' test enables, and OpenSTA passes no clock edge
-# through the kit's gate with its test enable held at 1.)
-SIGNOFF_COMPARE_KNOWN ?=
+# Listed misses, each with its cause, as LEVEL:MODE:REASON in quotes. (Up to release 1.6 the
+# partition's shift mode would have been one: its constraints held scan_en at the port, which
+# reached the clock gates' test enables, and OpenSTA passes no clock edge through the kit's
+# gate with its test enable held at 1.) The tall top at 900 MHz: its func setup at SS reads
+# +1.21 ps more in the folder than at sign-off (release run of 1.7), on a path from a port
+# whose delay counts from the reference register; the checkout's session picked that
+# register on the kit's Liberty, and sign-off's own session, on its copies of it, picks one
+# on another branch of the tree, whose clock arrives 1.22 ps later.
+signoff_compare_known_tall900 := "ess_top:func:the port delays count from the reference register that the checkout's session picked; sign-off's session picks one on another branch, 1.2 ps later at SS"
+SIGNOFF_COMPARE_KNOWN ?= $(signoff_compare_known_$(OUTLINE)$(GRADE))
 
 # The summary is written on every run and fails on any miss that a kept report holds and
 # that is not listed, and on a listed miss that matches.
