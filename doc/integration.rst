@@ -960,38 +960,39 @@ the SRAM's typical-only view and are estimates.
 Figures of the hand-off
 -----------------------
 
-The figures below come from ``make handoff`` in the release run of 1.6 (commit
-ab9d531, ``runs/release-1.6.rst``) and stand in each folder's ``checks/`` and
-guide. Every stand-alone file agreed with the checkout at every port bit, port
-delay, reference pin and internal worst, with no difference at all (54
-comparisons of 270 partition and 431 top port bits). The models' largest
-differences, model minus layout, in ps:
+The figures below come from ``make handoff`` in the release run of 1.7 (layouts and
+sign-off of commit 511547a, hand-off at 72b219f, ``runs/release-1.7.rst``) and stand in
+each folder's ``checks/`` and guide. ``grade-1200`` was not written in that run, since the
+1.2 GHz top misses flat hold at its payload and FEC ports (see "Open and weak points").
+Every stand-alone file agreed with the checkout at every port bit, port delay, reference
+pin and internal worst, with no difference at all (36 comparisons). The models' largest
+differences over the three conditions, model minus layout, in ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - model, SS / TT / FF
      - ``grade-900``
-     - ``grade-1200``
      - ``square-900``
-   * - ``ess_partition``, functional and shift
-     - +0.62 / +0.36 / +0.23
-     - +0.47 / +0.29 / +0.23
-     - +0.64 / +0.39 / +0.29
-   * - ``ess_top``, functional
-     - +0.83 / +0.41 / +0.54
-     - -1.07 / -0.62 / -0.60
-     - +0.79 / +0.37 / +0.46
-   * - ``ess_top``, shift
-     - +0.82 / +0.41 / +0.53
-     - -1.07 / -0.62 / -0.61
-     - +0.91 / +0.37 / +0.46
+   * - ``ess_partition``, every case
+     - +0.88 / +0.61 / +0.45
+     - +1.39 / -1.18 / -1.03
+   * - ``ess_top``, every case
+     - +1.90 / +1.77 / +1.96
+     - +1.15 / +1.05 / +0.98
+   * - ``ess_top``, listed ``scan_in`` figures under the driver (16 ps bound)
+     - -7.19 setup, +6.38 hold
+     - -13.52 setup, +12.08 hold
 
-The scan descriptions held the shift test of both routed netlists (4 chains
-and 5,665 flops in the partition, 36 chains and 49,889 flops in the top) in
-every folder, and the spare check passed 12 of 12 on each shipped DEF with the
-lists equal to what it counts.
+Against sign-off's own reports, every level, mode and corner agreed within 1 ps but one
+listed figure: the tall top's worst setup at SS, +1.21 ps in the folder, from the
+reference register of a port delay. The largest others were +0.71 ps (tall partition at
+SS) and -0.73 ps (square top's hold at SS). Each folder's SPEF equals sign-off's
+extraction, and the new user's sessions passed on both folders (18 each). The scan
+descriptions held the shift test of both routed netlists (4 chains and 5,665 flops in the
+partition, 36 chains and 49,889 flops in the top), and the spare check passed on each
+shipped DEF with the lists equal to what it counts.
 
 Changes since release 1.6
 -------------------------
@@ -1182,23 +1183,26 @@ SRAM's typical-only view and are estimates.
      - +174.6 ps and +8.6 ps
      - partition sign-off
    * - setup and hold slack of the top with the partitions as models
-     - +148.2 ps and +3.3 ps (+178.1 ps and +7.6 ps in release 1.2)
+     - +172.8 ps and +6.0 ps (release 1.7; +148.2 ps and +3.3 ps in release
+       1.3 to 1.6, +178.1 ps and +7.6 ps in release 1.2)
      - top sign-off
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +198 ps and hold at least +7 ps, both at ``scan_in``
+     - setup at least +187 ps (``scan_in``) and hold at least +6 ps
+       (``result_data``), release 1.7
      - ``make flat-timing``
    * - power of one partition, sustained workload, TT
-     - 43.2 mW
+     - 23.2 mW, each SRAM counted once (release 1.7; releases up to 1.6
+       gave 43.2 mW, counting each bank twice)
      - partition sign-off
    * - power of the block, sustained workload, TT
-     - 355.1 mW, the eight partitions included
+     - 195.2 mW, the eight partitions included (release 1.7; 355.1 mW up
+       to release 1.6)
      - top sign-off
    * - static IR drop inside a partition (share 1.5%)
-     - 0.60% (4.2 mV) on VSS, 0.55% (3.8 mV) on VDD, at SRAM bank 0
+     - 0.47% (3.3 mV) on the worst rail, release 1.7
      - partition sign-off, ``make ir-share``
    * - static IR drop on the top grid (share 1.5%)
-     - 0.99% (7.0 mV) on each rail, at the supply entries of partitions 0
-       and 1
+     - 0.53% (3.7 mV) on the worst rail, release 1.7
      - top sign-off, ``make ir-share``
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, SS
@@ -1238,24 +1242,26 @@ the SRAM's typical-only view and are estimates.
      - +174.6 ps and +8.6 ps
      - +31.5 ps and +8.7 ps
    * - setup and hold slack of the top with the partitions as models
-     - +148.2 ps and +3.3 ps
-     - +15.6 ps (``rst_core_n`` to ``payload_ready``) and +6.1 ps
+     - +172.8 ps and +6.0 ps (release 1.7)
+     - +42.6 ps and +8.3 ps (release 1.7; +15.6 ps and +6.1 ps in 1.4 to
+       1.6)
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +198 ps and hold at least +7 ps
-     - setup at least +76 ps (``scan_in``) and hold at least +16 ps
-       (``result_data``)
+     - setup at least +187 ps and hold at least +6 ps (release 1.7)
+     - setup at least +61 ps and hold at least +4 ps, both at ``scan_in``
+       (release 1.7); the top's own payload and FEC ports miss hold flat by
+       2.3 and 2.4 ps
    * - power of one partition, sustained workload, TT
-     - 43.2 mW
-     - 57.0 mW
+     - 23.2 mW (release 1.7, each SRAM once; 43.2 mW up to 1.6)
+     - 30.3 mW (release 1.7; 57.0 mW up to 1.6)
    * - power of the block, sustained workload, TT
-     - 355.1 mW
-     - 467.9 mW
+     - 195.2 mW (release 1.7; 355.1 mW up to 1.6)
+     - 254.7 mW (release 1.7; 467.9 mW up to 1.6)
    * - static IR drop inside a partition (share 1.5%)
-     - 0.60%
-     - 0.79%
+     - 0.47% (release 1.7)
+     - 0.40% (release 1.7)
    * - static IR drop on the top grid (share 1.5%)
-     - 0.99%
-     - 1.31%, 2.10% with the partition's against 3% per rail
+     - 0.53% (release 1.7)
+     - 0.70%, 1.10% with the partition's against 3% per rail (release 1.7)
    * - throughput and latency, sustained workload
      - 57.6 amplitudes per ns, 140 cycles
      - 76.831 amplitudes per ns, 140 cycles
@@ -1412,18 +1418,20 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - +174.6 ps and +8.6 ps
      - +168.4 ps and +6.8 ps
    * - setup and hold slack of the top with the partitions as models
-     - +148.2 ps and +3.3 ps
-     - +158.8 ps and +10.5 ps
+     - +172.8 ps and +6.0 ps (release 1.7)
+     - +156.0 ps and +2.6 ps (release 1.7; +158.8 ps and +10.5 ps in 1.5
+       and 1.6)
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +198 ps and hold at least +7 ps
-     - setup at least +216 ps and hold at least +20 ps, both at ``scan_in``
+     - setup at least +187 ps and hold at least +6 ps (release 1.7)
+     - setup at least +187 ps and hold at least +13 ps, both at ``scan_in``
+       (release 1.7)
    * - power of one partition and of the block, sustained workload, TT
-     - 43.2 mW and 355.1 mW
-     - 43.3 mW and 355.0 mW
+     - 23.2 mW and 195.2 mW (release 1.7; 43.2 and 355.1 mW up to 1.6,
+       counting each SRAM twice)
+     - 23.3 mW and 195.0 mW (release 1.7; 43.3 and 355.0 mW in 1.5 and 1.6)
    * - static IR drop inside a partition and on the top grid (shares 1.5%)
-     - 0.60% and 0.99%
-     - 0.43% (3.0 mV, on VSS at bank 0) and 0.38% (2.6 mV, at partitions 0
-       and 1)
+     - 0.47% and 0.53% (release 1.7)
+     - 0.31% and 0.20% (release 1.7)
    * - throughput and latency, sustained workload
      - 57.6 amplitudes per ns, 140 cycles
      - 57.606 amplitudes per ns, 140 cycles; the twelve bench runs also pass
@@ -1449,6 +1457,20 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
 Open and weak points
 ====================
 
+* In the release run of 1.7 the 1.2 GHz top misses hold at its own payload and
+  FEC ports by 2.3 and 2.4 ps when timed flat with the partitions' netlists,
+  in both modes, while its sign-off with the partitions as models reads
+  +8.3 ps; its SS model differs from flat timing by -2.0 ps at
+  ``payload_ready`` (clock to output, min). The hand-off needs flat timing, so
+  release 1.7 has no ``grade-1200`` folder. The top needs more hold margin at
+  those ports, which changes its layout.
+* In the same run the square top's spine registers are clocked 30.5 ps after
+  the port registers of partitions 2 and 3 at SS, flat, against the allowance
+  of 30 ps (``make port-skew``); flat timing meets at every port.
+* The tall top's worst setup at SS reads +1.21 ps more in its folder than at
+  sign-off, since the checkout's session and sign-off's pick different
+  reference registers for a port delay; the comparison lists it with its
+  cause.
 * On the layout of commit 837279b the spine keeps 17 ps of the revised
   ``scan_in`` budget in the functional mode, under the 30 ps that the revision
   rule aims at (23 ps on the top of release 1.1 and 22 ps on that of 1.2), and
@@ -1497,11 +1519,13 @@ Open and weak points
 * The 1200 grade's hold margin on paths out of the partitions (6 ps) was found
   on one path and is applied to every spine register that a partition output
   reaches. The flow and sign-off were not compared path by path.
-* The 1200 grade's top keeps +15.6 ps of setup from ``rst_core_n`` to
-  ``payload_ready``, under the one-period bound of 0.833 ns that holds the pin's
-  375 ps output delay. It meets, with far less room than the 900 MHz grade.
+* The 1200 grade's top kept +15.6 ps of setup from ``rst_core_n`` to
+  ``payload_ready`` up to release 1.6, under the one-period bound of 0.833 ns
+  that holds the pin's 375 ps output delay; the top of release 1.7 keeps
+  +42.6 ps at its worst.
 * The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the
-  tall partition.
+  tall partition, and the square top of release 1.7 +2.6 ps (at its own
+  ``scan_in[32]``), against +10.5 ps in release 1.6.
 * The spines are full at their busiest cuts, both in the collector's box
   (``scripts/cut_nets.py`` on the placed tops of release 1.5,
   ``runs/spine-cut.txt``). A derivative that adds spine ports has about 200
