@@ -42,7 +42,7 @@ and a new user's sessions passing on each. `grade-1200` was not written, since i
 timing misses. The run took 66 minutes to the first `make handoff` and 10 more for the
 second (`runs/release-1.7.rst`). The partitions' layouts equal release 1.6's byte for byte;
 the tops' are new. CI passed on a clone of 511547a with an empty HOME (32 passed, 0 failed).
-Later commits change only documents and records.
+Commits after 72b219f change only documents and records.
 
 What changed since release 1.6 (commit `ab9d531`):
 
