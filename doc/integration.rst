@@ -1462,8 +1462,9 @@ Open and weak points
   in both modes, while its sign-off with the partitions as models reads
   +8.3 ps; its SS model differs from flat timing by -2.0 ps at
   ``payload_ready`` (clock to output, min). The hand-off needs flat timing, so
-  release 1.7 has no ``grade-1200`` folder. The top needs more hold margin at
-  those ports, which changes its layout.
+  release 1.7 has no ``grade-1200`` folder. The cause is not yet found (the
+  worst are ``fec_ready`` and ``payload_data[11]`` at FF); more hold margin at
+  those ports would change the top's layout.
 * In the same run the square top's spine registers are clocked 30.5 ps after
   the port registers of partitions 2 and 3 at SS, flat, against the allowance
   of 30 ps (``make port-skew``); flat timing meets at every port.

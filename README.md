@@ -133,7 +133,8 @@ Open and weak points:
   partitions as their models, reads +8.3 ps; its SS model differs from flat timing by
   -2.0 ps at `payload_ready` (clock to output, min). So `grade-1200` has no release 1.7
   folder; release 1.6's is superseded, since its power figures counted each SRAM twice.
-  The top needs more hold margin at those ports, which changes its layout.
+  The cause is not yet found (the worst are `fec_ready` and `payload_data[11]` at FF); more
+  hold margin at those ports would change the top's layout.
 * The square top's spine registers are clocked 30.5 ps after the port registers of
   partitions 2 and 3 at SS, flat, against the allowance of 30 ps (`make port-skew`); flat
   timing meets at every port.
