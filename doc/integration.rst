@@ -1462,9 +1462,14 @@ Open and weak points
   in both modes, while its sign-off with the partitions as models reads
   +8.3 ps; its SS model differs from flat timing by -2.0 ps at
   ``payload_ready`` (clock to output, min). The hand-off needs flat timing, so
-  release 1.7 has no ``grade-1200`` folder. The cause is not yet found (the
-  worst are ``fec_ready`` and ``payload_data[11]`` at FF); more hold margin at
-  those ports would change the top's layout.
+  release 1.7 has no ``grade-1200`` folder. Cause, from the path at
+  ``fec_ready`` at FF: timed flat, ``at_mean_arrival`` takes the mean over the
+  partitions' registers too and picks a reference register inside
+  ``u_partition_3`` (clock at 269.0 ps), while the top's own session, whose
+  budgets these are, picks ``g_station[3].u_station.read_data_q[2]``, later in
+  the tree, where the port keeps +15.5 ps of hold. The flat check of the top's
+  own ports should take the top's own reference register; it is unchanged in
+  release 1.7. The -2.0 ps of the model check is not yet diagnosed.
 * In the same run the square top's spine registers are clocked 30.5 ps after
   the port registers of partitions 2 and 3 at SS, flat, against the allowance
   of 30 ps (``make port-skew``); flat timing meets at every port.

@@ -87,6 +87,14 @@ Three own checks failed:
        shift hold payload top: -2.3 ps
        shift hold fec top: -2.4 ps
 
+  The path at ``fec_ready`` (FF) shows why: timed flat, ``at_mean_arrival`` takes its mean
+  over the partitions' registers too and picks a reference register inside
+  ``u_partition_3``, whose clock arrives at 269.0 ps, for the top's own port delays; the
+  top's own session, on which its budgets and sign-off rest, picks
+  ``g_station[3].u_station.read_data_q[2]``, later in the tree, and keeps +15.5 ps of hold
+  at that port. The capture register ``u_fec_buffer.out_data_q[64]`` is clocked at 327.0 ps
+  in both. The flat check thus measures the top's own ports against another reference than
+  their budgets; it was not changed in this release.
 * 1200 grade, the top's SS model against flat timing (``make top-model-compare``)::
 
      model check: payload_ready clock to output, min: model 545.9 ps, layout 547.9 ps, -2.0 ps

@@ -133,8 +133,14 @@ Open and weak points:
   partitions as their models, reads +8.3 ps; its SS model differs from flat timing by
   -2.0 ps at `payload_ready` (clock to output, min). So `grade-1200` has no release 1.7
   folder; release 1.6's is superseded, since its power figures counted each SRAM twice.
-  The cause is not yet found (the worst are `fec_ready` and `payload_data[11]` at FF); more
-  hold margin at those ports would change the top's layout.
+  Cause, from the path at `fec_ready` (FF): timed flat, `at_mean_arrival` takes the mean
+  over the partitions' 45,000 registers too and picks a reference register inside
+  `u_partition_3` (clock at 269.0 ps), while the top's own session, whose budgets these
+  are, picks `g_station[3].u_station.read_data_q[2]`, later in the tree; the flat check
+  thus moves the port's input delay earlier than the budget means (+15.5 ps of hold in the
+  top's own session). The flat check of the top's own ports should take the top's own
+  reference register; it is not changed in this release. The -2.0 ps of the model check
+  is not yet diagnosed.
 * The square top's spine registers are clocked 30.5 ps after the port registers of
   partitions 2 and 3 at SS, flat, against the allowance of 30 ps (`make port-skew`); flat
   timing meets at every port.
