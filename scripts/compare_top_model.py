@@ -124,7 +124,10 @@ def model_pins(path, cell_name):
         if group.kind == "pin":
             pins.append(group)
         elif group.kind == "bus":
-            pins.extend(group.find("pin"))
+            for pin in group.find("pin"):
+                if "direction" in group.attributes:
+                    pin.attributes.setdefault("direction", group.attributes["direction"])
+                pins.append(pin)
     return pins, templates
 
 
@@ -134,9 +137,22 @@ def table_point(load_ff):
             "total_output_net_capacitance": load_ff}
 
 
+def pin_tables(pin, timing, templates, load_ff):
+    """Each table of a timing group read at zero slew. A timer that times the model counts the
+    output pin's own capacitance into the net that it drives, so an output's table is read at
+    the constraints' load plus that capacitance, of the table's edge (rise or fall)."""
+    values = {}
+    for group in timing.groups:
+        edge = "fall" if "fall" in group.kind else "rise"
+        own = pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", "0"))
+        if pin.attributes.get("direction") != "output":
+            own = "0"
+        values[group.kind] = Table(group, templates).at(table_point(load_ff + float(own)))
+    return values
+
+
 def model_figures(pins, templates, clocks, load_ff, derate_late, derate_early):
     """Per port: setup and hold against its clock, or the clock to output at the load, derated."""
-    point = table_point(load_ff)
     figures = {}
     for pin in pins:
         name = pin.arguments[0]
@@ -145,7 +161,7 @@ def model_figures(pins, templates, clocks, load_ff, derate_late, derate_early):
             if timing.attributes.get("related_pin") != clocks.get(name):
                 continue
             kind = timing.attributes.get("timing_type")
-            tables = {group.kind: Table(group, templates).at(point) for group in timing.groups}
+            tables = pin_tables(pin, timing, templates, load_ff)
             if kind in ("setup_rising", "hold_rising"):
                 constraints = [tables[key] for key in ("rise_constraint", "fall_constraint") if key in tables]
                 values[kind.split("_")[0]] = max(constraints)
@@ -163,7 +179,6 @@ def model_arcs(pins, templates, load_ff, derate_early):
     """Least delays of the model that no port check or clock to output covers: from pin to pin
     and from each clock pin to its registers, each derated. The kinds of every other early
     group are returned apart, by pin."""
-    point = table_point(load_ff)
     arcs = {}
     others = {}
     for pin in pins:
@@ -171,7 +186,7 @@ def model_arcs(pins, templates, load_ff, derate_early):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin", "")
-            tables = {group.kind: Table(group, templates).at(point) for group in timing.groups}
+            tables = pin_tables(pin, timing, templates, load_ff)
             if kind == "min_clock_tree_path":
                 for edge in ("rise", "fall"):
                     arcs[(name, "", f"clock_tree_min_{edge}")] = tables[f"cell_{edge}"] * derate_early

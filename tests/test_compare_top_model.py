@@ -120,3 +120,20 @@ def test_derate_through_a_variable_fails(tmp_path):
     code, output = check(tmp_path, sdc=tmp_path / "view.sdc")
     assert code == 1
     assert "no cell derate or output load" in output
+
+
+def test_output_pin_capacitance_counts_into_the_load(tmp_path):
+    # A timer adds an output pin's own capacitance to the load on its net, so the tables are
+    # read at 10 + 3 fF here: clock to output, min, 184 x 0.95 = 174.8 ps and the least delay
+    # from rst 156 x 0.95 = 148.2 ps. Read at 10 fF alone they would be 171.9 and 145.3 ps.
+    lib = LIB.replace('pin("dout") {\n      direction : output;',
+                      'pin("dout") {\n      direction : output;\n      capacitance : 3.0;')
+    assert lib != LIB
+    ports = PORTS.replace("\t171.50", "\t174.80")
+    arcs = ARCS.replace("145.60", "148.20")
+    code, output = check(tmp_path, lib=lib, ports=ports, arcs=arcs)
+    assert code == 0, output
+    code, output = check(tmp_path, lib=lib)
+    assert code == 1
+    assert "dout clock to output, min: model 174.8 ps, layout 171.5 ps, +3.3 ps" in output
+    assert "dout delay, min from rst: model 148.2 ps, layout 145.6 ps, +2.6 ps" in output
