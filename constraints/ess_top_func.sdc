@@ -43,10 +43,19 @@ if {[file exists $crossings_sdc]} {
   source $crossings_sdc
 }
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the clock arrival at the top's own registers: at_mean_arrival picks the
+# register nearest their mean. Timed flat, the partitions' registers are in the session too
+# and move the mean, so the flat check names the register that the top alone picks, at the
+# same mode and corner, in ess_top_reference(CLOCK), and the budgets count from that one.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fabric_outside [at_mean_arrival clk_fabric]
+proc ess_top_outside {clock} {
+  if {[info exists ::ess_top_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::ess_top_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [ess_top_outside clk_core]
+set fabric_outside [ess_top_outside clk_fabric]
 
 # Payload interface (framer)
 set payload_inputs [get_ports {payload_valid payload_data[*]}]

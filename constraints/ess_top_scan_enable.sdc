@@ -8,12 +8,12 @@
 # one-cycle wait after the last edge stands for it.
 unset_case_analysis [get_ports scan_en]
 
-# Both reference registers are found before scan_en has a delay. Each at_mean_arrival times
-# the whole design, and once such a search has met a pair of clocks without a common period
-# (833 and 2,222 ps), OpenSTA repeats Warning 1010 at every path report of the session, even
-# after the pair is cut below.
-set core_reference [at_mean_arrival clk_core]
-set fabric_reference [at_mean_arrival clk_fabric]
+# Both reference registers are found (ess_top_outside, from the functional set) before scan_en
+# has a delay. Each at_mean_arrival times the whole design, and once such a search has met a
+# pair of clocks without a common period (833 and 2,222 ps), OpenSTA repeats Warning 1010 at
+# every path report of the session, even after the pair is cut below.
+set core_reference [ess_top_outside clk_core]
+set fabric_reference [ess_top_outside clk_fabric]
 set_input_delay 0 {*}$core_reference -add_delay [get_ports scan_en]
 set_input_delay 0 {*}$fabric_reference -add_delay [get_ports scan_en]
 set_multicycle_path 2 -setup -from [get_ports scan_en]

@@ -138,8 +138,10 @@ handoff-folder: top-handoff-views flat-timing
 	  awk '/^\[\[timing\.port\]\]/ { keep = 1 } /^\[/ && !/^\[\[timing\.port\]\]/ { keep = 0 } keep' \
 	  signoff/$(PART_SIGNOFF).toml; } > $(HANDOFF)/budget/ess_partition_ports.toml
 
-# Flat timing of every port in every place, as the flat run wrote it
+# Flat timing of every port in every place, as the flat run wrote it, with the registers that
+# the top's own ports counted from
 	cp $(flat_sessions:%=$(FLAT_DIR)/%.tsv) $(patsubst %,$(FLAT_DIR)/%.clock.tsv,$(filter %_flat,$(flat_sessions))) \
+	  $(patsubst %_flat,$(FLAT_DIR)/reference_%.tsv,$(filter %_flat,$(flat_sessions))) \
 	  $(FLAT_DIR)/flat_timing.tsv $(FLAT_DIR)/summary.txt $(HANDOFF)/flat/
 
 # The stand-alone sessions on the folder itself, which fail the folder on any miss, and the

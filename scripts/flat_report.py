@@ -235,7 +235,7 @@ def main():
                 misses += [(mode, side, group, place, value) for place, value in zip(places, values)
                            if value is not None and value < 0]
         lines.append("")
-        lines.append(f"{mode} top ports{'setup':>9}{'hold':>7}")
+        lines.append(f"{mode} top ports{'setup':>9}{'hold':>7}   budgets from the top's own reference registers")
         for group, _ in TOP_GROUPS:
             setup, hold = table.get((mode, group, "top"), (None, None))
             lines.append(f"{group:<14}{cell(setup):>10}{cell(hold):>7}")

@@ -136,7 +136,7 @@ def guide(folder, name, grade, outline, platform, commit):
         ["LEVEL_spares.tsv", "spare cells: type, place, island, clock and tie nets"],
         ["LEVEL_power.txt", "power at the full workload, static IR drop and the supply pins"],
         ["checks/", "the comparisons and checks that each view was held to"],
-        ["budget/, flat/", "the partition's port budget and the flat timing of every port in all eight places"],
+        ["budget/, flat/", "the partition's port budget and the flat timing of every port in all eight places, with the registers that the top's own ports count from (reference_*.tsv)"],
     ]))
     text += [
         "",

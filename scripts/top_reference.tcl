@@ -1,0 +1,68 @@
+# The registers that the top's port budgets count from, found in a session of the top alone
+# with the partitions as their timing views, at one mode and corner. Flat timing names them
+# to the constraints (ess_top_reference), since with the partitions' registers in the
+# session the mean clock arrival moves into the partitions.
+source flow/common/checks.tcl
+
+set corner $::env(REFERENCE_CORNER)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+proc input {name} {
+  set file $::env($name)
+  if {$file eq "none"} {
+    return ""
+  }
+  if {$file eq "" || ![file readable $file]} {
+    error "top reference: $name '$file' is missing"
+  }
+  return $file
+}
+
+# Libraries of the corner, and the partition's view of the same corner
+set process [dict get {slow SS fast FF} $corner]
+foreach flavour {LVT SLVT} {
+  foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+read_liberty [input PARTITION_LIB]
+
+read_verilog [input TOP_NETLIST]
+link_design ess_top
+set top_spef [input TOP_SPEF]
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+
+# The constraints in the order that the flat session reads them. A case analysis on scan_en
+# reaches the partitions' scan_en pins, as it should, and the timer warns of that for every
+# partition model (STA-3793).
+suppress_message STA 3793
+set ::clock_tree_built 1
+foreach file $::env(REFERENCE_SDC) {
+  if {![file readable $file]} {
+    error "top reference: constraint file '$file' is missing"
+  }
+  without_warnings $file {
+    read_sdc $file
+  }
+}
+set_propagated_clock [all_clocks]
+
+# One row a clock: the clock and the full name of its reference register's clock pin
+set rows {}
+foreach clock {clk_core clk_fabric} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "top reference: at_mean_arrival gives $clock no reference register ($words)"
+  }
+  lappend rows [join [list $clock [get_full_name [lindex $words $at+1]]] \t]
+}
+set stream [open $::env(REFERENCE_TSV) w]
+puts $stream [join {clock reference_pin} \t]
+puts $stream [join $rows \n]
+close $stream
+puts "top reference: [join $rows {; }]"
