@@ -7,6 +7,76 @@ open_stage 9_global_route
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $reports_dir/10_route.drc.rpt -verbose 1
 
+# Clock trims of the outline (flow/top/clock_trims.txt): the leaf that drives the named
+# partition clock pin takes the given buffer where it stands, and its two nets are routed
+# again. Outlines without trims leave the routed design as it is.
+proc clock_trims {file outline} {
+  set trims {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "clock trims: unread line '$line' in $file"
+    }
+    lassign $line name pin master
+    if {$name eq $outline} {
+      lappend trims $pin $master
+    }
+  }
+  close $channel
+  return $trims
+}
+
+set trims [clock_trims $::env(FLOW_DIR)/top/clock_trims.txt $::env(FLOW_OUTLINE)]
+if {[llength $trims]} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  global_route -start_incremental
+  foreach {pin_name master_name} $trims {
+    set pin [$block findITerm $pin_name]
+    if {$pin eq "NULL"} {
+      error "clock trims: no pin $pin_name"
+    }
+    set net [$pin getNet]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+      error "clock trims: [$net getName] has [llength $drivers] drivers"
+    }
+    set leaf [[lindex $drivers 0] getInst]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        error "clock trims: [$leaf getName] also drives [[$iterm getInst] getName], not a partition"
+      }
+    }
+    set old [$leaf getMaster]
+    set new [[ord::get_db] findMaster $master_name]
+    if {$new eq "NULL" || [$new getWidth] > [$old getWidth]} {
+      error "clock trims: $master_name is no buffer that fits where [$leaf getName] stands"
+    }
+    if {[$old getName] ne $master_name} {
+      set input [[$leaf findITerm A] getNet]
+      $leaf swapMaster $new
+      puts "clock trims: [$leaf getName] ([$net getName]) from [$old getName] to $master_name"
+      foreach changed [list $input $net] {
+        if {$changed ni $rerouted} {
+          lappend rerouted $changed
+        }
+      }
+    }
+  }
+  foreach changed $rerouted {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/10_route.drc.rpt -verbose 1
+  puts "clock trims: [llength $rerouted] nets routed again"
+}
+
 # Setup and hold on the extracted wires, where the router in use has a repair of its own
 set extraction_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
 flow_hook routed_repair

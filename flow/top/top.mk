@@ -94,8 +94,8 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 # which needs only the functional constraints.
 # $(call top_layout,SCRIPT,SDC[,SETTINGS])
 top_layout = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
-  THREADS=$(THREADS) FLOW_DIR=flow FLOW_GRADE=$(GRADE) FLOW_SDC="$(2)" FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) \
-  FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE) \
+  THREADS=$(THREADS) FLOW_DIR=flow FLOW_GRADE=$(GRADE) FLOW_OUTLINE=$(OUTLINE) FLOW_SDC="$(2)" \
+  FLOW_SCAN_ENABLE_SDC=$(TOP_SCAN_ENABLE_SDC) FLOW_HOOKS=$(FLOW_HOOKS) NETLIST=$(TOP_NETLIST) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE) \
   PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) $(3) \
   $(layout_run) flow/$(1).tcl > $(TOP_LOGS)/$(notdir $(1)).log 2>&1 \
   || (rm -f $@; tail -20 $(TOP_LOGS)/$(notdir $(1)).log; exit 1)
@@ -148,7 +148,8 @@ $(TOP_DIR)/9_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call top_layout,top/global_route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/9_global_route.summary.txt
 
-$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb $(top_stage_views) flow/top/route.tcl $(SPARE_FLOW) $(TOP_FLOW)
+$(TOP_STAMPS)/route.sha: $(TOP_DIR)/9_global_route.odb $(top_stage_views) flow/top/route.tcl flow/top/clock_trims.txt \
+                         $(SPARE_FLOW) $(TOP_FLOW)
 $(TOP_DIR)/10_route.odb: $(TOP_STAMPS)/route.sha
 	$(call top_layout,top/route,$(TOP_SDC))
 	@cat $(TOP_DIR)/reports/10_route.summary.txt
