@@ -19,7 +19,7 @@ flat_sessions := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach 
 flat_constraints = $(SETTINGS_SDC) $(filter-out constraints/grade_% constraints/outline_%,$(wildcard constraints/*.sdc))
 flat_inputs = $(filter-out none,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
   $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(flat_constraints) scripts/flat_timing.tcl scripts/top_reference.tcl \
-  scripts/port_arrivals.tcl flow/common/checks.tcl
+  scripts/timing_session.tcl scripts/port_arrivals.tcl flow/common/checks.tcl
 
 .PHONY: flat-timing port-skew scan-enable-timing
 

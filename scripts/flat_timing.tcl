@@ -7,28 +7,12 @@ set context $::env(FLAT_CONTEXT)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
-# Every input must be there. The top's parasitics may be left out by name only (none),
-# for a top that is not routed yet.
+# Every input must be there (scripts/timing_session.tcl)
+source scripts/timing_session.tcl
 proc input {name} {
-  set file $::env($name)
-  if {$file eq "none"} {
-    return ""
-  }
-  if {$file eq "" || ![file readable $file]} {
-    error "flat timing: $name '$file' is missing"
-  }
-  return $file
+  session_input "flat timing" $name
 }
-
-# Libraries of the corner: SS for setup and hold, FF for hold. ASAP7 has one set of
-# extraction rules, so both corners read the same wires.
-set process [dict get {slow SS fast FF} $corner]
-foreach flavour {LVT SLVT} {
-  foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+read_corner_libraries $platform_dir $corner
 
 # The settings of the speed grade, and of the outline where it has its own budget set, open
 # every set of constraints, which read them as variables

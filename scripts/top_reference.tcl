@@ -8,25 +8,13 @@ set corner $::env(REFERENCE_CORNER)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 
+source scripts/timing_session.tcl
 proc input {name} {
-  set file $::env($name)
-  if {$file eq "none"} {
-    return ""
-  }
-  if {$file eq "" || ![file readable $file]} {
-    error "top reference: $name '$file' is missing"
-  }
-  return $file
+  session_input "top reference" $name
 }
 
 # Libraries of the corner, and the partition's view of the same corner
-set process [dict get {slow SS fast FF} $corner]
-foreach flavour {LVT SLVT} {
-  foreach file [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*.lib*]] {
-    read_liberty $file
-  }
-}
-read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
+read_corner_libraries $platform_dir $corner
 read_liberty [input PARTITION_LIB]
 
 read_verilog [input TOP_NETLIST]
