@@ -1,4 +1,4 @@
-# Whole sign-off and hand-off of release 1.7, every build in its own folder
+# Whole sign-off and hand-off of release 1.7.1, every build in its own folder
 
 .PHONY: signoff handoff handoff-folder handoff-grade
 
@@ -73,32 +73,26 @@ handoff-grade: $(handoff_build)
 
 # What changed since release 1.6, written into the folder
 define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.7
+Hand-off of Bugaboo-ESS, release 1.7.1
 
-Release 1.7 makes each folder's power and timing those of sign-off. Each SRAM's power is
-counted once (its Liberty's own), so every power note and power figure is lower than in
-release 1.6, which counted each bank twice. The parasitics are extracted with the kit's via
-resistances, as sign-off extracts them: each level's SPEF equals sign-off's byte for byte
-apart from its date, and the folder's worst setup and hold per level, mode and corner are
-held to sign-off's own reports within 1 ps (checks/signoff/). The top's stages time
-against the new partition views, and the top's scan-enable case cuts the pairs between its
-two clocks, so the top's layouts of all three builds are new and signed off again, with
-their pins where they were; the partitions' layouts are those of release 1.6, byte for
-byte. The partition's shift constraints hold the scan flops' enables, not the port, so
-that a timer with the kit's Liberty passes the clock through the open clock gates.
+Release 1.7.1 adds the grade-1200 folder and changes the square top's clock tree. Flat
+timing now counts the top's own payload, FEC and AHB ports from the reference registers
+that the top alone picks (flat/reference_*.tsv), as its budgets mean; with the partitions'
+registers in the flat session the mean had moved into the partitions, and the 1.2 GHz top
+missed flat hold there by 2.4 ps, so release 1.7 wrote no grade-1200 folder. The top
+model check reads an output's table at the load plus the pin's own capacitance, as a
+timer does. The square top's leaves that drive partitions 2 to 5 are BUFx12 after
+routing (flat port skew -30.5 ps in release 1.7, within 30 ps now), and that top is
+signed off again. The partitions and the tall tops are those of release 1.7, byte for
+byte.
 
-Changed in every folder:
-  LEVEL.spef                          extracted with the kit's via resistances (sign-off's)
-  constraints/LEVEL_CASE_CORNER.sdc   written again on the new parasitics; the top's
-                                      scan_enable files time scan_en against each clock
-                                      only at that clock's registers
-  LEVEL_*.lib                         written again on the new parasitics; compared with
-                                      the constraints' driver and at 30 fF as well
-  LEVEL_power.txt                     each SRAM counted once; the macro group held to its
-                                      instances
-  checks/signoff/                     the folder against sign-off's own reports
-  checks/new_user.txt                 a new user's sessions on a copy of the folder
-  ess_top.*                           the new top layout of the build
+Changed since release 1.7:
+  grade-1200/                         new: the whole folder of the 1.2 GHz build
+  square-900/ess_top.*                the square top with its trimmed clock leaves, and
+                                      every view, constraint file and report made on it
+  */flat/                             flat timing with the top's own reference registers
+                                      (reference_MODE_CORNER.tsv)
+The tall 900 MHz folder's layouts, views and constraint files equal release 1.7's.
 endef
 
 # Parts of the stand-alone views (mk/handoff/), each of which writes its files in the
