@@ -116,16 +116,16 @@ ess_top_square,bench_latency_cycles_max,140
 ess_top_square,bench_latency_cycles_min,140
 ess_top_square,bench_workload_end_ns,25694.9
 ess_top_square,bench_workload_start_ns,23420.7
-ess_top_square,cell_area_um2,2915.9
+ess_top_square,cell_area_um2,2915.72
 ess_top_square,core_area_um2,124989
 ess_top_square,die_area_um2,125371
 ess_top_square,excepted_endpoints,1224
 ess_top_square,exceptions,14
-ess_top_square,hold_slack_ns,0.002629
+ess_top_square,hold_slack_ns,0.002083
 ess_top_square,max_delays_ns,1.111
 ess_top_square,period_ns,1.111
-ess_top_square,power_mw,194.999
-ess_top_square,setup_slack_ns,0.156013
-ess_top_square,synth_cells,11987
+ess_top_square,power_mw,194.995
+ess_top_square,setup_slack_ns,0.156819
+ess_top_square,synth_cells,11998
 ess_top_square,timed_endpoints,20817
-ess_top_square,wire_length_um,352919
+ess_top_square,wire_length_um,352935
