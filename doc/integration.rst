@@ -815,9 +815,12 @@ from the sibling ``ess_partition`` folder (the functional model in the func and
 scan_enable cases, the shift model in the shift case), then the netlist, the
 SPEF and one constraint file. Each constraint file sets every clock propagated
 and gives the period and uncertainties as numbers. Every port delay counts from
-the register that ``at_mean_arrival`` picked in that corner's session of the
-checkout, written out as its ``-reference_pin``, and every object is named as
-the routed netlist writes it. That register can differ from corner to corner,
+a register written out as its ``-reference_pin``: for ``ess_top`` the one that
+sign-off's own session counted from at that mode and corner (read from its
+constraints as applied, ``scripts/signoff_reference.py``, since release 1.7.1),
+for ``ess_partition`` the one that ``at_mean_arrival`` picked in that corner's
+session of the checkout. Every object is named as the
+routed netlist writes it. That register can differ from corner to corner,
 which is why there is one file per corner. ``square-900``'s files hold the
 square outline's budgets. The generator (``scripts/handoff_constraints.tcl``)
 fails where a port delay comes back without its reference pin, where a clock is

@@ -75,24 +75,27 @@ handoff-grade: $(handoff_build)
 define handoff_manifest
 Hand-off of Bugaboo-ESS, release 1.7.1
 
-Release 1.7.1 adds the grade-1200 folder and changes the square top's clock tree. Flat
-timing now counts the top's own payload, FEC and AHB ports from the reference registers
-that the top alone picks (flat/reference_*.tsv), as its budgets mean; with the partitions'
-registers in the flat session the mean had moved into the partitions, and the 1.2 GHz top
-missed flat hold there by 2.4 ps, so release 1.7 wrote no grade-1200 folder. The top
-model check reads an output's table at the load plus the pin's own capacitance, as a
-timer does. The square top's leaves that drive partitions 2 to 5 are BUFx12 after
-routing (flat port skew -30.5 ps in release 1.7, within 30 ps now), and that top is
-signed off again. The partitions and the tall tops are those of release 1.7, byte for
-byte.
+Release 1.7.1 adds the grade-1200 folder, counts the top's port delays from sign-off's own
+reference registers and changes the square top's clock tree. Each ess_top constraint file
+now names, as the -reference_pin of its port delays, the register that sign-off's session
+counted them from at that mode and corner; the checkout's session had picked another in
+two builds, and the tall top's func setup at SS read 1.21 ps more in the folder than at
+sign-off (a listed miss of release 1.7), which now matches. Flat timing counts the top's
+own ports from the registers that the top alone picks (flat/reference_*.tsv); with the
+partitions' registers in the session the mean had moved into the partitions, and the
+1.2 GHz top missed flat hold there by 2.4 ps, so release 1.7 wrote no grade-1200 folder.
+The square top's clock leaves that drive partitions 2 to 5 are BUFx12 after routing (flat
+port skew -30.5 ps in release 1.7), and that top is signed off again. The partitions and
+the tall tops are the layouts of release 1.7, byte for byte.
 
 Changed since release 1.7:
   grade-1200/                         new: the whole folder of the 1.2 GHz build
   square-900/ess_top.*                the square top with its trimmed clock leaves, and
                                       every view, constraint file and report made on it
+  */ess_top/constraints/*.sdc         port delays from sign-off's reference registers
   */flat/                             flat timing with the top's own reference registers
                                       (reference_MODE_CORNER.tsv)
-The tall 900 MHz folder's layouts, views and constraint files equal release 1.7's.
+  */checks/                           the reports of the above
 endef
 
 # Parts of the stand-alone views (mk/handoff/), each of which writes its files in the

@@ -60,22 +60,7 @@ if {$context eq "alone"} {
   # The top's own ports count from the registers that the top alone picks at this mode and
   # corner (scripts/top_reference.tcl), which the constraints take from ess_top_reference.
   # Picked here, among the partitions' registers too, the mean would move into them.
-  set stream [open [input FLAT_REFERENCE]]
-  set lines [split [string trim [read $stream]] \n]
-  close $stream
-  if {[lindex $lines 0] ne "clock\treference_pin"} {
-    error "flat timing: $::env(FLAT_REFERENCE) is not a table of reference registers"
-  }
-  foreach line [lrange $lines 1 end] {
-    lassign [split $line \t] clock pin
-    set ::ess_top_reference($clock) $pin
-  }
-  foreach clock {clk_core clk_fabric} {
-    if {![info exists ::ess_top_reference($clock)]} {
-      error "flat timing: $::env(FLAT_REFERENCE) names no reference register of $clock"
-    }
-    puts "flat timing: $clock ports count from $::ess_top_reference($clock)"
-  }
+  read_reference_table "flat timing" [input FLAT_REFERENCE]
 
   # scan_en between shift and capture, which neither mode times, on request
   if {[info exists ::env(FLAT_EXTRA_SDC)]} {

@@ -82,7 +82,13 @@ foreach kind $kinds {
   }
 }
 
-# The checkout's constraints on the built tree
+# The checkout's constraints on the built tree. The top's port delays count from the
+# registers that sign-off's session counted them from, where HANDOFF_REFERENCE names them
+# (scripts/signoff_reference.py), so that the file's budgets are the ones signed off.
+source [file join [file dirname [info script]] timing_session.tcl]
+if {[info exists ::env(HANDOFF_REFERENCE)]} {
+  read_reference_table "handoff constraints" [lindex [input HANDOFF_REFERENCE] 0]
+}
 set ::clock_tree_built 1
 foreach file [input HANDOFF_SDC] {
   checked $file "" {read_sdc $file}
@@ -142,11 +148,15 @@ dict for {kind calls} $executed {
   }
 }
 
-# Every clock propagated, every port delay from the register that at_mean_arrival chose
+# Every clock propagated, every port delay from the register that at_mean_arrival chose or
+# that sign-off's session counted from
 set chosen {}
 foreach key [array names ::clock_arrival::chosen] {
   regexp {^([^,]+),(.*)$} $key -> clock label
   dict lappend chosen $clock $label
+}
+foreach clock [array names ::ess_top_reference] {
+  dict lappend chosen $clock $::ess_top_reference($clock)
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -162,7 +172,7 @@ foreach command $commands {
     error "handoff constraints: port delay without a reference pin: $command"
   }
   if {![dict exists $chosen $clock] || $pin ni [dict get $chosen $clock]} {
-    error "handoff constraints: reference pin $pin is not the register that at_mean_arrival chose for $clock"
+    error "handoff constraints: reference pin $pin is neither the register that at_mean_arrival chose for $clock nor sign-off's"
   }
 }
 
@@ -174,6 +184,9 @@ set header [list \
   "# Stand-alone constraints of $level, case $case, corner [string toupper $corner], in ps and fF."]
 if {[info exists ::env(HANDOFF_MODEL)]} {
   lappend header "# Written with every partition linked by its model $::env(HANDOFF_MODEL)."
+}
+if {[info exists ::env(HANDOFF_REFERENCE)]} {
+  lappend header "# Port delays count from the reference registers of sign-off's own session at this mode and corner."
 }
 lappend header "# Read after nothing, one corner a session, on $level.v and $level.spef with the kit's and the SRAM's Liberty."
 

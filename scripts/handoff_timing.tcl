@@ -63,6 +63,12 @@ checked "netlist and parasitics" "" {
 # clocks ideal. A stand-alone file must do all of that itself, so it gets no help here.
 if {$source eq "checkout"} {
   set ::clock_tree_built 1
+  # The top's port delays count from sign-off's reference registers where HANDOFF_REFERENCE
+  # names them, as the stand-alone file was written
+  if {[info exists ::env(HANDOFF_REFERENCE)]} {
+    source [file join [file dirname [info script]] timing_session.tcl]
+    read_reference_table "handoff timing" [lindex [input HANDOFF_REFERENCE] 0]
+  }
 }
 foreach file [input HANDOFF_SDC] {
   checked $file "" {read_sdc $file}

@@ -21,6 +21,22 @@ handoff_logs := $(HANDOFF_CONSTRAINTS)/logs
 handoff_sessions := $(HANDOFF_CONSTRAINTS)/sessions
 handoff_reports_dir := $(HANDOFF_CONSTRAINTS)/reports
 
+# Sign-off keeps every configuration's reports under build/signoff, whatever the build folder.
+SIGNOFF_REPORTS_DIR ?= build/signoff
+SIGNOFF_PARTITION_CONFIG ?= $(PART_SIGNOFF)
+SIGNOFF_TOP_CONFIG ?= $(TOP_SIGNOFF)
+
+# The top's port delays count from the registers that sign-off's session counted them from,
+# at the case's mode (the scan_enable case at func) and the corner, read from the constraints
+# as sign-off applied them. The partition's match sign-off's choice as they stand.
+handoff_reference_mode_func := func
+handoff_reference_mode_shift := shift
+handoff_reference_mode_scan_enable := func
+handoff_reference_dir := $(HANDOFF_CONSTRAINTS)/reference
+handoff_reference = $(if $(filter ess_top,$(1)),$(handoff_reference_dir)/$(1)_$(2)_$(3).tsv)
+handoff_reference_sdc = $(SIGNOFF_REPORTS_DIR)/$(SIGNOFF_TOP_CONFIG)/timing/$(handoff_reference_mode_$(1))/$(call uppercase_corner,$(2))/effective.sdc
+uppercase_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
 # Constraint lists of the checkout, settings first
 handoff_sdc_ess_partition_func := $(SETTINGS_SDC) constraints/ess_partition_func.sdc
 handoff_sdc_ess_partition_shift := $(SETTINGS_SDC) constraints/ess_partition_shift.sdc
@@ -63,7 +79,16 @@ handoff_alone = rm -rf $(HANDOFF_CONSTRAINTS)/empty/$(1) && mkdir -p $(HANDOFF_C
 # The generated file of a level, case and corner, and what the generator writes into its header
 handoff_file = $(HANDOFF_CONSTRAINTS)/$(1)/constraints/$(1)_$(2)_$(3).sdc
 handoff_header = HANDOFF_BUILD=$(handoff_build) HANDOFF_CASE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC_OUT=$(handoff_file).new \
-  $(if $(filter ess_top,$(1)),HANDOFF_MODEL=$(notdir $(call handoff_model,$(1),$(2),$(3),layout)))
+  $(if $(filter ess_top,$(1)),HANDOFF_MODEL=$(notdir $(call handoff_model,$(1),$(2),$(3),layout)) \
+  HANDOFF_REFERENCE=$(call handoff_reference,$(1),$(2),$(3)))
+
+# The top's reference registers of a case and corner, from sign-off's constraints
+$(foreach case,$(handoff_cases),$(foreach corner,$(handoff_corners),$(eval \
+$(handoff_reference_dir)/ess_top_$(case)_$(corner).tsv: $(call handoff_reference_sdc,$(case),$(corner)) \
+  scripts/signoff_reference.py)))
+$(handoff_reference_dir)/%.tsv:
+	@mkdir -p $(@D)
+	python3 scripts/signoff_reference.py $< --out $@.new && mv $@.new $@
 
 # $(call handoff_rules,LEVEL,CASE,CORNER)
 define handoff_rules
@@ -71,8 +96,8 @@ handoff_outputs += $(handoff_file)
 handoff_reports += $(handoff_reports_dir)/compare_$(1)_$(2)_$(3).tsv
 
 # The generator, then a read of its file in a fresh session, which fails on any warning
-$(handoff_file): $(call handoff_inputs,$(1),$(2),$(3),layout) \
-  $(handoff_sdc_$(1)_$(2)) scripts/handoff_constraints.tcl scripts/handoff_timing.tcl
+$(handoff_file): $(call handoff_inputs,$(1),$(2),$(3),layout) $(call handoff_reference,$(1),$(2),$(3)) \
+  $(handoff_sdc_$(1)_$(2)) scripts/handoff_constraints.tcl scripts/handoff_timing.tcl scripts/timing_session.tcl
 	@mkdir -p $$(@D) $(handoff_logs) $(handoff_sessions)
 	@echo "stand-alone constraints: $(1) $(2) $(3)"
 	@$(call handoff_session,$(1),$(2),$(3),layout,$(handoff_sdc_$(1)_$(2)),scripts/handoff_constraints.tcl,$(handoff_header)) \
@@ -84,10 +109,11 @@ $(handoff_file): $(call handoff_inputs,$(1),$(2),$(3),layout) \
 
 # The checkout's constraints on the routed layout
 $(handoff_sessions)/checkout_$(1)_$(2)_$(3).tsv: $(call handoff_inputs,$(1),$(2),$(3),layout) \
-  $(handoff_sdc_$(1)_$(2)) scripts/handoff_timing.tcl
+  $(call handoff_reference,$(1),$(2),$(3)) $(handoff_sdc_$(1)_$(2)) scripts/handoff_timing.tcl scripts/timing_session.tcl
 	@mkdir -p $$(@D) $(handoff_logs)
 	@echo "checkout session: $(1) $(2) $(3)"
-	@$(call handoff_session,$(1),$(2),$(3),layout,$(handoff_sdc_$(1)_$(2)),scripts/handoff_timing.tcl,HANDOFF_SOURCE=checkout HANDOFF_TSV=$$@) \
+	@$(call handoff_session,$(1),$(2),$(3),layout,$(handoff_sdc_$(1)_$(2)),scripts/handoff_timing.tcl,HANDOFF_SOURCE=checkout HANDOFF_TSV=$$@ \
+	  $(if $(filter ess_top,$(1)),HANDOFF_REFERENCE=$(call handoff_reference,$(1),$(2),$(3)))) \
 	  > $(handoff_logs)/checkout_$(1)_$(2)_$(3).log 2>&1 \
 	  || (rm -f $$@; tail -5 $(handoff_logs)/checkout_$(1)_$(2)_$(3).log; exit 1)
 

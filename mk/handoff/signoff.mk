@@ -2,10 +2,8 @@
 
 .PHONY: handoff-signoff-compare handoff-signoff-compare-reports
 
-# Sign-off keeps every configuration's reports under build/signoff, whatever the build folder.
-SIGNOFF_REPORTS_DIR ?= build/signoff
-SIGNOFF_PARTITION_CONFIG ?= $(PART_SIGNOFF)
-SIGNOFF_TOP_CONFIG ?= $(TOP_SIGNOFF)
+# Sign-off's reports and configurations: SIGNOFF_REPORTS_DIR, SIGNOFF_PARTITION_CONFIG and
+# SIGNOFF_TOP_CONFIG (mk/handoff/constraints.mk, whose rules read them first)
 SIGNOFF_COMPARE := $(HANDOFF_VIEWS)/signoff_compare
 SIGNOFF_COMPARE_JOBS ?= $(HANDOFF_JOBS)
 
@@ -79,15 +77,14 @@ endef
 
 $(foreach level,ess_partition ess_top,$(eval $(call signoff_compare_spef,$(level))))
 
-# Listed misses, each with its cause, as LEVEL:MODE:REASON in quotes. (Up to release 1.6 the
-# partition's shift mode would have been one: its constraints held scan_en at the port, which
-# reached the clock gates' test enables, and OpenSTA passes no clock edge through the kit's
-# gate with its test enable held at 1.) The tall top at 900 MHz: its func setup at SS reads
-# +1.21 ps more in the folder than at sign-off (release run of 1.7), on a path from a port
-# whose delay counts from the reference register; the checkout's session picked that
-# register on the kit's Liberty, and sign-off's own session, on its copies of it, picks one
-# on another branch of the tree, whose clock arrives 1.22 ps later.
-signoff_compare_known_tall900 := "ess_top:func:the port delays count from the reference register that the checkout's session picked; sign-off's session picks one on another branch, 1.2 ps later at SS"
+# Listed misses, each with its cause, as LEVEL:MODE:REASON in quotes, none at present. (Up
+# to release 1.6 the partition's shift mode would have been one: its constraints held scan_en
+# at the port, which reached the clock gates' test enables, and OpenSTA passes no clock edge
+# through the kit's gate with its test enable held at 1. In release 1.7 the tall top's func
+# setup at SS read +1.21 ps more in the folder than at sign-off, since the checkout's session
+# picked another reference register than sign-off's; the top's files now count from
+# sign-off's own, mk/handoff/constraints.mk.) A build lists its own as
+# signoff_compare_known_OUTLINEGRADE.
 SIGNOFF_COMPARE_KNOWN ?= $(signoff_compare_known_$(OUTLINE)$(GRADE))
 
 # The summary is written on every run and fails on any miss that a kept report holds and
