@@ -19,7 +19,9 @@ review of release 1.4 as landed (findings H1 to H4), R63 to R69 from
 building the square outline, R70 to R75 from a review of release 1.5 as landed
 (findings K1 to K6), R76 to R80 from a review of the plan of the
 stand-alone hand-off (findings V1 to V5), R81 to R84 from a review of release
-1.6 as landed (findings W1 to W4) and R85 to R87 from building release 1.7.
+1.6 as landed (findings W1 to W4), R85 to R87 from building release 1.7 and
+R88 to R91 from the misses of release 1.7's run and the rebuilt square top,
+closed in release 1.7.1.
 A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
@@ -1117,3 +1119,56 @@ c99b02a.
        layouts before the release commit. ``make partition-final`` and
        ``make top-final`` now make the final SPEF.
      - The release run of 1.7 (runs/release-1.7.rst).
+   * - R88
+     - Timed flat, the 1.2 GHz top's own payload and FEC ports missed hold by
+       2.3 and 2.4 ps while its sign-off read +8.3 ps. ``at_mean_arrival``
+       ranked the partitions' registers as well and took a reference register
+       inside ``u_partition_3`` for the top's port delays; the top's own
+       session, whose budgets these are, takes one in the spine (+15.5 ps of
+       hold at ``fec_ready``). So release 1.7 wrote no ``grade-1200`` folder.
+     - serious
+     - ``scripts/top_reference.tcl`` finds the top's own reference registers
+       per mode and corner with the partitions as their views, and the top's
+       constraints take them from ``ess_top_reference`` where a session names
+       them; sign-off, the flow and the hand-off name none, so no layout
+       changes.
+     - Flat timing of the three builds (1.2 GHz top ports +13 ps of hold);
+       a table without ``clk_fabric`` and one with an unknown pin each stop the
+       flat session (runs/release-1.7.1.rst).
+   * - R89
+     - The top model check read an output's table at the constraints' 10 fF,
+       while a timer that times the model adds the output pin's own
+       capacitance (1.23 fF at ``payload_ready``) to the load; the 1.2 GHz
+       top's model was read 2.0 ps early there.
+     - minor
+     - The check reads an output's tables at the load plus the pin's own
+       capacitance of the table's edge. The model itself was right: timed as
+       one cell in a wrapper at 10 fF, it gives 547.8 ps against the layout's
+       547.9 ps.
+     - tests/test_compare_top_model.py (an output with 3 fF of its own fails
+       the old reading by 3.3 ps); make top-model-compare of the three builds.
+   * - R90
+     - The square top clocked the port registers of partitions 2 and 3
+       30.5 ps ahead of the spine registers at their ports at SS, flat,
+       against the allowance of 30 ps (partitions 4 and 5: 28.7 and 29.1 ps).
+     - minor
+     - A scripted trim after detailed routing (``flow/top/clock_trims.txt``):
+       the two BUFx16f leaves that drive partitions 2-3 and 4-5 become BUFx12
+       where they stand and their nets are routed again, 5.6 ps later at SS.
+     - make port-skew of the square build (-26.3 ps at worst) and its top's
+       sign-off (runs/release-1.7.1.rst).
+   * - R91
+     - The top's stand-alone constraints counted their port delays from the
+       register that the checkout's session picked, which was not sign-off's
+       in two builds: the tall top's func setup at SS read +1.21 ps more in
+       the folder than at sign-off (a listed miss of release 1.7), and the
+       square top with its trims +1.44 ps, with every stage of the path the
+       same and the launch clock on another branch.
+     - minor
+     - The top's stand-alone files and the checkout session that they are held
+       to count from sign-off's own reference registers, read from the
+       constraints as sign-off applied them at that mode and corner
+       (``scripts/signoff_reference.py``); the scan_enable case takes the
+       func mode's. The listing of release 1.7 is taken out.
+     - tests/test_signoff_reference.py; make handoff of the three builds (every
+       top figure within 0.05 ps of sign-off; runs/release-1.7.1.rst).

@@ -867,7 +867,9 @@ same slack in either order).
 
 A miss can be listed with its cause (``SIGNOFF_COMPARE_KNOWN``), and the
 comparison then fails once the listed miss matches, so that a list cannot
-outlive its cause; release 1.7 lists none. Before the partition's shift
+outlive its cause. Release 1.7 listed the tall top's func setup at SS
+(+1.21 ps, another reference register than sign-off's); release 1.7.1, whose
+top files count from sign-off's own reference registers, lists none. Before the partition's shift
 constraints changed (see "Timing cases"), its shift mode missed in every
 folder.
 
@@ -963,39 +965,41 @@ the SRAM's typical-only view and are estimates.
 Figures of the hand-off
 -----------------------
 
-The figures below come from ``make handoff`` in the release run of 1.7 (layouts and
-sign-off of commit 511547a, hand-off at 72b219f, ``runs/release-1.7.rst``) and stand in
-each folder's ``checks/`` and guide. ``grade-1200`` was not written in that run, since the
-1.2 GHz top misses flat hold at its payload and FEC ports (see "Open and weak points").
+The figures below come from ``make handoff`` in the release run of 1.7.1 (commit
+d13b405, ``runs/release-1.7.1.rst``) and stand in each folder's ``checks/`` and guide.
 Every stand-alone file agreed with the checkout at every port bit, port delay, reference
-pin and internal worst, with no difference at all (36 comparisons). The models' largest
-differences over the three conditions, model minus layout, in ps:
+pin and internal worst, with no difference at all (54 comparisons over the three folders).
+The models' largest differences over the three conditions, model minus layout, in ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - model, SS / TT / FF
      - ``grade-900``
+     - ``grade-1200``
      - ``square-900``
    * - ``ess_partition``, every case
      - +0.88 / +0.61 / +0.45
+     - +0.77 / +0.51 / +0.42
      - +1.39 / -1.18 / -1.03
    * - ``ess_top``, every case
      - +1.90 / +1.77 / +1.96
+     - -2.00 / -1.70 / +1.90
      - +1.15 / +1.05 / +0.98
    * - ``ess_top``, listed ``scan_in`` figures under the driver (16 ps bound)
-     - -7.19 setup, +6.38 hold
-     - -13.52 setup, +12.08 hold
+     - -7.19 setup
+     - -4.81 setup
+     - -13.52 setup
 
-Against sign-off's own reports, every level, mode and corner agreed within 1 ps but one
-listed figure: the tall top's worst setup at SS, +1.21 ps in the folder, from the
-reference register of a port delay. The largest others were +0.71 ps (tall partition at
-SS) and -0.73 ps (square top's hold at SS). Each folder's SPEF equals sign-off's
-extraction, and the new user's sessions passed on both folders (18 each). The scan
-descriptions held the shift test of both routed netlists (4 chains and 5,665 flops in the
-partition, 36 chains and 49,889 flops in the top), and the spare check passed on each
-shipped DEF with the lists equal to what it counts.
+Against sign-off's own reports, every level, mode and corner agreed within 1 ps with
+nothing listed: every top figure of the three folders within 0.05 ps, since the top's
+files count from sign-off's own reference registers; the largest others were +0.71 ps
+(tall partition at SS), -0.49 ps (1.2 GHz partition at SS) and +0.28 ps (square partition
+at SS). Each folder's SPEF equals sign-off's extraction, and the new user's sessions
+passed on all three folders (18 each). The scan descriptions held the shift test of both
+routed netlists, and the spare check passed on each shipped DEF with the lists equal to
+what it counts.
 
 Changes since release 1.6
 -------------------------
@@ -1249,10 +1253,11 @@ the SRAM's typical-only view and are estimates.
      - +42.6 ps and +8.3 ps (release 1.7; +15.6 ps and +6.1 ps in 1.4 to
        1.6)
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +187 ps and hold at least +6 ps (release 1.7)
-     - setup at least +61 ps and hold at least +4 ps, both at ``scan_in``
-       (release 1.7); the top's own payload and FEC ports miss hold flat by
-       2.3 and 2.4 ps
+     - setup at least +173 ps (``scan_in``) and hold at least +6 ps
+       (``result``), release 1.7.1 (1.7: +187 and +6 ps)
+     - setup at least +49 ps (``scan_in``) and hold at least +8 ps
+       (``result``), release 1.7.1 (1.7: +61 and +4 ps); the top's own payload
+       and FEC ports +13 ps of hold flat (1.7: -2.4 ps)
    * - power of one partition, sustained workload, TT
      - 23.2 mW (release 1.7, each SRAM once; 43.2 mW up to 1.6)
      - 30.3 mW (release 1.7; 57.0 mW up to 1.6)
@@ -1268,12 +1273,12 @@ the SRAM's typical-only view and are estimates.
    * - throughput and latency, sustained workload
      - 57.6 amplitudes per ns, 140 cycles
      - 76.831 amplitudes per ns, 140 cycles
-   * - ``scan_en`` between shift and capture, SS
-     - +704.1 ps
-     - +213.9 ps
-   * - top models against the layout, largest difference
-     - -1.23 ps (SS) and -0.64 ps (FF)
-     - -1.10 ps (SS) and -0.57 ps (FF)
+   * - ``scan_en`` between shift and capture, SS (release 1.7.1)
+     - +929.8 ps
+     - +620.4 ps
+   * - top models against flat timing, largest difference (release 1.7.1)
+     - -0.70 ps (SS) and -0.37 ps (FF)
+     - +0.73 ps (SS) and -0.32 ps (FF)
    * - cells in a partition and in the top as routed, spares included
      - 21,490 and 17,445
      - 22,240 (222 SLVT, 1.0%) and 17,856 (1,147 SLVT, 6.4%), SLVT by
@@ -1422,12 +1427,13 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - +168.4 ps and +6.8 ps
    * - setup and hold slack of the top with the partitions as models
      - +172.8 ps and +6.0 ps (release 1.7)
-     - +156.0 ps and +2.6 ps (release 1.7; +158.8 ps and +10.5 ps in 1.5
-       and 1.6)
+     - +156.8 ps and +2.1 ps (release 1.7.1, with the clock trims; +156.0 ps
+       and +2.6 ps in 1.7; +158.8 ps and +10.5 ps in 1.5 and 1.6)
    * - flat slack at the partitions' ports, all eight places
-     - setup at least +187 ps and hold at least +6 ps (release 1.7)
-     - setup at least +187 ps and hold at least +13 ps, both at ``scan_in``
-       (release 1.7)
+     - setup at least +173 ps and hold at least +6 ps (release 1.7.1)
+     - setup at least +174 ps (``scan_in``) and hold at least +16 ps
+       (``result``), release 1.7.1 (1.7: +187 and +13 ps, both at
+       ``scan_in``)
    * - power of one partition and of the block, sustained workload, TT
      - 23.2 mW and 195.2 mW (release 1.7; 43.2 and 355.1 mW up to 1.6,
        counting each SRAM twice)
@@ -1439,12 +1445,12 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
      - 57.6 amplitudes per ns, 140 cycles
      - 57.606 amplitudes per ns, 140 cycles; the twelve bench runs also pass
        on the square's synthesized and routed netlists
-   * - ``scan_en`` between shift and capture, SS
-     - +704.1 ps
-     - +829.5 ps
-   * - top models against the layout, largest difference
-     - -1.23 ps (SS) and -0.64 ps (FF)
-     - -0.85 ps (SS) and -0.43 ps (FF), both at ``fec_data[58]``
+   * - ``scan_en`` between shift and capture, SS (release 1.7.1)
+     - +929.8 ps
+     - +739.1 ps
+   * - top models against flat timing, largest difference (release 1.7.1)
+     - -0.70 ps (SS) and -0.37 ps (FF)
+     - +0.93 ps (SS) and +0.36 ps (FF)
    * - reset-to-pin delay, ``rst_core_n`` to ``payload_ready`` and
        ``fec_valid``, SS
      - 298.9 ps and 269.6 ps
@@ -1460,26 +1466,31 @@ Power and IR drop involve the SRAM's typical-only view and are estimates.
 Open and weak points
 ====================
 
-* In the release run of 1.7 the 1.2 GHz top misses hold at its own payload and
-  FEC ports by 2.3 and 2.4 ps when timed flat with the partitions' netlists,
-  in both modes, while its sign-off with the partitions as models reads
-  +8.3 ps; its SS model differs from flat timing by -2.0 ps at
-  ``payload_ready`` (clock to output, min). The hand-off needs flat timing, so
-  release 1.7 has no ``grade-1200`` folder. Cause, from the path at
-  ``fec_ready`` at FF: timed flat, ``at_mean_arrival`` takes the mean over the
-  partitions' registers too and picks a reference register inside
-  ``u_partition_3`` (clock at 269.0 ps), while the top's own session, whose
-  budgets these are, picks ``g_station[3].u_station.read_data_q[2]``, later in
-  the tree, where the port keeps +15.5 ps of hold. The flat check of the top's
-  own ports should take the top's own reference register; it is unchanged in
-  release 1.7. The -2.0 ps of the model check is not yet diagnosed.
-* In the same run the square top's spine registers are clocked 30.5 ps after
-  the port registers of partitions 2 and 3 at SS, flat, against the allowance
-  of 30 ps (``make port-skew``); flat timing meets at every port.
-* The tall top's worst setup at SS reads +1.21 ps more in its folder than at
-  sign-off, since the checkout's session and sign-off's pick different
-  reference registers for a port delay; the comparison lists it with its
-  cause.
+* The three misses of release 1.7's run are closed in release 1.7.1: flat
+  timing counts the top's own ports from the registers that the top alone
+  picks (the 1.2 GHz top's payload and FEC ports keep +13 ps of hold flat,
+  where a register inside ``u_partition_3`` had given -2.4 ps), the top model
+  check reads an output's table with the pin's own capacitance (the 1.2 GHz
+  model was right; the check had read it 2.0 ps early), and the square top's
+  clock leaves at partitions 2 to 5 are trimmed after routing (port skew
+  26.3 ps at worst, from 30.5 ps). The top's stand-alone files count from
+  sign-off's own reference registers, so the tall top's listed +1.21 ps is
+  gone.
+* Flat timing takes the top's reference registers from a session of the top
+  alone in the layout tool, whose pick can differ from sign-off's own session's
+  (the checkout's OpenSTA sessions picked registers whose clocks arrive 1.2 and
+  1.4 ps from sign-off's at the tall and square tops at SS), so the flat
+  figures of the top's own ports can differ from sign-off's by about that
+  much. The scan_enable case of the folder counts from the func mode's
+  registers, since sign-off times no scan_enable case.
+* The square top's clock trims are a fixed list for its current tree: a
+  rebuilt square top must be measured again (``make port-skew``) and the list
+  revised, since the flow applies the list as written.
+* In flat timing with the top's own reference registers, the tall top at
+  900 MHz leaves the spine -6 ps of the ``scan_in`` budget in force (725 ps;
+  the rule would give 765 ps), the square top 1 ps and the 1.2 GHz top 15 ps,
+  under the 30 ps that the revision rule aims at; every port still meets flat,
+  since the partition's side keeps 179 ps (tall). The set was not revised.
 * On the layout of commit 837279b the spine keeps 17 ps of the revised
   ``scan_in`` budget in the functional mode, under the 30 ps that the revision
   rule aims at (23 ps on the top of release 1.1 and 22 ps on that of 1.2), and
@@ -1487,14 +1498,14 @@ Open and weak points
   setup slack flat, and the set was not revised a second time.
 * With gaps in ``payload_valid`` a pair may wait up to 3 cycles for its row's
   dispatch slot, until the stream starts again; see "Payload after ENABLE".
-* The top's hold slack at sign-off is +3.3 ps (FF), on a path into the
-  partitions, and +7 ps flat at ``scan_in``; both meet, with less room than in
-  release 1.2 (+7.6 ps), since the flow now repairs setup into the partitions
-  with a margin.
-* ``scan_en`` changes are timed by ``make scan-enable-timing`` (+704.1 ps
-  at SS under the two-cycle protocol, layout of commit 837279b) and by the
-  hand-off's scan_enable case, not by the sign-off command, whose two modes
-  hold it constant.
+* The tall top's hold slack at sign-off is +6.0 ps (FF) at 900 MHz and
+  +8.3 ps at 1.2 GHz, and the partition ports keep at least +6 ps flat
+  (``result``); they meet with less room than in release 1.2 (+7.6 ps at the
+  top), since the flow repairs setup into the partitions with a margin.
+* ``scan_en`` changes are timed by ``make scan-enable-timing`` (+929.8 ps
+  at SS under the two-cycle protocol in the tall outline at 900 MHz, release
+  1.7.1) and by the hand-off's scan_enable case, not by the sign-off command,
+  whose two modes hold it constant.
 * The hand-off's models are compared with the layout in three conditions at
   the ports (no input slew, the constraints' driver, 30 fF), but a chip's own
   drivers and loads are not compared. Under the driver the top's ``scan_in``
@@ -1533,8 +1544,8 @@ Open and weak points
   that holds the pin's 375 ps output delay; the top of release 1.7 keeps
   +42.6 ps at its worst.
 * The square partition keeps +6.8 ps of hold at FF, against +8.6 ps in the
-  tall partition, and the square top of release 1.7 +2.6 ps (at its own
-  ``scan_in[32]``), against +10.5 ps in release 1.6.
+  tall partition, and the square top of release 1.7.1 +2.1 ps (at its own
+  ``scan_in[32]``), against +2.6 ps in release 1.7 and +10.5 ps in 1.6.
 * The spines are full at their busiest cuts, both in the collector's box
   (``scripts/cut_nets.py`` on the placed tops of release 1.5,
   ``runs/spine-cut.txt``). A derivative that adds spine ports has about 200

@@ -5,6 +5,36 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.7.1
+=============
+
+Release 1.7.1 closes the three misses of release 1.7's run and writes the
+1.2 GHz build's folder. The release commit and its run are in the README
+(``runs/release-1.7.1.rst``).
+
+* Flat timing counts the top's own payload, FEC and AHB ports from the
+  registers that the top alone picks at each mode and corner
+  (``scripts/top_reference.tcl``), as their budgets mean. With the partitions'
+  registers in the session, ``at_mean_arrival`` had picked one inside a
+  partition, and the 1.2 GHz top's ports missed flat hold by 2.3 and 2.4 ps;
+  they now keep +13 ps. The top's constraint files take the registers from
+  ``ess_top_reference`` where a session names them; sign-off and the flow name
+  none.
+* The top model check reads an output's table at the constraints' load plus
+  the output pin's own capacitance, as a timer that times the model does; the
+  1.2 GHz top's ``payload_ready`` had been read 2.0 ps early. The models were
+  right and are unchanged.
+* The square top's two clock leaves that drive partitions 2-3 and 4-5 become
+  BUFx12 after detailed routing (``flow/top/clock_trims.txt``): its flat port
+  skew was 30.5 ps against the allowance of 30 ps. The square top is signed
+  off again.
+* The top's stand-alone constraint files count their port delays from the
+  registers that sign-off's own session counted from
+  (``scripts/signoff_reference.py``), so each folder's top matches sign-off;
+  release 1.7's listed +1.21 ps at the tall top is gone.
+* The partitions and the tall tops are the layouts of release 1.7, byte for
+  byte.
+
 Release 1.7
 ===========
 

@@ -292,3 +292,21 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - --
      - release-1.6.rst, spine-cut.txt
+   * - 511547a
+     - Release 1.7: each SRAM counted once, sign-off's extraction in the hand-off, new tops; ``signoff run --release`` SIGNOFF PASS on all six configurations; three own checks missed (square port skew, 1.2 GHz flat hold at the top's ports and its model check); ``grade-1200`` not written
+     - +172.8 (top), +31.5 (1200 partition)
+     - 0
+     - +6.0 (top), +2.6 (square top)
+     - --
+     - 0
+     - --
+     - release-1.7.rst, handoff-signoff-timing.rst
+   * - d13b405
+     - Release 1.7.1: flat timing from the top's own reference registers, the model check with the output pin's capacitance, the square top's clock trims, the top's files from sign-off's reference registers; ``make signoff`` of all three builds with every step passed, SIGNOFF PASS on all six with ``--release``, ``make handoff`` with all three folders (85 min)
+     - as release 1.7 (square top +156.8)
+     - 0
+     - as release 1.7 (square top +2.1)
+     - --
+     - 0
+     - --
+     - release-1.7.1.rst, ess_top_square-signoff.txt

@@ -17,6 +17,153 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.7.1
+
+Release 1.7.1 closes the three misses of release 1.7's run and writes the 1.2 GHz build's
+hand-off folder. Flat timing now counts the top's own ports from the reference registers
+that the top alone picks, the top model check reads an output's table as a timer does, the
+square top's clock tree is trimmed at two leaves after routing, and each folder's top
+constraints count from sign-off's own reference registers. The design review's rows R88 to
+R91 give each finding with its test or run.
+
+Release 1.7.1 is commit `d13b405`. From a clean checkout of it, with `build/` empty,
+`make signoff` built the three builds from the RTL side by side and signed off every level
+with `signoff run --release`: **SIGNOFF PASS** on all six configurations (`ess_partition`,
+`ess_top`, `ess_partition_1200`, `ess_top_1200`, `ess_partition_square`,
+`ess_top_square`), and every own check passed in all three builds. `make handoff` then
+wrote `grade-900`, `grade-1200` and `square-900` with every comparison held and a new
+user's sessions passing on each. The run took 85 minutes (`runs/release-1.7.1.rst`). The
+partitions and the tall tops equal release 1.7's layouts byte for byte; the square top is
+new. CI passed on a clone of d13b405 with an empty HOME (32 passed, 0 failed). Later
+commits change only documents and records.
+
+What changed since release 1.7 (commits `511547a` and `72b219f`):
+
+* Flat timing of the top's own payload, FEC and AHB ports (R88): the constraints count
+  their budgets from the register nearest the mean clock arrival (`at_mean_arrival`), and
+  timed flat with the partitions' netlists the mean took in the partitions' 45,000
+  registers too; at 1.2 GHz it picked a register inside `u_partition_3`, and the ports
+  missed hold by 2.3 and 2.4 ps. `scripts/top_reference.tcl` now finds the top's own
+  registers per mode and corner with the partitions as their views, and the flat session
+  names them to the constraints (`ess_top_reference`, which sign-off and the flow leave
+  unset, so no layout changed). The 1.2 GHz top's payload and FEC ports keep +13 ps of hold
+  flat, the tall and square tops' +19 and +21 ps.
+* The top model check (R89) read an output's table at the constraints' 10 fF, while a
+  timer adds the output pin's own capacitance to the net: timed as one cell at 10 fF, the
+  1.2 GHz top's model gives 547.8 ps at `payload_ready` against the layout's 547.9 ps,
+  where the check had read 545.9 ps. The check now reads the tables as a timer does; the
+  models are unchanged.
+* The square top (R90) clocked the port registers of partitions 2 and 3 30.5 ps ahead of
+  the spine registers at their ports at SS, flat, against 30 ps. After detailed routing
+  the two BUFx16f leaves that drive partitions 2-3 and 4-5 become BUFx12 where they stand
+  and their nets are routed again (`flow/top/clock_trims.txt`, a step of the route
+  stage), 5.6 ps later at SS; the worst port skew is now 26.3 ps. The square top was
+  recorded (`signoff run --record`) and signed off again; its hold is +2.1 ps (1.7:
+  +2.6 ps).
+* The top's stand-alone constraint files (R91) count their port delays from the registers
+  that sign-off's own session counted from at that mode and corner, read from sign-off's
+  constraints as applied (`scripts/signoff_reference.py`); the checkout's session had
+  picked others in two builds (tall top +1.21 ps at SS setup, listed in 1.7; the trimmed
+  square top +1.44 ps). Every top figure of every folder now matches sign-off within
+  0.05 ps, and nothing is listed.
+* `make handoff` needs the build's sign-off reports for that reason; `make signoff` makes
+  them first.
+
+Sign-off of release 1.7.1, worst of SS, TT and FF (power and IR drop are estimates, since
+the SRAM's view is typical only; a top's power holds its eight partitions at their own
+run's power; `runs/signoff.csv` and the release run's reports). Only the square top moved
+since release 1.7 (setup +156.0 ps, hold +2.6 ps, 195.00 mW there):
+
+| configuration | setup | hold | power | IR drop, worst rail |
+|---|---|---|---|---|
+| `ess_partition` | +174.6 ps | +8.6 ps | 23.24 mW | 0.471% |
+| `ess_top` | +172.8 ps | +6.0 ps | 195.19 mW | 0.534% |
+| `ess_partition_1200` | +31.5 ps | +8.7 ps | 30.33 mW | 0.399% |
+| `ess_top_1200` | +42.6 ps | +8.3 ps | 254.73 mW | 0.697% |
+| `ess_partition_square` | +168.4 ps | +6.8 ps | 23.27 mW | 0.309% |
+| `ess_top_square` | +156.8 ps | +2.1 ps | 195.00 mW | 0.203% |
+
+Own checks of the release run, per build (tall 900 MHz / tall 1.2 GHz / square):
+
+| check | 900 | 1200 | square |
+|---|---|---|---|
+| flat timing, the top's own ports: least setup / hold (func) | +147 / +11 ps | +44 / +11 ps | +156 / +12 ps |
+| port skew, worst place (allowance 30 ps) | 23.9 ps | 16.9 ps | 26.3 ps |
+| top model against flat timing, SS / FF | -0.70 / -0.37 ps | +0.73 / -0.32 ps | +0.93 / +0.36 ps |
+| `scan_en` under the two-cycle protocol, setup | +929.8 ps | +620.4 ps | +739.1 ps |
+
+The folder against sign-off's own report, per level, mode and corner: the folder's worst
+slack minus sign-off's, setup / hold, in ps (`make handoff` of the release run,
+`checks/signoff/`; every SPEF equals sign-off's apart from its date; nothing is listed):
+
+| level, mode, corner | grade-900 | grade-1200 | square-900 |
+|---|---|---|---|
+| partition, func and shift, SS | +0.71 / +0.71 | -0.49 / +0.00 | +0.28 / +0.00 |
+| partition, func and shift, FF | +0.00 / +0.00 | +0.16 / +0.00 | +0.00 / +0.00 |
+| top, func and shift, SS | +0.00 / +0.00 | +0.00 / +0.00 | +0.00 / -0.00 |
+| top, func and shift, FF | +0.00 / +0.00 | +0.00 / +0.00 | +0.00 / +0.00 |
+
+The models, largest difference over the three conditions (no input slew; the constraints'
+driver; the driver and 30 fF), model minus layout, SS / TT / FF (ps); the stand-alone
+constraints equal the checkout's (0.00 ps) in all 54 comparisons:
+
+| model | grade-900 | grade-1200 | square-900 |
+|---|---|---|---|
+| `ess_partition`, every case | +0.88 / +0.61 / +0.45 | +0.77 / +0.51 / +0.42 | +1.39 / -1.18 / -1.03 |
+| `ess_top`, every case | +1.90 / +1.77 / +1.96 | -2.00 / -1.70 / +1.90 | +1.15 / +1.05 / +0.98 |
+| `ess_top`, listed `scan_in` figures under the driver, largest | -7.19 setup | -4.81 setup | -13.52 setup |
+
+Open and weak points:
+
+* Flat timing takes the top's reference registers from a session of the top alone in the
+  layout tool, whose pick can differ from sign-off's own session's (the checkout's OpenSTA
+  sessions picked registers whose clocks arrive 1.2 and 1.4 ps from sign-off's at the tall
+  and square tops at SS), so the flat figures of the top's own ports can differ from
+  sign-off's by about that much. The folder's scan_enable case counts from the func mode's
+  registers, since sign-off times no scan_enable case.
+* The square top's clock trims are a fixed list for its present tree: a rebuilt square top
+  must be measured again (`make port-skew`) and the list revised, since the flow applies it
+  as written. They add no hold margin: the square top keeps +2.1 ps of hold at FF, on its
+  own `scan_in[32]` (release 1.7: +2.6 ps; 1.6: +10.5 ps), and the square partition +6.8 ps.
+* With the top's own reference registers, flat timing of the tall top at 900 MHz leaves the
+  spine -6 ps of the `scan_in` budget in force (725 ps; the rule would give 765 ps), the
+  square top 1 ps and the 1.2 GHz top 15 ps, under the rule's 30 ps; every port still meets
+  flat, since the partition's side keeps 174 to 179 ps at 900 MHz and 34 ps at 1.2 GHz. The
+  set was not revised.
+* The top models' `scan_in` pins are listed misses under the constraints' driver: each pin
+  runs up to about 100 um of wire to its first cell at the die's edge, which a Liberty pin's
+  one lumped capacitance does not hold, so the model's input is slower than the layout's and
+  shows more hold slack than the layout has (largest -13.5 ps of setup at the square top's
+  `scan_in[19]`, -7.2 ps at the tall top's `scan_in[25]`, -4.8 ps at the 1.2 GHz top's
+  `scan_in[15]`, all held to 16 ps). The 1.2 GHz top's largest unlisted figure, -2.00 ps at
+  `scan_in[26]` (shift case, SS, under the driver), is at the edge of the 2 ps bound.
+* The folder is held to sign-off at SS and FF in the func and shift modes; TT and the
+  scan_enable case are not compared, since sign-off times neither. The stand-alone files
+  were read back only by OpenSTA.
+* The flow's own repair stages still time the routed wires on the layout tool's extraction,
+  which counts every via as a short, so the flow's last slack differs from sign-off's by a
+  few ps; everything handed off rests on the extraction with via resistances.
+* The 1200 grade's partition keeps +31.5 ps of setup and 31 ps of its dispatch share in flat
+  timing (the budget rule aims at 30 ps), while the flat path meets by far; the 2:1 clock
+  ratio of the testbench's phase runs is simulated only at 900 MHz.
+* The scan description's capture settings are not simulated, and both clocks shift together
+  in the shift test.
+* The read-latency proof rests on four assumptions about the dispatcher, gearbox, payload and
+  FEC buffers and AHB slave; resets under 36 cycles, the fabric reset and read after write
+  are not covered. The bridge mutant still differs at the bridge's own ports, and the reset
+  cycles are not compared; sign-off's mutant check keeps the top's two control survivors
+  (94 and 98) of every release.
+* Both spines are nearly full at their busiest cuts (`runs/spine-cut.txt`, release 1.5's
+  placed tops); a derivative that adds spine ports must count them.
+* With gaps in `payload_valid`, pairs are offered 140 to 143 cycles after they are complete
+  until the stream starts again; `payload_ready` rises up to three cycles later after ENABLE
+  than in release 1.2.
+* `scan_en` changes are timed by `make scan-enable-timing` and the hand-off's scan_enable
+  case, not by the sign-off command, whose modes hold it constant.
+* The top's synthesis at 1.2 GHz still reads the partition's 900 MHz planning views.
+* Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
+  and are estimates.
+
 ## Release 1.7
 
 Release 1.7 makes the hand-off's power and timing those of sign-off. Each SRAM's power is
@@ -42,7 +189,7 @@ and a new user's sessions passing on each. `grade-1200` was not written, since i
 timing misses. The run took 66 minutes to the first `make handoff` and 10 more for the
 second (`runs/release-1.7.rst`). The partitions' layouts equal release 1.6's byte for byte;
 the tops' are new. CI passed on a clone of 511547a with an empty HOME (32 passed, 0 failed).
-Commits after 72b219f change only documents and records.
+Commits after 72b219f up to f22a1fe changed only documents and records; release 1.7.1 (above) follows.
 
 What changed since release 1.6 (commit `ab9d531`):
 
@@ -126,7 +273,7 @@ The models, largest difference over the three conditions, model minus layout, SS
 | `ess_top`, every case | +1.90 / +1.77 / +1.96 | +1.15 / +1.05 / +0.98 |
 | `ess_top`, listed `scan_in` figures under the driver | -7.19 setup, +6.38 hold | -13.52 setup, +12.08 hold |
 
-Open and weak points:
+Open and weak points at release 1.7 (the first three were closed in release 1.7.1, above):
 
 * The 1.2 GHz top misses hold at its own payload and FEC ports by 2.3 and 2.4 ps when timed
   flat with the partitions' netlists, in both modes, while its sign-off, with the
@@ -488,8 +635,9 @@ each builds from its own commit.
 This table holds the tall outline at 900 MHz; the 1200 grade's figures stand beside them in
 the table of release 1.4 above and in `runs/grade-1200.rst`, the square outline's in the
 table of release 1.5 and in `runs/square-outline.rst`; both grades' and both outlines' figures
-of release 1.7 are in its section above. Rows that name release 1.7 come from its release run
-(`runs/release-1.7.rst`); the others from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
+of release 1.7.1 are in its section above. Rows that name release 1.7 come from its release run
+(`runs/release-1.7.rst`), whose tall 900 MHz layouts and figures the release run of 1.7.1
+repeated (`runs/release-1.7.1.rst`); the others from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
 with the RTL and testbench of release 1.3, `runs/ess_partition-signoff.txt`) and the top
 of commit `837279b`, signed off with `signoff run --record` (`runs/ess_top-signoff.txt`,
 `runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
@@ -501,7 +649,7 @@ drop are estimates.
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns; the worst of the four start phases the same (2,048 beats in 2,048 cycles at each), no gap, 140 cycles from completion to FEC for every pair | testbench runs `workload` and `restart +phase=all` |
 | core clock, partition | 1.111 ns at SS with 5% OCV | setup +174.6 ps, hold +8.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
 | core clock, top | 1.111 ns at SS with 5% OCV | setup +172.8 ps, hold +6.0 ps (worst of SS, TT, FF) | top sign-off of release 1.7, `runs/release-1.7.rst` |
-| partition ports, flat | 722 ps to the spine in every place | setup at least +187 ps (`scan_in`), hold at least +6 ps (`result`), in all eight places | `make flat-timing` of release 1.7 |
+| partition ports, flat | 722 ps to the spine in every place | setup at least +173 ps (`scan_in`), hold at least +6 ps (`result`), in all eight places | `make flat-timing` of release 1.7.1 |
 | clock slew | 60 ps on clock paths, every corner and mode | 47.4 ps partition, 51.3 ps top, at SS | `make clock-slew` of release 1.7 |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
 | pins | the abstracts of release 1.2 | 272 pins of the partition, 433 pins and 611 shapes of the top, as in release 1.2 | `make pins-compare` |
@@ -560,8 +708,8 @@ Other targets:
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
 | `make top-final` | top from RTL to its merged GDS, in the tall outline with its pins as in release 1.2 |
-| `make signoff` | release 1.7: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top (`SIGNOFF_ARGS`, `SIGNOFF_TOP_SLOTS`), flat timing and the own checks |
-| `make handoff` | the stand-alone hand-off of release 1.7 in `build/handoff/grade-900`, `grade-1200` and `square-900`, each with its views, the reports they were held to (sign-off's own reports among them) and a guide, under a manifest; `GRADES=900` makes the first and last alone |
+| `make signoff` | release 1.7.1: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top (`SIGNOFF_ARGS`, `SIGNOFF_TOP_SLOTS`), flat timing and the own checks |
+| `make handoff` | the stand-alone hand-off of release 1.7.1 in `build/handoff/grade-900`, `grade-1200` and `square-900`, each with its views, the reports they were held to (sign-off's own reports among them) and a guide, under a manifest; it reads each build's sign-off reports (the top's reference registers among them), so `make signoff` comes first; `GRADES=900` makes the first and last alone |
 | `make handoff-signoff-compare` | the folder of one build against sign-off's worst paths, stage by stage, and its SPEF against sign-off's |
 | `make handoff-constraints`, `handoff-models`, `handoff-scan`, `handoff-spares` | one part of the hand-off's views for the build that `GRADE` and `OUTLINE` select, with its comparison or check |
 | `make partition-shift-models` | the partition's shift models at SS, TT and FF |
