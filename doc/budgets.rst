@@ -90,9 +90,14 @@ and on any missing input.
 On one placed top, OpenSTA's ``sta`` gave the same slack at the partition
 ports within 2 ps (9 ps at one hold path). At the top's own pins it differed
 by up to 43 ps in hold, because the two timers pick a different register as
-the mean-arrival reference, and in the flat run that mean also counts the
-partitions' registers. The top's own sign-off therefore judges the payload,
-FEC and AHB pins, and the flat figures there are a cross-check.
+the mean-arrival reference, and up to release 1.7 the flat run's mean also
+counted the partitions' registers (the 1.2 GHz top of release 1.7 then missed
+flat hold at its payload and FEC pins by 2.4 ps). Since release 1.7.1 each
+flat session counts the top's own pins from the registers that a session of
+the top alone picks at the same mode and corner, with the partitions as their
+views (``scripts/top_reference.tcl``, ``build/flat/reference_*.tsv``), as the
+top's budgets mean. The top's own sign-off still judges the payload, FEC and
+AHB pins, and the flat figures there are a cross-check.
 
 Inside slack under the first budget
 -----------------------------------
