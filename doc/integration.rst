@@ -848,8 +848,10 @@ folder's worst setup and hold slack of the mode and corner must equal
 sign-off's within 1 ps, and so must the slack of sign-off's path; a stage that
 moves by more than 0.1 ps is named. The folder's SPEF of each level must equal
 sign-off's extraction apart from its date, and sign-off's SS, TT and FF
-extractions must be one file. The TT corner and the scan_enable case are not
-compared, since sign-off times neither.
+extractions must be one file. Since commit 75ff9f1 the TT corner is compared
+too (release 1.7.1's folders compared SS and FF in their own run, and TT in a
+run of that commit on them, ``runs/handoff-signoff-tt.txt``); the scan_enable
+case is not, since sign-off times none.
 
 Up to release 1.6 the folder's SPEF was the flow's own extraction, which counts
 every via as a short, since the kit's tech LEF and extraction rules give no via
@@ -1517,9 +1519,10 @@ Open and weak points
 * The stand-alone constraint files were read back only by OpenSTA (``sta``),
   the timer that wrote them. They keep to plain SDC, but no other timer has
   read them here.
-* The folder is held to sign-off's report at SS and FF in the func and shift
-  modes only; TT and the scan_enable case are not compared, since sign-off
-  times neither. The flow's own repair stages still time the routed wires on
+* The folder is held to sign-off's report at SS, TT (since commit 75ff9f1) and
+  FF in the func and shift modes; the scan_enable case is not compared, since
+  sign-off times none. On release 1.7.1's folders the tall partition's TT
+  figures were 0.91 ps off, the nearest to the 1 ps bound. The flow's own repair stages still time the routed wires on
   the layout tool's extraction, which counts every via as a short, so the
   flow's last slack differs from sign-off's by a few ps; the final SPEF, the
   views and everything handed off rest on the extraction with via

@@ -309,4 +309,4 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - --
      - 0
      - --
-     - release-1.7.1.rst, ess_top_square-signoff.txt
+     - release-1.7.1.rst, ess_top_square-signoff.txt, handoff-signoff-tt.txt

@@ -158,3 +158,12 @@ sign-off report's checksum in both power notes. Every layout, netlist and model 
 same.
 
 CI passed on a clone of d13b405 with an empty HOME: 32 passed, 0 failed, 1,245 s.
+
+After the run
+-------------
+
+Commit 75ff9f1 adds sign-off's TT corner to the folder's comparison with sign-off (SS and
+FF before). Run in the working folder on this run's three folders and sign-off reports,
+every TT figure matched within 1 ps: the tops within 0.05 ps, the partitions within 0.90
+and 0.91 ps (tall, setup and hold), 0.28 ps (1.2 GHz) and 0.00 ps (square)
+(``runs/handoff-signoff-tt.txt``).

@@ -35,7 +35,8 @@ wrote `grade-900`, `grade-1200` and `square-900` with every comparison held and 
 user's sessions passing on each. The run took 85 minutes (`runs/release-1.7.1.rst`). The
 partitions and the tall tops equal release 1.7's layouts byte for byte; the square top is
 new. CI passed on a clone of d13b405 with an empty HOME (32 passed, 0 failed). Later
-commits change only documents and records.
+commits change only documents and records, but for 75ff9f1, which adds sign-off's TT
+corner to the hand-off's comparison (below).
 
 What changed since release 1.7 (commits `511547a` and `72b219f`):
 
@@ -137,9 +138,13 @@ Open and weak points:
   `scan_in[19]`, -7.2 ps at the tall top's `scan_in[25]`, -4.8 ps at the 1.2 GHz top's
   `scan_in[15]`, all held to 16 ps). The 1.2 GHz top's largest unlisted figure, -2.00 ps at
   `scan_in[26]` (shift case, SS, under the driver), is at the edge of the 2 ps bound.
-* The folder is held to sign-off at SS and FF in the func and shift modes; TT and the
-  scan_enable case are not compared, since sign-off times neither. The stand-alone files
-  were read back only by OpenSTA.
+* The release run held each folder to sign-off at SS and FF in the func and shift modes.
+  Sign-off times TT too: since commit 75ff9f1 `make handoff` holds TT as well, and on the
+  release run's three folders every TT figure matched, the tops within 0.05 ps and the tall
+  partition within 0.91 ps, the nearest to the 1 ps bound (`runs/handoff-signoff-tt.txt`;
+  its cause was not examined; the partition's files count from the checkout's own pick of
+  reference register). The scan_enable case is not compared, since sign-off times none.
+  The stand-alone files were read back only by OpenSTA.
 * The flow's own repair stages still time the routed wires on the layout tool's extraction,
   which counts every via as a short, so the flow's last slack differs from sign-off's by a
   few ps; everything handed off rests on the extraction with via resistances.
