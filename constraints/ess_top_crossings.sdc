@@ -29,8 +29,9 @@ set held_request [get_cells {u_ahb_slave.request_operation_q* u_ahb_slave.table_
 set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
 
-# Held read word: it stands still from before the acknowledge rises until the request falls,
-# and the fabric samples it only after its synchronized acknowledge is high.
+# Held read word: it stands still from before the acknowledge rises until the core captures
+# the next table request, and the fabric samples it at the edge at which its synchronized
+# acknowledge is high and at the edge after, which ends the read.
 set held_read [get_cells u_table_bridge.read_word_q*]
 set_max_delay $core_period -ignore_clock_latency -from $held_read -to [get_clocks clk_fabric]
 set_false_path -hold -from $held_read -to [get_clocks clk_fabric]

@@ -513,26 +513,26 @@ each other:
 
 Resets and ACCESS_ERROR:
 
-* A fabric reset clears the bit. The slave is in reset from the first
-  ``clk_fabric`` edge after ``rst_fabric_n`` falls, and the bit reads 0 from
-  that edge until a later ERROR. At power-up the bit is undefined until that
-  edge.
+* A fabric reset clears the bit. The slave is in reset from edge *A* + 1
+  (see `Fabric reset`_), and the bit reads 0 from that edge until a later
+  ERROR. At power-up the bit is undefined until that edge.
 * A core reset leaves the bit alone. The ERRORs that a core reset causes for
   table accesses set it, as every ERROR does.
 * A transfer ignored during a fabric reset does not set it, since the slave
   drives ``hresp`` 0 while in reset.
 * Take edge *L* as the last ``clk_fabric`` edge at which ``rst_fabric_n`` is
   low, so that the pin rises in cycle *L*. The slave is still in reset at
-  edges *L* + 1 and *L* + 2, while the synchronizer takes the release, and is
-  out of reset from edge *L* + 3. A transfer whose address phase is sampled at
-  edge *L*, *L* + 1 or *L* + 2 is held. Its data phase is stretched by 3, 2 or
-  1 wait states, and at edge *L* + 3 it is decided as any transfer outside
-  reset, so one that gets ERROR sets ACCESS_ERROR at edge *L* + 4, and a held
-  read returns the register values after edge *L* + 3. A transfer
-  sampled at edge *L* − 1 or earlier while the pin is low is ignored. Its data
-  phase ends with OKAY after at most 3 wait states, nothing changes and
-  ACCESS_ERROR stays 0. The master must still drive IDLE while the pin is low,
-  so such a transfer is a fault of the master.
+  edges *L* + 1 to *L* + 3, while the synchronizer and the slave's reset
+  register take the release, and is out of reset from edge *L* + 4. A
+  transfer whose address phase is sampled at edge *L*, *L* + 1, *L* + 2 or
+  *L* + 3 is held. Its data phase is stretched by 4, 3, 2 or 1 wait states,
+  and at edge *L* + 4 it is decided as any transfer outside reset, so one
+  that gets ERROR sets ACCESS_ERROR at edge *L* + 5, and a held read returns
+  the register values after edge *L* + 4. A transfer sampled at edge *L* − 1
+  or earlier while the pin is low is ignored. Its data phase ends with OKAY
+  after at most 4 wait states, nothing changes and ACCESS_ERROR stays 0. The
+  master must still drive IDLE while the pin is low, so such a transfer is a
+  fault of the master.
 
 Responses
 ---------
@@ -568,10 +568,10 @@ TABLE_DATA_LO read. Every other mapped access is a register access.
      - two-cycle ERROR, no other action
    * - address phase sampled at the first ``clk_fabric`` edge after
        ``rst_fabric_n`` rises
-     - at most 3 wait states until the slave is out of reset, then as above
+     - 3 wait states until the slave is out of reset, then as above
    * - any transfer while ``rst_fabric_n`` is low
      - ignored (the master must drive IDLE). Its data phase ends with OKAY
-       after at most 3 wait states, and nothing changes. Near the release,
+       after at most 4 wait states, and nothing changes. Near the release,
        see `Access error`_.
 
 A two-cycle ERROR has ``hreadyout`` 0 and ``hresp`` 1 in its first cycle and
@@ -661,12 +661,44 @@ cycles. If ENABLE was 1 through a core reset, shaping resumes with the kept
 table.
 
 A fabric reset alone clears ENABLE. The core then stops taking payload,
-finishes the blocks in flight and sends them. While ``rst_fabric_n`` is low the
-slave drives ``hreadyout`` 1 and ``hresp`` 0 from the third ``clk_fabric`` edge
-after the assertion, as long as the master drives IDLE, which it must. The three edges flush the
-slave's record of transfers taken in the last reset cycles, whose state is unknown
-at power-up. From a running state with the master idle, ``hreadyout`` is already 1
-after the first edge.
+finishes the blocks in flight and sends them.
+
+Fabric reset
+------------
+
+``rst_fabric_n`` clears its synchronizer at once, and the slave registers the
+synchronizer's output once more before any of its logic reads it. Take edge *A*
+as the first ``clk_fabric`` edge after ``rst_fabric_n`` falls (where the pin
+falls within a few picoseconds of an edge, that edge or the next). The slave
+works as outside reset at edge *A* and is in reset from edge *A* + 1. At that
+one edge every slave register that the reset decides takes it together:
+
+* ENABLE, CLEAR_BAD and ACCESS_ERROR read 0, and the guard counter is loaded
+  with 8 cycles.
+* ``hresp`` is 0. ``hreadyout`` is 1 unless a transfer is held (see `Access
+  error`_).
+* The request to the core falls, and a table access in its wait states is
+  abandoned. The holding registers keep their values, so the core's bridge has
+  either taken the access whole or not at all.
+
+An access counts if its data phase ends at edge *A* or earlier, and is dropped
+if its data phase would end at edge *A* + 1 or later. A register write that
+counts is committed, and a table read that counts loads TABLE_DATA_HI with
+word[63:32]. So a register write whose data phase holds the fall lands, and one
+whose address phase holds it is dropped. A table read whose last data cycle
+holds the fall ends OKAY and loads TABLE_DATA_HI, and one cut in an earlier
+cycle leaves TABLE_DATA_HI unchanged. A dropped access can still show
+``hreadyout`` 1 and ``hresp`` 0 at edge *A* + 1 (a read with its low half on
+``hrdata``). The master is reset by the same pin and does not take it as an
+OKAY.
+
+While ``rst_fabric_n`` is low the slave drives ``hreadyout`` 1 and ``hresp`` 0
+from edge *A* + 4, the fifth ``clk_fabric`` edge after the assertion, as long
+as the master drives IDLE, which it must. The four edges in reset flush the
+slave's record of transfers taken in the last reset cycles, whose state is
+unknown at power-up. From a running state with the master idle, ``hreadyout``
+stays 1. The release is given in `Access error`_: the slave is out of reset
+from edge *L* + 4.
 
 Minimum length
 --------------
@@ -685,11 +717,11 @@ The core reset must last as long as the longest of these chains:
   more registers (4 cycles), then a two-cycle ERROR for a stretched access, so
   6 ``clk_fabric`` cycles (13.3 ns).
 
-The fabric reset must cover its synchronizer and the slave state (3
-``clk_fabric`` cycles, 6.7 ns) plus the core seeing the request fall and
-ENABLE go low (3 ``clk_core`` cycles each, 3.3 ns), about 10 ns in all. The 40
-ns minimum is 1.8 times the longest chain (22.2 ns), which leaves room for a
-deeper spine.
+The fabric reset must cover its synchronizer, the slave's reset register and
+the slave state (4 ``clk_fabric`` cycles, 8.9 ns) plus the core seeing the
+request fall and ENABLE go low (3 ``clk_core`` cycles each, 3.3 ns), about 12
+ns in all. The 40 ns minimum is 1.8 times the longest chain (22.2 ns), which
+leaves room for a deeper spine.
 
 Where requests meet
 ===================
@@ -730,11 +762,15 @@ reads, because they need TABLE_READY. The remaining cases and their outcomes:
      - ERROR, either at once or after at most 4 wait states if TABLE_READY
        still read 1. A write may or may not have landed, as above.
    * - ``rst_fabric_n`` asserted during a table write
-     - the transfer is abandoned. The word lands whole in all eight partitions
-       or not at all, never as a mix of old and new holding values.
+     - the transfer is abandoned unless its data phase ends at edge *A* (see
+       `Fabric reset`_). The word lands whole in all eight partitions or not
+       at all, never as a mix of old and new holding values.
+   * - ``rst_fabric_n`` asserted during a table read
+     - TABLE_DATA_HI takes the word if the read's data phase ends at edge *A*
+       or earlier, and is unchanged otherwise
    * - ``rst_fabric_n`` asserted during a register write
-     - the write is dropped if the reset asserts before the edge that ends its
-       data phase
+     - the write lands if its data phase ends at edge *A*, which holds for a
+       fall in its data phase, and is dropped if it would end later
    * - register access in the first ``clk_fabric`` cycle after ``rst_core_n``
        rises
      - OKAY, zero wait states
@@ -743,7 +779,7 @@ reads, because they need TABLE_READY. The remaining cases and their outcomes:
      - ERROR (CORE_IN_RESET stays 1 for at least 3 more edges)
    * - any access whose address phase is sampled at the first ``clk_fabric``
        edge after ``rst_fabric_n`` rises
-     - captured, data phase stretched by at most 3 wait states, then served.
+     - captured, data phase stretched by 3 wait states, then served.
        A table access then gets ERROR (guard), which from release 1.2 sets
        ACCESS_ERROR. The edges that hold a transfer are given in `Access
        error`_.

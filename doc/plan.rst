@@ -387,6 +387,11 @@ ENABLE is low and the whole core is empty and idle.
      - core to fabric
      - reset synchronizer in ``clk_fabric`` (asserted asynchronously), then
        two more registers before any slave logic
+   * - fabric reset
+     - into the slave
+     - reset synchronizer in ``clk_fabric`` (asserted asynchronously), then
+       one more register before any slave logic, so that every slave register
+       takes the assertion at the same edge
    * - ``rst_core_n``, ``rst_fabric_n``
      - pin to domain
      - reset synchronizer in their own domain

@@ -5,9 +5,16 @@
 // crosses to the core bridge, and ends with ERROR if the core reset is seen first. The
 // address phase is captured by registers without reset, so a transfer that starts in the
 // last cycles of the fabric reset waits until the slave is out of reset and is then served.
-// From release 1.2, a sticky ACCESS_ERROR bit in STATUS records every two-cycle ERROR until
-// a CTRL write with CLEAR_ERROR clears it. Its register has a synchronous reset and no
-// enable, as the metal fix of release 1.2 builds it from a spare scan flop.
+// A sticky ACCESS_ERROR bit in STATUS records every two-cycle ERROR until a CTRL write with
+// CLEAR_ERROR clears it. Its register has a synchronous reset and no enable, as the metal
+// fix of release 1.2 builds it from a spare scan flop.
+//
+// The fabric reset comes from its synchronizer, whose output falls asynchronously with
+// rst_fabric_n, and is registered once (reset_q) before any other slave logic reads it. So
+// every register that the reset decides sees the assertion at one and the same edge: the
+// slave is in reset from the edge after the one at which reset_q takes it. An access whose
+// data phase ends at an edge outside reset counts (a register write is committed, a table
+// read loads TABLE_DATA_HI); one whose data phase would end at an edge in reset is dropped.
 module ess_ahb_slave (
   input  logic        clk,
   input  logic        reset,
@@ -89,6 +96,13 @@ module ess_ahb_slave (
     .q   (acknowledge_seen)
   );
 
+  // Fabric reset after its synchronizer, one register before any slave logic
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
   // Core reset after its synchronizer, two registers before any slave logic
   logic core_reset_delayed_q;
   logic core_in_reset_q;
@@ -124,17 +138,18 @@ module ess_ahb_slave (
     end
   end
 
-  // A transfer taken during the reset is served at the first edge out of it. Three stages
-  // cover the two synchronizer edges and one more for a late release, and they start from
-  // known values because the master drives IDLE while the reset pin is low.
-  logic [2:0] held_q;
+  // A transfer taken during the reset is served at the first edge out of it. Four stages
+  // cover the edge at which the pin rises, the two synchronizer edges and the edge of
+  // reset_q, and they start from known values because the master drives IDLE while the
+  // reset pin is low.
+  logic [3:0] held_q;
   logic       serve_held;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      held_q <= {held_q[1:0], transfer};
+    if (reset_q)
+      held_q <= {held_q[2:0], transfer};
     else
-      held_q <= 3'd0;
+      held_q <= 4'd0;
   end
 
   assign serve_held = |held_q;
@@ -158,6 +173,7 @@ module ess_ahb_slave (
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        write_pending_q;
+  logic        read_pending_q;
   logic        enable_q;
   logic        clear_bad_q;
   logic [3:0]  guard_q;
@@ -179,11 +195,17 @@ module ess_ahb_slave (
   logic commit_table_addr;
   logic commit_data_lo;
 
-  assign commit = write_pending_q && !reset;
+  assign commit = write_pending_q && !reset_q;
   assign commit_ctrl = commit && phase_index_q == INDEX_CTRL;
   assign commit_total_lo = commit && phase_index_q == INDEX_TOTAL_LO;
   assign commit_table_addr = commit && phase_index_q == INDEX_TABLE_ADDR;
   assign commit_data_lo = commit && phase_index_q == INDEX_TABLE_DATA_LO;
+
+  // Table read: TABLE_DATA_HI takes word[63:32] at the edge that ends the read's data phase,
+  // by the same rule as a register write, and a read of it at once returns the new half
+  logic commit_read;
+
+  assign commit_read = read_pending_q && !reset_q;
 
   // Values in the coming data phase
   logic        enable_next;
@@ -228,7 +250,7 @@ module ess_ahb_slave (
       INDEX_TABLE_ADDR:
         read_value = {13'd0, table_partition_next, 6'd0, table_address_next};
       INDEX_TABLE_DATA_HI:
-        read_value = read_hi_q;
+        read_value = commit_read ? read_word[63:32] : read_hi_q;
       default:
         read_value = 32'd0;
     endcase
@@ -248,15 +270,17 @@ module ess_ahb_slave (
 
   // Data-phase state machine
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       state_q <= STATE_IDLE;
-      hreadyout_q <= !(transfer || held_q[0] || held_q[1]);
+      hreadyout_q <= !(transfer || held_q[0] || held_q[1] || held_q[2]);
       hresp_q <= 1'b0;
       hrdata_q <= 32'd0;
       write_pending_q <= 1'b0;
+      read_pending_q <= 1'b0;
       request_q <= 1'b0;
     end else begin
       write_pending_q <= 1'b0;
+      read_pending_q <= 1'b0;
       case (state_q)
         STATE_IDLE: begin
           hreadyout_q <= 1'b1;
@@ -292,8 +316,10 @@ module ess_ahb_slave (
             request_q <= 1'b0;
             hreadyout_q <= 1'b1;
             state_q <= STATE_IDLE;
-            if (operation == OPERATION_READ)
+            if (operation == OPERATION_READ) begin
               hrdata_q <= read_word[31:0];
+              read_pending_q <= 1'b1;
+            end
           end else if (core_in_reset_q) begin
             request_q <= 1'b0;
             hresp_q <= 1'b1;
@@ -306,7 +332,7 @@ module ess_ahb_slave (
 
   // Control register and guard
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       enable_q <= 1'b0;
       clear_bad_q <= 1'b0;
       guard_q <= GUARD_CYCLES;
@@ -319,7 +345,7 @@ module ess_ahb_slave (
 
   // ACCESS_ERROR's register, reset by the synchronized fabric reset alone
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       access_error_q <= 1'b0;
     else
       access_error_q <= access_error_next;
@@ -327,10 +353,8 @@ module ess_ahb_slave (
 
   // Holding registers, no reset
   logic request_start;
-  logic read_done;
 
-  assign request_start = !reset && state_q == STATE_TABLE_START && !core_in_reset_q && !acknowledge_seen;
-  assign read_done = !reset && state_q == STATE_TABLE_WAIT && acknowledge_seen && operation == OPERATION_READ;
+  assign request_start = !reset_q && state_q == STATE_TABLE_START && !core_in_reset_q && !acknowledge_seen;
 
   always_ff @(posedge clk) begin
     total_lo_q <= total_lo_next;
@@ -347,7 +371,7 @@ module ess_ahb_slave (
         request_data_q <= {hwdata, data_lo_q};
       end
     end
-    if (read_done)
+    if (commit_read)
       read_hi_q <= read_word[63:32];
   end
 
@@ -367,13 +391,14 @@ module ess_ahb_slave (
   bit checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset_q)
       checks_armed <= 1'b1;
   end
 
-  error_takes_two_cycles: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) hresp && !hreadyout |=> hresp && hreadyout);
-  request_after_acknowledge_low: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $rose(request_q) |-> !$past(acknowledge_seen));
-  request_held_until_answer: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) request_q && !acknowledge_seen && !core_in_reset_q |=> request_q);
-  wait_only_in_table_access: assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !hreadyout && !hresp |-> serve_held || state_q == STATE_TABLE_START || state_q == STATE_TABLE_WAIT);
+  error_takes_two_cycles: assert property (@(posedge clk) disable iff (!checks_armed || reset_q !== 1'b0) hresp && !hreadyout |=> hresp && hreadyout);
+  request_after_acknowledge_low: assert property (@(posedge clk) disable iff (!checks_armed || reset_q !== 1'b0) $rose(request_q) |-> !$past(acknowledge_seen));
+  request_held_until_answer: assert property (@(posedge clk) disable iff (!checks_armed || reset_q !== 1'b0) request_q && !acknowledge_seen && !core_in_reset_q |=> request_q);
+  read_word_held_to_commit: assert property (@(posedge clk) disable iff (!checks_armed || reset_q !== 1'b0) read_pending_q |-> $stable(read_word));
+  wait_only_in_table_access: assert property (@(posedge clk) disable iff (!checks_armed || reset_q !== 1'b0) !hreadyout && !hresp |-> serve_held || state_q == STATE_TABLE_START || state_q == STATE_TABLE_WAIT);
 
 endmodule

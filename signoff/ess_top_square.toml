@@ -63,7 +63,7 @@ reason = "the held table request: operation, partition, address and data stand s
 [[crossing]]
 scheme = "qualified"
 from = ["u_table_bridge.read_word_q"]
-reason = "the held read word stands still from before the acknowledge rises until the request falls, and the fabric samples it once its synchronized acknowledge is high"
+reason = "the held read word stands still from before the acknowledge rises until the core captures the next table request, and the fabric samples it at the edge at which its synchronized acknowledge is high and at the edge after, which ends the read"
 
 [[crossing]]
 scheme = "other"

@@ -35,7 +35,9 @@ module ess_tb;
   localparam int RESET_FABRIC_CYCLES = 18;
   localparam int GUARD_CYCLES = 8;
   localparam int TABLE_ACCESS_CYCLES = 32;
-  localparam int RELEASE_WAITS = 3;
+  localparam int RELEASE_WAITS = 4;
+  localparam int FABRIC_IDLE_EDGE = 4;
+  localparam int FABRIC_GUARD_EDGE = 10;
   localparam int READY_LOW_EDGES = 4;
   localparam int READY_RISE_EDGE = 16;
 
@@ -1048,7 +1050,13 @@ module ess_tb;
   bit other_owns = 1'b0;
   logic other_ready = 1'b1;
   int other_count = 0;
+
+  // Fabric reset as the master sees it. Edge A is the first clk_fabric edge after rst_fabric_n fell,
+  // counted as edge 1, and from fabric_ready_edge on hreadyout must be 1 and hresp 0.
+  realtime fabric_fall_time = 0.0;
+  bit fabric_power_up = 1'b0;
   int fabric_reset_edges = 0;
+  int fabric_ready_edge = 0;
 
   // The access error test drives the bus by hand around a fabric reset, and can drive ones on
   // hwdata in the data phase of a read.
@@ -1060,7 +1068,7 @@ module ess_tb;
   function automatic void ahb_drive();
     if (bus_manual)
       return;
-    if (address_busy && rst_fabric_n) begin
+    if (address_busy) begin
       hsel = address_phase.select;
       haddr = address_phase.address;
       htrans = address_phase.trans;
@@ -1107,9 +1115,12 @@ module ess_tb;
     resp_now = hresp;
     rdata_now = hrdata;
     fabric_cycle++;
-    if (judge_fabric && !bus_manual && !rst_fabric_n) begin
+    if (rst_fabric_n)
+      fabric_reset_edges = 0;
+    else if ($realtime > fabric_fall_time)
       fabric_reset_edges++;
-      if (fabric_reset_edges >= (fabric_reset_from_idle ? 2 : 4) && (readyout_now !== 1'b1 || resp_now !== 1'b0))
+    if (judge_fabric && !bus_manual && fabric_reset_edges != 0 && (fabric_reset_edges > 1 || fabric_power_up)) begin
+      if (fabric_reset_edges >= fabric_ready_edge && (readyout_now !== 1'b1 || resp_now !== 1'b0))
         fail($sformatf("hreadyout %b and hresp %b while rst_fabric_n is low, must be 1 and 0", readyout_now, resp_now));
     end else if (judge_fabric && !bus_manual) begin
       ours = data_busy && data_phase.select && data_phase.trans[1];
@@ -1153,6 +1164,28 @@ module ess_tb;
         end
       end
     end
+
+    // The master takes the reset at edge A, as the slave does. A data phase that ended there counts,
+    // and whatever is still open is abandoned. The slave drives hreadyout 1 and hresp 0 from edge A + 4
+    // after power-up or a transfer sampled at A, from A + 1 after a data phase cut in its wait states,
+    // and from A otherwise, and each is sampled one edge later.
+    if (fabric_reset_edges == 1 && !bus_manual) begin
+      if (fabric_power_up || (data_busy && ready_now === 1'b1))
+        fabric_ready_edge = FABRIC_IDLE_EDGE + 2;
+      else if (data_busy)
+        fabric_ready_edge = 3;
+      else
+        fabric_ready_edge = 2;
+      if (data_busy)
+        ahb_abort(data_phase);
+      if (address_busy)
+        ahb_abort(address_phase);
+      address_busy = 1'b0;
+      data_busy = 1'b0;
+      error_started = 1'b0;
+      data_waits = 0;
+      other_count = 0;
+    end
     #(0.2 * fabric_period);
     if (rst_fabric_n && !bus_manual && !address_busy && ahb_queue.size() != 0) begin
       address_phase = ahb_queue.pop_front();
@@ -1161,26 +1194,17 @@ module ess_tb;
     ahb_drive();
   end
 
-  // The master drives IDLE in reset, so every transfer under way or queued is abandoned.
-  // From a running state with the master idle, hreadyout is 1 from the first edge of the reset on.
-  bit fabric_reset_from_idle = 1'b0;
-
+  // Queued transfers are dropped as rst_fabric_n falls. The bus keeps its address and data phases
+  // until edge A, so that a write whose data phase ends there carries its data.
   always @(negedge rst_fabric_n) begin : ahb_reset
-    fabric_reset_from_idle = judge_fabric && !address_busy && !data_busy && ahb_queue.size() == 0;
+    fabric_power_up = !judge_fabric;
     judge_fabric = 1'b1;
+    fabric_fall_time = $realtime;
     fabric_reset_edges = 0;
-    if (address_busy)
-      ahb_abort(address_phase);
-    if (data_busy)
-      ahb_abort(data_phase);
+    fabric_ready_edge = FABRIC_IDLE_EDGE + 2;
     foreach (ahb_queue[i])
       ahb_abort(ahb_queue[i]);
     ahb_queue.delete();
-    address_busy = 1'b0;
-    data_busy = 1'b0;
-    error_started = 1'b0;
-    data_waits = 0;
-    ahb_drive();
   end
 
   // With ahb_release_access set, the first queued transfer goes on the bus as the reset rises, so
@@ -1483,6 +1507,12 @@ module ess_tb;
     repeat (count) @(posedge clk_fabric);
   endtask
 
+  // Called in the cycle in which rst_fabric_n rose (L). A transfer posted on return is sampled at edge
+  // L + 4, the first out of reset.
+  task automatic fabric_release_wait();
+    fabric_cycles(RELEASE_WAITS - 1);
+  endtask
+
   // Resets
   // Each reset is asserted at its offset from now and held for its length, and the task returns
   // when both are released.
@@ -1511,7 +1541,7 @@ module ess_tb;
   task automatic power_up(input real fabric_lag = 0.0);
     #0.5;
     drive_resets(0.0, reset_length, fabric_lag, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("power-up");
     reg_expect(CTRL, 32'h0, "CTRL after reset");
   endtask
@@ -2483,7 +2513,7 @@ module ess_tb;
     note("fabric reset keeps BAD_INDEX, core reset clears it and keeps TOTAL");
     drive_resets(0.0, 0.0, 0.0, reset_length);
     note_fabric_reset();
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("after the fabric reset");
     expect_bad(1'b1, "after a fabric reset");
     drive_resets(0.0, reset_length, 0.0, 0.0);
@@ -2514,20 +2544,18 @@ module ess_tb;
     drive_resets(0.0, 0.0, 0.0, (length > 0.0) ? length : reset_length);
   endtask
 
-  always @(negedge rst_fabric_n) begin : fabric_reset_seen
-    if (judge_fabric)
-      note_fabric_reset();
-  end
-
-  // The slave clears ENABLE at the first clk_fabric edge of its reset
-  bit fabric_reset_noted = 1'b0;
+  // The slave clears ENABLE at edge A + 1, the second clk_fabric edge after rst_fabric_n falls
+  int fabric_low_edges = 0;
 
   always @(posedge clk_fabric) begin : fabric_reset_edge
     if (rst_fabric_n)
-      fabric_reset_noted = 1'b0;
-    else if (judge_fabric && !fabric_reset_noted) begin
-      fabric_reset_noted = 1'b1;
-      control_event(1'b1, 1'b0);
+      fabric_low_edges = 0;
+    else if (judge_fabric && $realtime > fabric_fall_time) begin
+      fabric_low_edges++;
+      if (fabric_low_edges == 2) begin
+        note_fabric_reset();
+        control_event(1'b1, 1'b0);
+      end
     end
   end
 
@@ -2669,7 +2697,136 @@ module ess_tb;
     check_table_word(7, 10'h000, table_file[0], "root word after the core resets");
   endtask
 
-  // Fabric reset in mid-traffic, an access in the first cycle after it, and a register write cut by it
+  // TABLE_DATA_HI across a fabric reset
+  // Word B is read first, then a read of word A, whose high half differs, is cut by rst_fabric_n falling
+  // in one cycle of its data phase. TABLE_DATA_HI must hold A's high half exactly when the read's data
+  // phase ended at edge A or earlier.
+  logic [9:0] high_b_address;
+  logic [9:0] high_a_address;
+  int high_last_cycles = 0;
+  int high_before_last = 0;
+  int high_earlier = 0;
+  int high_after = 0;
+
+  // A TABLE_DATA_HI read right behind a table read, its address phase in the read's last data cycle
+  task automatic read_pair(input int partition, input logic [9:0] address, input string what);
+    int register_id;
+    int low_id;
+    int high_id;
+    ahb_response_t low_response;
+    ahb_response_t high_response;
+    post_checked(TABLE_ADDR, 1'b1, {13'd0, 3'(partition), 6'd0, address}, EXPECT_REGISTER, "write of TABLE_ADDR",
+                 register_id);
+    ahb_post(TABLE_DATA_LO, 1'b0, '0, low_id);
+    ahb_post(TABLE_DATA_HI, 1'b0, '0, high_id);
+    settle_checks();
+    ahb_wait(low_id, low_response);
+    ahb_wait(high_id, high_response);
+    expect_table_okay(low_response, $sformatf("%s: table read of word 0x%03h", what, address));
+    expect_register(high_response, $sformatf("%s: read of TABLE_DATA_HI", what));
+    if (high_response.end_cycle != low_response.end_cycle + 1)
+      fail($sformatf("%s: TABLE_DATA_HI read ended %0d cycles after the table read, not in the next cycle", what,
+                     high_response.end_cycle - low_response.end_cycle));
+    if (!low_response.error && {high_response.rdata, low_response.rdata} !== shadow[address])
+      fail($sformatf("%s: word 0x%03h reads 0x%08h%08h with TABLE_DATA_HI read at once, expected 0x%016h", what,
+                     address, high_response.rdata, low_response.rdata, shadow[address]));
+  endtask
+
+  task automatic table_high_trial(input int cycle, input string what);
+    int id;
+    int partition;
+    real delay;
+    realtime edge_a_time;
+    logic readyout_after;
+    logic [31:0] data;
+    logic [31:0] expected_high;
+    bit counted;
+    ahb_response_t response;
+    partition = random_below(8);
+    read_pair(partition, high_b_address, $sformatf("%s, word B", what));
+    reg_write(TABLE_ADDR, {13'd0, 3'(partition), 6'd0, high_a_address});
+
+    // Cycle 0 of the data phase starts at the edge that samples the address phase
+    ahb_post(TABLE_DATA_LO, 1'b0, '0, id);
+    wait (data_busy && data_phase.id == id);
+    delay = (real'(cycle) + 0.25 + 0.5 * real'(random_below(1000)) / 1000.0) * fabric_period;
+    fork
+      drive_resets(0.0, 0.0, delay, reset_length);
+      begin
+        wait (!rst_fabric_n);
+        @(posedge clk_fabric);
+        edge_a_time = $realtime;
+        @(posedge clk_fabric);
+        readyout_after = hreadyout;
+      end
+      ahb_wait(id, response);
+    join
+    fabric_release_wait();
+    fabric_cycles(1 + random_below(3));
+    reg_read(TABLE_DATA_HI, data);
+
+    counted = !response.aborted && response.end_time <= edge_a_time;
+    expected_high = counted ? shadow[high_a_address][63:32] : shadow[high_b_address][63:32];
+    if (counted && (response.error || response.rdata !== shadow[high_a_address][31:0]))
+      fail($sformatf("%s: table read of word A ended %s with 0x%08h, expected OKAY with 0x%08h", what,
+                     describe(response), response.rdata, shadow[high_a_address][31:0]));
+    if (data !== expected_high)
+      fail($sformatf("%s: TABLE_DATA_HI reads 0x%08h after a read of word A %s, expected 0x%08h", what, data,
+                     counted ? "that ended at edge A or earlier" : "cut at edge A", expected_high));
+
+    // Cycle that held the fall. A fall in the last cycle ends the read at A, and one in the cycle
+    // before it leaves hreadyout 1 at A + 1, since the slave still ends its wait at A.
+    if (counted && response.end_time == edge_a_time)
+      high_last_cycles++;
+    else if (counted)
+      high_after++;
+    else if (readyout_after === 1'b1)
+      high_before_last++;
+    else
+      high_earlier++;
+    wait_table_ready($sformatf("%s, after the fabric reset", what));
+  endtask
+
+  task automatic table_high_sweep();
+    int waits;
+    int extra;
+    ahb_response_t response;
+    high_b_address = 10'(random_below(TABLE_WORDS));
+    while (shadow[high_b_address][63:32] === '0)
+      high_b_address++;
+    high_a_address = high_b_address + 10'd1;
+    while (shadow[high_a_address][63:32] === '0 || shadow[high_a_address][63:32] === shadow[high_b_address][63:32])
+      high_a_address++;
+    note($sformatf("TABLE_DATA_HI with word B 0x%03h (high half 0x%08h) and word A 0x%03h (high half 0x%08h)",
+                   high_b_address, shadow[high_b_address][63:32], high_a_address, shadow[high_a_address][63:32]));
+
+    // TABLE_DATA_HI read at once after each of the two words
+    read_pair(random_below(8), high_b_address, "TABLE_DATA_HI right after a read of word B");
+    read_pair(random_below(8), high_a_address, "TABLE_DATA_HI right after a read of word A");
+    read_pair(random_below(8), high_b_address, "TABLE_DATA_HI right after a read of word B again");
+
+    // One read without a reset gives the length of the data phase. The crossing can move the
+    // acknowledge by a cycle, so the cycles near the end are tried again until both are hit.
+    reg_write(TABLE_ADDR, {22'd0, high_a_address});
+    ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+    expect_table_okay(response, "table read of word A");
+    waits = response.waits;
+    for (int cycle = 0; cycle <= waits + 1; cycle++)
+      table_high_trial(cycle, $sformatf("fabric reset in cycle %0d of a table read with %0d wait states", cycle, waits));
+    extra = 0;
+    while ((high_last_cycles == 0 || high_before_last == 0) && extra < 6) begin
+      table_high_trial(waits - 1 + extra % 2, $sformatf("fabric reset in cycle %0d of a table read, again",
+                                                        waits - 1 + extra % 2));
+      extra++;
+    end
+    note($sformatf("TABLE_DATA_HI sweep: fall in the last data cycle %0d, in the cycle before it %0d, earlier %0d, after the read %0d",
+                   high_last_cycles, high_before_last, high_earlier, high_after));
+    if (high_last_cycles == 0 || high_before_last == 0 || high_earlier == 0)
+      fail("the TABLE_DATA_HI sweep missed the last data cycle of the read, the cycle before it or an earlier one");
+  endtask
+
+  // Fabric reset in mid-traffic, accesses in the first cycle after it and at the end of its guard, and
+  // register writes and table reads cut by it
   task automatic run_reset_fabric();
     real offsets [$];
     int id;
@@ -2703,9 +2860,9 @@ module ess_tb;
       join
       ahb_wait(id, response);
       ahb_release_access = 1'b0;
-      if (response.aborted || response.error || response.waits > RELEASE_WAITS)
-        fail($sformatf("access in the first cycle after rst_fabric_n rose: %s, expected OKAY within %0d wait states",
-                       describe(response), RELEASE_WAITS));
+      if (response.aborted || response.error || response.waits != RELEASE_WAITS - 1)
+        fail($sformatf("access in the first cycle after rst_fabric_n rose: %s, expected OKAY after %0d wait states",
+                       describe(response), RELEASE_WAITS - 1));
       if (i % 2) begin
         if (response.rdata[1] !== 1'b0)
           fail("STATUS.CORE_IN_RESET read 1 after a fabric reset alone");
@@ -2734,26 +2891,55 @@ module ess_tb;
     join
     ahb_wait(id, response);
     ahb_release_access = 1'b0;
-    if (response.aborted || !response.error || response.waits > RELEASE_WAITS + 1)
-      fail($sformatf("table read in the first cycle after rst_fabric_n rose: %s, expected ERROR within %0d wait states",
-                     describe(response), RELEASE_WAITS + 1));
+    if (response.aborted || !response.error || response.waits != RELEASE_WAITS)
+      fail($sformatf("table read in the first cycle after rst_fabric_n rose: %s, expected ERROR after %0d wait states",
+                     describe(response), RELEASE_WAITS));
+
+    note("fabric reset, then table reads sampled at the last edge of the guard and at the edge after it");
+    for (int sample_edge = FABRIC_GUARD_EDGE; sample_edge <= FABRIC_GUARD_EDGE + 1; sample_edge++) begin
+      wait_table_ready("before a fabric reset");
+      fabric_reset_at(0.4 * fabric_period);
+      fabric_cycles(sample_edge - 1);
+      ahb_access(TABLE_DATA_LO, 1'b0, '0, response);
+      if (sample_edge == FABRIC_GUARD_EDGE)
+        expect_error(response, $sformatf("table read sampled at edge L+%0d after a fabric reset", sample_edge));
+      else
+        expect_table_okay(response, $sformatf("table read sampled at edge L+%0d after a fabric reset", sample_edge));
+    end
     wait_table_ready("after a fabric reset");
 
-    note("fabric reset during the data phase of a register write, then just after it");
+    // The register write is committed at the edge that ends its data phase. A fall in its data phase
+    // leaves that edge (A) outside the reset, and a fall in its address phase puts it at A + 1.
+    note("fabric reset in the data phase of a register write, in its address phase, and just after it");
     reg_write(TABLE_ADDR, 32'h0002_0055);
     ahb_post(TABLE_ADDR, 1'b1, 32'h0001_0111, id);
     wait (data_busy && data_phase.id == id);
     #(0.5 * fabric_period);
     drive_resets(0.0, 0.0, 0.0, reset_length);
-    fabric_cycles(2);
-    reg_expect(TABLE_ADDR, 32'h0002_0055, "TABLE_ADDR written with rst_fabric_n falling in the data phase");
-    ahb_post(TABLE_ADDR, 1'b1, 32'h0001_0111, id);
+    ahb_wait(id, response);
+    expect_register(response, "write of TABLE_ADDR with rst_fabric_n falling in its data phase");
+    fabric_release_wait();
+    reg_expect(TABLE_ADDR, 32'h0001_0111, "TABLE_ADDR written with rst_fabric_n falling in the data phase");
+    ahb_post(TABLE_ADDR, 1'b1, 32'h0003_0222, id);
+    wait (address_busy && address_phase.id == id);
+    #(0.3 * fabric_period);
+    drive_resets(0.0, 0.0, 0.0, reset_length);
+    ahb_wait(id, response);
+    if (!response.aborted)
+      fail($sformatf("write of TABLE_ADDR with rst_fabric_n falling in its address phase: %s before edge A",
+                     describe(response)));
+    fabric_release_wait();
+    reg_expect(TABLE_ADDR, 32'h0001_0111, "TABLE_ADDR written with rst_fabric_n falling in the address phase");
+    ahb_post(TABLE_ADDR, 1'b1, 32'h0002_0055, id);
     ahb_wait(id, response);
     expect_register(response, "write of TABLE_ADDR");
     #0.1;
     drive_resets(0.0, 0.0, 0.0, reset_length);
-    fabric_cycles(2);
-    reg_expect(TABLE_ADDR, 32'h0001_0111, "TABLE_ADDR written just before rst_fabric_n fell");
+    fabric_release_wait();
+    reg_expect(TABLE_ADDR, 32'h0002_0055, "TABLE_ADDR written just before rst_fabric_n fell");
+
+    wait_table_ready("before the TABLE_DATA_HI sweep");
+    table_high_sweep();
 
     note("full traffic after the fabric resets");
     wait_table_ready("after the fabric resets");
@@ -2895,7 +3081,7 @@ module ess_tb;
         end
         ahb_wait(id, response);
       join
-      fabric_cycles(2);
+      fabric_release_wait();
       wait_table_ready("after a fabric reset in a table write");
       check_cut_write(address, response, $sformatf("fabric reset %0d core cycles into a table write", step));
       check_table_word(step % 8, 10'h000, shadow[0], "root word after a fabric reset in a table write");
@@ -3003,7 +3189,7 @@ module ess_tb;
     ready_mode = READY_RANDOM;
     #0.5;
     drive_resets(0.0, reset_length, 2.3, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("start with the core released first");
     reg_expect(CTRL, 32'h0, "CTRL after the first reset");
     if (words_taken != 0)
@@ -3020,26 +3206,26 @@ module ess_tb;
 
     note("fabric reset alone at its minimum length");
     drive_resets(0.0, 0.0, 0.0, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("after the fabric reset");
     reg_expect(CTRL, 32'h0, "CTRL after the fabric reset");
     traffic_check("after the fabric reset");
 
     note("both resets together at their minimum length");
     drive_resets(0.0, reset_length, 0.0, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("after both resets");
     traffic_check("after both resets");
 
     note("fabric reset first, core reset inside it and released last");
     drive_resets(4.1, reset_length + 3.0, 0.0, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("after the fabric reset then the core reset");
     traffic_check("after the fabric reset then the core reset");
 
     note("core reset first, fabric reset released last");
     drive_resets(0.0, reset_length, 7.7, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     wait_table_ready("after the core reset then the fabric reset");
     traffic_check("after the core reset then the fabric reset");
 
@@ -3055,7 +3241,7 @@ module ess_tb;
           @(posedge clk_core);
       first_phase = phase_of(core_release_edges + 1, pairs_since_reset);
       drive_resets(0.0, reset_length, 1.3, reset_length);
-      fabric_cycles(2);
+      fabric_release_wait();
       payload_queue.delete();
       wait_table_ready("after both resets in mid-traffic");
       traffic_check("after both resets in mid-traffic");
@@ -3191,7 +3377,7 @@ module ess_tb;
     ahb_wait(total_id, response);
     if (!response.aborted)
       expect_error(response, "TOTAL_HI write of 0 just before a fabric reset in mid-drain");
-    fabric_cycles(2);
+    fabric_release_wait();
     ready_mode = READY_ALWAYS;
     poll_until_ready("drain across a fabric reset");
     expect_bad(1'b0, "indices below TOTAL drained across a fabric reset");
@@ -3497,6 +3683,23 @@ module ess_tb;
                      response.rdata[3]));
   endtask
 
+  // hreadyout and hresp of a data phase with the given wait states and last cycles
+  function automatic string waits_shape(input int waits, input string last);
+    string shape;
+    shape = "";
+    for (int i = 0; i < waits; i++)
+      shape = {shape, " 00"};
+    return {shape, last};
+  endfunction
+
+  // An ignored transfer ends with OKAY after at most RELEASE_WAITS wait states
+  function automatic bit ignored_shape(input string shape);
+    for (int waits = 0; waits <= RELEASE_WAITS; waits++)
+      if (shape == waits_shape(waits, " 10"))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic string edge_name(input int offset);
     if (offset == 0)
       return "L";
@@ -3543,7 +3746,7 @@ module ess_tb;
     open = 1'b0;
     reading = 1'b0;
     done = 1'b0;
-    while (!done || edge_number < LAST_LOW_EDGE + 3) begin
+    while (!done || edge_number < LAST_LOW_EDGE + RELEASE_WAITS) begin
       @(posedge clk_fabric);
       edge_number++;
       if ((edge_number <= sample_edge || done) && (hreadyout !== 1'b1 || hresp !== 1'b0))
@@ -3981,43 +4184,42 @@ module ess_tb;
       fabric_reset_read((real'(cycle) + 0.3) * fabric_period,
                         $sformatf("fabric reset in cycle %0d of an ERROR", cycle));
       ahb_wait(id, response);
-      if (cycle == 2)
-        expect_error(response, "STATUS write before a fabric reset");
+      if (cycle != 0)
+        expect_error(response, $sformatf("STATUS write whose ERROR ends at edge A or earlier, fall in cycle %0d", cycle));
       poll_ready(1'b0, "after a fabric reset in an ERROR", polls);
     end
     back_to_back("ES", "before both resets");
     drive_resets(0.0, reset_length, 0.3, reset_length);
-    fabric_cycles(2);
+    fabric_release_wait();
     poll_ready(1'b0, "after both resets", polls);
 
     note("transfers sampled at the edges around the release of rst_fabric_n");
-    for (int position = -3; position <= 2; position++) begin
+    for (int position = -3; position < RELEASE_WAITS; position++) begin
       back_to_back((position < 0) ? "ES" : "CS", "before a fabric reset");
       release_transfer(position, STATUS, 1'b1, 32'hFFFF_FFFF, position >= 0, shape, status);
       if (position >= 0) begin
-        expected_shape = "";
-        for (int i = position; i < 3; i++)
-          expected_shape = {expected_shape, " 00"};
-        expected_shape = {expected_shape, " 01 11"};
+        expected_shape = waits_shape(RELEASE_WAITS - position, " 01 11");
         if (shape != expected_shape)
           fail($sformatf("STATUS write sampled at %s: hreadyout and hresp%s, expected%s", edge_name(position), shape,
                          expected_shape));
         if (status[3] !== 1'b1 || status[1] !== 1'b0 || status[0] !== 1'b0)
           fail($sformatf("STATUS read right behind the STATUS write sampled at %s reads 0x%08h", edge_name(position),
                          status));
-      end else if (shape != " 10" && shape != " 00 10" && shape != " 00 00 10" && shape != " 00 00 00 10") begin
-        fail($sformatf("STATUS write sampled at %s: hreadyout and hresp%s, expected OKAY within 3 wait states",
-                       edge_name(position), shape));
+      end else if (!ignored_shape(shape)) begin
+        fail($sformatf("STATUS write sampled at %s: hreadyout and hresp%s, expected OKAY within %0d wait states",
+                       edge_name(position), shape, RELEASE_WAITS));
       end
       note($sformatf("STATUS write sampled at %s: hreadyout and hresp%s", edge_name(position), shape));
       poll_ready(position >= 0, $sformatf("after a STATUS write at %s", edge_name(position)), polls);
     end
     for (int position = -1; position <= 0; position++) begin
       release_transfer(position, CTRL, 1'b1, CLEAR_BAD, 1'b0, shape, status);
-      if (position == 0 && shape != " 00 00 00 10")
-        fail($sformatf("CTRL write sampled at L: hreadyout and hresp%s, expected OKAY after 3 wait states", shape));
-      if (position < 0 && shape != " 10" && shape != " 00 10" && shape != " 00 00 10" && shape != " 00 00 00 10")
-        fail($sformatf("CTRL write sampled at L-1: hreadyout and hresp%s, expected OKAY within 3 wait states", shape));
+      if (position == 0 && shape != waits_shape(RELEASE_WAITS, " 10"))
+        fail($sformatf("CTRL write sampled at L: hreadyout and hresp%s, expected OKAY after %0d wait states", shape,
+                       RELEASE_WAITS));
+      if (position < 0 && !ignored_shape(shape))
+        fail($sformatf("CTRL write sampled at L-1: hreadyout and hresp%s, expected OKAY within %0d wait states", shape,
+                       RELEASE_WAITS));
       note($sformatf("CTRL write sampled at %s: hreadyout and hresp%s", edge_name(position), shape));
       reg_expect(CTRL, (position == 0) ? CLEAR_BAD : 32'h0,
                  $sformatf("CTRL after a write sampled at %s", edge_name(position)));
