@@ -52,7 +52,7 @@ TOP_EARLY_BUILD ?= top-place
 TOP_EARLY_VIEW ?= $(TOP_PLACED_DEF)
 
 .PHONY: check-floorplan check-floorplan-top check-flow-logs check-vt check-vt-top check-vt-signoff scan-sim scan-sim-top \
-        xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share frame-check checks ci
+        xcheck xcheck-top-netlist equiv top-early-check flow-fault ir-share frame-check reset-structure checks ci
 
 check-floorplan: $(CHECK_PART_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py partition --outline $(OUTLINE_SETTINGS) --def $(CHECK_PART_DEF) \
@@ -147,6 +147,10 @@ FRAME_SEEDS ?= 21,22,23
 frame-check:
 	SIM_THREADS=1 python3 scripts/frame_check.py --design $(DESIGN_FILE) --seeds $(FRAME_SEEDS) \
 	  --out $(CHECKS_DIR)/frame_check --jobs $(THREADS) $(if $(filter-out tall,$(OUTLINE)),--covered-by design.json)
+
+# Registers that read an asynchronously asserted reset, against the listed reset registers
+reset-structure:
+	python3 scripts/check_reset_structure.py --out $(CHECKS_DIR)/reset_structure.txt
 
 checks: check-floorplan check-flow-logs check-vt scan-sim xcheck equiv
 

@@ -133,6 +133,7 @@ for index in "${!outlines[@]}"; do
   step "$label scan-enable" "${run[@]}" scan-enable-timing
   step "$label ir-share" "${run[@]}" ir-share
   step "$label checks" "${run[@]}" checks
+  step "$label reset-structure" "${run[@]}" reset-structure
 
   # The frame check simulates the RTL with the grade's bench runs, which every outline shares,
   # so the simulation runs once, with the tall build of the grade. Another outline's own step
