@@ -51,8 +51,12 @@ Clocks
      - 10 ns
      - both clocks in the scan shift mode, ``scan_en`` high
 
-``clk_core`` and ``clk_fabric`` are asynchronous. The block needs no phase or
-frequency relation between them, and every crossing inside is synchronized.
+``clk_core`` and ``clk_fabric`` are asynchronous. The block needs no phase
+relation between them, and every crossing inside is synchronized. ``clk_core``
+must run at no less than 0.8 times the frequency of ``clk_fabric`` (360 MHz
+with ``clk_fabric`` at 450 MHz), because the guard after a CTRL write is
+counted in ``clk_fabric`` cycles. Either clock may stop outside a reset. While
+``clk_core`` is stopped, the AHB master makes no CTRL write and no table access.
 The framer and the FEC encoder must be clocked by the same ``clk_core`` as the
 block, and the AHB master by the same ``clk_fabric``.
 

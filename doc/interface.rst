@@ -250,7 +250,9 @@ once:
   the stopped stream is taken at edge *s* + 3 or earlier. The stream has
   started again at the next rise of ``payload_ready``. A low ``fec_ready``
   while no beat is offered, or while fewer than two pairs follow the waiting
-  beat, raises no hold and does not stop the stream.
+  beat, raises no hold and does not stop the stream. Where the stream has
+  gaps, whether a stall raises the hold is free. No pair is lost, and the
+  latency bounds of `Block format and FEC output`_ hold either way.
 
 How long ``payload_ready`` stays low:
 
@@ -328,7 +330,9 @@ first edge to do so; it appears on the pins just after edge *c* + 139. From rele
   starts is complete when the first word of the new stream is taken),
 * after a hold, for the pairs completed by words taken once the stream has
   started again,
-* after CLEAR_BAD, which does not touch the stream, and
+* after CLEAR_BAD, which does not touch the stream,
+* for the pairs completed while the core sees ENABLE 1, when ENABLE is cleared
+  after them, and
 * after a core reset, a fabric reset or both.
 
 The 140 cycles hold the path from the pins to the dispatcher, the 128 cycles of
@@ -350,7 +354,10 @@ Where the conditions do not hold, this is what holds instead:
   exactly 140 cycles after they are complete, however short the stall was. With ``fec_ready`` high at random in
   a share of the cycles, the beats leave at the rate at which the FEC encoder
   takes them, within 2% over 2,000 beats for shares from 50% to 98%; the
-  restart after each hold costs no beat.
+  restart after each hold costs no beat. A pair whose word is taken at edge
+  *s* + 1 to *s* + 3 (see `Stream start`_) waits through the hold and then for
+  its row. It is offered 140 to 143 cycles after it is complete, plus the
+  cycles in which a beat waited from three edges before its word.
 
 Registers
 =========
@@ -430,8 +437,10 @@ reference model does.
 STATUS fields:
 
 * TABLE_READY is the core's table-ready bit, synchronized into ``clk_fabric``.
-  It reads 0 while CORE_IN_RESET is 1 and during the guard time after a CTRL
-  write or a fabric reset (see `Table access`_). It is exactly the bit that
+  Like CORE_IN_RESET in a STATUS read, it takes CORE_IN_RESET as it was
+  before the edge that samples the address phase, so it reads 0 in every read
+  that shows CORE_IN_RESET 1. It also reads 0 during the guard time after a
+  CTRL write or a fabric reset (see `Table access`_). It is exactly the bit that
   decides whether a table access is accepted. At the end of a drain it reads 1
   no sooner than one ``clk_core`` and two ``clk_fabric`` cycles after the last
   pair has left ``fec_data``.
@@ -476,10 +485,10 @@ cycle and starts the second ERROR cycle. Take cycle *c* as the data phase of a
 CTRL write with ``hwdata[2]`` at 1. ACCESS_ERROR is cleared at edge *c* + 1,
 the edge that ends the data phase, at which ENABLE and CLEAR_BAD change too. A
 CTRL write with ``hwdata[2]`` at 0 leaves the bit alone, and every CTRL write
-starts the guard time as before. CLEAR_ERROR is not stored and reads 0. A
+that ends OKAY starts the guard time. CLEAR_ERROR is not stored and reads 0. A
 CTRL write that is itself answered with ERROR (``hsize`` not 2, or an offset
-of 0x001 to 0x003) changes no register, so it sets the bit and never clears
-it.
+of 0x001 to 0x003) changes no register and starts no guard, so it sets the
+bit and never clears it.
 
 As with every register, a STATUS read returns the value that ACCESS_ERROR holds
 in the read's data phase, which is its value after the edge that samples the
@@ -554,10 +563,11 @@ TABLE_DATA_LO read. Every other mapped access is a register access.
      - OKAY, zero wait states
    * - table access with TABLE_READY = 1
      - ``hreadyout`` low until the core acknowledges, then OKAY
-   * - table access with TABLE_READY = 0 or CORE_IN_RESET = 1 in the first
-       cycle of its data phase
+   * - table access with TABLE_READY = 0 in the first cycle of its data
+       phase
      - two-cycle ERROR, no other register changes
-   * - table access during whose wait states CORE_IN_RESET rises
+   * - table access in whose first data cycle or wait states CORE_IN_RESET
+       rises
      - two-cycle ERROR from the cycle after it is seen (see `Where requests
        meet`_)
    * - write to STATUS
@@ -597,10 +607,18 @@ following hold:
 
 The bit crosses into ``clk_fabric`` through a two-register synchronizer. The
 slave treats it as 0 for 8 ``clk_fabric`` cycles after the edge that ends the
-data phase of any CTRL write, and after the slave leaves reset. The 8 cycles
-cover the round trip (ENABLE through two ``clk_core`` registers, the
-``table_ready`` register, two ``clk_fabric`` registers, about 5
-``clk_fabric`` cycles in all) with 3 cycles to spare.
+data phase of every CTRL write that ends OKAY, and after a fabric reset for
+table accesses whose address phase is sampled up to edge *L* + 10 (edge *L* as
+in `Access error`_). The 8 cycles cover a round trip of up to four
+``clk_core`` cycles (ENABLE through two registers, one more where the first
+edge falls too close to the write, then the ``table_ready`` register) and three
+``clk_fabric`` cycles. At the rated clocks 3 cycles are left to spare. Because
+the guard is counted in ``clk_fabric`` cycles, it covers the round trip only
+while four ``clk_core`` periods fit in five ``clk_fabric`` periods, and
+``clk_core`` must run at no less than 0.8 times the frequency of ``clk_fabric``
+(360 MHz with ``clk_fabric`` at 450 MHz). Either clock may stop outside a
+reset. While ``clk_core`` is stopped, the AHB master makes no CTRL write and no
+table access.
 
 The crossing is a four-phase request and acknowledge. The slave holds the
 operation, address and data in registers without reset, then raises the
