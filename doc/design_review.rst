@@ -21,7 +21,8 @@ building the square outline, R70 to R75 from a review of release 1.5 as landed
 stand-alone hand-off (findings V1 to V5), R81 to R84 from a review of release
 1.6 as landed (findings W1 to W4), R85 to R87 from building release 1.7 and
 R88 to R91 from the misses of release 1.7's run and the rebuilt square top,
-closed in release 1.7.1.
+closed in release 1.7.1, and R92 to R96 from the fabric reset, TABLE_DATA_HI and
+the specification's clock relation, closed in release 1.8.
 A run marked "planned" does not exist yet, and the entry says what is
 missing.
 
@@ -1172,3 +1173,70 @@ c99b02a.
        func mode's. The listing of release 1.7 is taken out.
      - tests/test_signoff_reference.py; make handoff of the three builds (every
        top figure within 0.05 ps of sign-off; runs/release-1.7.1.rst).
+   * - R92
+     - The fabric reset reached the slave's registers straight from its
+       synchronizer, whose output falls with the pin at any point of a
+       ``clk_fabric`` cycle. At an edge near that fall the state machine's
+       reset and the operand loads could go different ways: a TABLE_DATA_LO
+       read cut so raised the request for one cycle with the operands of the
+       table write before it, and the core wrote that word at the new address
+       in all eight partitions. RTL simulation gives every register the reset
+       at one edge, so the testbench could not see it.
+     - serious
+     - The slave registers the synchronizer's output once (``reset_q``), and
+       every other slave register reads that register, so all of them take an
+       assertion at one edge. The slave is in reset one edge later on entry
+       and on release; the interface specification states the edges, which
+       accesses count, ``hreadyout`` and ``hresp`` in reset and the minimum
+       length (section "Fabric reset").
+     - make reset-structure (scripts/check_reset_structure.py): every register
+       that reads an asynchronously asserted reset must be a listed reset
+       register; on the RTL of release 1.7.1 it names 19 slave registers
+       (tests/test_reset_structure.py). The reset_fabric testbench run.
+   * - R93
+     - A table read cut by a fabric reset in its last cycle still loaded
+       TABLE_DATA_HI, since the register was loaded at the edge that starts
+       that cycle and not at the one that ends the read, while register writes
+       are committed at the ending edge.
+     - minor
+     - TABLE_DATA_HI is loaded at the edge that ends the read, unless the
+       slave is in reset there, by the rule of register writes, and a
+       TABLE_DATA_HI read right after the read returns the new half. An
+       assertion in the slave holds the read word still up to that edge.
+     - The reset_fabric testbench run: a fabric reset swept over a table
+       read's data phase, then TABLE_DATA_HI against the rule.
+   * - R94
+     - The integration notes said the block needs no frequency relation
+       between the clocks. The guard after a CTRL write counts 8
+       ``clk_fabric`` cycles against a round trip of up to four ``clk_core``
+       and three ``clk_fabric`` cycles, so with ``clk_core`` at 213 MHz and
+       ``clk_fabric`` at 450 MHz a table write after ENABLE ended OKAY and
+       changed the root word under a running stream.
+     - serious
+     - Both documents state the limit: ``clk_core`` at no less than 0.8 times
+       the frequency of ``clk_fabric``. Either clock may stop outside a reset,
+       and while ``clk_core`` is stopped the master makes no CTRL write and no
+       table access.
+     - Documents alone; the rated clocks keep 3 cycles of the guard to spare.
+   * - R95
+     - The specification said a table access with CORE_IN_RESET 1 in its first
+       data cycle gets the two-cycle ERROR at once. The slave takes
+       CORE_IN_RESET into TABLE_READY as it was before the address edge, so
+       such an access waits one cycle before the ERROR.
+     - minor
+     - The specification states what the block does: TABLE_READY takes
+       CORE_IN_RESET as a STATUS read does, and an access in whose first data
+       cycle or wait states CORE_IN_RESET rises gets ERROR from the cycle after
+       it is seen.
+     - Documents alone; the outcome (nothing lands, ERROR) is unchanged.
+   * - R96
+     - Five points left to guessing: the latency of pairs taken in the three
+       edges of a stall before ``payload_ready`` falls, the 140 cycles when
+       ENABLE is cleared after the pairs, the hold where the stream has gaps,
+       the edge from which table accesses are decided after a fabric reset,
+       and whether a CTRL write answered with ERROR starts the guard.
+     - minor
+     - Each is stated in the interface specification (sections "Stream
+       start", "Block format and FEC output", "Table access" and "Access
+       error").
+     - Documents alone.

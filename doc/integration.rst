@@ -501,13 +501,15 @@ Scan
 
 Chains shift at 100 MHz with both clocks at 10 ns, and the longest chain holds
 at most 1,500 flops. The synchronizers are not on the chains. With
-``test_mode`` 1 the reset pins act directly on the registers. The chains are
+``test_mode`` 1 the reset pins act directly on the registers, but for the AHB
+slave's, which take ``rst_fabric_n`` through the slave's reset register (on the
+``clk_fabric`` chain). The chains are
 stitched in the layout, by location after placement and again by clock-tree
 leaf after the tree, and their order is in each level's chain list
 (``8_cts.chains.txt`` beside the routed database). Every spare flop is on no
 chain. The chains of the top were stitched again for the new layout of
 release 1.3, on the same ports; ACCESS_ERROR is now an ordinary register of the
-AHB slave on the ``clk_fabric`` chain. The lengths in release 1.3:
+AHB slave on the ``clk_fabric`` chain. The lengths in release 1.8:
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +526,8 @@ AHB slave on the ``clk_fabric`` chain. The lengths in release 1.3:
      - 1,440 each (1,437 to 1,438 in release 1.2)
    * - 35
      - the top's ``clk_fabric`` chain
-     - 249 (248 in releases 1.0 and 1.1, 249 with the fix of release 1.2)
+     - 252 (248 in releases 1.0 and 1.1, 249 from the fix of release 1.2 to
+       release 1.7.1)
 
 ``make scan-sim-top`` shifts a pattern through all 36 chains of the routed
 netlists of both levels and checks every flop on the way.
@@ -1177,7 +1180,9 @@ Measured figures
 ================
 
 These are the figures of the 900 MHz grade, whose layouts are those of release
-1.3. The 1200 grade's follow in "Speed grade 1200" below.
+1.3. The 1200 grade's follow in "Speed grade 1200" below. The tops have been laid
+out again since (release 1.8 for the slave's reset register); the sign-off
+figures of the current layouts are in the README and the release run records.
 
 Each figure names the run it comes from. The partition's layout is that of
 commit 5347e03 (releases 1.1 to 1.3), signed off again with the RTL and

@@ -5,6 +5,42 @@ Bugaboo-ESS release notes
 Releases are named by the commit that was built from a clean checkout and
 signed off. The README gives the commit and the run of the latest release.
 
+Release 1.8
+===========
+
+Release 1.8 changes the AHB-Lite slave at the fabric reset, lays out the three
+tops again from that RTL, and settles the specification's clock relation and
+five open points. The release commit and its run are in the README
+(``runs/release-1.8.rst``).
+
+* The slave registers the fabric reset synchronizer's output once more before
+  any of its logic reads it, so every slave register takes an assertion at the
+  same ``clk_fabric`` edge. Before, the state machine's reset and the operand
+  loads could take one fall at different edges, and a table read cut so could
+  send the previous table write's word to a new address in all eight
+  partitions. The slave is in reset from edge *A* + 1 (edge *A* the first after
+  ``rst_fabric_n`` falls) and out of it from edge *L* + 4, one edge later than
+  in release 1.7.1 on both sides: a transfer sampled at the first edge after
+  the release waits 3 cycles, at most 4 in all, and an access whose data phase
+  ends at edge *A* counts (interface specification, section "Fabric reset").
+* TABLE_DATA_HI is loaded at the edge that ends a table read, unless the slave
+  is in reset there, as register writes are committed.
+* ``make reset-structure`` checks that only listed reset registers read an
+  asynchronously asserted reset.
+* The interface specification and the integration notes state that
+  ``clk_core`` must run at no less than 0.8 times the frequency of
+  ``clk_fabric`` and when a clock may stop, and say when TABLE_READY sees
+  CORE_IN_RESET, how late pairs taken in a stall are offered, that the 140
+  cycles hold when ENABLE is cleared after the pairs, that the hold is free
+  where the stream has gaps, from which edge table accesses are decided after
+  a fabric reset, and that a CTRL write answered with ERROR starts no guard.
+* The three tops are new layouts with three more slave registers (the reset
+  register, a fourth stage of the record of held transfers and the pending
+  TABLE_DATA_HI load); the top's ``clk_fabric`` scan chain holds 252 flops. The square top's clock
+  trims are revised for its new tree, with a trim of the parent buffer of the
+  leaves of partitions 0 to 3. The partitions are the layouts of release
+  1.7.1.
+
 Release 1.7.1
 =============
 

@@ -1,4 +1,4 @@
-# Whole sign-off and hand-off of release 1.7.1, every build in its own folder
+# Whole sign-off and hand-off of release 1.8, every build in its own folder
 
 .PHONY: signoff handoff handoff-folder handoff-grade
 
@@ -71,31 +71,24 @@ handoff:
 handoff-grade: $(handoff_build)
 	@$(MAKE) --no-print-directory handoff-folder
 
-# What changed since release 1.6, written into the folder
+# What changed since release 1.7.1, written into the folder
 define handoff_manifest
-Hand-off of Bugaboo-ESS, release 1.7.1
+Hand-off of Bugaboo-ESS, release 1.8
 
-Release 1.7.1 adds the grade-1200 folder, counts the top's port delays from sign-off's own
-reference registers and changes the square top's clock tree. Each ess_top constraint file
-now names, as the -reference_pin of its port delays, the register that sign-off's session
-counted them from at that mode and corner; the checkout's session had picked another in
-two builds, and the tall top's func setup at SS read 1.21 ps more in the folder than at
-sign-off (a listed miss of release 1.7), which now matches. Flat timing counts the top's
-own ports from the registers that the top alone picks (flat/reference_*.tsv); with the
-partitions' registers in the session the mean had moved into the partitions, and the
-1.2 GHz top missed flat hold there by 2.4 ps, so release 1.7 wrote no grade-1200 folder.
-The square top's clock leaves that drive partitions 2 to 5 are BUFx12 after routing (flat
-port skew -30.5 ps in release 1.7), and that top is signed off again. The partitions and
-the tall tops are the layouts of release 1.7, byte for byte.
+Release 1.8 changes the top's RTL at the AHB-Lite slave. The fabric reset from its
+synchronizer is registered once more before the slave reads it, so every slave register
+takes an assertion at the same clk_fabric edge; the slave enters and leaves reset one edge
+later than in release 1.7.1 (see the interface specification, section "Fabric reset").
+TABLE_DATA_HI is loaded at the edge that ends a table read. The three tops are laid out
+again from that RTL, and the square top's clock trims are revised for its new tree. The
+partitions are the layouts of release 1.7.1. The interface specification also states the
+clock-ratio limit (clk_core at no less than 0.8 times clk_fabric) and settles five open
+points; see the release notes.
 
-Changed since release 1.7:
-  grade-1200/                         new: the whole folder of the 1.2 GHz build
-  square-900/ess_top.*                the square top with its trimmed clock leaves, and
-                                      every view, constraint file and report made on it
-  */ess_top/constraints/*.sdc         port delays from sign-off's reference registers
-  */flat/                             flat timing with the top's own reference registers
-                                      (reference_MODE_CORNER.tsv)
-  */checks/                           the reports of the above
+Changed since release 1.7.1:
+  */ess_top.*                         the tops laid out from the new RTL, and every view,
+                                      constraint file, model and report made on them
+  */flat/, */checks/                  flat timing and the reports on the new tops
 endef
 
 # Parts of the stand-alone views (mk/handoff/), each of which writes its files in the

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.7: signoff_steps.sh [--list] BUILD..., one build after another.
+# Sign-off of every build: signoff_steps.sh [--list] BUILD..., one build after another.
 # Settings given on make's command line reach every make step, for example another PINS_REFERENCE_DIR.
 set -uo pipefail
 cd "$(dirname "$0")/.."
