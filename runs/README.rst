@@ -310,3 +310,12 @@ rows are the ``.rst`` and ``.txt`` files beside this one.
      - 0
      - --
      - release-1.7.1.rst, ess_top_square-signoff.txt, handoff-signoff-tt.txt
+   * - 56045fa
+     - Release 1.8: the slave's fabric reset register and the TABLE_DATA_HI load at the ending edge, three new tops, the square top's clock trims revised; ``make signoff`` of all three builds with every step passed, SIGNOFF PASS on all six with ``--release``, ``make handoff`` with all three folders (116 min)
+     - +171.3 (top), +44.8 (1200 top), +170.4 (square top)
+     - 0
+     - +2.0 (top), +3.7 (1200 top), +9.7 (square top)
+     - --
+     - 0
+     - --
+     - release-1.8.rst, ess_top-signoff.txt, ess_top_1200-signoff.txt, ess_top_square-signoff.txt

@@ -213,3 +213,19 @@ What was not checked
 The testbench stays frozen, so both survivors stay in the sign-off's report. The bridge's
 difference at its own ports stays listed as a weakness of the testbench, which has no test
 of the bridge alone; from the top's pins no sequence reaches it under the rules above.
+
+Release 1.8
+-----------
+
+Release 1.8 changes the AHB slave (its fabric reset register and the TABLE_DATA_HI load), so
+the table path's check compares a new design. ``make mutant-equiv`` on that RTL, run beside
+the release run with four jobs: the read-latency proof held (seven of seven tasks as
+expected), and four of the five checks held as listed (``bridge_read_back.bridge`` and both
+control mutants differ, ``crossbar_bank3_lane3.partition`` is equivalent). The bridge
+mutant's check on the table path ended undecided at its 1,800 s budget::
+
+   bridge_read_back.table_path  equivalent  differs  1811  FAIL: equivalence checker exit 2:
+   INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers
+
+So that mutant's equivalence at the table path is not shown for release 1.8's RTL. A run of
+that check alone with 5,400 s was started on the same machine.

@@ -17,134 +17,139 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Release 1.7.1
+## Release 1.8
 
-Release 1.7.1 closes the three misses of release 1.7's run and writes the 1.2 GHz build's
-hand-off folder. Flat timing now counts the top's own ports from the reference registers
-that the top alone picks, the top model check reads an output's table as a timer does, the
-square top's clock tree is trimmed at two leaves after routing, and each folder's top
-constraints count from sign-off's own reference registers. The design review's rows R88 to
-R91 give each finding with its test or run.
+Release 1.8 mends the AHB-Lite slave at the fabric reset and lays out the three tops again
+from that RTL. The slave read the fabric reset straight from its synchronizer, whose output
+falls with `rst_fabric_n` at any point of a `clk_fabric` cycle, so at an edge near the fall
+its state machine and its operand loads could take the reset at different edges: a table
+read cut so could send the previous table write's word to a new address in all eight
+partitions. The slave now registers the synchronizer's output once more, and every slave
+register reads that register. TABLE_DATA_HI is loaded at the edge that ends a table read,
+by the rule of register writes. The interface specification and the integration notes also
+state the clock-ratio limit (`clk_core` at no less than 0.8 times `clk_fabric`) and settle
+five open points. The design review's rows R92 to R96 give each finding with its test or
+run.
 
-Release 1.7.1 is commit `d13b405`. From a clean checkout of it, with `build/` empty,
-`make signoff` built the three builds from the RTL side by side and signed off every level
-with `signoff run --release`: **SIGNOFF PASS** on all six configurations (`ess_partition`,
+Release 1.8 is commit `56045fa`. From a clean checkout of it, with `build/` empty, `make
+signoff` built the three builds from the RTL side by side and signed off every level with
+`signoff run --release`: **SIGNOFF PASS** on all six configurations (`ess_partition`,
 `ess_top`, `ess_partition_1200`, `ess_top_1200`, `ess_partition_square`,
 `ess_top_square`), and every own check passed in all three builds. `make handoff` then
 wrote `grade-900`, `grade-1200` and `square-900` with every comparison held and a new
-user's sessions passing on each. The run took 85 minutes (`runs/release-1.7.1.rst`). The
-partitions and the tall tops equal release 1.7's layouts byte for byte; the square top is
-new. CI passed on a clone of d13b405 with an empty HOME (32 passed, 0 failed). Later
-commits change only documents and records, but for 75ff9f1, which adds sign-off's TT
-corner to the hand-off's comparison (below).
+user's sessions passing on each. The run took 116 minutes (`runs/release-1.8.rst`), and its
+layouts equal those recorded in the working folder byte for byte. CI passed on a clone of
+56045fa with an empty HOME (33 passed, 0 failed). Later commits change only documents and
+records.
 
-What changed since release 1.7 (commits `511547a` and `72b219f`):
+What changed since release 1.7.1 (commits `83b1890` to `56045fa`):
 
-* Flat timing of the top's own payload, FEC and AHB ports (R88): the constraints count
-  their budgets from the register nearest the mean clock arrival (`at_mean_arrival`), and
-  timed flat with the partitions' netlists the mean took in the partitions' 45,000
-  registers too; at 1.2 GHz it picked a register inside `u_partition_3`, and the ports
-  missed hold by 2.3 and 2.4 ps. `scripts/top_reference.tcl` now finds the top's own
-  registers per mode and corner with the partitions as their views, and the flat session
-  names them to the constraints (`ess_top_reference`, which sign-off and the flow leave
-  unset, so no layout changed). The 1.2 GHz top's payload and FEC ports keep +13 ps of hold
-  flat, the tall and square tops' +19 and +21 ps.
-* The top model check (R89) read an output's table at the constraints' 10 fF, while a
-  timer adds the output pin's own capacitance to the net: timed as one cell at 10 fF, the
-  1.2 GHz top's model gives 547.8 ps at `payload_ready` against the layout's 547.9 ps,
-  where the check had read 545.9 ps. The check now reads the tables as a timer does; the
-  models are unchanged.
-* The square top (R90) clocked the port registers of partitions 2 and 3 30.5 ps ahead of
-  the spine registers at their ports at SS, flat, against 30 ps. After detailed routing
-  the two BUFx16f leaves that drive partitions 2-3 and 4-5 become BUFx12 where they stand
-  and their nets are routed again (`flow/top/clock_trims.txt`, a step of the route
-  stage), 5.6 ps later at SS; the worst port skew is now 26.3 ps. The square top was
-  recorded (`signoff run --record`) and signed off again; its hold is +2.1 ps (1.7:
-  +2.6 ps).
-* The top's stand-alone constraint files (R91) count their port delays from the registers
-  that sign-off's own session counted from at that mode and corner, read from sign-off's
-  constraints as applied (`scripts/signoff_reference.py`); the checkout's session had
-  picked others in two builds (tall top +1.21 ps at SS setup, listed in 1.7; the trimmed
-  square top +1.44 ps). Every top figure of every folder now matches sign-off within
-  0.05 ps, and nothing is listed.
-* `make handoff` needs the build's sign-off reports for that reason; `make signoff` makes
-  them first.
+* The fabric reset (R92): every slave register takes an assertion at one `clk_fabric`
+  edge. The slave is in reset from edge *A* + 1, *A* being the first edge after
+  `rst_fabric_n` falls, and out of it from edge *L* + 4, one edge later than before on both
+  sides. An access whose data phase ends at edge *A* counts and a later one is dropped, a
+  transfer sampled at the first edge after the release waits 3 cycles, and the minimum
+  reset length is unchanged (interface specification, section "Fabric reset"). RTL
+  simulation gives every register the reset at one edge, so the fault is held by a check
+  of the RTL's structure: `make reset-structure` fails if any register other than the
+  listed reset registers reads an asynchronously asserted reset. On the RTL of release
+  1.7.1 it names 19 slave registers.
+* TABLE_DATA_HI (R93): a table read cut by the fabric reset before its ending edge leaves
+  it unchanged. The testbench's `reset_fabric` run sweeps the reset over every cycle of a
+  table read's data phase and checks TABLE_DATA_HI against the rule; on the slave with the
+  reset register but the old load it fails (cut in the cycle before the last).
+* The excepted endpoints of each top fall from 1,224 to 748, since the slave's registers
+  are now timed from its reset register rather than under the reset pin's one-period bound.
+* The square top's clock trims (`flow/top/clock_trims.txt`) are revised for its new tree:
+  three leaves as BUFx8 and, new, the parent buffer of the leaves of partitions 0 to 3 as
+  BUFx5. Without the revision its flat port skew read up to 35.6 ps against 30 ps.
+* The documents (R94 to R96): `clk_core` must run at no less than 0.8 times the frequency of
+  `clk_fabric`, since the guard after a CTRL write is counted in `clk_fabric` cycles
+  (at 213 MHz against 450 MHz a table write after ENABLE changed the root word under a
+  running stream); either clock may stop outside a reset; TABLE_READY takes CORE_IN_RESET
+  as a STATUS read does; and five points that a reader had to guess are stated.
 
-Sign-off of release 1.7.1, worst of SS, TT and FF (power and IR drop are estimates, since
-the SRAM's view is typical only; a top's power holds its eight partitions at their own
-run's power; `runs/signoff.csv` and the release run's reports). Only the square top moved
-since release 1.7 (setup +156.0 ps, hold +2.6 ps, 195.00 mW there):
+Sign-off of release 1.8, worst of SS, TT and FF (power and IR drop are estimates, since the
+SRAM's view is typical only; a top's power holds its eight partitions at their own run's
+power; `runs/signoff.csv` and the release run's reports). The partitions' figures equal
+release 1.7.1's:
 
 | configuration | setup | hold | power | IR drop, worst rail |
 |---|---|---|---|---|
 | `ess_partition` | +174.6 ps | +8.6 ps | 23.24 mW | 0.471% |
-| `ess_top` | +172.8 ps | +6.0 ps | 195.19 mW | 0.534% |
+| `ess_top` | +171.3 ps | +2.0 ps | 195.05 mW | 0.534% |
 | `ess_partition_1200` | +31.5 ps | +8.7 ps | 30.33 mW | 0.399% |
-| `ess_top_1200` | +42.6 ps | +8.3 ps | 254.73 mW | 0.697% |
+| `ess_top_1200` | +44.8 ps | +3.7 ps | 254.76 mW | 0.697% |
 | `ess_partition_square` | +168.4 ps | +6.8 ps | 23.27 mW | 0.309% |
-| `ess_top_square` | +156.8 ps | +2.1 ps | 195.00 mW | 0.203% |
+| `ess_top_square` | +170.4 ps | +9.7 ps | 194.96 mW | 0.203% |
 
 Own checks of the release run, per build (tall 900 MHz / tall 1.2 GHz / square):
 
 | check | 900 | 1200 | square |
 |---|---|---|---|
-| flat timing, the top's own ports: least setup / hold (func) | +147 / +11 ps | +44 / +11 ps | +156 / +12 ps |
-| port skew, worst place (allowance 30 ps) | 23.9 ps | 16.9 ps | 26.3 ps |
-| top model against flat timing, SS / FF | -0.70 / -0.37 ps | +0.73 / -0.32 ps | +0.93 / +0.36 ps |
-| `scan_en` under the two-cycle protocol, setup | +929.8 ps | +620.4 ps | +739.1 ps |
+| flat timing, the top's own ports: least setup / hold (func) | +197 / +6 ps | +59 / +11 ps | +170 / +14 ps |
+| flat timing, partition ports in all eight places: least setup / hold | +171 / +2 ps | +53 / +4 ps | +194 / +22 ps |
+| port skew, worst place (allowance 30 ps) | 27.3 ps | 20.6 ps | 29.0 ps |
+| top model against flat timing, SS / FF | +0.83 / -0.34 ps | +0.94 / -0.15 ps | -0.56 / +0.52 ps |
+| `scan_en` under the two-cycle protocol, setup | +718.3 ps | +392.8 ps | +857.7 ps |
+| reset structure (RTL) | 9 listed registers, none unlisted | the same | the same |
 
-The folder against sign-off's own report, per level, mode and corner: the folder's worst
-slack minus sign-off's, setup / hold, in ps (`make handoff` of the release run,
-`checks/signoff/`; every SPEF equals sign-off's apart from its date; nothing is listed):
+The folder against sign-off's own report, per level and corner, worst of the func and shift
+modes: the folder's worst slack minus sign-off's, setup / hold, in ps (`make handoff` of the
+release run, `checks/signoff/`; every SPEF equals sign-off's apart from its date; nothing
+is listed):
 
-| level, mode, corner | grade-900 | grade-1200 | square-900 |
+| level, corner | grade-900 | grade-1200 | square-900 |
 |---|---|---|---|
-| partition, func and shift, SS | +0.71 / +0.71 | -0.49 / +0.00 | +0.28 / +0.00 |
-| partition, func and shift, FF | +0.00 / +0.00 | +0.16 / +0.00 | +0.00 / +0.00 |
-| top, func and shift, SS | +0.00 / +0.00 | +0.00 / +0.00 | +0.00 / -0.00 |
-| top, func and shift, FF | +0.00 / +0.00 | +0.00 / +0.00 | +0.00 / +0.00 |
+| partition, SS | +0.71 / +0.71 | -0.49 / +0.00 | +0.28 / +0.00 |
+| partition, TT | -0.90 / -0.91 | -0.28 / +0.00 | +0.00 / +0.00 |
+| partition, FF | +0.00 / +0.00 | +0.16 / +0.00 | +0.00 / +0.00 |
+| top, SS, TT and FF | +0.00 / +0.00 | +0.00 / +0.00 | +0.00 / +0.00 |
 
-The models, largest difference over the three conditions (no input slew; the constraints'
-driver; the driver and 30 fF), model minus layout, SS / TT / FF (ps); the stand-alone
-constraints equal the checkout's (0.00 ps) in all 54 comparisons:
+The models, largest difference over every case and the three conditions (no input slew;
+the constraints' driver; the driver and 30 fF), model minus layout, SS / TT / FF (ps); the
+stand-alone constraints equal the checkout's (0.00 ps) in all 54 comparisons:
 
 | model | grade-900 | grade-1200 | square-900 |
 |---|---|---|---|
-| `ess_partition`, every case | +0.88 / +0.61 / +0.45 | +0.77 / +0.51 / +0.42 | +1.39 / -1.18 / -1.03 |
-| `ess_top`, every case | +1.90 / +1.77 / +1.96 | -2.00 / -1.70 / +1.90 | +1.15 / +1.05 / +0.98 |
-| `ess_top`, listed `scan_in` figures under the driver, largest | -7.19 setup | -4.81 setup | -13.52 setup |
+| `ess_partition` | +0.88 / +0.61 / +0.45 | +0.77 / +0.51 / +0.42 | +1.39 / -1.18 / -1.03 |
+| `ess_top` | +1.98 / +1.94 / +1.99 | +1.81 / +1.88 / +1.96 | +1.27 / +1.21 / +1.11 |
+| `ess_top`, listed `scan_in` figures under the driver, largest | -7.96 setup | -6.72 setup | -7.66 setup |
 
 Open and weak points:
 
+* The tall tops keep little hold margin: +2.0 ps at 900 MHz and +3.7 ps at 1.2 GHz, at FF,
+  from partition 3's `result` port into a spine station register (release 1.7.1: +6.0 and
+  +8.3 ps). Flat, the tall 900 MHz top's payload ports keep +6 ps of hold.
+* The square top's worst port skew is 29.0 ps (partition 4, SS) against the allowance of
+  30 ps. Its clock trims are a fixed list for its present tree: a rebuilt square top must be
+  measured again (`make port-skew`) and the list revised, since the flow applies it as
+  written.
+* The fabric reset's hazard is held by the structure check, not by simulation: no test
+  delivers the reset to the slave's registers at different edges. Edge *A* is the first
+  edge after the fall except within the reset register's setup window, where it may be the
+  next. A dropped access can still show `hreadyout` 1 and `hresp` 0 at edge *A* + 1; the
+  master, reset by the same pin, does not take it.
+* The 0.8 clock ratio is a stated limit, not one the block checks.
 * Flat timing takes the top's reference registers from a session of the top alone in the
-  layout tool, whose pick can differ from sign-off's own session's (the checkout's OpenSTA
-  sessions picked registers whose clocks arrive 1.2 and 1.4 ps from sign-off's at the tall
-  and square tops at SS), so the flat figures of the top's own ports can differ from
-  sign-off's by about that much. The folder's scan_enable case counts from the func mode's
-  registers, since sign-off times no scan_enable case.
-* The square top's clock trims are a fixed list for its present tree: a rebuilt square top
-  must be measured again (`make port-skew`) and the list revised, since the flow applies it
-  as written. They add no hold margin: the square top keeps +2.1 ps of hold at FF, on its
-  own `scan_in[32]` (release 1.7: +2.6 ps; 1.6: +10.5 ps), and the square partition +6.8 ps.
-* With the top's own reference registers, flat timing of the tall top at 900 MHz leaves the
-  spine -6 ps of the `scan_in` budget in force (725 ps; the rule would give 765 ps), the
-  square top 1 ps and the 1.2 GHz top 15 ps, under the rule's 30 ps; every port still meets
-  flat, since the partition's side keeps 174 to 179 ps at 900 MHz and 34 ps at 1.2 GHz. The
-  set was not revised.
+  layout tool, whose pick can differ from sign-off's own session's by 1.2 to 1.4 ps of clock
+  arrival (seen at the tall and square tops of release 1.7.1 at SS), so the flat figures of
+  the top's own ports can differ from sign-off's by about that much.
+* Flat timing of the tall top at 900 MHz leaves the spine -8 ps of the `scan_in` budget in
+  force (725 ps; the rule would give 765 ps), the square top 21 ps and the 1.2 GHz top
+  19 ps, under the rule's 30 ps; every port still meets flat, since the partition's side
+  keeps 174 to 179 ps at 900 MHz and 34 ps at 1.2 GHz. The set was not revised.
 * The top models' `scan_in` pins are listed misses under the constraints' driver: each pin
-  runs up to about 100 um of wire to its first cell at the die's edge, which a Liberty pin's
-  one lumped capacitance does not hold, so the model's input is slower than the layout's and
-  shows more hold slack than the layout has (largest -13.5 ps of setup at the square top's
-  `scan_in[19]`, -7.2 ps at the tall top's `scan_in[25]`, -4.8 ps at the 1.2 GHz top's
-  `scan_in[15]`, all held to 16 ps). The 1.2 GHz top's largest unlisted figure, -2.00 ps at
-  `scan_in[26]` (shift case, SS, under the driver), is at the edge of the 2 ps bound.
-* The release run held each folder to sign-off at SS and FF in the func and shift modes.
-  Sign-off times TT too: since commit 75ff9f1 `make handoff` holds TT as well, and on the
-  release run's three folders every TT figure matched, the tops within 0.05 ps and the tall
-  partition within 0.91 ps, the nearest to the 1 ps bound (`runs/handoff-signoff-tt.txt`;
-  its cause was not examined; the partition's files count from the checkout's own pick of
-  reference register). The scan_enable case is not compared, since sign-off times none.
-  The stand-alone files were read back only by OpenSTA.
+  runs up to about 100 um of wire to its first cell at the die's edge, which a Liberty
+  pin's one lumped capacitance does not hold, so the model's input is slower than the
+  layout's (largest -7.96 ps of setup at the tall top's `scan_in[22]`, -7.66 ps at the
+  square top's `scan_in[19]`, -6.72 ps at the 1.2 GHz top's `scan_in[13]`, all held to
+  16 ps). The tall top's largest unlisted figures lie at the edge of the 2 ps bound (+1.99
+  ps at `scan_in[14]`, hold, FF, under the driver), the 1.2 GHz top's at +1.96 ps.
+* The tall partition's folder reads TT 0.91 ps off sign-off (hold, both modes), the nearest
+  to the 1 ps bound; its cause was not examined, and the partition's files count from the
+  checkout's own pick of reference register. The scan_enable case is not compared, since
+  sign-off times none. The stand-alone files were read back only by OpenSTA.
 * The flow's own repair stages still time the routed wires on the layout tool's extraction,
   which counts every via as a short, so the flow's last slack differs from sign-off's by a
   few ps; everything handed off rests on the extraction with via resistances.
@@ -155,9 +160,13 @@ Open and weak points:
   in the shift test.
 * The read-latency proof rests on four assumptions about the dispatcher, gearbox, payload and
   FEC buffers and AHB slave; resets under 36 cycles, the fabric reset and read after write
-  are not covered. The bridge mutant still differs at the bridge's own ports, and the reset
-  cycles are not compared; sign-off's mutant check keeps the top's two control survivors
-  (94 and 98) of every release.
+  are not covered. Sign-off's mutant check keeps the same two control survivors at the top
+  as in every release, numbered 95 (the bridge's `read_back`) and 99 (the crossbar of
+  partition 4) since the slave's edits; in the release run 99 was proved equivalent and 95
+  survived on each top. `make mutant-equiv` on release 1.8's RTL held four of its five
+  checks as listed, but the bridge mutant's check on the table path, equivalent in every
+  earlier run, ended undecided at its 1,800 s budget on a loaded machine, so that mutant's
+  equivalence is not shown for this RTL (`runs/release-1.8.rst`).
 * Both spines are nearly full at their busiest cuts (`runs/spine-cut.txt`, release 1.5's
   placed tops); a derivative that adds spine ports must count them.
 * With gaps in `payload_valid`, pairs are offered 140 to 143 cycles after they are complete
@@ -168,6 +177,18 @@ Open and weak points:
 * The top's synthesis at 1.2 GHz still reads the partition's 900 MHz planning views.
 * Figures through the SRAMs, the power and the IR drop rest on the SRAM's typical-only view
   and are estimates.
+
+## Release 1.7.1
+
+Release 1.7.1 is commit `d13b405` (`runs/release-1.7.1.rst`). It closed the three misses
+of release 1.7's run: flat timing counts the top's own ports from the reference registers
+that the top alone picks, the top model check reads an output's table as a timer does, the
+square top's clock tree is trimmed after routing, and each folder's top constraints count
+from sign-off's own reference registers (review rows R88 to R91). All six configurations
+gave SIGNOFF PASS with `--release`, every own check passed, and `make handoff` wrote the
+three folders with every comparison held; its figures and open points are in the run
+record. Commit 75ff9f1 added sign-off's TT corner to the hand-off's comparison with
+sign-off.
 
 ## Release 1.7
 
@@ -640,9 +661,9 @@ each builds from its own commit.
 This table holds the tall outline at 900 MHz; the 1200 grade's figures stand beside them in
 the table of release 1.4 above and in `runs/grade-1200.rst`, the square outline's in the
 table of release 1.5 and in `runs/square-outline.rst`; both grades' and both outlines' figures
-of release 1.7.1 are in its section above. Rows that name release 1.7 come from its release run
-(`runs/release-1.7.rst`), whose tall 900 MHz layouts and figures the release run of 1.7.1
-repeated (`runs/release-1.7.1.rst`); the others from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
+of release 1.8 are in its section above. Rows that name release 1.8 come from its release run
+(`runs/release-1.8.rst`), rows that name release 1.7 from its release run (`runs/release-1.7.rst`),
+whose partitions' figures the release runs of 1.7.1 and 1.8 repeated; the others from the partition of commit `5347e03` (releases 1.1 to 1.3, signed off again
 with the RTL and testbench of release 1.3, `runs/ess_partition-signoff.txt`) and the top
 of commit `837279b`, signed off with `signoff run --record` (`runs/ess_top-signoff.txt`,
 `runs/signoff.csv`), unless a row says otherwise. Paths through the SRAMs rest on their
@@ -653,19 +674,19 @@ drop are estimates.
 |---|---|---|---|
 | throughput | 57.6 G amplitudes/s | 57.606 amplitudes/ns; the worst of the four start phases the same (2,048 beats in 2,048 cycles at each), no gap, 140 cycles from completion to FEC for every pair | testbench runs `workload` and `restart +phase=all` |
 | core clock, partition | 1.111 ns at SS with 5% OCV | setup +174.6 ps, hold +8.6 ps (worst of SS, TT, FF) | partition sign-off, `runs/ess_partition-signoff.txt` |
-| core clock, top | 1.111 ns at SS with 5% OCV | setup +172.8 ps, hold +6.0 ps (worst of SS, TT, FF) | top sign-off of release 1.7, `runs/release-1.7.rst` |
-| partition ports, flat | 722 ps to the spine in every place | setup at least +173 ps (`scan_in`), hold at least +6 ps (`result`), in all eight places | `make flat-timing` of release 1.7.1 |
+| core clock, top | 1.111 ns at SS with 5% OCV | setup +171.3 ps, hold +2.0 ps (worst of SS, TT, FF) | top sign-off of release 1.8, `runs/release-1.8.rst` |
+| partition ports, flat | 722 ps to the spine in every place | setup at least +171 ps (`scan_in`), hold at least +2 ps (`result`), in all eight places | `make flat-timing` of release 1.8 |
 | clock slew | 60 ps on clock paths, every corner and mode | 47.4 ps partition, 51.3 ps top, at SS | `make clock-slew` of release 1.7 |
 | outline | 12,505 um2 partition, 126,787 um2 top | 103.842 x 120.42 um, 243.81 x 520.02 um | sign-off goals |
 | pins | the abstracts of release 1.2 | 272 pins of the partition, 433 pins and 611 shapes of the top, as in release 1.2 | `make pins-compare` |
-| SLVT share | at most 28% of cells | 0.6% partition (139 of 21,490), 2.0% top (347 of 17,652), routed netlists as signed off | `make check-vt-signoff` of release 1.7 |
+| SLVT share | at most 28% of cells | 0.6% partition (139 of 21,490), 3.9% top (686 of 17,381), routed netlists as signed off | `make check-vt-signoff` of release 1.8 |
 | channels, aspect | at most 12 um, about 2:1 | 2.65 um; 2.13:1 | `scripts/check_floorplan.py` |
-| static IR drop | 1.5% per level, 3% per rail | partition 0.47%, top 0.53%, sum 1.00% | both sign-offs of release 1.7, `make ir-share` |
-| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 3 x 1,440 and 249 | chain lists of both flows |
-| cells | about 222,000 and 64 SRAMs as placed | 189,572 as placed and routed over both levels (21,490 a partition, 17,652 the top), of them 1,923 spares; 168,354 at synthesis | final reports of release 1.7 |
-| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.01%), farthest register 33.3 um; top 195 (1.10%), none used | `make spare-check` |
-| power | SRAMs 2.5 mW each at full load | 2.56 mW a bank; partition 23.24 mW, whole design 195.19 mW at the workload, each SRAM counted once | both sign-offs of release 1.7 |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 18 of 20; 100% lines, 99.6% branches | both sign-offs |
+| static IR drop | 1.5% per level, 3% per rail | partition 0.47%, top 0.53%, sum 1.00% | both sign-offs of release 1.8, `make ir-share` |
+| scan chains | at most 1,500 flops | partition 4 x 1,416 to 1,417; top 3 x 1,440 and 252 | chain lists of both flows |
+| cells | about 222,000 and 64 SRAMs as placed | 189,301 as placed and routed over both levels (21,490 a partition, 17,381 the top), of them 1,923 spares; 168,343 at synthesis | sign-off of release 1.8 (`placed_cells`, `all_levels_cells`) |
+| spare cells | about 1% of each level's cells, every register within 40 um of an island | partition 216 (1.02%), farthest register 33.3 um; top 195 (1.13%), none used (release 1.8) | `make spare-check` |
+| power | SRAMs 2.5 mW each at full load | 2.56 mW a bank; partition 23.24 mW, whole design 195.05 mW at the workload, each SRAM counted once | both sign-offs of release 1.8 |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | partition 30 of 30, 20 of 20; top 30 of 30, 19 of 20; 100% lines, 99.6% branches | both sign-offs of release 1.8 |
 
 The design has fewer cells than the 222,000 of the plan because the plan's estimate of a
 partition was high: a partition synthesizes to 19,550 cells with `LANES` = 8, which is
@@ -684,7 +705,7 @@ on area).
 | `flow/` | floorplan, grid, placement, scan, spare islands, clock tree, routing, stream and metal-only trial scripts of both levels; the top's planning views of the partition |
 | `reference/` | the abstracts of release 1.2, whose pins both levels keep |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, frame check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison; the hand-off's views, their comparisons and the guide |
+| `scripts/` | the project's own checks: floorplan and scan, SLVT share, scan shift, four-state reset check, reset structure, frame check, flat timing, clock slew, scan enable timing, abstract and timing model, spare islands, pin comparison; the hand-off's views, their comparisons and the guide |
 | `formal/` | the property design and jobs of the table read-latency proof |
 | `mk/` | make includes by task; `mk/handoff/` the four parts of the hand-off's views |
 | `signoff/` | sign-off configurations of both levels and the locked limits; `signoff/trial/` those of the metal-only trial |
@@ -704,8 +725,9 @@ check and the early sign-off, the frame check, the
 partition's layout through placement with the flow's own checks and their fault cases,
 the equivalence of the placed netlist with the RTL, the early sign-off of both levels on
 their placed layouts, the project's floorplan, scan and four-state checks, the own
-cases of the other checks, those of the hand-off's views and the stitching, and the
-read-latency proof's own cases. It ends with a line `N passed, N failed`.
+cases of the other checks, those of the hand-off's views and the stitching, the
+read-latency proof's own cases and the reset structure check with its own cases. It ends
+with a line `N passed, N failed`.
 
 Other targets:
 
@@ -713,8 +735,8 @@ Other targets:
 |---|---|
 | `make partition-views` | partition from RTL to GDS, with its abstract LEF and a timing model per corner |
 | `make top-final` | top from RTL to its merged GDS, in the tall outline with its pins as in release 1.2 |
-| `make signoff` | release 1.7.1: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top (`SIGNOFF_ARGS`, `SIGNOFF_TOP_SLOTS`), flat timing and the own checks |
-| `make handoff` | the stand-alone hand-off of release 1.7.1 in `build/handoff/grade-900`, `grade-1200` and `square-900`, each with its views, the reports they were held to (sign-off's own reports among them) and a guide, under a manifest; it reads each build's sign-off reports (the top's reference registers among them), so `make signoff` comes first; `GRADES=900` makes the first and last alone |
+| `make signoff` | release 1.8: the tall outline at both grades and the square outline, each with both levels to GDS in its own folder, `signoff run` on the partition and the top (`SIGNOFF_ARGS`, `SIGNOFF_TOP_SLOTS`), flat timing and the own checks |
+| `make handoff` | the stand-alone hand-off of release 1.8 in `build/handoff/grade-900`, `grade-1200` and `square-900`, each with its views, the reports they were held to (sign-off's own reports among them) and a guide, under a manifest; it reads each build's sign-off reports (the top's reference registers among them), so `make signoff` comes first; `GRADES=900` makes the first and last alone |
 | `make handoff-signoff-compare` | the folder of one build against sign-off's worst paths, stage by stage, and its SPEF against sign-off's |
 | `make handoff-constraints`, `handoff-models`, `handoff-scan`, `handoff-spares` | one part of the hand-off's views for the build that `GRADE` and `OUTLINE` select, with its comparison or check |
 | `make partition-shift-models` | the partition's shift models at SS, TT and FF |
@@ -723,6 +745,7 @@ Other targets:
 | `make check-vt-signoff` | the SLVT share of the routed netlists that sign-off reads |
 | `make path-classes` | the 50 worst setup endpoints of a stage of both levels by path class (`PATH_STAGE=7_place`) |
 | `make frame-check` | every testbench run in a wrapper that follows the frame slot inside the top |
+| `make reset-structure` | every register that reads an asynchronously asserted reset against the listed reset registers, on the RTL |
 | `make top-handoff-views` | the top's abstract LEF and its SS, TT and FF timing models |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, every port in all eight places (`FLAT_RUN=NAME` keeps the run in a folder of its own) |
 | `make clock-slew` | slew at every clock-tree pin of both levels at SS, TT and FF in both modes |
