@@ -222,10 +222,7 @@ the table path's check compares a new design. ``make mutant-equiv`` on that RTL,
 the release run with four jobs: the read-latency proof held (seven of seven tasks as
 expected), and four of the five checks held as listed (``bridge_read_back.bridge`` and both
 control mutants differ, ``crossbar_bank3_lane3.partition`` is equivalent). The bridge
-mutant's check on the table path ended undecided at its 1,800 s budget::
-
-   bridge_read_back.table_path  equivalent  differs  1811  FAIL: equivalence checker exit 2:
-   INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers
-
-So that mutant's equivalence at the table path is not shown for release 1.8's RTL. A run of
+mutant's check on the table path ended undecided: after 1,811 s the equivalence checker had
+used up its time budget without finding a relation between the two designs' registers, and
+the check failed, as an undecided proof must. So that mutant's equivalence at the table path is not shown for release 1.8's RTL. A run of
 that check alone with 5,400 s was started on the same machine.

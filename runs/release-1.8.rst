@@ -167,8 +167,8 @@ What failed or went unchecked
   structure check stands for it.
 * ``make mutant-equiv`` was run on the new RTL beside the release run: the table-latency
   proof and four of its five checks held as listed, and the bridge mutant's check on the
-  table path, equivalent in every earlier run, ended undecided at its 1,800 s budget
-  ("INCONCLUSIVE ... budget-exhausted") on a loaded machine. A second run of that check alone, with 5,400 s, was started
+  table path, equivalent in every earlier run, ended undecided at its 1,800 s budget on a
+  loaded machine, and the check failed. A second run of that check alone, with 5,400 s, was started
   beside the release run and had not ended when this record was written.
 * The partitions' layouts could not be compared byte for byte with release 1.7.1's, whose
   build is gone; their figures at sign-off and in the hand-off are the same to the last
