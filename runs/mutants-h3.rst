@@ -224,5 +224,21 @@ expected), and four of the five checks held as listed (``bridge_read_back.bridge
 control mutants differ, ``crossbar_bank3_lane3.partition`` is equivalent). The bridge
 mutant's check on the table path ended undecided: after 1,811 s the equivalence checker had
 used up its time budget without finding a relation between the two designs' registers, and
-the check failed, as an undecided proof must. So that mutant's equivalence at the table path is not shown for release 1.8's RTL. A run of
-that check alone with 5,400 s was started on the same machine.
+the check failed, as an undecided proof must. A run of that check alone with 5,400 s also ended without an answer from the equivalence
+checker after 5,058 s, and the open tools' proof then found the designs different at
+``hrdata`` (``build/mutants-bridge/bridge_read_back.table_path/trace.txt``). The trace
+starts from power-up with the bridge busy and reading. The mutant loads the read word in
+every such cycle, so its read word differs from the first core edge on. In the first
+``clk_fabric`` edge the slave's reset register has not yet taken the reset (it powers up
+at 0), the slave acts as outside reset, and ``read_pending_q``, powered up at 1, loads
+TABLE_DATA_HI from the read word in both designs. From the next edge the slave is in
+reset, as the harness holds ``rst_fabric_n`` low, and TABLE_DATA_HI keeps the two values,
+since it has no reset. A TABLE_DATA_HI read after the release, before any table read,
+returns them. In release 1.7.1 the slave took the pin's reset at its first edge, and no
+such load was possible.
+
+TABLE_DATA_HI reads an undefined value until a table read has ended (interface
+specification, section "Registers"), so both designs meet the specification in this trace,
+but the check compares every value of ``hrdata``. The check's rules were not revised for
+the slave's reset register, so the mutant's equivalence at the table path is not shown for
+release 1.8's RTL, and the check stays a failing, listed check.

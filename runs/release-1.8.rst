@@ -168,8 +168,10 @@ What failed or went unchecked
 * ``make mutant-equiv`` was run on the new RTL beside the release run: the table-latency
   proof and four of its five checks held as listed, and the bridge mutant's check on the
   table path, equivalent in every earlier run, ended undecided at its 1,800 s budget on a
-  loaded machine, and the check failed. A second run of that check alone, with 5,400 s, was started
-  beside the release run and had not ended when this record was written.
+  loaded machine, and the check failed. A second run of that check alone, with 5,400 s,
+  found the designs different at ``hrdata`` from a power-up state (a TABLE_DATA_HI read
+  before any table read, whose value the specification leaves undefined); the cause is in
+  ``runs/mutants-h3.rst``. The check's rules were not revised, so it stays failing.
 * The partitions' layouts could not be compared byte for byte with release 1.7.1's, whose
   build is gone; their figures at sign-off and in the hand-off are the same to the last
   digit reported.

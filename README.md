@@ -163,10 +163,14 @@ Open and weak points:
   are not covered. Sign-off's mutant check keeps the same two control survivors at the top
   as in every release, numbered 95 (the bridge's `read_back`) and 99 (the crossbar of
   partition 4) since the slave's edits; in the release run 99 was proved equivalent and 95
-  survived on each top. `make mutant-equiv` on release 1.8's RTL held four of its five
-  checks as listed, but the bridge mutant's check on the table path, equivalent in every
-  earlier run, ended undecided at its 1,800 s budget on a loaded machine, so that mutant's
-  equivalence is not shown for this RTL (`runs/release-1.8.rst`).
+  survived on each top. `make mutant-equiv` on release 1.8's RTL holds four of its five
+  checks as listed; the bridge mutant's check on the table path, equivalent in every
+  earlier release, now fails. Its proof found a trace from power-up: in the first
+  `clk_fabric` edge, before the slave's reset register has taken the reset, the slave loads
+  TABLE_DATA_HI from the read word, which the mutant has loaded while the bridge powered up
+  busy, and a TABLE_DATA_HI read before any table read then differs. TABLE_DATA_HI is
+  undefined until a table read ends, so both designs meet the specification there, but the
+  check compares the value; its rules were not revised (`runs/mutants-h3.rst`).
 * Both spines are nearly full at their busiest cuts (`runs/spine-cut.txt`, release 1.5's
   placed tops); a derivative that adds spine ports must count them.
 * With gaps in `payload_valid`, pairs are offered 140 to 143 cycles after they are complete
